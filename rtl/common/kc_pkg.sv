@@ -61,4 +61,36 @@ package kc_pkg;
     return r + 1;
   endfunction
 
+  // ECC EVENTS
+  // One event per decoder check that found an error. The lane adds its number when it logs it.
+  localparam int ECC_CLASSES = 10;
+
+  localparam logic [3:0] ECC_STORE_PAYLOAD = 4'd0;
+  localparam logic [3:0] ECC_STORE_NEXT    = 4'd1;
+  localparam logic [3:0] ECC_FREE_LIST     = 4'd2;
+  localparam logic [3:0] ECC_BUCKET        = 4'd3;
+  localparam logic [3:0] ECC_TAG_FIFO      = 4'd4;
+  localparam logic [3:0] ECC_TAG_MAP       = 4'd5;
+  localparam logic [3:0] ECC_PROBE_CLEAR   = 4'd6;
+  localparam logic [3:0] ECC_FRAMER        = 4'd7;
+  localparam logic [3:0] ECC_LOG           = 4'd8;
+  localparam logic [3:0] ECC_COUNTERS      = 4'd9;
+
+  typedef struct packed {
+    logic        dbe;        // 1 double-bit error, 0 corrected single
+    logic        scrub;      // found by a scrub read
+    logic [3:0]  ram_class;
+    logic [3:0]  unit;       // instance within the class
+    logic [11:0] addr;
+  } ecc_event_t;
+
+  // SCRUB SCHEDULE
+  localparam int SCRUB_ADDR_W   = 12;
+  localparam int SCRUB_INTERVAL = 64;    // core cycles between ticks
+  localparam int SCRUB_DEADLINE = 32;    // cycles an owner may wait for an idle port
+
+  // HOST REGISTER BUS
+  localparam int REG_ADDR_W = 10;
+  localparam int REG_READ_CYCLES = 64;   // osc cycles from bus_read to bus_rvalid at most
+
 endpackage
