@@ -1,7 +1,7 @@
 SMOKE_BUILD := $(BUILD)/netlist-smoke
 SMOKE_NETLIST ?= $(FLOW_BUILD)/kc_top.json
 SMOKE_CASE := tb_short_frames
-SMOKE_CASE_FILE := tb/top/cases/$(SMOKE_CASE).case
+SMOKE_CASE_FILE := tests/cases/top/$(SMOKE_CASE).case
 SMOKE_TIMEOUT := 900
 
 # The cell models come from the yosys installation. cells_sim.v is not read, because its DP16KD

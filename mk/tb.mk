@@ -83,16 +83,16 @@ tb-prim:
 # Directed cases must be exactly what their generator writes.
 tb-top-cases-check:
 	@rm -rf $(TB_BUILD)/cases-check && mkdir -p $(TB_BUILD)/cases-check
-	@python3 tb/top/gen_cases.py --out $(TB_BUILD)/cases-check
+	@python3 tests/gen/top_cases.py --out $(TB_BUILD)/cases-check
 	@pass=0; fail=0; \
 	for file in $(TB_BUILD)/cases-check/*.case; do \
-	  if cmp -s $$file tb/top/cases/$$(basename $$file); then pass=$$((pass+1)); \
-	  else fail=$$((fail+1)); echo "tb/top/cases/$$(basename $$file) differs from the generator's output"; fi; \
+	  if cmp -s $$file tests/cases/top/$$(basename $$file); then pass=$$((pass+1)); \
+	  else fail=$$((fail+1)); echo "tests/cases/top/$$(basename $$file) differs from the generator's output"; fi; \
 	done; \
-	for file in tb/top/cases/*.case; do \
+	for file in tests/cases/top/*.case; do \
 	  [ -e $(TB_BUILD)/cases-check/$$(basename $$file) ] || { fail=$$((fail+1)); echo "$$file is not generated"; }; \
 	done; \
 	echo "tb-top-cases-check: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 tb-top-cases-update:
-	python3 tb/top/gen_cases.py --out tb/top/cases
+	python3 tests/gen/top_cases.py --out tests/cases/top

@@ -10,7 +10,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-CASE_FOLDERS = [os.path.join(ROOT, "tests", "cases"), os.path.join(HERE, "cases")]
+CASE_FOLDERS = [os.path.join(ROOT, "tests", "cases"), os.path.join(ROOT, "tests", "cases", "top")]
 CASE_LIST = os.path.join(HERE, "cases.txt")
 KNOWN_FAILURES = os.path.join(HERE, "known_failures.txt")
 SELFTEST_CASE = "tb_short_frames"

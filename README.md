@@ -23,7 +23,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
 | `model/ref` | bit-exact C++ reference model `kcref` |
 | `model/murphi` | message-level and cycle-level Murphi models of the sorter |
-| `tests/gen`, `tests/cases` | case generator and the generated short cases |
+| `tests/gen`, `tests/cases` | case generators, the generated short cases and the directed top-level cases (`tests/cases/top`) |
 | `tests/mutants` | planted-fault table and its runner |
 | `runs/` | records of the full place-and-route runs |
 

@@ -3,7 +3,7 @@
 The testbench runs `kc_top` in Verilator with its timing scheduler and a C++ harness. The harness
 drives every input pin at bit level and decodes every output pin, and the ECP5 primitives that
 yosys leaves as black boxes are replaced by the behavioral models in `sim/prim/`. Each case of
-`tests/cases/` and `tb/top/cases/` is one run. The reference model `kcref` turns the same case
+`tests/cases/` and `tests/cases/top/` is one run. The reference model `kcref` turns the same case
 into the expected frames, and the harness compares the frames of each lane with them.
 
 ## Stimulus
@@ -109,7 +109,7 @@ fails on the three delay measurements.
 | `make tb-top-coverage` | every case on a model built with `--coverage-line`, then the line coverage of `rtl/` |
 | `make tb-top-loopback` | the checker alone: expected frames serialized as the design would send them must pass, and a changed record, a flipped line bit and a missing frame must each fail |
 | `make tb-prim` | the primitive models alone |
-| `make tb-top-cases-check` | the directed cases are exactly what `tb/top/gen_cases.py` writes |
+| `make tb-top-cases-check` | the directed cases of `tests/cases/top` are exactly what `tests/gen/top_cases.py` writes |
 
 `make test` runs `tb-prim`, `tb-top-loopback`, `tb-top-cases-check`, `tb-top` and
 `tb-top-selftest`. A clean `make tb-top` takes about 4 minutes on three cores, of which the

@@ -6,6 +6,8 @@ frames of every lane (`<case>.frames`) and a statistics file (`<case>.json`). Th
 testbench reads the same case, drives the design and compares what the output links carry with the
 frames file. The cases in this folder are written by `tests/gen/kcgen.py` (`make cases-update`), say
 so on their first line, and `make cases` fails when they differ from what the generator writes.
+The directed cases of the top-level testbench are in `tests/cases/top`, written by
+`tests/gen/top_cases.py` (`make tb-top-cases-update`) and checked by `make tb-top-cases-check`.
 
 ```
 kcref CASE [-o DIR] [--packets FILE]
