@@ -35,7 +35,7 @@ $(SMOKE_BUILD)/%/model/Vkc_top: $(SMOKE_BUILD)/%/kc_top_netlist.v $(SMOKE_MODELS
 	@twice=$$(sed -n 's/^module  *\([^ (#;]*\).*/\1/p' $(SMOKE_MODELS) $< | sort | uniq -d); \
 	if [ -n "$$twice" ]; then echo "cells defined twice: $$twice"; exit 1; fi
 	verilator $(TB_VERILATOR_FLAGS) +define+NO_INCLUDES -I$(SMOKE_CELLS) -Mdir $(@D) -o Vkc_top \
-	  $(SMOKE_MODELS) $< $(SMOKE_TOP) tb/top/harness/tb_main.cpp $(TB_LIBRARY) >$(@D)/build.log 2>&1 || \
+	  $(SMOKE_MODELS) $< $(SMOKE_TOP) $(TB_MODEL_CPP) >$(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; rm -f $@; exit 1; }
 
 # RUN

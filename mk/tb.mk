@@ -3,7 +3,13 @@ TB_HARNESS := $(wildcard tb/top/harness/*.cpp)
 TB_LIBRARY := tb/top/harness/case_file.cpp tb/top/harness/frames.cpp tb/top/harness/line_code.cpp \
   tb/top/harness/link_sink.cpp
 TB_PRIMS := $(wildcard sim/prim/*.v)
-TB_MONITORS := tb/top/kc_tb_bucket_monitor.sv
+TB_MONITORS := tb/top/kc_tb_bucket_monitor.sv tb/top/kc_tb_monitors.sv tb/top/kc_tb_scrub_monitors.sv
+# The scrub and ECC monitors are bound to the units that have those ports.
+TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) \
+  $(if $(shell grep -l ecc_valid rtl/lane/kc_sorter.sv 2>/dev/null),+define+KC_TB_ECC_SORTER) \
+  $(if $(shell grep -l ecc_valid rtl/lane/kc_tagger.sv 2>/dev/null),+define+KC_TB_ECC_TAGGER) \
+  $(if $(shell grep -l ecc_valid rtl/lane/kc_framer.sv 2>/dev/null),+define+KC_TB_ECC_FRAMER)
+TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp $(TB_LIBRARY)
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
   rtl/lane/*.sv rtl/timing/*.sv rtl/top/*.sv))
@@ -14,10 +20,10 @@ TB_CXXFLAGS := -std=c++20 -O2 -Wall -Wextra
 # The model's C++ is built at -O1, which takes 40% less time than -O2 and runs the cases as fast.
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1fs --top-module kc_top \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-assign fast --x-initial fast \
-  -CFLAGS "-O1 -std=c++20" -Itb/top/harness tb/top/kc_tb_top.vlt -j $(TB_JOBS)
+  -CFLAGS "-O1 -std=c++20" -Itb/top/harness tb/top/kc_tb_top.vlt -j $(TB_JOBS) $(TB_DEFINES)
 
 .PHONY: tb-top tb-top-known tb-top-loopback tb-top-selftest tb-top-coverage tb-prim tb-top-model \
-  tb-top-cases-check tb-top-cases-update
+  tb-top-cases-check tb-top-cases-update tb-top-full
 
 test: tb-prim tb-top-loopback tb-top-cases-check tb-top tb-top-selftest
 
@@ -38,13 +44,13 @@ $(TB_BUILD)/loopback/loopback: $(TB_HARNESS) $(wildcard tb/top/harness/*.h)
 $(TB_BUILD)/model_%/Vkc_top: $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) $(TB_HARNESS) tb/top/kc_tb_top.vlt mk/tb.mk
 	@mkdir -p $(@D)
 	verilator $(TB_VERILATOR_FLAGS) $(call TB_CONFIG_FLAGS,$(call TB_CONFIG_WORDS,$(@D))) -Mdir $(@D) -o Vkc_top \
-	  $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) tb/top/harness/tb_main.cpp $(TB_LIBRARY) >$(@D)/build.log 2>&1 || \
+	  $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) $(TB_MODEL_CPP) >$(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; exit 1; }
 
 $(TB_BUILD)/coverage_%/Vkc_top: $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) $(TB_HARNESS) tb/top/kc_tb_top.vlt mk/tb.mk
 	@mkdir -p $(@D)
 	verilator $(TB_VERILATOR_FLAGS) --coverage-line $(call TB_CONFIG_FLAGS,$(call TB_CONFIG_WORDS,$(subst coverage_,model_,$(@D)))) \
-	  -Mdir $(@D) -o Vkc_top $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) tb/top/harness/tb_main.cpp $(TB_LIBRARY) >$(@D)/build.log 2>&1 || \
+	  -Mdir $(@D) -o Vkc_top $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) $(TB_MODEL_CPP) >$(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; exit 1; }
 
 # The runner asks make for the model of each configuration it needs, and
@@ -61,6 +67,12 @@ tb-top-known:
 
 tb-top-selftest: $(TB_REFERENCE) $(TB_DEFAULT_MODEL)
 	$(TB_RUN) --work $(TB_BUILD)/selftest --selftest
+
+# Full-length runs, outside CI: the cases of kcgen --length full listed in tb/top/full_cases.txt.
+tb-top-full: $(TB_REFERENCE)
+	@rm -rf $(TB_BUILD)/full_cases && mkdir -p $(TB_BUILD)/full_cases
+	$(REF_GEN) --length full --out $(TB_BUILD)/full_cases
+	$(TB_RUN) --work $(TB_BUILD)/full_runs --full $(TB_BUILD)/full_cases --wall-limit 3600
 
 tb-top-coverage: $(TB_REFERENCE)
 	$(TB_RUN) --work $(TB_BUILD)/coverage_runs --coverage $(TB_BUILD)/coverage_report

@@ -12,6 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 CASE_FOLDERS = [os.path.join(ROOT, "tests", "cases"), os.path.join(ROOT, "tests", "cases", "top")]
 CASE_LIST = os.path.join(HERE, "cases.txt")
+FULL_LIST = os.path.join(HERE, "full_cases.txt")
 KNOWN_FAILURES = os.path.join(HERE, "known_failures.txt")
 SELFTEST_CASE = "tb_short_frames"
 
@@ -34,6 +35,33 @@ def read_cases():
                 sys.exit(f"{CASE_LIST}:{number}: no case file {line[1]}")
             cases[name] = {"path": path, "options": line[2:]}
     return cases
+
+
+# Full-length runs: a name, a case of the folder that kcgen filled, and harness options.
+def read_full_cases(folder):
+    cases = {}
+    with open(FULL_LIST) as listing:
+        for number, line in enumerate(listing, 1):
+            line = line.split("#", 1)[0].split()
+            if not line:
+                continue
+            if len(line) < 2:
+                sys.exit(f"{FULL_LIST}:{number}: name and case needed")
+            path = os.path.join(folder, line[1] + ".case")
+            if not os.path.exists(path):
+                sys.exit(f"{FULL_LIST}:{number}: no case file {path}")
+            cases[line[0]] = {"path": path, "options": line[2:]}
+    return cases
+
+
+def read_full_cases_names():
+    names = []
+    with open(FULL_LIST) as listing:
+        for line in listing:
+            line = line.split("#", 1)[0].split()
+            if line:
+                names.append(line[0])
+    return names
 
 
 def read_known_failures():
@@ -164,10 +192,14 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--coverage")
     parser.add_argument("--only", help="regular expression on case names")
+    parser.add_argument("--full", help="folder of the full-length cases, runs the list of full_cases.txt")
+    parser.add_argument("--wall-limit", type=float, help="wall-clock limit of each run, s")
     arguments = parser.parse_args()
 
-    cases = read_cases()
+    cases = read_full_cases(arguments.full) if arguments.full else read_cases()
     known = read_known_failures()
+    full_names = set(read_full_cases_names())
+    known = {name: reasons for name, reasons in known.items() if (name in full_names) == bool(arguments.full)}
     # A case that waits for a unit not built yet has no file, and its reason says so.
     unbuilt = sorted(name for name in known if name not in cases)
     for name in unbuilt:
@@ -215,7 +247,7 @@ def main():
         print(f"tb-top-selftest: {1 if caught else 0} passed, {0 if caught else 1} failed")
         return 0 if caught else 1
 
-    extra = []
+    extra = [f"--wall-limit={arguments.wall_limit}"] if arguments.wall_limit else []
     if arguments.coverage:
         extra_for = lambda name: [f"--coverage={os.path.join(arguments.work, name, 'coverage.dat')}"]
     else:
@@ -239,6 +271,10 @@ def main():
             summary = [line for line in output.splitlines() if line.startswith(name + ": ")]
             last = summary[-1] if summary else f"{name}: FAIL (no verdict, status {status})"
             good = status == 0 and last.endswith(": pass")
+            if arguments.full:
+                for line in summary[:-1]:
+                    if re.match(re.escape(name) + r": (input|lane|output|link) ", line):
+                        print("    " + line.split(": ", 1)[1])
             if good and name in known:
                 passed += 1
                 unlist.append(name)

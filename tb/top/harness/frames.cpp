@@ -185,6 +185,10 @@ std::vector<std::string> Checker::compare(const Expected& expected, const Frame&
     long crossing = expected.crossing + offset;
     auto mask_found = expected.free_marks.find(crossing);
     int mask = mask_found == expected.free_marks.end() ? 0 : mask_found->second;
+    if (expected.bad_crossings.count(crossing)) {
+      if (!(design.marks[offset] & 8)) problems.push_back(text("crossing %ld: no bad mark", crossing));
+      continue;
+    }
     if ((design.marks[offset] ^ model.marks[offset]) & ~mask & 0xF)
       problems.push_back(text("crossing %ld: marks %lx, expected %lx", crossing, design.marks[offset],
                               model.marks[offset]));

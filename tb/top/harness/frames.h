@@ -39,6 +39,7 @@ struct Expected {
   std::multiset<std::pair<long, uint32_t>> optional_records;  // R lines
   std::multiset<std::pair<long, uint32_t>> free_flags;        // I lines
   std::map<long, int> free_marks;                             // M lines
+  std::set<long> bad_crossings;  // must carry the bad mark, records free (planted double errors)
   bool matched = false;
 
   bool whole_free() const { return kind.find('?') != std::string::npos; }
@@ -51,6 +52,8 @@ bool load_expected(const std::string& path, std::vector<Expected> expected[LANES
 struct Received {
   int link = 0;
   uint64_t end_time = 0;  // fs
+  uint64_t start_time = 0;           // SOF, fs
+  std::vector<uint64_t> byte_times;  // fs, one per byte
   double crossing = 0.0;  // case crossing at the end of the frame
   std::vector<uint8_t> bytes;
   bool broken = false;

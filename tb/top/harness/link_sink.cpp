@@ -55,6 +55,7 @@ void LinkSink::symbol(const Symbol& value, bool valid, uint64_t time) {
   }
   if (value.control && value.byte == K28_5) {
     ++commas_;
+    if (on_comma) on_comma(time);
     return;
   }
   if (value.control && value.byte == K27_7) {
@@ -63,6 +64,8 @@ void LinkSink::symbol(const Symbol& value, bool valid, uint64_t time) {
     frame_broken_ = false;
     frame_why_ = "";
     frame_bytes_.clear();
+    frame_times_.clear();
+    frame_start_ = time;
     return;
   }
   if (value.control && value.byte == K29_7) {
@@ -79,8 +82,12 @@ void LinkSink::symbol(const Symbol& value, bool valid, uint64_t time) {
     }
     return;
   }
-  if (in_frame_) frame_bytes_.push_back(value.byte);
-  else ++stray_;
+  if (in_frame_) {
+    frame_bytes_.push_back(value.byte);
+    frame_times_.push_back(time);
+  } else {
+    ++stray_;
+  }
 }
 
 void LinkSink::close_frame(bool broken, const char* why, uint64_t time) {
@@ -88,10 +95,13 @@ void LinkSink::close_frame(bool broken, const char* why, uint64_t time) {
   received.link = link_;
   received.end_time = time;
   received.bytes = frame_bytes_;
+  received.start_time = frame_start_;
+  received.byte_times = frame_times_;
   received.broken = broken;
   received.why = why;
   in_frame_ = false;
   frame_bytes_.clear();
+  frame_times_.clear();
   ++frames_;
   handler_(received);
 }

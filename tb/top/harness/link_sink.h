@@ -27,6 +27,9 @@ class LinkSink {
   long stray_symbols() const { return stray_; }
   long frames() const { return frames_; }
 
+  // Called with the time of every K28.5 received.
+  std::function<void(uint64_t)> on_comma;
+
  private:
   void symbol(const Symbol& value, bool valid, uint64_t time);
   void close_frame(bool broken, const char* why, uint64_t time);
@@ -47,6 +50,8 @@ class LinkSink {
   bool frame_broken_ = false;
   const char* frame_why_ = "";
   std::vector<uint8_t> frame_bytes_;
+  std::vector<uint64_t> frame_times_;
+  uint64_t frame_start_ = 0;
 
   long symbols_ = 0;
   long commas_ = 0;

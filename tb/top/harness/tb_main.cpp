@@ -12,9 +12,11 @@
 
 #include "Vkc_top.h"
 #include "Vkc_top___024root.h"
+#include "backdoor.h"
 #include "case_file.h"
 #include "frames.h"
 #include "line_code.h"
+#include "monitors.h"
 #include "link_sink.h"
 #include "stimulus.h"
 #include "verilated.h"
@@ -33,18 +35,24 @@ constexpr long ALIGN_STEP = 4096;        // crossings between edges where now_li
 constexpr long ALIGN_HOLD = 16;          // crossings every link_up must hold before crossing 0 is fixed
 constexpr long ALIGN_DECIDE = 64;        // crossings ahead of crossing 0 at which it is fixed
 constexpr long PREROLL_FRAMES = READOUT_DELAY + 5 * FRAME_CROSSINGS;  // frames ending earlier hold pre-roll crossings
+constexpr int STORE_BOUND = 738;     // specification, section Store bound
+constexpr int LAG_ALLOWANCE = 432;   // specification, section Sort window
+constexpr long LATENCY_MAX = 480;
+constexpr long WINDOW_TAIL = 64;
 
 struct Options {
   std::string name = "case";
   std::string case_path;
   std::string frames_path;
   std::string coverage_path;
+  std::string backdoor_path;
   Conditions conditions;
   long extra_crossings = 64;
   long due_margin = 120;
   long preroll_limit = 4 * 4096;  // crossings allowed for the links to align
   int preroll_comma_every = 0;     // packets between commas in the pre-roll, 0 for none
   double wall_limit = 600.0;  // s
+  double expect_rate = 0.0;   // M packets/s every receiver must pass on in the measuring window
   int report_lines = 40;
   bool corrupt_expected = false;
   bool verbose = false;
@@ -63,6 +71,7 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--case")) options.case_path = v;
     else if (const char* v = value("--frames")) options.frames_path = v;
     else if (const char* v = value("--coverage")) options.coverage_path = v;
+    else if (const char* v = value("--backdoor")) options.backdoor_path = v;
     else if (const char* v = value("--seed")) options.conditions.seed = std::strtoull(v, nullptr, 0);
     else if (const char* v = value("--clock-ppm")) options.conditions.clock_ppm = std::atof(v);
     else if (const char* v = value("--clock-jitter-ps")) options.conditions.clock_jitter = std::atof(v) * 1e3;
@@ -77,6 +86,7 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--preroll-limit")) options.preroll_limit = std::atol(v);
     else if (const char* v = value("--preroll-comma-every")) options.preroll_comma_every = std::atoi(v);
     else if (const char* v = value("--report-lines")) options.report_lines = std::atoi(v);
+    else if (const char* v = value("--expect-rate")) options.expect_rate = std::atof(v);
     else if (argument == "--corrupt-expected") options.corrupt_expected = true;
     else if (argument == "--verbose") options.verbose = true;
     else if (argument.rfind("+", 0) == 0) continue;  // simulator arguments
@@ -237,6 +247,11 @@ int main(int argc, char** argv) {
                        " is compared, but frames ending before crossing " + std::to_string(PREROLL_FRAMES) +
                        " are not");
 
+  Backdoor backdoor;
+  if (!options.backdoor_path.empty() &&
+      (!backdoor.load(options.backdoor_path, error) || !backdoor.expect(expected, error)))
+    return give_up(error);
+
   if (options.corrupt_expected) {
     // Checker self-test: change one record of the first fully compared frame.
     bool done = false;
@@ -253,6 +268,7 @@ int main(int argc, char** argv) {
   // DESIGN
   auto context = std::make_unique<VerilatedContext>();
   monitor_context = context.get();
+  monitors.context = context.get();
   context->commandArgs(argc, argv);
   context->timeunit(-12);
   context->timeprecision(-15);
@@ -359,6 +375,33 @@ int main(int argc, char** argv) {
   std::vector<LinkSink> sinks;
   long frames_seen = 0;
   checker.set_horizon(test.crossings);
+
+  // Output use is measured from the first SYNC + 480 + D + 64 on, as the reference model does.
+  long first_sync = -1;
+  for (const Command& command : test.commands)
+    if (command.code == CMD_SYNC && !command.bad && (first_sync < 0 || command.crossing < first_sync))
+      first_sync = command.crossing;
+  const double window_from = static_cast<double>(std::max(0L, first_sync) + LATENCY_MAX + READOUT_DELAY + 64);
+  const double window_to = static_cast<double>(test.crossings - WINDOW_TAIL);
+  long record_symbols[LINKS] = {}, framing_symbols[LINKS] = {}, comma_symbols[LINKS] = {};
+  auto in_window = [&](uint64_t time) {
+    double crossing = crossing_of(static_cast<double>(time));
+    return crossing >= window_from && crossing < window_to;
+  };
+  auto count_frame = [&](const Received& received) {
+    Frame frame = decode_frame(received.bytes);
+    size_t records = 0;
+    if (frame.well_formed)
+      for (const auto& list : frame.records) records += list.size();
+    int k = received.link;
+    if (in_window(received.start_time)) ++framing_symbols[k];
+    if (in_window(received.end_time)) ++framing_symbols[k];
+    for (size_t i = 0; i < received.byte_times.size(); ++i) {
+      if (!in_window(received.byte_times[i])) continue;
+      if (i >= 4 && i < 4 + 3 * records) ++record_symbols[k];
+      else ++framing_symbols[k];
+    }
+  };
   for (int k = 0; k < LINKS; ++k)
     sinks.emplace_back(k, [&](const Received& arrived) {
       Received received = arrived;
@@ -367,9 +410,15 @@ int main(int argc, char** argv) {
       if (options.verbose)
         std::printf("  link %2d frame at crossing %.1f, %zu bytes%s\n", received.link, received.crossing,
                     received.bytes.size(), received.broken ? " broken" : "");
-      if (!zero_known || received.crossing < PREROLL_FRAMES) return;
+      if (!zero_known) return;
+      count_frame(received);
+      if (received.crossing < PREROLL_FRAMES) return;
       checker.add(received);
     });
+  for (int k = 0; k < LINKS; ++k)
+    sinks[k].on_comma = [&, k](uint64_t time) {
+      if (zero_known && in_window(time)) ++comma_symbols[k];
+    };
   uint16_t last_outputs = 0;
 
   auto wall_start = std::chrono::steady_clock::now();
@@ -386,6 +435,7 @@ int main(int argc, char** argv) {
     last_checked_crossing -= edge - zero_edge;
     aligned_edge = all_up_edge - zero_edge;
     zero_edge = edge;
+    monitors.sample_from = static_cast<uint64_t>(crossing_time(0.0));
     end_time = crossing_time(static_cast<double>(test.crossings + options.extra_crossings));
     std::printf("%s: every link up at crossing %ld after reset, crossing 0 at %.3f us, %.1f s\n", options.name.c_str(),
                 aligned_edge, crossing_time(0.0) * 1e-9,
@@ -438,6 +488,7 @@ int main(int argc, char** argv) {
           long edge = event.index / 2;
           bool rising = (event.index % 2) == 0;
           if (!edge_lost(edge)) top->xing_clk = rising ? 1 : 0;
+          if (rising && zero_known && edge >= zero_edge) backdoor.crossing(edge - zero_edge, now);
           if (rising && zero_known) {
             unsigned up = root->kc_top__DOT__rx_up & 0xFFF;
             for (int k = 0; k < LINKS; ++k)
@@ -564,6 +615,64 @@ int main(int argc, char** argv) {
   if (checker.failures() > options.report_lines)
     std::printf("  ... %d more\n", checker.failures() - options.report_lines);
 
+  // MEASURED FIGURES
+  bool bounds_exceeded = false, rate_short = false;
+  if (zero_known) {
+    auto at = [&](uint64_t time) { return static_cast<long>(crossing_of(static_cast<double>(time))); };
+    double seconds = (window_to - window_from) * Timeline::PERIOD * 1e-15;
+    double rate_min = 1e30, rate_max = 0.0;
+    for (int k = 0; k < LINKS; ++k) {
+      long count = 0;
+      for (uint64_t time : monitors.packets[k]) count += in_window(time);
+      double rate = count / seconds * 1e-6;
+      rate_min = std::min(rate_min, rate);
+      rate_max = std::max(rate_max, rate);
+    }
+    // One packet more or less at either end of the window is 0.01 % of a full-length run.
+    rate_short = rate_min < options.expect_rate * (1.0 - 1e-3);
+    std::printf("%s: input crossings %.0f to %.0f: %.4f to %.4f M packets/s per link from the receivers, "
+                "receive FIFO overflows %ld, transmit FIFO writes held by ready %ld\n",
+                options.name.c_str(), window_from, window_to, rate_min, rate_max, monitors.overflows_rx,
+                monitors.overflows_tx);
+    int shown_events = 0;
+    for (const LinkEvent& event : monitors.link_events)
+      if (event.time >= monitors.sample_from && shown_events++ < 12)
+        std::printf("%s: link %d %s at crossing %ld\n", options.name.c_str(), event.link, event.what.c_str(),
+                    at(event.time));
+    for (int lane = 0; lane < LANES; ++lane) {
+      auto where = [&](int value, uint64_t time) {
+        return value ? " at crossing " + std::to_string(at(time)) : std::string();
+      };
+      std::printf("%s: lane %d store max %d (bound %d)%s, lag max %d (allowance %d)%s\n", options.name.c_str(), lane,
+                  monitors.store_max[lane], STORE_BOUND,
+                  where(monitors.store_max[lane], monitors.store_max_time[lane]).c_str(), monitors.lag_max[lane],
+                  LAG_ALLOWANCE, where(monitors.lag_max[lane], monitors.lag_max_time[lane]).c_str());
+      if (monitors.store_max[lane] > STORE_BOUND || monitors.lag_max[lane] >= LAG_ALLOWANCE) bounds_exceeded = true;
+    }
+    long records = 0, framing = 0, commas = 0;
+    double busy_min = 1e30, busy_max = 0.0, slots = (window_to - window_from) * 1.2;
+    for (int k = 0; k < LINKS; ++k) {
+      records += record_symbols[k];
+      framing += framing_symbols[k];
+      commas += comma_symbols[k];
+      double busy = 100.0 * (record_symbols[k] + framing_symbols[k]) / slots;
+      busy_min = std::min(busy_min, busy);
+      busy_max = std::max(busy_max, busy);
+    }
+    double all_slots = slots * LINKS;
+    std::printf("%s: output crossings %.0f to %.0f: records %.2f %%, framing %.2f %%, K28.5 %.2f %% of the link "
+                "symbol slots, links %.1f to %.1f %% busy\n",
+                options.name.c_str(), window_from, window_to, 100.0 * records / all_slots, 100.0 * framing / all_slots,
+                100.0 * commas / all_slots, busy_min, busy_max);
+  }
+
+  std::vector<std::string> backdoor_problems;
+  if (zero_known && !backdoor.empty()) {
+    backdoor_problems = backdoor.finish(test.crossings);
+    for (const std::string& line : backdoor.report()) std::printf("%s: %s\n", options.name.c_str(), line.c_str());
+    for (const std::string& line : backdoor_problems) std::printf("  %s\n", line.c_str());
+  }
+
   long collision_count = bucket_collisions;
   if (collision_count)
     std::printf("  bucket table: %ld accesses to one address from both ports in one cycle, first at %.3f us\n",
@@ -577,6 +686,9 @@ int main(int argc, char** argv) {
   else if (checker.compared() == 0) verdict = "no frame compared";
   else if (checker.failures()) verdict = std::to_string(checker.failures()) + " mismatches";
   else if (collision_count) verdict = std::to_string(collision_count) + " bucket port collisions";
+  else if (!backdoor_problems.empty()) verdict = std::to_string(backdoor_problems.size()) + " backdoor checks failed";
+  else if (bounds_exceeded) verdict = "store bound or lag allowance exceeded";
+  else if (rate_short) verdict = "input rate below " + std::to_string(options.expect_rate) + " M packets/s";
   bool passed = verdict.empty();
   std::printf("%s: %s%s%s\n", options.name.c_str(), passed ? "pass" : "FAIL", passed ? "" : " (",
               passed ? "" : (verdict + ")").c_str());
