@@ -6,6 +6,7 @@ TB_PRIMS := $(wildcard sim/prim/*.v)
 TB_MONITORS := tb/top/kc_tb_bucket_monitor.sv tb/top/kc_tb_monitors.sv tb/top/kc_tb_scrub_monitors.sv
 # The scrub and ECC monitors are bound to the units that have those ports.
 TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) \
+  $(if $(wildcard rtl/scrub/kc_ecc_log.sv),+define+KC_TB_ECC_LOG) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_sorter.sv 2>/dev/null),+define+KC_TB_ECC_SORTER) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_tagger.sv 2>/dev/null),+define+KC_TB_ECC_TAGGER) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_framer.sv 2>/dev/null),+define+KC_TB_ECC_FRAMER)
@@ -97,11 +98,11 @@ tb-top-cases-check:
 	@rm -rf $(TB_BUILD)/cases-check && mkdir -p $(TB_BUILD)/cases-check
 	@python3 tests/gen/top_cases.py --out $(TB_BUILD)/cases-check
 	@pass=0; fail=0; \
-	for file in $(TB_BUILD)/cases-check/*.case; do \
+	for file in $(TB_BUILD)/cases-check/*.case $(TB_BUILD)/cases-check/*.backdoor; do \
 	  if cmp -s $$file tests/cases/top/$$(basename $$file); then pass=$$((pass+1)); \
 	  else fail=$$((fail+1)); echo "tests/cases/top/$$(basename $$file) differs from the generator's output"; fi; \
 	done; \
-	for file in tests/cases/top/*.case; do \
+	for file in tests/cases/top/*.case tests/cases/top/*.backdoor; do \
 	  [ -e $(TB_BUILD)/cases-check/$$(basename $$file) ] || { fail=$$((fail+1)); echo "$$file is not generated"; }; \
 	done; \
 	echo "tb-top-cases-check: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -52,14 +52,22 @@ module kc_tb_lane_monitor #(
   input logic                     rst,
   input logic                     sweeping,
   input logic [kc_pkg::PTR_W:0]   occupancy,
-  input logic [kc_pkg::LIN_W-1:0] lag
+  input logic [kc_pkg::LIN_W-1:0] lag,
+  input logic [kc_pkg::LIN_W-1:0] now_lin,
+  input logic                     ins_valid,
+  input logic                     ins_ready,
+  input logic [kc_pkg::LIN_W-1:0] ins_lin
 );
 
-  import "DPI-C" function void kc_tb_lane_sample(input int lane, input int occupancy, input int lag);
+  import "DPI-C" function void kc_tb_lane_sample(input int lane, input int occupancy, input int lag, input int now_lin);
+  import "DPI-C" function void kc_tb_insert(input int lane, input int lin);
+
+  always @(posedge clk)
+    if (!rst && ins_valid && ins_ready) kc_tb_insert(LANE, int'(ins_lin));
 
   // The pointer is only meaningful once the sweep has ended.
   always @(posedge clk)
-    if (!rst && !sweeping) kc_tb_lane_sample(LANE, int'(occupancy), int'(lag));
+    if (!rst && !sweeping) kc_tb_lane_sample(LANE, int'(occupancy), int'(lag), int'(now_lin));
 
 endmodule
 
@@ -82,7 +90,7 @@ bind kc_link_rx kc_tb_link_monitor link_monitor (
 bind kc_async_fifo kc_tb_fifo_monitor fifo_monitor (.wr_clk, .wr_overflow);
 
 bind kc_lane kc_tb_lane_monitor #(.LANE(LANE)) lane_monitor (
-  .clk, .rst(sorter_rst), .sweeping, .occupancy, .lag
+  .clk, .rst(sorter_rst), .sweeping, .occupancy, .lag, .now_lin, .ins_valid, .ins_ready, .ins_lin
 );
 
 bind kc_sorter_ram kc_tb_ram_tag ram_tag ();

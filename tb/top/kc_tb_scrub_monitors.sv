@@ -36,9 +36,38 @@ module kc_tb_ecc_monitor #(
 
 endmodule
 
+module kc_tb_log_monitor (
+  input logic                                      clk,
+  input logic [9:0]                                log_count,
+  input logic [kc_pkg::ECC_CLASSES-1:0][15:0]      single_count,
+  input logic [kc_pkg::ECC_CLASSES-1:0][15:0]      double_count
+);
+
+  import "DPI-C" function int kc_tb_register(input string kind, input string path);
+  import "DPI-C" function void kc_tb_log_counts(input int entries, input int ram_class, input int single_errors,
+                                                input int double_errors);
+
+  logic [9:0] count_q;
+  logic [kc_pkg::ECC_CLASSES-1:0][31:0] counts_q;
+
+  initial void'(kc_tb_register("ram mem", $sformatf("%m")));
+
+  always @(posedge clk) begin
+    for (int c = 0; c < kc_pkg::ECC_CLASSES; c++)
+      if (counts_q[c] != {single_count[c], double_count[c]} || count_q != log_count)
+        kc_tb_log_counts(int'(log_count), c, int'(single_count[c]), int'(double_count[c]));
+    count_q <= log_count;
+    for (int c = 0; c < kc_pkg::ECC_CLASSES; c++) counts_q[c] <= {single_count[c], double_count[c]};
+  end
+
+endmodule
+
 // The binds follow the units that have their scrub and ECC ports (make defines the macros).
 `ifdef KC_TB_SCRUB
 bind kc_scrub_sched kc_tb_scrub_monitor scrub_monitor (.clk, .scrub_tick, .scrub_addr);
+`endif
+`ifdef KC_TB_ECC_LOG
+bind kc_ecc_log kc_tb_log_monitor log_monitor (.clk, .log_count, .single_count, .double_count);
 `endif
 `ifdef KC_TB_ECC_SORTER
 bind kc_sorter kc_tb_ecc_monitor #(.N($bits(ecc_valid))) ecc_monitor (.clk, .ecc_valid, .ecc_event);

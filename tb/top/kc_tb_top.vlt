@@ -11,3 +11,4 @@ public_flat_rw -module "kc_tagger_ring" -var "mem"
 public_flat_rw -module "kc_tagger_bank" -var "mem"
 public_flat_rw -module "kc_tagger" -var "list_mem"
 public_flat_rw -module "kc_framer_buffer" -var "mem"
+public_flat_rw -module "kc_ecc_log" -var "mem"

@@ -130,6 +130,10 @@ def simulate(name, case, model, work, extra, log_name="sim.log", reference=None)
     base = os.path.splitext(os.path.basename(case["path"]))[0]
     frames = os.path.join(folder, base + ".frames")
     command = [model, f"--name={name}", f"--case={case['path']}", f"--frames={frames}"] + case["options"] + extra
+    # Bit flips planted by backdoor come in a file beside the case.
+    backdoor = os.path.splitext(case["path"])[0] + ".backdoor"
+    if os.path.exists(backdoor):
+        command.append(f"--backdoor={backdoor}")
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
@@ -271,10 +275,6 @@ def main():
             summary = [line for line in output.splitlines() if line.startswith(name + ": ")]
             last = summary[-1] if summary else f"{name}: FAIL (no verdict, status {status})"
             good = status == 0 and last.endswith(": pass")
-            if arguments.full:
-                for line in summary[:-1]:
-                    if re.match(re.escape(name) + r": (input|lane|output|link) ", line):
-                        print("    " + line.split(": ", 1)[1])
             if good and name in known:
                 passed += 1
                 unlist.append(name)
@@ -292,6 +292,10 @@ def main():
                 details = [line.strip() for line in output.splitlines() if line.startswith("  ")]
                 for line in details[:12]:
                     print("    " + line)
+            if arguments.full:
+                for line in summary[:-1]:
+                    if re.match(re.escape(name) + r": (input|lane|output|link) ", line):
+                        print("    " + line.split(": ", 1)[1])
             sys.stdout.flush()
 
     if not arguments.only:

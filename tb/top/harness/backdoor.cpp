@@ -1,5 +1,7 @@
 #include "backdoor.h"
 
+#include <algorithm>
+#include <cstdio>
 #include <fstream>
 #include <sstream>
 
@@ -9,8 +11,10 @@ namespace {
 
 std::string describe(const BackdoorAction& action) {
   std::ostringstream text;
-  text << action.type << " error in " << action.kind << " lane " << action.lane << " unit " << action.unit << " word "
-       << action.word << " at crossing " << action.crossing;
+  text << action.type << " error in " << action.kind << " lane " << action.lane << " unit " << action.unit << " word ";
+  if (action.word >= 0) text << action.word;
+  else text << (action.relative ? "+" : "") << action.address;
+  text << " at crossing " << action.crossing;
   return text.str();
 }
 
@@ -100,6 +104,7 @@ void Backdoor::crossing(long now, uint64_t time) {
       }
       if (action.relative && monitors.scrub_address < 0) {
         problems_.push_back(describe(action) + ": no scrub tick seen, the scrubber is not in the model");
+        action.ram = nullptr;
         action.done = true;
         continue;
       }
@@ -174,6 +179,26 @@ std::vector<std::string> Backdoor::finish(long last_crossing) {
       }
     if (!seen) problems.push_back(what + ": no scrub ECC event for the word");
     else report_.push_back(what + ": scrub ECC event seen");
+
+    // LOG AND COUNT
+    // Nothing pops the log until the host port exists, so it holds the first 512 entries from word 0.
+    RamArray* log = monitors.log_monitored ? monitors.find_ram("ecc_log", -1, 0) : nullptr;
+    if (!log) {
+      problems.push_back(what + ": no ECC log in the model");
+      continue;
+    }
+    uint32_t wanted = (uint32_t{double_error} << 28) | (1u << 27) | (uint32_t(action.lane) << 25) |
+                      (uint32_t(action.ram->ram_class) << 21) | (uint32_t(action.unit) << 17) |
+                      (uint32_t(action.word) << 5);
+    int logged = -1;
+    for (int index = 0; index < std::min(monitors.log_entries, log->depth); ++index)
+      if ((log->read(index) & 0x1FFFFFFF) == wanted) logged = index;
+    int count = double_error ? monitors.double_count[action.ram->ram_class] : monitors.single_count[action.ram->ram_class];
+    char entry_text[64];
+    std::snprintf(entry_text, sizeof entry_text, "log entry %07x", wanted);
+    if (logged < 0) problems.push_back(what + ": no " + entry_text + " among " + std::to_string(monitors.log_entries));
+    else report_.push_back(what + ": " + entry_text + " at " + std::to_string(logged));
+    if (count == 0) problems.push_back(what + ": the " + (double_error ? "double" : "single") + " count of its class is 0");
   }
   return problems;
 }

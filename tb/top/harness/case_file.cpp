@@ -62,6 +62,10 @@ bool CaseFile::load(const std::string& file_path, std::string& error) {
       if (!(fields >> comma_interval) || comma_interval < 0) return fail("bad comma_interval");
     } else if (key == "sync_offset") {
       if (!(fields >> sync_offset)) return fail("bad sync_offset");
+    } else if (key == "realign") {
+      // The realignment window only shapes the expected marks.
+      long low, high;
+      if (!(fields >> low >> high)) return fail("bad realign line");
     } else if (key == "crossings") {
       if (!(fields >> crossings) || crossings <= 0) return fail("bad crossings");
     } else if (key == "p") {

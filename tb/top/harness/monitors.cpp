@@ -83,6 +83,8 @@ bool Monitors::resolve_rams(std::string& error) {
     else if (name == "bank") {
       ram.kind = "map", ram.ram_class = 5;
       ram.unit = 3 * index_in(ram.path, "g_map") + index_in(ram.path, "g_bank");
+    } else if (name == "ecc_log") {
+      ram.kind = "ecc_log", ram.ram_class = 8;
     } else if (name == "buffer") {
       ram.kind = "framer", ram.ram_class = 7, ram.unit = index_in(ram.path, "g_link");
     } else {
@@ -116,6 +118,7 @@ extern "C" int kc_tb_register(const char* kind, const char* path) {
     monitors.ecc_monitored = true;
   }
   if (item.kind == "scrub") monitors.scrub_seen = true;
+  if (item.kind == "ram mem" && kctb::leaf(kctb::parent(item.path)) == "ecc_log") monitors.log_monitored = true;
   registered.push_back(item);
   return static_cast<int>(registered.size()) - 1;
 }
@@ -143,9 +146,12 @@ extern "C" void kc_tb_overflow(int id) {
   else ++monitors.overflows_tx;
 }
 
-extern "C" void kc_tb_lane_sample(int lane, int occupancy, int lag) {
+extern "C" void kc_tb_lane_sample(int lane, int occupancy, int lag, int now_lin) {
   uint64_t time = kctb::now();
-  if (monitors.sample_from == 0 || time < monitors.sample_from || lane < 0 || lane >= kctb::LANES) return;
+  if (lane < 0 || lane >= kctb::LANES) return;
+  monitors.read_pointer[lane] = (now_lin - 576 - lag) & 4095;
+  monitors.store_last[lane] = occupancy;
+  if (monitors.sample_from == 0 || time < monitors.sample_from) return;
   if (occupancy > monitors.store_max[lane]) {
     monitors.store_max[lane] = occupancy;
     monitors.store_max_time[lane] = time;
@@ -157,13 +163,37 @@ extern "C" void kc_tb_lane_sample(int lane, int occupancy, int lag) {
   }
 }
 
+// Scrub ticks and the bucket table, counted from crossing 0 on. The owner
+// serves a tick within the scrub deadline of 32 core cycles (16 crossings).
 extern "C" void kc_tb_scrub_tick(int address) {
   ++monitors.scrub_ticks;
   monitors.scrub_address = address;
+  monitors.scrub_tick_time = kctb::now();
+  if (monitors.sample_from == 0 || kctb::now() < monitors.sample_from) return;
+  for (int pointer : monitors.read_pointer) {
+    if (pointer < 0) continue;
+    int ahead = (address - pointer) & 1023;
+    if (ahead <= 16) ++monitors.readout_meetings;
+    if (ahead >= 1022) ++monitors.after_read;
+  }
+}
+
+extern "C" void kc_tb_insert(int, int lin) {
+  constexpr uint64_t DEADLINE = 32 * 12500000ULL;  // 32 core cycles, fs
+  if (monitors.scrub_address < 0 || monitors.sample_from == 0 || kctb::now() < monitors.sample_from) return;
+  if ((lin & 1023) == (monitors.scrub_address & 1023) && kctb::now() - monitors.scrub_tick_time <= DEADLINE)
+    ++monitors.insert_meetings;
 }
 
 extern "C" void kc_tb_ecc(int id, int record) {
   if (monitors.ecc_events.size() >= 100000) return;
   monitors.ecc_events.push_back({kctb::now(), registered[id].link, ((record >> 21) & 1) != 0, ((record >> 20) & 1) != 0,
                                  (record >> 16) & 0xF, (record >> 12) & 0xF, record & 0xFFF});
+}
+
+extern "C" void kc_tb_log_counts(int entries, int ram_class, int single_errors, int double_errors) {
+  monitors.log_entries = entries;
+  if (ram_class < 0 || ram_class >= 16) return;
+  monitors.single_count[ram_class] = single_errors;
+  monitors.double_count[ram_class] = double_errors;
 }

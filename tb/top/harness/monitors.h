@@ -52,12 +52,25 @@ struct Monitors {
   int lag_max[LANES] = {};
   uint64_t store_max_time[LANES] = {};
   uint64_t lag_max_time[LANES] = {};
+  int store_last[LANES] = {};
+  int read_pointer[LANES];  // now_lin - D - lag at the last sample, -1 before
   std::vector<RamArray> rams;
   bool scrub_seen = false;     // a scrub monitor is in the model
   long scrub_ticks = 0;
   int scrub_address = -1;      // at the last tick
   bool ecc_monitored = false;  // ECC event monitors are in the model
   std::vector<EccEvent> ecc_events;
+  bool log_monitored = false;  // a monitor of the ECC log is in the model
+  int log_entries = 0;
+  int single_count[16] = {}, double_count[16] = {};  // per RAM class, as the log counts them
+  uint64_t scrub_tick_time = 0;
+  long readout_meetings = 0;  // ticks whose bucket the readout reaches within the scrub deadline
+  long after_read = 0;        // ticks whose bucket the readout read one or two crossings before
+  long insert_meetings = 0;   // packets issued into the bucket at the scrub address within the deadline
+
+  Monitors() {
+    for (int& pointer : read_pointer) pointer = -1;
+  }
 
   // Finds every tagged RAM array in the model; false with a reason when one is missing.
   bool resolve_rams(std::string& error);

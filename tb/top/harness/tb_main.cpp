@@ -53,8 +53,13 @@ struct Options {
   int preroll_comma_every = 0;     // packets between commas in the pre-roll, 0 for none
   double wall_limit = 600.0;  // s
   double expect_rate = 0.0;   // M packets/s every receiver must pass on in the measuring window
+  bool expect_store_empty = false;
+  long expect_readout_meetings = 0;
+  long expect_insert_meetings = 0;
+  long expect_after_read = 0;
   int report_lines = 40;
   bool corrupt_expected = false;
+  bool loss_glitch = false;  // the clock pin glitches during a loss instead of holding low
   bool verbose = false;
 };
 
@@ -87,7 +92,12 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--preroll-comma-every")) options.preroll_comma_every = std::atoi(v);
     else if (const char* v = value("--report-lines")) options.report_lines = std::atoi(v);
     else if (const char* v = value("--expect-rate")) options.expect_rate = std::atof(v);
+    else if (const char* v = value("--expect-readout-meetings")) options.expect_readout_meetings = std::atol(v);
+    else if (const char* v = value("--expect-insert-meetings")) options.expect_insert_meetings = std::atol(v);
+    else if (const char* v = value("--expect-after-read")) options.expect_after_read = std::atol(v);
+    else if (argument == "--expect-store-empty") options.expect_store_empty = true;
     else if (argument == "--corrupt-expected") options.corrupt_expected = true;
+    else if (argument == "--loss-glitch") options.loss_glitch = true;
     else if (argument == "--verbose") options.verbose = true;
     else if (argument.rfind("+", 0) == 0) continue;  // simulator arguments
     else {
@@ -98,7 +108,7 @@ bool parse_options(int argc, char** argv, Options& options) {
   return !options.case_path.empty() && !options.frames_path.empty();
 }
 
-enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE };
+enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE, GLITCH_EDGE };
 
 struct Event {
   uint64_t time;
@@ -487,7 +497,17 @@ int main(int argc, char** argv) {
         case XING_EDGE: {
           long edge = event.index / 2;
           bool rising = (event.index % 2) == 0;
-          if (!edge_lost(edge)) top->xing_clk = rising ? 1 : 0;
+          if (!edge_lost(edge)) {
+            top->xing_clk = rising ? 1 : 0;
+          } else if (options.loss_glitch && rising) {
+            // Pulses of 1 to 6 ns at random points of about two crossings in three, so the
+            // divided clock and the PLL see edges far off the period.
+            if (unit(random) < 0.67) {
+              double start = now + unit(random) * 0.8 * Timeline::PERIOD;
+              schedule(start, GLITCH_EDGE, 1);
+              schedule(start + (1.0 + 5.0 * unit(random)) * 1e6, GLITCH_EDGE, 0);
+            }
+          }
           if (rising && zero_known && edge >= zero_edge) backdoor.crossing(edge - zero_edge, now);
           if (rising && zero_known) {
             unsigned up = root->kc_top__DOT__rx_up & 0xFFF;
@@ -525,6 +545,9 @@ int main(int argc, char** argv) {
           schedule_link(event.index);
           break;
         }
+        case GLITCH_EDGE:
+          top->xing_clk = event.index;
+          break;
         case COMMAND_EDGE:
           top->cmd_in = command_edges[event.index].second;
           if (++command_next < command_edges.size())
@@ -616,7 +639,7 @@ int main(int argc, char** argv) {
     std::printf("  ... %d more\n", checker.failures() - options.report_lines);
 
   // MEASURED FIGURES
-  bool bounds_exceeded = false, rate_short = false;
+  bool bounds_exceeded = false, rate_short = false, scrub_short = false;
   if (zero_known) {
     auto at = [&](uint64_t time) { return static_cast<long>(crossing_of(static_cast<double>(time))); };
     double seconds = (window_to - window_from) * Timeline::PERIOD * 1e-15;
@@ -649,6 +672,20 @@ int main(int argc, char** argv) {
                   LAG_ALLOWANCE, where(monitors.lag_max[lane], monitors.lag_max_time[lane]).c_str());
       if (monitors.store_max[lane] > STORE_BOUND || monitors.lag_max[lane] >= LAG_ALLOWANCE) bounds_exceeded = true;
     }
+    if (options.expect_store_empty) {
+      std::printf("%s: store entries in use at the end: %d %d %d %d\n", options.name.c_str(), monitors.store_last[0],
+                  monitors.store_last[1], monitors.store_last[2], monitors.store_last[3]);
+      for (int used : monitors.store_last) bounds_exceeded = bounds_exceeded || used != 0;
+    }
+    if (monitors.scrub_seen)
+      std::printf("%s: scrub ticks %ld, at the bucket under readout or up to 16 ahead %ld, one or two behind %ld, "
+                  "packets issued into the bucket at the scrub address within 32 cycles of its tick %ld\n",
+                  options.name.c_str(), monitors.scrub_ticks, monitors.readout_meetings, monitors.after_read,
+                  monitors.insert_meetings);
+    if (options.expect_readout_meetings || options.expect_insert_meetings || options.expect_after_read)
+      scrub_short = !monitors.scrub_seen || monitors.readout_meetings < options.expect_readout_meetings ||
+                    monitors.insert_meetings < options.expect_insert_meetings ||
+                    monitors.after_read < options.expect_after_read;
     long records = 0, framing = 0, commas = 0;
     double busy_min = 1e30, busy_max = 0.0, slots = (window_to - window_from) * 1.2;
     for (int k = 0; k < LINKS; ++k) {
@@ -687,7 +724,8 @@ int main(int argc, char** argv) {
   else if (checker.failures()) verdict = std::to_string(checker.failures()) + " mismatches";
   else if (collision_count) verdict = std::to_string(collision_count) + " bucket port collisions";
   else if (!backdoor_problems.empty()) verdict = std::to_string(backdoor_problems.size()) + " backdoor checks failed";
-  else if (bounds_exceeded) verdict = "store bound or lag allowance exceeded";
+  else if (bounds_exceeded) verdict = "store bound, lag allowance or store drain failed";
+  else if (scrub_short) verdict = monitors.scrub_seen ? "fewer scrub meetings than the case needs" : "no scrub monitor, the scrubber is not in the model";
   else if (rate_short) verdict = "input rate below " + std::to_string(options.expect_rate) + " M packets/s";
   bool passed = verdict.empty();
   std::printf("%s: %s%s%s\n", options.name.c_str(), passed ? "pass" : "FAIL", passed ? "" : " (",
