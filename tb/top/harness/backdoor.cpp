@@ -65,6 +65,7 @@ bool Backdoor::load(const std::string& path, std::string& error) {
 }
 
 bool Backdoor::expect(std::vector<Expected> expected[LANES], std::string& error) {
+  expected_ = expected;
   for (const BackdoorAction& action : actions_) {
     if (action.type != "bad") continue;
     bool found = false;
@@ -108,18 +109,19 @@ void Backdoor::crossing(long now, uint64_t time) {
         action.done = true;
         continue;
       }
-      int base = action.relative ? monitors.scrub_address : 0;
-      action.word = (base + action.address) % action.ram->depth;
-      action.before = action.ram->read(action.word);
-      action.planted = action.before;
-      for (int bit : action.bits) action.planted ^= uint64_t{1} << (bit % action.ram->width);
-      action.ram->write(action.word, action.planted);
-      action.planted_time = time;
+      plant(action, now, time);
       continue;
     }
 
     // WATCH
     if (!action.ram || now <= action.crossing) continue;
+    if (action.replant_at >= 0) {
+      if (now < action.replant_at) continue;
+      action.replant_at = -1;
+      int ahead = (action.word - monitors.scrub_address) & (action.ram->depth - 1);
+      plant(action, now, time, ahead >= 1 && ahead <= 8 ? action.word : -1);
+      continue;
+    }
     if (action.type == "live") {
       action.done = true;
       continue;
@@ -129,11 +131,38 @@ void Backdoor::crossing(long now, uint64_t time) {
       action.clean_at = now;
       action.done = true;
     } else if (value != action.planted && value != action.before && !action.overwritten) {
-      action.overwritten = true;
-      action.done = true;
+      if (action.relative && action.attempts < 8) {
+        action.replant_at = now + 24;
+      } else {
+        action.overwritten = true;
+        action.done = true;
+      }
     } else if (now >= action.crossing + action.within) {
       action.done = true;
     }
+  }
+}
+
+void Backdoor::plant(BackdoorAction& action, long now, uint64_t time, int word) {
+  int base = action.relative ? monitors.scrub_address : 0;
+  ++action.attempts;
+  action.crossing = now;
+  action.word = word >= 0 ? word : (base + action.address) % action.ram->depth;
+  action.before = action.ram->read(action.word);
+  action.planted = action.before;
+  for (int bit : action.bits) action.planted ^= uint64_t{1} << (bit % action.ram->width);
+  action.ram->write(action.word, action.planted);
+  action.planted_time = time;
+
+  // The next crossing that the readout takes from the bucket carries the bad mark.
+  int pointer = monitors.read_pointer[action.lane];
+  if (action.type == "double" && action.kind == "bucket" && pointer >= 0 && expected_) {
+    long read_crossing = now - ((now - pointer) & 4095);
+    action.bad_crossing = read_crossing + ((action.word - read_crossing) & 1023);
+    for (Expected& item : expected_[action.lane])
+      if (action.bad_crossing >= item.crossing && action.bad_crossing < item.crossing + FRAME_CROSSINGS &&
+          !item.whole_free())
+        item.bad_crossings.insert(action.bad_crossing);
   }
 }
 
@@ -146,6 +175,10 @@ std::vector<std::string> Backdoor::finish(long last_crossing) {
       report_.push_back(what + ": planted");
       continue;
     }
+    if (action.attempts > 1)
+      report_.push_back(what + ": planted " + std::to_string(action.attempts) + " times, the design rewrote the word before");
+    if (action.bad_crossing >= 0)
+      report_.push_back(what + ": bad mark expected on crossing " + std::to_string(action.bad_crossing));
     if (action.crossing + action.within > last_crossing) {
       problems.push_back(what + ": the run ends before its bound");
       continue;

@@ -24,6 +24,12 @@ namespace kctb {
 // be reported by a scrub event (scrub, double) within WITHIN crossings. A
 // live double error is planted in a word that a functional read finds first.
 // Crossing X of the lane must carry the bad mark, and its records are free.
+// The scrubber leaves a double error alone, so a double error in a bucket word
+// marks the crossing that the readout takes from that bucket next, which the
+// harness adds to the expected frames. A FIFO word that the design rewrites
+// before the scrubber reaches it holds live data for a while, so the flip is
+// planted again into the same word 24 crossings later, once it has been read,
+// or at the new scrub address if the scrubber has passed it, at most 8 times.
 struct BackdoorAction {
   std::string type;
   long crossing = 0;
@@ -42,6 +48,9 @@ struct BackdoorAction {
   uint64_t planted = 0;
   uint64_t planted_time = 0;
   long clean_at = -1;
+  long bad_crossing = -1;
+  int attempts = 0;
+  long replant_at = -1;
   bool overwritten = false;
   bool done = false;
 };
@@ -59,7 +68,10 @@ class Backdoor {
   const std::vector<std::string>& report() const { return report_; }
 
  private:
+  void plant(BackdoorAction& action, long now, uint64_t time, int word = -1);
+
   std::vector<BackdoorAction> actions_;
+  std::vector<Expected>* expected_ = nullptr;
   std::vector<std::string> problems_;
   std::vector<std::string> report_;
 };

@@ -12,7 +12,9 @@ We drive the pins as the board would see them:
 
 - The crossing clock runs at 40 MHz on a jitter-free timeline, with Gaussian jitter added to each
   edge. A run can ramp a frequency offset in over its length (`--clock-ppm`). A clock-loss event of
-  the case holds the pin low, while the timeline and the case's crossing count keep running.
+  the case holds the pin low, while the timeline and the case's crossing count keep running. With
+  `--loss-glitch` the pin instead carries pulses of 1 to 6 ns at random points of about two
+  crossings in three during the loss.
 - Each input link sends 12 bits per crossing on the grid of the core's crossings. Its bit clock has
   its own phase: a fixed offset, a slow sinusoidal wander (`--drift-ui`, `--drift-crossings`), edge
   jitter (`--link-jitter-ps`) and, for link 0, an optional frequency offset (`--link-ppm`).
@@ -78,6 +80,68 @@ arrived (`--due-margin` sets the 120 crossings beyond the readout delay and one 
 A run passes when it reaches the end of the case, compares at least one frame and finds no
 mismatch. It fails on a wall-clock limit of 600 s.
 
+## Monitors
+
+Bound monitors (`kc_tb_monitors.sv`, `kc_tb_scrub_monitors.sv`) report to the harness through DPI:
+
+| Monitor | Bound to | What the harness does with it |
+|---|---|---|
+| link | `kc_link_rx` | counts the packets each receiver passes on, lists code, CRC and range errors and realignments with their crossing |
+| FIFO | `kc_async_fifo` | counts refused writes of the receive FIFOs (lost packets) and of the transmit FIFOs (the lane holds the symbol) |
+| lane | `kc_lane` | largest store occupancy and readout lag from crossing 0 on, the read pointer, the packets issued to the sorter |
+| bucket | `kc_sorter` | accesses of one bucket address from both ports in one cycle |
+| RAM tag | every block RAM module | names the array to the backdoor |
+| scrub | `kc_scrub_sched` | scrub ticks and addresses |
+| ECC | `kc_sorter`, `kc_tagger`, `kc_framer` | every ECC event record (`ecc_valid`, `ecc_event`) |
+| log | `kc_ecc_log` | entries waiting and the per-class counts, and the log array for the backdoor |
+
+The scrub, ECC and log monitors are bound only where the units have those ports, which `mk/tb.mk`
+finds in the sources and passes as macros. Every run prints the input rate of each receiver, the
+store and lag maxima of each lane, and the use of the output links, measured from crossing
+`first SYNC + 1,120` to `crossings - 64` as in the reference model's statistics. The output use is
+counted from the decoded lines: record bytes, framing (SOF, header, counts, escapes, marks, CRC,
+EOF) and K28.5. A run fails when a lane's store exceeds the store bound (738 entries) or its lag
+reaches the lag allowance (432 crossings), both as the specification derives them.
+
+Options of a run that check more: `--expect-rate=R` (every receiver passes at least R M packets/s),
+`--expect-store-empty` (every lane's store is empty at the end), and `--expect-readout-meetings`,
+`--expect-after-read` and `--expect-insert-meetings` (the smallest number of scrub ticks whose
+bucket the readout reaches within the 32-cycle scrub deadline, that the readout read one or two
+crossings before, and of packets issued into the scrubbed bucket within the deadline). These count
+at crossing granularity: the cycle in which a scrub slot meets the readout or an insert can't be
+chosen from the pins.
+
+## Backdoor bit flips
+
+A case can come with a file of the same name ending in `.backdoor`, which the runner passes on. Its
+lines plant bit flips into block RAM words through the public arrays of the model
+(`kc_tb_top.vlt`) and say what the design must do:
+
+| Line | Meaning |
+|---|---|
+| `single T KIND LANE UNIT ADDR BIT WITHIN` | at crossing T invert one bit. The word must read back as before the flip within WITHIN crossings, a scrub ECC event must name it, and the log must hold its entry with a nonzero single count of its class |
+| `double T KIND LANE UNIT ADDR BIT BIT WITHIN` | as `single` with two bits: the scrub event, the log entry and the double count, and the word is left alone |
+| `live T KIND LANE UNIT ADDR BIT BIT` | two bits in a word that a functional read finds first |
+| `bad LANE X` | crossing X of the lane must carry the bad mark, and its records are not compared |
+
+ADDR is a word address, or `+K` for K words past the scrub address of the last tick. A double error
+that the scrubber finds in a bucket word marks the crossing that the readout takes from that bucket
+next, and the harness adds that crossing to the expected bad marks. A FIFO word that the design
+writes before the scrubber reaches it holds live data, so the flip is planted again into the same
+word 24 crossings later or, if the scrubber has passed it, at the new scrub address.
+
+| KIND | RAM | Class | UNIT |
+|---|---|---|---|
+| `payload`, `next`, `free` | store payload, next pointer, free list | 0, 1, 2 | 0 |
+| `bucket` | bucket table | 3 | 0 |
+| `input_fifo` | tagger input FIFO | 4 | 0 |
+| `map` | tagger map bank | 5 | 3 x map + bank |
+| `probe`, `clear` | probe buffer, clear lists | 6 | 0, 1 |
+| `framer` | framer buffer | 7 | output link of the lane |
+
+The ECC log is read from its array, because the host port that pops it is not built: nothing pops
+the log, so it holds the first 512 entries from word 0.
+
 ## Primitive models
 
 | Primitive | Behaviour modelled |
@@ -109,7 +173,8 @@ fails on the three delay measurements.
 | `make tb-top-coverage` | every case on a model built with `--coverage-line`, then the line coverage of `rtl/` |
 | `make tb-top-loopback` | the checker alone: expected frames serialized as the design would send them must pass, and a changed record, a flipped line bit and a missing frame must each fail |
 | `make tb-prim` | the primitive models alone |
-| `make tb-top-cases-check` | the directed cases of `tests/cases/top` are exactly what `tests/gen/top_cases.py` writes |
+| `make tb-top-cases-check` | the directed cases of `tests/cases/top` and their backdoor files are exactly what `tests/gen/top_cases.py` writes |
+| `make tb-top-full` | the full-length cases of `tests/gen/kcgen.py --length full` listed in `tb/top/full_cases.txt`, outside CI |
 
 `make test` runs `tb-prim`, `tb-top-loopback`, `tb-top-cases-check`, `tb-top` and
 `tb-top-selftest`. A clean `make tb-top` takes about 4 minutes on three cores, of which the
@@ -150,9 +215,62 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_m5_bucket_reuse` | sorter model case M5: the largest crossing and a full list queue hold the readout back by about 330 crossings, and packets 12 crossings in the future use the buckets read last about 110 crossings after their read |
 | `tb_drifting_clocks` | `tb_short_frames` with a 60 ppm crossing-clock ramp, 0.4 UI link wander and more jitter |
 | `tb_link_frequency_offset` | `tb_short_frames` with link 0 at +20 ppm |
+| `tb_m1_scrub_meets_readout` | sorter model case M1: lists of two records in every third crossing for 32,000 crossings, so the scrub address passes the readout pointer about 30 times per lane |
+| `tb_m4_scrub_after_read` | sorter model case M4: one record in six crossings of ten for 32,000 crossings, scrub ticks one or two buckets behind the readout, and the buckets used again one window later |
+| `tb_m6_scrub_write_back` | sorter model case M6: packets at the lane's full rate into the crossing of the bucket at the scrub address, whenever that crossing is in the latency range |
+| `tb_scrub_single` | a single error in a word of every RAM kind, two words past the scrub address, each read back clean within 400 crossings, with its scrub event, log entry and count |
+| `tb_scrub_double` | a double error in an idle word of every RAM kind with its scrub event, log entry and count, and one in the bucket of a live crossing of lane 0, which carries the bad mark |
+| `tb_clock_stop` | crossing clock stopped for 300 crossings in mid-traffic, a sync 300 crossings after it returns, link 7 dead from 100 crossings into the loss, recovery sync after the realignment window |
+| `tb_clock_sync_in_loss` | crossing clock stopped for 400 crossings across a sync, link 2 dead while the links realign, recovery sync after the window |
+| `tb_clock_glitch`, `tb_clock_glitch_sync_in_loss` | the two cases above with a glitching clock pin during the loss (`--loss-glitch`) |
 
 The sorter model cases can't force the cycles of the Murphi traces from the pins. M2 and M3 sweep
 the arrival around the slot or crossing that matters. M5 needs a readout lag of 431 crossings to
 bring the next use within three cycles of the read, and legal input and the smallest comma interval
-give at most about 346, so the case comes as close as that allows. M1, M4 and M6 need the scrubber
-and wait for it in the known failures.
+give at most about 346, so the case comes as close as that allows. M1, M4 and M6 rest on the scrub
+slot of the bucket table. The scrub address moves one bucket per 32 crossings and the readout one
+per crossing, so they meet about every 1,057 crossings, and M1 and M4 run long enough for about 30
+meetings per lane. Which cycle of the meeting a scrub slot takes can't be chosen. M6 places its
+packets by the scrub address the case expects: the core leaves its start-up reset 8,192 crossings
+before crossing 0, so the address at crossing `t` is `256 + t / 32`. The harness counts the packets
+that met a scrub slot of their bucket, and the run fails below 100.
+
+The scrub cases place their flips two words past the scrub address, so the scrubber reaches them
+within three ticks (about 100 crossings) instead of a full pass. Lane 0 alone carries traffic in
+`tb_scrub_double`, so that the double errors of the other lanes sit in words that no functional
+read finds before the scrubber. The clock-loss cases give the realignment window as 7,000 to
+10,000 crossings (`realign`), because a receiver of this testbench aligns about 8,000 crossings
+after its line returns.
+
+## Full-length runs
+
+`make tb-top-full` writes the full-length cases (20 orbits, 71,280 crossings) with
+`tests/gen/kcgen.py --length full` and runs the list of `tb/top/full_cases.txt` with a wall-clock
+limit of one hour per run. Each run takes 60 to 80 s. The figures below are from
+`make tb-top-full TB_JOBS=2` on the RTL of commit 5745cf1, which this branch does not change.
+
+| Run | Input per receiver, M packets/s | Store max, entries (bound 738) | Lag max, crossings (allowance 432) | Records / framing / K28.5, % of link slots | Result |
+|---|---|---|---|---|---|
+| `full_input_full` | 9.5977 to 9.6000 | 261 to 268 | 0 | 60.00 / 27.78 / 12.22 | fail, guard probe |
+| `full_input_still_full` | 9.6000 on all 12 | 261 to 268 | 0 | 60.00 / 27.78 / 12.22 | pass |
+| `largest_crossing_full` | 9.5977 to 9.6000 | 412 | 227 to 236 | 59.47 / 27.63 / 12.83 | fail, guard probe |
+| `largest_crossing_still_full` | 9.6000 on all 12 | 412 | 227 to 236 | 59.47 / 27.63 / 12.83 | pass |
+| `large_then_small_full` | 9.5977 to 9.6000 | 415 | 0 | 59.15 / 27.74 / 12.75 | fail, guard probe |
+| `large_then_small_still_full` | 9.6000 on all 12 | 415 | 0 | 59.15 / 27.74 / 12.75 | pass |
+
+The input rate is counted over crossings 1,420 to 71,216, with no receive FIFO overflow in these
+runs. The reference model gives for the same cases a store maximum of 266, 410 and 414, a lag
+maximum of 0, 231 and 0, and per lane records in 60.0, 59.4 to 59.9 and 59.5 % of the slots with
+framing in 27.8, 27.6 to 27.7 and 27.8 %. Every link was busy 86 to 89 % of its slots at full input, so the
+framing fits in the 40 % that the records leave, with commas at the default interval of 256.
+
+Every run under the default conditions fails in the same way. About 1.09 ms after the links
+align (2^17 link-rx cycles, crossing 43,400 to 43,500) the receivers run their first guard probe.
+Under the default phase wander of 0.25 UI over about 4,000 crossings, the probe of link 5 meets
+errors half-way to the eye edge, and that link loses 4 to 6 packets (code and CRC errors in the
+receiver counts), which the reference model does not expect. The `_still_` runs drop the wander
+(`--drift-ui=0`), and the probe then finds no error and the output is bit-exact. This is a
+receiver fault that only full-length runs reach, and it is listed in `known_failures.txt`.
+`reset_link_rx_full` fails the same way on link 1 after the links align again, and
+`clock_loss_full` also waits for the lane restart rule. `reset_link_rx_full` counts 12 receive
+FIFO overflows around its link-rx reset, without a mismatch there.
