@@ -226,9 +226,19 @@ not measured).
    * - ``tb_link_frequency_offset``
      - link at +20 ppm
      - known failure, beyond the tracking rate
+   * - ``full_input_full`` and the other full-length runs
+     - up to 0.25 UI wander with a period of 2,800 to 5,200 crossings, the default
+     - known failure, the first guard probe loses 4 to 6 packets of one link
+   * - ``full_input_still_full`` and two more
+     - none
+     - passes
 
-A top-level run is shorter than 1.09 ms, so the guard probe never runs in it and drift tracking is
-not tested at the top level.
+The CI cases are shorter than 1.09 ms, so the guard probe never runs in them. The full-length runs
+(``make tb-top-full``, 1.99 ms) reach the first probe at about crossing 43,500. Under the default
+wander the probe of one link meets errors half-way to the eye edge and that link loses 4 to 6
+packets, counted as code and CRC errors, although the wander stays inside the eye, which the
+section above says needs no probe. The probe as built therefore loses packets at a rate the
+reference model does not allow, and this is listed as a known failure of the full-length runs.
 
 A tap that passes costs about 176 link cycles and a failing tap at most 1,039, so a clean link is
 aligned within about 136,000 link cycles (1.13 ms) in the worst case. The link loopback unit test
@@ -1742,7 +1752,7 @@ it tests. The scrubber, the host port, the clock-loss divider monitor, the lane 
 golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
 part of T6) wait for them. The results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
+The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 17
 known failures, each listed with its reason:
 
 .. list-table::
@@ -1756,8 +1766,19 @@ known failures, each listed with its reason:
      - lane restart rule not built
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
-   * - ``tb_m1_scrub_meets_readout``, ``tb_m4_scrub_after_read``, ``tb_m6_scrub_write_back``
-     - scrubber not built
+   * - ``tb_m1_scrub_meets_readout``, ``tb_m4_scrub_after_read``, ``tb_m6_scrub_write_back``,
+       ``tb_scrub_single``, ``tb_scrub_double``
+     - scrubber and ECC event ports not built
+   * - ``tb_clock_stop``, ``tb_clock_glitch``, ``tb_clock_sync_in_loss``,
+       ``tb_clock_glitch_sync_in_loss``
+     - clock-loss monitor and lane restart rule not built
+
+The full-length runs (``make tb-top-full``, outside CI) are T5 and the full-rate figures. Under the
+default link wander every one of them is a known failure, because the first guard probe of the
+receivers loses packets (see the link receivers). Without the wander, ``full_input``,
+``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M packets/s on every link, with a
+store of at most 415 entries, a lag of at most 236 crossings, and the records in 59.2 to 60.0 % of
+the output symbol slots. The testbench notes give the table and the run.
 
 Line coverage (``make tb-top-coverage``) is 97.6 %, 1,346 of 1,379 RTL lines over 39 runs, on the
 release RTL.

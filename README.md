@@ -104,11 +104,13 @@ Not built:
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_core_reset, reset_core, reset_counter, clock_loss, tb_recovery_sync, reset_link_tx: the lane restart rule is not built, so crossings lost at a reset are missing instead of sent empty and marked bad.
 - tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none.
-- tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back: the Murphi counterexamples that need the scrubber.
+- tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back, tb_scrub_single, tb_scrub_double: the scrubber and the ECC event ports are not built.
+- tb_clock_stop, tb_clock_glitch, tb_clock_sync_in_loss, tb_clock_glitch_sync_in_loss: the crossing-clock loss monitor and the lane restart rule are not built. The reference model also applies a SYNC that falls inside a clock loss.
+- Every full-length run under the default link wander (`make tb-top-full`): the first guard probe of the receivers, about 1.09 ms after alignment, loses 4 to 6 packets of one link. The same cases without wander pass (`tb/top/README.md`, Full-length runs).
 
 Not run:
 - Fault injection on the synthesized netlist.
-- The receiver's drift tracking at top level (its guard probe runs every 1.09 ms, longer than any testbench case).
+- The receiver's drift tracking at top level in CI (its guard probe runs every 1.09 ms, longer than any CI case). Only the full-length runs reach it.
 - Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
