@@ -35,8 +35,6 @@ constexpr long ALIGN_STEP = 4096;        // crossings between edges where now_li
 constexpr long ALIGN_HOLD = 16;          // crossings every link_up must hold before crossing 0 is fixed
 constexpr long ALIGN_DECIDE = 64;        // crossings ahead of crossing 0 at which it is fixed
 constexpr long PREROLL_FRAMES = READOUT_DELAY + 5 * FRAME_CROSSINGS;  // frames ending earlier hold pre-roll crossings
-constexpr int STORE_BOUND = 738;     // specification, section Store bound
-constexpr int LAG_ALLOWANCE = 432;   // specification, section Sort window
 constexpr long LATENCY_MAX = 480;
 constexpr long WINDOW_TAIL = 64;
 
@@ -53,6 +51,8 @@ struct Options {
   int preroll_comma_every = 0;     // packets between commas in the pre-roll, 0 for none
   double wall_limit = 600.0;  // s
   double expect_rate = 0.0;   // M packets/s every receiver must pass on in the measuring window
+  int store_bound = 738;      // specification, section Store bound
+  int lag_allowance = 432;    // specification, section Sort window
   bool expect_store_empty = false;
   long expect_readout_meetings = 0;
   long expect_insert_meetings = 0;
@@ -92,6 +92,8 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--preroll-comma-every")) options.preroll_comma_every = std::atoi(v);
     else if (const char* v = value("--report-lines")) options.report_lines = std::atoi(v);
     else if (const char* v = value("--expect-rate")) options.expect_rate = std::atof(v);
+    else if (const char* v = value("--store-bound")) options.store_bound = std::atoi(v);
+    else if (const char* v = value("--lag-allowance")) options.lag_allowance = std::atoi(v);
     else if (const char* v = value("--expect-readout-meetings")) options.expect_readout_meetings = std::atol(v);
     else if (const char* v = value("--expect-insert-meetings")) options.expect_insert_meetings = std::atol(v);
     else if (const char* v = value("--expect-after-read")) options.expect_after_read = std::atol(v);
@@ -651,8 +653,8 @@ int main(int argc, char** argv) {
       rate_min = std::min(rate_min, rate);
       rate_max = std::max(rate_max, rate);
     }
-    // One packet more or less at either end of the window is 0.01 % of a full-length run.
-    rate_short = rate_min < options.expect_rate * (1.0 - 1e-3);
+    // A packet more or less at either end of the window is all the rate may lose.
+    rate_short = rate_min < options.expect_rate - 2.0 / seconds * 1e-6;
     std::printf("%s: input crossings %.0f to %.0f: %.4f to %.4f M packets/s per link from the receivers, "
                 "receive FIFO overflows %ld, transmit FIFO writes held by ready %ld\n",
                 options.name.c_str(), window_from, window_to, rate_min, rate_max, monitors.overflows_rx,
@@ -667,10 +669,11 @@ int main(int argc, char** argv) {
         return value ? " at crossing " + std::to_string(at(time)) : std::string();
       };
       std::printf("%s: lane %d store max %d (bound %d)%s, lag max %d (allowance %d)%s\n", options.name.c_str(), lane,
-                  monitors.store_max[lane], STORE_BOUND,
+                  monitors.store_max[lane], options.store_bound,
                   where(monitors.store_max[lane], monitors.store_max_time[lane]).c_str(), monitors.lag_max[lane],
-                  LAG_ALLOWANCE, where(monitors.lag_max[lane], monitors.lag_max_time[lane]).c_str());
-      if (monitors.store_max[lane] > STORE_BOUND || monitors.lag_max[lane] >= LAG_ALLOWANCE) bounds_exceeded = true;
+                  options.lag_allowance, where(monitors.lag_max[lane], monitors.lag_max_time[lane]).c_str());
+      if (monitors.store_max[lane] > options.store_bound || monitors.lag_max[lane] >= options.lag_allowance)
+        bounds_exceeded = true;
     }
     if (options.expect_store_empty) {
       std::printf("%s: store entries in use at the end: %d %d %d %d\n", options.name.c_str(), monitors.store_last[0],

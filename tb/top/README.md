@@ -101,15 +101,28 @@ store and lag maxima of each lane, and the use of the output links, measured fro
 `first SYNC + 1,120` to `crossings - 64` as in the reference model's statistics. The output use is
 counted from the decoded lines: record bytes, framing (SOF, header, counts, escapes, marks, CRC,
 EOF) and K28.5. A run fails when a lane's store exceeds the store bound (738 entries) or its lag
-reaches the lag allowance (432 crossings), both as the specification derives them.
+reaches the lag allowance (432 crossings), both as the specification derives them
+(`--store-bound` and `--lag-allowance` change them to show that the check can fail).
 
-Options of a run that check more: `--expect-rate=R` (every receiver passes at least R M packets/s),
+Options of a run that check more: `--expect-rate=R` (every receiver passes at least R M packets/s,
+less one packet at either end of the window),
 `--expect-store-empty` (every lane's store is empty at the end), and `--expect-readout-meetings`,
 `--expect-after-read` and `--expect-insert-meetings` (the smallest number of scrub ticks whose
 bucket the readout reaches within the 32-cycle scrub deadline, that the readout read one or two
 crossings before, and of packets issued into the scrubbed bucket within the deadline). These count
 at crossing granularity: the cycle in which a scrub slot meets the readout or an insert can't be
 chosen from the pins.
+
+Each of these checks was run once on an input that must fail it, with the default model and the
+harness of this release:
+
+| Run | Result |
+|---|---|
+| `tb_r5_largest_lag` with `--store-bound=300 --lag-allowance=200` | FAIL, lane 0 store max 352 |
+| `tb_short_frames` with `--expect-rate=9.6` | FAIL, 0.31 to 0.63 M packets/s |
+| `tb_short_frames` cut 1,000 crossings early (`--extra-crossings=-1000 --due-margin=100000`) with `--expect-store-empty` | FAIL, 159 to 188 entries left |
+| `tb_short_frames` with the backdoor lines `bad 0 1030` and `single 1500 payload 0 0 300 5 400`, no scrubber in the model | FAIL, no bad mark on crossing 1030, payload word 300 still in error 400 crossings later |
+| `tb_m1_scrub_meets_readout`, no scrubber in the model | FAIL, no scrub monitor |
 
 ## Backdoor bit flips
 
@@ -247,7 +260,8 @@ after its line returns.
 `make tb-top-full` writes the full-length cases (20 orbits, 71,280 crossings) with
 `tests/gen/kcgen.py --length full` and runs the list of `tb/top/full_cases.txt` with a wall-clock
 limit of one hour per run. Each run takes 60 to 80 s. The figures below are from
-`make tb-top-full TB_JOBS=2` on the RTL of commit 5745cf1, which this branch does not change.
+`make tb-top-full TB_JOBS=3` at commit 967fed9, on the RTL of commit 5745cf1. An earlier run with
+two jobs gave the same figures.
 
 | Run | Input per receiver, M packets/s | Store max, entries (bound 738) | Lag max, crossings (allowance 432) | Records / framing / K28.5, % of link slots | Result |
 |---|---|---|---|---|---|
