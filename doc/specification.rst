@@ -1780,8 +1780,8 @@ receivers loses packets (see the link receivers). Without the wander, ``full_inp
 store of at most 415 entries, a lag of at most 236 crossings, and the records in 59.2 to 60.0 % of
 the output symbol slots. The testbench notes give the table and the run.
 
-Line coverage (``make tb-top-coverage``) is 97.6 %, 1,346 of 1,379 RTL lines over 39 runs, on the
-release RTL.
+Line coverage (``make tb-top-coverage``) is 97.8 %, 1,355 of 1,385 RTL lines over 48 runs, on the
+release RTL with the testbench of commit 1adac74.
 
 .. list-table::
    :header-rows: 1

@@ -75,8 +75,9 @@ full place-and-route records are in `runs/`.
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
 | Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
-| Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
+| Top-level testbench against the model | 31 passed, 0 failed, 17 known failures | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; under the default wander every run loses 4 to 6 packets of one link at the first receiver guard probe (known failure) | `make tb-top-full`, `tb/top/README.md` |
+| Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |

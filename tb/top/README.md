@@ -190,8 +190,9 @@ fails on the three delay measurements.
 | `make tb-top-full` | the full-length cases of `tests/gen/kcgen.py --length full` listed in `tb/top/full_cases.txt`, outside CI |
 
 `make test` runs `tb-prim`, `tb-top-loopback`, `tb-top-cases-check`, `tb-top` and
-`tb-top-selftest`. A clean `make tb-top` takes about 4 minutes on three cores, of which the
-three models take about 2.5.
+`tb-top-selftest`. A clean `make tb-top` takes about 8 minutes on three cores, of which the
+three models take about 3. The runs took 5 minutes at commit 1adac74, the longest being
+`tb_m1_scrub_meets_readout` and `tb_m4_scrub_after_read` at about 40 s each.
 
 `tb/top/cases.txt` adds runs of a case under other conditions, and `tb/top/known_failures.txt`
 lists cases that fail on the design as it stands, each with a reason line. A listed case that fails
@@ -260,8 +261,8 @@ after its line returns.
 `make tb-top-full` writes the full-length cases (20 orbits, 71,280 crossings) with
 `tests/gen/kcgen.py --length full` and runs the list of `tb/top/full_cases.txt` with a wall-clock
 limit of one hour per run. Each run takes 60 to 80 s. The figures below are from
-`make tb-top-full TB_JOBS=3` at commit 967fed9, on the RTL of commit 5745cf1. An earlier run with
-two jobs gave the same figures.
+`make tb-top-full TB_JOBS=3` on the tree of commit 1adac74, with the RTL of commit 5745cf1. An
+earlier run with two jobs gave the same figures.
 
 | Run | Input per receiver, M packets/s | Store max, entries (bound 738) | Lag max, crossings (allowance 432) | Records / framing / K28.5, % of link slots | Result |
 |---|---|---|---|---|---|
