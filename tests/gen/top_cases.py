@@ -385,7 +385,7 @@ def scrub_single():
 # one in the bucket of a live crossing, which the readout marks bad. Lane 0
 # alone carries traffic, so the idle words of the other lanes hold no crossing.
 def scrub_double():
-    case = Case("tb_scrub_double", "double errors in a word of every RAM kind and in the bucket of a live crossing", 41)
+    case = Case("tb_scrub_double", "double errors in a word of every RAM kind and in the bucket, payload and next pointer of live crossings", 41)
     start = DATA_START + 600
     for index, (kind, lane, unit, bit) in enumerate(RAM_KINDS):
         lane = 1 + index % 3
@@ -396,9 +396,16 @@ def scrub_double():
     for link in lane_links(0):
         case.traffic(link, DATA_START, last, rate=LINK_RATE / 4, latency=(20, 200))
         case.packet(link, live, 100)
-    # The list of the live crossing is complete 300 crossings on and read at 576.
-    case.backdoor.append(f"live {live + 300} bucket 0 0 {live % BUCKETS} 0 17")
-    case.backdoor.append(f"bad 0 {live}")
+    # The lists of the live crossings are complete 300 crossings on and read at 576: the bucket
+    # word, the payload of the head entry, and the next pointer of the head entry.
+    for offset, kind in ((0, "bucket"), (10, "payload"), (20, "next")):
+        crossing = live + offset
+        if offset:
+            for link in lane_links(0):
+                case.packet(link, crossing, 100)
+        address = crossing % BUCKETS if kind == "bucket" else f"head:{crossing}"
+        case.backdoor.append(f"live {crossing + 300} {kind} 0 0 {address} 0 17")
+        case.backdoor.append(f"bad 0 {crossing}")
     case.write(end_of(last + 200))
 
 

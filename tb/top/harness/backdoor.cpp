@@ -46,7 +46,8 @@ bool Backdoor::load(const std::string& path, std::string& error) {
       if (!(fields >> action.crossing >> action.kind >> action.lane >> action.unit >> address))
         return fail("T KIND LANE UNIT ADDR expected");
       action.relative = address[0] == '+';
-      action.address = std::stoi(action.relative ? address.substr(1) : address);
+      if (address.rfind("head:", 0) == 0) action.head_of = std::stol(address.substr(5));
+      else action.address = std::stoi(action.relative ? address.substr(1) : address);
       int count = action.type == "single" ? 1 : 2;
       for (int i = 0; i < count; ++i) {
         int bit;
@@ -108,6 +109,19 @@ void Backdoor::crossing(long now, uint64_t time) {
         action.ram = nullptr;
         action.done = true;
         continue;
+      }
+      if (action.head_of >= 0) {
+        // Bucket word {check, bad, valid, tag, tail, head} with a 12-bit head.
+        RamArray* bucket = monitors.find_ram("bucket", action.lane, 0);
+        uint64_t word = bucket ? bucket->read(static_cast<int>(action.head_of % 1024)) : 0;
+        if (!bucket || !((word >> 26) & 1) || ((word >> 24) & 3) != static_cast<uint64_t>((action.head_of >> 10) & 3)) {
+          problems_.push_back(describe(action) + ": the bucket of crossing " + std::to_string(action.head_of) +
+                              " holds no list of it");
+          action.ram = nullptr;
+          action.done = true;
+          continue;
+        }
+        action.address = static_cast<int>(word & 0xFFF);
       }
       plant(action, now, time);
       continue;

@@ -18,7 +18,8 @@ namespace kctb {
 //   bad LANE X
 //
 // At crossing T, the bits of word ADDR are inverted (ADDR is a word address,
-// or +K for K words past the scrub address of the last tick). A single error
+// +K for K words past the scrub address of the last tick, or head:X for the
+// store entry at the head of the list of crossing X in the lane's bucket table). A single error
 // must read back as the word before the flip within WITHIN crossings, and a
 // scrub event (scrub, single) must name the word by then. A double error must
 // be reported by a scrub event (scrub, double) within WITHIN crossings. A
@@ -38,6 +39,7 @@ struct BackdoorAction {
   int unit = 0;
   bool relative = false;
   int address = 0;
+  long head_of = -1;
   std::vector<int> bits;
   long within = 0;
 

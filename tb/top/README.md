@@ -137,7 +137,8 @@ lines plant bit flips into block RAM words through the public arrays of the mode
 | `live T KIND LANE UNIT ADDR BIT BIT` | two bits in a word that a functional read finds first |
 | `bad LANE X` | crossing X of the lane must carry the bad mark, and its records are not compared |
 
-ADDR is a word address, or `+K` for K words past the scrub address of the last tick. A double error
+ADDR is a word address, `+K` for K words past the scrub address of the last tick, or `head:X` for
+the store entry at the head of the list of crossing X, read from the lane's bucket word. A double error
 that the scrubber finds in a bucket word marks the crossing that the readout takes from that bucket
 next, and the harness adds that crossing to the expected bad marks. A FIFO word that the design
 writes before the scrubber reaches it holds live data, so the flip is planted again into the same
@@ -233,7 +234,7 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_m4_scrub_after_read` | sorter model case M4: one record in six crossings of ten for 32,000 crossings, scrub ticks one or two buckets behind the readout, and the buckets used again one window later |
 | `tb_m6_scrub_write_back` | sorter model case M6: packets at the lane's full rate into the crossing of the bucket at the scrub address, whenever that crossing is in the latency range |
 | `tb_scrub_single` | a single error in a word of every RAM kind, two words past the scrub address, each read back clean within 400 crossings, with its scrub event, log entry and count |
-| `tb_scrub_double` | a double error in an idle word of every RAM kind with its scrub event, log entry and count, and one in the bucket of a live crossing of lane 0, which carries the bad mark |
+| `tb_scrub_double` | a double error in an idle word of every RAM kind with its scrub event, log entry and count, and in the bucket word, the head payload and the head next pointer of three live crossings of lane 0, which carry the bad mark |
 | `tb_clock_stop` | crossing clock stopped for 300 crossings in mid-traffic, a sync 300 crossings after it returns, link 7 dead from 100 crossings into the loss, recovery sync after the realignment window |
 | `tb_clock_sync_in_loss` | crossing clock stopped for 400 crossings across a sync, link 2 dead while the links realign, recovery sync after the window |
 | `tb_clock_glitch`, `tb_clock_glitch_sync_in_loss` | the two cases above with a glitching clock pin during the loss (`--loss-glitch`) |
