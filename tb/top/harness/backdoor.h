@@ -9,28 +9,11 @@
 
 namespace kctb {
 
-// Bit flips planted in block RAM words by backdoor, and what the design must
-// do about them. One action per line of a backdoor file:
-//
-//   single T KIND LANE UNIT ADDR BIT WITHIN
-//   double T KIND LANE UNIT ADDR BIT BIT WITHIN
-//   live T KIND LANE UNIT ADDR BIT BIT
-//   bad LANE X
-//
-// At crossing T, the bits of word ADDR are inverted (ADDR is a word address,
-// +K for K words past the scrub address of the last tick, or head:X for the
-// store entry at the head of the list of crossing X in the lane's bucket table). A single error
-// must read back as the word before the flip within WITHIN crossings, and a
-// scrub event (scrub, single) must name the word by then. A double error must
-// be reported by a scrub event (scrub, double) within WITHIN crossings. A
-// live double error is planted in a word that a functional read finds first.
-// Crossing X of the lane must carry the bad mark, and its records are free.
-// The scrubber leaves a double error alone, so a double error in a bucket word
-// marks the crossing that the readout takes from that bucket next, which the
-// harness adds to the expected frames. A FIFO word that the design rewrites
-// before the scrubber reaches it holds live data for a while, so the flip is
-// planted again into the same word 24 crossings later, once it has been read,
-// or at the new scrub address if the scrubber has passed it, at most 8 times.
+// Bit flips planted in block RAM words by backdoor, one action per line of a
+// backdoor file: single, double, live or bad.
+// A double error that the scrubber leaves in a bucket word marks the crossing
+// that the readout takes from that bucket next. A FIFO word that the design
+// rewrites before the scrubber reaches it is planted again 24 crossings later.
 struct BackdoorAction {
   std::string type;
   long crossing = 0;
