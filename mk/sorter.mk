@@ -2,7 +2,7 @@ SORTER_COMMON := rtl/common/kc_pkg.sv rtl/common/kc_secded_enc.sv rtl/common/kc_
   rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv
 SORTER_RTL := $(SORTER_COMMON) rtl/lane/kc_sorter_pkg.sv rtl/lane/kc_sorter_ram.sv \
   rtl/lane/kc_sorter_bucket_ram.sv rtl/lane/kc_sorter_insert.sv rtl/lane/kc_sorter_readout.sv \
-  rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv \
+  rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv \
   rtl/lane/kc_sorter.sv
 MERGE_RTL := $(SORTER_COMMON) rtl/lane/kc_merge.sv
 SORTER_WAIVERS := rtl/common/kc_waivers.vlt

@@ -17,9 +17,9 @@ UNIT_SRC_test_crc7 := rtl/common/kc_pkg.sv rtl/link/kc_crc7.sv
 UNIT_SRC_test_8b10b := rtl/link/kc_8b10b_pkg.sv rtl/link/kc_8b10b_enc.sv rtl/link/kc_8b10b_dec.sv
 UNIT_SRC_test_link_loopback := $(UNIT_TMR) rtl/link/kc_8b10b_pkg.sv rtl/link/kc_crc7.sv \
   rtl/link/kc_link_tx.sv rtl/link/kc_link_rx.sv
-UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/lane/kc_sorter_pkg.sv rtl/lane/kc_sorter_ram.sv \
+UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_sched.sv rtl/lane/kc_sorter_pkg.sv rtl/lane/kc_sorter_ram.sv \
   rtl/lane/kc_sorter_bucket_ram.sv rtl/lane/kc_sorter_insert.sv rtl/lane/kc_sorter_readout.sv \
-  rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv \
+  rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv \
   rtl/lane/kc_sorter.sv
 
 UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/kc_tagger_queue.sv \

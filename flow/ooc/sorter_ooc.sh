@@ -9,7 +9,7 @@ common="rtl/common/kc_pkg.sv rtl/common/kc_secded_enc.sv rtl/common/kc_secded_de
 case $unit in
   kc_sorter) sources="$common rtl/lane/kc_sorter_pkg.sv rtl/lane/kc_sorter_ram.sv rtl/lane/kc_sorter_bucket_ram.sv"
     sources="$sources rtl/lane/kc_sorter_insert.sv rtl/lane/kc_sorter_readout.sv rtl/lane/kc_sorter_walk.sv"
-    sources="$sources rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter.sv" ;;
+    sources="$sources rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv rtl/lane/kc_sorter.sv" ;;
   kc_merge) sources="$common rtl/lane/kc_merge.sv" ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac

@@ -25,7 +25,17 @@ module kc_lane #(
   // OUTPUT FIFO WRITE SIDES
   output logic [2:0]                             out_valid,
   input  logic [2:0]                             out_ready,
-  output logic [2:0][8:0]                        out_data
+  output logic [2:0][8:0]                        out_data,
+
+  // SCRUB AND ECC EVENTS
+  input  logic                                   scrub_tick,
+  input  logic [kc_pkg::SCRUB_ADDR_W-1:0]        scrub_addr,
+  output logic                                   scrub_miss,
+  output logic                                   ecc_entry_valid,
+  output logic [kc_scrub_pkg::ENTRY_W-1:0]       ecc_entry,
+  output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_single,
+  output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_double,
+  output logic [kc_scrub_pkg::STEP_W-1:0]        ecc_dropped
 );
 
   import kc_pkg::*;
@@ -33,7 +43,7 @@ module kc_lane #(
   // RESET COPIES
   // Each unit takes its own copy of the root, so no reset net spans the lane. The FIFO sides
   // in the top level take copies at the same depth.
-  logic merge_rst, sorter_rst, tagger_rst, slice_rst, framer_rst, output_rst;
+  logic merge_rst, sorter_rst, tagger_rst, slice_rst, framer_rst, output_rst, ecc_rst;
 
   kc_reset_copy merge_reset  (.clk, .arst(rst_request), .root(rst), .rst(merge_rst));
   kc_reset_copy sorter_reset (.clk, .arst(rst_request), .root(rst), .rst(sorter_rst));
@@ -41,6 +51,15 @@ module kc_lane #(
   kc_reset_copy slice_reset  (.clk, .arst(rst_request), .root(rst), .rst(slice_rst));
   kc_reset_copy framer_reset (.clk, .arst(rst_request), .root(rst), .rst(framer_rst));
   kc_reset_copy output_reset (.clk, .arst(rst_request), .root(rst), .rst(output_rst));
+  kc_reset_copy ecc_reset    (.clk, .arst(rst_request), .root(rst), .rst(ecc_rst));
+
+  // SCRUB SCHEDULE COPY
+  logic                    lane_scrub_tick;
+  logic [SCRUB_ADDR_W-1:0] lane_scrub_addr;
+
+  kc_tmr_reg #(.W(1 + SCRUB_ADDR_W)) scrub_copy (
+    .clk, .rst(ecc_rst), .en(1'b1), .d({scrub_tick, scrub_addr}), .q({lane_scrub_tick, lane_scrub_addr})
+  );
 
   // MERGE
   logic                   ins_valid;
@@ -73,7 +92,10 @@ module kc_lane #(
   logic               sweeping;
   logic [PTR_W:0]     occupancy;
   logic [LIN_W-1:0]   lag;
-  logic [15:0]        sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full;
+  logic [15:0]        sort_late, sort_overrun, sort_leak, sort_full;
+  logic               sorter_scrub_miss;
+  logic [4:0]         sorter_ecc_valid;
+  ecc_event_t         sorter_ecc_event [5];
 
   kc_sorter sorter (
     .clk, .rst(sorter_rst), .xing_stb, .now_lin,
@@ -81,9 +103,11 @@ module kc_lane #(
     .mark_on, .mark_first, .mark_open, .mark_end,
     .out_valid(sorted_valid), .out_ready(sorted_ready), .out_last(sorted_last),
     .out_run(sorted_run), .out_lin(sorted_lin), .out_marks(sorted_marks), .out_rec(sorted_rec),
+    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(sorter_scrub_miss),
+    .ecc_valid(sorter_ecc_valid), .ecc_event(sorter_ecc_event),
     .sweeping, .occupancy, .lag,
     .late_count(sort_late), .overrun_count(sort_overrun), .full_count(sort_full),
-    .sbe_count(sort_sbe), .dbe_count(sort_dbe), .leak_count(sort_leak)
+    .leak_count(sort_leak)
   );
 
   // TAGGER
@@ -151,11 +175,54 @@ module kc_lane #(
     );
   end
 
+  // ECC EVENTS
+  // The tagger and framer ECC and scrub ports are not connected yet, so their inputs to
+  // the collector are held at zero.
+  localparam int TAGGER_EVENTS = 1;
+  localparam int FRAMER_EVENTS = 1;
+  localparam int LANE_EVENTS   = 5 + TAGGER_EVENTS + FRAMER_EVENTS;
+
+  logic [TAGGER_EVENTS-1:0] tagger_ecc_valid;
+  ecc_event_t               tagger_ecc_event [TAGGER_EVENTS];
+  logic                     tagger_scrub_miss;
+  logic [FRAMER_EVENTS-1:0] framer_ecc_valid;
+  ecc_event_t               framer_ecc_event [FRAMER_EVENTS];
+  logic                     framer_scrub_miss;
+
+  assign tagger_ecc_valid  = '0;
+  assign tagger_ecc_event  = '{default: '0};
+  assign tagger_scrub_miss = 1'b0;
+  assign framer_ecc_valid  = '0;
+  assign framer_ecc_event  = '{default: '0};
+  assign framer_scrub_miss = 1'b0;
+
+  logic [LANE_EVENTS-1:0] lane_ecc_valid;
+  ecc_event_t             lane_ecc_event [LANE_EVENTS];
+
+  assign lane_ecc_valid = {framer_ecc_valid, tagger_ecc_valid, sorter_ecc_valid};
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) lane_ecc_event[i] = sorter_ecc_event[i];
+    for (int i = 0; i < TAGGER_EVENTS; i++) lane_ecc_event[5 + i] = tagger_ecc_event[i];
+    for (int i = 0; i < FRAMER_EVENTS; i++) lane_ecc_event[5 + TAGGER_EVENTS + i] = framer_ecc_event[i];
+  end
+
+  kc_ecc_collect #(.EVENTS(LANE_EVENTS), .LANE(LANE)) ecc_collect (
+    .clk, .rst(ecc_rst), .ecc_valid(lane_ecc_valid), .ecc_event(lane_ecc_event),
+    .entry_valid(ecc_entry_valid), .entry(ecc_entry), .single_step(ecc_single),
+    .double_step(ecc_double), .dropped(ecc_dropped)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ecc_rst) scrub_miss <= 1'b0;
+    else         scrub_miss <= sorter_scrub_miss || tagger_scrub_miss || framer_scrub_miss;
+  end
+
   // UNUSED
   // Lane counters wait for the host registers, and are gathered into one sink.
   logic unused;
   assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
-                    sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full,
+                    sort_late, sort_overrun, sort_leak, sort_full,
                     busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
                     fill_max, frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe};
 

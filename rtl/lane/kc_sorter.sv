@@ -2,7 +2,8 @@
 module kc_sorter
   import kc_sorter_pkg::*;
 #(
-  parameter bit RUNS = 1'b1   // end items may close runs of empty crossings
+  parameter bit RUNS = 1'b1,  // end items may close runs of empty crossings
+  localparam int ECC_EVENTS = 5
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -33,14 +34,19 @@ module kc_sorter
   output logic [kc_pkg::REC_W-1:0]           out_rec,
 
   // STATUS
+  // SCRUB AND ECC EVENTS
+  input  logic                               scrub_tick,
+  input  logic [kc_pkg::SCRUB_ADDR_W-1:0]    scrub_addr,
+  output logic                               scrub_miss,
+  output logic [ECC_EVENTS-1:0]              ecc_valid,
+  output kc_pkg::ecc_event_t                 ecc_event [ECC_EVENTS],
+
   output logic                               sweeping,
   output logic [kc_pkg::PTR_W:0]             occupancy,
   output logic [kc_pkg::LIN_W-1:0]           lag,
   output logic [15:0]                        late_count,
   output logic [15:0]                        full_count,
   output logic [15:0]                        overrun_count,
-  output logic [15:0]                        sbe_count,
-  output logic [15:0]                        dbe_count,
   output logic [15:0]                        leak_count
 );
 
@@ -62,19 +68,29 @@ module kc_sorter
   );
 
   // STORE
+  // The insert writes the store, and a scrub write-back takes the port in a cycle without
+  // an insert write.
   logic                      payload_write, next_write;
   logic [PTR_W-1:0]          payload_write_addr, next_write_addr, store_read_addr;
   logic [PAYLOAD_WORD_W-1:0] payload_write_data, payload_read_data;
   logic [PTR_WORD_W-1:0]     next_write_data, next_read_data;
+  logic                      payload_scrub_write, next_scrub_write;
+  logic [PAYLOAD_WORD_W-1:0] payload_scrub_data;
+  logic [PTR_WORD_W-1:0]     next_scrub_data;
+  logic [PTR_W-1:0]          scrub_entry;
 
   kc_sorter_ram #(.WIDTH(PAYLOAD_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) payload_store (
-    .clk, .write_en(payload_write), .write_addr(payload_write_addr),
-    .write_data(payload_write_data), .read_addr(store_read_addr), .read_data(payload_read_data)
+    .clk, .write_en(payload_write || payload_scrub_write),
+    .write_addr(payload_scrub_write ? scrub_entry : payload_write_addr),
+    .write_data(payload_scrub_write ? payload_scrub_data : payload_write_data),
+    .read_addr(store_read_addr), .read_data(payload_read_data)
   );
 
   kc_sorter_ram #(.WIDTH(PTR_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) next_store (
-    .clk, .write_en(next_write), .write_addr(next_write_addr),
-    .write_data(next_write_data), .read_addr(store_read_addr), .read_data(next_read_data)
+    .clk, .write_en(next_write || next_scrub_write),
+    .write_addr(next_scrub_write ? scrub_entry : next_write_addr),
+    .write_data(next_scrub_write ? next_scrub_data : next_write_data),
+    .read_addr(store_read_addr), .read_data(next_read_data)
   );
 
   // FREE LIST
@@ -83,7 +99,8 @@ module kc_sorter
   logic                  free_ram_write;
   logic [PTR_W-1:0]      free_ram_write_addr, free_ram_read_addr;
   logic [PTR_WORD_W-1:0] free_ram_write_data, free_ram_read_data;
-  logic                  free_sbe, free_dbe;
+  logic                  free_sbe, free_dbe, free_event_scrub, free_scrub_miss;
+  logic [PTR_W-1:0]      free_event_addr;
 
   kc_sorter_ram #(.WIDTH(PTR_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) free_fifo (
     .clk, .write_en(free_ram_write), .write_addr(free_ram_write_addr),
@@ -97,14 +114,19 @@ module kc_sorter
     .ram_write(free_ram_write), .ram_write_addr(free_ram_write_addr),
     .ram_write_data(free_ram_write_data), .ram_read_addr(free_ram_read_addr),
     .ram_read_data(free_ram_read_data),
-    .sbe_event(free_sbe), .dbe_event(free_dbe)
+    .scrub_tick, .scrub_addr(scrub_addr[PTR_W-1:0]), .scrub_miss(free_scrub_miss),
+    .sbe_event(free_sbe), .dbe_event(free_dbe),
+    .event_scrub(free_event_scrub), .event_addr(free_event_addr)
   );
 
   // INSERT
   logic [LIN_W-1:0]    read_pointer, overrun_lin, start_lin;
   logic                pointer_step, probe_busy, start;
   logic                late_event, full_event, overrun_event;
-  logic                insert_sbe, insert_dbe, insert_leak;
+  logic                insert_sbe, insert_dbe, insert_leak, insert_event_scrub;
+  logic [BUCKET_W-1:0] insert_event_bucket;
+  logic                slot_request, slot_force, slot_issue;
+  logic [BUCKET_W-1:0] slot_bucket;
 
   kc_sorter_insert insert (
     .clk, .rst, .xing_stb, .sweeping, .read_pointer,
@@ -114,9 +136,12 @@ module kc_sorter
     .bucket_write_data(bucket_a_write_data), .bucket_read_data(bucket_a_read_data),
     .payload_write, .payload_addr(payload_write_addr), .payload_write_data,
     .next_write, .next_addr(next_write_addr), .next_write_data,
+    .scrub_request(slot_request), .scrub_force(slot_force), .scrub_bucket(slot_bucket),
+    .scrub_issue(slot_issue),
     .pointer_step, .probe_busy,
     .late_event, .full_event, .overrun_event, .overrun_lin,
-    .sbe_event(insert_sbe), .dbe_event(insert_dbe), .leak_event(insert_leak)
+    .sbe_event(insert_sbe), .dbe_event(insert_dbe),
+    .event_scrub(insert_event_scrub), .event_bucket(insert_event_bucket), .leak_event(insert_leak)
   );
 
   // BUCKET READOUT
@@ -126,6 +151,7 @@ module kc_sorter
   logic [LIN_W-1:0] readout_frontier, walk_frontier, closing;
   logic             readout_hold;
   logic             readout_sbe, readout_dbe, readout_leak;
+  logic [BUCKET_W-1:0] readout_event_bucket;
 
   kc_sorter_readout readout (
     .clk, .rst, .now_lin,
@@ -135,7 +161,8 @@ module kc_sorter
     .pointer_step, .probe_busy, .closing,
     .overrun_event, .overrun_lin,
     .list_ready, .list_first, .list_pop, .frontier(readout_frontier), .frontier_hold(readout_hold),
-    .sbe_event(readout_sbe), .dbe_event(readout_dbe), .leak_event(readout_leak)
+    .sbe_event(readout_sbe), .dbe_event(readout_dbe), .event_bucket(readout_event_bucket),
+    .leak_event(readout_leak)
   );
 
   // LIST WALK
@@ -144,15 +171,69 @@ module kc_sorter
   item_t      item;
   logic [1:0] walk_sbe, walk_dbe;
   logic       walk_leak;
+  logic       store_free;
+  logic [PAYLOAD_W-1:0] read_payload;
+  logic [PTR_W-1:0]     read_next;
+  logic       read_payload_sbe, read_payload_dbe, read_next_sbe, read_next_dbe;
 
   kc_sorter_walk walk (
     .clk, .rst, .start, .start_lin,
     .list_ready, .list_first, .list_pop, .readout_frontier, .readout_hold, .frontier(walk_frontier),
     .store_addr(store_read_addr), .payload_read_data, .next_read_data,
+    .store_free, .scrub_entry, .read_payload, .read_payload_sbe, .read_payload_dbe,
+    .read_next, .read_next_sbe, .read_next_dbe,
     .free_return, .free_return_entry,
     .item_count, .item_write, .item,
     .sbe_events(walk_sbe), .dbe_events(walk_dbe), .leak_event(walk_leak)
   );
+
+  // STORE SCRUB AND BUCKET SLOT PACING
+  logic scrub_payload_sbe, scrub_payload_dbe, scrub_next_sbe, scrub_next_dbe, store_scrub_miss;
+
+  kc_sorter_scrub store_scrub (
+    .clk, .rst, .sweeping, .scrub_tick, .scrub_addr, .scrub_miss(store_scrub_miss),
+    .slot_request, .slot_force, .slot_bucket, .slot_issue,
+    .store_free, .scrub_entry, .read_payload, .read_payload_sbe, .read_payload_dbe,
+    .read_next, .read_next_sbe, .read_next_dbe,
+    .payload_write, .payload_write_addr, .next_write, .next_write_addr,
+    .payload_scrub_write, .payload_scrub_data, .next_scrub_write, .next_scrub_data,
+    .payload_sbe_event(scrub_payload_sbe), .payload_dbe_event(scrub_payload_dbe),
+    .next_sbe_event(scrub_next_sbe), .next_dbe_event(scrub_next_dbe)
+  );
+
+  // ECC EVENTS
+  // A store scrub read and a walk read never return in one cycle, so they share a slot.
+  function automatic kc_pkg::ecc_event_t ecc_record(input logic dbe, input logic scrub,
+                                                    input logic [3:0] ram_class,
+                                                    input logic [11:0] addr);
+    return '{dbe: dbe, scrub: scrub, ram_class: ram_class, unit: 4'd0, addr: addr};
+  endfunction
+
+  logic walk_read;
+
+  assign walk_read = walk_sbe[0] || walk_dbe[0] || walk_sbe[1] || walk_dbe[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_valid  <= '0;
+      scrub_miss <= 1'b0;
+    end else begin
+      ecc_valid  <= {readout_sbe || readout_dbe,
+                     insert_sbe || insert_dbe,
+                     free_sbe || free_dbe,
+                     walk_sbe[1] || walk_dbe[1] || scrub_next_sbe || scrub_next_dbe,
+                     walk_sbe[0] || walk_dbe[0] || scrub_payload_sbe || scrub_payload_dbe};
+      scrub_miss <= store_scrub_miss || free_scrub_miss;
+    end
+    ecc_event[0] <= ecc_record(walk_dbe[0] || scrub_payload_dbe, !walk_read, kc_pkg::ECC_STORE_PAYLOAD,
+                               walk_read ? free_return_entry : scrub_entry);
+    ecc_event[1] <= ecc_record(walk_dbe[1] || scrub_next_dbe, !walk_read, kc_pkg::ECC_STORE_NEXT,
+                               walk_read ? free_return_entry : scrub_entry);
+    ecc_event[2] <= ecc_record(free_dbe, free_event_scrub, kc_pkg::ECC_FREE_LIST, free_event_addr);
+    ecc_event[3] <= ecc_record(insert_dbe, insert_event_scrub, kc_pkg::ECC_BUCKET,
+                               12'(insert_event_bucket));
+    ecc_event[4] <= ecc_record(readout_dbe, 1'b0, kc_pkg::ECC_BUCKET, 12'(readout_event_bucket));
+  end
 
   // READOUT STREAM
   kc_sorter_outq #(.RUNS(RUNS)) output_queue (
@@ -165,13 +246,11 @@ module kc_sorter
   // STATUS COUNTERS
   // Events are registered before they are counted, to keep the counters off the
   // issue and decode paths.
-  logic [2:0] sbe_step, dbe_step, leak_step;
+  logic [2:0] leak_step;
   logic       late_step, full_step, overrun_step, take_step, return_step;
 
   always_ff @(posedge clk) begin
-    sbe_step     <= 3'(insert_sbe) + 3'(readout_sbe) + 3'(walk_sbe[0]) + 3'(walk_sbe[1]) + 3'(free_sbe);
-    dbe_step     <= 3'(insert_dbe) + 3'(readout_dbe) + 3'(walk_dbe[0]) + 3'(walk_dbe[1]) + 3'(free_dbe);
-    leak_step    <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe);
+    leak_step    <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe && !free_event_scrub);
     late_step    <= late_event;
     full_step    <= full_event;
     overrun_step <= overrun_event;
@@ -185,16 +264,12 @@ module kc_sorter
       late_count    <= '0;
       full_count    <= '0;
       overrun_count <= '0;
-      sbe_count     <= '0;
-      dbe_count     <= '0;
       leak_count    <= '0;
     end else begin
       occupancy     <= occupancy + (PTR_W + 1)'(take_step) - (PTR_W + 1)'(return_step);
       late_count    <= saturate_add(late_count, 3'(late_step));
       full_count    <= saturate_add(full_count, 3'(full_step));
       overrun_count <= saturate_add(overrun_count, 3'(overrun_step));
-      sbe_count     <= saturate_add(sbe_count, sbe_step);
-      dbe_count     <= saturate_add(dbe_count, dbe_step);
       leak_count    <= saturate_add(leak_count, leak_step);
     end
   end

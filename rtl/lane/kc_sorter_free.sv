@@ -21,9 +21,16 @@ module kc_sorter_free
   output logic [kc_pkg::PTR_W-1:0]        ram_read_addr,
   input  logic [PTR_WORD_W-1:0]           ram_read_data,
 
+  // SCRUB
+  input  logic                            scrub_tick,
+  input  logic [kc_pkg::PTR_W-1:0]        scrub_addr,
+  output logic                            scrub_miss,
+
   // EVENTS
   output logic                            sbe_event,
-  output logic                            dbe_event
+  output logic                            dbe_event,
+  output logic                            event_scrub,
+  output logic [kc_pkg::PTR_W-1:0]        event_addr
 );
 
   localparam int PTR_W   = kc_pkg::PTR_W;
@@ -60,26 +67,89 @@ module kc_sorter_free
 
   kc_secded_enc #(.DATA_W(PTR_W)) return_encoder (.data(free_return_entry), .check(return_check));
 
-  assign ram_write      = free_return;
-  assign ram_write_addr = write_ptr_q;
-  assign ram_write_data = {return_check, free_return_entry};
-  assign ram_read_addr  = read_ptr_q;
+  // SCRUB
+  // The scrub reads in a cycle without a pop, which comes within three cycles, and
+  // writes back in a cycle without a push. A push to the word from the read on cancels
+  // the write-back, and a push in the read cycle itself also voids what was read.
+  typedef enum logic [1:0] {SCRUB_IDLE, SCRUB_READ, SCRUB_WAIT, SCRUB_WRITE} scrub_e;
+
+  scrub_e           scrub_q, scrub_d;
+  logic [PTR_W-1:0] read_entry;
+  logic             read_sbe, read_dbe;
+  logic [PTR_CHECK_W-1:0] read_check;
+  logic [PTR_W-1:0] scrub_addr_q;
+  logic             scrub_read, scrub_write, push_hit, sr1_valid, sr2_valid, sr1_void, cancel_q;
+  logic             cancel_d;
+  logic [PTR_WORD_W-1:0] scrub_word_q;
+
+  assign scrub_read  = scrub_q == SCRUB_READ && !take_fifo;
+  assign push_hit    = free_return && write_ptr_q == scrub_addr_q;
+  assign scrub_write = scrub_q == SCRUB_WRITE && !cancel_q && !free_return &&
+                       !(take_fifo && read_ptr_q == scrub_addr_q);
+
+  always_comb begin
+    scrub_d  = scrub_q;
+    cancel_d = cancel_q || push_hit;
+    case (scrub_q)
+      SCRUB_READ:  if (scrub_read) begin
+        scrub_d  = SCRUB_WAIT;
+        cancel_d = push_hit;
+      end
+      SCRUB_WAIT:  if (sr2_valid) scrub_d = read_sbe && !cancel_q ? SCRUB_WRITE : SCRUB_IDLE;
+      SCRUB_WRITE: if (scrub_write || cancel_q) scrub_d = SCRUB_IDLE;
+      default: ;
+    endcase
+    if (scrub_tick) scrub_d = SCRUB_READ;
+  end
+
+  assign scrub_miss = scrub_tick && scrub_q != SCRUB_IDLE;
+
+  kc_tmr_reg #(.W(2 + PTR_W + 3)) scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({scrub_d, scrub_tick ? scrub_addr : scrub_addr_q, scrub_read, sr1_valid, cancel_d}),
+    .q({scrub_q, scrub_addr_q, sr1_valid, sr2_valid, cancel_q})
+  );
+
+  always_ff @(posedge clk) begin
+    sr1_void <= scrub_read && push_hit;
+    if (sr2_valid) scrub_word_q <= {read_check, read_entry};
+  end
+
+  // RAM PORTS
+  assign ram_write      = free_return || scrub_write;
+  assign ram_write_addr = scrub_write ? scrub_addr_q : write_ptr_q;
+  assign ram_write_data = scrub_write ? scrub_word_q : {return_check, free_return_entry};
+  assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr_q;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (
     .clk, .rst, .en(1'b1), .d({take_fifo, r1_valid}), .q({r1_valid, r2_valid})
   );
-
-  logic [PTR_W-1:0] read_entry;
-  logic             read_sbe, read_dbe;
 
   kc_secded_dec #(.DATA_W(PTR_W)) read_decoder (
     .data(ram_read_data[PTR_W-1:0]), .check(ram_read_data[PTR_WORD_W-1:PTR_W]),
     .corrected(read_entry), .sbe(read_sbe), .dbe(read_dbe)
   );
 
+  kc_secded_enc #(.DATA_W(PTR_W)) scrub_encoder (.data(read_entry), .check(read_check));
+
+  // EVENTS
+  // A scrub read voided by a push in its cycle reports nothing.
+  logic             scrub_data, sr2_void;
+  logic [PTR_W-1:0] r1_addr, r2_addr;
+
+  always_ff @(posedge clk) begin
+    sr2_void <= sr1_void;
+    r1_addr  <= ram_read_addr;
+    r2_addr  <= r1_addr;
+  end
+
+  assign scrub_data  = sr2_valid && !sr2_void;
+  assign sbe_event   = (r2_valid || scrub_data) && read_sbe;
+  assign dbe_event   = (r2_valid || scrub_data) && read_dbe;
+  assign event_scrub = !r2_valid;
+  assign event_addr  = r2_addr;
+
   // An uncorrectable index is dropped and its entry leaks.
-  assign sbe_event  = r2_valid && read_sbe;
-  assign dbe_event  = r2_valid && read_dbe;
   assign push       = take_fresh || (r2_valid && !read_dbe);
   assign push_entry = take_fresh ? fresh_q[PTR_W-1:0] : read_entry;
 

@@ -35,6 +35,12 @@ module kc_sorter_insert
   output logic [kc_pkg::PTR_W-1:0]           next_addr,
   output logic [PTR_WORD_W-1:0]              next_write_data,
 
+  // SCRUB SLOT
+  input  logic                               scrub_request,  // a bucket scrub waits for a slot
+  input  logic                               scrub_force,    // take the next slot from the packets
+  input  logic [BUCKET_W-1:0]                scrub_bucket,
+  output logic                               scrub_issue,
+
   // READOUT INTERLOCK
   input  logic                               pointer_step,   // readout pointer moves this cycle
   output logic                               probe_busy,     // an insert to the pointer's bucket is in flight
@@ -46,6 +52,8 @@ module kc_sorter_insert
   output logic [kc_pkg::LIN_W-1:0]           overrun_lin,
   output logic                               sbe_event,
   output logic                               dbe_event,
+  output logic                               event_scrub,
+  output logic [BUCKET_W-1:0]                event_bucket,
   output logic                               leak_event
 );
 
@@ -57,8 +65,14 @@ module kc_sorter_insert
   logic [LIN_W-1:0] offset;
   logic             late, overrun, accept;
 
-  assign ins_ready = xing_stb && !sweeping;
-  assign fire      = ins_valid && ins_ready;
+  // A scrub rides a slot without a packet, or takes one from the packets once it has
+  // waited too long.
+  logic scrub_slot;
+
+  assign ins_ready   = xing_stb && !sweeping && !scrub_force;
+  assign fire        = ins_valid && ins_ready;
+  assign scrub_slot  = scrub_request && (!ins_valid || scrub_force);
+  assign scrub_issue = xing_stb && !sweeping && scrub_slot;
   assign offset    = ins_lin - read_pointer;
   assign late      = offset == '0 || offset[LIN_W-1];
   assign overrun   = !late && offset[LIN_W-2];
@@ -74,6 +88,8 @@ module kc_sorter_insert
   // STAGE REGISTERS
   // Stage 1 addresses port A, stage 3 holds the registered bucket word, stage 4 writes.
   logic                      s1_valid, s2_valid, s3_valid, s4_valid;
+  logic                      s1_scrub, s2_scrub, s3_scrub, s4_scrub;  // scrub slot
+  logic                      s4_port;                                 // slot on port A in stage 4
   logic                      s1_full, s2_full, s3_full, s4_full;  // no entry, bucket marked only
   logic [LIN_W-1:0]          s1_lin, s2_lin, s3_lin, s4_lin;
   logic [PTR_W-1:0]          s1_entry, s2_entry, s3_entry, s4_entry;
@@ -87,11 +103,21 @@ module kc_sorter_insert
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
+      s1_scrub <= 1'b0;
+      s2_scrub <= 1'b0;
+      s3_scrub <= 1'b0;
+      s4_scrub <= 1'b0;
+      s4_port  <= 1'b0;
     end else begin
       s1_valid <= accept;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
+      s1_scrub <= scrub_issue;
+      s2_scrub <= s1_scrub;
+      s3_scrub <= s2_scrub;
+      s4_scrub <= s3_scrub;
+      s4_port  <= s3_valid || s3_scrub;
     end
   end
 
@@ -107,7 +133,7 @@ module kc_sorter_insert
     s2_full         <= s1_full;
     s3_full         <= s2_full;
     s4_full         <= s3_full;
-    s1_lin          <= ins_lin;
+    s1_lin          <= scrub_slot ? LIN_W'(scrub_bucket) : ins_lin;
     s1_entry        <= free_entry;
     s1_payload      <= {ins_asic, ins_addr, ins_hitmap};
     s2_lin          <= s1_lin;
@@ -158,7 +184,8 @@ module kc_sorter_insert
   assign read_word = bucket_t'(corrected);
 
   logic             s4_bypass, s4_read_same, s4_read_hit, s4_read_stale, s4_wb_same, s4_sbe, s4_dbe;
-  logic             s4_read_bad;
+  logic             s4_read_bad, s4_read_valid;
+  logic [TAG_W-1:0] s4_read_tag;
   logic [PTR_W-1:0] s4_read_head, s4_read_tail;
 
   always_ff @(posedge clk) begin
@@ -170,6 +197,8 @@ module kc_sorter_insert
     s4_read_head  <= read_word.head;
     s4_read_tail  <= read_word.tail;
     s4_read_bad   <= read_word.bad;
+    s4_read_valid <= read_word.valid;
+    s4_read_tag   <= read_word.tag;
     s4_sbe        <= read_sbe;
     s4_dbe        <= read_dbe;
   end
@@ -198,10 +227,23 @@ module kc_sorter_insert
 
   kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) bucket_encoder (.data(new_word), .check(new_check));
 
+  // SCRUB WRITE-BACK
+  // A scrub slot writes its corrected word back after a single-bit error, unless the
+  // slot ahead wrote the bucket after the scrub read it.
+  bucket_t                   scrub_word;
+  logic [BUCKET_CHECK_W-1:0] scrub_check;
+  logic                      scrub_write;
+
+  assign scrub_word  = '{bad: s4_read_bad, valid: s4_read_valid, tag: s4_read_tag,
+                         tail: s4_read_tail, head: s4_read_head};
+  assign scrub_write = s4_scrub && s4_sbe && !s4_bypass;
+
+  kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) scrub_encoder (.data(scrub_word), .check(scrub_check));
+
   // Reads fall in the odd cycle after issue and writes in the even cycle four after it.
-  assign bucket_addr       = s4_valid ? s4_lin[BUCKET_W-1:0] : s1_lin[BUCKET_W-1:0];
-  assign bucket_write      = s4_valid;
-  assign bucket_write_data = {new_check, new_word};
+  assign bucket_addr       = s4_port ? s4_lin[BUCKET_W-1:0] : s1_lin[BUCKET_W-1:0];
+  assign bucket_write      = s4_valid || scrub_write;
+  assign bucket_write_data = s4_scrub ? {scrub_check, scrub_word} : {new_check, new_word};
 
   assign payload_write      = s4_valid && !s4_full;
   assign payload_addr       = s4_entry;
@@ -211,14 +253,19 @@ module kc_sorter_insert
   assign next_addr       = old_tail;
   assign next_write_data = s4_entry_word;
 
-  assign sbe_event  = s4_valid && !s4_bypass && s4_sbe;
-  assign dbe_event  = s4_valid && !s4_bypass && s4_dbe;
+  // A scrub reports what it read also when the slot ahead has rewritten the word since.
+  assign sbe_event    = ((s4_valid && !s4_bypass) || s4_scrub) && s4_sbe;
+  assign dbe_event    = ((s4_valid && !s4_bypass) || s4_scrub) && s4_dbe;
+  assign event_scrub  = s4_scrub;
+  assign event_bucket = s4_lin[BUCKET_W-1:0];
   assign leak_event = s4_valid && lost;
 
   // INTERLOCK
   // Each stage learns a cycle ahead whether its bucket is the pointer's or the next
   // one, because the pointer moves by at most one crossing per cycle. A packet just
   // issued can only meet the pointer after it moves, and only if it is one ahead.
+  // A scrub slot can meet the pointer from its first stage. In its issue cycle it needs
+  // no term, because a read of its bucket in that cycle comes before its own read.
   logic [BUCKET_W-1:0] pointer_bucket, next_bucket;
   logic [4:1]          on_pointer, on_next;
   logic                stepped;
@@ -232,14 +279,14 @@ module kc_sorter_insert
       on_next    <= '0;
       stepped    <= 1'b0;
     end else begin
-      on_pointer <= {s3_valid && s3_lin[BUCKET_W-1:0] == pointer_bucket,
-                     s2_valid && s2_lin[BUCKET_W-1:0] == pointer_bucket,
-                     s1_valid && s1_lin[BUCKET_W-1:0] == pointer_bucket,
-                     1'b0};
-      on_next    <= {s3_valid && s3_lin[BUCKET_W-1:0] == next_bucket,
-                     s2_valid && s2_lin[BUCKET_W-1:0] == next_bucket,
-                     s1_valid && s1_lin[BUCKET_W-1:0] == next_bucket,
-                     accept && offset == LIN_W'(1)};
+      on_pointer <= {(s3_valid || s3_scrub) && s3_lin[BUCKET_W-1:0] == pointer_bucket,
+                     (s2_valid || s2_scrub) && s2_lin[BUCKET_W-1:0] == pointer_bucket,
+                     (s1_valid || s1_scrub) && s1_lin[BUCKET_W-1:0] == pointer_bucket,
+                     scrub_issue && scrub_bucket == pointer_bucket};
+      on_next    <= {(s3_valid || s3_scrub) && s3_lin[BUCKET_W-1:0] == next_bucket,
+                     (s2_valid || s2_scrub) && s2_lin[BUCKET_W-1:0] == next_bucket,
+                     (s1_valid || s1_scrub) && s1_lin[BUCKET_W-1:0] == next_bucket,
+                     (accept && offset == LIN_W'(1)) || (scrub_issue && scrub_bucket == next_bucket)};
       stepped    <= pointer_step;
     end
   end

@@ -37,6 +37,7 @@ module kc_sorter_readout
   // EVENTS
   output logic                       sbe_event,
   output logic                       dbe_event,
+  output logic [BUCKET_W-1:0]        event_bucket,
   output logic                       leak_event
 );
 
@@ -213,6 +214,7 @@ module kc_sorter_readout
 
   assign sbe_event  = p3_valid && p3_sbe;
   assign dbe_event  = p3_valid && p3_dbe;
+  assign event_bucket = p3_list.lin[BUCKET_W-1:0];
   assign leak_event = p3_valid && (p3_dbe || p3_stale);
 
   // HEAD QUEUE

@@ -20,6 +20,16 @@ module kc_sorter_walk
   input  logic [PAYLOAD_WORD_W-1:0]         payload_read_data,
   input  logic [PTR_WORD_W-1:0]             next_read_data,
 
+  // STORE SCRUB
+  output logic                              store_free,   // the walk leaves the read ports to the scrub
+  input  logic [kc_pkg::PTR_W-1:0]          scrub_entry,
+  output logic [PAYLOAD_W-1:0]              read_payload, // corrected words of the last read
+  output logic                              read_payload_sbe,
+  output logic                              read_payload_dbe,
+  output logic [kc_pkg::PTR_W-1:0]          read_next,
+  output logic                              read_next_sbe,
+  output logic                              read_next_dbe,
+
   // FREED ENTRIES
   output logic                              free_return,
   output logic [kc_pkg::PTR_W-1:0]          free_return_entry,
@@ -91,13 +101,29 @@ module kc_sorter_walk
 
   // The address mux only depends on registered state, so the corrected pointer of the
   // entry just read goes to the store address without waiting for the step decision.
+  // A cycle whose read the walk never uses addresses the scrub entry instead. That is every
+  // wait cycle, so the scrub never waits more than a cycle.
+  logic pop_read;
+
+  assign pop_read   = list_ready && room && list_first.filled;
+  assign store_free = state_q == WAIT || state_q == FLUSH || (state_q == IDLE && !pop_read) ||
+                      (state_q == PEND && !room);
+
   always_comb begin
     case (state_q)
       DATA:    store_addr = tail_reached ? list_first.head : next_entry;
-      PEND:    store_addr = entry_q;
-      default: store_addr = list_first.head;
+      PEND:    store_addr = room ? entry_q : scrub_entry;
+      IDLE:    store_addr = pop_read ? list_first.head : scrub_entry;
+      default: store_addr = scrub_entry;
     endcase
   end
+
+  assign read_payload     = payload;
+  assign read_payload_sbe = payload_sbe;
+  assign read_payload_dbe = payload_dbe;
+  assign read_next        = next_entry;
+  assign read_next_sbe    = next_sbe;
+  assign read_next_dbe    = next_dbe;
 
   // Items go to the output queue through a register, one cycle after the decision.
   logic  write_d;

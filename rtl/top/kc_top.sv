@@ -223,12 +223,33 @@ module kc_top #(
     assign unused = ^{code_errors, crc_errors, range_errors, realigns, rx_ready[link], rx_overflow[link]};
   end
 
+  // SCRUB SCHEDULE
+  // Scrubbing stays enabled until the host registers give SCRUB_CONTROL a core copy.
+  localparam int STEP_W = kc_scrub_pkg::STEP_W;
+
+  logic                    scrub_enable;
+  logic                    scrub_tick;
+  logic [SCRUB_ADDR_W-1:0] scrub_addr;
+  logic [LANES:0]          scrub_miss;            // lanes and the ECC log
+  logic [31:0]             scrub_passes, scrub_pass_time, scrub_misses;
+
+  assign scrub_enable = 1'b1;
+
+  kc_scrub_sched #(.MISSES(LANES + 1)) scrub_sched (
+    .clk(core_clk), .rst(core_rst), .scrub_enable, .scrub_tick, .scrub_addr, .scrub_miss,
+    .scrub_passes, .scrub_pass_time, .scrub_misses
+  );
+
   // LANES
   // A link-tx reset drops queued frames, so the flush of the transmit FIFOs also asks every
   // framer to mark its next frame discontinuous.
   logic [LINKS-1:0]     frame_valid;
   logic [LINKS-1:0]     frame_ready;
   logic [LINKS-1:0][8:0] frame_data;
+  logic [LANES-1:0]                                     lane_ecc_valid;
+  logic [LANES-1:0][kc_scrub_pkg::ENTRY_W-1:0]          lane_ecc_entry;
+  logic [LANES-1:0][ECC_CLASSES-1:0][STEP_W-1:0]        lane_ecc_single, lane_ecc_double;
+  logic [LANES-1:0][STEP_W-1:0]                         lane_ecc_dropped;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     kc_lane #(.LANE(lane)) lane_path (
@@ -239,9 +260,39 @@ module kc_top #(
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
       .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3]),
       .out_valid(frame_valid[3*lane +: 3]), .out_ready(frame_ready[3*lane +: 3]),
-      .out_data(frame_data[3*lane +: 3])
+      .out_data(frame_data[3*lane +: 3]),
+      .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[lane]),
+      .ecc_entry_valid(lane_ecc_valid[lane]), .ecc_entry(lane_ecc_entry[lane]),
+      .ecc_single(lane_ecc_single[lane]), .ecc_double(lane_ecc_double[lane]),
+      .ecc_dropped(lane_ecc_dropped[lane])
     );
   end
+
+  // ECC LOG
+  // The log's registers and counts wait for the host port, and so do the ECC events of the
+  // event counter RAM and the log pop.
+  logic                                  unit_ecc_valid;
+  ecc_event_t                            unit_ecc_event;
+  logic                                  log_pop;
+  logic [9:0]                            log_count;
+  logic [kc_scrub_pkg::ENTRY_W-1:0]      log_entry;
+  logic [ECC_CLASSES-1:0][15:0]          ecc_single_count, ecc_double_count;
+  logic [15:0]                           ecc_not_logged_count;
+  logic                                  ecc_not_logged, ecc_dbe_found;
+
+  assign unit_ecc_valid = 1'b0;
+  assign unit_ecc_event = '0;
+  assign log_pop        = 1'b0;
+
+  kc_ecc_log #(.LANES(LANES)) ecc_log (
+    .clk(core_clk), .rst(core_rst), .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[LANES]),
+    .lane_valid(lane_ecc_valid), .lane_entry(lane_ecc_entry), .lane_single(lane_ecc_single),
+    .lane_double(lane_ecc_double), .lane_dropped(lane_ecc_dropped),
+    .unit_valid(unit_ecc_valid), .unit_event(unit_ecc_event),
+    .log_count, .log_entry, .log_pop,
+    .single_count(ecc_single_count), .double_count(ecc_double_count),
+    .not_logged_count(ecc_not_logged_count), .not_logged(ecc_not_logged), .dbe_found(ecc_dbe_found)
+  );
 
   // LINK OUTPUTS
   logic [LINKS-1:0] tx_valid;
@@ -283,6 +334,9 @@ module kc_top #(
   // Status without a reader until the host registers are built.
   logic unused;
   assign unused = ^{spi_sck, spi_cs_n, spi_mosi, counter_reset_cmd, cmd_arg, bad_check_stb,
-                    bad_check_count, sync_slip, sync_slip_count, tx_overflow};
+                    bad_check_count, sync_slip, sync_slip_count, tx_overflow,
+                    scrub_passes, scrub_pass_time, scrub_misses, log_count, log_entry,
+                    ecc_single_count, ecc_double_count, ecc_not_logged_count, ecc_not_logged,
+                    ecc_dbe_found};
 
 endmodule

@@ -17,6 +17,6 @@ module kc_tb_bucket_monitor (
 endmodule
 
 bind kc_sorter kc_tb_bucket_monitor bucket_monitor (
-  .clk, .a_read(insert.s1_valid), .a_write(bucket_a_write), .a_addr(bucket_a_addr),
+  .clk, .a_read(insert.s1_valid || insert.s1_scrub), .a_write(bucket_a_write), .a_addr(bucket_a_addr),
   .b_write(bucket_b_write), .b_addr(bucket_b_addr)
 );

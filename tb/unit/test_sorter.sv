@@ -45,8 +45,6 @@ module test_sorter;
   logic [15:0]         late_count;
   logic [15:0]         full_count;
   logic [15:0]         overrun_count;
-  logic [15:0]         sbe_count;
-  logic [15:0]         dbe_count;
   logic [15:0]         leak_count;
 
   kc_sorter dut (
@@ -54,8 +52,27 @@ module test_sorter;
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
     .mark_on('0), .mark_first('0), .mark_open('0), .mark_end('0),
     .out_valid, .out_ready, .out_last, .out_lin, .out_marks, .out_run, .out_rec,
-    .sweeping, .occupancy, .lag, .late_count, .full_count, .overrun_count, .sbe_count, .dbe_count, .leak_count
+    .scrub_tick, .scrub_addr, .scrub_miss, .ecc_valid, .ecc_event,
+    .sweeping, .occupancy, .lag, .late_count, .full_count, .overrun_count, .leak_count
   );
+
+  // SCRUB SCHEDULE
+  // Every case runs with the scrub ticks of the image, which must never be missed and must
+  // find no error in RAMs that no fault was planted in.
+  logic               scrub_tick;
+  logic [11:0]        scrub_addr;
+  logic               scrub_miss;
+  logic [4:0]         ecc_valid;
+  ecc_event_t         ecc_event [5];
+  logic [31:0]        scrub_passes, scrub_pass_time, scrub_misses;
+  int                 ecc_events = 0;
+
+  kc_scrub_sched schedule (
+    .clk, .rst(1'b0), .scrub_enable(1'b1), .scrub_tick, .scrub_addr, .scrub_miss,
+    .scrub_passes, .scrub_pass_time, .scrub_misses
+  );
+
+  always @(posedge clk) if (!rst) ecc_events += $countones(ecc_valid);
 
   int checks = 0;
   int errors = 0;
@@ -352,6 +369,12 @@ module test_sorter;
       if (expected[n].size() != 0) fail($sformatf("crossing %0d still holds records", n));
     end
 
+    checks++;
+    if (scrub_misses != 0) fail($sformatf("%0d scrub ticks missed", scrub_misses));
+    checks++;
+    if (ecc_events != 0) fail($sformatf("%0d ECC events without a planted fault", ecc_events));
+    $display("test_sorter: %0d scrub passes, %0d ECC events, %0d scrub misses", scrub_passes, ecc_events,
+             scrub_misses);
     $display("test_sorter: %0d packets accepted, %0d records out, %0d crossings closed, %0d late, %0d overrun, %0d store full before the reset",
              accepted, records_out, crossings_out, late_count, overrun_count, full_dropped);
     $display("test_sorter: %0d checks, %0d failed", checks, errors);

@@ -46,9 +46,24 @@ module test_sorter_lag;
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
     .mark_on('0), .mark_first('0), .mark_open('0), .mark_end('0),
     .out_valid, .out_ready(1'b1), .out_last, .out_lin, .out_marks, .out_run, .out_rec,
-    .sweeping, .occupancy, .lag, .late_count, .full_count, .overrun_count,
-    .sbe_count(), .dbe_count(), .leak_count()
+    .scrub_tick, .scrub_addr, .scrub_miss, .ecc_valid(), .ecc_event(),
+    .sweeping, .occupancy, .lag, .late_count, .full_count, .overrun_count, .leak_count()
   );
+
+  // SCRUB TICKS
+  // The lags are measured with the scrub slot taken every 64 cycles, as in the image.
+  logic [5:0]  scrub_count = '0;
+  logic        scrub_tick = 1'b0;
+  logic [11:0] scrub_addr = '0;
+  logic        scrub_miss;
+  int          scrub_misses = 0;
+
+  always @(posedge clk) begin
+    scrub_count <= scrub_count + 1'b1;
+    scrub_tick  <= scrub_count == '1;
+    if (scrub_count == '1) scrub_addr <= scrub_addr + 1'b1;
+    if (scrub_miss) scrub_misses++;
+  end
 
   int checks = 0;
   int errors = 0;
@@ -286,6 +301,8 @@ module test_sorter_lag;
     end
     checks++;
     if (occupancy != 0) fail($sformatf("%0d store entries still in use", occupancy));
+    checks++;
+    if (scrub_misses != 0) fail($sformatf("%0d scrub ticks missed", scrub_misses));
 
     $display("test_sorter_lag %s: %0d packets accepted, %0d records out, %0d crossings closed", pattern,
              accepted, records_out, crossings_out);
