@@ -22,6 +22,8 @@ UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_sched.sv rtl/lane
   rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv \
   rtl/lane/kc_sorter.sv
 
+UNIT_SRC_test_sorter_scrub := $(UNIT_SRC_test_sorter)
+
 UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/kc_tagger_queue.sv \
   rtl/lane/kc_tagger_ring.sv rtl/lane/kc_tagger_bank.sv rtl/lane/kc_tagger.sv
 UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
@@ -29,11 +31,11 @@ UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer
+  test_sorter test_sorter_scrub test_tagger test_tagger_dbe test_tagger_ring test_framer
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
-  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_tagger \
+  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_sorter_scrub test_tagger \
   test_tagger_dbe test_tagger_ring test_framer
 
 # PLANTED FAULTS
@@ -52,6 +54,8 @@ UNIT_PLANT_FILE_test_link_loopback := rtl/link/kc_link_rx.sv
 UNIT_PLANT_SED_test_link_loopback := s/bx_decoded\[i \+ 1\] \^ bx_gray\[i\]/bx_gray[i]/
 UNIT_PLANT_FILE_test_sorter := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter := s/assign late      = offset == '0 \|\| offset/assign late      = offset/
+UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
+UNIT_PLANT_SED_test_sorter_scrub := s/assign scrub_write = s4_scrub \&\& s4_sbe \&\& !s4_bypass;/assign scrub_write = s4_scrub \&\& s4_sbe;/
 UNIT_PLANT_FILE_test_tagger := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger := s/ \|\| \|\(near_b\[b\] & probe_3\.mask_b\[b\]\);/;/
 UNIT_PLANT_FILE_test_tagger_dbe := rtl/lane/kc_tagger.sv
