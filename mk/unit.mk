@@ -24,6 +24,10 @@ UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_sched.sv rtl/lane
 
 UNIT_SRC_test_sorter_scrub := $(UNIT_SRC_test_sorter)
 
+UNIT_SRC_test_scrub_sched := $(UNIT_TMR) rtl/scrub/kc_scrub_sched.sv
+UNIT_SRC_test_ecc_log := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_pkg.sv rtl/scrub/kc_ecc_collect.sv \
+  rtl/scrub/kc_ecc_log.sv
+
 UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/kc_tagger_queue.sv \
   rtl/lane/kc_tagger_ring.sv rtl/lane/kc_tagger_bank.sv rtl/lane/kc_tagger.sv
 UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
@@ -31,11 +35,12 @@ UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_sorter_scrub test_tagger test_tagger_dbe test_tagger_ring test_framer
+  test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger test_tagger_dbe \
+  test_tagger_ring test_framer
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
-  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_sorter_scrub test_tagger \
+  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger \
   test_tagger_dbe test_tagger_ring test_framer
 
 # PLANTED FAULTS
@@ -56,6 +61,10 @@ UNIT_PLANT_FILE_test_sorter := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter := s/assign late      = offset == '0 \|\| offset/assign late      = offset/
 UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter_scrub := s/assign scrub_write = s4_scrub \&\& s4_sbe \&\& !s4_bypass;/assign scrub_write = s4_scrub \&\& s4_sbe;/
+UNIT_PLANT_FILE_test_scrub_sched := rtl/scrub/kc_scrub_sched.sv
+UNIT_PLANT_SED_test_scrub_sched := s/\.clk, \.rst, \.en\(scrub_enable\), \.d\(interval_q/.clk, .rst, .en(1'b1), .d(interval_q/
+UNIT_PLANT_FILE_test_ecc_log := rtl/scrub/kc_ecc_log.sv
+UNIT_PLANT_SED_test_ecc_log := s/assign full      = log_count\[INDEX_W\];/assign full      = 1'b0;/
 UNIT_PLANT_FILE_test_tagger := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger := s/ \|\| \|\(near_b\[b\] & probe_3\.mask_b\[b\]\);/;/
 UNIT_PLANT_FILE_test_tagger_dbe := rtl/lane/kc_tagger.sv
