@@ -69,7 +69,8 @@ module kc_sorter
 
   // STORE
   // The insert writes the store, and a scrub write-back takes the port in a cycle without
-  // an insert write.
+  // an insert write. The address and data follow the insert's write enable, which comes
+  // straight from registers, so the scrub's slower enable only reaches the RAM's own.
   logic                      payload_write, next_write;
   logic [PTR_W-1:0]          payload_write_addr, next_write_addr, store_read_addr;
   logic [PAYLOAD_WORD_W-1:0] payload_write_data, payload_read_data;
@@ -81,15 +82,15 @@ module kc_sorter
 
   kc_sorter_ram #(.WIDTH(PAYLOAD_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) payload_store (
     .clk, .write_en(payload_write || payload_scrub_write),
-    .write_addr(payload_scrub_write ? scrub_entry : payload_write_addr),
-    .write_data(payload_scrub_write ? payload_scrub_data : payload_write_data),
+    .write_addr(payload_write ? payload_write_addr : scrub_entry),
+    .write_data(payload_write ? payload_write_data : payload_scrub_data),
     .read_addr(store_read_addr), .read_data(payload_read_data)
   );
 
   kc_sorter_ram #(.WIDTH(PTR_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) next_store (
     .clk, .write_en(next_write || next_scrub_write),
-    .write_addr(next_scrub_write ? scrub_entry : next_write_addr),
-    .write_data(next_scrub_write ? next_scrub_data : next_write_data),
+    .write_addr(next_write ? next_write_addr : scrub_entry),
+    .write_data(next_write ? next_write_data : next_scrub_data),
     .read_addr(store_read_addr), .read_data(next_read_data)
   );
 

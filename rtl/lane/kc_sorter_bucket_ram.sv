@@ -21,6 +21,10 @@ module kc_sorter_bucket_ram #(
   (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
   logic [WIDTH-1:0] a_array_out, b_array_out;
 
+  // The block RAM comes up all zero, which is a good codeword, and the scrub reads words
+  // that were never written.
+  initial mem = '{default: '0};
+
   // Each port reads the word as it was before this edge. The owners never let the two
   // ports meet on one address in one cycle, because the block RAM leaves that undefined,
   // so the ports are written in separate processes and carry no write priority.

@@ -117,8 +117,8 @@ module kc_sorter_free
 
   // RAM PORTS
   assign ram_write      = free_return || scrub_write;
-  assign ram_write_addr = scrub_write ? scrub_addr_q : write_ptr_q;
-  assign ram_write_data = scrub_write ? scrub_word_q : {return_check, free_return_entry};
+  assign ram_write_addr = free_return ? write_ptr_q : scrub_addr_q;
+  assign ram_write_data = free_return ? {return_check, free_return_entry} : scrub_word_q;
   assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr_q;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (

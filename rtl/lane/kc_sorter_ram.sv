@@ -14,6 +14,10 @@ module kc_sorter_ram #(
   (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
   logic [WIDTH-1:0] array_out;
 
+  // The block RAM comes up all zero, which is a good codeword, and the scrub reads words
+  // that were never written.
+  initial mem = '{default: '0};
+
   always_ff @(posedge clk) begin
     if (write_en) mem[write_addr] <= write_data;
     array_out <= mem[read_addr];

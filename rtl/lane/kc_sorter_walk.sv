@@ -100,23 +100,28 @@ module kc_sorter_walk
   assign room  = item_count <= ITEM_ROOM;
 
   // The address mux only depends on registered state, so the corrected pointer of the
-  // entry just read goes to the store address without waiting for the step decision.
+  // entry just read goes to the store address without waiting for the step decision, and
+  // through one mux whose other input is settled from registers.
   // A cycle whose read the walk never uses addresses the scrub entry instead. That is every
   // wait cycle, so the scrub never waits more than a cycle.
-  logic pop_read;
+  logic             pop_read, follow;
+  logic [PTR_W-1:0] other_addr;
 
   assign pop_read   = list_ready && room && list_first.filled;
   assign store_free = state_q == WAIT || state_q == FLUSH || (state_q == IDLE && !pop_read) ||
                       (state_q == PEND && !room);
+  assign follow     = state_q == DATA && !tail_reached;
 
   always_comb begin
     case (state_q)
-      DATA:    store_addr = tail_reached ? list_first.head : next_entry;
-      PEND:    store_addr = room ? entry_q : scrub_entry;
-      IDLE:    store_addr = pop_read ? list_first.head : scrub_entry;
-      default: store_addr = scrub_entry;
+      DATA:    other_addr = list_first.head;
+      PEND:    other_addr = room ? entry_q : scrub_entry;
+      IDLE:    other_addr = pop_read ? list_first.head : scrub_entry;
+      default: other_addr = scrub_entry;
     endcase
   end
+
+  assign store_addr = follow ? next_entry : other_addr;
 
   assign read_payload     = payload;
   assign read_payload_sbe = payload_sbe;

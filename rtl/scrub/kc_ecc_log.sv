@@ -77,6 +77,10 @@ module kc_ecc_log #(
   (* no_rw_check *) logic [WORD_W-1:0] mem [LOG_DEPTH];
   logic [WORD_W-1:0] array_out;
 
+  // The block RAM comes up all zero, which is a good codeword, and the scrub reads words
+  // that were never written.
+  initial mem = '{default: '0};
+
   always_ff @(posedge clk) begin
     if (ram_write) mem[ram_write_addr] <= ram_write_data;
     array_out     <= mem[ram_read_addr];
