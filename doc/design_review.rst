@@ -46,8 +46,8 @@ Plan review
        and the plan had no store for them. LUT RAM would exceed the tagger budget and carry no code.
      - serious
      - Two replay buffers of 512 records in block RAM with SECDED, scrubbed like every RAM. Built
-       as the probe buffer and four per-map clear lists in two EBRs (S12). The scrubber is not
-       built.
+       as the probe buffer and four per-map clear lists in two EBRs (S12). Their scrub ports are
+       not built.
      - T3, EBR count of the synthesis run
    * - R5
      - Read and invalidate took both port-B cycles of a crossing, and a three-cycle walk
@@ -203,14 +203,14 @@ Specification findings
      - serious
      - The bucket scrub rides an idle insert slot, so the interlock holds the readout and the
        bypass keeps its word fresh.
-     - T18, message-level sorter model
+     - T18, message-level sorter model, unit test ``test_sorter_scrub`` (M1, M4, M6)
    * - S5
      - One scrub stream per RAM owner at one word per 64 cycles takes 11 ms for the tagger's
        13,824 words.
      - minor
      - Each tick scrubs one word in every RAM, so the largest RAM (4,096 words) sets the pass at
        3.28 ms.
-     - T19
+     - T19, unit test ``test_scrub_sched``
    * - S6
      - If the core reset clears the crossing counter, every core reset needs a recovery sync and
        marks every link missing for up to an orbit.

@@ -7,8 +7,9 @@ from. The reasons and the arithmetic behind the rules are in the specification. 
 those of the committed constraint file (``constr/kc_top.lpf``), and ``flow/pins.py`` checks that
 file against the Trellis database for the CABGA381 package.
 
-This release builds the links, the lanes, the timing commands and the reset sequencer. The host
-port, its registers and counters, the ECC log, the flash access and the golden image are not built.
+This release builds the links, the lanes, the timing commands, the reset sequencer, the scrubber and
+the ECC log. The host port, its registers and counters, the flash access and the golden image are
+not built, so the registers of the scrubber and the log are not readable yet.
 Their sections below are the rules they will be built to, and each says so.
 
 Ports
@@ -939,8 +940,8 @@ access are not built in this release.
 Where requests meet
 ===================
 
-Rows for the scrubber, the host port, the event counters, the ECC log and the flash master give the
-rules those units will be built to.
+Rows for the host port, the event counters and the flash master give the rules those units will be
+built to.
 
 .. list-table::
    :header-rows: 1
@@ -997,6 +998,24 @@ rules those units will be built to.
    * - ECC log
      - LOG_ENTRY read and a new error
      - the oldest entry stays until it is popped, and new entries never change it
+   * - ECC log
+     - LOG_ENTRY read within 4 core cycles of a pop or of the first entry
+     - reads 0 while the next entry is fetched, LOG_COUNT already counts it
+   * - ECC log
+     - errors of several RAMs in one cycle
+     - one is logged: the log's own first, then other units, then the lowest lane and within a
+       lane the collector's lowest input. Every error is counted in its class, and the others
+       count as not logged
+   * - ECC log
+     - LOG_POP on an empty log
+     - no effect
+   * - Store entry or FIFO word
+     - scrub read and a functional write in one cycle
+     - the read is void, nothing is logged, and the write-back is dropped
+   * - Store entry or FIFO word
+     - scrub write-back and a functional read of the word
+     - never in one cycle, the write-back waits (at most until the bucket scrub slot's write cycle
+       or the cycle after it)
    * - Output links of a lane
      - two frames choosing links
      - frames of a lane choose one at a time in crossing order, and lanes have their own links,

@@ -11,7 +11,7 @@ of control state is triplicated. Ports and host registers are given in the inter
 the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
-decoder, the crossing counter and the reset sequencer. The scrubber and ECC log, the host port, the
+decoder, the crossing counter, the reset sequencer, the scrubber and the ECC log. The host port, the
 crossing-clock loss monitor, the golden image and the lane restart rule after a reset are not built
 yet. Their rules stay in this document, and each is marked as not built where it is given.
 
@@ -62,7 +62,7 @@ Design
    * - Scrubber and ECC log
      - 1
      - core
-     - scrub pacing, error log (not built)
+     - scrub pacing, error log
    * - Host port
      - 1
      - osc
@@ -505,7 +505,10 @@ lies within 1,023 crossings after R.
 
 A slot that has no packet can carry a scrub access to the bucket table. It reads, corrects and
 compares like an insert, takes the bypass like an insert, and writes back in cycle 4 only when its
-read had a single-bit error and the write-back register shows no write to that bucket.
+read had a single-bit error and the write-back register shows no write to that bucket. The scrub
+waits for such a slot for at most 32 cycles and then takes the next slot, whose packet waits a
+crossing (see the scrub schedule). It reports what it read even when the bypass makes the word
+stale, because the error was in the RAM.
 
 The insert writes the bucket word as follows:
 
@@ -530,6 +533,13 @@ R when all of these hold:
 - the list queue has room for every read in flight,
 - R is less than 1,024 crossings ahead of the crossing that the output is closing,
 - no port A slot for that bucket is between its issue and its write (cycles 0 to 4 above).
+
+The interlock term for the issue cycle itself is only needed for scrub slots, because an insert for
+R in that cycle is late. The design leaves it out for them too: a bucket read and invalidated in
+the issue cycle of a scrub slot is read by the slot one cycle later, so the slot sees the invalid
+word and never meets the readout on the ports. Cycles 1 to 4 hold the readout for inserts and scrubs
+alike. The unit test ``test_sorter_scrub`` reproduces the model's cases M1, M4 and M6 on the RTL
+with a monitor of both bucket ports, and a build whose interlock covers inserts only fails it.
 
 The last condition is the interlock, and it is the only stall between the insert and readout paths.
 Together with the late rule it gives a clean hand-over: every accepted packet is either written
@@ -1016,7 +1026,8 @@ double error is detected and counted. Every EBR has an output register (two cycl
 to registered data), and the decoder sits in the stage after it. The RAMs are written as plain
 arrays with registered reads, which synthesis maps to DP16KD. Where synthesis leaves the output
 register in fabric flip-flops, as in the sorter, the latency is the same. The event counts of
-single and double errors wait for the host port, which is not built.
+single and double errors per RAM class are kept by the ECC log (see the scrub schedule) for the host
+port, which is not built.
 
 .. list-table::
    :header-rows: 1
@@ -1082,7 +1093,7 @@ single and double errors wait for the host port, which is not built.
      - 1
      - 12
      - 512 x 36
-   * - ECC log (not built)
+   * - ECC log
      - 512 x (29 + 7)
      - scrubber
      - 1
@@ -1096,8 +1107,9 @@ single and double errors wait for the host port, which is not built.
      - 512 x 36, 2 wide
 
 A lane uses 18 + 16 + 3 = 37 EBRs. The netlist of this release has 4 x 37 = 148, which the full
-place and route placed in runs 4 to 6, and the ECC log and event counters will bring the image to
-151 of 208 (73 %). The plan counted 143 and the requirements estimate 127. The tagger needs 16
+place and route placed in runs 4 to 6. The ECC log adds one once the host registers read it (until
+then synthesis removes it with its unread outputs), and the event counters bring the image to 151
+of 208 (73 %). The plan counted 143 and the requirements estimate 127. The tagger needs 16
 instead of 8, because a crossing is written in full before it is probed, so its records are held
 and replayed, four maps keep the steps from waiting on each other, the input FIFO keeps the walk
 going, and the clear lists of four maps need two EBRs where one clear buffer took one. The input
@@ -1107,71 +1119,143 @@ of 20.
 Scrub schedule
 --------------
 
-The scrubber is not built in this release, so no word is scrubbed yet and the rules below wait for
-it. Every RAM has one owner, and the scrubber never writes a RAM itself. It keeps one triplicated
-12-bit scrub address and raises a scrub tick every 64 core cycles. At each tick every owner scrubs
-the word at the scrub address modulo its depth in each of its RAMs, and the address advances. An
-owner serves the tick in an idle port cycle within 32 cycles, and on the 32nd cycle it takes the
-next slot ahead of functional traffic. The scrub reads the word, corrects it, and writes it back if
-it had a single-bit error, unless a functional write reached that address between the scrub read
-and the write-back.
+Every RAM has one owner, and the scrubber never writes a RAM itself. The scheduler in the top
+level keeps one triplicated 12-bit scrub address and raises a scrub tick every 64 core cycles
+while SCRUB_CONTROL[0] is set. The tick comes with the next address, which holds until the
+following tick. Each lane takes tick and address through a triplicated register at its edge. At
+each tick every owner scrubs the word at the scrub address modulo its depth in each of its RAMs. It
+serves the tick in an idle port cycle within 32 cycles, and on the 32nd cycle it takes the next slot
+ahead of functional traffic. The scrub reads the word, corrects it, and writes it back if it had a
+single-bit error, unless a functional write reached that address between the scrub read and the
+write-back. Words outside a FIFO's contents are scrubbed like the others. The scheduler runs on the
+power-up reset, so its passes go on through a core reset.
+
+We derive each RAM's scrub rate from the busy fraction of its ports at full input, 28.8 M packets/s
+per lane against 80 M core cycles/s and 40 M insert slots/s:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 26 30
+   :widths: 22 34 22 22
+
+   * - RAM
+     - Ports at full input
+     - Scrub access
+     - Share of the port
+   * - Bucket table
+     - port A: 28.8 M of 40 M slots (72 %). Port B: one access per crossing (50 %)
+     - one port A slot per tick
+     - 1 slot in 32 (3.1 %)
+   * - Store payload and next pointer
+     - read: walk, 28.8 M of 80 M cycles (36 %). Write: inserts, 28.8 M even cycles (36 %)
+     - 1 read (+1 write) per tick
+     - 1 in 64 (1.6 %)
+   * - Free list
+     - read: pops, 36 %. Write: pushes, 36 %
+     - 1 read (+1 write) per tick
+     - 1.6 %
+   * - ECC log
+     - an entry or a fetch per error
+     - 1 read (+1 write) per tick
+     - 1.6 %
+
+The bucket table is the only RAM whose scrub can take a cycle from functional traffic. An idle slot
+comes with probability 0.28 per slot, so 16 busy slots in a row (32 cycles) have a chance of
+0.72^16 = 0.5 % at random arrival. The slot that is then taken leaves 38.75 M slots/s for 28.8 M
+packets (74 %). The other RAMs never wait:
+
+- The walk reads the store in at most one of two cycles, because every read is followed by its
+  wait cycle, so the scrub read waits at most one cycle.
+- The free list pops at most twice in a row, so its scrub read waits at most two cycles.
+- Inserts write the store in even cycles only, and the walk is never in two read cycles in a row.
+  The write-back therefore needs a cycle in which neither happens. A burst can fill every even
+  cycle with inserts while the walk reads every odd one, so the sorter asks for its bucket scrub
+  slot only after the store read, and the slot's write cycle or the cycle after it is always free.
+
+A tick is therefore served within 40 cycles of the scheduler's tick in every owner, counting the
+lane's register, the 32 cycles of wait, the next slot and the write. The scheduler counts a tick
+that an owner did not serve as a scrub miss, which never happens by design. The revisit time of a
+word is its RAM's depth times 64 cycles, plus at most the 40 cycles of service:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
 
    * - RAM
      - Words
-     - Full pass
-     - Port cycles taken
+     - Worst revisit at 80 MHz
    * - Store, next pointer, free list
      - 4,096
-     - 4,096 x 64 = 262,144 cycles, 3.28 ms
-     - 1 read (+1 write) per 64 cycles
-   * - Bucket table
-     - 1,024
-     - 0.82 ms
-     - one insert slot per 32
-   * - Map banks
-     - 1,024
-     - 0.82 ms
-     - 1 read (+1 write) per 64 cycles
-   * - Input FIFO, probe buffer, framer buffers, ECC log
-     - 512
-     - 0.41 ms
-     - 1 read (+1 write) per 64 cycles
+     - 262,144 + 40 cycles, 3.28 ms
    * - Clear lists
      - 2,048
      - 1.64 ms
-     - 1 read (+1 write) per 64 cycles
+   * - Bucket table, map banks
+     - 1,024
+     - 0.82 ms
+   * - Input FIFO, probe buffer, framer buffers, ECC log
+     - 512
+     - 0.41 ms
    * - Event counters (osc, one per 64 osc cycles)
      - 512
      - 32,768 x 40 ns = 1.31 ms
-     - 1 read (+1 write) per 64 cycles
 
 The largest RAMs set the schedule. Every word is visited every 3.28 ms, which is 3.05 times inside
-the 10 ms limit. The bucket table gives one insert slot in 32 to the scrubber, which leaves 38.75 M
-inserts/s for 28.8 M packets (74 %). An owner that misses a tick counts a scrub miss, because the
-word is then skipped until the next pass. The scrubber counts completed passes and the cycles of
-the last one.
+the 10 ms limit, and a missed tick would still leave 6.56 ms. While the host clears
+SCRUB_CONTROL[0], the interval counter stops and no word is scrubbed. SCRUB_PASSES counts passes of
+the address and SCRUB_PASS_TIME gives the core cycles between the last two ticks for word 0.
 
 Where the scrub meets a functional access:
 
 - Bucket table: the scrub rides an idle insert slot, and the bypass and the readout interlock
   apply to it as to an insert (see the insert pipeline).
-- Store payload and next pointer: the scrub reads on port B in a cycle that the walk leaves free
-  and writes back on port A in an even cycle without an insert write. An insert write to the same
-  entry in between cancels the write-back.
-- FIFOs (free list, input FIFO, probe buffer, clear lists, framer buffers): the scrub reads on the read port
-  without a pop and writes back on the write port without a push. A push to the same word in
-  between cancels the write-back. Words outside the FIFO contents are scrubbed too.
+- Store payload and next pointer: the scrub reads in a cycle whose read the walk leaves unused,
+  and writes back in a cycle without an insert write to that RAM and without a walk read. An
+  insert write to the same entry from the read cycle on cancels the write-back, and one in the
+  read cycle itself voids the read, so nothing is logged for it.
+- FIFOs (free list, input FIFO, probe buffer, clear lists, framer buffers, ECC log): the scrub reads
+  on the read port without a pop and writes back on the write port without a push, and never in a
+  cycle that pops the same word. A push to the word from the read cycle on cancels the write-back.
 - Maps: the scrub uses a cycle in which the map's ports are idle. A free map is all zero, and a
   double-bit error there is written to zero.
 
+Every RAM comes up all zero, which is a good codeword, so words that were never written scrub clean.
+
+ECC events and the log
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every decoder check that finds an error raises one ECC event for a cycle. A collector in each lane
+counts every event by class and forwards one per cycle with the lane number, the lowest input first.
+The log in the top level registers the four collectors and takes one entry per cycle into its
+512-entry circular log: its own event first, then the other units, then the lowest lane. Every
+other error of the cycle, and every error while the log is full, is counted as not logged. The log
+sums the class counts of the lanes into 16-bit free-running single and double counts for the host
+counters. The oldest entry is fetched into a register and stays until LOG_POP removes it.
+
 A double-bit error found by the scrubber is counted and logged and the word is left alone, so that
-the functional read that follows marks its crossing. The ECC log takes one entry per cycle into a
-512-entry circular log. Further errors in the same cycle or with the log full are still counted,
-and the log counts what it missed.
+the functional read that follows marks its crossing.
+
+The unit tests measure the following (``make test-unit``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Figure
+   * - Planted single errors, 24 words in each sorter RAM, no traffic (``test_sorter_scrub``)
+     - corrected 5 cycles after the tick in the store and free list, 8 in the bucket table
+   * - Planted errors in all four RAMs under a packet in every slot, 8 rounds
+     - slot taken from the packets 8 times, every word clean 40 cycles after its tick
+   * - 60 planted single errors under random traffic with output stalls
+     - every word clean after its tick, no record lost, no double-bit event
+   * - Double errors in a bucket word and a payload word
+     - one scrub event each, word left alone, functional read marks the crossing bad
+   * - Two passes, then 1,000 cycles disabled in a pass (``test_scrub_sched``)
+     - 262,144 cycles per pass, 263,144 for the stretched one
+   * - Planted single error in a waiting log entry (``test_ecc_log``)
+     - corrected 5 cycles after the tick and logged as class 8
+   * - Sorter unit tests and lag patterns with a tick every 64 cycles
+     - no scrub miss, lag figures as in the readout table
 
 Resets, clock loss and link loss
 ================================
@@ -1456,7 +1540,7 @@ finds one. Die-wide thirds were rejected because a voter path across a third of 
 What triplication covers
 ------------------------
 
-Block RAM words are protected by their codes, and the scrubber will visit them once it is built.
+Block RAM words are protected by their codes, and the scrubber visits them (see the scrub schedule).
 Control state is protected by triplication. These have neither, or less:
 
 - The data words of the asynchronous FIFOs, which sit in LUT RAM without a code. An upset there
@@ -1738,9 +1822,10 @@ Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The scrubber, the host port, the clock-loss divider monitor, the lane restart rule and the
-golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
-part of T6) wait for them. The results of the cases that were run are recorded with their runs.
+it tests. The host port, the clock-loss divider monitor, the lane restart rule and the golden image
+are not built in this release, and their cases (T10, T14, T16 and the clock part of T6) wait for
+them. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scrub_sched``, and their
+top-level cases are not written yet. The results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
 known failures, each listed with its reason:
@@ -1757,7 +1842,7 @@ known failures, each listed with its reason:
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
    * - ``tb_m1_scrub_meets_readout``, ``tb_m4_scrub_after_read``, ``tb_m6_scrub_write_back``
-     - scrubber not built
+     - top-level cases not written yet (``test_sorter_scrub`` reproduces the three traces)
 
 Line coverage (``make tb-top-coverage``) is 97.6 %, 1,346 of 1,379 RTL lines over 39 runs, on the
 release RTL.

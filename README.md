@@ -89,13 +89,13 @@ full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
+- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the ECC log and the unbuilt counters, against 143 planned.
 - The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
 
 Not built:
-- Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
+- ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
 - Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
 - Golden image, flash access and the valid-mark rule for remote updates.
@@ -104,7 +104,7 @@ Not built:
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_core_reset, reset_core, reset_counter, clock_loss, tb_recovery_sync, reset_link_tx: the lane restart rule is not built, so crossings lost at a reset are missing instead of sent empty and marked bad.
 - tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none.
-- tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back: the Murphi counterexamples that need the scrubber.
+- tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back: the top-level cases of the Murphi counterexamples are not written yet. The unit test test_sorter_scrub reproduces the three traces on the sorter.
 
 Not run:
 - Fault injection on the synthesized netlist.
