@@ -1014,8 +1014,7 @@ built to.
      - the read is void, nothing is logged, and the write-back is dropped
    * - Store entry or FIFO word
      - scrub write-back and a functional read of the word
-     - never in one cycle, the write-back waits (at most until the bucket scrub slot's write cycle
-       or the cycle after it)
+     - never in one cycle, the write-back waits for a cycle without that read
    * - Output links of a lane
      - two frames choosing links
      - frames of a lane choose one at a time in crossing order, and lanes have their own links,

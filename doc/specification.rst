@@ -1172,8 +1172,10 @@ packets (74 %). The other RAMs never wait:
   slot only after the store read, and the slot's write cycle or the cycle after it is always free.
 
 A tick is therefore served within 40 cycles of the scheduler's tick in every owner, counting the
-lane's register, the 32 cycles of wait, the next slot and the write. The scheduler counts a tick
-that an owner did not serve as a scrub miss, which never happens by design. The revisit time of a
+lane's register, the 32 cycles of wait, the next slot and the write. The ECC log is the one
+exception: its write-back waits for a cycle without a new entry, so a stream of one error per cycle
+for the whole interval delays it to the next tick. The scheduler counts a tick that an owner did not
+serve as a scrub miss, which otherwise never happens. The revisit time of a
 word is its RAM's depth times 64 cycles, plus at most the 40 cycles of service:
 
 .. list-table::
