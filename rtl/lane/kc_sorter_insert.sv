@@ -43,7 +43,7 @@ module kc_sorter_insert
 
   // READOUT INTERLOCK
   input  logic                               pointer_step,   // readout pointer moves this cycle
-  output logic                               probe_busy,     // an insert to the pointer's bucket is in flight
+  output logic                               probe_busy,     // a slot for the pointer's bucket is in flight
 
   // EVENTS
   output logic                               late_event,
@@ -73,6 +73,7 @@ module kc_sorter_insert
   assign fire        = ins_valid && ins_ready;
   assign scrub_slot  = scrub_request && (!ins_valid || scrub_force);
   assign scrub_issue = xing_stb && !sweeping && scrub_slot;
+
   assign offset    = ins_lin - read_pointer;
   assign late      = offset == '0 || offset[LIN_W-1];
   assign overrun   = !late && offset[LIN_W-2];
@@ -258,7 +259,7 @@ module kc_sorter_insert
   assign dbe_event    = ((s4_valid && !s4_bypass) || s4_scrub) && s4_dbe;
   assign event_scrub  = s4_scrub;
   assign event_bucket = s4_lin[BUCKET_W-1:0];
-  assign leak_event = s4_valid && lost;
+  assign leak_event   = s4_valid && lost;
 
   // INTERLOCK
   // Each stage learns a cycle ahead whether its bucket is the pointer's or the next
