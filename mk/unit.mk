@@ -22,7 +22,8 @@ UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_sched.sv rtl/lane
   rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv \
   rtl/lane/kc_sorter.sv
 
-UNIT_SRC_test_sorter_scrub := $(UNIT_SRC_test_sorter)
+UNIT_SRC_test_sorter_scrub := $(UNIT_SRC_test_sorter) rtl/scrub/kc_scrub_pkg.sv rtl/scrub/kc_ecc_collect.sv \
+  rtl/scrub/kc_ecc_log.sv
 
 UNIT_SRC_test_scrub_sched := $(UNIT_TMR) rtl/scrub/kc_scrub_sched.sv
 UNIT_SRC_test_ecc_log := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_pkg.sv rtl/scrub/kc_ecc_collect.sv \

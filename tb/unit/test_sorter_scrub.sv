@@ -152,6 +152,29 @@ module test_sorter_scrub;
   always @(posedge clk)
     if (!rst) for (int i = 0; i < 5; i++) if (ecc_valid[i]) seen.push_back('{i, ecc_event[i]});
 
+  // The sorter's events also go through a lane collector into the log, as in the image.
+  logic                                        lane_valid;
+  logic [kc_scrub_pkg::ENTRY_W-1:0]            lane_entry;
+  logic [ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] lane_single, lane_double;
+  logic [kc_scrub_pkg::STEP_W-1:0]             lane_dropped;
+  logic [9:0]                                  log_count;
+  logic [28:0]                                 log_entry;
+  logic [ECC_CLASSES-1:0][15:0]                single_count, double_count;
+  logic [15:0]                                 not_logged_count;
+
+  kc_ecc_collect #(.EVENTS(5), .LANE(2)) collect (
+    .clk, .rst, .ecc_valid, .ecc_event, .entry_valid(lane_valid), .entry(lane_entry),
+    .single_step(lane_single), .double_step(lane_double), .dropped(lane_dropped)
+  );
+
+  kc_ecc_log #(.LANES(1)) log (
+    .clk, .rst(1'b0), .scrub_tick(1'b0), .scrub_addr('0), .scrub_miss(),
+    .lane_valid, .lane_entry, .lane_single, .lane_double, .lane_dropped,
+    .unit_valid(1'b0), .unit_event('0),
+    .log_count, .log_entry, .log_pop(1'b0), .single_count, .double_count, .not_logged_count,
+    .not_logged(), .dbe_found()
+  );
+
   int misses = 0;
 
   always @(posedge clk) if (scrub_miss) misses++;
@@ -517,6 +540,24 @@ module test_sorter_scrub;
     check(m4_hits > 0, "M4 trace not reproduced");
     check(m6_hits > 0, "M6 trace not reproduced");
     check(occupancy == 3, $sformatf("%0d store entries in use, expected the three of the lost list", occupancy));
+
+    // The log holds the first events in order with lane 2, and counts every one.
+    begin
+      int singles, doubles, logged;
+      singles = 0;
+      doubles = 0;
+      foreach (seen[i]) if (seen[i].record.dbe) doubles++; else singles++;
+      logged = int'(log_count) + int'(not_logged_count);
+      check(logged == seen.size(), $sformatf("log holds %0d and missed %0d of %0d events", log_count,
+                                             not_logged_count, seen.size()));
+      check(log_entry == kc_scrub_pkg::ecc_entry(seen[0].record, 2'd2),
+            $sformatf("oldest log entry %h, first event %p", log_entry, seen[0].record));
+      for (int c = 0; c < ECC_CLASSES; c++) begin
+        singles -= int'(single_count[c]);
+        doubles -= int'(double_count[c]);
+      end
+      check(singles == 0 && doubles == 0, "log counts differ from the events");
+    end
 
     $display("test_sorter_scrub: M1 %0d, M4 %0d, M6 %0d hits, %0d forced slots, %0d ECC events, %0d records out of %0d accepted",
              m1_hits, m4_hits, m6_hits, forced, seen.size(), records_out, accepted);
