@@ -13,7 +13,7 @@ TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) 
 TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp $(TB_LIBRARY)
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
-  rtl/lane/*.sv rtl/timing/*.sv rtl/top/*.sv))
+  rtl/lane/*.sv rtl/scrub/*.sv rtl/timing/*.sv rtl/top/*.sv))
 TB_JOBS ?= 3
 TB_CXXFLAGS := -std=c++20 -O2 -Wall -Wextra
 
