@@ -10,7 +10,8 @@ module kc_link_rx
   parameter int MIN_EYE        = 8,        // narrowest usable eye in taps
   parameter int FRAME_LIMIT    = 255,      // characters allowed to find the packet boundary
   parameter int PROBE_PERIOD   = 1 << 17,  // cycles between guard probes
-  parameter int PROBE_SYMBOLS  = 255       // symbols checked at a guard probe
+  parameter int PROBE_SYMBOLS  = 255,      // symbols checked at a guard probe
+  parameter int PROBE_TAPS     = MIN_EYE / 4  // guard probe distance from the center
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -547,13 +548,17 @@ module kc_link_rx
       control_next.score = '0;
 
     // eye center and guard probes
+    // The probe moves the data path's own sampling point, because the input pad has a single
+    // DELAYF, so every symbol it samples past the eye edge is a lost data symbol. It therefore
+    // goes out a fixed two taps and not a share of the eye found at alignment, which a phase
+    // wander inside that eye can carry past the edge.
     control_next.center = control.center;
     control_next.offset = control.offset;
     if (state[SCAN_STEP] && step_decide && tap_at_end && eye_found) begin
       control_next.center = scan.best_start + 7'(scan.best_length >> 1);
-      control_next.offset = 6'(scan.best_length >> 2);
+      control_next.offset = 6'(PROBE_TAPS);
     end
-    // an error half-way to the recorded eye edge moves the center one tap away from it
+    // an error at the probe point moves the center one tap away from it
     if (state[PROBE_TEST] && !request.lost && request.probe_hit)
       control_next.center = control.probe_side ? control.center - 1'b1 : control.center + 1'b1;
 

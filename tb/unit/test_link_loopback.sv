@@ -7,13 +7,15 @@ module test_link_loopback;
 
   localparam int BIT_PS = 2083;            // 480 Mb/s
   localparam int TAP_PS = 25;
-  localparam int EDGE_PS = 300;            // samples this close to a bit edge are random
   localparam int ORBIT_LEN = 3564;
   localparam int COMMA_INTERVAL = 256;
   localparam int ALIGN_LIMIT = 200000;     // link cycles
   localparam int LOSS_LIMIT = 192 - 6;     // 64 crossings less the synchronizer into the core
   localparam int PACKETS = 12000;
   localparam int LINE_BITS = 1 << 12;
+  localparam int PROBE_PERIOD = 1 << 13;  // link cycles, 1 << 17 in the image
+  localparam int WANDER_PERIOD = 12000;   // link cycles, about 4,000 crossings
+  localparam int WANDER_PROBES = 24;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -42,7 +44,7 @@ module test_link_loopback;
     .in_data(tx_data), .tx_bits
   );
 
-  kc_link_rx receiver (
+  kc_link_rx #(.PROBE_PERIOD(PROBE_PERIOD)) receiver (
     .clk, .rst, .rx_bits, .orbit_len(13'(ORBIT_LEN)), .delay_loadn, .delay_move, .delay_direction,
     .out_valid, .out_data, .link_up, .code_errors, .crc_errors, .range_errors, .realigns
   );
@@ -131,6 +133,10 @@ module test_link_loopback;
   int   base_delay;
   int   drift_ps = 0;
   int   drift_period = 4000;
+  int   drift_step = 1;     // ps
+  real  wander_ps = 0.0;    // amplitude of a sinusoidal skew
+  longint wander_start = 0;
+  int   edge_ps = 300;      // samples this close to a bit edge are random
   logic move_before = 1'b0;
   bit   line_dead = 0;
   bit   line_noise = 0;
@@ -143,6 +149,7 @@ module test_link_loopback;
     longint     slot;
     longint     position;
     longint     index;
+    longint     wander;
     int         in_bit;
     cycle++;
     for (int j = 0; j < 4; j++) begin
@@ -157,14 +164,15 @@ module test_link_loopback;
       else if (!delay_direction && tap < 127) tap++;
     end
     move_before = delay_move;
-    if (drift_period != 0 && cycle % drift_period == 0) drift_ps++;
+    if (drift_period != 0 && cycle % drift_period == 0) drift_ps += drift_step;
+    wander = longint'(wander_ps * $sin(6.283185307 * real'(cycle - wander_start) / WANDER_PERIOD));
     for (int j = 0; j < 4; j++) begin
       slot = 4 * cycle + j;
-      position = slot * BIT_PS + BIT_PS / 2 - base_delay - drift_ps - tap * TAP_PS;
+      position = slot * BIT_PS + BIT_PS / 2 - base_delay - drift_ps - wander - tap * TAP_PS;
       index = position / BIT_PS;
       in_bit = int'(position % BIT_PS);
       if (line_dead) sampled[j] = line_noise ? 1'($urandom) : 1'b0;
-      else if (in_bit < EDGE_PS || in_bit >= BIT_PS - EDGE_PS) sampled[j] = 1'($urandom);
+      else if (in_bit < edge_ps || in_bit >= BIT_PS - edge_ps) sampled[j] = 1'($urandom);
       else sampled[j] = line[index % LINE_BITS];
     end
     rx_bits <= sampled;
@@ -215,6 +223,15 @@ module test_link_loopback;
         end
       end
     end
+  end
+
+  // Guard probes are counted as they reach their test point.
+  int probes = 0;
+  logic probe_testing = 1'b0;
+
+  always @(posedge clk) begin
+    if (receiver.state[11] && !probe_testing) probes++;
+    probe_testing <= receiver.state[11];
   end
 
   task automatic wait_for_link(output int took);
@@ -282,7 +299,7 @@ module test_link_loopback;
 
     if (!$value$plusargs("delay=%d", base_delay)) base_delay = $urandom % (4 * BIT_PS);
     $display("line delay %0d ps, eye %0d ps wide, drift 1 ps per %0d cycles", base_delay,
-             BIT_PS - 2 * EDGE_PS, drift_period);
+             BIT_PS - 2 * edge_ps, drift_period);
     repeat (8) @(posedge clk);
     rst = 1'b0;
 
@@ -365,6 +382,59 @@ module test_link_loopback;
     kill_line(1, loss_time);
     $display("dead line (noise) declared lost after %0d link cycles (%0d crossings)", loss_time,
              (loss_time + 2) / 3);
+
+    // guard probes under a phase wander of 0.25 UI, in the eye of the specification (75 taps),
+    // aligned before the wander starts: no packet may be lost and no error counted
+    edge_ps = 100;
+    line_dead = 0;
+    rst = 1'b1;
+    repeat (8) @(posedge clk);
+    rst = 1'b0;
+    wait_for_link(align_time);
+    wander_start = cycle;
+    wander_ps = BIT_PS / 4.0;
+    $display("alignment in a %0d ps eye took %0d link cycles, center tap %0d, then %0.0f ps wander",
+             BIT_PS - 2 * edge_ps, align_time, receiver.control.center, wander_ps);
+    next_expected = -1;
+    skip_allowance = 0;
+    skipped_good = 0;
+    code_before = code_errors;
+    crc_before = crc_errors;
+    probes = 0;
+    checking = 1;
+    while (probes < WANDER_PROBES && link_up === 1'b1) run_packets(500);
+    run_packets(500);
+    checks++;
+    if (probes < WANDER_PROBES) fail($sformatf("%0d guard probes under wander, %0d wanted", probes, WANDER_PROBES));
+    checks++;
+    if (16'(code_errors - code_before) != 0 || 16'(crc_errors - crc_before) != 0)
+      fail($sformatf("%0d code and %0d CRC errors under wander", 16'(code_errors - code_before),
+                     16'(crc_errors - crc_before)));
+    $display("%0d guard probes under wander: %0d code errors, %0d CRC errors, %0d good packets lost, center tap %0d",
+             probes, 16'(code_errors - code_before), 16'(crc_errors - crc_before), skipped_good,
+             receiver.control.center);
+
+    // drift at half the tracking rate, one tap per two guard probes, for 64 taps, which is more
+    // than the margin of the center: the probes must move the center along without losing the link
+    begin
+      int center_before;
+      int moved;
+      wander_ps = 0.0;
+      center_before = receiver.control.center;
+      drift_step = center_before >= 64 ? 1 : -1;
+      drift_period = 2 * PROBE_PERIOD / TAP_PS;
+      skip_allowance = 1000;
+      skipped_good = 0;
+      code_before = code_errors;
+      crc_before = crc_errors;
+      run_packets(64 * 2 * PROBE_PERIOD / 12);
+      moved = drift_step * (center_before - int'(receiver.control.center));
+      checks++;
+      if (moved < 20) fail($sformatf("center moved %0d taps with a drift of 64 taps", moved));
+      $display("drift of 64 taps: center tap %0d to %0d, %0d code errors, %0d CRC errors, %0d good packets lost",
+               center_before, receiver.control.center, 16'(code_errors - code_before),
+               16'(crc_errors - crc_before), skipped_good);
+    end
 
     $display("test_link_loopback: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $fatal(1, "test_link_loopback FAILED");
