@@ -198,17 +198,26 @@ arrival latency is 8 crossings in the reference model (``ARRIVAL_LATENCY``), and
 testbench measured 7 to 9.
 
 After the lock, the receiver probes the eye every 2^17 link cycles (1.09 ms). It moves the sampling
-point half-way towards one recorded eye edge for 255 symbols, and an error there moves the center
-one tap away from that edge. This tracks the slow phase drift between the front-end clocks and
-ours without losing lock. A few packets are lost for each tap of drift, and they are counted as CRC
-errors.
+point two taps (50 ps) to one side for 255 symbols, and an error there moves the center one tap away
+from that side. The next probe goes to the other side, or to the same side again after an error.
+This tracks the slow phase drift between the front-end clocks and ours without losing lock.
+
+The receiver has a single sampling path, because the LVDS input pad has one DELAYF (nextpnr refuses
+a second delay on the pad). The symbols of a probe are therefore data symbols, and every one sampled
+past the eye edge is lost. The probe distance is a quarter of the narrowest usable eye (8 taps),
+whatever the width of the eye found at alignment, so a probe meets errors only when the sampling
+point is already within two taps of an edge. An earlier rule probed a quarter of the eye found at
+alignment, about 20 taps, and the default testbench wander of up to 0.25 UI (21 taps) carried that
+point past the edge, so one link lost 4 to 6 packets in every full-length run.
 
 The guard probe moves the center by one tap (about 25 ps) every 2^17 link-rx cycles (1.09 ms), so
 the receiver tracks a phase drift of at most about 23 ps per ms (0.011 UI per ms). The front ends
 run from the crossing clock, so the input links have a frequency tolerance of zero. A phase wander
-that stays inside the eye found at alignment needs no probe. With 25 ps rms of edge jitter the eye
-is about 75 taps (1,880 ps of the 2,083 ps bit), which leaves about 0.45 UI to either edge (derived,
-not measured).
+that stays inside the eye found at alignment with more than two taps to spare needs no probe, and
+the probes leave it undisturbed. With 25 ps rms of edge jitter the eye is about 75 taps (1,880 ps of
+the 2,083 ps bit), which leaves about 0.45 UI to either edge (derived, not measured). A link that
+drifts is followed with about two taps of margin on the side it drifts towards, and the probes that
+find the edge lose a few packets for each tap, counted as code and CRC errors.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +237,31 @@ not measured).
      - known failure, beyond the tracking rate
    * - ``full_input_full`` and the other full-length runs
      - up to 0.25 UI wander with a period of 2,800 to 5,200 crossings, the default
-     - known failure, the first guard probe loses 4 to 6 packets of one link
+     - passes, bit-exact
    * - ``full_input_still_full`` and two more
      - none
      - passes
 
-The CI cases are shorter than 1.09 ms, so the guard probe never runs in them. The full-length runs
-(``make tb-top-full``, 1.99 ms) reach the first probe at about crossing 43,500. Under the default
-wander the probe of one link meets errors half-way to the eye edge and that link loses 4 to 6
-packets, counted as code and CRC errors, although the wander stays inside the eye, which the
-section above says needs no probe. The probe as built therefore loses packets at a rate the
-reference model does not allow, and this is listed as a known failure of the full-length runs.
+The CI cases are shorter than 1.09 ms, so the guard probe never runs in them at top level. The
+full-length runs (``make tb-top-full``, 1.99 ms) reach the first probe at about crossing 43,500.
+The link loopback unit test lowers ``PROBE_PERIOD`` to 8,192 cycles for its probes. It aligns in a
+75-tap eye, then runs 24 probes under a wander of 0.25 UI with a period of 12,000 link cycles and
+allows no error. It then drifts the line by 64 taps at half the tracking rate, and the center must
+follow by at least 20 taps without a loss of lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Loopback test, line delays 0 to 7,000 ps (8 runs)
+     - Probe of a quarter of the eye found at alignment
+     - Probe of two taps
+   * - 24 or 25 probes under 0.25 UI wander
+     - errors at 7 of 8 delays, 6 to 10 code and 2 to 5 CRC errors, 2 to 5 packets lost
+     - no error at any delay
+   * - Drift of 64 taps
+     - center moved 37 to 50 taps, 74 to 94 packets lost
+     - center moved 23 to 34 taps, 47 to 70 packets lost
 
 A tap that passes costs about 176 link cycles and a failing tap at most 1,039, so a clean link is
 aligned within about 136,000 link cycles (1.13 ms) in the worst case. The link loopback unit test
@@ -270,8 +293,8 @@ average and declare loss in the end, more slowly. Sparser errors lose single pac
 dropped and counted but mark nothing, because their crossing is unknown.
 
 The link loopback unit test measured a dead line declared lost after 15 to 82 link cycles. During
-a guard probe the sampling point is off center and the loss takes about 17 + 4 x offset cycles
-(offset in taps), at most about 150. Both are inside the 192-cycle limit less the two-flop
+a guard probe the sampling point is two taps off center, and the walk back to the center, whose
+errors are not scored, adds about 8 cycles. Both are inside the 192-cycle limit less the two-flop
 synchronizer into the core.
 
 Crossing numbers
@@ -1774,11 +1797,12 @@ known failures, each listed with its reason:
      - clock-loss monitor and lane restart rule not built
 
 The full-length runs (``make tb-top-full``, outside CI) are T5 and the full-rate figures. Under the
-default link wander every one of them is a known failure, because the first guard probe of the
-receivers loses packets (see the link receivers). Without the wander, ``full_input``,
-``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M packets/s on every link, with a
-store of at most 415 entries, a lag of at most 236 crossings, and the records in 59.2 to 60.0 % of
-the output symbol slots. The testbench notes give the table and the run.
+default link wander every one of them passes bit-exact, through the first guard probe of the
+receivers, except ``clock_loss_full``, which waits for the lane restart rule. With and without the
+wander, ``full_input``, ``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M
+packets/s on every link, with a store of at most 415 entries, a lag of at most 236 crossings, and
+the records in 59.2 to 60.0 % of the output symbol slots. The testbench notes give the table and
+the run.
 
 Line coverage (``make tb-top-coverage``) is 97.8 %, 1,355 of 1,385 RTL lines over 48 runs, on the
 release RTL with the testbench of commit 1adac74.

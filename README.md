@@ -76,7 +76,7 @@ full place-and-route records are in `runs/`.
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
 | Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
 | Top-level testbench against the model | 31 passed, 0 failed, 17 known failures | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; under the default wander every run loses 4 to 6 packets of one link at the first receiver guard probe (known failure) | `make tb-top-full`, `tb/top/README.md` |
+| Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; the same under the default link wander, through the first receiver guard probe | `make tb-top-full`, `tb/top/README.md` |
 | Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
@@ -103,11 +103,10 @@ Not built:
 - Lane restart rule after a core or link-tx reset (first crossing of the oldest unsent frame kept outside the reset domains).
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
-- tb_core_reset, reset_core, reset_counter, clock_loss, tb_recovery_sync, reset_link_tx: the lane restart rule is not built, so crossings lost at a reset are missing instead of sent empty and marked bad.
+- tb_core_reset, reset_core, reset_counter, clock_loss, clock_loss_full, tb_recovery_sync, reset_link_tx: the lane restart rule is not built, so crossings lost at a reset are missing instead of sent empty and marked bad.
 - tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none.
 - tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back, tb_scrub_single, tb_scrub_double: the scrubber and the ECC event ports are not built.
 - tb_clock_stop, tb_clock_glitch, tb_clock_sync_in_loss, tb_clock_glitch_sync_in_loss: the crossing-clock loss monitor and the lane restart rule are not built. The reference model also applies a SYNC that falls inside a clock loss.
-- Every full-length run under the default link wander (`make tb-top-full`): the first guard probe of the receivers, about 1.09 ms after alignment, loses 4 to 6 packets of one link. The same cases without wander pass (`tb/top/README.md`, Full-length runs).
 
 Not run:
 - Fault injection on the synthesized netlist.

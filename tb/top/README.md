@@ -261,17 +261,17 @@ after its line returns.
 
 `make tb-top-full` writes the full-length cases (20 orbits, 71,280 crossings) with
 `tests/gen/kcgen.py --length full` and runs the list of `tb/top/full_cases.txt` with a wall-clock
-limit of one hour per run. Each run takes 60 to 80 s. The figures below are from
-`make tb-top-full TB_JOBS=3` on the tree of commit 1adac74, with the RTL of commit 5745cf1. An
-earlier run with two jobs gave the same figures.
+limit of one hour per run. Each run takes 50 to 80 s. The figures below are from
+`make tb-top-full TB_JOBS=3` on the tree of commit dbf63f7. A run of the same RTL before its
+comments were final gave the same figures.
 
 | Run | Input per receiver, M packets/s | Store max, entries (bound 738) | Lag max, crossings (allowance 432) | Records / framing / K28.5, % of link slots | Result |
 |---|---|---|---|---|---|
-| `full_input_full` | 9.5977 to 9.6000 | 261 to 268 | 0 | 60.00 / 27.78 / 12.22 | fail, guard probe |
+| `full_input_full` | 9.6000 on all 12 | 261 to 268 | 0 | 60.00 / 27.78 / 12.22 | pass |
 | `full_input_still_full` | 9.6000 on all 12 | 261 to 268 | 0 | 60.00 / 27.78 / 12.22 | pass |
-| `largest_crossing_full` | 9.5977 to 9.6000 | 412 | 227 to 236 | 59.47 / 27.63 / 12.83 | fail, guard probe |
+| `largest_crossing_full` | 9.6000 on all 12 | 412 | 227 to 236 | 59.47 / 27.63 / 12.83 | pass |
 | `largest_crossing_still_full` | 9.6000 on all 12 | 412 | 227 to 236 | 59.47 / 27.63 / 12.83 | pass |
-| `large_then_small_full` | 9.5977 to 9.6000 | 415 | 0 | 59.15 / 27.74 / 12.75 | fail, guard probe |
+| `large_then_small_full` | 9.6000 on all 12 | 415 | 0 | 59.15 / 27.74 / 12.75 | pass |
 | `large_then_small_still_full` | 9.6000 on all 12 | 415 | 0 | 59.15 / 27.74 / 12.75 | pass |
 
 The input rate is counted over crossings 1,420 to 71,216, with no receive FIFO overflow in these
@@ -280,13 +280,39 @@ maximum of 0, 231 and 0, and per lane records in 60.0, 59.4 to 59.9 and 59.5 % o
 framing in 27.8, 27.6 to 27.7 and 27.8 %. Every link was busy 86 to 89 % of its slots at full input, so the
 framing fits in the 40 % that the records leave, with commas at the default interval of 256.
 
-Every run under the default conditions fails in the same way. About 1.09 ms after the links
-align (2^17 link-rx cycles, crossing 43,400 to 43,500) the receivers run their first guard probe.
-Under the default phase wander of 0.25 UI over about 4,000 crossings, the probe of link 5 meets
-errors half-way to the eye edge, and that link loses 4 to 6 packets (code and CRC errors in the
-receiver counts), which the reference model does not expect. The `_still_` runs drop the wander
-(`--drift-ui=0`), and the probe then finds no error and the output is bit-exact. This is a
-receiver fault that only full-length runs reach, and it is listed in `known_failures.txt`.
-`reset_link_rx_full` fails the same way on link 1 after the links align again, and
-`clock_loss_full` also waits for the lane restart rule. `reset_link_rx_full` counts 12 receive
-FIFO overflows around its link-rx reset, without a mismatch there.
+The other full-length runs pass as well, except `clock_loss_full`, which waits for the lane restart
+rule. `reset_link_rx_full` counts 12 receive FIFO overflows around its link-rx reset, without a
+mismatch there.
+
+### Guard probe under link wander
+
+With the RTL of commit 5745cf1 every full-length run under the default conditions failed in the
+same way. About 1.09 ms after the links align (2^17 link-rx cycles, crossing 43,400 to 43,500) the
+receivers run their first guard probe. It moved the sampling point of the data path a quarter of
+the eye found at alignment (about 20 taps) to one side. The default phase wander of up to 0.25 UI
+(21 taps) carried that point past the eye edge on link 5, and the symbols sampled there were lost.
+The `_still_` runs (`--drift-ui=0`) passed. The run of `large_then_small_full` on that RTL
+reported:
+
+    large_then_small_full: known-fail (64 s): FAIL (6 mismatches)
+    link 5 1 code error at crossing 43502
+    link 5 1 CRC error at crossing 43503
+    ...
+    link 5 1 CRC error at crossing 43516
+
+A receiver has only one sampling path, because the input pad takes one DELAYF, so a probe can't
+test a point without taking the data from it. Commit dbf63f7 therefore probes two taps from the
+center, a quarter of the narrowest usable eye, and a probe meets errors only when the sampling
+point is already within two taps of an edge (the specification, section Alignment).
+
+| Run | RTL of commit 5745cf1 | RTL of commit dbf63f7 |
+|---|---|---|
+| `full_input_full` | fail, 14 mismatches, link 5: 5 code and 4 CRC errors, crossings 43,503 to 43,516 | pass |
+| `largest_crossing_full` | fail, 12 mismatches, link 5: 8 code and 4 CRC errors, crossings 43,500 to 43,512 | pass |
+| `large_then_small_full` | fail, 6 mismatches, link 5: 7 code and 4 CRC errors, crossings 43,502 to 43,516 | pass |
+| `reset_link_rx_full` and the other runs under wander | fail, packets of one link lost at the first probe | pass, except `clock_loss_full` (lane restart rule) |
+
+The left column comes from `python3 tb/top/run_cases.py ... --full build/toptb/full_cases --only
+'^(full_input_full|largest_crossing_full|large_then_small_full)$'` on commit 68a06bc, whose RTL is
+that of 5745cf1. The receiver counts no error in any run on dbf63f7, apart from the planted ones of
+`errors_full`.
