@@ -247,7 +247,9 @@ full-length runs (``make tb-top-full``, 1.99 ms) reach the first probe at about 
 The link loopback unit test lowers ``PROBE_PERIOD`` to 8,192 cycles for its probes. It aligns in a
 75-tap eye, then runs 24 probes under a wander of 0.25 UI with a period of 12,000 link cycles and
 allows no error. It then drifts the line by 64 taps at half the tracking rate, and the center must
-follow by at least 20 taps without a loss of lock.
+follow by at least 20 taps without a loss of lock. With the center step of a probe hit removed from
+the RTL by hand, that check failed at line delay 0: the center stayed at tap 80 and the link was
+lost.
 
 .. list-table::
    :header-rows: 1
@@ -1630,7 +1632,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
 The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
-LUT equivalents, with each carry cell counted as two LUTs.
+LUT equivalents, with each carry cell counted as two LUTs. With the two-tap guard probe (commit
+dbf63f7) ``make ooc-link`` gives the receiver the same 872 LUT4 sites and 641 FF at 195.0 MHz,
+against 200.0 MHz for the same flow on the RTL before it (commit 68a06bc). Synthesis gives both the
+same 626 LUT4, 88 CCU2C and 641 FF, so the change costs no logic.
 
 Full design
 -----------
