@@ -249,7 +249,17 @@ The link loopback unit test lowers ``PROBE_PERIOD`` to 8,192 cycles for its prob
 allows no error. It then drifts the line by 64 taps at half the tracking rate, and the center must
 follow by at least 20 taps without a loss of lock. With the center step of a probe hit removed from
 the RTL by hand, that check failed at line delay 0: the center stayed at tap 80 and the link was
-lost.
+lost. The delays 0, 1,000 and 5,555 ps run in ``make test-unit``, and 300, 2,000, 3,333, 4,444 and
+7,000 ps were run by hand (``+delay=``). The left column of the table below is the same test on the
+RTL of commit 68a06bc.
+
+The test aligns before the wander starts, because the eye scan itself is open to the wander. A scan
+takes about as long as one wander period, so its two eye edges are found at different phases of the
+wander. With the test changed by hand to run the wander through the alignment (RTL of commit
+dbf63f7), the center was off far enough at two of eight line delays (4,444 and 5,555 ps) that the
+link was lost before the first probe, and at the other six the 24 probes passed without an error.
+The full-length runs, whose links wander by 0.125 to 0.25 UI from before the alignment, have not
+shown it. This is open.
 
 .. list-table::
    :header-rows: 1
