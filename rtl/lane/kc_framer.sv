@@ -19,7 +19,15 @@ module kc_framer #(
   input  logic [11:0] now_bx,
   input  logic [15:0] orbit_cnt,
   input  logic [12:0] orbit_len,
-  input  logic        discontinuity,
+
+  // RESTART
+  input  logic        counter_rst,      // reset of the crossing counter, for the kept crossings
+  input  logic        tx_flush,         // the lane's transmit FIFOs are being flushed
+  input  logic [2:0]  eof_toggle,       // one change per EOF sent on each link, synchronized
+  input  logic [2:0]  mark_on,
+  input  logic [2:0][11:0] mark_first,
+  input  logic [2:0]  mark_open,
+  input  logic [2:0][11:0] mark_end,
 
   // SYMBOL STREAMS
   output logic [2:0]      sym_valid,
@@ -52,20 +60,32 @@ module kc_framer #(
     return {1'b0, value};
   endfunction
 
+  // A flush of the transmit FIFOs drops every frame queued in the buffers.
+  logic frame_rst;
+
+  // KEPT CROSSINGS
+  localparam int KEPT_DEPTH = 16;   // frames queued per link and not yet sent
+
+  logic [LINKS-1:0][4:0] kept_write, kept_read;
+  logic [LINKS-1:0]      kept_room;
+  logic [LINKS-1:0]      eligible;
+
+  assign frame_rst = rst || tx_flush;
+
   // BUFFERS
   logic [LINKS-1:0]       buffer_we;
   logic [LINKS-1:0][8:0]  buffer_addr;
   logic [LINKS-1:0][26:0] buffer_symbols;
   logic [LINKS-1:0]       buffer_commit;
   logic [LINKS-1:0][9:0]  read_ptr, write_ptr, write_ptr_d;
-  logic [LINKS-1:0][9:0]  used;
+  logic [LINKS-1:0][9:0]  used, used_choice;
   logic [LINKS-1:0]       room_record, room_start;
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [9:0]             commit_ptr;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     kc_framer_buffer buffer (
-      .clk, .rst,
+      .clk, .rst(frame_rst),
       .wr_en(buffer_we[l]), .wr_addr(buffer_addr[l]), .wr_symbols(buffer_symbols[l]),
       .commit(buffer_commit[l]), .commit_ptr,
       .sym_valid(sym_valid[l]), .sym_ready(sym_ready[l]), .sym_data(sym_data[l]),
@@ -73,7 +93,7 @@ module kc_framer #(
     );
 
     kc_tmr_reg #(.W(10)) write_ptr_reg (
-      .clk, .rst, .en(1'b1), .d(write_ptr_d[l]), .q(write_ptr[l])
+      .clk, .rst(frame_rst), .en(1'b1), .d(write_ptr_d[l]), .q(write_ptr[l])
     );
 
     // Buffer load and room as of the previous cycle, registered to keep the subtraction
@@ -85,11 +105,15 @@ module kc_framer #(
     always_ff @(posedge clk) used[l] <= used_now;
 
     kc_tmr_reg #(.W(2)) room_reg (
-      .clk, .rst, .en(1'b1),
+      .clk, .rst(frame_rst), .en(1'b1),
       .d({used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX),
-          used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX)}),
+          used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l]}),
       .q({room_record[l], room_start[l]})
     );
+
+    // Load seen by the link choice. A link that must not take the next frame after a
+    // restart looks full.
+    always_ff @(posedge clk) used_choice[l] <= eligible[l] ? used_now : '1;
   end
 
   // INPUT REGISTER
@@ -126,6 +150,22 @@ module kc_framer #(
     if (held_load) held <= spare_valid ? spare : incoming;
     if (in_take && !held_load) spare <= incoming;
   end
+
+  // CURRENT ITEM
+  // After a restart the regenerated crossings come first, then the held items. Items of a
+  // crossing that a link-tx restart has already sent empty are dropped.
+  item_t cur, regen_item;
+  logic  cur_valid, cur_ready, take, take_synced;
+  logic  regen_mode, regen_valid, regen_take, skip_on;
+  logic  accept, in_sync_ok;
+
+  assign cur         = regen_mode ? regen_item : held;
+  assign cur_valid   = regen_mode ? regen_valid : held_valid && !skip_on;
+  assign cur_ready   = !rst && !tx_flush && accept;
+  assign take        = cur_valid && cur_ready;
+  assign take_synced = take && in_sync_ok;
+  assign regen_take  = regen_mode && take;
+  assign held_ready  = !rst && !tx_flush && !regen_mode && (skip_on || accept);
 
   // FRAME STATE
   logic        synced, in_frame;
@@ -186,31 +226,31 @@ module kc_framer #(
   always_comb begin
     least = 2'd0;
     for (int l = 1; l < LINKS; l++)
-      if (used[l] < used[least]) least = 2'(l);
+      if (used_choice[l] < used_choice[least]) least = 2'(l);
   end
 
   // INPUT PATH
-  logic        in_sync_ok, start_frame, start_room;
+  logic        start_frame, start_room;
   logic [1:0]  item_link;
   logic [9:0]  item_ptr, item_ptr_record, item_ptr_tail;
   logic        record_room, record_write, record_drop;
-  logic        end_item, frame_close, accept;
+  logic        end_item, frame_close;
   logic [11:0] age;
   logic [11:0] start_bx;
   logic [15:0] start_orbit;
 
-  assign in_sync_ok  = synced || held.first;
-  assign start_frame = held_valid && in_sync_ok && !in_frame;
+  assign in_sync_ok  = synced || cur.first;
+  assign start_frame = cur_valid && in_sync_ok && !in_frame;
   assign item_link   = frame_link;
   assign start_room  = room_start[frame_link];
   assign item_ptr    = write_ptr[frame_link] + (in_frame ? 10'd0 : 10'd2);
-  assign record_drop = !held.last && frame_full;
+  assign record_drop = !cur.last && frame_full;
   assign record_room = in_frame ? room_record[item_link] : room_start[item_link];
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_write  = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
   assign tail_yield  = record_write && item_link == tail_link;
-  assign end_item    = held.last;
-  assign frame_close = held.close;
+  assign end_item    = cur.last;
+  assign frame_close = cur.close;
 
   always_comb begin
     if (!in_sync_ok)                   accept = 1'b1;
@@ -220,11 +260,10 @@ module kc_framer #(
     else                               accept = record_room;
   end
 
-  assign held_ready   = !rst && accept;
-  assign record_write = held_valid && held_ready && in_sync_ok && !held.last && !record_drop;
+  assign record_write = take_synced && !cur.last && !record_drop;
 
   // First crossing of the frame, placed in the orbit from its age.
-  assign age = now_lin - held.lin;
+  assign age = now_lin - cur.lin;
 
   always_comb begin
     if (now_bx >= age) begin
@@ -238,32 +277,32 @@ module kc_framer #(
 
   logic frame_open_d;
 
-  assign frame_open_d = (held_valid && held_ready && in_sync_ok) ? !frame_close : in_frame;
+  assign frame_open_d = (take_synced) ? !frame_close : in_frame;
 
   kc_tmr_reg #(.W(4)) frame_reg (
-    .clk, .rst, .en(1'b1),
-    .d({synced || (held_valid && held_ready && in_sync_ok), frame_open_d, frame_open_d ? frame_link : least}),
+    .clk, .rst(frame_rst), .en(1'b1),
+    .d({synced || take_synced, frame_open_d, frame_open_d ? frame_link : least}),
     .q({synced, in_frame, frame_link})
   );
 
   always_ff @(posedge clk) begin
-    if (start_frame && held_ready) begin
+    if (start_frame && cur_ready) begin
       frame_start  <= write_ptr[frame_link][8:0];
       header_bx    <= start_bx;
       header_orbit <= start_orbit;
     end
   end
 
-  // Discontinuity: the first frame after reset, and the next frame after a pulse.
+  // Discontinuity on the first frame after a reset or a flush, which is the frame at K
+  // after a restart.
   logic pending_d;
 
   kc_tmr_reg #(.W(1), .INIT(1'b1)) discontinuity_reg (
-    .clk, .rst, .en(discontinuity || (start_frame && held_ready)),
-    .d(discontinuity), .q(pending_d)
+    .clk, .rst(frame_rst), .en(start_frame && cur_ready), .d(1'b0), .q(pending_d)
   );
 
   always_ff @(posedge clk) begin
-    if (start_frame && held_ready) header_d <= pending_d;
+    if (start_frame && cur_ready) header_d <= pending_d;
   end
 
   // Record and mark counts of the open frame. An end item writes the nibbles of its own
@@ -273,12 +312,12 @@ module kc_framer #(
   logic [3:0]  run_end;
   logic [15:0] run_mask, run_first;
 
-  assign run_end = held.lin[3:0] + held.run;
+  assign run_end = cur.lin[3:0] + cur.run;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      run_first[i] = 4'(i) == held.lin[3:0];
-      run_mask[i]  = 4'(i) >= held.lin[3:0] && 4'(i) <= run_end;
+      run_first[i] = 4'(i) == cur.lin[3:0];
+      run_mask[i]  = 4'(i) >= cur.lin[3:0] && 4'(i) <= run_end;
     end
   end
 
@@ -290,18 +329,18 @@ module kc_framer #(
   assign escaped     = records_now[11:4] != '0 || records_now[3:0] == 4'hF;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (frame_rst) begin
       xing_records  <= '0;
       xing_dropped  <= 1'b0;
       frame_records <= '0;
       frame_full    <= 1'b0;
       frame_marked  <= 1'b0;
-    end else if (held_valid && held_ready && in_sync_ok) begin
-      if (held.last) begin
+    end else if (take_synced) begin
+      if (cur.last) begin
         for (int i = 0; i < 16; i++) begin
           if (run_mask[i]) begin
             count_nibble[i] <= !run_first[i] ? 4'h0 : escaped ? 4'hF : records_now[3:0];
-            mark_nibble[i]  <= held.marks | {run_first[i] && xing_dropped, 3'b0};
+            mark_nibble[i]  <= cur.marks | {run_first[i] && xing_dropped, 3'b0};
           end
         end
         xing_records <= '0;
@@ -310,7 +349,7 @@ module kc_framer #(
           frame_records <= '0;
           frame_full    <= 1'b0;
           frame_marked  <= 1'b0;
-        end else if (held.marks != '0 || xing_dropped) frame_marked <= 1'b1;
+        end else if (cur.marks != '0 || xing_dropped) frame_marked <= 1'b1;
       end else begin
         xing_records <= xing_records + 12'(!record_drop);
         xing_dropped <= xing_dropped || record_drop;
@@ -323,7 +362,7 @@ module kc_framer #(
   // The number of extension counts of the open frame must match the queue, so it is
   // triplicated like the queue pointers.
   kc_tmr_reg #(.W(5)) ext_pushed_reg (
-    .clk, .rst, .en(held_valid && held_ready && in_sync_ok && held.last),
+    .clk, .rst(frame_rst), .en(take_synced && cur.last),
     .d(frame_close ? 5'd0 : ext_pushed + 5'(escaped)), .q(ext_pushed)
   );
 
@@ -339,7 +378,7 @@ module kc_framer #(
   end
 
   kc_tmr_reg #(.W(1)) ext_push_reg (
-    .clk, .rst, .en(1'b1), .d(held_valid && held_ready && in_sync_ok && held.last && escaped), .q(ext_push)
+    .clk, .rst(frame_rst), .en(1'b1), .d(take_synced && cur.last && escaped), .q(ext_push)
   );
 
   always_ff @(posedge clk) begin
@@ -349,7 +388,7 @@ module kc_framer #(
   assign ext_out = ext_mem[ext_head];
 
   kc_tmr_reg #(.W(10)) ext_ptr_reg (
-    .clk, .rst, .en(ext_push || ext_pop),
+    .clk, .rst(frame_rst), .en(ext_push || ext_pop),
     .d({ext_pop ? ext_head + 5'd1 : ext_head, ext_tail + 5'(ext_push)}),
     .q({ext_head, ext_tail})
   );
@@ -361,9 +400,9 @@ module kc_framer #(
   logic [4:0] handoff_ext;
   logic       handoff_marks;
 
-  assign handoff       = held_valid && held_ready && in_sync_ok && frame_close;
+  assign handoff       = take_synced && frame_close;
   assign handoff_ext   = ext_pushed + 5'(escaped);
-  assign handoff_marks = frame_marked || held.marks != '0 || xing_dropped;
+  assign handoff_marks = frame_marked || cur.marks != '0 || xing_dropped;
 
   always_ff @(posedge clk) begin
     if (tail_start) begin
@@ -466,7 +505,7 @@ module kc_framer #(
   logic [9:0] start_addr, start_end;
 
   kc_tmr_reg #(.W(1)) tail_start_reg (
-    .clk, .rst, .en(1'b1), .d(handoff), .q(tail_start)
+    .clk, .rst(frame_rst), .en(1'b1), .d(handoff), .q(tail_start)
   );
 
   always_ff @(posedge clk) begin
@@ -479,7 +518,7 @@ module kc_framer #(
   end
 
   kc_tmr_reg #(.W(5 + 2 + 5 + 10 + 10)) tail_reg (
-    .clk, .rst, .en(tail_start || tail_advance),
+    .clk, .rst(frame_rst), .en(tail_start || tail_advance),
     .d(tail_start ? {1'b1, TAIL_HEAD_0, start_link, start_ext, start_addr, start_end}
                : {!tail_done, tail_next, tail_link, ext_pop ? tail_ext_less : tail_ext_left,
                   (tail_write && tail_append) ? tail_addr_next : tail_addr, tail_end}),
@@ -497,7 +536,7 @@ module kc_framer #(
     for (int l = 0; l < LINKS; l++) begin
       buffer_we[l]      = 1'b0;
       buffer_addr[l]    = item_ptr[8:0];
-      buffer_symbols[l] = pack(data_symbol(held.rec[23:16]), data_symbol(held.rec[15:8]), data_symbol(held.rec[7:0]));
+      buffer_symbols[l] = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
       write_ptr_d[l]    = write_ptr[l];
       if (record_write && item_link == 2'(l)) begin
@@ -507,9 +546,211 @@ module kc_framer #(
         buffer_addr[l]    = tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
         buffer_symbols[l] = tail_symbols;
       end
-      if (held_valid && held_ready && in_sync_ok && item_link == 2'(l))
+      if (take_synced && item_link == 2'(l))
         write_ptr_d[l] = record_write ? item_ptr_record : frame_close ? item_ptr_tail : item_ptr;
     end
+  end
+
+  // KEPT CROSSINGS
+  // Each link keeps the frame numbers (lin[11:4]) of its frames queued and not yet sent in
+  // full. They and the number of the frame being built are reset with the crossing counter
+  // only, so they survive core and link-tx resets. A frame is queued at its handoff and
+  // leaves when its transmitter reports the EOF sent. K is the oldest of the three links.
+  logic [7:0]            next_kept;                 // frame being built, or the next one
+  logic                  kept_valid;
+  logic [LINKS-1:0]      eof_seen, eof_sent;
+  logic [LINKS-1:0][7:0] kept_frame, kept_lag;
+  logic                  restart, restart_core, restart_tx, after_reset;
+  logic [7:0]            restart_frame;
+
+  kc_tmr_reg #(.W(1 + 8)) next_kept_reg (
+    .clk, .rst(counter_rst), .en(take_synced || restart),
+    .d({1'b1, restart ? restart_frame : cur.lin[11:4] + 8'(frame_close)}),
+    .q({kept_valid, next_kept})
+  );
+
+  kc_tmr_reg #(.W(LINKS)) eof_seen_reg (
+    .clk, .rst(counter_rst), .en(1'b1), .d(eof_toggle), .q(eof_seen)
+  );
+
+  assign eof_sent = eof_toggle ^ eof_seen;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_kept
+    logic [7:0] slot [KEPT_DEPTH];
+    logic [7:0] head;
+    logic       queued, push, pop;
+
+    assign queued = kept_write[l] != kept_read[l];
+    assign push   = handoff && item_link == 2'(l);
+    assign pop    = eof_sent[l] && queued;
+    assign head   = slot[kept_read[l][3:0]];
+
+    always_ff @(posedge clk) begin
+      if (push) slot[kept_write[l][3:0]] <= cur.lin[11:4];
+    end
+
+    // A restart empties the queue, because every frame in it is sent again.
+    kc_tmr_reg #(.W(10)) pointer_reg (
+      .clk, .rst(counter_rst), .en(1'b1),
+      .d({kept_write[l] + 5'(push), restart ? kept_write[l] : kept_read[l] + 5'(pop)}),
+      .q({kept_write[l], kept_read[l]})
+    );
+
+    // The start of a frame is judged a cycle early, so one slot is kept in hand.
+    always_ff @(posedge clk) begin
+      kept_room[l]  <= 5'(kept_write[l] - kept_read[l]) < 5'(KEPT_DEPTH - 1);
+      kept_frame[l] <= queued ? head : next_kept;
+      kept_lag[l]   <= queued ? next_kept - head : 8'd0;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] oldest;
+    oldest = 2'd0;
+    for (int l = 1; l < LINKS; l++)
+      if (kept_lag[l] > kept_lag[oldest]) oldest = 2'(l);
+    restart_frame = kept_frame[oldest];
+  end
+
+  // RESTART
+  // A core reset restarts the lane in the first cycle after its release, a flush of the
+  // transmit FIFOs at once. Neither applies before the first frame after power-up.
+  kc_tmr_reg #(.W(1), .INIT(1'b1)) after_reset_reg (
+    .clk, .rst, .en(1'b1), .d(1'b0), .q(after_reset)
+  );
+
+  assign restart_core = after_reset && !rst && kept_valid;
+  assign restart_tx   = tx_flush && !rst && kept_valid;
+  assign restart      = restart_core || restart_tx;
+
+  // Until each link has passed its own kept frame, it takes no earlier frame, so every link
+  // carries its frames in crossing order across the restart.
+  for (genvar l = 0; l < LINKS; l++) begin : g_floor
+    logic [7:0] floor_frame, ahead;
+    logic       limited;
+
+    logic       passed;
+
+    assign ahead       = next_kept - floor_frame;
+    assign passed      = ahead < 8'd128;
+    assign eligible[l] = !limited || passed;
+
+    kc_tmr_reg #(.W(1 + 8)) floor_reg (
+      .clk, .rst, .en(restart || (limited && passed)),
+      .d({restart, restart ? kept_frame[l] : floor_frame}),
+      .q({limited, floor_frame})
+    );
+  end
+
+  // REGENERATED CROSSINGS
+  // Every crossing from K on is sent again empty and marked bad, frame by frame. After a
+  // link-tx reset the run ends with the last crossing taken, and the rest of a crossing
+  // taken in part is dropped. After a core reset or a clock loss it ends where the sorter
+  // starts (E + 16), which its first item shows. Until that item comes, a crossing is sent
+  // only once it is RESTART_PACE old, which keeps the run behind the sorter's first crossing
+  // by at least two early limits.
+  localparam int RESTART_PACE = kc_pkg::READOUT_DELAY + 2 * kc_pkg::EARLY_LIMIT;
+
+  logic [11:0] regen_lin, regen_end, taken_next, regen_age;
+  logic        end_known, taken_partial, regen_paced, regen_more, regen_load;
+  logic        regen_mode_d, end_known_d, skip_d;
+  logic [11:0] regen_lin_d, regen_end_d;
+
+  kc_tmr_reg #(.W(1 + 12)) taken_reg (
+    .clk, .rst, .en(take_synced),
+    .d(cur.last ? {1'b0, cur.lin + 12'(cur.run) + 12'd1} : {1'b1, cur.lin}),
+    .q({taken_partial, taken_next})
+  );
+
+  // The merge decides the state of its links a few cycles after a core reset, so the run
+  // waits for it before it reads the marks.
+  logic [3:0] regen_wait;
+
+  kc_tmr_reg #(.W(4)) regen_wait_reg (
+    .clk, .rst, .en(restart || regen_wait != '0), .d(restart ? 4'hF : regen_wait - 4'd1), .q(regen_wait)
+  );
+
+  assign regen_age  = now_lin - regen_lin;
+  assign regen_more = end_known ? regen_lin != regen_end : regen_paced;
+  assign regen_load = regen_mode && regen_more && regen_wait == '0 && (!regen_valid || regen_take);
+
+
+  always_ff @(posedge clk) regen_paced <= regen_age >= 12'(RESTART_PACE);
+
+  always_comb begin
+    regen_mode_d = regen_mode;
+    end_known_d  = end_known;
+    skip_d       = skip_on;
+    regen_lin_d  = regen_lin + 12'(regen_load);
+    regen_end_d  = regen_end;
+    if (regen_mode && !end_known && held_valid) begin
+      end_known_d = 1'b1;
+      regen_end_d = held.lin;
+    end
+    if (regen_mode && end_known && !regen_more && (!regen_valid || regen_take)) regen_mode_d = 1'b0;
+    if (skip_on && held_valid && held_ready && held.last) skip_d = 1'b0;
+    if (restart) begin
+      regen_mode_d = 1'b1;
+      end_known_d  = restart_tx && !(regen_mode && !end_known);
+      skip_d       = restart_tx && taken_partial;
+      regen_lin_d  = {restart_frame, 4'd0};
+      regen_end_d  = taken_next + 12'(taken_partial);
+    end
+  end
+
+  kc_tmr_reg #(.W(3 + 12 + 12)) regen_reg (
+    .clk, .rst, .en(1'b1),
+    .d({regen_mode_d, end_known_d, skip_d, regen_lin_d, regen_end_d}),
+    .q({regen_mode, end_known, skip_on, regen_lin, regen_end})
+  );
+
+  kc_tmr_reg #(.W(1)) regen_valid_reg (
+    .clk, .rst, .en(1'b1), .d(!restart && (regen_load || (regen_valid && !regen_take))), .q(regen_valid)
+  );
+
+  // Missing marks of a regenerated crossing, by the sorter's rule, from the merge's state
+  // now and from a copy of it taken before the restart. The merge forgets its marks at a
+  // core reset, and the copy, which is outside the core reset, keeps them for the crossings
+  // sent again.
+  logic [2:0]       on_q, open_q, kept_on, kept_open, regen_missing;
+  logic [2:0][11:0] first_q, end_q, kept_first, kept_end;
+
+  always_ff @(posedge clk) begin
+    on_q    <= mark_on;
+    open_q  <= mark_open;
+    first_q <= mark_first;
+    end_q   <= mark_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_rst) begin
+      kept_on <= '0;
+    end else if (!after_reset && !regen_mode) begin
+      kept_on    <= on_q;
+      kept_open  <= open_q;
+      kept_first <= first_q;
+      kept_end   <= end_q;
+    end
+  end
+
+  function automatic logic missing(input logic on, input logic open, input logic [11:0] first,
+                                   input logic [11:0] last, input logic [11:0] lin);
+    logic [11:0] since_first, since_end;
+    since_first = lin - first;
+    since_end   = lin - last;
+    return on && since_first < 12'd2048 && (open || since_end >= 12'd2048);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      regen_missing[k] = missing(on_q[k], open_q[k], first_q[k], end_q[k], regen_lin) ||
+                         missing(kept_on[k], kept_open[k], kept_first[k], kept_end[k], regen_lin);
+  end
+
+  always_ff @(posedge clk) begin
+    if (regen_load)
+      regen_item <= '{last: 1'b1, run: 4'd0, lin: regen_lin, marks: {1'b1, regen_missing}, rec: '0,
+                      close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
   end
 
   // STATUS
@@ -534,9 +775,9 @@ module kc_framer #(
 
   always_ff @(posedge clk) begin
     handoff_q    <= handoff;
-    stall_q      <= held_valid && !held_ready;
-    drop_q       <= held_valid && held_ready && in_sync_ok && record_drop;
-    skip_q       <= (held_valid && held_ready && !in_sync_ok && held.last) ? 5'(held.run) + 5'd1 : 5'd0;
+    stall_q      <= cur_valid && !cur_ready;
+    drop_q       <= take_synced && record_drop;
+    skip_q       <= (take && !in_sync_ok && cur.last) ? 5'(cur.run) + 5'd1 : 5'd0;
     sbe_events_q <= sbe_events;
     dbe_events_q <= dbe_events;
   end

@@ -14,7 +14,7 @@ module kc_lane #(
   input  logic [12:0]                            orbit_len,
   input  logic                                   sync_load,
   input  logic                                   counter_rst,   // reset of the crossing counter
-  input  logic                                   discontinuity,
+  input  logic                                   tx_flush,      // start of a transmit FIFO flush
 
   // LINK FIFO READ SIDES
   input  logic [2:0]                             in_valid,
@@ -25,7 +25,8 @@ module kc_lane #(
   // OUTPUT FIFO WRITE SIDES
   output logic [2:0]                             out_valid,
   input  logic [2:0]                             out_ready,
-  output logic [2:0][8:0]                        out_data
+  output logic [2:0][8:0]                        out_data,
+  input  logic [2:0]                             eof_toggle     // EOF sent, synchronized
 );
 
   import kc_pkg::*;
@@ -130,11 +131,20 @@ module kc_lane #(
   logic [2:0][9:0] fill_max;
   logic [15:0]     frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe;
 
+  // A flush restarts the framer a cycle later, when the FIFOs have stopped taking symbols.
+  logic restart_tx;
+
+  kc_tmr_reg #(.W(1)) restart_tx_reg (
+    .clk, .rst(framer_rst), .en(1'b1), .d(tx_flush), .q(restart_tx)
+  );
+
   kc_framer #(.LANE(LANE)) framer (
     .clk, .rst(framer_rst),
     .in_valid(framed_valid), .in_ready(framed_ready), .in_last(framed_last), .in_run(framed_run),
     .in_lin(framed_lin), .in_marks(framed_marks), .in_rec(framed_rec),
-    .now_lin, .now_bx, .orbit_cnt, .orbit_len, .discontinuity,
+    .now_lin, .now_bx, .orbit_cnt, .orbit_len,
+    .counter_rst, .tx_flush(restart_tx), .eof_toggle,
+    .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid(symbol_valid), .sym_ready(symbol_ready), .sym_data(symbol_data),
     .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
     .sbe_count(frame_sbe), .dbe_count(frame_dbe)
@@ -145,7 +155,7 @@ module kc_lane #(
   // turns ready into its read enables, so a slice on each link keeps the two apart.
   for (genvar link = 0; link < 3; link++) begin : g_output
     kc_lane_slice #(.W(9)) slice (
-      .clk, .rst(output_rst),
+      .clk, .rst(output_rst || restart_tx),
       .in_valid(symbol_valid[link]), .in_ready(symbol_ready[link]), .in_data(symbol_data[link]),
       .out_valid(out_valid[link]), .out_ready(out_ready[link]), .out_data(out_data[link])
     );

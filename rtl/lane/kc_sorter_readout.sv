@@ -53,7 +53,7 @@ module kc_sorter_readout
   assign sweeping  = sweep_q;
   assign sweep_end = sweep_q && sweep_addr_q == '1;
   assign start     = sweep_end;
-  assign start_lin = now_lin - LIN_W'(kc_pkg::READOUT_DELAY);
+  assign start_lin = now_lin + LIN_W'(kc_pkg::EARLY_LIMIT);
 
   kc_tmr_reg #(.W(1), .INIT(1'b1)) sweep_reg (
     .clk, .rst, .en(sweep_end), .d(1'b0), .q(sweep_q)
@@ -65,7 +65,7 @@ module kc_sorter_readout
 
   // READ POINTER
   logic [LIN_W-1:0]   pointer_q, unsent;
-  logic               go, due, room, near;
+  logic               go, due, room, near, hold;
   logic [COUNT_W-1:0] in_flight, list_count;
   logic               push;
   logic               p1_valid, p2_valid, p3_valid;
@@ -79,7 +79,7 @@ module kc_sorter_readout
   // with now_lin and the two subtractions stay off the pointer enable.
   logic [LIN_W-1:0] wait_lin;
 
-  assign due       = wait_lin != now_lin;
+  assign due       = wait_lin != now_lin && !hold;
   assign in_flight = COUNT_W'(p1_valid) + COUNT_W'(p2_valid) + COUNT_W'(push);  // a clean crossing in stage 3 needs no slot
 
   // Room is judged a cycle early with one slot in hand, which keeps the count off the
@@ -103,7 +103,13 @@ module kc_sorter_readout
 
   kc_tmr_reg #(.W(LIN_W)) wait_lin_reg (
     .clk, .rst, .en(sweep_end || go),
-    .d(sweep_end ? now_lin - 1'b1 : wait_lin + 1'b1), .q(wait_lin)
+    .d(sweep_end ? start_lin + LIN_W'(kc_pkg::READOUT_DELAY - 1) : wait_lin + 1'b1), .q(wait_lin)
+  );
+
+  // After the sweep the pointer starts at E + 16, the first crossing whose packets can all
+  // arrive after the lane accepts again, and it holds until that crossing is D old.
+  kc_tmr_reg #(.W(1)) hold_reg (
+    .clk, .rst, .en(sweep_end || wait_lin == now_lin), .d(sweep_end), .q(hold)
   );
 
   // PORT B

@@ -9,7 +9,8 @@ module kc_link_tx
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [8:0]  in_data,          // {k, data}
-  output logic [3:0]  tx_bits           // ODDRX2F D3..D0, [0] sent first
+  output logic [3:0]  tx_bits,          // ODDRX2F D3..D0, [0] sent first
+  output logic        eof_toggle        // changes with every EOF sent
 );
 
   // CONTROL STATE
@@ -49,6 +50,18 @@ module kc_link_tx
       symbol_k = 1'b1;
     end
   end
+
+  // EOF REPORT
+  // The toggle starts from its configuration value and no reset touches it, so a link-tx
+  // reset never shows as a frame sent. An EOF taken here always reaches the line unless a
+  // reset cuts the symbols still in the encoder.
+  logic eof_sent = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (take && in_data == {1'b1, K29_7}) eof_sent <= !eof_sent;
+  end
+
+  assign eof_toggle = eof_sent;
 
   // The count only moves in cycles that choose a symbol, which are at least two apart, so the
   // comparison is registered.

@@ -224,22 +224,27 @@ module kc_top #(
   end
 
   // LANES
-  // A link-tx reset drops queued frames, so the flush of the transmit FIFOs also asks every
-  // framer to mark its next frame discontinuous.
+  // A link-tx reset drops queued frames, so the flush of the transmit FIFOs also restarts
+  // every framer. Each transmitter reports its EOFs to its lane through a synchronizer
+  // that only the crossing counter's reset clears.
   logic [LINKS-1:0]     frame_valid;
   logic [LINKS-1:0]     frame_ready;
   logic [LINKS-1:0][8:0] frame_data;
+  logic [LINKS-1:0]     eof_toggle;
+  logic [LINKS-1:0]     eof_sync;
+
+  kc_sync #(.W(LINKS)) eof_synchronizer (.clk(core_clk), .rst(core_rst), .d(eof_toggle), .q(eof_sync));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     kc_lane #(.LANE(lane)) lane_path (
       .clk(core_clk), .rst_request(core_rst_req), .rst(lane_rst[lane]),
       .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(ORBIT_LEN), .sync_load,
       .counter_rst(core_rst),
-      .discontinuity(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
+      .tx_flush(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
       .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3]),
       .out_valid(frame_valid[3*lane +: 3]), .out_ready(frame_ready[3*lane +: 3]),
-      .out_data(frame_data[3*lane +: 3])
+      .out_data(frame_data[3*lane +: 3]), .eof_toggle(eof_sync[3*lane +: 3])
     );
   end
 
@@ -270,7 +275,7 @@ module kc_top #(
     kc_link_tx transmitter (
       .clk(ltx_clk), .rst(link_rst), .comma_interval(COMMA_INTERVAL),
       .in_valid(tx_valid[link]), .in_ready(tx_ready[link]), .in_data(tx_data[link]),
-      .tx_bits(bits)
+      .tx_bits(bits), .eof_toggle(eof_toggle[link])
     );
 
     ODDRX2F #(.GSR("DISABLED")) ddr (
