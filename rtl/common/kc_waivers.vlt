@@ -10,3 +10,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/kc_tmr_reg.sv" -match "*vote_c*"
 
 // The EOF toggle of the transmitter starts from its configuration value and is never reset.
 lint_off -rule PROCASSINIT -file "*/link/kc_link_tx.sv" -match "*eof_sent*"
+
+// The framer buffers take the scrub address modulo their 512 words.
+lint_off -rule UNUSEDSIGNAL -file "*/lane/kc_framer.sv" -match "*scrub_addr*"

@@ -40,8 +40,13 @@ module kc_framer #(
   output logic [15:0]     stall_count,  // cycles an item waited for buffer room
   output logic [15:0]     drop_count,   // records beyond the frame limit
   output logic [15:0]     skip_count,   // crossings before the first frame boundary
-  output logic [15:0]     sbe_count,
-  output logic [15:0]     dbe_count
+
+  // SCRUB AND ECC EVENTS
+  input  logic                    scrub_tick,
+  input  logic [11:0]             scrub_addr,
+  output logic                    scrub_miss,
+  output logic [3:0]              ecc_valid,      // one per buffer read port, then the scrub
+  output kc_pkg::ecc_event_t      ecc_event [4]
 );
 
   localparam int LINKS = 3;
@@ -81,6 +86,10 @@ module kc_framer #(
   logic [LINKS-1:0][9:0]  used, used_choice;
   logic [LINKS-1:0]       room_record, room_start;
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
+  logic [LINKS-1:0][8:0]  buffer_error_addr;
+  logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
+  logic [LINKS-1:0][33:0] scrub_data;
+  logic [8:0]             scrub_word;         // word of the current tick
   logic [9:0]             commit_ptr;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
@@ -89,7 +98,8 @@ module kc_framer #(
       .wr_en(buffer_we[l]), .wr_addr(buffer_addr[l]), .wr_symbols(buffer_symbols[l]),
       .commit(buffer_commit[l]), .commit_ptr,
       .sym_valid(sym_valid[l]), .sym_ready(sym_ready[l]), .sym_data(sym_data[l]),
-      .read_ptr(read_ptr[l]), .sbe(buffer_sbe[l]), .dbe(buffer_dbe[l])
+      .scrub_read(scrub_read[l]), .scrub_addr(scrub_word), .scrub_data(scrub_data[l]),
+      .read_ptr(read_ptr[l]), .sbe(buffer_sbe[l]), .dbe(buffer_dbe[l]), .error_addr(buffer_error_addr[l])
     );
 
     kc_tmr_reg #(.W(10)) write_ptr_reg (
@@ -213,7 +223,7 @@ module kc_framer #(
   logic [31:0] tail_header;
   logic        tail_append;                         // step writes at the tail address
   logic [9:0]  tail_addr, tail_end;
-  logic        tail_write, tail_yield;
+  logic        tail_write, tail_yield, tail_wants, tail_blocked;
   logic        tail_start;                          // tail begins in the next cycle
 
   assign tail_step = tail_step_t'(tail_step_q);
@@ -247,7 +257,9 @@ module kc_framer #(
   assign record_drop = !cur.last && frame_full;
   assign record_room = in_frame ? room_record[item_link] : room_start[item_link];
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
-  assign tail_write  = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
+  assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
+  assign tail_blocked = tail_wants && scrub_force[tail_link];
+  assign tail_write   = tail_wants && !tail_blocked;
   assign tail_yield  = record_write && item_link == tail_link;
   assign end_item    = cur.last;
   assign frame_close = cur.close;
@@ -257,7 +269,7 @@ module kc_framer #(
     else if (!in_frame && !start_room) accept = 1'b0;
     else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
     else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room;
+    else                               accept = record_room && !scrub_force[item_link];
   end
 
   assign record_write = take_synced && !cur.last && !record_drop;
@@ -453,7 +465,7 @@ module kc_framer #(
       end
       TAIL_EXT: begin
         tail_symbols = pack(data_symbol({4'b0, ext_out[11:8]}), data_symbol(ext_out[7:0]), SYM_FILL);
-        ext_pop      = tail_busy && !tail_yield;
+        ext_pop      = tail_busy && !tail_yield && !tail_blocked;
         tail_next    = tail_ext_left != 5'd1 ? TAIL_EXT : tail_has_marks ? TAIL_MARK_0 : TAIL_END;
       end
       TAIL_MARK_0: begin
@@ -496,7 +508,7 @@ module kc_framer #(
   assign tail_addr_next = tail_addr + 10'd1;
 
   assign tail_reserve = 5'd8 + ext_pushed;
-  assign tail_advance = tail_busy && (!tail_write || !tail_yield);
+  assign tail_advance = tail_busy && !tail_blocked && (!tail_write || !tail_yield);
 
   // The tail starts a cycle after the handoff, from values taken at the handoff, to keep
   // the input handshake off the enables of the tail registers.
@@ -528,6 +540,9 @@ module kc_framer #(
   assign commit_ptr = tail_end;
 
   // BUFFER PORTS
+  logic [LINKS-1:0]       write_clash;        // the framer writes the word being scrubbed
+  logic [LINKS-1:0][26:0] scrub_fixed;
+
   // The pointer sums are formed from registers and chosen once the item is known.
   assign item_ptr_record = write_ptr[frame_link] + (in_frame ? 10'd1 : 10'd3);
   assign item_ptr_tail   = write_ptr[frame_link] + (10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2));
@@ -545,6 +560,13 @@ module kc_framer #(
         buffer_we[l]      = 1'b1;
         buffer_addr[l]    = tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
         buffer_symbols[l] = tail_symbols;
+      end
+      functional_we[l] = buffer_we[l];
+      write_clash[l]   = buffer_we[l] && buffer_addr[l] == scrub_word;
+      if (scrub_write[l]) begin
+        buffer_we[l]      = 1'b1;
+        buffer_addr[l]    = scrub_word;
+        buffer_symbols[l] = scrub_fixed[l];
       end
       if (take_synced && item_link == 2'(l))
         write_ptr_d[l] = record_write ? item_ptr_record : frame_close ? item_ptr_tail : item_ptr;
@@ -753,33 +775,164 @@ module kc_framer #(
                       close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
   end
 
-  // STATUS
-  logic [3:0] sbe_events, dbe_events;
+  // SCRUB
+  // At each tick every buffer reads the word at the scrub address on its write port, in a
+  // cycle that the framer leaves free. A read or write-back that has waited SCRUB_FORCE
+  // cycles holds off the framer's writes to that buffer for a cycle. One decoder takes the
+  // words in turn. A single error is written back unless the framer wrote the word since
+  // the scrub read it. Words outside the frames are scrubbed as well.
+  localparam int SCRUB_FORCE = 16;
 
+  typedef enum logic [1:0] {
+    SCRUB_IDLE  = 2'd0,
+    SCRUB_READ  = 2'd1,
+    SCRUB_CHECK = 2'd2,
+    SCRUB_WRITE = 2'd3
+  } scrub_step_t;
+
+  logic [LINKS-1:0]       port_busy, check_ready, check_pick;
+  logic [LINKS-1:0][33:0] scrub_saved;
+  logic [LINKS-1:0][1:0]  step_q;
+  logic                   result_valid, result_sbe, result_dbe;
+  logic [1:0]             result_link;
+  logic [26:0]            result_data;
+  logic                   any_busy;
+
+  always_ff @(posedge clk) port_busy <= buffer_we;
+
+  kc_tmr_reg #(.W(9)) scrub_word_reg (
+    .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
+  );
+
+  // A tick that finds a buffer still busy with the last one is a miss.
   always_comb begin
-    sbe_events = '0;
-    dbe_events = '0;
-    for (int l = 0; l < LINKS; l++) begin
-      sbe_events = sbe_events + 4'(buffer_sbe[l]);
-      dbe_events = dbe_events + 4'(buffer_dbe[l]);
-    end
+    any_busy = 1'b0;
+    for (int l = 0; l < LINKS; l++) any_busy |= step_q[l] != SCRUB_IDLE;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) scrub_miss <= 1'b0;
+    else     scrub_miss <= scrub_tick && any_busy;
+  end
+
+  // Lowest buffer with a word waiting goes to the decoder.
+  always_comb begin
+    check_pick = '0;
+    for (int l = 0; l < LINKS; l++)
+      if (check_ready[l] && check_pick == '0) check_pick[l] = 1'b1;
+  end
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_scrub
+    scrub_step_t step, step_d;
+    logic [4:0]  waited, waited_d;
+    logic        ready, ready_d, cancel, cancel_d, force_d, done;
+
+    assign step           = scrub_step_t'(step_q[l]);
+    assign scrub_read[l]  = step == SCRUB_READ && !port_busy[l];
+    assign scrub_write[l] = step == SCRUB_WRITE && !functional_we[l] && !cancel;
+    assign check_ready[l] = step == SCRUB_CHECK && ready;
+    assign done           = result_valid && result_link == 2'(l);
+
+    always_comb begin
+      step_d   = step;
+      ready_d  = ready;
+      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE || scrub_read[l]));
+      case (step)
+        SCRUB_READ:  if (scrub_read[l]) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
+        SCRUB_CHECK: begin
+          if (!ready && !check_pick[l]) ready_d = 1'b1;
+          if (check_pick[l]) ready_d = 1'b0;
+          if (done) step_d = result_sbe && !cancel_d ? SCRUB_WRITE : SCRUB_IDLE;
+        end
+        SCRUB_WRITE: if (scrub_write[l] || cancel) step_d = SCRUB_IDLE;
+        default: ;
+      endcase
+      waited_d = step_d != step ? 5'd0 : waited + 5'(waited != 5'd31);
+      force_d  = (step_d == SCRUB_READ || step_d == SCRUB_WRITE) && waited_d >= 5'(SCRUB_FORCE);
+      if (scrub_tick) begin
+        step_d   = SCRUB_READ;
+        ready_d  = 1'b0;
+        cancel_d = 1'b0;
+        waited_d = 5'd0;
+        force_d  = 1'b0;
+      end
+    end
+
+    kc_tmr_reg #(.W(2 + 1 + 1 + 1 + 5)) scrub_reg (
+      .clk, .rst, .en(1'b1),
+      .d({step_d, ready_d, cancel_d, force_d, waited_d}),
+      .q({step_q[l], ready, cancel, scrub_force[l], waited})
+    );
+
+    // The word read in the last cycle is taken from the block RAM, and the corrected
+    // data goes back into it for the write-back.
+    logic read_q;
+
+    always_ff @(posedge clk) begin
+      read_q <= scrub_read[l];
+      if (read_q) scrub_saved[l] <= scrub_data[l];
+      else if (done) scrub_saved[l][26:0] <= result_data;
+    end
+
+    assign scrub_fixed[l] = scrub_saved[l][26:0];
+  end
+
+  // SHARED SCRUB DECODER
+  logic [33:0] check_word;
+  logic [26:0] check_corrected;
+  logic        check_sbe, check_dbe;
+  logic [1:0]  check_link;
+
+  always_comb begin
+    check_word = '0;
+    check_link = 2'd0;
+    for (int l = 0; l < LINKS; l++)
+      if (check_pick[l]) begin
+        check_word = scrub_saved[l];
+        check_link = 2'(l);
+      end
+  end
+
+  kc_secded_dec #(.DATA_W(27)) scrub_decoder (
+    .data(check_word[26:0]), .check(check_word[33:27]),
+    .corrected(check_corrected), .sbe(check_sbe), .dbe(check_dbe)
+  );
+
+  kc_tmr_reg #(.W(3)) result_reg (
+    .clk, .rst, .en(1'b1), .d({check_pick != '0, check_link}), .q({result_valid, result_link})
+  );
+
+  always_ff @(posedge clk) begin
+    result_sbe  <= check_sbe;
+    result_dbe  <= check_dbe;
+    result_data <= check_corrected;
+  end
+
+  // ECC EVENTS
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINKS; l++) begin
+      ecc_valid[l] <= !rst && (buffer_sbe[l] || buffer_dbe[l]);
+      ecc_event[l] <= '{dbe: buffer_dbe[l], scrub: 1'b0, ram_class: kc_pkg::ECC_FRAMER, unit: 4'(l),
+                        addr: 12'(buffer_error_addr[l])};
+    end
+    ecc_valid[3] <= !rst && result_valid && (result_sbe || result_dbe);
+    ecc_event[3] <= '{dbe: result_dbe, scrub: 1'b1, ram_class: kc_pkg::ECC_FRAMER, unit: 4'(result_link),
+                      addr: 12'(scrub_word)};
+  end
+
+  // STATUS
   function automatic logic [15:0] saturate(input logic [15:0] value, input logic [4:0] step);
     return 17'(value) + 17'(step) > 17'hFFFF ? 16'hFFFF : value + 16'(step);
   endfunction
 
   logic handoff_q, stall_q, drop_q;
   logic [4:0] skip_q;
-  logic [3:0] sbe_events_q, dbe_events_q;
 
   always_ff @(posedge clk) begin
-    handoff_q    <= handoff;
-    stall_q      <= cur_valid && !cur_ready;
-    drop_q       <= take_synced && record_drop;
-    skip_q       <= (take && !in_sync_ok && cur.last) ? 5'(cur.run) + 5'd1 : 5'd0;
-    sbe_events_q <= sbe_events;
-    dbe_events_q <= dbe_events;
+    handoff_q <= handoff;
+    stall_q   <= cur_valid && !cur_ready;
+    drop_q    <= take_synced && record_drop;
+    skip_q    <= (take && !in_sync_ok && cur.last) ? 5'(cur.run) + 5'd1 : 5'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -789,8 +942,6 @@ module kc_framer #(
       stall_count <= '0;
       drop_count  <= '0;
       skip_count  <= '0;
-      sbe_count   <= '0;
-      dbe_count   <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++)
         if (used[l] > fill_max[l]) fill_max[l] <= used[l];
@@ -798,8 +949,6 @@ module kc_framer #(
       stall_count <= saturate(stall_count, 5'(stall_q));
       drop_count  <= saturate(drop_count, 5'(drop_q));
       skip_count  <= saturate(skip_count, skip_q);
-      sbe_count   <= saturate(sbe_count, 5'(sbe_events_q));
-      dbe_count   <= saturate(dbe_count, 5'(dbe_events_q));
     end
   end
 

@@ -15,10 +15,16 @@ module kc_framer_buffer (
   input  logic        sym_ready,
   output logic [8:0]  sym_data,
 
+  // SCRUB READ ON THE WRITE PORT
+  input  logic        scrub_read,     // only in a cycle without a write
+  input  logic [8:0]  scrub_addr,
+  output logic [33:0] scrub_data,     // word read, held until the next scrub read
+
   // STATE
   output logic [9:0]  read_ptr,
   output logic        sbe,           // pulse per corrected word
-  output logic        dbe
+  output logic        dbe,
+  output logic [8:0]  error_addr     // word of the sbe or dbe pulse
 );
 
   localparam logic [8:0] SYM_FILL = {1'b1, kc_pkg::K28_5};
@@ -43,8 +49,14 @@ module kc_framer_buffer (
 
   kc_secded_enc #(.DATA_W(27)) encoder (.data(write_symbols), .check(wr_check));
 
+  // Port A writes, or reads a word for the scrub when it has no write.
+  logic [8:0] port_a_addr;
+
+  assign port_a_addr = write_en ? write_addr : scrub_addr;
+
   always_ff @(posedge clk) begin
-    if (write_en) mem[write_addr] <= {wr_check, write_symbols};
+    if (write_en) mem[port_a_addr] <= {wr_check, write_symbols};
+    if (scrub_read) scrub_data <= mem[port_a_addr];
   end
 
   // COMMITTED END
@@ -80,9 +92,13 @@ module kc_framer_buffer (
     .q(stage_valid)
   );
 
+  logic [8:0] ram_addr, word_addr;
+
   always_ff @(posedge clk) begin
     if (advance_ram) ram_q <= mem[read_ptr[8:0]];
     if (advance_out) read_word <= ram_q;
+    if (advance_ram) ram_addr <= read_ptr[8:0];
+    if (advance_out) word_addr <= ram_addr;
   end
 
   logic [26:0] corrected;
@@ -97,9 +113,10 @@ module kc_framer_buffer (
 
   always_ff @(posedge clk) begin
     if (!stage_valid[2] || pop) begin
-      head <= {read_dbe, corrected};
-      sbe  <= stage_valid[1] && read_sbe;
-      dbe  <= stage_valid[1] && read_dbe;
+      head       <= {read_dbe, corrected};
+      sbe        <= stage_valid[1] && read_sbe;
+      dbe        <= stage_valid[1] && read_dbe;
+      error_addr <= word_addr;
     end else begin
       sbe <= 1'b0;
       dbe <= 1'b0;

@@ -35,8 +35,9 @@ module test_framer;
   logic [15:0] stall_count;
   logic [15:0] drop_count;
   logic [15:0] skip_count;
-  logic [15:0] sbe_count;
-  logic [15:0] dbe_count;
+  logic        scrub_miss;
+  logic [3:0]  ecc_valid;
+  kc_pkg::ecc_event_t ecc_event [4];
 
   // The counter runs with the input, so crossing lin always has the same place in the orbit.
   function automatic int bx_of(input int lin);
@@ -50,12 +51,27 @@ module test_framer;
   assign now_bx = 12'(bx_of(int'(now_lin)));
   assign orbit_cnt = 16'(orbit_of(int'(now_lin)));
 
+  // Each link reports its EOFs as the transmitter does, through a two-flop delay.
+  logic [2:0] eof_toggle = '0;
+  logic [2:0] eof_meta = '0;
+  logic [2:0] eof_sync = '0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 3; l++)
+      if (sym_valid[l] && sym_ready[l] && sym_data[l] == {1'b1, 8'hFD}) eof_toggle[l] <= !eof_toggle[l];
+    eof_meta <= eof_toggle;
+    eof_sync <= eof_meta;
+  end
+
   kc_framer #(.LANE(LANE)) dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks, .in_rec,
-    .now_lin, .now_bx, .orbit_cnt, .orbit_len(13'(ORBIT_LEN)), .discontinuity(1'b0),
+    .now_lin, .now_bx, .orbit_cnt, .orbit_len(13'(ORBIT_LEN)),
+    .counter_rst(rst), .tx_flush(1'b0), .eof_toggle(eof_sync),
+    .mark_on(3'b000), .mark_first('0), .mark_open(3'b000), .mark_end('0),
     .sym_valid, .sym_ready, .sym_data,
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count, .sbe_count, .dbe_count
+    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
+    .scrub_tick(1'b0), .scrub_addr(12'd0), .scrub_miss, .ecc_valid, .ecc_event
   );
 
   int checks = 0;
