@@ -540,7 +540,8 @@ module kc_framer #(
   assign commit_ptr = tail_end;
 
   // BUFFER PORTS
-  logic [LINKS-1:0]       write_clash;        // the framer writes the word being scrubbed
+  logic [LINKS-1:0]       write_clash;        // the framer wrote the word being scrubbed
+  logic [LINKS-1:0][8:0]  functional_addr;
   logic [LINKS-1:0][26:0] scrub_fixed;
 
   // The pointer sums are formed from registers and chosen once the item is known.
@@ -561,8 +562,8 @@ module kc_framer #(
         buffer_addr[l]    = tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
         buffer_symbols[l] = tail_symbols;
       end
-      functional_we[l] = buffer_we[l];
-      write_clash[l]   = buffer_we[l] && buffer_addr[l] == scrub_word;
+      functional_we[l]   = buffer_we[l];
+      functional_addr[l] = buffer_addr[l];
       if (scrub_write[l]) begin
         buffer_we[l]      = 1'b1;
         buffer_addr[l]    = scrub_word;
@@ -798,7 +799,20 @@ module kc_framer #(
   logic [26:0]            result_data;
   logic                   any_busy;
 
-  always_ff @(posedge clk) port_busy <= buffer_we;
+  // The framer's writes are compared with the scrub word as they reach the block RAM, a
+  // cycle after the framer makes them, which keeps the compare off the accept path.
+  logic [LINKS-1:0]      written;
+  logic [LINKS-1:0][8:0] written_addr;
+
+  always_ff @(posedge clk) begin
+    port_busy    <= buffer_we;
+    written      <= functional_we;
+    written_addr <= functional_addr;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) write_clash[l] = written[l] && written_addr[l] == scrub_word;
+  end
 
   kc_tmr_reg #(.W(9)) scrub_word_reg (
     .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
@@ -825,18 +839,18 @@ module kc_framer #(
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
     scrub_step_t step, step_d;
     logic [4:0]  waited, waited_d;
-    logic        ready, ready_d, cancel, cancel_d, force_d, done;
+    logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote;
 
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_read[l]  = step == SCRUB_READ && !port_busy[l];
-    assign scrub_write[l] = step == SCRUB_WRITE && !functional_we[l] && !cancel;
+    assign scrub_write[l] = step == SCRUB_WRITE && !wrote && !cancel && !write_clash[l] && !functional_we[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
 
     always_comb begin
       step_d   = step;
       ready_d  = ready;
-      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE || scrub_read[l]));
+      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE));
       case (step)
         SCRUB_READ:  if (scrub_read[l]) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
         SCRUB_CHECK: begin
@@ -844,7 +858,7 @@ module kc_framer #(
           if (check_pick[l]) ready_d = 1'b0;
           if (done) step_d = result_sbe && !cancel_d ? SCRUB_WRITE : SCRUB_IDLE;
         end
-        SCRUB_WRITE: if (scrub_write[l] || cancel) step_d = SCRUB_IDLE;
+        SCRUB_WRITE: if (wrote || cancel_d) step_d = SCRUB_IDLE;
         default: ;
       endcase
       waited_d = step_d != step ? 5'd0 : waited + 5'(waited != 5'd31);
@@ -870,6 +884,7 @@ module kc_framer #(
 
     always_ff @(posedge clk) begin
       read_q <= scrub_read[l];
+      wrote  <= scrub_write[l];
       if (read_q) scrub_saved[l] <= scrub_data[l];
       else if (done) scrub_saved[l][26:0] <= result_data;
     end
