@@ -88,6 +88,7 @@ module kc_framer #(
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
   logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
+  logic [LINKS-1:0]       scrub_want, force_read, force_write;
   logic [LINKS-1:0][33:0] scrub_data;
   logic [8:0]             scrub_word;         // word of the current tick
   logic [9:0]             commit_ptr;
@@ -98,7 +99,8 @@ module kc_framer #(
       .wr_en(buffer_we[l]), .wr_addr(buffer_addr[l]), .wr_symbols(buffer_symbols[l]),
       .commit(buffer_commit[l]), .commit_ptr,
       .sym_valid(sym_valid[l]), .sym_ready(sym_ready[l]), .sym_data(sym_data[l]),
-      .scrub_read(scrub_read[l]), .scrub_addr(scrub_word), .scrub_data(scrub_data[l]),
+      .scrub_want(scrub_want[l]), .scrub_force(force_read[l]), .scrub_addr(scrub_word),
+      .scrub_read(scrub_read[l]), .scrub_data(scrub_data[l]),
       .read_ptr(read_ptr[l]), .sbe(buffer_sbe[l]), .dbe(buffer_dbe[l]), .error_addr(buffer_error_addr[l])
     );
 
@@ -258,7 +260,7 @@ module kc_framer #(
   assign record_room = in_frame ? room_record[item_link] : room_start[item_link];
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
-  assign tail_blocked = tail_wants && scrub_force[tail_link];
+  assign tail_blocked = tail_wants && force_write[tail_link];
   assign tail_write   = tail_wants && !tail_blocked;
   assign tail_yield  = record_write && item_link == tail_link;
   assign end_item    = cur.last;
@@ -269,7 +271,7 @@ module kc_framer #(
     else if (!in_frame && !start_room) accept = 1'b0;
     else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
     else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room && !scrub_force[item_link];
+    else                               accept = record_room && !force_write[item_link];
   end
 
   assign record_write = take_synced && !cur.last && !record_drop;
@@ -586,9 +588,26 @@ module kc_framer #(
   logic                  restart, restart_core, restart_tx, after_reset;
   logic [7:0]            restart_frame;
 
+  // Each item taken and each handoff reach the kept state a cycle later, which keeps the
+  // queue pointers off the accept path. Both move at the same edge, so a frame is never
+  // missing from both.
+  logic             taken_q;
+  logic [LINKS-1:0] push_q;
+  logic [7:0]       taken_frame, next_frame;
+
+  kc_tmr_reg #(.W(1 + LINKS)) kept_step_reg (
+    .clk, .rst(counter_rst), .en(1'b1),
+    .d({take_synced, {LINKS{handoff}} & (LINKS'(1) << item_link)}), .q({taken_q, push_q})
+  );
+
+  always_ff @(posedge clk) begin
+    taken_frame <= cur.lin[11:4];
+    next_frame  <= cur.lin[11:4] + 8'(frame_close);
+  end
+
   kc_tmr_reg #(.W(1 + 8)) next_kept_reg (
-    .clk, .rst(counter_rst), .en(take_synced || restart),
-    .d({1'b1, restart ? restart_frame : cur.lin[11:4] + 8'(frame_close)}),
+    .clk, .rst(counter_rst), .en(taken_q || restart),
+    .d({1'b1, restart ? restart_frame : next_frame}),
     .q({kept_valid, next_kept})
   );
 
@@ -604,12 +623,12 @@ module kc_framer #(
     logic       queued, push, pop;
 
     assign queued = kept_write[l] != kept_read[l];
-    assign push   = handoff && item_link == 2'(l);
+    assign push   = push_q[l] && !restart;
     assign pop    = eof_sent[l] && queued;
     assign head   = slot[kept_read[l][3:0]];
 
     always_ff @(posedge clk) begin
-      if (push) slot[kept_write[l][3:0]] <= cur.lin[11:4];
+      if (push) slot[kept_write[l][3:0]] <= taken_frame;
     end
 
     // A restart empties the queue, because every frame in it is sent again.
@@ -777,11 +796,12 @@ module kc_framer #(
   end
 
   // SCRUB
-  // At each tick every buffer reads the word at the scrub address on its write port, in a
-  // cycle that the framer leaves free. A read or write-back that has waited SCRUB_FORCE
-  // cycles holds off the framer's writes to that buffer for a cycle. One decoder takes the
-  // words in turn. A single error is written back unless the framer wrote the word since
-  // the scrub read it. Words outside the frames are scrubbed as well.
+  // At each tick every buffer reads the word at the scrub address on its read port, in a
+  // cycle that the drain leaves free. A read that has waited SCRUB_FORCE cycles takes the
+  // port from the drain, and a write-back that has waited as long holds off the framer's
+  // writes to that buffer for a cycle. One decoder takes the words in turn. A single error
+  // is written back unless the framer wrote the word since the scrub read it. Words outside
+  // the frames are scrubbed as well.
   localparam int SCRUB_FORCE = 16;
 
   typedef enum logic [1:0] {
@@ -791,7 +811,7 @@ module kc_framer #(
     SCRUB_WRITE = 2'd3
   } scrub_step_t;
 
-  logic [LINKS-1:0]       port_busy, check_ready, check_pick;
+  logic [LINKS-1:0]       check_ready, check_pick;
   logic [LINKS-1:0][33:0] scrub_saved;
   logic [LINKS-1:0][1:0]  step_q;
   logic                   result_valid, result_sbe, result_dbe;
@@ -805,7 +825,6 @@ module kc_framer #(
   logic [LINKS-1:0][8:0] written_addr;
 
   always_ff @(posedge clk) begin
-    port_busy    <= buffer_we;
     written      <= functional_we;
     written_addr <= functional_addr;
   end
@@ -842,7 +861,9 @@ module kc_framer #(
     logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote;
 
     assign step           = scrub_step_t'(step_q[l]);
-    assign scrub_read[l]  = step == SCRUB_READ && !port_busy[l];
+    assign scrub_want[l]  = step == SCRUB_READ;
+    assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
+    assign force_write[l] = scrub_force[l] && step == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && !wrote && !cancel && !write_clash[l] && !functional_we[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
@@ -850,7 +871,7 @@ module kc_framer #(
     always_comb begin
       step_d   = step;
       ready_d  = ready;
-      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE));
+      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE || scrub_read[l]));
       case (step)
         SCRUB_READ:  if (scrub_read[l]) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
         SCRUB_CHECK: begin
@@ -878,7 +899,7 @@ module kc_framer #(
       .q({step_q[l], ready, cancel, scrub_force[l], waited})
     );
 
-    // The word read in the last cycle is taken from the block RAM, and the corrected
+    // The word is taken from the block RAM in the cycle after its read, and the corrected
     // data goes back into it for the write-back.
     logic read_q;
 

@@ -15,10 +15,12 @@ module kc_framer_buffer (
   input  logic        sym_ready,
   output logic [8:0]  sym_data,
 
-  // SCRUB READ ON THE WRITE PORT
-  input  logic        scrub_read,     // only in a cycle without a write
+  // SCRUB READ
+  input  logic        scrub_want,     // a scrub read is due
+  input  logic        scrub_force,    // take the read port from the drain
   input  logic [8:0]  scrub_addr,
-  output logic [33:0] scrub_data,     // word read, held until the next scrub read
+  output logic        scrub_read,     // read port taken in this cycle
+  output logic [33:0] scrub_data,     // word read, in the next cycle
 
   // STATE
   output logic [9:0]  read_ptr,
@@ -49,14 +51,8 @@ module kc_framer_buffer (
 
   kc_secded_enc #(.DATA_W(27)) encoder (.data(write_symbols), .check(wr_check));
 
-  // Port A writes, or reads a word for the scrub when it has no write.
-  logic [8:0] port_a_addr;
-
-  assign port_a_addr = write_en ? write_addr : scrub_addr;
-
   always_ff @(posedge clk) begin
-    if (write_en) mem[port_a_addr] <= {wr_check, write_symbols};
-    if (scrub_read) scrub_data <= mem[port_a_addr];
+    if (write_en) mem[write_addr] <= {wr_check, write_symbols};
   end
 
   // COMMITTED END
@@ -76,16 +72,25 @@ module kc_framer_buffer (
   // A read is issued only while a stage is empty, never on the pop itself, which keeps the
   // serializer off the pointer enable. A word takes at least three cycles to send, so the
   // pipeline still stays full.
+  // The scrub reads in a cycle that the drain leaves free, which is every pop of a full
+  // pipeline and every cycle with nothing to read. A forced read in a stalled pipeline takes
+  // the word of the first stage, which is read again later.
+  logic free, clobber, read_next;
+
   assign advance_out = !stage_valid[1] || !stage_valid[2] || pop;
   assign advance_ram = !stage_valid[0] || advance_out;
-  assign issue       = stage_valid != 3'b111 && read_ptr != committed;
+  assign read_next   = stage_valid != 3'b111 && read_ptr != committed;
+  assign free        = advance_ram && !read_next;
+  assign scrub_read  = scrub_want && (free || scrub_force);
+  assign issue       = read_next && !scrub_read;
+  assign clobber     = scrub_read && !advance_ram;
 
   kc_tmr_reg #(.W(10)) read_ptr_reg (
-    .clk, .rst, .en(issue), .d(read_ptr + 10'd1), .q(read_ptr)
+    .clk, .rst, .en(issue || clobber), .d(clobber ? read_ptr - 10'd1 : read_ptr + 10'd1), .q(read_ptr)
   );
 
   kc_tmr_reg #(.W(3)) stage_valid_reg (
-    .clk, .rst, .en(advance_ram),
+    .clk, .rst, .en(advance_ram || clobber),
     .d({(!stage_valid[2] || pop) ? stage_valid[1] : stage_valid[2],
         advance_out ? stage_valid[0] : stage_valid[1],
         issue}),
@@ -95,11 +100,13 @@ module kc_framer_buffer (
   logic [8:0] ram_addr, word_addr;
 
   always_ff @(posedge clk) begin
-    if (advance_ram) ram_q <= mem[read_ptr[8:0]];
+    if (advance_ram || scrub_read) ram_q <= mem[scrub_read ? scrub_addr : read_ptr[8:0]];
     if (advance_out) read_word <= ram_q;
     if (advance_ram) ram_addr <= read_ptr[8:0];
     if (advance_out) word_addr <= ram_addr;
   end
+
+  assign scrub_data = ram_q;
 
   logic [26:0] corrected;
   logic        read_sbe, read_dbe;

@@ -298,11 +298,31 @@ module test_framer_scrub;
     checks++;
     if (frames_seen != 1) fail($sformatf("%0d frames", frames_seen));
 
+    // With every link stalled and its drain full, each read takes the drain's port after
+    // the forcing delay, and the words it displaced are read again.
+    phase = "stalled links";
+    sym_ready = 3'b000;
+    lin = 80;
+    for (int c = 0; c < 16; c++) crossing(lin + c, 3);
+    drain(50);
+    for (int t = 0; t < 6; t++) begin
+      tick(t * 7);
+      drain(kc_pkg::SCRUB_INTERVAL - 2);
+      checks++;
+      if (served[0] < 0 || served[1] < 0 || served[2] < 0 || served[0] > DEADLINE || served[1] > DEADLINE ||
+          served[2] > DEADLINE)
+        fail($sformatf("stalled tick %0d served after %0d, %0d and %0d cycles", t, served[0], served[1], served[2]));
+    end
+    sym_ready = 3'b111;
+    drain(600);
+    checks++;
+    if (frames_seen != 2) fail($sformatf("%0d frames after the stall", frames_seen));
+
     // Under traffic every tick reads the word just ahead of the write pointer with a planted
     // single error. The framer then writes that word, which must cancel the write-back, and
     // a large crossing keeps one write port busy to test the deadline.
     phase = "traffic";
-    lin = 80;
+    lin = 96;
     fork
       begin
         for (int g = 0; g < 40; g++) begin
@@ -329,7 +349,7 @@ module test_framer_scrub;
     checks++;
     if (misses != 0) fail($sformatf("%0d scrub misses", misses));
     checks++;
-    if (frames_seen != 1 + 40) fail($sformatf("%0d frames", frames_seen));
+    if (frames_seen != 2 + 40) fail($sformatf("%0d frames", frames_seen));
     $display("test_framer_scrub: %0d frames, scrub single errors %0d/%0d/%0d, read single errors %0d/%0d/%0d, latest read %0d cycles after its tick",
              frames_seen, events_scrub_sbe[0], events_scrub_sbe[1], events_scrub_sbe[2],
              events_read_sbe[0], events_read_sbe[1], events_read_sbe[2], latest_service);
