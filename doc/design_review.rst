@@ -152,8 +152,8 @@ Later cases against the plan
      - serious
      - The first crossing of the oldest frame not fully sent on each link is kept outside the reset
        domains, and the lost crossings from there are sent marked bad with a restart at a frame
-       boundary. Not built in this release.
-     - T16
+       boundary. Each link takes no frame older than its kept one after the restart.
+     - T16, ``test_framer_restart``, ``tb_core_reset``
    * - L6
      - A double-bit error in a replay word before the clear leaves a stale hit in the map, which
        clears the isolated flag of a later neighbor without any report.
@@ -219,7 +219,8 @@ Specification findings
        while the crossing clock is lost. Their reset request follows the core reset request until
        its first release and stays low afterwards, and the links that are up stay unmarked
        through a core reset.
-     - T7, top-level core reset cases (known failures until the lane restart rule is built)
+     - T7, ``tb_core_reset``. ``reset_core`` and ``reset_counter`` are known failures, because
+       frames cut at the restart have no expected entry and the model's K differs by a frame
    * - S7
      - With two samples per command bit, the sample that first shows the start bit can lie right
        at the bit edge, and then every bit of the command is sampled on its edge.
@@ -337,8 +338,8 @@ Findings from the build
        that are built and 50,600 for the whole image, before the scrubber and host port. The
        taggers (+53 %) and framers with transmitters (+74 %) carry most of it.
      - serious
-     - Open. The target is missed, and where the tagger and framer LUTs go is still to be
-       broken down.
+     - Open. The target is missed, and where the tagger LUTs go is still to be broken down. The
+       framer is broken down by sub-block in the specification's size section.
      - ``make synth``, run 4, and run 9 at 56,463
    * - S21
      - An end word in the tagger with an uncorrectable error loses its run. It gets run 0 and is

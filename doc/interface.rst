@@ -401,17 +401,17 @@ idle line before a start bit. The argument is sent as zero and ignored.
      - the orbit count is 0 from that same crossing
    * - 0x3
      - CORE_RESET
-     - lanes restart as the specification's lane restart rule states (not built). In this build
-       the first frame of every lane after the reset carries D and the crossings in between are
-       missing. The crossing counter keeps running, and the input links stay up and unmarked
+     - lanes restart as the specification's lane restart rule states: every crossing from K up to
+       E + 15 is sent again empty with the bad mark, and the frame at K carries D. The crossing
+       counter keeps running, and the input links stay up and unmarked
    * - 0x4
      - LINK_RX_RESET
      - every input link is lost and realigns, marks as for a lost link
    * - 0x5
      - LINK_TX_RESET
      - every output link sends K28.5 for a few crossings, and the frames queued at the reset are
-       lost, as the specification's lane restart rule states (not built). In this build the next
-       frame of every lane carries D
+       lost. As the specification's lane restart rule states, every crossing from K up to the last
+       crossing taken is sent again empty with the bad mark, and the frame at K carries D
    * - 0x6
      - COUNTER_RESET
      - every event counter reads 0 afterwards (counters not built, no effect in this build)
@@ -442,6 +442,9 @@ crossing order, and the frames of a lane interleave over its three links. A fram
 459 records. Further records of its crossings are dropped and counted, and their crossing is
 marked bad. Legal input gives at most 357 records in 16 crossings, so this is never seen then.
 A double-bit error in a framer buffer word inverts the CRC of its frame, so the frame is rejected.
+A frame being sent when the core or the link-tx domain resets is cut on the line, and frames from
+K on come again after the restart. A frame can therefore arrive twice, first in full and then empty
+with the bad mark, but a link never carries an earlier frame after a later one.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +510,8 @@ A frame for a crossing leaves at least 576 crossings (14.4 us) after the crossin
 readout lag and the queues. Frames of one lane never go out of crossing order on one link, but
 frames on different links of the lane may arrive out of order with each other.
 
-After power-up or a core reset a lane starts with the first group whose ``lin[3:0]`` is 0 after
-its sweep, and that frame carries D. After power-up or a loss of the crossing clock, the crossing
+After power-up a lane starts with the first group whose ``lin[3:0]`` is 0 after its sweep, and
+that frame carries D. After a core reset, a clock loss or a link-tx reset it starts again at K. After power-up or a loss of the crossing clock, the crossing
 numbers follow the unsynchronized counter until the first SYNC, every crossing carries
 ``miss[2:0]``, and crossings up to 480 after the SYNC still carry ``miss[2:0]``. A core reset alone
 leaves the counter running and the links that are up unmarked. The first frame after a SYNC that moved the counter is to carry D,

@@ -11,9 +11,9 @@ of control state is triplicated. Ports and host registers are given in the inter
 the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
-decoder, the crossing counter and the reset sequencer. The scrubber and ECC log, the host port, the
-crossing-clock loss monitor, the golden image and the lane restart rule after a reset are not built
-yet. Their rules stay in this document, and each is marked as not built where it is given.
+decoder, the crossing counter, the reset sequencer and the lane restart rule after a reset. The
+scrubber and ECC log, the host port, the crossing-clock loss monitor and the golden image are not
+built yet. Their rules stay in this document, and each is marked as not built where it is given.
 
 Design
 ======
@@ -872,8 +872,9 @@ crossing of the group has a nonzero mark. D is set on the first frame of a lane 
 (reset, clock loss, a flush of its transmit FIFOs) and on the first frame after a sync that moved
 the counter. The last case is not built yet. Records of one crossing may come in any order.
 
-After a reset the framer starts with the first crossing whose ``lin[3:0]`` is 0. Items of earlier
-crossings are dropped and counted. An end item writes count 0 and its marks for every crossing of
+After power-up the framer starts with the first crossing whose ``lin[3:0]`` is 0. Items of earlier
+crossings are dropped and counted. After a core reset or a flush of its transmit FIFOs it starts at
+K instead (see the lane restart). An end item writes count 0 and its marks for every crossing of
 its run, and it closes the group when ``run`` equals ``~lin[3:0]``. The framer takes its input
 through a two-entry register, which adds one cycle of latency and keeps the accept decision off the
 tagger's path.
@@ -892,7 +893,9 @@ Each frame goes whole to the output link of its lane with the fewest framer buff
 ties to the lowest link index. The choice is made when the frame starts, from the counts of the
 previous cycle. Every
 link therefore carries frames in crossing order, and a frame never waits behind a longer one on
-another link. A fixed rotation was rejected because hits in every third frame's crossings would put
+another link. After a restart a link takes no frame older than its own kept frame (see the lane
+restart), so the order holds across the restart too, and a link with 15 frames queued and not yet
+sent takes no new frame. A fixed rotation was rejected because hits in every third frame's crossings would put
 every record on one link.
 
 Framer buffers
@@ -916,8 +919,19 @@ bound gives at most 0.72 x (16 + 480) = 357 records in 16 crossings, so the limi
 at legal input.
 
 The CRC is computed by each buffer's drain over the symbols as sent and inserted before the EOF. A
-double-bit error in a buffer word is counted and the CRC of that frame is inverted, so the receiver
-rejects the frame and sees no silent error. Fill positions (K28.5) are never sent.
+double-bit error in a buffer word raises an ECC event and the CRC of that frame is inverted, so the
+receiver rejects the frame and sees no silent error. Fill positions (K28.5) are never sent.
+
+The scrub reads a buffer on its write port, because the drain keeps the read port's output register
+for the words it has read ahead. At each scrub tick every buffer reads its word at the scrub address
+modulo 512 in a cycle without a framer write. A read or write-back that has waited 16 cycles holds
+the framer's writes to that buffer off for one cycle, so each buffer is read within 18 cycles of the
+tick. One decoder per framer checks the three words in turn. A single error is written back in a
+cycle without a framer write, unless the framer wrote the word after the scrub read it. The framer's
+writes are compared with the scrub word as they reach the RAM, which keeps the compare off the
+accept path. A double error is reported and left alone. Every decoder check that finds an error,
+on the drain's read or the scrub's, raises one ECC event with class 7 and the link (0 to 2) as the
+unit.
 
 Output budget
 -------------
@@ -1258,13 +1272,12 @@ traffic. Until the host port is built the configuration is constant.
      - LINK_TX_RESET, host, clock loss
      - core side of the 12 transmit FIFOs
      - symbols in the FIFOs and transmitters, frames queued in the framer
-     - links send K28.5 after release, D on the next frame of every lane, the lane restarts at a
-       frame boundary (below, not built)
+     - links send K28.5 after release, every lane restarts at K (below)
    * - core
      - CORE_RESET, host, clock loss
      - lrx side of the receive FIFOs, ltx side of the transmit FIFOs, osc side of the host paths
      - everything in the lanes
-     - reset sweep, lane restart (below), D on the next frame of every lane
+     - reset sweep, lane restart at K (below)
    * - osc
      - power-up only
      - none
@@ -1276,7 +1289,7 @@ domain runs, so its only reset is power-up, which starts every domain. The host 
 own soft reset, which restarts the SPI slave and the flash master and nothing else. The crossing
 counter and the command decoder are reset only at power-up and with the core domain while the
 crossing clock is lost (see the crossing counter), and so are the kept crossings of the lane
-restart rule. A flush of a lane's transmit FIFOs also tells its framer to set D on the next frame.
+restart rule. A flush of a lane's transmit FIFOs also restarts its framer.
 
 Reset sweep
 -----------
@@ -1377,9 +1390,35 @@ The rule is as follows:
   every crossing from K up to the last crossing it had taken before the reset empty with the bad
   mark, frame by frame from the frame that starts at K, and goes on with the next crossing.
 
-This rule is not built in this release. Until it is, the frames lost at a core or link-tx reset
-are missing from the output. The first frame after the restart carries D, and the gap shows in
-the crossing numbers.
+We build it as follows:
+
+- Each link has a queue of 16 frame numbers (``lin[11:4]``) in distributed RAM, with triplicated
+  pointers. A frame number is queued at the frame's handoff and leaves when the transmitter's EOF
+  toggle changes. The toggle starts from its configuration value and no reset touches it, so a
+  link-tx reset never shows as a frame sent. The queues, the number of the frame being built and
+  the toggles' synchronizer are reset with the crossing counter only.
+- A core restart takes effect in the first cycle after the framer's reset ends, a link-tx restart
+  in the cycle after the lane sees its flush request. Neither applies before the first frame after
+  power-up. The restart empties the queues, because every frame in them is sent again.
+- The sent-again crossings come from the framer itself, one per cycle, as end items with the bad
+  mark, and go through the normal frame path ahead of the held input. After a link-tx reset the run
+  ends with the last crossing taken, and the rest of a crossing taken in part is dropped. After a
+  core reset it ends where the sorter's first item starts. The sorter's readout starts at E + 16 and
+  holds until that crossing is D old. Until the first item comes, a crossing is sent only once it
+  is D + 32 crossings old, so the run stays behind the sorter's first crossing.
+- A sent-again crossing carries the missing marks of the sorter's rule, from the merge's state and
+  from a copy of it taken before the restart. The merge forgets its marks at a core reset, and the
+  copy keeps, for example, the power-up mark that still covers the first crossings sent again.
+  After a core reset the run waits 15 cycles for the merge to decide the state of its links.
+- Each link takes no frame older than the oldest frame that it had not fully sent, so every link
+  keeps crossing order across the restart.
+
+Which frames are fully sent at a reset depends on the link choice and on the latency from the
+readout to the handoff, about 16 crossings in this build (6 in the sorter, 9 in the tagger). The
+reference model hands frames off about 13 crossings earlier and takes the command crossing as the
+time of a core reset, so its K can differ from the design's by one or two frames. Frames being
+sent at a reset are cut on the line. The top-level cases that reset the core or the link-tx domain
+at full input are listed known failures for these reasons (see the test plan).
 
 Marks of each event
 -------------------
@@ -1732,15 +1771,14 @@ The whole estimate is already exceeded by 12 % before the scrubber and host port
      -
 
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
-Where the tagger and framer LUTs go has not been broken down yet.
+Where the tagger LUTs go has not been broken down yet.
 
 Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The scrubber, the host port, the clock-loss divider monitor, the lane restart rule and the
-golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
-part of T6) wait for them. The results of the cases that were run are recorded with their runs.
+it tests. The scrubber, the host port, the clock-loss divider monitor and the golden image are not
+built in this release, and their cases (T10, T14, T18, T19 and the clock part of T6) wait for them. The results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
 known failures, each listed with its reason:
@@ -1751,9 +1789,12 @@ known failures, each listed with its reason:
 
    * - Known failures
      - Reason
-   * - ``tb_core_reset``, ``reset_core``, ``reset_counter``, ``clock_loss``, ``tb_recovery_sync``,
-       ``reset_link_tx``
-     - lane restart rule not built
+   * - ``reset_core``, ``reset_counter``, ``reset_link_tx``
+     - frames cut on the line at the restart have no entry in the expected frames, and the
+       reference model's frame timing puts its K one or two frames off the design's
+   * - ``clock_loss``, ``tb_recovery_sync``
+     - the lane accepts packets about 70 crossings after the model's E, and the merge marks the
+       crossings sent again as missing from K
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
    * - ``tb_m1_scrub_meets_readout``, ``tb_m4_scrub_after_read``, ``tb_m6_scrub_write_back``

@@ -858,10 +858,10 @@ module kc_framer #(
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
     scrub_step_t step, step_d;
     logic [4:0]  waited, waited_d;
-    logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote;
+    logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote, read_q, read_clash;
 
     assign step           = scrub_step_t'(step_q[l]);
-    assign scrub_want[l]  = step == SCRUB_READ;
+    assign scrub_want[l]  = step == SCRUB_READ && !read_q;
     assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
     assign force_write[l] = scrub_force[l] && step == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && !wrote && !cancel && !write_clash[l] && !functional_we[l];
@@ -871,9 +871,9 @@ module kc_framer #(
     always_comb begin
       step_d   = step;
       ready_d  = ready;
-      cancel_d = cancel || (write_clash[l] && (step == SCRUB_CHECK || step == SCRUB_WRITE || scrub_read[l]));
+      cancel_d = cancel || read_clash || (write_clash[l] && (step != SCRUB_IDLE && (step != SCRUB_READ || read_q)));
       case (step)
-        SCRUB_READ:  if (scrub_read[l]) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
+        SCRUB_READ:  if (read_q) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
         SCRUB_CHECK: begin
           if (!ready && !check_pick[l]) ready_d = 1'b1;
           if (check_pick[l]) ready_d = 1'b0;
@@ -900,11 +900,11 @@ module kc_framer #(
     );
 
     // The word is taken from the block RAM in the cycle after its read, and the corrected
-    // data goes back into it for the write-back.
-    logic read_q;
-
+    // data goes back into it for the write-back. The read moves the step a cycle later,
+    // which keeps the drain's pop off the scrub state.
     always_ff @(posedge clk) begin
-      read_q <= scrub_read[l];
+      read_q     <= scrub_read[l];
+      read_clash <= scrub_read[l] && write_clash[l];
       wrote  <= scrub_write[l];
       if (read_q) scrub_saved[l] <= scrub_data[l];
       else if (done) scrub_saved[l][26:0] <= result_data;
