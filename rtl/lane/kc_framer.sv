@@ -36,8 +36,7 @@ module kc_framer #(
 
   // STATUS
   output logic [2:0][9:0] fill_max,     // buffer words in use, highest seen
-  output logic [15:0]     frame_count,
-  output logic [15:0]     stall_count,  // cycles an item waited for buffer room
+  output logic [15:0]     frame_count,  // free-running counts, read by difference
   output logic [15:0]     drop_count,   // records beyond the frame limit
   output logic [15:0]     skip_count,   // crossings before the first frame boundary
 
@@ -88,7 +87,8 @@ module kc_framer #(
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
   logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
-  logic [LINKS-1:0]       scrub_want, force_read, force_write;
+  logic [LINKS-1:0]       scrub_want, force_read;
+  logic                   write_hold;         // a scrub write-back waits for a free write port
   logic [LINKS-1:0][33:0] scrub_data;
   logic [8:0]             scrub_word;         // word of the current tick
   logic [9:0]             commit_ptr;
@@ -172,8 +172,7 @@ module kc_framer #(
   logic  accept, in_sync_ok;
 
   assign cur         = regen_mode ? regen_item : held;
-  assign cur_valid   = regen_mode ? regen_valid : held_valid && !skip_on;
-  assign cur_ready   = !rst && !tx_flush && accept;
+  assign cur_ready   = !tx_flush && accept;
   assign take        = cur_valid && cur_ready;
   assign take_synced = take && in_sync_ok;
   assign regen_take  = regen_mode && take;
@@ -260,7 +259,7 @@ module kc_framer #(
   assign record_room = in_frame ? room_record[item_link] : room_start[item_link];
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
-  assign tail_blocked = tail_wants && force_write[tail_link];
+  assign tail_blocked = tail_wants && write_hold;
   assign tail_write   = tail_wants && !tail_blocked;
   assign tail_yield  = record_write && item_link == tail_link;
   assign end_item    = cur.last;
@@ -271,7 +270,7 @@ module kc_framer #(
     else if (!in_frame && !start_room) accept = 1'b0;
     else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
     else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room && !force_write[item_link];
+    else                               accept = record_room && !write_hold;
   end
 
   assign record_write = take_synced && !cur.last && !record_drop;
@@ -550,6 +549,12 @@ module kc_framer #(
   assign item_ptr_record = write_ptr[frame_link] + (in_frame ? 10'd1 : 10'd3);
   assign item_ptr_tail   = write_ptr[frame_link] + (10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2));
 
+  // The next write pointer is chosen from the item alone, which is what record_write and
+  // the handoff decide whenever the item is taken.
+  logic [9:0] item_ptr_next;
+
+  assign item_ptr_next = (!cur.last && !record_drop) ? item_ptr_record : frame_close ? item_ptr_tail : item_ptr;
+
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
       buffer_we[l]      = 1'b0;
@@ -571,8 +576,7 @@ module kc_framer #(
         buffer_addr[l]    = scrub_word;
         buffer_symbols[l] = scrub_fixed[l];
       end
-      if (take_synced && item_link == 2'(l))
-        write_ptr_d[l] = record_write ? item_ptr_record : frame_close ? item_ptr_tail : item_ptr;
+      if (take_synced && item_link == 2'(l)) write_ptr_d[l] = item_ptr_next;
     end
   end
 
@@ -746,8 +750,20 @@ module kc_framer #(
     .q({regen_mode, end_known, skip_on, regen_lin, regen_end})
   );
 
+  logic regen_valid_d, held_valid_d;
+
+  assign regen_valid_d = !restart && (regen_load || (regen_valid && !regen_take));
+  assign held_valid_d  = held_load ? spare_valid || in_take : 1'b1;
+
   kc_tmr_reg #(.W(1)) regen_valid_reg (
-    .clk, .rst, .en(1'b1), .d(!restart && (regen_load || (regen_valid && !regen_take))), .q(regen_valid)
+    .clk, .rst, .en(1'b1), .d(regen_valid_d), .q(regen_valid)
+  );
+
+  // The valid of the current item is a register of its own, which keeps the choice between
+  // the two sources off the accept path. In the cycle a reset asserts, an item may still be
+  // taken, and the reset clears what it changed.
+  kc_tmr_reg #(.W(1)) cur_valid_reg (
+    .clk, .rst, .en(1'b1), .d(regen_mode_d ? regen_valid_d : held_valid_d && !skip_d), .q(cur_valid)
   );
 
   // Missing marks of a regenerated crossing, by the sorter's rule, from the merge's state
@@ -811,7 +827,7 @@ module kc_framer #(
     SCRUB_WRITE = 2'd3
   } scrub_step_t;
 
-  logic [LINKS-1:0]       check_ready, check_pick;
+  logic [LINKS-1:0]       check_ready, check_pick, hold_d;
   logic [LINKS-1:0][33:0] scrub_saved;
   logic [LINKS-1:0][1:0]  step_q;
   logic                   result_valid, result_sbe, result_dbe;
@@ -836,6 +852,10 @@ module kc_framer #(
   kc_tmr_reg #(.W(9)) scrub_word_reg (
     .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
   );
+
+  // A forced write-back holds off every framer write for a cycle, which keeps the hold to
+  // one register on the accept path.
+  kc_tmr_reg #(.W(1)) write_hold_reg (.clk, .rst, .en(1'b1), .d(|hold_d), .q(write_hold));
 
   // A tick that finds a buffer still busy with the last one is a miss.
   always_comb begin
@@ -863,7 +883,7 @@ module kc_framer #(
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
     assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
-    assign force_write[l] = scrub_force[l] && step == SCRUB_WRITE;
+    assign hold_d[l]      = force_d && step_d == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && !wrote && !cancel && !write_clash[l] && !functional_we[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
@@ -957,16 +977,11 @@ module kc_framer #(
   end
 
   // STATUS
-  function automatic logic [15:0] saturate(input logic [15:0] value, input logic [4:0] step);
-    return 17'(value) + 17'(step) > 17'hFFFF ? 16'hFFFF : value + 16'(step);
-  endfunction
-
-  logic handoff_q, stall_q, drop_q;
+  logic handoff_q, drop_q;
   logic [4:0] skip_q;
 
   always_ff @(posedge clk) begin
     handoff_q <= handoff;
-    stall_q   <= cur_valid && !cur_ready;
     drop_q    <= take_synced && record_drop;
     skip_q    <= (take && !in_sync_ok && cur.last) ? 5'(cur.run) + 5'd1 : 5'd0;
   end
@@ -975,16 +990,14 @@ module kc_framer #(
     if (rst) begin
       fill_max    <= '0;
       frame_count <= '0;
-      stall_count <= '0;
       drop_count  <= '0;
       skip_count  <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++)
         if (used[l] > fill_max[l]) fill_max[l] <= used[l];
-      frame_count <= saturate(frame_count, 5'(handoff_q));
-      stall_count <= saturate(stall_count, 5'(stall_q));
-      drop_count  <= saturate(drop_count, 5'(drop_q));
-      skip_count  <= saturate(skip_count, skip_q);
+      frame_count <= frame_count + 16'(handoff_q);
+      drop_count  <= drop_count + 16'(drop_q);
+      skip_count  <= skip_count + 16'(skip_q);
     end
   end
 

@@ -129,7 +129,7 @@ module kc_lane #(
   logic [2:0]      symbol_ready;
   logic [2:0][8:0] symbol_data;
   logic [2:0][9:0] fill_max;
-  logic [15:0]     frame_count, stall_count, drop_count, skip_count;
+  logic [15:0]     frame_count, drop_count, skip_count;
   logic            frame_scrub_miss;
   logic [3:0]      frame_ecc_valid;
   ecc_event_t      frame_ecc_event [4];
@@ -156,7 +156,7 @@ module kc_lane #(
     .counter_rst, .tx_flush(restart_tx), .eof_toggle,
     .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid(symbol_valid), .sym_ready(symbol_ready), .sym_data(symbol_data),
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
+    .fill_max, .frame_count, .drop_count, .skip_count,
     .scrub_tick, .scrub_addr, .scrub_miss(frame_scrub_miss),
     .ecc_valid(frame_ecc_valid), .ecc_event(frame_ecc_event)
   );
@@ -178,7 +178,7 @@ module kc_lane #(
   assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
                     sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full,
                     busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
-                    fill_max, frame_count, stall_count, drop_count, skip_count,
+                    fill_max, frame_count, drop_count, skip_count,
                     frame_scrub_miss, frame_ecc_valid, frame_ecc_event[0], frame_ecc_event[1],
                     frame_ecc_event[2], frame_ecc_event[3]};
 

@@ -32,7 +32,6 @@ module test_framer;
   logic [2:0][8:0]  sym_data;
   logic [2:0][9:0]  fill_max;
   logic [15:0] frame_count;
-  logic [15:0] stall_count;
   logic [15:0] drop_count;
   logic [15:0] skip_count;
   logic        scrub_miss;
@@ -70,7 +69,7 @@ module test_framer;
     .counter_rst(rst), .tx_flush(1'b0), .eof_toggle(eof_sync),
     .mark_on(3'b000), .mark_first('0), .mark_open(3'b000), .mark_end('0),
     .sym_valid, .sym_ready, .sym_data,
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
+    .fill_max, .frame_count, .drop_count, .skip_count,
     .scrub_tick(1'b0), .scrub_addr(12'd0), .scrub_miss, .ecc_valid, .ecc_event
   );
 

@@ -30,7 +30,7 @@ module test_framer_restart;
   logic [2:0]       sym_ready = '1;
   logic [2:0][8:0]  sym_data;
   logic [2:0][9:0]  fill_max;
-  logic [15:0] frame_count, stall_count, drop_count, skip_count;
+  logic [15:0] frame_count, drop_count, skip_count;
   logic        scrub_miss;
   logic [3:0]  ecc_valid;
   kc_pkg::ecc_event_t ecc_event [4];
@@ -59,7 +59,7 @@ module test_framer_restart;
     .counter_rst, .tx_flush, .eof_toggle(eof_sync),
     .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid, .sym_ready, .sym_data,
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
+    .fill_max, .frame_count, .drop_count, .skip_count,
     .scrub_tick(1'b0), .scrub_addr(12'd0), .scrub_miss, .ecc_valid, .ecc_event
   );
 

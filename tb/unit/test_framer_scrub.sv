@@ -24,7 +24,7 @@ module test_framer_scrub;
   logic [2:0]       sym_ready = '1;
   logic [2:0][8:0]  sym_data;
   logic [2:0][9:0]  fill_max;
-  logic [15:0] frame_count, stall_count, drop_count, skip_count;
+  logic [15:0] frame_count, drop_count, skip_count;
   logic        scrub_tick = 1'b0;
   logic [11:0] scrub_addr = '0;
   logic        scrub_miss;
@@ -45,7 +45,7 @@ module test_framer_scrub;
     .counter_rst(rst), .tx_flush(1'b0), .eof_toggle,
     .mark_on(3'b000), .mark_first('0), .mark_open(3'b000), .mark_end('0),
     .sym_valid, .sym_ready, .sym_data,
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
+    .fill_max, .frame_count, .drop_count, .skip_count,
     .scrub_tick, .scrub_addr, .scrub_miss, .ecc_valid, .ecc_event
   );
 
@@ -124,8 +124,13 @@ module test_framer_scrub;
   int served [3];
   int latest_service = 0;
 
+  int forced_reads = 0;
+  int held_writes = 0;
+
   always @(posedge clk) begin
     cycle++;
+    if (dut.write_hold) held_writes++;
+    for (int l = 0; l < 3; l++) if (dut.scrub_read[l] && dut.force_read[l]) forced_reads++;
     for (int l = 0; l < 3; l++)
       if (dut.scrub_read[l]) begin
         served[l] = cycle - tick_cycle;
@@ -353,6 +358,8 @@ module test_framer_scrub;
     $display("test_framer_scrub: %0d frames, scrub single errors %0d/%0d/%0d, read single errors %0d/%0d/%0d, latest read %0d cycles after its tick",
              frames_seen, events_scrub_sbe[0], events_scrub_sbe[1], events_scrub_sbe[2],
              events_read_sbe[0], events_read_sbe[1], events_read_sbe[2], latest_service);
+    $display("test_framer_scrub: %0d forced reads, %0d cycles of framer writes held for a write-back",
+             forced_reads, held_writes);
     $display("test_framer_scrub: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $fatal(1, "test_framer_scrub FAILED");
     $display("RESULT: PASS");
