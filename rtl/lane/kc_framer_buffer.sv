@@ -72,18 +72,21 @@ module kc_framer_buffer (
   // A read is issued only while a stage is empty, never on the pop itself, which keeps the
   // serializer off the pointer enable. A word takes at least three cycles to send, so the
   // pipeline still stays full.
-  // The scrub reads in a cycle that the drain leaves free, which is every pop of a full
-  // pipeline and every cycle with nothing to read. A forced read in a stalled pipeline takes
-  // the word of the first stage, which is read again later.
-  logic free, clobber, read_next;
+  // The scrub reads while the first stage is empty, which it is in the cycle after every
+  // pop of a full pipeline, and takes the place of the drain's read. A forced read with the
+  // first stage full holds the serializer for that cycle, so no pop can move the stages, and
+  // the first stage's word is read again later unless it moves on in that same cycle. Both
+  // decisions come from registers, which keeps the serializer off the read pointer.
+  logic steal, clobber, read_next, moving;
 
   assign advance_out = !stage_valid[1] || !stage_valid[2] || pop;
   assign advance_ram = !stage_valid[0] || advance_out;
   assign read_next   = stage_valid != 3'b111 && read_ptr != committed;
-  assign free        = advance_ram && !read_next;
-  assign scrub_read  = scrub_want && (free || scrub_force);
+  assign scrub_read  = scrub_want && (!stage_valid[0] || scrub_force);
+  assign steal       = scrub_want && scrub_force && stage_valid[0];
+  assign moving      = !stage_valid[1] || !stage_valid[2];
   assign issue       = read_next && !scrub_read;
-  assign clobber     = scrub_read && !advance_ram;
+  assign clobber     = steal && !moving;
 
   kc_tmr_reg #(.W(10)) read_ptr_reg (
     .clk, .rst, .en(issue || clobber), .d(clobber ? read_ptr - 10'd1 : read_ptr + 10'd1), .q(read_ptr)
@@ -179,7 +182,7 @@ module kc_framer_buffer (
         end
       end
     endcase
-    if (rst) sym_valid = 1'b0;
+    if (rst || steal) sym_valid = 1'b0;
     fire = sym_valid && sym_ready;
 
     phase_d   = phase;
@@ -192,7 +195,7 @@ module kc_framer_buffer (
         advance = 1'b1;
       end
       default: begin
-        if (head_valid && is_fill) advance = 1'b1;
+        if (head_valid && is_fill && !steal) advance = 1'b1;
         else if (fire && is_eof) phase_d = SEND_CRC_LO;
         else if (fire) begin
           advance = 1'b1;
