@@ -88,6 +88,7 @@ module kc_framer #(
   logic [LINKS-1:0][8:0]  buffer_error_addr;
   logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
   logic [LINKS-1:0]       scrub_want, force_read;
+  logic [LINKS-1:0]       hold_d;             // a write-back is forced in the next cycle
   logic                   write_hold;         // a scrub write-back waits for a free write port
   logic [LINKS-1:0][33:0] scrub_data;
   logic [8:0]             scrub_word;         // word of the current tick
@@ -118,7 +119,7 @@ module kc_framer #(
 
     kc_tmr_reg #(.W(2)) room_reg (
       .clk, .rst(frame_rst), .en(1'b1),
-      .d({used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX),
+      .d({used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
           used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l]}),
       .q({room_record[l], room_start[l]})
     );
@@ -270,7 +271,7 @@ module kc_framer #(
     else if (!in_frame && !start_room) accept = 1'b0;
     else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
     else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room && !write_hold;
+    else                               accept = record_room;
   end
 
   assign record_write = take_synced && !cur.last && !record_drop;
@@ -350,12 +351,6 @@ module kc_framer #(
       frame_marked  <= 1'b0;
     end else if (take_synced) begin
       if (cur.last) begin
-        for (int i = 0; i < 16; i++) begin
-          if (run_mask[i]) begin
-            count_nibble[i] <= !run_first[i] ? 4'h0 : escaped ? 4'hF : records_now[3:0];
-            mark_nibble[i]  <= cur.marks | {run_first[i] && xing_dropped, 3'b0};
-          end
-        end
         xing_records <= '0;
         xing_dropped <= 1'b0;
         if (frame_close) begin
@@ -368,6 +363,30 @@ module kc_framer #(
         xing_dropped <= xing_dropped || record_drop;
         frame_records <= frame_records + 9'(!record_drop);
         if (frame_records == 9'(FRAME_RECORDS_MAX - 1)) frame_full <= 1'b1;
+      end
+    end
+  end
+
+  // The nibbles of an end item are written a cycle after it is taken, from registered
+  // values, which keeps the sixteen nibble enables off the accept path.
+  logic             nibble_write;
+  logic [15:0]      nibble_mask, nibble_first;
+  logic [3:0]       nibble_count, nibble_marks;
+  logic             nibble_dropped;
+
+  always_ff @(posedge clk) begin
+    nibble_write   <= !frame_rst && take_synced && cur.last;
+    nibble_mask    <= run_mask;
+    nibble_first   <= run_first;
+    nibble_count   <= escaped ? 4'hF : records_now[3:0];
+    nibble_marks   <= cur.marks;
+    nibble_dropped <= xing_dropped;
+    if (nibble_write) begin
+      for (int i = 0; i < 16; i++) begin
+        if (nibble_mask[i]) begin
+          count_nibble[i] <= nibble_first[i] ? nibble_count : 4'h0;
+          mark_nibble[i]  <= nibble_marks | {nibble_first[i] && nibble_dropped, 3'b0};
+        end
       end
     end
   end
@@ -407,8 +426,12 @@ module kc_framer #(
   );
 
   // TAIL HANDOFF
-  // The nibbles are taken a cycle after the handoff, once the closing item has written
+  // The nibbles are taken two cycles after the handoff, once the closing item has written
   // its own. The next frame cannot close before then, so nothing overwrites them early.
+  logic tail_take;
+
+  always_ff @(posedge clk) tail_take <= tail_start;
+
   logic       handoff;
   logic [4:0] handoff_ext;
   logic       handoff_marks;
@@ -418,7 +441,7 @@ module kc_framer #(
   assign handoff_marks = frame_marked || cur.marks != '0 || xing_dropped;
 
   always_ff @(posedge clk) begin
-    if (tail_start) begin
+    if (tail_take) begin
       tail_counts <= count_nibble;
       tail_marks  <= mark_nibble;
     end
@@ -827,7 +850,7 @@ module kc_framer #(
     SCRUB_WRITE = 2'd3
   } scrub_step_t;
 
-  logic [LINKS-1:0]       check_ready, check_pick, hold_d;
+  logic [LINKS-1:0]       check_ready, check_pick;
   logic [LINKS-1:0][33:0] scrub_saved;
   logic [LINKS-1:0][1:0]  step_q;
   logic                   result_valid, result_sbe, result_dbe;
