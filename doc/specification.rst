@@ -1586,10 +1586,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 200.0 MHz
    * - ``kc_link_tx``
      - 120 MHz
-     - 211
-     - 85
+     - 217
+     - 86
      - 0
-     - 201.0 MHz
+     - 216.4 MHz
    * - ``kc_merge``
      - 80 MHz
      - 1,221
@@ -1610,10 +1610,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.7 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 2,573
-     - 1,762
+     - 4,095
+     - 2,810
      - 3
-     - 115.2 MHz
+     - 108.3 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 8,674
@@ -1633,7 +1633,9 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 0
      - 165.2 MHz
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL. LUT4 sites
+The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except the
+framer and the transmitter, which are from ``make ooc-framer`` and ``flow/ooc/link_ooc.sh
+kc_link_tx`` on the RTL with the lane restart and the framer buffer scrub. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs.
@@ -1772,6 +1774,71 @@ The whole estimate is already exceeded by 12 % before the scrubber and host port
 
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
 Where the tagger LUTs go has not been broken down yet.
+
+Where the framer LUTs go
+------------------------
+
+We synthesized one framer and one transmitter with ``synth_ecp5 -nowidelut -noflatten`` and took
+``stat`` per module, on the RTL with the lane restart and the buffer scrub. LUT4 equivalents count
+a carry cell as two. The split of the framer's own logic is by the names of the nets that its
+cells drive in the flattened netlist of ``make ooc-framer``, so it is approximate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Sub-block (one framer, three links)
+     - LUT4 eq.
+     - Needed for
+   * - Buffer drain, serializer and CRC-16, three buffers
+     - 624
+     - reading three words ahead, skipping fill positions, the CRC and its inversion on a double
+       error, the scrub's read slot
+   * - SECDED decoders of the buffer reads, three
+     - 255
+     - correcting every word the drain reads
+   * - SECDED encoders of the buffer writes, three
+     - 93
+     - check bits of every word written, the scrub write-back included
+   * - Triplicated buffer pointers and drain state, voters
+     - 162
+     - read pointer, committed end, stage valids and serializer state
+   * - Tail sequence, extension counts and header
+     - about 420
+     - counts, escapes, marks, CRC and EOF words, and the orbit placement of the first crossing
+   * - Counts, marks and frame state
+     - about 300
+     - the 16 count and mark nibbles, the frame limit and the link choice
+   * - Scrub engine and its decoder
+     - about 450
+     - one read and write-back per buffer and tick, the write compare and the deadline
+   * - Regenerated crossings
+     - about 390
+     - the run from K, its pace and its end, and the missing marks from the merge's state and
+       from the copy kept over the reset
+   * - Kept frames and restart
+     - about 340
+     - three queues of 16 frame numbers, K, the EOF reports and the link floors
+   * - Buffer pointers and room
+     - about 110
+     - write pointers, load and room of each buffer
+   * - Status counts
+     - about 90
+     - frames, dropped records, skipped crossings and the largest fill
+   * - Not attributed by the net names
+     - about 690
+     - input register, buffer write muxes and the rest of the voters
+   * - Framer total
+     - 3,923
+     - 3,179 LUT4, 372 carry cells and 12 distributed RAM cells
+   * - Transmitter
+     - 202
+     - 8b/10b tables and disparity, 10:4 gearbox, comma count (170 LUT4, 16 carry cells)
+
+The framer of the release RTL held 2,490 LUT4 equivalents in the same synthesis, so the lane
+restart and the scrub add about 1,430 per framer, of which 331 are voters of the new triplicated
+state. We took out the saturation of the status counts, which the host
+reads by difference, and a stall count that no register reads.
 
 Test plan
 =========

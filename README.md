@@ -78,7 +78,7 @@ full place-and-route records are in `runs/`.
 | Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 108.3, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
@@ -99,10 +99,10 @@ Not built:
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
 - Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
 - Golden image, flash access and the valid-mark rule for remote updates.
-- Lane restart rule after a core or link-tx reset (first crossing of the oldest unsent frame kept outside the reset domains).
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
-- tb_core_reset, reset_core, reset_counter, clock_loss, tb_recovery_sync, reset_link_tx: the lane restart rule is not built, so crossings lost at a reset are missing instead of sent empty and marked bad.
+- reset_core, reset_counter, reset_link_tx: frames cut on the line at a restart have no entry in the model's expected frames, and the model hands frames off about 13 crossings before the design and takes the command crossing as the time of a core reset, so its K is one or two frames off the design's.
+- clock_loss, tb_recovery_sync: the lane accepts packets again about 70 crossings after the model's E, and the merge marks the crossings sent again as missing from K where the model marks them from the last good arrival - 480.
 - tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none.
 - tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back: the Murphi counterexamples that need the scrubber.
 
