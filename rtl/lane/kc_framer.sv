@@ -120,7 +120,7 @@ module kc_framer #(
     kc_tmr_reg #(.W(2)) room_reg (
       .clk, .rst(frame_rst), .en(1'b1),
       .d({used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
-          used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l]}),
+          used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)}),
       .q({room_record[l], room_start[l]})
     );
 
@@ -837,10 +837,9 @@ module kc_framer #(
   // SCRUB
   // At each tick every buffer reads the word at the scrub address on its read port, in a
   // cycle that the drain leaves free. A read that has waited SCRUB_FORCE cycles takes the
-  // port from the drain, and a write-back that has waited as long holds off the framer's
-  // writes to that buffer for a cycle. One decoder takes the words in turn. A single error
-  // is written back unless the framer wrote the word since the scrub read it. Words outside
-  // the frames are scrubbed as well.
+  // port from the drain. One decoder takes the words in turn. A single error is written
+  // back while the framer's writes are held, unless the framer wrote the word since the
+  // scrub read it. Words outside the frames are scrubbed as well.
   localparam int SCRUB_FORCE = 16;
 
   typedef enum logic [1:0] {
@@ -876,8 +875,9 @@ module kc_framer #(
     .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
   );
 
-  // A forced write-back holds off every framer write for a cycle, which keeps the hold to
-  // one register on the accept path.
+  // A write-back holds off every framer write for the cycles it needs, so it never waits
+  // for a free port and its grant comes from registers. Single errors are rare, so the
+  // stall costs nothing at full input.
   kc_tmr_reg #(.W(1)) write_hold_reg (.clk, .rst, .en(1'b1), .d(|hold_d), .q(write_hold));
 
   // A tick that finds a buffer still busy with the last one is a miss.
@@ -906,8 +906,8 @@ module kc_framer #(
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
     assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
-    assign hold_d[l]      = force_d && step_d == SCRUB_WRITE;
-    assign scrub_write[l] = step == SCRUB_WRITE && !wrote && !cancel && !write_clash[l] && !functional_we[l];
+    assign hold_d[l]      = step_d == SCRUB_WRITE;
+    assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
 

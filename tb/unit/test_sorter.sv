@@ -318,7 +318,7 @@ module test_sorter;
     $display("core reset sweep took %0d cycles", sweep_cycles);
     phase = "first insert after the sweep";
     ins_valid = 1'b1;
-    ins_lin = now_lin - 12'd3;
+    ins_lin = now_lin + 12'd20;   // the readout starts at E + 16 after the sweep
     ins_asic = 2'd1;
     ins_addr = 13'h0ABC;
     ins_hitmap = 8'h5A;
