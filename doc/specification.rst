@@ -1610,10 +1610,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.7 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 4,095
+     - 4,092
      - 2,810
      - 3
-     - 108.3 MHz
+     - 107.3 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 8,674

@@ -22,7 +22,7 @@ module kc_framer #(
 
   // RESTART
   input  logic        counter_rst,      // reset of the crossing counter, for the kept crossings
-  input  logic        tx_flush,         // the lane's transmit FIFOs are being flushed
+  input  logic        tx_flush,         // the lane's transmit FIFOs start a flush
   input  logic [2:0]  eof_toggle,       // one change per EOF sent on each link, synchronized
   input  logic [2:0]  mark_on,
   input  logic [2:0][11:0] mark_first,
@@ -64,8 +64,9 @@ module kc_framer #(
     return {1'b0, value};
   endfunction
 
-  // A flush of the transmit FIFOs drops every frame queued in the buffers.
-  logic frame_rst;
+  // A flush of the transmit FIFOs drops every frame queued in the buffers, from the cycle
+  // after it starts, when the FIFOs take no more symbols.
+  logic frame_rst, flushing;
 
   // KEPT CROSSINGS
   localparam int KEPT_DEPTH = 16;   // frames queued per link and not yet sent
@@ -74,7 +75,9 @@ module kc_framer #(
   logic [LINKS-1:0]      kept_room;
   logic [LINKS-1:0]      eligible;
 
-  assign frame_rst = rst || tx_flush;
+  kc_tmr_reg #(.W(1)) flushing_reg (.clk, .rst, .en(1'b1), .d(tx_flush), .q(flushing));
+
+  assign frame_rst = rst || flushing;
 
   // BUFFERS
   logic [LINKS-1:0]       buffer_we;
@@ -173,11 +176,11 @@ module kc_framer #(
   logic  accept, in_sync_ok;
 
   assign cur         = regen_mode ? regen_item : held;
-  assign cur_ready   = !tx_flush && accept;
+  assign cur_ready   = accept;
   assign take        = cur_valid && cur_ready;
   assign take_synced = take && in_sync_ok;
   assign regen_take  = regen_mode && take;
-  assign held_ready  = !rst && !tx_flush && !regen_mode && (skip_on || accept);
+  assign held_ready  = !rst && !flushing && !regen_mode && (skip_on || accept);
 
   // FRAME STATE
   logic        synced, in_frame;
@@ -689,7 +692,7 @@ module kc_framer #(
   );
 
   assign restart_core = after_reset && !rst && kept_valid;
-  assign restart_tx   = tx_flush && !rst && kept_valid;
+  assign restart_tx   = flushing && !rst && kept_valid;
   assign restart      = restart_core || restart_tx;
 
   // Until each link has passed its own kept frame, it takes no earlier frame, so every link
@@ -783,10 +786,12 @@ module kc_framer #(
   );
 
   // The valid of the current item is a register of its own, which keeps the choice between
-  // the two sources off the accept path. In the cycle a reset asserts, an item may still be
-  // taken, and the reset clears what it changed.
+  // the two sources and the flush off the accept path. No item is taken in the cycle of a
+  // link-tx restart. In the cycle a reset asserts, an item may still be taken, and the reset
+  // clears what it changed.
   kc_tmr_reg #(.W(1)) cur_valid_reg (
-    .clk, .rst, .en(1'b1), .d(regen_mode_d ? regen_valid_d : held_valid_d && !skip_d), .q(cur_valid)
+    .clk, .rst, .en(1'b1), .d(!tx_flush && (regen_mode_d ? regen_valid_d : held_valid_d && !skip_d)),
+    .q(cur_valid)
   );
 
   // Missing marks of a regenerated crossing, by the sorter's rule, from the merge's state

@@ -141,7 +141,8 @@ module kc_lane #(
   assign scrub_tick = 1'b0;
   assign scrub_addr = '0;
 
-  // A flush restarts the framer a cycle later, when the FIFOs have stopped taking symbols.
+  // A flush clears the output slices a cycle later, when the FIFOs have stopped taking
+  // symbols. The framer restarts in that cycle too, from its own copy.
   logic restart_tx;
 
   kc_tmr_reg #(.W(1)) restart_tx_reg (
@@ -153,7 +154,7 @@ module kc_lane #(
     .in_valid(framed_valid), .in_ready(framed_ready), .in_last(framed_last), .in_run(framed_run),
     .in_lin(framed_lin), .in_marks(framed_marks), .in_rec(framed_rec),
     .now_lin, .now_bx, .orbit_cnt, .orbit_len,
-    .counter_rst, .tx_flush(restart_tx), .eof_toggle,
+    .counter_rst, .tx_flush, .eof_toggle,
     .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid(symbol_valid), .sym_ready(symbol_ready), .sym_data(symbol_data),
     .fill_max, .frame_count, .drop_count, .skip_count,
