@@ -65,7 +65,7 @@ UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
 UNIT_PLANT_FILE_test_framer_restart := rtl/lane/kc_framer.sv
 UNIT_PLANT_SED_test_framer_restart := s/assign eligible\[l\] = !limited \|\| passed;/assign eligible[l] = 1'b1;/
 UNIT_PLANT_FILE_test_framer_scrub := rtl/lane/kc_framer.sv
-UNIT_PLANT_SED_test_framer_scrub := s/cancel_d = cancel \|\| \(write_clash\[l\] \&\& /cancel_d = cancel || (1'b0 \&\& /
+UNIT_PLANT_SED_test_framer_scrub := s/cancel_d = cancel \|\| read_clash \|\| \(write_clash\[l\] \&\& /cancel_d = cancel || read_clash || (1'b0 \&\& /
 
 define UNIT_TEST_RULES
 $(UNIT_BUILD)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_SRC_$(1))
