@@ -175,7 +175,6 @@ module kc_framer #(
   logic  regen_mode, regen_valid, regen_take, skip_on;
   logic  accept, in_sync_ok;
 
-  assign cur         = regen_mode ? regen_item : held;
   assign cur_ready   = accept;
   assign take        = cur_valid && cur_ready;
   assign take_synced = take && in_sync_ok;
@@ -833,10 +832,20 @@ module kc_framer #(
                          missing(kept_on[k], kept_open[k], kept_first[k], kept_end[k], regen_lin);
   end
 
+  item_t regen_next, held_next;
+
+  assign regen_next = '{last: 1'b1, run: 4'd0, lin: regen_lin, marks: {1'b1, regen_missing}, rec: '0,
+                        close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
+  assign held_next  = held_load ? (spare_valid ? spare : incoming) : held;
+
   always_ff @(posedge clk) begin
-    if (regen_load)
-      regen_item <= '{last: 1'b1, run: 4'd0, lin: regen_lin, marks: {1'b1, regen_missing}, rec: '0,
-                      close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
+    if (regen_load) regen_item <= regen_next;
+  end
+
+  // The current item is a copy of the regenerated item or the held one, loaded with their
+  // next values, so the choice between them stays off the accept path.
+  always_ff @(posedge clk) begin
+    cur <= regen_mode_d ? (regen_load ? regen_next : regen_item) : held_next;
   end
 
   // SCRUB
