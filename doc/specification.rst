@@ -1610,10 +1610,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.7 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 4,092
-     - 2,810
+     - 4,083
+     - 2,813
      - 3
-     - 107.3 MHz
+     - 115.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 8,674
@@ -1791,7 +1791,7 @@ cells drive in the flattened netlist of ``make ooc-framer``, so it is approximat
      - LUT4 eq.
      - Needed for
    * - Buffer drain, serializer and CRC-16, three buffers
-     - 624
+     - 603
      - reading three words ahead, skipping fill positions, the CRC and its inversion on a double
        error, the scrub's read slot
    * - SECDED decoders of the buffer reads, three
@@ -1826,17 +1826,17 @@ cells drive in the flattened netlist of ``make ooc-framer``, so it is approximat
      - about 90
      - frames, dropped records, skipped crossings and the largest fill
    * - Not attributed by the net names
-     - about 690
-     - input register, buffer write muxes and the rest of the voters
+     - about 830
+     - input register and current item, buffer write muxes and the rest of the voters
    * - Framer total
-     - 3,923
-     - 3,179 LUT4, 372 carry cells and 12 distributed RAM cells
+     - 4,042
+     - 3,298 LUT4, 372 carry cells and 12 distributed RAM cells
    * - Transmitter
      - 202
      - 8b/10b tables and disparity, 10:4 gearbox, comma count (170 LUT4, 16 carry cells)
 
 The framer of the release RTL held 2,490 LUT4 equivalents in the same synthesis, so the lane
-restart and the scrub add about 1,430 per framer, of which 331 are voters of the new triplicated
+restart and the scrub add about 1,550 per framer, of which 333 are voters of the new triplicated
 state. We took out the saturation of the status counts, which the host
 reads by difference, and a stall count that no register reads.
 
@@ -1847,7 +1847,7 @@ Every case below is a testbench case, a model run or a check, and each names the
 it tests. The scrubber, the host port, the clock-loss divider monitor and the golden image are not
 built in this release, and their cases (T10, T14, T18, T19 and the clock part of T6) wait for them. The results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
+The top-level testbench (``make tb-top``) with the lane restart gives 32 passes, no failures and 10
 known failures, each listed with its reason:
 
 .. list-table::

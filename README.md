@@ -74,11 +74,11 @@ full place-and-route records are in `runs/`.
 | Reference model self-tests and cases | 83 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
-| Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
+| Unit tests from the specification | 15 passed, 0 failed; 11 planted faults caught on the release RTL, and the planted faults of the two framer restart and scrub tests caught on the current RTL | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 32 passed, 0 failed, 10 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 107.3, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
