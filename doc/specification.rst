@@ -922,16 +922,17 @@ The CRC is computed by each buffer's drain over the symbols as sent and inserted
 double-bit error in a buffer word raises an ECC event and the CRC of that frame is inverted, so the
 receiver rejects the frame and sees no silent error. Fill positions (K28.5) are never sent.
 
-The scrub reads a buffer on its write port, because the drain keeps the read port's output register
-for the words it has read ahead. At each scrub tick every buffer reads its word at the scrub address
-modulo 512 in a cycle without a framer write. A read or write-back that has waited 16 cycles holds
-the framer's writes to that buffer off for one cycle, so each buffer is read within 18 cycles of the
-tick. One decoder per framer checks the three words in turn. A single error is written back in a
-cycle without a framer write, unless the framer wrote the word after the scrub read it. The framer's
-writes are compared with the scrub word as they reach the RAM, which keeps the compare off the
-accept path. A double error is reported and left alone. Every decoder check that finds an error,
-on the drain's read or the scrub's, raises one ECC event with class 7 and the link (0 to 2) as the
-unit.
+The scrub reads a buffer on its read port, because a 512 x 36 block RAM has one read and one
+write port. At each scrub tick every buffer reads its word at the scrub address modulo 512 while
+the first stage of its drain is empty, which it is in the cycle after every pop of a full pipeline
+and whenever nothing is left to read. A read that has waited 16 cycles holds the serializer for one
+cycle and takes the port, and the drain reads the displaced word again, so each buffer is read
+within 18 cycles of the tick. One decoder per framer checks the three words in turn. A single error
+is written back while every framer write is held off, for two cycles, unless the framer wrote the
+word after the scrub read it. The framer's writes are compared with the scrub word as they reach
+the RAM, which keeps the compare off the accept path. A double error is reported and left alone.
+Every decoder check that finds an error, on the drain's read or the scrub's, raises one ECC event
+with class 7 and the link (0 to 2) as the unit.
 
 Output budget
 -------------
