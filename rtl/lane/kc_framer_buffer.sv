@@ -15,10 +15,18 @@ module kc_framer_buffer (
   input  logic        sym_ready,
   output logic [8:0]  sym_data,
 
+  // SCRUB READ
+  input  logic        scrub_want,     // a scrub read is due
+  input  logic        scrub_force,    // take the read port from the drain
+  input  logic [8:0]  scrub_addr,
+  output logic        scrub_read,     // read port taken in this cycle
+  output logic [33:0] scrub_data,     // word read, in the next cycle
+
   // STATE
   output logic [9:0]  read_ptr,
   output logic        sbe,           // pulse per corrected word
-  output logic        dbe
+  output logic        dbe,
+  output logic [8:0]  error_addr     // word of the sbe or dbe pulse
 );
 
   localparam logic [8:0] SYM_FILL = {1'b1, kc_pkg::K28_5};
@@ -64,26 +72,44 @@ module kc_framer_buffer (
   // A read is issued only while a stage is empty, never on the pop itself, which keeps the
   // serializer off the pointer enable. A word takes at least three cycles to send, so the
   // pipeline still stays full.
+  // The scrub reads while the first stage is empty, which it is in the cycle after every
+  // pop of a full pipeline, and takes the place of the drain's read. A forced read with the
+  // first stage full holds the serializer for that cycle, so no pop can move the stages, and
+  // the first stage's word is read again later unless it moves on in that same cycle. Both
+  // decisions come from registers, which keeps the serializer off the read pointer.
+  logic steal, clobber, read_next, moving;
+
   assign advance_out = !stage_valid[1] || !stage_valid[2] || pop;
   assign advance_ram = !stage_valid[0] || advance_out;
-  assign issue       = stage_valid != 3'b111 && read_ptr != committed;
+  assign read_next   = stage_valid != 3'b111 && read_ptr != committed;
+  assign scrub_read  = scrub_want && (!stage_valid[0] || scrub_force);
+  assign steal       = scrub_want && scrub_force && stage_valid[0];
+  assign moving      = !stage_valid[1] || !stage_valid[2];
+  assign issue       = read_next && !scrub_read;
+  assign clobber     = steal && !moving;
 
   kc_tmr_reg #(.W(10)) read_ptr_reg (
-    .clk, .rst, .en(issue), .d(read_ptr + 10'd1), .q(read_ptr)
+    .clk, .rst, .en(issue || clobber), .d(clobber ? read_ptr - 10'd1 : read_ptr + 10'd1), .q(read_ptr)
   );
 
   kc_tmr_reg #(.W(3)) stage_valid_reg (
-    .clk, .rst, .en(advance_ram),
+    .clk, .rst, .en(advance_ram || clobber),
     .d({(!stage_valid[2] || pop) ? stage_valid[1] : stage_valid[2],
         advance_out ? stage_valid[0] : stage_valid[1],
         issue}),
     .q(stage_valid)
   );
 
+  logic [8:0] ram_addr, word_addr;
+
   always_ff @(posedge clk) begin
-    if (advance_ram) ram_q <= mem[read_ptr[8:0]];
+    if (advance_ram || scrub_read) ram_q <= mem[scrub_read ? scrub_addr : read_ptr[8:0]];
     if (advance_out) read_word <= ram_q;
+    if (advance_ram) ram_addr <= read_ptr[8:0];
+    if (advance_out) word_addr <= ram_addr;
   end
+
+  assign scrub_data = ram_q;
 
   logic [26:0] corrected;
   logic        read_sbe, read_dbe;
@@ -97,9 +123,10 @@ module kc_framer_buffer (
 
   always_ff @(posedge clk) begin
     if (!stage_valid[2] || pop) begin
-      head <= {read_dbe, corrected};
-      sbe  <= stage_valid[1] && read_sbe;
-      dbe  <= stage_valid[1] && read_dbe;
+      head       <= {read_dbe, corrected};
+      sbe        <= stage_valid[1] && read_sbe;
+      dbe        <= stage_valid[1] && read_dbe;
+      error_addr <= word_addr;
     end else begin
       sbe <= 1'b0;
       dbe <= 1'b0;
@@ -155,7 +182,7 @@ module kc_framer_buffer (
         end
       end
     endcase
-    if (rst) sym_valid = 1'b0;
+    if (rst || steal) sym_valid = 1'b0;
     fire = sym_valid && sym_ready;
 
     phase_d   = phase;
@@ -168,7 +195,7 @@ module kc_framer_buffer (
         advance = 1'b1;
       end
       default: begin
-        if (head_valid && is_fill) advance = 1'b1;
+        if (head_valid && is_fill && !steal) advance = 1'b1;
         else if (fire && is_eof) phase_d = SEND_CRC_LO;
         else if (fire) begin
           advance = 1'b1;

@@ -14,7 +14,7 @@ module kc_lane #(
   input  logic [12:0]                            orbit_len,
   input  logic                                   sync_load,
   input  logic                                   counter_rst,   // reset of the crossing counter
-  input  logic                                   discontinuity,
+  input  logic                                   tx_flush,      // start of a transmit FIFO flush
 
   // LINK FIFO READ SIDES
   input  logic [2:0]                             in_valid,
@@ -35,7 +35,8 @@ module kc_lane #(
   output logic [kc_scrub_pkg::ENTRY_W-1:0]       ecc_entry,
   output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_single,
   output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_double,
-  output logic [kc_scrub_pkg::STEP_W-1:0]        ecc_dropped
+  output logic [kc_scrub_pkg::STEP_W-1:0]        ecc_dropped,
+  input  logic [2:0]                             eof_toggle     // EOF sent, synchronized
 );
 
   import kc_pkg::*;
@@ -152,16 +153,31 @@ module kc_lane #(
   logic [2:0]      symbol_ready;
   logic [2:0][8:0] symbol_data;
   logic [2:0][9:0] fill_max;
-  logic [15:0]     frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe;
+  logic [15:0]     frame_count, drop_count, skip_count;
+  logic            frame_scrub_miss;
+  logic [3:0]      frame_ecc_valid;
+  ecc_event_t      frame_ecc_event [4];
+
+
+  // A flush clears the output slices a cycle later, when the FIFOs have stopped taking
+  // symbols. The framer restarts in that cycle too, from its own copy.
+  logic restart_tx;
+
+  kc_tmr_reg #(.W(1)) restart_tx_reg (
+    .clk, .rst(framer_rst), .en(1'b1), .d(tx_flush), .q(restart_tx)
+  );
 
   kc_framer #(.LANE(LANE)) framer (
     .clk, .rst(framer_rst),
     .in_valid(framed_valid), .in_ready(framed_ready), .in_last(framed_last), .in_run(framed_run),
     .in_lin(framed_lin), .in_marks(framed_marks), .in_rec(framed_rec),
-    .now_lin, .now_bx, .orbit_cnt, .orbit_len, .discontinuity,
+    .now_lin, .now_bx, .orbit_cnt, .orbit_len,
+    .counter_rst, .tx_flush, .eof_toggle,
+    .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid(symbol_valid), .sym_ready(symbol_ready), .sym_data(symbol_data),
-    .fill_max, .frame_count, .stall_count, .drop_count, .skip_count,
-    .sbe_count(frame_sbe), .dbe_count(frame_dbe)
+    .fill_max, .frame_count, .drop_count, .skip_count,
+    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(frame_scrub_miss),
+    .ecc_valid(frame_ecc_valid), .ecc_event(frame_ecc_event)
   );
 
   // OUTPUT SLICES
@@ -169,42 +185,36 @@ module kc_lane #(
   // turns ready into its read enables, so a slice on each link keeps the two apart.
   for (genvar link = 0; link < 3; link++) begin : g_output
     kc_lane_slice #(.W(9)) slice (
-      .clk, .rst(output_rst),
+      .clk, .rst(output_rst || restart_tx),
       .in_valid(symbol_valid[link]), .in_ready(symbol_ready[link]), .in_data(symbol_data[link]),
       .out_valid(out_valid[link]), .out_ready(out_ready[link]), .out_data(out_data[link])
     );
   end
 
   // ECC EVENTS
-  // The tagger and framer ECC and scrub ports are not connected yet, so their inputs to
+  // The tagger ECC and scrub ports are not connected yet, so its inputs to
   // the collector are held at zero.
   localparam int TAGGER_EVENTS = 1;
-  localparam int FRAMER_EVENTS = 1;
+  localparam int FRAMER_EVENTS = 4;
   localparam int LANE_EVENTS   = 5 + TAGGER_EVENTS + FRAMER_EVENTS;
 
   logic [TAGGER_EVENTS-1:0] tagger_ecc_valid;
   ecc_event_t               tagger_ecc_event [TAGGER_EVENTS];
   logic                     tagger_scrub_miss;
-  logic [FRAMER_EVENTS-1:0] framer_ecc_valid;
-  ecc_event_t               framer_ecc_event [FRAMER_EVENTS];
-  logic                     framer_scrub_miss;
 
   assign tagger_ecc_valid  = '0;
   assign tagger_ecc_event  = '{default: '0};
   assign tagger_scrub_miss = 1'b0;
-  assign framer_ecc_valid  = '0;
-  assign framer_ecc_event  = '{default: '0};
-  assign framer_scrub_miss = 1'b0;
 
   logic [LANE_EVENTS-1:0] lane_ecc_valid;
   ecc_event_t             lane_ecc_event [LANE_EVENTS];
 
-  assign lane_ecc_valid = {framer_ecc_valid, tagger_ecc_valid, sorter_ecc_valid};
+  assign lane_ecc_valid = {frame_ecc_valid, tagger_ecc_valid, sorter_ecc_valid};
 
   always_comb begin
     for (int i = 0; i < 5; i++) lane_ecc_event[i] = sorter_ecc_event[i];
     for (int i = 0; i < TAGGER_EVENTS; i++) lane_ecc_event[5 + i] = tagger_ecc_event[i];
-    for (int i = 0; i < FRAMER_EVENTS; i++) lane_ecc_event[5 + TAGGER_EVENTS + i] = framer_ecc_event[i];
+    for (int i = 0; i < FRAMER_EVENTS; i++) lane_ecc_event[5 + TAGGER_EVENTS + i] = frame_ecc_event[i];
   end
 
   kc_ecc_collect #(.EVENTS(LANE_EVENTS), .LANE(LANE)) ecc_collect (
@@ -215,7 +225,7 @@ module kc_lane #(
 
   always_ff @(posedge clk) begin
     if (ecc_rst) scrub_miss <= 1'b0;
-    else         scrub_miss <= sorter_scrub_miss || tagger_scrub_miss || framer_scrub_miss;
+    else         scrub_miss <= sorter_scrub_miss || tagger_scrub_miss || frame_scrub_miss;
   end
 
   // UNUSED
@@ -224,6 +234,6 @@ module kc_lane #(
   assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
                     sort_late, sort_overrun, sort_leak, sort_full,
                     busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
-                    fill_max, frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe};
+                    fill_max, frame_count, drop_count, skip_count};
 
 endmodule
