@@ -15,6 +15,8 @@ LOCATE COMP "cmd_in" SITE "C4";
 IOBUF PORT "cmd_in" IO_TYPE=LVDS;
 
 # DERIVED CLOCKS
+# The loss monitor's divider runs on the crossing clock through its own global buffer.
+FREQUENCY NET "xing_global" 40 MHz;
 FREQUENCY NET "core_clk" 80 MHz;
 FREQUENCY NET "lrx_clk" 120 MHz;
 FREQUENCY NET "ltx_clk" 120 MHz;

@@ -31,7 +31,7 @@ FLOW_LINT_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/
   rtl/common/kc_sync.sv rtl/common/kc_reset_sync.sv $(sort $(wildcard rtl/timing/*.sv)) \
   rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv
 FLOW_LINT_UNITS := kc_clocks kc_eclk_start kc_cmd_decoder kc_xing_counter kc_reset_seq \
-  kc_request_vote kc_event_copy kc_power_on kc_lane_slice
+  kc_request_vote kc_event_copy kc_power_on kc_lane_slice kc_loss_monitor
 
 lint-top:
 	@pass=0; fail=0; \

@@ -7,6 +7,7 @@ module kc_reset_seq #(
 
   input  logic       left_ready,        // core and link-rx clocks running
   input  logic       right_ready,       // link-tx clock running
+  input  logic       clock_lost,        // crossing clock or a PLL lock lost, from the loss monitor
   input  logic [2:0] core_request,      // three copies of each command event, osc domain
   input  logic [2:0] lrx_request,
   input  logic [2:0] ltx_request,
@@ -75,7 +76,8 @@ module kc_reset_seq #(
   logic [3:0] flush_need;
   logic       acked;
 
-  assign clocks_ready = {right_ready, left_ready, left_ready};
+  // A lost crossing clock takes every domain that it clocks, whatever the edge clocks show.
+  assign clocks_ready = {right_ready, left_ready, left_ready} & ~{3{clock_lost}};
   assign lost         = ~clocks_ready;
 
   // Survivors of each FIFO touching the active set: {tx rd, tx wr, rx rd, rx wr}.
@@ -105,7 +107,9 @@ module kc_reset_seq #(
           timer_next = '0;
         end
       end
+      // A clock loss during a sequence joins every domain to it, which leaves no side to flush.
       RESET: begin
+        if (clock_lost) active_next = 3'b111;
         if (timer >= 6'd15 && (clocks_ready & active) == active) begin
           state_next = RELEASE;
           timer_next = '0;

@@ -11,13 +11,14 @@ module kc_clocks (
   output logic [1:0] ltx_eclk,       // 240 MHz, bank 2 and bank 3
 
   output logic       left_ready,     // osc domain
-  output logic       right_ready
+  output logic       right_ready,
+  output logic       left_lock,      // PLL LOCK, asynchronous
+  output logic       right_lock
 );
 
   // LEFT PLL
   // VCO 480 MHz: 40 MHz x 6 on the CLKOP feedback, CLKOP /2 = 240 MHz, CLKOS /6 = 80 MHz.
   logic left_edge;
-  logic left_lock;
 
   EHXPLLL #(
     .CLKI_DIV     (1),
@@ -43,7 +44,6 @@ module kc_clocks (
   // RIGHT PLL
   // Same VCO, reference taken from the crossing clock over fabric routing.
   logic right_edge;
-  logic right_lock;
 
   EHXPLLL #(
     .CLKI_DIV     (1),

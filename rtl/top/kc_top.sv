@@ -36,12 +36,29 @@ module kc_top #(
   logic [1:0] ltx_eclk;
   logic       left_ready;
   logic       right_ready;
+  logic       left_lock;
+  logic       right_lock;
   logic       osc_rst;
 
   kc_clocks clocks (
     .xing_clk, .osc_clk, .osc_rst,
     .core_clk, .lrx_clk, .lrx_eclk, .ltx_clk, .ltx_eclk,
-    .left_ready, .right_ready
+    .left_ready, .right_ready, .left_lock, .right_lock
+  );
+
+  // CROSSING-CLOCK LOSS
+  // The crossing clock pin is a GPLL input, not a PCLK pin, so it reaches the global buffer of the
+  // loss monitor's divider over fabric routing, as it reaches the right PLL.
+  logic xing_global;
+  logic clock_lost, clock_loss_event, crossing_clock, left_locked, right_locked;
+
+  DCCA xing_buffer (.CLKI(xing_clk), .CE(1'b1), .CLKO(xing_global));
+
+  kc_loss_monitor loss_monitor (
+    .xing_clk(xing_global), .osc_clk, .osc_rst,
+    .left_lock, .right_lock,
+    .loss_limit(8'd16),                   // CLOCK_LOSS default until the host registers
+    .clock_lost, .loss_event(clock_loss_event), .crossing_clock, .left_locked, .right_locked
   );
 
   // RESETS
@@ -54,7 +71,7 @@ module kc_top #(
 
   kc_reset_seq #(.ACKS(LINKS)) reset_seq (
     .osc_clk, .osc_rst,
-    .left_ready, .right_ready,
+    .left_ready, .right_ready, .clock_lost,
     .core_request, .lrx_request, .ltx_request,
     .rx_wr_flush_ack(rx_wr_ack), .rx_rd_flush_ack(rx_rd_ack),
     .tx_wr_flush_ack(tx_wr_ack), .tx_rd_flush_ack(tx_rd_ack),
@@ -65,12 +82,12 @@ module kc_top #(
 
   logic core_rst;                         // timing units
 
-  logic power_up;                         // until the first core reset release
+  logic power_up;                         // until the core reset release after power-up or clock loss
 
-  // The crossing counter and the command decoder are reset at power-up only, so their request
-  // follows the core reset request until its first release and stays low afterwards.
+  // The crossing counter and the command decoder are reset at power-up and after a clock loss
+  // only, so their request follows the core reset request until its release after either.
   kc_tmr_reg #(.W(1), .INIT(1'b1)) power_up_reg (
-    .clk(osc_clk), .rst(osc_rst), .en(!core_rst_req), .d(1'b0), .q(power_up)
+    .clk(osc_clk), .rst(osc_rst), .en(1'b1), .d(clock_lost || (power_up && core_rst_req)), .q(power_up)
   );
 
   kc_reset_sync core_reset (.clk(core_clk), .arst(core_rst_req && power_up), .rst(core_rst));
@@ -283,6 +300,7 @@ module kc_top #(
   // Status without a reader until the host registers are built.
   logic unused;
   assign unused = ^{spi_sck, spi_cs_n, spi_mosi, counter_reset_cmd, cmd_arg, bad_check_stb,
-                    bad_check_count, sync_slip, sync_slip_count, tx_overflow};
+                    bad_check_count, sync_slip, sync_slip_count, tx_overflow,
+                    clock_loss_event, crossing_clock, left_locked, right_locked};
 
 endmodule

@@ -13,6 +13,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/top/kc_top.sv" -match "*unused*"
 // These flops start from their configuration value, since no pin resets the image.
 lint_off -rule PROCASSINIT -file "*/timing/kc_power_on.sv"
 lint_off -rule PROCASSINIT -file "*/timing/kc_event_copy.sv"
+lint_off -rule PROCASSINIT -file "*/timing/kc_loss_monitor.sv" -match "*divider*"
 lint_off -rule PROCASSINIT -file "*/timing/kc_cmd_decoder.sv" -match "*_stb*"
 lint_off -rule UNUSEDSIGNAL -file "*/lane/kc_lane.sv" -match "*unused*"
 

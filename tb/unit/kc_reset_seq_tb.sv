@@ -7,6 +7,7 @@ module kc_reset_seq_tb;
 
   logic       left_ready = 1'b0;
   logic       right_ready = 1'b0;
+  logic       clock_lost = 1'b0;
   logic [2:0] core_request = '0, lrx_request = '0, ltx_request = '0;
   logic       rx_wr_flush_ack, rx_rd_flush_ack, tx_wr_flush_ack, tx_rd_flush_ack;
   logic       osc_rst;
@@ -45,7 +46,8 @@ module kc_reset_seq_tb;
   // ORDER MONITOR
   // Power-up resets are not counted, since the monitor starts after the power-on count.
   // A domain reset rises only while its survivors are flushed and have answered (or the
-  // bounded wait ran out), and no flush drops while a reset is still asserted.
+  // bounded wait ran out), and no flush drops while a reset is still asserted, unless the
+  // flushed side is in reset itself.
   logic [2:0] rst_last = '0;
   logic [3:0] flush_last = '0;
   int         order_errors = 0;
@@ -53,17 +55,18 @@ module kc_reset_seq_tb;
 
   always @(posedge osc_clk) begin
     logic [2:0] rst_now;
-    logic [3:0] flush_now, ack_now;
+    logic [3:0] flush_now, ack_now, side_rst;
     rst_now   = {ltx_rst_req, lrx_rst_req, core_rst_req};
     flush_now = {tx_rd_flush, tx_wr_flush, rx_rd_flush, rx_wr_flush};
     ack_now   = {tx_rd_flush_ack, tx_wr_flush_ack, rx_rd_flush_ack, rx_wr_flush_ack};
+    side_rst  = {rst_now[2], rst_now[0], rst_now[0], rst_now[1]};
     if (!osc_rst) begin
       for (int d = 0; d < 3; d++) if (rst_now[d] && !rst_last[d]) resets_seen[d]++;
       if ((rst_now & ~rst_last) != 0 && (ack_now & flush_now) != flush_now && acks_on) begin
         order_errors++;
         $display("order: reset %b rose with flush %b ack %b", rst_now, flush_now, ack_now);
       end
-      if ((flush_last & ~flush_now) != 0 && rst_now != 0) begin
+      if ((flush_last & ~flush_now & ~side_rst) != 0 && rst_now != 0) begin
         order_errors++;
         $display("order: flush dropped during reset %b", rst_now);
       end
@@ -143,11 +146,38 @@ module kc_reset_seq_tb;
     settle();
     check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b000, "released after the clock returns");
 
+    // CROSSING CLOCK LOST WITH THE PLLS STILL READY
+    @(negedge osc_clk) clock_lost = 1'b1;
+    repeat (4) @(posedge osc_clk);
+    check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b111, "clock loss resets every domain at once");
+    repeat (200) @(posedge osc_clk);
+    check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b111, "held while the monitor shows the loss");
+    @(negedge osc_clk) clock_lost = 1'b0;
+    settle();
+    check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b000, "released after the monitor clears");
+    check(resets_seen[0] == 3 && resets_seen[1] == 3 && resets_seen[2] == 3, "one reset of each domain for the loss");
+
+    // CLOCK LOSS DURING A CORE RESET
+    acks_on = 1'b0;
+    pulse(core_request, 3'b111, 0);
+    repeat (70) @(posedge osc_clk);
+    check(core_rst_req && !lrx_rst_req && !ltx_rst_req, "core reset alone before the loss");
+    @(negedge osc_clk) clock_lost = 1'b1;
+    repeat (3) @(posedge osc_clk);
+    check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b111, "a loss joins the running sequence");
+    check({tx_rd_flush, tx_wr_flush, rx_rd_flush, rx_wr_flush} == 4'b0000, "nothing left to flush");
+    repeat (50) @(posedge osc_clk);
+    @(negedge osc_clk) clock_lost = 1'b0;
+    acks_on = 1'b1;
+    settle();
+    check({ltx_rst_req, lrx_rst_req, core_rst_req} == 3'b000, "released after the joined loss");
+    check(resets_seen[0] == 4 && resets_seen[1] == 4 && resets_seen[2] == 4, "the joined loss resets each domain once");
+
     // SURVIVOR THAT NEVER ANSWERS
     acks_on = 1'b0;
     pulse(core_request, 3'b111, 0);
     repeat (120) @(posedge osc_clk);
-    check(resets_seen[0] == 3, "bounded wait for a survivor without clock");
+    check(resets_seen[0] == 5, "bounded wait for a survivor without clock");
     acks_on = 1'b1;
     settle();
 
