@@ -28,7 +28,8 @@ lint: lint-top
 # The timing units and the clock tree are linted on their own files, and the top and the lane
 # on the whole image, so a fault in one unit is reported against that unit.
 FLOW_LINT_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
-  rtl/common/kc_sync.sv rtl/common/kc_reset_sync.sv $(sort $(wildcard rtl/timing/*.sv)) \
+  rtl/common/kc_sync.sv rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
+  $(sort $(wildcard rtl/timing/*.sv)) \
   rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv
 FLOW_LINT_UNITS := kc_clocks kc_eclk_start kc_cmd_decoder kc_xing_counter kc_reset_seq \
   kc_request_vote kc_event_copy kc_power_on kc_lane_slice kc_loss_monitor

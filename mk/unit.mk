@@ -29,14 +29,18 @@ UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 UNIT_SRC_test_loss_monitor := $(UNIT_TMR) rtl/common/kc_sync.sv rtl/timing/kc_loss_monitor.sv \
   sim/prim/EHXPLLL.v
+UNIT_SRC_test_reset_copy := rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
+  rtl/top/kc_reset_copy.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer test_loss_monitor
+  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer test_loss_monitor \
+  test_reset_copy
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
   test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_tagger \
-  test_tagger_dbe test_tagger_ring test_framer test_loss_monitor
+  test_tagger_dbe test_tagger_ring test_framer test_loss_monitor \
+  test_reset_copy
 
 # PLANTED FAULTS
 # Each test is built once more with one RTL file changed by a sed expression, and must fail.
@@ -63,6 +67,8 @@ UNIT_PLANT_SED_test_tagger_ring := s/32'\(level\) < DEPTH - ROOM/32'(level) <= D
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
 UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
 UNIT_PLANT_FILE_test_loss_monitor := rtl/timing/kc_loss_monitor.sv
+UNIT_PLANT_FILE_test_reset_copy := rtl/top/kc_reset_copy.sv
+UNIT_PLANT_SED_test_reset_copy := s/assign rst = .*/assign rst = copies[0];/
 UNIT_PLANT_SED_test_loss_monitor := s/assign stopped   = stale >= loss_limit;/assign stopped   = stale >= loss_limit + 8'd8;/
 
 define UNIT_TEST_RULES

@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted asynchronously and released on the clock.
+// Reset synchronizer in three voted copies, asserted asynchronously and released on the clock.
 module kc_reset_sync #(
   parameter int STAGES = 3
 ) (
@@ -7,15 +7,16 @@ module kc_reset_sync #(
   output logic rst    // synchronous reset of the domain
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // These are the only asynchronous flops of a domain besides the reset copies. Everything
+  // downstream sees rst as a synchronous reset, so it must be timed like any other data path.
+  // The copies may leave reset a cycle apart on a metastable release, and every user takes
+  // the vote, so all of them see one release edge.
+  logic [2:0] copies;
 
-  // This is the only asynchronous flop set in a domain. Everything downstream sees rst as a
-  // synchronous reset, so it must be timed like any other data path.
-  always_ff @(posedge clk or posedge arst) begin
-    if (arst) chain <= '1;
-    else      chain <= {chain[STAGES-2:0], 1'b0};
-  end
+  kc_reset_chain #(.STAGES(STAGES)) copy_a (.clk, .arst, .d(1'b0), .q(copies[0]));
+  kc_reset_chain #(.STAGES(STAGES)) copy_b (.clk, .arst, .d(1'b0), .q(copies[1]));
+  kc_reset_chain #(.STAGES(STAGES)) copy_c (.clk, .arst, .d(1'b0), .q(copies[2]));
 
-  assign rst = chain[STAGES-1];
+  assign rst = (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
 
 endmodule

@@ -111,19 +111,15 @@ module test_loss_monitor;
     check(!clock_lost && events == events_before, what);
   endtask
 
-  // The flipped flipped is forced for one time step and released, so the flop keeps it until
-  // its next clock edge.
-  `define KC_UPSET(path) begin flipped = path ^ mask; force path = flipped; #0.1; release path; end
-
-  task automatic upset(input int copy, input int stage, input logic [2:0] mask);
-    logic [2:0] flipped;
+  // The flop is written directly and keeps the flipped value until its next clock edge.
+  task automatic upset(input int copy, input int stage, input int index);
     case ({copy[1:0], stage[0]})
-      3'b000: `KC_UPSET(dut.g_sync[0].sync.meta)
-      3'b001: `KC_UPSET(dut.g_sync[0].sync.stable)
-      3'b010: `KC_UPSET(dut.g_sync[1].sync.meta)
-      3'b011: `KC_UPSET(dut.g_sync[1].sync.stable)
-      3'b100: `KC_UPSET(dut.g_sync[2].sync.meta)
-      default: `KC_UPSET(dut.g_sync[2].sync.stable)
+      3'b000: dut.g_sync[0].sync.meta[index] = !dut.g_sync[0].sync.meta[index];
+      3'b001: dut.g_sync[0].sync.stable[index] = !dut.g_sync[0].sync.stable[index];
+      3'b010: dut.g_sync[1].sync.meta[index] = !dut.g_sync[1].sync.meta[index];
+      3'b011: dut.g_sync[1].sync.stable[index] = !dut.g_sync[1].sync.stable[index];
+      3'b100: dut.g_sync[2].sync.meta[index] = !dut.g_sync[2].sync.meta[index];
+      default: dut.g_sync[2].sync.stable[index] = !dut.g_sync[2].sync.stable[index];
     endcase
   endtask
 
@@ -270,7 +266,7 @@ module test_loss_monitor;
       for (int index = 0; index < 3; index++)
         for (int stage = 0; stage < 2; stage++) begin
           @(negedge osc_clk);
-          upset(copy, stage, 3'(1) << index);
+          upset(copy, stage, index);
           repeat (4) begin
             @(posedge osc_clk);
             #1;
