@@ -82,12 +82,14 @@ module kc_top #(
 
   logic core_rst;                         // timing units
 
-  logic power_up;                         // until the core reset release after power-up or clock loss
+  logic power_up;                         // until the first core reset release
 
-  // The crossing counter and the command decoder are reset at power-up and after a clock loss
-  // only, so their request follows the core reset request until its release after either.
+  // The crossing counter and the command decoder are reset at power-up only, so their request
+  // follows the core reset request until its first release and stays low afterwards. Through a
+  // clock loss the counter runs on the coasting core clock or stops with it, and the first SYNC
+  // after the loss sets now_bx again.
   kc_tmr_reg #(.W(1), .INIT(1'b1)) power_up_reg (
-    .clk(osc_clk), .rst(osc_rst), .en(1'b1), .d(clock_lost || (power_up && core_rst_req)), .q(power_up)
+    .clk(osc_clk), .rst(osc_rst), .en(!core_rst_req), .d(1'b0), .q(power_up)
   );
 
   kc_reset_sync core_reset (.clk(core_clk), .arst(core_rst_req && power_up), .rst(core_rst));
