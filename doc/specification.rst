@@ -11,9 +11,9 @@ of control state is triplicated. Ports and host registers are given in the inter
 the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
-decoder, the crossing counter and the reset sequencer. The scrubber and ECC log, the host port, the
-crossing-clock loss monitor, the golden image and the lane restart rule after a reset are not built
-yet. Their rules stay in this document, and each is marked as not built where it is given.
+decoder, the crossing counter, the reset sequencer and the crossing-clock loss monitor. The
+scrubber and ECC log, the host port, the golden image and the lane restart rule after a reset are
+not built yet. Their rules stay in this document, and each is marked as not built where it is given.
 
 Design
 ======
@@ -58,7 +58,7 @@ Design
    * - Timing block
      - 1
      - core, osc
-     - command decoder, crossing counter, reset sequencer, loss monitor (not built)
+     - command decoder, crossing counter, reset sequencer, loss monitor
    * - Scrubber and ECC log
      - 1
      - core
@@ -264,6 +264,19 @@ a guard probe the sampling point is off center and the loss takes about 17 + 4 x
 (offset in taps), at most about 150. Both are inside the 192-cycle limit less the two-flop
 synchronizer into the core.
 
+The requirements ask for any link loss to be known within 10 us. We derive the worst case of a dead
+line from these figures:
+
+- the receiver declares loss within 150 link cycles (1.25 us) of the first bad symbol, during a guard
+  probe at the largest offset,
+- ``link_up`` crosses into the core through two flops (25 ns),
+- the merge sets the missing mark at the next cycle (12.5 ns).
+
+The loss is therefore known to the lane within about 1.3 us (52 crossings), inside the 64
+crossings that the sort window needs and about an eighth of the 10 us. A packet phase that the
+repair can't fix takes four packets (17 crossings, 0.43 us). Sparser errors are not a loss in this
+sense, because the packets between them arrive.
+
 Crossing numbers
 ================
 
@@ -304,7 +317,9 @@ them running and the lanes come back in step without a sync. Each lane has its o
 synchronizer, and the counter and decoder have theirs. Their reset request follows the core reset
 request until its first release and stays low afterwards. The merges take the counter's reset as
 the sign that the front-end counters may be out of step. A loss of the crossing clock holds the
-core domain in reset, and the counter restarts then as at power-up.
+core domain in reset but not the counter, which runs on the coasting core clock or stops with it.
+The first SYNC after the clock returns sets ``now_bx`` again and is counted as out of step if it
+moved it. ``now_lin`` needs no correction, because it is only compared with itself.
 
 Linear crossing count
 ---------------------
@@ -1185,10 +1200,20 @@ because one synchronous reset net per domain would have to cross the die within 
 synchronizer asserts asynchronously at its own flop and releases synchronously, and units only ever
 see the synchronous version.
 
-Each lane reset synchronizer feeds one kept single-flop copy per lane unit, per FIFO core side and
-per flush synchronizer. A copy is asserted with the request and released one edge after its root,
-so every part of the lane leaves reset on the same edge. The copies are not triplicated (see what
-triplication covers).
+Each lane reset synchronizer feeds one local copy per lane unit, per FIFO core side and per flush
+synchronizer. A copy is asserted with the request and released one edge after its root, so every
+part of the lane leaves reset on the same edge.
+
+Every synchronizer is three kept chains of three flops, and its output is their vote. Every copy
+is three kept flops that load the voted root, and the unit takes their vote. A single upset in
+any of these flops is therefore outvoted, and it is gone within three edges. The chains may leave
+reset a cycle apart when the release is metastable, but every copy loads the one voted root, so
+the lane still leaves reset on one edge. A lane has 13 copies (six units, six FIFO sides and the
+flush synchronizers), which makes 156 flip-flops and 52 voters for the four lanes. The 29
+synchronizers (four lanes, the timing units, twelve receivers and twelve transmitters) hold 261
+flip-flops and 29 voters. The unit test ``test_reset_copy`` flips each of the 12 flops of one unit's
+path alone, before, during and after a request and at every cycle of the release, 1,164 upsets in
+all, and the unit reset never differs from an undisturbed copy.
 
 The reset sequencer in the osc domain runs every reset:
 
@@ -1274,9 +1299,8 @@ traffic. Until the host port is built the configuration is constant.
 The osc domain holds the reset sequencer and the loss monitor, which must run whenever another
 domain runs, so its only reset is power-up, which starts every domain. The host port is to have its
 own soft reset, which restarts the SPI slave and the flash master and nothing else. The crossing
-counter and the command decoder are reset only at power-up and with the core domain while the
-crossing clock is lost (see the crossing counter), and so are the kept crossings of the lane
-restart rule. A flush of a lane's transmit FIFOs also tells its framer to set D on the next frame.
+counter and the command decoder are reset only at power-up (see the crossing counter), and so are
+the kept crossings of the lane restart rule. A flush of a lane's transmit FIFOs also tells its framer to set D on the next frame.
 
 Reset sweep
 -----------
@@ -1293,19 +1317,94 @@ the top-level testbench are listed known failures.
 Loss of the crossing clock
 --------------------------
 
-The loss monitor is not built in this release. The sequencer already treats a PLL that is not
-locked, or an edge clock that has not started, as a lost clock for its domains, and holds them in
-reset until the clock is back. The monitor below adds the watch on the crossing clock itself.
+The loss monitor (``kc_loss_monitor``) runs in the osc domain. It watches a divide-by-8 toggle of
+the crossing clock itself and the LOCK outputs of both PLLs. We watch the clock and not a PLL
+output, because a PLL coasts for a while after its reference stops (1.5 periods in our model, and
+longer in the device).
 
-The loss monitor in the osc domain watches a divide-by-8 toggle of the crossing clock and the lock
-of both PLLs. The toggle changes every 100 ns, and the monitor declares loss after 16 osc cycles
-(640 ns) without a change. Loss is known within 100 + 640 + 80 = 820 ns (33 crossings), far
-inside the 10 us of the requirements. A PLL that loses lock is treated the same way. The sequencer
-then holds the lrx, ltx and core domains in reset until both PLLs lock again and the toggle is
-back. Those domains have lost their clock, so the osc side of the host paths is the only survivor
-to flush. After the release the core sweeps as after a core reset, every link realigns, and the
-lane restarts as below. The crossing counter restarts as at power-up, and the first SYNC after the
-clock returns sets it and is counted as out of step if it moved it.
+The divider is three flip-flops on the crossing clock, and its top bit changes every 100 ns. The
+``xing_clk`` pin is a GPLL input (ULC_GPLL0T_IN), not a PCLK pin, so its only dedicated route goes
+to the left PLL. The pad also reaches fabric routing, as it does for the right PLL, and from there a
+DCCA puts the clock on a global net (``xing_global``), which clocks the divider with no skew between
+its flops. A trial place and route of the pin, the left PLL and the divider in nextpnr-ecp5 0.11.1
+promoted the DCCA output to a global and met 40 MHz. Without the DCCA nextpnr clocks the divider
+over local routing with 0.5 ns of skew. The constraint file gives ``xing_global`` 40 MHz, and the
+toggle crosses into the osc domain through synchronizers like any other crossing.
+
+The toggle and the two LOCK signals pass through three two-flop synchronizers, whose outputs are
+voted. The copies may resolve an edge a cycle apart, but the toggle holds each level for at least
+two osc cycles, so the vote moves once per edge. The monitor counts the osc cycles since the last
+toggle edge, and the count and the state are triplicated registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``loss_limit[7:0]``
+     - in
+     - osc cycles without a toggle edge before the clock counts as lost (CLOCK_LOSS, default 16)
+   * - ``clock_lost``
+     - out
+     - level, high while the toggle has stopped or either LOCK is low, and until both PLLs lock
+       and four toggle edges in a row have come within the limit. High from power-up.
+   * - ``loss_event``
+     - out
+     - one osc cycle as ``clock_lost`` rises, never for the power-up loss
+   * - ``crossing_clock``, ``left_locked``, ``right_locked``
+     - out
+     - toggle running and the voted LOCK of each PLL, for the host status
+
+While ``clock_lost`` is high the sequencer counts the lrx, ltx and core domains as lost, whatever
+the edge clocks show. It holds them in reset until both PLLs lock, the toggle is back and the edge
+clocks have started again, and then releases them as after any reset. Those domains have lost
+their clock, so the osc side of the host paths is the only survivor to flush. A clock loss during a
+sequence that is already running joins all three domains to it, which leaves no FIFO side to
+flush. After the release the core sweeps as after a core reset, every link realigns, and the lane
+restarts as below. The crossing counter is not reset (see the crossing counter).
+
+The time from the last crossing-clock edge to the reset requests is at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - last toggle edge before the last clock edge (every fourth edge toggles)
+     - 75 ns
+   * - first osc edge that samples it
+     - 40 ns
+   * - two synchronizer flops
+     - 80 ns
+   * - count of ``loss_limit`` osc cycles without an edge, at 16
+     - 640 ns
+   * - ``clock_lost`` register
+     - 40 ns
+   * - sequencer state and request registers
+     - 80 ns
+   * - Total
+     - 955 ns (38 crossings)
+
+That is well inside the 10 us of the requirements and the 64 crossings of the sort window. The
+unit test ``test_loss_monitor`` stops the clock at 24 phases against the oscillator. With LOCK held
+high, so that the divider alone finds the loss, ``clock_lost`` rose 754 to 864 ns after the last
+clock edge. With the PLL models LOCK drops first, and ``clock_lost`` rose after 25 to 198 ns. A
+limit above 244 misses the 10 us when the PLLs hold LOCK through the loss.
+
+The divider finds a clock that runs too slowly as well, when four of its periods exceed the limit
+(below 6.25 MHz at 16). Between that and the lock range of the PLLs only LOCK shows a wrong
+frequency. A clock with glitches breaks the PLL lock, and the test found it lost at once and held
+it lost while the glitches lasted. A gap shorter than the limit with LOCK held high is not a loss.
+After the clock returns, ``clock_lost`` fell within 1.8 us in the test, which is mostly the 64
+reference edges that the PLL model needs for lock. The edge clocks then take another 2.5 us to
+start.
+
+An upset in one synchronizer flop is outvoted, and the test flips each of the 18 alone without a
+loss. The divider is not triplicated. An upset there moves one toggle edge by at most three clock
+periods, so the longest gap between edges is 175 ns, far below the limit.
 
 Missing marks of a lost link
 ----------------------------
@@ -1320,15 +1419,34 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
 
 - When the link is lost, ``mark_on`` and ``mark_open`` are set and ``mark_first`` is the
   ``now_lin`` of the last good arrival minus 480. None of these crossings has been read out, because
-  loss is known within 64 crossings and D leaves 96.
+  loss is known within 64 crossings and D leaves 96. If the readout has not yet passed the end of
+  the previous mark, ``mark_first`` is kept instead (see below).
 - While the mark is on, ``mark_first`` is moved up to ``now_lin`` - 1,600 whenever it falls
   further behind. R is never behind ``now_lin`` - 1,007, so no unread crossing leaves the mark, and
   every marked crossing (at most ``now_lin`` + 16) stays within 1,616 of ``mark_first``.
 - The merge discards and counts the link's packets from the loss until the end of the mark.
 - At the first SYNC after the link is aligned again, ``mark_end`` becomes the sync crossing plus
   480 and ``mark_open`` is cleared. The merge discards the link's packets until ``now_lin`` reaches
-  ``mark_end``, and a second sync inside that window restarts it. ``mark_on`` is cleared 1,536 crossings after ``mark_end``, when R has passed it
-  by more than 500 crossings. The merge needs no copy of R for this.
+  ``mark_end``, and a second sync inside that window restarts it. ``mark_on`` is cleared 1,536
+  crossings after ``mark_end``, when R has passed it by more than 500 crossings.
+
+The state holds one mark per link, so a second loss has to decide what becomes of the first. Take a
+mark that ended at ``mark_end`` = E and a link lost again at ``now_lin`` = E + 500, with its last
+good arrival at E + 496. A new mark would start at E + 16 and forget the old one. The readout is
+then at R = E - 76 - lag, so the crossings from R to E - 1, which the link did not deliver in full,
+would be read with neither mark. This happens for every loss between 480 and 576 + lag crossings
+after E, because the new mark starts at E or later and R is still behind E.
+
+The merge therefore keeps a flag per link that is set while ``mark_on`` is set and ``mark_end`` lies
+ahead of R. It takes R as ``now_lin`` - D - ``lag``, with the readout's ``lag`` from the sorter, and
+the flag is a cycle old when a loss uses it. A loss with the flag set keeps ``mark_first``, which
+extends the old mark over the crossings from E to the new start. A loss with the flag clear starts
+a new mark at the last good arrival minus 480, as above. An extended mark also covers crossings that
+the link delivered in full, at most 576 + 432 - 480 = 528 of them, because one mark per link can't
+leave a hole. The reference model applies the same rule with its own readout pointer eight crossings
+after the loss, and leaves the marks of those crossings free where its pointer lies within 8
+crossings of E. ``tb_mark_gap`` loses link 0 510 crossings after the power-up mark ended at 780,
+when R is at about 714, and the model self-test works the case above at 560 and 640 crossings after E.
 
 A core reset alone loses no link, because the receivers stay aligned and the front-end counters
 stay in step, so it starts no discard window. Four cycles after the lane reset, every link that is
@@ -1468,8 +1586,10 @@ Control state is protected by triplication. These have neither, or less:
 - In each link receiver, the timers, the slip and confirmation counts, the eye scan record, the
   registered flags and the DELAYF control registers are single. An upset there costs at most one
   needless realignment or a center one tap off.
-- The lane reset copies, one flop each per lane unit, FIFO core side and flush synchronizer. An
-  upset in one copy resets its unit for one cycle.
+- The flush synchronizers, two single flops at each side of every asynchronous FIFO. An upset
+  that raises a flush request for one cycle stops both sides, and the FIFO is emptied. The packets
+  or symbols in it are lost, and no missing mark covers them.
+- The crossing-clock divider in the loss monitor (see the loss of the crossing clock).
 - The event counters' accumulators in the source domains, once built. They are diagnostics, and an
   upset can change one count by less than 4,096.
 
@@ -1738,9 +1858,9 @@ Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The scrubber, the host port, the clock-loss divider monitor, the lane restart rule and the
-golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
-part of T6) wait for them. The results of the cases that were run are recorded with their runs.
+it tests. The scrubber, the host port, the lane restart rule and the golden image are not built in
+this release, and their cases (T10, T14, T16, T18, T19 and the clock part of T6, whose marks need
+the lane restart rule) wait for them. The loss monitor alone is tested by ``test_loss_monitor``. The results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
 known failures, each listed with its reason:

@@ -117,6 +117,10 @@ struct Episode {
     long sync = -1;
     long mark_first = 0;
     bool power_up = false;
+    bool extendable = true;   // a loss that the merge sees, not a restart of the lane
+    // A loss that the merge sees in crossing extend_at, before the readout has passed the end
+    // of the previous mark (extend_from), extends that mark over the crossings up to mark_first.
+    long extend_from = NEVER, extend_at = NEVER;
     long end() const { return sync < 0 ? NEVER : sync + LATENCY_MAX; }
 };
 
@@ -306,6 +310,7 @@ private:
     Fate fate_of(const Packet& packet, long issue, long reader, long down_shift) const;
     bool in_down(long crossing, long shift) const;
     int marks_of(long crossing) const;
+    bool extended(const Episode& episode) const;
     bool is_bad(long crossing) const;
 
     void begin_restart(const Restart& restart);
@@ -376,10 +381,23 @@ bool LaneSim::is_bad(long crossing) const
 int LaneSim::marks_of(long crossing) const
 {
     int marks = is_bad(crossing) ? 8 : 0;
-    for (auto& episode : episodes_)
-        if (crossing >= episode.mark_first && crossing < episode.end())
+    for (auto& episode : episodes_) {
+        bool marked = crossing >= episode.mark_first && crossing < episode.end();
+        if (crossing >= episode.extend_from && crossing < episode.mark_first)
+            marked = extended(episode);
+        if (marked)
             marks |= 1 << (episode.link - 3 * lane_);
+    }
     return marks;
+}
+
+// Whether a loss extended the previous mark: the readout had not passed the mark's end when the
+// merge saw the loss. Every crossing from that end on is read after the loss.
+bool LaneSim::extended(const Episode& episode) const
+{
+    if (episode.extend_at >= input_.crossings || episode.extend_at > now_)
+        return false;
+    return reader_history_[episode.extend_at] < episode.extend_from;
 }
 
 // RESTARTS
@@ -1170,6 +1188,10 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
                 int bit = 1 << (episode.link - 3 * lane_);
                 if (!episode.power_up && std::abs(crossing - episode.mark_first) <= DONT_CARE)
                     mask |= bit;
+                if (episode.extend_at < input_.crossings && crossing >= episode.extend_from &&
+                    crossing < episode.mark_first &&
+                    std::abs(reader_history_[episode.extend_at] - episode.extend_from) <= EXTEND_DONT_CARE)
+                    mask |= bit;
                 if (episode.sync >= 0 && std::abs(crossing - episode.end()) <= DONT_CARE)
                     mask |= bit;
             }
@@ -1440,6 +1462,7 @@ Result simulate(const Case& input, const Options& options)
             episode.resume = at + length + RELOCK;
             episode.back = episode.resume + input.realign_max;
             episode.mark_first = last_arrival_before(at);
+            episode.extendable = false;
             link_episodes[link].push_back(episode);
         }
 
@@ -1474,6 +1497,18 @@ Result simulate(const Case& input, const Options& options)
                 open.sync = first_sync_from(open.back);
                 open.power_up = false;
             } else {
+                // the merge sees the loss while the previous mark is still on and extends it,
+                // unless a core reset cleared the mark in between
+                bool cleared = false;
+                for (auto& restart : restarts)
+                    if (!merged.empty() && restart.core && restart.at >= merged.back().end() &&
+                        restart.at < episode.loss)
+                        cleared = true;
+                if (!merged.empty() && episode.extendable && !cleared &&
+                    merged.back().end() < episode.mark_first) {
+                    episode.extend_from = merged.back().end();
+                    episode.extend_at = episode.loss + LOSS_DETECT;
+                }
                 merged.push_back(episode);
             }
         }

@@ -38,6 +38,8 @@ constexpr long REALIGN_MAX = 44000;
 constexpr long MERGE_SLACK = 3;
 constexpr long TAIL = 64;
 constexpr long RESTART_SPACING = 1600;
+constexpr long LOSS_DETECT = 8;           // dead line to the merge's lost state (tb_mark_gap)
+constexpr long EXTEND_DONT_CARE = 8;      // readout pointer against a mark's end at a later loss
 
 // BUFFERS AND RATES
 constexpr long STORE_ENTRIES = 4096;

@@ -316,6 +316,50 @@ int main()
         check(result.stats.bad_commands == 1, "bad check counted");
     }
 
+    // LOSS WHILE THE PREVIOUS MARK IS STILL ON
+    {
+        // Link 0 dies at 1004 and the sync of 47404 ends its mark at 47884. Packets of link 0
+        // arrive every 20 crossings from 47900 until 4 crossings before it dies again.
+        auto run = [&](long loss) {
+            std::string text = "orbit_len 2048\ncrossings " + std::to_string(loss + 700) +
+                               "\nc 300 sync\nc 320 orbit_reset\nc 2348 sync\nc 47404 sync\n"
+                               "i 0 1200\np 0 500 10 20 3\nd 0 600\n";
+            long symbol = 1200 + 5 + 600;
+            for (long arrival = 47900; arrival <= loss - 4; arrival += 20) {
+                long end = (arrival - ARRIVAL_LATENCY) * 6 / 5 + 1;
+                text += "i 0 " + std::to_string(end - 5 - symbol) + "\np 0 " +
+                        std::to_string((arrival - 40 - 47404) % 2048) + " 1 2 3\n";
+                symbol = end;
+            }
+            text += "i 0 " + std::to_string((loss * 6) / 5 - symbol) + "\nd 0 600\n";
+            return simulate(parse_text(text));
+        };
+        auto marks = [](const Result& result, long first) {
+            const FrameLine* line = find_frame(result, 0, first);
+            if (!line)
+                return std::string("missing");
+            std::string bytes = hex_bytes(line->bytes);
+            return (line->bytes[0] & 0x80) ? bytes.substr(bytes.size() - 20, 16) : std::string(16, '0');
+        };
+
+        // Loss in 48444, 560 crossings after the old end: the readout is at 47868, so the old
+        // mark is not read out yet, and the new one starts at 47960.
+        Result early = run(48444);
+        check(marks(early, 47872) == "1111111111111111", "old mark read after a later loss keeps it");
+        check(marks(early, 47888) == "1111111111111111" && marks(early, 47936) == "1111111111111111",
+              "crossings since the old end read after the loss are marked");
+        check(marks(early, 47968) == "1111111111111111", "the new mark goes on from the last arrival - 480");
+        check(early.failures.empty(), "no failure around the extended mark");
+
+        // Loss in 48524: the readout is at 47948 and has passed the old end, so the new mark
+        // starts at 48040 and the crossings since the old end keep no mark.
+        Result late = run(48524);
+        check(marks(late, 47888) == "0000000000000000" && marks(late, 48016) == "0000000000000000",
+              "a loss after the old mark is read out starts a new mark");
+        check(marks(late, 48032) == "0000000011111111", "the new mark starts at the last arrival - 480");
+        check(late.failures.empty(), "no failure after the old mark is read out");
+    }
+
     // SYNC THAT MOVES THE COUNTER
     {
         Case input = parse_text("crossings 4000\nc 300 sync\nc 320 orbit_reset\nc 2008 sync\n");

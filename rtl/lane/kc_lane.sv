@@ -54,9 +54,11 @@ module kc_lane #(
   logic [2:0]             mark_open;
   logic [2:0][LIN_W-1:0]  mark_end;
   logic [15:0]            merge_early, merge_late, merge_discard;
+  logic [LIN_W-1:0]       lag;                     // readout pointer behind now_lin - D
 
   kc_merge merge (
     .clk, .rst(merge_rst), .now_lin, .now_bx, .orbit_len, .sync_event(sync_load), .counter_rst,
+    .read_lag(lag),
     .link_up(in_up),
     .link_valid(in_valid), .link_ready(in_ready), .link_data(in_data),
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
@@ -72,7 +74,6 @@ module kc_lane #(
   logic [REC_W-1:0]   sorted_rec;
   logic               sweeping;
   logic [PTR_W:0]     occupancy;
-  logic [LIN_W-1:0]   lag;
   logic [15:0]        sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full;
 
   kc_sorter sorter (
@@ -154,7 +155,7 @@ module kc_lane #(
   // UNUSED
   // Lane counters wait for the host registers, and are gathered into one sink.
   logic unused;
-  assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
+  assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy,
                     sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full,
                     busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
                     fill_max, frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe};

@@ -7,6 +7,7 @@ module kc_merge (
   input  logic [12:0]                        orbit_len,
   input  logic                               sync_event,   // one cycle, when the crossing counter is loaded
   input  logic                               counter_rst,  // reset of the crossing counter
+  input  logic [kc_pkg::LIN_W-1:0]           read_lag,     // sorter's readout pointer behind now_lin - D
   input  logic [2:0]                         link_up,
 
   // LINK FIFO READ SIDES
@@ -213,16 +214,21 @@ module kc_merge (
 
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
-    logic             on_d, open_d;
+    logic             on_d, open_d, unread_q, unread_d;
     logic [LIN_W-1:0] first_d, end_d, arrival_q, arrival_d;
-    logic [LIN_W-1:0] since_first, since_end, since_arrival, since_restart;
+    logic [LIN_W-1:0] since_first, since_end, since_arrival, ahead_of_readout;
     logic             accepted;
 
     assign since_first   = now_lin - mark_first[k];
     assign since_end     = now_lin - mark_end[k];
     assign since_arrival = now_lin - arrival_q;
-    assign since_restart = arrival_q - LATENCY - mark_end[k];
     assign accepted      = b_go && b_link == 2'(k) && !b_drop;
+
+    // The readout pointer is now_lin - D - read_lag, so mark_end lies ahead of it by
+    // D + read_lag - since_end. The flag is a cycle old when a loss uses it, which the
+    // readout, at one crossing per two cycles, never outruns.
+    assign ahead_of_readout = LIN_W'(kc_pkg::READOUT_DELAY) + read_lag - since_end;
+    assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
 
     always_comb begin
       state_d   = state_q;
@@ -243,8 +249,9 @@ module kc_merge (
           if (mark_on[k] && !mark_open[k] && since_end >= MARK_HOLD && !since_end[LIN_W-1]) on_d = 1'b0;
           if (!link_up[k]) begin
             state_d = LOST;
-            // A loss after a closed mark has ended starts a new mark instead of extending it.
-            if (!mark_on[k] || (!mark_open[k] && !since_restart[LIN_W-1])) first_d = arrival_q - LATENCY;
+            // A loss before the readout has passed the end of the previous mark extends that
+            // mark over the crossings since its end, so its unread crossings keep their mark.
+            if (!unread_q) first_d = arrival_q - LATENCY;
             on_d   = 1'b1;
             open_d = 1'b1;
           end
@@ -281,10 +288,10 @@ module kc_merge (
       end
     end
 
-    kc_tmr_reg #(.W(2 + 1 + 1 + 3 * LIN_W), .INIT({LOST, 2'b11, {3 * LIN_W{1'b0}}})) state_reg (
+    kc_tmr_reg #(.W(2 + 1 + 1 + 3 * LIN_W + 1), .INIT({LOST, 2'b11, {3 * LIN_W{1'b0}}, 1'b0})) state_reg (
       .clk, .rst, .en(1'b1),
-      .d({state_d, on_d, open_d, first_d, end_d, arrival_d}),
-      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], arrival_q})
+      .d({state_d, on_d, open_d, first_d, end_d, arrival_d, unread_d}),
+      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], arrival_q, unread_q})
     );
 
     assign link_good[k] = state_q == UP;

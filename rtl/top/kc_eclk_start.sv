@@ -8,11 +8,20 @@ module kc_eclk_start (
   output logic ready
 );
 
-  logic lock_sync;
+  // LOCK SYNCHRONIZERS
+  // Three copies are voted, so an upset in one synchronizer flop never reads as lost lock and
+  // restarts the edge clocks.
+  logic [2:0] lock_copies;
+  logic       lock_sync;
 
-  kc_sync #(.W(1)) lock_synchronizer (
-    .clk(osc_clk), .rst(osc_rst), .d(lock), .q(lock_sync)
-  );
+  for (genvar copy = 0; copy < 3; copy++) begin : g_lock
+    kc_sync #(.W(1)) lock_synchronizer (
+      .clk(osc_clk), .rst(osc_rst), .d(lock), .q(lock_copies[copy])
+    );
+  end
+
+  assign lock_sync = (lock_copies[0] & lock_copies[1]) | (lock_copies[0] & lock_copies[2]) |
+                     (lock_copies[1] & lock_copies[2]);
 
   // STEP COUNT
   // Lock must hold for the whole count, and any unlocked sample starts it again.
@@ -28,17 +37,13 @@ module kc_eclk_start (
   );
 
   // OUTPUTS
-  // Stop and divider reset go to clock primitives and are registered to avoid glitches. Ready is
-  // taken from the voted count, so an upset in one flop never reads as lost lock.
-  always_ff @(posedge osc_clk) begin
-    if (osc_rst) begin
-      divider_rst <= 1'b1;
-      stop        <= 1'b1;
-    end else begin
-      divider_rst <= step < 6'd32;
-      stop        <= step < 6'd48;
-    end
-  end
+  // Stop and divider reset go to clock primitives, so each is the vote of three registered
+  // copies. The vote is monotonic while the copies move together, so it cannot glitch, and an
+  // upset in one copy never stops an edge clock. Ready is taken from the voted count.
+  kc_tmr_reg #(.W(2), .INIT(2'b11)) output_reg (
+    .clk(osc_clk), .rst(osc_rst), .en(1'b1),
+    .d({step < 6'd32, step < 6'd48}), .q({divider_rst, stop})
+  );
 
   assign ready = step == 6'd63;
 

@@ -242,6 +242,19 @@ def recovery_sync():
     case.write(end_of(recovery + 900 + LATENCY_MAX))
 
 
+# A link lost 510 crossings after the power-up mark ended, while the readout is still 66
+# crossings short of that end. The mark must cover those crossings and the ones up to the new
+# loss's last arrival minus 480.
+def mark_gap():
+    case = Case("tb_mark_gap", "link 0 lost 510 crossings after the power-up mark ended", 29)
+    loss = FIRST_SYNC + LATENCY_MAX + 510
+    case.traffic(0, FIRST_SYNC - 100, loss - 60, rate=0.12, latency=(20, 60))
+    for link in range(1, LINKS):
+        case.traffic(link, FIRST_SYNC - 100, loss + 200, rate=0.12, latency=(20, 200))
+    case.dead[0].append((loss, 600))
+    case.write(end_of(loss + 200))
+
+
 # Resets of one domain alone in mid-traffic
 def reset_case(name, command, title, seed):
     case = Case(name, title, seed)
@@ -362,6 +375,7 @@ def main():
     every_third_frame()
     tagger_burst()
     recovery_sync()
+    mark_gap()
     reset_case("tb_core_reset", "core_reset", "core reset in mid-traffic at full input", 26)
     reset_case("tb_link_rx_reset", "link_rx_reset", "link-rx reset alone in mid-traffic", 27)
     reset_case("tb_link_tx_reset", "link_tx_reset", "link-tx reset alone in mid-traffic", 28)

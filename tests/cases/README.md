@@ -112,7 +112,10 @@ rules cover.
   and ends 480 crossings after that SYNC. At power-up the mark covers every crossing from 0.
   Packets that reach the merge from the loss (a reset or clock loss) or from the return of the line
   (`d`) until the end of the mark are discarded. A loss while the link's mark is still open or
-  running keeps the earlier start. A case therefore starts with a SYNC, and nothing of a link
+  running keeps the earlier start. A dead line or a link-rx reset whose readout pointer, 8
+  crossings after the loss, is still behind the end of the link's previous mark extends that mark
+  over the crossings from its end, and these marks are don't care where the pointer lies within 8
+  crossings of that end. A case therefore starts with a SYNC, and nothing of a link
   counts before `sync + 480`. A core reset alone loses no link, because the receivers and the
   front-end counters keep running through it.
 - A core reset in crossing T empties the lanes. The output of a lane restarts at the first crossing
