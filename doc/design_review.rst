@@ -326,8 +326,8 @@ Findings from the build
      - The core clock reached 69.6 MHz of 80 in run 4. The synchronous reset of each lane fans
        out across the whole lane from one synchronizer.
      - serious
-     - Each lane reset synchronizer feeds one kept single-flop copy per lane unit, FIFO core side
-       and flush synchronizer. The merge pop came off the accept terms (run 6), the tagger ring got
+     - Each lane reset synchronizer feeds one local copy per lane unit, FIFO core side and flush
+       synchronizer (three voted flops since S27). The merge pop came off the accept terms (run 6), the tagger ring got
        a spare output word (run 8) and the readout pointer's wait became an equality (run 9).
        Run 9 meets the core clock on all four seeds, 80.8 to 83.3 MHz, with no allow-fail option.
        Closed, with hold unchecked.
@@ -385,3 +385,24 @@ Findings from the build
      - Open. The run 10 changes were reverted. A region per link at the left edge is the next
        step.
      - runs 9 and 10
+   * - S26
+     - A link lost between 480 and 576 + lag crossings after its previous mark ended starts a new
+       mark at or after that end, while the readout is still behind it. The unread crossings of
+       the old mark are sent without any mark. At full lag a link lost 500 crossings after the
+       end leaves up to 508 crossings unmarked.
+     - serious
+     - The merge keeps a flag per link, set while the old end lies ahead of the readout pointer
+       (from the sorter's lag), and a loss with the flag set extends the old mark. The extension
+       also marks up to 528 crossings that the link delivered in full. The reference model
+       applies the same rule.
+     - ``tb_mark_gap`` in ``make tb-top``, model self-test in ``make test-ref``
+   * - S27
+     - Each lane unit took its reset from one kept flop, and every domain reset came from one
+       synchronizer chain. One upset in that flop reset the unit for a cycle and changed the
+       output stream, and one in a chain reset every unit behind it. One upset in the lock
+       synchronizer of an edge-clock start read as lost lock and reset two domains.
+     - serious
+     - Every synchronizer is three kept chains with a vote, every copy is three kept flops
+       loading the voted root with a vote at the unit, and the lock synchronizers and the
+       edge-clock start outputs are voted. The flush synchronizers remain single.
+     - ``test_reset_copy`` in ``make test-unit``

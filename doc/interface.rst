@@ -133,7 +133,7 @@ termination of every LVDS input is on the board (board assumption). Banks 2, 3, 
      - left
      - LVDS
      - 40 MHz, ULC_GPLL0T_IN
-     - crossing clock, reference of both PLLs and of the loss monitor (not built)
+     - crossing clock, reference of both PLLs and of the loss monitor's divider
    * - ``cmd_in``
      - in
      - C4/B4

@@ -1862,8 +1862,8 @@ it tests. The scrubber, the host port, the lane restart rule and the golden imag
 this release, and their cases (T10, T14, T16, T18, T19 and the clock part of T6, whose marks need
 the lane restart rule) wait for them. The loss monitor alone is tested by ``test_loss_monitor``. The results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
-known failures, each listed with its reason:
+The top-level testbench (``make tb-top``) gives 32 passes, no failures and 11 known failures, each
+listed with its reason:
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/common` | package, SECDED encoder and decoder, triplicated register, synchronizers, async FIFO |
 | `rtl/link` | link receiver and transmitter, 8b/10b, CRC-7 |
 | `rtl/lane` | merge, crossing sorter, isolation tagger, framer, lane wrapper |
-| `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, clock tree, top level |
+| `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
 | `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
@@ -71,11 +71,11 @@ full place-and-route records are in `runs/`.
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S25 | `doc/` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 83 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
+| Reference model self-tests and cases | 90 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
-| Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
+| Unit tests from the specification | 15 passed, 0 failed; 13 planted faults caught | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 32 passed, 0 failed, 11 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
@@ -97,7 +97,6 @@ Open targets:
 Not built:
 - Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
-- Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
 - Golden image, flash access and the valid-mark rule for remote updates.
 - Lane restart rule after a core or link-tx reset (first crossing of the oldest unsent frame kept outside the reset domains).
 
@@ -113,9 +112,10 @@ Not run:
 
 Weaknesses found by tests, reasoning or the build:
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
-- Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
+- The flush synchronizers of the asynchronous FIFOs are single flops. An upset that raises a flush request for one cycle empties that FIFO, and its packets or symbols are lost without a missing mark.
 - A double-bit error in a tagger input-FIFO end word loses the rest of its run of empty crossings; the framer then reuses stale count nibbles with a good CRC.
-- A link lost between 480 and 576 plus lag crossings after its previous mark ended can leave old crossings without the mark.
+- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark (one mark per link can't leave a hole).
+- The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep LOCK through a loss; the register allows 255. A clock between about 6 MHz and the PLL lock range is seen only through LOCK.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
 - CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim.
