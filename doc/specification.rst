@@ -1851,6 +1851,13 @@ The whole estimate is already exceeded by 12 % before the scrubber and host port
      - 4,400
      -
 
+The loss monitor, the voted reset copies and synchronizers, the voted edge-clock start and the
+merge's extension flag add 148 LUT equivalents and 393 flip-flops to the netlist of run 9 (56,611
+and 39,510 in ``make synth`` on the branch that adds them). The monitor alone takes 71 LUT
+equivalents and 63 flip-flops, and the reset chains and copies take 417 flip-flops in place of
+139. The lane placed and routed alone on that netlist reached 112.4 MHz against 105.5 MHz before,
+with 72 more LUT4 and 21 more flip-flops.
+
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
 Where the tagger and framer LUTs go has not been broken down yet.
 
