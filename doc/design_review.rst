@@ -404,5 +404,7 @@ Findings from the build
      - serious
      - Every synchronizer is three kept chains with a vote, every copy is three kept flops
        loading the voted root with a vote at the unit, and the lock synchronizers and the
-       edge-clock start outputs are voted. The flush synchronizers remain single.
-     - ``test_reset_copy`` in ``make test-unit``
+       edge-clock start outputs are voted. The flush synchronizers remain single. Open for timing:
+       the link synchronizer copies are placed far from their vote, and link-rx and core fail on
+       seeds 1 to 3.
+     - ``test_reset_copy`` in ``make test-unit``, ``make pnr`` on seeds 1 to 3

@@ -1215,6 +1215,13 @@ flip-flops and 29 voters. The unit test ``test_reset_copy`` flips each of the 12
 path alone, before, during and after a request and at every cycle of the release, 1,164 upsets in
 all, and the unit reset never differs from an undisturbed copy.
 
+The voted synchronizers do not close timing yet. On three seeds the link-rx clock reached 105.6 to
+117.1 MHz and the core clock 69.3 to 79.1 MHz. The worst link-rx path runs from a chain copy of a
+link synchronizer to its vote at the left edge. The copy has no connection but the vote and the
+asynchronous request from the sequencer, so the placer puts it near the die center. A local copy
+stage after each link synchronizer, as in the lanes, or a placement rule that keeps the chains
+beside their vote, is to fix it.
+
 The reset sequencer in the osc domain runs every reset:
 
 #. It asks the surviving side of every asynchronous FIFO that touches the domain to flush, through
