@@ -15,7 +15,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/common` | package, SECDED encoder and decoder, triplicated register, synchronizers, async FIFO |
 | `rtl/link` | link receiver and transmitter, 8b/10b, CRC-7 |
 | `rtl/lane` | merge, crossing sorter, isolation tagger, framer, lane wrapper |
-| `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, clock tree, top level |
+| `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
 | `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
@@ -71,7 +71,7 @@ full place-and-route records are in `runs/`.
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S25 | `doc/` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 83 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
+| Reference model self-tests and cases | 90 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
 | Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
@@ -94,11 +94,11 @@ Open targets:
 - The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
+- The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
 
 Not built:
 - ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
-- Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
 - Golden image, flash access and the valid-mark rule for remote updates.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
@@ -115,9 +115,10 @@ Not run:
 
 Weaknesses found by tests, reasoning or the build:
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
-- Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
+- The flush synchronizers of the asynchronous FIFOs are single flops. An upset that raises a flush request for one cycle empties that FIFO, and its packets or symbols are lost without a missing mark.
 - A double-bit error in a tagger input-FIFO end word loses the rest of its run of empty crossings; the framer then reuses stale count nibbles with a good CRC.
-- A link lost between 480 and 576 plus lag crossings after its previous mark ended can leave old crossings without the mark.
+- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark (one mark per link can't leave a hole).
+- The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep LOCK through a loss; the register allows 255. A clock between about 6 MHz and the PLL lock range is seen only through LOCK.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
 - CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim.
