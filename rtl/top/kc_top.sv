@@ -203,7 +203,13 @@ module kc_top #(
     logic       link_rst;
     logic       wr_flush;
 
-    kc_reset_sync reset (.clk(lrx_clk), .arst(lrx_rst_req), .rst(link_rst));
+    logic       link_root;
+
+    // The synchronizer's chains are reached only through the asynchronous request, so the
+    // placer may put them far from the link. A local voted copy keeps that wire off the
+    // receiver and FIFO paths.
+    kc_reset_sync reset (.clk(lrx_clk), .arst(lrx_rst_req), .rst(link_root));
+    kc_reset_copy local_reset (.clk(lrx_clk), .arst(lrx_rst_req), .root(link_root), .rst(link_rst));
 
     kc_sync #(.W(1)) flush_sync (.clk(lrx_clk), .rst(link_rst), .d(rx_wr_flush_req), .q(wr_flush));
 
@@ -330,7 +336,10 @@ module kc_top #(
     logic       link_rst;
     logic       rd_flush;
 
-    kc_reset_sync reset (.clk(ltx_clk), .arst(ltx_rst_req), .rst(link_rst));
+    logic       link_root;
+
+    kc_reset_sync reset (.clk(ltx_clk), .arst(ltx_rst_req), .rst(link_root));
+    kc_reset_copy local_reset (.clk(ltx_clk), .arst(ltx_rst_req), .root(link_root), .rst(link_rst));
 
     kc_sync #(.W(1)) flush_sync (.clk(ltx_clk), .rst(link_rst), .d(tx_rd_flush_req), .q(rd_flush));
 
