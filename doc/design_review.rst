@@ -345,8 +345,12 @@ Findings from the build
        marked bad, the rest of its run is never sent, and the framer reuses stale count and mark
        nibbles for those crossings under a good CRC.
      - serious
-     - Open. The end word carries four copies of its flag, but the run itself has no second copy.
-     - none yet
+     - A lost end word leaves as a bad end item of the next crossing in order with run 0. The next
+       good end item is checked against the crossing expected, and a bad end item covering the
+       missing crossings goes out ahead of it, which is marked bad too when records came between
+       (specification, section Double-bit errors in the tagger). The test fails on the earlier
+       RTL with the rest of each run never written.
+     - ``test_tagger_end_dbe`` in ``make test-unit``
    * - S22
      - A SYNC whose last bit fell in the second half of a crossing loaded ``now_bx`` one crossing
        late. The IDDRX1F register can put the decoder's strobe in either cycle of the next

@@ -819,9 +819,18 @@ Double-bit errors in the tagger
 - A map word: the crossing is marked bad and its map is swept to zero before it is used again.
 - A clear list word: the clear can't reach the bit that the record set, so the map is swept and the
   error counted. The crossing is not marked, because it has already left with correct flags.
-- An end word that can't be corrected gets run 0 and is marked bad. The rest of its run is then
-  never sent, and the framer reuses stale count and mark nibbles for those crossings under a good
-  CRC. This is open and listed as a weakness in the design review.
+- An end word that can't be corrected, in the input FIFO or in the probe buffer, leaves as a bad
+  end item of the next crossing in order (the crossing after the previous end item and its run)
+  with run 0, because its own crossing number and run can't be trusted.
+
+The rest of a lost run shows when the next good end item arrives, and the tagger checks that item's
+crossing against the one expected. When crossings are missing it first sends one bad end item with
+no records that covers them, up to the crossing before the good one or the end of the group of 16,
+whichever comes first. The records that came before the good end item are then counted with the
+first missing crossing, so the good end item is marked bad as well when any came. The damaged
+crossing, the rest of its run and the crossing after it therefore all leave marked bad, and every
+crossing still gets its count and mark nibbles. The check costs one probe cycle after the first
+good end item that follows a lost one (``test_tagger_end_dbe``).
 
 Output frames
 =============

@@ -79,6 +79,7 @@ module kc_tagger
   typedef struct packed {
     logic        last;
     logic        drop;      // record lost to a double-bit error
+    logic        repair;    // end item lost to a double-bit error
     logic        single;    // only record of its crossing, written to no map
     logic        has_map;   // on an end item: the crossing took a map
     logic [1:0]  map;
@@ -164,6 +165,7 @@ module kc_tagger
   always_comb begin
     write_in.last    = hold_last;
     write_in.drop    = !hold_last && hold_dbe;
+    write_in.repair  = hold_last && hold_dbe;
     write_in.single  = single;
     write_in.has_map = cur_has_map;
     write_in.map     = write_alloc ? alloc_map : cur_map;
@@ -263,7 +265,7 @@ module kc_tagger
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
     .wr_valid(write_valid[4] && !write_4.drop),
-    .wr_data(write_4.last ? {2'b10, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
+    .wr_data(write_4.last ? {1'b1, write_4.repair, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
                            write_4.payload[3:0] | {write_bad, 3'b0}}
                           : {1'b0, write_4.single, write_4.payload}),
     .wr_room(probe_ring_room),
@@ -303,6 +305,8 @@ module kc_tagger
   typedef struct packed {
     logic        last;
     logic        drop;
+    logic        lost;      // end item lost to a double-bit error, here or in the input FIFO
+    logic        check;     // first good end item after a lost one
     logic        has_map;
     logic [1:0]  map;
     logic [22:0] payload;
@@ -322,10 +326,12 @@ module kc_tagger
   probe_stage_t probe_in, probe_1, probe_2, probe_3, probe_4;
   logic         probe_bad, probe_bad_d;
   logic [11:0]  record_lin;
+  logic         probe_lost, chain_broken, probe_bubble;
 
   assign probe_state = map_state[probe_map];
   assign probe_last   = probe_data[24];
   assign probe_single = probe_data[23] && !probe_dbe;
+  assign probe_lost   = probe_last && (probe_dbe || probe_data[23]);
   // Output room from the previous cycle, so one slot more is kept for a take then.
   kc_tmr_reg #(.W(1)) probe_credit_reg (
     .clk, .rst, .en(1'b1),
@@ -334,7 +340,7 @@ module kc_tagger
     .q(probe_credit)
   );
   // A record lost to a double-bit error is dropped without waiting for its map.
-  assign probe_take  = probe_valid && probe_credit
+  assign probe_take  = probe_valid && probe_credit && !probe_bubble
                      && (probe_last || probe_dbe || probe_single
                          || probe_state == MAP_FULL || probe_state == MAP_PROBE);
   assign probe_start = probe_take && !probe_last && !probe_dbe && !probe_single && probe_state == MAP_FULL;
@@ -347,6 +353,18 @@ module kc_tagger
 
   kc_tmr_reg #(.W(1)) probe_has_map_reg (
     .clk, .rst, .en(probe_take && (probe_last || probe_start)), .d(!probe_last), .q(probe_has_map)
+  );
+
+  // LOST END ITEMS
+  // A lost end item leaves with the next crossing in order and run 0, so the rest of its run
+  // shows only when the next good end item arrives. That item is checked at the output
+  // against the crossing expected, and the cycle after it is left empty for the end item
+  // that fills the gap.
+  kc_tmr_reg #(.W(2)) chain_reg (
+    .clk, .rst, .en(1'b1),
+    .d({(probe_take && probe_last) ? probe_lost : chain_broken,
+        probe_take && probe_last && !probe_lost && chain_broken}),
+    .q({chain_broken, probe_bubble})
   );
 
 
@@ -373,11 +391,13 @@ module kc_tagger
 
     probe_in.last    = probe_last;
     probe_in.drop    = !probe_last && probe_dbe;
+    probe_in.lost    = probe_lost;
+    probe_in.check   = probe_last && !probe_lost && chain_broken;
     probe_in.has_map = probe_end_has_map;
     probe_in.map     = probe_map;
     probe_in.payload = {column, probe_data[13:0]};
     if (probe_last) probe_in.payload = {probe_data[21:10], 3'b0, probe_data[7:0]};
-    if (probe_last && probe_dbe) probe_in.payload = {record_lin, 11'b000_0000_1000};
+    if (probe_lost) probe_in.payload = {12'd0, 11'b000_0000_1000};
 
     for (int b = 0; b < BANKS; b++) begin
       relative = 2'((b + 3 - int'(phase)) % 3);
@@ -491,22 +511,50 @@ module kc_tagger
     .clk, .rst, .en(in_take), .d(1'b1), .q(started)
   );
 
+  logic [11:0] end_lin;
+  logic [3:0]  fill_run;
+  logic        gap, records_sent, deferred_valid;
+  logic [44:0] deferred;
+
+  assign end_lin = probe_4.lost ? record_lin : probe_4.payload[22:11];
+  assign gap     = probe_end_4 && probe_4.check && end_lin != record_lin;
+
   always_ff @(posedge clk) begin
     if (!started && in_take) record_lin <= in_lin;
-    else if (probe_end_4) record_lin <= probe_4.payload[22:11] + 12'(probe_4.payload[7:4]) + 12'd1;
+    else if (probe_end_4) record_lin <= end_lin + 12'(probe_4.payload[7:4]) + 12'd1;
   end
 
+  // The gap ends at the crossing before the good end item, or at the end of its group.
+  assign fill_run = end_lin[11:4] == record_lin[11:4] ? end_lin[3:0] - record_lin[3:0] - 4'd1
+                                                      : ~record_lin[3:0];
+
+  kc_tmr_reg #(.W(2)) gap_reg (
+    .clk, .rst, .en(1'b1),
+    .d({probe_end_4 ? 1'b0 : records_sent || probe_record_4, gap}),
+    .q({records_sent, deferred_valid})
+  );
+
   // OUTPUT QUEUE
+  // A gap goes out as one bad end item ahead of the good one. The records before it are
+  // counted with the first crossing of the gap, so the good end item is marked bad as well.
   logic [44:0] out_entry, out_head;
   logic        out_queue_valid;
 
-  assign out_entry = probe_4.last
-    ? {1'b1, probe_4.payload[7:4], probe_4.payload[22:11], probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
-    : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
+  always_comb begin
+    out_entry = probe_4.last
+      ? {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
+      : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
+    if (gap) out_entry = {1'b1, fill_run, record_lin, 4'b1000, 24'b0};
+    if (deferred_valid) out_entry = deferred;
+  end
+
+  always_ff @(posedge clk) begin
+    deferred <= {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {records_sent, 3'b0}, 24'b0};
+  end
 
   kc_tagger_queue #(.W(45), .DEPTH_LOG2(3)) out_queue (
     .clk, .rst,
-    .push(probe_record_4 || probe_end_4), .push_data(out_entry),
+    .push(probe_record_4 || probe_end_4 || deferred_valid), .push_data(out_entry),
     .pop(out_valid && out_ready),
     .head_valid(out_queue_valid), .head_data(out_head), .count(out_count)
   );

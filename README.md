@@ -114,7 +114,6 @@ Not run:
 Weaknesses found by tests, reasoning or the build:
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
-- A double-bit error in a tagger input-FIFO end word loses the rest of its run of empty crossings; the framer then reuses stale count nibbles with a good CRC.
 - A link lost between 480 and 576 plus lag crossings after its previous mark ended can leave old crossings without the mark.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
