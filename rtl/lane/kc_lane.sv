@@ -94,7 +94,17 @@ module kc_lane #(
   logic [REC_W-1:0]   tagged_rec;
   logic [3:0]         busy_maps;
   logic [9:0]         tag_fifo_max, tag_replay_max;
-  logic [15:0]        tag_sbe, tag_dbe;
+
+  // The scrub schedule and the ECC event collector are not in this lane yet, so the tick
+  // is held low and the tagger's events are left unread.
+  logic               scrub_tick;
+  logic [11:0]        scrub_addr;
+  logic               tagger_scrub_miss;
+  logic [9:0]         tagger_ecc_valid;
+  ecc_event_t         tagger_ecc_event [10];
+
+  assign scrub_tick = 1'b0;
+  assign scrub_addr = '0;
 
   kc_tagger tagger (
     .clk, .rst(tagger_rst),
@@ -103,7 +113,8 @@ module kc_lane #(
     .out_valid(tagged_valid), .out_ready(tagged_ready), .out_last(tagged_last), .out_run(tagged_run),
     .out_lin(tagged_lin), .out_marks(tagged_marks), .out_rec(tagged_rec),
     .busy_maps, .fifo_depth_max(tag_fifo_max), .replay_depth_max(tag_replay_max),
-    .sbe_count(tag_sbe), .dbe_count(tag_dbe)
+    .scrub_tick, .scrub_addr, .scrub_miss(tagger_scrub_miss),
+    .ecc_valid(tagger_ecc_valid), .ecc_event(tagger_ecc_event)
   );
 
   // SLICE
@@ -156,7 +167,7 @@ module kc_lane #(
   logic unused;
   assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
                     sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full,
-                    busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
+                    busy_maps, tag_fifo_max, tag_replay_max,
                     fill_max, frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe};
 
 endmodule

@@ -27,8 +27,13 @@ module kc_tagger
   output logic [3:0]  busy_maps,
   output logic [9:0]  fifo_depth_max,
   output logic [9:0]  replay_depth_max,
-  output logic [15:0] sbe_count,
-  output logic [15:0] dbe_count
+
+  // SCRUB AND ECC EVENTS
+  input  logic        scrub_tick,
+  input  logic [11:0] scrub_addr,
+  output logic        scrub_miss,
+  output logic [9:0]  ecc_valid,
+  output kc_pkg::ecc_event_t ecc_event [10]
 );
 
   localparam logic [3*MAPS-1:0] ALL_SWAIT = {MAPS{MAP_SWAIT}};
@@ -52,12 +57,37 @@ module kc_tagger
     assign busy_maps[m] = map_state[m] != MAP_FREE;
   end
 
+  // SCRUB SCHEDULE
+  // Every RAM is read once per tick at the scrub address. The rings and the clear lists take
+  // a free read cycle and force one on the 31st cycle after the tick. The four maps share the
+  // probe's read path and force their slots from the 23rd cycle, so that the last of them is
+  // read by the 31st, and the write step and the clear step give way while a forced scrub
+  // waits for its port.
+  logic [5:0]  scrub_wait;
+  logic        scrub_force, list_force, map_due, scrub_hold;
+  logic        fifo_miss, probe_miss, list_miss, map_miss;
+
+  kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
+    .clk, .rst, .en(scrub_tick || scrub_wait != 6'd63),
+    .d(scrub_tick ? 6'd0 : scrub_wait + 6'd1), .q(scrub_wait)
+  );
+
+  assign scrub_force = scrub_wait >= 6'd30;
+  assign list_force  = scrub_wait >= 6'd29;
+  assign map_due     = scrub_wait >= 6'd22;
+
+  always_ff @(posedge clk) begin
+    scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
+  end
+
   // INPUT FIFO
   logic        fifo_room;
   logic        fifo_valid, fifo_ready, fifo_sbe, fifo_dbe;
   logic [23:0] fifo_data;
   logic [9:0]  fifo_level;
   logic        in_take;
+  logic        fifo_ecc_valid, fifo_ecc_dbe, fifo_ecc_scrub;
+  logic [8:0]  fifo_ecc_addr;
 
   assign in_ready = !rst && swept && fifo_room;
   assign in_take  = in_valid && in_ready;
@@ -69,7 +99,9 @@ module kc_tagger
     .wr_room(fifo_room),
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
     .rd_sbe(fifo_sbe), .rd_dbe(fifo_dbe),
-    .level(fifo_level)
+    .level(fifo_level),
+    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(fifo_miss),
+    .ecc_valid(fifo_ecc_valid), .ecc_dbe(fifo_ecc_dbe), .ecc_scrub(fifo_ecc_scrub), .ecc_addr(fifo_ecc_addr)
   );
 
   // WRITE STEP
@@ -139,7 +171,7 @@ module kc_tagger
   assign first_record = hold_valid && !hold_last && !hold_dbe && !cur_has_map;
   assign single       = first_record && fifo_valid && fifo_data[23];
   assign need_map     = first_record && fifo_valid && !fifo_data[23];
-  assign hold_issue   = hold_valid && ring_room && (!first_record || single || (need_map && any_free));
+  assign hold_issue   = hold_valid && ring_room && !scrub_hold && (!first_record || single || (need_map && any_free));
   assign write_alloc  = hold_issue && need_map;
   assign fifo_ready   = fifo_valid && (!hold_valid || hold_issue);
 
@@ -261,6 +293,8 @@ module kc_tagger
   logic        probe_valid, probe_ready, probe_sbe, probe_dbe;
   logic [24:0] probe_data;
   logic [9:0]  replay_level;
+  logic        probe_ecc_valid, probe_ecc_dbe, probe_ecc_scrub;
+  logic [8:0]  probe_ecc_addr;
 
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
@@ -271,7 +305,9 @@ module kc_tagger
     .wr_room(probe_ring_room),
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
-    .level(replay_level)
+    .level(replay_level),
+    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(probe_miss),
+    .ecc_valid(probe_ecc_valid), .ecc_dbe(probe_ecc_dbe), .ecc_scrub(probe_ecc_scrub), .ecc_addr(probe_ecc_addr)
   );
 
   // CLEAR LISTS
@@ -285,14 +321,19 @@ module kc_tagger
   (* no_rw_check *) logic [LIST_CHECK+LIST_W-1:0] list_mem [MAPS * 512];
   logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
   logic [LIST_CHECK-1:0]   list_check;
-  logic                    list_write;
+  logic                    list_write, list_back, list_back_pending, list_back_cancel;
+  logic [LIST_W-1:0]       list_wdata, list_back_data;
+  logic [10:0]             list_waddr;
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
+  assign list_back  = list_back_pending && !list_back_cancel && !list_write;
+  assign list_wdata = list_write ? {write_4.bank, write_4.word} : list_back_data;
+  assign list_waddr = list_write ? {write_4.map, list_length[write_4.map]} : scrub_addr[10:0];
 
-  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
+  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data(list_wdata), .check(list_check));
 
   always_ff @(posedge clk) begin
-    if (list_write) list_mem[{write_4.map, list_length[write_4.map]}] <= {list_check, write_4.bank, write_4.word};
+    if (list_write || list_back) list_mem[list_waddr] <= {list_check, list_wdata};
   end
 
   kc_tmr_reg #(.W(1)) list_room_reg (
@@ -340,9 +381,12 @@ module kc_tagger
     .q(probe_credit)
   );
   // A record lost to a double-bit error is dropped without waiting for its map.
-  assign probe_take  = probe_valid && probe_credit && !probe_bubble
-                     && (probe_last || probe_dbe || probe_single
-                         || probe_state == MAP_FULL || probe_state == MAP_PROBE);
+  logic probe_take_wanted, map_scrub_first;
+
+  assign probe_take_wanted = probe_valid && probe_credit && !probe_bubble
+                           && (probe_last || probe_dbe || probe_single
+                               || probe_state == MAP_FULL || probe_state == MAP_PROBE);
+  assign probe_take        = probe_take_wanted && !map_scrub_first;
   assign probe_start = probe_take && !probe_last && !probe_dbe && !probe_single && probe_state == MAP_FULL;
   assign probe_ready = probe_take;
 
@@ -418,6 +462,11 @@ module kc_tagger
       end
       probe_in.mask_b[b] = !column_ok || probe_single ? 8'h00 : cross_down ? 8'h80 : cross_up ? 8'h01 : 8'h00;
     end
+
+    if (map_scrub_go) begin
+      probe_in.map = map_scrub_map;
+      for (int b = 0; b < BANKS; b++) probe_in.addr_b[b] = scrub_addr[9:0];
+    end
   end
 
   kc_tmr_reg #(.W(4)) probe_valid_reg (
@@ -434,10 +483,9 @@ module kc_tagger
   logic [BANKS-1:0][7:0] near_a, near_b;
   logic [BANKS-1:0]      near_sbe_a, near_dbe_a, near_sbe_b, near_dbe_b;
   logic                  probe_hit, probe_map_dbe_any;
-  logic [2:0]            probe_map_sbe_n, probe_map_dbe_n;
+  logic [BANKS-1:0]      check_a, check_b;          // decoder words in use
   logic                  probe_record_3, probe_record_4, probe_end_4;
   logic                  probe_hit_4, probe_map_dbe_4;
-  logic [2:0]            probe_map_sbe_4, probe_map_dbe_n_4;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe_decode
     logic [MAP_W-1:0] word_a, word_b;
@@ -462,35 +510,21 @@ module kc_tagger
   assign probe_record_3 = probe_valid_stage[3] && !probe_3.last && !probe_3.drop;
 
   always_comb begin
-    probe_hit       = 1'b0;
-    probe_map_sbe_n = '0;
-    probe_map_dbe_n = '0;
+    probe_hit         = 1'b0;
+    probe_map_dbe_any = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       probe_hit = probe_hit || |(near_a[b] & probe_3.mask_a[b]) || |(near_b[b] & probe_3.mask_b[b]);
-      if (probe_3.mask_a[b] != '0) begin
-        probe_map_sbe_n = probe_map_sbe_n + 3'(near_sbe_a[b]);
-        probe_map_dbe_n = probe_map_dbe_n + 3'(near_dbe_a[b]);
-      end
-      if (probe_3.mask_b[b] != '0) begin
-        probe_map_sbe_n = probe_map_sbe_n + 3'(near_sbe_b[b]);
-        probe_map_dbe_n = probe_map_dbe_n + 3'(near_dbe_b[b]);
-      end
-    end
-    if (!probe_record_3) begin
-      probe_map_sbe_n = '0;
-      probe_map_dbe_n = '0;
+      check_a[b] = probe_record_3 && probe_3.mask_a[b] != '0;
+      check_b[b] = probe_record_3 && probe_3.mask_b[b] != '0;
+      probe_map_dbe_any = probe_map_dbe_any || (check_a[b] && near_dbe_a[b]) || (check_b[b] && near_dbe_b[b]);
     end
   end
 
-  assign probe_map_dbe_any = probe_map_dbe_n != '0;
-
   // The decision is registered before it reaches the control state and the output.
   always_ff @(posedge clk) begin
-    probe_4           <= probe_3;
-    probe_hit_4       <= probe_hit;
-    probe_map_dbe_4   <= probe_map_dbe_any;
-    probe_map_sbe_4   <= probe_map_sbe_n;
-    probe_map_dbe_n_4 <= probe_map_dbe_n;
+    probe_4         <= probe_3;
+    probe_hit_4     <= probe_hit;
+    probe_map_dbe_4 <= probe_map_dbe_any;
   end
 
   assign probe_record_4 = probe_valid_stage[4] && !probe_4.last && !probe_4.drop;
@@ -600,9 +634,10 @@ module kc_tagger
       end
   end
 
+  // A forced list scrub leaves the read port a cycle without a clear word.
   kc_tmr_reg #(.W(5)) clear_pick_reg (
     .clk, .rst, .en(1'b1),
-    .d({clear_any_d, clear_pick_d, clear_turn + 2'd1}),
+    .d({clear_any_d && !(list_pending && list_force), clear_pick_d, clear_turn + 2'd1}),
     .q({clear_any, clear_pick, clear_turn})
   );
 
@@ -612,9 +647,18 @@ module kc_tagger
     .q({clear_stage_valid, clear_stage_map})
   );
 
+  logic [10:0] list_raddr, list_addr_q, list_addr_word;
+  logic        list_pending, list_slot;
+  logic [1:0]  list_stage;
+
+  assign list_slot  = list_pending && !clear_any;
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_read[clear_pick]};
+
   always_ff @(posedge clk) begin
-    list_q    <= list_mem[{clear_pick, list_read[clear_pick]}];
-    list_word <= list_q;
+    list_q         <= list_mem[list_raddr];
+    list_word      <= list_q;
+    list_addr_q    <= list_raddr;
+    list_addr_word <= list_addr_q;
   end
 
   kc_secded_dec #(.DATA_W(LIST_W)) list_decoder (
@@ -632,6 +676,23 @@ module kc_tagger
     clear_write_bank <= list_data[11:10];
     clear_write_word <= list_data[9:0];
   end
+
+  // LIST SCRUB
+  // The word comes out of the decoder two cycles after its read. A single error is written
+  // back in a cycle without a list write, and the write step gives way while it waits.
+  kc_tmr_reg #(.W(5)) list_scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({scrub_tick || (list_pending && !list_slot), list_stage[0], list_slot,
+        list_stage[1] ? clear_sbe : list_back_pending && !list_back && !list_back_cancel,
+        (list_slot ? 1'b0 : list_back_cancel) || (list_write && list_waddr == scrub_addr[10:0])}),
+    .q({list_pending, list_stage, list_back_pending, list_back_cancel})
+  );
+
+  always_ff @(posedge clk) begin
+    if (list_stage[1]) list_back_data <= list_data;
+  end
+
+  assign list_miss = scrub_tick && (list_pending || list_stage != '0 || list_back_pending);
 
   for (genvar m = 0; m < MAPS; m++) begin : g_clear_events
     assign clear_dbe_sets[m] = clear_stage_valid[1] && clear_stage_map[1] == 2'(m) && clear_dbe;
@@ -755,9 +816,117 @@ module kc_tagger
     .q(probe_map)
   );
 
+  // MAP SCRUB
+  // A map scrub reads the three banks of one map on port B through the probe's stage-1 slot
+  // and its decoders. It takes a slot that the probe leaves free and in which the write step
+  // doesn't write, and from its due cycle it goes ahead of the probe while the write step
+  // waits. A single error is written back through the same slot, one bank at a time, in a map
+  // that is free or holds a crossing before its clear. A double error in a free map is
+  // written to zero, because a free map is all zero. A write-back is dropped when a
+  // functional write or a clear reaches the word after the scrub read. Only one map's
+  // write-backs wait at a time, so a second map with a single error at the same address in
+  // the same tick is corrected on the next pass.
+  logic [MAPS-1:0]        map_pending, map_pending_d;
+  logic [1:0]             map_scrub_map, map_pick, back_map;
+  logic [BANKS-1:0]       back_mask, back_mask_d, back_need, back_take;
+  logic [BANKS-1:0][7:0]  back_word;
+  logic [1:0]             back_bank;
+  logic                   map_scrub_go, map_port_free, map_read_go, map_write_go, back_allowed;
+  logic [3:1]             map_read_stage;
+  logic                   map_write_1;
+  logic [1:0]             map_write_bank_1;
+  logic [MAP_W-1:0]       map_write_word_1;
+  logic [WORD_CHECK-1:0]  back_check;
+  logic [MAPS-1:0][BANKS-1:0] map_hit;
+  logic [BANKS-1:0]       cancel_2, cancel_3;
+  logic                   scrub_free_3, back_load;
+  map_state_t             back_state;
+
+  always_comb begin
+    map_pick = '0;
+    for (int m = MAPS - 1; m >= 0; m--) if (map_pending[m]) map_pick = 2'(m);
+    back_bank = back_mask[0] ? 2'd0 : back_mask[1] ? 2'd1 : 2'd2;
+  end
+
+  // Functional writes that reach the scrubbed word of each bank
+  logic write_word_hit, clear_word_hit;
+
+  assign write_word_hit = write_4.word == scrub_addr[9:0];
+  assign clear_word_hit = clear_write_word == scrub_addr[9:0];
+
+  always_comb begin
+    for (int m = 0; m < MAPS; m++)
+      for (int b = 0; b < BANKS; b++)
+        map_hit[m][b] = (write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b) && write_word_hit)
+                     || (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b)
+                         && clear_word_hit);
+  end
+
+  assign back_state    = map_state[back_map];
+  assign back_allowed  = back_state inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
+  assign back_take     = back_mask & ~map_hit[back_map];
+  assign map_port_free = !write_record_3;
+  assign map_write_go  = back_take != '0 && back_allowed && map_port_free;
+  assign map_read_go   = map_pending != '0 && !map_write_go && map_port_free;
+  assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_due);
+  assign map_scrub_map = map_write_go ? back_map : map_pick;
+
+  // The probe waits a cycle for a due scrub, and the write step waits until the scrub has
+  // found a cycle without a write.
+  assign map_scrub_first = map_due && (map_write_go || map_read_go);
+  assign scrub_hold      = (map_due && (map_pending != '0 || back_mask != '0)) || list_back_pending;
+
+  always_comb begin
+    map_pending_d = map_pending;
+    if (map_scrub_go && map_read_go) map_pending_d[map_pick] = 1'b0;
+    if (scrub_tick) map_pending_d = '1;
+  end
+
+  assign map_miss = scrub_tick && (map_pending != '0 || map_read_stage != '0);
+
+  kc_tmr_reg #(.W(MAPS + 4)) map_scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({map_pending_d, map_read_stage[2:1], map_scrub_go && map_read_go, map_scrub_go && map_write_go}),
+    .q({map_pending, map_read_stage, map_write_1})
+  );
+
+  kc_secded_enc #(.DATA_W(WORD_BITS)) back_encoder (.data(back_word[back_bank]), .check(back_check));
+
+  always_ff @(posedge clk) begin
+    map_write_bank_1 <= back_bank;
+    map_write_word_1 <= {back_check, back_word[back_bank]};
+    cancel_2         <= map_hit[probe_1.map];
+    cancel_3         <= cancel_2 | map_hit[probe_2.map];
+  end
+
+  // Read result: the banks to write back, and the words to write
+  always_comb begin
+    scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
+    for (int b = 0; b < BANKS; b++)
+      back_need[b] = map_read_stage[3] && !cancel_3[b] && !map_hit[probe_3.map][b]
+                  && (near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]));
+    back_mask_d = back_take;
+    if (!back_allowed) back_mask_d = '0;
+    if (map_scrub_go && map_write_go) back_mask_d[back_bank] = 1'b0;
+    back_load = back_mask_d == '0 && back_need != '0;
+    if (back_load) back_mask_d = back_need;
+  end
+
+  kc_tmr_reg #(.W(BANKS)) back_mask_reg (
+    .clk, .rst, .en(1'b1), .d(back_mask_d), .q(back_mask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (back_load) begin
+      back_map <= probe_3.map;
+      for (int b = 0; b < BANKS; b++) back_word[b] <= scrub_free_3 ? 8'd0 : near_b[b];
+    end
+  end
+
   // MAPS
   // Port A reads for the write step and the probe and writes the zero words of the
-  // clear step and the sweep. Port B writes for the write step and reads for the probe.
+  // clear step and the sweep. Port B writes for the write step, reads for the probe and
+  // serves the scrub.
   for (genvar m = 0; m < MAPS; m++) begin : g_map
     logic [9:0] zero_addr;
 
@@ -773,20 +942,22 @@ module kc_tagger
           MAP_PROBE: addr_a = probe_1.addr_a[b];
           default:   addr_a = zero_addr;
         endcase
-        addr_b = map_state[m] == MAP_PROBE ? probe_1.addr_b[b] : write_4.word;
+        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && probe_1.map == 2'(m))
+               ? probe_1.addr_b[b] : write_4.word;
         we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
                 && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_run);
-        we_b = map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b);
+        we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
+            || (map_write_1 && probe_1.map == 2'(m) && map_write_bank_1 == 2'(b));
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
         .clk,
         .addr_a, .we_a,
-        .addr_b, .we_b, .wdata_b({write_check_4, write_data_4}),
+        .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
         .keep_a_write(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b)),
         .keep_a_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
-        .keep_b_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
+        .keep_b_probe((probe_valid_stage[2] || map_read_stage[2]) && probe_2.map == 2'(m)),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])
@@ -794,32 +965,53 @@ module kc_tagger
     end
   end
 
+  // ECC EVENTS
+  // One event per decoder check that found an error, registered once more here.
+  localparam int EVENTS = 10;
+
+  logic [EVENTS-1:0]  event_valid;
+  kc_pkg::ecc_event_t event_record [EVENTS];
+
+  always_comb begin
+    event_valid[0]  = fifo_ecc_valid;
+    event_record[0] = '{dbe: fifo_ecc_dbe, scrub: fifo_ecc_scrub, ram_class: kc_pkg::ECC_TAG_FIFO,
+                        unit: 4'd0, addr: 12'(fifo_ecc_addr)};
+    event_valid[1]  = probe_ecc_valid;
+    event_record[1] = '{dbe: probe_ecc_dbe, scrub: probe_ecc_scrub, ram_class: kc_pkg::ECC_PROBE_CLEAR,
+                        unit: 4'd0, addr: 12'(probe_ecc_addr)};
+    event_valid[2]  = (clear_stage_valid[1] || list_stage[1]) && (clear_sbe || clear_dbe);
+    event_record[2] = '{dbe: clear_dbe, scrub: list_stage[1], ram_class: kc_pkg::ECC_PROBE_CLEAR,
+                        unit: 4'd1, addr: 12'(list_addr_word)};
+    event_valid[3]  = write_valid[4] && (write_map_sbe || write_map_dbe);
+    event_record[3] = '{dbe: write_map_dbe, scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
+                        unit: 4'(3 * int'(write_4.map) + int'(write_4.bank)), addr: 12'(write_4.word)};
+    for (int b = 0; b < BANKS; b++) begin
+      event_valid[4 + b]  = check_a[b] && (near_sbe_a[b] || near_dbe_a[b]);
+      event_record[4 + b] = '{dbe: near_dbe_a[b], scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
+                              unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_a[b])};
+      event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
+      event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
+                              unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_b[b])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_valid <= rst ? '0 : event_valid;
+    ecc_event <= event_record;
+  end
+
   // STATUS
-  logic [3:0] sbe_events, dbe_events;
-
-  assign sbe_events = 4'(fifo_sbe && fifo_ready) + 4'(probe_sbe && probe_ready) + 4'(clear_stage_valid[1] && clear_sbe)
-                    + 4'(write_valid[4] && write_map_sbe) + 4'(probe_valid_stage[4] ? probe_map_sbe_4 : 3'd0);
-  assign dbe_events = 4'(fifo_dbe && fifo_ready) + 4'(probe_dbe && probe_ready) + 4'(clear_stage_valid[1] && clear_dbe)
-                    + 4'(write_valid[4] && write_map_dbe) + 4'(probe_valid_stage[4] ? probe_map_dbe_n_4 : 3'd0);
-
-  logic [3:0] sbe_events_q, dbe_events_q;
   logic [9:0] fifo_level_q, replay_level_q;
 
   always_ff @(posedge clk) begin
-    sbe_events_q   <= sbe_events;
-    dbe_events_q   <= dbe_events;
     fifo_level_q   <= fifo_level;
     replay_level_q <= replay_level;
     if (rst) begin
       fifo_depth_max   <= '0;
       replay_depth_max <= '0;
-      sbe_count      <= '0;
-      dbe_count      <= '0;
     end else begin
       if (fifo_level_q > fifo_depth_max) fifo_depth_max <= fifo_level_q;
       if (replay_level_q > replay_depth_max) replay_depth_max <= replay_level_q;
-      sbe_count <= 17'(sbe_count) + 17'(sbe_events_q) > 17'hFFFF ? 16'hFFFF : sbe_count + 16'(sbe_events_q);
-      dbe_count <= 17'(dbe_count) + 17'(dbe_events_q) > 17'hFFFF ? 16'hFFFF : dbe_count + 16'(dbe_events_q);
     end
   end
 

@@ -17,7 +17,17 @@ module kc_tagger_ring #(
   output logic                  rd_sbe,
   output logic                  rd_dbe,
 
-  output logic [DEPTH_LOG2:0]   level
+  output logic [DEPTH_LOG2:0]   level,
+
+  // SCRUB
+  input  logic                  scrub_tick,
+  input  logic                  scrub_force,   // the tick has waited its longest
+  input  logic [DEPTH_LOG2-1:0] scrub_addr,    // held from the tick to the next
+  output logic                  scrub_miss,
+  output logic                  ecc_valid,     // a decoder check found an error
+  output logic                  ecc_dbe,
+  output logic                  ecc_scrub,
+  output logic [DEPTH_LOG2-1:0] ecc_addr
 );
 
   localparam int CHECK_W = kc_pkg::secded_check_w(DATA_W);
@@ -32,10 +42,20 @@ module kc_tagger_ring #(
   logic [CHECK_W-1:0] wr_check;
   logic [PTR_W-1:0] wr_ptr, rd_ptr;
 
-  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(wr_data), .check(wr_check));
+  logic                    write_back, back_pending, back_cancel;
+  logic [DATA_W-1:0]       back_data, write_data;
+  logic [DEPTH_LOG2-1:0]   write_addr;
+
+  // The scrub writes a corrected word back in a cycle without a push.
+  assign write_back = back_pending && !back_cancel && !wr_valid;
+  assign write_data = wr_valid ? wr_data : back_data;
+  assign write_addr = wr_valid ? wr_ptr[DEPTH_LOG2-1:0] : scrub_addr;
+
+  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(write_data), .check(wr_check));
 
   always_ff @(posedge clk) begin
-    if (wr_valid) mem[wr_ptr[DEPTH_LOG2-1:0]] <= {{FLAG_COPIES{wr_data[DATA_W-1]}}, wr_check, wr_data};
+    if (wr_valid || write_back)
+      mem[write_addr] <= {{FLAG_COPIES{write_data[DATA_W-1]}}, wr_check, write_data};
   end
 
   kc_tmr_reg #(.W(PTR_W)) wr_ptr_reg (
@@ -45,38 +65,65 @@ module kc_tagger_ring #(
   assign level = wr_ptr - rd_ptr;
 
   // Room as of the previous cycle, so the level can reach DEPTH - ROOM + 1 and ROOM - 1 words
-  // stay free. The writer counts its own words in flight against that.
+  // stay free. The writer counts its own words in flight against that. The two words in the
+  // read stages keep their slots, because a scrub can send them back to be read again, and
+  // a pending write-back takes the room away until it has found a cycle without a push.
+  logic [1:0] stage_valid;
+
   kc_tmr_reg #(.W(1)) room_reg (
-    .clk, .rst, .en(1'b1), .d(32'(level) < DEPTH - ROOM), .q(wr_room)
+    .clk, .rst, .en(1'b1),
+    .d(32'(level) + 32'(stage_valid[0]) + 32'(stage_valid[1]) < DEPTH - ROOM && !back_pending),
+    .q(wr_room)
   );
 
   // READ PIPELINE
   // The block RAM register and the output register hold only on a full spare entry, which
   // is registered, so the reader's ready reaches no further than the output word and the
   // spare. A word that finds the output word held and not taken waits in the spare.
-  logic [1:0] stage_valid;
   logic       out_valid, spare_valid;
-  logic       advance_out, advance_ram, issue;
+  logic       advance_out, advance_ram, issue, scrub_slot, scrub_pending;
+  logic [1:0] scrub_stage, unissue;
   logic       take, load_out, fill_spare;
   logic [WORD_W-1:0] ram_q, read_word;
+  logic [DEPTH_LOG2-1:0] ram_addr, word_addr;
 
   assign advance_out = !stage_valid[1] || !spare_valid;
   assign advance_ram = !stage_valid[0] || advance_out;
-  assign issue       = advance_ram && level != '0;
+
+  // SCRUB SLOT
+  // The scrub read takes a cycle in which the port issues no word, or on its last cycle one
+  // in which it would. The words in the two read stages that can't move on are then sent back
+  // to be read again, which frees the stage register for the scrub word. No word is lost,
+  // because their slots are kept from the writer.
+  assign scrub_slot = scrub_pending && (!(advance_ram && level != '0) || scrub_force);
+  assign issue      = advance_ram && level != '0 && !scrub_slot;
+  assign unissue    = 2'(stage_valid[0]) + 2'(stage_valid[1] && spare_valid);
 
   kc_tmr_reg #(.W(PTR_W)) rd_ptr_reg (
-    .clk, .rst, .en(issue), .d(rd_ptr + 1'b1), .q(rd_ptr)
+    .clk, .rst, .en(issue || scrub_slot), .d(scrub_slot ? rd_ptr - PTR_W'(unissue) : rd_ptr + 1'b1), .q(rd_ptr)
   );
 
   kc_tmr_reg #(.W(2)) stage_valid_reg (
-    .clk, .rst, .en(advance_ram),
-    .d({advance_out ? stage_valid[0] : stage_valid[1], issue}),
+    .clk, .rst, .en(advance_ram || scrub_slot),
+    .d(scrub_slot ? 2'b00 : {advance_out ? stage_valid[0] : stage_valid[1], issue}),
     .q(stage_valid)
   );
 
+  kc_tmr_reg #(.W(3)) scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({scrub_tick || (scrub_pending && !scrub_slot), scrub_stage[0], scrub_slot}),
+    .q({scrub_pending, scrub_stage})
+  );
+
   always_ff @(posedge clk) begin
-    if (advance_ram) ram_q <= mem[rd_ptr[DEPTH_LOG2-1:0]];
-    if (advance_out) read_word <= ram_q;
+    if (advance_ram || scrub_slot) begin
+      ram_q    <= mem[scrub_slot ? scrub_addr : rd_ptr[DEPTH_LOG2-1:0]];
+      ram_addr <= rd_ptr[DEPTH_LOG2-1:0];
+    end
+    if (advance_out) begin
+      read_word <= ram_q;
+      word_addr <= ram_addr;
+    end
   end
 
   // CORRECTION
@@ -99,6 +146,31 @@ module kc_tagger_ring #(
   logic              word_ready;
 
   assign word_in    = {sbe, dbe, flag_votes >= 3'd3, corrected[DATA_W-2:0]};
+
+  // SCRUB RESULT
+  // A single error is written back unless a push reaches the word first, and a double error
+  // is left for the functional read to find. A tick that finds the last one still open is
+  // a miss.
+  always_ff @(posedge clk) begin
+    if (scrub_stage[1]) back_data <= {flag_votes >= 3'd3, corrected[DATA_W-2:0]};
+  end
+
+  kc_tmr_reg #(.W(2)) back_reg (
+    .clk, .rst, .en(1'b1),
+    .d({scrub_stage[1] ? sbe : back_pending && !write_back && !back_cancel,
+        scrub_slot ? 1'b0 : back_cancel || (wr_valid && wr_ptr[DEPTH_LOG2-1:0] == scrub_addr)}),
+    .q({back_pending, back_cancel})
+  );
+
+  assign scrub_miss = scrub_tick && (scrub_pending || scrub_stage != '0 || back_pending);
+
+  always_ff @(posedge clk) begin
+    ecc_valid <= (scrub_stage[1] || word_ready) && (sbe || dbe);
+    ecc_dbe   <= dbe;
+    ecc_scrub <= scrub_stage[1];
+    ecc_addr  <= scrub_stage[1] ? scrub_addr : word_addr;
+    if (rst) ecc_valid <= 1'b0;
+  end
   assign word_ready = stage_valid[1] && !spare_valid;
   assign take       = out_valid && rd_ready;
   assign load_out   = !out_valid || take;

@@ -29,14 +29,18 @@ module test_tagger;
   logic [3:0]  busy_maps;
   logic [9:0]  fifo_depth_max;
   logic [9:0]  replay_depth_max;
-  logic [15:0] sbe_count;
-  logic [15:0] dbe_count;
+  logic        scrub_tick = 1'b0;
+  logic [11:0] scrub_addr = '0;
+  logic        scrub_miss;
+  logic [9:0]  ecc_valid;
+  kc_pkg::ecc_event_t ecc_event [10];
 
   kc_tagger dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks, .in_rec,
     .out_valid, .out_ready, .out_last, .out_run, .out_lin, .out_marks, .out_rec,
-    .busy_maps, .fifo_depth_max, .replay_depth_max, .sbe_count, .dbe_count
+    .busy_maps, .fifo_depth_max, .replay_depth_max,
+    .scrub_tick, .scrub_addr, .scrub_miss, .ecc_valid, .ecc_event
   );
 
   int checks = 0;

@@ -39,7 +39,7 @@ module test_tagger_end_dbe;
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks, .in_rec,
     .out_valid, .out_ready, .out_last, .out_run, .out_lin, .out_marks, .out_rec,
     .busy_maps, .fifo_depth_max, .replay_depth_max,
-    .sbe_count(), .dbe_count()
+    .scrub_tick, .scrub_addr, .scrub_miss, .ecc_valid, .ecc_event
   );
 
   int checks = 0;

@@ -44,7 +44,9 @@ module test_tagger_ring_case #(
     .clk, .rst,
     .wr_valid, .wr_data, .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
-    .level
+    .level,
+    .scrub_tick(1'b0), .scrub_force(1'b0), .scrub_addr('0), .scrub_miss(), .ecc_valid(), .ecc_dbe(),
+    .ecc_scrub(), .ecc_addr()
   );
 
   string phase = "reset";
@@ -114,7 +116,8 @@ module test_tagger_ring_case #(
       checks++;
       if (room_known && wr_room !== room_expect)
         fail($sformatf("wr_room %b, level was %0d the cycle before", wr_room, room_level));
-      room_level = int'(level);
+      // the words in the two read stages keep their slots
+      room_level = int'(level) + int'(dut.stage_valid[0]) + int'(dut.stage_valid[1]);
       room_expect = room_level < DEPTH - ROOM;
       room_known = 1'b1;
 
@@ -402,8 +405,8 @@ module test_tagger_ring_case #(
     write_budget = 0;
     repeat (4) @(negedge clk);
     checks++;
-    if (int'(level) != LEVEL_MAX || wr_room !== 1'b0)
-      fail($sformatf("full ring: level %0d wr_room %b, expected %0d and 0", level, wr_room, LEVEL_MAX));
+    if (int'(level) != LEVEL_MAX - 2 || wr_room !== 1'b0)
+      fail($sformatf("full ring: level %0d wr_room %b, expected %0d and 0", level, wr_room, LEVEL_MAX - 2));
 
     first = written - int'(level) + 1;
     for (int n = 0; n < 3 * PATTERNS && first + n < written; n++) inject(first + n, pattern_t'((n + offset) % PATTERNS));
