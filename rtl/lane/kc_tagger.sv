@@ -65,6 +65,8 @@ module kc_tagger
   // waits for its port.
   logic [5:0]  scrub_wait;
   logic        scrub_force, list_force, map_due, scrub_hold;
+  logic        list_pending, map_scrub_go;
+  logic [1:0]  map_scrub_map;
   logic        fifo_miss, probe_miss, list_miss, map_miss;
 
   kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
@@ -648,7 +650,7 @@ module kc_tagger
   );
 
   logic [10:0] list_raddr, list_addr_q, list_addr_word;
-  logic        list_pending, list_slot;
+  logic        list_slot;
   logic [1:0]  list_stage;
 
   assign list_slot  = list_pending && !clear_any;
@@ -827,11 +829,11 @@ module kc_tagger
   // write-backs wait at a time, so a second map with a single error at the same address in
   // the same tick is corrected on the next pass.
   logic [MAPS-1:0]        map_pending, map_pending_d;
-  logic [1:0]             map_scrub_map, map_pick, back_map;
+  logic [1:0]             map_pick, back_map;
   logic [BANKS-1:0]       back_mask, back_mask_d, back_need, back_take;
   logic [BANKS-1:0][7:0]  back_word;
   logic [1:0]             back_bank;
-  logic                   map_scrub_go, map_port_free, map_read_go, map_write_go, back_allowed;
+  logic                   map_port_free, map_read_go, map_write_go, back_allowed;
   logic [3:1]             map_read_stage;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
