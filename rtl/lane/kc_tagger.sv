@@ -64,7 +64,7 @@ module kc_tagger
   // read by the 31st, and the write step and the clear step give way while a forced scrub
   // waits for its port.
   logic [5:0]  scrub_wait;
-  logic        scrub_force, list_force, map_due, scrub_hold;
+  logic        scrub_force, list_force, map_due, scrub_hold, map_scrub_first;
   logic        list_pending, map_scrub_go;
   logic [1:0]  map_scrub_map;
   logic        fifo_miss, probe_miss, list_miss, map_miss;
@@ -383,7 +383,7 @@ module kc_tagger
     .q(probe_credit)
   );
   // A record lost to a double-bit error is dropped without waiting for its map.
-  logic probe_take_wanted, map_scrub_first;
+  logic probe_take_wanted;
 
   assign probe_take_wanted = probe_valid && probe_credit && !probe_bubble
                            && (probe_last || probe_dbe || probe_single
@@ -718,10 +718,29 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d({list_length_d, list_read_d}), .q({list_length, list_read})
   );
 
+  // The flags of the next cycle come from the words left now and this cycle's write and
+  // read, so that no compare follows the length and position updates.
+  logic [MAPS-1:0][8:0] list_left;
+  logic [MAPS-1:0]      list_grow, list_shrink;
+
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      words_left_d[m]   = list_read_d[m] != list_length_d[m];
-      words_left_2_d[m] = words_left_d[m] && list_read_d[m] + 9'd1 != list_length_d[m];
+      list_left[m]   = list_length[m] - list_read[m];
+      list_grow[m]   = list_write && write_4.map == 2'(m);
+      list_shrink[m] = clear_issue[m];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MAPS; m++) begin
+      words_left_d[m]   = list_grow[m] && !list_shrink[m] ? 1'b1
+                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd2 : list_left[m] != '0;
+      words_left_2_d[m] = list_grow[m] && !list_shrink[m] ? list_left[m] != '0
+                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd3 : list_left[m] >= 9'd2;
+      if (write_alloc && alloc_map == 2'(m)) begin
+        words_left_d[m]   = 1'b0;
+        words_left_2_d[m] = 1'b0;
+      end
     end
   end
 
@@ -829,20 +848,18 @@ module kc_tagger
   // write-backs wait at a time, so a second map with a single error at the same address in
   // the same tick is corrected on the next pass.
   logic [MAPS-1:0]        map_pending, map_pending_d;
-  logic [1:0]             map_pick, back_map;
-  logic [BANKS-1:0]       back_mask, back_mask_d, back_need, back_take;
-  logic [BANKS-1:0][7:0]  back_word;
+  logic [1:0]             map_pick, back_map, read_map_4;
+  logic [BANKS-1:0]       back_mask, back_mask_d, back_take, read_need_4, need_4, cancel_2, cancel_3, cancel_4;
+  logic [BANKS-1:0][7:0]  back_word, read_word_4;
   logic [1:0]             back_bank;
-  logic                   map_port_free, map_read_go, map_write_go, back_allowed;
-  logic [3:1]             map_read_stage;
+  logic                   map_port_free, map_read_go, map_write_go, back_allowed, map_block, map_work;
+  logic [4:1]             map_read_stage;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
   logic [MAP_W-1:0]       map_write_word_1;
   logic [WORD_CHECK-1:0]  back_check;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
-  logic [BANKS-1:0]       cancel_2, cancel_3;
-  logic                   scrub_free_3, back_load;
-  map_state_t             back_state;
+  logic                   scrub_free_3;
 
   always_comb begin
     map_pick = '0;
@@ -864,19 +881,26 @@ module kc_tagger
                          && clear_word_hit);
   end
 
-  assign back_state    = map_state[back_map];
-  assign back_allowed  = back_state inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
+  assign back_allowed  = map_state[back_map] inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
   assign back_take     = back_mask & ~map_hit[back_map];
   assign map_port_free = !write_record_3;
   assign map_write_go  = back_take != '0 && back_allowed && map_port_free;
   assign map_read_go   = map_pending != '0 && !map_write_go && map_port_free;
-  assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_due);
+  assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
   assign map_scrub_map = map_write_go ? back_map : map_pick;
 
-  // The probe waits a cycle for a due scrub, and the write step waits until the scrub has
-  // found a cycle without a write.
-  assign map_scrub_first = map_due && (map_write_go || map_read_go);
-  assign scrub_hold      = (map_due && (map_pending != '0 || back_mask != '0)) || list_back_pending;
+  // From the due cycle the probe gives the scrub a cycle in which the write step doesn't
+  // write, and the write step waits. Both are decided a cycle ahead from registers, so that
+  // they stay off the probe's ready and the write step's issue.
+  assign map_work        = map_pending != '0 || back_mask != '0;
+  assign map_scrub_first = map_block;
+
+  kc_tmr_reg #(.W(2)) scrub_block_reg (
+    .clk, .rst, .en(1'b1),
+    .d({map_due && map_work && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single),
+        (map_due && map_work) || list_back_pending}),
+    .q({map_block, scrub_hold})
+  );
 
   always_comb begin
     map_pending_d = map_pending;
@@ -886,9 +910,9 @@ module kc_tagger
 
   assign map_miss = scrub_tick && (map_pending != '0 || map_read_stage != '0);
 
-  kc_tmr_reg #(.W(MAPS + 4)) map_scrub_reg (
+  kc_tmr_reg #(.W(MAPS + 5)) map_scrub_reg (
     .clk, .rst, .en(1'b1),
-    .d({map_pending_d, map_read_stage[2:1], map_scrub_go && map_read_go, map_scrub_go && map_write_go}),
+    .d({map_pending_d, map_read_stage[3:1], map_scrub_go && map_read_go, map_scrub_go && map_write_go}),
     .q({map_pending, map_read_stage, map_write_1})
   );
 
@@ -899,19 +923,29 @@ module kc_tagger
     map_write_word_1 <= {back_check, back_word[back_bank]};
     cancel_2         <= map_hit[probe_1.map];
     cancel_3         <= cancel_2 | map_hit[probe_2.map];
+    cancel_4         <= cancel_3 | map_hit[probe_3.map];
   end
 
-  // Read result: the banks to write back, and the words to write
+  // Read result, registered: the banks to write back and the words to write
+  assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
+
+  always_ff @(posedge clk) begin
+    read_map_4 <= probe_3.map;
+    for (int b = 0; b < BANKS; b++) begin
+      read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
+      read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
+    end
+  end
+
+  // Write-backs of one map wait at a time. A result that finds another map's write-back
+  // still pending is dropped.
   always_comb begin
-    scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
-    for (int b = 0; b < BANKS; b++)
-      back_need[b] = map_read_stage[3] && !cancel_3[b] && !map_hit[probe_3.map][b]
-                  && (near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]));
-    back_mask_d = back_take;
-    if (!back_allowed) back_mask_d = '0;
-    if (map_scrub_go && map_write_go) back_mask_d[back_bank] = 1'b0;
-    back_load = back_mask_d == '0 && back_need != '0;
-    if (back_load) back_mask_d = back_need;
+    need_4 = map_read_stage[4] ? read_need_4 & ~cancel_4 & ~map_hit[read_map_4] : '0;
+    if (back_mask == '0) back_mask_d = need_4;
+    else begin
+      back_mask_d = back_allowed ? back_take : '0;
+      if (map_scrub_go && map_write_go) back_mask_d[back_bank] = 1'b0;
+    end
   end
 
   kc_tmr_reg #(.W(BANKS)) back_mask_reg (
@@ -919,9 +953,9 @@ module kc_tagger
   );
 
   always_ff @(posedge clk) begin
-    if (back_load) begin
-      back_map <= probe_3.map;
-      for (int b = 0; b < BANKS; b++) back_word[b] <= scrub_free_3 ? 8'd0 : near_b[b];
+    if (back_mask == '0) begin
+      back_map  <= read_map_4;
+      back_word <= read_word_4;
     end
   end
 
