@@ -26,16 +26,17 @@ UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/k
   rtl/lane/kc_tagger_ring.sv rtl/lane/kc_tagger_bank.sv rtl/lane/kc_tagger.sv
 UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_end_dbe := $(UNIT_SRC_test_tagger)
+UNIT_SRC_test_tagger_scrub := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_tagger test_tagger_dbe test_tagger_end_dbe test_tagger_ring test_framer
+  test_sorter test_tagger test_tagger_dbe test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
   test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_tagger \
-  test_tagger_dbe test_tagger_end_dbe test_tagger_ring test_framer
+  test_tagger_dbe test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer
 
 # PLANTED FAULTS
 # Each test is built once more with one RTL file changed by a sed expression, and must fail.
@@ -59,6 +60,8 @@ UNIT_PLANT_FILE_test_tagger_dbe := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger_dbe := s/next = sweep_req\[m\] \? MAP_SWAIT : MAP_FREE;/next = MAP_FREE;/
 UNIT_PLANT_FILE_test_tagger_end_dbe := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger_end_dbe := s/if \(gap\) out_entry/if (1'b0) out_entry/
+UNIT_PLANT_FILE_test_tagger_scrub := rtl/lane/kc_tagger.sv
+UNIT_PLANT_SED_test_tagger_scrub := s/wdata_b\(map_write_1 \? /wdata_b(1'b0 ? /
 UNIT_PLANT_FILE_test_tagger_ring := rtl/lane/kc_tagger_ring.sv
 UNIT_PLANT_SED_test_tagger_ring := s/< DEPTH - ROOM \&\& !back_pending/<= DEPTH - ROOM \&\& !back_pending/
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
