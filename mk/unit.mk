@@ -63,7 +63,7 @@ UNIT_PLANT_SED_test_tagger_end_dbe := s/if \(gap\) out_entry/if (1'b0) out_entry
 UNIT_PLANT_FILE_test_tagger_scrub := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger_scrub := s/wdata_b\(map_write_1 \? /wdata_b(1'b0 ? /
 UNIT_PLANT_FILE_test_tagger_ring := rtl/lane/kc_tagger_ring.sv
-UNIT_PLANT_SED_test_tagger_ring := s/< DEPTH - ROOM \&\& !back_pending/<= DEPTH - ROOM \&\& !back_pending/
+UNIT_PLANT_SED_test_tagger_ring := s/< DEPTH - ROOM - k;/<= DEPTH - ROOM - k;/
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
 UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
 

@@ -220,6 +220,7 @@ module kc_tagger
     write_3 <= write_2;
   end
 
+  // READ-MODIFY-WRITE
   // Read-modify-write. A read sees writes issued four or more cycles earlier, so the
   // three younger writes are forwarded from the write register and its history.
   logic [MAP_W-1:0]  map_q_a_write [MAPS][BANKS];
@@ -414,6 +415,7 @@ module kc_tagger
   );
 
 
+  // NEIGHBOURHOOD
   // Neighbourhood: the three columns fall in the three banks, and rows r-1 .. r+1
   // touch one word, or two when r sits on a word edge.
   always_comb begin
@@ -464,11 +466,6 @@ module kc_tagger
       end
       probe_in.mask_b[b] = !column_ok || probe_single ? 8'h00 : cross_down ? 8'h80 : cross_up ? 8'h01 : 8'h00;
     end
-
-    if (map_scrub_go) begin
-      probe_in.map = map_scrub_map;
-      for (int b = 0; b < BANKS; b++) probe_in.addr_b[b] = scrub_addr[9:0];
-    end
   end
 
   kc_tmr_reg #(.W(4)) probe_valid_reg (
@@ -481,6 +478,7 @@ module kc_tagger
     probe_3 <= probe_2;
   end
 
+  // ISOLATION
   // Isolation decision on the corrected neighbourhood words.
   logic [BANKS-1:0][7:0] near_a, near_b;
   logic [BANKS-1:0]      near_sbe_a, near_dbe_a, near_sbe_b, near_dbe_b;
@@ -539,6 +537,7 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d(probe_bad_d), .q(probe_bad)
   );
 
+  // CROSSING NUMBERS
   // Records carry the crossing number that follows the last end item and its run, and
   // the first crossing after reset takes it from the first item accepted.
   logic started;
@@ -700,6 +699,7 @@ module kc_tagger
     assign clear_dbe_sets[m] = clear_stage_valid[1] && clear_stage_map[1] == 2'(m) && clear_dbe;
   end
 
+  // LIST LENGTHS
   // List lengths and read positions restart when a crossing takes the map.
   always_comb begin
     list_length_d = list_length;
@@ -854,6 +854,7 @@ module kc_tagger
   logic [1:0]             back_bank;
   logic                   map_port_free, map_read_go, map_write_go, back_allowed, map_block, map_work;
   logic [4:1]             map_read_stage;
+  logic [3:1][1:0]        scrub_map;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
   logic [MAP_W-1:0]       map_write_word_1;
@@ -881,10 +882,12 @@ module kc_tagger
                          && clear_word_hit);
   end
 
+  // No functional write reaches a word in the cycle of its write-back or the cycle before,
+  // because the write step writes neither, and a clear writes only maps that take none.
   assign back_allowed  = map_state[back_map] inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
   assign back_take     = back_mask & ~map_hit[back_map];
-  assign map_port_free = !write_record_3;
-  assign map_write_go  = back_take != '0 && back_allowed && map_port_free;
+  assign map_port_free = !write_record_3 && !write_record_4;
+  assign map_write_go  = back_mask != '0 && back_allowed && map_port_free;
   assign map_read_go   = map_pending != '0 && !map_write_go && map_port_free;
   assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
   assign map_scrub_map = map_write_go ? back_map : map_pick;
@@ -897,7 +900,8 @@ module kc_tagger
 
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),
-    .d({map_due && map_work && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single),
+    .d({map_due && map_work && !write_record_3
+        && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single),
         (map_due && map_work) || list_back_pending}),
     .q({map_block, scrub_hold})
   );
@@ -919,18 +923,19 @@ module kc_tagger
   kc_secded_enc #(.DATA_W(WORD_BITS)) back_encoder (.data(back_word[back_bank]), .check(back_check));
 
   always_ff @(posedge clk) begin
+    scrub_map        <= {scrub_map[2:1], map_scrub_map};
     map_write_bank_1 <= back_bank;
     map_write_word_1 <= {back_check, back_word[back_bank]};
-    cancel_2         <= map_hit[probe_1.map];
-    cancel_3         <= cancel_2 | map_hit[probe_2.map];
-    cancel_4         <= cancel_3 | map_hit[probe_3.map];
+    cancel_2         <= map_hit[scrub_map[1]];
+    cancel_3         <= cancel_2 | map_hit[scrub_map[2]];
+    cancel_4         <= cancel_3 | map_hit[scrub_map[3]];
   end
 
   // Read result, registered: the banks to write back and the words to write
-  assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
+  assign scrub_free_3 = map_state[scrub_map[3]] == MAP_FREE;
 
   always_ff @(posedge clk) begin
-    read_map_4 <= probe_3.map;
+    read_map_4 <= scrub_map[3];
     for (int b = 0; b < BANKS; b++) begin
       read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
       read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
@@ -963,6 +968,13 @@ module kc_tagger
   // Port A reads for the write step and the probe and writes the zero words of the
   // clear step and the sweep. Port B writes for the write step, reads for the probe and
   // serves the scrub.
+  logic [BANKS-1:0][9:0] probe_addr_b;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      probe_addr_b[b] = map_read_stage[1] || map_write_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
+  end
+
   for (genvar m = 0; m < MAPS; m++) begin : g_map
     logic [9:0] zero_addr;
 
@@ -978,13 +990,13 @@ module kc_tagger
           MAP_PROBE: addr_a = probe_1.addr_a[b];
           default:   addr_a = zero_addr;
         endcase
-        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && probe_1.map == 2'(m))
-               ? probe_1.addr_b[b] : write_4.word;
+        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
+               ? probe_addr_b[b] : write_4.word;
         we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
                 && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_run);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
-            || (map_write_1 && probe_1.map == 2'(m) && map_write_bank_1 == 2'(b));
+            || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
@@ -993,7 +1005,7 @@ module kc_tagger
         .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
         .keep_a_write(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b)),
         .keep_a_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
-        .keep_b_probe((probe_valid_stage[2] || map_read_stage[2]) && probe_2.map == 2'(m)),
+        .keep_b_probe((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m))),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])
@@ -1007,6 +1019,9 @@ module kc_tagger
 
   logic [EVENTS-1:0]  event_valid;
   kc_pkg::ecc_event_t event_record [EVENTS];
+  logic [1:0]         event_map_b;
+
+  assign event_map_b = map_read_stage[3] ? scrub_map[3] : probe_3.map;
 
   always_comb begin
     event_valid[0]  = fifo_ecc_valid;
@@ -1027,7 +1042,8 @@ module kc_tagger
                               unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_a[b])};
       event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
       event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
-                              unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_b[b])};
+                              unit: 4'(3 * int'(event_map_b) + b),
+                              addr: map_read_stage[3] ? 12'(scrub_addr[9:0]) : 12'(probe_3.addr_b[b])};
     end
   end
 

@@ -69,10 +69,16 @@ module kc_tagger_ring #(
   // read stages keep their slots, because a scrub can send them back to be read again, and
   // a pending write-back takes the room away until it has found a cycle without a push.
   logic [1:0] stage_valid;
+  logic [2:0] below;
+
+  // The level is compared with the three limits side by side, so no adder follows it.
+  always_comb begin
+    for (int k = 0; k < 3; k++) below[k] = 32'(level) < DEPTH - ROOM - k;
+  end
 
   kc_tmr_reg #(.W(1)) room_reg (
     .clk, .rst, .en(1'b1),
-    .d(32'(level) + 32'(stage_valid[0]) + 32'(stage_valid[1]) < DEPTH - ROOM && !back_pending),
+    .d(below[2'(stage_valid[0]) + 2'(stage_valid[1])] && !back_pending),
     .q(wr_room)
   );
 
