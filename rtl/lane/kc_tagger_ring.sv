@@ -164,7 +164,7 @@ module kc_tagger_ring #(
   kc_tmr_reg #(.W(2)) back_reg (
     .clk, .rst, .en(1'b1),
     .d({scrub_stage[1] ? sbe : back_pending && !write_back && !back_cancel,
-        scrub_slot ? 1'b0 : back_cancel || (wr_valid && wr_ptr[DEPTH_LOG2-1:0] == scrub_addr)}),
+        (scrub_slot ? 1'b0 : back_cancel) || (wr_valid && wr_ptr[DEPTH_LOG2-1:0] == scrub_addr)}),
     .q({back_pending, back_cancel})
   );
 

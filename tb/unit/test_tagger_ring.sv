@@ -523,9 +523,123 @@ module test_tagger_ring_case #(
 
 endmodule
 
+// Scrub of a ring word that a push reaches in the cycle of the scrub read, and of one that no
+// push reaches.
+module test_tagger_ring_scrub (
+  output int   checks,
+  output int   errors,
+  output logic done
+);
+
+  localparam int DATA_W = 24;
+  localparam int DEPTH_LOG2 = 4;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = !clk;
+
+  logic                  wr_valid = 1'b0;
+  logic [DATA_W-1:0]     wr_data = '0;
+  logic                  wr_room;
+  logic                  rd_valid;
+  logic                  rd_ready = 1'b0;
+  logic [DATA_W-1:0]     rd_data;
+  logic                  rd_sbe, rd_dbe;
+  logic [DEPTH_LOG2:0]   level;
+  logic                  scrub_tick = 1'b0;
+  logic [DEPTH_LOG2-1:0] scrub_addr = '0;
+  logic                  scrub_miss, ecc_valid, ecc_dbe, ecc_scrub;
+  logic [DEPTH_LOG2-1:0] ecc_addr;
+
+  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1)) dut (
+    .clk, .rst,
+    .wr_valid, .wr_data, .wr_room,
+    .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
+    .level,
+    .scrub_tick, .scrub_force(1'b0), .scrub_addr, .scrub_miss, .ecc_valid, .ecc_dbe, .ecc_scrub, .ecc_addr
+  );
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL ring scrub at %0t ns: %s", $time, what);
+    end
+  endtask
+
+  // One word pushed and read back, with the scrub read of its slot in the cycle of the push
+  // when pushed_with_scrub is set.
+  task automatic scrub_case(input bit pushed_with_scrub);
+    logic [3:0]        slot;
+    logic [33:0]       stale;
+    logic [DATA_W-1:0] word;
+    int                events;
+
+    // words ahead of it keep the pushed word in the RAM until the write-back is done
+    for (int n = 0; n < 8; n++) begin
+      @(negedge clk);
+      wr_valid = 1'b1;
+      wr_data = DATA_W'(n);
+    end
+    @(negedge clk);
+    wr_valid = 1'b0;
+    repeat (4) @(negedge clk);
+
+    slot = dut.wr_ptr[3:0];
+    stale = dut.mem[slot];
+    dut.mem[slot] = stale ^ 34'h0_0000_0010;
+    word = DATA_W'($urandom) & ~(DATA_W'(1) << (DATA_W - 1));
+    @(negedge clk);
+    scrub_addr = slot;
+    scrub_tick = 1'b1;
+    @(negedge clk);
+    scrub_tick = 1'b0;
+    wr_valid = pushed_with_scrub;
+    wr_data = word;
+    check(dut.scrub_slot, "the scrub read did not take the cycle after the tick");
+    @(negedge clk);
+    wr_valid = 1'b0;
+    events = 0;
+    repeat (12) begin
+      @(negedge clk);
+      if (ecc_valid) events++;
+    end
+    if (!pushed_with_scrub)
+      check(dut.mem[slot] == stale, $sformatf("slot %0d holds %h after the scrub, %h before the error", slot,
+                                              dut.mem[slot], stale));
+    rd_ready = 1'b1;
+    for (int n = 0; n < (pushed_with_scrub ? 9 : 8); n++) begin
+      while (!rd_valid) @(negedge clk);
+      if (n == 8)
+        check(rd_data == word && !rd_sbe && !rd_dbe,
+              $sformatf("word pushed with the scrub read came out %h (sbe %b), pushed %h", rd_data, rd_sbe, word));
+      else
+        check(rd_data == DATA_W'(n), $sformatf("word %0d came out %h", n, rd_data));
+      @(negedge clk);
+    end
+    rd_ready = 1'b0;
+    check(events == 1, $sformatf("%0d ECC events for one single error", events));
+    repeat (4) @(negedge clk);
+  endtask
+
+  initial begin
+    checks = 0;
+    errors = 0;
+    done = 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
+    for (int n = 0; n < 6; n++) scrub_case(n % 2 == 0);
+    check(!scrub_miss, "scrub miss");
+    done = 1'b1;
+  end
+
+endmodule
+
 module test_tagger_ring;
 
-  localparam int CASES = 4;
+  localparam int CASES = 5;
 
   int   checks [CASES];
   int   errors [CASES];
@@ -541,6 +655,7 @@ module test_tagger_ring;
     checks[2], errors[2], latency[2], rate[2], done[2]);
   test_tagger_ring_case #(.DATA_W(25), .DEPTH_LOG2(4), .ROOM(5), .SEED(14)) small_room_5 (
     checks[3], errors[3], latency[3], rate[3], done[3]);
+  test_tagger_ring_scrub scrub (checks[4], errors[4], done[4]);
 
   initial begin
     int total_checks;
