@@ -37,8 +37,11 @@ module kc_tagger_ring #(
   localparam int PTR_W = DEPTH_LOG2 + 1;
 
   // STORAGE
-  // The end flag is kept four more times so that it survives a double-bit error.
-  logic [WORD_W-1:0] mem [DEPTH];
+  // The end flag is kept four more times so that it survives a double-bit error. A read
+  // never needs a word written in the same cycle: a functional read issues only words
+  // counted in the level a cycle earlier, and a scrub read that meets a push to its word
+  // drops its write-back. The collision check is therefore off.
+  (* no_rw_check *) logic [WORD_W-1:0] mem [DEPTH];
   logic [CHECK_W-1:0] wr_check;
   logic [PTR_W-1:0] wr_ptr, rd_ptr;
 
