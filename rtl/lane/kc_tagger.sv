@@ -862,9 +862,17 @@ module kc_tagger
   logic [MAPS-1:0][BANKS-1:0] map_hit;
   logic                   scrub_free_3;
 
+  // Maps that the write step doesn't write are read first, so the write step waits only for
+  // the read of its own map and for write-backs.
+  logic [MAPS-1:0] pending_calm;
+
   always_comb begin
     map_pick = '0;
-    for (int m = MAPS - 1; m >= 0; m--) if (map_pending[m]) map_pick = 2'(m);
+    for (int m = MAPS - 1; m >= 0; m--) begin
+      pending_calm[m] = map_pending[m] && map_state[m] != MAP_WRITE;
+      if (map_pending[m]) map_pick = 2'(m);
+    end
+    for (int m = MAPS - 1; m >= 0; m--) if (pending_calm[m]) map_pick = 2'(m);
     back_bank = back_mask[0] ? 2'd0 : back_mask[1] ? 2'd1 : 2'd2;
   end
 
@@ -888,7 +896,8 @@ module kc_tagger
   assign back_take     = back_mask & ~map_hit[back_map];
   assign map_port_free = !write_record_3 && !write_record_4;
   assign map_write_go  = back_mask != '0 && back_allowed && map_port_free;
-  assign map_read_go   = map_pending != '0 && !map_write_go && map_port_free;
+  assign map_read_go   = map_pending != '0 && !map_write_go
+                       && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
   assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
   assign map_scrub_map = map_write_go ? back_map : map_pick;
 
@@ -898,11 +907,15 @@ module kc_tagger
   assign map_work        = map_pending != '0 || back_mask != '0;
   assign map_scrub_first = map_block;
 
+  logic map_wait_write;
+
+  assign map_wait_write = back_mask != '0 || (map_pending != '0 && pending_calm == '0);
+
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),
-    .d({map_due && map_work && !write_record_3
-        && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single),
-        (map_due && map_work) || list_back_pending}),
+    .d({map_due && (pending_calm != '0 || (map_work && !write_record_3
+                                           && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single))),
+        (map_due && map_wait_write) || list_back_pending}),
     .q({map_block, scrub_hold})
   );
 

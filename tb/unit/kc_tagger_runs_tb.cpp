@@ -94,6 +94,7 @@ int main(int argc, char** argv) {
   long items = 0, end_items = 0;
   std::deque<EndItem> sent;
   std::vector<long> lag(crossings, 0);
+  int scrub_misses = 0;
   std::multiset<uint32_t> got;
   while (checked < crossings) {
     bool valid = false, last = false;
@@ -120,8 +121,12 @@ int main(int argc, char** argv) {
     dut->in_lin = lin;
     dut->in_run = run;
     dut->out_ready = stall_percent && (int)(rng() % 100) < stall_percent ? 0 : 1;
+    // the scrub schedule runs all the time, one tick every 64 cycles
+    dut->scrub_tick = cycle % 64 == 0;
+    dut->scrub_addr = (cycle / 64) % 4096;
     dut->clk = 0;
     dut->eval();
+    if (dut->scrub_miss) scrub_misses++;
     if (start < 0 && dut->in_ready) start = cycle + 1200;
     bool take = valid && dut->in_ready;
     bool output = dut->out_valid && dut->out_ready;
@@ -198,6 +203,10 @@ int main(int argc, char** argv) {
   printf("\ninput FIFO at most %d words, probe buffer at most %d words\n", dut->fifo_depth_max, dut->replay_depth_max);
   if (second_half > first_half + 2 || std::max(first_half, second_half) >= lag_allowed) {
     printf("lag grows or exceeds %d crossings\n", lag_allowed);
+    errors++;
+  }
+  if (scrub_misses) {
+    printf("%d scrub ticks missed\n", scrub_misses);
     errors++;
   }
   if (dut->fifo_depth_max >= 511) {
