@@ -970,8 +970,9 @@ rules those units will be built to.
      - the functional write wins, and the scrub write-back is dropped
    * - Map bank
      - scrub and probe
-     - the probe goes first. A scrub that has waited 32 cycles takes one cycle and delays the
-       probe by one cycle
+     - the probe goes first. From the 23rd cycle after the tick a scrub takes the probe's slot,
+       which delays the probe by one cycle for each of the four maps and their write-backs. The
+       write step waits for the read of the map it writes and for a write-back
    * - Store entry
      - insert and list walk
      - never the same entry, because a list is walked only after its bucket is read and no insert

@@ -776,9 +776,9 @@ cycles of 800 and the backlog clears in every period. Without runs it would need
 cycles.
 
 The tagger test with runs (``make test-tagger-runs``, 8,000 crossings per pattern) drives the
-tagger from a model of the readout at two cycles per record. It measures the lag at which the
-tagger takes each crossing's end item, counted from the crossing's due time, and the input FIFO
-fill:
+tagger from a model of the readout at two cycles per record, with a scrub tick every 64 cycles.
+It measures the lag at which the tagger takes each crossing's end item, counted from the
+crossing's due time, and the input FIFO fill:
 
 .. list-table::
    :header-rows: 1
@@ -789,13 +789,13 @@ fill:
      - Input FIFO, most words
    * - 280 packets and eight of one, every 400 crossings
      - 279
-     - 1
+     - 3
    * - 272 packets and eight of two, every 400 crossings
      - 279
-     - 173
+     - 184
    * - The same with 10 % output stalls
      - 279
-     - 190
+     - 206
    * - Hits every third crossing
      - 17 or less
      - 9
@@ -804,10 +804,62 @@ fill:
      - 8
    * - Poisson counts, 0.72 per crossing
      - 15 or less
-     - 8
+     - 9
 
 The lag of 279 is the walk of the large crossing itself and returns to the same value in every
-period. The control case without runs fails the lag check, as it must.
+period. The control case without runs fails the lag check, as it must. The scrub costs the
+largest FIFO fills 11 and 16 words (173 and 190 without it, at commit 5745cf1), because a ring
+scrub takes a read cycle and a map scrub a probe cycle in every tick while the probe of the
+large crossing runs.
+
+Scrub of the tagger RAMs
+------------------------
+
+The tagger serves every tick of the scrub schedule in each of its RAMs at the scrub address
+modulo the depth. It counts the cycles since the tick in a triplicated counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - RAM
+     - Read
+     - Forced
+     - Write-back
+   * - Input FIFO, probe buffer
+     - read port, a cycle without an issue
+     - 31st cycle after the tick, in place of an issue
+     - write port, a cycle without a push
+   * - Clear lists
+     - read port, a cycle without a clear word
+     - 31st cycle, the clear step skips a turn
+     - write port, a cycle without a list write
+   * - Maps
+     - port B of the three banks of one map, through the probe's stage-1 slot and decoders
+     - from the 23rd cycle, ahead of the probe
+     - port B through the same slot, one bank per slot
+
+A ring scrub read sends the words in its two read stages that can't move on back to be read again,
+which frees the stage register for the scrub word. It can take any cycle this way, even while the
+reader is stalled and the FIFO is full, so the two stage words keep their slots from the writer and
+the room of a ring counts them. The clear lists and rings drop the writer's room, or hold the write
+step, while a write-back waits for its cycle. A map scrub needs a cycle in which the probe leaves
+its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
+the maps that the write step doesn't write first, so the due cycle is early enough for the last
+of them to be read by the 31st cycle. The probe then waits one cycle for each, and the write step
+waits only for the read of its own map and for a write-back, whose data path all banks share. A single error is written back unless a functional write or a clear reached
+the word after the scrub read. Map write-backs go only into a map that is free or holds a crossing
+before its clear, because a clear or sweep zeroes the others. A double error in a free map is
+written to zero, because a free map is all zero. Elsewhere a double error is logged and left for
+the functional read, which marks its crossing as below. Write-backs of one map wait at a time,
+so a second map with a single error at the same address in the same tick is corrected on the
+next pass.
+
+Every decoder check that finds an error raises an ECC event (class 4 input FIFO, 5 maps with unit
+3 x map + bank, 6 probe buffer with unit 0 and clear lists with unit 1). A tick that finds the
+previous one still open raises ``scrub_miss``, which the schedule above rules out.
+``test_tagger_scrub`` runs random traffic with the scrub running and plants single and double
+errors in live words of every RAM kind.
 
 Double-bit errors in the tagger
 -------------------------------
@@ -816,7 +868,8 @@ Double-bit errors in the tagger
   the crossing's map is swept to zero before it is used again.
 - An input FIFO word: the record is dropped before the map is written, so the crossing is marked
   bad and counted and no sweep is needed.
-- A map word: the crossing is marked bad and its map is swept to zero before it is used again.
+- A map word: the crossing is marked bad and its map is swept to zero before it is used again. A
+  scrub that finds a double error in a free map writes the word to zero.
 - A clear list word: the clear can't reach the bit that the record set, so the map is swept and the
   error counted. The crossing is not marked, because it has already left with correct flags.
 - An end word that can't be corrected, in the input FIFO or in the probe buffer, leaves as a bad
@@ -1175,7 +1228,7 @@ Where the scrub meets a functional access:
   without a pop and writes back on the write port without a push. A push to the same word in
   between cancels the write-back. Words outside the FIFO contents are scrubbed too.
 - Maps: the scrub uses a cycle in which the map's ports are idle. A free map is all zero, and a
-  double-bit error there is written to zero.
+  double-bit error there is written to zero (see the tagger's scrub).
 
 A double-bit error found by the scrubber is counted and logged and the word is left alone, so that
 the functional read that follows marks its crossing. The ECC log takes one entry per cycle into a
