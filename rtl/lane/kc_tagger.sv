@@ -149,7 +149,8 @@ module kc_tagger
 
   // The lowest free map is found a cycle ahead and registered, which keeps the search
   // off the input handshake. A map freed in this cycle shows a cycle later, and the map
-  // taken in this cycle is left out.
+  // that the hold stage asks for in this cycle is left out, whether or not the write step
+  // can issue, so that the room and scrub terms stay off the search.
   logic       any_free_d;
   logic [1:0] alloc_map_d;
 
@@ -157,7 +158,7 @@ module kc_tagger
     any_free_d  = 1'b0;
     alloc_map_d = '0;
     for (int m = MAPS - 1; m >= 0; m--) begin
-      free_mask[m] = map_state[m] == MAP_FREE && !(write_alloc && alloc_map == 2'(m));
+      free_mask[m] = map_state[m] == MAP_FREE && !(need_map && any_free && alloc_map == 2'(m));
       if (free_mask[m]) begin
         any_free_d  = 1'b1;
         alloc_map_d = 2'(m);
