@@ -1627,10 +1627,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 122.3 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 2,938
-     - 2,033
+     - 3,472
+     - 2,399
      - 16
-     - 115.7 MHz
+     - 120.3 MHz
    * - ``kc_framer``
      - 80 MHz
      - 2,573
@@ -1639,10 +1639,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 8,674
-     - 5,892
+     - 9,227
+     - 6,044
      - 37
-     - 105.5 MHz, fails
+     - 109.2 MHz
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -1656,7 +1656,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 0
      - 165.2 MHz
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL. LUT4 sites
+The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
+those of the tagger and the lane, which are from ``make ooc-tagger`` and ``make ooc-lane`` at
+commit f68c99b, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
+limited by the tagger's clear-list flags, and its critical path now lies in the sorter's walk. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs.

@@ -74,11 +74,11 @@ full place-and-route records are in `runs/`.
 | Reference model self-tests and cases | 83 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
-| Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
+| Unit tests from the specification | 15 passed, 0 failed; 13 planted faults caught | `make test-unit`, `make test-unit-planted` |
 | Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 120.3, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz, one lane 109.2 MHz (target 107) | `make ooc-all`; tagger and lane at commit f68c99b |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
@@ -90,7 +90,6 @@ full place-and-route records are in `runs/`.
 
 Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
-- The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
 
@@ -115,6 +114,7 @@ Weaknesses found by tests, reasoning or the build:
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
 - A link lost between 480 and 576 plus lag crossings after its previous mark ended can leave old crossings without the mark.
+- The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
 - CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim.
