@@ -26,6 +26,16 @@ ooc-tagger:
 ooc-framer:
 	sh flow/ooc/framer_ooc.sh $(TAGFRAME_BUILD)/ooc-framer
 
+# LUT4 of the tagger by module and by section of kc_tagger.sv, from a synthesis that keeps
+# every module. Carry cells count as two LUT4.
+.PHONY: size-tagger
+size-tagger:
+	@mkdir -p $(TAGFRAME_BUILD)/size-tagger
+	yosys -q -l $(TAGFRAME_BUILD)/size-tagger/synth.log -p 'read_slang --keep-hierarchy $(TAGFRAME_TAGGER) --top kc_tagger; \
+	  synth_ecp5 -nowidelut -noflatten -top kc_tagger -json $(TAGFRAME_BUILD)/size-tagger/kc_tagger.json; \
+	  tee -q -o $(TAGFRAME_BUILD)/size-tagger/stat.txt stat -top kc_tagger'
+	python3 flow/ooc/tagger_size.py $(TAGFRAME_BUILD)/size-tagger/kc_tagger.json rtl/lane/kc_tagger.sv
+
 # LAG WITH RUNS
 # The readout is modelled in C++ and forms runs only from crossings already due. The
 # control case sends no runs and must fail, which shows that the lag check bites.

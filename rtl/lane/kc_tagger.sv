@@ -990,20 +990,19 @@ module kc_tagger
   end
 
   for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic [9:0] zero_addr;
+    logic [9:0] zero_addr, step_addr;
 
+    // The write step's and the zero words' address is chosen once per map, and each bank
+    // only puts its probe address in front of it.
     assign zero_addr = map_state[m] == MAP_SWEEP ? sweep_addr : clear_write_word;
+    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_addr;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
       logic       we_a, we_b;
 
       always_comb begin
-        case (map_state[m])
-          MAP_WRITE: addr_a = write_1.word;
-          MAP_PROBE: addr_a = probe_1.addr_a[b];
-          default:   addr_a = zero_addr;
-        endcase
+        addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
         addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
                ? probe_addr_b[b] : write_4.word;
         we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
