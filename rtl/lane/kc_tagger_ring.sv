@@ -46,19 +46,22 @@ module kc_tagger_ring #(
   logic [PTR_W-1:0] wr_ptr, rd_ptr;
 
   logic                    write_back, back_pending, back_cancel;
-  logic [DATA_W-1:0]       back_data, write_data;
+  logic [DATA_W-1:0]       back_data;
+  logic [CHECK_W-1:0]      back_check;
   logic [DEPTH_LOG2-1:0]   write_addr;
 
-  // The scrub writes a corrected word back in a cycle without a push.
+  // The scrub writes a corrected word back in a cycle without a push. The word has its own
+  // encoder, so that the push handshake only picks between two finished words.
   assign write_back = back_pending && !back_cancel && !wr_valid;
-  assign write_data = wr_valid ? wr_data : back_data;
   assign write_addr = wr_valid ? wr_ptr[DEPTH_LOG2-1:0] : scrub_addr;
 
-  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(write_data), .check(wr_check));
+  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(wr_data), .check(wr_check));
+  kc_secded_enc #(.DATA_W(DATA_W)) back_encoder (.data(back_data), .check(back_check));
 
   always_ff @(posedge clk) begin
     if (wr_valid || write_back)
-      mem[write_addr] <= {{FLAG_COPIES{write_data[DATA_W-1]}}, wr_check, write_data};
+      mem[write_addr] <= wr_valid ? {{FLAG_COPIES{wr_data[DATA_W-1]}}, wr_check, wr_data}
+                                  : {{FLAG_COPIES{back_data[DATA_W-1]}}, back_check, back_data};
   end
 
   kc_tmr_reg #(.W(PTR_W)) wr_ptr_reg (
