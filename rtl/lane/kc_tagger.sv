@@ -324,20 +324,22 @@ module kc_tagger
 
   (* no_rw_check *) logic [LIST_CHECK+LIST_W-1:0] list_mem [MAPS * 512];
   logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
-  logic [LIST_CHECK-1:0]   list_check;
+  logic [LIST_CHECK-1:0]   list_check, list_back_check;
   logic                    list_write, list_back, list_back_pending, list_back_cancel;
-  logic [LIST_W-1:0]       list_wdata, list_back_data;
+  logic [LIST_W-1:0]       list_back_data;
   logic [10:0]             list_waddr;
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
   assign list_back  = list_back_pending && !list_back_cancel && !list_write;
-  assign list_wdata = list_write ? {write_4.bank, write_4.word} : list_back_data;
   assign list_waddr = list_write ? {write_4.map, list_length[write_4.map]} : scrub_addr[10:0];
 
-  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data(list_wdata), .check(list_check));
+  // The scrub's write-back word has its own encoder, so the list write only picks a word.
+  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
+  kc_secded_enc #(.DATA_W(LIST_W)) list_back_encoder (.data(list_back_data), .check(list_back_check));
 
   always_ff @(posedge clk) begin
-    if (list_write || list_back) list_mem[list_waddr] <= {list_check, list_wdata};
+    if (list_write || list_back)
+      list_mem[list_waddr] <= list_write ? {list_check, write_4.bank, write_4.word} : {list_back_check, list_back_data};
   end
 
   kc_tmr_reg #(.W(1)) list_room_reg (
