@@ -1627,10 +1627,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 122.3 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 3,472
+     - 3,536
      - 2,399
      - 16
-     - 120.3 MHz
+     - 113.9 MHz
    * - ``kc_framer``
      - 80 MHz
      - 2,573
@@ -1639,10 +1639,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 9,227
+     - 9,285
      - 6,044
      - 37
-     - 109.2 MHz
+     - 102.7 MHz, fails
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -1658,8 +1658,12 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
 
 The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the tagger and the lane, which are from ``make ooc-tagger`` and ``make ooc-lane`` at
-commit f68c99b, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
-limited by the tagger's clear-list flags, and its critical path now lies in the sorter's walk. LUT4 sites
+commit 1747281, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
+limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
+and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
+as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
+(tagger alone 120.3 MHz), and the run of commit 1747281 fails on the framer's path from its frame
+state through the link choice into the buffer write pointers. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs.

@@ -78,7 +78,7 @@ full place-and-route records are in `runs/`.
 | Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 120.3, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz, one lane 109.2 MHz (target 107) | `make ooc-all`; tagger and lane at commit f68c99b |
+| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 113.9, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all`; tagger at commit 1747281 |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
@@ -90,6 +90,7 @@ full place-and-route records are in `runs/`.
 
 Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
+- The lane alone reaches 102.7 MHz against its 107 MHz out-of-context target at commit 1747281, on the framer's path from its frame state through the link choice into the buffer write pointers. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
 
