@@ -847,9 +847,9 @@ cycles of 800 and the backlog clears in every period. Without runs it would need
 cycles.
 
 The tagger test with runs (``make test-tagger-runs``, 8,000 crossings per pattern) drives the
-tagger from a model of the readout at two cycles per record. It measures the lag at which the
-tagger takes each crossing's end item, counted from the crossing's due time, and the input FIFO
-fill:
+tagger from a model of the readout at two cycles per record, with a scrub tick every 64 cycles.
+It measures the lag at which the tagger takes each crossing's end item, counted from the
+crossing's due time, and the input FIFO fill:
 
 .. list-table::
    :header-rows: 1
@@ -860,13 +860,13 @@ fill:
      - Input FIFO, most words
    * - 280 packets and eight of one, every 400 crossings
      - 279
-     - 1
+     - 3
    * - 272 packets and eight of two, every 400 crossings
      - 279
-     - 173
+     - 184
    * - The same with 10 % output stalls
      - 279
-     - 190
+     - 206
    * - Hits every third crossing
      - 17 or less
      - 9
@@ -875,10 +875,62 @@ fill:
      - 8
    * - Poisson counts, 0.72 per crossing
      - 15 or less
-     - 8
+     - 9
 
 The lag of 279 is the walk of the large crossing itself and returns to the same value in every
-period. The control case without runs fails the lag check, as it must.
+period. The control case without runs fails the lag check, as it must. The scrub costs the
+largest FIFO fills 11 and 16 words (173 and 190 without it, at commit 5745cf1), because a ring
+scrub takes a read cycle and a map scrub a probe cycle in every tick while the probe of the
+large crossing runs.
+
+Scrub of the tagger RAMs
+------------------------
+
+The tagger serves every tick of the scrub schedule in each of its RAMs at the scrub address
+modulo the depth. It counts the cycles since the tick in a triplicated counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - RAM
+     - Read
+     - Forced
+     - Write-back
+   * - Input FIFO, probe buffer
+     - read port, a cycle without an issue
+     - 31st cycle after the tick, in place of an issue
+     - write port, a cycle without a push
+   * - Clear lists
+     - read port, a cycle without a clear word
+     - 31st cycle, the clear step skips a turn
+     - write port, a cycle without a list write
+   * - Maps
+     - port B of the three banks of one map, through the probe's stage-1 slot and decoders
+     - from the 23rd cycle, ahead of the probe
+     - port B through the same slot, one bank per slot
+
+A ring scrub read sends the words in its two read stages that can't move on back to be read again,
+which frees the stage register for the scrub word. It can take any cycle this way, even while the
+reader is stalled and the FIFO is full, so the two stage words keep their slots from the writer and
+the room of a ring counts them. The clear lists and rings drop the writer's room, or hold the write
+step, while a write-back waits for its cycle. A map scrub needs a cycle in which the probe leaves
+its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
+the maps that the write step doesn't write first, so the due cycle is early enough for the last
+of them to be read by the 31st cycle. The probe then waits one cycle for each, and the write step
+waits only for the read of its own map and for a write-back, whose data path all banks share. A single error is written back unless a functional write or a clear reached
+the word after the scrub read. Map write-backs go only into a map that is free or holds a crossing
+before its clear, because a clear or sweep zeroes the others. A double error in a free map is
+written to zero, because a free map is all zero. Elsewhere a double error is logged and left for
+the functional read, which marks its crossing as below. Write-backs of one map wait at a time,
+so a second map with a single error at the same address in the same tick is corrected on the
+next pass.
+
+Every decoder check that finds an error raises an ECC event (class 4 input FIFO, 5 maps with unit
+3 x map + bank, 6 probe buffer with unit 0 and clear lists with unit 1). A tick that finds the
+previous one still open raises ``scrub_miss``, which the schedule above rules out.
+``test_tagger_scrub`` runs random traffic with the scrub running and plants single and double
+errors in live words of every RAM kind.
 
 Double-bit errors in the tagger
 -------------------------------
@@ -887,12 +939,22 @@ Double-bit errors in the tagger
   the crossing's map is swept to zero before it is used again.
 - An input FIFO word: the record is dropped before the map is written, so the crossing is marked
   bad and counted and no sweep is needed.
-- A map word: the crossing is marked bad and its map is swept to zero before it is used again.
+- A map word: the crossing is marked bad and its map is swept to zero before it is used again. A
+  scrub that finds a double error in a free map writes the word to zero.
 - A clear list word: the clear can't reach the bit that the record set, so the map is swept and the
   error counted. The crossing is not marked, because it has already left with correct flags.
-- An end word that can't be corrected gets run 0 and is marked bad. The rest of its run is then
-  never sent, and the framer reuses stale count and mark nibbles for those crossings under a good
-  CRC. This is open and listed as a weakness in the design review.
+- An end word that can't be corrected, in the input FIFO or in the probe buffer, leaves as a bad
+  end item of the next crossing in order (the crossing after the previous end item and its run)
+  with run 0, because its own crossing number and run can't be trusted.
+
+The rest of a lost run shows when the next good end item arrives, and the tagger checks that item's
+crossing against the one expected. When crossings are missing it first sends one bad end item with
+no records that covers them, up to the crossing before the good one or the end of the group of 16,
+whichever comes first. The records that came before the good end item are then counted with the
+first missing crossing, so the good end item is marked bad as well when any came. The damaged
+crossing, the rest of its run and the crossing after it therefore all leave marked bad, and every
+crossing still gets its count and mark nibbles. The check costs one probe cycle after the first
+good end item that follows a lost one (``test_tagger_end_dbe``).
 
 Output frames
 =============
@@ -1294,7 +1356,7 @@ Where the scrub meets a functional access:
   on the read port without a pop and writes back on the write port without a push, and never in a
   cycle that pops the same word. A push to the word from the read cycle on cancels the write-back.
 - Maps: the scrub uses a cycle in which the map's ports are idle. A free map is all zero, and a
-  double-bit error there is written to zero.
+  double-bit error there is written to zero (see the tagger's scrub).
 
 Every RAM comes up all zero, which is a good codeword, so words that were never written scrub clean.
 
@@ -1865,10 +1927,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 122.3 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 2,938
-     - 2,033
+     - 3,536
+     - 2,399
      - 16
-     - 115.7 MHz
+     - 113.9 MHz
    * - ``kc_framer``
      - 80 MHz
      - 4,083
@@ -1877,10 +1939,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 8,674
-     - 5,892
+     - 9,285
+     - 6,044
      - 37
-     - 105.5 MHz, fails
+     - 102.7 MHz, fails
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -1894,9 +1956,16 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 0
      - 165.2 MHz
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except the
-framer and the transmitter, which are from ``make ooc-framer`` and ``flow/ooc/link_ooc.sh
-kc_link_tx`` on the RTL with the lane restart and the framer buffer scrub. LUT4 sites
+The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
+those of the framer, the transmitter, the tagger and the lane. The framer and the transmitter are from ``make ooc-framer``
+and ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with the lane restart and the framer buffer
+scrub. The tagger and the lane which are from ``make ooc-tagger`` and ``make ooc-lane`` at
+commit 1747281, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
+limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
+and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
+as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
+(tagger alone 120.3 MHz), and the run of commit 1747281 fails on the framer's path from its frame
+state through the link choice into the buffer write pointers. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs. With the two-tap guard probe (commit

@@ -120,7 +120,10 @@ module kc_lane #(
   logic [REC_W-1:0]   tagged_rec;
   logic [3:0]         busy_maps;
   logic [9:0]         tag_fifo_max, tag_replay_max;
-  logic [15:0]        tag_sbe, tag_dbe;
+
+  logic               tagger_scrub_miss;
+  logic [9:0]         tagger_ecc_valid;
+  ecc_event_t         tagger_ecc_event [10];
 
   kc_tagger tagger (
     .clk, .rst(tagger_rst),
@@ -129,7 +132,8 @@ module kc_lane #(
     .out_valid(tagged_valid), .out_ready(tagged_ready), .out_last(tagged_last), .out_run(tagged_run),
     .out_lin(tagged_lin), .out_marks(tagged_marks), .out_rec(tagged_rec),
     .busy_maps, .fifo_depth_max(tag_fifo_max), .replay_depth_max(tag_replay_max),
-    .sbe_count(tag_sbe), .dbe_count(tag_dbe)
+    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(tagger_scrub_miss),
+    .ecc_valid(tagger_ecc_valid), .ecc_event(tagger_ecc_event)
   );
 
   // SLICE
@@ -193,19 +197,9 @@ module kc_lane #(
   end
 
   // ECC EVENTS
-  // The tagger ECC and scrub ports are not connected yet, so its inputs to
-  // the collector are held at zero.
-  localparam int TAGGER_EVENTS = 1;
+  localparam int TAGGER_EVENTS = 10;
   localparam int FRAMER_EVENTS = 4;
   localparam int LANE_EVENTS   = 5 + TAGGER_EVENTS + FRAMER_EVENTS;
-
-  logic [TAGGER_EVENTS-1:0] tagger_ecc_valid;
-  ecc_event_t               tagger_ecc_event [TAGGER_EVENTS];
-  logic                     tagger_scrub_miss;
-
-  assign tagger_ecc_valid  = '0;
-  assign tagger_ecc_event  = '{default: '0};
-  assign tagger_scrub_miss = 1'b0;
 
   logic [LANE_EVENTS-1:0] lane_ecc_valid;
   ecc_event_t             lane_ecc_event [LANE_EVENTS];
@@ -234,7 +228,7 @@ module kc_lane #(
   logic unused;
   assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy,
                     sort_late, sort_overrun, sort_leak, sort_full,
-                    busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
+                    busy_maps, tag_fifo_max, tag_replay_max,
                     fill_max, frame_count, drop_count, skip_count};
 
 endmodule

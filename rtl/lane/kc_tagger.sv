@@ -27,8 +27,13 @@ module kc_tagger
   output logic [3:0]  busy_maps,
   output logic [9:0]  fifo_depth_max,
   output logic [9:0]  replay_depth_max,
-  output logic [15:0] sbe_count,
-  output logic [15:0] dbe_count
+
+  // SCRUB AND ECC EVENTS
+  input  logic        scrub_tick,
+  input  logic [11:0] scrub_addr,
+  output logic        scrub_miss,
+  output logic [9:0]  ecc_valid,
+  output kc_pkg::ecc_event_t ecc_event [10]
 );
 
   localparam logic [3*MAPS-1:0] ALL_SWAIT = {MAPS{MAP_SWAIT}};
@@ -52,12 +57,39 @@ module kc_tagger
     assign busy_maps[m] = map_state[m] != MAP_FREE;
   end
 
+  // SCRUB SCHEDULE
+  // Every RAM is read once per tick at the scrub address. The rings and the clear lists take
+  // a free read cycle and force one on the 31st cycle after the tick. The four maps share the
+  // probe's read path and force their slots from the 23rd cycle, so that the last of them is
+  // read by the 31st, and the write step and the clear step give way while a forced scrub
+  // waits for its port.
+  logic [5:0]  scrub_wait;
+  logic        scrub_force, list_force, map_due, scrub_hold, map_scrub_first;
+  logic        list_pending, map_scrub_go;
+  logic [1:0]  map_scrub_map;
+  logic        fifo_miss, probe_miss, list_miss, map_miss;
+
+  kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
+    .clk, .rst, .en(scrub_tick || scrub_wait != 6'd63),
+    .d(scrub_tick ? 6'd0 : scrub_wait + 6'd1), .q(scrub_wait)
+  );
+
+  assign scrub_force = scrub_wait >= 6'd30;
+  assign list_force  = scrub_wait >= 6'd29;
+  assign map_due     = scrub_wait >= 6'd22;
+
+  always_ff @(posedge clk) begin
+    scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
+  end
+
   // INPUT FIFO
   logic        fifo_room;
   logic        fifo_valid, fifo_ready, fifo_sbe, fifo_dbe;
   logic [23:0] fifo_data;
   logic [9:0]  fifo_level;
   logic        in_take;
+  logic        fifo_ecc_valid, fifo_ecc_dbe, fifo_ecc_scrub;
+  logic [8:0]  fifo_ecc_addr;
 
   assign in_ready = !rst && swept && fifo_room;
   assign in_take  = in_valid && in_ready;
@@ -69,7 +101,9 @@ module kc_tagger
     .wr_room(fifo_room),
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
     .rd_sbe(fifo_sbe), .rd_dbe(fifo_dbe),
-    .level(fifo_level)
+    .level(fifo_level),
+    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(fifo_miss),
+    .ecc_valid(fifo_ecc_valid), .ecc_dbe(fifo_ecc_dbe), .ecc_scrub(fifo_ecc_scrub), .ecc_addr(fifo_ecc_addr)
   );
 
   // WRITE STEP
@@ -79,6 +113,7 @@ module kc_tagger
   typedef struct packed {
     logic        last;
     logic        drop;      // record lost to a double-bit error
+    logic        repair;    // end item lost to a double-bit error
     logic        single;    // only record of its crossing, written to no map
     logic        has_map;   // on an end item: the crossing took a map
     logic [1:0]  map;
@@ -114,7 +149,8 @@ module kc_tagger
 
   // The lowest free map is found a cycle ahead and registered, which keeps the search
   // off the input handshake. A map freed in this cycle shows a cycle later, and the map
-  // taken in this cycle is left out.
+  // that the hold stage asks for in this cycle is left out, whether or not the write step
+  // can issue, so that the room and scrub terms stay off the search.
   logic       any_free_d;
   logic [1:0] alloc_map_d;
 
@@ -122,7 +158,7 @@ module kc_tagger
     any_free_d  = 1'b0;
     alloc_map_d = '0;
     for (int m = MAPS - 1; m >= 0; m--) begin
-      free_mask[m] = map_state[m] == MAP_FREE && !(write_alloc && alloc_map == 2'(m));
+      free_mask[m] = map_state[m] == MAP_FREE && !(need_map && any_free && alloc_map == 2'(m));
       if (free_mask[m]) begin
         any_free_d  = 1'b1;
         alloc_map_d = 2'(m);
@@ -138,7 +174,7 @@ module kc_tagger
   assign first_record = hold_valid && !hold_last && !hold_dbe && !cur_has_map;
   assign single       = first_record && fifo_valid && fifo_data[23];
   assign need_map     = first_record && fifo_valid && !fifo_data[23];
-  assign hold_issue   = hold_valid && ring_room && (!first_record || single || (need_map && any_free));
+  assign hold_issue   = hold_valid && ring_room && !scrub_hold && (!first_record || single || (need_map && any_free));
   assign write_alloc  = hold_issue && need_map;
   assign fifo_ready   = fifo_valid && (!hold_valid || hold_issue);
 
@@ -164,6 +200,7 @@ module kc_tagger
   always_comb begin
     write_in.last    = hold_last;
     write_in.drop    = !hold_last && hold_dbe;
+    write_in.repair  = hold_last && hold_dbe;
     write_in.single  = single;
     write_in.has_map = cur_has_map;
     write_in.map     = write_alloc ? alloc_map : cur_map;
@@ -184,6 +221,7 @@ module kc_tagger
     write_3 <= write_2;
   end
 
+  // READ-MODIFY-WRITE
   // Read-modify-write. A read sees writes issued four or more cycles earlier, so the
   // three younger writes are forwarded from the write register and its history.
   logic [MAP_W-1:0]  map_q_a_write [MAPS][BANKS];
@@ -259,17 +297,21 @@ module kc_tagger
   logic        probe_valid, probe_ready, probe_sbe, probe_dbe;
   logic [24:0] probe_data;
   logic [9:0]  replay_level;
+  logic        probe_ecc_valid, probe_ecc_dbe, probe_ecc_scrub;
+  logic [8:0]  probe_ecc_addr;
 
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
     .wr_valid(write_valid[4] && !write_4.drop),
-    .wr_data(write_4.last ? {2'b10, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
+    .wr_data(write_4.last ? {1'b1, write_4.repair, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
                            write_4.payload[3:0] | {write_bad, 3'b0}}
                           : {1'b0, write_4.single, write_4.payload}),
     .wr_room(probe_ring_room),
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
-    .level(replay_level)
+    .level(replay_level),
+    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(probe_miss),
+    .ecc_valid(probe_ecc_valid), .ecc_dbe(probe_ecc_dbe), .ecc_scrub(probe_ecc_scrub), .ecc_addr(probe_ecc_addr)
   );
 
   // CLEAR LISTS
@@ -282,15 +324,22 @@ module kc_tagger
 
   (* no_rw_check *) logic [LIST_CHECK+LIST_W-1:0] list_mem [MAPS * 512];
   logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
-  logic [LIST_CHECK-1:0]   list_check;
-  logic                    list_write;
+  logic [LIST_CHECK-1:0]   list_check, list_back_check;
+  logic                    list_write, list_back, list_back_pending, list_back_cancel;
+  logic [LIST_W-1:0]       list_back_data;
+  logic [10:0]             list_waddr;
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
+  assign list_back  = list_back_pending && !list_back_cancel && !list_write;
+  assign list_waddr = list_write ? {write_4.map, list_length[write_4.map]} : scrub_addr[10:0];
 
+  // The scrub's write-back word has its own encoder, so the list write only picks a word.
   kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
+  kc_secded_enc #(.DATA_W(LIST_W)) list_back_encoder (.data(list_back_data), .check(list_back_check));
 
   always_ff @(posedge clk) begin
-    if (list_write) list_mem[{write_4.map, list_length[write_4.map]}] <= {list_check, write_4.bank, write_4.word};
+    if (list_write || list_back)
+      list_mem[list_waddr] <= list_write ? {list_check, write_4.bank, write_4.word} : {list_back_check, list_back_data};
   end
 
   kc_tmr_reg #(.W(1)) list_room_reg (
@@ -303,6 +352,8 @@ module kc_tagger
   typedef struct packed {
     logic        last;
     logic        drop;
+    logic        lost;      // end item lost to a double-bit error, here or in the input FIFO
+    logic        check;     // first good end item after a lost one
     logic        has_map;
     logic [1:0]  map;
     logic [22:0] payload;
@@ -322,10 +373,12 @@ module kc_tagger
   probe_stage_t probe_in, probe_1, probe_2, probe_3, probe_4;
   logic         probe_bad, probe_bad_d;
   logic [11:0]  record_lin;
+  logic         probe_lost, chain_broken, probe_bubble;
 
   assign probe_state = map_state[probe_map];
   assign probe_last   = probe_data[24];
   assign probe_single = probe_data[23] && !probe_dbe;
+  assign probe_lost   = probe_last && (probe_dbe || probe_data[23]);
   // Output room from the previous cycle, so one slot more is kept for a take then.
   kc_tmr_reg #(.W(1)) probe_credit_reg (
     .clk, .rst, .en(1'b1),
@@ -334,9 +387,12 @@ module kc_tagger
     .q(probe_credit)
   );
   // A record lost to a double-bit error is dropped without waiting for its map.
-  assign probe_take  = probe_valid && probe_credit
-                     && (probe_last || probe_dbe || probe_single
-                         || probe_state == MAP_FULL || probe_state == MAP_PROBE);
+  logic probe_take_wanted;
+
+  assign probe_take_wanted = probe_valid && probe_credit && !probe_bubble
+                           && (probe_last || probe_dbe || probe_single
+                               || probe_state == MAP_FULL || probe_state == MAP_PROBE);
+  assign probe_take        = probe_take_wanted && !map_scrub_first;
   assign probe_start = probe_take && !probe_last && !probe_dbe && !probe_single && probe_state == MAP_FULL;
   assign probe_ready = probe_take;
 
@@ -349,7 +405,20 @@ module kc_tagger
     .clk, .rst, .en(probe_take && (probe_last || probe_start)), .d(!probe_last), .q(probe_has_map)
   );
 
+  // LOST END ITEMS
+  // A lost end item leaves with the next crossing in order and run 0, so the rest of its run
+  // shows only when the next good end item arrives. That item is checked at the output
+  // against the crossing expected, and the cycle after it is left empty for the end item
+  // that fills the gap.
+  kc_tmr_reg #(.W(2)) chain_reg (
+    .clk, .rst, .en(1'b1),
+    .d({(probe_take && probe_last) ? probe_lost : chain_broken,
+        probe_take && probe_last && !probe_lost && chain_broken}),
+    .q({chain_broken, probe_bubble})
+  );
 
+
+  // NEIGHBOURHOOD
   // Neighbourhood: the three columns fall in the three banks, and rows r-1 .. r+1
   // touch one word, or two when r sits on a word edge.
   always_comb begin
@@ -373,11 +442,13 @@ module kc_tagger
 
     probe_in.last    = probe_last;
     probe_in.drop    = !probe_last && probe_dbe;
+    probe_in.lost    = probe_lost;
+    probe_in.check   = probe_last && !probe_lost && chain_broken;
     probe_in.has_map = probe_end_has_map;
     probe_in.map     = probe_map;
     probe_in.payload = {column, probe_data[13:0]};
     if (probe_last) probe_in.payload = {probe_data[21:10], 3'b0, probe_data[7:0]};
-    if (probe_last && probe_dbe) probe_in.payload = {record_lin, 11'b000_0000_1000};
+    if (probe_lost) probe_in.payload = {12'd0, 11'b000_0000_1000};
 
     for (int b = 0; b < BANKS; b++) begin
       relative = 2'((b + 3 - int'(phase)) % 3);
@@ -410,14 +481,14 @@ module kc_tagger
     probe_3 <= probe_2;
   end
 
+  // ISOLATION
   // Isolation decision on the corrected neighbourhood words.
   logic [BANKS-1:0][7:0] near_a, near_b;
   logic [BANKS-1:0]      near_sbe_a, near_dbe_a, near_sbe_b, near_dbe_b;
   logic                  probe_hit, probe_map_dbe_any;
-  logic [2:0]            probe_map_sbe_n, probe_map_dbe_n;
+  logic [BANKS-1:0]      check_a, check_b;          // decoder words in use
   logic                  probe_record_3, probe_record_4, probe_end_4;
   logic                  probe_hit_4, probe_map_dbe_4;
-  logic [2:0]            probe_map_sbe_4, probe_map_dbe_n_4;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_probe_decode
     logic [MAP_W-1:0] word_a, word_b;
@@ -442,35 +513,21 @@ module kc_tagger
   assign probe_record_3 = probe_valid_stage[3] && !probe_3.last && !probe_3.drop;
 
   always_comb begin
-    probe_hit       = 1'b0;
-    probe_map_sbe_n = '0;
-    probe_map_dbe_n = '0;
+    probe_hit         = 1'b0;
+    probe_map_dbe_any = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       probe_hit = probe_hit || |(near_a[b] & probe_3.mask_a[b]) || |(near_b[b] & probe_3.mask_b[b]);
-      if (probe_3.mask_a[b] != '0) begin
-        probe_map_sbe_n = probe_map_sbe_n + 3'(near_sbe_a[b]);
-        probe_map_dbe_n = probe_map_dbe_n + 3'(near_dbe_a[b]);
-      end
-      if (probe_3.mask_b[b] != '0) begin
-        probe_map_sbe_n = probe_map_sbe_n + 3'(near_sbe_b[b]);
-        probe_map_dbe_n = probe_map_dbe_n + 3'(near_dbe_b[b]);
-      end
-    end
-    if (!probe_record_3) begin
-      probe_map_sbe_n = '0;
-      probe_map_dbe_n = '0;
+      check_a[b] = probe_record_3 && probe_3.mask_a[b] != '0;
+      check_b[b] = probe_record_3 && probe_3.mask_b[b] != '0;
+      probe_map_dbe_any = probe_map_dbe_any || (check_a[b] && near_dbe_a[b]) || (check_b[b] && near_dbe_b[b]);
     end
   end
 
-  assign probe_map_dbe_any = probe_map_dbe_n != '0;
-
   // The decision is registered before it reaches the control state and the output.
   always_ff @(posedge clk) begin
-    probe_4           <= probe_3;
-    probe_hit_4       <= probe_hit;
-    probe_map_dbe_4   <= probe_map_dbe_any;
-    probe_map_sbe_4   <= probe_map_sbe_n;
-    probe_map_dbe_n_4 <= probe_map_dbe_n;
+    probe_4         <= probe_3;
+    probe_hit_4     <= probe_hit;
+    probe_map_dbe_4 <= probe_map_dbe_any;
   end
 
   assign probe_record_4 = probe_valid_stage[4] && !probe_4.last && !probe_4.drop;
@@ -483,6 +540,7 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d(probe_bad_d), .q(probe_bad)
   );
 
+  // CROSSING NUMBERS
   // Records carry the crossing number that follows the last end item and its run, and
   // the first crossing after reset takes it from the first item accepted.
   logic started;
@@ -491,22 +549,50 @@ module kc_tagger
     .clk, .rst, .en(in_take), .d(1'b1), .q(started)
   );
 
+  logic [11:0] end_lin;
+  logic [3:0]  fill_run;
+  logic        gap, records_sent, deferred_valid;
+  logic [44:0] deferred;
+
+  assign end_lin = probe_4.lost ? record_lin : probe_4.payload[22:11];
+  assign gap     = probe_end_4 && probe_4.check && end_lin != record_lin;
+
   always_ff @(posedge clk) begin
     if (!started && in_take) record_lin <= in_lin;
-    else if (probe_end_4) record_lin <= probe_4.payload[22:11] + 12'(probe_4.payload[7:4]) + 12'd1;
+    else if (probe_end_4) record_lin <= end_lin + 12'(probe_4.payload[7:4]) + 12'd1;
   end
 
+  // The gap ends at the crossing before the good end item, or at the end of its group.
+  assign fill_run = end_lin[11:4] == record_lin[11:4] ? end_lin[3:0] - record_lin[3:0] - 4'd1
+                                                      : ~record_lin[3:0];
+
+  kc_tmr_reg #(.W(2)) gap_reg (
+    .clk, .rst, .en(1'b1),
+    .d({probe_end_4 ? 1'b0 : records_sent || probe_record_4, gap}),
+    .q({records_sent, deferred_valid})
+  );
+
   // OUTPUT QUEUE
+  // A gap goes out as one bad end item ahead of the good one. The records before it are
+  // counted with the first crossing of the gap, so the good end item is marked bad as well.
   logic [44:0] out_entry, out_head;
   logic        out_queue_valid;
 
-  assign out_entry = probe_4.last
-    ? {1'b1, probe_4.payload[7:4], probe_4.payload[22:11], probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
-    : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
+  always_comb begin
+    out_entry = probe_4.last
+      ? {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
+      : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
+    if (gap) out_entry = {1'b1, fill_run, record_lin, 4'b1000, 24'b0};
+    if (deferred_valid) out_entry = deferred;
+  end
+
+  always_ff @(posedge clk) begin
+    deferred <= {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {records_sent, 3'b0}, 24'b0};
+  end
 
   kc_tagger_queue #(.W(45), .DEPTH_LOG2(3)) out_queue (
     .clk, .rst,
-    .push(probe_record_4 || probe_end_4), .push_data(out_entry),
+    .push(probe_record_4 || probe_end_4 || deferred_valid), .push_data(out_entry),
     .pop(out_valid && out_ready),
     .head_valid(out_queue_valid), .head_data(out_head), .count(out_count)
   );
@@ -552,9 +638,10 @@ module kc_tagger
       end
   end
 
+  // A forced list scrub leaves the read port a cycle without a clear word.
   kc_tmr_reg #(.W(5)) clear_pick_reg (
     .clk, .rst, .en(1'b1),
-    .d({clear_any_d, clear_pick_d, clear_turn + 2'd1}),
+    .d({clear_any_d && !(list_pending && list_force), clear_pick_d, clear_turn + 2'd1}),
     .q({clear_any, clear_pick, clear_turn})
   );
 
@@ -564,9 +651,18 @@ module kc_tagger
     .q({clear_stage_valid, clear_stage_map})
   );
 
+  logic [10:0] list_raddr, list_addr_q, list_addr_word;
+  logic        list_slot;
+  logic [1:0]  list_stage;
+
+  assign list_slot  = list_pending && !clear_any;
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_read[clear_pick]};
+
   always_ff @(posedge clk) begin
-    list_q    <= list_mem[{clear_pick, list_read[clear_pick]}];
-    list_word <= list_q;
+    list_q         <= list_mem[list_raddr];
+    list_word      <= list_q;
+    list_addr_q    <= list_raddr;
+    list_addr_word <= list_addr_q;
   end
 
   kc_secded_dec #(.DATA_W(LIST_W)) list_decoder (
@@ -585,10 +681,28 @@ module kc_tagger
     clear_write_word <= list_data[9:0];
   end
 
+  // LIST SCRUB
+  // The word comes out of the decoder two cycles after its read. A single error is written
+  // back in a cycle without a list write, and the write step gives way while it waits.
+  kc_tmr_reg #(.W(5)) list_scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({scrub_tick || (list_pending && !list_slot), list_stage[0], list_slot,
+        list_stage[1] ? clear_sbe : list_back_pending && !list_back && !list_back_cancel,
+        (list_slot ? 1'b0 : list_back_cancel) || (list_write && list_waddr == scrub_addr[10:0])}),
+    .q({list_pending, list_stage, list_back_pending, list_back_cancel})
+  );
+
+  always_ff @(posedge clk) begin
+    if (list_stage[1]) list_back_data <= list_data;
+  end
+
+  assign list_miss = scrub_tick && (list_pending || list_stage != '0 || list_back_pending);
+
   for (genvar m = 0; m < MAPS; m++) begin : g_clear_events
     assign clear_dbe_sets[m] = clear_stage_valid[1] && clear_stage_map[1] == 2'(m) && clear_dbe;
   end
 
+  // LIST LENGTHS
   // List lengths and read positions restart when a crossing takes the map.
   always_comb begin
     list_length_d = list_length;
@@ -607,10 +721,29 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d({list_length_d, list_read_d}), .q({list_length, list_read})
   );
 
+  // The flags of the next cycle come from the words left now and this cycle's write and
+  // read, so that no compare follows the length and position updates.
+  logic [MAPS-1:0][8:0] list_left;
+  logic [MAPS-1:0]      list_grow, list_shrink;
+
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      words_left_d[m]   = list_read_d[m] != list_length_d[m];
-      words_left_2_d[m] = words_left_d[m] && list_read_d[m] + 9'd1 != list_length_d[m];
+      list_left[m]   = list_length[m] - list_read[m];
+      list_grow[m]   = list_write && write_4.map == 2'(m);
+      list_shrink[m] = clear_issue[m];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MAPS; m++) begin
+      words_left_d[m]   = list_grow[m] && !list_shrink[m] ? 1'b1
+                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd2 : list_left[m] != '0;
+      words_left_2_d[m] = list_grow[m] && !list_shrink[m] ? list_left[m] != '0
+                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd3 : list_left[m] >= 9'd2;
+      if (write_alloc && alloc_map == 2'(m)) begin
+        words_left_d[m]   = 1'b0;
+        words_left_2_d[m] = 1'b0;
+      end
     end
   end
 
@@ -707,38 +840,187 @@ module kc_tagger
     .q(probe_map)
   );
 
+  // MAP SCRUB
+  // A map scrub reads the three banks of one map on port B through the probe's stage-1 slot
+  // and its decoders. It takes a slot that the probe leaves free and in which the write step
+  // doesn't write, and from its due cycle it goes ahead of the probe while the write step
+  // waits. A single error is written back through the same slot, one bank at a time, in a map
+  // that is free or holds a crossing before its clear. A double error in a free map is
+  // written to zero, because a free map is all zero. A write-back is dropped when a
+  // functional write or a clear reaches the word after the scrub read. Only one map's
+  // write-backs wait at a time, so a second map with a single error at the same address in
+  // the same tick is corrected on the next pass.
+  logic [MAPS-1:0]        map_pending, map_pending_d;
+  logic [1:0]             map_pick, back_map, read_map_4;
+  logic [BANKS-1:0]       back_mask, back_mask_d, back_take, read_need_4, need_4, cancel_2, cancel_3, cancel_4;
+  logic [BANKS-1:0][7:0]  back_word, read_word_4;
+  logic [1:0]             back_bank;
+  logic                   map_port_free, map_read_go, map_write_go, back_allowed, map_block, map_work;
+  logic [4:1]             map_read_stage;
+  logic [3:1][1:0]        scrub_map;
+  logic                   map_write_1;
+  logic [1:0]             map_write_bank_1;
+  logic [MAP_W-1:0]       map_write_word_1;
+  logic [WORD_CHECK-1:0]  back_check;
+  logic [MAPS-1:0][BANKS-1:0] map_hit;
+  logic                   scrub_free_3;
+
+  // Maps that the write step doesn't write are read first, so the write step waits only for
+  // the read of its own map and for write-backs.
+  logic [MAPS-1:0] pending_calm;
+
+  always_comb begin
+    map_pick = '0;
+    for (int m = MAPS - 1; m >= 0; m--) begin
+      pending_calm[m] = map_pending[m] && map_state[m] != MAP_WRITE;
+      if (map_pending[m]) map_pick = 2'(m);
+    end
+    for (int m = MAPS - 1; m >= 0; m--) if (pending_calm[m]) map_pick = 2'(m);
+    back_bank = back_mask[0] ? 2'd0 : back_mask[1] ? 2'd1 : 2'd2;
+  end
+
+  // Functional writes that reach the scrubbed word of each bank
+  logic write_word_hit, clear_word_hit;
+
+  assign write_word_hit = write_4.word == scrub_addr[9:0];
+  assign clear_word_hit = clear_write_word == scrub_addr[9:0];
+
+  always_comb begin
+    for (int m = 0; m < MAPS; m++)
+      for (int b = 0; b < BANKS; b++)
+        map_hit[m][b] = (write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b) && write_word_hit)
+                     || (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b)
+                         && clear_word_hit);
+  end
+
+  // No functional write reaches a word in the cycle of its write-back or the cycle before,
+  // because the write step writes neither, and a clear writes only maps that take none.
+  assign back_allowed  = map_state[back_map] inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
+  assign back_take     = back_mask & ~map_hit[back_map];
+  assign map_port_free = !write_record_3 && !write_record_4;
+  assign map_write_go  = back_mask != '0 && back_allowed && map_port_free;
+  assign map_read_go   = map_pending != '0 && !map_write_go
+                       && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
+  assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
+  assign map_scrub_map = map_write_go ? back_map : map_pick;
+
+  // From the due cycle the probe gives the scrub a cycle in which the write step doesn't
+  // write, and the write step waits. Both are decided a cycle ahead from registers, so that
+  // they stay off the probe's ready and the write step's issue.
+  assign map_work        = map_pending != '0 || back_mask != '0;
+  assign map_scrub_first = map_block;
+
+  logic map_wait_write;
+
+  assign map_wait_write = back_mask != '0 || (map_pending != '0 && pending_calm == '0);
+
+  kc_tmr_reg #(.W(2)) scrub_block_reg (
+    .clk, .rst, .en(1'b1),
+    .d({map_due && (pending_calm != '0 || (map_work && !write_record_3
+                                           && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single))),
+        (map_due && map_wait_write) || list_back_pending}),
+    .q({map_block, scrub_hold})
+  );
+
+  always_comb begin
+    map_pending_d = map_pending;
+    if (map_scrub_go && map_read_go) map_pending_d[map_pick] = 1'b0;
+    if (scrub_tick) map_pending_d = '1;
+  end
+
+  assign map_miss = scrub_tick && (map_pending != '0 || map_read_stage != '0);
+
+  kc_tmr_reg #(.W(MAPS + 5)) map_scrub_reg (
+    .clk, .rst, .en(1'b1),
+    .d({map_pending_d, map_read_stage[3:1], map_scrub_go && map_read_go, map_scrub_go && map_write_go}),
+    .q({map_pending, map_read_stage, map_write_1})
+  );
+
+  kc_secded_enc #(.DATA_W(WORD_BITS)) back_encoder (.data(back_word[back_bank]), .check(back_check));
+
+  always_ff @(posedge clk) begin
+    scrub_map        <= {scrub_map[2:1], map_scrub_map};
+    map_write_bank_1 <= back_bank;
+    map_write_word_1 <= {back_check, back_word[back_bank]};
+    cancel_2         <= map_hit[scrub_map[1]];
+    cancel_3         <= cancel_2 | map_hit[scrub_map[2]];
+    cancel_4         <= cancel_3 | map_hit[scrub_map[3]];
+  end
+
+  // Read result, registered: the banks to write back and the words to write
+  assign scrub_free_3 = map_state[scrub_map[3]] == MAP_FREE;
+
+  always_ff @(posedge clk) begin
+    read_map_4 <= scrub_map[3];
+    for (int b = 0; b < BANKS; b++) begin
+      read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
+      read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
+    end
+  end
+
+  // Write-backs of one map wait at a time. A result that finds another map's write-back
+  // still pending is dropped.
+  always_comb begin
+    need_4 = map_read_stage[4] ? read_need_4 & ~cancel_4 & ~map_hit[read_map_4] : '0;
+    if (back_mask == '0) back_mask_d = need_4;
+    else begin
+      back_mask_d = back_allowed ? back_take : '0;
+      if (map_scrub_go && map_write_go) back_mask_d[back_bank] = 1'b0;
+    end
+  end
+
+  kc_tmr_reg #(.W(BANKS)) back_mask_reg (
+    .clk, .rst, .en(1'b1), .d(back_mask_d), .q(back_mask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (back_mask == '0) begin
+      back_map  <= read_map_4;
+      back_word <= read_word_4;
+    end
+  end
+
   // MAPS
   // Port A reads for the write step and the probe and writes the zero words of the
-  // clear step and the sweep. Port B writes for the write step and reads for the probe.
-  for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic [9:0] zero_addr;
+  // clear step and the sweep. Port B writes for the write step, reads for the probe and
+  // serves the scrub.
+  logic [BANKS-1:0][9:0] probe_addr_b;
 
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      probe_addr_b[b] = map_read_stage[1] || map_write_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
+  end
+
+  for (genvar m = 0; m < MAPS; m++) begin : g_map
+    logic [9:0] zero_addr, step_addr;
+
+    // The write step's and the zero words' address is chosen once per map, and each bank
+    // only puts its probe address in front of it.
     assign zero_addr = map_state[m] == MAP_SWEEP ? sweep_addr : clear_write_word;
+    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_addr;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
       logic       we_a, we_b;
 
       always_comb begin
-        case (map_state[m])
-          MAP_WRITE: addr_a = write_1.word;
-          MAP_PROBE: addr_a = probe_1.addr_a[b];
-          default:   addr_a = zero_addr;
-        endcase
-        addr_b = map_state[m] == MAP_PROBE ? probe_1.addr_b[b] : write_4.word;
+        addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
+        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
+               ? probe_addr_b[b] : write_4.word;
         we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
                 && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_run);
-        we_b = map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b);
+        we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
+            || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
         .clk,
         .addr_a, .we_a,
-        .addr_b, .we_b, .wdata_b({write_check_4, write_data_4}),
+        .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
         .keep_a_write(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b)),
         .keep_a_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
-        .keep_b_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
+        .keep_b_probe((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m))),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])
@@ -746,32 +1028,57 @@ module kc_tagger
     end
   end
 
+  // ECC EVENTS
+  // One event per decoder check that found an error, registered once more here.
+  localparam int EVENTS = 10;
+
+  logic [EVENTS-1:0]  event_valid;
+  kc_pkg::ecc_event_t event_record [EVENTS];
+  logic [1:0]         event_map_b;
+
+  assign event_map_b = map_read_stage[3] ? scrub_map[3] : probe_3.map;
+
+  always_comb begin
+    event_valid[0]  = fifo_ecc_valid;
+    event_record[0] = '{dbe: fifo_ecc_dbe, scrub: fifo_ecc_scrub, ram_class: kc_pkg::ECC_TAG_FIFO,
+                        unit: 4'd0, addr: 12'(fifo_ecc_addr)};
+    event_valid[1]  = probe_ecc_valid;
+    event_record[1] = '{dbe: probe_ecc_dbe, scrub: probe_ecc_scrub, ram_class: kc_pkg::ECC_PROBE_CLEAR,
+                        unit: 4'd0, addr: 12'(probe_ecc_addr)};
+    event_valid[2]  = (clear_stage_valid[1] || list_stage[1]) && (clear_sbe || clear_dbe);
+    event_record[2] = '{dbe: clear_dbe, scrub: list_stage[1], ram_class: kc_pkg::ECC_PROBE_CLEAR,
+                        unit: 4'd1, addr: 12'(list_addr_word)};
+    event_valid[3]  = write_valid[4] && (write_map_sbe || write_map_dbe);
+    event_record[3] = '{dbe: write_map_dbe, scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
+                        unit: 4'(3 * int'(write_4.map) + int'(write_4.bank)), addr: 12'(write_4.word)};
+    for (int b = 0; b < BANKS; b++) begin
+      event_valid[4 + b]  = check_a[b] && (near_sbe_a[b] || near_dbe_a[b]);
+      event_record[4 + b] = '{dbe: near_dbe_a[b], scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
+                              unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_a[b])};
+      event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
+      event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
+                              unit: 4'(3 * int'(event_map_b) + b),
+                              addr: map_read_stage[3] ? 12'(scrub_addr[9:0]) : 12'(probe_3.addr_b[b])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_valid <= rst ? '0 : event_valid;
+    ecc_event <= event_record;
+  end
+
   // STATUS
-  logic [3:0] sbe_events, dbe_events;
-
-  assign sbe_events = 4'(fifo_sbe && fifo_ready) + 4'(probe_sbe && probe_ready) + 4'(clear_stage_valid[1] && clear_sbe)
-                    + 4'(write_valid[4] && write_map_sbe) + 4'(probe_valid_stage[4] ? probe_map_sbe_4 : 3'd0);
-  assign dbe_events = 4'(fifo_dbe && fifo_ready) + 4'(probe_dbe && probe_ready) + 4'(clear_stage_valid[1] && clear_dbe)
-                    + 4'(write_valid[4] && write_map_dbe) + 4'(probe_valid_stage[4] ? probe_map_dbe_n_4 : 3'd0);
-
-  logic [3:0] sbe_events_q, dbe_events_q;
   logic [9:0] fifo_level_q, replay_level_q;
 
   always_ff @(posedge clk) begin
-    sbe_events_q   <= sbe_events;
-    dbe_events_q   <= dbe_events;
     fifo_level_q   <= fifo_level;
     replay_level_q <= replay_level;
     if (rst) begin
       fifo_depth_max   <= '0;
       replay_depth_max <= '0;
-      sbe_count      <= '0;
-      dbe_count      <= '0;
     end else begin
       if (fifo_level_q > fifo_depth_max) fifo_depth_max <= fifo_level_q;
       if (replay_level_q > replay_depth_max) replay_depth_max <= replay_level_q;
-      sbe_count <= 17'(sbe_count) + 17'(sbe_events_q) > 17'hFFFF ? 16'hFFFF : sbe_count + 16'(sbe_events_q);
-      dbe_count <= 17'(dbe_count) + 17'(dbe_events_q) > 17'hFFFF ? 16'hFFFF : dbe_count + 16'(dbe_events_q);
     end
   end
 
