@@ -1959,7 +1959,7 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
 The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer and the transmitter are from ``make ooc-framer``
 and ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with the lane restart and the framer buffer
-scrub. The tagger and the lane which are from ``make ooc-tagger`` and ``make ooc-lane`` at
+scrub. The tagger and the lane are from ``make ooc-tagger`` and ``make ooc-lane`` at
 commit 1747281, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
