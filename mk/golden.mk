@@ -1,0 +1,63 @@
+GOLDEN_BUILD := $(BUILD)/golden
+GOLDEN_FLASH_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
+  rtl/flash/kc_flash_master.sv rtl/flash/kc_flash_check.sv rtl/flash/kc_boot_control.sv \
+  rtl/flash/kc_flash_boot.sv
+GOLDEN_FLASH_TB := tb/flash/kc_flash_model.sv tb/flash/test_flash_boot.sv
+GOLDEN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+GOLDEN_FLASH_TIMEOUT := 300
+
+.PHONY: lint-flash tb-flash tb-flash-planted
+lint: lint-flash
+test: tb-flash tb-flash-planted
+
+# LINT
+lint-flash:
+	@pass=0; fail=0; \
+	for golden in 0 1; do \
+	  if verilator --lint-only -Wall rtl/common/kc_waivers.vlt $(GOLDEN_FLASH_RTL) \
+	    --top-module kc_flash_boot -GGOLDEN=$$golden; \
+	  then pass=$$((pass+1)); else fail=$$((fail+1)); echo "lint failed: kc_flash_boot GOLDEN=$$golden"; fi; \
+	done; \
+	echo "lint-flash: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# FLASH AND BOOT TESTBENCH
+# The planted build has a boot control that starts on the mark alone and never asks for the CRC.
+GOLDEN_PLANT_FILE := rtl/flash/kc_boot_control.sv
+GOLDEN_PLANT_SED := s/state = check_mark_ok \&\& check_crc_ok \? PULSE/state = check_mark_ok ? PULSE/
+
+$(GOLDEN_BUILD)/flash/Vtest_flash_boot: $(GOLDEN_FLASH_RTL) $(GOLDEN_FLASH_TB)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(GOLDEN_VERILATOR) --top-module test_flash_boot -Mdir $(@D) $(GOLDEN_FLASH_RTL) $(GOLDEN_FLASH_TB) \
+	  >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(GOLDEN_BUILD)/flash-planted/Vtest_flash_boot: $(GOLDEN_FLASH_RTL) $(GOLDEN_FLASH_TB)
+	@mkdir -p $(@D)/rtl
+	@rm -f $@
+	sed -E "$(GOLDEN_PLANT_SED)" $(GOLDEN_PLANT_FILE) >$(@D)/rtl/$(notdir $(GOLDEN_PLANT_FILE))
+	@if cmp -s $(GOLDEN_PLANT_FILE) $(@D)/rtl/$(notdir $(GOLDEN_PLANT_FILE)); then \
+	  echo "planted fault did not change $(GOLDEN_PLANT_FILE)"; exit 1; fi
+	$(GOLDEN_VERILATOR) --top-module test_flash_boot -Mdir $(@D) \
+	  $(patsubst $(GOLDEN_PLANT_FILE),$(@D)/rtl/$(notdir $(GOLDEN_PLANT_FILE)),$(GOLDEN_FLASH_RTL)) \
+	  $(GOLDEN_FLASH_TB) >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# A missing binary, a time-out or a run without its closing PASS line is a failure.
+tb-flash:
+	@pass=0; fail=0; log=$(GOLDEN_BUILD)/flash/run.log; \
+	if ! $(MAKE) --no-print-directory $(GOLDEN_BUILD)/flash/Vtest_flash_boot; then fail=1; echo "test_flash_boot: not built"; \
+	elif timeout $(GOLDEN_FLASH_TIMEOUT) $(GOLDEN_BUILD)/flash/Vtest_flash_boot >$$log 2>&1 && grep -q "^RESULT: PASS" $$log; then \
+	  pass=1; echo "passed test_flash_boot"; \
+	else fail=1; echo "FAILED test_flash_boot, see $$log"; grep -E "^FAIL" $$log | head -10; fi; \
+	grep -E "^test_flash_boot:" $$log; \
+	echo "tb-flash: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+tb-flash-planted:
+	@pass=0; fail=0; log=$(GOLDEN_BUILD)/flash-planted/run.log; \
+	if ! $(MAKE) --no-print-directory $(GOLDEN_BUILD)/flash-planted/Vtest_flash_boot; then \
+	  fail=1; echo "planted build failed, nothing checked"; \
+	elif timeout $(GOLDEN_FLASH_TIMEOUT) $(GOLDEN_BUILD)/flash-planted/Vtest_flash_boot >$$log 2>&1; \
+	  grep -q "^RESULT: FAIL" $$log; then \
+	  pass=1; echo "planted fault caught:"; grep -E "^FAIL" $$log | head -3; \
+	else fail=1; echo "planted fault not caught, see $$log"; fi; \
+	echo "tb-flash-planted: $$pass passed, $$fail failed"; test $$fail -eq 0
