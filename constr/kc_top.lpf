@@ -4,6 +4,7 @@ BANK 2 VCCIO 2.5 V;
 BANK 3 VCCIO 2.5 V;
 BANK 6 VCCIO 2.5 V;
 BANK 7 VCCIO 2.5 V;
+BANK 8 VCCIO 3.3 V;
 
 # CROSSING CLOCK AND COMMANDS
 # Only the true pin of each LVDS pair is placed, and the complement follows it. The 100 ohm
@@ -91,3 +92,12 @@ LOCATE COMP "alarm" SITE "A14";
 IOBUF PORT "alarm" IO_TYPE=LVCMOS33;
 LOCATE COMP "reconfig_n" SITE "C14";
 IOBUF PORT "reconfig_n" IO_TYPE=LVCMOS33;
+
+# CONFIGURATION FLASH
+# The flash clock leaves on the dedicated MCLK pin through USRMCLK and has no LOCATE.
+LOCATE COMP "flash_cs_n" SITE "R2";
+IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_mosi" SITE "W2";
+IOBUF PORT "flash_mosi" IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_miso" SITE "V2";
+IOBUF PORT "flash_miso" IO_TYPE=LVCMOS33;

@@ -18,6 +18,9 @@ PLAN = {
     "spi_miso":   {"banks": {0: None, 1: None}, "standard": "LVCMOS33", "dir": "out"},
     "alarm":      {"banks": {0: None, 1: None}, "standard": "LVCMOS33", "dir": "out"},
     "reconfig_n": {"banks": {0: None, 1: None}, "standard": "LVCMOS33", "dir": "out"},
+    "flash_cs_n": {"banks": {8: None}, "standard": "LVCMOS33", "dir": "out", "function": "CSSPIN"},
+    "flash_mosi": {"banks": {8: None}, "standard": "LVCMOS33", "dir": "out", "function": "MOSI"},
+    "flash_miso": {"banks": {8: None}, "standard": "LVCMOS33", "dir": "in", "function": "MISO"},
 }
 VCCIO = {"LVDS": "2.5", "LVCMOS33": "3.3"}
 SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 6: "left", 7: "left", 8: "bottom"}
@@ -25,7 +28,8 @@ SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 6: "left", 7: "left", 8: "bo
 
 def read_ports(top_path):
     text = open(top_path).read()
-    header = text[text.index("module kc_top"):text.index(");")]
+    start = re.search(r"^module \w+", text, re.M).start()
+    header = text[start:text.index(");", start)]
     ports = {}
     pattern = re.compile(r"(input|output)\s+logic\s*(\[(\d+):(\d+)\])?\s*([a-z_0-9]+)")
     for direction, _, msb, lsb, name in pattern.findall(header):

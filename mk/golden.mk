@@ -61,3 +61,65 @@ tb-flash-planted:
 	  pass=1; echo "planted fault caught:"; grep -E "^FAIL" $$log | head -3; \
 	else fail=1; echo "planted fault not caught, see $$log"; fi; \
 	echo "tb-flash-planted: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# GOLDEN IMAGE
+# The golden image is built from its own list of units, on the same device and constraints as
+# the main image.
+GOLDEN_PKGS := rtl/common/kc_pkg.sv rtl/link/kc_8b10b_pkg.sv
+GOLDEN_RTL := $(GOLDEN_PKGS) \
+  $(filter-out $(GOLDEN_PKGS),$(sort $(wildcard rtl/common/*.sv rtl/link/*.sv rtl/flash/*.sv rtl/golden/*.sv))) \
+  rtl/host/kc_spi_slave.sv rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/timing/kc_power_on.sv
+GOLDEN_WAIVERS := $(sort $(wildcard rtl/*/*.vlt))
+GOLDEN_SEED := 1
+
+.PHONY: lint-golden test-pins-golden golden-synth golden-pnr golden-bit golden-flash
+lint: lint-golden
+test: test-pins-golden
+
+lint-golden:
+	@if verilator --lint-only -Wall $(GOLDEN_WAIVERS) $(FLOW_CELLS) $(GOLDEN_RTL) --top-module kc_golden_top; \
+	then echo "lint-golden: 1 passed, 0 failed"; else echo "lint-golden: 0 passed, 1 failed"; exit 1; fi
+
+# The golden top must have the ports of the main image on the same pins.
+test-pins-golden:
+	@mkdir -p $(GOLDEN_BUILD)
+	@sed '/flash_miso/d' rtl/golden/kc_golden_top.sv > $(GOLDEN_BUILD)/planted_top.sv
+	@pass=0; fail=0; \
+	if python3 flow/pins.py --lpf $(FLOW_LPF) --top rtl/golden/kc_golden_top.sv; then pass=$$((pass+1)); \
+	else fail=$$((fail+1)); fi; \
+	if python3 flow/pins.py --lpf $(FLOW_LPF) --top $(GOLDEN_BUILD)/planted_top.sv >/dev/null; then \
+	  fail=$$((fail+1)); echo "planted missing port not caught"; \
+	else pass=$$((pass+1)); fi; \
+	echo "test-pins-golden: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+GOLDEN_SYNTH := read_slang --keep-hierarchy -v $(FLOW_CELLS) $(GOLDEN_RTL) --top kc_golden_top; \
+  synth_ecp5 -nowidelut -noflatten -top kc_golden_top -json $(GOLDEN_BUILD)/kc_golden_top.json; \
+  tee -q -o $(GOLDEN_BUILD)/utilisation.txt stat -top kc_golden_top
+
+$(GOLDEN_BUILD)/synth.stamp: FORCE
+	$(call flow_stamp,$@,$(GOLDEN_RTL),$(GOLDEN_SYNTH) $(shell yosys -V))
+
+$(GOLDEN_BUILD)/kc_golden_top.json: $(GOLDEN_BUILD)/synth.stamp
+	yosys -q -l $(GOLDEN_BUILD)/synth.log -p '$(GOLDEN_SYNTH)'
+
+golden-synth: $(GOLDEN_BUILD)/kc_golden_top.json
+
+# No allow-fail option: a clock below its target fails the run.
+$(GOLDEN_BUILD)/pnr.stamp: $(GOLDEN_BUILD)/kc_golden_top.json FORCE
+	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF),$(FLOW_DEVICE) --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
+
+$(GOLDEN_BUILD)/kc_golden_top.config: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_BUILD)/pnr.stamp
+	nextpnr-ecp5 --quiet $(FLOW_DEVICE) --seed $(GOLDEN_SEED) \
+	  --json $(GOLDEN_BUILD)/kc_golden_top.json --lpf $(FLOW_LPF) \
+	  --report $(GOLDEN_BUILD)/report.json --textcfg $(GOLDEN_BUILD)/kc_golden_top.tmp.config \
+	  --log $(GOLDEN_BUILD)/pnr.log
+	mv $(GOLDEN_BUILD)/kc_golden_top.tmp.config $@
+
+golden-pnr: $(GOLDEN_BUILD)/kc_golden_top.config
+	grep -A40 "Device utilisation" $(GOLDEN_BUILD)/pnr.log | grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|TRELLIS_IO|IOLOGIC|EHXPLLL"
+	grep "Max frequency for clock" $(GOLDEN_BUILD)/pnr.log | tail -6
+
+$(GOLDEN_BUILD)/kc_golden_top.bit: $(GOLDEN_BUILD)/kc_golden_top.config
+	ecppack --compress $< $@
+
+golden-bit: $(GOLDEN_BUILD)/kc_golden_top.bit

@@ -28,7 +28,10 @@ module kc_link_rx
   output logic [15:0]          code_errors,      // event counts, wrapping
   output logic [15:0]          crc_errors,
   output logic [15:0]          range_errors,
-  output logic [15:0]          realigns
+  output logic [15:0]          realigns,
+
+  output logic [6:0]           center_tap,       // chosen sampling tap
+  output logic [7:0]           eye_width         // widest clean run of the last scan, in taps
 );
 
   localparam int TAPS = 128;
@@ -79,6 +82,8 @@ module kc_link_rx
 
   assign state = control.state;
 
+  assign center_tap = control.center;
+
   // Timers and the slip and confirmation counts restart with their states, and an upset only
   // stretches one wait or one test. The scan record lives for one scan, and an upset there can
   // only pick a poor center that the guard probes correct. All of these are kept single.
@@ -91,6 +96,8 @@ module kc_link_rx
 
   scan_t       scan;
   scan_t       scan_next;
+
+  assign eye_width = scan.best_length;
   logic [16:0] timer;
   logic        timer_clear;
   logic [8:0]  count;

@@ -16,7 +16,11 @@ module kc_top #(
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        alarm,
-  output logic        reconfig_n      // to PROGRAMN
+  output logic        reconfig_n,     // to PROGRAMN
+
+  output logic        flash_cs_n,     // 3.3 V, configuration bank
+  output logic        flash_mosi,
+  input  logic        flash_miso
 );
 
   import kc_pkg::*;
@@ -26,7 +30,6 @@ module kc_top #(
   // inactive.
   assign spi_miso   = 1'b0;
   assign alarm      = 1'b0;
-  assign reconfig_n = 1'b1;
 
   // CLOCKS
   logic       core_clk;
@@ -202,7 +205,8 @@ module kc_top #(
       .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(ORBIT_LEN),
       .delay_loadn, .delay_move, .delay_direction,
       .out_valid(rx_valid[link]), .out_data(rx_data[link]), .link_up(rx_up[link]),
-      .code_errors, .crc_errors, .range_errors, .realigns
+      .code_errors, .crc_errors, .range_errors, .realigns,
+      .center_tap(), .eye_width()
     );
 
     // The receiver has no back-pressure. A full FIFO drops the packet and counts it.
@@ -278,6 +282,19 @@ module kc_top #(
       .D0(bits[0]), .D1(bits[1]), .D2(bits[2]), .D3(bits[3]), .Q(link_out[link])
     );
   end
+
+  // FLASH AND BOOT
+  // The register bus reaches this block with the host port. Until then it sees no access, keeps
+  // the chip select high and reconfig_n inactive.
+  logic flash_sck;
+
+  kc_flash_boot #(.GOLDEN(1'b0)) flash_boot (
+    .clk(osc_clk), .rst(osc_rst),
+    .bus_read(1'b0), .bus_write(1'b0), .bus_addr(4'h0), .bus_wdata(32'h0), .bus_rdata(), .bus_error(),
+    .flash_cs_n, .flash_mosi, .flash_miso, .flash_sck, .reconfig_n
+  );
+
+  USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
   // UNUSED
   // Status without a reader until the host registers are built.
