@@ -90,7 +90,7 @@ Plan review
      - serious
      - The golden image at address 0 is the power-up image and starts the main image on command or
        after a hold-off, through a pin wired to PROGRAMN. Refined later (L2).
-     - T10, device fallback not run
+     - T10, T14 (``make tb-flash``), device fallback not run
    * - R11
      - The bucket word's 27 data bits need 7 check bits for SECDED, not 6, so some double errors
        would be miscorrected.
@@ -131,7 +131,7 @@ Later cases against the plan
      - The valid mark is erased before each update and written, with length and CRC-32, only after
        the read-back matches. The golden image checks mark and CRC before any start, and otherwise
        stays running.
-     - T14, golden image not built
+     - T14 (``make tb-flash``)
    * - L3
      - After a recovery sync an ASIC's old-numbered hit arrives with a legal latency, gets a small
        age and is stored in a good crossing of the new orbit.
@@ -231,7 +231,7 @@ Specification findings
      - The flash access of the golden image and of the main image has no pins in the port list.
      - minor
      - Three ports on the bank 8 configuration pins (R2, W2, V2), clock through USRMCLK.
-     - pin check after they are added
+     - ``make test-pins``, ``make test-pins-golden``
    * - S9
      - FIFO data words in distributed RAM carry no code, so an upset changes one packet or symbol.
      - minor

@@ -7,16 +7,16 @@ from. The reasons and the arithmetic behind the rules are in the specification. 
 those of the committed constraint file (``constr/kc_top.lpf``), and ``flow/pins.py`` checks that
 file against the Trellis database for the CABGA381 package.
 
-This release builds the links, the lanes, the timing commands and the reset sequencer. The host
-port, its registers and counters, the ECC log, the flash access and the golden image are not built.
-Their sections below are the rules they will be built to, and each says so.
+This release builds the links, the lanes, the timing commands, the reset sequencer, the flash
+access and the golden image. The host port, its registers and counters and the ECC log are not
+built. Their sections below are the rules they will be built to, and each says so.
 
 Ports
 =====
 
 Every LVDS port is placed by its true pin, and the complement pin follows it. The 100 ohm
 termination of every LVDS input is on the board (board assumption). Banks 2, 3, 6 and 7 run at
-2.5 V and banks 0 and 1 at 3.3 V.
+2.5 V and banks 0, 1 and 8 at 3.3 V.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +301,9 @@ and ``reconfig_n`` is held high.
 Output link k belongs to lane k div 3, like input link k. Lane L takes input links 3L to 3L + 2,
 and input link 3L + k is ASIC k of the sensor, counted from the left.
 
-The flash access of the specification needs three more ports on the configuration pins of bank 8
-(3.3 V), with the flash clock driven through USRMCLK. They are not ports of the top level in this
-release.
+The flash access has three ports on the configuration pins of bank 8 (3.3 V). The flash clock
+leaves on the dedicated MCLK pin through the USRMCLK primitive and is not a port. The main image
+holds ``flash_cs_n`` high until its host port reaches the flash registers.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +725,7 @@ read through the handshake into the core domain.
      - FLASH_STATUS
      - R
      -
-     - [0] transfer busy, [1] last transfer refused, [2] CRC check busy
+     - [0] transfer busy, [1] last request refused, [2] CRC check busy
    * - 0x053
      - FLASH_CHECK_BASE
      - RW
@@ -920,27 +920,130 @@ ECC log entry
 Flash access and boot
 ---------------------
 
-A flash transfer shifts FLASH_CONTROL[2:0] bytes out of FLASH_DATA and captures as many bytes in,
-at 12.5 MHz. The chip select stays low between transfers until a transfer with FLASH_CONTROL[8]
-set ends, so a flash command of any length is a series of transfers. A write to FLASH_DATA while a
-transfer or a CRC check is busy is ignored and sets FLASH_STATUS[1]. The flash master refuses page
-program and erase commands whose address is below 0x400000, so the golden image can't be
-overwritten from the host. A refused command is never sent, its chip select is released and
-FLASH_STATUS[1] is set.
+The flash master drives the configuration flash in SPI mode 0 at 12.5 MHz, half the osc rate. A
+flash transfer shifts FLASH_CONTROL[2:0] bytes out of FLASH_DATA and captures as many bytes in. The
+chip select stays low between transfers until a transfer with FLASH_CONTROL[8] set ends, so a
+flash command of any length is a series of transfers. The clock rests low between transfers, and
+the chip select stays high for at least four osc cycles (160 ns) between commands. A write to
+FLASH_DATA while a transfer or a CRC check is busy is ignored and sets FLASH_STATUS[1], and so is
+FLASH_CHECK_START while a transfer, a check or an open command is in progress. An accepted
+transfer clears FLASH_STATUS[1].
 
-``reconfig_n`` goes low for 10 us after a valid BOOT_CONTROL write, and the device then loads the
-image at the running image's boot address. In the golden image a start request first checks the
-valid mark and the CRC-32 of the main slot (about 2 s), and drives ``reconfig_n`` only if both
-pass. Otherwise BOOT_STATUS shows the mark invalid and the golden image keeps running. The golden
-image has the registers ID, STATUS, LINK_ALIGNED, LINK_LOST_SEEN, the link counters, the flash
-registers and the boot registers, and none of the lane registers. The golden image and the flash
-access are not built in this release.
+The master judges each transfer before its first bit and refuses the commands that could write
+below 0x400000, so the golden image can't be overwritten from the host. A refused transfer is never
+sent, its chip select is released and FLASH_STATUS[1] is set. The flash then drops the command,
+because it has seen at most the opcode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Opcode
+     - Rule
+   * - 0x02, 0x32 (page program), 0x20, 0x52, 0xD8 (erase)
+     - refused when the first address byte is below 0x40
+   * - 0xC7, 0x60 (chip erase), 0xB7 (4-byte addresses), 0x12, 0x34, 0x21, 0x5C, 0xDC
+     - always refused
+   * - any other
+     - sent
+
+The CRC-32 check reads FLASH_CHECK_LENGTH bytes from FLASH_CHECK_BASE with the read command 0x03
+and gives their CRC-32 in FLASH_CHECK_RESULT (IEEE 802.3 polynomial, reflected, initial value and
+final inversion 0xFFFFFFFF, as zlib computes it). A check first reads the status register (0x05)
+until its bit 0 is clear, so it never reads a flash that is still writing. After 2^22 status reads
+(about 7 s) it gives up and leaves FLASH_CHECK_RESULT unchanged. A check of length 0 gives 0.
+
+``reconfig_n`` goes low for 250 osc cycles (10 us) to start another image, and the device then
+loads the image at the running image's boot address. In the main image a BOOT_CONTROL write with
+bit 2 does this at once. In the golden image a start, by BOOT_CONTROL[0] or when the hold-off
+ends, first checks the valid mark of the main slot and then the CRC-32 of the slot over the length
+that the mark gives, and drives ``reconfig_n`` only if both pass. Otherwise BOOT_STATUS shows the
+mark invalid and the golden image keeps running. The check waits until no transfer is busy and no
+command is open, and host transfers are refused while it runs.
+
+The valid mark is the first 12 bytes of the sector at 0x7F0000, each word most significant byte
+first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Address
+     - Content
+   * - 0x7F0000
+     - magic word 0x4B43564D
+   * - 0x7F0004
+     - length of the main slot content in bytes, from 0x400000, 1 .. 0x3F0000
+   * - 0x7F0008
+     - CRC-32 of that content
+
+The hold-off starts at power-up from BOOT_HOLDOFF (30 s) and counts whole seconds of the osc clock.
+BOOT_CONTROL[1] stops it. A write to BOOT_HOLDOFF starts it again from the new value, or stops it
+for 0. A start request while a check runs is ignored. Once a check has failed, the golden image
+starts nothing by itself until the next power-up or BOOT_HOLDOFF write.
+
+Golden image
+------------
+
+The golden image has the pins and I/O standards of the main image. The input links run the same
+receivers as the main image, and every output link sends K28.5 characters of alternating
+disparity. ``alarm`` is held low, ``cmd_in`` is not used, and the host port speaks the protocol
+above. Its registers are those below, and every other address reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - R
+     - 0x4B430201
+   * - 0x001
+     - STATUS
+     - R
+     - [0] left PLL ready, [1] right PLL ready, [4] link-rx domain in reset, [17] void_read,
+       [18] host_error, as in the main image
+   * - 0x002
+     - STATUS_CLEAR
+     - W
+     - a 1 in bit 17 or 18 clears that sticky bit
+   * - 0x020
+     - LINK_ALIGNED
+     - R
+     - [11:0] receiver locked, per link
+   * - 0x022
+     - LINK_LOST_SEEN
+     - R, W1C
+     - [11:0] sticky, link declared lost since the last clear
+   * - 0x050 .. 0x05A
+     - flash and boot
+     - R, W
+     - as in the main image
+   * - 0x060 + k
+     - LINK_EYE
+     - R, link-rx
+     - link k: [6:0] chosen sampling tap, [15:8] width of the eye found by the last scan in
+       taps, [16] receiver locked
+   * - 0x100 + 8k + n
+     - link counters
+     - R, link-rx
+     - link k, n as in the main image: 0 good packets, 1 CRC errors, 2 code errors, 3 range
+       errors, 5 times declared lost, 6 alignments completed. 16 bits, wrapping, cleared by a
+       link-rx reset. 4 and 7 read 0
+
+Registers marked "link-rx" are read through a handshake with the link-rx domain, which answers
+within a few osc cycles. A read that gets no answer within 48 osc cycles, because the domain is
+in reset or has no clock, returns 0 and sets void_read.
 
 Where requests meet
 ===================
 
-Rows for the scrubber, the host port, the event counters, the ECC log and the flash master give the
-rules those units will be built to.
+Rows for the scrubber, the host port, the event counters and the ECC log give the rules those units
+will be built to.
 
 .. list-table::
    :header-rows: 1
@@ -1025,3 +1128,11 @@ rules those units will be built to.
    * - Flash master
      - host transfer and a CRC check
      - the transfer is refused while the check runs
+   * - Flash master
+     - golden-image start check and a host command left open
+     - the check waits until the chip select is released, and a host request in the cycle the
+       check starts is refused
+   * - Boot control
+     - hold-off end and a host start, cancel or BOOT_HOLDOFF write
+     - the host request decides: a start checks once, a cancel starts nothing and a
+       BOOT_HOLDOFF write starts the hold-off again

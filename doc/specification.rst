@@ -11,9 +11,9 @@ of control state is triplicated. Ports and host registers are given in the inter
 the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
-decoder, the crossing counter and the reset sequencer. The scrubber and ECC log, the host port, the
-crossing-clock loss monitor, the golden image and the lane restart rule after a reset are not built
-yet. Their rules stay in this document, and each is marked as not built where it is given.
+decoder, the crossing counter, the reset sequencer, the flash access and the golden image. The
+scrubber and ECC log, the host port, the crossing-clock loss monitor and the lane restart rule after
+a reset are not built yet. Their rules stay in this document, and each is marked as not built where it is given.
 
 Design
 ======
@@ -1482,24 +1482,35 @@ Golden image and flash
 The configuration flash holds a golden image at address 0, which is the power-up image, and the
 main image in its own slot. ecpmulti builds the flash image with each image's boot address pointing
 to the other, so a PROGRAMN pulse from the golden image loads the main slot and a pulse from the
-main image returns to the golden one. A 128 Mbit flash is assumed (board assumption).
+main image returns to the golden one. We assume a 128 Mbit SPI NOR flash with 256-byte pages and
+64 KB erase sectors, and the commands 0x03 read, 0x02 page program, 0xD8 sector erase, 0x06 write
+enable and 0x05 read status (board assumption).
+
+ecpmulti writes each image uncompressed behind 256 bytes of 0xFF, so every image of the LFE5U-85F
+takes the same room whatever its logic. The regions are whole sectors, and the slot boundary
+0x400000 is the one the flash master protects:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 24 52
 
    * - Address
      - Content
+     - Use (``make golden-flash``)
    * - 0x000000 .. 0x3FFFFF
      - golden image, never written in the field
+     - GOLDEN_USE
    * - 0x400000 .. 0x7EFFFF
      - main image slot
+     - MAIN_USE
    * - 0x7F0000 .. 0x7FFFFF
      - valid mark sector: magic word, image length, CRC-32 of the image
+     - 12 bytes
 
-The golden image holds the host port, the link receivers with their diagnostics and the flash
-access registers. The flash master of either image refuses program and erase commands below
-0x400000.
+The golden image holds the host port, the twelve link receivers with their diagnostics and the
+flash access registers (interface document, section Golden image). It is built from the units of
+the main image, with the same pins, constraints and device, by ``make golden-bit``. The flash
+master of either image refuses program and erase commands below 0x400000.
 
 Update and start rules
 ----------------------
@@ -1518,7 +1529,37 @@ are these:
    running with its host port, and reports the failed check in its status register.
 
 A main image that loads but doesn't work is left by a remote power cycle, because the device always
-powers up in the golden image. The golden image and these rules are not built in this release.
+powers up in the golden image. The boot control state is triplicated, so a single upset can't start
+an image that was not checked, and the mark and CRC are data whose upsets can only fail a good
+check.
+
+The flash testbench (``make tb-flash``) runs the flash and boot block against a flash model of our
+own with the commands above and shortened busy times (20 us page program, 400 us sector erase) and
+hold-off second (100 osc cycles). It updates a 100,000-byte image to a 140,000-byte one, three
+sectors and 547 pages, and cuts the power after every step: the mark erase, each sector erase,
+each page program, the read-back and the mark write. It also cuts the power while the flash is
+still busy with the mark erase, a sector erase, a page program and the mark write, and then repeats
+that step. After every cut the block is reset and must decide alone from the flash content. It
+must start exactly when the mark and the CRC are valid, only after the hold-off, and never
+otherwise. A start monitor checks every ``reconfig_n`` pulse against the flash content of that
+moment. The run also covers a valid mark over a changed slot, the refused commands and register
+values, a cancelled hold-off, BOOT_HOLDOFF 0 and host start requests. Its planted fault, a boot
+control that starts on the mark without the CRC, is caught (``make tb-flash-planted``).
+
+Not run
+-------
+
+Two parts can't be run on this machine, and the design does not rely on them:
+
+- The device's own fallback when the main image fails to load. ecpmulti writes no jump command for
+  a fallback image, so a main image that fails its load leaves the device unconfigured until the
+  next power cycle, which loads the golden image from address 0. The golden image lowers this risk
+  by reading the whole slot and checking its CRC-32 just before every start.
+- The timing of a real flash. The model checks mode 0 clock levels at each chip select edge and the
+  chip select high time, and the master waits on the status bit rather than on assumed busy
+  times. Setup and hold at the pins, the USRMCLK path and the flash output delay against the
+  40 ns from the falling clock to the sampling edge are not analysed, because nextpnr does not
+  time the MCLK pin.
 
 Size and timing
 ===============
@@ -1738,9 +1779,8 @@ Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The scrubber, the host port, the clock-loss divider monitor, the lane restart rule and the
-golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
-part of T6) wait for them. The results of the cases that were run are recorded with their runs.
+it tests. The scrubber, the host port, the clock-loss divider monitor and the lane restart rule are
+not built in this release, and their cases (T16, T18, T19 and the clock part of T6) wait for them. The results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
 known failures, each listed with its reason:

@@ -123,3 +123,13 @@ $(GOLDEN_BUILD)/kc_golden_top.bit: $(GOLDEN_BUILD)/kc_golden_top.config
 	ecppack --compress $< $@
 
 golden-bit: $(GOLDEN_BUILD)/kc_golden_top.bit
+
+# FLASH IMAGE
+# ecpmulti points the golden image's boot address at the main slot and the main image's back to
+# 0. flash_image.py checks both fit their regions and adds the main image's valid mark.
+$(GOLDEN_BUILD)/flash.bin: $(GOLDEN_BUILD)/kc_golden_top.bit $(FLOW_BUILD)/kc_top.bit flow/flash_image.py
+	ecpmulti --flashsize 128 --input $(GOLDEN_BUILD)/kc_golden_top.bit --input $(FLOW_BUILD)/kc_top.bit \
+	  --address 0x400000 $(GOLDEN_BUILD)/multiboot.bin
+	python3 flow/flash_image.py $(GOLDEN_BUILD)/multiboot.bin $@
+
+golden-flash: $(GOLDEN_BUILD)/flash.bin
