@@ -133,3 +133,25 @@ $(GOLDEN_BUILD)/flash.bin: $(GOLDEN_BUILD)/kc_golden_top.bit $(FLOW_BUILD)/kc_to
 	python3 flow/flash_image.py $(GOLDEN_BUILD)/multiboot.bin $@
 
 golden-flash: $(GOLDEN_BUILD)/flash.bin
+
+# GOLDEN TOP TESTBENCH
+GOLDEN_TOP_TB := tb/flash/kc_flash_model.sv tb/flash/test_golden_top.sv
+GOLDEN_PRIMS := $(sort $(wildcard sim/prim/*.v))
+
+.PHONY: tb-golden-top
+test: tb-golden-top
+
+$(GOLDEN_BUILD)/top/Vtest_golden_top: $(GOLDEN_RTL) $(GOLDEN_TOP_TB) $(GOLDEN_PRIMS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(GOLDEN_VERILATOR) --top-module test_golden_top -Mdir $(@D) $(GOLDEN_RTL) $(GOLDEN_PRIMS) $(GOLDEN_TOP_TB) \
+	  >$(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+tb-golden-top:
+	@pass=0; fail=0; log=$(GOLDEN_BUILD)/top/run.log; \
+	if ! $(MAKE) --no-print-directory $(GOLDEN_BUILD)/top/Vtest_golden_top; then fail=1; echo "test_golden_top: not built"; \
+	elif timeout $(GOLDEN_FLASH_TIMEOUT) $(GOLDEN_BUILD)/top/Vtest_golden_top >$$log 2>&1 && grep -q "^RESULT: PASS" $$log; then \
+	  pass=1; echo "passed test_golden_top"; \
+	else fail=1; echo "FAILED test_golden_top, see $$log"; grep -E "^FAIL" $$log | head -10; fi; \
+	grep -E "^test_golden_top:" $$log; \
+	echo "tb-golden-top: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -6,7 +6,7 @@ TB_PRIMS := $(wildcard sim/prim/*.v)
 TB_MONITORS := tb/top/kc_tb_bucket_monitor.sv
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
-  rtl/lane/*.sv rtl/timing/*.sv rtl/top/*.sv))
+  rtl/lane/*.sv rtl/timing/*.sv rtl/top/*.sv rtl/flash/*.sv))
 TB_JOBS ?= 3
 TB_CXXFLAGS := -std=c++20 -O2 -Wall -Wextra
 

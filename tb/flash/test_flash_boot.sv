@@ -453,6 +453,7 @@ module test_flash_boot;
     logic [31:0] status;
     int          first_starts;
 
+    #1ns;                                      // after the model has erased itself
     image_a = new[IMAGE_A_BYTES];
     image_b = new[IMAGE_B_BYTES];
     foreach (image_a[i]) image_a[i] = 8'($urandom);
