@@ -986,8 +986,8 @@ Golden image
 ------------
 
 The golden image has the pins and I/O standards of the main image. The input links run the same
-receivers as the main image, and every output link sends K28.5 characters of alternating
-disparity. ``alarm`` is held low, ``cmd_in`` is not used, and the host port speaks the protocol
+receivers as the main image, with the range check at the default orbit length of 3,564, and every
+output link sends K28.5 characters of alternating disparity. ``alarm`` is held low, ``cmd_in`` is not used, and the host port speaks the protocol
 above. Its registers are those below, and every other address reads 0 and ignores writes.
 
 .. list-table::

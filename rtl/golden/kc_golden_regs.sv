@@ -86,15 +86,26 @@ module kc_golden_regs
 
   kc_sync #(.W(1)) request_sync (.clk(lrx_clk), .rst(lrx_rst), .d(request), .q(request_seen));
 
+  // Each link picks its item beside its receiver, and the link is picked a cycle later, so no
+  // path from a receiver crosses the die through the whole selection.
+  logic [LINKS-1:0][15:0] item_values;            // lrx
+  logic                   capture;                // lrx
+
+  always_ff @(posedge lrx_clk) begin
+    for (int link = 0; link < LINKS; link++) item_values[link] <= link_values[link][read_item];
+  end
+
   always_ff @(posedge lrx_clk) begin
     if (lrx_rst) begin
       request_done <= 1'b0;
+      capture      <= 1'b0;
       answer       <= 1'b0;
       held         <= '0;
     end else begin
       request_done <= request_seen;
-      if (request_seen != request_done) begin
-        held   <= link_values[read_link][read_item];
+      capture      <= request_seen != request_done;
+      if (capture) begin
+        held   <= item_values[read_link];
         answer <= !answer;
       end
     end
