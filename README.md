@@ -16,11 +16,13 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/link` | link receiver and transmitter, 8b/10b, CRC-7 |
 | `rtl/lane` | merge, crossing sorter, isolation tagger, framer, lane wrapper |
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, clock tree, top level |
+| `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
 | `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
+| `tb/flash` | SPI NOR flash model, flash and boot testbench with power failures, golden top testbench |
 | `model/ref` | bit-exact C++ reference model `kcref` |
 | `model/murphi` | message-level and cycle-level Murphi models of the sorter |
 | `tests/gen`, `tests/cases` | case generator and the generated short cases |
@@ -57,6 +59,8 @@ Runs outside CI:
 | `make tb-four-state` | four-state Icarus run of the elaborated image from power-up, with `tb-four-state-planted` |
 | `make tb-netlist-smoke` | the synthesized netlist in Verilator on one short case against the model, with `tb-netlist-smoke-planted` |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
+| `make golden-synth golden-pnr golden-bit` | the golden image, placed and routed on the same device and pins, and its bitstream |
+| `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
 
 ## Status
 
@@ -84,7 +88,10 @@ full place-and-route records are in `runs/`.
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Smoke test of the synthesized netlist | the netlist of run 9 (the same cells and connections as run 11's) passes tb_short_frames against the model (348 frames compared, 0 mismatches); a planted netlist fault is caught with 27 mismatches | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Pins and banks | every port on its pin and I/O standard, checked against iodb.json | `make test-pins` |
+| Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
+| Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,783 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
+| Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
+| Golden image clocks, no allow-fail option | run 1, seed 1: link-rx 146.5, link-tx 321.3 (target 120), osc 71.8 MHz (target 25); bitstream 498,140 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
 
 ### Known issues
 
@@ -98,7 +105,6 @@ Not built:
 - Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
 - Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
-- Golden image, flash access and the valid-mark rule for remote updates.
 - Lane restart rule after a core or link-tx reset (first crossing of the oldest unsent frame kept outside the reset domains).
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
@@ -108,10 +114,13 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 
 Not run:
 - Fault injection on the synthesized netlist.
+- The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 - The receiver's drift tracking at top level (its guard probe runs every 1.09 ms, longer than any testbench case).
 - Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
+- Golden image: its place and route ran without the region scripts, so the copies of a triplicated register may sit side by side, and on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
+- The flash master refuses program and erase by opcode and address. Other writing commands, such as a status register write that sets block protection, are sent.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
 - A double-bit error in a tagger input-FIFO end word loses the rest of its run of empty crossings; the framer then reuses stale count nibbles with a good CRC.
