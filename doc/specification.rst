@@ -1543,7 +1543,8 @@ that step. After every cut the block is reset and must decide alone from the fla
 must start exactly when the mark and the CRC are valid, only after the hold-off, and never
 otherwise. A start monitor checks every ``reconfig_n`` pulse against the flash content of that
 moment. The run also covers a valid mark over a changed slot, the refused commands and register
-values, a cancelled hold-off, BOOT_HOLDOFF 0 and host start requests. Its planted fault, a boot
+values, a cancelled hold-off, BOOT_HOLDOFF 0, host start requests, and a reset of the block while
+it shifts a read with a register write in the first cycle after the release. Its planted fault, a boot
 control that starts on the mark without the CRC, is caught (``make tb-flash-planted``).
 
 Not run

@@ -428,6 +428,33 @@ module test_flash_boot;
     check(value[1] && value[2], $sformatf("transfer during a check not refused, status %h", value));
     do bus_read_reg(FLASH_STATUS, value); while (value[2]);
     check(flash.lowest_write >= SLOT_ADDR, "the flash saw a write below the main slot");
+    reset_checks();
+  endtask
+
+  // RESET IN MID-TRANSFER
+  // The block is reset while it shifts a read, and the first cycle after the release carries a
+  // register write. The flash sees chip select rise inside a byte and drops the command.
+  task automatic reset_checks();
+    logic [31:0] value;
+    bus_write_reg(FLASH_CONTROL, 32'h0000_0004);
+    bus_write_reg(FLASH_DATA, 32'h0300_0100);
+    repeat (20) @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    check(flash_cs_n, "chip select low in reset");
+    rst = 1'b0;
+    bus_write = 1'b1; bus_addr = FLASH_CONTROL; bus_wdata = 32'h0000_0103;
+    @(negedge clk);
+    bus_write = 1'b0;
+    bus_write_reg(BOOT_CONTROL, 32'h4254_0002);
+    bus_read_reg(FLASH_CONTROL, value);
+    check(value == 32'h0000_0103, $sformatf("write in the first cycle after reset: FLASH_CONTROL %h", value));
+    control_now = 4'b1011;
+    transfer(4, 32'h0300_0100, 1'b0, value);
+    transfer(3, 32'h0, 1'b1, value);
+    check(value[23:0] == {flash.memory[32'h100], flash.memory[32'h101], flash.memory[32'h102]},
+          $sformatf("read after a reset in mid-transfer: %h", value));
+    check(flash.protocol_errors == 0, "SPI protocol error after a reset in mid-transfer");
   endtask
 
   // HOST START AND CANCEL
