@@ -12,6 +12,7 @@ SLOT = 0x400000
 MARK = 0x7F0000
 FLASH = 0x1000000
 MAGIC = 0x4B43564D
+PAD = 256           # 0xFF bytes that ecpmulti puts ahead of each image
 
 
 def sectors(length):
@@ -22,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("multiboot", help="ecpmulti output: golden image at 0, main image at the slot")
     parser.add_argument("output", help="flash image with the valid mark of the main image")
+    parser.add_argument("--segments", help="write each image without its padding here, for ecpunpack")
     args = parser.parse_args()
 
     data = bytearray(open(args.multiboot, "rb").read())
@@ -58,6 +60,9 @@ def main():
     if errors:
         return 1
     open(args.output, "wb").write(data)
+    if args.segments:
+        open(f"{args.segments}/segment-golden.bit", "wb").write(bytes(golden[PAD:]))
+        open(f"{args.segments}/segment-main.bit", "wb").write(bytes(main_image[PAD:]))
     return 0
 
 

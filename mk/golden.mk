@@ -126,11 +126,17 @@ golden-bit: $(GOLDEN_BUILD)/kc_golden_top.bit
 
 # FLASH IMAGE
 # ecpmulti points the golden image's boot address at the main slot and the main image's back to
-# 0. flash_image.py checks both fit their regions and adds the main image's valid mark.
+# 0. flash_image.py checks both fit their regions and adds the main image's valid mark, and
+# ecpunpack reads the boot addresses back (0x40 in 64 KB units, and 0 that it does not print).
 $(GOLDEN_BUILD)/flash.bin: $(GOLDEN_BUILD)/kc_golden_top.bit $(FLOW_BUILD)/kc_top.bit flow/flash_image.py
 	ecpmulti --flashsize 128 --input $(GOLDEN_BUILD)/kc_golden_top.bit --input $(FLOW_BUILD)/kc_top.bit \
 	  --address 0x400000 $(GOLDEN_BUILD)/multiboot.bin
-	python3 flow/flash_image.py $(GOLDEN_BUILD)/multiboot.bin $@
+	python3 flow/flash_image.py --segments $(GOLDEN_BUILD) $(GOLDEN_BUILD)/multiboot.bin $(GOLDEN_BUILD)/flash.tmp.bin
+	ecpunpack $(GOLDEN_BUILD)/segment-golden.bit $(GOLDEN_BUILD)/segment-golden.config
+	ecpunpack $(GOLDEN_BUILD)/segment-main.bit $(GOLDEN_BUILD)/segment-main.config
+	grep -x "word: BOOTADDR 01000000" $(GOLDEN_BUILD)/segment-golden.config
+	! grep BOOTADDR $(GOLDEN_BUILD)/segment-main.config
+	mv $(GOLDEN_BUILD)/flash.tmp.bin $@
 
 golden-flash: $(GOLDEN_BUILD)/flash.bin
 
