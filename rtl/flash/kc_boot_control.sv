@@ -131,10 +131,16 @@ module kc_boot_control #(
   end
 
   // OUTPUTS
+  // The pin register holds the pulse active high. Every flop wakes up at 0 after configuration,
+  // before the first osc edge, and PROGRAMN must not see that as a pulse.
+  logic pulse;
+
   always_ff @(posedge clk) begin
-    if (rst) reconfig_n <= 1'b1;
-    else     reconfig_n <= control.state != PULSE;
+    if (rst) pulse <= 1'b0;
+    else     pulse <= control.state == PULSE;
   end
+
+  assign reconfig_n = !pulse;
 
   assign status = {control.seconds, 13'd0, control.state == HOLDOFF, control.mark};
 

@@ -178,17 +178,23 @@ module kc_flash_master (
   assign received = shift_in;
 
   // PINS
-  // The pad outputs are registered, so the voted control never reaches a pin through logic.
+  // The pad outputs are registered, so the voted control never reaches a pin through logic. The
+  // chip select register is active high, so the flop's wake-up value of 0 leaves the flash
+  // deselected.
+  logic cs;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flash_cs_n <= 1'b1;
+      cs         <= 1'b0;
       flash_sck  <= 1'b0;
       flash_mosi <= 1'b0;
     end else begin
-      flash_cs_n <= !control.selected;
+      cs         <= control.selected;
       flash_sck  <= control.active && control.phase[0];
       flash_mosi <= shift_out[31];
     end
   end
+
+  assign flash_cs_n = !cs;
 
 endmodule

@@ -123,6 +123,13 @@ module test_flash_boot;
     end
   end
 
+  // WAKE-UP
+  // Every flop is 0 before the first clock edge, as the device leaves configuration.
+  initial begin
+    #1ns;
+    check(reconfig_n === 1'b1 && flash_cs_n === 1'b1, "reconfig_n or chip select active at wake-up");
+  end
+
   // BUS
   task automatic bus_write_reg(input logic [3:0] addr, input logic [31:0] value);
     @(negedge clk);
