@@ -91,7 +91,7 @@ full place-and-route records are in `runs/`.
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors, with a reset in mid-transfer and a write in the first cycle after it; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 1, seed 1: link-rx 146.5, link-tx 321.3 (target 120), osc 71.8 MHz (target 25); bitstream 498,140 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Golden image clocks, no allow-fail option | run 1 (third pass, commit ba8f7e2), seed 1: link-rx 161.0, link-tx 306.0 (target 120), osc 73.4 MHz (target 25); bitstream 499,117 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
 
 ### Known issues
 
