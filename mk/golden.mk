@@ -104,22 +104,24 @@ $(GOLDEN_BUILD)/kc_golden_top.json: $(GOLDEN_BUILD)/synth.stamp
 
 golden-synth: $(GOLDEN_BUILD)/kc_golden_top.json
 
-# No allow-fail option: a clock below its target fails the run.
-$(GOLDEN_BUILD)/pnr.stamp: $(GOLDEN_BUILD)/kc_golden_top.json FORCE
-	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF),$(FLOW_DEVICE) --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
+# The same placer, router and region scripts as the main image, with no allow-fail option, so a
+# clock below its target or a copy outside its region fails the run.
+GOLDEN_PNR := $(GOLDEN_BUILD)/pnr
 
-$(GOLDEN_BUILD)/kc_golden_top.config: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_BUILD)/pnr.stamp
-	nextpnr-ecp5 --quiet $(FLOW_DEVICE) --seed $(GOLDEN_SEED) \
+$(GOLDEN_PNR)/pnr.stamp: $(GOLDEN_BUILD)/kc_golden_top.json FORCE
+	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF) flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
+
+$(GOLDEN_PNR)/kc_golden_top.config: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_PNR)/pnr.stamp
+	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) \
 	  --json $(GOLDEN_BUILD)/kc_golden_top.json --lpf $(FLOW_LPF) \
-	  --report $(GOLDEN_BUILD)/report.json --textcfg $(GOLDEN_BUILD)/kc_golden_top.tmp.config \
-	  --log $(GOLDEN_BUILD)/pnr.log
-	mv $(GOLDEN_BUILD)/kc_golden_top.tmp.config $@
+	  --pre-place flow/regions.py --pre-route flow/regions_fix.py --post-route flow/post_route.py \
+	  --report $(@D)/report.json --textcfg $(@D)/kc_golden_top.tmp.config --log $(@D)/pnr.log
+	mv $(@D)/kc_golden_top.tmp.config $@
 
-golden-pnr: $(GOLDEN_BUILD)/kc_golden_top.config
-	grep -A40 "Device utilisation" $(GOLDEN_BUILD)/pnr.log | grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|TRELLIS_IO|IOLOGIC|EHXPLLL"
-	grep "Max frequency for clock" $(GOLDEN_BUILD)/pnr.log | tail -6
+golden-pnr: $(GOLDEN_PNR)/kc_golden_top.config
+	python3 flow/report.py $(GOLDEN_PNR)
 
-$(GOLDEN_BUILD)/kc_golden_top.bit: $(GOLDEN_BUILD)/kc_golden_top.config
+$(GOLDEN_BUILD)/kc_golden_top.bit: $(GOLDEN_PNR)/kc_golden_top.config
 	ecppack --compress $< $@
 
 golden-bit: $(GOLDEN_BUILD)/kc_golden_top.bit

@@ -91,7 +91,7 @@ full place-and-route records are in `runs/`.
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors, with a reset in mid-transfer and a write in the first cycle after it; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 1 (third pass, commit ba8f7e2), seed 1: link-rx 161.0, link-tx 306.0 (target 120), osc 73.4 MHz (target 25); bitstream 499,117 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Golden image clocks, no allow-fail option | run 1 (pass 4, commit ba8f7e2, region scripts of the main flow), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
 
 ### Known issues
 
@@ -119,7 +119,7 @@ Not run:
 - Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
-- Golden image: its place and route ran without the region scripts, so the copies of a triplicated register may sit side by side, and on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
+- Golden image: its place and route ran on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
 - The flash master refuses program and erase by opcode and address. Other writing commands, such as a status register write that sets block protection, are sent.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
