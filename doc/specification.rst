@@ -1486,9 +1486,12 @@ main image returns to the golden one. We assume a 128 Mbit SPI NOR flash with 25
 64 KB erase sectors, and the commands 0x03 read, 0x02 page program, 0xD8 sector erase, 0x06 write
 enable and 0x05 read status (board assumption).
 
-ecpmulti writes each image uncompressed behind 256 bytes of 0xFF, so every image of the LFE5U-85F
-takes the same room whatever its logic. The regions are whole sectors, and the slot boundary
-0x400000 is the one the flash master protects:
+ecpmulti writes each image uncompressed behind 256 bytes of 0xFF. An uncompressed image of the
+LFE5U-85F holds every configuration frame, so its size depends on the logic only through the
+block RAM contents that follow the frames, about 2.3 KB for each used block RAM. The regions are
+whole sectors, and the slot boundary 0x400000 is the one the flash master protects. The figures
+below are the image sizes with their padding, from ``flow/flash_image.py`` on the golden image of
+golden run 1 and a main image with 148 block RAMs:
 
 .. list-table::
    :header-rows: 1
@@ -1499,10 +1502,10 @@ takes the same room whatever its logic. The regions are whole sectors, and the s
      - Use (``make golden-flash``)
    * - 0x000000 .. 0x3FFFFF
      - golden image, never written in the field
-     - GOLDEN_USE
+     - 1,927,977 bytes, 30 of 64 sectors
    * - 0x400000 .. 0x7EFFFF
      - main image slot
-     - MAIN_USE
+     - 2,271,045 bytes, 35 of 63 sectors
    * - 0x7F0000 .. 0x7FFFFF
      - valid mark sector: magic word, image length, CRC-32 of the image
      - 12 bytes
@@ -1524,7 +1527,8 @@ are these:
    if it matches the image does the update write the mark, with the length and CRC-32.
 #. Before any start of the main image, by host command or after the hold-off, the golden image
    checks the magic word, then reads the main slot over the recorded length and compares the
-   CRC-32. The check reads about 2.5 MB at 12.5 MHz, about 2 s.
+   CRC-32. The check reads the 2,271,045 bytes at 16.75 osc cycles a byte (four bytes in 67
+   cycles), about 1.5 s.
 #. If the mark is missing or the CRC differs, the golden image does not drive PROGRAMN. It stays
    running with its host port, and reports the failed check in its status register.
 
