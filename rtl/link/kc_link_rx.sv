@@ -98,6 +98,7 @@ module kc_link_rx
   scan_t       scan_next;
 
   assign eye_width = scan.best_length;
+
   logic [16:0] timer;
   logic        timer_clear;
   logic [8:0]  count;

@@ -26,8 +26,7 @@ module kc_top #(
   import kc_pkg::*;
 
   // HOST PORT
-  // The host port, alarm and golden-image return are not built yet, so their outputs are held
-  // inactive.
+  // The host port and alarm are not built yet, so their outputs are held inactive.
   assign spi_miso   = 1'b0;
   assign alarm      = 1'b0;
 
