@@ -64,3 +64,9 @@ Not checked:
 - The flash pins. nextpnr does not time the MCLK pin that USRMCLK drives, so the flash interface
   has no routed figure.
 - Seeds other than 1.
+
+The main image used for `make golden-flash` was synthesized, placed and routed by the same make
+call on commit ba8f7e2, with the flash and boot block in it, through the main flow on seed 1
+(`make bit`). It met every clock: core 81.6 (target 80), link-rx 122.7 and link-tx 125.4 (target
+120), osc 63.7 MHz (target 25), with every copy in its region and a bitstream of 1,552,432 bytes
+(compressed). This is one seed only, not a release run of the main image.
