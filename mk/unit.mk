@@ -44,16 +44,18 @@ UNIT_SRC_test_loss_monitor := $(UNIT_TMR) rtl/common/kc_sync.sv rtl/timing/kc_lo
 UNIT_SRC_test_reset_copy := rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
   rtl/top/kc_reset_copy.sv
 
+UNIT_SRC_test_spi_slave := rtl/common/kc_pkg.sv rtl/common/kc_sync.sv rtl/host/kc_spi_slave.sv
+
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
   test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger test_tagger_dbe \
   test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer test_framer_restart test_framer_scrub \
-  test_loss_monitor test_reset_copy
+  test_loss_monitor test_reset_copy test_spi_slave
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
   test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger \
   test_tagger_dbe test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer test_framer_restart test_framer_scrub \
-  test_loss_monitor test_reset_copy
+  test_loss_monitor test_reset_copy test_spi_slave
 
 # PLANTED FAULTS
 # Each test is built once more with one RTL file changed by a sed expression, and must fail.
@@ -97,6 +99,8 @@ UNIT_PLANT_FILE_test_loss_monitor := rtl/timing/kc_loss_monitor.sv
 UNIT_PLANT_FILE_test_reset_copy := rtl/top/kc_reset_copy.sv
 UNIT_PLANT_SED_test_reset_copy := s/assign rst = .*/assign rst = copies[0];/
 UNIT_PLANT_SED_test_loss_monitor := s/assign stopped   = stale >= loss_limit;/assign stopped   = stale >= loss_limit + 8'd8;/
+UNIT_PLANT_FILE_test_spi_slave := rtl/host/kc_spi_slave.sv
+UNIT_PLANT_SED_test_spi_slave := s/bits < 6'\(HEADER_BITS\) \|\| reserved_set/reserved_set/
 
 define UNIT_TEST_RULES
 $(UNIT_BUILD)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_SRC_$(1))

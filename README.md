@@ -16,11 +16,13 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/link` | link receiver and transmitter, 8b/10b, CRC-7 |
 | `rtl/lane` | merge, crossing sorter, isolation tagger, framer, lane wrapper |
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
+| `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
 | `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
+| `tb/flash` | SPI NOR flash model, flash and boot testbench with power failures, golden top testbench |
 | `model/ref` | bit-exact C++ reference model `kcref` |
 | `model/murphi` | message-level and cycle-level Murphi models of the sorter |
 | `tests/gen`, `tests/cases` | case generators, the generated short cases and the directed top-level cases (`tests/cases/top`) |
@@ -57,6 +59,8 @@ Runs outside CI:
 | `make tb-four-state` | four-state Icarus run of the elaborated image from power-up, with `tb-four-state-planted` |
 | `make tb-netlist-smoke` | the synthesized netlist in Verilator on one short case against the model, with `tb-netlist-smoke-planted` |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
+| `make golden-synth golden-pnr golden-bit` | the golden image, placed and routed on the same device and pins, and its bitstream |
+| `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
 
 ## Status
 
@@ -85,7 +89,11 @@ full place-and-route records are in `runs/`.
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Smoke test of the synthesized netlist | the netlist of run 9 (the same cells and connections as run 11's) passes tb_short_frames against the model (348 frames compared, 0 mismatches); a planted netlist fault is caught with 27 mismatches | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Pins and banks | every port on its pin and I/O standard, checked against iodb.json | `make test-pins` |
+| Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
+| Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors, with a reset in mid-transfer and a write in the first cycle after it; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
+| Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
+| Multi-boot flash image | golden image at 0 (1,927,977 bytes, 30 of 64 sectors) with boot address 0x400000, main image at 0x400000 (2,271,045 bytes, 35 of 63 sectors) with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack | `make golden-flash` |
+| Golden image clocks, no allow-fail option | run 1 (pass 4, commit ba8f7e2, region scripts of the main flow), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
 
 ### Known issues
 
@@ -99,7 +107,6 @@ Open targets:
 Not built:
 - ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
-- Golden image, flash access and the valid-mark rule for remote updates.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - reset_core, reset_counter, reset_link_tx: frames cut on the line at a restart have no entry in the model's expected frames, and the model hands frames off about 13 crossings before the design and takes the command crossing as the time of a core reset, so its K is one or two frames off the design's.
@@ -110,10 +117,13 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 
 Not run:
 - Fault injection on the synthesized netlist.
+- The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 - The receiver's drift tracking at top level in CI (its guard probe runs every 1.09 ms, longer than any CI case). Only the full-length runs reach it.
 - Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
+- Golden image: its place and route ran on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
+- The flash master refuses program and erase by opcode and address. Other writing commands, such as a status register write that sets block protection, are sent.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - The flush synchronizers of the asynchronous FIFOs are single flops. An upset that raises a flush request for one cycle empties that FIFO, and its packets or symbols are lost without a missing mark.
 - A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark (one mark per link can't leave a hole).
