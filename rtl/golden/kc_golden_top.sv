@@ -47,7 +47,7 @@ module kc_golden_top
   kc_clocks clocks (
     .xing_clk, .osc_clk, .osc_rst,
     .core_clk, .lrx_clk, .lrx_eclk, .ltx_clk, .ltx_eclk,
-    .left_ready, .right_ready
+    .left_ready, .right_ready, .left_lock(), .right_lock()
   );
 
   logic lrx_rst_req;
