@@ -1,19 +1,58 @@
+import csv
+import os
 import re
 
-# REGION SETS
-# Tile (x, y) belongs to set (x + y) mod 3, so every 2x2 block of logic tiles holds all three
-# sets. The annealing refinement picks new sites within one tile of a cell once it has
-# cooled and retries until it finds a site of the cell's region. With stripes several rows
-# tall that search never ends for a cell left outside its region, so the sets are
-# interleaved tile by tile.
+# STRIPES
+# Logic rows are counted without the block RAM rows, and every four of them make a stripe.
+# The stripes take the sets A, B and C in turn, so the sets have the same number of logic rows.
+HEIGHT = 4
 SETS = "abc"
 
-for index, name in enumerate(SETS):
-    ctx.createRectangularRegion("tmr_" + name, index, 0, index, 0)
-
+logic_rows = set()
+width = 0
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
-    ctx.addBelToRegion("tmr_" + SETS[(location.x + location.y) % 3], bel)
+    width = max(width, location.x + 1)
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        logic_rows.add(location.y)
+rows = sorted(logic_rows)
+stripes = []
+for index in range(0, len(rows) - len(rows) % HEIGHT, HEIGHT):
+    stripes.append([rows[index], rows[index + HEIGHT - 1]])
+stripes[-1][1] = rows[-1]
+
+directory = os.environ["KC_RUN_DIR"]
+with open(os.path.join(directory, "stripes.csv"), "w") as out:
+    out.write("stripe,set,first_row,last_row\n")
+    for index, (first, last) in enumerate(stripes):
+        out.write("%d,%s,%d,%d\n" % (index, SETS[index % 3], first, last))
+
+# Each copy is held in one stripe, a rectangle. The annealer looks for a new site of a cell
+# near its place clamped into the bounding box of its region. With one rectangle per region
+# it always finds one, where a region made of several stripes has the whole die for its box
+# and a cell pushed out of its stripe by a swap is searched for without end.
+for index, (first, last) in enumerate(stripes):
+    ctx.createRectangularRegion("stripe_%d" % index, 0, first, width - 1, last)
+
+# GUIDE
+# The stripe of a copy is the stripe of its set nearest to the row the copy had in the first
+# placement, which had no region. The three copies of a bit then sit in neighbouring stripes.
+guide = {}
+with open(os.path.join(directory, "guide.csv")) as placement:
+    for row in csv.DictReader(placement):
+        guide[row["cell"]] = int(row["y"])
+
+
+def nearest_stripe(name, y):
+    best = None
+    for index, (first, last) in enumerate(stripes):
+        if SETS[index % 3] != name:
+            continue
+        distance = max(first - y, y - last, 0)
+        if best is None or distance < best[0]:
+            best = (distance, index)
+    return best[1]
+
 
 # COPIES
 # Copies of a triplicated register are found by instance name, and so are the three
@@ -21,48 +60,57 @@ for bel in ctx.getBels():
 copy_pattern = re.compile(r"\.copy_([abc])\.")
 index_pattern = re.compile(r"(?:g_power_on|g_request)\[([012])\]\.")
 
-counts = {name: 0 for name in SETS}
-for cell_name, cell in ctx.cells:
+
+def wanted_set(cell_name):
     match = copy_pattern.search(cell_name)
     if match:
-        name = match.group(1)
-    else:
-        match = index_pattern.search(cell_name)
-        if not match:
-            continue
-        name = SETS[int(match.group(1))]
-    ctx.constrainCellToRegion(cell_name, "tmr_" + name)
+        return match.group(1)
+    match = index_pattern.search(cell_name)
+    return SETS[int(match.group(1))] if match else None
+
+
+counts = {name: 0 for name in SETS}
+stripe_of = {}
+missing = []
+for cell_name, cell in ctx.cells:
+    name = wanted_set(cell_name)
+    if name is None:
+        continue
+    if cell_name not in guide:
+        missing.append(cell_name)
+        continue
+    stripe = nearest_stripe(name, guide[cell_name])
+    ctx.constrainCellToRegion(cell_name, "stripe_%d" % stripe)
+    stripe_of[cell_name] = stripe
     counts[name] += 1
 
 # PAIRED CELLS
 # The packer pairs a flip-flop with the LUT that feeds its DI input, and the pair moves as one.
-# A copy paired with a LUT outside the copies pulls that LUT into its set, and a flip-flop
-# paired with a voter inside a copy goes into the voter's set.
+# A copy paired with a LUT outside the copies pulls that LUT into its stripe, and a flip-flop
+# paired with a LUT inside a copy goes into that LUT's stripe.
 pulled = 0
 for cell_name, cell in list(ctx.cells):
-    match = copy_pattern.search(cell_name)
-    index = index_pattern.search(cell_name)
-    if not match and not index:
+    if cell_name not in stripe_of:
         continue
-    name = match.group(1) if match else SETS[int(index.group(1))]
+    region = "stripe_%d" % stripe_of[cell_name]
     for port_name, port in cell.ports:
         net = port.net
         if net is None or net.driver.cell is None:
             continue
         if cell.type == "TRELLIS_FF" and port_name == "DI":
             driver = net.driver.cell
-            if driver.type == "TRELLIS_COMB" and not copy_pattern.search(driver.name) \
-                    and not index_pattern.search(driver.name):
-                ctx.constrainCellToRegion(driver.name, "tmr_" + name)
+            if driver.type == "TRELLIS_COMB" and wanted_set(driver.name) is None:
+                ctx.constrainCellToRegion(driver.name, region)
                 pulled += 1
         if cell.type == "TRELLIS_COMB" and net.driver.cell.name == cell_name:
             for user in net.users:
-                if user.cell.type == "TRELLIS_FF" and user.port == "DI" and \
-                        not copy_pattern.search(user.cell.name) and not index_pattern.search(user.cell.name):
-                    ctx.constrainCellToRegion(user.cell.name, "tmr_" + name)
+                if user.cell.type == "TRELLIS_FF" and user.port == "DI" and wanted_set(user.cell.name) is None:
+                    ctx.constrainCellToRegion(user.cell.name, region)
                     pulled += 1
 
-print("regions: constrained cells a=%d b=%d c=%d, paired cells %d" %
-      (counts["a"], counts["b"], counts["c"], pulled))
+print("regions: %d stripes of %d logic rows, constrained cells a=%d b=%d c=%d, paired cells %d" %
+      (len(stripes), HEIGHT, counts["a"], counts["b"], counts["c"], pulled))
+if missing:
+    raise SystemExit("regions: %d copies are not in the first placement, e.g. %s" % (len(missing), missing[0]))
 if min(counts.values()) == 0:
     raise SystemExit("regions: a region set has no cells, the copies were not found")

@@ -1,9 +1,12 @@
 import collections
+import csv
+import os
 import re
 
-# Placement can leave copies outside their region set, and the annealer keeps them there
-# because every move back costs wire length. Each such cell is moved to the nearest free site
-# of its own set before routing, or else swapped with a nearby cell that has no region.
+# Placement can leave copies outside their stripe, because the annealer swaps a cell into the
+# site of a copy and moves the copy to the cell's old site without a region check. Each such
+# copy is moved to the nearest free site of a stripe of its own set before routing, or else
+# swapped with a nearby cell that has no region.
 SETS = "abc"
 RADIUS = 8
 copy_pattern = re.compile(r"\.copy_([abc])\.")
@@ -18,8 +21,19 @@ def wanted_set(cell_name):
     return SETS[int(match.group(1))] if match else None
 
 
+set_of_row = {}
+tallest = 0
+with open(os.path.join(os.environ["KC_RUN_DIR"], "stripes.csv")) as table:
+    for stripe in csv.DictReader(table):
+        first, last = int(stripe["first_row"]), int(stripe["last_row"])
+        tallest = max(tallest, last - first + 1)
+        for y in range(first, last + 1):
+            set_of_row[y] = stripe["set"]
+ROW_RADIUS = 2 * tallest + 2
+
+
 def region_of(location):
-    return SETS[(location.x + location.y) % 3]
+    return set_of_row.get(location.y)
 
 
 sites = collections.defaultdict(list)
@@ -68,12 +82,11 @@ def try_site(cell, old_bel, bel, strength):
 
 
 def nearest_sites(home, wanted, kind):
-    for radius in range(1, RADIUS + 1):
-        for dx in range(-radius, radius + 1):
-            for dy in range(-radius, radius + 1):
-                if max(abs(dx), abs(dy)) != radius or SETS[(home.x + dx + home.y + dy) % 3] != wanted:
-                    continue
-                yield from sites.get((home.x + dx, home.y + dy, kind), [])
+    offsets = [(dx, dy) for dx in range(-RADIUS, RADIUS + 1) for dy in range(-ROW_RADIUS, ROW_RADIUS + 1)
+               if set_of_row.get(home.y + dy) == wanted]
+    offsets.sort(key=lambda offset: (abs(offset[0]) + abs(offset[1]), abs(offset[1])))
+    for dx, dy in offsets:
+        yield from sites.get((home.x + dx, home.y + dy, kind), [])
 
 
 moved = 0

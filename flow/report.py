@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import csv
 import json
 import os
@@ -10,33 +11,95 @@ UNITS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO", "
          "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA"]
 
 
-def region_of(x, y):
-    return "abc"[(x + y) % 3]
+def read_stripes(path):
+    set_of_row = {}
+    with open(path) as table:
+        for stripe in csv.DictReader(table):
+            for y in range(int(stripe["first_row"]), int(stripe["last_row"]) + 1):
+                set_of_row[y] = (stripe["set"], int(stripe["stripe"]))
+    return set_of_row
 
 
-def check_regions(path):
+def check_regions(path, stripes_path):
     copy_pattern = re.compile(r"\.copy_([abc])\.")
     index_pattern = re.compile(r"(?:g_power_on|g_request)\[([012])\]\.")
+    set_of_row = read_stripes(stripes_path)
     counts = {"a": 0, "b": 0, "c": 0}
     misplaced = []
+    bits = collections.defaultdict(list)
     with open(path) as placement:
         for row in csv.DictReader(placement):
             match = copy_pattern.search(row["cell"])
             if match:
                 wanted = match.group(1)
+                bit = copy_pattern.sub(".copy_*.", row["cell"])
             else:
                 match = index_pattern.search(row["cell"])
                 if not match:
                     continue
                 wanted = "abc"[int(match.group(1))]
+                bit = index_pattern.sub(lambda found: found.group(0).replace(found.group(1), "*"), row["cell"])
             counts[wanted] += 1
-            if region_of(int(row["x"]), int(row["y"])) != wanted:
+            y = int(row["y"])
+            if set_of_row.get(y, (None,))[0] != wanted:
                 misplaced.append(row["cell"])
+            if row["type"] == "TRELLIS_FF":
+                bits[bit].append((wanted, y))
     print("copies placed: a=%d b=%d c=%d, outside their region: %d" %
           (counts["a"], counts["b"], counts["c"], len(misplaced)))
     for name in misplaced[:10]:
         print("  outside region: " + name)
-    return not misplaced and min(counts.values()) > 0
+
+    # DISTANCE
+    # Rows between the two nearest copies of each triplicated flip-flop.
+    nearest = collections.Counter()
+    shared = 0
+    for bit, copies in bits.items():
+        if sorted(name for name, y in copies) != ["a", "b", "c"]:
+            print("  copies of %s: %s" % (bit, ",".join(name for name, y in copies)))
+            misplaced.append(bit)
+            continue
+        rows = [y for name, y in copies]
+        stripes = {set_of_row.get(y, (None, None))[1] for y in rows}
+        if len(stripes) < 3:
+            shared += 1
+        nearest[min(abs(rows[0] - rows[1]), abs(rows[1] - rows[2]), abs(rows[0] - rows[2]))] += 1
+    total = sum(nearest.values())
+    print("triplicated flip-flops: %d, two copies in one stripe: %d" % (total, shared))
+    if total:
+        ordered = sorted(nearest.elements())
+        print("rows between the nearest copies: min %d, median %d, max %d" %
+              (ordered[0], ordered[len(ordered) // 2], ordered[-1]))
+        print("  " + ", ".join("%d: %d" % (distance, nearest[distance]) for distance in sorted(nearest)))
+    return not misplaced and not shared and min(counts.values()) > 0 and total > 0
+
+
+def check_hold(directory):
+    ok = True
+    log = os.path.join(directory, "pnr.log")
+    if os.path.exists(log):
+        violations = sum(1 for line in open(log, errors="replace") if "Hold/min time violation for" in line)
+        print("nextpnr hold violations: %d" % violations)
+        ok &= violations == 0
+    else:
+        print("pnr.log missing, nextpnr hold check not read")
+        ok = False
+    path = os.path.join(directory, "hold.csv")
+    if not os.path.exists(path):
+        print("hold.csv missing, hold not checked")
+        return False
+    with open(path) as table:
+        rows = list(csv.DictReader(table))
+    if not rows:
+        print("hold.csv has no clock")
+        return False
+    print("%-40s %10s %12s" % ("hold, clock from", "endpoints", "worst ns"))
+    for row in rows:
+        slack = float(row["worst_slack_ns"])
+        ok &= slack >= 0
+        print("%-40s %10s %12.3f %s" % (row["clock"], row["endpoints"], slack, "" if slack >= 0 else "FAIL"))
+    print("  allowance for clock skew not in the delay model: %s ns (assumed)" % rows[0]["allowance_ns"])
+    return ok
 
 
 def main():
@@ -68,13 +131,19 @@ def main():
                                                 100.0 * figures["used"] / figures["available"]))
 
     # REGIONS
-    placement = os.path.join(os.path.dirname(report_path), "placement.csv")
+    directory = os.path.dirname(report_path)
+    placement = os.path.join(directory, "placement.csv")
+    stripes = os.path.join(directory, "stripes.csv")
     if not args.ooc:
-        if os.path.exists(placement):
-            ok &= check_regions(placement)
+        if os.path.exists(placement) and os.path.exists(stripes):
+            ok &= check_regions(placement, stripes)
         else:
-            print("placement.csv missing, regions not checked")
+            print("placement.csv or stripes.csv missing, regions not checked")
             ok = False
+
+    # HOLD
+    if not args.ooc:
+        ok &= check_hold(directory)
 
     # CLOCK CROSSINGS
     crossings = os.path.join(os.path.dirname(report_path), "crossings.csv")

@@ -66,7 +66,7 @@ $(FLOW_BUILD)/kc_top.json: $(FLOW_BUILD)/synth.stamp
 	yosys -q -l $(FLOW_BUILD)/synth.log -p '$(FLOW_SYNTH)'
 
 synth: $(FLOW_BUILD)/kc_top.json
-	python3 flow/units.py $< | tee $(FLOW_BUILD)/units.txt
+	python3 flow/units.py --blocks $< | tee $(FLOW_BUILD)/units.txt
 
 # PACK FOR THE DEVICE
 $(FLOW_BUILD)/pack.stamp: $(FLOW_BUILD)/kc_top.json FORCE
@@ -83,26 +83,42 @@ pack-ci: $(FLOW_BUILD)/pack.log
 # PLACE AND ROUTE
 # PNR_EXTRA takes --timing-allow-fail for a first run only. A release run leaves it empty.
 # router2 is used because router1 stopped converging on the full image at 86% of the LUTs.
+# Each seed is placed twice with one thread. The first placement has no region and gives the
+# stripe of every triplicated copy to the second (flow/regions.py), which is routed.
 PNR_EXTRA ?=
+FLOW_PNR := $(FLOW_DEVICE) --placer static --router router2 --threads 1
 
-.PRECIOUS: $(FLOW_BUILD)/pnr-%/pnr.stamp
+.PRECIOUS: $(FLOW_BUILD)/pnr-%/pnr.stamp $(FLOW_BUILD)/pnr-%/guide.stamp $(FLOW_BUILD)/pnr-%/guide.csv \
+  $(FLOW_BUILD)/hold/late_%.json
+
+$(FLOW_BUILD)/pnr-%/guide.stamp: $(FLOW_BUILD)/kc_top.json FORCE
+	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py,$(FLOW_PNR) --seed $* $(FLOW_NEXTPNR))
+
+$(FLOW_BUILD)/pnr-%/guide.csv: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pnr-%/guide.stamp
+	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_PNR) --seed $* --json $(FLOW_BUILD)/kc_top.json --lpf $(FLOW_LPF) \
+	  --run flow/guide.py --log $(@D)/guide.log
 
 $(FLOW_BUILD)/pnr-%/pnr.stamp: $(FLOW_BUILD)/kc_top.json FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_DEVICE) --placer static --router router2 --seed $* $(PNR_EXTRA) $(FLOW_NEXTPNR))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_PNR) --seed $* $(PNR_EXTRA) $(FLOW_NEXTPNR))
 
-$(FLOW_BUILD)/pnr-%/kc_top.config: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pnr-%/pnr.stamp
-	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_DEVICE) --placer static --router router2 --seed $* $(PNR_EXTRA) \
+$(FLOW_BUILD)/pnr-%/kc_top.config: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pnr-%/guide.csv $(FLOW_BUILD)/pnr-%/pnr.stamp
+	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_PNR) --seed $* $(PNR_EXTRA) \
 	  --json $(FLOW_BUILD)/kc_top.json --lpf $(FLOW_LPF) \
 	  --pre-place flow/regions.py --pre-route flow/regions_fix.py --post-route flow/post_route.py \
-	  --report $(@D)/report.json --textcfg $(@D)/kc_top.tmp.config --log $(@D)/pnr.log
+	  --report $(@D)/report.json --sdf $(@D)/kc_top.sdf --textcfg $(@D)/kc_top.tmp.config --log $(@D)/pnr.log
 	mv $(@D)/kc_top.tmp.config $@
 
-pnr: $(FLOW_BUILD)/pnr-$(FLOW_SEED)/kc_top.config
+# HOLD
+# Worst hold slack of every clock from the routed delays, min corner (flow/hold.py).
+$(FLOW_BUILD)/pnr-%/hold.csv: $(FLOW_BUILD)/pnr-%/kc_top.config flow/hold.py
+	python3 flow/hold.py $(@D)/kc_top.sdf --out $@
+
+pnr: $(FLOW_BUILD)/pnr-$(FLOW_SEED)/hold.csv
 	python3 flow/report.py $(FLOW_BUILD)/pnr-$(FLOW_SEED)
 
 # Committed seed and three others, for the release.
 FLOW_SEEDS := $(FLOW_SEED) 2 3 4
-pnr-seeds: $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/pnr-$(seed)/kc_top.config)
+pnr-seeds: $(foreach seed,$(FLOW_SEEDS),$(FLOW_BUILD)/pnr-$(seed)/hold.csv)
 	for seed in $(FLOW_SEEDS); do python3 flow/report.py $(FLOW_BUILD)/pnr-$$seed || status=1; done; exit $${status:-0}
 
 placement: $(FLOW_BUILD)/pnr-$(FLOW_SEED)/kc_top.config
@@ -176,3 +192,39 @@ test-pins:
 	if python3 flow/pins.py --lpf $(FLOW_BUILD)/planted.lpf >/dev/null; then fail=$$((fail+1)); echo "planted pin not caught"; \
 	else pass=$$((pass+1)); fi; \
 	echo "test-pins: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# HOLD CHECKS ON A PLANTED PAIR
+# The capture clock late by six LUTs is a hold violation that nextpnr does not report and
+# flow/hold.py must find. The launch clock late is none, but nextpnr reports it, because it
+# adds the clock-to-clock delay of clocks derived through logic with the sign of a launch delay.
+.PHONY: test-hold
+test: test-hold
+
+FLOW_HOLD_BUILD := $(FLOW_BUILD)/hold
+FLOW_HOLD_PNR := nextpnr-ecp5 --quiet $(FLOW_DEVICE) --freq 50 --lpf-allow-unconstrained --seed 1
+
+$(FLOW_HOLD_BUILD)/late_%.json: flow/hold_plant.v
+	@mkdir -p $(@D)
+	yosys -q -p 'read_verilog -lib $(FLOW_CELLS); read_verilog flow/hold_plant.v; chparam -set LATE_CAPTURE $(if $(filter capture,$*),1,0) hold_plant; synth_ecp5 -top hold_plant -json $@'
+
+$(FLOW_HOLD_BUILD)/late_%.sdf: $(FLOW_HOLD_BUILD)/late_%.json
+	$(FLOW_HOLD_PNR) --json $< --sdf $@ --log $(@D)/late_$*.log || true
+
+test-hold: $(FLOW_HOLD_BUILD)/late_capture.sdf $(FLOW_HOLD_BUILD)/late_launch.sdf
+	@pass=0; fail=0; \
+	if grep -q "Hold/min time violation" $(FLOW_HOLD_BUILD)/late_capture.log; then fail=$$((fail+1)); \
+	  echo "late capture: nextpnr now reports the violation, revise this test"; \
+	else pass=$$((pass+1)); echo "late capture: nextpnr reports no hold violation"; fi; \
+	python3 flow/hold.py $(FLOW_HOLD_BUILD)/late_capture.sdf --out $(FLOW_HOLD_BUILD)/late_capture.csv; \
+	if awk -F, 'NR > 1 && $$3 < 0 { found = 1 } END { exit !found }' $(FLOW_HOLD_BUILD)/late_capture.csv; \
+	then pass=$$((pass+1)); echo "late capture: flow/hold.py finds the violation"; \
+	else fail=$$((fail+1)); echo "late capture: flow/hold.py misses the violation"; fi; \
+	if grep -q "Hold/min time violation" $(FLOW_HOLD_BUILD)/late_launch.log; then pass=$$((pass+1)); \
+	  echo "late launch: nextpnr reports a hold violation and fails"; \
+	else fail=$$((fail+1)); echo "late launch: nextpnr reports no hold violation"; fi; \
+	python3 flow/hold.py $(FLOW_HOLD_BUILD)/late_launch.sdf --out $(FLOW_HOLD_BUILD)/late_launch.csv; \
+	if awk -F, 'NR > 1 && $$3 >= 0 { clean = 1 } NR > 1 && $$3 < 0 { found = 1 } END { exit found || !clean }' \
+	  $(FLOW_HOLD_BUILD)/late_launch.csv; \
+	then pass=$$((pass+1)); echo "late launch: flow/hold.py finds no violation"; \
+	else fail=$$((fail+1)); echo "late launch: flow/hold.py reports a violation"; fi; \
+	echo "test-hold: $$pass passed, $$fail failed"; test $$fail -eq 0
