@@ -1732,7 +1732,95 @@ The whole estimate is already exceeded by 12 % before the scrubber and host port
      -
 
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
-Where the tagger and framer LUTs go has not been broken down yet.
+
+Where the LUTs go
+-----------------
+
+``flow/units.py --blocks`` breaks every unit of the kept-hierarchy netlist down by the instances
+below it, summed over the lanes or links, and it lists the largest signals of each unit's own
+logic by the names that Yosys gives the mapped cells. ``--unit`` takes one block instead. The
+figures below are from the netlist of run 12, which is that of runs 9 and 11, and they count LUT
+equivalents over all four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Taggers (11,825)
+     - LUTs
+     - FF
+     - EBR
+   * - Own logic: map bank address multiplexers (``addr_a``, ``addr_b``)
+     - 1,104
+     - 0
+     - 0
+   * - Own logic: clear-list length and read next state
+     - 1,038
+     - 0
+     - 0
+   * - Own logic: probe and write paths (``probe_in``, ``write_in``, ``write_ram_word``, ``write_merged``)
+     - 1,275
+     - 0
+     - 0
+   * - Own logic: the rest
+     - 3,248
+     - 2,404
+     - 8
+   * - Input FIFO and probe buffer rings (``kc_tagger_ring``)
+     - 2,332
+     - 1,876
+     - 8
+   * - Probe, list and write SECDED decoders and encoders
+     - 1,100
+     - 0
+     - 0
+   * - Triplicated registers of the tagger
+     - 1,260
+     - 1,884
+     - 0
+   * - Output queue and map banks
+     - 468
+     - 1,968
+     - 48
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Framers (10,069)
+     - LUTs
+     - FF
+     - EBR
+   * - Link buffers (``kc_framer_buffer``, 12): SECDED decoders and encoders
+     - 1,392
+     - 0
+     - 0
+   * - Link buffers: symbol and RAM output multiplexers (``sym_data``, ``ram_q``)
+     - 1,140
+     - 0
+     - 0
+   * - Link buffers: the rest, with their triplicated registers
+     - 1,524
+     - 3,336
+     - 12
+   * - Own logic: buffer symbol selection (``buffer_symbols``)
+     - 628
+     - 0
+     - 0
+   * - Own logic: the rest
+     - 4,649
+     - 2,632
+     - 0
+   * - Triplicated registers of the framer
+     - 736
+     - 1,104
+     - 0
+
+The two rings of each tagger spend 916 of their 2,332 LUTs (four lanes) on SECDED decoders and
+encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logic and about 3,000
+on the voters and reload multiplexers of their triplicated registers. The largest single items are
+the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
+framer's link buffers.
 
 Test plan
 =========

@@ -26,8 +26,8 @@ IGNORED = {"IDDRX2F", "ODDRX2F", "DELAYF", "IDDRX1F", "EHXPLLL", "ECLKSYNCB", "C
            "ECLKBRIDGECS", "USRMCLK"}
 
 
-def unit_of(path):
-    for pattern, name in RULES:
+def unit_of(path, rules):
+    for pattern, name in rules:
         match = re.match(pattern, path)
         if match:
             return name.format(*match.groups()), pattern
@@ -48,7 +48,7 @@ def sub_block(instances, pattern):
     # The instance below the root of the unit, with its indices folded so that the copies in
     # every lane or link add up. Triplicated registers are summed as one line per unit.
     if pattern is None:
-        return instances[0][0] if instances else "(own logic)"
+        return re.sub(r"\[\d+\]", "[*]", instances[0][0]) if instances else "(own logic)"
     for depth in range(1, len(instances) + 1):
         prefix = ".".join(name for name, module in instances[:depth]) + "."
         match = re.match(pattern, prefix)
@@ -76,7 +76,10 @@ def main():
     parser.add_argument("netlist", help="kept-hierarchy JSON netlist of kc_top")
     parser.add_argument("--blocks", action="store_true", help="break every unit down by sub-block")
     parser.add_argument("--signals", type=int, default=8, help="signals listed under a unit's own logic")
+    parser.add_argument("--unit", help="instance path of one block, a regular expression ending in a dot, "
+                                       "to break down in place of the units")
     args = parser.parse_args()
+    rules = [(args.unit, "selected block")] if args.unit else RULES
 
     modules = json.load(open(args.netlist))["modules"]
     if "kc_top" not in modules:
@@ -99,7 +102,7 @@ def main():
             if kind not in KINDS:
                 unknown[kind] += 1
             path = ".".join(name for name, module_name in instances + [(name, None)])
-            unit, pattern = unit_of(path)
+            unit, pattern = unit_of(path, rules)
             totals[unit][kind] += 1
             block = sub_block(instances, pattern)
             blocks[unit][block][kind] += 1
