@@ -15,7 +15,7 @@ ALLOWANCE_PS = 100
 TRIPLE = r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)"
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+" + TRIPLE)
 IOPATH = re.compile(r"^\s*\(IOPATH\s+(\((?:posedge|negedge)\s+\S+\)|\S+)\s+(\S+)\s+" + TRIPLE)
-CHECK = re.compile(r"^\s*\((SETUPHOLD|HOLD)\s+(\((?:posedge|negedge)\s+\S+\)|\S+)\s+"
+CHECK = re.compile(r"^\s*\((SETUPHOLD|HOLD|REMOVAL)\s+(\((?:posedge|negedge)\s+\S+\)|\S+)\s+"
                    r"\((posedge|negedge)\s+(\S+)\)\s+" + TRIPLE + r"(?:\s+" + TRIPLE + r")?")
 INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*)\)")
 CELLTYPE = re.compile(r'^\s*\(CELLTYPE\s+"([^"]+)"\)')
@@ -65,7 +65,7 @@ def parse(path):
                 source = bare(match.group(1))
                 arcs[(instance, source)].append((match.group(2), value(match.groups()[2:5], 0),
                                                  value(match.groups()[2:5], 2)))
-            elif stripped.startswith("(SETUPHOLD") or stripped.startswith("(HOLD"):
+            elif stripped.startswith(("(SETUPHOLD", "(HOLD", "(REMOVAL")):
                 match = CHECK.match(line)
                 if not match:
                     unparsed += 1
@@ -79,8 +79,6 @@ def parse(path):
             elif stripped.startswith("(INSTANCE"):
                 instance = INSTANCE.match(line).group(1)
                 types[instance] = cell_type
-            elif stripped.startswith(("(RECOVERY", "(REMOVAL", "(SETUP", "(WIDTH", "(PERIOD")):
-                unparsed += 1
     return wires, arcs, checks, clock_pins, types, unparsed
 
 

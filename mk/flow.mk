@@ -228,3 +228,10 @@ test-hold: $(FLOW_HOLD_BUILD)/late_capture.sdf $(FLOW_HOLD_BUILD)/late_launch.sd
 	then pass=$$((pass+1)); echo "late launch: flow/hold.py finds no violation"; \
 	else fail=$$((fail+1)); echo "late launch: flow/hold.py reports a violation"; fi; \
 	echo "test-hold: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The run report must pass a clean run and fail a copy outside its set and every hold fault.
+.PHONY: test-report
+test: test-report
+
+test-report:
+	@python3 flow/report_cases.py $(FLOW_BUILD)/report-cases
