@@ -309,12 +309,18 @@ Findings from the build
        fault in ``make test-unit-planted``
    * - S17
      - With region sets of horizontal stripes several tile rows tall, the placer's refinement
-       never ended. It searches for a site within one tile of a cell, and a cell outside its
-       stripe never finds one in its own set.
+       never ended. A swap moves the displaced cell without a region check, and the search for a
+       new site of a copy outside its stripe is clamped into a bounding box that covers the whole
+       die, so it never finds one in its own set. The tile-by-tile sets used instead left the
+       copies of 85 % of the bits in neighbouring tiles (run 11).
      - serious
-     - Sets interleaved tile by tile, set ``(x + y) mod 3``. Stragglers are moved back into their
-       set before routing.
-     - ``make pnr``, runs 4, 5 and 6: 0 copies outside their set
+     - Stripes of four logic rows, A, B and C in turn. A first placement without regions gives
+       each copy the nearest stripe of its set, one rectangular region per stripe, so the search
+       always starts inside it. Stragglers are moved back into their set before routing. Open:
+       the voter and reload arcs of the FIFO pointers now cross stripes, and run 12 fails the core
+       clock on two seeds and a link clock on three.
+     - ``make pnr-seeds``, run 12: 0 copies outside their set, the nearest copies of a bit a
+       median of two rows apart, 16 to 19 % of the bits with two copies in neighbouring tiles
    * - S18
      - ``read_slang`` flattens the design while it elaborates unless told to keep the hierarchy.
        In the flat netlist ``opt_merge`` folds the three copies of a register into one, silently.
@@ -330,15 +336,16 @@ Findings from the build
        and flush synchronizer. The merge pop came off the accept terms (run 6), the tagger ring got
        a spare output word (run 8) and the readout pointer's wait became an equality (run 9).
        Run 9 meets the core clock on all four seeds, 80.8 to 83.3 MHz, with no allow-fail option.
-       Closed, with hold unchecked.
-     - ``make pnr-seeds``, runs 4 to 11
+       Closed with the tile-interleaved sets. Run 12, with stripes (S17), fails it on seeds 2 and 3.
+       Hold is met in run 12, 0.259 ns worst on every clock and seed.
+     - ``make pnr-seeds``, runs 4 to 12, ``flow/hold.py``
    * - S20
      - The netlist of run 4 holds 55,287 LUT-equivalents, against 46,200 estimated for the units
        that are built and 50,600 for the whole image, before the scrubber and host port. The
        taggers (+53 %) and framers with transmitters (+74 %) carry most of it.
      - serious
-     - Open. The target is missed, and where the tagger and framer LUTs go is still to be
-       broken down.
+     - Open. The target is missed. The specification, section Where the LUTs go, breaks the
+       taggers and framers down by sub-block (``flow/units.py --blocks``).
      - ``make synth``, run 4, and run 9 at 56,463
    * - S21
      - An end word in the tagger with an uncorrectable error loses its run. It gets run 0 and is

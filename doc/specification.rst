@@ -1439,19 +1439,42 @@ counts the copies in each set and those placed outside it.
 Region sets
 -----------
 
-The copies are placed in three region sets, A, B and C, interleaved tile by tile. Tile ``(x, y)``
-belongs to set ``(x + y) mod 3``, so every 2 x 2 block of logic tiles holds all three sets and a
-lane's copies sit close to its data path. ``copy_a`` goes to set A, ``copy_b`` to B and ``copy_c``
-to C, so the copies of one bit never share a tile, and a voter path stays a few tiles long. The
-placement script (``flow/regions.py``) constrains the copies by instance name, and it pulls into the
-same set a LUT that the packer pairs with a copy's flip-flop. A second script
-(``flow/regions_fix.py``) moves stragglers back into their set before routing. Runs 4, 5 and 6
-(seed 1) had no copy outside its region.
+The copies are placed in three region sets, A, B and C, each a union of horizontal stripes.
+Counting only the rows that hold logic tiles (the block RAM rows are left out), every four rows
+make a stripe, and the stripes take the sets A, B and C in turn from the top of the die. The 85
+logic rows give 21 stripes, seven per set, and the last stripe holds five rows. ``copy_a`` goes to
+set A, ``copy_b`` to B and ``copy_c`` to C, so the three copies of a bit sit in three different
+stripes and never in one tile.
 
-Horizontal stripes four tile rows tall were tried first. The placer's refinement hung with them,
-because it looks for a new site within one tile of a cell and a cell left outside its stripe never
-finds one. Die-wide thirds were rejected because a voter path across a third of the die can't meet
-120 MHz.
+Each copy is held in one stripe of its set, chosen before placement. The flow places every seed
+twice (``flow/guide.py``). The first placement has no region, and the placement script
+(``flow/regions.py``) gives each copy the stripe of its set nearest to where the first placement
+put it, so a register's copies land in neighbouring stripes close to its logic. It pulls into the
+same stripe a LUT that the packer pairs with a copy's flip-flop. The second placement is routed.
+
+The placer's refinement (simulated annealing) looks for a new site of a cell near its place,
+clamped into the bounding box of the cell's region, and searches until it finds one in the
+region. When it moves a cell into an occupied site, it moves the other cell to the first cell's
+old site without checking that cell's region. A copy pushed out of a set made of several stripes
+was then searched for within one tile of its place, inside a bounding box that covers the whole
+die, and the search never ended. With one rectangular region per stripe the search starts inside
+the stripe and always ends. Copies pushed out this way are moved back into a stripe of their set
+before routing (``flow/regions_fix.py``). The report of each run (``flow/report.py``) fails when a
+copy is outside its set, and it gives the distribution of the rows between the two nearest copies
+of each triplicated flip-flop.
+
+In run 12 no copy was outside its set on any seed. The two nearest copies of a bit were a median
+of two rows apart (one to eight), where run 11 had them in the same row, and 16 to 19 % of the bits
+had two copies in neighbouring tiles, against 85 to 87 % in run 11. About a quarter of the bits
+have two copies one row apart across a stripe boundary, because the refinement pulls the copies
+towards their voter. The stripes cost timing. The voter and reload arcs of the clock-crossing FIFO
+pointers cross two to six rows, and the link units spread away from their pins, so run 12 fails the
+core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4 (``runs/full-pnr-run-12.md``).
+The flow with stripes does not meet timing until those loops or the placement of the link units change.
+
+Until run 11 the sets were interleaved tile by tile (set ``(x + y) mod 3``). That kept the voter
+paths short, but the copies of 85 % of the bits sat in neighbouring tiles. Die-wide thirds were
+rejected because a voter path across a third of the die can't meet 120 MHz.
 
 What triplication covers
 ------------------------
@@ -1612,30 +1635,35 @@ enable, and the counts themselves routed across the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - Run 4
      - Run 5, seed 1
      - Run 9, seeds 1 to 4
      - Run 10, seeds 1 to 4
+     - Run 12, seeds 1 to 4
    * - LUT sites used
      - 59,589 (71 %)
      - 59,816 (72 %)
      - 60,829 (73 %)
      - 61,719 (74 %)
+     - 60,829 (73 %)
    * - LUT equivalents in the netlist
      - 55,287
      - 55,514
      - 56,463
      - 57,305
+     - 56,463
    * - Flip-flops
      - 38,208
      - 38,548
      - 39,117
      - 40,029
+     - 39,117
    * - EBR
      - 148 of 208
+     - 148
      - 148
      - 148
      - 148
@@ -1644,31 +1672,37 @@ enable, and the counts themselves routed across the die.
      - 81.3 MHz
      - 83.3, 82.6, 80.8, 81.2 MHz
      - 84.5, 80.6, 84.2, 83.2 MHz
+     - 81.0, 74.4, 73.2, 82.3 MHz, two fail
    * - Link-rx clock, target 120 MHz
      - 124.4 MHz
      - 128.7 MHz
      - 129.3, 123.5, 126.4, 121.6 MHz
      - 111.6, 118.3, 126.1, 118.0 MHz, three fail
+     - 119.2, 121.1, 122.8, 108.0 MHz, two fail
    * - Link-tx clock, target 120 MHz
      - 135.7 MHz
      - 135.6 MHz
      - 129.7, 134.2, 126.4, 133.7 MHz
      - 135.1, 138.5, 136.7, 122.7 MHz
+     - 100.2, 120.9, 114.4, 120.5 MHz, two fail
    * - Osc clock, target 25 MHz
      - 93.6 MHz
      - 95.3 MHz
      - 81.6, 93.5, 92.6, 99.0 MHz
      - 87.1, 85.5, 98.1, 84.5 MHz
+     - 79.9, 81.2, 87.6, 84.4 MHz
    * - Copies outside their region set
      - 0
      - 0
      - 0 on every seed
      - 0, 1, 2, 0
+     - 0 on every seed (stripes)
    * - Worst routed delay into a first synchronizer stage (1,169 paths)
      - 4.66 ns
      - 3.77 ns
      - 4.07, 3.28, 3.25, 5.04 ns
      - 4.72, 4.05, 3.75, 3.67 ns
+     - 2.88, 3.46, 3.68, 4.10 ns
 
 Run 9 (commit 05c5a84) meets every clock on all four seeds with no allow-fail option. Run 11, on
 the release commit f134eef, synthesized to the same cells and connections and routed to the same
@@ -1679,7 +1713,9 @@ added a spare word to each framer buffer, took the map restart off the clear-lis
 gave each lane a copy of the counter outputs. The core clock gained on three seeds, but the
 netlist grew by 842 LUT equivalents and the link-rx clock failed on three seeds, on receiver
 state-machine paths that the run did not change, placed away from their pins. The three changes
-were reverted. nextpnr-ecp5 0.11.1 reported no hold analysis in any run, so hold is not checked.
+were reverted. Run 12, on the netlist of run 11, places the copies in stripes (section Region
+sets) and fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4. Hold is
+checked from run 12 on (section Hold).
 
 The lane placed and routed alone reaches 105.5 MHz against its 107 MHz target on this release,
 on the tagger's clear-list path, and 110.7 MHz on the netlist before the readout change, so its
@@ -1732,6 +1768,59 @@ The whole estimate is already exceeded by 12 % before the scrubber and host port
      -
 
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 runs a hold analysis in its timing report after routing. It takes the min
+delay of every cell, the routed delay of every wire and the routed delay of each clock to each
+register, and it reports every register input whose hold slack is zero or less, for paths within
+one clock and between clocks that it derives through logic from one source. A violation fails the
+run unless ``--timing-allow-fail`` is given. It prints the line ``Hold/min time violation`` only
+when it finds one, and never the slack of a path that passes, so a run without the line gives no
+figure. Between clocks derived through logic it adds the clock-to-clock delay with the sign of a
+launch delay. The planted pair of ``make test-hold`` (``flow/hold_plant.v``) shows both: with the
+capture clock six LUTs late nextpnr reports nothing, and with the launch clock six LUTs late it
+reports a violation of -0.83 ns that is none. The clocks of this image come from PLL outputs and
+pads through DCCA buffers, which nextpnr does not relate, so only paths within one clock are
+checked, and those with the right sign.
+
+We compute the figure ourselves (``flow/hold.py``) from the delay file that nextpnr writes for the
+routed design (``kc_top.sdf``, min:typ:max). Data paths take the min delay of every cell arc and
+wire, from the clock-to-output delay of the launching register to the input of the capturing one.
+Both clock paths take their max delay, as nextpnr's own analysis does, because the clock tree is
+shared up to the global spine and can't be early for one register and late for the other. We
+subtract an allowance of 0.10 ns for clock skew and jitter that the delay model does not hold.
+The allowance is assumed, not taken from a datasheet figure. Registers clocked on opposite edges
+are checked as if on the same edge, which can only lower the slack. A run fails when either
+nextpnr or ``flow/hold.py`` finds a violation (``flow/report.py``). ``make test-hold`` shows
+``flow/hold.py`` failing the planted pair with the late capture clock (-2.89 ns) and passing the
+other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Clock (root of its tree)
+     - Register inputs checked
+     - Worst hold slack, run 12, seeds 1 to 4
+   * - core (``clocks.left_pll`` CLKOS)
+     - 61,766
+     - 0.259 ns on every seed
+   * - link-rx (``clocks.lrx_divider`` CDIVX)
+     - 17,088
+     - 0.259 ns on every seed
+   * - link-tx (``clocks.ltx_divider`` CDIVX)
+     - 4,644
+     - 0.259 ns on every seed
+   * - osc (``osc_clk`` pad)
+     - 482
+     - 0.259 ns on every seed
+
+The worst path on every clock is a flip-flop feeding another in its own tile: clock-to-output
+0.33 ns and wire 0.26 ns at the min corner, against a hold time of 0.23 ns and the allowance.
+nextpnr reported no hold violation in run 12. The I/O registers on the edge clocks (IDDRX2F,
+ODDRX2F) have no hold check in the delay file and are not covered.
 
 Where the LUTs go
 -----------------

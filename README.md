@@ -17,7 +17,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/lane` | merge, crossing sorter, isolation tagger, framer, lane wrapper |
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, clock tree, top level |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
-| `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
+| `flow/` | pin check, region and guide scripts, hold check, report, size and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
@@ -41,7 +41,8 @@ make -k -j4 test
 
 `make test` lints the RTL, checks the documents render, runs the unit tests and their planted
 faults, the reference model's self-tests and cases, the top-level testbench against the reference
-model, the pin check, and synthesizes the whole design and packs it for the device (`pack-ci`).
+model, the pin check, the hold check and the run report on planted cases (`test-hold`,
+`test-report`), and synthesizes the whole design and packs it for the device (`pack-ci`).
 Each step prints a closing line `name: N passed, N failed`.
 
 Runs outside CI:
@@ -80,6 +81,7 @@ full place-and-route records are in `runs/`.
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
+| Hold | worst slack 0.259 ns on every clock and seed of run 12 (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
@@ -92,7 +94,7 @@ Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
 - The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
-- Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
+- Region sets in stripes (run 12, `runs/full-pnr-run-12.md`): every copy is in its set and the two nearest copies of a bit are a median of two rows apart, but the voter and reload arcs of the FIFO pointers cross stripes, and run 12 fails the core clock on seeds 2 and 3 (74.4, 73.2 MHz) and a link clock on seeds 1, 3 and 4 (link-tx 100.2 and 114.4, link-rx 119.2 and 108.0 MHz). Run 11, with tile-interleaved sets, met every clock.
 
 Not built:
 - Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
