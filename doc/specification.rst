@@ -1773,17 +1773,17 @@ Hold
 ----
 
 nextpnr-ecp5 0.11.1 runs a hold analysis in its timing report after routing. It takes the min
-delay of every cell, the routed delay of every wire and the routed delay of each clock to each
-register, and it reports every register input whose hold slack is zero or less, for paths within
+delay of every cell, one routed delay of every wire (not its min) and the routed delay of each
+clock to each register, and it reports every register input whose hold slack is zero or less, for paths within
 one clock and between clocks that it derives through logic from one source. A violation fails the
 run unless ``--timing-allow-fail`` is given. It prints the line ``Hold/min time violation`` only
 when it finds one, and never the slack of a path that passes, so a run without the line gives no
 figure. Between clocks derived through logic it adds the clock-to-clock delay with the sign of a
 launch delay. The planted pair of ``make test-hold`` (``flow/hold_plant.v``) shows both: with the
 capture clock six LUTs late nextpnr reports nothing, and with the launch clock six LUTs late it
-reports a violation of -0.83 ns that is none. The clocks of this image come from PLL outputs and
-pads through DCCA buffers, which nextpnr does not relate, so only paths within one clock are
-checked, and those with the right sign.
+reports a violation of -2.76 ns that is none. No two clocks of this image are related in
+nextpnr's reports (no clock-to-clock term in runs 11 and 12), so its check covers the paths within
+one clock, where the sign is right.
 
 We compute the figure ourselves (``flow/hold.py``) from the delay file that nextpnr writes for the
 routed design (``kc_top.sdf``, min:typ:max). Data paths take the min delay of every cell arc and
