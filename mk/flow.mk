@@ -208,7 +208,7 @@ $(FLOW_HOLD_BUILD)/late_%.json: flow/hold_plant.v
 	yosys -q -p 'read_verilog -lib $(FLOW_CELLS); read_verilog flow/hold_plant.v; chparam -set LATE_CAPTURE $(if $(filter capture,$*),1,0) hold_plant; synth_ecp5 -top hold_plant -json $@'
 
 $(FLOW_HOLD_BUILD)/late_%.sdf: $(FLOW_HOLD_BUILD)/late_%.json
-	$(FLOW_HOLD_PNR) --json $< --sdf $@ --log $(@D)/late_$*.log || true
+	$(FLOW_HOLD_PNR) --json $< --sdf $@ --log $(@D)/late_$*.log 2> $(@D)/late_$*.stderr || true
 
 test-hold: $(FLOW_HOLD_BUILD)/late_capture.sdf $(FLOW_HOLD_BUILD)/late_launch.sdf
 	@pass=0; fail=0; \
