@@ -1817,7 +1817,9 @@ other.
      - 482
      - 0.259 ns on every seed
 
-The worst path on every clock is a flip-flop feeding another in its own tile: clock-to-output
+Run 11, seed 1, placed and routed again with the delay file written, gave the same configuration
+byte for byte and the same worst slack of 0.259 ns on every clock. The worst path on every clock is
+a flip-flop feeding another in its own tile: clock-to-output
 0.33 ns and wire 0.26 ns at the min corner, against a hold time of 0.23 ns and the allowance.
 nextpnr reported no hold violation in run 12. The I/O registers on the edge clocks (IDDRX2F,
 ODDRX2F) have no hold check in the delay file and are not covered.

@@ -67,7 +67,7 @@ osc_clk$tr_io/O                                 482        0.259
 | Copies outside their set | 0 on every seed | 0 on every seed |
 | Bits (4,422) with two copies in neighbouring tiles | 3,782, 3,845, 3,852, 3,776 | 839, 693, 710, 734 |
 | Rows between the two nearest copies of a bit, median and max | 0 and 5, 8, 5, 8 | 2 and 6, 7, 6, 8 |
-| Worst hold slack, every clock | not computed | 0.259 ns on every clock and seed |
+| Worst hold slack, every clock | 0.259 ns on seed 1 (run again with `--sdf`), others not computed | 0.259 ns on every clock and seed |
 | Worst routed delay into a first synchronizer stage | 4.07, 3.28, 3.25, 5.04 ns | 2.88, 3.46, 3.68, 4.10 ns |
 
 The distribution of the rows between the two nearest copies of each triplicated flip-flop
@@ -100,7 +100,9 @@ Not checked or open:
 - Every seed fails at least one clock, so run 12 is not a release run, and the committed flow
   fails `make pnr-seeds` until the FIFO pointer loops and the receivers' reset copies are
   reworked in the RTL or the link-side copies go back to tile-interleaved sets.
-- Before run 12 no figure of hold existed. HOLD_BEFORE
+- Hold on the release layout: run 11 seed 1 was placed and routed again with `--sdf` added and one
+  thread, from the clean clone of f134eef, and gave the same configuration byte for byte. Its
+  worst hold slack is 0.259 ns on every clock. Seeds 2 to 4 of run 11 were not run again.
 - Hold of the I/O registers (IDDRX2F, ODDRX2F) on the edge clocks: the delay file holds no hold
   check for them, and they sit on dedicated paths.
 - The allowance of 0.10 ns is assumed, and the delay model has no common-path pessimism removal;
