@@ -81,7 +81,7 @@ full place-and-route records are in `runs/`.
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
-| Hold | worst slack 0.259 ns on every clock and seed of run 12 (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
+| Hold | worst slack 0.259 ns on every clock, on every seed of run 12 and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
