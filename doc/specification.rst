@@ -1821,8 +1821,10 @@ Run 11, seed 1, placed and routed again with the delay file written, gave the sa
 byte for byte and the same worst slack of 0.259 ns on every clock. The worst path on every clock is
 a flip-flop feeding another in its own tile: clock-to-output
 0.33 ns and wire 0.26 ns at the min corner, against a hold time of 0.23 ns and the allowance.
-nextpnr reported no hold violation in run 12. The I/O registers on the edge clocks (IDDRX2F,
-ODDRX2F) have no hold check in the delay file and are not covered.
+nextpnr reported no hold violation in run 12. The inputs checked are those of flip-flops, block
+RAMs, the write ports of the distributed RAMs and the I/O logic on its system clock, whose hold
+time the delay file gives as zero. Paths on the edge clocks inside the I/O logic have no check in
+the delay file and are not covered.
 
 Where the LUTs go
 -----------------

@@ -183,10 +183,12 @@ def main():
 
         worst = None
         checked = 0
+        kinds = collections.Counter()
         for key, required in endpoints[root].items():
             if key not in arrival:
                 continue
             checked += 1
+            kinds[types.get(key[0])] += 1
             slack = arrival[key] - required
             if worst is None or slack < worst[0]:
                 worst = (slack, key)
@@ -197,6 +199,8 @@ def main():
             start = previous[start]
         results.append(("/".join(root).replace("\\", ""), checked, worst[0] / 1000.0,
                         "/".join(start).replace("\\", ""), "/".join(worst[1]).replace("\\", "")))
+        print("hold: %s inputs checked by cell type: %s" % (results[-1][0], ", ".join(
+            "%s %d" % item for item in sorted(kinds.items()))))
 
     with open(args.out, "w") as out:
         out.write("clock,endpoints,worst_slack_ns,allowance_ns,start,end\n")

@@ -103,7 +103,7 @@ Not checked or open:
 - Hold on the release layout: run 11 seed 1 was placed and routed again with `--sdf` added and one
   thread, from the clean clone of f134eef, and gave the same configuration byte for byte. Its
   worst hold slack is 0.259 ns on every clock. Seeds 2 to 4 of run 11 were not run again.
-- Hold of the I/O registers (IDDRX2F, ODDRX2F) on the edge clocks: the delay file holds no hold
-  check for them, and they sit on dedicated paths.
+- Hold inside the I/O logic on the edge clocks: the delay file holds no check for it. The I/O
+  logic's inputs on its system clock are checked (96 inputs, hold time zero in the model).
 - The allowance of 0.10 ns is assumed, and the delay model has no common-path pessimism removal;
   both clock paths take the max delay.
