@@ -5,7 +5,7 @@ byte for byte (synthesized from the release RTL with the package of commit 5745c
 no logic). Seeds 1 to 4 ran side by side through
 `make -j4 -o build/flow/kc_top.json -o build/flow/synth.stamp pnr-seeds`, with no
 `--timing-allow-fail` and one thread each, on a machine loaded to 20 to 30 runnable jobs. Each
-seed took about 70 minutes: the first placement 30, the second with routing 40. nextpnr stopped
+seed took 70 to 80 minutes: the first placement about 30, the second with routing 40 to 50. nextpnr stopped
 on the failed clocks, so `make` ran `flow/hold.py` and `flow/report.py` on no seed. Both were run
 by hand on each seed's routed outputs, which nextpnr writes before it exits.
 
@@ -41,7 +41,7 @@ seed 4 lrx  g_rx[3].reset.rst (36,37) -> link_rst 5.00 ns -> fifo wr_ready -> wr
 
 The core path of seed 3 is the merge's pop into the receive FIFO pointers, 12.38 ns in run 9, now
 with a stripe crossing at each end. The link-rx paths of seeds 1 and 4 start at the single reset
-flop of a receiver, which the placer left 9 to 20 tiles from the FIFO it resets.
+flop of a receiver, which the placer left 25 and 29 tiles from the FIFO it resets.
 
 Hold is met on every clock and seed. nextpnr printed no hold violation, and `flow/hold.py`, on
 the delay file of each seed (min corner for data, max for both clock paths, 0.10 ns allowance for
@@ -66,7 +66,7 @@ osc_clk$tr_io/O                                 482        0.259
 | Region sets | tile by tile | stripes of four logic rows |
 | Copies outside their set | 0 on every seed | 0 on every seed |
 | Bits (4,422) with two copies in neighbouring tiles | 3,782, 3,845, 3,852, 3,776 | 839, 693, 710, 734 |
-| Rows between the two nearest copies of a bit, median and max | 0 and 5, 8, 5, 8 | 2 and 6, 7, 6, 8 |
+| Rows between the two nearest copies of a bit | median 0, max 5, 8, 5, 8 | median 2, max 6, 7, 6, 8 |
 | Worst hold slack, every clock | 0.259 ns on seed 1 (run again with `--sdf`), others not computed | 0.259 ns on every clock and seed |
 | Worst routed delay into a first synchronizer stage | 4.07, 3.28, 3.25, 5.04 ns | 2.88, 3.46, 3.68, 4.10 ns |
 
@@ -105,5 +105,5 @@ Not checked or open:
   worst hold slack is 0.259 ns on every clock. Seeds 2 to 4 of run 11 were not run again.
 - Hold inside the I/O logic on the edge clocks: the delay file holds no check for it. The I/O
   logic's inputs on its system clock are checked (96 inputs, hold time zero in the model).
-- The allowance of 0.10 ns is assumed, and the delay model has no common-path pessimism removal;
+- The allowance of 0.10 ns is assumed. The delay model has no common-path pessimism removal, so
   both clock paths take the max delay.
