@@ -1464,13 +1464,14 @@ copy is outside its set, and it gives the distribution of the rows between the t
 of each triplicated flip-flop.
 
 In run 12 no copy was outside its set on any seed. The two nearest copies of a bit were a median
-of two rows apart (one to eight), where run 11 had them in the same row, and 16 to 19 % of the bits
-had two copies in neighbouring tiles, against 85 to 87 % in run 11. About a quarter of the bits
+of two rows apart (one to eight), where in run 11 three bits in four had two copies in one row, and
+16 to 19 % of the bits had two copies in neighbouring tiles, against 85 to 87 % in run 11. About a quarter of the bits
 have two copies one row apart across a stripe boundary, because the refinement pulls the copies
 towards their voter. The stripes cost timing. The voter and reload arcs of the clock-crossing FIFO
 pointers cross two to six rows, and the link units spread away from their pins, so run 12 fails the
 core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4 (``runs/full-pnr-run-12.md``).
-The flow with stripes does not meet timing until those loops or the placement of the link units change.
+The flow with stripes does not meet timing until those loops or the placement of the link units
+change.
 
 Until run 11 the sets were interleaved tile by tile (set ``(x + y) mod 3``). That kept the voter
 paths short, but the copies of 85 % of the bits sat in neighbouring tiles. Die-wide thirds were
