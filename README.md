@@ -120,4 +120,4 @@ Weaknesses found by tests, reasoning or the build:
 - A link lost between 480 and 576 plus lag crossings after its previous mark ended can leave old crossings without the mark.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
-- CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim. Synthesis spends a quarter of its CPU time in 3,195 separate ABC runs, one per kept module. Split into five processes (each lane and the rest, three at a time, then a link of the five netlists) it took 5.2 minutes of wall time, but its netlist differs from the single run in 8 of 3,289 modules (+19 LUT equivalents in the taggers and merges), so the flow still synthesizes in one process.
+- CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim. Synthesis spends a quarter of its CPU time in 3,195 separate ABC runs, one per kept module. Split into five processes (each lane and the rest, three at a time, then a link of the five netlists) it took 5.2 minutes of wall time, but its netlist differs from the single run in 8 of 3,289 modules (+19 LUT equivalents in the taggers and merges), so the flow still synthesizes in one process. The FSM pass takes 17 % of the CPU time and finds no state machine: the synthesis script written out pass by pass gives the same netlist with and without it, but that script itself differs from `synth_ecp5` in 78 modules (+39 LUT equivalents), so it is not used either.
