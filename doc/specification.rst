@@ -1799,19 +1799,43 @@ counts the copies in each set and those placed outside it.
 Region sets
 -----------
 
-The copies are placed in three region sets, A, B and C, interleaved tile by tile. Tile ``(x, y)``
-belongs to set ``(x + y) mod 3``, so every 2 x 2 block of logic tiles holds all three sets and a
-lane's copies sit close to its data path. ``copy_a`` goes to set A, ``copy_b`` to B and ``copy_c``
-to C, so the copies of one bit never share a tile, and a voter path stays a few tiles long. The
-placement script (``flow/regions.py``) constrains the copies by instance name, and it pulls into the
-same set a LUT that the packer pairs with a copy's flip-flop. A second script
-(``flow/regions_fix.py``) moves stragglers back into their set before routing. Runs 4, 5 and 6
-(seed 1) had no copy outside its region.
+The copies are placed in three region sets, A, B and C, each a union of horizontal stripes.
+Counting only the rows that hold logic tiles (the block RAM rows are left out), every four rows
+make a stripe, and the stripes take the sets A, B and C in turn from the top of the die. The 85
+logic rows give 21 stripes, seven per set, and the last stripe holds five rows. ``copy_a`` goes to
+set A, ``copy_b`` to B and ``copy_c`` to C, so the three copies of a bit sit in three different
+stripes and never in one tile.
 
-Horizontal stripes four tile rows tall were tried first. The placer's refinement hung with them,
-because it looks for a new site within one tile of a cell and a cell left outside its stripe never
-finds one. Die-wide thirds were rejected because a voter path across a third of the die can't meet
-120 MHz.
+Each copy is held in one stripe of its set, chosen before placement. The flow places every seed
+twice (``flow/guide.py``). The first placement has no region, and the placement script
+(``flow/regions.py``) gives each copy the stripe of its set nearest to where the first placement
+put it, so a register's copies land in neighbouring stripes close to its logic. It pulls into the
+same stripe a LUT that the packer pairs with a copy's flip-flop. The second placement is routed.
+
+The placer's refinement (simulated annealing) looks for a new site of a cell near its place,
+clamped into the bounding box of the cell's region, and searches until it finds one in the
+region. When it moves a cell into an occupied site, it moves the other cell to the first cell's
+old site without checking that cell's region. A copy pushed out of a set made of several stripes
+was then searched for within one tile of its place, inside a bounding box that covers the whole
+die, and the search never ended. With one rectangular region per stripe the search starts inside
+the stripe and always ends. Copies pushed out this way are moved back into a stripe of their set
+before routing (``flow/regions_fix.py``). The report of each run (``flow/report.py``) fails when a
+copy is outside its set, and it gives the distribution of the rows between the two nearest copies
+of each triplicated flip-flop.
+
+In run 12 no copy was outside its set on any seed. The two nearest copies of a bit were a median
+of two rows apart (one to eight), where in run 11 three bits in four had two copies in one row, and
+16 to 19 % of the bits had two copies in neighbouring tiles, against 85 to 87 % in run 11. About a quarter of the bits
+have two copies one row apart across a stripe boundary, because the refinement pulls the copies
+towards their voter. The stripes cost timing. The voter and reload arcs of the clock-crossing FIFO
+pointers cross two to six rows, and the link units spread away from their pins, so run 12 fails the
+core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4 (``runs/full-pnr-run-12.md``).
+The flow with stripes does not meet timing until those loops or the placement of the link units
+change.
+
+Until run 11 the sets were interleaved tile by tile (set ``(x + y) mod 3``). That kept the voter
+paths short, but the copies of 85 % of the bits sat in neighbouring tiles. Die-wide thirds were
+rejected because a voter path across a third of the die can't meet 120 MHz.
 
 What triplication covers
 ------------------------
@@ -2032,30 +2056,35 @@ enable, and the counts themselves routed across the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - Run 4
      - Run 5, seed 1
      - Run 9, seeds 1 to 4
      - Run 10, seeds 1 to 4
+     - Run 12, seeds 1 to 4
    * - LUT sites used
      - 59,589 (71 %)
      - 59,816 (72 %)
      - 60,829 (73 %)
      - 61,719 (74 %)
+     - 60,829 (73 %)
    * - LUT equivalents in the netlist
      - 55,287
      - 55,514
      - 56,463
      - 57,305
+     - 56,463
    * - Flip-flops
      - 38,208
      - 38,548
      - 39,117
      - 40,029
+     - 39,117
    * - EBR
      - 148 of 208
+     - 148
      - 148
      - 148
      - 148
@@ -2064,31 +2093,37 @@ enable, and the counts themselves routed across the die.
      - 81.3 MHz
      - 83.3, 82.6, 80.8, 81.2 MHz
      - 84.5, 80.6, 84.2, 83.2 MHz
+     - 81.0, 74.4, 73.2, 82.3 MHz, two fail
    * - Link-rx clock, target 120 MHz
      - 124.4 MHz
      - 128.7 MHz
      - 129.3, 123.5, 126.4, 121.6 MHz
      - 111.6, 118.3, 126.1, 118.0 MHz, three fail
+     - 119.2, 121.1, 122.8, 108.0 MHz, two fail
    * - Link-tx clock, target 120 MHz
      - 135.7 MHz
      - 135.6 MHz
      - 129.7, 134.2, 126.4, 133.7 MHz
      - 135.1, 138.5, 136.7, 122.7 MHz
+     - 100.2, 120.9, 114.4, 120.5 MHz, two fail
    * - Osc clock, target 25 MHz
      - 93.6 MHz
      - 95.3 MHz
      - 81.6, 93.5, 92.6, 99.0 MHz
      - 87.1, 85.5, 98.1, 84.5 MHz
+     - 79.9, 81.2, 87.6, 84.4 MHz
    * - Copies outside their region set
      - 0
      - 0
      - 0 on every seed
      - 0, 1, 2, 0
+     - 0 on every seed (stripes)
    * - Worst routed delay into a first synchronizer stage (1,169 paths)
      - 4.66 ns
      - 3.77 ns
      - 4.07, 3.28, 3.25, 5.04 ns
      - 4.72, 4.05, 3.75, 3.67 ns
+     - 2.88, 3.46, 3.68, 4.10 ns
 
 Run 9 (commit 05c5a84) meets every clock on all four seeds with no allow-fail option. Run 11, on
 the release commit f134eef, synthesized to the same cells and connections and routed to the same
@@ -2099,7 +2134,9 @@ added a spare word to each framer buffer, took the map restart off the clear-lis
 gave each lane a copy of the counter outputs. The core clock gained on three seeds, but the
 netlist grew by 842 LUT equivalents and the link-rx clock failed on three seeds, on receiver
 state-machine paths that the run did not change, placed away from their pins. The three changes
-were reverted. nextpnr-ecp5 0.11.1 reported no hold analysis in any run, so hold is not checked.
+were reverted. Run 12, on the netlist of run 11, places the copies in stripes (section Region
+sets) and fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4. Hold is
+checked from run 12 on (section Hold).
 
 The lane placed and routed alone reaches 105.5 MHz against its 107 MHz target on this release,
 on the tagger's clear-list path, and 110.7 MHz on the netlist before the readout change, so its
@@ -2159,8 +2196,6 @@ equivalents and 63 flip-flops, and the reset chains and copies take 417 flip-flo
 with 72 more LUT4 and 21 more flip-flops.
 
 The taggers and the framers carry most of the excess, and the FIFOs had no line in the estimate.
-Where the tagger LUTs go has not been broken down yet.
-
 Where the framer LUTs go
 ------------------------
 
@@ -2225,6 +2260,152 @@ The framer of the release RTL held 2,490 LUT4 equivalents in the same synthesis,
 restart and the scrub add about 1,550 per framer, of which 333 are voters of the new triplicated
 state. We took out the saturation of the status counts, which the host
 reads by difference, and a stall count that no register reads.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 runs a hold analysis in its timing report after routing. It takes the min
+delay of every cell, one routed delay of every wire (not its min) and the routed delay of each
+clock to each register, and it reports every register input whose hold slack is zero or less, for paths within
+one clock and between clocks that it derives through logic from one source. A violation fails the
+run unless ``--timing-allow-fail`` is given. It prints the line ``Hold/min time violation`` only
+when it finds one, and never the slack of a path that passes, so a run without the line gives no
+figure. Between clocks derived through logic it adds the clock-to-clock delay with the sign of a
+launch delay. The planted pair of ``make test-hold`` (``flow/hold_plant.v``) shows both: with the
+capture clock six LUTs late nextpnr reports nothing, and with the launch clock six LUTs late it
+reports a violation of -2.76 ns that is none. No two clocks of this image are related in
+nextpnr's reports (no clock-to-clock term in runs 11 and 12), so its check covers the paths within
+one clock, where the sign is right.
+
+We compute the figure ourselves (``flow/hold.py``) from the delay file that nextpnr writes for the
+routed design (``kc_top.sdf``, min:typ:max). Data paths take the min delay of every cell arc and
+wire, from the clock-to-output delay of the launching register to the input of the capturing one.
+Both clock paths take their max delay, as nextpnr's own analysis does, because the clock tree is
+shared up to the global spine and can't be early for one register and late for the other. We
+subtract an allowance of 0.10 ns for clock skew and jitter that the delay model does not hold.
+The allowance is assumed, not taken from a datasheet figure. Registers clocked on opposite edges
+are checked as if on the same edge, which can only lower the slack. A run fails when either
+nextpnr or ``flow/hold.py`` finds a violation (``flow/report.py``). ``make test-hold`` shows
+``flow/hold.py`` failing the planted pair with the late capture clock (-2.89 ns) and passing the
+other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Clock (root of its tree)
+     - Register inputs checked
+     - Worst hold slack, run 12, seeds 1 to 4
+   * - core (``clocks.left_pll`` CLKOS)
+     - 61,766
+     - 0.259 ns on every seed
+   * - link-rx (``clocks.lrx_divider`` CDIVX)
+     - 17,088
+     - 0.259 ns on every seed
+   * - link-tx (``clocks.ltx_divider`` CDIVX)
+     - 4,644
+     - 0.259 ns on every seed
+   * - osc (``osc_clk`` pad)
+     - 482
+     - 0.259 ns on every seed
+
+Run 11, seed 1, placed and routed again with the delay file written, gave the same configuration
+byte for byte and the same worst slack of 0.259 ns on every clock. The worst path on every clock is
+a flip-flop feeding another in its own tile: clock-to-output
+0.33 ns and wire 0.26 ns at the min corner, against a hold time of 0.23 ns and the allowance.
+nextpnr reported no hold violation in run 12. The inputs checked are those of flip-flops, block
+RAMs, the write ports of the distributed RAMs and the I/O logic on its system clock, whose hold
+time the delay file gives as zero. Paths on the edge clocks inside the I/O logic have no check in
+the delay file and are not covered.
+
+Where the LUTs go
+-----------------
+
+``flow/units.py --blocks`` breaks every unit of the kept-hierarchy netlist down by the instances
+below it, summed over the lanes or links, and it lists the largest signals of each unit's own
+logic by the names that Yosys gives the mapped cells. ``--unit`` takes one block instead. The
+figures below are from the netlist of run 12, which is that of runs 9 and 11, and they count LUT
+equivalents over all four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Taggers (11,825)
+     - LUTs
+     - FF
+     - EBR
+   * - Own logic: map bank address multiplexers (``addr_a``, ``addr_b``)
+     - 1,104
+     - 0
+     - 0
+   * - Own logic: clear-list length and read next state
+     - 1,038
+     - 0
+     - 0
+   * - Own logic: probe and write paths (``probe_in``, ``write_in``, ``write_ram_word``, ``write_merged``)
+     - 1,275
+     - 0
+     - 0
+   * - Own logic: the rest
+     - 3,248
+     - 2,404
+     - 8
+   * - Input FIFO and probe buffer rings (``kc_tagger_ring``)
+     - 2,332
+     - 1,876
+     - 8
+   * - Probe, list and write SECDED decoders and encoders
+     - 1,100
+     - 0
+     - 0
+   * - Triplicated registers of the tagger
+     - 1,260
+     - 1,884
+     - 0
+   * - Output queue and map banks
+     - 468
+     - 1,968
+     - 48
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Framers (10,069)
+     - LUTs
+     - FF
+     - EBR
+   * - Link buffers (``kc_framer_buffer``, 12): SECDED decoders and encoders
+     - 1,392
+     - 0
+     - 0
+   * - Link buffers: symbol and RAM output multiplexers (``sym_data``, ``ram_q``)
+     - 1,140
+     - 0
+     - 0
+   * - Link buffers: the rest, with their triplicated registers
+     - 1,524
+     - 3,336
+     - 12
+   * - Own logic: buffer symbol selection (``buffer_symbols``)
+     - 628
+     - 0
+     - 0
+   * - Own logic: the rest
+     - 4,649
+     - 2,632
+     - 0
+   * - Triplicated registers of the framer
+     - 736
+     - 1,104
+     - 0
+
+The two rings of each tagger spend 916 of their 2,332 LUTs (four lanes) on SECDED decoders and
+encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logic and about 3,000
+on the voters and reload multiplexers of their triplicated registers. The largest single items are
+the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
+framer's link buffers.
 
 Test plan
 =========

@@ -18,7 +18,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
-| `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
+| `flow/` | pin check, region and guide scripts, hold check, report, size and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
@@ -43,7 +43,8 @@ make -k -j4 test
 
 `make test` lints the RTL, checks the documents render, runs the unit tests and their planted
 faults, the reference model's self-tests and cases, the top-level testbench against the reference
-model, the pin check, and synthesizes the whole design and packs it for the device (`pack-ci`).
+model, the pin check, the hold check and the run report on planted cases (`test-hold`,
+`test-report`), and synthesizes the whole design and packs it for the device (`pack-ci`).
 Each step prints a closing line `name: N passed, N failed`.
 
 Runs outside CI:
@@ -85,6 +86,7 @@ full place-and-route records are in `runs/`.
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
 | Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
+| Hold | worst slack 0.259 ns on every clock, on every seed of run 12 and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
@@ -101,8 +103,8 @@ Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the ECC log and the unbuilt counters, against 143 planned.
 - The lane alone reaches 102.7 MHz against its 107 MHz out-of-context target at commit 1747281, on the framer's path from its frame state through the link choice into the buffer write pointers. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
-- Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
 - The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
+- Region sets in stripes (run 12, `runs/full-pnr-run-12.md`): every copy is in its set and the two nearest copies of a bit are a median of two rows apart, but the voter and reload arcs of the FIFO pointers cross stripes, and run 12 fails the core clock on seeds 2 and 3 (74.4, 73.2 MHz) and a link clock on seeds 1, 3 and 4 (link-tx 100.2 and 114.4, link-rx 119.2 and 108.0 MHz). Run 11, with tile-interleaved sets, met every clock.
 
 Not built:
 - ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
@@ -131,4 +133,4 @@ Weaknesses found by tests, reasoning or the build:
 - The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
 - The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
-- CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim.
+- CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim. Synthesis spends a quarter of its CPU time in 3,195 separate ABC runs, one per kept module. Split into five processes (each lane and the rest, three at a time, then a link of the five netlists) it took 5.2 minutes of wall time, but its netlist differs from the single run in 8 of 3,289 modules (+19 LUT equivalents in the taggers and merges), so the flow still synthesizes in one process. The FSM pass takes 17 % of the CPU time and finds no state machine: the synthesis script written out pass by pass gives the same netlist with and without it, but that script itself differs from `synth_ecp5` in 78 modules (+39 LUT equivalents), so it is not used either.
