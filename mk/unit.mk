@@ -27,14 +27,15 @@ UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/k
 UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
+UNIT_SRC_test_spi_slave := rtl/common/kc_pkg.sv rtl/common/kc_sync.sv rtl/host/kc_spi_slave.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer
+  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer test_spi_slave
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
   test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_tagger \
-  test_tagger_dbe test_tagger_ring test_framer
+  test_tagger_dbe test_tagger_ring test_framer test_spi_slave
 
 # PLANTED FAULTS
 # Each test is built once more with one RTL file changed by a sed expression, and must fail.
@@ -60,6 +61,8 @@ UNIT_PLANT_FILE_test_tagger_ring := rtl/lane/kc_tagger_ring.sv
 UNIT_PLANT_SED_test_tagger_ring := s/32'\(level\) < DEPTH - ROOM/32'(level) <= DEPTH - ROOM/
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
 UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
+UNIT_PLANT_FILE_test_spi_slave := rtl/host/kc_spi_slave.sv
+UNIT_PLANT_SED_test_spi_slave := s/bits < 6'\(HEADER_BITS\) \|\| reserved_set/reserved_set/
 
 define UNIT_TEST_RULES
 $(UNIT_BUILD)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_SRC_$(1))
