@@ -16,6 +16,8 @@ module kc_link_rx
   input  logic                 rst,
   input  logic [3:0]           rx_bits,          // IDDRX2F Q3..Q0, [0] received first
   input  logic [12:0]          orbit_len,        // quasi-static
+  input  logic [5:0]           loss_limit,       // quasi-static, 48 by default
+  input  logic [5:0]           loss_step,        // quasi-static, 16 by default
 
   output logic                 delay_loadn,      // DELAYF controls
   output logic                 delay_move,
@@ -255,7 +257,7 @@ module kc_link_rx
     eye_found        <= scan.best_length >= 8'(MIN_EYE);
     phase_at_end     <= control.phase == 3'd4;
     confirms_done    <= confirms == 2'd2;
-    lost             <= control.score[5:4] == 2'b11;
+    lost             <= control.score >= loss_limit;
   end
 
   // TEST EVENTS
@@ -298,6 +300,9 @@ module kc_link_rx
   logic crc_event;
   logic packet_fail;
   logic char_scored;
+  logic [6:0] score_raised;
+
+  assign score_raised = 7'(control.score) + 7'(loss_step);
 
   assign tracking    = state[CONFIRM] || delivering;
   assign delivering  = state[LOCKED] || state[PROBE_OUT] || state[PROBE_TEST] || state[PROBE_BACK];
@@ -534,12 +539,10 @@ module kc_link_rx
     if (state[FRAME]) confirms_next = '0;
     if (state[CONFIRM] && packet_end && packet_crc_ok) confirms_next = confirms + 1'b1;
 
-    // loss bucket: a bad symbol or packet adds 16 and a clean symbol takes 1 away
+    // loss bucket: a bad symbol or packet adds the step and a clean symbol takes 1 away
     control_next.score = control.score;
-    if (bucket_bad && control.score[5:4] == 2'b11)
-      control_next.score = 6'd63;
-    else if (bucket_bad)
-      control_next.score = {control.score[5:4] + 2'd1, control.score[3:0]};
+    if (bucket_bad)
+      control_next.score = score_raised[6] ? 6'd63 : score_raised[5:0];
     else if (bucket_good && control.score != '0)
       control_next.score = control.score - 1'b1;
     if (state[START] || state[GOTO_CENTER] || (state[HUNT] && hunt_pass)

@@ -43,7 +43,8 @@ module test_link_loopback;
   );
 
   kc_link_rx receiver (
-    .clk, .rst, .rx_bits, .orbit_len(13'(ORBIT_LEN)), .delay_loadn, .delay_move, .delay_direction,
+    .clk, .rst, .rx_bits, .orbit_len(13'(ORBIT_LEN)), .loss_limit(6'd48), .loss_step(6'd16),
+    .delay_loadn, .delay_move, .delay_direction,
     .out_valid, .out_data, .link_up, .code_errors, .crc_errors, .range_errors, .realigns
   );
 
