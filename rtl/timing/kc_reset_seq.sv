@@ -10,6 +10,7 @@ module kc_reset_seq #(
   input  logic [2:0] core_request,      // three copies of each command event, osc domain
   input  logic [2:0] lrx_request,
   input  logic [2:0] ltx_request,
+  input  logic [2:0] host_request,      // {ltx, lrx, core} pulses from the host registers
 
   input  logic [ACKS-1:0] rx_wr_flush_ack,  // link-rx sides of the receive FIFOs
   input  logic [ACKS-1:0] rx_rd_flush_ack,  // core sides
@@ -43,6 +44,11 @@ module kc_reset_seq #(
   kc_request_vote core_vote (.osc_clk, .osc_rst, .request(core_request), .fire(request_event[0]));
   kc_request_vote lrx_vote  (.osc_clk, .osc_rst, .request(lrx_request),  .fire(request_event[1]));
   kc_request_vote ltx_vote  (.osc_clk, .osc_rst, .request(ltx_request),  .fire(request_event[2]));
+
+  // Host requests come from the triplicated register decode in the osc domain and need no vote.
+  logic [2:0] requests;
+
+  assign requests = request_event | host_request;
 
   // ACKNOWLEDGES
   // Every side answers on its own flop and each is synchronized here, so no gate across the
@@ -87,13 +93,13 @@ module kc_reset_seq #(
     state_next   = state;
     active_next  = active;
     timer_next   = (timer == 6'd63) ? timer : timer + 6'd1;
-    pending_next = pending | (request_event & ~active);
+    pending_next = pending | (requests & ~active);
 
     unique case (state)
       IDLE: begin
         if ((pending | lost) != 3'b000) begin
           active_next  = pending | lost;
-          pending_next = request_event & ~(pending | lost);
+          pending_next = requests & ~(pending | lost);
           state_next   = FLUSH;
           timer_next   = '0;
         end

@@ -7,7 +7,7 @@ module kc_reset_seq_tb;
 
   logic       left_ready = 1'b0;
   logic       right_ready = 1'b0;
-  logic [2:0] core_request = '0, lrx_request = '0, ltx_request = '0;
+  logic [2:0] core_request = '0, lrx_request = '0, ltx_request = '0, host_request = '0;
   logic       rx_wr_flush_ack, rx_rd_flush_ack, tx_wr_flush_ack, tx_rd_flush_ack;
   logic       osc_rst;
   logic       core_rst_req, lrx_rst_req, ltx_rst_req;
