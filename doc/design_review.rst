@@ -242,8 +242,9 @@ Specification findings
    * - S10
      - Events at up to 80 M/s cannot be counted one by one in the 25 MHz host domain.
      - minor
-     - 12-bit accumulators in each source domain, added to the counter RAM at least every 50 us.
-     - counter test in the top-level testbench
+     - 16-bit wrapping counts in each source domain, polled by the host port and their
+       differences added to the counter RAM in rounds of about 31 us.
+     - ``test_host`` (``make test-unit``): counts past 16-bit wraps, a link-rx reset, RAM upsets
 
 Findings from the build
 =======================

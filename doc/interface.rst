@@ -7,9 +7,10 @@ from. The reasons and the arithmetic behind the rules are in the specification. 
 those of the committed constraint file (``constr/kc_top.lpf``), and ``flow/pins.py`` checks that
 file against the Trellis database for the CABGA381 package.
 
-This release builds the links, the lanes, the timing commands and the reset sequencer. The host
-port, its registers and counters, the ECC log, the flash access and the golden image are not built.
-Their sections below are the rules they will be built to, and each says so.
+This release builds the links, the lanes, the timing commands, the reset sequencer and the host
+port with its registers and event counters. The ECC log, the scrub schedule, the flash access and
+the golden image are not built. Their sections below are the rules they will be built to, and each
+says so.
 
 Ports
 =====
@@ -517,7 +518,9 @@ which is not built yet.
 Host port
 =========
 
-The host port is not built in this release. This section gives the port it will be built to.
+The host port is an SPI slave in the osc domain. It holds the registers below, copies the
+configuration into the domains that use it, reads the core-domain registers through a handshake and
+keeps the event counters in one block RAM pair.
 
 Protocol
 --------
@@ -527,6 +530,42 @@ rising edge and ``spi_miso`` changes after the falling edge, most significant bi
 domain samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` through two-flop synchronizers, so
 ``spi_sck`` may run at up to 2.5 MHz. Each half period then lasts five osc cycles, and
 ``spi_miso`` is valid 120 ns after the falling edge, 80 ns before the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - SPI timing at 2.5 MHz
+     - Figure
+     - Source
+   * - half period of ``spi_sck``
+     - 200 ns
+     - limit of this port
+   * - falling edge to its first osc sample
+     - 40 ns
+     - one osc period at most
+   * - second synchronizer flop and the ``spi_miso`` register
+     - 80 ns
+     - two osc periods
+   * - ``spi_sck`` input buffer, ``spi_miso`` clock-to-out and output buffer
+     - 10 ns
+     - assumed (LVCMOS33, 8 mA)
+   * - board traces, both ways
+     - 2 ns
+     - assumed
+   * - host setup time of ``spi_miso``
+     - 10 ns
+     - assumed
+   * - margin before the rising edge
+     - 58 ns
+     - remainder
+
+``spi_mosi`` is sampled at the osc edge that first sees ``spi_sck`` high, up to 40 ns after its
+rising edge, through a chain of the same depth. It must therefore stay steady for 50 ns after the
+rising edge, which mode 0 gives with a whole half period. The chain is 200 - 58 = 142 ns deep at
+the ``spi_miso`` side, so the port would still work at 3.5 MHz. The host must hold ``spi_cs_n``
+low for at least a half period before the first rising edge and after the last falling edge, and
+high for at least 200 ns between transactions.
 
 A transaction starts when ``spi_cs_n`` falls and ends when it rises. It begins with a 16-bit
 header:
@@ -547,8 +586,10 @@ header:
 A write sends 32 data bits after the header and acts when ``spi_cs_n`` rises after exactly 48
 bits. A read sends 8 turnaround bits after the header, during which ``spi_miso`` is 0, and then
 shifts out the 32-bit register. The register value is taken when the last header bit is sampled.
-Further clocks shift out zeros. A transaction with another bit count (for a write), or with a
-reserved bit set, has no effect, returns zeros and sets the host error flag.
+Further clocks shift out zeros, and a read may end at any bit after its header. Reads have no side
+effect. A transaction with a reserved bit set, a write with another bit count than 48, or any
+transaction that ends within its header (1 to 15 bits) has no effect, returns zeros and sets the
+host error flag. A chip select pulse without clocks does nothing. ``spi_miso`` is 0 outside a read.
 
 We chose a 10-bit address because the map has about 200 registers, mostly event counters. A 7-bit
 address in the command byte would need a page register, which is extra state that a lost
@@ -560,7 +601,8 @@ Register map
 
 All registers are 32 bits. Unused bits read 0 and writes to them have no effect. Configuration
 registers are triplicated in the osc domain and copied into each domain that uses them. A value
-outside the legal range is not written and sets the host error flag. Registers marked "core" are
+outside the legal range is not written and sets the host error flag, and so does a write to a
+read-only or unused address. A read of an unused address returns 0. Registers marked "core" are
 read through the handshake into the core domain.
 
 .. list-table::
@@ -592,17 +634,20 @@ read through the handshake into the core domain.
      - W
      -
      - [31:16] must be 0x5253. [0] core, [1] link-rx, [2] link-tx, [3] host port, [4] event
-       counters. Requests act when ``spi_cs_n`` rises.
+       counters. Requests act when ``spi_cs_n`` rises. The domain resets go to the reset
+       sequencer like the reset commands. The host port reset restarts the SPI slave and the
+       flash block for 8 osc cycles, and the host waits 1 us before its next transaction
    * - 0x004
      - ALARM_MASK
      - RW
      - 0x00390100
-     - ``alarm`` is high while any bit of STATUS[21:8] with its mask bit set is 1
+     - [21:8] ``alarm`` is high while any bit of STATUS[21:8] with its mask bit set is 1. Bit 10
+       is STATUS[10], the alarm itself, and has no effect
    * - 0x010
      - ORBIT_LEN
      - RW
      - 3,564
-     - [12:0] orbit length, 2,048 .. 4,096, taken at the next SYNC
+     - [12:0] orbit length, 2,048 .. 4,096 and above SYNC_OFFSET, taken at the next SYNC
    * - 0x011
      - SYNC_OFFSET
      - RW
@@ -644,7 +689,7 @@ read through the handshake into the core domain.
      - LINK_MARKED
      - R, core
      -
-     - [11:0] link has a missing mark open or not yet read out
+     - [11:0] link has a missing mark open or not yet read out (the merge's ``mark_on``)
    * - 0x022
      - LINK_LOST_SEEN
      - R, W1C
@@ -654,7 +699,8 @@ read through the handshake into the core domain.
      - LANE_LAG
      - R, core
      -
-     - lane L: [11:0] readout lag now, [27:16] largest since the last clear
+     - lane L: [11:0] readout lag now, [27:16] largest since the last clear or core power-up.
+       A lag of 2,048 or more means that the readout is ahead and is not taken as largest
    * - 0x02C + L
      - LANE_STORE
      - R, core
@@ -665,11 +711,13 @@ read through the handshake into the core domain.
      - R, core
      -
      - lane L: [9:0] largest tagger input FIFO fill, [25:16] largest framer buffer fill in words
+       over the lane's three links, both since the last lane reset. LANE_MAX_CLEAR does not
+       clear them, because the tagger and the framer keep them
    * - 0x034
      - LANE_MAX_CLEAR
      - W
      -
-     - any write clears the largest values of every lane
+     - any write clears the largest values of LANE_LAG and LANE_STORE of every lane
    * - 0x035
      - CROSSING
      - R, core
@@ -787,13 +835,13 @@ read through the handshake into the core domain.
      - crossing clock present
    * - 3, 4, 5
      - core_reset, lrx_reset, ltx_reset
-     - domain held in reset or flushing
+     - domain held in reset, or a FIFO side of the domain flushed by the sequencer
    * - 6
      - sweeping
      - a lane is sweeping its RAMs
    * - 7
      - synced
-     - a SYNC has arrived since the counter last lost step
+     - a SYNC has arrived since the crossing counter was last reset
    * - 8
      - link_marked
      - any bit of LINK_MARKED set
@@ -805,29 +853,53 @@ read through the handshake into the core domain.
      - the ``alarm`` output
    * - 16
      - clock_lost_seen
-     - sticky, crossing clock or PLL lock lost
+     - sticky, STATUS[2:0] fell from all ones
    * - 17
      - void_read
-     - sticky, a core register was read while the core was in reset and returned 0
+     - sticky, a core register read returned 0 because the core was in reset, the crossing
+       clock was lost or the core did not answer within 48 osc cycles
    * - 18
      - host_error
-     - sticky, a transaction was malformed or a value was out of range
+     - sticky, a transaction was malformed, a value was out of range, a write went to a
+       read-only or unused address, or the flash block refused a value
    * - 19
      - dbe_seen
-     - sticky, a double-bit error was found in any RAM
+     - sticky, a double-bit error count of any RAM class moved (within 50 us of the error)
    * - 20
      - store_high_seen
      - sticky, a lane store held more than 2,048 entries
    * - 21
      - log_overflow_seen
-     - sticky, an ECC error could not be logged
+     - sticky, the count of ECC errors not logged moved (within 50 us)
 
 Event counters
 --------------
 
-Every counter is 32 bits, counts from 0 after power-up or a counter reset, and wraps. Events are
-gathered in their own domain and added to the counter RAM, so a counter shows an event within
-50 us.
+Every counter is 32 bits, counts from 0 after power-up or a counter reset, and wraps at 2^32.
+Events are counted in their own domain by 16-bit counts that wrap. The host port visits the 88
+counter pairs in turn, about one every 9 osc cycles. For each pair it asks the source domains for
+their counts through a toggle handshake, takes the difference to the counts it kept from the last
+visit and adds it to the counter RAM. A round takes about 31 us, so a counter shows an event within
+50 us, and no source may count more than 65,535 events between two visits.
+
+The counter RAM holds 512 words of 64 data bits and 8 check bits in two block RAMs. Word n holds
+counters 2n (bits [31:0]) and 2n + 1 (bits [63:32]) of the map below, and word 256 + n keeps the
+last counts taken for them. The port scrubs one word every 64 osc cycles, the whole RAM every
+1.3 ms, and writes back a corrected single error. A double error in a counter word sets that pair
+of counters to 0, and one in a word of last counts loses the events of one visit. Both are counted
+as class 9 and leave the word to be rewritten at the next visit. A read that finds a double error
+returns 0.
+
+A read returns one RAM word, so both halves of a pair are always from one visit. Counters of
+different pairs are up to one round apart, and no read returns a set of counters taken at one
+instant. To compare counters, read them twice at least 50 us apart.
+
+A counter reset (COUNTER_RESET or RESET[4]) writes every counter word to 0 in 88 osc cycles, and
+reads in that time return 0. Events since the last visit of a pair are added to it afterwards.
+When a source domain is reset, its counts restart at 0. The host port sees the reset request and
+takes the counts of the first visit after it whole, so events between the last visit and the reset
+(at most 50 us) are lost and nothing is counted twice. A source domain without a clock costs one
+time-out of 32 osc cycles and is skipped until it answers.
 
 .. list-table::
    :header-rows: 1
@@ -844,13 +916,14 @@ gathered in their own domain and added to the counter RAM, so a counter shows an
    * - 0x100 + 8k + 3
      - link k: range errors (crossing number of the orbit length or more)
    * - 0x100 + 8k + 4
-     - link k: packets discarded (FIFO full, domain reset, link marked, disabled)
+     - link k: packets refused by the full receive FIFO. Packets that the merge discards for a
+       mark, a disabled link or a sweep are not counted per link in this release
    * - 0x100 + 8k + 5
      - link k: times declared lost
    * - 0x100 + 8k + 6
      - link k: alignments completed
    * - 0x160 + 8L + 0
-     - lane L: late packets
+     - lane L: late packets, the merge's (more than 1,023 crossings old) and the sorter's
    * - 0x160 + 8L + 1
      - lane L: early packets
    * - 0x160 + 8L + 2
@@ -860,9 +933,10 @@ gathered in their own domain and added to the counter RAM, so a counter shows an
    * - 0x160 + 8L + 4
      - lane L: leaks (abandoned lists and dropped free entries)
    * - 0x160 + 8L + 5
-     - lane L: list walks stopped at 4,096 steps
+     - lane L: list walks stopped at 4,096 steps. The sorter has no count of them in this
+       release, and the counter stays 0
    * - 0x160 + 8L + 6
-     - lane L: records sent
+     - lane L: records taken by the framer
    * - 0x160 + 8L + 7
      - lane L: frames sent
    * - 0x180 + 2c
@@ -889,8 +963,13 @@ gathered in their own domain and added to the counter RAM, so a counter shows an
      - symbols lost at a full transmit FIFO
 
 The RAM classes c are 0 store payload, 1 store next pointer, 2 free list, 3 bucket table, 4 tagger
-input FIFO, 5 tagger maps, 6 probe buffer and clear lists, 7 framer buffers, 8 ECC log and 9 event counter RAM. A
-double-bit error in the counter RAM sets that pair of counters to 0 and is counted.
+input FIFO, 5 tagger maps, 6 probe buffer and clear lists, 7 framer buffers, 8 ECC log and 9 event
+counter RAM. Classes 0 to 8 and the errors not logged come from the ECC log, which is not built in
+this release, so those counters stay 0 and so do LOG_COUNT, LOG_ENTRY and the scrub registers.
+
+Every source count is a 16-bit value that wraps. In this release the counts of the merge, the
+sorter and the framer saturate at 65,535 instead of wrapping, so their counters stop after 65,535
+events since the lane's last reset, and so does the count of SYNC commands that moved the counter.
 
 ECC log entry
 -------------
@@ -939,8 +1018,8 @@ access are not built in this release.
 Where requests meet
 ===================
 
-Rows for the scrubber, the host port, the event counters, the ECC log and the flash master give the
-rules those units will be built to.
+Rows for the scrubber, the ECC log and the flash master give the rules those units will be built
+to.
 
 .. list-table::
    :header-rows: 1
@@ -978,11 +1057,20 @@ rules those units will be built to.
        reaches it afterwards
    * - Host register in the core
      - host access during a core reset or clock loss
-     - reads return 0 and set ``void_read``, writes to configuration go to the osc copy and reach
-       the core when it leaves reset
+     - reads return 0 and set ``void_read``, LANE_MAX_CLEAR and LOG_POP are dropped, writes to
+       configuration go to the osc copy and reach the core when it leaves reset
+   * - Host register in the core
+     - read and a core reset that starts before the answer
+     - the read returns 0 and sets ``void_read``, and a write action in flight is either done
+       before the reset or dropped, never done twice
+   * - Configuration copy
+     - host write and a reset of the domain that holds the copy
+     - the copy takes its reset value in reset and reloads the osc value in the first four cycles
+       after the release, and a write during that time reaches it three cycles later
    * - Host port
      - access during the host port soft reset
-     - ignored, ``spi_miso`` is 0, and the first transaction after the release is served
+     - ignored, ``spi_miso`` is 0, and the first transaction after the release is served. A
+       transaction under way when the reset ends is ignored until ``spi_cs_n`` rises
    * - Configuration register
      - host write and the SYNC that takes it
      - a write that reaches the core copy before the SYNC's execution point is used by it,
@@ -993,7 +1081,14 @@ rules those units will be built to.
        RAM word
    * - Event counter
      - COUNTER_RESET and events
-     - events up to 50 us before the reset may still be counted after it, the order is free
+     - events up to 50 us before the reset may still be counted after it, the order is free.
+       Reads while the counter words are cleared return 0
+   * - Event counter
+     - reset of the source domain and events
+     - events up to 50 us before the reset may be lost, events after it are counted once
+   * - Counter RAM word
+     - scrub write-back and a counter update
+     - never at once, because one sequencer does both and the scrub waits for the update
    * - ECC log
      - LOG_ENTRY read and a new error
      - the oldest entry stays until it is popped, and new entries never change it

@@ -11,7 +11,7 @@ of control state is triplicated. Ports and host registers are given in the inter
 the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
-decoder, the crossing counter and the reset sequencer. The scrubber and ECC log, the host port, the
+decoder, the crossing counter, the reset sequencer and the host port. The scrubber and ECC log, the
 crossing-clock loss monitor, the golden image and the lane restart rule after a reset are not built
 yet. Their rules stay in this document, and each is marked as not built where it is given.
 
@@ -66,7 +66,7 @@ Design
    * - Host port
      - 1
      - osc
-     - SPI register bus, event counters, flash access (not built)
+     - SPI register bus, event counters, flash access (flash access not built)
 
 The four clocks are the 40 MHz crossing clock (PLL reference only), the 80 MHz core clock (two
 cycles per crossing), the 120 MHz link clocks (480 Mb/s at 4:1 gearing) and the 25 MHz oscillator.
@@ -251,6 +251,9 @@ keeps a loss score:
 - every clean symbol takes 1 away, down to 0,
 - a score of 48 or more declares the link lost, and the receiver starts a new alignment.
 
+The step 16 and the limit 48 are the defaults of the LINK_LOSS register, and each may be set from
+1 to 63. The score saturates at 63, and the figures below are for the defaults.
+
 A dead line gives an invalid symbol every 20.8 ns, and the link is declared lost after three symbols
 (2.5 crossings). A packet phase that the repair above can't fix fails every CRC and adds
 16 - 4 = 12 per packet, so it is declared lost after four packets (17 crossings). A single flipped
@@ -295,9 +298,8 @@ it is counted as out of step. The load also raises ``sync_load`` for one cycle, 
 take as the sync event of their missing marks.
 
 New values of ``orbit_len`` and ``sync_offset`` are to be taken at the next SYNC, because a register
-write must never move the counter between syncs. Until the host port is built, the orbit length,
-the sync offset and the comma interval are parameters of ``kc_top`` with the defaults of this
-document.
+write must never move the counter between syncs. The orbit length, the sync offset and the comma
+interval are host registers, and their reset values are the defaults of this document.
 
 The crossing counter and the command decoder are reset only at power-up, so a core reset leaves
 them running and the lanes come back in step without a sync. Each lane has its own reset
@@ -1237,8 +1239,11 @@ that the other side left behind. The sequencer never resets a domain whose FIFO 
 FIFO and a lost symbol at a transmit FIFO. The FIFO data words sit in LUT RAM without a code (see
 the triplication).
 
-A domain leaving reset is to reload its configuration copy from the host registers before it accepts
-traffic. Until the host port is built the configuration is constant.
+Each domain that uses configuration holds a triplicated copy of it. The copy takes the reset value
+in reset and reloads from the osc registers in its first four cycles after the release, before the
+domain accepts traffic, and again two to three cycles after every host write. The receivers take
+the loss limit and step of LINK_LOSS from the link-rx copy, and a disabled link looks lost to its
+merge.
 
 .. list-table::
    :header-rows: 1
@@ -1272,8 +1277,9 @@ traffic. Until the host port is built the configuration is constant.
      - every domain starts from reset
 
 The osc domain holds the reset sequencer and the loss monitor, which must run whenever another
-domain runs, so its only reset is power-up, which starts every domain. The host port is to have its
-own soft reset, which restarts the SPI slave and the flash master and nothing else. The crossing
+domain runs, so its only reset is power-up, which starts every domain. The host port has its own
+soft reset (RESET[3]), which restarts the SPI slave and the flash master and nothing else. RESET[0]
+to RESET[2] reach the sequencer as requests beside the reset commands. The crossing
 counter and the command decoder are reset only at power-up and with the core domain while the
 crossing clock is lost (see the crossing counter), and so are the kept crossings of the lane
 restart rule. A flush of a lane's transmit FIFOs also tells its framer to set D on the next frame.

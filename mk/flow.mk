@@ -39,7 +39,7 @@ lint-top:
 	  if verilator --lint-only -Wall $(FLOW_WAIVERS) $(FLOW_CELLS) $(FLOW_LINT_UNIT_RTL) --top-module $$top; \
 	  then pass=$$((pass+1)); else fail=$$((fail+1)); echo "lint failed: $$top"; fi; \
 	done; \
-	for top in kc_lane kc_top; do \
+	for top in kc_lane kc_host kc_top; do \
 	  if verilator --lint-only -Wall $(FLOW_WAIVERS) $(FLOW_CELLS) $(FLOW_RTL) --top-module $$top; \
 	  then pass=$$((pass+1)); else fail=$$((fail+1)); echo "lint failed: $$top"; fi; \
 	done; \

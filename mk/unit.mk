@@ -28,14 +28,17 @@ UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 UNIT_SRC_test_spi_slave := rtl/common/kc_pkg.sv rtl/common/kc_sync.sv rtl/host/kc_spi_slave.sv
+UNIT_SRC_test_host := $(UNIT_LANE_COMMON) rtl/common/kc_sync.sv rtl/common/kc_pulse_sync.sv \
+  rtl/common/kc_reset_sync.sv rtl/host/kc_spi_slave.sv rtl/host/kc_host_poll.sv \
+  rtl/host/kc_host_copy.sv rtl/host/kc_host_core.sv rtl/host/kc_host_counters.sv rtl/host/kc_host.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
-  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer test_spi_slave
+  test_sorter test_tagger test_tagger_dbe test_tagger_ring test_framer test_spi_slave test_host
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
   test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_tagger \
-  test_tagger_dbe test_tagger_ring test_framer test_spi_slave
+  test_tagger_dbe test_tagger_ring test_framer test_spi_slave test_host
 
 # PLANTED FAULTS
 # Each test is built once more with one RTL file changed by a sed expression, and must fail.
@@ -63,6 +66,8 @@ UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
 UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
 UNIT_PLANT_FILE_test_spi_slave := rtl/host/kc_spi_slave.sv
 UNIT_PLANT_SED_test_spi_slave := s/bits < 6'\(HEADER_BITS\) \|\| reserved_set/reserved_set/
+UNIT_PLANT_FILE_test_host := rtl/host/kc_host.sv
+UNIT_PLANT_SED_test_host := s/new_orbit <= 13'\(ORBIT_MAX\)/new_orbit < 13'(ORBIT_MAX)/
 
 define UNIT_TEST_RULES
 $(UNIT_BUILD)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_SRC_$(1))

@@ -25,7 +25,17 @@ module kc_lane #(
   // OUTPUT FIFO WRITE SIDES
   output logic [2:0]                             out_valid,
   input  logic [2:0]                             out_ready,
-  output logic [2:0][8:0]                        out_data
+  output logic [2:0][8:0]                        out_data,
+
+  // HOST STATUS
+  output logic [7:0][15:0]                       counts,        // event counter map order
+  output logic                                   record_taken,  // a record enters the framer
+  output logic [kc_pkg::LIN_W-1:0]               status_lag,
+  output logic [kc_pkg::PTR_W:0]                 status_occupancy,
+  output logic                                   status_sweeping,
+  output logic [9:0]                             status_fifo_max,
+  output logic [2:0][9:0]                        status_fill_max,
+  output logic [2:0]                             status_marked
 );
 
   import kc_pkg::*;
@@ -151,12 +161,23 @@ module kc_lane #(
     );
   end
 
+  // HOST STATUS
+  // The list walk limit has no count in the sorter yet, and records are counted in the top
+  // level from record_taken.
+  assign counts = {frame_count, 16'd0, 16'd0, sort_leak, sort_full, sort_overrun, merge_early,
+                   16'(merge_late + sort_late)};
+  assign record_taken     = framed_valid && framed_ready && !framed_last;
+  assign status_lag       = lag;
+  assign status_occupancy = occupancy;
+  assign status_sweeping  = sweeping;
+  assign status_fifo_max  = tag_fifo_max;
+  assign status_fill_max  = fill_max;
+  assign status_marked    = mark_on;
+
   // UNUSED
-  // Lane counters wait for the host registers, and are gathered into one sink.
+  // Lane counts without a host register, gathered into one sink.
   logic unused;
-  assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy, lag,
-                    sort_late, sort_overrun, sort_sbe, sort_dbe, sort_leak, sort_full,
-                    busy_maps, tag_fifo_max, tag_replay_max, tag_sbe, tag_dbe,
-                    fill_max, frame_count, stall_count, drop_count, skip_count, frame_sbe, frame_dbe};
+  assign unused = ^{merge_discard, sort_sbe, sort_dbe, busy_maps, tag_replay_max, tag_sbe, tag_dbe,
+                    stall_count, drop_count, skip_count, frame_sbe, frame_dbe};
 
 endmodule

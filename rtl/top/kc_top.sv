@@ -1,10 +1,5 @@
 // Main image of the module readout: twelve links in, four lanes, twelve links out.
-module kc_top #(
-  // The host register bus is not in this image yet, so the specification defaults stand here.
-  parameter logic [12:0] ORBIT_LEN      = 13'(kc_pkg::ORBIT_DEFAULT),
-  parameter logic [11:0] SYNC_OFFSET    = 12'd0,
-  parameter logic [15:0] COMMA_INTERVAL = 16'(kc_pkg::COMMA_INTERVAL_DEFAULT)
-) (
+module kc_top (
   input  logic [11:0] link_in,        // LVDS, left side
   input  logic        xing_clk,       // LVDS, left GPLL input
   input  logic        cmd_in,         // LVDS, left side
@@ -21,11 +16,7 @@ module kc_top #(
 
   import kc_pkg::*;
 
-  // HOST PORT
-  // The host port, alarm and golden-image return are not built yet, so their outputs are held
-  // inactive.
-  assign spi_miso   = 1'b0;
-  assign alarm      = 1'b0;
+  // The flash and boot block drives the golden-image return when it is built.
   assign reconfig_n = 1'b1;
 
   // CLOCKS
@@ -52,10 +43,12 @@ module kc_top #(
   logic             core_rst_req, lrx_rst_req, ltx_rst_req;
   logic             rx_wr_flush_req, rx_rd_flush_req, tx_wr_flush_req, tx_rd_flush_req;
 
+  logic [2:0] host_request;                // {ltx, lrx, core}
+
   kc_reset_seq #(.ACKS(LINKS)) reset_seq (
     .osc_clk, .osc_rst,
     .left_ready, .right_ready,
-    .core_request, .lrx_request, .ltx_request,
+    .core_request, .lrx_request, .ltx_request, .host_request,
     .rx_wr_flush_ack(rx_wr_ack), .rx_rd_flush_ack(rx_rd_ack),
     .tx_wr_flush_ack(tx_wr_ack), .tx_rd_flush_ack(tx_rd_ack),
     .core_rst_req, .lrx_rst_req, .ltx_rst_req,
@@ -112,6 +105,22 @@ module kc_top #(
     );
   end
 
+  // HOST CONFIGURATION AND STATUS
+  logic [12:0]                orbit_len;          // core copies
+  logic [11:0]                sync_offset;
+  logic [LINKS-1:0]           link_enable;
+  logic [12:0]                lrx_orbit_len;      // link-rx copies
+  logic [5:0]                 loss_limit, loss_step;
+  logic [15:0]                comma_interval;     // link-tx copy
+  logic [LINKS-1:0][6:0][15:0] link_counts;
+  logic [LANES-1:0][7:0][15:0] lane_counts;
+  logic [LANES-1:0][11:0]     lane_lag;
+  logic [LANES-1:0][12:0]     lane_occupancy;
+  logic [LANES-1:0]           lane_sweeping;
+  logic [LANES-1:0][9:0]      lane_fifo_max;
+  logic [LANES-1:0][2:0][9:0] lane_fill_max;
+  logic [LINKS-1:0]           link_marked;
+
   // TIMING COMMANDS
   logic [1:0] cmd_sample;
 
@@ -159,7 +168,7 @@ module kc_top #(
 
   kc_xing_counter xing_counter (
     .clk(core_clk), .rst(core_rst),
-    .orbit_len(ORBIT_LEN), .sync_offset(SYNC_OFFSET),
+    .orbit_len, .sync_offset,
     .sync_cmd, .orbit_reset_cmd,
     .xing_stb, .now_lin, .now_bx, .orbit_cnt,
     .sync_load, .sync_slip, .sync_slip_count
@@ -181,6 +190,7 @@ module kc_top #(
     logic [3:0] bits;                     // [0] received first
     logic       delay_loadn, delay_move, delay_direction;
     logic [15:0] code_errors, crc_errors, range_errors, realigns;
+    logic [15:0] good_packets, dropped_packets, losses;
     logic       link_rst;
     logic       wr_flush;
 
@@ -199,7 +209,8 @@ module kc_top #(
     );
 
     kc_link_rx receiver (
-      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(ORBIT_LEN),
+      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(lrx_orbit_len), .loss_limit,
+      .loss_step,
       .delay_loadn, .delay_move, .delay_direction,
       .out_valid(rx_valid[link]), .out_data(rx_data[link]), .link_up(rx_up[link]),
       .code_errors, .crc_errors, .range_errors, .realigns
@@ -219,8 +230,17 @@ module kc_top #(
       .clk(core_clk), .rst(rx_side_rst[link]), .d(rx_up[link]), .q(core_up[link])
     );
 
+    kc_link_counts counts (
+      .clk(lrx_clk), .rst(link_rst), .packet(rx_valid[link]), .dropped(rx_overflow[link]),
+      .link_up(rx_up[link]), .good_count(good_packets), .drop_count(dropped_packets),
+      .lost_count(losses)
+    );
+
+    assign link_counts[link] = {realigns, losses, dropped_packets, range_errors, code_errors,
+                                crc_errors, good_packets};
+
     logic unused;
-    assign unused = ^{code_errors, crc_errors, range_errors, realigns, rx_ready[link], rx_overflow[link]};
+    assign unused = rx_ready[link];
   end
 
   // LANES
@@ -231,16 +251,36 @@ module kc_top #(
   logic [LINKS-1:0][8:0] frame_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [7:0][15:0] counts;
+    logic             record_taken;
+    logic [15:0]      records;
+
+    // A disabled link looks lost to its merge, which discards and marks it.
     kc_lane #(.LANE(lane)) lane_path (
       .clk(core_clk), .rst_request(core_rst_req), .rst(lane_rst[lane]),
-      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(ORBIT_LEN), .sync_load,
+      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len, .sync_load,
       .counter_rst(core_rst),
       .discontinuity(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
-      .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3]),
+      .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3] & link_enable[3*lane +: 3]),
       .out_valid(frame_valid[3*lane +: 3]), .out_ready(frame_ready[3*lane +: 3]),
-      .out_data(frame_data[3*lane +: 3])
+      .out_data(frame_data[3*lane +: 3]),
+      .counts, .record_taken,
+      .status_lag(lane_lag[lane]), .status_occupancy(lane_occupancy[lane]),
+      .status_sweeping(lane_sweeping[lane]), .status_fifo_max(lane_fifo_max[lane]),
+      .status_fill_max(lane_fill_max[lane]), .status_marked(link_marked[3*lane +: 3])
     );
+
+    // RECORD COUNT
+    always_ff @(posedge core_clk) begin
+      if (lane_rst[lane]) records <= '0;
+      else                records <= records + 16'(record_taken);
+    end
+
+    assign lane_counts[lane] = {counts[7], records, counts[5:0]};
+
+    logic unused;
+    assign unused = ^counts[6];
   end
 
   // LINK OUTPUTS
@@ -268,7 +308,7 @@ module kc_top #(
     );
 
     kc_link_tx transmitter (
-      .clk(ltx_clk), .rst(link_rst), .comma_interval(COMMA_INTERVAL),
+      .clk(ltx_clk), .rst(link_rst), .comma_interval,
       .in_valid(tx_valid[link]), .in_ready(tx_ready[link]), .in_data(tx_data[link]),
       .tx_bits(bits)
     );
@@ -279,10 +319,46 @@ module kc_top #(
     );
   end
 
+  // HOST PORT
+  // The ECC log and the scrub schedule are not in this image yet, so their inputs are tied to
+  // zero. The flash and boot registers answer zero until their block is added.
+  logic                  port_rst;
+  logic                  flash_read, flash_write;
+  logic [3:0]            flash_addr;
+  logic [31:0]           flash_wdata;
+  logic [7:0]            clock_loss_limit;
+  logic                  host_ecc_valid;
+  ecc_event_t            host_ecc_event;
+  logic                  log_pop;
+  logic                  scrub_enable;
+
+  kc_host #(.IMAGE(8'h01)) host (
+    .osc_clk, .osc_rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .alarm, .port_rst,
+    .flash_read, .flash_write, .flash_addr, .flash_wdata, .flash_rdata(32'd0), .flash_error(1'b0),
+    .left_lock(left_ready), .right_lock(right_ready), .xing_present(left_ready),
+    .domain_busy({ltx_rst_req || tx_rd_flush_req, lrx_rst_req || rx_wr_flush_req,
+                  core_rst_req || rx_rd_flush_req || tx_wr_flush_req}),
+    .domain_rst_req({ltx_rst_req, lrx_rst_req, core_rst_req}),
+    .counter_rst_req(core_rst_req && power_up),
+    .reset_request(host_request), .clock_loss_limit,
+    .ecc_valid(host_ecc_valid), .ecc_event(host_ecc_event),
+    .lrx_clk, .lrx_orbit_len, .loss_limit, .loss_step, .link_up(rx_up), .link_counts,
+    .ltx_clk, .comma_interval,
+    .core_clk, .core_rst, .orbit_len, .sync_offset, .link_enable, .scrub_enable,
+    .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
+    .lane_counts,
+    .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count, .bad_check_count,
+    .orbit_reset_cmd, .counter_reset_cmd, .tx_overflow,
+    .log_count(10'd0), .log_entry(29'd0), .log_pop,
+    .scrub_passes(32'd0), .scrub_pass_time(32'd0), .scrub_misses(32'd0),
+    .ecc_counts('0), .ecc_not_logged(16'd0)
+  );
+
   // UNUSED
-  // Status without a reader until the host registers are built.
+  // Outputs that wait for the ECC log, the scrub schedule, the loss monitor and the flash block.
   logic unused;
-  assign unused = ^{spi_sck, spi_cs_n, spi_mosi, counter_reset_cmd, cmd_arg, bad_check_stb,
-                    bad_check_count, sync_slip, sync_slip_count, tx_overflow};
+  assign unused = ^{cmd_arg, bad_check_stb, sync_slip, port_rst, flash_read, flash_write,
+                    flash_addr, flash_wdata, clock_loss_limit, host_ecc_valid, host_ecc_event,
+                    log_pop, scrub_enable};
 
 endmodule

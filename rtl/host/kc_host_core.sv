@@ -1,0 +1,198 @@
+// Core-domain side of the host port: register reads, largest values, counts and status levels.
+module kc_host_core (
+  input  logic                      clk,
+  input  logic                      rst,              // crossing counter reset, power-up only
+
+  // REGISTER HANDSHAKE
+  input  logic                      read_request,     // osc toggle
+  input  logic [6:0]                read_addr,        // register address [6:0], steady
+  input  logic                      read_write,       // the request is a write action
+  output logic [31:0]               read_data,
+  output logic                      read_answer,      // toggle
+
+  // COUNT POLL
+  input  logic                      poll_request,     // osc toggle
+  input  logic [6:0]                poll_word,        // counter pair, steady
+  output logic [31:0]               poll_data,        // {odd, even} counts of the pair
+  output logic                      poll_answer,
+
+  // LANE STATUS
+  input  logic [3:0][11:0]          lane_lag,
+  input  logic [3:0][12:0]          lane_occupancy,
+  input  logic [3:0][9:0]           lane_fifo_max,
+  input  logic [3:0][2:0][9:0]      lane_fill_max,
+  input  logic [3:0]                lane_sweeping,
+  input  logic [11:0]               link_marked,
+  input  logic [3:0][7:0][15:0]     lane_counts,      // wrapping, see the event counter map
+
+  // CROSSING COUNTER AND COMMANDS
+  input  logic [11:0]               now_bx,
+  input  logic [11:0]               now_lin,
+  input  logic [15:0]               orbit_cnt,
+  input  logic                      sync_cmd,
+  input  logic                      sync_load,
+  input  logic [15:0]               sync_slip_count,
+  input  logic [15:0]               bad_check_count,
+  input  logic                      orbit_reset_cmd,
+  input  logic [11:0]               tx_overflow,
+
+  // ECC LOG AND SCRUB
+  input  logic [9:0]                log_count,
+  input  logic [28:0]               log_entry,
+  output logic                      log_pop,
+  input  logic [31:0]               scrub_passes,
+  input  logic [31:0]               scrub_pass_time,
+  input  logic [31:0]               scrub_misses,
+  input  logic [8:0][1:0][15:0]     ecc_counts,       // class, {double, single}
+  input  logic [15:0]               ecc_not_logged,
+
+  // LEVELS AND EVENTS TOWARDS OSC
+  output logic [3:0]                levels,           // {log_waiting, link_marked, synced, sweeping}
+  output logic                      store_high        // toggle, a lane store passed 2,048 entries
+);
+
+  import kc_pkg::*;
+
+  // WRITE ACTIONS
+  localparam logic [6:0] LANE_MAX_CLEAR = 7'h34;
+  localparam logic [6:0] LOG_POP        = 7'h42;
+
+  logic [31:0] register_value;
+  logic        read_taken;
+  logic        max_clear;
+
+  kc_host_poll #(.W(32)) read_poll (
+    .clk, .rst, .request(read_request), .value(register_value), .held(read_data),
+    .answer(read_answer), .taken(read_taken)
+  );
+
+  assign log_pop   = read_taken && read_write && read_addr == LOG_POP;
+  assign max_clear = read_taken && read_write && read_addr == LANE_MAX_CLEAR;
+
+  // LARGEST VALUES
+  logic [3:0][11:0] lag_max;
+  logic [3:0][12:0] occupancy_max;
+  logic [3:0][9:0]  fill_max;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (rst || max_clear) begin
+        lag_max[lane]       <= '0;
+        occupancy_max[lane] <= '0;
+      end else begin
+        if (lane_lag[lane] > lag_max[lane] && !lane_lag[lane][11]) lag_max[lane] <= lane_lag[lane];
+        if (lane_occupancy[lane] > occupancy_max[lane]) occupancy_max[lane] <= lane_occupancy[lane];
+      end
+    end
+
+    // The framer keeps the largest fill of each buffer itself, so the lane shows the largest
+    // of its three links and no clear reaches it.
+    logic [9:0] fill_01;
+
+    assign fill_01 = lane_fill_max[lane][1] > lane_fill_max[lane][0] ? lane_fill_max[lane][1]
+                                                                     : lane_fill_max[lane][0];
+
+    always_ff @(posedge clk)
+      fill_max[lane] <= lane_fill_max[lane][2] > fill_01 ? lane_fill_max[lane][2] : fill_01;
+  end
+
+  // REGISTER VALUES
+  always_comb begin
+    register_value = '0;
+    case (read_addr)
+      7'h21: register_value = {20'd0, link_marked};
+      7'h28, 7'h29, 7'h2A, 7'h2B:
+        register_value = {4'd0, lag_max[read_addr[1:0]], 4'd0, lane_lag[read_addr[1:0]]};
+      7'h2C, 7'h2D, 7'h2E, 7'h2F:
+        register_value = {3'd0, occupancy_max[read_addr[1:0]], 3'd0, lane_occupancy[read_addr[1:0]]};
+      7'h30, 7'h31, 7'h32, 7'h33:
+        register_value = {6'd0, fill_max[read_addr[1:0]], 6'd0, lane_fifo_max[read_addr[1:0]]};
+      7'h35: register_value = {4'd0, now_lin, 4'd0, now_bx};
+      7'h36: register_value = {16'd0, orbit_cnt};
+      7'h40: register_value = {22'd0, log_count};
+      7'h41: register_value = {3'd0, log_entry};
+      7'h48: register_value = scrub_passes;
+      7'h49: register_value = scrub_pass_time;
+      7'h4A: register_value = scrub_misses;
+      default: register_value = '0;
+    endcase
+  end
+
+  // OWN COUNTS
+  logic [15:0] sync_count, orbit_reset_count, tx_lost_count;
+  logic [3:0]  tx_lost;
+
+  always_comb begin
+    tx_lost = '0;
+    for (int link = 0; link < LINKS; link++) tx_lost = tx_lost + 4'(tx_overflow[link]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_count        <= '0;
+      orbit_reset_count <= '0;
+      tx_lost_count     <= '0;
+    end else begin
+      sync_count        <= sync_count + 16'(sync_cmd);
+      orbit_reset_count <= orbit_reset_count + 16'(orbit_reset_cmd);
+      tx_lost_count     <= tx_lost_count + 16'(tx_lost);
+    end
+  end
+
+  // COUNT SELECTION
+  // Word w holds counters 2w and 2w + 1 of the map at 0x100, and only the core-domain counts
+  // are filled in here.
+  logic [1:0][15:0] pair;
+
+  always_comb begin
+    pair = '0;
+    if (poll_word >= 7'h30 && poll_word < 7'h40) begin
+      pair[0] = lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}];
+      pair[1] = lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}];
+    end else if (poll_word >= 7'h40 && poll_word < 7'h49) begin
+      pair = ecc_counts[poll_word - 7'h40];
+    end else begin
+      case (poll_word)
+        7'h50: pair = {sync_slip_count, sync_count};
+        7'h51: pair[0] = bad_check_count;
+        7'h52: pair[0] = orbit_reset_count;
+        7'h54: pair[0] = ecc_not_logged;
+        7'h55: pair[0] = tx_lost_count;
+        default: pair = '0;
+      endcase
+    end
+  end
+
+  kc_host_poll #(.W(32)) count_poll (
+    .clk, .rst, .request(poll_request), .value(pair), .held(poll_data), .answer(poll_answer),
+    .taken()
+  );
+
+  // LEVELS
+  logic synced;
+  logic store_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) synced <= 1'b0;
+    else if (sync_load) synced <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    levels <= {log_count != '0, link_marked != '0, synced, lane_sweeping != '0};
+    store_over <= lane_occupancy[0] > 13'd2048 || lane_occupancy[1] > 13'd2048
+                  || lane_occupancy[2] > 13'd2048 || lane_occupancy[3] > 13'd2048;
+  end
+
+  logic store_over_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_over_seen <= 1'b0;
+      store_high      <= 1'b0;
+    end else begin
+      store_over_seen <= store_over;
+      if (store_over && !store_over_seen) store_high <= !store_high;
+    end
+  end
+
+endmodule
