@@ -291,14 +291,17 @@ module kc_host #(
   );
 
   // LINK-RX COUNTS
-  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4.
+  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4. Only the low 12 bits of each
+  // count are taken, because no link count moves by 4,096 between two visits.
   logic [1:0][15:0] lrx_pair;
 
   always_comb begin
-    logic [7:0][15:0] counts;
-    counts   = {16'd0, link_counts[poll_word[5:2]]};
-    lrx_pair = '0;
-    if (poll_word < 7'd48) lrx_pair = {counts[{poll_word[1:0], 1'b1}], counts[{poll_word[1:0], 1'b0}]};
+    logic [7:0][11:0] counts;
+    for (int index = 0; index < 7; index++) counts[index] = link_counts[poll_word[5:2]][index][11:0];
+    counts[7] = '0;
+    lrx_pair  = '0;
+    if (poll_word < 7'd48)
+      lrx_pair = {16'(counts[{poll_word[1:0], 1'b1}]), 16'(counts[{poll_word[1:0], 1'b0}])};
   end
 
   kc_host_poll #(.W(32)) lrx_poll (

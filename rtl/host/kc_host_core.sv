@@ -144,11 +144,13 @@ module kc_host_core (
   // are filled in here.
   logic [1:0][15:0] pair;
 
+  // Lane counts are taken by their low 12 bits, which no lane count passes between two visits,
+  // and this halves the multiplexer of the lane counts with the rest.
   always_comb begin
     pair = '0;
     if (poll_word >= 7'h30 && poll_word < 7'h40) begin
-      pair[0] = lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}];
-      pair[1] = lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}];
+      pair[0] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}][11:0]);
+      pair[1] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}][11:0]);
     end else if (poll_word >= 7'h40 && poll_word < 7'h49) begin
       pair = ecc_counts[poll_word - 7'h40];
     end else begin

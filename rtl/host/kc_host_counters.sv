@@ -240,6 +240,7 @@ module kc_host_counters (
         last_next[half] = value;
       end else begin
         delta           = value - last;
+        if (group == GROUP_LRX || group == GROUP_LANE) delta[15:12] = '0;
         last_next[half] = value;
       end
 

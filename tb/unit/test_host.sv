@@ -137,6 +137,22 @@ module test_host;
     expect_reg(10'h100 | 10'(index), want, what);
   endtask
 
+  localparam int ROUNDS = 24;
+
+  function automatic int link_step(input int round, input int k, input int j);
+    return 150 * round + 7 * k + j + 1;
+  endfunction
+
+  function automatic int lane_step(input int lane, input int j);
+    return 3000 + 100 * lane + j;
+  endfunction
+
+  function automatic int link_total(input int k, input int j);
+    int total = 0;
+    for (int round = 0; round < ROUNDS; round++) total += link_step(round, k, j);
+    return total;
+  endfunction
+
   int log_pops = 0;
   always @(posedge core_clk) if (log_pop) log_pops++;
 
@@ -306,35 +322,28 @@ module test_host;
     check(!status[17], "void_read set by a read after a core reset");
 
     // EVENT COUNTERS
-    // Sources count up in their own domains and the RAM counters follow within 50 us.
+    // Sources count up in their own domains and the RAM counters follow within 50 us. Link and
+    // lane counts move by less than 4,096 between visits, and pass their 16-bit wrap.
     write_reg(10'h003, 32'h52530010);
     #2000;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < ROUNDS; round++) begin
       for (int k = 0; k < 12; k++)
-        for (int j = 0; j < 7; j++) link_counts[k][j] = link_counts[k][j] + 16'(1000 * round + 7 * k + j + 1);
+        for (int j = 0; j < 7; j++) link_counts[k][j] = link_counts[k][j] + 16'(link_step(round, k, j));
       for (int lane = 0; lane < 4; lane++)
-        for (int j = 0; j < 8; j++) lane_counts[lane][j] = lane_counts[lane][j] + 16'(20000 + 100 * lane + j);
+        for (int j = 0; j < 8; j++) lane_counts[lane][j] = lane_counts[lane][j] + 16'(lane_step(lane, j));
       ecc_counts[3][1] = ecc_counts[3][1] + 16'd1;
       bad_check_count = bad_check_count + 16'd3;
       #60000;
     end
-    begin
-      int total_link, total_lane;
-      for (int k = 0; k < 12; k += 5)
-        for (int j = 0; j < 7; j++) begin
-          total_link = 0;
-          for (int round = 0; round < 6; round++) total_link += 1000 * round + 7 * k + j + 1;
-          expect_counter(8'(8 * k + j), 32'(total_link), $sformatf("link %0d counter %0d", k, j));
-        end
-      for (int lane = 0; lane < 4; lane += 3)
-        for (int j = 0; j < 8; j++) begin
-          total_lane = 6 * (20000 + 100 * lane + j);
-          expect_counter(8'(8'h60 + 8 * lane + j), 32'(total_lane),
-                         $sformatf("lane %0d counter %0d (passes 16-bit wraps)", lane, j));
-        end
-    end
-    expect_counter(8'h87, 32'd6, "ECC class 3 double");
-    expect_counter(8'hA2, 32'd18, "bad commands");
+    for (int k = 0; k < 12; k += 5)
+      for (int j = 0; j < 7; j++)
+        expect_counter(8'(8 * k + j), 32'(link_total(k, j)), $sformatf("link %0d counter %0d", k, j));
+    for (int lane = 0; lane < 4; lane += 3)
+      for (int j = 0; j < 8; j++)
+        expect_counter(8'(8'h60 + 8 * lane + j), 32'(ROUNDS * lane_step(lane, j)),
+                       $sformatf("lane %0d counter %0d", lane, j));
+    expect_counter(8'h87, 32'(ROUNDS), "ECC class 3 double");
+    expect_counter(8'hA2, 32'(3 * ROUNDS), "bad commands");
     status_bits(status);
     check(status[19] && alarm, $sformatf("dbe_seen and alarm after ECC doubles: %h %b", status, alarm));
 
@@ -347,12 +356,12 @@ module test_host;
     #2000;
     link_counts[4][1] = 16'd77;
     #60000;
-    expect_counter(8'(8 * 4 + 1), 32'(15000 + 6 * 30 + 77), "link 4 CRC errors across a link-rx reset");
+    expect_counter(8'(8 * 4 + 1), 32'(link_total(4, 1) + 77), "link 4 CRC errors across a link-rx reset");
 
     // COUNTER RAM UPSETS
     // A single error is corrected, a double error clears the pair and is counted.
     flip(8'h30, 5);
-    expect_counter(8'h60, 32'(6 * 20000), "lane 0 late after a single upset");
+    expect_counter(8'h60, 32'(ROUNDS * lane_step(0, 0)), "lane 0 late after a single upset");
     flip(8'h31, 3);
     flip(8'h31, 40);
     #60000;
