@@ -42,6 +42,8 @@ def check_regions(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ooc", type=float, help="out-of-context target in MHz")
+    parser.add_argument("--ooc-clocks", action="store_true",
+                        help="out of context, each clock against its own constraint")
     parser.add_argument("path", help="run directory or report JSON")
     args = parser.parse_args()
 
@@ -69,7 +71,7 @@ def main():
 
     # REGIONS
     placement = os.path.join(os.path.dirname(report_path), "placement.csv")
-    if not args.ooc:
+    if not args.ooc and not args.ooc_clocks:
         if os.path.exists(placement):
             ok &= check_regions(placement)
         else:

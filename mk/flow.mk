@@ -19,7 +19,7 @@ define flow_stamp
 endef
 
 .PHONY: lint-top synth pack-ci pnr pnr-seeds bit pins placement ooc-all ooc-top-units \
-  ooc-cmd-decoder ooc-xing-counter ooc-lane FORCE
+  ooc-cmd-decoder ooc-xing-counter ooc-lane ooc-host FORCE
 FORCE:
 
 lint: lint-top
@@ -142,7 +142,11 @@ ooc-lane: $(FLOW_BUILD)/ooc/kc_lane.log
 
 ooc-top-units: ooc-cmd-decoder ooc-xing-counter ooc-lane
 
-ooc-all: ooc-link ooc-sorter ooc-tagger ooc-framer ooc-top-units
+# The host port has four clocks, each a third above its own frequency.
+ooc-host:
+	sh flow/ooc/host_ooc.sh $(FLOW_BUILD)/ooc-host
+
+ooc-all: ooc-link ooc-sorter ooc-tagger ooc-framer ooc-top-units ooc-host
 
 # UNIT TESTS OF THE TIMING UNITS
 FLOW_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv \
