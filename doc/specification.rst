@@ -1245,6 +1245,20 @@ domain accepts traffic, and again two to three cycles after every host write. Th
 the loss limit and step of LINK_LOSS from the link-rx copy, and a disabled link looks lost to its
 merge.
 
+The host port crosses clocks only through two-flop synchronizers of toggles and levels:
+
+- the configuration update toggle, after which each copy loads a value that has been steady for at
+  least one osc cycle and two cycles of its own clock,
+- the request and answer toggles of the counter polls (link-rx and core) and of the core register
+  reads, where the selection is steady while a request is open and the answer is steady until the
+  next request,
+- the core status levels, the store-high toggle, the COUNTER_RESET toggle and ``link_up``.
+
+The multi-bit values beside a toggle (selection, answer and configuration) are not synchronized.
+They rely on a routed delay below one period of the clock that takes them, 8.3 ns at link-rx. The
+crossing report of the full run measures synchronizer inputs only, so these paths are not bounded
+by a routed figure in this release.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 20 26 24
@@ -1599,8 +1613,20 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 151
      - 0
      - 165.2 MHz
+   * - ``kc_host``
+     - 25, 80, 120 MHz
+     - 4,741 (estimate 2,800)
+     - 1,864
+     - 2
+     - osc 58.0, core 215.7, link-rx 192.1, link-tx 287.8 MHz
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL. LUT4 sites
+The host port is timed with each of its clocks a third above its own, osc at 33.3 MHz, core at
+107 MHz and the link clocks at 160 MHz (``make ooc-host`` on commit f10378d). Synthesis alone
+(``synth_ecp5 -nowidelut``) gives it 4,026 LUT4 and 302 carry cells against the requirements'
+estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
+lane count bits (12 of each count) and 384 other count bits, and the core register read selects
+about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The other figures are from ``make ooc-all`` on the RTL of
+commit 6fde7dd, the release RTL. LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs.

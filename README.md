@@ -74,11 +74,11 @@ full place-and-route records are in `runs/`.
 | Reference model self-tests and cases | 83 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
-| Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
+| Unit tests from the specification | 15 passed, 0 failed; 13 planted faults caught (host branch, with test_spi_slave and test_host) | `make test-unit`, `make test-unit-planted` |
 | Top-level testbench against the model | 31 passed, 0 failed, 11 known failures | `make tb-top` |
 | Line coverage of the top-level testbench | 97.6%, 1,346 of 1,379 RTL lines over 39 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107) | `make ooc-all` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 201.0 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160) | `make ooc-all`, `make ooc-host` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
@@ -96,7 +96,7 @@ Open targets:
 
 Not built:
 - Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
-- Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
+- Flash and boot registers of the host port (0x050 to 0x05F read 0) and `reconfig_n`, which is tied high. The ECC log counts, LOG_COUNT, LOG_ENTRY and the scrub registers read 0 until the ECC log and scrub schedule are built.
 - Crossing-clock loss monitor (divider watched from the oscillator). Only PLL lock is watched.
 - Golden image, flash access and the valid-mark rule for remote updates.
 - Lane restart rule after a core or link-tx reset (first crossing of the oldest unsent frame kept outside the reset domains).
@@ -112,6 +112,7 @@ Not run:
 - Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
+- Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping, so their event counters stop after that many events since the lane's reset. The list walk limit has no count, merges discard per lane and not per link, and LANE_QUEUES keeps the tagger's and framer's own largest values, which LANE_MAX_CLEAR does not clear. The data beside the host port's toggles crosses clocks unsynchronized and has no routed bound. The host port holds 4,026 LUT4 in `synth_ecp5 -nowidelut` against the 2,800 estimate, most of it in the multiplexers of 2,000 count bits.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - Each lane unit takes its reset from a single kept flop copy; an upset there resets one unit for a cycle.
 - A double-bit error in a tagger input-FIFO end word loses the rest of its run of empty crossings; the framer then reuses stale count nibbles with a good CRC.
