@@ -6,7 +6,7 @@ TB_PRIMS := $(wildcard sim/prim/*.v)
 TB_MONITORS := tb/top/kc_tb_bucket_monitor.sv
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
-  rtl/lane/*.sv rtl/timing/*.sv rtl/top/*.sv))
+  rtl/lane/*.sv rtl/timing/*.sv rtl/host/*.sv rtl/top/*.sv))
 TB_JOBS ?= 3
 TB_CXXFLAGS := -std=c++20 -O2 -Wall -Wextra
 
@@ -21,10 +21,9 @@ TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1fs --top-modu
 
 test: tb-prim tb-top-loopback tb-top-cases-check tb-top tb-top-selftest
 
-# One model per configuration (orbit length, comma interval, sync offset):
-# the image has no host registers yet, so the values are top-level parameters.
-TB_CONFIG_WORDS = $(subst _, ,$(patsubst model_%,%,$(notdir $(1))))
-TB_CONFIG_FLAGS = -GORBIT_LEN=$(word 1,$(1)) -GCOMMA_INTERVAL=$(word 2,$(1)) -GSYNC_OFFSET=$(word 3,$(1))
+# One model serves every configuration, which the harness writes over the host port.
+TB_CONFIG_WORDS =
+TB_CONFIG_FLAGS =
 TB_DEFAULT_MODEL := $(TB_BUILD)/model_3564_256_0/Vkc_top
 
 tb-top-model: $(TB_DEFAULT_MODEL)

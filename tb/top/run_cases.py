@@ -70,13 +70,8 @@ def expect(name, case, work, reference):
 
 
 def configuration(path):
-    values = {"orbit_len": 3564, "comma_interval": 256, "sync_offset": 0}
-    with open(path) as lines:
-        for line in lines:
-            fields = line.split("#", 1)[0].split()
-            if len(fields) == 2 and fields[0] in values:
-                values[fields[0]] = int(fields[1])
-    return f"{values['orbit_len']}_{values['comma_interval']}_{values['sync_offset']}"
+    # The harness writes the case's configuration over the host port, so one model serves all.
+    return "3564_256_0"
 
 
 def build_models(build, configs, coverage, jobs):

@@ -88,7 +88,7 @@ bool parse_options(int argc, char** argv, Options& options) {
   return !options.case_path.empty() && !options.frames_path.empty();
 }
 
-enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE };
+enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE, SPI_EDGE };
 
 struct Event {
   uint64_t time;
@@ -218,15 +218,30 @@ int main(int argc, char** argv) {
   };
   if (!test.load(options.case_path, error)) return give_up(error);
   if (!load_expected(options.frames_path, expected, error)) return give_up(error);
-  // The image has no host registers yet, so the configuration is a parameter of the model.
-  const long design_orbit_len = Vkc_top___024root::kc_top__DOT__ORBIT_LEN;
-  const long design_comma_interval = Vkc_top___024root::kc_top__DOT__COMMA_INTERVAL;
-  const long design_sync_offset = Vkc_top___024root::kc_top__DOT__SYNC_OFFSET;
-  if (test.orbit_len != design_orbit_len || test.comma_interval != design_comma_interval ||
-      test.sync_offset != design_sync_offset)
-    return give_up("case configuration differs from the model's parameters (orbit_len " +
-                   std::to_string(design_orbit_len) + ", comma_interval " + std::to_string(design_comma_interval) +
-                   ", sync_offset " + std::to_string(design_sync_offset) + ")");
+  // HOST CONFIGURATION
+  // Registers that differ from their reset values are written over the host port at 2 MHz,
+  // from 2 us after the start, long before the links align. Each entry sets {cs_n, sck, mosi}.
+  std::vector<std::pair<double, int>> spi_edges;
+  {
+    const double half = 250.0e6;  // fs
+    double time = 2.0e9;
+    auto write = [&](int address, uint32_t value) {
+      uint64_t word = (uint64_t{1} << 47) | (uint64_t(address & 0x3FF) << 32) | value;
+      for (int i = 0; i < 48; ++i) {
+        int bit = static_cast<int>((word >> (47 - i)) & 1);
+        spi_edges.push_back({time, bit});
+        spi_edges.push_back({time + half, 2 | bit});
+        time += 2 * half;
+      }
+      spi_edges.push_back({time, 0});
+      spi_edges.push_back({time + half, 4});
+      time += 4 * half;
+    };
+    if (test.sync_offset >= test.orbit_len) return give_up("sync_offset not below orbit_len");
+    if (test.orbit_len != 3564) write(0x010, static_cast<uint32_t>(test.orbit_len));
+    if (test.sync_offset != 0) write(0x011, static_cast<uint32_t>(test.sync_offset));
+    if (test.comma_interval != 256) write(0x012, static_cast<uint32_t>(test.comma_interval));
+  }
   long expected_frames = 0;
   for (auto& list : expected) expected_frames += static_cast<long>(list.size());
   if (expected_frames == 0) return give_up("no expected frames");
@@ -350,6 +365,8 @@ int main(int argc, char** argv) {
   schedule(OSC_PERIOD / 2, OSC_EDGE, 0);
   double osc_half = OSC_PERIOD / 2 / (1.0 + conditions.osc_ppm * 1e-6);
 
+  if (!spi_edges.empty()) schedule(spi_edges[0].first, SPI_EDGE, 0);
+
   // Command line transitions, built when crossing zero is known.
   std::vector<std::pair<double, int>> command_edges;
   size_t command_next = 0;
@@ -472,6 +489,15 @@ int main(int argc, char** argv) {
           if (link.level) top->link_in |= (1u << event.index);
           else top->link_in &= ~(1u << event.index);
           schedule_link(event.index);
+          break;
+        }
+        case SPI_EDGE: {
+          int pins = spi_edges[event.index].second;
+          top->spi_cs_n = (pins >> 2) & 1;
+          top->spi_sck = (pins >> 1) & 1;
+          top->spi_mosi = pins & 1;
+          if (event.index + 1 < static_cast<int>(spi_edges.size()))
+            schedule(spi_edges[event.index + 1].first, SPI_EDGE, event.index + 1);
           break;
         }
         case COMMAND_EDGE:
