@@ -1770,8 +1770,8 @@ Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The scrubber, the host port, the clock-loss divider monitor, the lane restart rule and the
-golden image are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
+it tests. The scrubber, the clock-loss divider monitor, the lane restart rule and the golden image
+are not built in this release, and their cases (T10, T14, T16, T18, T19 and the clock
 part of T6) wait for them. The results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) on the release tree gives 31 passes, no failures and 11
@@ -1908,3 +1908,16 @@ release RTL.
      - The patterns of the sorter lag table, and the same with the list queue cut to two slots
      - lag does not grow, queue at most 17, planted build fails
      - list queue (``make test-sorter-lag``)
+   * - T24
+     - SPI transactions at 2.5 MHz and slower: writes, reads of every length after the header,
+       short headers, reserved bits, writes of 47, 49 and 64 bits, a reset during a transaction
+     - no write or read strobe for a malformed transaction, one error each, zeros on
+       ``spi_miso``, the first transaction after a reset served
+     - SPI slave (unit test ``test_spi_slave``)
+   * - T25
+     - Every configuration register at and beyond its limits, reset requests, core reads in and
+       out of a core reset, counts past their wraps and across a link-rx reset, single and
+       double upsets in the counter RAM
+     - refused values flagged and kept, copies reloaded, void_read only in reset, counters exact,
+       a double error clears its pair and is counted
+     - host port (unit test ``test_host``)

@@ -29,9 +29,11 @@ lint: lint-top
 # on the whole image, so a fault in one unit is reported against that unit.
 FLOW_LINT_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
   rtl/common/kc_sync.sv rtl/common/kc_reset_sync.sv $(sort $(wildcard rtl/timing/*.sv)) \
-  rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv
+  rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv \
+  rtl/common/kc_pulse_sync.sv rtl/common/kc_secded_enc.sv rtl/common/kc_secded_dec.sv \
+  $(sort $(wildcard rtl/host/*.sv))
 FLOW_LINT_UNITS := kc_clocks kc_eclk_start kc_cmd_decoder kc_xing_counter kc_reset_seq \
-  kc_request_vote kc_event_copy kc_power_on kc_lane_slice
+  kc_request_vote kc_event_copy kc_power_on kc_lane_slice kc_host kc_link_counts
 
 lint-top:
 	@pass=0; fail=0; \
@@ -39,7 +41,7 @@ lint-top:
 	  if verilator --lint-only -Wall $(FLOW_WAIVERS) $(FLOW_CELLS) $(FLOW_LINT_UNIT_RTL) --top-module $$top; \
 	  then pass=$$((pass+1)); else fail=$$((fail+1)); echo "lint failed: $$top"; fi; \
 	done; \
-	for top in kc_lane kc_host kc_top; do \
+	for top in kc_lane kc_top; do \
 	  if verilator --lint-only -Wall $(FLOW_WAIVERS) $(FLOW_CELLS) $(FLOW_RTL) --top-module $$top; \
 	  then pass=$$((pass+1)); else fail=$$((fail+1)); echo "lint failed: $$top"; fi; \
 	done; \
