@@ -375,6 +375,19 @@ module test_host;
     #60000;
     expect_counter(8'h62, 32'd9, "lane 0 overrun counts again after a double upset");
 
+    // 50 US BOUND
+    // The read takes its value 6.6 us after it starts, so each event is checked 49.6 us after it.
+    for (int n = 1; n <= 8; n++) begin
+      #(1000 * (1 + $urandom % 30));
+      link_counts[7][2] = link_counts[7][2] + 16'd1;
+      lane_counts[2][3] = lane_counts[2][3] + 16'd1;
+      #43000;
+      if (n % 2 == 1) expect_counter(8'(8 * 7 + 2), 32'(link_total(7, 2) + n), "link 7 code errors within 50 us");
+      else expect_counter(8'h73, 32'(ROUNDS * lane_step(2, 3) + n), "lane 2 full within 50 us");
+    end
+    expect_counter(8'(8 * 7 + 2), 32'(link_total(7, 2) + 8), "link 7 code errors");
+    expect_counter(8'h73, 32'(ROUNDS * lane_step(2, 3) + 8), "lane 2 full");
+
     // HOST ERROR COUNT
     begin
       logic [31:0] count_before;
