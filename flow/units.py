@@ -18,6 +18,8 @@ RULES = [
     (r"^xing_counter\.", "crossing counter"),
     (r"^(reset_seq|g_request\[\d\])\.", "reset sequencer"),
     (r"^clocks\.", "clock tree"),
+    (r"^host\.", "host port"),
+    (r"^g_rx\[\d+\]\.counts\.", "link counts (12)"),
 ]
 KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
 

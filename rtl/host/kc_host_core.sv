@@ -69,6 +69,16 @@ module kc_host_core (
   assign log_pop   = read_taken && read_write && read_addr == LOG_POP;
   assign max_clear = read_taken && read_write && read_addr == LANE_MAX_CLEAR;
 
+  // LANE INPUTS
+  // The lane figures cross the die, so they are registered before any compare.
+  logic [3:0][11:0] lag;
+  logic [3:0][12:0] occupancy;
+
+  always_ff @(posedge clk) begin
+    lag       <= lane_lag;
+    occupancy <= lane_occupancy;
+  end
+
   // LARGEST VALUES
   logic [3:0][11:0] lag_max;
   logic [3:0][12:0] occupancy_max;
@@ -80,8 +90,8 @@ module kc_host_core (
         lag_max[lane]       <= '0;
         occupancy_max[lane] <= '0;
       end else begin
-        if (lane_lag[lane] > lag_max[lane] && !lane_lag[lane][11]) lag_max[lane] <= lane_lag[lane];
-        if (lane_occupancy[lane] > occupancy_max[lane]) occupancy_max[lane] <= lane_occupancy[lane];
+        if (lag[lane] > lag_max[lane] && !lag[lane][11]) lag_max[lane] <= lag[lane];
+        if (occupancy[lane] > occupancy_max[lane]) occupancy_max[lane] <= occupancy[lane];
       end
     end
 
@@ -102,9 +112,9 @@ module kc_host_core (
     case (read_addr)
       7'h21: register_value = {20'd0, link_marked};
       7'h28, 7'h29, 7'h2A, 7'h2B:
-        register_value = {4'd0, lag_max[read_addr[1:0]], 4'd0, lane_lag[read_addr[1:0]]};
+        register_value = {4'd0, lag_max[read_addr[1:0]], 4'd0, lag[read_addr[1:0]]};
       7'h2C, 7'h2D, 7'h2E, 7'h2F:
-        register_value = {3'd0, occupancy_max[read_addr[1:0]], 3'd0, lane_occupancy[read_addr[1:0]]};
+        register_value = {3'd0, occupancy_max[read_addr[1:0]], 3'd0, occupancy[read_addr[1:0]]};
       7'h30, 7'h31, 7'h32, 7'h33:
         register_value = {6'd0, fill_max[read_addr[1:0]], 6'd0, lane_fifo_max[read_addr[1:0]]};
       7'h35: register_value = {4'd0, now_lin, 4'd0, now_bx};
@@ -181,8 +191,8 @@ module kc_host_core (
 
   always_ff @(posedge clk) begin
     levels <= {log_count != '0, link_marked != '0, synced, lane_sweeping != '0};
-    store_over <= lane_occupancy[0] > 13'd2048 || lane_occupancy[1] > 13'd2048
-                  || lane_occupancy[2] > 13'd2048 || lane_occupancy[3] > 13'd2048;
+    store_over <= occupancy[0] > 13'd2048 || occupancy[1] > 13'd2048
+                  || occupancy[2] > 13'd2048 || occupancy[3] > 13'd2048;
   end
 
   logic store_over_seen;

@@ -208,9 +208,18 @@ module kc_top (
       .Q0(bits[0]), .Q1(bits[1]), .Q2(bits[2]), .Q3(bits[3])
     );
 
+    // Each receiver takes its configuration through its own register, so the voted copy in the
+    // host port does not reach the score logic of twelve receivers within one cycle. The
+    // register reloads every cycle, so an upset in it lasts one cycle.
+    logic [12:0] link_orbit_len;
+    logic [5:0]  link_loss_limit, link_loss_step;
+
+    always_ff @(posedge lrx_clk)
+      {link_orbit_len, link_loss_limit, link_loss_step} <= {lrx_orbit_len, loss_limit, loss_step};
+
     kc_link_rx receiver (
-      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(lrx_orbit_len), .loss_limit,
-      .loss_step,
+      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(link_orbit_len),
+      .loss_limit(link_loss_limit), .loss_step(link_loss_step),
       .delay_loadn, .delay_move, .delay_direction,
       .out_valid(rx_valid[link]), .out_data(rx_data[link]), .link_up(rx_up[link]),
       .code_errors, .crc_errors, .range_errors, .realigns
@@ -255,10 +264,15 @@ module kc_top (
     logic             record_taken;
     logic [15:0]      records;
 
+    // Local configuration register, as for the receivers.
+    logic [12:0] lane_orbit_len;
+
+    always_ff @(posedge core_clk) lane_orbit_len <= orbit_len;
+
     // A disabled link looks lost to its merge, which discards and marks it.
     kc_lane #(.LANE(lane)) lane_path (
       .clk(core_clk), .rst_request(core_rst_req), .rst(lane_rst[lane]),
-      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len, .sync_load,
+      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(lane_orbit_len), .sync_load,
       .counter_rst(core_rst),
       .discontinuity(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
@@ -307,8 +321,13 @@ module kc_top (
       .wr_overflow(tx_overflow[link])
     );
 
+    // Local configuration register, as for the receivers.
+    logic [15:0] link_comma_interval;
+
+    always_ff @(posedge ltx_clk) link_comma_interval <= comma_interval;
+
     kc_link_tx transmitter (
-      .clk(ltx_clk), .rst(link_rst), .comma_interval,
+      .clk(ltx_clk), .rst(link_rst), .comma_interval(link_comma_interval),
       .in_valid(tx_valid[link]), .in_ready(tx_ready[link]), .in_data(tx_data[link]),
       .tx_bits(bits)
     );
