@@ -1,10 +1,5 @@
-// Synthesized image under the name, parameters and signals that the top-level harness reads.
-module kc_top #(
-  // The netlist is synthesized with the defaults of the image, so they must stand here too.
-  parameter logic [12:0] ORBIT_LEN      = 13'(kc_pkg::ORBIT_DEFAULT),
-  parameter logic [11:0] SYNC_OFFSET    = 12'd0,
-  parameter logic [15:0] COMMA_INTERVAL = 16'(kc_pkg::COMMA_INTERVAL_DEFAULT)
-) (
+// Synthesized image under the name and signals that the top-level harness reads.
+module kc_top (
   input  logic [11:0] link_in,
   input  logic        xing_clk,
   input  logic        cmd_in,

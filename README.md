@@ -89,7 +89,7 @@ full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
+- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port. With the host port (`make synth` and `flow/units.py` on commit cf11a9a) it holds 61,926, of which 4,653 are the host port and 588 the link counts beside the receivers, and the host port's estimate is 2,800. The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
 - The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
