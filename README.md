@@ -93,6 +93,7 @@ Open targets:
 - The lane alone reaches 105.5 MHz against its 107 MHz out-of-context target (tagger clear-list flags). It was 110.7 MHz on the netlist before the readout change, and the full device meets the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis.
+- With the host port the full image fails timing on seed 1 (core 70.7, link-rx 89.9, link-tx 99.1 MHz) and a second run did not finish routing (`runs/full-pnr-host-port.md`). The host port alone meets all four of its clocks out of context.
 
 Not built:
 - Scrubber and ECC error log. Nothing visits the RAM words, so single errors are corrected on read but not written back.
