@@ -1722,6 +1722,11 @@ requirements' 50,600 LUTs include 1,600 for the scrubber and 2,800 for the host 
 built, so the units that are built were estimated at 46,200, and they come to 56,463, 22 % over.
 The whole estimate is already exceeded by 12 % before the scrubber and host port are added.
 
+With the host port the netlist holds 61,926 LUT-equivalents (commit cf11a9a), 4,653 of them in
+the host port and 588 in the link counts. Seed 1 then fails every fast clock (core 70.7, link-rx
+89.9, link-tx 99.1 MHz), and a second run with local configuration registers at the receivers,
+transmitters and lanes did not converge in routing (``runs/full-pnr-host-port.md``).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
