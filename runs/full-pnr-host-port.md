@@ -38,13 +38,17 @@ and the host port registers the lane figures before its compares (commit 0e1194c
 Synthesis took 24 minutes on the loaded machine. The placer's estimates after placement were core
 72.2, link-rx 97.2 and link-tx 93.2 MHz, so the local registers did not bring the link clocks back
 above 120 MHz. router2 did not converge: 515 overused wires at iteration 22 and 641 at iteration
-94, 33 minutes after the start of placement, when this record was written. The run was stopped
+94, and 2,103 at iteration 104, 36 minutes after the start of placement. The run was stopped
 there and gives no routed figure.
 
 ```
 Info:     iter=22 wires=1178561 overused=515 overuse=516 archfail=NA
 Info:     iter=94 wires=1187987 overused=640 overuse=641 archfail=NA
+Info:     iter=104 wires=1195692 overused=2103 overuse=2120 archfail=NA
 ```
+
+The netlist of this run passes the smoke test (`make tb-netlist-smoke`: tb_short_frames on the
+netlist, pass), with the configuration at its register defaults.
 
 Open: the image with the host port neither meets its clocks nor routes reliably at 80% of the LUT4
 sites. Run 9 routed at 73% with router2 in 249 to 464 s. Seeds 2 to 4, the regions of the host
