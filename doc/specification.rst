@@ -12,9 +12,8 @@ the review of the plan is in the design review table.
 
 This release builds the main path for all twelve links and four lanes, the clock tree, the command
 decoder, the crossing counter, the reset sequencer, the crossing-clock loss monitor, the scrubber
-and the ECC log, the lane restart rule after a reset, the flash access and the golden image. The
-host port is not built yet. Its rules stay in this document, and each is marked as not built
-where it is given.
+and the ECC log, the lane restart rule after a reset, the host port, the flash access and the
+golden image.
 
 Design
 ======
@@ -67,7 +66,7 @@ Design
    * - Host port
      - 1
      - osc
-     - SPI register bus, event counters, flash access (not built)
+     - SPI register bus, event counters, flash access (flash access not built)
 
 The four clocks are the 40 MHz crossing clock (PLL reference only), the 80 MHz core clock (two
 cycles per crossing), the 120 MHz link clocks (480 Mb/s at 4:1 gearing) and the 25 MHz oscillator.
@@ -297,6 +296,9 @@ keeps a loss score:
 - every clean symbol takes 1 away, down to 0,
 - a score of 48 or more declares the link lost, and the receiver starts a new alignment.
 
+The step 16 and the limit 48 are the defaults of the LINK_LOSS register, and each may be set from
+1 to 63. The score saturates at 63, and the figures below are for the defaults.
+
 A dead line gives an invalid symbol every 20.8 ns, and the link is declared lost after three symbols
 (2.5 crossings). A packet phase that the repair above can't fix fails every CRC and adds
 16 - 4 = 12 per packet, so it is declared lost after four packets (17 crossings). A single flipped
@@ -354,9 +356,8 @@ it is counted as out of step. The load also raises ``sync_load`` for one cycle, 
 take as the sync event of their missing marks.
 
 New values of ``orbit_len`` and ``sync_offset`` are to be taken at the next SYNC, because a register
-write must never move the counter between syncs. Until the host port is built, the orbit length,
-the sync offset and the comma interval are parameters of ``kc_top`` with the defaults of this
-document.
+write must never move the counter between syncs. The orbit length, the sync offset and the comma
+interval are host registers, and their reset values are the defaults of this document.
 
 The crossing counter and the command decoder are reset only at power-up, so a core reset leaves
 them running and the lanes come back in step without a sync. Each lane has its own reset
@@ -1478,8 +1479,25 @@ that the other side left behind. The sequencer never resets a domain whose FIFO 
 FIFO and a lost symbol at a transmit FIFO. The FIFO data words sit in LUT RAM without a code (see
 the triplication).
 
-A domain leaving reset is to reload its configuration copy from the host registers before it accepts
-traffic. Until the host port is built the configuration is constant.
+Each domain that uses configuration holds a triplicated copy of it. The copy takes the reset value
+in reset and reloads from the osc registers in its first four cycles after the release, before the
+domain accepts traffic, and again two to three cycles after every host write. The receivers take
+the loss limit and step of LINK_LOSS from the link-rx copy, and a disabled link looks lost to its
+merge.
+
+The host port crosses clocks only through two-flop synchronizers of toggles and levels:
+
+- the configuration update toggle, after which each copy loads a value that has been steady for at
+  least one osc cycle and two cycles of its own clock,
+- the request and answer toggles of the counter polls (link-rx and core) and of the core register
+  reads, where the selection is steady while a request is open and the answer is steady until the
+  next request,
+- the core status levels, the store-high toggle, the COUNTER_RESET toggle and ``link_up``.
+
+The multi-bit values beside a toggle (selection, answer and configuration) are not synchronized.
+They rely on a routed delay below one period of the clock that takes them, 8.3 ns at link-rx. The
+crossing report of the full run measures synchronizer inputs only, so these paths are not bounded
+by a routed figure in this release.
 
 .. list-table::
    :header-rows: 1
@@ -1512,11 +1530,11 @@ traffic. Until the host port is built the configuration is constant.
      - every domain starts from reset
 
 The osc domain holds the reset sequencer and the loss monitor, which must run whenever another
-domain runs, so its only reset is power-up, which starts every domain. The host port is to have its
-own soft reset, which restarts the SPI slave and the flash master and nothing else. The crossing
-counter and the command decoder are reset only at power-up (see the crossing counter), and so are
-the kept crossings of the lane restart rule. A flush of a lane's transmit FIFOs also restarts its
-framer.
+domain runs, so its only reset is power-up, which starts every domain. The host port has its own
+soft reset (RESET[3]), which restarts the SPI slave and the flash master and nothing else. RESET[0]
+to RESET[2] reach the sequencer as requests beside the reset commands. The crossing counter and
+the command decoder are reset only at power-up (see the crossing counter), and so are the kept
+crossings of the lane restart rule. A flush of a lane's transmit FIFOs also restarts its framer.
 
 Reset sweep
 -----------
@@ -2025,8 +2043,19 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 151
      - 0
      - 165.2 MHz
+   * - ``kc_host``
+     - 25, 80, 120 MHz
+     - 4,741 (estimate 2,800)
+     - 1,864
+     - 2
+     - osc 58.0, core 215.7, link-rx 192.1, link-tx 287.8 MHz
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
+The host port is timed with each of its clocks a third above its own, osc at 33.3 MHz, core at
+107 MHz and the link clocks at 160 MHz (``make ooc-host`` on commit f10378d). Synthesis alone
+(``synth_ecp5 -nowidelut``) gives it 4,026 LUT4 and 302 carry cells against the requirements'
+estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
+lane count bits (12 of each count) and 384 other count bits, and the core register read selects
+about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer and the transmitter are from ``make ooc-framer``
 and ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with the lane restart and the framer buffer
 scrub. The tagger and the lane are from ``make ooc-tagger`` and ``make ooc-lane`` at
@@ -2146,6 +2175,11 @@ The synthesis netlist of run 9 holds 56,463 LUT-equivalents. That misses the tar
 requirements' 50,600 LUTs include 1,600 for the scrubber and 2,800 for the host port, which are not
 built, so the units that are built were estimated at 46,200, and they come to 56,463, 22 % over.
 The whole estimate is already exceeded by 12 % before the scrubber and host port are added.
+
+With the host port the netlist holds 61,926 LUT-equivalents (commit cf11a9a), 4,653 of them in
+the host port and 588 in the link counts. Seed 1 then fails every fast clock (core 70.7, link-rx
+89.9, link-tx 99.1 MHz), and a second run with local configuration registers at the receivers,
+transmitters and lanes did not converge in routing (``runs/full-pnr-host-port.md``).
 
 .. list-table::
    :header-rows: 1
@@ -2411,10 +2445,9 @@ Test plan
 =========
 
 Every case below is a testbench case, a model run or a check, and each names the unit or rule that
-it tests. The host port is not built in this release, and its cases (T10) wait for it. T18 and
-T19 run as the unit tests ``test_sorter_scrub`` and ``test_scrub_sched`` and as the top-level
-cases below. The loss monitor alone is tested by ``test_loss_monitor``. The results of the cases
-that were run are recorded with their runs.
+it tests. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scrub_sched`` and
+as the top-level cases below. The loss monitor alone is tested by ``test_loss_monitor``. The
+results of the cases that were run are recorded with their runs.
 
 The top-level testbench (``make tb-top``) gives 32 passes, no failures and 16
 known failures, each listed with its reason:
@@ -2565,3 +2598,16 @@ release RTL with the testbench of commit 1adac74.
      - The patterns of the sorter lag table, and the same with the list queue cut to two slots
      - lag does not grow, queue at most 17, planted build fails
      - list queue (``make test-sorter-lag``)
+   * - T24
+     - SPI transactions at 2.5 MHz and slower: writes, reads of every length after the header,
+       short headers, reserved bits, writes of 47, 49 and 64 bits, a reset during a transaction
+     - no write or read strobe for a malformed transaction, one error each, zeros on
+       ``spi_miso``, the first transaction after a reset served
+     - SPI slave (unit test ``test_spi_slave``)
+   * - T25
+     - Every configuration register at and beyond its limits, reset requests, core reads in and
+       out of a core reset, counts past their wraps and across a link-rx reset, single and
+       double upsets in the counter RAM
+     - refused values flagged and kept, copies reloaded, void_read only in reset, counters exact,
+       a double error clears its pair and is counted
+     - host port (unit test ``test_host``)

@@ -105,6 +105,8 @@ def check_hold(directory):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ooc", type=float, help="out-of-context target in MHz")
+    parser.add_argument("--ooc-clocks", action="store_true",
+                        help="out of context, each clock against its own constraint")
     parser.add_argument("path", help="run directory or report JSON")
     args = parser.parse_args()
 
@@ -134,7 +136,7 @@ def main():
     directory = os.path.dirname(report_path)
     placement = os.path.join(directory, "placement.csv")
     stripes = os.path.join(directory, "stripes.csv")
-    if not args.ooc:
+    if not args.ooc and not args.ooc_clocks:
         if os.path.exists(placement) and os.path.exists(stripes):
             ok &= check_regions(placement, stripes)
         else:

@@ -19,7 +19,7 @@ define flow_stamp
 endef
 
 .PHONY: lint-top synth pack-ci pnr pnr-seeds bit pins placement ooc-all ooc-top-units \
-  ooc-cmd-decoder ooc-xing-counter ooc-lane FORCE
+  ooc-cmd-decoder ooc-xing-counter ooc-lane ooc-host FORCE
 FORCE:
 
 lint: lint-top
@@ -30,9 +30,11 @@ lint: lint-top
 FLOW_LINT_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
   rtl/common/kc_sync.sv rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
   $(sort $(wildcard rtl/timing/*.sv)) \
-  rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv
+  rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv \
+  rtl/common/kc_pulse_sync.sv rtl/common/kc_secded_enc.sv rtl/common/kc_secded_dec.sv \
+  $(sort $(wildcard rtl/host/*.sv))
 FLOW_LINT_UNITS := kc_clocks kc_eclk_start kc_cmd_decoder kc_xing_counter kc_reset_seq \
-  kc_request_vote kc_event_copy kc_power_on kc_lane_slice kc_loss_monitor
+  kc_request_vote kc_event_copy kc_power_on kc_lane_slice kc_loss_monitor kc_host kc_link_counts
 
 lint-top:
 	@pass=0; fail=0; \
@@ -159,7 +161,11 @@ ooc-lane: $(FLOW_BUILD)/ooc/kc_lane.log
 
 ooc-top-units: ooc-cmd-decoder ooc-xing-counter ooc-lane
 
-ooc-all: ooc-link ooc-sorter ooc-tagger ooc-framer ooc-top-units
+# The host port has four clocks, each a third above its own frequency.
+ooc-host:
+	sh flow/ooc/host_ooc.sh $(FLOW_BUILD)/ooc-host
+
+ooc-all: ooc-link ooc-sorter ooc-tagger ooc-framer ooc-top-units ooc-host
 
 # UNIT TESTS OF THE TIMING UNITS
 FLOW_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv \

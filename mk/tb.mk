@@ -13,7 +13,7 @@ TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) 
 TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp $(TB_LIBRARY)
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
-  rtl/lane/*.sv rtl/scrub/*.sv rtl/timing/*.sv rtl/top/*.sv rtl/flash/*.sv))
+  rtl/lane/*.sv rtl/scrub/*.sv rtl/timing/*.sv rtl/host/*.sv rtl/top/*.sv rtl/flash/*.sv))
 TB_JOBS ?= 3
 TB_CXXFLAGS := -std=c++20 -O2 -Wall -Wextra
 
@@ -28,10 +28,9 @@ TB_VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ps/1fs --top-modu
 
 test: tb-prim tb-top-loopback tb-top-cases-check tb-top tb-top-selftest
 
-# One model per configuration (orbit length, comma interval, sync offset):
-# the image has no host registers yet, so the values are top-level parameters.
-TB_CONFIG_WORDS = $(subst _, ,$(patsubst model_%,%,$(notdir $(1))))
-TB_CONFIG_FLAGS = -GORBIT_LEN=$(word 1,$(1)) -GCOMMA_INTERVAL=$(word 2,$(1)) -GSYNC_OFFSET=$(word 3,$(1))
+# One model serves every configuration, which the harness writes over the host port.
+TB_CONFIG_WORDS =
+TB_CONFIG_FLAGS =
 TB_DEFAULT_MODEL := $(TB_BUILD)/model_3564_256_0/Vkc_top
 
 tb-top-model: $(TB_DEFAULT_MODEL)

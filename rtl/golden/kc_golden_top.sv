@@ -131,6 +131,7 @@ module kc_golden_top
 
     kc_link_rx receiver (
       .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(13'(ORBIT_DEFAULT)),
+      .loss_limit(6'd48), .loss_step(6'd16),
       .delay_loadn, .delay_move, .delay_direction,
       .out_valid(packet_valid), .out_data(packet), .link_up,
       .code_errors, .crc_errors, .range_errors, .realigns,

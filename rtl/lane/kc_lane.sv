@@ -36,7 +36,17 @@ module kc_lane #(
   output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_single,
   output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_double,
   output logic [kc_scrub_pkg::STEP_W-1:0]        ecc_dropped,
-  input  logic [2:0]                             eof_toggle     // EOF sent, synchronized
+  input  logic [2:0]                             eof_toggle,    // EOF sent, synchronized
+
+  // HOST STATUS
+  output logic [7:0][15:0]                       counts,        // event counter map order
+  output logic                                   record_taken,  // a record enters the framer
+  output logic [kc_pkg::LIN_W-1:0]               status_lag,
+  output logic [kc_pkg::PTR_W:0]                 status_occupancy,
+  output logic                                   status_sweeping,
+  output logic [9:0]                             status_fifo_max,
+  output logic [2:0][9:0]                        status_fill_max,
+  output logic [2:0]                             status_marked
 );
 
   import kc_pkg::*;
@@ -223,12 +233,22 @@ module kc_lane #(
     else         scrub_miss <= sorter_scrub_miss || tagger_scrub_miss || frame_scrub_miss;
   end
 
+  // HOST STATUS
+  // The list walk limit has no count in the sorter yet, and records are counted in the top
+  // level from record_taken.
+  assign counts = {frame_count, 16'd0, 16'd0, sort_leak, sort_full, sort_overrun, merge_early,
+                   16'(merge_late + sort_late)};
+  assign record_taken     = framed_valid && framed_ready && !framed_last;
+  assign status_lag       = lag;
+  assign status_occupancy = occupancy;
+  assign status_sweeping  = sweeping;
+  assign status_fifo_max  = tag_fifo_max;
+  assign status_fill_max  = fill_max;
+  assign status_marked    = mark_on;
+
   // UNUSED
-  // Lane counters wait for the host registers, and are gathered into one sink.
+  // Lane figures without a host register, gathered into one sink.
   logic unused;
-  assign unused = ^{merge_early, merge_late, merge_discard, sweeping, occupancy,
-                    sort_late, sort_overrun, sort_leak, sort_full,
-                    busy_maps, tag_fifo_max, tag_replay_max,
-                    fill_max, frame_count, drop_count, skip_count};
+  assign unused = ^{merge_discard, busy_maps, tag_replay_max, drop_count, skip_count};
 
 endmodule

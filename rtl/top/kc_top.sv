@@ -1,10 +1,5 @@
 // Main image of the module readout: twelve links in, four lanes, twelve links out.
-module kc_top #(
-  // The host register bus is not in this image yet, so the specification defaults stand here.
-  parameter logic [12:0] ORBIT_LEN      = 13'(kc_pkg::ORBIT_DEFAULT),
-  parameter logic [11:0] SYNC_OFFSET    = 12'd0,
-  parameter logic [15:0] COMMA_INTERVAL = 16'(kc_pkg::COMMA_INTERVAL_DEFAULT)
-) (
+module kc_top (
   input  logic [11:0] link_in,        // LVDS, left side
   input  logic        xing_clk,       // LVDS, left GPLL input
   input  logic        cmd_in,         // LVDS, left side
@@ -25,10 +20,6 @@ module kc_top #(
 
   import kc_pkg::*;
 
-  // HOST PORT
-  // The host port and alarm are not built yet, so their outputs are held inactive.
-  assign spi_miso   = 1'b0;
-  assign alarm      = 1'b0;
 
   // CLOCKS
   logic       core_clk;
@@ -53,13 +44,14 @@ module kc_top #(
   // loss monitor's divider over fabric routing, as it reaches the right PLL.
   logic xing_global;
   logic clock_lost, clock_loss_event, crossing_clock, left_locked, right_locked;
+  logic [7:0] clock_loss_limit;           // CLOCK_LOSS, from the host port
 
   DCCA xing_buffer (.CLKI(xing_clk), .CE(1'b1), .CLKO(xing_global));
 
   kc_loss_monitor loss_monitor (
     .xing_clk(xing_global), .osc_clk, .osc_rst,
     .left_lock, .right_lock,
-    .loss_limit(8'd16),                   // CLOCK_LOSS default until the host registers
+    .loss_limit(clock_loss_limit),
     .clock_lost, .loss_event(clock_loss_event), .crossing_clock, .left_locked, .right_locked
   );
 
@@ -71,10 +63,12 @@ module kc_top #(
   logic             core_rst_req, lrx_rst_req, ltx_rst_req;
   logic             rx_wr_flush_req, rx_rd_flush_req, tx_wr_flush_req, tx_rd_flush_req;
 
+  logic [2:0] host_request;                // {ltx, lrx, core}
+
   kc_reset_seq #(.ACKS(LINKS)) reset_seq (
     .osc_clk, .osc_rst,
     .left_ready, .right_ready, .clock_lost,
-    .core_request, .lrx_request, .ltx_request,
+    .core_request, .lrx_request, .ltx_request, .host_request,
     .rx_wr_flush_ack(rx_wr_ack), .rx_rd_flush_ack(rx_rd_ack),
     .tx_wr_flush_ack(tx_wr_ack), .tx_rd_flush_ack(tx_rd_ack),
     .core_rst_req, .lrx_rst_req, .ltx_rst_req,
@@ -133,6 +127,22 @@ module kc_top #(
     );
   end
 
+  // HOST CONFIGURATION AND STATUS
+  logic [12:0]                orbit_len;          // core copies
+  logic [11:0]                sync_offset;
+  logic [LINKS-1:0]           link_enable;
+  logic [12:0]                lrx_orbit_len;      // link-rx copies
+  logic [5:0]                 loss_limit, loss_step;
+  logic [15:0]                comma_interval;     // link-tx copy
+  logic [LINKS-1:0][6:0][15:0] link_counts;
+  logic [LANES-1:0][7:0][15:0] lane_counts;
+  logic [LANES-1:0][11:0]     lane_lag;
+  logic [LANES-1:0][12:0]     lane_occupancy;
+  logic [LANES-1:0]           lane_sweeping;
+  logic [LANES-1:0][9:0]      lane_fifo_max;
+  logic [LANES-1:0][2:0][9:0] lane_fill_max;
+  logic [LINKS-1:0]           link_marked;
+
   // TIMING COMMANDS
   logic [1:0] cmd_sample;
 
@@ -180,7 +190,7 @@ module kc_top #(
 
   kc_xing_counter xing_counter (
     .clk(core_clk), .rst(core_rst),
-    .orbit_len(ORBIT_LEN), .sync_offset(SYNC_OFFSET),
+    .orbit_len, .sync_offset,
     .sync_cmd, .orbit_reset_cmd,
     .xing_stb, .now_lin, .now_bx, .orbit_cnt,
     .sync_load, .sync_slip, .sync_slip_count
@@ -202,6 +212,7 @@ module kc_top #(
     logic [3:0] bits;                     // [0] received first
     logic       delay_loadn, delay_move, delay_direction;
     logic [15:0] code_errors, crc_errors, range_errors, realigns;
+    logic [15:0] good_packets, dropped_packets, losses;
     logic       link_rst;
     logic       wr_flush;
 
@@ -225,8 +236,18 @@ module kc_top #(
       .Q0(bits[0]), .Q1(bits[1]), .Q2(bits[2]), .Q3(bits[3])
     );
 
+    // Each receiver takes its configuration through its own register, so the voted copy in the
+    // host port does not reach the score logic of twelve receivers within one cycle. The
+    // register reloads every cycle, so an upset in it lasts one cycle.
+    logic [12:0] link_orbit_len;
+    logic [5:0]  link_loss_limit, link_loss_step;
+
+    always_ff @(posedge lrx_clk)
+      {link_orbit_len, link_loss_limit, link_loss_step} <= {lrx_orbit_len, loss_limit, loss_step};
+
     kc_link_rx receiver (
-      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(ORBIT_LEN),
+      .clk(lrx_clk), .rst(link_rst), .rx_bits(bits), .orbit_len(link_orbit_len),
+      .loss_limit(link_loss_limit), .loss_step(link_loss_step),
       .delay_loadn, .delay_move, .delay_direction,
       .out_valid(rx_valid[link]), .out_data(rx_data[link]), .link_up(rx_up[link]),
       .code_errors, .crc_errors, .range_errors, .realigns,
@@ -247,12 +268,20 @@ module kc_top #(
       .clk(core_clk), .rst(rx_side_rst[link]), .d(rx_up[link]), .q(core_up[link])
     );
 
+    kc_link_counts counts (
+      .clk(lrx_clk), .rst(link_rst), .packet(rx_valid[link]), .dropped(rx_overflow[link]),
+      .link_up(rx_up[link]), .good_count(good_packets), .drop_count(dropped_packets),
+      .lost_count(losses)
+    );
+
+    assign link_counts[link] = {realigns, losses, dropped_packets, range_errors, code_errors,
+                                crc_errors, good_packets};
+
     logic unused;
-    assign unused = ^{code_errors, crc_errors, range_errors, realigns, rx_ready[link], rx_overflow[link]};
+    assign unused = rx_ready[link];
   end
 
   // SCRUB SCHEDULE
-  // Scrubbing stays enabled until the host registers give SCRUB_CONTROL a core copy.
   localparam int STEP_W = kc_scrub_pkg::STEP_W;
 
   logic                    scrub_enable;
@@ -260,8 +289,6 @@ module kc_top #(
   logic [SCRUB_ADDR_W-1:0] scrub_addr;
   logic [LANES:0]          scrub_miss;            // lanes and the ECC log
   logic [31:0]             scrub_passes, scrub_pass_time, scrub_misses;
-
-  assign scrub_enable = 1'b1;
 
   kc_scrub_sched #(.MISSES(LANES + 1)) scrub_sched (
     .clk(core_clk), .rst(core_rst), .scrub_enable, .scrub_tick, .scrub_addr, .scrub_miss,
@@ -285,26 +312,50 @@ module kc_top #(
   kc_sync #(.W(LINKS)) eof_synchronizer (.clk(core_clk), .rst(core_rst), .d(eof_toggle), .q(eof_sync));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [7:0][15:0] counts;
+    logic             record_taken;
+    logic [15:0]      records;
+
+    // Local configuration register, as for the receivers.
+    logic [12:0] lane_orbit_len;
+
+    always_ff @(posedge core_clk) lane_orbit_len <= orbit_len;
+
+    // A disabled link looks lost to its merge, which discards and marks it.
     kc_lane #(.LANE(lane)) lane_path (
       .clk(core_clk), .rst_request(core_rst_req), .rst(lane_rst[lane]),
-      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(ORBIT_LEN), .sync_load,
+      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(lane_orbit_len), .sync_load,
       .counter_rst(core_rst),
       .tx_flush(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
-      .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3]),
+      .in_data(core_data[3*lane +: 3]), .in_up(core_up[3*lane +: 3] & link_enable[3*lane +: 3]),
       .out_valid(frame_valid[3*lane +: 3]), .out_ready(frame_ready[3*lane +: 3]),
       .out_data(frame_data[3*lane +: 3]),
       .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[lane]),
       .ecc_entry_valid(lane_ecc_valid[lane]), .ecc_entry(lane_ecc_entry[lane]),
       .ecc_single(lane_ecc_single[lane]), .ecc_double(lane_ecc_double[lane]),
       .ecc_dropped(lane_ecc_dropped[lane]),
-      .eof_toggle(eof_sync[3*lane +: 3])
+      .eof_toggle(eof_sync[3*lane +: 3]),
+      .counts, .record_taken,
+      .status_lag(lane_lag[lane]), .status_occupancy(lane_occupancy[lane]),
+      .status_sweeping(lane_sweeping[lane]), .status_fifo_max(lane_fifo_max[lane]),
+      .status_fill_max(lane_fill_max[lane]), .status_marked(link_marked[3*lane +: 3])
     );
+
+    // RECORD COUNT
+    always_ff @(posedge core_clk) begin
+      if (lane_rst[lane]) records <= '0;
+      else                records <= records + 16'(record_taken);
+    end
+
+    assign lane_counts[lane] = {counts[7], records, counts[5:0]};
+
+    logic unused;
+    assign unused = ^counts[6];
   end
 
   // ECC LOG
-  // The log's registers and counts wait for the host port, and so do the ECC events of the
-  // event counter RAM and the log pop.
+  // The event counter RAM's ECC events stay in the osc domain, where the host counts them.
   logic                                  unit_ecc_valid;
   ecc_event_t                            unit_ecc_event;
   logic                                  log_pop;
@@ -316,7 +367,6 @@ module kc_top #(
 
   assign unit_ecc_valid = 1'b0;
   assign unit_ecc_event = '0;
-  assign log_pop        = 1'b0;
 
   kc_ecc_log #(.LANES(LANES)) ecc_log (
     .clk(core_clk), .rst(core_rst), .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[LANES]),
@@ -355,8 +405,13 @@ module kc_top #(
       .wr_overflow(tx_overflow[link])
     );
 
+    // Local configuration register, as for the receivers.
+    logic [15:0] link_comma_interval;
+
+    always_ff @(posedge ltx_clk) link_comma_interval <= comma_interval;
+
     kc_link_tx transmitter (
-      .clk(ltx_clk), .rst(link_rst), .comma_interval(COMMA_INTERVAL),
+      .clk(ltx_clk), .rst(link_rst), .comma_interval(link_comma_interval),
       .in_valid(tx_valid[link]), .in_ready(tx_ready[link]), .in_data(tx_data[link]),
       .tx_bits(bits), .eof_toggle(eof_toggle[link])
     );
@@ -368,26 +423,61 @@ module kc_top #(
   end
 
   // FLASH AND BOOT
-  // The register bus reaches this block with the host port. Until then it sees no access, keeps
-  // the chip select high and reconfig_n inactive.
-  logic flash_sck;
+  // The host port's soft reset restarts the flash master too.
+  logic        flash_sck;
+  logic        port_rst;
+  logic        flash_read, flash_write;
+  logic [3:0]  flash_addr;
+  logic [31:0] flash_wdata, flash_rdata;
+  logic        flash_error;
 
   kc_flash_boot #(.GOLDEN(1'b0)) flash_boot (
-    .clk(osc_clk), .rst(osc_rst),
-    .bus_read(1'b0), .bus_write(1'b0), .bus_addr(4'h0), .bus_wdata(32'h0), .bus_rdata(), .bus_error(),
+    .clk(osc_clk), .rst(osc_rst || port_rst),
+    .bus_read(flash_read), .bus_write(flash_write), .bus_addr(flash_addr), .bus_wdata(flash_wdata),
+    .bus_rdata(flash_rdata), .bus_error(flash_error),
     .flash_cs_n, .flash_mosi, .flash_miso, .flash_sck, .reconfig_n
   );
 
   USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
+  // HOST PORT
+  // The counter RAM's own ECC events are in the osc domain, and the host counts them itself, so
+  // they do not reach the core-domain log.
+  logic                  host_ecc_valid;
+  ecc_event_t            host_ecc_event;
+  logic [8:0][1:0][15:0] ecc_counts;
+
+  for (genvar c = 0; c < 9; c++) begin : g_ecc_counts
+    assign ecc_counts[c] = {ecc_double_count[c], ecc_single_count[c]};
+  end
+
+  kc_host #(.IMAGE(8'h01)) host (
+    .osc_clk, .osc_rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .alarm, .port_rst,
+    .flash_read, .flash_write, .flash_addr, .flash_wdata, .flash_rdata, .flash_error,
+    .left_lock(left_locked), .right_lock(right_locked), .xing_present(crossing_clock),
+    .domain_busy({ltx_rst_req || tx_rd_flush_req, lrx_rst_req || rx_wr_flush_req,
+                  core_rst_req || rx_rd_flush_req || tx_wr_flush_req}),
+    .domain_rst_req({ltx_rst_req, lrx_rst_req, core_rst_req}),
+    .counter_rst_req(core_rst_req && power_up),
+    .reset_request(host_request), .clock_loss_limit,
+    .ecc_valid(host_ecc_valid), .ecc_event(host_ecc_event),
+    .lrx_clk, .lrx_orbit_len, .loss_limit, .loss_step, .link_up(rx_up), .link_counts,
+    .ltx_clk, .comma_interval,
+    .core_clk, .core_rst, .orbit_len, .sync_offset, .link_enable, .scrub_enable,
+    .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
+    .lane_counts,
+    .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count, .bad_check_count,
+    .orbit_reset_cmd, .counter_reset_cmd, .tx_overflow,
+    .log_count, .log_entry, .log_pop,
+    .scrub_passes, .scrub_pass_time, .scrub_misses,
+    .ecc_counts, .ecc_not_logged(ecc_not_logged_count)
+  );
+
   // UNUSED
-  // Status without a reader until the host registers are built.
+  // Outputs that wait for the ECC log, the scrub schedule, the loss monitor and the flash block.
   logic unused;
-  assign unused = ^{spi_sck, spi_cs_n, spi_mosi, counter_reset_cmd, cmd_arg, bad_check_stb,
-                    bad_check_count, sync_slip, sync_slip_count, tx_overflow,
-                    scrub_passes, scrub_pass_time, scrub_misses, log_count, log_entry,
-                    ecc_single_count, ecc_double_count, ecc_not_logged_count, ecc_not_logged,
-                    ecc_dbe_found,
-                    clock_loss_event, crossing_clock, left_locked, right_locked};
+  assign unused = ^{cmd_arg, bad_check_stb, sync_slip, host_ecc_valid, host_ecc_event,
+                    ecc_single_count[9], ecc_double_count[9], ecc_not_logged, ecc_dbe_found,
+                    clock_loss_event};
 
 endmodule

@@ -84,7 +84,7 @@ full place-and-route records are in `runs/`.
 | Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; the same under the default link wander, through the first receiver guard probe | `make tb-top-full`, `tb/top/README.md` |
 | Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL ; host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160) | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx`, `make ooc-host` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Hold | worst slack 0.259 ns on every clock, on every seed of run 12 and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
@@ -100,7 +100,7 @@ full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the ECC log and the unbuilt counters, against 143 planned.
+- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port. With the host port (`make synth` and `flow/units.py` on commit cf11a9a) it holds 61,926, of which 4,653 are the host port and 588 the link counts beside the receivers, and the host port's estimate is 2,800. The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
 - The lane alone reaches 102.7 MHz against its 107 MHz out-of-context target at commit 1747281, on the framer's path from its frame state through the link choice into the buffer write pointers. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
@@ -109,6 +109,7 @@ Open targets:
 Not built:
 - ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
+- With the host port the full image fails timing on seed 1 (core 70.7, link-rx 89.9, link-tx 99.1 MHz) and a second run did not finish routing (`runs/full-pnr-host-port.md`). The host port alone meets all four of its clocks out of context.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - reset_core, reset_counter, reset_link_tx: frames cut on the line at a restart have no entry in the model's expected frames, and the model hands frames off about 13 crossings before the design and takes the command crossing as the time of a core reset, so its K is one or two frames off the design's.
@@ -126,6 +127,7 @@ Not run:
 Weaknesses found by tests, reasoning or the build:
 - Golden image: its place and route ran on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
 - The flash master refuses program and erase by opcode and address. Other writing commands, such as a status register write that sets block protection, are sent.
+- Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping, so their event counters stop after that many events since the lane's reset. The list walk limit has no count, merges discard per lane and not per link, and LANE_QUEUES keeps the tagger's and framer's own largest values, which LANE_MAX_CLEAR does not clear. The data beside the host port's toggles crosses clocks unsynchronized and has no routed bound. The host port holds 4,026 LUT4 in `synth_ecp5 -nowidelut` against the 2,800 estimate, most of it in the multiplexers of 2,000 count bits.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
 - The flush synchronizers of the asynchronous FIFOs are single flops. An upset that raises a flush request for one cycle empties that FIFO, and its packets or symbols are lost without a missing mark.
 - A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark (one mark per link can't leave a hole).
