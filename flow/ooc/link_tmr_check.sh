@@ -35,6 +35,6 @@ yosys -q -l "$out/fifo_check.log" -p "
   synth_ecp5 -nowidelut -top kc_async_fifo
   select -assert-count 12 kc_async_fifo/t:kc_gray_copy*
   select -assert-count 42 kc_gray_copy*/t:TRELLIS_FF
-  select -assert-count 12 kc_async_fifo/t:kc_tmr_copy*
+  select -assert-count 18 kc_async_fifo/t:kc_tmr_copy*
 "
-echo "tmr check: 3 kept Gray copies of the pointer and of the flush phase on each side of the FIFO"
+echo "tmr check: 3 kept Gray copies of the pointer and of the flush phase on each side of the FIFO, 6 kept copies of the registers behind them"

@@ -1,4 +1,4 @@
-// Testbench of kc_async_fifo: jittered clocks, random traffic, full, empty, overflow and the flush handshake.
+// Testbench of kc_async_fifo: jittered clocks, random traffic, full, empty, overflow, the flush handshake and single upsets.
 `timescale 1ps / 1ps
 
 module test_async_fifo;
@@ -227,6 +227,93 @@ module test_async_fifo;
     wr_hold = 0;
   endtask
 
+  // UPSET INJECTION
+  // One flip-flop of one copy is flipped for one step and released, so the copy keeps the wrong
+  // value until its next clock edge, as a single upset would. The flip lands a little after an
+  // edge of the copy's own clock.
+  localparam int TARGETS = 12;
+  int upsets = 0;
+
+  `define KC_UPSET(path, width) \
+    begin \
+      logic [width-1:0] value; \
+      value = path ^ (width)'(1 << bit_index); \
+      force path = value; \
+      #1; \
+      release path; \
+    end
+
+  task automatic upset(input int target, input int copy, input int bit_index);
+    case (target)
+      0, 2, 4, 6, 8, 10: begin @(posedge wr_clk); #(100 + $urandom % 4000); end
+      default:           begin @(posedge rd_clk); #(100 + $urandom % 3000); end
+    endcase
+    case ({target[3:0], copy[1:0]})
+      {4'd0, 2'd0}:  `KC_UPSET(dut.wr_pointer.copy_a.state, 5)
+      {4'd0, 2'd1}:  `KC_UPSET(dut.wr_pointer.copy_b.state, 5)
+      {4'd0, 2'd2}:  `KC_UPSET(dut.wr_pointer.copy_c.state, 5)
+      {4'd1, 2'd0}:  `KC_UPSET(dut.rd_pointer.copy_a.state, 5)
+      {4'd1, 2'd1}:  `KC_UPSET(dut.rd_pointer.copy_b.state, 5)
+      {4'd1, 2'd2}:  `KC_UPSET(dut.rd_pointer.copy_c.state, 5)
+      {4'd2, 2'd0}:  `KC_UPSET(dut.wr_phase_reg.copy_a.state, 2)
+      {4'd2, 2'd1}:  `KC_UPSET(dut.wr_phase_reg.copy_b.state, 2)
+      {4'd2, 2'd2}:  `KC_UPSET(dut.wr_phase_reg.copy_c.state, 2)
+      {4'd3, 2'd0}:  `KC_UPSET(dut.rd_phase_reg.copy_a.state, 2)
+      {4'd3, 2'd1}:  `KC_UPSET(dut.rd_phase_reg.copy_b.state, 2)
+      {4'd3, 2'd2}:  `KC_UPSET(dut.rd_phase_reg.copy_c.state, 2)
+      {4'd4, 2'd0}:  `KC_UPSET(dut.wr_room_reg.copy_a.state, 1)
+      {4'd4, 2'd1}:  `KC_UPSET(dut.wr_room_reg.copy_b.state, 1)
+      {4'd4, 2'd2}:  `KC_UPSET(dut.wr_room_reg.copy_c.state, 1)
+      {4'd5, 2'd0}:  `KC_UPSET(dut.rd_fill_reg.copy_a.state, 1)
+      {4'd5, 2'd1}:  `KC_UPSET(dut.rd_fill_reg.copy_b.state, 1)
+      {4'd5, 2'd2}:  `KC_UPSET(dut.rd_fill_reg.copy_c.state, 1)
+      {4'd6, 2'd0}:  `KC_UPSET(dut.g_wr_gray[0].wr_gray_copy.gray, 5)
+      {4'd6, 2'd1}:  `KC_UPSET(dut.g_wr_gray[1].wr_gray_copy.gray, 5)
+      {4'd6, 2'd2}:  `KC_UPSET(dut.g_wr_gray[2].wr_gray_copy.gray, 5)
+      {4'd7, 2'd0}:  `KC_UPSET(dut.g_rd_gray[0].rd_gray_copy.gray, 5)
+      {4'd7, 2'd1}:  `KC_UPSET(dut.g_rd_gray[1].rd_gray_copy.gray, 5)
+      {4'd7, 2'd2}:  `KC_UPSET(dut.g_rd_gray[2].rd_gray_copy.gray, 5)
+      {4'd8, 2'd0}:  `KC_UPSET(dut.g_wr_gray[0].wr_status_copy.gray, 2)
+      {4'd8, 2'd1}:  `KC_UPSET(dut.g_wr_gray[1].wr_status_copy.gray, 2)
+      {4'd8, 2'd2}:  `KC_UPSET(dut.g_wr_gray[2].wr_status_copy.gray, 2)
+      {4'd9, 2'd0}:  `KC_UPSET(dut.g_rd_gray[0].rd_status_copy.gray, 2)
+      {4'd9, 2'd1}:  `KC_UPSET(dut.g_rd_gray[1].rd_status_copy.gray, 2)
+      {4'd9, 2'd2}:  `KC_UPSET(dut.g_rd_gray[2].rd_status_copy.gray, 2)
+      {4'd10, 2'd0}: `KC_UPSET(dut.g_rd_sync[0].rd_pointer_sync.stable, 5)
+      {4'd10, 2'd1}: `KC_UPSET(dut.g_rd_sync[1].rd_pointer_sync.stable, 5)
+      {4'd10, 2'd2}: `KC_UPSET(dut.g_rd_sync[2].rd_pointer_sync.stable, 5)
+      {4'd11, 2'd0}: `KC_UPSET(dut.g_wr_sync[0].wr_pointer_sync.stable, 5)
+      {4'd11, 2'd1}: `KC_UPSET(dut.g_wr_sync[1].wr_pointer_sync.stable, 5)
+      {4'd11, 2'd2}: `KC_UPSET(dut.g_wr_sync[2].wr_pointer_sync.stable, 5)
+      default: $fatal(1, "no upset target %0d copy %0d", target, copy);
+    endcase
+    upsets++;
+  endtask
+
+  `undef KC_UPSET
+
+  function automatic int target_width(input int target);
+    case (target)
+      0, 1, 6, 7, 10, 11: return 5;
+      2, 3, 8, 9:         return 2;
+      default:            return 1;
+    endcase
+  endfunction
+
+  // Every bit of every copy once, in random traffic that leaves the FIFO empty and full at times.
+  task automatic upset_every_bit;
+    for (int target = 0; target < TARGETS; target++)
+      for (int copy = 0; copy < 3; copy++)
+        for (int bit_index = 0; bit_index < target_width(target); bit_index++) begin
+          phase = $sformatf("upset %0d copy %0d bit %0d", target, copy, bit_index);
+          wr_rate = 30 + $urandom % 71;
+          rd_rate = 30 + $urandom % 71;
+          wr_cycles($urandom % 20);
+          upset(target, copy, bit_index);
+          wr_cycles(10 + $urandom % 20);
+        end
+  endtask
+
   initial begin
     int lost_before;
 
@@ -274,13 +361,23 @@ module test_async_fifo;
         $display("round %0d (%s reset): %0d words dropped", round,
                  round % 2 == 0 ? "write" : "read", dropped - lost_before);
       end
+
+      // single upsets in traffic, nothing may be lost, doubled or reordered
+      lost_before = dropped;
+      upset_every_bit();
+      drain();
+      checks++;
+      if (dropped != lost_before) fail($sformatf("%0d words dropped during upsets", dropped - lost_before));
+      $display("upsets: %0d flips so far", upsets);
     end
 
     checks++;
     if (overflows != expected_overflows)
       fail($sformatf("%0d overflow pulses, expected %0d", overflows, expected_overflows));
-    $display("test_async_fifo: %0d words accepted, %0d delivered, %0d dropped at resets, %0d overflow pulses",
-             accepted, delivered, dropped, overflows);
+    checks++;
+    if (upsets != 2 * 3 * 40) fail($sformatf("%0d upsets injected, expected %0d", upsets, 2 * 3 * 40));
+    $display("test_async_fifo: %0d words accepted, %0d delivered, %0d dropped at resets, %0d overflow pulses, %0d upsets",
+             accepted, delivered, dropped, overflows, upsets);
     foreach (failures_by_phase[name])
       $display("failures while %s: %0d", name, failures_by_phase[name]);
     $display("test_async_fifo: %0d checks, %0d failed", checks, errors);
