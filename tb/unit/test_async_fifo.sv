@@ -228,26 +228,28 @@ module test_async_fifo;
   endtask
 
   // UPSET INJECTION
-  // One flip-flop of one copy is flipped for one step and released, so the copy keeps the wrong
-  // value until its next clock edge, as a single upset would. The flip lands a little after an
-  // edge of the copy's own clock.
+  // One flip-flop of one copy is flipped a little after an edge of its own clock and held
+  // until just after the next edge, where the copy has loaded its next value. Verilator
+  // releases a forced variable to its driven value, so a shorter force would be missed.
   localparam int TARGETS = 12;
   int upsets = 0;
+  bit on_write;
 
   `define KC_UPSET(path, width) \
     begin \
       logic [width-1:0] value; \
       value = path ^ (width)'(1 << bit_index); \
       force path = value; \
+      if (on_write) @(posedge wr_clk); \
+      else          @(posedge rd_clk); \
       #1; \
       release path; \
     end
 
   task automatic upset(input int target, input int copy, input int bit_index);
-    case (target)
-      0, 2, 4, 6, 8, 10: begin @(posedge wr_clk); #(100 + $urandom % 4000); end
-      default:           begin @(posedge rd_clk); #(100 + $urandom % 3000); end
-    endcase
+    on_write = target inside {0, 2, 4, 6, 8, 10};
+    if (on_write) begin @(posedge wr_clk); #(100 + $urandom % 4000); end
+    else          begin @(posedge rd_clk); #(100 + $urandom % 3000); end
     case ({target[3:0], copy[1:0]})
       {4'd0, 2'd0}:  `KC_UPSET(dut.wr_pointer.copy_a.state, 5)
       {4'd0, 2'd1}:  `KC_UPSET(dut.wr_pointer.copy_b.state, 5)
