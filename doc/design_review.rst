@@ -385,3 +385,16 @@ Findings from the build
      - Open. The run 10 changes were reverted. A region per link at the left edge is the next
        step.
      - runs 9 and 10
+   * - S28
+     - With the triplicated copies in stripes of three region sets, the asynchronous FIFO pointer
+       loops failed the link and core clocks on every seed. Each cycle a pointer's copies fed one
+       voter and took the next value from one multiplexer, so the loop crossed stripes twice with
+       the empty or full compare and the consumer's ready in between.
+     - serious
+     - Ready and valid come from triplicated flags registered one cycle ahead, so the consumer
+       sees a voted flop and the compare is off its loop. A new word or new room shows one cycle
+       later. Timed alone with its copies in three stripes at 160 MHz, the FIFO's worst clock over
+       seeds 1 to 3 went from 151.2 to 158.4 MHz. Open until the image is placed and routed again
+       with the stripes.
+     - ``test_async_fifo`` in ``make test-unit`` (an upset in every bit of every copy),
+       ``flow/ooc/fifo_ooc.sh``

@@ -1230,6 +1230,13 @@ that sees the other in CLEAR also sees its cleared pointer.
    returns it to CLEAR.
 #. After its own reset, a side's view of the other side starts at STOP.
 
+The write side's ready and the read side's valid come from a triplicated flag, which each side
+registers one cycle ahead from its next pointer and phase and the peer pointer it sees. The
+producer and the consumer therefore see a voted flop, and the pointer compare is off the loop
+through the consumer's ready, which did not close once the copies were placed in stripes of three
+region sets. A new word or new room shows one cycle later than the compare alone would show it.
+Reset and flush still mask ready and valid at once.
+
 Nothing clears a FIFO pointer asynchronously, and a side in reset or flush is never ready. A
 running domain therefore never sees a pointer of a FIFO change under it, and no side reads words
 that the other side left behind. The sequencer never resets a domain whose FIFO sides still run.
