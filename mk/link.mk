@@ -1,7 +1,6 @@
 LINK_COMMON := rtl/common/kc_pkg.sv rtl/common/kc_secded_enc.sv rtl/common/kc_secded_dec.sv \
   rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv \
   rtl/common/kc_reset_sync.sv rtl/common/kc_pulse_sync.sv rtl/common/kc_gray_copy.sv \
-  rtl/common/kc_tmr_copy_voted.sv rtl/common/kc_tmr_reg_local.sv \
   rtl/common/kc_async_fifo.sv
 LINK_RTL := $(LINK_COMMON) rtl/link/kc_8b10b_pkg.sv \
   $(filter-out rtl/link/kc_8b10b_pkg.sv,$(wildcard rtl/link/*.sv))

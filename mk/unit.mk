@@ -12,7 +12,6 @@ UNIT_LANE_COMMON := rtl/common/kc_pkg.sv rtl/common/kc_secded_enc.sv rtl/common/
 UNIT_SRC_test_secded := $(UNIT_ECC)
 UNIT_SRC_test_tmr_reg := $(UNIT_TMR)
 UNIT_SRC_test_async_fifo := $(UNIT_TMR) rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv \
-  rtl/common/kc_tmr_copy_voted.sv rtl/common/kc_tmr_reg_local.sv \
   rtl/common/kc_async_fifo.sv
 UNIT_SRC_test_crc7 := rtl/common/kc_pkg.sv rtl/link/kc_crc7.sv
 UNIT_SRC_test_8b10b := rtl/link/kc_8b10b_pkg.sv rtl/link/kc_8b10b_enc.sv rtl/link/kc_8b10b_dec.sv

@@ -88,7 +88,7 @@ print("stripes: %d copy cells constrained" % len(region_of))
 PY
 
 yosys -q -l "$out/fifo.synth.log" -p "
-  read_slang --keep-hierarchy rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv rtl/common/kc_tmr_copy_voted.sv rtl/common/kc_tmr_reg_local.sv $fifo_source $out/fifo_ooc_top.sv --top fifo_ooc_top
+  read_slang --keep-hierarchy rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv $fifo_source $out/fifo_ooc_top.sv --top fifo_ooc_top
   synth_ecp5 -nowidelut -top fifo_ooc_top -json $out/fifo.json
   tee -q -o $out/fifo.stat.txt stat
 "

@@ -31,7 +31,7 @@ echo "tmr check: 3 kept copies of 4 flip-flops each"
 
 # The FIFO pointers cross as three Gray copies, which must not fold into one.
 yosys -q -l "$out/fifo_check.log" -p "
-  read_slang --keep-hierarchy rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv rtl/common/kc_tmr_copy_voted.sv rtl/common/kc_tmr_reg_local.sv rtl/common/kc_async_fifo.sv --top kc_async_fifo -G W=9
+  read_slang --keep-hierarchy rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv rtl/common/kc_async_fifo.sv --top kc_async_fifo -G W=9
   synth_ecp5 -nowidelut -top kc_async_fifo
   select -assert-count 12 kc_async_fifo/t:kc_gray_copy*
   select -assert-count 42 kc_gray_copy*/t:TRELLIS_FF

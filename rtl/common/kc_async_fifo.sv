@@ -88,7 +88,8 @@ module kc_async_fifo #(
   logic [1:0]       rd_status [3];
 
   // WRITE SIDE
-  logic [DEPTH_LOG2-1:0] wr_address;
+  logic [PTR_W-1:0] wr_bin;
+  logic [PTR_W-1:0] wr_bin_next;
   logic [1:0]       wr_phase;
   logic [1:0]       wr_phase_next;
   logic [PTR_W-1:0] rd_gray_at_wr [3];
@@ -96,12 +97,11 @@ module kc_async_fifo #(
   logic [1:0]       rd_status_at_wr [3];
   logic [PTR_W-1:0] rd_seen;
   logic [1:0]       rd_phase_seen;
-  logic [PTR_W-1:0] wr_bin_vote [3];
-  logic [PTR_W-1:0] wr_bin_copy_next [3];
-  logic             wr_room_vote [3];
-  logic             wr_room_copy_next [3];
+  logic [PTR_W-1:0] wr_bin_inc;
   logic [PTR_W-1:0] wr_limit;
   logic             wr_clear;
+  logic             wr_room;
+  logic             wr_room_next;
   logic             wr_push;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_rd_sync
@@ -119,38 +119,33 @@ module kc_async_fifo #(
 
   assign rd_seen       = majority(rd_gray_at_wr[0], rd_gray_at_wr[1], rd_gray_at_wr[2]);
   assign rd_phase_seen = majority2(rd_status_at_wr[0], rd_status_at_wr[1], rd_status_at_wr[2]);
-  assign wr_address    = wr_bin_vote[0][DEPTH_LOG2-1:0];
-  assign wr_ready      = !wr_rst && !wr_flush && wr_room_vote[0];
+  assign wr_ready      = !wr_rst && !wr_flush && wr_room;
   assign wr_push       = wr_valid && wr_ready;
   assign wr_phase_next = next_phase(wr_phase, wr_flush, rd_phase_seen);
   assign wr_clear      = wr_phase == STOP && wr_phase_next == CLEAR;
 
-  // POINTER AND ROOM FLAG
-  // Each copy of the pointer and of the room flag takes its next value from its own vote, so
-  // these loops cross between copies once. Room is registered one cycle ahead from the pointer
-  // that the cycle leaves, so the producer sees a voted flop. The read pointer it uses is one
-  // cycle older, which only holds a write back for a cycle.
-  assign wr_limit = {~rd_seen[PTR_W-1 -: 2], rd_seen[PTR_W-3:0]};
+  // ROOM FLAG
+  // Room is registered one cycle ahead from the pointer this cycle leaves, both ways, so the
+  // producer sees a voted flop. The read pointer it uses is one cycle older, which only holds a
+  // write back for a cycle.
+  assign wr_bin_inc   = wr_bin + 1'b1;
+  assign wr_limit     = {~rd_seen[PTR_W-1 -: 2], rd_seen[PTR_W-3:0]};
+  assign wr_room_next = wr_phase_next == RUN
+                        && (wr_push ? to_gray(wr_bin_inc) != wr_limit : to_gray(wr_bin) != wr_limit);
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_wr_next
-    logic [PTR_W-1:0] inc;
-    assign inc = wr_bin_vote[copy] + 1'b1;
-    assign wr_bin_copy_next[copy]  = wr_clear ? '0 : wr_push ? inc : wr_bin_vote[copy];
-    assign wr_room_copy_next[copy] = wr_phase_next == RUN
-      && (wr_push ? to_gray(inc) != wr_limit : to_gray(wr_bin_vote[copy]) != wr_limit);
-  end
-
-  kc_tmr_reg_local #(.W(PTR_W)) wr_pointer (
-    .clk(wr_clk), .rst(wr_rst), .d(wr_bin_copy_next), .q(wr_bin_vote)
-  );
-
-  kc_tmr_reg_local #(.W(1)) wr_room_reg (
-    .clk(wr_clk), .rst(wr_rst), .d(wr_room_copy_next), .q(wr_room_vote)
+  kc_tmr_reg #(.W(1)) wr_room_reg (
+    .clk(wr_clk), .rst(wr_rst), .en(1'b1), .d(wr_room_next), .q(wr_room)
   );
 
   always_ff @(posedge wr_clk) begin
-    if (wr_push) mem[wr_address] <= wr_data;
+    if (wr_push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
   end
+
+  assign wr_bin_next = wr_clear ? '0 : wr_bin_inc;
+
+  kc_tmr_reg #(.W(PTR_W)) wr_pointer (
+    .clk(wr_clk), .rst(wr_rst), .en(wr_clear || wr_push), .d(wr_bin_next), .q(wr_bin)
+  );
 
   kc_tmr_reg #(.W(2), .INIT(CLEAR)) wr_phase_reg (
     .clk(wr_clk), .rst(wr_rst), .en(1'b1), .d(wr_phase_next), .q(wr_phase)
@@ -158,7 +153,7 @@ module kc_async_fifo #(
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_wr_gray
     kc_gray_copy #(.W(PTR_W)) wr_gray_copy (
-      .clk(wr_clk), .clear(wr_rst || wr_clear), .value(wr_bin_copy_next[copy]),
+      .clk(wr_clk), .clear(wr_rst || wr_clear), .value(wr_push ? wr_bin_inc : wr_bin),
       .gray(wr_gray[copy])
     );
     kc_gray_copy #(.W(2)) wr_status_copy (
@@ -176,7 +171,8 @@ module kc_async_fifo #(
   assign wr_flush_ack = wr_flush && wr_phase == CLEAR;
 
   // READ SIDE
-  logic [DEPTH_LOG2-1:0] rd_address;
+  logic [PTR_W-1:0] rd_bin;
+  logic [PTR_W-1:0] rd_bin_next;
   logic [1:0]       rd_phase;
   logic [1:0]       rd_phase_next;
   logic [PTR_W-1:0] wr_gray_at_rd [3];
@@ -184,11 +180,10 @@ module kc_async_fifo #(
   logic [1:0]       wr_status_at_rd [3];
   logic [PTR_W-1:0] wr_seen;
   logic [1:0]       wr_phase_seen;
-  logic [PTR_W-1:0] rd_bin_vote [3];
-  logic [PTR_W-1:0] rd_bin_copy_next [3];
-  logic             rd_fill_vote [3];
-  logic             rd_fill_copy_next [3];
+  logic [PTR_W-1:0] rd_bin_inc;
   logic             rd_clear;
+  logic             rd_fill;
+  logic             rd_fill_next;
   logic             rd_pop;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_wr_sync
@@ -206,29 +201,26 @@ module kc_async_fifo #(
 
   assign wr_seen       = majority(wr_gray_at_rd[0], wr_gray_at_rd[1], wr_gray_at_rd[2]);
   assign wr_phase_seen = majority2(wr_status_at_rd[0], wr_status_at_rd[1], wr_status_at_rd[2]);
-  assign rd_address    = rd_bin_vote[0][DEPTH_LOG2-1:0];
-  assign rd_valid      = !rd_rst && !rd_flush && rd_fill_vote[0];
+  assign rd_valid      = !rd_rst && !rd_flush && rd_fill;
   assign rd_pop        = rd_valid && rd_ready;
-  assign rd_data       = mem[rd_address];
+  assign rd_data       = mem[rd_bin[DEPTH_LOG2-1:0]];
   assign rd_phase_next = next_phase(rd_phase, rd_flush, wr_phase_seen);
   assign rd_clear      = rd_phase == STOP && rd_phase_next == CLEAR;
 
-  // POINTER AND FILL FLAG
-  // As on the write side. A new word shows a cycle later, and the consumer sees a voted flop.
-  for (genvar copy = 0; copy < 3; copy++) begin : g_rd_next
-    logic [PTR_W-1:0] inc;
-    assign inc = rd_bin_vote[copy] + 1'b1;
-    assign rd_bin_copy_next[copy]  = rd_clear ? '0 : rd_pop ? inc : rd_bin_vote[copy];
-    assign rd_fill_copy_next[copy] = rd_phase_next == RUN
-      && (rd_pop ? to_gray(inc) != wr_seen : to_gray(rd_bin_vote[copy]) != wr_seen);
-  end
+  // FILL FLAG
+  // Same as the room flag: the consumer sees a voted flop, and a new word shows a cycle later.
+  assign rd_bin_inc   = rd_bin + 1'b1;
+  assign rd_fill_next = rd_phase_next == RUN
+                        && (rd_pop ? to_gray(rd_bin_inc) != wr_seen : to_gray(rd_bin) != wr_seen);
 
-  kc_tmr_reg_local #(.W(PTR_W)) rd_pointer (
-    .clk(rd_clk), .rst(rd_rst), .d(rd_bin_copy_next), .q(rd_bin_vote)
+  kc_tmr_reg #(.W(1)) rd_fill_reg (
+    .clk(rd_clk), .rst(rd_rst), .en(1'b1), .d(rd_fill_next), .q(rd_fill)
   );
 
-  kc_tmr_reg_local #(.W(1)) rd_fill_reg (
-    .clk(rd_clk), .rst(rd_rst), .d(rd_fill_copy_next), .q(rd_fill_vote)
+  assign rd_bin_next = rd_clear ? '0 : rd_bin_inc;
+
+  kc_tmr_reg #(.W(PTR_W)) rd_pointer (
+    .clk(rd_clk), .rst(rd_rst), .en(rd_clear || rd_pop), .d(rd_bin_next), .q(rd_bin)
   );
 
   kc_tmr_reg #(.W(2), .INIT(CLEAR)) rd_phase_reg (
@@ -237,7 +229,7 @@ module kc_async_fifo #(
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_rd_gray
     kc_gray_copy #(.W(PTR_W)) rd_gray_copy (
-      .clk(rd_clk), .clear(rd_rst || rd_clear), .value(rd_bin_copy_next[copy]),
+      .clk(rd_clk), .clear(rd_rst || rd_clear), .value(rd_pop ? rd_bin_inc : rd_bin),
       .gray(rd_gray[copy])
     );
     kc_gray_copy #(.W(2)) rd_status_copy (
