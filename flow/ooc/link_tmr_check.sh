@@ -37,4 +37,4 @@ yosys -q -l "$out/fifo_check.log" -p "
   select -assert-count 42 kc_gray_copy*/t:TRELLIS_FF
   select -assert-count 18 kc_async_fifo/t:kc_tmr_copy*
 "
-echo "tmr check: 3 kept Gray copies of the pointer and of the flush phase on each side of the FIFO, 6 kept copies of the registers behind them"
+echo "tmr check: 3 kept Gray copies of the pointer and of the flush phase on each side of the FIFO, 3 kept copies of its pointers, phases and flags"
