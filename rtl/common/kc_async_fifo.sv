@@ -125,9 +125,9 @@ module kc_async_fifo #(
   assign wr_clear      = wr_phase == STOP && wr_phase_next == CLEAR;
 
   // ROOM FLAG
-  // Room is registered one cycle ahead from the pointer this cycle leaves, both ways, so the
-  // producer sees a voted flop. The read pointer it uses is one cycle older, which only holds a
-  // write back for a cycle.
+  // Room is registered one cycle ahead, from the pointer the cycle leaves with and without a
+  // push, so the producer sees a voted flop. The read pointer it uses is one cycle older, which
+  // only holds a write back for a cycle.
   assign wr_bin_inc   = wr_bin + 1'b1;
   assign wr_limit     = {~rd_seen[PTR_W-1 -: 2], rd_seen[PTR_W-3:0]};
   assign wr_room_next = wr_phase_next == RUN
