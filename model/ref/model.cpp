@@ -116,6 +116,7 @@ struct Episode {
     long loss = 0, discard_from = 0, resume = 0, back = 0;
     long sync = -1;
     long mark_first = 0;
+    long reach_first = NEVER;  // after a clock loss, crossings sent later are marked from here
     bool power_up = false;
     bool extendable = true;   // a loss that the merge sees, not a restart of the lane
     // A loss that the merge sees in crossing extend_at, before the readout has passed the end
@@ -198,7 +199,7 @@ struct BuiltFrame {
     std::array<int, FRAME_CROSSINGS> marks{};
     long symbols = 0, words = 0, record_symbols = 0;
     long sent_end = -1;
-    bool lost = false, maybe = false;
+    bool cut = false, maybe = false;
 };
 
 struct PendingFrame {
@@ -296,6 +297,7 @@ private:
     std::set<long> d_dont_care_groups_;
     std::array<OutputLink, 3> links_;
     std::vector<std::pair<long, long>> output_down_;
+    std::multimap<long, long> lost_records_;  // crossing and packet of every record lost at a restart
 
     long now_ = 0;
     long cycle_ = 0;
@@ -385,6 +387,10 @@ int LaneSim::marks_of(long crossing) const
         bool marked = crossing >= episode.mark_first && crossing < episode.end();
         if (crossing >= episode.extend_from && crossing < episode.mark_first)
             marked = extended(episode);
+        // the merge comes out of a clock loss with every link lost, marked back to now_lin - 1600,
+        // so crossings sent after the loss carry the mark from there
+        if (now_ >= episode.loss && crossing >= episode.reach_first && crossing < episode.end())
+            marked = true;
         if (marked)
             marks |= 1 << (episode.link - 3 * lane_);
     }
@@ -417,16 +423,26 @@ void LaneSim::begin_restart(const Restart& restart)
 {
     long first = restart_point();
 
-    // frames not fully sent are cut, frames already sent near the restart may be repeated
+    // frames not fully sent may be cut on the line, frames already sent near the restart may be
+    // repeated
+    auto keep_records = [&](const BuiltFrame& frame) {
+        for (long i = 0; i < FRAME_CROSSINGS; ++i)
+            for (auto& entry : frame.crossings[i])
+                lost_records_.insert({frame.first + i, entry.packet});
+    };
+    if (group_active_)
+        keep_records(group_);
     for (auto& link : links_) {
-        for (auto& pending : link.queue)
-            frames_[pending.frame].lost = true;
+        for (auto& pending : link.queue) {
+            frames_[pending.frame].cut = true;
+            keep_records(frames_[pending.frame]);
+        }
         link.queue.clear();
         link.symbols = 0;
         link.words = 0;
     }
     for (auto& frame : frames_)
-        if (!frame.lost && frame.first >= first - FRAME_CROSSINGS)
+        if (!frame.cut && frame.first >= first - RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS)
             frame.maybe = true;
     discontinuity_group_ = first;
     d_dont_care_groups_.insert(first + FRAME_CROSSINGS);
@@ -777,6 +793,8 @@ bool LaneSim::framer_accept(long crossing, bool end, long run, const Entry& entr
     if (!regen) {
         if (crossing < input_floor_) {
             // a run that reaches past the crossings sent again keeps its later part
+            if (!end)
+                lost_records_.insert({crossing, entry.packet});
             if (!end || crossing + run < input_floor_)
                 return true;
             run = crossing + run - input_floor_;
@@ -1094,6 +1112,13 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
                 return true;
         return false;
     };
+
+    // near the last crossing taken at a link-tx reset, the design may still send the records
+    // that the model lost in its cut frames
+    for (auto& [crossing, packet] : lost_records_)
+        if (in_ranges(crossing_dont_care_, crossing))
+            dropped_alternatives.insert({crossing, packet});
+
     auto near_jump = [&](long crossing) {
         for (long jump : timing_.jumps)
             if (std::abs(crossing - jump) <= DONT_CARE)
@@ -1107,8 +1132,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
 
     std::vector<size_t> order;
     for (size_t i = 0; i < frames_.size(); ++i)
-        if (!frames_[i].lost)
-            order.push_back(i);
+        order.push_back(i);
     std::stable_sort(order.begin(), order.end(),
                      [&](size_t a, size_t b) { return frames_[a].first < frames_[b].first; });
 
@@ -1123,7 +1147,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         line.lane = lane_;
         line.first = frame.first;
         bool restart_frame = frame.first == 0 || d_dont_care_groups_.count(frame.first + FRAME_CROSSINGS);
-        bool maybe = frame.maybe || frame.first < compare_from || frame.sent_end < 0 ||
+        bool maybe = frame.maybe || frame.cut || frame.first < compare_from || frame.sent_end < 0 ||
                      frame.sent_end >= input_.crossings - TAIL || near_jump(frame.start) ||
                      (frame.discontinuity && restart_frame);
 
@@ -1204,6 +1228,13 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         }
 
         line.bytes = frame_bytes(lane_, frame.discontinuity, frame.bx, frame.orbit, records, frame.marks);
+
+        if (frame.cut) {
+            line.kind = "?c";
+            line.notes.clear();
+            lines.push_back(std::move(line));
+            continue;
+        }
 
         ++stats_.frames;
         for (int marks : frame.marks)
@@ -1462,6 +1493,7 @@ Result simulate(const Case& input, const Options& options)
             episode.resume = at + length + RELOCK;
             episode.back = episode.resume + input.realign_max;
             episode.mark_first = last_arrival_before(at);
+            episode.reach_first = episode.resume - MARK_REACH;
             episode.extendable = false;
             link_episodes[link].push_back(episode);
         }

@@ -32,12 +32,14 @@ constexpr long COMMAND_DELAY = 7;   // reset command to the flush of the FIFO si
 constexpr long MERGE_DELAY = 3;     // read from a receive FIFO to the issue of the packet
 constexpr long TX_DOWN = 36;        // flush to the release of the link-tx reset
 constexpr long TX_DONT_CARE = 32;
-constexpr long RELOCK = 64;
+constexpr long RELOCK = 133;
 constexpr long REALIGN_MIN = 7500;
 constexpr long REALIGN_MAX = 44000;
 constexpr long MERGE_SLACK = 3;
 constexpr long TAIL = 64;
 constexpr long RESTART_SPACING = 1600;
+constexpr long MARK_REACH = 1600;  // a link that starts lost is marked back to now_lin - 1600
+constexpr long RESTART_FRAMES_DONT_CARE = 2;  // frames before K that the design may send again
 constexpr long LOSS_DETECT = 8;           // dead line to the merge's lost state (tb_mark_gap)
 constexpr long EXTEND_DONT_CARE = 8;      // readout pointer against a mark's end at a later loss
 

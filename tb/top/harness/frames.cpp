@@ -13,6 +13,7 @@ namespace kctb {
 namespace {
 
 constexpr long TYPICAL_WAIT = 40;  // crossings from readout to the end of a frame on the line
+constexpr long CUT_WINDOW = 64;    // crossings between a cut frame's placing and the frame the model cut
 
 std::string text(const char* format, long a = 0, long b = 0, long c = 0, long d = 0) {
   char buffer[256];
@@ -248,14 +249,23 @@ void Checker::add(const Received& received) {
   if (received.bytes.size() >= 4) {
     int bx = ((received.bytes[0] & 0xF) << 8) | received.bytes[1];
     int orbit = (received.bytes[2] << 8) | received.bytes[3];
-    for (Expected& item : list) {
-      if (item.frame.bx != bx || item.frame.orbit != orbit) continue;
-      if (item.matched) {
-        if (!repeat) repeat = &item;
-      } else if (!match || (item.crossing <= latest &&
-                            (match->crossing > latest || std::labs(item.crossing - (latest - TYPICAL_WAIT)) <
-                                                             std::labs(match->crossing - (latest - TYPICAL_WAIT))))) {
-        match = &item;
+    // a frame the model cut shares its key with the frame sent again, and a whole frame is the
+    // one sent again
+    bool cut_key = false;
+    for (Expected& item : list)
+      if (!item.matched && item.may_be_cut() && item.frame.bx == bx && item.frame.orbit == orbit)
+        cut_key = true;
+    for (int pass = cut_key && usable ? 0 : 1; pass < 2 && !match && !repeat; ++pass) {
+      for (Expected& item : list) {
+        if (item.frame.bx != bx || item.frame.orbit != orbit) continue;
+        if (pass == 0 && item.may_be_cut()) continue;
+        if (item.matched) {
+          if (!repeat) repeat = &item;
+        } else if (!match || (item.crossing <= latest &&
+                              (match->crossing > latest || std::labs(item.crossing - (latest - TYPICAL_WAIT)) <
+                                                               std::labs(match->crossing - (latest - TYPICAL_WAIT))))) {
+          match = &item;
+        }
       }
     }
   }
@@ -263,6 +273,23 @@ void Checker::add(const Received& received) {
   if (!usable) {
     if ((match && match->whole_free()) || (repeat && repeat->whole_free())) {
       if (match) match->matched = true;
+      return;
+    }
+
+    // A frame cut at a restart may have lost its header, so it is taken as the nearest frame that
+    // the model cut in the lane. The model's queues need not hold the frames that the design's
+    // links were sending, so the one taken may have been matched already. The frame's SOF places
+    // it, because a clock loss stops the line before the end is seen.
+    Expected* cut = nullptr;
+    long sent_from = static_cast<long>(received.start_crossing) - READOUT_DELAY - TYPICAL_WAIT;
+    for (Expected& item : list) {
+      if (!item.may_be_cut()) continue;
+      long distance = std::labs(item.crossing - sent_from);
+      if (distance <= CUT_WINDOW && (!cut || distance < std::labs(cut->crossing - sent_from)))
+        cut = &item;
+    }
+    if (cut && (received.broken || !design.well_formed || !design.crc_ok)) {
+      cut->matched = true;
       return;
     }
     std::string why = received.broken ? received.why

@@ -44,6 +44,7 @@ struct Expected {
 
   bool whole_free() const { return kind.find('?') != std::string::npos; }
   bool free_discontinuity() const { return kind.find('d') != std::string::npos; }
+  bool may_be_cut() const { return kind.find('c') != std::string::npos; }
 };
 
 bool load_expected(const std::string& path, std::vector<Expected> expected[LANES], std::string& error);
@@ -54,7 +55,8 @@ struct Received {
   uint64_t end_time = 0;  // fs
   uint64_t start_time = 0;           // SOF, fs
   std::vector<uint64_t> byte_times;  // fs, one per byte
-  double crossing = 0.0;  // case crossing at the end of the frame
+  double crossing = 0.0;        // case crossing at the end of the frame
+  double start_crossing = 0.0;  // case crossing at SOF
   std::vector<uint8_t> bytes;
   bool broken = false;
   std::string why;

@@ -54,6 +54,7 @@ int check(std::vector<Expected> expected[LANES], const Line lines[LINKS], std::m
       const std::vector<long>& sent = lines[received.link].crossings;
       long index = counts[received.link]++;
       received.crossing = index < static_cast<long>(sent.size()) ? sent[index] + 640 : 1e9;  // readout, one frame and a typical wait
+      received.start_crossing = received.crossing;
       checker.add(received);
     });
   std::normal_distribution<double> jitter(0.0, 20.0e3);

@@ -418,6 +418,7 @@ int main(int argc, char** argv) {
     sinks.emplace_back(k, [&](const Received& arrived) {
       Received received = arrived;
       received.crossing = crossing_of(static_cast<double>(received.end_time));
+      received.start_crossing = crossing_of(static_cast<double>(received.start_time));
       ++frames_seen;
       if (options.verbose)
         std::printf("  link %2d frame at crossing %.1f, %zu bytes%s\n", received.link, received.crossing,

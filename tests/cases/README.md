@@ -85,7 +85,7 @@ no other effect. Commands are at least 12 crossings apart. A core reset acts on 
 | `MERGE_DELAY` | 3 crossings | packets read from a receive FIFO before its flush still issue up to 3 crossings later |
 | `TX_DOWN` | 36 crossings | after that stop, output links send nothing until crossing `T + 43` |
 | `TX_DONT_CARE` | 32 crossings | tolerance on the last crossing the framer had taken at a link-tx reset |
-| `RELOCK` | 64 crossings | after a crossing-clock loss ends, 64 crossings pass before the links and lanes run again |
+| `RELOCK` | 133 crossings | after a crossing-clock loss ends, 133 crossings pass before the links and lanes run again (PLL lock, the loss monitor and the start of the edge clocks) |
 | `TAIL` | 64 crossings | frames that the model finishes sending in the last 64 crossings of the run are not compared |
 
 The model takes every link to be aligned at crossing 0, so the testbench must let the receivers
@@ -128,9 +128,13 @@ rules cover.
   output links stay silent until `T + COMMAND_DELAY + TX_DOWN`. Every crossing from K up to the
   last crossing the framer had taken by `T + COMMAND_DELAY` is sent again empty with the bad mark,
   from the frame at K, which has the D flag. Later crossings are sent normally.
-- A clock loss in crossing T for N crossings acts as a core reset with `E = T + N + 64 + 550`, with
-  the output links silent until `T + N + 64`. Every link is lost at T as for a link-rx reset. The
-  model takes the crossing counter to keep counting through the loss.
+- A clock loss in crossing T for N crossings acts as a core reset with `E = T + N + RELOCK + 550`,
+  with the output links silent until `T + N + RELOCK`. Every link is lost at T as for a link-rx
+  reset. The merge comes out of the loss's reset with every link lost and marked back to
+  `now_lin - 1600`, so every crossing sent after the loss from `T + N + RELOCK - 1600` on carries
+  the miss mark of every link, and the crossings sent again from K carry it with the bad mark. The model
+  takes the crossing counter to keep counting through the loss and applies a command of a crossing
+  inside it.
 - A frame's `bx` and `orbit` come from the counter when the framer starts the frame (the
   specification's header rule), and the first frame started after a SYNC that moved the counter
   carries D.
@@ -155,7 +159,7 @@ for every packet that could be accepted into it within `DONT_CARE` of its own is
 Because its presence changes the isolated flag of its neighbours, the isolated flag of every record
 next to a don't-care record in the same crossing is don't care too. Mark bits within the tolerance of a mark boundary are don't care, and the crossings
 within `TX_DONT_CARE` of the last crossing taken at a link-tx reset have don't-care records, flags
-and bad bit.
+and bad bit, including the records that the model lost in its cut frames there.
 
 ## Frames file
 
@@ -177,6 +181,7 @@ testbench then checks the design's CRC on its own frame). Otherwise KIND is made
 | `m` | some mark bits are don't care, listed below it |
 | `d` | the D flag is don't care |
 | `?` | the whole frame is don't care: it may be missing, cut short, changed or repeated |
+| `c` | the frame was being sent at a restart and may be cut on the line, before its header too |
 
 | Annotation | Meaning |
 |---|---|
@@ -189,8 +194,13 @@ CRC that follow. `?` is given to every frame before the first SYNC and ORBIT_RES
 model has not fully sent by `crossings - TAIL`, to frames the framer started within `DONT_CARE`
 crossings of a SYNC or ORBIT_RESET that moved the counter (their header and D may differ), and
 around an output restart to the first frame sent again (crossing K) and to every frame already sent
-whose first crossing is `K - 16` or later. The frame after each of these gets `d`. One first crossing
-can therefore have a `?` line and a second line.
+whose first crossing is `K - 32` or later, because the model hands frames off about 13 crossings
+before the design. The frame after each of these gets `d`. The frames that the model had queued but
+not fully sent at a restart are listed as `?c`, ahead of the frame sent again at the same first
+crossing. A frame that arrives cut short, with a bad CRC or a broken line code, is accepted against
+the nearest unmatched `?c` frame of its lane within 64 crossings of its expected first crossing,
+whatever header it carries, and a whole frame of that key is taken as the frame sent again. One
+first crossing can therefore have a `?` line and a second line.
 
 ## Statistics file
 
