@@ -1734,12 +1734,22 @@ We build it as follows:
 - Each link takes no frame older than the oldest frame that it had not fully sent, so every link
   keeps crossing order across the restart.
 
+A frame that a link is sending when its transmit FIFO is flushed, or when the crossing clock
+stops, is cut on the line and sent again in full from K. The receiver must drop a frame that is cut
+short, has a bad CRC or breaks the line code, and the cut frame may stop before its header. The
+reference model lists every frame it had queued but not fully sent at a restart as one that may be
+cut or missing, and the testbench accepts a broken frame of the lane against it when the frame's SOF
+lies within 64 crossings of where the model placed it.
+
 Which frames are fully sent at a reset depends on the link choice and on the latency from the
 readout to the handoff, about 16 crossings in this build (6 in the sorter, 9 in the tagger). The
 reference model hands frames off about 13 crossings earlier and takes the command crossing as the
-time of a core reset, so its K can differ from the design's by one or two frames. Frames being
-sent at a reset are cut on the line. The top-level cases that reset the core or the link-tx domain
-at full input are listed known failures for these reasons (see the test plan).
+time of a core reset, so its K can differ from the design's by one or two frames. The model
+therefore leaves free every frame already sent whose first crossing is K - 32 or later.
+
+After a clock loss the merge comes out of its reset with every link lost and marked back to
+``now_lin`` - 1,600 (see the missing marks of a lost link), so every crossing sent again carries
+``miss[2:0]`` with the bad mark, from K on.
 
 Marks of each event
 -------------------
@@ -1758,7 +1768,7 @@ Marks of each event
      - every crossing up to the first sync + 480, on every link
      - ``miss[2:0]``
    * - Clock loss
-     - as a core reset, and every link as a lost link
+     - as a core reset, and every link as a lost link from K
      - ``bad`` and ``miss[2:0]``
    * - Core reset
      - K up to E + 15
@@ -2416,8 +2426,9 @@ T19 run as the unit tests ``test_sorter_scrub`` and ``test_scrub_sched`` and as 
 cases below. The loss monitor alone is tested by ``test_loss_monitor``. The results of the cases
 that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) gives 32 passes, no failures and 16
-known failures, each listed with its reason:
+The top-level testbench (``make tb-top``) gives 43 passes, no failures and 6 known failures. The
+list below also holds ``tb_drifting_clocks``, which passed in that run, and the full-length
+``clock_loss_full``:
 
 .. list-table::
    :header-rows: 1
@@ -2425,25 +2436,23 @@ known failures, each listed with its reason:
 
    * - Known failures
      - Reason
-   * - ``reset_core``, ``reset_counter``, ``reset_link_tx``
-     - frames cut on the line at the restart have no entry in the expected frames, and the
-       reference model's frame timing puts its K one or two frames off the design's
-   * - ``clock_loss``, ``tb_recovery_sync``
-     - the lane accepts packets about 70 crossings after the model's E, and the merge marks the
-       crossings sent again as missing from K
+   * - ``tb_recovery_sync``, ``tb_clock_stop``, ``tb_clock_sync_in_loss``
+     - after a clock loss the design's framer starts the frames sent again after a SYNC that moved
+       the counter, where the reference model starts them before it, so their headers differ, and
+       with the SYNC inside the loss the design's count follows neither the model with the SYNC
+       nor the model without it
+   * - ``tb_clock_glitch``, ``tb_clock_glitch_sync_in_loss``
+     - with a glitching clock ``now_lin`` falls one crossing behind, which the specification allows
+       and the model and the harness do not
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
-   * - ``tb_m1_scrub_meets_readout``, ``tb_m4_scrub_after_read``, ``tb_m6_scrub_write_back``,
-       ``tb_scrub_single``, ``tb_scrub_double``
-     - scrubber and ECC event ports not built
-   * - ``tb_clock_stop``, ``tb_clock_glitch``, ``tb_clock_sync_in_loss``,
-       ``tb_clock_glitch_sync_in_loss``
-     - clock-loss monitor and lane restart rule not built
+   * - ``clock_loss_full``
+     - full-length run not repeated since the lane restart rule was built
 
 The full-length runs (``make tb-top-full``, outside CI) are T5 and the full-rate figures. Under the
-default link wander every one of them passes bit-exact, through the first guard probe of the
-receivers, except ``clock_loss_full``, which waits for the lane restart rule. With and without the
-wander, ``full_input``, ``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M
+default link wander every one of them passed bit-exact, through the first guard probe of the
+receivers, except ``clock_loss_full``, which was run before the lane restart rule was built. With
+and without the wander, ``full_input``, ``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M
 packets/s on every link, with a store of at most 415 entries, a lag of at most 236 crossings, and
 the records in 59.2 to 60.0 % of the output symbol slots. The testbench notes give the table and
 the run.

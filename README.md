@@ -80,7 +80,7 @@ full place-and-route records are in `runs/`.
 | Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
 | Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
 | Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 31 passed, 0 failed, 17 known failures | `make tb-top` |
+| Top-level testbench against the model | 43 passed, 0 failed, 6 known failures (tb_drifting_clocks passes and is still listed) | `make tb-top TB_JOBS=4` |
 | Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; the same under the default link wander, through the first receiver guard probe | `make tb-top-full`, `tb/top/README.md` |
 | Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
@@ -111,11 +111,9 @@ Not built:
 - Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
-- reset_core, reset_counter, reset_link_tx: frames cut on the line at a restart have no entry in the model's expected frames, and the model hands frames off about 13 crossings before the design and takes the command crossing as the time of a core reset, so its K is one or two frames off the design's.
-- clock_loss, tb_recovery_sync: the lane accepts packets again about 70 crossings after the model's E, and the merge marks the crossings sent again as missing from K where the model marks them from the last good arrival - 480.
-- tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none.
-- tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back, tb_scrub_single, tb_scrub_double: the scrubber and the ECC event ports are not built.
-- tb_clock_stop, tb_clock_glitch, tb_clock_sync_in_loss, tb_clock_glitch_sync_in_loss: the crossing-clock loss monitor and the lane restart rule are not built. The reference model also applies a SYNC that falls inside a clock loss.
+- tb_recovery_sync, tb_clock_stop, tb_clock_sync_in_loss: after a clock loss the design's framer starts the frames sent again after a SYNC that moved the counter, where the model starts them before it, so their headers differ. With the SYNC inside the loss the design's count follows neither the model with that SYNC nor without it.
+- tb_clock_glitch, tb_clock_glitch_sync_in_loss: with a glitching clock now_lin falls one crossing behind, which the specification allows and the model and the harness do not.
+- tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none. tb_drifting_clocks passed in the last run and is still listed.
 
 Not run:
 - Fault injection on the synthesized netlist.

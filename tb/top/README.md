@@ -70,8 +70,12 @@ symbol boundary, 8b/10b is decoded with its running disparity, and a frame is cu
 K29.7. The frame layout is solved from its end, because the records come before the counts.
 
 A frame is matched to the expected frame of its lane with the same `bx` and `orbit`. Records of one
-crossing are compared as a multiset, and the annotations of the frames file (`R`, `I`, `M`, the `d`
-and `?` kinds) widen the comparison as the case format describes. Every design frame must carry a
+crossing are compared as a multiset, and the annotations of the frames file (`R`, `I`, `M`, the `d`,
+`?` and `c` kinds) widen the comparison as the case format describes. A frame cut on the line at a
+restart (cut short, a bad CRC or a broken line code) is accepted against the nearest `c` frame of its
+lane whose first crossing lies within 64 crossings of the frame's SOF less 616 crossings (the readout
+delay and a typical wait), because it may have lost its header. The SOF places it, because after a
+clock loss the end of a cut frame is only seen when the line runs again. Every design frame must carry a
 good CRC-16 and the lane number of its link, and every link must carry its frames in crossing
 order. Frames that end before crossing 656, arrive before the lane's first matched frame, or arrive
 after the end of the case, are not compared. An expected frame whose first crossing is earlier than `crossings - 712` must have
@@ -123,6 +127,7 @@ harness of this release:
 | `tb_short_frames` cut 1,000 crossings early (`--extra-crossings=-1000 --due-margin=100000`) with `--expect-store-empty` | FAIL, 159 to 188 entries left |
 | `tb_short_frames` with the backdoor lines `bad 0 1030` and `single 1500 payload 0 0 300 5 400`, no scrubber in the model | FAIL, no bad mark on crossing 1030, payload word 300 still in error 400 crossings later |
 | `tb_m1_scrub_meets_readout`, no scrubber in the model | FAIL, no scrub monitor |
+| `reset_core` with every `?c` frame of the expected frames changed to `?` | FAIL, `bad frame: SOF inside a frame [22]` on link 6 |
 
 ## Backdoor bit flips
 
