@@ -246,7 +246,7 @@ module kc_framer #(
   // INPUT PATH
   logic        start_frame, start_room;
   logic [1:0]  item_link;
-  logic [9:0]  item_ptr, item_ptr_record, item_ptr_tail;
+  logic [9:0]  item_ptr, item_ptr_tail;
   logic        record_room, record_write, record_drop;
   logic        end_item, frame_close;
   logic [11:0] age;
@@ -571,14 +571,26 @@ module kc_framer #(
   logic [LINKS-1:0][26:0] scrub_fixed;
 
   // The pointer sums are formed from registers and chosen once the item is known.
-  assign item_ptr_record = write_ptr[frame_link] + (in_frame ? 10'd1 : 10'd3);
-  assign item_ptr_tail   = write_ptr[frame_link] + (10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2));
+  logic [9:0] tail_offset;
 
-  // The next write pointer is chosen from the item alone, which is what record_write and
-  // the handoff decide whenever the item is taken.
-  logic [9:0] item_ptr_next;
+  assign tail_offset     = 10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2);
+  assign item_ptr_tail   = write_ptr[frame_link] + tail_offset;
 
-  assign item_ptr_next = (!cur.last && !record_drop) ? item_ptr_record : frame_close ? item_ptr_tail : item_ptr;
+  // Each link forms the next value of its own write pointer from its own pointer, which
+  // keeps the link choice off the adders. Only the link of the frame takes it. The value
+  // is chosen from the item alone, which is what record_write and the handoff decide
+  // whenever the item is taken.
+  logic [LINKS-1:0][9:0] link_ptr_next;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_next
+    logic [9:0] ptr_item, ptr_record, ptr_tail;
+
+    assign ptr_item   = write_ptr[l] + (in_frame ? 10'd0 : 10'd2);
+    assign ptr_record = write_ptr[l] + (in_frame ? 10'd1 : 10'd3);
+    assign ptr_tail   = write_ptr[l] + tail_offset;
+
+    assign link_ptr_next[l] = (!cur.last && !record_drop) ? ptr_record : frame_close ? ptr_tail : ptr_item;
+  end
 
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
@@ -601,7 +613,7 @@ module kc_framer #(
         buffer_addr[l]    = scrub_word;
         buffer_symbols[l] = scrub_fixed[l];
       end
-      if (take_synced && item_link == 2'(l)) write_ptr_d[l] = item_ptr_next;
+      if (take_synced && item_link == 2'(l)) write_ptr_d[l] = link_ptr_next[l];
     end
   end
 
@@ -748,11 +760,17 @@ module kc_framer #(
 
   always_ff @(posedge clk) regen_paced <= regen_age >= 12'(RESTART_PACE);
 
+  // The next crossing is summed from the register and picked by the load, which keeps the
+  // carry chain off the take path.
+  logic [11:0] regen_lin_next;
+
+  assign regen_lin_next = regen_lin + 12'd1;
+
   always_comb begin
     regen_mode_d = regen_mode;
     end_known_d  = end_known;
     skip_d       = skip_on;
-    regen_lin_d  = regen_lin + 12'(regen_load);
+    regen_lin_d  = regen_load ? regen_lin_next : regen_lin;
     regen_end_d  = regen_end;
     if (regen_mode && !end_known && held_valid) begin
       end_known_d = 1'b1;
