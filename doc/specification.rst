@@ -2003,16 +2003,16 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 113.9 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 4,083
-     - 2,813
+     - 4,324
+     - 2,890
      - 3
-     - 115.2 MHz
+     - 99.9 MHz, fails
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 9,285
-     - 6,044
+     - 12,293
+     - 8,085
      - 37
-     - 102.7 MHz, fails
+     - 97.5 MHz, fails
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -2027,15 +2027,49 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 165.2 MHz
 
 The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
-those of the framer, the transmitter, the tagger and the lane. The framer and the transmitter are from ``make ooc-framer``
-and ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with the lane restart and the framer buffer
-scrub. The tagger and the lane are from ``make ooc-tagger`` and ``make ooc-lane`` at
-commit 1747281, with the tagger's scrub ports in. The lane reached 105.5 MHz at commit 6fde7dd,
+those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
+at commit 8744ed8, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
+the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 1747281, with the tagger's scrub ports
+in, and the lane from ``make ooc-lane`` at commit 8744ed8 (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
 (tagger alone 120.3 MHz), and the run of commit 1747281 fails on the framer's path from its frame
-state through the link choice into the buffer write pointers. LUT4 sites
+state through the link choice into the buffer write pointers.
+
+With the scrubber, the lane restart, the loss monitor and the voted resets merged, the lane row
+is from ``make ooc-lane`` on the committed seed, before and after two framer changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Commit
+     - Reached
+     - Critical path
+   * - 63e82a6
+     - 89.0 MHz
+     - tagger: map of the probe step through the map state and the probe take into the probe
+       buffer's output valid
+   * - 63e82a6 with the first change
+     - 91.2 MHz
+     - framer: restart wait count through the regenerated item's load into the crossing adder
+   * - 8744ed8
+     - 97.5 MHz
+     - framer: scrub step of buffer 0 through the decoder pick and the shared scrub decoder into
+       the corrected word
+
+The first change forms each link's next write pointer from its own pointer, so the link
+choice only enables the write. The second sums the next regenerated crossing from the register
+and picks it with the load. Both leave the function as it was. Seed 2 gave 93.3 MHz with the
+first change (tagger map scrub, from the lane's scrub copy into the map write-back mask) and
+92.3 MHz at 8744ed8 (framer: link of the frame through the room choice and the item take into
+the regenerated crossing). Every path named is mostly routing, 1.8 to 2.3 ns of logic in about
+10.5 ns, and the lane still fails its 107 MHz target. The framer alone, 115.2 MHz before the
+merge, gives 103.3 MHz at 63e82a6 (buffer 0's drain into its ECC event address) and 99.9 MHz at
+8744ed8 (link of the frame through the item take into the current item).
+
+LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
 requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
 LUT equivalents, with each carry cell counted as two LUTs. With the two-tap guard probe (commit
