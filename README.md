@@ -101,7 +101,7 @@ full place-and-route records are in `runs/`.
 
 Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port (about 4,400 more). The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the ECC log and the unbuilt counters, against 143 planned.
-- The lane alone reaches 102.7 MHz against its 107 MHz out-of-context target at commit 1747281, on the framer's path from its frame state through the link choice into the buffer write pointers. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
+- The lane alone reaches 97.5 MHz against its 107 MHz out-of-context target at commit 8744ed8 (89.0 MHz on the merged tree before it, commit 63e82a6), on the framer's shared scrub decoder; seed 2 gives 92.3 MHz on the framer's item take. The framer alone reaches 99.9 MHz (`make ooc-framer`). At commit 1747281, before the merge, the lane reached 102.7 MHz. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
 - Region sets in stripes (run 12, `runs/full-pnr-run-12.md`): every copy is in its set and the two nearest copies of a bit are a median of two rows apart, but the voter and reload arcs of the FIFO pointers cross stripes, and run 12 fails the core clock on seeds 2 and 3 (74.4, 73.2 MHz) and a link clock on seeds 1, 3 and 4 (link-tx 100.2 and 114.4, link-rx 119.2 and 108.0 MHz). Run 11, with tile-interleaved sets, met every clock.
