@@ -165,7 +165,7 @@ def main():
             total = sum(1 for cell in cells.values() if cell["type"] == "ram" and cell["kind"] == kind)
             access = ram_access[kind]
             print(f"  {kind.replace('_', ' ')}: {len(ram_cells[kind])} of {total} cells, {ram_bits[kind]} bits; "
-                  f"word read after the upset {access['read']}, rewritten first {access['written']}, "
+                  f"word on the read port after the upset {access['read']}, rewritten first {access['written']}, "
                   f"hit again first {access['superseded']}, not reached {access['none']}")
             if len(ram_cells[kind]) < total:
                 print(f"{args.name}: FAIL ({kind.replace('_', ' ')}: {total - len(ram_cells[kind])} cells never hit)")

@@ -9,6 +9,8 @@ import sys
 
 CROSSING = 25000  # ps
 UNCOMPARED_TAIL = 712  # crossings at the end of a case whose frames need not arrive (harness due margin)
+QUIET_HEAD = 800  # the merge takes no packet before the first SYNC (crossing 300) plus 480 crossings
+PLANTED_REPEATS = 20  # flips of the planted flip-flop, 1 us apart, each lasting until its next load
 
 def read_cells(path):
     cells = []
@@ -44,15 +46,15 @@ def main():
     args = parser.parse_args()
 
     # WINDOW
-    # From a microsecond after crossing 0 to the last crossing whose frame must arrive before the
-    # case ends, so that the upsets meet traffic that the harness compares.
+    # From the first crossing whose packets are stored to the last crossing whose frame must arrive
+    # before the case ends, so that the upsets meet traffic that the harness compares.
     with open(args.log) as handle:
         zero = re.search(r"crossing 0 at ([0-9.]+) us", handle.read())
     with open(args.case) as handle:
         crossings = re.search(r"^crossings (\d+)$", handle.read(), re.M)
     if not zero or not crossings:
         sys.exit("plan.py: no crossing 0 in the log or no crossing count in the case")
-    args.start = round(float(zero.group(1)) * 1e6) + 1000000
+    args.start = round(float(zero.group(1)) * 1e6) + QUIET_HEAD * CROSSING
     args.end = round(float(zero.group(1)) * 1e6) + (int(crossings.group(1)) - UNCOMPARED_TAIL) * CROSSING
     if args.end <= args.start:
         sys.exit("plan.py: the case is too short for a window")
@@ -72,7 +74,8 @@ def main():
         ram = by_name[args.planted_ram]
         if by_name[args.planted_ff]["kind"] == "untouched":
             sys.exit(f"plan.py: {args.planted_ff} was not made upsettable in the netlist")
-        write_plan(os.path.join(args.out, "plan-ff.txt"), header, [("ff", at, by_name[args.planted_ff]["id"])])
+        write_plan(os.path.join(args.out, "plan-ff.txt"), header,
+                   [("ff", at + repeat * 1000000, by_name[args.planted_ff]["id"]) for repeat in range(PLANTED_REPEATS)])
         write_plan(os.path.join(args.out, "plan-ram.txt"), header,
                    [("ram", at, ram["id"], ram["group"], "last", 0, format(0b11, "x"))])
         return

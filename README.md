@@ -20,7 +20,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `flow/` | pin check, region script, report and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
-| `tb/fourstate`, `tb/smoke` | four-state Icarus run of the image, smoke test of the synthesized netlist |
+| `tb/fourstate`, `tb/smoke`, `tb/fault` | four-state Icarus run of the image, smoke test and fault injection of the synthesized netlist |
 | `model/ref` | bit-exact C++ reference model `kcref` |
 | `model/murphi` | message-level and cycle-level Murphi models of the sorter |
 | `tests/gen`, `tests/cases` | case generator and the generated short cases |
@@ -56,6 +56,7 @@ Runs outside CI:
 | `make pnr-seeds` | the committed seed and seeds 2 to 4, side by side |
 | `make tb-four-state` | four-state Icarus run of the elaborated image from power-up, with `tb-four-state-planted` |
 | `make tb-netlist-smoke` | the synthesized netlist in Verilator on one short case against the model, with `tb-netlist-smoke-planted` |
+| `make fault-injection` | the synthesized netlist in Verilator on `full_input` with every triplicated flip-flop flipped once and single bits of every block RAM, against the model and the fault-free output stream, with `fault-injection-planted`; `FAULT_NETLIST=` names another netlist |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
 
 ## Status
@@ -84,6 +85,7 @@ full place-and-route records are in `runs/`.
 | Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Smoke test of the synthesized netlist | the netlist of run 9 (the same cells and connections as run 11's) passes tb_short_frames against the model (348 frames compared, 0 mismatches); a planted netlist fault is caught with 27 mismatches | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
+| Fault injection on the synthesized netlist | every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1): every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json | `make test-pins` |
 
 ### Known issues
@@ -107,9 +109,9 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_m1_scrub_meets_readout, tb_m4_scrub_after_read, tb_m6_scrub_write_back: the Murphi counterexamples that need the scrubber.
 
 Not run:
-- Fault injection on the synthesized netlist.
+- Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer (`runs/fault-injection-run-1.md`).
 - The receiver's drift tracking at top level (its guard probe runs every 1.09 ms, longer than any testbench case).
-- Every case but tb_short_frames on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
+- Every case but tb_short_frames and full_input on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
