@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Verdict of the fault-injection runs: each run against the model and against the fault-free output
-stream, and the cells and bits its upsets reached."""
 import argparse
 import collections
 import os

@@ -38,8 +38,8 @@ module kc_top #(
   assign rx_up    = netlist.rx_up;
 
   // UPSET TARGETS
-  // The cells compare their own number with these. A flip-flop target holds until its cell has
-  // flipped or longest clock period has passed, a RAM target until its cell has taken it.
+  // The cells compare their own number with these. A flip-flop target holds for longer than the
+  // slowest clock period, a RAM target until its cell has taken it.
   logic [31:0] fault_ff = 0;
   logic [31:0] fault_ram = 0;
 

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Give every flip-flop and block RAM of a yosys JSON netlist an upset number for fault injection.
-
-Writes the netlist with the triplicated TRELLIS_FF cells (and any named others) as kc_fault_ff and
-the DP16KD cells as kc_fault_dp16kd, each with its number on a constant FAULT_ID pin, and a table of
-every flip-flop and block RAM with its number.
-"""
 import argparse
 import json
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draw the upsets of the fault-injection runs: every triplicated flip-flop once, and single bits of
-every block RAM, at random times inside the window of the case."""
 import argparse
 import os
 import random

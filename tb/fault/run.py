@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fault-injection runs of the netlist model: the fault-free run, the drawn or planted upsets, and the verdict."""
 import argparse
 import concurrent.futures
 import os
