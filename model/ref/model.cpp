@@ -1543,13 +1543,30 @@ Result simulate(const Case& input, const Options& options)
                         aligned = false;
                 if (!aligned)
                     continue;
-                if (error.kind == PacketError::Crc)
+                LinkStats& counts = result.stats.links[link];
+                if (error.kind == PacketError::Crc) {
                     ++stats.crc_errors;
-                else if (error.kind == PacketError::Code)
+                    ++counts.crc_errors;
+                } else if (error.kind == PacketError::Code) {
                     ++stats.code_errors;
-                else
+                    ++counts.code_errors;
+                } else {
                     ++stats.range_errors;
+                    ++counts.range_errors;
+                }
             }
+
+            // good packets by the same rule as the errors, losses other than power-up
+            LinkStats& counts = result.stats.links[link];
+            for (auto& packet : link_packets[link]) {
+                bool aligned = packet.arrival < input.crossings;
+                for (auto& episode : link_episodes[link])
+                    if (!episode.power_up && packet.arrival >= episode.loss && packet.arrival < episode.back)
+                        aligned = false;
+                counts.good += aligned;
+            }
+            for (auto& episode : link_episodes[link])
+                counts.losses += !episode.power_up && episode.loss < input.crossings;
         }
         std::sort(packets.begin(), packets.end(), [](const Packet& a, const Packet& b) {
             if (a.arrival != b.arrival)

@@ -89,8 +89,14 @@ struct LaneStats {
     long window_crossings = 0;
 };
 
+// Per-link counts of the receiver, as the host port's event counters show them.
+struct LinkStats {
+    long good = 0, crc_errors = 0, code_errors = 0, range_errors = 0, losses = 0;
+};
+
 struct Stats {
     std::array<LaneStats, LANES> lanes;
+    std::array<LinkStats, LINKS> links;
     long syncs = 0, sync_realigned = 0, bad_commands = 0, orbit_resets = 0, counter_resets = 0;
     long core_resets = 0, link_rx_resets = 0, link_tx_resets = 0, clock_losses = 0;
     long store_bound_static = 0;
