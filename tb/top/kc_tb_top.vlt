@@ -1,5 +1,9 @@
 `verilator_config
 public_flat_rd -module "kc_top" -var "core_rst"
+public_flat_rd -module "kc_top" -var "core_rst_req"
+public_flat_rd -module "kc_top" -var "lrx_rst_req"
+public_flat_rd -module "kc_top" -var "ltx_rst_req"
+public_flat_rd -module "kc_top" -var "port_rst"
 public_flat_rd -module "kc_top" -var "now_lin"
 public_flat_rd -module "kc_top" -var "rx_up"
 public_flat_rd -module "kc_top" -var "ORBIT_LEN"

@@ -129,6 +129,11 @@ def simulate(name, case, model, work, extra, log_name="sim.log", reference=None)
     backdoor = os.path.splitext(case["path"])[0] + ".backdoor"
     if os.path.exists(backdoor):
         command.append(f"--backdoor={backdoor}")
+    # So do host register accesses, checked against the model's counts.
+    host = os.path.splitext(case["path"])[0] + ".host"
+    if os.path.exists(host):
+        command.append(f"--host={host}")
+        command.append(f"--counts={os.path.join(folder, base + '.counts')}")
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)

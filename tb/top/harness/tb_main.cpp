@@ -15,6 +15,7 @@
 #include "backdoor.h"
 #include "case_file.h"
 #include "frames.h"
+#include "host.h"
 #include "line_code.h"
 #include "monitors.h"
 #include "link_sink.h"
@@ -44,6 +45,10 @@ struct Options {
   std::string frames_path;
   std::string coverage_path;
   std::string backdoor_path;
+  std::string host_path;
+  std::string counts_path;
+  double spi_half_ns = 0.0;  // half period of spi_sck, 0 for the host file's or 200 ns
+  bool corrupt_host = false;
   Conditions conditions;
   long extra_crossings = 64;
   long due_margin = 120;
@@ -77,6 +82,9 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--frames")) options.frames_path = v;
     else if (const char* v = value("--coverage")) options.coverage_path = v;
     else if (const char* v = value("--backdoor")) options.backdoor_path = v;
+    else if (const char* v = value("--host")) options.host_path = v;
+    else if (const char* v = value("--counts")) options.counts_path = v;
+    else if (const char* v = value("--spi-half-ns")) options.spi_half_ns = std::atof(v);
     else if (const char* v = value("--seed")) options.conditions.seed = std::strtoull(v, nullptr, 0);
     else if (const char* v = value("--clock-ppm")) options.conditions.clock_ppm = std::atof(v);
     else if (const char* v = value("--clock-jitter-ps")) options.conditions.clock_jitter = std::atof(v) * 1e3;
@@ -99,6 +107,7 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--expect-after-read")) options.expect_after_read = std::atol(v);
     else if (argument == "--expect-store-empty") options.expect_store_empty = true;
     else if (argument == "--corrupt-expected") options.corrupt_expected = true;
+    else if (argument == "--corrupt-host") options.corrupt_host = true;
     else if (argument == "--loss-glitch") options.loss_glitch = true;
     else if (argument == "--verbose") options.verbose = true;
     else if (argument.rfind("+", 0) == 0) continue;  // simulator arguments
@@ -110,7 +119,7 @@ bool parse_options(int argc, char** argv, Options& options) {
   return !options.case_path.empty() && !options.frames_path.empty();
 }
 
-enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE, GLITCH_EDGE, SPI_EDGE };
+enum EventKind { XING_EDGE, OSC_EDGE, LINK_EDGE, COMMAND_EDGE, GLITCH_EDGE, HOST_EDGE };
 
 struct Event {
   uint64_t time;
@@ -240,29 +249,31 @@ int main(int argc, char** argv) {
   };
   if (!test.load(options.case_path, error)) return give_up(error);
   if (!load_expected(options.frames_path, expected, error)) return give_up(error);
-  // HOST CONFIGURATION
-  // Registers that differ from their reset values are written over the host port at 2 MHz,
-  // from 2 us after the start, long before the links align. Each entry sets {cs_n, sck, mosi}.
-  std::vector<std::pair<double, int>> spi_edges;
-  {
-    const double half = 250.0e6;  // fs
-    double time = 2.0e9;
-    auto write = [&](int address, uint32_t value) {
-      uint64_t word = (uint64_t{1} << 47) | (uint64_t(address & 0x3FF) << 32) | value;
-      for (int i = 0; i < 48; ++i) {
-        int bit = static_cast<int>((word >> (47 - i)) & 1);
-        spi_edges.push_back({time, bit});
-        spi_edges.push_back({time + half, 2 | bit});
-        time += 2 * half;
-      }
-      spi_edges.push_back({time, 0});
-      spi_edges.push_back({time + half, 4});
-      time += 4 * half;
+  // HOST PORT
+  // A host file beside the case schedules register accesses and checks. Unless it says
+  // "config manual", the registers that differ from their reset values are written first, from
+  // 2 us after the start, long before the links align.
+  HostPort host;
+  if (!options.host_path.empty() && !host.load(options.host_path, error)) return give_up(error);
+  if (!options.counts_path.empty() && !host.load_counts(options.counts_path, error)) return give_up(error);
+  if (options.spi_half_ns > 0.0) host.set_half(options.spi_half_ns);
+  if (options.corrupt_host && !host.corrupt()) return give_up("no register value to corrupt");
+  if (test.sync_offset >= test.orbit_len) return give_up("sync_offset not below orbit_len");
+  if (!host.manual_config()) {
+    std::vector<HostStep> writes;
+    auto write = [&](int address, int value) {
+      HostStep step;
+      step.anchor = writes.empty() ? HostStep::TIME : HostStep::NEXT;
+      step.at = 2.0;
+      step.address = address;
+      step.value = static_cast<uint32_t>(value);
+      step.text = "configuration";
+      writes.push_back(step);
     };
-    if (test.sync_offset >= test.orbit_len) return give_up("sync_offset not below orbit_len");
-    if (test.orbit_len != 3564) write(0x010, static_cast<uint32_t>(test.orbit_len));
-    if (test.sync_offset != 0) write(0x011, static_cast<uint32_t>(test.sync_offset));
-    if (test.comma_interval != 256) write(0x012, static_cast<uint32_t>(test.comma_interval));
+    if (test.orbit_len != 3564) write(0x010, test.orbit_len);
+    if (test.sync_offset != 0) write(0x011, test.sync_offset);
+    if (test.comma_interval != 256) write(0x012, test.comma_interval);
+    host.prepend(writes);
   }
   long expected_frames = 0;
   for (auto& list : expected) expected_frames += static_cast<long>(list.size());
@@ -393,7 +404,16 @@ int main(int argc, char** argv) {
   schedule(OSC_PERIOD / 2, OSC_EDGE, 0);
   double osc_half = OSC_PERIOD / 2 / (1.0 + conditions.osc_ppm * 1e-6);
 
-  if (!spi_edges.empty()) schedule(spi_edges[0].first, SPI_EDGE, 0);
+  host.drive = [&](int cs_n, int sck, int mosi) {
+    top->spi_cs_n = cs_n;
+    top->spi_sck = sck;
+    top->spi_mosi = mosi;
+  };
+  host.miso = [&]() { return static_cast<int>(top->spi_miso); };
+  host.wake = [&](double time) { schedule(time, HOST_EDGE, 0); };
+  host.crossing_time = crossing_time;
+  host.zero_known = [&]() { return zero_known; };
+  host.start();
 
   // Command line transitions, built when crossing zero is known.
   std::vector<std::pair<double, int>> command_edges;
@@ -505,7 +525,7 @@ int main(int argc, char** argv) {
     uint64_t next_harness = events.empty() ? UINT64_MAX : events.top().time;
     now = std::min(next_design, next_harness);
     if (now == UINT64_MAX) break;
-    if (zero_known && now > end_time) break;
+    if (zero_known && now > end_time && (host.finished() || host.blocked())) break;
     if (released && !zero_known && candidate_edge - zero_edge > options.preroll_limit) break;
     context->time(now);
 
@@ -567,15 +587,9 @@ int main(int argc, char** argv) {
         case GLITCH_EDGE:
           top->xing_clk = event.index;
           break;
-        case SPI_EDGE: {
-          int pins = spi_edges[event.index].second;
-          top->spi_cs_n = (pins >> 2) & 1;
-          top->spi_sck = (pins >> 1) & 1;
-          top->spi_mosi = pins & 1;
-          if (event.index + 1 < static_cast<int>(spi_edges.size()))
-            schedule(spi_edges[event.index + 1].first, SPI_EDGE, event.index + 1);
+        case HOST_EDGE:
+          host.step(static_cast<double>(now));
           break;
-        }
         case COMMAND_EDGE:
           top->cmd_in = command_edges[event.index].second;
           if (++command_next < command_edges.size())
@@ -585,6 +599,12 @@ int main(int argc, char** argv) {
     }
 
     top->eval();
+
+    bool reset_levels[DOMAINS] = {static_cast<bool>(root->kc_top__DOT__core_rst_req),
+                                  static_cast<bool>(root->kc_top__DOT__lrx_rst_req),
+                                  static_cast<bool>(root->kc_top__DOT__ltx_rst_req),
+                                  static_cast<bool>(root->kc_top__DOT__port_rst)};
+    host.observe(static_cast<double>(now), reset_levels);
 
     // Start-up core reset released: now_lin is 0 in this crossing.
     if (!released) {
@@ -739,6 +759,13 @@ int main(int argc, char** argv) {
     for (const std::string& line : backdoor_problems) std::printf("  %s\n", line.c_str());
   }
 
+  std::vector<std::string> host_problems;
+  if (!host.empty()) {
+    host_problems = host.finish();
+    for (const std::string& line : host.report()) std::printf("%s: %s\n", options.name.c_str(), line.c_str());
+    for (const std::string& line : host_problems) std::printf("  %s\n", line.c_str());
+  }
+
   long collision_count = bucket_collisions;
   if (collision_count)
     std::printf("  bucket table: %ld accesses to one address from both ports in one cycle, first at %.3f us\n",
@@ -752,6 +779,7 @@ int main(int argc, char** argv) {
   else if (checker.compared() == 0) verdict = "no frame compared";
   else if (checker.failures()) verdict = std::to_string(checker.failures()) + " mismatches";
   else if (collision_count) verdict = std::to_string(collision_count) + " bucket port collisions";
+  else if (!host_problems.empty()) verdict = std::to_string(host_problems.size()) + " host port checks failed";
   else if (!backdoor_problems.empty()) verdict = std::to_string(backdoor_problems.size()) + " backdoor checks failed";
   else if (bounds_exceeded) verdict = "store bound, lag allowance or store drain failed";
   else if (scrub_short) verdict = monitors.scrub_seen ? "fewer scrub meetings than the case needs" : "no scrub monitor, the scrubber is not in the model";
