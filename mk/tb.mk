@@ -98,11 +98,11 @@ tb-top-cases-check:
 	@rm -rf $(TB_BUILD)/cases-check && mkdir -p $(TB_BUILD)/cases-check
 	@python3 tests/gen/top_cases.py --out $(TB_BUILD)/cases-check
 	@pass=0; fail=0; \
-	for file in $(TB_BUILD)/cases-check/*.case $(TB_BUILD)/cases-check/*.backdoor; do \
+	for file in $(TB_BUILD)/cases-check/*.case $(TB_BUILD)/cases-check/*.backdoor $(TB_BUILD)/cases-check/*.host; do \
 	  if cmp -s $$file tests/cases/top/$$(basename $$file); then pass=$$((pass+1)); \
 	  else fail=$$((fail+1)); echo "tests/cases/top/$$(basename $$file) differs from the generator's output"; fi; \
 	done; \
-	for file in tests/cases/top/*.case tests/cases/top/*.backdoor; do \
+	for file in tests/cases/top/*.case tests/cases/top/*.backdoor tests/cases/top/*.host; do \
 	  [ -e $(TB_BUILD)/cases-check/$$(basename $$file) ] || { fail=$$((fail+1)); echo "$$file is not generated"; }; \
 	done; \
 	echo "tb-top-cases-check: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -15,6 +15,7 @@ CASE_LIST = os.path.join(HERE, "cases.txt")
 FULL_LIST = os.path.join(HERE, "full_cases.txt")
 KNOWN_FAILURES = os.path.join(HERE, "known_failures.txt")
 SELFTEST_CASE = "tb_short_frames"
+SELFTEST_HOST_CASE = "tb_host_config_2048"
 
 
 def read_cases():
@@ -224,7 +225,7 @@ def main():
     for name in names:
         cases[name]["config"] = configuration(cases[name]["path"])
     if arguments.selftest:
-        names = [SELFTEST_CASE]
+        names = [SELFTEST_CASE, SELFTEST_HOST_CASE]
     configs = {cases[name]["config"] for name in names}
     if arguments.model:
         models = {config: os.path.abspath(arguments.model) for config in configs}
@@ -248,8 +249,21 @@ def main():
         for line in output.splitlines():
             if "unexpected record" in line or "missing record" in line or line.startswith(SELFTEST_CASE + ": "):
                 print("  " + line.strip())
-        print(f"tb-top-selftest: {1 if caught else 0} passed, {0 if caught else 1} failed")
-        return 0 if caught else 1
+        # The register check must reject one wrong expected register value.
+        host_case = cases[SELFTEST_HOST_CASE]
+        status, output, _ = simulate(SELFTEST_HOST_CASE, host_case, model, arguments.work, [], "sim.log",
+                                     arguments.reference)
+        host_clean = status == 0
+        print(f"  {SELFTEST_HOST_CASE}, unchanged register values: {'pass' if host_clean else 'FAIL'}")
+        status, output, _ = simulate(SELFTEST_HOST_CASE, host_case, model, arguments.work, ["--corrupt-host"],
+                                     "selftest.log", arguments.reference)
+        host_caught = host_clean and status != 0 and "host port checks failed" in output
+        for line in output.splitlines():
+            if "self-test" in line or "host line" in line or line.startswith(SELFTEST_HOST_CASE + ": FAIL"):
+                print("  " + line.strip())
+        passed = int(caught) + int(host_caught)
+        print(f"tb-top-selftest: {passed} passed, {2 - passed} failed")
+        return 0 if passed == 2 else 1
 
     extra = [f"--wall-limit={arguments.wall_limit}"] if arguments.wall_limit else []
     if arguments.coverage:

@@ -282,7 +282,9 @@ void Checker::add(const Received& received) {
   }
 
   match->matched = true;
-  started_[lane] = true;
+  // A don't-care frame before the first sync can match by chance, so only a compared frame
+  // starts the lane.
+  if (!match->whole_free()) started_[lane] = true;
   if (link_seen_[received.link] && match->crossing <= last_crossing_[received.link])
     fail(where + text("frame of crossing %ld after crossing %ld on the same link", match->crossing,
                       last_crossing_[received.link]));

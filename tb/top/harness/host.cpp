@@ -282,10 +282,6 @@ void HostPort::step(double now) {
 }
 
 void HostPort::observe(double now, const bool levels[DOMAINS]) {
-  if (!observed_) {
-    std::copy(levels, levels + DOMAINS, levels_);
-    observed_ = true;
-  }
   for (int d = 0; d < DOMAINS; ++d)
     if (levels[d] != levels_[d]) {
       reset_edges_[d][!levels[d]].push_back(now);
@@ -298,6 +294,17 @@ void HostPort::observe(double now, const bool levels[DOMAINS]) {
 void HostPort::finish_step() {
   const HostStep& step = steps_[index_];
   std::string where = "host line " + std::to_string(step.line) + ": ";
+  // A bit string with a valid read header is a read cut short, so only its turnaround is checked.
+  bool short_read = step.kind == HostStep::BITS && step.bits >= 16 && !((step.raw >> (step.bits - 1)) & 1) &&
+                    ((step.raw >> (step.bits - 16)) & 0x7C00) == 0;
+  if (short_read) {
+    for (int i = 16; i < std::min(24, step.bits); ++i)
+      if (samples_[i]) {
+        problems_.push_back(where + "spi_miso 1 in turnaround bit " + std::to_string(i - 16));
+        break;
+      }
+    return;
+  }
   if (step.kind != HostStep::READ) {
     for (size_t i = 0; i < samples_.size(); ++i)
       if (samples_[i]) {
@@ -324,13 +331,20 @@ void HostPort::finish_step() {
       wanted = hex(step.expected) + (step.mask != 0xFFFFFFFF ? " under mask " + hex(step.mask) : "");
       break;
     case HostStep::COUNT: {
-      auto found = counts_.find(step.count);
-      if (found == counts_.end()) {
-        problems_.push_back(where + "no model count " + step.count);
-        return;
+      // NAME~SPREAD allows the model's count SPREAD either way
+      std::vector<std::string> names = split(step.count, '~');
+      uint64_t counted[2] = {0, 0};
+      for (size_t i = 0; i < names.size() && i < 2; ++i) {
+        auto found = counts_.find(names[i]);
+        if (found == counts_.end()) {
+          problems_.push_back(where + "no model count " + names[i]);
+          return;
+        }
+        counted[i] = found->second;
       }
-      good = value == (found->second & 0xFFFFFFFF);
-      wanted = step.count + " " + std::to_string(found->second);
+      uint64_t low = counted[0] > counted[1] ? counted[0] - counted[1] : 0;
+      good = value >= low && value <= counted[0] + counted[1];
+      wanted = names[0] + " " + std::to_string(counted[0]) + (counted[1] ? " +- " + std::to_string(counted[1]) : "");
       break;
     }
     case HostStep::RANGE:
@@ -351,11 +365,16 @@ std::vector<std::string> HostPort::finish() {
   std::snprintf(text, sizeof text, "host port: %zu of %zu transactions done, %d reads checked, %zu problems",
                 index_, steps_.size(), checked_, problems_.size());
   report_.push_back(text);
-  for (int d = 0; d < DOMAINS; ++d)
-    if (!reset_edges_[d][0].empty())
-      report_.push_back(std::string("host port: ") + domain_names[d] + " reset asserted " +
-                        std::to_string(reset_edges_[d][0].size()) + " times, released " +
-                        std::to_string(reset_edges_[d][1].size()) + " times");
+  for (int d = 0; d < DOMAINS; ++d) {
+    std::string text = std::string("host port: ") + domain_names[d] + " reset";
+    for (size_t i = 0; i < reset_edges_[d][0].size(); ++i) {
+      char span[64];
+      double to = i < reset_edges_[d][1].size() ? reset_edges_[d][1][i] : -1.0;
+      std::snprintf(span, sizeof span, " %.3f-%.3f us", reset_edges_[d][0][i] * 1e-9, to * 1e-9);
+      text += span;
+    }
+    if (!reset_edges_[d][0].empty()) report_.push_back(text);
+  }
   return problems_;
 }
 

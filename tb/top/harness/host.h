@@ -81,7 +81,7 @@ class HostPort {
   std::map<std::string, uint64_t> counts_;
   bool manual_config_ = false;
   double half_ = 200.0e6;
-  double gap_ = 400.0e6;
+  double gap_ = 200.0e6;  // chip select high between transactions
 
   size_t index_ = 0;
   std::vector<Pin> pins_;
@@ -89,14 +89,13 @@ class HostPort {
   size_t pause_ = 0;         // pin index that waits for the anchor, pins_.size() for none
   bool waiting_ = false;
   bool placed_ = false;
-  bool observed_ = false;
   int checked_ = 0;
   double base_ = 0.0;
   double shift_ = 0.0;       // delay added at the pause
   double free_at_ = 0.0;     // earliest next chip select fall
   double last_time_ = 0.0;
   std::vector<int> samples_;
-  bool levels_[DOMAINS] = {true, true, true, true};
+  bool levels_[DOMAINS] = {};  // low before the first evaluation, so power-up is the first assertion
   std::vector<double> reset_edges_[DOMAINS][2];
 
   std::vector<std::string> problems_;
