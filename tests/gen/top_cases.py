@@ -564,10 +564,11 @@ def host_registers():
     host = case.host = Host()
     host.comment("reset values, from 5 us after power-up")
     host.read(LINK_LOST_SEEN, 0, when="t:5")
+    host.read(0x1A0, 0)  # SYNC commands, before the first
     for address, value in [(ID, ID_VALUE), (ALARM_MASK, 0x00390100), (ORBIT_LEN, 3564), (SYNC_OFFSET, 0),
                            (COMMA_INTERVAL, 256), (LINK_ENABLE, 0xFFF), (LINK_LOSS, 0x1030), (CLOCK_LOSS, 16),
                            (SCRUB_CONTROL, 1), (FLASH_CONTROL, 0), (FLASH_CHECK_BASE, 0x400000),
-                           (FLASH_CHECK_LENGTH, 0), (BOOT_HOLDOFF, 30), (0x1A0, 0)]:
+                           (FLASH_CHECK_LENGTH, 0), (BOOT_HOLDOFF, 30)]:
         host.read(address, value)
     host.write(STATUS_CLEAR, STICKY)
     host.read(STATUS, (0, HOST_ERROR | VOID_READ))
@@ -594,7 +595,7 @@ def host_registers():
         (CLOCK_LOSS, 0xFFFFFF10, 16, False),
         (SCRUB_CONTROL, 0, 0, False), (SCRUB_CONTROL, 0xFFFFFFFE, 0, False), (SCRUB_CONTROL, 1, 1, False),
         (LINK_LOST_SEEN, 0xFFF, 0, False),
-        (FLASH_CONTROL, 0x104, 0x104, False), (FLASH_CONTROL, 5, 0x104, True), (FLASH_CONTROL, 0xFFFFFE01, 0x101, False),
+        (FLASH_CONTROL, 0x104, 0x104, False), (FLASH_CONTROL, 5, 0x104, True), (FLASH_CONTROL, 0xFFFFFF01, 0x101, False),
         (FLASH_CHECK_BASE, 0xFF123456, 0x123456, False), (FLASH_CHECK_BASE, 0x400000, 0x400000, False),
         (FLASH_CHECK_LENGTH, 0x10, 0x10, False), (FLASH_CHECK_LENGTH, 0, 0, False),
         (BOOT_HOLDOFF, 0xFFFF0064, 0x64, False), (BOOT_HOLDOFF, 30, 30, False),

@@ -525,7 +525,8 @@ int main(int argc, char** argv) {
     uint64_t next_harness = events.empty() ? UINT64_MAX : events.top().time;
     now = std::min(next_design, next_harness);
     if (now == UINT64_MAX) break;
-    if (zero_known && now > end_time && (host.finished() || host.blocked())) break;
+    // A host access waiting for a reset edge may hold the run 100 us past its end.
+    if (zero_known && now > end_time && (host.finished() || (host.blocked() && now > end_time + 100.0e9))) break;
     if (released && !zero_known && candidate_edge - zero_edge > options.preroll_limit) break;
     context->time(now);
 

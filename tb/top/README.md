@@ -69,7 +69,10 @@ Each output line is recovered from its transition times at the nominal bit perio
 symbol boundary, 8b/10b is decoded with its running disparity, and a frame is cut between K27.7 and
 K29.7. The frame layout is solved from its end, because the records come before the counts.
 
-A frame is matched to the expected frame of its lane with the same `bx` and `orbit`. Records of one
+A frame is matched to the expected frame of its lane with the same `bx` and `orbit`. A lane's
+comparison starts at its first match with a frame that is not wholly don't care, because before
+the first SYNC the design's `bx` can meet that of a don't-care frame by chance, which happens when a
+case writes its orbit length over the host port in the case. Records of one
 crossing are compared as a multiset, and the annotations of the frames file (`R`, `I`, `M`, the `d`
 and `?` kinds) widen the comparison as the case format describes. Every design frame must carry a
 good CRC-16 and the lane number of its link, and every link must carry its frames in crossing
@@ -156,6 +159,50 @@ word 24 crossings later or, if the scrubber has passed it, at the new scrub addr
 The ECC log is read from its array, because the host port that pops it is not built: nothing pops
 the log, so it holds the first 512 entries from word 0.
 
+## Host port
+
+The harness is the SPI host of the host port, in mode 0 at the port's limit of 2.5 MHz (half period
+200 ns) unless a host file or `--spi-half-ns` sets a longer half period. It drives `spi_cs_n`, `spi_sck` and
+`spi_mosi` and samples `spi_miso` just before each rising edge of `spi_sck`. Chip select is held
+low for a half period before the first and after the last clock and stays high for at least
+200 ns between transactions. A case can come with a file of the same name ending in `.host`, which
+the runner passes on with the counts file of the reference model (`--counts`). Its lines run in
+order on the one bus:
+
+| Line | Meaning |
+|---|---|
+| `spi_half NS` | half period of `spi_sck` |
+| `config manual` | the case writes its own configuration, the harness writes none |
+| `write WHEN ADDR VALUE` | a write of 48 bits |
+| `read WHEN ADDR EXPECT` | a read of 56 bits, whose turnaround must be 0 |
+| `bits WHEN N VALUE` | the N low bits of VALUE, first the most significant, as a malformed or shortened transaction |
+| `pulse WHEN` | chip select low for one period without clocks |
+
+WHEN is `next` (when the one before has ended), `t:US` (chip select falls US microseconds after
+the start), `x:T` (it falls at crossing T of the case), `start:DOMAIN:EDGE:N:NS` (it falls NS ns after
+the Nth assertion or release of the domain's reset) or `act:DOMAIN:EDGE:N:NS`. With `act` the
+transaction starts when the one before has ended, is clocked up to its action point and held there
+until NS ns after the edge. The action point of a read is the rising edge of its last header bit,
+where the register value is taken, and that of a write or bit string is the rise of chip select.
+DOMAIN is `core`, `lrx`, `ltx` or `port`, seen at `core_rst_req`, `lrx_rst_req`, `ltx_rst_req` and
+`port_rst` of `kc_top`, and EDGE is `assert` or `release`. Power-up is the first of each.
+
+EXPECT is a value, `VALUE/MASK`, `range:LO:HI`, `any`, or `count:NAME` for the count NAME of the
+model's counts file. `count:NAME~SPREAD` allows the count SPREAD either way, which the counter cases
+use for the model's don't-care packets. A bit string that carries no read header must leave
+`spi_miso` at 0 throughout, as a write does. A run fails when a read differs, a step's time has
+passed before the bus could reach it, or a step was not reached. A step waiting for a reset edge
+may hold the run 100 us past its end.
+
+`kcref` writes the counts file (`CASE.counts`) beside the frames: per link the good packets, CRC,
+code and range errors and losses, per lane late (merge and sorter), early and overrun packets,
+records, don't-care packets and frames, and the commands. A packet of a link counts only while the
+link is aligned, by the rule of its errors. The counter case idles its links until the counter
+reset, puts its first SYNC 50 us after it and reads every counter 50 us after the last event, so
+every counter holds the events of the case and no others. Frames go out one per 16 crossings
+whatever the traffic, so the frame counters are checked against that count over the time from the
+reset to the read, widened by 50 us at either end.
+
 ## Primitive models
 
 | Primitive | Behaviour modelled |
@@ -183,7 +230,7 @@ fails on the three delay measurements.
 |---|---|
 | `make tb-top` | every case, one model per configuration (orbit length, comma interval, sync offset) |
 | `make tb-top-known` | lists the known failures and their reasons |
-| `make tb-top-selftest` | runs `tb_short_frames`, which must pass, then the same run with one expected record changed, which must fail |
+| `make tb-top-selftest` | runs `tb_short_frames`, which must pass, then the same run with one expected record changed, which must fail, and the same for `tb_host_config_2048` with one expected register value changed (`--corrupt-host`) |
 | `make tb-top-coverage` | every case on a model built with `--coverage-line`, then the line coverage of `rtl/` |
 | `make tb-top-loopback` | the checker alone: expected frames serialized as the design would send them must pass, and a changed record, a flipped line bit and a missing frame must each fail |
 | `make tb-prim` | the primitive models alone |
@@ -201,9 +248,9 @@ is reported as `known-fail` and does not fail the target. A listed case that pas
 that it can leave the list. One case runs with `python3 tb/top/run_cases.py --build build/toptb
 --reference build/ref/kcref --work build/toptb/runs --only NAME`.
 
-The image has no host registers yet, so the orbit length, comma interval and sync offset of a case
-reach the design as top-level parameters of a model built for that configuration. The harness
-reads the parameters back from the model, and a case whose configuration differs from them fails.
+One model serves every case. The harness writes the orbit length, sync offset and comma interval of
+a case over the host port from 2 us after the start, where they differ from the register reset
+values, unless the case's host file says `config manual`.
 
 A known failure whose case can't be written until a unit is built has no case file, and its
 reason starts with `not built:`. It is reported as `known-fail (not run)`.
@@ -238,6 +285,10 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_clock_stop` | crossing clock stopped for 300 crossings in mid-traffic, a sync 300 crossings after it returns, link 7 dead from 100 crossings into the loss, recovery sync after the realignment window |
 | `tb_clock_sync_in_loss` | crossing clock stopped for 400 crossings across a sync, link 2 dead while the links realign, recovery sync after the window |
 | `tb_clock_glitch`, `tb_clock_glitch_sync_in_loss` | the two cases above with a glitching clock pin during the loss (`--loss-glitch`) |
+| `tb_host_registers` | reset values, every writable register written and read back with its unused bits set, values out of range refused with `host_error`, writes to read-only and unused addresses, the RESET and BOOT_CONTROL keys, unused addresses reading 0, and malformed transactions (reserved header bits, 47 and 49 bits, 1 to 15 bits, a chip select pulse, reads cut after the header) |
+| `tb_host_counters` | every event counter read 50 us after the case against the model's counts, after a counter reset through RESET[4]: good packets, CRC, code and range errors, sorter-late, merge-late and early packets, records, frames, commands, ECC classes |
+| `tb_host_resets` | a core register read 200 ns into a core reset (0 and `void_read`) and 0, 40 and 120 ns after its release, configuration writes 200 ns into and at the release of link-tx and link-rx resets, and reads started at, 40 ns after and 250 ns into the host port soft reset |
+| `tb_host_config_2048`, `tb_host_config_4096` | ORBIT_LEN, SYNC_OFFSET and COMMA_INTERVAL written in the case before the first SYNC, which takes them (2,048, 100 and 64, and 4,096, 4,000 and 0 at 500 kHz), with the orbit wrap in the traffic |
 
 The sorter model cases can't force the cycles of the Murphi traces from the pins. M2 and M3 sweep
 the arrival around the slot or crossing that matters. M5 needs a readout lag of 431 crossings to
