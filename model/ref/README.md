@@ -2,7 +2,9 @@
 
 `kcref` is the bit-exact model of the readout image. It reads a case (tests/cases/README.md gives the
 format and the rules it applies to the data) and writes the expected frames of every lane and a
-statistics file. The frames depend only on which packets are accepted into which crossing, on the
+statistics file, and the counts that the host port's event counters must show after the case
+(per link good packets and CRC, code and range errors, per lane late, early and overrun packets,
+records and frames, and the commands). The frames depend only on which packets are accepted into which crossing, on the
 marks, on the crossing counter and on when each frame starts. Timing enters them only through
 lateness at the readout pointer and through the frame start, and the don't-care rules cover both
 (see Pointer bounds below). The timing model below also decides the statistics and the bound checks.
@@ -124,8 +126,11 @@ records.
   pointer lags by at most 6 crossings at issue, and the low bound by up to 13.
 - The port A slot of a packet dropped for want of a free entry also holds the read in the design.
   The model has no store-full drop, because the store check fails the case first.
-- Not modelled: ECC errors and their marks, scrubbing, the host counters and the receivers'
-  alignment, which the `realign` window stands for.
+- Not modelled: ECC errors and their marks, scrubbing and the receivers' alignment, which the
+  `realign` window stands for. Of the host counters, the counts file leaves out the alignments and
+  gives 0 for the receive FIFO refusals, store-full drops, leaks and walk stops, which the model
+  does not have. Its losses are the model's loss episodes, which a receiver need not declare one
+  by one.
 
 ## Self-tests
 

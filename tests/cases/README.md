@@ -2,7 +2,8 @@
 
 A case is a text file (`*.case`) that gives the symbol stream of each of the twelve input links, the
 commands and the special events of one run. The reference model `kcref` turns it into the expected
-frames of every lane (`<case>.frames`) and a statistics file (`<case>.json`). The top-level
+frames of every lane (`<case>.frames`), a statistics file (`<case>.json`) and the counts that the
+host port's event counters must show (`<case>.counts`). The top-level
 testbench reads the same case, drives the design and compares what the output links carry with the
 frames file. The cases in this folder are written by `tests/gen/kcgen.py` (`make cases-update`), say
 so on their first line, and `make cases` fails when they differ from what the generator writes.
@@ -15,7 +16,7 @@ kcref CASE [-o DIR] [--packets FILE]
 
 `kcref` exits with 0 when every check passes, with 1 and one `FAIL` line per failed check on stderr
 (store bound, lag allowance, receive FIFO, framer buffer), and with 2 on a malformed or undefined
-case. It writes both files in every case except status 2. `--packets` lists the fate of every
+case. It writes all three files in every case except status 2. `--packets` lists the fate of every
 packet. The other options (`--read-queue`, `--framer-words`, `--no-runs`, `--free-end-items`) change
 the modelled design for studies and are never used for expected frames.
 
