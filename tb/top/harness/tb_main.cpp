@@ -785,7 +785,7 @@ int main(int argc, char** argv) {
   else if (bounds_exceeded) verdict = "store bound, lag allowance or store drain failed";
   else if (scrub_short) verdict = monitors.scrub_seen ? "fewer scrub meetings than the case needs" : "no scrub monitor, the scrubber is not in the model";
   else if (rate_short) verdict = "input rate below " + std::to_string(options.expect_rate) + " M packets/s";
-  if (!verdict.empty() && !host.empty() && host_problems.empty()) verdict += ", host port checks pass";
+  if (!verdict.empty() && !options.host_path.empty() && host_problems.empty()) verdict += ", host port checks pass";
   bool passed = verdict.empty();
   std::printf("%s: %s%s%s\n", options.name.c_str(), passed ? "pass" : "FAIL", passed ? "" : " (",
               passed ? "" : (verdict + ")").c_str());
