@@ -522,6 +522,7 @@ class Host:
         self.lines = [] if half_ns == 200 else [f"spi_half {half_ns}"]
         self.half_ns = half_ns
         self.cursor = 0.0  # crossing at which the bus is free, for steps placed at crossings
+        self.errors = 0  # refused transactions so far
 
     def crossings(self, bits):
         return ((2 * bits + 1) * self.half_ns + 200) / CROSSING_NS
@@ -556,6 +557,7 @@ class Host:
         self.read(STATUS, (HOST_ERROR if expected else 0, HOST_ERROR))
         if expected:
             self.write(STATUS_CLEAR, HOST_ERROR)
+            self.errors += 1
 
 
 def host_registers():
@@ -646,6 +648,12 @@ def host_registers():
     host.bits(30, 0x0000 << 14, note="read of ID ending in its data")
     host.error(False)
     host.read(ID, ID_VALUE)
+
+    host.comment("core registers through the handshake: now_lin within 80 crossings (48 osc cycles) of the read")
+    for _ in range(3):
+        host.read(CROSSING, "lin:80")
+    host.comment("host errors counted, 50 us after the last")
+    host.read(0x1A9, host.errors)
 
     for link in range(LINKS):
         case.traffic(link, DATA_START, DATA_START + 600, rate=LINK_RATE / 4, latency=(20, 200))

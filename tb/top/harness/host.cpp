@@ -1,6 +1,7 @@
 #include "host.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
@@ -137,6 +138,9 @@ bool HostPort::load(const std::string& path, std::string& error) {
       } else if (expect.size() == 2 && expect[0] == "count") {
         step.expect = HostStep::COUNT;
         step.count = expect[1];
+      } else if (expect.size() == 2 && expect[0] == "lin") {
+        step.expect = HostStep::LIN;
+        if (!parse_number(expect[1], step.high)) return fail("lin:SLACK");
       } else if (expect.size() == 3 && expect[0] == "range") {
         step.expect = HostStep::RANGE;
         if (!parse_number(expect[1], step.low) || !parse_number(expect[2], step.high)) return fail("range:LO:HI");
@@ -271,6 +275,7 @@ void HostPort::step(double now) {
     }
     const Pin& pin = pins_[pin_];
     if (pin.sample >= 0) samples_[pin.sample] = miso();
+    if (pin.sample == 15) action_time_ = now;
     drive(pin.cs_n, pin.sck, pin.mosi);
     last_time_ = now;
     ++pin_;
@@ -345,6 +350,20 @@ void HostPort::finish_step() {
       uint64_t low = counted[0] > counted[1] ? counted[0] - counted[1] : 0;
       good = value >= low && value <= counted[0] + counted[1];
       wanted = names[0] + " " + std::to_string(counted[0]) + (counted[1] ? " +- " + std::to_string(counted[1]) : "");
+      break;
+    }
+    case HostStep::LIN: {
+      // now_lin in [27:16], taken at most SLACK crossings after the last header bit
+      if (!zero_known()) {
+        problems_.push_back(where + "now_lin checked before crossing 0 is known");
+        return;
+      }
+      long crossing = static_cast<long>(std::floor(crossing_of(action_time_)));
+      long lin = (value >> 16) & 0xFFF;
+      long late = ((lin - crossing) % 4096 + 4096) % 4096;
+      good = late <= static_cast<long>(step.high);
+      wanted = "now_lin " + std::to_string(crossing & 4095) + " to " + std::to_string((crossing + step.high) & 4095) +
+               " in [27:16]";
       break;
     }
     case HostStep::RANGE:

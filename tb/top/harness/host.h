@@ -26,7 +26,7 @@ struct HostStep {
   int bits = 0;               // BITS: bit count, sent from raw most significant first
   uint64_t raw = 0;
 
-  enum Expect { ANY, VALUE, COUNT, RANGE } expect = ANY;
+  enum Expect { ANY, VALUE, COUNT, RANGE, LIN } expect = ANY;
   uint32_t expected = 0;
   uint32_t mask = 0xFFFFFFFF;
   std::string count;
@@ -52,6 +52,7 @@ class HostPort {
   std::function<int()> miso;
   std::function<double(double crossing)> crossing_time;  // fs, valid once crossing 0 is known
   std::function<bool()> zero_known;
+  std::function<double(double time)> crossing_of;         // case crossing at a time in fs
   std::function<void(double time)> wake;                  // asks for a call of step() at this time
 
   void start();
@@ -95,6 +96,7 @@ class HostPort {
   double free_at_ = 0.0;     // earliest next chip select fall
   double last_time_ = 0.0;
   std::vector<int> samples_;
+  double action_time_ = 0.0;  // rising edge of the last header bit
   bool levels_[DOMAINS] = {};  // low before the first evaluation, so power-up is the first assertion
   std::vector<double> reset_edges_[DOMAINS][2];
 

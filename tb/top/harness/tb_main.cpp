@@ -413,6 +413,7 @@ int main(int argc, char** argv) {
   host.wake = [&](double time) { schedule(time, HOST_EDGE, 0); };
   host.crossing_time = crossing_time;
   host.zero_known = [&]() { return zero_known; };
+  host.crossing_of = [&](double time) { return crossing_of(time); };
   host.start();
 
   // Command line transitions, built when crossing zero is known.

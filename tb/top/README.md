@@ -187,8 +187,9 @@ where the register value is taken, and that of a write or bit string is the rise
 DOMAIN is `core`, `lrx`, `ltx` or `port`, seen at `core_rst_req`, `lrx_rst_req`, `ltx_rst_req` and
 `port_rst` of `kc_top`, and EDGE is `assert` or `release`. Power-up is the first of each.
 
-EXPECT is a value, `VALUE/MASK`, `range:LO:HI`, `any`, or `count:NAME` for the count NAME of the
-model's counts file. `count:NAME~SPREAD` allows the count SPREAD either way, which the counter cases
+EXPECT is a value, `VALUE/MASK`, `range:LO:HI`, `any`, `lin:SLACK` (CROSSING, whose `now_lin` must
+lie within SLACK crossings after the crossing of the action point), or `count:NAME` for the count
+NAME of the model's counts file. `count:NAME~SPREAD` allows the count SPREAD either way, which the counter cases
 use for the model's don't-care packets. A bit string that carries no read header must leave
 `spi_miso` at 0 throughout, as a write does. A run fails when a read differs, a step's time has
 passed before the bus could reach it, or a step was not reached. A step waiting for a reset edge
@@ -202,6 +203,11 @@ reset, puts its first SYNC 50 us after it and reads every counter 50 us after th
 every counter holds the events of the case and no others. Frames go out one per 16 crossings
 whatever the traffic, so the frame counters are checked against that count over the time from the
 reset to the read, widened by 50 us at either end.
+
+The host cases take most of the run time of `make tb-top`: `tb_host_registers` about 150 s and
+`tb_host_counters` about 115 s, because a read takes 22.4 us of bus time at 2.5 MHz. `make -k
+TB_JOBS=3 tb-top-cases-check tb-top-loopback tb-top` on commit d5e35ed took 5 min 21 s with the model
+already built (42 passed, 0 failed, 12 known failures).
 
 ## Primitive models
 
