@@ -10,7 +10,8 @@ TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) 
   $(if $(shell grep -l ecc_valid rtl/lane/kc_sorter.sv 2>/dev/null),+define+KC_TB_ECC_SORTER) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_tagger.sv 2>/dev/null),+define+KC_TB_ECC_TAGGER) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_framer.sv 2>/dev/null),+define+KC_TB_ECC_FRAMER)
-TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp $(TB_LIBRARY)
+TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp \
+  tb/top/harness/host.cpp $(TB_LIBRARY)
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
   rtl/lane/*.sv rtl/scrub/*.sv rtl/timing/*.sv rtl/host/*.sv rtl/top/*.sv rtl/flash/*.sv))
@@ -97,11 +98,11 @@ tb-top-cases-check:
 	@rm -rf $(TB_BUILD)/cases-check && mkdir -p $(TB_BUILD)/cases-check
 	@python3 tests/gen/top_cases.py --out $(TB_BUILD)/cases-check
 	@pass=0; fail=0; \
-	for file in $(TB_BUILD)/cases-check/*.case $(TB_BUILD)/cases-check/*.backdoor; do \
+	for file in $(TB_BUILD)/cases-check/*.case $(TB_BUILD)/cases-check/*.backdoor $(TB_BUILD)/cases-check/*.host; do \
 	  if cmp -s $$file tests/cases/top/$$(basename $$file); then pass=$$((pass+1)); \
 	  else fail=$$((fail+1)); echo "tests/cases/top/$$(basename $$file) differs from the generator's output"; fi; \
 	done; \
-	for file in tests/cases/top/*.case tests/cases/top/*.backdoor; do \
+	for file in tests/cases/top/*.case tests/cases/top/*.backdoor tests/cases/top/*.host; do \
 	  [ -e $(TB_BUILD)/cases-check/$$(basename $$file) ] || { fail=$$((fail+1)); echo "$$file is not generated"; }; \
 	done; \
 	echo "tb-top-cases-check: $$pass passed, $$fail failed"; test $$fail -eq 0
