@@ -42,6 +42,11 @@ module kc_tagger_ring #(
   // counted in the level a cycle earlier, and a scrub read that meets a push to its word
   // drops its write-back. The collision check is therefore off.
   (* no_rw_check *) logic [WORD_W-1:0] mem [DEPTH];
+
+  // The block RAM comes up all zero, which is a good codeword with a clear end flag, and the
+  // scrub reads words that were never written.
+  initial mem = '{default: '0};
+
   logic [CHECK_W-1:0] wr_check;
   logic [PTR_W-1:0] wr_ptr, rd_ptr;
 
