@@ -434,3 +434,17 @@ Findings from the build
        with the stripes.
      - ``test_async_fifo`` in ``make test-unit`` (an upset in every bit of every copy),
        ``flow/ooc/fifo_ooc.sh``
+   * - S29
+     - In a four-state run from power-up the tagger's input FIFO reads word 0 at the first scrub
+       tick after its reset, before anything has been written there. The unknown word gives an
+       unknown single-error flag, so the pending write-back and the room flag go unknown, and
+       the tagger's ``in_ready`` follows once the map sweep has ended. The block RAM loads zeros
+       at configuration, a good codeword with a clear end flag, so the board is not affected,
+       but the run cannot show the lane handshakes known after reset.
+     - moderate
+     - The ring's RAM is given its configuration value of zero, as the sorter RAMs are. Open:
+       the tagger's clear lists and the framer buffers are read by their scrubs in the same way.
+       Their unknowns reach the tagger's write-step hold, the framer's room flags and the ECC
+       log's pointer, which the run does not watch and which stay idle while no hit arrives.
+     - ``make tb-four-state`` (65 passed, 0 failed), ``make tb-four-state-planted``,
+       ``test_tagger_ring`` in ``make test-unit``
