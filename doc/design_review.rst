@@ -442,9 +442,9 @@ Findings from the build
        at configuration, a good codeword with a clear end flag, so the board is not affected,
        but the run cannot show the lane handshakes known after reset.
      - moderate
-     - The ring's RAM is given its configuration value of zero, as the sorter RAMs are. Open:
-       the tagger's clear lists and the framer buffers are read by their scrubs in the same way.
-       Their unknowns reach the tagger's write-step hold, the framer's room flags and the ECC
-       log's pointer, which the run does not watch and which stay idle while no hit arrives.
+     - The ring's RAM is given its configuration value of zero, as the sorter RAMs are. The
+       tagger's clear lists and the framer buffers are read by their scrubs in the same way, and
+       their unknowns reached the tagger's write-step hold, the framer's room flags and the ECC
+       log's pointer, which the run does not watch. Their RAMs get the same configuration value.
      - ``make tb-four-state`` (65 passed, 0 failed), ``make tb-four-state-planted``,
        ``test_tagger_ring`` in ``make test-unit``

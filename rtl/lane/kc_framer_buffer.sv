@@ -35,6 +35,10 @@ module kc_framer_buffer (
 
   // STORAGE
   logic [33:0] mem [512];
+
+  // The block RAM comes up all zero, a good codeword, and the scrub reads words that were never
+  // written.
+  initial mem = '{default: '0};
   logic [6:0]  wr_check;
 
   // Writes are registered ahead of the encoder, so a commit must come a cycle after

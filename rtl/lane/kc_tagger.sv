@@ -323,6 +323,10 @@ module kc_tagger
   localparam int LIST_CHECK = kc_pkg::secded_check_w(LIST_W);
 
   (* no_rw_check *) logic [LIST_CHECK+LIST_W-1:0] list_mem [MAPS * 512];
+
+  // The block RAM comes up all zero, a good codeword, and the scrub reads words that were never
+  // written.
+  initial list_mem = '{default: '0};
   logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
   logic [LIST_CHECK-1:0]   list_check, list_back_check;
   logic                    list_write, list_back, list_back_pending, list_back_cancel;
