@@ -967,8 +967,9 @@ time-out of 32 osc cycles and is skipped until it answers.
 
 The RAM classes c are 0 store payload, 1 store next pointer, 2 free list, 3 bucket table, 4 tagger
 input FIFO, 5 tagger maps, 6 probe buffer and clear lists, 7 framer buffers, 8 ECC log and 9 event
-counter RAM. Classes 0 to 8 and the errors not logged come from the ECC log, which is not built in
-this release, so those counters stay 0 and so do LOG_COUNT, LOG_ENTRY and the scrub registers.
+counter RAM. Classes 0 to 8 and the errors not logged come from the ECC log. A second error of
+one lane in the same cycle is counted as not logged and not in its class (ECC log, Where requests
+meet).
 
 Every source count is a 16-bit value that wraps. In this release the counts of the merge, the
 sorter and the framer saturate at 65,535 instead of wrapping, so their counters stop after 65,535
@@ -1202,8 +1203,8 @@ Where requests meet
    * - ECC log
      - errors of several RAMs in one cycle
      - one is logged: the log's own first, then other units, then the lowest lane and within a
-       lane the collector's lowest input. Every error is counted in its class, and the others
-       count as not logged
+       lane the collector's lowest input. The first error of each lane is counted in its class,
+       and every error that is not logged counts as not logged
    * - ECC log
      - LOG_POP on an empty log
      - no effect

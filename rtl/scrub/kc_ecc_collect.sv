@@ -1,4 +1,4 @@
-// ECC event collector of one lane: counts every event by class and forwards one per cycle.
+// ECC event collector of one lane: forwards one event per cycle and counts the others.
 module kc_ecc_collect #(
   parameter int EVENTS = 1,
   parameter int LANE   = 0,
@@ -29,24 +29,12 @@ module kc_ecc_collect #(
     event_q <= ecc_event;
   end
 
-  // COUNTS BY CLASS
-  logic [ECC_CLASSES-1:0][STEP_W-1:0] single_d, double_d;
-
-  always_comb begin
-    single_d = '0;
-    double_d = '0;
-    for (int c = 0; c < ECC_CLASSES; c++)
-      for (int i = 0; i < EVENTS; i++)
-        if (valid_q[i] && event_q[i].ram_class == 4'(c)) begin
-          if (event_q[i].dbe) double_d[c] = double_d[c] + 1'b1;
-          else                single_d[c] = single_d[c] + 1'b1;
-        end
-  end
-
   // FORWARD ONE
-  // The lowest input wins, and the others of the cycle are counted as not logged.
-  ecc_event_t       first;
-  logic             any;
+  // The lowest input wins. Only the forwarded event is counted by class, and every other event
+  // of the cycle is counted as not logged. Exact per-class sums over all inputs cost about
+  // 3,700 LUTs per lane, for a case that needs two RAMs of one lane to fail in one cycle.
+  ecc_event_t        first;
+  logic              any;
   logic [STEP_W-1:0] total;
 
   always_comb begin
@@ -68,9 +56,11 @@ module kc_ecc_collect #(
       dropped     <= '0;
     end else begin
       entry_valid <= any;
-      single_step <= single_d;
-      double_step <= double_d;
-      dropped     <= total - STEP_W'(any);
+      for (int c = 0; c < ECC_CLASSES; c++) begin
+        single_step[c] <= STEP_W'(any && !first.dbe && first.ram_class == 4'(c));
+        double_step[c] <= STEP_W'(any && first.dbe && first.ram_class == 4'(c));
+      end
+      dropped <= total - STEP_W'(any);
     end
     entry <= kc_scrub_pkg::ecc_entry(first, 2'(LANE));
   end

@@ -85,16 +85,26 @@ module test_ecc_log;
   endfunction
 
   // One cycle of events: each (lane, input) pair in the list fires once.
+  // Only the lowest input of each lane is counted by class, and the others of that lane are
+  // counted as not logged (section Scrub schedule of the specification).
   task automatic fire(input int lanes [$], input int inputs [$]);
+    int lane_first [LANES];
+    ecc_event_t records [$];
     @(negedge clk);
+    for (int l = 0; l < LANES; l++) lane_first[l] = -1;
     for (int i = 0; i < lanes.size(); i++) begin
       ecc_event_t record;
       record = random_event();
+      records.push_back(record);
       ecc_valid[lanes[i]][inputs[i]] = 1'b1;
       ecc_event[lanes[i]][inputs[i]] = record;
-      if (record.dbe) double_expected[record.ram_class]++;
-      else            single_expected[record.ram_class]++;
+      if (lane_first[lanes[i]] < 0 || inputs[i] < inputs[lane_first[lanes[i]]]) lane_first[lanes[i]] = i;
     end
+    for (int l = 0; l < LANES; l++)
+      if (lane_first[l] >= 0) begin
+        if (records[lane_first[l]].dbe) double_expected[records[lane_first[l]].ram_class]++;
+        else                            single_expected[records[lane_first[l]].ram_class]++;
+      end
     // The lowest input of a lane, then the lowest lane, is the one logged.
     begin
       int best_lane, best_input;
@@ -184,7 +194,7 @@ module test_ecc_log;
     pop_and_check(21);
     check(log_count == 0 && log_entry == 0, "log not empty after every entry was popped");
 
-    // Events in one cycle: one entry, every event counted, the rest not logged
+    // Events in one cycle: one entry, the first of each lane counted by class, the rest not logged
     phase = "events in one cycle";
     fire('{1, 3}, '{0, 2});
     fire('{0, 0, 2}, '{2, 1, 0});

@@ -148,9 +148,17 @@ module test_sorter_scrub;
   } seen_t;
 
   seen_t seen [$];
+  ecc_event_t first_seen [$];        // the lowest input of each cycle
 
   always @(posedge clk)
-    if (!rst) for (int i = 0; i < 5; i++) if (ecc_valid[i]) seen.push_back('{i, ecc_event[i]});
+    if (!rst) begin
+      for (int i = 0; i < 5; i++) if (ecc_valid[i]) seen.push_back('{i, ecc_event[i]});
+      for (int i = 0; i < 5; i++)
+        if (ecc_valid[i]) begin
+          first_seen.push_back(ecc_event[i]);
+          break;
+        end
+    end
 
   // The sorter's events also go through a lane collector into the log, as in the image.
   logic                                        lane_valid;
@@ -541,12 +549,13 @@ module test_sorter_scrub;
     check(m6_hits > 0, "M6 trace not reproduced");
     check(occupancy == 3, $sformatf("%0d store entries in use, expected the three of the lost list", occupancy));
 
-    // The log holds the first events in order with lane 2, and counts every one.
+    // The log holds the first events in order with lane 2, and counts by class the first event of
+    // every cycle and the others as not logged.
     begin
       int singles, doubles, logged;
       singles = 0;
       doubles = 0;
-      foreach (seen[i]) if (seen[i].record.dbe) doubles++; else singles++;
+      foreach (first_seen[i]) if (first_seen[i].dbe) doubles++; else singles++;
       logged = int'(log_count) + int'(not_logged_count);
       check(logged == seen.size(), $sformatf("log holds %0d and missed %0d of %0d events", log_count,
                                              not_logged_count, seen.size()));
