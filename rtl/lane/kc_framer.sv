@@ -86,7 +86,7 @@ module kc_framer #(
   logic [LINKS-1:0]       buffer_commit;
   logic [LINKS-1:0][9:0]  read_ptr, write_ptr, write_ptr_d;
   logic [LINKS-1:0][9:0]  used, used_choice;
-  logic [LINKS-1:0]       room_record, room_start;
+  logic [LINKS-1:0][1:0]  room_d;             // {record, start}
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
   logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
@@ -120,12 +120,8 @@ module kc_framer #(
 
     always_ff @(posedge clk) used[l] <= used_now;
 
-    kc_tmr_reg #(.W(2)) room_reg (
-      .clk, .rst(frame_rst), .en(1'b1),
-      .d({used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
-          used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)}),
-      .q({room_record[l], room_start[l]})
-    );
+    assign room_d[l] = {used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
+                        used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)};
 
     // Load seen by the link choice. A link that must not take the next frame after a
     // restart looks full.
@@ -245,6 +241,7 @@ module kc_framer #(
 
   // INPUT PATH
   logic        start_frame, start_room;
+  logic        frame_room_record, frame_room_start;
   logic [1:0]  item_link;
   logic [9:0]  item_ptr, item_ptr_tail;
   logic        record_room, record_write, record_drop;
@@ -256,10 +253,10 @@ module kc_framer #(
   assign in_sync_ok  = synced || cur.first;
   assign start_frame = cur_valid && in_sync_ok && !in_frame;
   assign item_link   = frame_link;
-  assign start_room  = room_start[frame_link];
+  assign start_room  = frame_room_start;
   assign item_ptr    = write_ptr[frame_link] + (in_frame ? 10'd0 : 10'd2);
   assign record_drop = !cur.last && frame_full;
-  assign record_room = in_frame ? room_record[item_link] : room_start[item_link];
+  assign record_room = in_frame ? frame_room_record : frame_room_start;
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
   assign tail_blocked = tail_wants && write_hold;
@@ -291,14 +288,28 @@ module kc_framer #(
     end
   end
 
-  logic frame_open_d;
+  logic       frame_open_d;
+  logic [1:0] frame_link_d;
 
   assign frame_open_d = (take_synced) ? !frame_close : in_frame;
+  assign frame_link_d = frame_open_d ? frame_link : least;
 
   kc_tmr_reg #(.W(4)) frame_reg (
     .clk, .rst(frame_rst), .en(1'b1),
-    .d({synced || take_synced, frame_open_d, frame_open_d ? frame_link : least}),
+    .d({synced || take_synced, frame_open_d, frame_link_d}),
     .q({synced, in_frame, frame_link})
+  );
+
+  // Room of the frame's link, picked a cycle ahead between the link held and the least
+  // loaded one, so accept starts from a register and not from the link choice.
+  logic [1:0] room_held_d, room_least_d;
+
+  assign room_held_d  = room_d[frame_link];
+  assign room_least_d = room_d[least];
+
+  kc_tmr_reg #(.W(2)) frame_room_reg (
+    .clk, .rst(frame_rst), .en(1'b1),
+    .d(frame_open_d ? room_held_d : room_least_d), .q({frame_room_record, frame_room_start})
   );
 
   always_ff @(posedge clk) begin
