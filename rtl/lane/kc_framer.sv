@@ -959,9 +959,8 @@ module kc_framer #(
       ready_d  = ready;
       cancel_d = cancel || read_clash || (write_clash[l] && (step != SCRUB_IDLE && (step != SCRUB_READ || read_q)));
       case (step)
-        SCRUB_READ:  if (read_q) begin step_d = SCRUB_CHECK; ready_d = 1'b0; end
+        SCRUB_READ:  if (read_q) begin step_d = SCRUB_CHECK; ready_d = 1'b1; end
         SCRUB_CHECK: begin
-          if (!ready && !check_pick[l]) ready_d = 1'b1;
           if (check_pick[l]) ready_d = 1'b0;
           if (done) step_d = result_sbe && !cancel_d ? SCRUB_WRITE : SCRUB_IDLE;
         end
@@ -1000,20 +999,28 @@ module kc_framer #(
   end
 
   // SHARED SCRUB DECODER
-  logic [33:0] check_word;
+  // The picked word is registered ahead of the decoder, which keeps the pick off the
+  // decoder's XOR trees. A buffer stays out of the pick until its result is back.
+  logic [33:0] pick_word, check_word;
   logic [26:0] check_corrected;
-  logic        check_sbe, check_dbe;
-  logic [1:0]  check_link;
+  logic        check_sbe, check_dbe, check_valid;
+  logic [1:0]  pick_link, check_link;
 
   always_comb begin
-    check_word = '0;
-    check_link = 2'd0;
+    pick_word = '0;
+    pick_link = 2'd0;
     for (int l = 0; l < LINKS; l++)
       if (check_pick[l]) begin
-        check_word = scrub_saved[l];
-        check_link = 2'(l);
+        pick_word = scrub_saved[l];
+        pick_link = 2'(l);
       end
   end
+
+  kc_tmr_reg #(.W(3)) check_reg (
+    .clk, .rst, .en(1'b1), .d({check_pick != '0, pick_link}), .q({check_valid, check_link})
+  );
+
+  always_ff @(posedge clk) check_word <= pick_word;
 
   kc_secded_dec #(.DATA_W(27)) scrub_decoder (
     .data(check_word[26:0]), .check(check_word[33:27]),
@@ -1021,7 +1028,7 @@ module kc_framer #(
   );
 
   kc_tmr_reg #(.W(3)) result_reg (
-    .clk, .rst, .en(1'b1), .d({check_pick != '0, check_link}), .q({result_valid, result_link})
+    .clk, .rst, .en(1'b1), .d({check_valid, check_link}), .q({result_valid, result_link})
   );
 
   always_ff @(posedge clk) begin
