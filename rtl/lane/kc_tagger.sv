@@ -57,6 +57,21 @@ module kc_tagger
     assign busy_maps[m] = map_state[m] != MAP_FREE;
   end
 
+  // The probe's two tests of its map state are registered from the next state, so the probe
+  // take picks a finished flag instead of decoding the state it picks.
+  logic [MAPS-1:0] map_full, map_ready, full_d, ready_d;
+
+  always_comb begin
+    for (int m = 0; m < MAPS; m++) begin
+      full_d[m]   = map_state_t'(state_d[3*m +: 3]) == MAP_FULL;
+      ready_d[m]  = map_state_t'(state_d[3*m +: 3]) == MAP_FULL || map_state_t'(state_d[3*m +: 3]) == MAP_PROBE;
+    end
+  end
+
+  kc_tmr_reg #(.W(2*MAPS)) map_flag_reg (
+    .clk, .rst, .en(1'b1), .d({full_d, ready_d}), .q({map_full, map_ready})
+  );
+
   // SCRUB SCHEDULE
   // Every RAM is read once per tick at the scrub address. The rings and the clear lists take
   // a free read cycle and force one on the 31st cycle after the tick. The four maps share the
@@ -365,7 +380,7 @@ module kc_tagger
 
   logic         probe_has_map;
   logic [1:0]   probe_map;
-  map_state_t   probe_state;
+  logic         probe_full, probe_map_ready;
   logic [3:0]   out_count;
   logic [4:1]   probe_valid_stage;
   logic         probe_credit, probe_last, probe_single, probe_end_has_map;
@@ -375,7 +390,8 @@ module kc_tagger
   logic [11:0]  record_lin;
   logic         probe_lost, chain_broken, probe_bubble;
 
-  assign probe_state = map_state[probe_map];
+  assign probe_full   = map_full[probe_map];
+  assign probe_map_ready = map_ready[probe_map];
   assign probe_last   = probe_data[24];
   assign probe_single = probe_data[23] && !probe_dbe;
   assign probe_lost   = probe_last && (probe_dbe || probe_data[23]);
@@ -391,9 +407,9 @@ module kc_tagger
 
   assign probe_take_wanted = probe_valid && probe_credit && !probe_bubble
                            && (probe_last || probe_dbe || probe_single
-                               || probe_state == MAP_FULL || probe_state == MAP_PROBE);
+                               || probe_map_ready);
   assign probe_take        = probe_take_wanted && !map_scrub_first;
-  assign probe_start = probe_take && !probe_last && !probe_dbe && !probe_single && probe_state == MAP_FULL;
+  assign probe_start = probe_take && !probe_last && !probe_dbe && !probe_single && probe_full;
   assign probe_ready = probe_take;
 
   // An end item tells whether its crossing took a map, and the records seen stand in
