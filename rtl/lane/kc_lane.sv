@@ -64,12 +64,23 @@ module kc_lane #(
   kc_reset_copy output_reset (.clk, .arst(rst_request), .root(rst), .rst(output_rst));
   kc_reset_copy ecc_reset    (.clk, .arst(rst_request), .root(rst), .rst(ecc_rst));
 
-  // SCRUB SCHEDULE COPY
-  logic                    lane_scrub_tick;
-  logic [SCRUB_ADDR_W-1:0] lane_scrub_addr;
+  // SCRUB SCHEDULE COPIES
+  // Sorter, tagger and framer each take tick and address from a copy of their own at the
+  // lane's edge, so no single copy is routed to all three units. The copies are in parallel
+  // and keep the one cycle of the lane's register.
+  logic                    sorter_scrub_tick, tagger_scrub_tick, framer_scrub_tick;
+  logic [SCRUB_ADDR_W-1:0] sorter_scrub_addr, tagger_scrub_addr, framer_scrub_addr;
 
-  kc_tmr_reg #(.W(1 + SCRUB_ADDR_W)) scrub_copy (
-    .clk, .rst(ecc_rst), .en(1'b1), .d({scrub_tick, scrub_addr}), .q({lane_scrub_tick, lane_scrub_addr})
+  kc_tmr_reg #(.W(1 + SCRUB_ADDR_W)) sorter_scrub_copy (
+    .clk, .rst(ecc_rst), .en(1'b1), .d({scrub_tick, scrub_addr}), .q({sorter_scrub_tick, sorter_scrub_addr})
+  );
+
+  kc_tmr_reg #(.W(1 + SCRUB_ADDR_W)) tagger_scrub_copy (
+    .clk, .rst(ecc_rst), .en(1'b1), .d({scrub_tick, scrub_addr}), .q({tagger_scrub_tick, tagger_scrub_addr})
+  );
+
+  kc_tmr_reg #(.W(1 + SCRUB_ADDR_W)) framer_scrub_copy (
+    .clk, .rst(ecc_rst), .en(1'b1), .d({scrub_tick, scrub_addr}), .q({framer_scrub_tick, framer_scrub_addr})
   );
 
   // MERGE
@@ -115,7 +126,7 @@ module kc_lane #(
     .mark_on, .mark_first, .mark_open, .mark_end,
     .out_valid(sorted_valid), .out_ready(sorted_ready), .out_last(sorted_last),
     .out_run(sorted_run), .out_lin(sorted_lin), .out_marks(sorted_marks), .out_rec(sorted_rec),
-    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(sorter_scrub_miss),
+    .scrub_tick(sorter_scrub_tick), .scrub_addr(sorter_scrub_addr), .scrub_miss(sorter_scrub_miss),
     .ecc_valid(sorter_ecc_valid), .ecc_event(sorter_ecc_event),
     .sweeping, .occupancy, .lag,
     .late_count(sort_late), .overrun_count(sort_overrun), .full_count(sort_full),
@@ -142,7 +153,7 @@ module kc_lane #(
     .out_valid(tagged_valid), .out_ready(tagged_ready), .out_last(tagged_last), .out_run(tagged_run),
     .out_lin(tagged_lin), .out_marks(tagged_marks), .out_rec(tagged_rec),
     .busy_maps, .fifo_depth_max(tag_fifo_max), .replay_depth_max(tag_replay_max),
-    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(tagger_scrub_miss),
+    .scrub_tick(tagger_scrub_tick), .scrub_addr(tagger_scrub_addr), .scrub_miss(tagger_scrub_miss),
     .ecc_valid(tagger_ecc_valid), .ecc_event(tagger_ecc_event)
   );
 
@@ -191,7 +202,7 @@ module kc_lane #(
     .mark_on, .mark_first, .mark_open, .mark_end,
     .sym_valid(symbol_valid), .sym_ready(symbol_ready), .sym_data(symbol_data),
     .fill_max, .frame_count, .drop_count, .skip_count,
-    .scrub_tick(lane_scrub_tick), .scrub_addr(lane_scrub_addr), .scrub_miss(frame_scrub_miss),
+    .scrub_tick(framer_scrub_tick), .scrub_addr(framer_scrub_addr), .scrub_miss(frame_scrub_miss),
     .ecc_valid(frame_ecc_valid), .ecc_event(frame_ecc_event)
   );
 
