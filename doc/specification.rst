@@ -2032,22 +2032,22 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 122.3 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 3,536
-     - 2,399
+     - 3,561
+     - 2,423
      - 16
-     - 113.9 MHz
+     - 125.4 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 4,324
-     - 2,890
+     - 4,330
+     - 2,921
      - 3
-     - 99.9 MHz, fails
+     - 112.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 12,293
-     - 8,085
+     - 12,844
+     - 8,445
      - 37
-     - 97.5 MHz, fails
+     - 100.4 MHz, fails
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -2074,46 +2074,103 @@ estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
-at commit 8744ed8, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
-the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 1747281, with the tagger's scrub ports
-in, and the lane from ``make ooc-lane`` at commit 8744ed8 (below). The lane reached 105.5 MHz at commit 6fde7dd,
+at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
+the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
 (tagger alone 120.3 MHz), and the run of commit 1747281 fails on the framer's path from its frame
 state through the link choice into the buffer write pointers.
 
-With the scrubber, the lane restart, the loss monitor and the voted resets merged, the lane row
-is from ``make ooc-lane`` on the committed seed, before and after two framer changes:
+With the scrubber, the lane restart, the loss monitor and the voted resets merged, the lane was run
+with ``make ooc-lane``, which leaves nextpnr at its default seed, and with the same flow on
+nextpnr seeds 1 and 2. A blank was not run. The same netlist of commit 0eeca8a gives 100.4 MHz on
+the default seed and 97.5 MHz on seed 1, so the two are different seeds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 72
+   :widths: 16 10 9 9 56
 
    * - Commit
-     - Reached
-     - Critical path
+     - ooc-lane
+     - Seed 1
+     - Seed 2
+     - Critical path of the first figure
    * - 63e82a6
      - 89.0 MHz
+     -
+     -
      - tagger: map of the probe step through the map state and the probe take into the probe
        buffer's output valid
    * - 63e82a6 with the first change
      - 91.2 MHz
+     -
+     - 93.3 MHz
      - framer: restart wait count through the regenerated item's load into the crossing adder
    * - 8744ed8
      - 97.5 MHz
+     -
+     - 92.3 MHz
      - framer: scrub step of buffer 0 through the decoder pick and the shared scrub decoder into
        the corrected word
+   * - e3b4d17
+     - 98.1 MHz
+     - 93.9 MHz
+     - 96.3 MHz
+     - sorter: readout pointer through the lag into a link's unread flag in the merge
+   * - 68b6db2
+     -
+     - 91.4 MHz
+     - 90.3 MHz
+     - merge: state of link 0 through the accept into the arrival time of link 1
+   * - 77eedb6
+     -
+     - 93.4 MHz
+     - 93.4 MHz
+     - framer: its reset copy through an output slice into a buffer's read enable
+   * - 610f29d
+     -
+     - 84.3 MHz
+     - 90.3 MHz
+     - merge: state of link 1 through the accept into the arrival time of link 0
+   * - 0eeca8a
+     - 100.4 MHz
+     - 97.5 MHz
+     - 88.8 MHz
+     - sorter: readout pointer through the lag into a link's unread flag in the merge
 
-The first change forms each link's next write pointer from its own pointer, so the link
-choice only enables the write. The second sums the next regenerated crossing from the register
-and picks it with the load. Both leave the function as it was. Seed 2 gave 93.3 MHz with the
-first change (tagger map scrub, from the lane's scrub copy into the map write-back mask) and
-92.3 MHz at 8744ed8 (framer: link of the frame through the room choice and the item take into
-the regenerated crossing). Every path named is mostly routing, 1.8 to 2.3 ns of logic in about
-10.5 ns, and the lane still fails its 107 MHz target. The framer alone, 115.2 MHz before the
-merge, gives 103.3 MHz at 63e82a6 (buffer 0's drain into its ECC event address) and 99.9 MHz at
-8744ed8 (link of the frame through the item take into the current item).
+The two framer changes up to 8744ed8 form each link's next write pointer from its own pointer and
+sum the next regenerated crossing ahead of its load. Commit e3b4d17 adds the host port's status
+outputs, which keep more of the lane. The four changes after it take the paths that the earlier runs
+found:
+
+- 68b6db2 registers the room of the frame's link a cycle ahead, picked between the link held and
+  the least loaded one, so the framer's accept starts from a register.
+- 77eedb6 registers the scrub pick and its word ahead of the framer's shared scrub decoder. A
+  buffer is picked as it enters its check step, a cycle earlier than before, so the result comes
+  back in the same cycle and the scrub timing is unchanged.
+- 610f29d registers, per map, the two tests that the tagger's probe take makes on the state of
+  its map.
+- 0eeca8a gives sorter, tagger and framer a copy each of the scrub tick and address at the
+  lane's edge, in place of the one copy. The copies are in parallel, so the latency is unchanged.
+
+None of them changes the function. A simulation check held the new room and map flags equal to
+the values they replace through the framer and tagger unit tests, and every top-level case gives
+the same frames at 0eeca8a as at e3b4d17. The framer alone now passes, at 112.2 MHz on seed 1
+and 107.8 MHz on seed 2 (99.9 MHz at 8744ed8).
+
+The lane still fails its 107 MHz target, and its figure has not moved beyond the spread between
+seeds. The default seed and seeds 1 to 4 give 98.1, 93.9, 96.3, 94.8 and 92.6 MHz at e3b4d17
+and 100.4, 97.5, 88.8, 90.4 and 99.3 MHz at 0eeca8a. On the default seed and on seeds 2 and 3 at 0eeca8a the critical paths end
+in the merge's link state, as on both seeds of 68b6db2 and 610f29d. On the default seed the path
+comes from the sorter's readout pointer through the lag into a link's unread flag, with 6.7 ns of
+routing in 10.0 ns. The others come from the state of one link through the merge's accept into the
+arrival time of another, and the accept depends on the sorter's ready as well. The link states
+feed the marks of the framer and the sorter, and in these runs the placer put them 40 to 55
+columns from the merge's pipeline, so the paths carry 9 to 10 ns of routing. Seed 1 fails on the
+framer's frame_full through the item take into the tail register, and seed 4 on the framer's
+scrub word through the write-back hold into the new room register, both with about 8 ns of
+routing.
 
 LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the

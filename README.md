@@ -84,7 +84,7 @@ full place-and-route records are in `runs/`.
 | Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; the same under the default link wander, through the first receiver guard probe | `make tb-top-full`, `tb/top/README.md` |
 | Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
 | Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 115.7, framer 115.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter and framer figures are from the lane restart and framer scrub RTL ; host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160) | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx`, `make ooc-host` |
+| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 125.4, framer 112.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter figure is from the lane restart and framer scrub RTL, the tagger's from commit 610f29d and the framer's from commit 77eedb6; host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160) | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx`, `make ooc-host` |
 | Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
 | Hold | worst slack 0.259 ns on every clock, on every seed of run 12 and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
 | Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
@@ -101,7 +101,7 @@ full place-and-route records are in `runs/`.
 
 Open targets:
 - Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port. With the host port (`make synth` and `flow/units.py` on commit cf11a9a) it holds 61,926, of which 4,653 are the host port and 588 the link counts beside the receivers, and the host port's estimate is 2,800. The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
-- The lane alone reaches 97.5 MHz against its 107 MHz out-of-context target at commit 8744ed8 (89.0 MHz on the merged tree before it, commit 63e82a6), on the framer's shared scrub decoder; seed 2 gives 92.3 MHz on the framer's item take. The framer alone reaches 99.9 MHz (`make ooc-framer`). At commit 1747281, before the merge, the lane reached 102.7 MHz. Its runs with the tagger's scrub ports in moved between 101.8 and 109.9 MHz as tagger, sorter and framer paths took turns (109.2 MHz at commit f68c99b); the tagger paths found were removed. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
+- The lane alone reaches 100.4 MHz against its 107 MHz out-of-context target at commit 0eeca8a (`make ooc-lane`, which leaves nextpnr at its default seed), and 97.5, 88.8, 90.4 and 99.3 MHz on nextpnr seeds 1 to 4, against 98.1 MHz and 93.9, 96.3, 94.8 and 92.6 MHz at commit e3b4d17. The four changes since e3b4d17 register the room of the framer's frame link and its scrub pick ahead, the tagger's map flags for the probe take, and a scrub copy for each unit, and the framer alone now passes (112.2 MHz on seed 1, 107.8 MHz on seed 2, `make ooc-framer`). The lane's critical paths end in the merge's link state on the default seed and seeds 2 and 3, from the sorter's readout pointer or through the merge's accept, and in the framer's item take and scrub hold on seeds 1 and 4, with 7 to 10 ns of routing (the specification, section Units alone). At commit 1747281, before the merge, the lane reached 102.7 MHz. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
 - The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
 - The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
 - Region sets in stripes (run 12, `runs/full-pnr-run-12.md`): every copy is in its set and the two nearest copies of a bit are a median of two rows apart, but the voter and reload arcs of the FIFO pointers cross stripes, and run 12 fails the core clock on seeds 2 and 3 (74.4, 73.2 MHz) and a link clock on seeds 1, 3 and 4 (link-tx 100.2 and 114.4, link-rx 119.2 and 108.0 MHz). Run 11, with tile-interleaved sets, met every clock.
