@@ -159,6 +159,7 @@ struct Restart {
     long up = 0;          // E: the lane accepts packets again
     long output_up = 0;   // output links run again
     bool core = true;
+    long run_from = 0;    // the framer starts its crossings sent again
 };
 
 // LANE
@@ -193,6 +194,8 @@ struct ProbeItem {
 struct BuiltFrame {
     long first = 0;
     long start = 0;   // crossing in which the framer started it
+    long start_late = 0;  // latest start of the design's frame
+    long resend_from = -1, resend_to = -1;  // starts of the design's copy sent again at a restart
     bool discontinuity = false;
     int bx = 0, orbit = 0;
     std::array<std::vector<Entry>, FRAME_CROSSINGS> crossings;
@@ -292,6 +295,8 @@ private:
     long input_floor_ = 0;
     long partial_crossing_ = -1;
     long regen_next_ = 0, regen_last_ = -1;
+    long regen_from_ = 0, regen_pace_ = READOUT_DELAY;
+    long regen_paced_since_ = NEVER;   // the run has waited for its pace since then
     long discontinuity_group_ = 0;
     bool jump_pending_ = false;
     std::set<long> d_dont_care_groups_;
@@ -441,9 +446,15 @@ void LaneSim::begin_restart(const Restart& restart)
         link.symbols = 0;
         link.words = 0;
     }
+    // the design's copy of such a frame, sent again at the start of the run, takes its header then
+    long pace = restart.core ? RESTART_PACE : READOUT_DELAY;
+    long trail = RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS / CYCLES_PER_CROSSING;
     for (auto& frame : frames_)
-        if (!frame.cut && frame.first >= first - RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS)
+        if (!frame.cut && frame.first >= first - RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS) {
             frame.maybe = true;
+            frame.resend_from = std::max(restart.run_from, frame.first + pace);
+            frame.resend_to = frame.resend_from + trail;
+        }
     discontinuity_group_ = first;
     d_dont_care_groups_.insert(first + FRAME_CROSSINGS);
     if (restart.output_up > restart.at)
@@ -451,6 +462,9 @@ void LaneSim::begin_restart(const Restart& restart)
     group_active_ = false;
     framing_words_due_ = 0;
     regen_next_ = first;
+    regen_from_ = restart.run_from;
+    regen_pace_ = restart.core ? RESTART_PACE : READOUT_DELAY;
+    regen_paced_since_ = NEVER;
 
     if (restart.core) {
         for (long index : merge_queue_) {
@@ -709,12 +723,17 @@ void LaneSim::probe()
 
 // FRAMER
 
-// Crossings sent again empty after a restart leave no earlier than they would have been read.
+// Crossings sent again empty after a restart leave no earlier than they would have been read,
+// and after a core restart no earlier than RESTART_PACE. The run takes one crossing per cycle.
 void LaneSim::regenerate()
 {
-    if (regen_next_ <= regen_last_ && regen_next_ <= now_ - READOUT_DELAY) {
+    if (now_ < regen_from_ || regen_next_ > regen_last_)
+        return;
+    if (regen_next_ <= now_ - regen_pace_) {
         if (framer_accept(regen_next_, true, 0, {0, -1}, true))
             ++regen_next_;
+    } else if (regen_paced_since_ == NEVER) {
+        regen_paced_since_ = now_;
     }
 }
 
@@ -729,6 +748,7 @@ bool LaneSim::start_group(long first)
     group_ = BuiltFrame();
     group_.first = first;
     group_.start = now_;
+    group_.start_late = now_;
     group_.discontinuity = first == discontinuity_group_ || jump_pending_;
     jump_pending_ = false;
 
@@ -803,14 +823,18 @@ bool LaneSim::framer_accept(long crossing, bool end, long run, const Entry& entr
         if (regen_next_ <= regen_last_)
             return false;
     }
-    if (framing_words_due_ > 0)
+    if (framing_words_due_ > 0 && !regen)
         return false;
     if (crossing != next_crossing_)
         throw std::logic_error("lane " + std::to_string(lane_) + ": framer expected crossing " +
                                std::to_string(next_crossing_) + ", got " + std::to_string(crossing));
     if (!group_active_) {
-        start_group(group_of(crossing));
-        return false;
+        if (!start_group(group_of(crossing)) || !regen)
+            return false;
+        // The design's run starts up to RESTART_FRAMES_DONT_CARE frames earlier and takes one
+        // crossing per cycle, so it can trail this run by as much until both run at their pace.
+        long trail = RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS / CYCLES_PER_CROSSING;
+        group_.start_late = regen_paced_since_ <= now_ - trail ? now_ + 1 : now_ + trail;
     }
     if (!end) {
         if (free_words(group_link_) < 1) {
@@ -1119,13 +1143,6 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         if (in_ranges(crossing_dont_care_, crossing))
             dropped_alternatives.insert({crossing, packet});
 
-    auto near_jump = [&](long crossing) {
-        for (long jump : timing_.jumps)
-            if (std::abs(crossing - jump) <= DONT_CARE)
-                return true;
-        return false;
-    };
-
     long compare_from = std::max(timing_.first_sync, timing_.first_orbit_reset);
     if (timing_.first_sync < 0 || timing_.first_orbit_reset < 0)
         compare_from = NEVER;
@@ -1136,9 +1153,38 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
     std::stable_sort(order.begin(), order.end(),
                      [&](size_t a, size_t b) { return frames_[a].first < frames_[b].first; });
 
+    // Header of a frame started in crossing t. Every header that the design can give the frame,
+    // from a start between DONT_CARE before the model's and DONT_CARE after its latest one.
+    auto header_at = [&](long first, long t) {
+        long bx = timing_.bx[t] - (t - first);
+        int orbit = timing_.orbit[t];
+        while (bx < 0) {
+            bx += input_.orbit_len;
+            orbit = (orbit - 1) & 0xffff;
+        }
+        return std::make_pair(int(bx), orbit);
+    };
+    auto other_headers = [&](const BuiltFrame& frame) {
+        std::set<std::pair<int, int>> headers;
+        long from = std::max(0L, frame.start - DONT_CARE);
+        for (long t = from; t <= frame.start_late + DONT_CARE; ++t)
+            headers.insert(header_at(frame.first, t));
+        if (frame.resend_from >= 0)
+            for (long t = frame.resend_from - DONT_CARE; t <= frame.resend_to + DONT_CARE; ++t)
+                headers.insert(header_at(frame.first, t));
+        headers.erase({frame.bx, frame.orbit});
+        return headers;
+    };
+    auto near_jump_late = [&](const BuiltFrame& frame) {
+        for (long jump : timing_.jumps)
+            if (jump >= frame.start - DONT_CARE && jump <= frame.start_late + DONT_CARE)
+                return true;
+        return false;
+    };
+
     std::set<long> after_jump;
     for (size_t index : order)
-        if (near_jump(frames_[index].start))
+        if (near_jump_late(frames_[index]))
             after_jump.insert(frames_[index].first + FRAME_CROSSINGS);
 
     for (size_t index : order) {
@@ -1148,7 +1194,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         line.first = frame.first;
         bool restart_frame = frame.first == 0 || d_dont_care_groups_.count(frame.first + FRAME_CROSSINGS);
         bool maybe = frame.maybe || frame.cut || frame.first < compare_from || frame.sent_end < 0 ||
-                     frame.sent_end >= input_.crossings - TAIL || near_jump(frame.start) ||
+                     frame.sent_end >= input_.crossings - TAIL || near_jump_late(frame) ||
                      (frame.discontinuity && restart_frame);
 
         std::array<std::vector<uint32_t>, FRAME_CROSSINGS> records;
@@ -1249,6 +1295,12 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         if (maybe) {
             line.kind = "?";
             line.notes.clear();
+            // the design may start the frame on the other side of a counter jump
+            for (auto& [bx, orbit] : other_headers(frame)) {
+                FrameLine other = line;
+                other.bytes = frame_bytes(lane_, true, bx, orbit, records, frame.marks);
+                lines.push_back(std::move(other));
+            }
         } else {
             if (record_notes)
                 line.kind += "r";
@@ -1381,16 +1433,16 @@ Result simulate(const Case& input, const Options& options)
         if (event.bad || event.crossing >= input.crossings)
             continue;
         if (event.command == Command::CoreReset)
-            restarts.push_back({event.crossing, event.crossing + CORE_DOWN, event.crossing, true});
+            restarts.push_back({event.crossing, event.crossing + CORE_DOWN, event.crossing, true, event.crossing});
         else if (event.command == Command::LinkTxReset)
             restarts.push_back({event.crossing + COMMAND_DELAY, event.crossing + COMMAND_DELAY,
-                                event.crossing + COMMAND_DELAY + TX_DOWN, false});
+                                event.crossing + COMMAND_DELAY + TX_DOWN, false, event.crossing + COMMAND_DELAY});
     }
     for (auto& loss : input.clock_losses) {
         if (loss.crossing >= input.crossings)
             continue;
         long back = loss.crossing + loss.length + RELOCK;
-        restarts.push_back({loss.crossing, back + CORE_DOWN, back, true});
+        restarts.push_back({loss.crossing, back + CORE_DOWN, back, true, back + CLOCK_RUN_START});
         clock_losses.push_back({loss.crossing, loss.length});
         ++result.stats.clock_losses;
     }

@@ -300,6 +300,10 @@ void Checker::add(const Received& received) {
     return;
   }
 
+  // A frame can't be read out before its crossing is D old, so a key that only a later frame
+  // shares is a repeat of a free frame sent again at a restart.
+  if (match && match->crossing > latest + FRAME_CROSSINGS && repeat && repeat->whole_free()) return;
+
   if (!match) {
     if (repeat && repeat->whole_free()) return;
     if (!started_[lane]) return;  // before the first frame of the lane in the file
