@@ -53,12 +53,29 @@ module kc_link_tx
 
   // EOF REPORT
   // The toggle starts from its configuration value and no reset touches it, so a link-tx
-  // reset never shows as a frame sent. An EOF taken here always reaches the line unless a
-  // reset cuts the symbols still in the encoder.
+  // reset never shows as a frame sent. It changes only when the last bits of the EOF leave
+  // the gearbox, because a reset or a clock loss cuts the symbols still in the encoder.
   logic eof_sent = 1'b0;
+  logic eof_chosen, eof_prepared, eof_code, eof_held;
 
   always_ff @(posedge clk) begin
-    if (take && in_data == {1'b1, K29_7}) eof_sent <= !eof_sent;
+    if (rst) begin
+      eof_chosen   <= 1'b0;
+      eof_prepared <= 1'b0;
+      eof_code     <= 1'b0;
+      eof_held     <= 1'b0;
+    end else begin
+      if (control.spent) eof_chosen <= take && in_data == {1'b1, K29_7};
+      if (load) begin
+        eof_prepared <= eof_chosen;
+        eof_code     <= eof_prepared;
+        eof_held     <= eof_code;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && eof_held) eof_sent <= !eof_sent;
   end
 
   assign eof_toggle = eof_sent;
