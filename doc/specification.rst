@@ -1741,7 +1741,9 @@ We build it as follows:
 - Each link has a queue of 16 frame numbers (``lin[11:4]``) in distributed RAM, with triplicated
   pointers. A frame number is queued at the frame's handoff and leaves when the transmitter's EOF
   toggle changes. The toggle starts from its configuration value and no reset touches it, so a
-  link-tx reset never shows as a frame sent. The queues, the number of the frame being built and
+  link-tx reset never shows as a frame sent. It changes when the last bits of the EOF leave the
+  gearbox, so an EOF that a link-tx reset or a clock loss cuts in the encoder never counts as
+  sent. The queues, the number of the frame being built and
   the toggles' synchronizer are reset with the crossing counter only.
 - A core restart takes effect in the first cycle after the framer's reset ends, a link-tx restart
   in the cycle after the lane sees its flush request. Neither applies before the first frame after
@@ -1768,9 +1770,20 @@ lies within 64 crossings of where the model placed it.
 
 Which frames are fully sent at a reset depends on the link choice and on the latency from the
 readout to the handoff, about 16 crossings in this build (6 in the sorter, 9 in the tagger). The
-reference model hands frames off about 13 crossings earlier and takes the command crossing as the
-time of a core reset, so its K can differ from the design's by one or two frames. The model
-therefore leaves free every frame already sent whose first crossing is K - 32 or later.
+reference model hands frames off about 13 crossings earlier, chooses the link by queued symbols
+rather than buffer words, and takes the command crossing as the time of a core reset, so its K can
+differ from the design's by several frames. In ``clock_loss`` the design was still sending frame
+800 of lane 2 at the loss, which the model had sent in full 25 crossings before it. The model
+therefore leaves free every frame already sent whose first crossing is K - 32 or later, and every
+frame whose last symbol left in the 64 crossings before the restart. The testbench requires each of
+these frames to arrive whole at least once, sent in full or sent again.
+
+After a clock loss the run started 37 to 38 crossings after the output links ran again, in
+``tb_recovery_sync``, ``tb_clock_stop`` and ``tb_clock_sync_in_loss``. It sent its first frame 9
+crossings later and then one frame every 8 crossings until it reached its pace of D + 32. A frame
+takes its header when it starts, so a SYNC that moves the counter during the run gives the frames
+started after it headers from the new count. The model follows this timing from the relock, and
+where the start of a frame can fall on either side of a counter jump it lists both headers.
 
 After a clock loss the merge comes out of its reset with every link lost and marked back to
 ``now_lin`` - 1,600 (see the missing marks of a lost link), so every crossing sent again carries

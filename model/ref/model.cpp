@@ -297,6 +297,7 @@ private:
     long regen_next_ = 0, regen_last_ = -1;
     long regen_from_ = 0, regen_pace_ = READOUT_DELAY;
     long regen_paced_since_ = NEVER;   // the run has waited for its pace since then
+    long regen_trail_ = 0;             // crossings that the design's run may trail this one
     long discontinuity_group_ = 0;
     bool jump_pending_ = false;
     std::set<long> d_dont_care_groups_;
@@ -446,14 +447,25 @@ void LaneSim::begin_restart(const Restart& restart)
         link.symbols = 0;
         link.words = 0;
     }
-    // the design's copy of such a frame, sent again at the start of the run, takes its header then
-    long pace = restart.core ? RESTART_PACE : READOUT_DELAY;
-    long trail = RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS / CYCLES_PER_CROSSING;
+
+    // the design may send again a frame sent from K - 32 on, or one that left in the last
+    // RESTART_SENT_DONT_CARE crossings, which its later handoff and link choice can still hold
+    long oldest = first;
     for (auto& frame : frames_)
-        if (!frame.cut && frame.first >= first - RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS) {
+        if (!frame.cut && (frame.first >= first - RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS ||
+                           frame.sent_end >= restart.at - RESTART_SENT_DONT_CARE)) {
             frame.maybe = true;
+            oldest = std::min(oldest, frame.first);
+        }
+
+    // the design's run can start that much earlier, and its copy of such a frame takes its
+    // header when the run sends it again
+    long pace = restart.core ? RESTART_PACE : READOUT_DELAY;
+    regen_trail_ = std::max(RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS, first - oldest) / CYCLES_PER_CROSSING;
+    for (auto& frame : frames_)
+        if (frame.maybe && frame.resend_from < 0 && frame.first < first) {
             frame.resend_from = std::max(restart.run_from, frame.first + pace);
-            frame.resend_to = frame.resend_from + trail;
+            frame.resend_to = frame.resend_from + regen_trail_;
         }
     discontinuity_group_ = first;
     d_dont_care_groups_.insert(first + FRAME_CROSSINGS);
@@ -831,10 +843,9 @@ bool LaneSim::framer_accept(long crossing, bool end, long run, const Entry& entr
     if (!group_active_) {
         if (!start_group(group_of(crossing)) || !regen)
             return false;
-        // The design's run starts up to RESTART_FRAMES_DONT_CARE frames earlier and takes one
-        // crossing per cycle, so it can trail this run by as much until both run at their pace.
-        long trail = RESTART_FRAMES_DONT_CARE * FRAME_CROSSINGS / CYCLES_PER_CROSSING;
-        group_.start_late = regen_paced_since_ <= now_ - trail ? now_ + 1 : now_ + trail;
+        // The design's run can start at an earlier K and takes one crossing per cycle, so it can
+        // trail this run by regen_trail_ until both run at their pace.
+        group_.start_late = regen_paced_since_ <= now_ - regen_trail_ ? now_ + 1 : now_ + regen_trail_;
     }
     if (!end) {
         if (free_words(group_link_) < 1) {
@@ -1293,7 +1304,8 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
                 ++stats_.escapes;
 
         if (maybe) {
-            line.kind = "?";
+            // a frame sent before a restart comes whole at least once, sent in full or again
+            line.kind = frame.resend_from >= 0 && frame.sent_end >= 0 ? "?s" : "?";
             line.notes.clear();
             // the design may start the frame on the other side of a counter jump
             for (auto& [bx, orbit] : other_headers(frame)) {

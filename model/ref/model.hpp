@@ -40,6 +40,7 @@ constexpr long TAIL = 64;
 constexpr long RESTART_SPACING = 1600;
 constexpr long MARK_REACH = 1600;  // a link that starts lost is marked back to now_lin - 1600
 constexpr long RESTART_FRAMES_DONT_CARE = 2;  // frames before K that the design may send again
+constexpr long RESTART_SENT_DONT_CARE = 64;   // crossings before a restart in which a frame sent may be sent again
 constexpr long RESTART_PACE = READOUT_DELAY + 2 * EARLY_LIMIT;  // age of a crossing sent again after a core restart
 constexpr long CLOCK_RUN_START = 46;  // relock to the first frame sent again after a clock loss
 constexpr long LOSS_DETECT = 8;           // dead line to the merge's lost state (tb_mark_gap)

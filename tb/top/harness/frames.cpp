@@ -302,10 +302,16 @@ void Checker::add(const Received& received) {
 
   // A frame can't be read out before its crossing is D old, so a key that only a later frame
   // shares is a repeat of a free frame sent again at a restart.
-  if (match && match->crossing > latest + FRAME_CROSSINGS && repeat && repeat->whole_free()) return;
+  if (match && match->crossing > latest + FRAME_CROSSINGS && repeat && repeat->whole_free()) {
+    repeat->whole = true;
+    return;
+  }
 
   if (!match) {
-    if (repeat && repeat->whole_free()) return;
+    if (repeat && repeat->whole_free()) {
+      repeat->whole = true;
+      return;
+    }
     if (!started_[lane]) return;  // before the first frame of the lane in the file
     if (received.crossing > horizon_) return;
     fail(where + text("unexpected frame bx %ld orbit %ld", design.bx, design.orbit) + " [" + hex(received.bytes) + "]");
@@ -313,6 +319,7 @@ void Checker::add(const Received& received) {
   }
 
   match->matched = true;
+  match->whole = true;
   started_[lane] = true;
   if (link_seen_[received.link] && match->crossing <= last_crossing_[received.link])
     fail(where + text("frame of crossing %ld after crossing %ld on the same link", match->crossing,
@@ -336,6 +343,17 @@ void Checker::finish(long due_crossing) {
     for (const Expected& item : expected_[lane])
       if (!item.matched && !item.whole_free() && item.crossing < due_crossing)
         fail(text("lane %ld frame %ld: missing", lane, item.crossing));
+
+  // A free frame that the model had sent before a restart must arrive whole at least once, under
+  // any of its headers, because a frame cut on the line is sent again.
+  for (int lane = 0; lane < LANES; ++lane)
+    for (const Expected& item : expected_[lane]) {
+      if (!item.must_arrive() || item.crossing >= due_crossing) continue;
+      bool whole = false;
+      for (const Expected& other : expected_[lane])
+        if (other.crossing == item.crossing && other.whole) whole = true;
+      if (!whole) fail(text("lane %ld frame %ld: sent before a restart and never received whole", lane, item.crossing));
+    }
 }
 
 }  // namespace kctb

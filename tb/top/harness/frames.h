@@ -41,10 +41,12 @@ struct Expected {
   std::map<long, int> free_marks;                             // M lines
   std::set<long> bad_crossings;  // must carry the bad mark, records free (planted double errors)
   bool matched = false;
+  bool whole = false;   // matched by a frame that arrived whole
 
   bool whole_free() const { return kind.find('?') != std::string::npos; }
   bool free_discontinuity() const { return kind.find('d') != std::string::npos; }
   bool may_be_cut() const { return kind.find('c') != std::string::npos; }
+  bool must_arrive() const { return kind.find('s') != std::string::npos; }
 };
 
 bool load_expected(const std::string& path, std::vector<Expected> expected[LANES], std::string& error);

@@ -71,7 +71,7 @@ K29.7. The frame layout is solved from its end, because the records come before 
 
 A frame is matched to the expected frame of its lane with the same `bx` and `orbit`. Records of one
 crossing are compared as a multiset, and the annotations of the frames file (`R`, `I`, `M`, the `d`,
-`?` and `c` kinds) widen the comparison as the case format describes. A frame cut on the line at a
+`?`, `c` and `s` kinds) widen the comparison as the case format describes. A frame cut on the line at a
 restart (cut short, a bad CRC or a broken line code) is accepted against the nearest `c` frame of its
 lane whose first crossing lies within 64 crossings of the frame's SOF less 616 crossings (the readout
 delay and a typical wait), because it may have lost its header. The SOF places it, because after a
@@ -79,7 +79,10 @@ clock loss the end of a cut frame is only seen when the line runs again. Every d
 good CRC-16 and the lane number of its link, and every link must carry its frames in crossing
 order. Frames that end before crossing 656, arrive before the lane's first matched frame, or arrive
 after the end of the case, are not compared. An expected frame whose first crossing is earlier than `crossings - 712` must have
-arrived (`--due-margin` sets the 120 crossings beyond the readout delay and one frame).
+arrived (`--due-margin` sets the 120 crossings beyond the readout delay and one frame), and so must
+a whole frame of every `s` frame's first crossing, under any header listed for it. A whole frame
+whose key only a frame at least 16 crossings beyond its readout time shares is taken as a repeat of
+a `?` frame of that key, because a key can come back after a SYNC.
 
 A run passes when it reaches the end of the case, compares at least one frame and finds no
 mismatch. It fails on a wall-clock limit of 600 s.

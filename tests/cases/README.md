@@ -135,6 +135,9 @@ rules cover.
   the miss mark of every link, and the crossings sent again from K carry it with the bad mark. The model
   takes the crossing counter to keep counting through the loss and applies a command of a crossing
   inside it.
+- After a core reset or a clock loss the crossings sent again leave at one per core cycle, each no
+  earlier than `D + 32` crossings after it (`RESTART_PACE`). After a clock loss the first of them
+  is started `T + N + RELOCK + CLOCK_RUN_START` (46 crossings after the relock).
 - A frame's `bx` and `orbit` come from the counter when the framer starts the frame (the
   specification's header rule), and the first frame started after a SYNC that moved the counter
   carries D.
@@ -182,6 +185,7 @@ testbench then checks the design's CRC on its own frame). Otherwise KIND is made
 | `d` | the D flag is don't care |
 | `?` | the whole frame is don't care: it may be missing, cut short, changed or repeated |
 | `c` | the frame was being sent at a restart and may be cut on the line, before its header too |
+| `s` | with `?`, a frame sent before a restart: it must arrive whole at least once |
 
 | Annotation | Meaning |
 |---|---|
@@ -194,8 +198,14 @@ CRC that follow. `?` is given to every frame before the first SYNC and ORBIT_RES
 model has not fully sent by `crossings - TAIL`, to frames the framer started within `DONT_CARE`
 crossings of a SYNC or ORBIT_RESET that moved the counter (their header and D may differ), and
 around an output restart to the first frame sent again (crossing K) and to every frame already sent
-whose first crossing is `K - 32` or later, because the model hands frames off about 13 crossings
-before the design. The frame after each of these gets `d`. The frames that the model had queued but
+whose first crossing is `K - 32` or later or whose last symbol left within `RESTART_SENT_DONT_CARE`
+(64) crossings before the restart, because the model hands frames off about 13 crossings before the
+design and chooses links differently. The frames already sent among these are `?s`: they must
+arrive whole at least once, under any of the headers listed for their first crossing. A frame sent
+again at a restart trails the model's by up to the frames between the two K, at 8 crossings a frame,
+until both runs reach their pace, and a frame whose start may fall on either side of a SYNC or
+ORBIT_RESET that moved the counter gets a second `?` line with the other header. The frame after
+each of these gets `d`. The frames that the model had queued but
 not fully sent at a restart are listed as `?c`, ahead of the frame sent again at the same first
 crossing. A frame that arrives cut short, with a bad CRC or a broken line code, is accepted against
 the nearest unmatched `?c` frame of its lane within 64 crossings of its expected first crossing,
