@@ -2513,9 +2513,8 @@ it tests. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scr
 as the top-level cases below. The loss monitor alone is tested by ``test_loss_monitor``. The
 results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) gives 43 passes, no failures and 6 known failures. The
-list below also holds ``tb_drifting_clocks``, which passed in that run, and the full-length
-``clock_loss_full``:
+The top-level testbench (``make tb-top``) gives 45 passes, no failures and 4 known failures. The
+list below also holds ``tb_drifting_clocks``, which passed in that run:
 
 .. list-table::
    :header-rows: 1
@@ -2523,22 +2522,20 @@ list below also holds ``tb_drifting_clocks``, which passed in that run, and the 
 
    * - Known failures
      - Reason
-   * - ``tb_recovery_sync``, ``tb_clock_stop``, ``tb_clock_sync_in_loss``
-     - after a clock loss the design's framer starts the frames sent again after a SYNC that moved
-       the counter, where the reference model starts them before it, so their headers differ, and
-       with the SYNC inside the loss the design's count follows neither the model with the SYNC
-       nor the model without it
+   * - ``tb_clock_stop``
+     - the design does not set D on the first frame after a SYNC that moved the counter, and it
+       starts its frames about 9 crossings after the model, more than the tolerance of 3 crossings
+       around such a SYNC
    * - ``tb_clock_glitch``, ``tb_clock_glitch_sync_in_loss``
      - with a glitching clock ``now_lin`` falls one crossing behind, which the specification allows
        and the model and the harness do not
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
-   * - ``clock_loss_full``
-     - full-length run not repeated since the lane restart rule was built
 
 The full-length runs (``make tb-top-full``, outside CI) are T5 and the full-rate figures. Under the
 default link wander every one of them passed bit-exact, through the first guard probe of the
-receivers, except ``clock_loss_full``, which was run before the lane restart rule was built. With
+receivers. ``clock_loss_full`` passed on the transmitter's EOF report from the gearbox (commit
+f1dbcd2), with every link up again at crossings 9,597 to 9,784 after the loss at 1,500 (``make tb-top-full`` at commit a4e2d83). With
 and without the wander, ``full_input``, ``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M
 packets/s on every link, with a store of at most 415 entries, a lag of at most 236 crossings, and
 the records in 59.2 to 60.0 % of the output symbol slots. The testbench notes give the table and
