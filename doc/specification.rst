@@ -2527,8 +2527,9 @@ list below also holds ``tb_drifting_clocks``, which passed in that run:
        starts its frames about 9 crossings after the model, more than the tolerance of 3 crossings
        around such a SYNC
    * - ``tb_clock_glitch``, ``tb_clock_glitch_sync_in_loss``
-     - with a glitching clock ``now_lin`` falls one crossing behind, which the specification allows
-       and the model and the harness do not
+     - with a glitching clock ``now_lin`` comes out of the loss 29 or 34 crossings behind, which
+       the specification allows. The harness moves the case time base by the measured slip, and
+       the reference model, which can't know it, still ends the loss that much later
    * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
      - drift beyond the specified tracking rate
 

@@ -31,7 +31,8 @@ namespace {
 // TIMING OF THE DESIGN AS THE CASE FORMAT STATES IT
 constexpr int BITS_PER_CROSSING = 12;
 constexpr double OSC_PERIOD = 40.0e6;  // fs
-constexpr long ALIGN_STEP = 4096;        // crossings between edges where now_lin is 0
+constexpr long ALIGN_STEP = 4096;
+constexpr long SLIP_MEASURE = 16;      // crossings after a clock loss to the slip measurement        // crossings between edges where now_lin is 0
 constexpr long ALIGN_HOLD = 16;          // crossings every link_up must hold before crossing 0 is fixed
 constexpr long ALIGN_DECIDE = 64;        // crossings ahead of crossing 0 at which it is fixed
 constexpr long PREROLL_FRAMES = READOUT_DELAY + 5 * FRAME_CROSSINGS;  // frames ending earlier hold pre-roll crossings
@@ -353,14 +354,26 @@ int main(int argc, char** argv) {
   long aligned_edge = -1;
   unsigned last_up = 0xFFF;        // link_up seen at the last edge after crossing 0
   long link_changes = 0;
-  auto crossing_time = [&](double crossing) { return timeline.at(zero_edge + crossing) + zero_delta; };
+  // CASE TIME BASE
+  // The crossing counter may stop or slip with its clock during a loss. Once the clock is back,
+  // the slip is measured and the case crossings from shift_from on are placed shift edges later,
+  // so that now_lin counts the case crossings again.
+  long shift = 0;
+  double shift_from = 1e18;
+  bool shift_measured = false;
+  auto crossing_time = [&](double crossing) {
+    return timeline.at(zero_edge + crossing + (crossing >= shift_from ? shift : 0)) + zero_delta;
+  };
   auto crossing_of = [&](double time) {
-    return timeline.position_of(time - zero_delta, static_cast<long>((time - zero_delta - Timeline::START) / Timeline::PERIOD)) -
-           zero_edge;
+    double real = timeline.position_of(time - zero_delta, static_cast<long>((time - zero_delta - Timeline::START) / Timeline::PERIOD)) -
+                  zero_edge;
+    if (real >= shift_from + shift) return real - shift;
+    return real >= shift_from ? shift_from : real;
   };
 
   auto link_bit_time = [&](const InputLink& link, long bit) {
     double position = static_cast<double>(bit) / BITS_PER_CROSSING;
+    if (position >= zero_edge + shift_from) position += shift;
     return timeline.at(position) + zero_delta + link.phase(position);
   };
 
@@ -397,6 +410,7 @@ int main(int argc, char** argv) {
 
   // Command line transitions, built when crossing zero is known.
   std::vector<std::pair<double, int>> command_edges;
+  std::vector<double> command_crossings;   // case crossing of each command edge
   size_t command_next = 0;
 
   // OUTPUTS
@@ -486,10 +500,14 @@ int main(int argc, char** argv) {
       // stays an eighth of a crossing off the core clock edges.
       double last = (index % 2) ? command.crossing - 1.625 : command.crossing - 1.875;
       for (int i = 0; i < 16; ++i)
-        command_edges.push_back({crossing_time(last - 0.5 * (15 - i)), (bits >> (15 - i)) & 1});
-      command_edges.push_back({crossing_time(last + 0.5), 0});
+        command_edges.push_back({last - 0.5 * (15 - i), (bits >> (15 - i)) & 1});
+      command_edges.push_back({last + 0.5, 0});
     }
     std::sort(command_edges.begin(), command_edges.end());
+    for (auto& edge : command_edges) {
+      command_crossings.push_back(edge.first);
+      edge.first = crossing_time(edge.first);
+    }
     if (!command_edges.empty()) schedule(command_edges[0].first, COMMAND_EDGE, 0);
   };
   for (const Command& command : test.commands)
@@ -578,6 +596,11 @@ int main(int argc, char** argv) {
           break;
         }
         case COMMAND_EDGE:
+          // an edge scheduled before the case time base moved waits for its new time
+          if (static_cast<double>(now) + 1.0 < command_edges[event.index].first) {
+            schedule(command_edges[event.index].first, COMMAND_EDGE, event.index);
+            break;
+          }
           top->cmd_in = command_edges[event.index].second;
           if (++command_next < command_edges.size())
             schedule(command_edges[command_next].first, COMMAND_EDGE, static_cast<int>(command_next));
@@ -618,7 +641,24 @@ int main(int argc, char** argv) {
       if (crossing > last_checked_crossing && crossing >= 0) {
         last_checked_crossing = crossing;
         long lin = root->kc_top__DOT__now_lin;
-        if (lin != (crossing & 4095) && lin_mismatches++ < 5)
+        bool in_loss = false;
+        for (const ClockLoss& loss : test.losses) {
+          long back = loss.crossing + loss.length + SLIP_MEASURE;
+          in_loss = in_loss || (crossing >= loss.crossing && crossing < std::max<double>(back, shift_from));
+          if (zero_known && !shift_measured && crossing >= back) {
+            shift_measured = true;
+            shift = ((crossing - lin) % 4096 + 4096 + 2048) % 4096 - 2048;
+            shift_from = static_cast<double>(crossing + SLIP_MEASURE);
+            if (shift != 0) {
+              std::printf("%s: now_lin %ld crossings behind the case after the clock loss, case time base "
+                          "moved from crossing %.0f\n", options.name.c_str(), shift, shift_from);
+              for (size_t i = 0; i < command_edges.size(); ++i)
+                command_edges[i].first = crossing_time(command_crossings[i]);
+              end_time = crossing_time(static_cast<double>(test.crossings + options.extra_crossings));
+            }
+          }
+        }
+        if (!in_loss && lin != (crossing & 4095) && lin_mismatches++ < 5)
           std::printf("%s: crossing %ld: now_lin %ld\n", options.name.c_str(), crossing, lin);
       }
     }

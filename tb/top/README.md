@@ -61,7 +61,13 @@ shorter stretch for CI was not needed.
 
 After the release the harness checks once per crossing that `now_lin` equals the case's crossing
 count modulo 4,096 and reports the first mismatches, and it reports every change of a receiver's
-`link_up` after crossing 0.
+`link_up` after crossing 0. The counter may stop or slip with its clock during a clock loss, so the
+check skips the loss. Sixteen crossings after the loss the harness measures the slip and places
+every later case crossing that many crossing-clock edges later: the link streams, the commands, the
+end of the run and the crossing of every received frame. The link streams then hold their line for
+the slip, while the receivers are still down from the loss. Only the first loss of a case is
+measured. With `--loss-glitch` the slip was 29 crossings in `tb_clock_glitch` and 34 in
+`tb_clock_glitch_sync_in_loss`, and 0 in every case without glitches.
 
 ## Checking
 
