@@ -61,7 +61,13 @@ shorter stretch for CI was not needed.
 
 After the release the harness checks once per crossing that `now_lin` equals the case's crossing
 count modulo 4,096 and reports the first mismatches, and it reports every change of a receiver's
-`link_up` after crossing 0.
+`link_up` after crossing 0. The counter may stop or slip with its clock during a clock loss, so the
+check skips the loss. Sixteen crossings after the loss the harness measures the slip and places
+every later case crossing that many crossing-clock edges later: the link streams, the commands, the
+end of the run and the crossing of every received frame. The link streams then hold their line for
+the slip, while the receivers are still down from the loss. Only the first loss of a case is
+measured. With `--loss-glitch` the slip was 29 crossings in `tb_clock_glitch` and 34 in
+`tb_clock_glitch_sync_in_loss`, and 0 in every case without glitches.
 
 ## Checking
 
@@ -74,7 +80,7 @@ comparison starts at its first match with a frame that is not wholly don't care,
 the first SYNC the design's `bx` can meet that of a don't-care frame by chance, which happens when a
 case writes its orbit length over the host port in the case. Records of one
 crossing are compared as a multiset, and the annotations of the frames file (`R`, `I`, `M`, the `d`,
-`?` and `c` kinds) widen the comparison as the case format describes. A frame cut on the line at a
+`?`, `c` and `s` kinds) widen the comparison as the case format describes. A frame cut on the line at a
 restart (cut short, a bad CRC or a broken line code) is accepted against the nearest `c` frame of its
 lane whose first crossing lies within 64 crossings of the frame's SOF less 616 crossings (the readout
 delay and a typical wait), because it may have lost its header. The SOF places it, because after a
@@ -82,7 +88,10 @@ clock loss the end of a cut frame is only seen when the line runs again. Every d
 good CRC-16 and the lane number of its link, and every link must carry its frames in crossing
 order. Frames that end before crossing 656, arrive before the lane's first matched frame, or arrive
 after the end of the case, are not compared. An expected frame whose first crossing is earlier than `crossings - 712` must have
-arrived (`--due-margin` sets the 120 crossings beyond the readout delay and one frame).
+arrived (`--due-margin` sets the 120 crossings beyond the readout delay and one frame), and so must
+a whole frame of every `s` frame's first crossing, under any header listed for it. A whole frame
+whose key only a frame at least 16 crossings beyond its readout time shares is taken as a repeat of
+a `?` frame of that key, because a key can come back after a SYNC.
 
 A run passes when it reaches the end of the case, compares at least one frame and finds no
 mismatch. It fails on a wall-clock limit of 600 s.
