@@ -17,7 +17,10 @@ module kc_top #(
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        alarm,
-  output logic        reconfig_n
+  output logic        reconfig_n,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso
 );
 
   import "DPI-C" function void kc_fault_start();

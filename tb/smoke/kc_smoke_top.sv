@@ -10,7 +10,10 @@ module kc_top (
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        alarm,
-  output logic        reconfig_n
+  output logic        reconfig_n,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso
 );
 
   kc_top_netlist netlist (.*);
