@@ -1056,6 +1056,11 @@ module kc_tagger
   kc_pkg::ecc_event_t event_record [EVENTS];
   logic [1:0]         event_map_b;
 
+  // Unit number of a map bank, 3 x map + bank, by shift and add: a product here is mapped to a DSP.
+  function automatic logic [3:0] bank_unit(input logic [1:0] map, input logic [3:0] bank);
+    return {1'b0, map, 1'b0} + {2'b00, map} + bank;
+  endfunction
+
   assign event_map_b = map_read_stage[3] ? scrub_map[3] : probe_3.map;
 
   always_comb begin
@@ -1070,14 +1075,14 @@ module kc_tagger
                         unit: 4'd1, addr: 12'(list_addr_word)};
     event_valid[3]  = write_valid[4] && (write_map_sbe || write_map_dbe);
     event_record[3] = '{dbe: write_map_dbe, scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
-                        unit: 4'(3 * int'(write_4.map) + int'(write_4.bank)), addr: 12'(write_4.word)};
+                        unit: bank_unit(2'(write_4.map), 4'(write_4.bank)), addr: 12'(write_4.word)};
     for (int b = 0; b < BANKS; b++) begin
       event_valid[4 + b]  = check_a[b] && (near_sbe_a[b] || near_dbe_a[b]);
       event_record[4 + b] = '{dbe: near_dbe_a[b], scrub: 1'b0, ram_class: kc_pkg::ECC_TAG_MAP,
-                              unit: 4'(3 * int'(probe_3.map) + b), addr: 12'(probe_3.addr_a[b])};
+                              unit: bank_unit(2'(probe_3.map), 4'(b)), addr: 12'(probe_3.addr_a[b])};
       event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
       event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
-                              unit: 4'(3 * int'(event_map_b) + b),
+                              unit: bank_unit(event_map_b, 4'(b)),
                               addr: map_read_stage[3] ? 12'(scrub_addr[9:0]) : 12'(probe_3.addr_b[b])};
     end
   end
