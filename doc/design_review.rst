@@ -417,9 +417,10 @@ Findings from the build
      - serious
      - Every synchronizer is three kept chains with a vote, every copy is three kept flops
        loading the voted root with a vote at the unit, and the lock synchronizers and the
-       edge-clock start outputs are voted. The flush synchronizers remain single. Open for timing:
-       the link synchronizer copies are placed far from their vote, and link-rx and core fail on
-       seeds 1 to 3.
+       edge-clock start outputs are voted. The flush synchronizers remain single. The link
+       synchronizer chains were placed far from their vote, and link-rx and core failed on seeds
+       1 to 3, so each link's synchronizer now feeds a local voted copy, as a lane's does. That
+       has not been placed and routed (run 13 did not fit the device).
      - ``test_reset_copy`` in ``make test-unit``, ``make pnr`` on seeds 1 to 3
    * - S28
      - With the triplicated copies in stripes of three region sets, the asynchronous FIFO pointer
@@ -448,3 +449,77 @@ Findings from the build
        log's pointer, which the run does not watch. Their RAMs get the same configuration value.
      - ``make tb-four-state`` (65 passed, 0 failed), ``make tb-four-state-planted``,
        ``test_tagger_ring`` in ``make test-unit``
+   * - S30
+     - nextpnr prints its hold (min-delay) line only when it finds a violation and never a slack,
+       so the absence of the line in a log gave no hold figure, and for clocks derived through
+       logic it takes the clock-to-clock delay with the sign of a launch delay.
+     - moderate
+     - ``flow/hold.py`` computes the worst hold slack of every clock from the routed delay file
+       (min data paths, max clock paths, 0.10 ns assumed allowance) and ``flow/report.py`` fails
+       a run on a violation from either tool (specification, section Hold). Run 12: 0.259 ns on
+       every clock and seed. The image with every unit in (run 13) was not routed, so it has no
+       hold figure.
+     - ``make test-hold`` (planted pair that nextpnr misses), ``make test-report``, run 12
+   * - S31
+     - The directed top-level cases and their generator sat under ``tb/top``, apart from the other
+       test inputs that the project writes.
+     - minor
+     - They moved to ``tests/cases/top`` and ``tests/gen/top_cases.py``, and the check that every
+       case is what its generator writes follows them.
+     - ``make tb-top-cases-check``
+   * - S32
+     - In every full-length run the receivers' first guard probe, about 1.09 ms after alignment,
+       moved the one sampling point of a link a quarter of the eye out, about 20 taps, and a
+       phase wander of 0.25 UI inside the specification then carried it past the eye edge. The
+       link lost 4 to 6 packets. No short case reaches the first probe.
+     - serious
+     - The probe goes out a fixed two taps. A second sampling path is not possible, because
+       nextpnr accepts one DELAYF per pad. Open: an eye scan that runs during a wander can find
+       its two edges at different phases.
+     - ``test_link_loopback`` wander and drift phases, ``make tb-top-full`` (full_input,
+       largest_crossing and large_then_small bit-exact at 9.6 M packets/s)
+   * - S33
+     - The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit
+       a2eee95). The ECC collectors took 14,716 LUT equivalents, because each summed every event
+       of a cycle into a count per class and kind.
+     - serious
+     - A collector counts by class only the event it forwards and the other events of that cycle
+       as not logged, 524 LUT equivalents per lane. Open: the image stays near the size of the
+       device (run 13 record), so it can't be closed before the framers, taggers and host port
+       are made smaller.
+     - ``test_ecc_log``, ``test_sorter_scrub`` in ``make test-unit``, run 13
+   * - S34
+     - Three host port rules differ from the interface document. A packet with a code error also
+       counts as a CRC error. Counter 0x1AA counts transmit FIFO writes held by a full FIFO,
+       where the lane holds the symbol and nothing is lost. A read whose chip select falls at the
+       release of the host port soft reset returns 0, where the document has the first
+       transaction after the release served.
+     - moderate
+     - Open. Each is a listed known failure with its reason.
+     - ``tb_host_counters``, ``tb_host_resets`` in ``make tb-top``
+   * - S35
+     - Fault injection on the netlist flips a framer buffer's write address, a single flip-flop,
+       and breaks frames on the output link (27 mismatches). The write pipeline registers of the
+       framer buffers, the buffer's head and the framer's header fields are single control state
+       and are not in the specification's list of what triplication covers.
+     - serious
+     - Open. The registers are listed as a weakness. The 13,218 triplicated flip-flops flipped
+       once each left the output stream unchanged.
+     - ``make fault-injection``, ``make fault-injection-planted``, run 1 of fault injection
+   * - S36
+     - A clock loss at crossing 1500 cut lane 2's frame 800 on the line after its EOF had entered
+       the encoder. The transmitter had already reported the frame as sent, so the lane restarted
+       after it and the frame never left whole.
+     - serious
+     - The transmitter reports the EOF when its last bits leave the gearbox. The flags that follow
+       it are single flip-flops, as the EOF toggle is.
+     - ``clock_loss`` and ``clock_loss_full`` in ``make tb-top`` and ``make tb-top-full``
+   * - S37
+     - The lane placed and routed alone misses its 107 MHz target with every unit in: 89.0 MHz
+       on the merged tree, against 105.5 MHz on the last release.
+     - serious
+     - The framer's write pointers, regenerated crossing, link room and scrub pick, the tagger's
+       map-state tests and a scrub copy per unit took it to 100.4 MHz (default seed) and 88.8 to
+       99.3 MHz on seeds 1 to 4. Open: the critical paths are now in the merge, from the sorter's
+       lag into the mark flags and from the accept into a link's arrival time.
+     - ``make ooc-lane``, the specification's table Units alone

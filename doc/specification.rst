@@ -2315,6 +2315,15 @@ the host port and 588 in the link counts. Seed 1 then fails every fast clock (co
 89.9, link-tx 99.1 MHz), and a second run with local configuration registers at the receivers,
 transmitters and lanes did not converge in routing (``runs/full-pnr-host-port.md``).
 
+Run 13 took the image with every unit in (commit a2eee95): the scrubber and ECC log, the host
+port, the loss monitor, the lane restart, the voted resets, the FIFO flags and the copies in
+stripes. Its netlist holds 91,838 LUT-equivalents and needs 92,638 LUT4 of the device's 83,640
+(110 %), so it was not placed. The ECC collectors took 14,716 of them, because each summed every
+event of a cycle into a count per class and kind. A collector now counts by class only the event
+that it forwards (section ECC events and the log), which leaves
+79,739 LUT-equivalents (commit 0052ab7). They pack into 85,977 logic cells of the device's
+83,640 (102 %), so the image still does not fit (``runs/full-pnr-run-13.md``).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -2583,8 +2592,8 @@ it tests. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scr
 as the top-level cases below. The loss monitor alone is tested by ``test_loss_monitor``. The
 results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``) gives 45 passes, no failures and 4 known failures. The
-list below also holds ``tb_drifting_clocks``, which passed in that run:
+The top-level testbench (``make tb-top``, CI run on commit 08af44e) gives 48 passes, no failures
+and 6 known failures:
 
 .. list-table::
    :header-rows: 1
@@ -2600,11 +2609,15 @@ list below also holds ``tb_drifting_clocks``, which passed in that run:
      - with a glitching clock ``now_lin`` comes out of the loss 29 or 34 crossings behind, which
        the specification allows. The harness moves the case time base by the measured slip, and
        the reference model, which can't know it, still ends the loss that much later
-   * - ``tb_drifting_clocks``, ``tb_link_frequency_offset``
-     - drift beyond the specified tracking rate
+   * - ``tb_host_counters``, ``tb_host_resets``
+     - a packet with a code error also counts as a CRC error, counter 0x1AA counts writes held by
+       a full transmit FIFO, and a read at the release of the host port soft reset returns 0
+       (design review S34)
+   * - ``tb_link_frequency_offset``
+     - a frequency offset on a link, where the specification allows none
 
 The full-length runs (``make tb-top-full``, outside CI) are T5 and the full-rate figures. Under the
-default link wander every one of them passed bit-exact, through the first guard probe of the
+default link wander all 14 passed bit-exact on commit 08af44e, through the first guard probe of the
 receivers. ``clock_loss_full`` passed on the transmitter's EOF report from the gearbox (commit
 f1dbcd2), with every link up again at crossings 9,597 to 9,784 after the loss at 1,500 (``make tb-top-full`` at commit a4e2d83). With
 and without the wander, ``full_input``, ``largest_crossing`` and ``large_then_small`` are bit-exact at 9.6 M
@@ -2612,8 +2625,8 @@ packets/s on every link, with a store of at most 415 entries, a lag of at most 2
 the records in 59.2 to 60.0 % of the output symbol slots. The testbench notes give the table and
 the run.
 
-Line coverage (``make tb-top-coverage``) is 97.8 %, 1,355 of 1,385 RTL lines over 48 runs, on the
-release RTL with the testbench of commit 1adac74.
+Line coverage (``make tb-top-coverage``) is 92.5 %, 2,386 of 2,580 RTL lines over 54 runs, on
+commit 08af44e. It was 97.8 % of 1,385 lines on the previous release.
 
 .. list-table::
    :header-rows: 1

@@ -80,8 +80,14 @@ $(FLOW_BUILD)/pack.log: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pack.stamp
 	  --log $(FLOW_BUILD)/pack.tmp.log
 	mv $(FLOW_BUILD)/pack.tmp.log $@
 
+# nextpnr packs a design larger than the device without an error, so every resource of the
+# utilisation table is checked against the device here.
 pack-ci: $(FLOW_BUILD)/pack.log
 	@grep -A30 "Device utilisation" $< | grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|TRELLIS_IO|IOLOGIC|EHXPLLL"
+	@grep -A40 "Device utilisation" $< | awk -F'[:/ \t]+' '/^Info:[ \t]+[A-Z0-9_]+:[ \t]+[0-9]+\/[ \t]*[0-9]+/ { \
+	  rows++; if ($$3 + 0 > $$4 + 0) { over++; print "pack-ci: " $$2 " uses " $$3 " of " $$4 } } \
+	  END { if (rows == 0) { print "pack-ci: no utilisation table"; exit 1 } \
+	        print "pack-ci: " rows - over " passed, " over + 0 " failed"; exit over > 0 }'
 
 # PLACE AND ROUTE
 # PNR_EXTRA takes --timing-allow-fail for a first run only. A release run leaves it empty.

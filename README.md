@@ -60,79 +60,83 @@ Runs outside CI:
 | `make tb-four-state` | four-state Icarus run of the elaborated image from power-up, with `tb-four-state-planted` |
 | `make tb-netlist-smoke` | the synthesized netlist in Verilator on one short case against the model, with `tb-netlist-smoke-planted` |
 | `make fault-injection` | the synthesized netlist in Verilator on `full_input` with every triplicated flip-flop flipped once and single bits of every block RAM, against the model and the fault-free output stream, with `fault-injection-planted`; `FAULT_NETLIST=` names another netlist |
+| `make tb-top-full` | the full-length cases (20 orbits) at the top level in Verilator against the model |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
+| `make ooc-host`, `make ooc-lane` | the host port and one lane placed and routed out of context |
 | `make golden-synth golden-pnr golden-bit` | the golden image, placed and routed on the same device and pins, and its bitstream |
 | `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
+| `make release` | every result above from committed files, CI's `make test` included |
 
 ## Status
 
-The RTL of this release is that of commit f134eef. It differs from the RTL of commit 6fde7dd only
-in the configuration value of the command decoder's strobes, and both synthesize to the same cells
-and connections, so figures measured on either hold for the release. A line names its run; the
-full place-and-route records are in `runs/`.
+Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
+registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
+access and boot control, and the golden image. The RTL of this state is that of commit 86f9500.
+It differs from the RTL of commit 08af44e only in how the tagger forms the map bank number of an
+ECC event (shift and add instead of a product that synthesis mapped to a multiplier), so the
+simulation figures of 08af44e hold for it. A figure below names its commit or run. The
+image with every unit in does not fit the device yet (run 13), so no place-and-route figure
+exists for it. The last image that met every clock is run 11 of the previous release (commit
+f134eef), before the scrubber, host port and loss monitor. The full place-and-route records are
+in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S25 | `doc/` |
-| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 90 passed; 16 short cases and 11 full-length cases pass | `make test-ref`, `make ref`, `make ref-full` |
-| Output budget at full input | records 60.0% of the payload, framing 27.8% (1.00 B per crossing), idle 12.2% | `make ref-full`, full_input |
-| Store and lag bounds | store max 414 of the 738 bound (large then small); lag max 231 of 432 crossings (largest crossing); tagger input FIFO max 402 of 512 | `make ref-full` |
-| Unit tests from the specification | 13 passed, 0 failed; 11 planted faults caught | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 43 passed, 0 failed, 6 known failures (tb_drifting_clocks passes and is still listed) | `make tb-top TB_JOBS=4` |
-| Full-length runs in Verilator, 20 orbits | without link wander bit-exact at 9.6 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.0% of the output slots at full input; the same under the default link wander, through the first receiver guard probe | `make tb-top-full`, `tb/top/README.md` |
-| Line coverage of the top-level testbench | 97.8%, 1,355 of 1,385 RTL lines over 48 runs | `make tb-top-coverage` |
-| Planted faults in CI | M01 to M04 caught after a passing baseline | `make mutants` |
-| Units out of context, a third above their clock | link rx 200.0 and tx 216.4 MHz (target 160); sorter 122.3, merge 137.1, tagger 125.4, framer 112.2, command decoder 258.8, crossing counter 165.2 MHz (target 107); the transmitter figure is from the lane restart and framer scrub RTL, the tagger's from commit 610f29d and the framer's from commit 77eedb6; host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160) | `make ooc-all`, `make ooc-framer`, `flow/ooc/link_ooc.sh kc_link_tx`, `make ooc-host` |
-| Every clock on the committed seed and on three others, no allow-fail option | run 11 on commit f134eef, seeds 1 to 4, routed to the same configurations as run 9: core 83.3, 82.6, 80.8, 81.2 (target 80); link-rx 129.3, 123.5, 126.4, 121.6 and link-tx 129.7, 134.2, 126.4, 133.7 (target 120); osc 81.6, 93.5, 92.6, 99.0 MHz (target 25) | `make pnr-seeds`, `runs/full-pnr-run-11.md`, `runs/full-pnr-run-9.md` |
-| Hold | worst slack 0.259 ns on every clock, on every seed of run 12 and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance), no nextpnr hold violation; `make test-hold` catches a planted violation that nextpnr misses | `make pnr-seeds` (`flow/hold.py`), `make test-hold` |
-| Clock crossings | 25 synchronizer groups, 1,169 input paths, worst routed delay 3.25 to 5.04 ns across the four seeds of run 11 | `make pnr` (`flow/post_route.py`) |
-| Bitstream | packs from run 11 seed 1 (1,536,712 bytes compressed) | `make bit` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later; a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Smoke test of the synthesized netlist | the netlist of run 9 (the same cells and connections as run 11's) passes tb_short_frames against the model (348 frames compared, 0 mismatches); a planted netlist fault is caught with 27 mismatches | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Fault injection on the synthesized netlist | every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1): every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
+| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S37 | `doc/` |
+| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
+| Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
+| Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (CI run on commit 08af44e) | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 48 passed, 0 failed, 6 known failures (CI run on commit 08af44e) | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 08af44e, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
+| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`) | `make tb-top`, `test_spi_slave`, `test_host` |
+| Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
+| Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
+| Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
+| Line coverage of the top-level testbench | 92.5 %, 2,386 of 2,580 RTL lines over 54 runs (commit 08af44e) | `make tb-top-coverage` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
+| Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160, commit f10378d) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
+| Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
+| Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
-| Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors, with a reset in mid-transfer and a write in the first cycle after it; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
+| Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Multi-boot flash image | golden image at 0 (1,927,977 bytes, 30 of 64 sectors) with boot address 0x400000, main image at 0x400000 (2,271,045 bytes, 35 of 63 sectors) with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack | `make golden-flash` |
-| Golden image clocks, no allow-fail option | run 1 (pass 4, commit ba8f7e2, region scripts of the main flow), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Golden image clocks, no allow-fail option | run 1 (commit ba8f7e2), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack (on the golden branch's main image, commit ba8f7e2) | `make golden-flash` |
 
 ### Known issues
 
 Open targets:
-- Size: the netlist of run 9 holds 56,463 LUT equivalents against the 50,600-LUT estimate, before the scrubber and host port. With the host port (`make synth` and `flow/units.py` on commit cf11a9a) it holds 61,926, of which 4,653 are the host port and 588 the link counts beside the receivers, and the host port's estimate is 2,800. The receivers (920 LUT equivalents per link against 900), taggers (+56%) and framers with transmitters (+74%) are over their unit budgets. Block RAM: 148, 151 with the unbuilt ECC log and counters, against 143 planned.
-- The lane alone reaches 100.4 MHz against its 107 MHz out-of-context target at commit 0eeca8a (`make ooc-lane`, which leaves nextpnr at its default seed), and 97.5, 88.8, 90.4 and 99.3 MHz on nextpnr seeds 1 to 4, against 98.1 MHz and 93.9, 96.3, 94.8 and 92.6 MHz at commit e3b4d17. The four changes since e3b4d17 register the room of the framer's frame link and its scrub pick ahead, the tagger's map flags for the probe take, and a scrub copy for each unit, and the framer alone now passes (112.2 MHz on seed 1, 107.8 MHz on seed 2, `make ooc-framer`). The lane's critical paths end in the merge's link state on the default seed and seeds 2 and 3, from the sorter's readout pointer or through the merge's accept, and in the framer's item take and scrub hold on seeds 1 and 4, with 7 to 10 ns of routing (the specification, section Units alone). At commit 1747281, before the merge, the lane reached 102.7 MHz. The full device has not been placed and routed with the scrub ports; run 11, before them, met the core clock on every seed.
-- The link-rx clock has 1.6 to 9.3 MHz of margin in run 9. Run 10, with three core-side changes and 842 more LUT equivalents, failed it on three seeds on unchanged receiver paths placed away from their pins, so those changes were reverted (`runs/full-pnr-run-10.md`).
-- The voted reset synchronizers break timing closure. Place and route of the netlist with the loss monitor and the voted resets (`make pnr` and `pnr-2`, `pnr-3` with `--timing-allow-fail`, on the RTL of 0dbf648) misses core at 69.3, 73.7 and 79.1 MHz and link-rx at 117.1, 105.6 and 109.7 MHz on seeds 1 to 3 (link-tx 125.2, 120.8, 122.2 met). The worst link-rx path starts at a link reset chain copy that the placer put near the die center, 20 to 40 tiles from its vote at the link, because the copy's only other connection is the asynchronous request from the sequencer. A local copy stage after each link synchronizer, as the lanes have, or a placement rule that keeps the chains beside their vote, is the next step. Seed 4 was not run.
-- Region sets in stripes (run 12, `runs/full-pnr-run-12.md`): every copy is in its set and the two nearest copies of a bit are a median of two rows apart, but the voter and reload arcs of the FIFO pointers cross stripes, and run 12 fails the core clock on seeds 2 and 3 (74.4, 73.2 MHz) and a link clock on seeds 1, 3 and 4 (link-tx 100.2 and 114.4, link-rx 119.2 and 108.0 MHz). Run 11, with tile-interleaved sets, met every clock.
-
-Not built:
-- ECC log registers. The log and its counts are built, but nothing reads them before the host registers, so synthesis removes them. The tagger and framer RAMs are not scrubbed yet and their events are held at zero at the lane's collector.
-- Host SPI register bus and counters. Orbit length, comma interval and sync offset are top-level parameters at their defaults; `spi_miso`, `alarm` and `reconfig_n` are tied inactive.
-- With the host port the full image fails timing on seed 1 (core 70.7, link-rx 89.9, link-tx 99.1 MHz) and a second run did not finish routing (`runs/full-pnr-host-port.md`). The host port alone meets all four of its clocks out of context.
+- CI fails: `pack-ci` finds the packed image larger than the device (the size target below). Every other step of `make test` passed in the clean-clone run on commit 08af44e.
+- Size. The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit a2eee95, `runs/full-pnr-run-13.md`); the ECC collectors took 14,716 LUT equivalents of it. With the collector counting only its forwarded event by class, the netlist of commit 0052ab7 holds 79,739 LUT equivalents and packs into 85,977 logic cells of the 83,640 (102 %), so it still does not fit. The taggers, framers with transmitters and host port are over their unit budgets (the specification, sections Where the LUTs go and Where the framer LUTs go). The 50,600-LUT estimate is missed.
+- Timing of the full image. Run 13 did not fit, so no clock of the image with every unit in has been placed and routed. Run 12 (the netlist of run 11 with the copies in stripes) fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4, on the FIFO pointer loops that now cross stripes; the FIFO flags registered a cycle ahead (S28) and a local voted copy after each link reset synchronizer (S27) answer those paths and are not yet placed and routed. With the host port alone added to the release, seed 1 failed every fast clock (`runs/full-pnr-host-port.md`).
+- The lane alone reaches 100.4 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, 88.8 to 99.3 MHz on seeds 1 to 4 (commit 0eeca8a), with the critical paths in the merge (S37).
+- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 08af44e passed (rc 0) in 39 minutes 20 seconds, on a machine shared with other runs, against the 20-minute aim (the previous release took 20 to 22 minutes). Synthesis of the whole image for `pack-ci` is the long pole, and it has grown with the image. Two ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes (each lane and the rest, then a link of the netlists) took 5.2 instead of 18.5 minutes but differs in 8 of 3,289 modules, and a pass-by-pass script without the FSM pass (17 % of the CPU time, which finds no state machine) differs from `synth_ecp5` in 78 modules. In that run `pack-ci` passed although the image does not fit (86,357 logic cells of 83,640), because nextpnr packs a design larger than the device without an error. `pack-ci` now checks every resource against the device, and CI fails on it until the image fits; it was seen to fail on the netlist of commit 0052ab7 (TRELLIS_COMB 85,977 of 83,640) and to pass on the same log with a count inside the device.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
-- tb_recovery_sync, tb_clock_stop, tb_clock_sync_in_loss: after a clock loss the design's framer starts the frames sent again after a SYNC that moved the counter, where the model starts them before it, so their headers differ. With the SYNC inside the loss the design's count follows neither the model with that SYNC nor without it.
-- tb_clock_glitch, tb_clock_glitch_sync_in_loss: with a glitching clock now_lin falls one crossing behind, which the specification allows and the model and the harness do not.
-- tb_drifting_clocks, tb_link_frequency_offset: link phase drift beyond the tracked rate of about 23 ps per ms, and a frequency offset where the specification allows none. tb_drifting_clocks passed in the last run and is still listed.
+- tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
+- tb_clock_glitch, tb_clock_glitch_sync_in_loss: under a glitching clock `now_lin` comes out of the loss 29 and 34 crossings behind the case; the harness measures the slip and moves its time base, but the model ends the loss at its own time.
+- tb_host_counters, tb_host_resets: a packet with a code error also counts as a CRC error, counter 0x1AA counts writes held by a full transmit FIFO where nothing is lost, and a read at the release of the host port soft reset returns 0 (S34).
+- tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer (`runs/fault-injection-run-1.md`).
+- Place and route, hold and the crossing report of the image with every unit in (run 13 did not fit).
+- Fault injection on the netlist with the scrubber, host port and loss monitor, and into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
+SMOKE_NOTRUN- `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
-- The receiver's drift tracking at top level in CI (its guard probe runs every 1.09 ms, longer than any CI case). Only the full-length runs reach it.
-- Every case but tb_short_frames and full_input on the synthesized netlist. The smoke test runs that one case in zero-delay simulation, with a project-written block RAM model (`tb/smoke/DP16KD.sv`), because the installed cell library gives DP16KD as a black box.
 
 Weaknesses found by tests, reasoning or the build:
-- Golden image: its place and route ran on seed 1 only. Its link counters are 16 bits wide and wrap. ecpmulti writes both images uncompressed, so the start check reads the whole uncompressed slot.
-- The flash master refuses program and erase by opcode and address. Other writing commands, such as a status register write that sets block protection, are sent.
-- Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping, so their event counters stop after that many events since the lane's reset. The list walk limit has no count, merges discard per lane and not per link, and LANE_QUEUES keeps the tagger's and framer's own largest values, which LANE_MAX_CLEAR does not clear. The data beside the host port's toggles crosses clocks unsynchronized and has no routed bound. The host port holds 4,026 LUT4 in `synth_ecp5 -nowidelut` against the 2,800 estimate, most of it in the multiplexers of 2,000 count bits.
-- Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed, so an upset lasts until its slot is rewritten.
-- The flush synchronizers of the asynchronous FIFOs are single flops. An upset that raises a flush request for one cycle empties that FIFO, and its packets or symbols are lost without a missing mark.
-- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark (one mark per link can't leave a hole).
-- The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep LOCK through a loss; the register allows 255. A clock between about 6 MHz and the PLL lock range is seen only through LOCK.
+- Single control state found by fault injection: the framer buffers' write pipeline registers, the buffer's head and the framer's header fields (S35); the transmitter's EOF toggle and the flags that follow the EOF through the gearbox (S36); the FIFO flush synchronizers, where an upset empties a FIFO without a missing mark.
+- Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
+- Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
 - The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
+- The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.
+- Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
+- Restart checks: frames sent in the 64 crossings before a restart are left free in the comparison and need only arrive whole once, and the model's restart delay of 46 crossings after relock is matched to this build's traces.
+- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark.
+- The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep lock through a loss; the register allows 255.
+- The flash master refuses program and erase by opcode and address; other writing commands, such as a status register write that sets block protection, are sent. The golden image's link counters are 16 bits and wrap, and its place and route ran on seed 1 only.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
-- The worst core paths of run 9 are 12.0 to 12.4 ns of 12.5; run 10's changes for them are in `runs/full-pnr-run-10.md`.
-- CI takes 20 to 22 minutes of wall time on 15 cores (clean-clone runs of e05248b, 68a6219 and 2d89424), most of it synthesis (about 16 minutes), against the 20-minute aim. Synthesis spends a quarter of its CPU time in 3,195 separate ABC runs, one per kept module. Split into five processes (each lane and the rest, three at a time, then a link of the five netlists) it took 5.2 minutes of wall time, but its netlist differs from the single run in 8 of 3,289 modules (+19 LUT equivalents in the taggers and merges), so the flow still synthesizes in one process. The FSM pass takes 17 % of the CPU time and finds no state machine: the synthesis script written out pass by pass gives the same netlist with and without it, but that script itself differs from `synth_ecp5` in 78 modules (+39 LUT equivalents), so it is not used either.
