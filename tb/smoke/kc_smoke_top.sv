@@ -27,4 +27,11 @@ module kc_top (
   assign now_lin  = netlist.now_lin;
   assign rx_up    = netlist.rx_up;
 
+  logic core_rst_req, lrx_rst_req, ltx_rst_req, port_rst;
+
+  assign core_rst_req = netlist.core_rst_req;
+  assign lrx_rst_req  = netlist.lrx_rst_req;
+  assign ltx_rst_req  = netlist.ltx_rst_req;
+  assign port_rst     = netlist.port_rst;
+
 endmodule
