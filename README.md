@@ -124,7 +124,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 
 Not run:
 - Place and route, hold and the crossing report of the image with every unit in (run 13 did not fit).
-- Fault injection on the netlist with the scrubber, host port and loss monitor, and into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
+- Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - The netlist smoke test and fault injection on the netlist with every unit in. Both were started on the netlist of commit 0052ab7 and had not finished building their Verilator models when this state was committed; the last figures are a pass of tb_short_frames on the netlist of the host port branch (commit 0e1194c) and fault injection run 1 on the netlist of the previous release.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
