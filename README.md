@@ -96,6 +96,7 @@ in `runs/`.
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
 | Line coverage of the top-level testbench | 92.5 %, 2,386 of 2,580 RTL lines over 54 runs (commit 08af44e) | `make tb-top-coverage` |
+| Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
 | Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160, commit f10378d) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
@@ -125,7 +126,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 Not run:
 - Place and route, hold and the crossing report of the image with every unit in (run 13 did not fit).
 - Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
-- The netlist smoke test and fault injection on the netlist with every unit in. Both were started on the netlist of commit 0052ab7 and had not finished building their Verilator models when this state was committed; the last figures are a pass of tb_short_frames on the netlist of the host port branch (commit 0e1194c) and fault injection run 1 on the netlist of the previous release.
+- Fault injection on the netlist with every unit in. It was started on the netlist of commit 0052ab7 and had not finished building its Verilator model when this state was committed; the last figures are those of fault injection run 1 on the netlist of the previous release.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 
