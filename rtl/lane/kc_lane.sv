@@ -184,7 +184,6 @@ module kc_lane #(
   logic [3:0]      frame_ecc_valid;
   ecc_event_t      frame_ecc_event [4];
 
-
   // A flush clears the output slices a cycle later, when the FIFOs have stopped taking
   // symbols. The framer restarts in that cycle too, from its own copy.
   logic restart_tx;
@@ -218,9 +217,10 @@ module kc_lane #(
   end
 
   // ECC EVENTS
+  localparam int SORTER_EVENTS = 5;
   localparam int TAGGER_EVENTS = 10;
   localparam int FRAMER_EVENTS = 4;
-  localparam int LANE_EVENTS   = 5 + TAGGER_EVENTS + FRAMER_EVENTS;
+  localparam int LANE_EVENTS   = SORTER_EVENTS + TAGGER_EVENTS + FRAMER_EVENTS;
 
   logic [LANE_EVENTS-1:0] lane_ecc_valid;
   ecc_event_t             lane_ecc_event [LANE_EVENTS];
@@ -228,9 +228,10 @@ module kc_lane #(
   assign lane_ecc_valid = {frame_ecc_valid, tagger_ecc_valid, sorter_ecc_valid};
 
   always_comb begin
-    for (int i = 0; i < 5; i++) lane_ecc_event[i] = sorter_ecc_event[i];
-    for (int i = 0; i < TAGGER_EVENTS; i++) lane_ecc_event[5 + i] = tagger_ecc_event[i];
-    for (int i = 0; i < FRAMER_EVENTS; i++) lane_ecc_event[5 + TAGGER_EVENTS + i] = frame_ecc_event[i];
+    for (int i = 0; i < SORTER_EVENTS; i++) lane_ecc_event[i] = sorter_ecc_event[i];
+    for (int i = 0; i < TAGGER_EVENTS; i++) lane_ecc_event[SORTER_EVENTS + i] = tagger_ecc_event[i];
+    for (int i = 0; i < FRAMER_EVENTS; i++)
+      lane_ecc_event[SORTER_EVENTS + TAGGER_EVENTS + i] = frame_ecc_event[i];
   end
 
   kc_ecc_collect #(.EVENTS(LANE_EVENTS), .LANE(LANE)) ecc_collect (

@@ -20,7 +20,6 @@ module kc_top (
 
   import kc_pkg::*;
 
-
   // CLOCKS
   logic       core_clk;
   logic       lrx_clk;
@@ -474,7 +473,8 @@ module kc_top (
   );
 
   // UNUSED
-  // Outputs that wait for the ECC log, the scrub schedule, the loss monitor and the flash block.
+  // Outputs without a reader. The host port takes the counts beside these pulses, and the
+  // counter RAM's own events and class 9 counts stay in the host port.
   logic unused;
   assign unused = ^{cmd_arg, bad_check_stb, sync_slip, host_ecc_valid, host_ecc_event,
                     ecc_single_count[9], ecc_double_count[9], ecc_not_logged, ecc_dbe_found,
