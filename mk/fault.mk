@@ -16,7 +16,7 @@ FAULT_PLANTED_RAM := kc_top.g_lane[0].lane_path.sorter.payload_store.mem.0.0
 FAULT_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 FAULT_MODELS := $(FAULT_CELLS)/common_sim.vh $(FAULT_CELLS)/ccu2c_sim.vh tb/smoke/DP16KD.sv \
   tb/fault/kc_fault_ff.sv tb/fault/kc_fault_dp16kd.sv $(sort $(wildcard sim/prim/*.v))
-FAULT_TOP := rtl/common/kc_pkg.sv tb/fault/kc_fault_top.sv
+FAULT_TOP := rtl/common/kc_pkg.sv tb/smoke/kc_smoke_top.sv tb/fault/kc_fault_upsets.svh
 FAULT_HARNESS := $(wildcard tb/top/harness/*.cpp tb/top/harness/*.h) tb/top/kc_tb_top.vlt tb/fault/kc_fault_dpi.cpp
 
 .PHONY: fault-injection fault-injection-planted fault-injection-model
@@ -38,8 +38,8 @@ $(FAULT_BUILD)/kc_top_netlist.v $(FAULT_BUILD)/cells.tsv &: $(FAULT_BUILD)/netli
 $(FAULT_BUILD)/model/Vkc_top: $(FAULT_BUILD)/kc_top_netlist.v $(FAULT_MODELS) $(FAULT_TOP) $(FAULT_HARNESS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	verilator $(TB_VERILATOR_FLAGS) +define+NO_INCLUDES -I$(FAULT_CELLS) -Mdir $(@D) -o Vkc_top \
-	  $(FAULT_MODELS) $< $(FAULT_TOP) tb/top/harness/tb_main.cpp $(TB_LIBRARY) tb/fault/kc_fault_dpi.cpp \
+	verilator $(TB_VERILATOR_FLAGS) +define+NO_INCLUDES +define+KC_FAULT_INJECTION -I$(FAULT_CELLS) -Itb/fault \
+	  -Mdir $(@D) -o Vkc_top $(FAULT_MODELS) $< $(filter %.sv,$(FAULT_TOP)) $(TB_MODEL_CPP) tb/fault/kc_fault_dpi.cpp \
 	  >$(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; rm -f $@; exit 1; }
 
 fault-injection-model: $(FAULT_BUILD)/model/Vkc_top

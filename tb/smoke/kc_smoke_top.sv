@@ -1,4 +1,5 @@
-// Synthesized image under the name and signals that the top-level harness reads.
+// Synthesized image under the name and signals that the top-level harness reads, with the upsets of
+// a fault-injection run when KC_FAULT_INJECTION is defined.
 module kc_top (
   input  logic [11:0] link_in,
   input  logic        xing_clk,
@@ -33,5 +34,9 @@ module kc_top (
   assign lrx_rst_req  = netlist.lrx_rst_req;
   assign ltx_rst_req  = netlist.ltx_rst_req;
   assign port_rst     = netlist.port_rst;
+
+`ifdef KC_FAULT_INJECTION
+  `include "kc_fault_upsets.svh"
+`endif
 
 endmodule
