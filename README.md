@@ -111,6 +111,7 @@ in `runs/`.
 ### Known issues
 
 Open targets:
+- Fault injection with every unit in (run 2, netlist of commit 0052ab7, `runs/fault-injection-run-2.md`): all 18,309 triplicated flip-flops and 4,224 single RAM bits of all 151 block RAMs flipped over 14 runs of full_input, seed 1; the frames match the model in every run, but the output line stream leaves the fault-free one in 10 of 14 runs, after corrected RAM flips, so masking is not shown with the scrubber in. The planted untriplicated flip-flop and double error are caught (13 and 4 mismatches).
 - CI fails: `pack-ci` finds the packed image larger than the device (the size target below). Every other step of `make test` passed in the clean-clone run on commit 08af44e.
 - Size. The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit a2eee95, `runs/full-pnr-run-13.md`); the ECC collectors took 14,716 LUT equivalents of it. With the collector counting only its forwarded event by class, the netlist of commit 0052ab7 holds 79,739 LUT equivalents and packs into 85,977 logic cells of the 83,640 (102 %), so it still does not fit. The taggers, framers with transmitters and host port are over their unit budgets (the specification, sections Where the LUTs go and Where the framer LUTs go). The 50,600-LUT estimate is missed.
 - Timing of the full image. Run 13 did not fit, so no clock of the image with every unit in has been placed and routed. Run 12 (the netlist of run 11 with the copies in stripes) fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4, on the FIFO pointer loops that now cross stripes; the FIFO flags registered a cycle ahead (S28) and a local voted copy after each link reset synchronizer (S27) answer those paths and are not yet placed and routed. With the host port alone added to the release, seed 1 failed every fast clock (`runs/full-pnr-host-port.md`).
@@ -126,7 +127,6 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 Not run:
 - Place and route, hold and the crossing report of the image with every unit in (run 13 did not fit).
 - Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
-- Fault injection on the netlist with every unit in. It was started on the netlist of commit 0052ab7 and had not finished building its Verilator model when this state was committed; the last figures are those of fault injection run 1 on the netlist of the previous release.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 
