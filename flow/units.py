@@ -63,6 +63,8 @@ def sub_block(instances, pattern):
     name, module = instances[depth]
     if module == "kc_tmr_reg":
         return "triplicated registers (kc_tmr_reg)"
+    if module is None:
+        return re.sub(r"\[\d+\]", "[*]", name)
     return "%s (%s)" % (re.sub(r"\[\d+\]", "[*]", name), module)
 
 
@@ -75,7 +77,7 @@ def signal_of(cell_name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="kept-hierarchy JSON netlist of kc_top")
+    parser.add_argument("netlist", help="JSON netlist of kc_top, flattened or with its hierarchy kept")
     parser.add_argument("--blocks", action="store_true", help="break every unit down by sub-block")
     parser.add_argument("--signals", type=int, default=8, help="signals listed under a unit's own logic")
     parser.add_argument("--unit", help="instance path of one block, a regular expression ending in a dot, "
@@ -92,24 +94,44 @@ def main():
     signals = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
     unknown = collections.Counter()
 
+    # In a flattened netlist a cell's name carries the instance path of the signal it was named
+    # after. A path with a kept triplicated copy below it is a kc_tmr_reg.
+    voted = set()
+    for name, cell in modules["kc_top"]["cells"].items():
+        if cell["type"].split("$")[0] == "kc_tmr_copy":
+            voted.add(name.rsplit(".", 1)[0])
+
+    def flat_instances(name):
+        parts = re.split(r"\.(?=[A-Za-z_])", name)[:-1]
+        return [(part, "kc_tmr_reg" if ".".join(parts[:depth + 1]) in voted else None)
+                for depth, part in enumerate(parts)]
+
     def walk(module, instances):
         for name, cell in modules[module]["cells"].items():
             kind = cell["type"]
             child = modules.get(kind)
             if child is not None and not child.get("attributes", {}).get("blackbox"):
-                walk(kind, instances + [(name, kind.split("$")[0])])
+                if not instances:
+                    walk(kind, flat_instances(name) + [(name.rsplit(".", 1)[-1], kind.split("$")[0])])
+                else:
+                    walk(kind, instances + [(name, kind.split("$")[0])])
                 continue
             if kind.startswith("$paramod"):
                 kind = kind.split("\\")[-1]
             if kind not in KINDS:
                 unknown[kind] += 1
-            path = ".".join(name for name, module_name in instances + [(name, None)])
+            if instances:
+                path = ".".join(name for name, module_name in instances + [(name, None)])
+                place = instances
+            else:
+                path = name
+                place = flat_instances(name)
             unit, pattern = unit_of(path, rules)
             totals[unit][kind] += 1
-            block = sub_block(instances, pattern)
+            block = sub_block(place, pattern)
             blocks[unit][block][kind] += 1
             if block == "(own logic)":
-                signals[unit][signal_of(name)][kind] += 1
+                signals[unit][signal_of(name.rsplit(".", 1)[-1] if not instances else name)][kind] += 1
 
     walk("kc_top", [])
 

@@ -54,13 +54,16 @@ pins:
 	python3 flow/pins.py --lpf $(FLOW_LPF) --top rtl/top/kc_top.sv --table $(FLOW_BUILD)/pins.rst
 
 # SYNTHESIS
-# read_slang flattens while it elaborates unless told to keep the hierarchy, and a flattened
-# netlist lets opt_merge fold the three copies of every triplicated register into one.
-# Units keep their hierarchy, so the netlist gives the cells of every unit and the
-# configuration constants of the top do not fold into logic that later reads a register.
+# read_slang keeps the hierarchy so that the modules marked keep_hierarchy (the copies of
+# triplicated registers, Gray pointers, reset chains and events) stay apart, and synth_ecp5
+# flattens the rest. Kept unit boundaries cost 10,100 LUT equivalents in the netlist of commit
+# f83e4a3, because constants and shared terms did not cross them.
+# The flow stops before the check stage's stat, because the two stat calls took 31 of the 56
+# minutes on the flattened netlist with its 3,015 kept modules. flow/units.py counts the cells.
 FLOW_SYNTH := read_slang --keep-hierarchy -v $(FLOW_CELLS) $(FLOW_RTL) --top kc_top; \
-  synth_ecp5 -nowidelut -noflatten -top kc_top -json $(FLOW_BUILD)/kc_top.json; \
-  tee -q -o $(FLOW_BUILD)/utilisation.txt stat -top kc_top
+  synth_ecp5 -nowidelut -top kc_top -run :check; \
+  autoname; hierarchy -check; check -noinit; blackbox =A:whitebox; \
+  write_json $(FLOW_BUILD)/kc_top.json
 
 $(FLOW_BUILD)/synth.stamp: FORCE
 	$(call flow_stamp,$@,$(FLOW_RTL),$(FLOW_SYNTH) $(shell yosys -V))
