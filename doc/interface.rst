@@ -971,9 +971,9 @@ counter RAM. Classes 0 to 8 and the errors not logged come from the ECC log. A s
 one lane in the same cycle is counted as not logged and not in its class (ECC log, Where requests
 meet).
 
-Every source count is a 16-bit value that wraps. In this release the counts of the merge, the
-sorter and the framer saturate at 65,535 instead of wrapping, so their counters stop after 65,535
-events since the lane's last reset, and so does the count of SYNC commands that moved the counter.
+Every source count is a 16-bit value that wraps. In this release the counts of the merge and the
+framer saturate at 65,535 instead of wrapping, so their counters stop after 65,535 events since
+the lane's last reset, and so does the count of SYNC commands that moved the counter.
 
 ECC log entry
 -------------

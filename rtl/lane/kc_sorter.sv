@@ -246,7 +246,7 @@ module kc_sorter
 
   // STATUS COUNTERS
   // Events are registered before they are counted, to keep the counters off the
-  // issue and decode paths.
+  // issue and decode paths. The counts wrap, because the host reads them by difference.
   logic [2:0] leak_step;
   logic       late_step, full_step, overrun_step, take_step, return_step;
 
@@ -268,10 +268,10 @@ module kc_sorter
       leak_count    <= '0;
     end else begin
       occupancy     <= occupancy + (PTR_W + 1)'(take_step) - (PTR_W + 1)'(return_step);
-      late_count    <= saturate_add(late_count, 3'(late_step));
-      full_count    <= saturate_add(full_count, 3'(full_step));
-      overrun_count <= saturate_add(overrun_count, 3'(overrun_step));
-      leak_count    <= saturate_add(leak_count, leak_step);
+      late_count    <= late_count + 16'(late_step);
+      full_count    <= full_count + 16'(full_step);
+      overrun_count <= overrun_count + 16'(overrun_step);
+      leak_count    <= leak_count + 16'(leak_step);
     end
   end
 

@@ -43,11 +43,4 @@ package kc_sorter_pkg;
     logic                        bad;
   } item_t;
 
-  // SATURATING EVENT COUNT
-  function automatic logic [15:0] saturate_add(input logic [15:0] count, input logic [2:0] step);
-    logic [16:0] sum;
-    sum = {1'b0, count} + 17'(step);
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
-
 endpackage

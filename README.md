@@ -136,7 +136,7 @@ Weaknesses found by tests, reasoning or the build:
 - Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
 - The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
 - The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.
-- Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
+- Host port: the merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
 - Restart checks: frames sent in the 64 crossings before a restart are left free in the comparison and need only arrive whole once, and the model's restart delay of 46 crossings after relock is matched to this build's traces.
 - A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark.
 - The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep lock through a loss; the register allows 255.
