@@ -130,7 +130,7 @@ module kc_sorter_insert
   kc_secded_enc #(.DATA_W(PTR_W))     entry_encoder   (.data(s1_entry),   .check(s1_entry_check));
 
   always_ff @(posedge clk) begin
-    s1_full         <= !free_valid;
+    s1_full         <= !free_valid && !scrub_slot;
     s2_full         <= s1_full;
     s3_full         <= s2_full;
     s4_full         <= s3_full;
@@ -185,20 +185,19 @@ module kc_sorter_insert
   assign read_word = bucket_t'(corrected);
 
   logic             s4_bypass, s4_read_same, s4_read_hit, s4_read_stale, s4_wb_same, s4_sbe, s4_dbe;
-  logic             s4_read_bad, s4_read_valid;
+  logic             s4_read_bad;
   logic [TAG_W-1:0] s4_read_tag;
   logic [PTR_W-1:0] s4_read_head, s4_read_tail;
 
   always_ff @(posedge clk) begin
     s4_bypass     <= wb_fresh && wb_lin[BUCKET_W-1:0] == s3_lin[BUCKET_W-1:0];
     s4_wb_same    <= wb_lin[LIN_W-1:BUCKET_W] == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_same  <= !read_dbe && read_word.tag == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_hit   <= !read_dbe && read_word.valid && read_word.tag == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_stale <= !read_dbe && read_word.valid && read_word.tag != s3_lin[LIN_W-1:BUCKET_W];
+    s4_read_same  <= !read_dbe && (read_word.tag == s3_lin[LIN_W-1:BUCKET_W] || s3_scrub);
+    s4_read_hit   <= !read_dbe && read_word.valid && (read_word.tag == s3_lin[LIN_W-1:BUCKET_W] || s3_scrub);
+    s4_read_stale <= !read_dbe && read_word.valid && read_word.tag != s3_lin[LIN_W-1:BUCKET_W] && !s3_scrub;
     s4_read_head  <= read_word.head;
     s4_read_tail  <= read_word.tail;
     s4_read_bad   <= read_word.bad;
-    s4_read_valid <= read_word.valid;
     s4_read_tag   <= read_word.tag;
     s4_sbe        <= read_sbe;
     s4_dbe        <= read_dbe;
@@ -206,7 +205,9 @@ module kc_sorter_insert
 
   // STAGE 4: APPEND AND WRITE
   // A word of the same crossing keeps its bad bit, also when it holds no list yet.
-  logic             same, hit, lost, old_bad;
+  // A scrub slot keeps the word it read. Its tag counts as the slot's own, so the
+  // same encoder makes the check bits of its write-back.
+  logic             same, hit, lost, old_bad, keep;
   logic [PTR_W-1:0] old_head, old_tail;
 
   assign old_head = s4_bypass ? wb_head : s4_read_head;
@@ -216,11 +217,13 @@ module kc_sorter_insert
   assign hit      = s4_bypass ? s4_wb_same && wb_valid : s4_read_hit;
   assign lost     = !s4_bypass && (s4_dbe || s4_read_stale);
 
+  assign keep = s4_full || s4_scrub;
+
   always_comb begin
-    new_word.head  = hit || s4_full ? old_head : s4_entry;
-    new_word.tail  = s4_full ? old_tail : s4_entry;
-    new_word.tag   = s4_lin[LIN_W-1:BUCKET_W];
-    new_word.valid = hit || !s4_full;
+    new_word.head  = hit || keep ? old_head : s4_entry;
+    new_word.tail  = keep ? old_tail : s4_entry;
+    new_word.tag   = s4_scrub ? s4_read_tag : s4_lin[LIN_W-1:BUCKET_W];
+    new_word.valid = hit || !keep;
     new_word.bad   = (same && old_bad) || lost || s4_full;
   end
 
@@ -231,20 +234,14 @@ module kc_sorter_insert
   // SCRUB WRITE-BACK
   // A scrub slot writes its corrected word back after a single-bit error, unless the
   // slot ahead wrote the bucket after the scrub read it.
-  bucket_t                   scrub_word;
-  logic [BUCKET_CHECK_W-1:0] scrub_check;
-  logic                      scrub_write;
+  logic scrub_write;
 
-  assign scrub_word  = '{bad: s4_read_bad, valid: s4_read_valid, tag: s4_read_tag,
-                         tail: s4_read_tail, head: s4_read_head};
   assign scrub_write = s4_scrub && s4_sbe && !s4_bypass;
-
-  kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) scrub_encoder (.data(scrub_word), .check(scrub_check));
 
   // Reads fall in the odd cycle after issue and writes in the even cycle four after it.
   assign bucket_addr       = s4_port ? s4_lin[BUCKET_W-1:0] : s1_lin[BUCKET_W-1:0];
   assign bucket_write      = s4_valid || scrub_write;
-  assign bucket_write_data = s4_scrub ? {scrub_check, scrub_word} : {new_check, new_word};
+  assign bucket_write_data = {new_check, new_word};
 
   assign payload_write      = s4_valid && !s4_full;
   assign payload_addr       = s4_entry;
