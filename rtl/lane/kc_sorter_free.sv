@@ -68,6 +68,7 @@ module kc_sorter_free
   kc_secded_enc #(.DATA_W(PTR_W)) return_encoder (.data(free_return_entry), .check(return_check));
 
   // SCRUB
+  // The scrub address holds from one tick to the next, so it is used as it comes.
   // The scrub reads in a cycle without a pop, which comes within three cycles, and
   // writes back in a cycle without a push. A push to the word from the read on cancels
   // the write-back, and a push in the read cycle itself also voids what was read.
@@ -77,15 +78,14 @@ module kc_sorter_free
   logic [PTR_W-1:0] read_entry;
   logic             read_sbe, read_dbe;
   logic [PTR_CHECK_W-1:0] read_check;
-  logic [PTR_W-1:0] scrub_addr_q;
   logic             scrub_read, scrub_write, push_hit, sr1_valid, sr2_valid, sr1_void, cancel_q;
   logic             cancel_d;
   logic [PTR_WORD_W-1:0] scrub_word_q;
 
   assign scrub_read  = scrub_q == SCRUB_READ && !take_fifo;
-  assign push_hit    = free_return && write_ptr_q == scrub_addr_q;
+  assign push_hit    = free_return && write_ptr_q == scrub_addr;
   assign scrub_write = scrub_q == SCRUB_WRITE && !cancel_q && !free_return &&
-                       !(take_fifo && read_ptr_q == scrub_addr_q);
+                       !(take_fifo && read_ptr_q == scrub_addr);
 
   always_comb begin
     scrub_d  = scrub_q;
@@ -104,10 +104,10 @@ module kc_sorter_free
 
   assign scrub_miss = scrub_tick && scrub_q != SCRUB_IDLE;
 
-  kc_tmr_reg #(.W(2 + PTR_W + 3)) scrub_reg (
+  kc_tmr_reg #(.W(2 + 3)) scrub_reg (
     .clk, .rst, .en(1'b1),
-    .d({scrub_d, scrub_tick ? scrub_addr : scrub_addr_q, scrub_read, sr1_valid, cancel_d}),
-    .q({scrub_q, scrub_addr_q, sr1_valid, sr2_valid, cancel_q})
+    .d({scrub_d, scrub_read, sr1_valid, cancel_d}),
+    .q({scrub_q, sr1_valid, sr2_valid, cancel_q})
   );
 
   always_ff @(posedge clk) begin
@@ -117,9 +117,9 @@ module kc_sorter_free
 
   // RAM PORTS
   assign ram_write      = free_return || scrub_write;
-  assign ram_write_addr = free_return ? write_ptr_q : scrub_addr_q;
+  assign ram_write_addr = free_return ? write_ptr_q : scrub_addr;
   assign ram_write_data = free_return ? {return_check, free_return_entry} : scrub_word_q;
-  assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr_q;
+  assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (
     .clk, .rst, .en(1'b1), .d({take_fifo, r1_valid}), .q({r1_valid, r2_valid})

@@ -49,6 +49,8 @@ module kc_sorter_scrub
   localparam int COUNT_W = $clog2(kc_pkg::SCRUB_DEADLINE);
 
   // STORE SCRUB
+  // The scrub address holds from one tick to the next in the lane's own copy, so it is
+  // used as it comes and not loaded again here.
   // The read takes a cycle that the walk leaves free. The write-back waits for a free cycle
   // without an insert write to that RAM, which the bucket scrub slot always gives, in its
   // write cycle or the cycle after. An insert write to the entry from the read cycle on
@@ -56,17 +58,16 @@ module kc_sorter_scrub
   typedef enum logic [1:0] {STORE_IDLE, STORE_READ, STORE_WAIT, STORE_WRITE} store_e;
 
   store_e           store_q, store_d;
-  logic [PTR_W-1:0] entry_q;
   logic             read_now, payload_hit, next_hit;
   logic             sr1_valid, sr2_valid;
   logic             payload_fix_q, next_fix_q, payload_fix_d, next_fix_d;
   logic             payload_cancel_q, next_cancel_q, payload_cancel_d, next_cancel_d;
   logic             payload_void_q, next_void_q;
 
-  assign scrub_entry = entry_q;
+  assign scrub_entry = scrub_addr[PTR_W-1:0];
   assign read_now    = store_q == STORE_READ && store_free;
-  assign payload_hit = payload_write && payload_write_addr == entry_q;
-  assign next_hit    = next_write && next_write_addr == entry_q;
+  assign payload_hit = payload_write && payload_write_addr == scrub_entry;
+  assign next_hit    = next_write && next_write_addr == scrub_entry;
 
   assign payload_scrub_write = store_q == STORE_WRITE && payload_fix_q && !payload_cancel_q &&
                                store_free && !payload_write;
@@ -101,12 +102,10 @@ module kc_sorter_scrub
     if (scrub_tick) store_d = STORE_READ;
   end
 
-  kc_tmr_reg #(.W(2 + PTR_W + 6)) store_reg (
+  kc_tmr_reg #(.W(2 + 6)) store_reg (
     .clk, .rst, .en(1'b1),
-    .d({store_d, scrub_tick ? scrub_addr : entry_q, read_now, sr1_valid,
-        payload_fix_d, next_fix_d, payload_cancel_d, next_cancel_d}),
-    .q({store_q, entry_q, sr1_valid, sr2_valid,
-        payload_fix_q, next_fix_q, payload_cancel_q, next_cancel_q})
+    .d({store_d, read_now, sr1_valid, payload_fix_d, next_fix_d, payload_cancel_d, next_cancel_d}),
+    .q({store_q, sr1_valid, sr2_valid, payload_fix_q, next_fix_q, payload_cancel_q, next_cancel_q})
   );
 
   // Corrected words are encoded again for the write-back.
@@ -140,7 +139,6 @@ module kc_sorter_scrub
   // the sweep needs no slot.
   logic               slot_pending_q, slot_armed_q, slot_pending_d, slot_armed_d;
   logic [COUNT_W-1:0] wait_q;
-  logic [BUCKET_W-1:0] bucket_q;
 
   always_comb begin
     slot_pending_d = slot_pending_q && !slot_issue && !sweeping;
@@ -151,18 +149,16 @@ module kc_sorter_scrub
     end
   end
 
-  kc_tmr_reg #(.W(2 + COUNT_W + BUCKET_W)) slot_reg (
+  kc_tmr_reg #(.W(2 + COUNT_W)) slot_reg (
     .clk, .rst, .en(1'b1),
-    .d({slot_pending_d, slot_armed_d,
-        scrub_tick ? COUNT_W'(0) : wait_q + COUNT_W'(wait_q != '1),
-        scrub_tick ? scrub_addr[BUCKET_W-1:0] : bucket_q}),
-    .q({slot_pending_q, slot_armed_q, wait_q, bucket_q})
+    .d({slot_pending_d, slot_armed_d, scrub_tick ? COUNT_W'(0) : wait_q + COUNT_W'(wait_q != '1)}),
+    .q({slot_pending_q, slot_armed_q, wait_q})
   );
 
   // The force is asserted from the 32nd cycle after the tick.
   assign slot_request = slot_pending_q && slot_armed_q;
   assign slot_force   = slot_request && wait_q == '1;
-  assign slot_bucket  = bucket_q;
+  assign slot_bucket  = scrub_addr[BUCKET_W-1:0];
 
   assign scrub_miss = scrub_tick && (store_q != STORE_IDLE || slot_pending_q);
 
