@@ -39,8 +39,7 @@ module kc_sorter_free
 
   // FIFO POINTERS AND FRESH COUNTER
   logic [PTR_W:0]   fresh_q;      // 4096 once every entry has been handed out
-  logic [PTR_W-1:0] write_ptr_q, read_ptr_q;
-  logic [PTR_W:0]   fifo_count_q;
+  logic [PTR_W:0]   write_ptr_q, read_ptr_q;  // with a wrap bit, so equal pointers mean empty
   logic [INDEX_W:0] queue_count_q, queue_write_q, queue_read_q;
   logic             r1_valid, r2_valid;
   logic             fresh_left, fill, take_fresh, take_fifo, push;
@@ -49,17 +48,16 @@ module kc_sorter_free
   assign fresh_left = !fresh_q[PTR_W];
   assign fill       = 3'(queue_count_q) + 3'(r1_valid) + 3'(r2_valid) < 3'(QUEUE_N);
   assign take_fresh = fill && fresh_left;
-  assign take_fifo  = fill && !fresh_left && fifo_count_q != '0;
+  assign take_fifo  = fill && !fresh_left && write_ptr_q != read_ptr_q;
 
   kc_tmr_reg #(.W(PTR_W + 1)) fresh_reg (
     .clk, .rst, .en(take_fresh), .d(fresh_q + 1'b1), .q(fresh_q)
   );
 
-  kc_tmr_reg #(.W(PTR_W + PTR_W + PTR_W + 1)) fifo_reg (
+  kc_tmr_reg #(.W(2 * (PTR_W + 1))) fifo_reg (
     .clk, .rst, .en(1'b1),
-    .d({write_ptr_q + PTR_W'(free_return), read_ptr_q + PTR_W'(take_fifo),
-        fifo_count_q + (PTR_W + 1)'(free_return) - (PTR_W + 1)'(take_fifo)}),
-    .q({write_ptr_q, read_ptr_q, fifo_count_q})
+    .d({write_ptr_q + (PTR_W + 1)'(free_return), read_ptr_q + (PTR_W + 1)'(take_fifo)}),
+    .q({write_ptr_q, read_ptr_q})
   );
 
   // FIFO RAM PORTS
@@ -83,9 +81,9 @@ module kc_sorter_free
   logic [PTR_WORD_W-1:0] scrub_word_q;
 
   assign scrub_read  = scrub_q == SCRUB_READ && !take_fifo;
-  assign push_hit    = free_return && write_ptr_q == scrub_addr;
+  assign push_hit    = free_return && write_ptr_q[PTR_W-1:0] == scrub_addr;
   assign scrub_write = scrub_q == SCRUB_WRITE && !cancel_q && !free_return &&
-                       !(take_fifo && read_ptr_q == scrub_addr);
+                       !(take_fifo && read_ptr_q[PTR_W-1:0] == scrub_addr);
 
   always_comb begin
     scrub_d  = scrub_q;
@@ -117,9 +115,9 @@ module kc_sorter_free
 
   // RAM PORTS
   assign ram_write      = free_return || scrub_write;
-  assign ram_write_addr = free_return ? write_ptr_q : scrub_addr;
+  assign ram_write_addr = free_return ? write_ptr_q[PTR_W-1:0] : scrub_addr;
   assign ram_write_data = free_return ? {return_check, free_return_entry} : scrub_word_q;
-  assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr;
+  assign ram_read_addr  = take_fifo ? read_ptr_q[PTR_W-1:0] : scrub_addr;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (
     .clk, .rst, .en(1'b1), .d({take_fifo, r1_valid}), .q({r1_valid, r2_valid})
