@@ -71,26 +71,35 @@ module kc_sorter
   // The insert writes the store, and a scrub write-back takes the port in a cycle without
   // an insert write. The address and data follow the insert's write enable, which comes
   // straight from registers, so the scrub's slower enable only reaches the RAM's own.
+  // Both writers share one encoder per RAM behind that selection.
   logic                      payload_write, next_write;
   logic [PTR_W-1:0]          payload_write_addr, next_write_addr, store_read_addr;
-  logic [PAYLOAD_WORD_W-1:0] payload_write_data, payload_read_data;
-  logic [PTR_WORD_W-1:0]     next_write_data, next_read_data;
+  logic [PAYLOAD_W-1:0]      payload_write_data, payload_scrub_data, payload_data;
+  logic [PTR_W-1:0]          next_write_data, next_scrub_data, next_data;
+  logic [PAYLOAD_CHECK_W-1:0] payload_check;
+  logic [PTR_CHECK_W-1:0]    next_check;
+  logic [PAYLOAD_WORD_W-1:0] payload_read_data;
+  logic [PTR_WORD_W-1:0]     next_read_data;
   logic                      payload_scrub_write, next_scrub_write;
-  logic [PAYLOAD_WORD_W-1:0] payload_scrub_data;
-  logic [PTR_WORD_W-1:0]     next_scrub_data;
   logic [PTR_W-1:0]          scrub_entry;
+
+  assign payload_data = payload_write ? payload_write_data : payload_scrub_data;
+  assign next_data    = next_write ? next_write_data : next_scrub_data;
+
+  kc_secded_enc #(.DATA_W(PAYLOAD_W)) payload_encoder (.data(payload_data), .check(payload_check));
+  kc_secded_enc #(.DATA_W(PTR_W))     next_encoder    (.data(next_data), .check(next_check));
 
   kc_sorter_ram #(.WIDTH(PAYLOAD_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) payload_store (
     .clk, .write_en(payload_write || payload_scrub_write),
     .write_addr(payload_write ? payload_write_addr : scrub_entry),
-    .write_data(payload_write ? payload_write_data : payload_scrub_data),
+    .write_data({payload_check, payload_data}),
     .read_addr(store_read_addr), .read_data(payload_read_data)
   );
 
   kc_sorter_ram #(.WIDTH(PTR_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) next_store (
     .clk, .write_en(next_write || next_scrub_write),
     .write_addr(next_write ? next_write_addr : scrub_entry),
-    .write_data(next_write ? next_write_data : next_scrub_data),
+    .write_data({next_check, next_data}),
     .read_addr(store_read_addr), .read_data(next_read_data)
   );
 

@@ -30,10 +30,10 @@ module kc_sorter_insert
   // STORE WRITE PORTS
   output logic                               payload_write,
   output logic [kc_pkg::PTR_W-1:0]           payload_addr,
-  output logic [PAYLOAD_WORD_W-1:0]          payload_write_data,
+  output logic [PAYLOAD_W-1:0]               payload_write_data,  // check bits are added at the RAM
   output logic                               next_write,
   output logic [kc_pkg::PTR_W-1:0]           next_addr,
-  output logic [PTR_WORD_W-1:0]              next_write_data,
+  output logic [kc_pkg::PTR_W-1:0]           next_write_data,
 
   // SCRUB SLOT
   input  logic                               scrub_request,  // a bucket scrub waits for a slot
@@ -94,9 +94,7 @@ module kc_sorter_insert
   logic                      s1_full, s2_full, s3_full, s4_full;  // no entry, bucket marked only
   logic [LIN_W-1:0]          s1_lin, s2_lin, s3_lin, s4_lin;
   logic [PTR_W-1:0]          s1_entry, s2_entry, s3_entry, s4_entry;
-  logic [PAYLOAD_W-1:0]      s1_payload;
-  logic [PAYLOAD_WORD_W-1:0] s2_payload_word, s3_payload_word, s4_payload_word;
-  logic [PTR_WORD_W-1:0]     s2_entry_word, s3_entry_word, s4_entry_word;
+  logic [PAYLOAD_W-1:0]      s1_payload, s2_payload, s3_payload, s4_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,13 +120,6 @@ module kc_sorter_insert
     end
   end
 
-  // Check bits of the record and of the entry are made early, off the bucket loop.
-  logic [PAYLOAD_CHECK_W-1:0] s1_payload_check;
-  logic [PTR_CHECK_W-1:0]     s1_entry_check;
-
-  kc_secded_enc #(.DATA_W(PAYLOAD_W)) payload_encoder (.data(s1_payload), .check(s1_payload_check));
-  kc_secded_enc #(.DATA_W(PTR_W))     entry_encoder   (.data(s1_entry),   .check(s1_entry_check));
-
   always_ff @(posedge clk) begin
     s1_full         <= !free_valid && !scrub_slot;
     s2_full         <= s1_full;
@@ -139,16 +130,13 @@ module kc_sorter_insert
     s1_payload      <= {ins_asic, ins_addr, ins_hitmap};
     s2_lin          <= s1_lin;
     s2_entry        <= s1_entry;
-    s2_payload_word <= {s1_payload_check, s1_payload};
-    s2_entry_word   <= {s1_entry_check, s1_entry};
+    s2_payload      <= s1_payload;
     s3_lin          <= s2_lin;
     s3_entry        <= s2_entry;
-    s3_payload_word <= s2_payload_word;
-    s3_entry_word   <= s2_entry_word;
+    s3_payload      <= s2_payload;
     s4_lin          <= s3_lin;
     s4_entry        <= s3_entry;
-    s4_payload_word <= s3_payload_word;
-    s4_entry_word   <= s3_entry_word;
+    s4_payload      <= s3_payload;
   end
 
   // WRITE-BACK REGISTER
@@ -245,11 +233,11 @@ module kc_sorter_insert
 
   assign payload_write      = s4_valid && !s4_full;
   assign payload_addr       = s4_entry;
-  assign payload_write_data = s4_payload_word;
+  assign payload_write_data = s4_payload;
 
   assign next_write      = s4_valid && !s4_full && hit;
   assign next_addr       = old_tail;
-  assign next_write_data = s4_entry_word;
+  assign next_write_data = s4_entry;
 
   // A scrub reports what it read also when the slot ahead has rewritten the word since.
   assign sbe_event    = ((s4_valid && !s4_bypass) || s4_scrub) && s4_sbe;

@@ -34,9 +34,9 @@ module kc_sorter_scrub
 
   // WRITE-BACK
   output logic                             payload_scrub_write,
-  output logic [PAYLOAD_WORD_W-1:0]        payload_scrub_data,
+  output logic [PAYLOAD_W-1:0]             payload_scrub_data,  // corrected, encoded again at the RAM
   output logic                             next_scrub_write,
-  output logic [PTR_WORD_W-1:0]            next_scrub_data,
+  output logic [kc_pkg::PTR_W-1:0]         next_scrub_data,
 
   // EVENTS
   output logic                             payload_sbe_event,
@@ -108,13 +108,6 @@ module kc_sorter_scrub
     .q({store_q, sr1_valid, sr2_valid, payload_fix_q, next_fix_q, payload_cancel_q, next_cancel_q})
   );
 
-  // Corrected words are encoded again for the write-back.
-  logic [PAYLOAD_CHECK_W-1:0] payload_check;
-  logic [PTR_CHECK_W-1:0]     next_check;
-
-  kc_secded_enc #(.DATA_W(PAYLOAD_W)) payload_encoder (.data(read_payload), .check(payload_check));
-  kc_secded_enc #(.DATA_W(PTR_W))     next_encoder    (.data(read_next),    .check(next_check));
-
   logic payload_void_1, next_void_1;
 
   always_ff @(posedge clk) begin
@@ -123,8 +116,8 @@ module kc_sorter_scrub
     payload_void_q <= payload_void_1;
     next_void_q    <= next_void_1;
     if (sr2_valid) begin
-      payload_scrub_data <= {payload_check, read_payload};
-      next_scrub_data    <= {next_check, read_next};
+      payload_scrub_data <= read_payload;
+      next_scrub_data    <= read_next;
     end
   end
 
