@@ -60,11 +60,6 @@ module kc_sorter_free
     .q({write_ptr_q, read_ptr_q})
   );
 
-  // FIFO RAM PORTS
-  logic [PTR_CHECK_W-1:0] return_check;
-
-  kc_secded_enc #(.DATA_W(PTR_W)) return_encoder (.data(free_return_entry), .check(return_check));
-
   // SCRUB
   // The scrub address holds from one tick to the next, so it is used as it comes.
   // The scrub reads in a cycle without a pop, which comes within three cycles, and
@@ -75,10 +70,9 @@ module kc_sorter_free
   scrub_e           scrub_q, scrub_d;
   logic [PTR_W-1:0] read_entry;
   logic             read_sbe, read_dbe;
-  logic [PTR_CHECK_W-1:0] read_check;
   logic             scrub_read, scrub_write, push_hit, sr1_valid, sr2_valid, sr1_void, cancel_q;
   logic             cancel_d;
-  logic [PTR_WORD_W-1:0] scrub_word_q;
+  logic [PTR_W-1:0] scrub_data_q;
 
   assign scrub_read  = scrub_q == SCRUB_READ && !take_fifo;
   assign push_hit    = free_return && write_ptr_q[PTR_W-1:0] == scrub_addr;
@@ -110,13 +104,21 @@ module kc_sorter_free
 
   always_ff @(posedge clk) begin
     sr1_void <= scrub_read && push_hit;
-    if (sr2_valid) scrub_word_q <= {read_check, read_entry};
+    if (sr2_valid) scrub_data_q <= read_entry;
   end
 
   // RAM PORTS
+  // A push and a scrub write-back share the encoder.
+  logic [PTR_W-1:0]       write_entry;
+  logic [PTR_CHECK_W-1:0] write_check;
+
+  assign write_entry = free_return ? free_return_entry : scrub_data_q;
+
+  kc_secded_enc #(.DATA_W(PTR_W)) write_encoder (.data(write_entry), .check(write_check));
+
   assign ram_write      = free_return || scrub_write;
   assign ram_write_addr = free_return ? write_ptr_q[PTR_W-1:0] : scrub_addr;
-  assign ram_write_data = free_return ? {return_check, free_return_entry} : scrub_word_q;
+  assign ram_write_data = {write_check, write_entry};
   assign ram_read_addr  = take_fifo ? read_ptr_q[PTR_W-1:0] : scrub_addr;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (
@@ -127,8 +129,6 @@ module kc_sorter_free
     .data(ram_read_data[PTR_W-1:0]), .check(ram_read_data[PTR_WORD_W-1:PTR_W]),
     .corrected(read_entry), .sbe(read_sbe), .dbe(read_dbe)
   );
-
-  kc_secded_enc #(.DATA_W(PTR_W)) scrub_encoder (.data(read_entry), .check(read_check));
 
   // EVENTS
   // A scrub read voided by a push in its cycle reports nothing.
