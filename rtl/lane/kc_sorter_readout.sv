@@ -232,7 +232,7 @@ module kc_sorter_readout
   logic [INDEX_W:0] write_index_q, read_index_q, body_count;
   list_t            head_q, stored;
   logic             head_valid_q, body_ready, head_load, head_direct, to_body;
-  logic [LIN_W-1:0] decoded_q;
+  logic [LIN_W-1:0] decoded;
 
   assign push        = p3_valid && (p3_list.filled || p3_list.bad);
   assign body_ready  = write_index_q != read_index_q;
@@ -291,12 +291,14 @@ module kc_sorter_readout
   // Every crossing before the oldest queued list, or before the next one to decode
   // when nothing is queued, is with the walk already or empty and clean. While the
   // head refills from the body the last frontier is kept, which is never too far.
-  kc_tmr_reg #(.W(LIN_W)) decoded_reg (
-    .clk, .rst, .en(sweep_end || p3_valid),
-    .d(sweep_end ? start_lin : decoded_q + 1'b1), .q(decoded_q)
-  );
+  // The next crossing to decode trails the pointer by the reads in the three stages,
+  // and the sweep leaves none in flight when it loads the pointer.
+  logic [1:0] in_stages;
 
-  assign frontier      = head_valid_q ? head_q.lin : decoded_q;
+  assign in_stages = 2'(p1_valid) + 2'(p2_valid) + 2'(p3_valid);
+  assign decoded   = pointer_q - LIN_W'(in_stages);
+
+  assign frontier      = head_valid_q ? head_q.lin : decoded;
   assign frontier_hold = !head_valid_q && body_ready;
 
 endmodule
