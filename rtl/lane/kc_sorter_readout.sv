@@ -115,13 +115,10 @@ module kc_sorter_readout
 
   // PORT B
   // One read-before-write access reads the crossing's bucket and leaves it invalid.
-  logic [BUCKET_CHECK_W-1:0] invalid_check;
-
-  kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) invalid_encoder (.data('0), .check(invalid_check));
-
+  // The all-zero word is an invalid bucket with its check bits.
   assign bucket_addr       = sweep_q ? sweep_addr_q : pointer_q[BUCKET_W-1:0];
   assign bucket_write      = sweep_q || go;
-  assign bucket_write_data = {invalid_check, BUCKET_DATA_W'(0)};
+  assign bucket_write_data = '0;
 
   // OVERRUN RANGE
   // Overrun crossings are marked bad as one range from the lowest to the highest,
