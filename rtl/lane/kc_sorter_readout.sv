@@ -72,13 +72,16 @@ module kc_sorter_readout
   logic               p1_valid, p2_valid, p3_valid;
   logic [LIN_W-1:0]   p1_lin, p2_lin;
 
-  assign read_pointer = pointer_q;
-  assign lag          = now_lin - LIN_W'(kc_pkg::READOUT_DELAY) - pointer_q;
-
   // The pointer runs at most one crossing ahead of now_lin - D, so only a lag of -1 waits.
-  // A second register follows the pointer at pointer + D - 1, so the wait is an equality
-  // with now_lin and the two subtractions stay off the pointer enable.
+  // A second register follows the pointer at pointer + D - 1 from reset on, so the wait is
+  // an equality with now_lin and the two subtractions stay off the pointer enable. The lag
+  // now_lin - D - pointer is then now_lin + ~wait_lin, one adder without a constant.
+  localparam logic [LIN_W-1:0] WAIT_OFFSET = LIN_W'(kc_pkg::READOUT_DELAY - 1);
+
   logic [LIN_W-1:0] wait_lin;
+
+  assign read_pointer = pointer_q;
+  assign lag          = now_lin + ~wait_lin;
 
   assign due       = wait_lin != now_lin && !hold;
   assign in_flight = COUNT_W'(p1_valid) + COUNT_W'(p2_valid) + COUNT_W'(push);  // a clean crossing in stage 3 needs no slot
@@ -102,9 +105,9 @@ module kc_sorter_readout
     .d(sweep_end ? start_lin : pointer_q + 1'b1), .q(pointer_q)
   );
 
-  kc_tmr_reg #(.W(LIN_W)) wait_lin_reg (
+  kc_tmr_reg #(.W(LIN_W), .INIT(WAIT_OFFSET)) wait_lin_reg (
     .clk, .rst, .en(sweep_end || go),
-    .d(sweep_end ? start_lin + LIN_W'(kc_pkg::READOUT_DELAY - 1) : wait_lin + 1'b1), .q(wait_lin)
+    .d(sweep_end ? start_lin + WAIT_OFFSET : wait_lin + 1'b1), .q(wait_lin)
   );
 
   // After the sweep the pointer starts at E + 16, the first crossing whose packets can all
