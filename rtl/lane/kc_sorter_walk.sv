@@ -55,20 +55,6 @@ module kc_sorter_walk
 
   typedef enum logic [2:0] {IDLE, WAIT, DATA, PEND, FLUSH} state_e;
 
-  // WALK STATE
-  state_e           state_q, state_d;
-  logic [PTR_W-1:0] entry_q, entry_d;
-  logic [PTR_W-1:0] tail_q, tail_d;
-  logic [PTR_W-1:0] steps_q, steps_d;
-  logic             bad_q, bad_d;
-  logic [LIN_W-1:0] crossing_q, crossing_d;
-
-  kc_tmr_reg #(.W(3 + 3 * PTR_W + 1 + LIN_W)) state_reg (
-    .clk, .rst, .en(1'b1),
-    .d({state_d, entry_d, tail_d, steps_d, bad_d, crossing_d}),
-    .q({state_q, entry_q, tail_q, steps_q, bad_q, crossing_q})
-  );
-
   // DECODERS
   logic [PAYLOAD_W-1:0] payload;
   logic                 payload_sbe, payload_dbe;
@@ -85,6 +71,31 @@ module kc_sorter_walk
     .data(next_read_data[PTR_W-1:0]),
     .check(next_read_data[PTR_WORD_W-1:PTR_W]),
     .corrected(next_entry), .sbe(next_sbe), .dbe(next_dbe)
+  );
+
+  // WALK STATE
+  // The list registers load only on a pop or a step, so their hold is the enable of
+  // the triplicated register and not a multiplexer of its own.
+  state_e           state_q, state_d;
+  logic [PTR_W-1:0] entry_q, tail_q, steps_q;
+  logic             bad_q;
+  logic [LIN_W-1:0] crossing_q;
+  logic             step;
+  logic [2:0]       state_bits;
+
+  kc_tmr_reg #(.W(3)) state_reg (.clk, .rst, .en(1'b1), .d(state_d), .q(state_bits));
+
+  assign state_q = state_e'(state_bits);
+
+  kc_tmr_reg #(.W(2 * PTR_W + 1)) entry_reg (
+    .clk, .rst, .en(list_pop || step),
+    .d(list_pop ? {list_first.head, PTR_W'(0), list_first.bad}
+                : {next_entry, steps_q + 1'b1, bad_q || payload_dbe}),
+    .q({entry_q, steps_q, bad_q})
+  );
+
+  kc_tmr_reg #(.W(PTR_W + LIN_W)) list_reg (
+    .clk, .rst, .en(list_pop), .d({list_first.tail, list_first.lin}), .q({tail_q, crossing_q})
   );
 
   // STEP CONTROL
@@ -136,11 +147,7 @@ module kc_sorter_walk
 
   always_comb begin
     state_d     = state_q;
-    entry_d     = entry_q;
-    tail_d      = tail_q;
-    steps_d     = steps_q;
-    bad_d       = bad_q;
-    crossing_d  = crossing_q;
+    step        = 1'b0;
     list_pop    = 1'b0;
     write_d     = 1'b0;
     item_d      = '{lin: crossing_q, record: 1'b0, payload: payload, closes: 1'b1, bad: 1'b1};
@@ -165,9 +172,7 @@ module kc_sorter_walk
         item_d.closes = !go_on;
         item_d.bad    = bad_q || payload_dbe || !tail_reached;
         if (go_on) begin
-          entry_d = next_entry;
-          steps_d = steps_q + 1'b1;
-          bad_d   = bad_q || payload_dbe;
+          step    = 1'b1;
           state_d = room ? WAIT : PEND;
         end else begin
           // A broken pointer or the step bound loses the rest of the list.
@@ -177,11 +182,6 @@ module kc_sorter_walk
           // is taken too, and its end item follows in the next cycle.
           if (tail_reached && list_ready && room) begin
             list_pop   = 1'b1;
-            entry_d    = list_first.head;
-            tail_d     = list_first.tail;
-            steps_d    = '0;
-            bad_d      = list_first.bad;
-            crossing_d = list_first.lin;
             state_d    = list_first.filled ? WAIT : FLUSH;
           end
         end
@@ -197,11 +197,6 @@ module kc_sorter_walk
       default: begin
         if (list_ready && room) begin
           list_pop   = 1'b1;
-          entry_d    = list_first.head;
-          tail_d     = list_first.tail;
-          steps_d    = '0;
-          bad_d      = list_first.bad;
-          crossing_d = list_first.lin;
           if (list_first.filled) begin
             state_d = WAIT;
           end else begin
