@@ -138,20 +138,26 @@ module kc_sorter_readout
 
   logic             overrun_on_q;
   logic [LIN_W-1:0] overrun_first_q, overrun_last_q;
-  logic             range_bad, range_done;
-  logic [LIN_W-1:0] event_offset, first_offset, last_offset;
+  logic             range_bad, range_done, first_passed;
+  logic [LIN_W-1:0] first_offset, last_offset, below_first, above_last;
   logic             overrun_on_d;
   logic [LIN_W-1:0] overrun_first_d, overrun_last_d;
 
-  logic [LIN_W-1:0] since_first;
-
-  assign event_offset = overrun_seen_lin - pointer_q;
   assign first_offset = overrun_first_q - pointer_q;
   assign last_offset  = overrun_last_q - pointer_q;
-  assign since_first  = pointer_q - overrun_first_q;
 
-  assign range_bad  = overrun_on_q && !since_first[LIN_W-1] && !last_offset[LIN_W-1];
+  // The pointer has reached the first crossing when pointer - first is below 2048, which
+  // is first - pointer at 0 or from 2049 on.
+  assign first_passed = first_offset[LIN_W-1] ^ (first_offset[LIN_W-2:0] == '0);
+
+  assign range_bad  = overrun_on_q && first_passed && !last_offset[LIN_W-1];
   assign range_done = p1_valid && overrun_on_q && p1_lin == overrun_last_q;
+
+  // A new event lies 1023 to 2047 ahead of the pointer, and a first or last crossing that
+  // the pointer has not passed lies 0 to 2047 ahead of it, so the sign of the difference
+  // of two crossings orders them.
+  assign below_first = overrun_seen_lin - overrun_first_q;
+  assign above_last  = overrun_last_q - overrun_seen_lin;
 
   always_comb begin
     overrun_on_d    = overrun_on_q && !range_done;
@@ -162,8 +168,8 @@ module kc_sorter_readout
         overrun_first_d = overrun_seen_lin;
         overrun_last_d  = overrun_seen_lin;
       end else begin
-        if (!first_offset[LIN_W-1] && event_offset < first_offset) overrun_first_d = overrun_seen_lin;
-        if (event_offset > last_offset) overrun_last_d = overrun_seen_lin;
+        if (!first_offset[LIN_W-1] && below_first[LIN_W-1]) overrun_first_d = overrun_seen_lin;
+        if (above_last[LIN_W-1]) overrun_last_d = overrun_seen_lin;
       end
       overrun_on_d = 1'b1;
     end
