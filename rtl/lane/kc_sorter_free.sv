@@ -37,27 +37,27 @@ module kc_sorter_free
   localparam int QUEUE_N = 2;
   localparam int INDEX_W = $clog2(QUEUE_N);
 
-  // FIFO POINTERS AND FRESH COUNTER
-  logic [PTR_W:0]   fresh_q;      // 4096 once every entry has been handed out
-  logic [PTR_W:0]   write_ptr_q, read_ptr_q;  // with a wrap bit, so equal pointers mean empty
+  // FIFO POINTERS
+  // The read pointer hands out the fresh entries 0 to 4095 itself and goes on as the
+  // FIFO's read pointer at 4096, so the FIFO holds write - read + 4096 entries from then
+  // on. Both pointers carry a wrap bit.
+  logic [PTR_W:0]   write_ptr_q, read_ptr_q;
+  logic             fresh_done_q;  // every entry has been handed out once
   logic [INDEX_W:0] queue_count_q, queue_write_q, queue_read_q;
   logic             r1_valid, r2_valid;
   logic             fresh_left, fill, take_fresh, take_fifo, push;
   logic [PTR_W-1:0] push_entry;
 
-  assign fresh_left = !fresh_q[PTR_W];
+  assign fresh_left = !fresh_done_q && !read_ptr_q[PTR_W];
   assign fill       = 3'(queue_count_q) + 3'(r1_valid) + 3'(r2_valid) < 3'(QUEUE_N);
   assign take_fresh = fill && fresh_left;
-  assign take_fifo  = fill && !fresh_left && write_ptr_q != read_ptr_q;
+  assign take_fifo  = fill && !fresh_left && write_ptr_q != {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]};
 
-  kc_tmr_reg #(.W(PTR_W + 1)) fresh_reg (
-    .clk, .rst, .en(take_fresh), .d(fresh_q + 1'b1), .q(fresh_q)
-  );
-
-  kc_tmr_reg #(.W(2 * (PTR_W + 1))) fifo_reg (
+  kc_tmr_reg #(.W(2 * (PTR_W + 1) + 1)) fifo_reg (
     .clk, .rst, .en(1'b1),
-    .d({write_ptr_q + (PTR_W + 1)'(free_return), read_ptr_q + (PTR_W + 1)'(take_fifo)}),
-    .q({write_ptr_q, read_ptr_q})
+    .d({write_ptr_q + (PTR_W + 1)'(free_return), read_ptr_q + (PTR_W + 1)'(take_fresh || take_fifo),
+        fresh_done_q || read_ptr_q[PTR_W]}),
+    .q({write_ptr_q, read_ptr_q, fresh_done_q})
   );
 
   // SCRUB
@@ -149,7 +149,7 @@ module kc_sorter_free
 
   // An uncorrectable index is dropped and its entry leaks.
   assign push       = take_fresh || (r2_valid && !read_dbe);
-  assign push_entry = take_fresh ? fresh_q[PTR_W-1:0] : read_entry;
+  assign push_entry = take_fresh ? read_ptr_q[PTR_W-1:0] : read_entry;
 
   // PREFETCH QUEUE
   logic [PTR_W-1:0] slot_q [QUEUE_N];
