@@ -256,16 +256,17 @@ module kc_sorter
   // STATUS COUNTERS
   // Events are registered before they are counted, to keep the counters off the
   // issue and decode paths. The counts wrap, because the host reads them by difference.
+  // The occupancy step is registered as its sign and its size, so it adds as it is.
   logic [2:0] leak_step;
-  logic       late_step, full_step, overrun_step, take_step, return_step;
+  logic       late_step, full_step, overrun_step, occupancy_down, occupancy_change;
 
   always_ff @(posedge clk) begin
-    leak_step    <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe && !free_event_scrub);
-    late_step    <= late_event;
-    full_step    <= full_event;
-    overrun_step <= overrun_event;
-    take_step    <= free_take;
-    return_step  <= free_return;
+    leak_step        <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe && !free_event_scrub);
+    late_step        <= late_event;
+    full_step        <= full_event;
+    overrun_step     <= overrun_event;
+    occupancy_down   <= free_return && !free_take;
+    occupancy_change <= free_take ^ free_return;
   end
 
   always_ff @(posedge clk) begin
@@ -276,7 +277,7 @@ module kc_sorter
       overrun_count <= '0;
       leak_count    <= '0;
     end else begin
-      occupancy     <= occupancy + (PTR_W + 1)'(take_step) - (PTR_W + 1)'(return_step);
+      occupancy     <= occupancy + {{PTR_W{occupancy_down}}, occupancy_change};
       late_count    <= late_count + 16'(late_step);
       full_count    <= full_count + 16'(full_step);
       overrun_count <= overrun_count + 16'(overrun_step);
