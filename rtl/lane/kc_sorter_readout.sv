@@ -75,13 +75,15 @@ module kc_sorter_readout
   // The pointer runs at most one crossing ahead of now_lin - D, so only a lag of -1 waits.
   // A second register follows the pointer at pointer + D - 1 from reset on, so the wait is
   // an equality with now_lin and the two subtractions stay off the pointer enable. The lag
-  // now_lin - D - pointer is then now_lin + ~wait_lin, one adder without a constant.
+  // now_lin - D - pointer is then now_lin - wait_lin - 1. It is taken from a subtraction
+  // one bit wider whose low bit borrows the one, which maps to the carry chain alone.
   localparam logic [LIN_W-1:0] WAIT_OFFSET = LIN_W'(kc_pkg::READOUT_DELAY - 1);
 
   logic [LIN_W-1:0] wait_lin;
+  logic             unused_borrow;
 
-  assign read_pointer = pointer_q;
-  assign lag          = now_lin + ~wait_lin;
+  assign read_pointer        = pointer_q;
+  assign {lag, unused_borrow} = {now_lin, 1'b0} - {wait_lin, 1'b1};
 
   assign due       = wait_lin != now_lin && !hold;
   assign in_flight = COUNT_W'(p1_valid) + COUNT_W'(p2_valid) + COUNT_W'(push);  // a clean crossing in stage 3 needs no slot
