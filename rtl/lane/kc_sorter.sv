@@ -131,6 +131,7 @@ module kc_sorter
 
   // INSERT
   logic [LIN_W-1:0]    read_pointer, overrun_lin, start_lin;
+  logic [BUCKET_W-1:0] next_bucket;
   logic                pointer_step, probe_busy, start;
   logic                late_event, full_event, overrun_event;
   logic                insert_sbe, insert_dbe, insert_leak, insert_event_scrub;
@@ -139,7 +140,7 @@ module kc_sorter
   logic [BUCKET_W-1:0] slot_bucket;
 
   kc_sorter_insert insert (
-    .clk, .rst, .xing_stb, .sweeping, .read_pointer,
+    .clk, .rst, .xing_stb, .sweeping, .read_pointer, .next_bucket,
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
     .free_valid, .free_entry, .free_take,
     .bucket_addr(bucket_a_addr), .bucket_write(bucket_a_write),
@@ -165,7 +166,7 @@ module kc_sorter
 
   kc_sorter_readout readout (
     .clk, .rst, .now_lin,
-    .sweeping, .start, .start_lin, .read_pointer, .lag,
+    .sweeping, .start, .start_lin, .read_pointer, .next_bucket, .lag,
     .bucket_addr(bucket_b_addr), .bucket_write(bucket_b_write),
     .bucket_write_data(bucket_b_write_data), .bucket_read_data(bucket_b_read_data),
     .pointer_step, .probe_busy, .closing,

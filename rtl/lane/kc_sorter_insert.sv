@@ -7,6 +7,7 @@ module kc_sorter_insert
   input  logic                               xing_stb,
   input  logic                               sweeping,
   input  logic [kc_pkg::LIN_W-1:0]           read_pointer,
+  input  logic [BUCKET_W-1:0]                next_bucket,    // bucket of read_pointer + 1
 
   // INSERT STREAM
   input  logic                               ins_valid,
@@ -252,12 +253,11 @@ module kc_sorter_insert
   // issued can only meet the pointer after it moves, and only if it is one ahead.
   // A scrub slot can meet the pointer from its first stage. In its issue cycle it needs
   // no term, because a read of its bucket in that cycle comes before its own read.
-  logic [BUCKET_W-1:0] pointer_bucket, next_bucket;
+  logic [BUCKET_W-1:0] pointer_bucket;
   logic [4:1]          on_pointer, on_next;
   logic                stepped;
 
   assign pointer_bucket = read_pointer[BUCKET_W-1:0];
-  assign next_bucket    = pointer_bucket + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -10,6 +10,7 @@ module kc_sorter_readout
   output logic                       start,          // last sweep cycle
   output logic [kc_pkg::LIN_W-1:0]   start_lin,
   output logic [kc_pkg::LIN_W-1:0]   read_pointer,
+  output logic [BUCKET_W-1:0]        next_bucket,    // bucket of read_pointer + 1
   output logic [kc_pkg::LIN_W-1:0]   lag,
 
   // BUCKET PORT B
@@ -79,10 +80,12 @@ module kc_sorter_readout
   // one bit wider whose low bit borrows the one, which maps to the carry chain alone.
   localparam logic [LIN_W-1:0] WAIT_OFFSET = LIN_W'(kc_pkg::READOUT_DELAY - 1);
 
-  logic [LIN_W-1:0] wait_lin;
+  logic [LIN_W-1:0] wait_lin, next_pointer;
   logic             unused_borrow;
 
   assign read_pointer        = pointer_q;
+  assign next_pointer        = pointer_q + 1'b1;
+  assign next_bucket         = next_pointer[BUCKET_W-1:0];
   assign {lag, unused_borrow} = {now_lin, 1'b0} - {wait_lin, 1'b1};
 
   assign due       = wait_lin != now_lin && !hold;
@@ -104,7 +107,7 @@ module kc_sorter_readout
 
   kc_tmr_reg #(.W(LIN_W)) pointer_reg (
     .clk, .rst, .en(sweep_end || go),
-    .d(sweep_end ? start_lin : pointer_q + 1'b1), .q(pointer_q)
+    .d(sweep_end ? start_lin : next_pointer), .q(pointer_q)
   );
 
   kc_tmr_reg #(.W(LIN_W), .INIT(WAIT_OFFSET)) wait_lin_reg (
