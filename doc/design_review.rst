@@ -523,3 +523,13 @@ Findings from the build
        99.3 MHz on seeds 1 to 4. Open: the critical paths are now in the merge, from the sorter's
        lag into the mark flags and from the accept into a link's arrival time.
      - ``make ooc-lane``, the specification's table Units alone
+   * - S38
+     - Overruns that go on while the read pointer advances more than 3,072 crossings keep the
+       sorter's overrun range open, because its last crossing stays at least 1,024 ahead of the
+       pointer. Once the pointer is 2,048 or more past the range's first crossing, the sign test
+       that places it in the range fails, and crossings that lost overrun packets are read out
+       without the bad mark. The overrun count still counts the packets.
+     - moderate
+     - Open. Found by reasoning while the overrun logic was rewritten for size, which keeps its
+       outcome, so the rewrite leaves the fault as it was.
+     - Not run. The stalled phase of ``test_sorter`` does not reach it.

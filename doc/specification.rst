@@ -499,9 +499,10 @@ Memories
      - FIFO of returned entries
 
 Head, tail, free-list pointers, the readout pointer and every state machine are triplicated
-registers. The free list hands out fresh entries from a counter after reset (0 to 4,095) and
-recycled ones from its FIFO once the counter is used up. Two entries are held in a prefetch queue
-so that an insert never waits for the FIFO read latency.
+registers. After reset the free list hands out fresh entries 0 to 4,095 from its FIFO read
+pointer, which then goes on as the FIFO's own, so recycled entries follow once every entry has
+been used. Two entries are held in a prefetch queue so that an insert never waits for the FIFO
+read latency.
 
 Insert pipeline
 ---------------
@@ -2052,10 +2053,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 137.1 MHz
    * - ``kc_sorter``
      - 80 MHz
-     - 2,788
-     - 1,737
+     - 2,768
+     - 1,778
      - 18
-     - 122.3 MHz
+     - 116.2 MHz
    * - ``kc_tagger``
      - 80 MHz
      - 3,561
@@ -2099,9 +2100,10 @@ The host port is timed with each of its clocks a third above its own, osc at 33.
 estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
-those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
+those of the framer, the transmitter, the sorter, the tagger and the lane. The framer is from ``make ooc-framer``
 at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
-the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
+the lane restart and the framer buffer scrub. The sorter is from ``make ooc-sorter`` at commit
+db61e71 (section Sorter size). The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
@@ -2583,6 +2585,104 @@ encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logi
 on the voters and reload multiplexers of their triplicated registers. The largest single items are
 the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
 framer's link buffers.
+
+Sorter size
+~~~~~~~~~~~
+
+We measured one sorter alone with the flow's settings, flattened with only ``kc_tmr_copy`` kept
+(``flow/ooc/sorter_ooc.sh``, as in ``make ooc-sorter``), and synthesized it once more with
+``-noflatten`` for the split by sub-block, which is the form of the full netlist. Here a LUT
+equivalent is a LUT4, and a carry cell or a 16 x 4 distributed RAM cell counts as two. The base is
+commit f83e4a3 and the result commit db61e71. Both use 18 EBRs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Sub-block (one sorter, kept hierarchy)
+     - LUTs before
+     - LUTs after
+     - FF before
+     - FF after
+   * - Bucket readout, list queue and overrun range
+     - 868
+     - 756
+     - 458
+     - 422
+   * - List walk
+     - 566
+     - 476
+     - 239
+     - 239
+   * - Free list
+     - 479
+     - 350
+     - 335
+     - 224
+   * - Insert pipeline
+     - 471
+     - 344
+     - 320
+     - 283
+   * - Output queue
+     - 373
+     - 376
+     - 247
+     - 247
+   * - Own logic: status counts, ECC events, store write selects and encoders
+     - 262
+     - 214
+     - 143
+     - 143
+   * - Store scrub
+     - 218
+     - 107
+     - 162
+     - 84
+   * - RAM output selects and output registers
+     - 40
+     - 40
+     - 137
+     - 137
+   * - Total, kept hierarchy
+     - 3,277
+     - 2,663 (- 18.7 %)
+     - 2,041
+     - 1,779
+   * - Total, flattened
+     - 2,931
+     - 2,462 (- 16.0 %)
+     - 2,035
+     - 1,778
+
+The sorter keeps its function, its ports and every triplicated register that holds state of its
+own. The cuts were these:
+
+- The late, full, overrun and leak counts wrap, as the host port reads every count by difference.
+  Saturation took about 100 LUTs.
+- Scrub write-backs share the encoders of the functional writes. A bucket scrub slot passes the
+  insert's stage 4 with its read word kept, the inserts and the store write-backs share one
+  encoder per store RAM behind the write select, and the free list's pushes and write-backs share
+  one.
+- The store scrub, the bucket scrub slot and the free list scrub use the lane's copy of the scrub
+  address, which holds from one tick to the next (section Scrub schedule), in place of three
+  triplicated copies loaded at the tick.
+- Registers that repeated values held elsewhere are gone. The free list's FIFO count is the
+  difference of its pointers, which carry a wrap bit, and its read pointer hands out the fresh
+  entries. The next crossing to decode is the read pointer less the reads in flight, and the
+  insert takes the next bucket from the readout's pointer increment.
+- The walk loads its list registers through the enables of their triplicated registers. The lag
+  and the occupancy add on the carry chain alone, and the invalidating write of port B is the
+  all-zero codeword, which the kept hierarchy did not fold.
+- The overrun range is ordered by the signs of two crossing differences. For every offset of the
+  range ends and every event offset from 1,023 to 2,047 this gives the outcome of the former
+  comparisons.
+
+With the walk's frontier held through its register enable as well, the flattened sorter grew by
+36 LUTs, so that change was dropped. The sorter unit tests pass on the result and on five points
+along the series, and the lag patterns give the same figures at the base and on the result. Out
+of context the sorter reaches 116.2 MHz (``make ooc-sorter``, seed 1) against 117.6 MHz at the
+base, and its packed netlist takes 2,768 logic cells and 1,778 flip-flops.
 
 Test plan
 =========

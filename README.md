@@ -132,6 +132,7 @@ Not run:
 
 Weaknesses found by tests, reasoning or the build:
 - Single control state found by fault injection: the framer buffers' write pipeline registers, the buffer's head and the framer's header fields (S35); the transmitter's EOF toggle and the flags that follow the EOF through the gearbox (S36); the FIFO flush synchronizers, where an upset empties a FIFO without a missing mark.
+- The sorter's overrun range stops marking its crossings bad once the read pointer is 2,048 or more past its first crossing, which takes overruns for more than 3,072 crossings of readout in a row (design review S38, not run).
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
 - Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
 - The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
