@@ -71,26 +71,35 @@ module kc_sorter
   // The insert writes the store, and a scrub write-back takes the port in a cycle without
   // an insert write. The address and data follow the insert's write enable, which comes
   // straight from registers, so the scrub's slower enable only reaches the RAM's own.
+  // Both writers share one encoder per RAM behind that selection.
   logic                      payload_write, next_write;
   logic [PTR_W-1:0]          payload_write_addr, next_write_addr, store_read_addr;
-  logic [PAYLOAD_WORD_W-1:0] payload_write_data, payload_read_data;
-  logic [PTR_WORD_W-1:0]     next_write_data, next_read_data;
+  logic [PAYLOAD_W-1:0]      payload_write_data, payload_scrub_data, payload_data;
+  logic [PTR_W-1:0]          next_write_data, next_scrub_data, next_data;
+  logic [PAYLOAD_CHECK_W-1:0] payload_check;
+  logic [PTR_CHECK_W-1:0]    next_check;
+  logic [PAYLOAD_WORD_W-1:0] payload_read_data;
+  logic [PTR_WORD_W-1:0]     next_read_data;
   logic                      payload_scrub_write, next_scrub_write;
-  logic [PAYLOAD_WORD_W-1:0] payload_scrub_data;
-  logic [PTR_WORD_W-1:0]     next_scrub_data;
   logic [PTR_W-1:0]          scrub_entry;
+
+  assign payload_data = payload_write ? payload_write_data : payload_scrub_data;
+  assign next_data    = next_write ? next_write_data : next_scrub_data;
+
+  kc_secded_enc #(.DATA_W(PAYLOAD_W)) payload_encoder (.data(payload_data), .check(payload_check));
+  kc_secded_enc #(.DATA_W(PTR_W))     next_encoder    (.data(next_data), .check(next_check));
 
   kc_sorter_ram #(.WIDTH(PAYLOAD_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) payload_store (
     .clk, .write_en(payload_write || payload_scrub_write),
     .write_addr(payload_write ? payload_write_addr : scrub_entry),
-    .write_data(payload_write ? payload_write_data : payload_scrub_data),
+    .write_data({payload_check, payload_data}),
     .read_addr(store_read_addr), .read_data(payload_read_data)
   );
 
   kc_sorter_ram #(.WIDTH(PTR_WORD_W), .DEPTH(kc_pkg::STORE_ENTRIES)) next_store (
     .clk, .write_en(next_write || next_scrub_write),
     .write_addr(next_write ? next_write_addr : scrub_entry),
-    .write_data(next_write ? next_write_data : next_scrub_data),
+    .write_data({next_check, next_data}),
     .read_addr(store_read_addr), .read_data(next_read_data)
   );
 
@@ -122,6 +131,7 @@ module kc_sorter
 
   // INSERT
   logic [LIN_W-1:0]    read_pointer, overrun_lin, start_lin;
+  logic [BUCKET_W-1:0] next_bucket;
   logic                pointer_step, probe_busy, start;
   logic                late_event, full_event, overrun_event;
   logic                insert_sbe, insert_dbe, insert_leak, insert_event_scrub;
@@ -130,7 +140,7 @@ module kc_sorter
   logic [BUCKET_W-1:0] slot_bucket;
 
   kc_sorter_insert insert (
-    .clk, .rst, .xing_stb, .sweeping, .read_pointer,
+    .clk, .rst, .xing_stb, .sweeping, .read_pointer, .next_bucket,
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
     .free_valid, .free_entry, .free_take,
     .bucket_addr(bucket_a_addr), .bucket_write(bucket_a_write),
@@ -156,7 +166,7 @@ module kc_sorter
 
   kc_sorter_readout readout (
     .clk, .rst, .now_lin,
-    .sweeping, .start, .start_lin, .read_pointer, .lag,
+    .sweeping, .start, .start_lin, .read_pointer, .next_bucket, .lag,
     .bucket_addr(bucket_b_addr), .bucket_write(bucket_b_write),
     .bucket_write_data(bucket_b_write_data), .bucket_read_data(bucket_b_read_data),
     .pointer_step, .probe_busy, .closing,
@@ -246,17 +256,18 @@ module kc_sorter
 
   // STATUS COUNTERS
   // Events are registered before they are counted, to keep the counters off the
-  // issue and decode paths.
+  // issue and decode paths. The counts wrap, because the host reads them by difference.
+  // The occupancy step is registered as its sign and its size, so it adds as it is.
   logic [2:0] leak_step;
-  logic       late_step, full_step, overrun_step, take_step, return_step;
+  logic       late_step, full_step, overrun_step, occupancy_down, occupancy_change;
 
   always_ff @(posedge clk) begin
-    leak_step    <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe && !free_event_scrub);
-    late_step    <= late_event;
-    full_step    <= full_event;
-    overrun_step <= overrun_event;
-    take_step    <= free_take;
-    return_step  <= free_return;
+    leak_step        <= 3'(insert_leak) + 3'(readout_leak) + 3'(walk_leak) + 3'(free_dbe && !free_event_scrub);
+    late_step        <= late_event;
+    full_step        <= full_event;
+    overrun_step     <= overrun_event;
+    occupancy_down   <= free_return && !free_take;
+    occupancy_change <= free_take ^ free_return;
   end
 
   always_ff @(posedge clk) begin
@@ -267,11 +278,11 @@ module kc_sorter
       overrun_count <= '0;
       leak_count    <= '0;
     end else begin
-      occupancy     <= occupancy + (PTR_W + 1)'(take_step) - (PTR_W + 1)'(return_step);
-      late_count    <= saturate_add(late_count, 3'(late_step));
-      full_count    <= saturate_add(full_count, 3'(full_step));
-      overrun_count <= saturate_add(overrun_count, 3'(overrun_step));
-      leak_count    <= saturate_add(leak_count, leak_step);
+      occupancy     <= occupancy + {{PTR_W{occupancy_down}}, occupancy_change};
+      late_count    <= late_count + 16'(late_step);
+      full_count    <= full_count + 16'(full_step);
+      overrun_count <= overrun_count + 16'(overrun_step);
+      leak_count    <= leak_count + 16'(leak_step);
     end
   end
 

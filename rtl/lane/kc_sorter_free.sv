@@ -37,37 +37,31 @@ module kc_sorter_free
   localparam int QUEUE_N = 2;
   localparam int INDEX_W = $clog2(QUEUE_N);
 
-  // FIFO POINTERS AND FRESH COUNTER
-  logic [PTR_W:0]   fresh_q;      // 4096 once every entry has been handed out
-  logic [PTR_W-1:0] write_ptr_q, read_ptr_q;
-  logic [PTR_W:0]   fifo_count_q;
+  // FIFO POINTERS
+  // The read pointer hands out the fresh entries 0 to 4095 itself and goes on as the
+  // FIFO's read pointer at 4096, so the FIFO holds write - read + 4096 entries from then
+  // on. Both pointers carry a wrap bit.
+  logic [PTR_W:0]   write_ptr_q, read_ptr_q;
+  logic             fresh_done_q;  // every entry has been handed out once
   logic [INDEX_W:0] queue_count_q, queue_write_q, queue_read_q;
   logic             r1_valid, r2_valid;
   logic             fresh_left, fill, take_fresh, take_fifo, push;
   logic [PTR_W-1:0] push_entry;
 
-  assign fresh_left = !fresh_q[PTR_W];
+  assign fresh_left = !fresh_done_q && !read_ptr_q[PTR_W];
   assign fill       = 3'(queue_count_q) + 3'(r1_valid) + 3'(r2_valid) < 3'(QUEUE_N);
   assign take_fresh = fill && fresh_left;
-  assign take_fifo  = fill && !fresh_left && fifo_count_q != '0;
+  assign take_fifo  = fill && !fresh_left && write_ptr_q != {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]};
 
-  kc_tmr_reg #(.W(PTR_W + 1)) fresh_reg (
-    .clk, .rst, .en(take_fresh), .d(fresh_q + 1'b1), .q(fresh_q)
-  );
-
-  kc_tmr_reg #(.W(PTR_W + PTR_W + PTR_W + 1)) fifo_reg (
+  kc_tmr_reg #(.W(2 * (PTR_W + 1) + 1)) fifo_reg (
     .clk, .rst, .en(1'b1),
-    .d({write_ptr_q + PTR_W'(free_return), read_ptr_q + PTR_W'(take_fifo),
-        fifo_count_q + (PTR_W + 1)'(free_return) - (PTR_W + 1)'(take_fifo)}),
-    .q({write_ptr_q, read_ptr_q, fifo_count_q})
+    .d({write_ptr_q + (PTR_W + 1)'(free_return), read_ptr_q + (PTR_W + 1)'(take_fresh || take_fifo),
+        fresh_done_q || read_ptr_q[PTR_W]}),
+    .q({write_ptr_q, read_ptr_q, fresh_done_q})
   );
-
-  // FIFO RAM PORTS
-  logic [PTR_CHECK_W-1:0] return_check;
-
-  kc_secded_enc #(.DATA_W(PTR_W)) return_encoder (.data(free_return_entry), .check(return_check));
 
   // SCRUB
+  // The scrub address holds from one tick to the next, so it is used as it comes.
   // The scrub reads in a cycle without a pop, which comes within three cycles, and
   // writes back in a cycle without a push. A push to the word from the read on cancels
   // the write-back, and a push in the read cycle itself also voids what was read.
@@ -76,16 +70,14 @@ module kc_sorter_free
   scrub_e           scrub_q, scrub_d;
   logic [PTR_W-1:0] read_entry;
   logic             read_sbe, read_dbe;
-  logic [PTR_CHECK_W-1:0] read_check;
-  logic [PTR_W-1:0] scrub_addr_q;
   logic             scrub_read, scrub_write, push_hit, sr1_valid, sr2_valid, sr1_void, cancel_q;
   logic             cancel_d;
-  logic [PTR_WORD_W-1:0] scrub_word_q;
+  logic [PTR_W-1:0] scrub_data_q;
 
   assign scrub_read  = scrub_q == SCRUB_READ && !take_fifo;
-  assign push_hit    = free_return && write_ptr_q == scrub_addr_q;
+  assign push_hit    = free_return && write_ptr_q[PTR_W-1:0] == scrub_addr;
   assign scrub_write = scrub_q == SCRUB_WRITE && !cancel_q && !free_return &&
-                       !(take_fifo && read_ptr_q == scrub_addr_q);
+                       !(take_fifo && read_ptr_q[PTR_W-1:0] == scrub_addr);
 
   always_comb begin
     scrub_d  = scrub_q;
@@ -104,22 +96,30 @@ module kc_sorter_free
 
   assign scrub_miss = scrub_tick && scrub_q != SCRUB_IDLE;
 
-  kc_tmr_reg #(.W(2 + PTR_W + 3)) scrub_reg (
+  kc_tmr_reg #(.W(2 + 3)) scrub_reg (
     .clk, .rst, .en(1'b1),
-    .d({scrub_d, scrub_tick ? scrub_addr : scrub_addr_q, scrub_read, sr1_valid, cancel_d}),
-    .q({scrub_q, scrub_addr_q, sr1_valid, sr2_valid, cancel_q})
+    .d({scrub_d, scrub_read, sr1_valid, cancel_d}),
+    .q({scrub_q, sr1_valid, sr2_valid, cancel_q})
   );
 
   always_ff @(posedge clk) begin
     sr1_void <= scrub_read && push_hit;
-    if (sr2_valid) scrub_word_q <= {read_check, read_entry};
+    if (sr2_valid) scrub_data_q <= read_entry;
   end
 
   // RAM PORTS
+  // A push and a scrub write-back share the encoder.
+  logic [PTR_W-1:0]       write_entry;
+  logic [PTR_CHECK_W-1:0] write_check;
+
+  assign write_entry = free_return ? free_return_entry : scrub_data_q;
+
+  kc_secded_enc #(.DATA_W(PTR_W)) write_encoder (.data(write_entry), .check(write_check));
+
   assign ram_write      = free_return || scrub_write;
-  assign ram_write_addr = free_return ? write_ptr_q : scrub_addr_q;
-  assign ram_write_data = free_return ? {return_check, free_return_entry} : scrub_word_q;
-  assign ram_read_addr  = take_fifo ? read_ptr_q : scrub_addr_q;
+  assign ram_write_addr = free_return ? write_ptr_q[PTR_W-1:0] : scrub_addr;
+  assign ram_write_data = {write_check, write_entry};
+  assign ram_read_addr  = take_fifo ? read_ptr_q[PTR_W-1:0] : scrub_addr;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (
     .clk, .rst, .en(1'b1), .d({take_fifo, r1_valid}), .q({r1_valid, r2_valid})
@@ -129,8 +129,6 @@ module kc_sorter_free
     .data(ram_read_data[PTR_W-1:0]), .check(ram_read_data[PTR_WORD_W-1:PTR_W]),
     .corrected(read_entry), .sbe(read_sbe), .dbe(read_dbe)
   );
-
-  kc_secded_enc #(.DATA_W(PTR_W)) scrub_encoder (.data(read_entry), .check(read_check));
 
   // EVENTS
   // A scrub read voided by a push in its cycle reports nothing.
@@ -151,7 +149,7 @@ module kc_sorter_free
 
   // An uncorrectable index is dropped and its entry leaks.
   assign push       = take_fresh || (r2_valid && !read_dbe);
-  assign push_entry = take_fresh ? fresh_q[PTR_W-1:0] : read_entry;
+  assign push_entry = take_fresh ? read_ptr_q[PTR_W-1:0] : read_entry;
 
   // PREFETCH QUEUE
   logic [PTR_W-1:0] slot_q [QUEUE_N];

@@ -7,6 +7,7 @@ module kc_sorter_insert
   input  logic                               xing_stb,
   input  logic                               sweeping,
   input  logic [kc_pkg::LIN_W-1:0]           read_pointer,
+  input  logic [BUCKET_W-1:0]                next_bucket,    // bucket of read_pointer + 1
 
   // INSERT STREAM
   input  logic                               ins_valid,
@@ -30,10 +31,10 @@ module kc_sorter_insert
   // STORE WRITE PORTS
   output logic                               payload_write,
   output logic [kc_pkg::PTR_W-1:0]           payload_addr,
-  output logic [PAYLOAD_WORD_W-1:0]          payload_write_data,
+  output logic [PAYLOAD_W-1:0]               payload_write_data,  // check bits are added at the RAM
   output logic                               next_write,
   output logic [kc_pkg::PTR_W-1:0]           next_addr,
-  output logic [PTR_WORD_W-1:0]              next_write_data,
+  output logic [kc_pkg::PTR_W-1:0]           next_write_data,
 
   // SCRUB SLOT
   input  logic                               scrub_request,  // a bucket scrub waits for a slot
@@ -94,9 +95,7 @@ module kc_sorter_insert
   logic                      s1_full, s2_full, s3_full, s4_full;  // no entry, bucket marked only
   logic [LIN_W-1:0]          s1_lin, s2_lin, s3_lin, s4_lin;
   logic [PTR_W-1:0]          s1_entry, s2_entry, s3_entry, s4_entry;
-  logic [PAYLOAD_W-1:0]      s1_payload;
-  logic [PAYLOAD_WORD_W-1:0] s2_payload_word, s3_payload_word, s4_payload_word;
-  logic [PTR_WORD_W-1:0]     s2_entry_word, s3_entry_word, s4_entry_word;
+  logic [PAYLOAD_W-1:0]      s1_payload, s2_payload, s3_payload, s4_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,15 +121,8 @@ module kc_sorter_insert
     end
   end
 
-  // Check bits of the record and of the entry are made early, off the bucket loop.
-  logic [PAYLOAD_CHECK_W-1:0] s1_payload_check;
-  logic [PTR_CHECK_W-1:0]     s1_entry_check;
-
-  kc_secded_enc #(.DATA_W(PAYLOAD_W)) payload_encoder (.data(s1_payload), .check(s1_payload_check));
-  kc_secded_enc #(.DATA_W(PTR_W))     entry_encoder   (.data(s1_entry),   .check(s1_entry_check));
-
   always_ff @(posedge clk) begin
-    s1_full         <= !free_valid;
+    s1_full         <= !free_valid && !scrub_slot;
     s2_full         <= s1_full;
     s3_full         <= s2_full;
     s4_full         <= s3_full;
@@ -139,16 +131,13 @@ module kc_sorter_insert
     s1_payload      <= {ins_asic, ins_addr, ins_hitmap};
     s2_lin          <= s1_lin;
     s2_entry        <= s1_entry;
-    s2_payload_word <= {s1_payload_check, s1_payload};
-    s2_entry_word   <= {s1_entry_check, s1_entry};
+    s2_payload      <= s1_payload;
     s3_lin          <= s2_lin;
     s3_entry        <= s2_entry;
-    s3_payload_word <= s2_payload_word;
-    s3_entry_word   <= s2_entry_word;
+    s3_payload      <= s2_payload;
     s4_lin          <= s3_lin;
     s4_entry        <= s3_entry;
-    s4_payload_word <= s3_payload_word;
-    s4_entry_word   <= s3_entry_word;
+    s4_payload      <= s3_payload;
   end
 
   // WRITE-BACK REGISTER
@@ -185,20 +174,19 @@ module kc_sorter_insert
   assign read_word = bucket_t'(corrected);
 
   logic             s4_bypass, s4_read_same, s4_read_hit, s4_read_stale, s4_wb_same, s4_sbe, s4_dbe;
-  logic             s4_read_bad, s4_read_valid;
+  logic             s4_read_bad;
   logic [TAG_W-1:0] s4_read_tag;
   logic [PTR_W-1:0] s4_read_head, s4_read_tail;
 
   always_ff @(posedge clk) begin
     s4_bypass     <= wb_fresh && wb_lin[BUCKET_W-1:0] == s3_lin[BUCKET_W-1:0];
     s4_wb_same    <= wb_lin[LIN_W-1:BUCKET_W] == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_same  <= !read_dbe && read_word.tag == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_hit   <= !read_dbe && read_word.valid && read_word.tag == s3_lin[LIN_W-1:BUCKET_W];
-    s4_read_stale <= !read_dbe && read_word.valid && read_word.tag != s3_lin[LIN_W-1:BUCKET_W];
+    s4_read_same  <= !read_dbe && (read_word.tag == s3_lin[LIN_W-1:BUCKET_W] || s3_scrub);
+    s4_read_hit   <= !read_dbe && read_word.valid && (read_word.tag == s3_lin[LIN_W-1:BUCKET_W] || s3_scrub);
+    s4_read_stale <= !read_dbe && read_word.valid && read_word.tag != s3_lin[LIN_W-1:BUCKET_W] && !s3_scrub;
     s4_read_head  <= read_word.head;
     s4_read_tail  <= read_word.tail;
     s4_read_bad   <= read_word.bad;
-    s4_read_valid <= read_word.valid;
     s4_read_tag   <= read_word.tag;
     s4_sbe        <= read_sbe;
     s4_dbe        <= read_dbe;
@@ -206,7 +194,9 @@ module kc_sorter_insert
 
   // STAGE 4: APPEND AND WRITE
   // A word of the same crossing keeps its bad bit, also when it holds no list yet.
-  logic             same, hit, lost, old_bad;
+  // A scrub slot keeps the word it read. Its tag counts as the slot's own, so the
+  // same encoder makes the check bits of its write-back.
+  logic             same, hit, lost, old_bad, keep;
   logic [PTR_W-1:0] old_head, old_tail;
 
   assign old_head = s4_bypass ? wb_head : s4_read_head;
@@ -216,11 +206,13 @@ module kc_sorter_insert
   assign hit      = s4_bypass ? s4_wb_same && wb_valid : s4_read_hit;
   assign lost     = !s4_bypass && (s4_dbe || s4_read_stale);
 
+  assign keep = s4_full || s4_scrub;
+
   always_comb begin
-    new_word.head  = hit || s4_full ? old_head : s4_entry;
-    new_word.tail  = s4_full ? old_tail : s4_entry;
-    new_word.tag   = s4_lin[LIN_W-1:BUCKET_W];
-    new_word.valid = hit || !s4_full;
+    new_word.head  = hit || keep ? old_head : s4_entry;
+    new_word.tail  = keep ? old_tail : s4_entry;
+    new_word.tag   = s4_scrub ? s4_read_tag : s4_lin[LIN_W-1:BUCKET_W];
+    new_word.valid = hit || !keep;
     new_word.bad   = (same && old_bad) || lost || s4_full;
   end
 
@@ -231,28 +223,22 @@ module kc_sorter_insert
   // SCRUB WRITE-BACK
   // A scrub slot writes its corrected word back after a single-bit error, unless the
   // slot ahead wrote the bucket after the scrub read it.
-  bucket_t                   scrub_word;
-  logic [BUCKET_CHECK_W-1:0] scrub_check;
-  logic                      scrub_write;
+  logic scrub_write;
 
-  assign scrub_word  = '{bad: s4_read_bad, valid: s4_read_valid, tag: s4_read_tag,
-                         tail: s4_read_tail, head: s4_read_head};
   assign scrub_write = s4_scrub && s4_sbe && !s4_bypass;
-
-  kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) scrub_encoder (.data(scrub_word), .check(scrub_check));
 
   // Reads fall in the odd cycle after issue and writes in the even cycle four after it.
   assign bucket_addr       = s4_port ? s4_lin[BUCKET_W-1:0] : s1_lin[BUCKET_W-1:0];
   assign bucket_write      = s4_valid || scrub_write;
-  assign bucket_write_data = s4_scrub ? {scrub_check, scrub_word} : {new_check, new_word};
+  assign bucket_write_data = {new_check, new_word};
 
   assign payload_write      = s4_valid && !s4_full;
   assign payload_addr       = s4_entry;
-  assign payload_write_data = s4_payload_word;
+  assign payload_write_data = s4_payload;
 
   assign next_write      = s4_valid && !s4_full && hit;
   assign next_addr       = old_tail;
-  assign next_write_data = s4_entry_word;
+  assign next_write_data = s4_entry;
 
   // A scrub reports what it read also when the slot ahead has rewritten the word since.
   assign sbe_event    = ((s4_valid && !s4_bypass) || s4_scrub) && s4_sbe;
@@ -267,12 +253,11 @@ module kc_sorter_insert
   // issued can only meet the pointer after it moves, and only if it is one ahead.
   // A scrub slot can meet the pointer from its first stage. In its issue cycle it needs
   // no term, because a read of its bucket in that cycle comes before its own read.
-  logic [BUCKET_W-1:0] pointer_bucket, next_bucket;
+  logic [BUCKET_W-1:0] pointer_bucket;
   logic [4:1]          on_pointer, on_next;
   logic                stepped;
 
   assign pointer_bucket = read_pointer[BUCKET_W-1:0];
-  assign next_bucket    = pointer_bucket + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin

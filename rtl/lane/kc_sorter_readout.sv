@@ -10,6 +10,7 @@ module kc_sorter_readout
   output logic                       start,          // last sweep cycle
   output logic [kc_pkg::LIN_W-1:0]   start_lin,
   output logic [kc_pkg::LIN_W-1:0]   read_pointer,
+  output logic [BUCKET_W-1:0]        next_bucket,    // bucket of read_pointer + 1
   output logic [kc_pkg::LIN_W-1:0]   lag,
 
   // BUCKET PORT B
@@ -72,13 +73,20 @@ module kc_sorter_readout
   logic               p1_valid, p2_valid, p3_valid;
   logic [LIN_W-1:0]   p1_lin, p2_lin;
 
-  assign read_pointer = pointer_q;
-  assign lag          = now_lin - LIN_W'(kc_pkg::READOUT_DELAY) - pointer_q;
-
   // The pointer runs at most one crossing ahead of now_lin - D, so only a lag of -1 waits.
-  // A second register follows the pointer at pointer + D - 1, so the wait is an equality
-  // with now_lin and the two subtractions stay off the pointer enable.
-  logic [LIN_W-1:0] wait_lin;
+  // A second register follows the pointer at pointer + D - 1 from reset on, so the wait is
+  // an equality with now_lin and the two subtractions stay off the pointer enable. The lag
+  // now_lin - D - pointer is then now_lin - wait_lin - 1. It is taken from a subtraction
+  // one bit wider whose low bit borrows the one, which maps to the carry chain alone.
+  localparam logic [LIN_W-1:0] WAIT_OFFSET = LIN_W'(kc_pkg::READOUT_DELAY - 1);
+
+  logic [LIN_W-1:0] wait_lin, next_pointer;
+  logic             unused_borrow;
+
+  assign read_pointer        = pointer_q;
+  assign next_pointer        = pointer_q + 1'b1;
+  assign next_bucket         = next_pointer[BUCKET_W-1:0];
+  assign {lag, unused_borrow} = {now_lin, 1'b0} - {wait_lin, 1'b1};
 
   assign due       = wait_lin != now_lin && !hold;
   assign in_flight = COUNT_W'(p1_valid) + COUNT_W'(p2_valid) + COUNT_W'(push);  // a clean crossing in stage 3 needs no slot
@@ -99,12 +107,12 @@ module kc_sorter_readout
 
   kc_tmr_reg #(.W(LIN_W)) pointer_reg (
     .clk, .rst, .en(sweep_end || go),
-    .d(sweep_end ? start_lin : pointer_q + 1'b1), .q(pointer_q)
+    .d(sweep_end ? start_lin : next_pointer), .q(pointer_q)
   );
 
-  kc_tmr_reg #(.W(LIN_W)) wait_lin_reg (
+  kc_tmr_reg #(.W(LIN_W), .INIT(WAIT_OFFSET)) wait_lin_reg (
     .clk, .rst, .en(sweep_end || go),
-    .d(sweep_end ? start_lin + LIN_W'(kc_pkg::READOUT_DELAY - 1) : wait_lin + 1'b1), .q(wait_lin)
+    .d(sweep_end ? start_lin + WAIT_OFFSET : wait_lin + 1'b1), .q(wait_lin)
   );
 
   // After the sweep the pointer starts at E + 16, the first crossing whose packets can all
@@ -115,13 +123,10 @@ module kc_sorter_readout
 
   // PORT B
   // One read-before-write access reads the crossing's bucket and leaves it invalid.
-  logic [BUCKET_CHECK_W-1:0] invalid_check;
-
-  kc_secded_enc #(.DATA_W(BUCKET_DATA_W)) invalid_encoder (.data('0), .check(invalid_check));
-
+  // The all-zero word is an invalid bucket with its check bits.
   assign bucket_addr       = sweep_q ? sweep_addr_q : pointer_q[BUCKET_W-1:0];
   assign bucket_write      = sweep_q || go;
-  assign bucket_write_data = {invalid_check, BUCKET_DATA_W'(0)};
+  assign bucket_write_data = '0;
 
   // OVERRUN RANGE
   // Overrun crossings are marked bad as one range from the lowest to the highest,
@@ -138,20 +143,26 @@ module kc_sorter_readout
 
   logic             overrun_on_q;
   logic [LIN_W-1:0] overrun_first_q, overrun_last_q;
-  logic             range_bad, range_done;
-  logic [LIN_W-1:0] event_offset, first_offset, last_offset;
+  logic             range_bad, range_done, first_passed;
+  logic [LIN_W-1:0] first_offset, last_offset, below_first, above_last;
   logic             overrun_on_d;
   logic [LIN_W-1:0] overrun_first_d, overrun_last_d;
 
-  logic [LIN_W-1:0] since_first;
-
-  assign event_offset = overrun_seen_lin - pointer_q;
   assign first_offset = overrun_first_q - pointer_q;
   assign last_offset  = overrun_last_q - pointer_q;
-  assign since_first  = pointer_q - overrun_first_q;
 
-  assign range_bad  = overrun_on_q && !since_first[LIN_W-1] && !last_offset[LIN_W-1];
+  // The pointer has reached the first crossing when pointer - first is below 2048, which
+  // is first - pointer at 0 or from 2049 on.
+  assign first_passed = first_offset[LIN_W-1] ^ (first_offset[LIN_W-2:0] == '0);
+
+  assign range_bad  = overrun_on_q && first_passed && !last_offset[LIN_W-1];
   assign range_done = p1_valid && overrun_on_q && p1_lin == overrun_last_q;
+
+  // A new event lies 1023 to 2047 ahead of the pointer, and a first or last crossing that
+  // the pointer has not passed lies 0 to 2047 ahead of it, so the sign of the difference
+  // of two crossings orders them.
+  assign below_first = overrun_seen_lin - overrun_first_q;
+  assign above_last  = overrun_last_q - overrun_seen_lin;
 
   always_comb begin
     overrun_on_d    = overrun_on_q && !range_done;
@@ -162,8 +173,8 @@ module kc_sorter_readout
         overrun_first_d = overrun_seen_lin;
         overrun_last_d  = overrun_seen_lin;
       end else begin
-        if (!first_offset[LIN_W-1] && event_offset < first_offset) overrun_first_d = overrun_seen_lin;
-        if (event_offset > last_offset) overrun_last_d = overrun_seen_lin;
+        if (!first_offset[LIN_W-1] && below_first[LIN_W-1]) overrun_first_d = overrun_seen_lin;
+        if (above_last[LIN_W-1]) overrun_last_d = overrun_seen_lin;
       end
       overrun_on_d = 1'b1;
     end
@@ -232,7 +243,7 @@ module kc_sorter_readout
   logic [INDEX_W:0] write_index_q, read_index_q, body_count;
   list_t            head_q, stored;
   logic             head_valid_q, body_ready, head_load, head_direct, to_body;
-  logic [LIN_W-1:0] decoded_q;
+  logic [LIN_W-1:0] decoded;
 
   assign push        = p3_valid && (p3_list.filled || p3_list.bad);
   assign body_ready  = write_index_q != read_index_q;
@@ -291,12 +302,14 @@ module kc_sorter_readout
   // Every crossing before the oldest queued list, or before the next one to decode
   // when nothing is queued, is with the walk already or empty and clean. While the
   // head refills from the body the last frontier is kept, which is never too far.
-  kc_tmr_reg #(.W(LIN_W)) decoded_reg (
-    .clk, .rst, .en(sweep_end || p3_valid),
-    .d(sweep_end ? start_lin : decoded_q + 1'b1), .q(decoded_q)
-  );
+  // The next crossing to decode trails the pointer by the reads in the three stages,
+  // and the sweep leaves none in flight when it loads the pointer.
+  logic [1:0] in_stages;
 
-  assign frontier      = head_valid_q ? head_q.lin : decoded_q;
+  assign in_stages = 2'(p1_valid) + 2'(p2_valid) + 2'(p3_valid);
+  assign decoded   = pointer_q - LIN_W'(in_stages);
+
+  assign frontier      = head_valid_q ? head_q.lin : decoded;
   assign frontier_hold = !head_valid_q && body_ready;
 
 endmodule
