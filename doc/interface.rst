@@ -1202,8 +1202,8 @@ Where requests meet
      - reads 0 while the next entry is fetched, LOG_COUNT already counts it
    * - ECC log
      - errors of several RAMs in one cycle
-     - one is logged: the log's own first, then other units, then the lowest lane and within a
-       lane the collector's lowest input. The first error of each lane is counted in its class,
+     - one is logged: the log's own first, then the lowest lane and within a lane the
+       collector's lowest input. The first error of each lane is counted in its class,
        and every error that is not logged counts as not logged
    * - ECC log
      - LOG_POP on an empty log

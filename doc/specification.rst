@@ -1365,15 +1365,16 @@ ECC events and the log
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every decoder check that finds an error raises one ECC event for a cycle. A collector in each lane
-forwards one event per cycle with the lane number, the lowest input first, and counts it by class.
-The other events of that lane in the same cycle are counted as not logged only. Counting every
-event of a cycle by class took about 3,700 LUTs per lane, and exact sums over the class of every
-input about 1,500, against about 520 for the forwarded event alone. Two errors in one lane in one
-cycle need two RAMs to fail together, and both are still counted. The log in the top level
-registers the four collectors and takes one entry per cycle into its 512-entry circular log: its
-own event first, then the other units, then the lowest lane. Every other error of the cycle, and
-every error while the log is full, is counted as not logged. The log sums the class counts of the
-lanes into 16-bit free-running single and double counts for the host counters. The oldest entry is fetched into a register and stays until LOG_POP removes it.
+forwards one event per cycle, the lowest input first. The other events of that lane in the same
+cycle are counted as not logged only. Counting every event of a cycle by class took about 3,700
+LUTs per lane, and exact sums over the class of every input about 1,500, against about 520 for the
+forwarded event alone. Two errors in one lane in one cycle need two RAMs to fail together, and both
+are still counted. The log in the top level registers the four collectors and takes one entry per
+cycle into its 512-entry circular log: its own event first, then the lowest lane. Every other error
+of the cycle, and every error while the log is full, is counted as not logged. The log counts each
+lane's forwarded event and its own by class into 16-bit free-running single and double counts for
+the host counters. The counter RAM's own events stay in the host port, which counts them (class
+9). The oldest entry is fetched into a register and stays until LOG_POP removes it.
 
 A double-bit error found by the scrubber is counted and logged and the word is left alone, so that
 the functional read that follows marks its crossing.

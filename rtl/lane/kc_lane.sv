@@ -31,10 +31,8 @@ module kc_lane #(
   input  logic                                   scrub_tick,
   input  logic [kc_pkg::SCRUB_ADDR_W-1:0]        scrub_addr,
   output logic                                   scrub_miss,
-  output logic                                   ecc_entry_valid,
-  output logic [kc_scrub_pkg::ENTRY_W-1:0]       ecc_entry,
-  output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_single,
-  output logic [kc_pkg::ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] ecc_double,
+  output logic                                   ecc_valid,     // first event of the cycle
+  output kc_pkg::ecc_event_t                     ecc_event,
   output logic [kc_scrub_pkg::STEP_W-1:0]        ecc_dropped,
   input  logic [2:0]                             eof_toggle,    // EOF sent, synchronized
 
@@ -234,10 +232,9 @@ module kc_lane #(
       lane_ecc_event[SORTER_EVENTS + TAGGER_EVENTS + i] = frame_ecc_event[i];
   end
 
-  kc_ecc_collect #(.EVENTS(LANE_EVENTS), .LANE(LANE)) ecc_collect (
+  kc_ecc_collect #(.EVENTS(LANE_EVENTS)) ecc_collect (
     .clk, .rst(ecc_rst), .ecc_valid(lane_ecc_valid), .ecc_event(lane_ecc_event),
-    .entry_valid(ecc_entry_valid), .entry(ecc_entry), .single_step(ecc_single),
-    .double_step(ecc_double), .dropped(ecc_dropped)
+    .first_valid(ecc_valid), .first_event(ecc_event), .dropped(ecc_dropped)
   );
 
   always_ff @(posedge clk) begin

@@ -1,20 +1,17 @@
 // ECC event collector of one lane: forwards one event per cycle and counts the others.
 module kc_ecc_collect #(
   parameter int EVENTS = 1,
-  parameter int LANE   = 0,
   localparam int STEP_W = kc_scrub_pkg::STEP_W
 ) (
-  input  logic                                      clk,
-  input  logic                                      rst,
+  input  logic                clk,
+  input  logic                rst,
 
-  input  logic [EVENTS-1:0]                         ecc_valid,
-  input  kc_pkg::ecc_event_t                        ecc_event [EVENTS],
+  input  logic [EVENTS-1:0]   ecc_valid,
+  input  kc_pkg::ecc_event_t  ecc_event [EVENTS],
 
-  output logic                                      entry_valid,
-  output logic [kc_scrub_pkg::ENTRY_W-1:0]            entry,
-  output logic [kc_pkg::ECC_CLASSES-1:0][STEP_W-1:0] single_step,
-  output logic [kc_pkg::ECC_CLASSES-1:0][STEP_W-1:0] double_step,
-  output logic [STEP_W-1:0]                         dropped
+  output logic                first_valid,
+  output kc_pkg::ecc_event_t  first_event,
+  output logic [STEP_W-1:0]   dropped
 );
 
   import kc_pkg::*;
@@ -30,9 +27,8 @@ module kc_ecc_collect #(
   end
 
   // FORWARD ONE
-  // The lowest input wins. Only the forwarded event is counted by class, and every other event
-  // of the cycle is counted as not logged. Exact per-class sums over all inputs cost about
-  // 3,700 LUTs per lane, for a case that needs two RAMs of one lane to fail in one cycle.
+  // The lowest input wins, and every other event of the cycle is counted as not logged. The
+  // log counts the forwarded event by class.
   ecc_event_t        first;
   logic              any;
   logic [STEP_W-1:0] total;
@@ -50,19 +46,13 @@ module kc_ecc_collect #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= 1'b0;
-      single_step <= '0;
-      double_step <= '0;
+      first_valid <= 1'b0;
       dropped     <= '0;
     end else begin
-      entry_valid <= any;
-      for (int c = 0; c < ECC_CLASSES; c++) begin
-        single_step[c] <= STEP_W'(any && !first.dbe && first.ram_class == 4'(c));
-        double_step[c] <= STEP_W'(any && first.dbe && first.ram_class == 4'(c));
-      end
-      dropped <= total - STEP_W'(any);
+      first_valid <= any;
+      dropped     <= total - STEP_W'(any);
     end
-    entry <= kc_scrub_pkg::ecc_entry(first, 2'(LANE));
+    first_event <= first;
   end
 
 endmodule

@@ -12,14 +12,8 @@ module kc_ecc_log #(
 
   // LANE COLLECTORS
   input  logic [LANES-1:0]                                  lane_valid,
-  input  logic [LANES-1:0][kc_scrub_pkg::ENTRY_W-1:0]       lane_entry,
-  input  logic [LANES-1:0][kc_pkg::ECC_CLASSES-1:0][STEP_W-1:0] lane_single,
-  input  logic [LANES-1:0][kc_pkg::ECC_CLASSES-1:0][STEP_W-1:0] lane_double,
+  input  kc_pkg::ecc_event_t [LANES-1:0]                    lane_event,
   input  logic [LANES-1:0][STEP_W-1:0]                      lane_dropped,
-
-  // EVENTS OF UNITS OUTSIDE THE LANES (counter RAM), IN THIS DOMAIN
-  input  logic                                              unit_valid,
-  input  kc_pkg::ecc_event_t                                unit_event,
 
   // HOST REGISTERS
   output logic [9:0]                                        log_count,
@@ -27,9 +21,7 @@ module kc_ecc_log #(
   input  logic                                              log_pop,
   output logic [kc_pkg::ECC_CLASSES-1:0][15:0]              single_count,
   output logic [kc_pkg::ECC_CLASSES-1:0][15:0]              double_count,
-  output logic [15:0]                                       not_logged_count,
-  output logic                                              not_logged,   // an error was not logged this cycle
-  output logic                                              dbe_found     // a double-bit error was counted
+  output logic [15:0]                                       not_logged_count
 );
 
   import kc_pkg::*;
@@ -40,33 +32,23 @@ module kc_ecc_log #(
   localparam int CHECK_W = secded_check_w(ENTRY_W);    // 7
   localparam int WORD_W  = ENTRY_W + CHECK_W;          // 36
   localparam int INDEX_W = $clog2(LOG_DEPTH);          // 9
-  localparam int SOURCES = LANES + 2;
+  localparam int SOURCES = LANES + 1;
 
   // INPUT REGISTERS
   // The lanes are far apart, so their collectors are registered again here.
-  logic [LANES-1:0]                                 valid_q;
-  logic [LANES-1:0][ENTRY_W-1:0]                    entry_q;
-  logic [LANES-1:0][ECC_CLASSES-1:0][STEP_W-1:0]    single_q, double_q;
-  logic [LANES-1:0][STEP_W-1:0]                     dropped_q;
-  logic                                             unit_valid_q;
-  ecc_event_t                                       unit_event_q;
+  logic [LANES-1:0]             valid_q;
+  ecc_event_t [LANES-1:0]       event_q;
+  logic [LANES-1:0][STEP_W-1:0] dropped_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q      <= '0;
-      single_q     <= '0;
-      double_q     <= '0;
-      dropped_q    <= '0;
-      unit_valid_q <= 1'b0;
+      valid_q   <= '0;
+      dropped_q <= '0;
     end else begin
-      valid_q      <= lane_valid;
-      single_q     <= lane_single;
-      double_q     <= lane_double;
-      dropped_q    <= lane_dropped;
-      unit_valid_q <= unit_valid;
+      valid_q   <= lane_valid;
+      dropped_q <= lane_dropped;
     end
-    entry_q      <= lane_entry;
-    unit_event_q <= unit_event;
+    event_q <= lane_event;
   end
 
   // LOG RAM
@@ -198,16 +180,19 @@ module kc_ecc_log #(
                        addr: 12'(f2_addr)};
 
   // APPEND
-  // One entry per cycle: the log's own event first, then the other units, then the lanes
-  // in order. Every other error of the cycle, and every error while the log is full, is
-  // counted as not logged.
+  // One entry per cycle: the log's own event first, then the lanes in order. Every other
+  // error of the cycle, and every error while the log is full, is counted as not logged.
   logic [SOURCES-1:0]              wants;
   logic [SOURCES-1:0][ENTRY_W-1:0] offers;
   logic [ENTRY_W-1:0]              chosen;
   logic                            any;
 
-  assign wants  = {valid_q, unit_valid_q, own_valid};
-  assign offers = {entry_q, ecc_entry(unit_event_q, 2'd0), ecc_entry(own_event, 2'd0)};
+  assign wants = {valid_q, own_valid};
+
+  always_comb begin
+    offers[0] = ecc_entry(own_event, 2'd0);
+    for (int l = 0; l < LANES; l++) offers[l + 1] = ecc_entry(event_q[l], 2'(l));
+  end
 
   always_comb begin
     chosen = '0;
@@ -236,12 +221,15 @@ module kc_ecc_log #(
   assign unused = ^scrub_addr[kc_pkg::SCRUB_ADDR_W-1:INDEX_W];
 
   // COUNTS
-  // The lanes' counts of a cycle are added with the log's own and the other units' events,
-  // and the sums are registered before they reach the free-running counters.
-  localparam int SUM_W = STEP_W + 3;
+  // Each lane's forwarded event and the log's own are counted in their class, and the sums
+  // are registered before they reach the free-running counters. The counter RAM's events are
+  // counted in the host port.
+  localparam int COUNTED  = int'(ECC_LOG) + 1;
+  localparam int CLASS_W  = $clog2(LANES + 2);
+  localparam int MISSED_W = STEP_W + 3;
 
-  logic [ECC_CLASSES-1:0][SUM_W-1:0] single_sum, double_sum;
-  logic [SUM_W-1:0]                  missed_sum;
+  logic [COUNTED-1:0][CLASS_W-1:0] single_sum, double_sum;
+  logic [MISSED_W-1:0]             missed_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,29 +237,26 @@ module kc_ecc_log #(
       double_sum <= '0;
       missed_sum <= '0;
     end else begin
-      for (int c = 0; c < ECC_CLASSES; c++) begin
-        logic [SUM_W-1:0] single_add, double_add;
+      for (int c = 0; c < COUNTED; c++) begin
+        logic [CLASS_W-1:0] single_add, double_add;
         single_add = '0;
         double_add = '0;
-        for (int l = 0; l < LANES; l++) begin
-          single_add = single_add + SUM_W'(single_q[l][c]);
-          double_add = double_add + SUM_W'(double_q[l][c]);
-        end
+        for (int l = 0; l < LANES; l++)
+          if (valid_q[l] && event_q[l].ram_class == 4'(c)) begin
+            single_add = single_add + CLASS_W'(!event_q[l].dbe);
+            double_add = double_add + CLASS_W'(event_q[l].dbe);
+          end
         if (own_valid && c == int'(ECC_LOG)) begin
-          single_add = single_add + SUM_W'(!read_dbe);
-          double_add = double_add + SUM_W'(read_dbe);
-        end
-        if (unit_valid_q && unit_event_q.ram_class == 4'(c)) begin
-          single_add = single_add + SUM_W'(!unit_event_q.dbe);
-          double_add = double_add + SUM_W'(unit_event_q.dbe);
+          single_add = single_add + CLASS_W'(!read_dbe);
+          double_add = double_add + CLASS_W'(read_dbe);
         end
         single_sum[c] <= single_add;
         double_sum[c] <= double_add;
       end
       begin
-        logic [SUM_W-1:0] missed;
-        missed = SUM_W'($countones(wants)) - SUM_W'(append);
-        for (int l = 0; l < LANES; l++) missed = missed + SUM_W'(dropped_q[l]);
+        logic [MISSED_W-1:0] missed;
+        missed = MISSED_W'($countones(wants)) - MISSED_W'(append);
+        for (int l = 0; l < LANES; l++) missed = missed + MISSED_W'(dropped_q[l]);
         missed_sum <= missed;
       end
     end
@@ -282,16 +267,12 @@ module kc_ecc_log #(
       single_count     <= '0;
       double_count     <= '0;
       not_logged_count <= '0;
-      not_logged       <= 1'b0;
-      dbe_found        <= 1'b0;
     end else begin
-      for (int c = 0; c < ECC_CLASSES; c++) begin
+      for (int c = 0; c < COUNTED; c++) begin
         single_count[c] <= single_count[c] + 16'(single_sum[c]);
         double_count[c] <= double_count[c] + 16'(double_sum[c]);
       end
       not_logged_count <= not_logged_count + 16'(missed_sum);
-      not_logged       <= missed_sum != '0;
-      dbe_found        <= double_sum != '0;
     end
   end
 

@@ -302,8 +302,7 @@ module kc_top (
   logic [LINKS-1:0]     frame_ready;
   logic [LINKS-1:0][8:0] frame_data;
   logic [LANES-1:0]                                     lane_ecc_valid;
-  logic [LANES-1:0][kc_scrub_pkg::ENTRY_W-1:0]          lane_ecc_entry;
-  logic [LANES-1:0][ECC_CLASSES-1:0][STEP_W-1:0]        lane_ecc_single, lane_ecc_double;
+  ecc_event_t [LANES-1:0]                               lane_ecc_event;
   logic [LANES-1:0][STEP_W-1:0]                         lane_ecc_dropped;
   logic [LINKS-1:0]     eof_toggle;
   logic [LINKS-1:0]     eof_sync;
@@ -331,8 +330,7 @@ module kc_top (
       .out_valid(frame_valid[3*lane +: 3]), .out_ready(frame_ready[3*lane +: 3]),
       .out_data(frame_data[3*lane +: 3]),
       .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[lane]),
-      .ecc_entry_valid(lane_ecc_valid[lane]), .ecc_entry(lane_ecc_entry[lane]),
-      .ecc_single(lane_ecc_single[lane]), .ecc_double(lane_ecc_double[lane]),
+      .ecc_valid(lane_ecc_valid[lane]), .ecc_event(lane_ecc_event[lane]),
       .ecc_dropped(lane_ecc_dropped[lane]),
       .eof_toggle(eof_sync[3*lane +: 3]),
       .counts, .record_taken,
@@ -355,26 +353,18 @@ module kc_top (
 
   // ECC LOG
   // The event counter RAM's ECC events stay in the osc domain, where the host counts them.
-  logic                                  unit_ecc_valid;
-  ecc_event_t                            unit_ecc_event;
   logic                                  log_pop;
   logic [9:0]                            log_count;
   logic [kc_scrub_pkg::ENTRY_W-1:0]      log_entry;
   logic [ECC_CLASSES-1:0][15:0]          ecc_single_count, ecc_double_count;
   logic [15:0]                           ecc_not_logged_count;
-  logic                                  ecc_not_logged, ecc_dbe_found;
-
-  assign unit_ecc_valid = 1'b0;
-  assign unit_ecc_event = '0;
 
   kc_ecc_log #(.LANES(LANES)) ecc_log (
     .clk(core_clk), .rst(core_rst), .scrub_tick, .scrub_addr, .scrub_miss(scrub_miss[LANES]),
-    .lane_valid(lane_ecc_valid), .lane_entry(lane_ecc_entry), .lane_single(lane_ecc_single),
-    .lane_double(lane_ecc_double), .lane_dropped(lane_ecc_dropped),
-    .unit_valid(unit_ecc_valid), .unit_event(unit_ecc_event),
+    .lane_valid(lane_ecc_valid), .lane_event(lane_ecc_event), .lane_dropped(lane_ecc_dropped),
     .log_count, .log_entry, .log_pop,
     .single_count(ecc_single_count), .double_count(ecc_double_count),
-    .not_logged_count(ecc_not_logged_count), .not_logged(ecc_not_logged), .dbe_found(ecc_dbe_found)
+    .not_logged_count(ecc_not_logged_count)
   );
 
   // LINK OUTPUTS
@@ -477,7 +467,7 @@ module kc_top (
   // counter RAM's own events and class 9 counts stay in the host port.
   logic unused;
   assign unused = ^{cmd_arg, bad_check_stb, sync_slip, host_ecc_valid, host_ecc_event,
-                    ecc_single_count[9], ecc_double_count[9], ecc_not_logged, ecc_dbe_found,
+                    ecc_single_count[9], ecc_double_count[9],
                     clock_loss_event};
 
 endmodule

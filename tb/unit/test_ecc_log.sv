@@ -17,11 +17,8 @@ module test_ecc_log;
   logic [LANES-1:0][LANE_EVENTS-1:0] ecc_valid = '0;
   ecc_event_t                        ecc_event [LANES][LANE_EVENTS];
   logic [LANES-1:0]                                  lane_valid;
-  logic [LANES-1:0][kc_scrub_pkg::ENTRY_W-1:0]       lane_entry;
-  logic [LANES-1:0][ECC_CLASSES-1:0][STEP_W-1:0]     lane_single, lane_double;
+  ecc_event_t [LANES-1:0]                            lane_event;
   logic [LANES-1:0][STEP_W-1:0]                      lane_dropped;
-  logic              unit_valid = 1'b0;
-  ecc_event_t        unit_event = '0;
   logic              scrub_tick = 1'b0;
   logic [11:0]       scrub_addr = '0;
   logic              scrub_miss;
@@ -30,22 +27,18 @@ module test_ecc_log;
   logic              log_pop = 1'b0;
   logic [ECC_CLASSES-1:0][15:0] single_count, double_count;
   logic [15:0]       not_logged_count;
-  logic              not_logged, dbe_found;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    kc_ecc_collect #(.EVENTS(LANE_EVENTS), .LANE(lane)) collect (
+    kc_ecc_collect #(.EVENTS(LANE_EVENTS)) collect (
       .clk, .rst, .ecc_valid(ecc_valid[lane]), .ecc_event(ecc_event[lane]),
-      .entry_valid(lane_valid[lane]), .entry(lane_entry[lane]), .single_step(lane_single[lane]),
-      .double_step(lane_double[lane]), .dropped(lane_dropped[lane])
+      .first_valid(lane_valid[lane]), .first_event(lane_event[lane]), .dropped(lane_dropped[lane])
     );
   end
 
   kc_ecc_log dut (
     .clk, .rst, .scrub_tick, .scrub_addr, .scrub_miss,
-    .lane_valid, .lane_entry, .lane_single, .lane_double, .lane_dropped,
-    .unit_valid, .unit_event,
-    .log_count, .log_entry, .log_pop, .single_count, .double_count, .not_logged_count, .not_logged,
-    .dbe_found
+    .lane_valid, .lane_event, .lane_dropped,
+    .log_count, .log_entry, .log_pop, .single_count, .double_count, .not_logged_count
   );
 
   int checks = 0;
@@ -161,14 +154,6 @@ module test_ecc_log;
     scrub_tick = 1'b0;
   endtask
 
-  int overflow_pulses = 0;
-  int dbe_pulses = 0;
-
-  always @(posedge clk) begin
-    if (not_logged) overflow_pulses++;
-    if (dbe_found) dbe_pulses++;
-  end
-
   initial begin
     for (int l = 0; l < LANES; l++) for (int i = 0; i < LANE_EVENTS; i++) ecc_event[l][i] = '0;
     repeat (4) @(negedge clk);
@@ -203,19 +188,6 @@ module test_ecc_log;
     check_counts();
     pop_and_check(3);
 
-    // Events of the other units (counter RAM)
-    phase = "events of other units";
-    @(negedge clk);
-    unit_valid = 1'b1;
-    unit_event = '{dbe: 1'b0, scrub: 1'b1, ram_class: ECC_COUNTERS, unit: 4'd0, addr: 12'd77};
-    @(negedge clk);
-    unit_valid = 1'b0;
-    queue.push_back(entry_of(unit_event, 0));
-    single_expected[ECC_COUNTERS]++;
-    settle();
-    check_counts();
-    pop_and_check(1);
-
     // A full log counts what it cannot take, and keeps its oldest entry.
     phase = "full log";
     for (int n = 0; n < 530; n++) fire('{n % 4}, '{0});
@@ -223,7 +195,6 @@ module test_ecc_log;
     check(log_count == 512, $sformatf("LOG_COUNT %0d with the log full", log_count));
     check(log_entry == queue[0], "oldest entry lost when the log filled");
     check_counts();
-    check(overflow_pulses > 0, "no not-logged pulse");
     pop_and_check(12);
 
     // SCRUB OF THE LOG RAM
@@ -272,10 +243,9 @@ module test_ecc_log;
       pop_and_check(queue.size());
     end
     check(log_count == 0, "log not empty at the end");
-    check(dbe_pulses > 0, "no double-bit pulse");
     check(misses == 0, $sformatf("%0d scrub ticks missed", misses));
 
-    $display("test_ecc_log: %0d not logged, %0d double-bit pulses", not_logged_count, dbe_pulses);
+    $display("test_ecc_log: %0d not logged", not_logged_count);
     $display("test_ecc_log: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $fatal(1, "test_ecc_log FAILED");
     $display("RESULT: PASS");

@@ -160,27 +160,26 @@ module test_sorter_scrub;
         end
     end
 
-  // The sorter's events also go through a lane collector into the log, as in the image.
+  // The sorter's events also go through a lane collector into the log, as in the image. The
+  // collector takes the log's lane input 2.
   logic                                        lane_valid;
-  logic [kc_scrub_pkg::ENTRY_W-1:0]            lane_entry;
-  logic [ECC_CLASSES-1:0][kc_scrub_pkg::STEP_W-1:0] lane_single, lane_double;
+  ecc_event_t                                  lane_event;
   logic [kc_scrub_pkg::STEP_W-1:0]             lane_dropped;
   logic [9:0]                                  log_count;
   logic [28:0]                                 log_entry;
   logic [ECC_CLASSES-1:0][15:0]                single_count, double_count;
   logic [15:0]                                 not_logged_count;
 
-  kc_ecc_collect #(.EVENTS(5), .LANE(2)) collect (
-    .clk, .rst, .ecc_valid, .ecc_event, .entry_valid(lane_valid), .entry(lane_entry),
-    .single_step(lane_single), .double_step(lane_double), .dropped(lane_dropped)
+  kc_ecc_collect #(.EVENTS(5)) collect (
+    .clk, .rst, .ecc_valid, .ecc_event, .first_valid(lane_valid), .first_event(lane_event),
+    .dropped(lane_dropped)
   );
 
-  kc_ecc_log #(.LANES(1)) log (
+  kc_ecc_log #(.LANES(3)) log (
     .clk, .rst(1'b0), .scrub_tick(1'b0), .scrub_addr('0), .scrub_miss(),
-    .lane_valid, .lane_entry, .lane_single, .lane_double, .lane_dropped,
-    .unit_valid(1'b0), .unit_event('0),
-    .log_count, .log_entry, .log_pop(1'b0), .single_count, .double_count, .not_logged_count,
-    .not_logged(), .dbe_found()
+    .lane_valid({lane_valid, 2'b00}), .lane_event({lane_event, ecc_event_t'(0), ecc_event_t'(0)}),
+    .lane_dropped({lane_dropped, 10'd0}),
+    .log_count, .log_entry, .log_pop(1'b0), .single_count, .double_count, .not_logged_count
   );
 
   int misses = 0;
