@@ -102,19 +102,16 @@ module kc_ecc_log #(
   logic [INDEX_W-1:0] scrub_addr_q;
   logic               scrub_read, scrub_write, append_hit, s1_valid, s2_valid, cancel_q, cancel_d;
   logic               s1_void, s2_void;
-  logic [WORD_W-1:0]  scrub_word_q;
+  logic [ENTRY_W-1:0] scrub_entry_q;
 
   // DECODER
   logic [ENTRY_W-1:0] corrected;
   logic               read_sbe, read_dbe;
-  logic [CHECK_W-1:0] corrected_check;
 
   kc_secded_dec #(.DATA_W(ENTRY_W)) decoder (
     .data(ram_read_data[ENTRY_W-1:0]), .check(ram_read_data[WORD_W-1:ENTRY_W]),
     .corrected, .sbe(read_sbe), .dbe(read_dbe)
   );
-
-  kc_secded_enc #(.DATA_W(ENTRY_W)) scrub_encoder (.data(corrected), .check(corrected_check));
 
   assign scrub_read  = scrub_q == SCRUB_READ && !fetch;
   assign append_hit  = append && write_ptr_q[INDEX_W-1:0] == scrub_addr_q;
@@ -146,7 +143,7 @@ module kc_ecc_log #(
   always_ff @(posedge clk) begin
     s1_void <= scrub_read && append_hit;
     s2_void <= s1_void;
-    if (s2_valid) scrub_word_q <= {corrected_check, corrected};
+    if (s2_valid) scrub_entry_q <= corrected;
   end
 
   // FETCH PIPELINE AND HEAD REGISTER
@@ -163,13 +160,15 @@ module kc_ecc_log #(
     .d({head_valid_d, fetch, f1_valid && !pop}), .q({head_valid_q, f1_valid, f2_valid})
   );
 
+  // The head register is cleared by the pop, so it reads 0 whenever no entry is held.
   always_ff @(posedge clk) begin
     f1_addr <= ram_read_addr;
     f2_addr <= f1_addr;
-    if (f2_valid) head_q <= corrected;
+    if (rst || pop)    head_q <= '0;
+    else if (f2_valid) head_q <= corrected;
   end
 
-  assign log_entry = head_valid_q ? head_q : '0;
+  assign log_entry = head_q;
 
   // OWN EVENTS
   logic       own_valid;
@@ -204,15 +203,18 @@ module kc_ecc_log #(
       end
   end
 
-  logic [CHECK_W-1:0] chosen_check;
+  // The append and the scrub write-back never share a cycle, so they share the encoder.
+  logic [ENTRY_W-1:0] write_entry;
+  logic [CHECK_W-1:0] write_check;
 
-  kc_secded_enc #(.DATA_W(ENTRY_W)) append_encoder (.data(chosen), .check(chosen_check));
+  assign append      = any && !full;
+  assign write_entry = append ? chosen : scrub_entry_q;
 
-  assign append = any && !full;
+  kc_secded_enc #(.DATA_W(ENTRY_W)) encoder (.data(write_entry), .check(write_check));
 
   assign ram_write      = append || scrub_write;
   assign ram_write_addr = append ? write_ptr_q[INDEX_W-1:0] : scrub_addr_q;
-  assign ram_write_data = append ? {chosen_check, chosen} : scrub_word_q;
+  assign ram_write_data = {write_check, write_entry};
   assign ram_read_addr  = fetch ? read_ptr_q[INDEX_W-1:0] : scrub_addr_q;
 
   // UNUSED
