@@ -46,7 +46,7 @@ module kc_flash_master (
     logic       deselect;
     logic       selected;
     logic [1:0] position;      // byte of the open command, 2 for any later byte
-    logic [7:0] opcode;
+    logic       addressed;     // the open command is a program or erase with an address
     logic [2:0] gap;           // chip select high time still to run
   } control_t;
 
@@ -76,29 +76,32 @@ module kc_flash_master (
                           OP_ERASE_64K};
   endfunction
 
+  // Only the opcode and the first address byte are judged, so only the first two bytes of a
+  // transfer can meet them.
   logic       refuse;
-  logic [7:0] opcode_seen;
+  logic       addressed_after;
   logic [1:0] position_after;
 
   always_comb begin
-    logic [7:0] value;
-    logic [2:0] place;
-    refuse         = 1'b0;
-    opcode_seen    = control.selected ? control.opcode : 8'h00;
-    position_after = control.selected ? control.position : 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      value = data[31 - 8*i -: 8];
-      place = 3'(position_after);
-      if (3'(i) < bytes) begin
-        if (place == 3'd0) begin
-          opcode_seen = value;
-          if (always_refused(value)) refuse = 1'b1;
-        end else if (place == 3'd1 && addressed(opcode_seen) && value < FIRST_FREE_HIGH) begin
-          refuse = 1'b1;
+    logic [1:0] position;
+    position        = control.selected ? control.position : 2'd0;
+    refuse          = 1'b0;
+    addressed_after = control.selected && control.addressed;
+    position_after  = position;
+    if (bytes != '0)
+      case (position)
+        2'd0: begin
+          addressed_after = addressed(data[31:24]);
+          refuse          = always_refused(data[31:24]) ||
+                            (bytes != 3'd1 && addressed_after && data[23:16] < FIRST_FREE_HIGH);
+          position_after  = bytes == 3'd1 ? 2'd1 : 2'd2;
         end
-        if (position_after != 2'd2) position_after = position_after + 2'd1;
-      end
-    end
+        2'd1: begin
+          refuse         = addressed_after && data[31:24] < FIRST_FREE_HIGH;
+          position_after = 2'd2;
+        end
+        default: ;
+      endcase
   end
 
   // SEQUENCE
@@ -116,13 +119,13 @@ module kc_flash_master (
       control_next.selected = 1'b0;
       control_next.gap      = 3'(DESELECT_CYCLES);
     end else if (take) begin
-      control_next.active   = 1'b1;
-      control_next.left     = 2'(bytes - 3'd1);
-      control_next.phase    = '0;
-      control_next.deselect = deselect;
-      control_next.selected = 1'b1;
-      control_next.opcode   = opcode_seen;
-      control_next.position = position_after;
+      control_next.active    = 1'b1;
+      control_next.left      = 2'(bytes - 3'd1);
+      control_next.phase     = '0;
+      control_next.deselect  = deselect;
+      control_next.selected  = 1'b1;
+      control_next.addressed = addressed_after;
+      control_next.position  = position_after;
     end
 
     if (control.active) begin
