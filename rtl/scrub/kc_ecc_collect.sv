@@ -17,12 +17,29 @@ module kc_ecc_collect #(
   import kc_pkg::*;
 
   // INPUT REGISTER
-  logic [EVENTS-1:0] valid_q;
+  // The lowest valid input is found ahead of the register, so that the choice after it is a
+  // plain AND-OR of the registered events and costs about a third fewer LUTs than a priority
+  // chain.
+  logic [EVENTS-1:0] valid_q, lowest, lowest_q;
   ecc_event_t        event_q [EVENTS];
 
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < EVENTS; i++) begin
+      lowest[i] = ecc_valid[i] && !seen;
+      seen      = seen || ecc_valid[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) valid_q <= '0;
-    else     valid_q <= ecc_valid;
+    if (rst) begin
+      valid_q  <= '0;
+      lowest_q <= '0;
+    end else begin
+      valid_q  <= ecc_valid;
+      lowest_q <= lowest;
+    end
     event_q <= ecc_event;
   end
 
@@ -35,12 +52,8 @@ module kc_ecc_collect #(
 
   always_comb begin
     first = '0;
-    any   = 1'b0;
-    for (int i = EVENTS - 1; i >= 0; i--)
-      if (valid_q[i]) begin
-        first = event_q[i];
-        any   = 1'b1;
-      end
+    for (int i = 0; i < EVENTS; i++) first = first | (event_q[i] & {$bits(ecc_event_t){lowest_q[i]}});
+    any   = valid_q != '0;
     total = STEP_W'($countones(valid_q));
   end
 
