@@ -73,38 +73,53 @@ module kc_flash_check #(
   assign mark_length = mark_words[63:32];
   assign mark_crc    = mark_words[31:0];
 
+  // Comparison with a constant, bit by bit from the top, so that it maps to LUTs rather than to
+  // a carry chain.
+  function automatic logic at_most(input logic [31:0] value, input logic [31:0] limit);
+    logic below, equal;
+    below = 1'b0;
+    equal = 1'b1;
+    for (int i = 31; i >= 0; i--) begin
+      below = below || (equal && !value[i] && limit[i]);
+      equal = equal && value[i] == limit[i];
+    end
+    return below || equal;
+  endfunction
+
   logic mark_valid;
-  assign mark_valid = mark_words[95:64] == MAGIC && mark_length != '0 && mark_length <= SLOT_BYTES;
+  assign mark_valid = mark_words[95:64] == MAGIC && mark_length != '0 && at_most(mark_length, SLOT_BYTES);
 
   // CRC-32
   // IEEE 802.3 polynomial, reflected, initial value and final inversion all ones, one bit per
   // cycle from the least significant bit of each byte. A byte arrives every 16 cycles at most.
+  // The register holds the CRC inverted, so it starts at 0 and needs no final inversion.
   logic [31:0] crc;
   logic [7:0]  crc_byte;
   logic [3:0]  crc_bits;           // bits of crc_byte still to take
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      crc      <= '1;
+      crc      <= '0;
       crc_byte <= '0;
       crc_bits <= '0;
     end else if (control.step == DATA_ADDRESS) begin
-      crc      <= '1;
+      crc      <= '0;
       crc_bits <= '0;
     end else if (byte_valid && control.step == DATA_READ_WAIT) begin
       crc_byte <= byte_data;
       crc_bits <= 4'd8;
     end else if (crc_bits != '0) begin
-      crc      <= (crc >> 1) ^ ((crc[0] ^ crc_byte[0]) ? 32'hEDB8_8320 : 32'h0);
+      crc      <= {1'b1, crc[31:1]} ^ (crc[0] == crc_byte[0] ? 32'hEDB8_8320 : 32'h0);
       crc_byte <= crc_byte >> 1;
       crc_bits <= crc_bits - 4'd1;
     end
   end
 
   // SEQUENCE
-  logic [23:0] chunk;              // bytes of the next data transfer
+  logic more, none;                // more than one transfer left, nothing left
 
-  assign chunk = control.left > 24'd4 ? 24'd4 : control.left;
+  assign more = control.left[23:3] != '0 || (control.left[2] && control.left[1:0] != '0);
+  assign none = !more && control.left[2:0] == '0;
 
   always_comb begin
     control_next = control;
@@ -140,7 +155,7 @@ module kc_flash_check #(
       POLL_WAIT:
         if (!xfer_busy) begin
           if (!byte_data[0])                      control_next.step = control.mark ? MARK_ADDRESS : DATA_ADDRESS;
-          else if (32'(control.polls) >= POLL_LIMIT) control_next.step = FINISH;
+          else if (!at_most(32'(control.polls), 32'(POLL_LIMIT - 1))) control_next.step = FINISH;
           else                                    control_next.step = POLL;
         end
 
@@ -170,22 +185,22 @@ module kc_flash_check #(
       end
 
       DATA_ADDRESS: begin
-        xfer_start = control.left != '0;
+        xfer_start = !none;
         xfer_data  = {OP_READ, control.base};
-        control_next.step = control.left != '0 ? DATA_ADDRESS_WAIT : DATA_FINISH;
+        control_next.step = none ? DATA_FINISH : DATA_ADDRESS_WAIT;
       end
       DATA_ADDRESS_WAIT:
         if (!xfer_busy) control_next.step = DATA_READ;
 
       DATA_READ: begin
         xfer_start    = 1'b1;
-        xfer_bytes    = chunk[2:0];
-        xfer_deselect = control.left <= 24'd4;
+        xfer_bytes    = more ? 3'd4 : control.left[2:0];
+        xfer_deselect = !more;
         control_next.step = DATA_READ_WAIT;
-        control_next.left = control.left - chunk;
+        control_next.left = more ? {control.left[23:2] - 22'd1, control.left[1:0]} : '0;
       end
       DATA_READ_WAIT:
-        if (!xfer_busy) control_next.step = control.left == '0 ? DATA_FINISH : DATA_READ;
+        if (!xfer_busy) control_next.step = none ? DATA_FINISH : DATA_READ;
 
       DATA_FINISH:
         if (crc_bits == '0) control_next.step = FINISH;
@@ -199,9 +214,6 @@ module kc_flash_check #(
   end
 
   // RESULT
-  logic [31:0] crc_final;
-  assign crc_final = ~crc;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       done       <= 1'b0;
@@ -212,9 +224,9 @@ module kc_flash_check #(
       done <= control.step == FINISH;
       if (control.step == FINISH) begin
         mark_ok <= control.mark && control.mark_good;
-        crc_ok  <= control.mark && control.mark_good && crc_final == mark_crc;
+        crc_ok  <= control.mark && control.mark_good && crc == mark_crc;
       end
-      if (control.step == DATA_FINISH && crc_bits == '0) crc_result <= crc_final;
+      if (control.step == DATA_FINISH && crc_bits == '0) crc_result <= crc;
     end
   end
 
