@@ -80,7 +80,7 @@ UNIT_PLANT_SED_test_sorter := s/assign late      = offset == '0 \|\| offset/assi
 UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter_scrub := s/assign scrub_write = s4_scrub \&\& s4_sbe \&\& !s4_bypass;/assign scrub_write = s4_scrub \&\& s4_sbe;/
 UNIT_PLANT_FILE_test_scrub_sched := rtl/scrub/kc_scrub_sched.sv
-UNIT_PLANT_SED_test_scrub_sched := s/\.clk, \.rst, \.en\(scrub_enable\), \.d\(interval_q/.clk, .rst, .en(1'b1), .d(interval_q/
+UNIT_PLANT_SED_test_scrub_sched := s/\.clk, \.rst, \.en\(scrub_enable\), \.d\(count_next/.clk, .rst, .en(1'b1), .d(count_next/
 UNIT_PLANT_FILE_test_ecc_log := rtl/scrub/kc_ecc_log.sv
 UNIT_PLANT_SED_test_ecc_log := s/assign full      = log_count\[INDEX_W\];/assign full      = 1'b0;/
 UNIT_PLANT_FILE_test_tagger := rtl/lane/kc_tagger.sv

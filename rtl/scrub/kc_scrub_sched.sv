@@ -18,34 +18,38 @@ module kc_scrub_sched #(
 
   localparam int ADDR_W     = kc_pkg::SCRUB_ADDR_W;
   localparam int INTERVAL_W = $clog2(kc_pkg::SCRUB_INTERVAL);
+  localparam int COUNT_W    = ADDR_W + INTERVAL_W;
 
-  // INTERVAL
-  // The interval counter only runs while scrubbing is enabled, so a disabled period
-  // stretches the current interval instead of shortening the next one.
-  logic [INTERVAL_W-1:0] interval_q;
-  logic                  step;
+  // ADDRESS AND INTERVAL
+  // One counter holds the address above the interval, so the address steps when the interval
+  // wraps. It only runs while scrubbing is enabled, so a disabled period stretches the current
+  // interval instead of shortening the next one. The address starts at the last word, so the
+  // first tick scrubs word 0.
+  logic [COUNT_W-1:0] count_q;
+  logic [COUNT_W:0]   count_next;
+  logic               step;
 
-  assign step = scrub_enable && interval_q == '1;
+  assign count_next = count_q + 1'b1;
+  assign step       = scrub_enable && count_q[INTERVAL_W-1:0] == '1;
+  assign scrub_addr = count_q[COUNT_W-1:INTERVAL_W];
 
-  kc_tmr_reg #(.W(INTERVAL_W)) interval_reg (
-    .clk, .rst, .en(scrub_enable), .d(interval_q + 1'b1), .q(interval_q)
-  );
-
-  // ADDRESS AND TICK
-  // The address starts at the last word, so the first tick scrubs word 0.
-  kc_tmr_reg #(.W(ADDR_W), .INIT('1)) addr_reg (
-    .clk, .rst, .en(step), .d(scrub_addr + 1'b1), .q(scrub_addr)
+  kc_tmr_reg #(.W(COUNT_W), .INIT({{ADDR_W{1'b1}}, {INTERVAL_W{1'b0}}})) count_reg (
+    .clk, .rst, .en(scrub_enable), .d(count_next[COUNT_W-1:0]), .q(count_q)
   );
 
   kc_tmr_reg #(.W(1)) tick_reg (.clk, .rst, .en(1'b1), .d(step), .q(scrub_tick));
 
   // PASSES
   // A pass ends at a tick for word 0 after the first one, and its time runs from the
-  // previous tick for word 0.
+  // previous tick for word 0. The tick for word 0 follows the step out of the last word,
+  // where the counter carries out.
   logic [31:0] pass_cycles;
   logic        pass_end, first_seen;
 
-  assign pass_end = scrub_tick && scrub_addr == '0;
+  always_ff @(posedge clk) begin
+    if (rst) pass_end <= 1'b0;
+    else     pass_end <= scrub_enable && count_next[COUNT_W];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
