@@ -1910,6 +1910,10 @@ Control state is protected by triplication. These have neither, or less:
 - The crossing-clock divider in the loss monitor (see the loss of the crossing clock).
 - The event counters' accumulators in the source domains, once built. They are diagnostics, and an
   upset can change one count by less than 4,096.
+- The flash check's read address and its count of status reads, and the boot control's second
+  prescaler. An upset there changes which bytes the CRC-32 covers, when a check gives up or when
+  a hold-off second ends. It can fail a good check or move the start of a check, but it never
+  starts an image that was not checked.
 
 We check the masking by fault injection on the synthesized netlist (``make fault-injection``). The
 netlist runs ``full_input`` in Verilator, and every flip-flop of a ``kc_tmr_copy`` is flipped once
@@ -1982,8 +1986,8 @@ are these:
 
 A main image that loads but doesn't work is left by a remote power cycle, because the device always
 powers up in the golden image. The boot control state is triplicated, so a single upset can't start
-an image that was not checked, and the mark and CRC are data whose upsets can only fail a good
-check.
+an image that was not checked. The mark, the CRC and the check's read address and count of status
+reads are data whose upsets can only fail a good check.
 
 The flash testbench (``make tb-flash``) runs the flash and boot block against a flash model of our
 own with the commands above and shortened busy times (20 us page program, 400 us sector erase) and

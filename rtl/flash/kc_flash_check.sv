@@ -45,9 +45,7 @@ module kc_flash_check #(
     logic        mark;           // the check started from the mark
     logic        mark_good;
     logic [1:0]  words;          // mark words still to read
-    logic [23:0] base;
     logic [23:0] left;           // bytes still to read
-    logic [POLL_W-1:0] polls;
   } control_t;
 
   control_t control;
@@ -58,6 +56,20 @@ module kc_flash_check #(
   );
 
   assign busy = control.step != IDLE;
+
+  // READ ADDRESS AND POLL COUNT
+  // These only decide which bytes the CRC covers and when a check gives up, so an upset there
+  // can only fail a good check, and they are kept single. Both are loaded before they are used.
+  logic [23:0]       base;
+  logic [POLL_W-1:0] polls;
+
+  always_ff @(posedge clk) begin
+    if (control.step == IDLE && !mark_start && range_start) base <= range_base;
+    else if (control.step == MARK_JUDGE)                    base <= SLOT_ADDR;
+
+    if (control.step == IDLE)      polls <= '0;
+    else if (control.step == POLL) polls <= polls + 1'b1;
+  end
 
   // MARK WORDS
   // The mark is data, so an upset there can only fail a good check.
@@ -131,14 +143,12 @@ module kc_flash_check #(
     unique case (control.step)
       IDLE: begin
         control_next.mark_good = 1'b0;
-        control_next.polls     = '0;
         if (mark_start) begin
           control_next.step = POLL;
           control_next.mark = 1'b1;
         end else if (range_start) begin
           control_next.step = POLL;
           control_next.mark = 1'b0;
-          control_next.base = range_base;
           control_next.left = range_length;
         end
       end
@@ -150,12 +160,11 @@ module kc_flash_check #(
         xfer_data     = {OP_READ_STATUS, 24'h0};
         xfer_deselect = 1'b1;
         control_next.step  = POLL_WAIT;
-        control_next.polls = control.polls + 1'b1;
       end
       POLL_WAIT:
         if (!xfer_busy) begin
           if (!byte_data[0])                      control_next.step = control.mark ? MARK_ADDRESS : DATA_ADDRESS;
-          else if (!at_most(32'(control.polls), 32'(POLL_LIMIT - 1))) control_next.step = FINISH;
+          else if (!at_most(32'(polls), 32'(POLL_LIMIT - 1))) control_next.step = FINISH;
           else                                    control_next.step = POLL;
         end
 
@@ -179,14 +188,13 @@ module kc_flash_check #(
 
       MARK_JUDGE: begin
         control_next.mark_good = mark_valid;
-        control_next.base      = SLOT_ADDR;
         control_next.left      = mark_length[23:0];
         control_next.step      = mark_valid ? DATA_ADDRESS : FINISH;
       end
 
       DATA_ADDRESS: begin
         xfer_start = !none;
-        xfer_data  = {OP_READ, control.base};
+        xfer_data  = {OP_READ, base};
         control_next.step = none ? DATA_FINISH : DATA_ADDRESS_WAIT;
       end
       DATA_ADDRESS_WAIT:
