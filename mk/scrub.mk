@@ -16,3 +16,10 @@ lint-scrub:
 	  else fail=$$((fail+1)); echo "lint failed: $$top"; fi; \
 	done; \
 	echo "lint-scrub: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# OUT OF CONTEXT
+# The ECC log, one lane's collector, the scrub schedule and the flash and boot block alone: LUT
+# equivalents flattened and with the hierarchy kept, and the clock of each placed and routed.
+.PHONY: ooc-scrub-flash
+ooc-scrub-flash:
+	sh flow/ooc/scrub_flash_ooc.sh $(BUILD)/ooc-scrub-flash
