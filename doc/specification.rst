@@ -1366,15 +1366,16 @@ ECC events and the log
 
 Every decoder check that finds an error raises one ECC event for a cycle. A collector in each lane
 forwards one event per cycle, the lowest input first. The other events of that lane in the same
-cycle are counted as not logged only. Counting every event of a cycle by class took about 3,700
-LUTs per lane, and exact sums over the class of every input about 1,500, against about 520 for the
-forwarded event alone. Two errors in one lane in one cycle need two RAMs to fail together, and both
-are still counted. The log in the top level registers the four collectors and takes one entry per
-cycle into its 512-entry circular log: its own event first, then the lowest lane. Every other error
-of the cycle, and every error while the log is full, is counted as not logged. The log counts each
-lane's forwarded event and its own by class into 16-bit free-running single and double counts for
-the host counters. The counter RAM's own events stay in the host port, which counts them (class
-9). The oldest entry is fetched into a register and stays until LOG_POP removes it.
+cycle are counted as not logged only. Counting every event of a cycle by class took about 3,700 LUTs
+per lane, and exact sums over the class of every input about 1,500, against about 370 for the
+forwarded event alone (see Where the LUTs go). Two errors in one lane in one cycle need two RAMs to
+fail together, and both are still counted. The log in the top level registers the four collectors
+and takes one entry per cycle into its 512-entry circular log: its own event first, then the lowest
+lane. Every other error of the cycle, and every error while the log is full, is counted as not
+logged. The log counts each lane's forwarded event and its own by class into 16-bit free-running
+single and double counts for the host counters. The counter RAM's own events stay in the host port,
+which counts them (class 9). The oldest entry is fetched into a register and stays until LOG_POP
+removes it.
 
 A double-bit error found by the scrubber is counted and logged and the word is left alone, so that
 the functional read that follows marks its crossing.
@@ -2588,6 +2589,74 @@ encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logi
 on the voters and reload multiplexers of their triplicated registers. The largest single items are
 the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
 framer's link buffers.
+
+The ECC log, the lane collectors, the scrub schedule and the flash and boot block are measured
+alone with ``make ooc-scrub-flash``, which synthesizes each block flattened and with its hierarchy
+kept and places and routes the flattened netlist at a third above its clock. The kept figures are
+those of the image netlist, where constants do not cross into submodules. The collector is
+measured with the 19 inputs of a lane. Before is commit f83e4a3, after is commit 6fadc4c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 17 16 8 20
+
+   * - Block
+     - LUTs before, kept (flat)
+     - LUTs after, kept (flat)
+     - FF before, after
+     - EBR
+     - Alone, before, after
+   * - ECC log
+     - 1,823 (1,842)
+     - 948 (910)
+     - 1,301, 703
+     - 1
+     - 95.9, 98.4 MHz (107)
+   * - ECC collectors, four
+     - 2,096 (2,096)
+     - 1,472 (1,472)
+     - 1,940, 1,932
+     - 0
+     - 148.9, 167.1 MHz (107)
+   * - Scrub schedule
+     - 171 (169)
+     - 168 (165)
+     - 189, 190
+     - 0
+     - 237.5, 238.8 MHz (107)
+   * - Flash and boot
+     - 1,340 (1,153)
+     - 1,001 (887)
+     - 910, 795
+     - 0
+     - 83.3, 109.9 MHz (33.3)
+   * - Total
+     - 5,430 (5,260)
+     - 3,589 (3,434)
+     - 4,340, 3,620
+     - 1
+     -
+
+The four blocks take 34 % fewer LUTs with the hierarchy kept (35 % flattened). The LUTs went as
+follows:
+
+- The log summed the lanes' 5-bit steps per class and kind, about 890 LUTs. It now counts each
+  lane's forwarded event by the class in the event, and the collectors send no steps.
+- A collector chose the lowest of its 19 inputs through a priority chain over 22 bits. The lowest
+  valid input is now found ahead of the input register, and the choice after it is an AND-OR of
+  the registered events, which brings a collector from 524 to 368 LUTs.
+- The flash master judged every byte of a transfer against both opcode lists. It now judges the
+  opcode and the first address byte only, the two places where a transfer can meet them, and keeps
+  one flag for an open addressed command instead of its opcode.
+- The flash check keeps its CRC inverted, takes the byte count of a transfer from two flags, and
+  compares with constants in LUTs instead of carry chains. Its read address and count of status
+  reads are single (section What triplication covers).
+- The log's append and scrub write-back share one encoder, and the head register is cleared by the
+  pop instead of gated at the output.
+
+The ECC log runs on the core clock and misses the 107 MHz of a block alone, before and after. Its
+longest path runs from the read register through the decoder, the choice of the log's own event
+and the encoder into the RAM's write data. It keeps more than 2 ns of slack at 80 MHz.
 
 Test plan
 =========
