@@ -46,6 +46,20 @@ module kc_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // The increment is plain logic, so it merges with the clear into a few LUTs and no carry chain.
+  function automatic logic [PTR_W-1:0] step(input logic [PTR_W-1:0] value, input logic enable);
+    logic carry;
+    carry = enable;
+    for (int i = 0; i < PTR_W; i++) begin
+      step[i] = value[i] ^ carry;
+      carry   = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic [1:0] phase_gray(input logic [1:0] phase);
+    return phase ^ (phase >> 1);
+  endfunction
+
   function automatic logic [PTR_W-1:0] majority(input logic [PTR_W-1:0] a,
                                                 input logic [PTR_W-1:0] b,
                                                 input logic [PTR_W-1:0] c);
@@ -77,11 +91,11 @@ module kc_async_fifo #(
   logic [W-1:0] mem [DEPTH];
 
   // POINTERS AND PHASES
-  // Each binary pointer and phase is a triplicated register. Three Gray copies are rebuilt from
-  // it every cycle and cross separately, and the far side votes after its synchronizers. A Gray
-  // copy changes one bit at a time, so the vote of three synchronized copies is always the old
-  // or the new value. The phase takes one synchronizer stage more than the pointer, so a peer
-  // phase seen after a clear implies the cleared pointer is seen as well.
+  // Each binary pointer and phase is a triplicated register. Its next value is Gray coded once,
+  // and three Gray copies of it are registered and cross separately. The far side votes after
+  // its synchronizers. A Gray copy changes one bit at a time, so the vote of three synchronized
+  // copies is always the old or the new value. The phase takes one synchronizer stage more than
+  // the pointer, so a peer phase seen after a clear implies the cleared pointer is seen as well.
   logic [PTR_W-1:0] wr_gray [3];
   logic [1:0]       wr_status [3];
   logic [PTR_W-1:0] rd_gray [3];
@@ -90,6 +104,7 @@ module kc_async_fifo #(
   // WRITE SIDE
   logic [PTR_W-1:0] wr_bin;
   logic [PTR_W-1:0] wr_bin_next;
+  logic [PTR_W-1:0] wr_gray_next;
   logic [1:0]       wr_phase;
   logic [1:0]       wr_phase_next;
   logic [PTR_W-1:0] rd_gray_at_wr [3];
@@ -97,7 +112,6 @@ module kc_async_fifo #(
   logic [1:0]       rd_status_at_wr [3];
   logic [PTR_W-1:0] rd_seen;
   logic [1:0]       rd_phase_seen;
-  logic [PTR_W-1:0] wr_bin_inc;
   logic [PTR_W-1:0] wr_limit;
   logic             wr_clear;
   logic             wr_room;
@@ -124,14 +138,17 @@ module kc_async_fifo #(
   assign wr_phase_next = next_phase(wr_phase, wr_flush, rd_phase_seen);
   assign wr_clear      = wr_phase == STOP && wr_phase_next == CLEAR;
 
+  // A clear and a push never meet, because room is low in the cycle after RUN.
+  assign wr_bin_next  = wr_clear ? '0 : step(wr_bin, wr_push);
+  assign wr_gray_next = to_gray(wr_bin_next);
+
   // ROOM FLAG
   // Room is registered one cycle ahead, from the pointer the cycle leaves with and without a
   // push, so the producer sees a voted flop. The read pointer it uses is one cycle older, which
-  // only holds a write back for a cycle.
-  assign wr_bin_inc   = wr_bin + 1'b1;
+  // only holds a write back for a cycle. The two compares keep the push out of the Gray coding.
   assign wr_limit     = {~rd_seen[PTR_W-1 -: 2], rd_seen[PTR_W-3:0]};
   assign wr_room_next = wr_phase_next == RUN
-                        && (wr_push ? to_gray(wr_bin_inc) != wr_limit : to_gray(wr_bin) != wr_limit);
+                        && (wr_push ? to_gray(step(wr_bin, 1'b1)) != wr_limit : to_gray(wr_bin) != wr_limit);
 
   kc_tmr_reg #(.W(1)) wr_room_reg (
     .clk(wr_clk), .rst(wr_rst), .en(1'b1), .d(wr_room_next), .q(wr_room)
@@ -141,10 +158,8 @@ module kc_async_fifo #(
     if (wr_push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  assign wr_bin_next = wr_clear ? '0 : wr_bin_inc;
-
   kc_tmr_reg #(.W(PTR_W)) wr_pointer (
-    .clk(wr_clk), .rst(wr_rst), .en(wr_clear || wr_push), .d(wr_bin_next), .q(wr_bin)
+    .clk(wr_clk), .rst(wr_rst), .en(1'b1), .d(wr_bin_next), .q(wr_bin)
   );
 
   kc_tmr_reg #(.W(2), .INIT(CLEAR)) wr_phase_reg (
@@ -153,11 +168,10 @@ module kc_async_fifo #(
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_wr_gray
     kc_gray_copy #(.W(PTR_W)) wr_gray_copy (
-      .clk(wr_clk), .clear(wr_rst || wr_clear), .value(wr_push ? wr_bin_inc : wr_bin),
-      .gray(wr_gray[copy])
+      .clk(wr_clk), .clear(wr_rst), .next(wr_gray_next), .gray(wr_gray[copy])
     );
     kc_gray_copy #(.W(2)) wr_status_copy (
-      .clk(wr_clk), .clear(1'b0), .value(wr_rst ? CLEAR : wr_phase_next),
+      .clk(wr_clk), .clear(1'b0), .next(wr_rst ? SEEN_CLEAR : phase_gray(wr_phase_next)),
       .gray(wr_status[copy])
     );
   end
@@ -173,6 +187,7 @@ module kc_async_fifo #(
   // READ SIDE
   logic [PTR_W-1:0] rd_bin;
   logic [PTR_W-1:0] rd_bin_next;
+  logic [PTR_W-1:0] rd_gray_next;
   logic [1:0]       rd_phase;
   logic [1:0]       rd_phase_next;
   logic [PTR_W-1:0] wr_gray_at_rd [3];
@@ -180,7 +195,6 @@ module kc_async_fifo #(
   logic [1:0]       wr_status_at_rd [3];
   logic [PTR_W-1:0] wr_seen;
   logic [1:0]       wr_phase_seen;
-  logic [PTR_W-1:0] rd_bin_inc;
   logic             rd_clear;
   logic             rd_fill;
   logic             rd_fill_next;
@@ -207,20 +221,20 @@ module kc_async_fifo #(
   assign rd_phase_next = next_phase(rd_phase, rd_flush, wr_phase_seen);
   assign rd_clear      = rd_phase == STOP && rd_phase_next == CLEAR;
 
+  assign rd_bin_next  = rd_clear ? '0 : step(rd_bin, rd_pop);
+  assign rd_gray_next = to_gray(rd_bin_next);
+
   // FILL FLAG
   // Same as the room flag: the consumer sees a voted flop, and a new word shows a cycle later.
-  assign rd_bin_inc   = rd_bin + 1'b1;
   assign rd_fill_next = rd_phase_next == RUN
-                        && (rd_pop ? to_gray(rd_bin_inc) != wr_seen : to_gray(rd_bin) != wr_seen);
+                        && (rd_pop ? to_gray(step(rd_bin, 1'b1)) != wr_seen : to_gray(rd_bin) != wr_seen);
 
   kc_tmr_reg #(.W(1)) rd_fill_reg (
     .clk(rd_clk), .rst(rd_rst), .en(1'b1), .d(rd_fill_next), .q(rd_fill)
   );
 
-  assign rd_bin_next = rd_clear ? '0 : rd_bin_inc;
-
   kc_tmr_reg #(.W(PTR_W)) rd_pointer (
-    .clk(rd_clk), .rst(rd_rst), .en(rd_clear || rd_pop), .d(rd_bin_next), .q(rd_bin)
+    .clk(rd_clk), .rst(rd_rst), .en(1'b1), .d(rd_bin_next), .q(rd_bin)
   );
 
   kc_tmr_reg #(.W(2), .INIT(CLEAR)) rd_phase_reg (
@@ -229,11 +243,10 @@ module kc_async_fifo #(
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_rd_gray
     kc_gray_copy #(.W(PTR_W)) rd_gray_copy (
-      .clk(rd_clk), .clear(rd_rst || rd_clear), .value(rd_pop ? rd_bin_inc : rd_bin),
-      .gray(rd_gray[copy])
+      .clk(rd_clk), .clear(rd_rst), .next(rd_gray_next), .gray(rd_gray[copy])
     );
     kc_gray_copy #(.W(2)) rd_status_copy (
-      .clk(rd_clk), .clear(1'b0), .value(rd_rst ? CLEAR : rd_phase_next),
+      .clk(rd_clk), .clear(1'b0), .next(rd_rst ? SEEN_CLEAR : phase_gray(rd_phase_next)),
       .gray(rd_status[copy])
     );
   end
