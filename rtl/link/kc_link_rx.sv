@@ -60,7 +60,6 @@ module kc_link_rx
     logic [STATES-1:0] state;
     logic [6:0]        tap;          // present DELAYF setting
     logic [6:0]        center;       // chosen sampling tap
-    logic [5:0]        offset;       // guard probe distance
     logic [3:0]        position;     // start of the next symbol in the gearbox window
     logic [2:0]        phase;        // character within the packet
     logic [5:0]        score;        // leaky error bucket
@@ -257,12 +256,11 @@ module kc_link_rx
     hunt_count_done  <= count == 9'(HUNT_SYMBOLS - 1);
     probe_count_done <= count == 9'(PROBE_SYMBOLS);
     frame_count_done <= count == 9'(FRAME_LIMIT);
-    offset_reached   <= count == 9'(control.offset);
+    offset_reached   <= count == 9'(PROBE_TAPS);
     slips_done       <= slips == 4'd9;
     tap_at_center    <= control.tap == control.center;
     tap_at_end       <= control.tap == 7'(TAPS - 1);
-    center_at_limit  <= control.center < 7'(control.offset)
-                        || 8'(control.center) + 8'(control.offset) > 8'(TAPS - 1);
+    center_at_limit  <= control.center < 7'(PROBE_TAPS) || control.center > 7'(TAPS - 1 - PROBE_TAPS);
     eye_found        <= scan.best_length >= 8'(MIN_EYE);
     phase_at_end     <= control.phase == 3'd4;
     confirms_done    <= confirms == 2'd2;
@@ -564,11 +562,8 @@ module kc_link_rx
     // goes out a fixed two taps and not a share of the eye found at alignment, which a phase
     // wander inside that eye can carry past the edge.
     control_next.center = control.center;
-    control_next.offset = control.offset;
-    if (state[SCAN_STEP] && step_decide && tap_at_end && eye_found) begin
+    if (state[SCAN_STEP] && step_decide && tap_at_end && eye_found)
       control_next.center = scan.best_start + 7'(scan.best_length >> 1);
-      control_next.offset = 6'(PROBE_TAPS);
-    end
     // an error at the probe point moves the center one tap away from it
     if (state[PROBE_TEST] && !request.lost && request.probe_hit)
       control_next.center = control.probe_side ? control.center - 1'b1 : control.center + 1'b1;
