@@ -182,17 +182,12 @@ module kc_link_rx
   end
 
   // PACKET WINDOW AND CRC
-  // The CRC is linear, so the two halves of the window are reduced in one cycle and combined
-  // in the next.
-  localparam int HALF = PKT_W / 2;
-
+  // A window whose CRC checks leaves a zero remainder.
   logic [PKT_W-1:0]      packet_window;
   logic [PKT_W-1:CRC7_W] packet_held;
   logic [PKT_W-1:CRC7_W] packet;
-  logic [6:0]            remainder_high;
-  logic [6:0]            remainder_low;
-  logic [6:0]            partial_high;
-  logic [6:0]            partial_low;
+  logic [6:0]            remainder;
+  logic [6:0]            remainder_held;
   logic [4:0]            bad_history;     // bad flags of the characters in the window
   logic                  window_bad;
   logic                  window_fresh;
@@ -208,21 +203,15 @@ module kc_link_rx
     end
   end
 
-  kc_crc7 #(.W(PKT_W)) crc_high (
-    .data({packet_window[PKT_W-1:HALF], HALF'(0)}), .crc(remainder_high)
-  );
-  kc_crc7 #(.W(PKT_W)) crc_low (
-    .data({HALF'(0), packet_window[HALF-1:0]}), .crc(remainder_low)
-  );
+  kc_crc7 #(.W(PKT_W)) crc (.data(packet_window), .crc(remainder));
 
   always_ff @(posedge clk) begin
     window_fresh  <= char_data && !rst;
     partial_fresh <= window_fresh && !rst;
     packet_char   <= partial_fresh && !rst;
-    partial_high  <= remainder_high;
-    partial_low   <= remainder_low;
+    remainder_held <= remainder;
     window_bad    <= bad_history != '0;
-    packet_crc_ok <= partial_high == partial_low && !window_bad;
+    packet_crc_ok <= remainder_held == '0 && !window_bad;
     packet_chars_bad <= window_bad;
     packet_held   <= packet_window[PKT_W-1:CRC7_W];
     packet        <= packet_held;
