@@ -216,15 +216,11 @@ package kc_8b10b_pkg;
     logic [3:0] value4;
     value6 = reverse6(code[5:0]);
     value4 = reverse4(code[9:6]);
-    // Each output bit is an OR of the input values that set it. Indexing the tables instead
-    // would make them ROMs, and yosys would then pull the register ahead of the lookup into it.
-    lookup = '0;
-    for (int b = 0; b < $bits(entry6_t); b++)
-      for (int v = 0; v < 64; v++)
-        if (TABLE6[v][b]) lookup.block6[b] = lookup.block6[b] | (value6 == 6'(v));
-    for (int b = 0; b < $bits(entry4_t); b++)
-      for (int v = 0; v < 16; v++)
-        if (TABLE4[v][b]) lookup.block4[b] = lookup.block4[b] | (value4 == 4'(v));
+    // A variable index into a constant vector becomes a multiplexer tree, which takes about a
+    // third of the LUTs of an OR of the matching input values per bit. The register ahead of
+    // the lookup stays in place, as the flip-flop count of the receiver shows.
+    lookup.block6 = TABLE6[value6];
+    lookup.block4 = TABLE4[value4];
   endfunction
 
   // Returns {rd_out, disp_err, code_err, k, data}.
