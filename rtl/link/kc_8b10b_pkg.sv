@@ -2,9 +2,8 @@
 package kc_8b10b_pkg;
 
   // 5B/6B TABLE
-  // Entries are abcdei for a negative running disparity, indexed by EDCBA. The lookups below
-  // search the table in a loop, because a case statement becomes a ROM in yosys and its
-  // address register is then moved behind the table.
+  // Entries are abcdei for a negative running disparity, indexed by EDCBA. The decoder's
+  // tables are built from it, and the encoder forms the same code in logic.
   localparam logic [31:0][5:0] CODE6 = {
     6'b101011, 6'b011110, 6'b101110, 6'b001110, 6'b110110, 6'b010110, 6'b100110, 6'b110011,
     6'b111010, 6'b011010, 6'b101010, 6'b001011, 6'b110010, 6'b010011, 6'b100011, 6'b011011,
@@ -24,11 +23,32 @@ package kc_8b10b_pkg;
   };
   localparam logic [3:0] ALTERNATE7 = 4'b0111;
 
-  function automatic logic [5:0] code6(input logic [4:0] x);
-    code6 = '0;
-    for (int i = 0; i < 32; i++) if (x == 5'(i)) code6 = CODE6[i];
+  // The 5B/6B code in the logic of Widmer and Franaszek, from the balance of ABCD. The rows
+  // with d1_positive come out in their positive form and are complemented. It equals the table
+  // for every x and k, and a third of the LUTs of a search of the table.
+  function automatic logic [5:0] code6(input logic [4:0] x, input logic k);
+    logic a, b, c, d, e;
+    logic two_two, four_zero, zero_four, one_three, three_one, d1_positive, e_only;
+    {e, d, c, b, a} = x;
+    two_two     = (a & b & !c & !d) | (c & d & !a & !b) | ((a ^ b) & (c ^ d));
+    four_zero   = a & b & c & d;
+    zero_four   = !a & !b & !c & !d;
+    one_three   = ((a ^ b) & !c & !d) | ((c ^ d) & !a & !b);
+    three_one   = ((a ^ b) & c & d) | ((c ^ d) & a & b);
+    e_only      = e & d & !c & !b & !a;
+    d1_positive = e_only | (!e & !two_two & !three_one);
+    code6 = {a,
+             (b & !four_zero) | zero_four,
+             zero_four | c | e_only,
+             d & !(a & b & c),
+             (e | one_three) & !e_only,
+             (two_two & !e) | (e & !d & !c & !(a & b)) | (e & four_zero) | (k & e & d & c & !b & !a)
+             | (e & !d & c & !b & !a)};
+    code6 = code6 ^ {6{d1_positive}};
   endfunction
 
+  // The lookup searches the table in a loop, because a case statement becomes a ROM in yosys
+  // and its address register is then moved behind the table.
   function automatic logic [3:0] code4(input logic [2:0] y, input logic alternate,
                                        input logic control);
     code4 = '0;
@@ -80,7 +100,7 @@ package kc_8b10b_pkg;
     logic [2:0] y;
     x = data[4:0];
     y = data[7:5];
-    prepare.table6      = (k && x == 5'd28) ? K28_CODE6 : code6(x);
+    prepare.table6      = code6(x, k);
     prepare.flip6       = flips6(prepare.table6);
     prepare.odd6        = $countones(prepare.table6) != 3;
     prepare.table4_low  = code4(y, k || needs_alternate(x, 1'b0), k);
