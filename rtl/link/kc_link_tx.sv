@@ -82,9 +82,10 @@ module kc_link_tx
 
   // The count only moves in cycles that choose a symbol, which are at least two apart, so the
   // comparison is registered.
+  // The clear is a synchronous reset of the flip-flops, which costs no LUT.
   always_ff @(posedge clk) begin
-    if (rst)                since_comma <= '0;
-    else if (control.spent) since_comma <= take ? since_comma + 1'b1 : '0;
+    if (rst || (control.spent && !take)) since_comma <= '0;
+    else if (control.spent)              since_comma <= since_comma + 1'b1;
   end
 
   always_ff @(posedge clk) begin
