@@ -15,18 +15,18 @@ module kc_link_tx
 
   // CONTROL STATE
   typedef struct packed {
-    logic [3:0] count;     // bits held in the gearbox
+    logic [2:0] pairs;     // bit pairs held in the gearbox
     logic       spent;     // the next symbol has gone into the gearbox
   } control_t;
 
   control_t control;
   control_t control_next;
 
-  kc_tmr_reg #(.W($bits(control_t)), .INIT(5'b0_0000)) control_reg (
+  kc_tmr_reg #(.W($bits(control_t)), .INIT(4'b000_0)) control_reg (
     .clk, .rst, .en(1'b1), .d(control_next), .q(control)
   );
 
-  logic [13:0] held;
+  logic [7:0]  held;
   logic        load;
 
   // SYMBOL CHOICE
@@ -126,18 +126,20 @@ module kc_link_tx
   // GEARBOX
   // Four bits leave per cycle. The held bits drop below four in two cycles of five, and a
   // symbol is loaded then. Loads are at least two cycles apart, which the symbol choice above
-  // relies on.
-  logic [13:0] held_next;
-  logic [3:0]  tx_bits_next;
+  // relies on. Ten bits come in and four go out, so the count stays even and is kept in pairs.
+  // A load finds no pair or one, so it shifts by zero or two bits and leaves at most eight.
+  logic [7:0] held_next;
+  logic [3:0] tx_bits_next;
 
   always_comb begin
-    logic [13:0] combined;
-    load         = control.count < 4'd4;
-    combined     = load ? held | (14'(next_code) << control.count) : held;
-    held_next    = combined >> 4;
-    control_next.count = load ? control.count + 4'd6 : control.count - 4'd4;
+    logic [11:0] combined;
+    load     = control.pairs < 3'd2;
+    combined = 12'(held);
+    if (load) combined = combined | (control.pairs[0] ? {next_code, 2'b00} : 12'(next_code));
+    held_next          = combined[11:4];
+    control_next.pairs = load ? control.pairs + 3'd3 : control.pairs - 3'd2;
     control_next.spent = load;
-    tx_bits_next = combined[3:0];
+    tx_bits_next       = combined[3:0];
   end
 
   always_ff @(posedge clk) begin
