@@ -165,7 +165,10 @@ package kc_8b10b_pkg;
       int ones;
       value = 6'(v);
       ones  = $countones(value);
+      // A sub-block that is no code gives a code error, and its x is never used, so it takes
+      // the bits EDCBA as received, which most codes keep and which costs the fewest LUTs.
       entry = '0;
+      entry.x = {value[1], value[2], value[3], value[4], value[5]};
       for (int i = 0; i < 32; i++) begin
         if (value == CODE6[i] || (flips6(CODE6[i]) && value == ~CODE6[i])) begin
           entry.x    = 5'(i);
