@@ -38,3 +38,32 @@ ooc-link:
 
 check-tmr-link:
 	sh flow/ooc/link_tmr_check.sh $(LINK_BUILD)/tmr_check
+
+# Cell counts of each link block synthesized alone, flattened with only the copies kept as in
+# the out-of-context runs, and with the hierarchy kept as in the image. LUT equivalents count a
+# carry cell and a 16x4 LUT RAM as two LUTs.
+LINK_SIZE_SOURCES := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
+  rtl/common/kc_sync.sv rtl/common/kc_gray_copy.sv rtl/common/kc_async_fifo.sv \
+  rtl/link/kc_8b10b_pkg.sv rtl/link/kc_crc7.sv rtl/link/kc_link_rx.sv rtl/link/kc_link_tx.sv
+LINK_SIZE_BLOCKS := receiver:kc_link_rx: transmitter:kc_link_tx: \
+  receive_fifo:kc_async_fifo:W=33 transmit_fifo:kc_async_fifo:W=9
+
+.PHONY: size-link
+size-link:
+	@mkdir -p $(LINK_BUILD)/size
+	@printf "%-14s %-10s %6s %6s %6s %6s %6s %4s\n" block synthesis LUT4 CCU2C DPR LUTs FF EBR; \
+	for block in $(LINK_SIZE_BLOCKS); do \
+	  name=$${block%%:*}; rest=$${block#*:}; top=$${rest%%:*}; option=$${rest#*:}; [ -n "$$option" ] && option="-G $$option"; \
+	  for form in flat kept; do \
+	    flag=; [ $$form = kept ] && flag=-noflatten; \
+	    stat=$(LINK_BUILD)/size/$$name.$$form.txt; \
+	    yosys -q -p "read_slang --keep-hierarchy $(LINK_SIZE_SOURCES) --top $$top $$option; \
+	      synth_ecp5 -nowidelut $$flag -top $$top; tee -q -o $$stat stat" || exit 1; \
+	    awk -v name=$$name -v form=$$form ' \
+	      /Count including submodules/ { total = 1; delete n } \
+	      $$2 ~ /^(LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD)$$/ { n[$$2] = $$1 } \
+	      END { printf "%-14s %-10s %6d %6d %6d %6d %6d %4d\n", name, form, n["LUT4"], n["CCU2C"], \
+	            n["TRELLIS_DPR16X4"], n["LUT4"] + 2 * n["CCU2C"] + 2 * n["TRELLIS_DPR16X4"], \
+	            n["TRELLIS_FF"], n["DP16KD"] }' $$stat; \
+	  done; \
+	done
