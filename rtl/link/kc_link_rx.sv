@@ -203,7 +203,7 @@ module kc_link_rx
     end
   end
 
-  kc_crc7 #(.W(PKT_W)) crc (.data(packet_window), .crc(remainder));
+  kc_crc7 #(.W(PKT_W)) window_crc (.data(packet_window), .crc(remainder));
 
   always_ff @(posedge clk) begin
     window_fresh  <= char_data && !rst;
