@@ -2034,16 +2034,16 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - Reached
    * - ``kc_link_rx``
      - 120 MHz
-     - 872 (budget 900)
-     - 641
+     - 827 (budget 900)
+     - 616
      - 0
-     - 200.0 MHz
+     - 186.0 MHz
    * - ``kc_link_tx``
      - 120 MHz
-     - 217
-     - 86
+     - 149
+     - 85
      - 0
-     - 216.4 MHz
+     - 255.2 MHz
    * - ``kc_merge``
      - 80 MHz
      - 1,221
@@ -2099,9 +2099,9 @@ The host port is timed with each of its clocks a third above its own, osc at 33.
 estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
-those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
-at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
-the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
+those of the framer, the link units, the tagger and the lane. The framer is from ``make ooc-framer``
+at commit 77eedb6, and the receiver and the transmitter from ``make ooc-link`` at commit 9d876fc
+(see where the link LUTs go). The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
@@ -2200,11 +2200,10 @@ routing.
 
 LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
-requirements' 10,800 LUTs over twelve links; in the whole netlist of run 9 a receiver holds 920
-LUT equivalents, with each carry cell counted as two LUTs. With the two-tap guard probe (commit
-dbf63f7) ``make ooc-link`` gives the receiver the same 872 LUT4 sites and 641 FF at 195.0 MHz,
-against 200.0 MHz for the same flow on the RTL before it (commit 68a06bc). Synthesis gives both the
-same 626 LUT4, 88 CCU2C and 641 FF, so the change costs no logic.
+requirements' 10,800 LUTs over twelve links; in the whole netlist of run 12 a receiver holds 934
+LUT equivalents, with each carry cell counted as two LUTs, and 799 with the RTL of commit 9d876fc.
+With the two-tap guard probe (commit dbf63f7) ``make ooc-link`` gave the receiver 872 LUT4 sites
+and 641 FF at 195.0 MHz, against 200.0 MHz for the same flow on the RTL before it (commit 68a06bc).
 
 Full design
 -----------
@@ -2583,6 +2582,82 @@ encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logi
 on the voters and reload multiplexers of their triplicated registers. The largest single items are
 the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
 framer's link buffers.
+
+Where the link LUTs go
+----------------------
+
+``make size-link`` synthesizes the receiver, the transmitter and the FIFO at both widths alone,
+flattened with only the register copies kept, as the out-of-context runs do, and with the hierarchy
+kept, as the image is built. LUT equivalents count a carry cell and a 16x4 LUT RAM as two LUTs each
+(``flow/units.py`` counts the LUT RAM as four). Counted as ``flow/units.py`` counts, the
+kept-hierarchy figures of commit f83e4a3 match the run 12 netlist to within 1 %. The table gives one
+link and the sum over twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Block
+     - Kept, f83e4a3
+     - Kept, 9d876fc
+     - Flat, f83e4a3
+     - Flat, 9d876fc
+   * - Receiver
+     - 933
+     - 799
+     - 828
+     - 749
+   * - Transmitter
+     - 210
+     - 145
+     - 217
+     - 139
+   * - Receive FIFO (33 bits)
+     - 178
+     - 142
+     - 158
+     - 129
+   * - Transmit FIFO (9 bits)
+     - 163
+     - 137
+     - 148
+     - 114
+   * - Twelve links
+     - 17,808
+     - 14,676 (-17.6 %)
+     - 16,212
+     - 13,572 (-16.3 %)
+
+The flip-flops went from 1,105 to 1,075 per link, and no block uses an EBR. The cuts are:
+
+- Each FIFO side forms its next pointer once, with the increment as plain logic rather than a
+  carry chain, and Gray codes it once. The three kept Gray copies only register it. The room and
+  fill flags still compare both the pushed and the held pointer, which keeps the push out of the
+  Gray coding. ``flow/ooc/fifo_ooc.sh`` on seeds 1 to 5 reaches 172.8 to 194.0 MHz on both clocks,
+  against 154.6 to 183.1 MHz before, when two of the ten figures were below 160 MHz. A single
+  compare of the next Gray pointer saves about ten LUTs more per side, but four of its ten figures
+  were below 160 MHz (154.5 to 174.0 MHz).
+- The receiver's guard probe distance is a constant. The triplicated field held it from the first
+  eye found on, and no state that reads it comes earlier.
+- The receiver reduces the whole packet window in one CRC-7 instance. In the kept hierarchy each
+  of the two half-window instances reduced all 40 bits, 54 LUTs each.
+- The decoder indexes its sub-block tables, which become multiplexer trees, and a 6-bit sub-block
+  that is no code decodes to its bits as received. Its code error makes the value unused.
+- The encoder forms the 5B/6B code in logic, from the balance of ABCD, and the 8b/10b unit test
+  checks it against the code tables for every character. The comma count is cleared through the
+  flip-flops' synchronous reset. The gearbox count is always even, so it is kept in bit pairs and a
+  load shifts the code by zero or two bits.
+
+No register lost its triplication, and the receiver's event counts are unchanged. A scratch
+testbench, not kept in the repository, ran each changed receiver and transmitter cycle by cycle
+beside those of commit f83e4a3 in ``test_link_loopback`` at line delays of 0, 1,000, 3,333, 5,555
+and 7,000 ps, and each changed FIFO beside the old one in ``test_async_fifo`` on three seeds. No
+output differed. The same comparison flagged a guard probe distance planted one tap too far, which
+``test_link_loopback`` alone passes.
+
+Most of the difference between the two forms is the enable multiplexer of ``kc_tmr_reg``. With the
+hierarchy kept it stays in the netlist when the enable is tied high, one LUT per bit: 47 in each
+receiver, 4 in each transmitter and 16 in each FIFO, about 1,000 LUTs over the twelve links.
 
 Test plan
 =========
