@@ -60,7 +60,6 @@ module kc_link_rx
     logic [STATES-1:0] state;
     logic [6:0]        tap;          // present DELAYF setting
     logic [6:0]        center;       // chosen sampling tap
-    logic [5:0]        offset;       // guard probe distance
     logic [3:0]        position;     // start of the next symbol in the gearbox window
     logic [2:0]        phase;        // character within the packet
     logic [5:0]        score;        // leaky error bucket
@@ -183,17 +182,12 @@ module kc_link_rx
   end
 
   // PACKET WINDOW AND CRC
-  // The CRC is linear, so the two halves of the window are reduced in one cycle and combined
-  // in the next.
-  localparam int HALF = PKT_W / 2;
-
+  // A window whose CRC checks leaves a zero remainder.
   logic [PKT_W-1:0]      packet_window;
   logic [PKT_W-1:CRC7_W] packet_held;
   logic [PKT_W-1:CRC7_W] packet;
-  logic [6:0]            remainder_high;
-  logic [6:0]            remainder_low;
-  logic [6:0]            partial_high;
-  logic [6:0]            partial_low;
+  logic [6:0]            remainder;
+  logic [6:0]            remainder_held;
   logic [4:0]            bad_history;     // bad flags of the characters in the window
   logic                  window_bad;
   logic                  window_fresh;
@@ -209,21 +203,15 @@ module kc_link_rx
     end
   end
 
-  kc_crc7 #(.W(PKT_W)) crc_high (
-    .data({packet_window[PKT_W-1:HALF], HALF'(0)}), .crc(remainder_high)
-  );
-  kc_crc7 #(.W(PKT_W)) crc_low (
-    .data({HALF'(0), packet_window[HALF-1:0]}), .crc(remainder_low)
-  );
+  kc_crc7 #(.W(PKT_W)) window_crc (.data(packet_window), .crc(remainder));
 
   always_ff @(posedge clk) begin
     window_fresh  <= char_data && !rst;
     partial_fresh <= window_fresh && !rst;
     packet_char   <= partial_fresh && !rst;
-    partial_high  <= remainder_high;
-    partial_low   <= remainder_low;
+    remainder_held <= remainder;
     window_bad    <= bad_history != '0;
-    packet_crc_ok <= partial_high == partial_low && !window_bad;
+    packet_crc_ok <= remainder_held == '0 && !window_bad;
     packet_chars_bad <= window_bad;
     packet_held   <= packet_window[PKT_W-1:CRC7_W];
     packet        <= packet_held;
@@ -257,12 +245,11 @@ module kc_link_rx
     hunt_count_done  <= count == 9'(HUNT_SYMBOLS - 1);
     probe_count_done <= count == 9'(PROBE_SYMBOLS);
     frame_count_done <= count == 9'(FRAME_LIMIT);
-    offset_reached   <= count == 9'(control.offset);
+    offset_reached   <= count == 9'(PROBE_TAPS);
     slips_done       <= slips == 4'd9;
     tap_at_center    <= control.tap == control.center;
     tap_at_end       <= control.tap == 7'(TAPS - 1);
-    center_at_limit  <= control.center < 7'(control.offset)
-                        || 8'(control.center) + 8'(control.offset) > 8'(TAPS - 1);
+    center_at_limit  <= control.center < 7'(PROBE_TAPS) || control.center > 7'(TAPS - 1 - PROBE_TAPS);
     eye_found        <= scan.best_length >= 8'(MIN_EYE);
     phase_at_end     <= control.phase == 3'd4;
     confirms_done    <= confirms == 2'd2;
@@ -564,11 +551,8 @@ module kc_link_rx
     // goes out a fixed two taps and not a share of the eye found at alignment, which a phase
     // wander inside that eye can carry past the edge.
     control_next.center = control.center;
-    control_next.offset = control.offset;
-    if (state[SCAN_STEP] && step_decide && tap_at_end && eye_found) begin
+    if (state[SCAN_STEP] && step_decide && tap_at_end && eye_found)
       control_next.center = scan.best_start + 7'(scan.best_length >> 1);
-      control_next.offset = 6'(PROBE_TAPS);
-    end
     // an error at the probe point moves the center one tap away from it
     if (state[PROBE_TEST] && !request.lost && request.probe_hit)
       control_next.center = control.probe_side ? control.center - 1'b1 : control.center + 1'b1;
