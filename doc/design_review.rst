@@ -495,8 +495,13 @@ Findings from the build
        release of the host port soft reset returns 0, where the document has the first
        transaction after the release served.
      - moderate
-     - Open. Each is a listed known failure with its reason.
-     - ``tb_host_counters``, ``tb_host_resets`` in ``make tb-top``
+     - Fixed. A receiver counts a dropped packet once, by its first fault in the order code, CRC,
+       range (interface document, Event counters). Counter 0x1AA counts nothing, because the
+       lane holds a symbol that the transmit FIFO refuses. The SPI slave samples its pins through
+       the reset and stays in reset for the two cycles of its synchronizer, so a chip select that
+       falls after the last reset edge starts a transaction and one that fell before it does not.
+     - ``tb_host_counters``, ``tb_host_resets`` in ``make tb-top``, ``test_spi_slave`` in
+       ``make test-unit``
    * - S35
      - Fault injection on the netlist flips a framer buffer's write address, a single flip-flop,
        and breaks frames on the output link (27 mismatches). The write pipeline registers of the

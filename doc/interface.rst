@@ -638,7 +638,8 @@ read through the handshake into the core domain.
      - [31:16] must be 0x5253. [0] core, [1] link-rx, [2] link-tx, [3] host port, [4] event
        counters. Requests act when ``spi_cs_n`` rises. The domain resets go to the reset
        sequencer like the reset commands. The host port reset restarts the SPI slave and the
-       flash block for 8 osc cycles, and the host waits 1 us before its next transaction
+       flash block for 8 osc cycles, which end at most 480 ns after ``spi_cs_n`` rises. The
+       host waits 1 us before its next transaction, so that transaction is always served
    * - 0x004
      - ALARM_MASK
      - RW
@@ -963,7 +964,14 @@ time-out of 32 osc cycles and is skipped until it answers.
    * - 0x1A9
      - host errors
    * - 0x1AA
-     - symbols lost at a full transmit FIFO
+     - symbols lost at a full transmit FIFO. The lane holds a symbol until its transmit FIFO
+       takes it, so no symbol is lost and the counter stays 0
+
+A receiver counts every packet that it drops once, by the first of its faults in this order:
+code error, CRC error, range error. A packet with a code error is therefore not counted as a CRC
+error however many of its characters are bad, and the range is checked only on packets that pass
+their CRC. A code error outside a packet, such as one in a corrupted K28.5, is counted with the
+packet whose position it takes.
 
 The RAM classes c are 0 store payload, 1 store next pointer, 2 free list, 3 bucket table, 4 tagger
 input FIFO, 5 tagger maps, 6 probe buffer and clear lists, 7 framer buffers, 8 ECC log and 9 event
@@ -1174,8 +1182,9 @@ Where requests meet
        after the release, and a write during that time reaches it three cycles later
    * - Host port
      - access during the host port soft reset
-     - ignored, ``spi_miso`` is 0, and the first transaction after the release is served. A
-       transaction under way when the reset ends is ignored until ``spi_cs_n`` rises
+     - ignored, and ``spi_miso`` is 0. A transaction whose ``spi_cs_n`` falls after the last osc
+       edge of the reset is served, also in the first cycle after it. One whose ``spi_cs_n``
+       fell at or before that edge is ignored until ``spi_cs_n`` rises
    * - Configuration register
      - host write and the SYNC that takes it
      - a write that reaches the core copy before the SYNC's execution point is used by it,

@@ -2592,8 +2592,9 @@ it tests. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scr
 as the top-level cases below. The loss monitor alone is tested by ``test_loss_monitor``. The
 results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``, CI run on commit 08af44e) gives 48 passes, no failures
-and 6 known failures:
+The top-level testbench (``make tb-top``, CI run on commit 08af44e) gave 48 passes, no failures
+and 6 known failures. Two of them, ``tb_host_counters`` and ``tb_host_resets``, pass since the
+fixes of design review S34, and the other four are:
 
 .. list-table::
    :header-rows: 1
@@ -2609,10 +2610,6 @@ and 6 known failures:
      - with a glitching clock ``now_lin`` comes out of the loss 29 or 34 crossings behind, which
        the specification allows. The harness moves the case time base by the measured slip, and
        the reference model, which can't know it, still ends the loss that much later
-   * - ``tb_host_counters``, ``tb_host_resets``
-     - a packet with a code error also counts as a CRC error, counter 0x1AA counts writes held by
-       a full transmit FIFO, and a read at the release of the host port soft reset returns 0
-       (design review S34)
    * - ``tb_link_frequency_offset``
      - a frequency offset on a link, where the specification allows none
 

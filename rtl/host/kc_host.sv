@@ -68,7 +68,6 @@ module kc_host #(
   input  logic [15:0]               bad_check_count,
   input  logic                      orbit_reset_cmd,
   input  logic                      counter_reset_cmd,
-  input  logic [11:0]               tx_overflow,
 
   input  logic [9:0]                log_count,
   input  logic [28:0]               log_entry,
@@ -284,7 +283,7 @@ module kc_host #(
     .poll_answer(core_poll_answer),
     .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
     .lane_counts, .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count,
-    .bad_check_count, .orbit_reset_cmd, .tx_overflow,
+    .bad_check_count, .orbit_reset_cmd,
     .log_count, .log_entry, .log_pop, .scrub_passes, .scrub_pass_time, .scrub_misses,
     .ecc_counts, .ecc_not_logged,
     .levels(core_levels), .store_high

@@ -34,7 +34,6 @@ module kc_host_core (
   input  logic [15:0]               sync_slip_count,
   input  logic [15:0]               bad_check_count,
   input  logic                      orbit_reset_cmd,
-  input  logic [11:0]               tx_overflow,
 
   // ECC LOG AND SCRUB
   input  logic [9:0]                log_count,
@@ -129,23 +128,15 @@ module kc_host_core (
   end
 
   // OWN COUNTS
-  logic [15:0] sync_count, orbit_reset_count, tx_lost_count;
-  logic [3:0]  tx_lost;
-
-  always_comb begin
-    tx_lost = '0;
-    for (int link = 0; link < LINKS; link++) tx_lost = tx_lost + 4'(tx_overflow[link]);
-  end
+  logic [15:0] sync_count, orbit_reset_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_count        <= '0;
       orbit_reset_count <= '0;
-      tx_lost_count     <= '0;
     end else begin
       sync_count        <= sync_count + 16'(sync_cmd);
       orbit_reset_count <= orbit_reset_count + 16'(orbit_reset_cmd);
-      tx_lost_count     <= tx_lost_count + 16'(tx_lost);
     end
   end
 
@@ -169,7 +160,6 @@ module kc_host_core (
         7'h51: pair[0] = bad_check_count;
         7'h52: pair[0] = orbit_reset_count;
         7'h54: pair[0] = ecc_not_logged;
-        7'h55: pair[0] = tx_lost_count;
         default: pair = '0;
       endcase
     end

@@ -20,24 +20,26 @@ module kc_spi_slave (
   localparam int WRITE_BITS  = 48;
 
   // PIN SYNCHRONIZERS
-  // The chip select resets to asserted, so a transaction that is under way when the reset ends
-  // shows no falling edge and is ignored until the chip select next rises.
+  // The pins are sampled through the reset, and the slave stays in reset for the two cycles
+  // that a pin takes through the synchronizer. A chip select that falls after the last reset
+  // cycle is then seen as a start, and one that fell before it is not, so a transaction under
+  // way when the reset ends is ignored until the chip select next rises.
   logic sck, cs_n, mosi;
   logic sck_seen, cs_n_seen;
+  logic [1:0] rst_hold;
+  logic       held_rst;
 
-  kc_sync #(.W(3), .INIT(3'b000)) pins (
-    .clk, .rst, .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
+  kc_sync #(.W(3)) pins (
+    .clk, .rst(1'b0), .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sck_seen  <= 1'b0;
-      cs_n_seen <= 1'b0;
-    end else begin
-      sck_seen  <= sck;
-      cs_n_seen <= cs_n;
-    end
+    sck_seen  <= sck;
+    cs_n_seen <= cs_n;
+    rst_hold  <= {rst_hold[0], rst};
   end
+
+  assign held_rst = rst || rst_hold != '0;
 
   logic start, stop, rise, fall;
 
@@ -58,7 +60,7 @@ module kc_spi_slave (
   assign reserved_set = header[14:10] != '0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (held_rst) begin
       active  <= 1'b0;
       bits    <= '0;
       header  <= '0;
@@ -87,7 +89,7 @@ module kc_spi_slave (
   assign write_ok  = header[15] && !reserved_set && bits == 6'(WRITE_BITS);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (held_rst) begin
       bus_read  <= 1'b0;
       bus_write <= 1'b0;
       bus_error <= 1'b0;
@@ -109,7 +111,7 @@ module kc_spi_slave (
   logic [31:0] data_out;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (held_rst) begin
       waiting  <= 1'b0;
       data_out <= '0;
       spi_miso <= 1'b0;

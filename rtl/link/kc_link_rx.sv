@@ -322,8 +322,8 @@ module kc_link_rx
     bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK]))
                    && (char_scored || (packet_fail && !packet_chars_bad)) && !rst;
     bucket_good <= char_seen && !char_bad && !rst;
-    code_event  <= delivering && char_seen && char_bad && !rst;
-    crc_event   <= packet_fail && !rst;
+    code_event  <= packet_fail && packet_chars_bad && !rst;
+    crc_event   <= packet_fail && !packet_chars_bad && !rst;
   end
 
   // NEXT STATE

@@ -466,7 +466,7 @@ module kc_top (
     .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
     .lane_counts,
     .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count, .bad_check_count,
-    .orbit_reset_cmd, .counter_reset_cmd, .tx_overflow,
+    .orbit_reset_cmd, .counter_reset_cmd,
     .log_count, .log_entry, .log_pop,
     .scrub_passes, .scrub_pass_time, .scrub_misses,
     .ecc_counts, .ecc_not_logged(ecc_not_logged_count)
@@ -474,10 +474,12 @@ module kc_top (
 
   // UNUSED
   // Outputs without a reader. The host port takes the counts beside these pulses, and the
-  // counter RAM's own events and class 9 counts stay in the host port.
+  // counter RAM's own events and class 9 counts stay in the host port. A transmit FIFO
+  // overflow flag marks a write held by ready, where the lane keeps the symbol, so it is not
+  // counted.
   logic unused;
   assign unused = ^{cmd_arg, bad_check_stb, sync_slip, host_ecc_valid, host_ecc_event,
                     ecc_single_count[9], ecc_double_count[9], ecc_not_logged, ecc_dbe_found,
-                    clock_loss_event};
+                    clock_loss_event, tx_overflow};
 
 endmodule

@@ -47,7 +47,6 @@ module test_host;
   logic [15:0] orbit_cnt = '0;
   logic        sync_cmd = 1'b0, sync_load = 1'b0, orbit_reset_cmd = 1'b0, counter_reset_cmd = 1'b0;
   logic [15:0] sync_slip_count = '0, bad_check_count = '0;
-  logic [11:0] tx_overflow = '0;
   logic [9:0]  log_count = '0;
   logic [28:0] log_entry = '0;
   logic        log_pop;

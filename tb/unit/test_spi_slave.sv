@@ -258,6 +258,36 @@ module test_spi_slave;
       check(value == 32'h22222222, $sformatf("transaction after a late release: %h", value));
     end
 
+    // a chip select that falls as the reset ends is served, one that falls a cycle earlier is not
+    for (int early = 0; early < 2; early++) begin
+      logic [63:0] in;
+      int writes_before, errors_before;
+      @(posedge osc_clk);
+      #1 rst = 1'b1;
+      repeat (8) @(posedge osc_clk);
+      #1;
+      writes_before = writes;
+      errors_before = bus_errors;
+      if (early == 0) begin
+        rst = 1'b0;
+        transfer({1'b1, 5'b0, 10'h079, 32'h33333333, 16'h0}, 48, in);
+      end else begin
+        fork
+          begin
+            @(posedge osc_clk);
+            #1 rst = 1'b0;
+          end
+          transfer({1'b1, 5'b0, 10'h079, 32'h44444444, 16'h0}, 48, in);
+        join
+      end
+      repeat (4) @(posedge osc_clk);
+      check(writes == writes_before + (early == 0 ? 1 : 0) && bus_errors == errors_before,
+            $sformatf("chip select falling %0d cycles before the reset ends: %0d writes",
+                      early, writes - writes_before));
+    end
+    read_reg(10'h079, 56, value);
+    check(value == 32'h33333333, $sformatf("transaction started as the reset ended: %h", value));
+
     $display("test_spi_slave: %0d checks, %0d reads, %0d writes, %0d failed",
              checks, reads, writes, errors);
     if (errors != 0) $fatal(1, "test_spi_slave FAILED");

@@ -121,7 +121,6 @@ Open targets:
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
 - tb_clock_glitch, tb_clock_glitch_sync_in_loss: under a glitching clock `now_lin` comes out of the loss 29 and 34 crossings behind the case; the harness measures the slip and moves its time base, but the model ends the loss at its own time.
-- tb_host_counters, tb_host_resets: a packet with a code error also counts as a CRC error, counter 0x1AA counts writes held by a full transmit FIFO where nothing is lost, and a read at the release of the host port soft reset returns 0 (S34).
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
