@@ -883,8 +883,10 @@ Events are counted in their own domain by 16-bit counts that wrap. The host port
 counter pairs in turn, about one every 9 osc cycles. For each pair it asks the source domains for
 their counts through a toggle handshake, takes the difference to the counts it kept from the last
 visit and adds it to the counter RAM. A round takes about 31 us, so a counter shows an event within
-50 us. Link and lane counts are taken by their low 12 bits, which holds while they count below
-4,096 events per visit (130 M events/s), and the other counts by all 16 bits.
+50 us. Link counts are taken by their low 10 bits and lane counts by their low 12 bits, which
+holds while they count below 1,024 and 4,096 events per visit. A link counts at most one event of
+each kind per packet, 9.6 M/s or 480 in the 50 us between two visits, and a lane at most 28.8 M/s
+or 1,440. The other counts are taken by all 16 bits.
 
 The counter RAM holds 512 words of 64 data bits and 8 check bits in two block RAMs. Word n holds
 counters 2n (bits [31:0]) and 2n + 1 (bits [63:32]) of the map below, and word 256 + n keeps the

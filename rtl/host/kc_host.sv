@@ -290,17 +290,21 @@ module kc_host #(
   );
 
   // LINK-RX COUNTS
-  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4. Only the low 12 bits of each
-  // count are taken, because no link count moves by 4,096 between two visits.
+  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4. Only the low 10 bits of each
+  // count are taken, because no link count moves by 1,024 between two visits. The selection is
+  // an OR of the counts, each gated by its word.
+  localparam int LINK_COUNT_W = 10;
+
   logic [1:0][15:0] lrx_pair;
 
   always_comb begin
-    logic [7:0][11:0] counts;
-    for (int index = 0; index < 7; index++) counts[index] = link_counts[poll_word[5:2]][index][11:0];
-    counts[7] = '0;
-    lrx_pair  = '0;
-    if (poll_word < 7'd48)
-      lrx_pair = {16'(counts[{poll_word[1:0], 1'b1}]), 16'(counts[{poll_word[1:0], 1'b0}])};
+    lrx_pair = '0;
+    for (int link = 0; link < LINKS; link++)
+      for (int pair = 0; pair < 4; pair++)
+        if (poll_word == 7'(4 * link + pair)) begin
+          lrx_pair[0] |= 16'(link_counts[link][2 * pair][LINK_COUNT_W-1:0]);
+          if (pair < 3) lrx_pair[1] |= 16'(link_counts[link][2 * pair + 1][LINK_COUNT_W-1:0]);
+        end
   end
 
   kc_host_poll #(.W(32)) lrx_poll (

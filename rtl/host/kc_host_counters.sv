@@ -240,7 +240,8 @@ module kc_host_counters (
         last_next[half] = value;
       end else begin
         delta           = value - last;
-        if (group == GROUP_LRX || group == GROUP_LANE) delta[15:12] = '0;
+        if (group == GROUP_LRX) delta[15:10] = '0;
+        if (group == GROUP_LANE) delta[15:12] = '0;
         last_next[half] = value;
       end
 

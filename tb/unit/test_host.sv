@@ -32,7 +32,7 @@ module test_host;
   logic [12:0] lrx_orbit_len, orbit_len;
   logic [5:0]  loss_limit, loss_step;
   logic [11:0] link_up = '0;
-  logic [11:0][6:0][15:0] link_counts = '0;
+  logic [11:0][6:0][15:0] link_counts = {84{16'hFE00}};   // wraps in the counter test
   logic [15:0] comma_interval;
   logic [11:0] sync_offset, link_enable;
   logic        scrub_enable;
@@ -139,7 +139,7 @@ module test_host;
   localparam int ROUNDS = 24;
 
   function automatic int link_step(input int round, input int k, input int j);
-    return 150 * round + 7 * k + j + 1;
+    return 40 * round + 7 * k + j + 1;
   endfunction
 
   function automatic int lane_step(input int lane, input int j);
@@ -321,8 +321,9 @@ module test_host;
     check(!status[17], "void_read set by a read after a core reset");
 
     // EVENT COUNTERS
-    // Sources count up in their own domains and the RAM counters follow within 50 us. Link and
-    // lane counts move by less than 4,096 between visits, and pass their 16-bit wrap.
+    // Sources count up in their own domains and the RAM counters follow within 50 us. Link
+    // counts move by less than 1,024 between visits and lane counts by less than 4,096, and
+    // both pass their 16-bit wrap.
     write_reg(10'h003, 32'h52530010);
     #2000;
     for (int round = 0; round < ROUNDS; round++) begin
