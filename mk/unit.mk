@@ -108,7 +108,7 @@ UNIT_PLANT_SED_test_spi_slave := s/bits < 6'\(HEADER_BITS\) \|\| reserved_set/re
 UNIT_PLANT_FILE_test_spi_slave := rtl/host/kc_spi_slave.sv
 UNIT_PLANT_SED_test_spi_slave := s/bits < 6'\(HEADER_BITS\) \|\| reserved_set/reserved_set/
 UNIT_PLANT_FILE_test_host := rtl/host/kc_host.sv
-UNIT_PLANT_SED_test_host := s/new_orbit <= 13'\(ORBIT_MAX\)/new_orbit < 13'(ORBIT_MAX)/
+UNIT_PLANT_SED_test_host := s/new_orbit\[12\] \? new_orbit\[11:0\] == '0/new_orbit[12] ? 1'b0/
 
 define UNIT_TEST_RULES
 $(UNIT_BUILD)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_SRC_$(1))

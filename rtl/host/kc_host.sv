@@ -124,12 +124,20 @@ module kc_host #(
 
   logic is_core_read, is_core_write, is_flash, is_counter;
 
-  assign is_core_read  = bus_addr == 10'h021 || (bus_addr >= 10'h028 && bus_addr <= 10'h033)
-                         || bus_addr == 10'h035 || bus_addr == 10'h036 || bus_addr == 10'h040
-                         || bus_addr == 10'h041 || (bus_addr >= 10'h048 && bus_addr <= 10'h04A);
+  // Ranges are decoded from the address bits, which takes fewer LUTs than magnitude compares.
+  always_comb begin
+    unique case (bus_addr)
+      10'h021, 10'h028, 10'h029, 10'h02A, 10'h02B, 10'h02C, 10'h02D, 10'h02E, 10'h02F,
+      10'h030, 10'h031, 10'h032, 10'h033, 10'h035, 10'h036, 10'h040, 10'h041,
+      10'h048, 10'h049, 10'h04A:
+               is_core_read = 1'b1;
+      default: is_core_read = 1'b0;
+    endcase
+  end
+
   assign is_core_write = bus_addr == A_LANE_MAX_CLEAR || bus_addr == A_LOG_POP;
   assign is_flash      = bus_addr[9:4] == 6'h05;
-  assign is_counter    = bus_addr >= 10'h100 && bus_addr <= 10'h1AF;
+  assign is_counter    = bus_addr[9:8] == 2'b01 && !(bus_addr[7] && (bus_addr[6] || (bus_addr[5] && bus_addr[4])));
 
   // CONFIGURATION
   // Every register keeps its value in three voted copies. A write outside the legal range is
@@ -157,12 +165,13 @@ module kc_host #(
   assign new_step   = bus_wdata[13:8];
   assign new_clock  = bus_wdata[7:0];
 
-  assign orbit_ok  = new_orbit >= 13'(ORBIT_MIN) && new_orbit <= 13'(ORBIT_MAX)
+  // ORBIT_MIN and ORBIT_MAX are 2,048 and 4,096, so the range is a test of the top bits.
+  assign orbit_ok  = (new_orbit[12] ? new_orbit[11:0] == '0 : new_orbit[11])
                      && new_orbit > 13'(cfg_sync_offset);
   assign offset_ok = 13'(new_offset) < cfg_orbit_len;
-  assign comma_ok  = new_comma == '0 || new_comma >= 16'd64;
+  assign comma_ok  = new_comma[5:0] == '0 || new_comma[15:6] != '0;
   assign loss_ok   = new_limit != '0 && new_step != '0;
-  assign clock_ok  = new_clock >= 8'd8;
+  assign clock_ok  = new_clock[7:3] != '0;
   assign reset_ok  = bus_wdata[31:16] == 16'h5253;
 
   logic write_ok, write_refused;

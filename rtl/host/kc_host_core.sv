@@ -149,10 +149,10 @@ module kc_host_core (
   // and this halves the multiplexer of the lane counts with the rest.
   always_comb begin
     pair = '0;
-    if (poll_word >= 7'h30 && poll_word < 7'h40) begin
+    if (poll_word[6:4] == 3'h3) begin
       pair[0] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}][11:0]);
       pair[1] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}][11:0]);
-    end else if (poll_word >= 7'h40 && poll_word < 7'h49) begin
+    end else if (poll_word[6:4] == 3'h4 && (!poll_word[3] || poll_word[2:0] == '0)) begin
       pair = ecc_counts[poll_word - 7'h40];
     end else begin
       case (poll_word)
@@ -181,8 +181,9 @@ module kc_host_core (
 
   always_ff @(posedge clk) begin
     levels <= {log_count != '0, link_marked != '0, synced, lane_sweeping != '0};
-    store_over <= occupancy[0] > 13'd2048 || occupancy[1] > 13'd2048
-                  || occupancy[2] > 13'd2048 || occupancy[3] > 13'd2048;
+    store_over <= 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (occupancy[lane][12] || (occupancy[lane][11] && occupancy[lane][10:0] != '0)) store_over <= 1'b1;
   end
 
   logic store_over_seen;

@@ -45,10 +45,12 @@ module kc_host_counters (
   localparam logic [2:0] GROUP_ECC    = 3'd3;
   localparam logic [2:0] GROUP_OSC    = 3'd4;
 
+  // Groups by index: link-rx below 0x60, lane below 0x80, ECC below 0x92 and at 0xA8, timing
+  // for the command counts and osc for the rest.
   function automatic logic [2:0] group_of(input logic [7:0] index);
-    if (index < 8'h60)                          return GROUP_LRX;
-    if (index < 8'h80)                          return GROUP_LANE;
-    if (index < 8'h92 || index == 8'hA8)        return GROUP_ECC;
+    if (!index[7] && !(index[6] && index[5]))   return GROUP_LRX;
+    if (!index[7])                              return GROUP_LANE;
+    if (index[6:4] == 3'h0 || index[6:1] == 6'h08 || index == 8'hA8) return GROUP_ECC;
     if (index == 8'hA0 || index == 8'hA1 || index == 8'hA2 || index == 8'hA4 || index == 8'hAA)
       return GROUP_TIMING;
     return GROUP_OSC;
@@ -255,7 +257,8 @@ module kc_host_counters (
 
   always_ff @(posedge clk) begin
     last_store         <= last_next;
-    dbe_counted        <= control.state == ADD && moved[1] && control.word >= 7'h40 && control.word < 7'h4A;
+    dbe_counted        <= control.state == ADD && moved[1] && control.word[6:4] == 3'h4
+                          && (!control.word[3] || control.word[2:1] == '0);
     not_logged_counted <= control.state == ADD && moved[0] && control.word == 7'h54;
   end
 
@@ -305,7 +308,7 @@ module kc_host_counters (
         end
       end
       POLL: begin
-        if ((control.step >= 6'd4 && poll_done) || control.step == 6'(TIMEOUT))
+        if ((control.step[5:2] != '0 && poll_done) || control.step == 6'(TIMEOUT))
           control_next.state = ADD;
       end
       ADD: begin
