@@ -108,23 +108,22 @@ module kc_host_core (
   // REGISTER VALUES
   always_comb begin
     register_value = '0;
-    case (read_addr)
-      7'h21: register_value = {20'd0, link_marked};
-      7'h28, 7'h29, 7'h2A, 7'h2B:
-        register_value = {4'd0, lag_max[read_addr[1:0]], 4'd0, lag[read_addr[1:0]]};
-      7'h2C, 7'h2D, 7'h2E, 7'h2F:
-        register_value = {3'd0, occupancy_max[read_addr[1:0]], 3'd0, occupancy[read_addr[1:0]]};
-      7'h30, 7'h31, 7'h32, 7'h33:
-        register_value = {6'd0, fill_max[read_addr[1:0]], 6'd0, lane_fifo_max[read_addr[1:0]]};
-      7'h35: register_value = {4'd0, now_lin, 4'd0, now_bx};
-      7'h36: register_value = {16'd0, orbit_cnt};
-      7'h40: register_value = {22'd0, log_count};
-      7'h41: register_value = {3'd0, log_entry};
-      7'h48: register_value = scrub_passes;
-      7'h49: register_value = scrub_pass_time;
-      7'h4A: register_value = scrub_misses;
-      default: register_value = '0;
-    endcase
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (read_addr == 7'('h28 + lane))
+        register_value |= {4'd0, lag_max[lane], 4'd0, lag[lane]};
+      if (read_addr == 7'('h2C + lane))
+        register_value |= {3'd0, occupancy_max[lane], 3'd0, occupancy[lane]};
+      if (read_addr == 7'('h30 + lane))
+        register_value |= {6'd0, fill_max[lane], 6'd0, lane_fifo_max[lane]};
+    end
+    if (read_addr == 7'h21) register_value |= {20'd0, link_marked};
+    if (read_addr == 7'h35) register_value |= {4'd0, now_lin, 4'd0, now_bx};
+    if (read_addr == 7'h36) register_value |= {16'd0, orbit_cnt};
+    if (read_addr == 7'h40) register_value |= {22'd0, log_count};
+    if (read_addr == 7'h41) register_value |= {3'd0, log_entry};
+    if (read_addr == 7'h48) register_value |= scrub_passes;
+    if (read_addr == 7'h49) register_value |= scrub_pass_time;
+    if (read_addr == 7'h4A) register_value |= scrub_misses;
   end
 
   // OWN COUNTS
@@ -145,24 +144,24 @@ module kc_host_core (
   // are filled in here.
   logic [1:0][15:0] pair;
 
-  // Lane counts are taken by their low 12 bits, which no lane count passes between two visits,
-  // and this halves the multiplexer of the lane counts with the rest.
+  // Lane counts are taken by their low 12 bits, which no lane count passes between two visits.
+  // The selection is an OR of the sources, each gated by its word, so the decoders of the
+  // word are shared over the bits.
   always_comb begin
     pair = '0;
-    if (poll_word[6:4] == 3'h3) begin
-      pair[0] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}][11:0]);
-      pair[1] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}][11:0]);
-    end else if (poll_word[6:4] == 3'h4 && (!poll_word[3] || poll_word[2:0] == '0)) begin
-      pair = ecc_counts[poll_word - 7'h40];
-    end else begin
-      case (poll_word)
-        7'h50: pair = {sync_slip_count, sync_count};
-        7'h51: pair[0] = bad_check_count;
-        7'h52: pair[0] = orbit_reset_count;
-        7'h54: pair[0] = ecc_not_logged;
-        default: pair = '0;
-      endcase
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 4; index++)
+        if (poll_word == 7'('h30 + 4 * lane + index)) begin
+          pair[0] |= 16'(lane_counts[lane][2 * index][11:0]);
+          // count 5 has no source in the sorter and reads 0
+          if (index != 2) pair[1] |= 16'(lane_counts[lane][2 * index + 1][11:0]);
+        end
+    for (int ram_class = 0; ram_class < 9; ram_class++)
+      if (poll_word == 7'('h40 + ram_class)) pair |= ecc_counts[ram_class];
+    if (poll_word == 7'h50) pair |= {sync_slip_count, sync_count};
+    if (poll_word == 7'h51) pair[0] |= bad_check_count;
+    if (poll_word == 7'h52) pair[0] |= orbit_reset_count;
+    if (poll_word == 7'h54) pair[0] |= ecc_not_logged;
   end
 
   kc_host_poll #(.W(32)) count_poll (

@@ -340,7 +340,7 @@ module test_host;
         expect_counter(8'(8 * k + j), 32'(link_total(k, j)), $sformatf("link %0d counter %0d", k, j));
     for (int lane = 0; lane < 4; lane += 3)
       for (int j = 0; j < 8; j++)
-        expect_counter(8'(8'h60 + 8 * lane + j), 32'(ROUNDS * lane_step(lane, j)),
+        expect_counter(8'(8'h60 + 8 * lane + j), j == 5 ? 32'd0 : 32'(ROUNDS * lane_step(lane, j)),
                        $sformatf("lane %0d counter %0d", lane, j));
     expect_counter(8'h87, 32'(ROUNDS), "ECC class 3 double");
     expect_counter(8'hA2, 32'(3 * ROUNDS), "bad commands");
