@@ -500,7 +500,7 @@ module kc_host #(
 
   logic [31:0] flash_data;
 
-  always_ff @(posedge osc_clk) if (flash_pending) flash_data <= flash_rdata;
+  always_ff @(posedge osc_clk) flash_data <= flash_pending ? flash_rdata : '0;
 
   assign local_valid = bus_read && !is_core_read && !is_flash && !is_counter;
 
@@ -514,28 +514,22 @@ module kc_host #(
     else if (core_done) core_read_open <= 1'b0;
   end
 
-  // A core answer is dropped if the core entered reset while it was on its way.
+  // A core answer is dropped if the core entered reset while it was on its way. Answers never
+  // meet, because a transaction has at most one read, and the counter and flash data are 0
+  // outside their answer cycle, so the data is an OR of the sources.
+  logic core_void, core_valid;
+
+  assign core_void  = core_open || domain_rst_req[0] || !clocks_up;
+  assign core_valid = core_read_open && core_done;
+
   always_comb begin
     void_read    = 1'b0;
-    answer_valid = 1'b0;
-    answer_data  = '0;
-    if (local_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = local_data;
-    end else if (bus_read && is_core_read && !core_ready) begin
-      answer_valid = 1'b1;
-      void_read    = 1'b1;
-    end else if (core_read_open && core_done) begin
-      answer_valid = 1'b1;
-      if (core_open || domain_rst_req[0] || !clocks_up) void_read = 1'b1;
-      else answer_data = core_read_data;
-    end else if (counter_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = counter_data;
-    end else if (flash_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = flash_data;
-    end
+    answer_valid = local_valid || counter_valid || flash_valid || core_valid
+                   || (bus_read && is_core_read && !core_ready);
+    if (!local_valid && bus_read && is_core_read && !core_ready) void_read = 1'b1;
+    if (!local_valid && core_valid && core_void) void_read = 1'b1;
+    answer_data = (local_valid ? local_data : '0) | (core_valid && !core_void ? core_read_data : '0)
+                  | counter_data | flash_data;
   end
 
   always_ff @(posedge osc_clk) begin

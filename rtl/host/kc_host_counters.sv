@@ -404,12 +404,13 @@ module kc_host_counters (
   end
 
   // HOST ANSWER
-  // A read that arrives while the counters are being cleared returns zero at once.
+  // A read that arrives while the counters are being cleared returns zero at once. The data is
+  // 0 outside the answer cycle, so the host port can OR it with its other answers.
   always_ff @(posedge clk) begin
     read_valid <= 1'b0;
+    read_data  <= '0;
     if (read && (control.state == CLEAR || control.clear_due || clear)) begin
       read_valid <= 1'b1;
-      read_data  <= '0;
     end else if (control.state == HOST && control.step == 6'd3) begin
       read_valid <= 1'b1;
       read_data  <= word_dbe ? '0 : word[32 * host_index[0] +: 32];
