@@ -99,8 +99,14 @@ module kc_host_counters (
   end
 
   // OSC COUNTS
-  logic [15:0] sbe_count, dbe_count, loss_count, host_error_count;
-  logic [2:0][15:0] reset_count;
+  // Eight bits hold the counts of the RAM's own errors, resets and host errors between two
+  // visits of their pair. The RAM is read about 200 times in a round, and resets and host errors
+  // are at least 600 ns apart. Losses keep 16 bits, because nothing bounds the lock inputs.
+  localparam int OSC_COUNT_W = 8;
+
+  logic [OSC_COUNT_W-1:0]      sbe_count, dbe_count, host_error_count;
+  logic [2:0][OSC_COUNT_W-1:0] reset_count;
+  logic [15:0]                 loss_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,24 +116,24 @@ module kc_host_counters (
       host_error_count <= '0;
       reset_count      <= '0;
     end else begin
-      sbe_count        <= sbe_count + 16'(ecc_valid && !ecc_event.dbe);
-      dbe_count        <= dbe_count + 16'(ecc_valid && ecc_event.dbe);
+      sbe_count        <= sbe_count + OSC_COUNT_W'(ecc_valid && !ecc_event.dbe);
+      dbe_count        <= dbe_count + OSC_COUNT_W'(ecc_valid && ecc_event.dbe);
       loss_count       <= loss_count + 16'(clock_loss);
-      host_error_count <= host_error_count + 16'(host_error);
+      host_error_count <= host_error_count + OSC_COUNT_W'(host_error);
       for (int domain = 0; domain < 3; domain++)
-        reset_count[domain] <= reset_count[domain] + 16'(domain_reset[domain]);
+        reset_count[domain] <= reset_count[domain] + OSC_COUNT_W'(domain_reset[domain]);
     end
   end
 
   function automatic logic [15:0] osc_count(input logic [7:0] index);
     case (index)
-      8'h92:   return sbe_count;
-      8'h93:   return dbe_count;
+      8'h92:   return 16'(sbe_count);
+      8'h93:   return 16'(dbe_count);
       8'hA3:   return loss_count;
-      8'hA5:   return reset_count[0];
-      8'hA6:   return reset_count[1];
-      8'hA7:   return reset_count[2];
-      8'hA9:   return host_error_count;
+      8'hA5:   return 16'(reset_count[0]);
+      8'hA6:   return 16'(reset_count[1]);
+      8'hA7:   return 16'(reset_count[2]);
+      8'hA9:   return 16'(host_error_count);
       default: return '0;
     endcase
   endfunction
@@ -244,6 +250,7 @@ module kc_host_counters (
         delta           = value - last;
         if (group == GROUP_LRX) delta[15:10] = '0;
         if (group == GROUP_LANE) delta[15:12] = '0;
+        if (group == GROUP_OSC && index != 8'hA3) delta[15:OSC_COUNT_W] = '0;
         last_next[half] = value;
       end
 
