@@ -155,7 +155,7 @@ module kc_host_counters (
     logic [6:0]  word;            // pair being gathered
     logic [8:0]  scrub_addr;
     logic [8:0]  clear_addr;
-    logic [8:0]  clear_end;
+    logic        clear_all;       // power-up clear of every word
     logic [5:0]  scrub_timer;
     logic        scrub_due;
     logic        clear_due;
@@ -165,7 +165,7 @@ module kc_host_counters (
     logic [3:0][6:0] fresh;       // pairs still to gather from a restarted source
   } control_t;
 
-  localparam control_t CONTROL_INIT = '{state: CLEAR, clear_end: 9'd511, default: '0};
+  localparam control_t CONTROL_INIT = '{state: CLEAR, clear_all: 1'b1, default: '0};
 
   control_t control, control_next;
 
@@ -292,7 +292,7 @@ module kc_host_counters (
     unique case (control.state)
       CLEAR: begin
         control_next.clear_addr = control.clear_addr + 9'd1;
-        if (control.clear_addr == control.clear_end) begin
+        if (control.clear_addr == (control.clear_all ? 9'd511 : 9'(WORDS - 1))) begin
           control_next.state      = IDLE;
           control_next.clear_addr = '0;
         end
@@ -302,7 +302,7 @@ module kc_host_counters (
         if (control.clear_due) begin
           control_next.state     = CLEAR;
           control_next.clear_due = 1'b0;
-          control_next.clear_end = 9'(WORDS - 1);
+          control_next.clear_all = 1'b0;
         end else if (control.read_due) begin
           control_next.state = HOST;
         end else if (control.scrub_due) begin
