@@ -886,9 +886,10 @@ visit and adds it to the counter RAM. A round takes about 31 us, so a counter sh
 50 us. Link counts are taken by their low 10 bits and lane counts by their low 12 bits, which
 holds while they count below 1,024 and 4,096 events per visit. A link counts at most one event of
 each kind per packet, 9.6 M/s or 480 in the 50 us between two visits, and a lane at most 28.8 M/s
-or 1,440. The host port keeps its own counts of counter RAM errors, domain resets and host errors
-in 8 bits, because the RAM is read about 200 times in a round and resets and host errors are at
-least 600 ns apart. The other counts are taken by all 16 bits.
+or 1,440. Command counts are taken by their low 8 bits, because commands are at least 250 ns
+apart (200 in 50 us). The host port keeps its own counts of counter RAM errors, domain resets and
+host errors in 8 bits, because the RAM is read about 200 times in a round and resets and host
+errors are at least 600 ns apart. The other counts are taken by all 16 bits.
 
 The counter RAM holds 512 words of 64 data bits and 8 check bits in two block RAMs. Word n holds
 counters 2n (bits [31:0]) and 2n + 1 (bits [63:32]) of the map below, and word 256 + n keeps the

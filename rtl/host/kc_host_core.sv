@@ -127,15 +127,19 @@ module kc_host_core (
   end
 
   // OWN COUNTS
-  logic [15:0] sync_count, orbit_reset_count;
+  // Commands are at least 250 ns apart, so 8 bits hold the commands between two visits.
+  logic [7:0] sync_count, orbit_reset_count;
+  logic       unused;
+
+  assign unused = ^{sync_slip_count[15:8], bad_check_count[15:8]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_count        <= '0;
       orbit_reset_count <= '0;
     end else begin
-      sync_count        <= sync_count + 16'(sync_cmd);
-      orbit_reset_count <= orbit_reset_count + 16'(orbit_reset_cmd);
+      sync_count        <= sync_count + 8'(sync_cmd);
+      orbit_reset_count <= orbit_reset_count + 8'(orbit_reset_cmd);
     end
   end
 
@@ -158,9 +162,9 @@ module kc_host_core (
         end
     for (int ram_class = 0; ram_class < 9; ram_class++)
       if (poll_word == 7'('h40 + ram_class)) pair |= ecc_counts[ram_class];
-    if (poll_word == 7'h50) pair |= {sync_slip_count, sync_count};
-    if (poll_word == 7'h51) pair[0] |= bad_check_count;
-    if (poll_word == 7'h52) pair[0] |= orbit_reset_count;
+    if (poll_word == 7'h50) pair |= {8'd0, sync_slip_count[7:0], 8'd0, sync_count};
+    if (poll_word == 7'h51) pair[0] |= 16'(bad_check_count[7:0]);
+    if (poll_word == 7'h52) pair[0] |= 16'(orbit_reset_count);
     if (poll_word == 7'h54) pair[0] |= ecc_not_logged;
   end
 

@@ -251,6 +251,7 @@ module kc_host_counters (
         if (group == GROUP_LRX) delta[15:10] = '0;
         if (group == GROUP_LANE) delta[15:12] = '0;
         if (group == GROUP_OSC && index != 8'hA3) delta[15:OSC_COUNT_W] = '0;
+        if (group == GROUP_TIMING) delta[15:8] = '0;
         last_next[half] = value;
       end
 
