@@ -187,13 +187,13 @@ module kc_host_counters (
 
   // HELD WORDS
   logic [63:0] count_word, last_word;
-  logic        count_dbe, last_dbe;
+  logic        last_dbe;
   logic [7:0]  host_index;
 
   always_ff @(posedge clk) begin
     if (control.state == POLL && control.step == 6'd3) begin
-      count_word <= word;
-      count_dbe  <= word_dbe;
+      // A double error sets the pair to 0, so the word is taken as 0.
+      count_word <= word_dbe ? '0 : word;
     end
     if (control.state == POLL && control.step == 6'd4) begin
       last_word <= word;
@@ -256,7 +256,7 @@ module kc_host_counters (
       end
 
       moved[half] = delta != '0;
-      counter_next[half] = count_dbe ? 32'(delta) : count_word[32 * half +: 32] + 32'(delta);
+      counter_next[half] = count_word[32 * half +: 32] + 32'(delta);
     end
   end
 
