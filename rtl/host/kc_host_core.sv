@@ -70,18 +70,19 @@ module kc_host_core (
 
   // LANE INPUTS
   // The lane figures cross the die, so they are registered before any compare.
-  logic [3:0][11:0] lag;
-  logic [3:0][12:0] occupancy;
+  logic [3:0][11:0]      lag;
+  logic [3:0][12:0]      occupancy;
+  logic [3:0][2:0][9:0]  fill;
 
   always_ff @(posedge clk) begin
     lag       <= lane_lag;
     occupancy <= lane_occupancy;
+    fill      <= lane_fill_max;
   end
 
   // LARGEST VALUES
   logic [3:0][11:0] lag_max;
   logic [3:0][12:0] occupancy_max;
-  logic [3:0][9:0]  fill_max;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     always_ff @(posedge clk) begin
@@ -93,17 +94,21 @@ module kc_host_core (
         if (occupancy[lane] > occupancy_max[lane]) occupancy_max[lane] <= occupancy[lane];
       end
     end
-
-    // The framer keeps the largest fill of each buffer itself, so the lane shows the largest
-    // of its three links and no clear reaches it.
-    logic [9:0] fill_01;
-
-    assign fill_01 = lane_fill_max[lane][1] > lane_fill_max[lane][0] ? lane_fill_max[lane][1]
-                                                                     : lane_fill_max[lane][0];
-
-    always_ff @(posedge clk)
-      fill_max[lane] <= lane_fill_max[lane][2] > fill_01 ? lane_fill_max[lane][2] : fill_01;
   end
+
+  // The framer keeps the largest fill of each buffer itself, so no clear reaches it, and the
+  // largest of a lane's three links is taken only for the lane being read.
+  logic [2:0][9:0] fill_read;
+  logic [9:0]      fill_01, fill_max;
+
+  always_comb begin
+    fill_read = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (read_addr == 7'('h30 + lane)) fill_read |= fill[lane];
+  end
+
+  assign fill_01  = fill_read[1] > fill_read[0] ? fill_read[1] : fill_read[0];
+  assign fill_max = fill_read[2] > fill_01 ? fill_read[2] : fill_01;
 
   // REGISTER VALUES
   always_comb begin
@@ -114,7 +119,7 @@ module kc_host_core (
       if (read_addr == 7'('h2C + lane))
         register_value |= {3'd0, occupancy_max[lane], 3'd0, occupancy[lane]};
       if (read_addr == 7'('h30 + lane))
-        register_value |= {6'd0, fill_max[lane], 6'd0, lane_fifo_max[lane]};
+        register_value |= {6'd0, fill_max, 6'd0, lane_fifo_max[lane]};
     end
     if (read_addr == 7'h21) register_value |= {20'd0, link_marked};
     if (read_addr == 7'h35) register_value |= {4'd0, now_lin, 4'd0, now_bx};
