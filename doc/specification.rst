@@ -2088,17 +2088,82 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 165.2 MHz
    * - ``kc_host``
      - 25, 80, 120 MHz
-     - 4,741 (estimate 2,800)
-     - 1,864
+     - 3,948 (estimate 2,800)
+     - 1,955
      - 2
-     - osc 58.0, core 215.7, link-rx 192.1, link-tx 287.8 MHz
+     - osc 61.8, core 126.1, link-rx 226.6, link-tx 287.4 MHz
 
 The host port is timed with each of its clocks a third above its own, osc at 33.3 MHz, core at
-107 MHz and the link clocks at 160 MHz (``make ooc-host`` on commit f10378d). Synthesis alone
-(``synth_ecp5 -nowidelut``) gives it 4,026 LUT4 and 302 carry cells against the requirements'
-estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
-lane count bits (12 of each count) and 384 other count bits, and the core register read selects
-about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
+107 MHz and the link clocks at 160 MHz (``make ooc-host``, seed 1, on commit 57e5940). The core
+clock's critical path is the largest framer buffer fill, which is taken over the three links of
+the lane being read on its way into the read handshake. Most of the unit is multiplexers: the
+link-rx poll selects 840 count bits (10 of each link count), the core poll 672 and the core
+register read about 550. We measured the unit out of context with the flow's synthesis
+(``read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut``) before and after the cuts of this
+release, flattened with only ``kc_tmr_copy`` kept for the total and with ``-noflatten`` for the
+blocks. LUT equivalents count a carry cell as two LUTs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Host port, LUT equivalents (FF)
+     - f83e4a3
+     - 57e5940
+     - LUT4, CCU2C after
+     - Change
+   * - Core side (``kc_host_core``)
+     - 1,476 (368)
+     - 1,222 (416)
+     - 1,090, 66
+     - -254
+   * - Counter RAM and sequencer (``kc_host_counters``)
+     - 1,371 (707)
+     - 1,221 (634)
+     - 983, 119
+     - -150
+   * - Own logic, of which the link-rx poll
+     - 1,307 (113), 882
+     - 991 (113), 641
+     - 961, 15
+     - -316
+   * - Triplicated registers, copies, SPI slave and the rest
+     - 485 (804)
+     - 486 (806)
+     - 480, 3
+     - +1
+   * - Whole unit, kept hierarchy
+     - 4,639 (1,992)
+     - 3,920 (1,969)
+     - 3,514, 203
+     - -15.5 %
+   * - Whole unit, flattened
+     - 4,532 (1,982)
+     - 3,798 (1,955)
+     - 3,392, 203
+     - -16.2 %
+
+The cuts, each in its own commit:
+
+- The link counts are taken by 10 bits and the command counts by 8, and the host port's own
+  counts of RAM errors, resets and host errors are kept in 8 bits (Event counters of the
+  interface document gives the bounds).
+- The polls and the core register read are ORs of values gated by their word, and the list walk
+  count, which has no source, is left out.
+- Address and value ranges are decoded from their bits in place of magnitude compares.
+- The read answer is an OR of its sources, the counter and flash answers being 0 outside their
+  cycle.
+- A counter word with a double error is held as 0, and the power-up clear keeps one bit for its
+  end.
+- The largest buffer fill of a lane is taken only for the lane being read, from 120 registered
+  inputs (80 flip-flops more).
+
+The unit stays above the requirements' estimate of 2,800 LUTs and short of a 30 % cut, because
+its multiplexers take about 0.75 LUT per selected bit, which is close to the least for LUT4s
+without wide multiplexers, and the bits follow from the register map and the count widths. The
+SECDED coders of the 64-bit counter words take 268 LUTs and the voters and reload multiplexers
+of the triplicated registers 410.
+The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
 at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
 the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
@@ -2592,9 +2657,8 @@ it tests. T18 and T19 run as the unit tests ``test_sorter_scrub`` and ``test_scr
 as the top-level cases below. The loss monitor alone is tested by ``test_loss_monitor``. The
 results of the cases that were run are recorded with their runs.
 
-The top-level testbench (``make tb-top``, CI run on commit 08af44e) gave 48 passes, no failures
-and 6 known failures. Two of them, ``tb_host_counters`` and ``tb_host_resets``, pass since the
-fixes of design review S34, and the other four are:
+The top-level testbench (``make tb-top`` on commit 57e5940) gives 50 passes, no failures and 4
+known failures:
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,7 @@ in `runs/`.
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
 | Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (CI run on commit 08af44e) | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 48 passed, 0 failed, 6 known failures (CI run on commit 08af44e) | `make tb-top` |
+| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (`make tb-top` on commit 57e5940) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 08af44e, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`) | `make tb-top`, `test_spi_slave`, `test_host` |
@@ -99,7 +99,7 @@ in `runs/`.
 | Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
-| Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160, commit f10378d) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
+| Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940, 3,798 LUT equivalents out of context) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
 | Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
