@@ -68,7 +68,6 @@ module kc_host #(
   input  logic [15:0]               bad_check_count,
   input  logic                      orbit_reset_cmd,
   input  logic                      counter_reset_cmd,
-  input  logic [11:0]               tx_overflow,
 
   input  logic [9:0]                log_count,
   input  logic [28:0]               log_entry,
@@ -125,12 +124,20 @@ module kc_host #(
 
   logic is_core_read, is_core_write, is_flash, is_counter;
 
-  assign is_core_read  = bus_addr == 10'h021 || (bus_addr >= 10'h028 && bus_addr <= 10'h033)
-                         || bus_addr == 10'h035 || bus_addr == 10'h036 || bus_addr == 10'h040
-                         || bus_addr == 10'h041 || (bus_addr >= 10'h048 && bus_addr <= 10'h04A);
+  // Ranges are decoded from the address bits, which takes fewer LUTs than magnitude compares.
+  always_comb begin
+    unique case (bus_addr)
+      10'h021, 10'h028, 10'h029, 10'h02A, 10'h02B, 10'h02C, 10'h02D, 10'h02E, 10'h02F,
+      10'h030, 10'h031, 10'h032, 10'h033, 10'h035, 10'h036, 10'h040, 10'h041,
+      10'h048, 10'h049, 10'h04A:
+               is_core_read = 1'b1;
+      default: is_core_read = 1'b0;
+    endcase
+  end
+
   assign is_core_write = bus_addr == A_LANE_MAX_CLEAR || bus_addr == A_LOG_POP;
   assign is_flash      = bus_addr[9:4] == 6'h05;
-  assign is_counter    = bus_addr >= 10'h100 && bus_addr <= 10'h1AF;
+  assign is_counter    = bus_addr[9:8] == 2'b01 && !(bus_addr[7] && (bus_addr[6] || (bus_addr[5] && bus_addr[4])));
 
   // CONFIGURATION
   // Every register keeps its value in three voted copies. A write outside the legal range is
@@ -158,12 +165,13 @@ module kc_host #(
   assign new_step   = bus_wdata[13:8];
   assign new_clock  = bus_wdata[7:0];
 
-  assign orbit_ok  = new_orbit >= 13'(ORBIT_MIN) && new_orbit <= 13'(ORBIT_MAX)
+  // ORBIT_MIN and ORBIT_MAX are 2,048 and 4,096, so the range is a test of the top bits.
+  assign orbit_ok  = (new_orbit[12] ? new_orbit[11:0] == '0 : new_orbit[11])
                      && new_orbit > 13'(cfg_sync_offset);
   assign offset_ok = 13'(new_offset) < cfg_orbit_len;
-  assign comma_ok  = new_comma == '0 || new_comma >= 16'd64;
+  assign comma_ok  = new_comma[5:0] == '0 || new_comma[15:6] != '0;
   assign loss_ok   = new_limit != '0 && new_step != '0;
-  assign clock_ok  = new_clock >= 8'd8;
+  assign clock_ok  = new_clock[7:3] != '0;
   assign reset_ok  = bus_wdata[31:16] == 16'h5253;
 
   logic write_ok, write_refused;
@@ -284,24 +292,28 @@ module kc_host #(
     .poll_answer(core_poll_answer),
     .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
     .lane_counts, .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count,
-    .bad_check_count, .orbit_reset_cmd, .tx_overflow,
+    .bad_check_count, .orbit_reset_cmd,
     .log_count, .log_entry, .log_pop, .scrub_passes, .scrub_pass_time, .scrub_misses,
     .ecc_counts, .ecc_not_logged,
     .levels(core_levels), .store_high
   );
 
   // LINK-RX COUNTS
-  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4. Only the low 12 bits of each
-  // count are taken, because no link count moves by 4,096 between two visits.
+  // Word w < 48 holds counters 2w and 2w + 1, those of link w / 4. Only the low 10 bits of each
+  // count are taken, because no link count moves by 1,024 between two visits. The selection is
+  // an OR of the counts, each gated by its word.
+  localparam int LINK_COUNT_W = 10;
+
   logic [1:0][15:0] lrx_pair;
 
   always_comb begin
-    logic [7:0][11:0] counts;
-    for (int index = 0; index < 7; index++) counts[index] = link_counts[poll_word[5:2]][index][11:0];
-    counts[7] = '0;
-    lrx_pair  = '0;
-    if (poll_word < 7'd48)
-      lrx_pair = {16'(counts[{poll_word[1:0], 1'b1}]), 16'(counts[{poll_word[1:0], 1'b0}])};
+    lrx_pair = '0;
+    for (int link = 0; link < LINKS; link++)
+      for (int pair = 0; pair < 4; pair++)
+        if (poll_word == 7'(4 * link + pair)) begin
+          lrx_pair[0] |= 16'(link_counts[link][2 * pair][LINK_COUNT_W-1:0]);
+          if (pair < 3) lrx_pair[1] |= 16'(link_counts[link][2 * pair + 1][LINK_COUNT_W-1:0]);
+        end
   end
 
   kc_host_poll #(.W(32)) lrx_poll (
@@ -488,7 +500,7 @@ module kc_host #(
 
   logic [31:0] flash_data;
 
-  always_ff @(posedge osc_clk) if (flash_pending) flash_data <= flash_rdata;
+  always_ff @(posedge osc_clk) flash_data <= flash_pending ? flash_rdata : '0;
 
   assign local_valid = bus_read && !is_core_read && !is_flash && !is_counter;
 
@@ -502,28 +514,22 @@ module kc_host #(
     else if (core_done) core_read_open <= 1'b0;
   end
 
-  // A core answer is dropped if the core entered reset while it was on its way.
+  // A core answer is dropped if the core entered reset while it was on its way. Answers never
+  // meet, because a transaction has at most one read, and the counter and flash data are 0
+  // outside their answer cycle, so the data is an OR of the sources.
+  logic core_void, core_valid;
+
+  assign core_void  = core_open || domain_rst_req[0] || !clocks_up;
+  assign core_valid = core_read_open && core_done;
+
   always_comb begin
     void_read    = 1'b0;
-    answer_valid = 1'b0;
-    answer_data  = '0;
-    if (local_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = local_data;
-    end else if (bus_read && is_core_read && !core_ready) begin
-      answer_valid = 1'b1;
-      void_read    = 1'b1;
-    end else if (core_read_open && core_done) begin
-      answer_valid = 1'b1;
-      if (core_open || domain_rst_req[0] || !clocks_up) void_read = 1'b1;
-      else answer_data = core_read_data;
-    end else if (counter_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = counter_data;
-    end else if (flash_valid) begin
-      answer_valid = 1'b1;
-      answer_data  = flash_data;
-    end
+    answer_valid = local_valid || counter_valid || flash_valid || core_valid
+                   || (bus_read && is_core_read && !core_ready);
+    if (!local_valid && bus_read && is_core_read && !core_ready) void_read = 1'b1;
+    if (!local_valid && core_valid && core_void) void_read = 1'b1;
+    answer_data = (local_valid ? local_data : '0) | (core_valid && !core_void ? core_read_data : '0)
+                  | counter_data | flash_data;
   end
 
   always_ff @(posedge osc_clk) begin

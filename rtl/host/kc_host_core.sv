@@ -34,7 +34,6 @@ module kc_host_core (
   input  logic [15:0]               sync_slip_count,
   input  logic [15:0]               bad_check_count,
   input  logic                      orbit_reset_cmd,
-  input  logic [11:0]               tx_overflow,
 
   // ECC LOG AND SCRUB
   input  logic [9:0]                log_count,
@@ -71,18 +70,19 @@ module kc_host_core (
 
   // LANE INPUTS
   // The lane figures cross the die, so they are registered before any compare.
-  logic [3:0][11:0] lag;
-  logic [3:0][12:0] occupancy;
+  logic [3:0][11:0]      lag;
+  logic [3:0][12:0]      occupancy;
+  logic [3:0][2:0][9:0]  fill;
 
   always_ff @(posedge clk) begin
     lag       <= lane_lag;
     occupancy <= lane_occupancy;
+    fill      <= lane_fill_max;
   end
 
   // LARGEST VALUES
   logic [3:0][11:0] lag_max;
   logic [3:0][12:0] occupancy_max;
-  logic [3:0][9:0]  fill_max;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     always_ff @(posedge clk) begin
@@ -94,58 +94,57 @@ module kc_host_core (
         if (occupancy[lane] > occupancy_max[lane]) occupancy_max[lane] <= occupancy[lane];
       end
     end
-
-    // The framer keeps the largest fill of each buffer itself, so the lane shows the largest
-    // of its three links and no clear reaches it.
-    logic [9:0] fill_01;
-
-    assign fill_01 = lane_fill_max[lane][1] > lane_fill_max[lane][0] ? lane_fill_max[lane][1]
-                                                                     : lane_fill_max[lane][0];
-
-    always_ff @(posedge clk)
-      fill_max[lane] <= lane_fill_max[lane][2] > fill_01 ? lane_fill_max[lane][2] : fill_01;
   end
+
+  // The framer keeps the largest fill of each buffer itself, so no clear reaches it, and the
+  // largest of a lane's three links is taken only for the lane being read.
+  logic [2:0][9:0] fill_read;
+  logic [9:0]      fill_01, fill_max;
+
+  always_comb begin
+    fill_read = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (read_addr == 7'('h30 + lane)) fill_read |= fill[lane];
+  end
+
+  assign fill_01  = fill_read[1] > fill_read[0] ? fill_read[1] : fill_read[0];
+  assign fill_max = fill_read[2] > fill_01 ? fill_read[2] : fill_01;
 
   // REGISTER VALUES
   always_comb begin
     register_value = '0;
-    case (read_addr)
-      7'h21: register_value = {20'd0, link_marked};
-      7'h28, 7'h29, 7'h2A, 7'h2B:
-        register_value = {4'd0, lag_max[read_addr[1:0]], 4'd0, lag[read_addr[1:0]]};
-      7'h2C, 7'h2D, 7'h2E, 7'h2F:
-        register_value = {3'd0, occupancy_max[read_addr[1:0]], 3'd0, occupancy[read_addr[1:0]]};
-      7'h30, 7'h31, 7'h32, 7'h33:
-        register_value = {6'd0, fill_max[read_addr[1:0]], 6'd0, lane_fifo_max[read_addr[1:0]]};
-      7'h35: register_value = {4'd0, now_lin, 4'd0, now_bx};
-      7'h36: register_value = {16'd0, orbit_cnt};
-      7'h40: register_value = {22'd0, log_count};
-      7'h41: register_value = {3'd0, log_entry};
-      7'h48: register_value = scrub_passes;
-      7'h49: register_value = scrub_pass_time;
-      7'h4A: register_value = scrub_misses;
-      default: register_value = '0;
-    endcase
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (read_addr == 7'('h28 + lane))
+        register_value |= {4'd0, lag_max[lane], 4'd0, lag[lane]};
+      if (read_addr == 7'('h2C + lane))
+        register_value |= {3'd0, occupancy_max[lane], 3'd0, occupancy[lane]};
+      if (read_addr == 7'('h30 + lane))
+        register_value |= {6'd0, fill_max, 6'd0, lane_fifo_max[lane]};
+    end
+    if (read_addr == 7'h21) register_value |= {20'd0, link_marked};
+    if (read_addr == 7'h35) register_value |= {4'd0, now_lin, 4'd0, now_bx};
+    if (read_addr == 7'h36) register_value |= {16'd0, orbit_cnt};
+    if (read_addr == 7'h40) register_value |= {22'd0, log_count};
+    if (read_addr == 7'h41) register_value |= {3'd0, log_entry};
+    if (read_addr == 7'h48) register_value |= scrub_passes;
+    if (read_addr == 7'h49) register_value |= scrub_pass_time;
+    if (read_addr == 7'h4A) register_value |= scrub_misses;
   end
 
   // OWN COUNTS
-  logic [15:0] sync_count, orbit_reset_count, tx_lost_count;
-  logic [3:0]  tx_lost;
+  // Commands are at least 250 ns apart, so 8 bits hold the commands between two visits.
+  logic [7:0] sync_count, orbit_reset_count;
+  logic       unused;
 
-  always_comb begin
-    tx_lost = '0;
-    for (int link = 0; link < LINKS; link++) tx_lost = tx_lost + 4'(tx_overflow[link]);
-  end
+  assign unused = ^{sync_slip_count[15:8], bad_check_count[15:8]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_count        <= '0;
       orbit_reset_count <= '0;
-      tx_lost_count     <= '0;
     end else begin
-      sync_count        <= sync_count + 16'(sync_cmd);
-      orbit_reset_count <= orbit_reset_count + 16'(orbit_reset_cmd);
-      tx_lost_count     <= tx_lost_count + 16'(tx_lost);
+      sync_count        <= sync_count + 8'(sync_cmd);
+      orbit_reset_count <= orbit_reset_count + 8'(orbit_reset_cmd);
     end
   end
 
@@ -154,25 +153,24 @@ module kc_host_core (
   // are filled in here.
   logic [1:0][15:0] pair;
 
-  // Lane counts are taken by their low 12 bits, which no lane count passes between two visits,
-  // and this halves the multiplexer of the lane counts with the rest.
+  // Lane counts are taken by their low 12 bits, which no lane count passes between two visits.
+  // The selection is an OR of the sources, each gated by its word, so the decoders of the
+  // word are shared over the bits.
   always_comb begin
     pair = '0;
-    if (poll_word >= 7'h30 && poll_word < 7'h40) begin
-      pair[0] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b0}][11:0]);
-      pair[1] = 16'(lane_counts[poll_word[3:2]][{poll_word[1:0], 1'b1}][11:0]);
-    end else if (poll_word >= 7'h40 && poll_word < 7'h49) begin
-      pair = ecc_counts[poll_word - 7'h40];
-    end else begin
-      case (poll_word)
-        7'h50: pair = {sync_slip_count, sync_count};
-        7'h51: pair[0] = bad_check_count;
-        7'h52: pair[0] = orbit_reset_count;
-        7'h54: pair[0] = ecc_not_logged;
-        7'h55: pair[0] = tx_lost_count;
-        default: pair = '0;
-      endcase
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 4; index++)
+        if (poll_word == 7'('h30 + 4 * lane + index)) begin
+          pair[0] |= 16'(lane_counts[lane][2 * index][11:0]);
+          // count 5 has no source in the sorter and reads 0
+          if (index != 2) pair[1] |= 16'(lane_counts[lane][2 * index + 1][11:0]);
+        end
+    for (int ram_class = 0; ram_class < 9; ram_class++)
+      if (poll_word == 7'('h40 + ram_class)) pair |= ecc_counts[ram_class];
+    if (poll_word == 7'h50) pair |= {8'd0, sync_slip_count[7:0], 8'd0, sync_count};
+    if (poll_word == 7'h51) pair[0] |= 16'(bad_check_count[7:0]);
+    if (poll_word == 7'h52) pair[0] |= 16'(orbit_reset_count);
+    if (poll_word == 7'h54) pair[0] |= ecc_not_logged;
   end
 
   kc_host_poll #(.W(32)) count_poll (
@@ -191,8 +189,9 @@ module kc_host_core (
 
   always_ff @(posedge clk) begin
     levels <= {log_count != '0, link_marked != '0, synced, lane_sweeping != '0};
-    store_over <= occupancy[0] > 13'd2048 || occupancy[1] > 13'd2048
-                  || occupancy[2] > 13'd2048 || occupancy[3] > 13'd2048;
+    store_over <= 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (occupancy[lane][12] || (occupancy[lane][11] && occupancy[lane][10:0] != '0)) store_over <= 1'b1;
   end
 
   logic store_over_seen;

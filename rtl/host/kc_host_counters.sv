@@ -45,10 +45,12 @@ module kc_host_counters (
   localparam logic [2:0] GROUP_ECC    = 3'd3;
   localparam logic [2:0] GROUP_OSC    = 3'd4;
 
+  // Groups by index: link-rx below 0x60, lane below 0x80, ECC below 0x92 and at 0xA8, timing
+  // for the command counts and osc for the rest.
   function automatic logic [2:0] group_of(input logic [7:0] index);
-    if (index < 8'h60)                          return GROUP_LRX;
-    if (index < 8'h80)                          return GROUP_LANE;
-    if (index < 8'h92 || index == 8'hA8)        return GROUP_ECC;
+    if (!index[7] && !(index[6] && index[5]))   return GROUP_LRX;
+    if (!index[7])                              return GROUP_LANE;
+    if (index[6:4] == 3'h0 || index[6:1] == 6'h08 || index == 8'hA8) return GROUP_ECC;
     if (index == 8'hA0 || index == 8'hA1 || index == 8'hA2 || index == 8'hA4 || index == 8'hAA)
       return GROUP_TIMING;
     return GROUP_OSC;
@@ -97,8 +99,14 @@ module kc_host_counters (
   end
 
   // OSC COUNTS
-  logic [15:0] sbe_count, dbe_count, loss_count, host_error_count;
-  logic [2:0][15:0] reset_count;
+  // Eight bits hold the counts of the RAM's own errors, resets and host errors between two
+  // visits of their pair. The RAM is read about 200 times in a round, and resets and host errors
+  // are at least 600 ns apart. Losses keep 16 bits, because nothing bounds the lock inputs.
+  localparam int OSC_COUNT_W = 8;
+
+  logic [OSC_COUNT_W-1:0]      sbe_count, dbe_count, host_error_count;
+  logic [2:0][OSC_COUNT_W-1:0] reset_count;
+  logic [15:0]                 loss_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,24 +116,24 @@ module kc_host_counters (
       host_error_count <= '0;
       reset_count      <= '0;
     end else begin
-      sbe_count        <= sbe_count + 16'(ecc_valid && !ecc_event.dbe);
-      dbe_count        <= dbe_count + 16'(ecc_valid && ecc_event.dbe);
+      sbe_count        <= sbe_count + OSC_COUNT_W'(ecc_valid && !ecc_event.dbe);
+      dbe_count        <= dbe_count + OSC_COUNT_W'(ecc_valid && ecc_event.dbe);
       loss_count       <= loss_count + 16'(clock_loss);
-      host_error_count <= host_error_count + 16'(host_error);
+      host_error_count <= host_error_count + OSC_COUNT_W'(host_error);
       for (int domain = 0; domain < 3; domain++)
-        reset_count[domain] <= reset_count[domain] + 16'(domain_reset[domain]);
+        reset_count[domain] <= reset_count[domain] + OSC_COUNT_W'(domain_reset[domain]);
     end
   end
 
   function automatic logic [15:0] osc_count(input logic [7:0] index);
     case (index)
-      8'h92:   return sbe_count;
-      8'h93:   return dbe_count;
+      8'h92:   return 16'(sbe_count);
+      8'h93:   return 16'(dbe_count);
       8'hA3:   return loss_count;
-      8'hA5:   return reset_count[0];
-      8'hA6:   return reset_count[1];
-      8'hA7:   return reset_count[2];
-      8'hA9:   return host_error_count;
+      8'hA5:   return 16'(reset_count[0]);
+      8'hA6:   return 16'(reset_count[1]);
+      8'hA7:   return 16'(reset_count[2]);
+      8'hA9:   return 16'(host_error_count);
       default: return '0;
     endcase
   endfunction
@@ -147,7 +155,7 @@ module kc_host_counters (
     logic [6:0]  word;            // pair being gathered
     logic [8:0]  scrub_addr;
     logic [8:0]  clear_addr;
-    logic [8:0]  clear_end;
+    logic        clear_all;       // power-up clear of every word
     logic [5:0]  scrub_timer;
     logic        scrub_due;
     logic        clear_due;
@@ -157,7 +165,7 @@ module kc_host_counters (
     logic [3:0][6:0] fresh;       // pairs still to gather from a restarted source
   } control_t;
 
-  localparam control_t CONTROL_INIT = '{state: CLEAR, clear_end: 9'd511, default: '0};
+  localparam control_t CONTROL_INIT = '{state: CLEAR, clear_all: 1'b1, default: '0};
 
   control_t control, control_next;
 
@@ -179,13 +187,13 @@ module kc_host_counters (
 
   // HELD WORDS
   logic [63:0] count_word, last_word;
-  logic        count_dbe, last_dbe;
+  logic        last_dbe;
   logic [7:0]  host_index;
 
   always_ff @(posedge clk) begin
     if (control.state == POLL && control.step == 6'd3) begin
-      count_word <= word;
-      count_dbe  <= word_dbe;
+      // A double error sets the pair to 0, so the word is taken as 0.
+      count_word <= word_dbe ? '0 : word;
     end
     if (control.state == POLL && control.step == 6'd4) begin
       last_word <= word;
@@ -240,12 +248,15 @@ module kc_host_counters (
         last_next[half] = value;
       end else begin
         delta           = value - last;
-        if (group == GROUP_LRX || group == GROUP_LANE) delta[15:12] = '0;
+        if (group == GROUP_LRX) delta[15:10] = '0;
+        if (group == GROUP_LANE) delta[15:12] = '0;
+        if (group == GROUP_OSC && index != 8'hA3) delta[15:OSC_COUNT_W] = '0;
+        if (group == GROUP_TIMING) delta[15:8] = '0;
         last_next[half] = value;
       end
 
       moved[half] = delta != '0;
-      counter_next[half] = count_dbe ? 32'(delta) : count_word[32 * half +: 32] + 32'(delta);
+      counter_next[half] = count_word[32 * half +: 32] + 32'(delta);
     end
   end
 
@@ -254,7 +265,8 @@ module kc_host_counters (
 
   always_ff @(posedge clk) begin
     last_store         <= last_next;
-    dbe_counted        <= control.state == ADD && moved[1] && control.word >= 7'h40 && control.word < 7'h4A;
+    dbe_counted        <= control.state == ADD && moved[1] && control.word[6:4] == 3'h4
+                          && (!control.word[3] || control.word[2:1] == '0);
     not_logged_counted <= control.state == ADD && moved[0] && control.word == 7'h54;
   end
 
@@ -281,7 +293,7 @@ module kc_host_counters (
     unique case (control.state)
       CLEAR: begin
         control_next.clear_addr = control.clear_addr + 9'd1;
-        if (control.clear_addr == control.clear_end) begin
+        if (control.clear_addr == (control.clear_all ? 9'd511 : 9'(WORDS - 1))) begin
           control_next.state      = IDLE;
           control_next.clear_addr = '0;
         end
@@ -291,7 +303,7 @@ module kc_host_counters (
         if (control.clear_due) begin
           control_next.state     = CLEAR;
           control_next.clear_due = 1'b0;
-          control_next.clear_end = 9'(WORDS - 1);
+          control_next.clear_all = 1'b0;
         end else if (control.read_due) begin
           control_next.state = HOST;
         end else if (control.scrub_due) begin
@@ -304,7 +316,7 @@ module kc_host_counters (
         end
       end
       POLL: begin
-        if ((control.step >= 6'd4 && poll_done) || control.step == 6'(TIMEOUT))
+        if ((control.step[5:2] != '0 && poll_done) || control.step == 6'(TIMEOUT))
           control_next.state = ADD;
       end
       ADD: begin
@@ -400,12 +412,13 @@ module kc_host_counters (
   end
 
   // HOST ANSWER
-  // A read that arrives while the counters are being cleared returns zero at once.
+  // A read that arrives while the counters are being cleared returns zero at once. The data is
+  // 0 outside the answer cycle, so the host port can OR it with its other answers.
   always_ff @(posedge clk) begin
     read_valid <= 1'b0;
+    read_data  <= '0;
     if (read && (control.state == CLEAR || control.clear_due || clear)) begin
       read_valid <= 1'b1;
-      read_data  <= '0;
     end else if (control.state == HOST && control.step == 6'd3) begin
       read_valid <= 1'b1;
       read_data  <= word_dbe ? '0 : word[32 * host_index[0] +: 32];

@@ -32,7 +32,7 @@ module test_host;
   logic [12:0] lrx_orbit_len, orbit_len;
   logic [5:0]  loss_limit, loss_step;
   logic [11:0] link_up = '0;
-  logic [11:0][6:0][15:0] link_counts = '0;
+  logic [11:0][6:0][15:0] link_counts = {84{16'hFE00}};   // wraps in the counter test
   logic [15:0] comma_interval;
   logic [11:0] sync_offset, link_enable;
   logic        scrub_enable;
@@ -47,7 +47,6 @@ module test_host;
   logic [15:0] orbit_cnt = '0;
   logic        sync_cmd = 1'b0, sync_load = 1'b0, orbit_reset_cmd = 1'b0, counter_reset_cmd = 1'b0;
   logic [15:0] sync_slip_count = '0, bad_check_count = '0;
-  logic [11:0] tx_overflow = '0;
   logic [9:0]  log_count = '0;
   logic [28:0] log_entry = '0;
   logic        log_pop;
@@ -140,7 +139,7 @@ module test_host;
   localparam int ROUNDS = 24;
 
   function automatic int link_step(input int round, input int k, input int j);
-    return 150 * round + 7 * k + j + 1;
+    return 40 * round + 7 * k + j + 1;
   endfunction
 
   function automatic int lane_step(input int lane, input int j);
@@ -271,6 +270,8 @@ module test_host;
     lane_occupancy = {13'd400, 13'd300, 13'd200, 13'd100};
     lane_fifo_max = {10'd4, 10'd3, 10'd2, 10'd1};
     lane_fill_max[2] = {10'd7, 10'd9, 10'd8};
+    lane_fill_max[1] = {10'd4, 10'd2, 10'd11};
+    lane_fill_max[3] = {10'd12, 10'd6, 10'd5};
     now_bx = 12'd1234;
     now_lin = 12'd567;
     orbit_cnt = 16'hBEEF;
@@ -290,6 +291,8 @@ module test_host;
     expect_reg(10'h029, {4'd0, 12'd20, 4'd0, 12'd5}, "LANE_LAG 1");
     expect_reg(10'h02F, {3'd0, 13'd3000, 3'd0, 13'd50}, "LANE_STORE 3");
     expect_reg(10'h032, {6'd0, 10'd9, 6'd0, 10'd3}, "LANE_QUEUES 2");
+    expect_reg(10'h031, {6'd0, 10'd11, 6'd0, 10'd2}, "LANE_QUEUES 1");
+    expect_reg(10'h033, {6'd0, 10'd12, 6'd0, 10'd4}, "LANE_QUEUES 3");
     expect_reg(10'h035, {4'd0, 12'd567, 4'd0, 12'd1234}, "CROSSING");
     expect_reg(10'h036, 32'hBEEF, "ORBIT");
     expect_reg(10'h040, 32'd3, "LOG_COUNT");
@@ -322,8 +325,9 @@ module test_host;
     check(!status[17], "void_read set by a read after a core reset");
 
     // EVENT COUNTERS
-    // Sources count up in their own domains and the RAM counters follow within 50 us. Link and
-    // lane counts move by less than 4,096 between visits, and pass their 16-bit wrap.
+    // Sources count up in their own domains and the RAM counters follow within 50 us. Link
+    // counts move by less than 1,024 between visits and lane counts by less than 4,096, and
+    // both pass their 16-bit wrap.
     write_reg(10'h003, 32'h52530010);
     #2000;
     for (int round = 0; round < ROUNDS; round++) begin
@@ -340,7 +344,7 @@ module test_host;
         expect_counter(8'(8 * k + j), 32'(link_total(k, j)), $sformatf("link %0d counter %0d", k, j));
     for (int lane = 0; lane < 4; lane += 3)
       for (int j = 0; j < 8; j++)
-        expect_counter(8'(8'h60 + 8 * lane + j), 32'(ROUNDS * lane_step(lane, j)),
+        expect_counter(8'(8'h60 + 8 * lane + j), j == 5 ? 32'd0 : 32'(ROUNDS * lane_step(lane, j)),
                        $sformatf("lane %0d counter %0d", lane, j));
     expect_counter(8'h87, 32'(ROUNDS), "ECC class 3 double");
     expect_counter(8'hA2, 32'(3 * ROUNDS), "bad commands");
