@@ -170,6 +170,18 @@ module kc_merge (
     end
   end
 
+  // ACCEPT RECORD
+  // The link arrival times take an accept a cycle late, from these registers, so the accept
+  // terms stay off the link state. Each link reads its arrival time through the record.
+  logic             taken_q;
+  logic [LIN_W-1:0] taken_lin;
+
+  always_ff @(posedge clk) begin
+    if (rst) taken_q <= 1'b0;
+    else     taken_q <= b_go && !b_drop;
+    taken_lin <= now_lin;
+  end
+
   function automatic logic [15:0] saturate_increment(input logic [15:0] count, input logic step);
     return (step && count != 16'hFFFF) ? count + 1'b1 : count;
   endfunction
@@ -200,6 +212,13 @@ module kc_merge (
   // the lane reset.
   localparam logic [2:0] SETTLE = 3'd4;
 
+  // READOUT POINTER
+  // The pointer is taken from the sorter's lag a cycle late, so it is two cycles old when a
+  // loss reads the unread flag. An older pointer only sets the flag for longer.
+  logic [LIN_W-1:0] readout_q;
+
+  always_ff @(posedge clk) readout_q <= now_lin - LIN_W'(kc_pkg::READOUT_DELAY) - read_lag;
+
   logic       restart_q;
   logic [2:0] settle_q;
   logic       settled, deciding;
@@ -215,19 +234,15 @@ module kc_merge (
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
     logic             on_d, open_d, unread_q, unread_d;
-    logic [LIN_W-1:0] first_d, end_d, arrival_q, arrival_d;
+    logic [LIN_W-1:0] first_d, end_d, arrival_q, arrival_d, arrival;
     logic [LIN_W-1:0] since_first, since_end, since_arrival, ahead_of_readout;
-    logic             accepted;
 
+    assign arrival       = taken_q && ins_asic == 2'(k) ? taken_lin : arrival_q;
     assign since_first   = now_lin - mark_first[k];
     assign since_end     = now_lin - mark_end[k];
-    assign since_arrival = now_lin - arrival_q;
-    assign accepted      = b_go && b_link == 2'(k) && !b_drop;
+    assign since_arrival = now_lin - arrival;
 
-    // The readout pointer is now_lin - D - read_lag, so mark_end lies ahead of it by
-    // D + read_lag - since_end. The flag is a cycle old when a loss uses it, which the
-    // readout, at one crossing per two cycles, never outruns.
-    assign ahead_of_readout = LIN_W'(kc_pkg::READOUT_DELAY) + read_lag - since_end;
+    assign ahead_of_readout = mark_end[k] - readout_q;
     assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
 
     always_comb begin
@@ -236,13 +251,12 @@ module kc_merge (
       open_d    = mark_open[k];
       first_d   = mark_first[k];
       end_d     = mark_end[k];
-      arrival_d = arrival_q;
+      arrival_d = arrival;
 
       // Marks and arrival times follow now_lin at a fixed reach, so the modulo
       // comparisons stay valid however long a link stays down or silent.
       if (mark_on[k] && since_first >= MARK_REACH && !since_first[LIN_W-1]) first_d = mark_first[k] + 1'b1;
-      if (since_arrival >= ARRIVAL_REACH && !since_arrival[LIN_W-1]) arrival_d = arrival_q + 1'b1;
-      if (accepted) arrival_d = now_lin;
+      if (since_arrival >= ARRIVAL_REACH && !since_arrival[LIN_W-1]) arrival_d = arrival + 1'b1;
 
       case (state_q)
         UP: begin
@@ -251,7 +265,7 @@ module kc_merge (
             state_d = LOST;
             // A loss before the readout has passed the end of the previous mark extends that
             // mark over the crossings since its end, so its unread crossings keep their mark.
-            if (!unread_q) first_d = arrival_q - LATENCY;
+            if (!unread_q) first_d = arrival - LATENCY;
             on_d   = 1'b1;
             open_d = 1'b1;
           end
