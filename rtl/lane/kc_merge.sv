@@ -41,8 +41,6 @@ module kc_merge (
 
   localparam logic [LIN_W-1:0] LATENCY      = LIN_W'(kc_pkg::LATENCY_MAX);  // 480
   localparam logic [LIN_W-1:0] MARK_REACH   = 12'd1600;  // oldest crossing a mark must cover
-  localparam logic [LIN_W-1:0] ARRIVAL_REACH = MARK_REACH - LATENCY;
-  localparam logic [LIN_W-1:0] MARK_HOLD    = 12'd1536;  // a closed mark is kept this long past its end
 
   // PIPELINE CONTROL
   // Stage A holds the popped word, stage B its age, and the output register the packet.
@@ -151,8 +149,8 @@ module kc_merge (
   logic [LIN_W-1:0] lin;
   logic [2:0]       link_good;
 
-  assign past    = b_age < 13'd1024;
-  assign future  = !past && b_ahead <= 13'(kc_pkg::EARLY_LIMIT);
+  assign past    = b_age[12:10] == '0;
+  assign future  = !past && b_ahead[12:5] == '0 && (!b_ahead[4] || b_ahead[3:0] == '0);  // 16 or less
   assign early   = !past && !future && b_ahead <= b_half;
   assign late    = !past && !future && !early;
   assign discard = !link_good[b_link];
@@ -242,6 +240,14 @@ module kc_merge (
     assign since_end     = now_lin - mark_end[k];
     assign since_arrival = now_lin - arrival;
 
+    // Reach tests on the bits, each a range up to 2,047: 1,600 for the mark, 1,120 for the
+    // arrival and 1,536 for the hold.
+    logic first_far, arrival_far, end_far;
+
+    assign first_far   = since_first[11:9] == 3'b011 && since_first[8:6] != '0;
+    assign arrival_far = since_arrival[11:10] == 2'b01 && (since_arrival[9:7] != '0 || since_arrival[6:5] == 2'b11);
+    assign end_far     = since_end[11:9] == 3'b011;
+
     assign ahead_of_readout = mark_end[k] - readout_q;
     assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
 
@@ -255,12 +261,12 @@ module kc_merge (
 
       // Marks and arrival times follow now_lin at a fixed reach, so the modulo
       // comparisons stay valid however long a link stays down or silent.
-      if (mark_on[k] && since_first >= MARK_REACH && !since_first[LIN_W-1]) first_d = mark_first[k] + 1'b1;
-      if (since_arrival >= ARRIVAL_REACH && !since_arrival[LIN_W-1]) arrival_d = arrival + 1'b1;
+      if (mark_on[k] && first_far) first_d = mark_first[k] + 1'b1;
+      if (arrival_far) arrival_d = arrival + 1'b1;
 
       case (state_q)
         UP: begin
-          if (mark_on[k] && !mark_open[k] && since_end >= MARK_HOLD && !since_end[LIN_W-1]) on_d = 1'b0;
+          if (mark_on[k] && !mark_open[k] && end_far) on_d = 1'b0;
           if (!link_up[k]) begin
             state_d = LOST;
             // A loss before the readout has passed the end of the previous mark extends that
