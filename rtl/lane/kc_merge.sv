@@ -41,6 +41,7 @@ module kc_merge (
 
   localparam logic [LIN_W-1:0] LATENCY      = LIN_W'(kc_pkg::LATENCY_MAX);  // 480
   localparam logic [LIN_W-1:0] MARK_REACH   = 12'd1600;  // oldest crossing a mark must cover
+  localparam logic [LIN_W-1:0] REACH_STEP   = MARK_REACH - 12'd1;
 
   // PIPELINE CONTROL
   // Stage A holds the popped word, stage B its age, and the output register the packet.
@@ -169,15 +170,18 @@ module kc_merge (
   end
 
   // ACCEPT RECORD
-  // The link arrival times take an accept a cycle late, from these registers, so the accept
-  // terms stay off the link state. Each link reads its arrival time through the record.
+  // The link origins take an accept a cycle late, from these registers, so the accept terms
+  // stay off the link state. Each link reads its origin through the record.
+  logic [LIN_W-1:0] now_origin;
   logic             taken_q;
-  logic [LIN_W-1:0] taken_lin;
+  logic [LIN_W-1:0] taken_origin;
+
+  assign now_origin = now_lin - LATENCY;
 
   always_ff @(posedge clk) begin
     if (rst) taken_q <= 1'b0;
     else     taken_q <= b_go && !b_drop;
-    taken_lin <= now_lin;
+    taken_origin <= now_origin;
   end
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] count, input logic step);
@@ -210,6 +214,13 @@ module kc_merge (
   // the lane reset.
   localparam logic [2:0] SETTLE = 3'd4;
 
+  // REACH
+  // A mark start or a link origin that reaches 1,600 crossings is moved up to 1,599. Both
+  // are at most 1,601 old, so this is the step of one that the modulo rule needs.
+  logic [LIN_W-1:0] reach_lin;
+
+  assign reach_lin = now_lin - REACH_STEP;
+
   // READOUT POINTER
   // The pointer is taken from the sorter's lag a cycle late, so it is two cycles old when a
   // loss reads the unread flag. An older pointer only sets the flag for longer.
@@ -232,21 +243,26 @@ module kc_merge (
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
     logic             on_d, open_d, unread_q, unread_d;
-    logic [LIN_W-1:0] first_d, end_d, arrival_q, arrival_d, arrival;
-    logic [LIN_W-1:0] since_first, since_end, since_arrival, ahead_of_readout;
+    logic [LIN_W-1:0] first_d, end_d, origin_q, origin_d, origin;
+    logic [LIN_W-1:0] since_first, since_end, since_origin, ahead_of_readout;
 
-    assign arrival       = taken_q && ins_asic == 2'(k) ? taken_lin : arrival_q;
-    assign since_first   = now_lin - mark_first[k];
-    assign since_end     = now_lin - mark_end[k];
-    assign since_arrival = now_lin - arrival;
+    // The origin is the last good arrival minus 480, where a loss starts the mark.
+    assign origin       = taken_q && ins_asic == 2'(k) ? taken_origin : origin_q;
+    assign since_first  = now_lin - mark_first[k];
+    assign since_end    = now_lin - mark_end[k];
+    assign since_origin = now_lin - origin;
 
-    // Reach tests on the bits, each a range up to 2,047: 1,600 for the mark, 1,120 for the
-    // arrival and 1,536 for the hold.
-    logic first_far, arrival_far, end_far;
+    // Range tests on the bits: 1,600 to 2,047 for the mark start, 1,600 to 2,527 for the
+    // origin (an arrival 1,120 to 2,047 old) and 1,536 to 2,047 for the hold.
+    logic first_far, origin_far, end_far;
 
-    assign first_far   = since_first[11:9] == 3'b011 && since_first[8:6] != '0;
-    assign arrival_far = since_arrival[11:10] == 2'b01 && (since_arrival[9:7] != '0 || since_arrival[6:5] == 2'b11);
-    assign end_far     = since_end[11:9] == 3'b011;
+    assign first_far  = since_first[11:9] == 3'b011 && since_first[8:6] != '0;
+    assign origin_far = since_origin[11:9] == 3'b011 && since_origin[8:6] != '0 ||
+                        since_origin[11:9] == 3'b100 && since_origin[8:5] != '1;
+    assign end_far    = since_end[11:9] == 3'b011;
+
+    logic unused;
+    assign unused = ^{since_first[5:0], since_origin[4:0], since_end[8:0]};
 
     assign ahead_of_readout = mark_end[k] - readout_q;
     assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
@@ -257,12 +273,12 @@ module kc_merge (
       open_d    = mark_open[k];
       first_d   = mark_first[k];
       end_d     = mark_end[k];
-      arrival_d = arrival;
+      origin_d  = origin;
 
       // Marks and arrival times follow now_lin at a fixed reach, so the modulo
       // comparisons stay valid however long a link stays down or silent.
-      if (mark_on[k] && first_far) first_d = mark_first[k] + 1'b1;
-      if (arrival_far) arrival_d = arrival + 1'b1;
+      if (mark_on[k] && first_far) first_d = reach_lin;
+      if (origin_far) origin_d = reach_lin;
 
       case (state_q)
         UP: begin
@@ -271,7 +287,7 @@ module kc_merge (
             state_d = LOST;
             // A loss before the readout has passed the end of the previous mark extends that
             // mark over the crossings since its end, so its unread crossings keep their mark.
-            if (!unread_q) first_d = arrival - LATENCY;
+            if (!unread_q) first_d = origin;
             on_d   = 1'b1;
             open_d = 1'b1;
           end
@@ -286,8 +302,8 @@ module kc_merge (
             open_d  = 1'b0;
             end_d   = now_lin + LATENCY;
           end else if (state_q == DISCARD && !since_end[LIN_W-1]) begin
-            state_d   = UP;
-            arrival_d = now_lin;
+            state_d  = UP;
+            origin_d = now_origin;
           end
         end
       endcase
@@ -300,18 +316,18 @@ module kc_merge (
         open_d  = 1'b1;
         first_d = now_lin - MARK_REACH;
         if (deciding && !restart_q && link_up[k]) begin
-          state_d   = UP;
-          on_d      = 1'b0;
-          open_d    = 1'b0;
-          arrival_d = now_lin;
+          state_d  = UP;
+          on_d     = 1'b0;
+          open_d   = 1'b0;
+          origin_d = now_origin;
         end
       end
     end
 
     kc_tmr_reg #(.W(2 + 1 + 1 + 3 * LIN_W + 1), .INIT({LOST, 2'b11, {3 * LIN_W{1'b0}}, 1'b0})) state_reg (
       .clk, .rst, .en(1'b1),
-      .d({state_d, on_d, open_d, first_d, end_d, arrival_d, unread_d}),
-      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], arrival_q, unread_q})
+      .d({state_d, on_d, open_d, first_d, end_d, origin_d, unread_d}),
+      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], origin_q, unread_q})
     );
 
     assign link_good[k] = state_q == UP;
