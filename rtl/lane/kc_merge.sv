@@ -123,25 +123,27 @@ module kc_merge (
 
   // STAGE B: AGE
   // age = (now_bx - bx) mod orbit_len, and the distance into the future is orbit_len - age.
+  // The age classes are registered with the packet.
   logic [12:0]       difference, age, ahead;
-  logic [12:0]       b_age, b_ahead, b_half;
-  logic [LIN_W-1:0]  b_now;
+  logic              b_past, b_future, b_early;
+  logic [LIN_W-1:0]  b_offset, b_now;
   logic [WORD_W-1:0] b_word;
 
   assign difference = {1'b0, now_bx} - {1'b0, a_bx};
   assign age        = difference[12] ? difference + orbit_len : difference;
-  assign ahead      = difference[12] ? -difference : orbit_len - difference;
+  assign ahead      = orbit_len - age;
 
   always_ff @(posedge clk) begin
     if (rst)           b_valid <= 1'b0;
     else if (b_accept) b_valid <= a_go;
     if (a_go) begin
-      b_link  <= a_link;
-      b_word  <= a_word;
-      b_age   <= age;
-      b_ahead <= ahead;
-      b_half  <= orbit_len >> 1;
-      b_now   <= now_lin;
+      b_link   <= a_link;
+      b_word   <= a_word;
+      b_past   <= age[12:10] == '0;
+      b_future <= ahead[12:5] == '0 && (!ahead[4] || ahead[3:0] == '0);  // 16 or less
+      b_early  <= ahead <= orbit_len >> 1;
+      b_offset <= age[12:10] == '0 ? -age[LIN_W-1:0] : ahead[LIN_W-1:0];
+      b_now    <= now_lin;
     end
   end
 
@@ -150,13 +152,13 @@ module kc_merge (
   logic [LIN_W-1:0] lin;
   logic [2:0]       link_good;
 
-  assign past    = b_age[12:10] == '0;
-  assign future  = !past && b_ahead[12:5] == '0 && (!b_ahead[4] || b_ahead[3:0] == '0);  // 16 or less
-  assign early   = !past && !future && b_ahead <= b_half;
+  assign past    = b_past;
+  assign future  = !past && b_future;
+  assign early   = !past && !future && b_early;
   assign late    = !past && !future && !early;
   assign discard = !link_good[b_link];
   assign b_drop  = discard || (!past && !future);
-  assign lin     = past ? b_now - b_age[LIN_W-1:0] : b_now + b_ahead[LIN_W-1:0];
+  assign lin     = b_now + b_offset;
 
   always_ff @(posedge clk) begin
     if (rst)           ins_valid <= 1'b0;
