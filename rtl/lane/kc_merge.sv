@@ -171,20 +171,13 @@ module kc_merge (
     end
   end
 
-  // ACCEPT RECORD
-  // The link origins take an accept a cycle late, from these registers, so the accept terms
-  // stay off the link state. Each link reads its origin through the record.
-  logic [LIN_W-1:0] now_origin;
-  logic             taken_q;
-  logic [LIN_W-1:0] taken_origin;
+  // NEW ORIGIN
+  // An accept or a link coming up sets the link's origin to now_lin - 480 a cycle late, from
+  // the link's fresh flag and this register, so the accept terms stay off the link state.
+  // Each link reads its origin through the flag.
+  logic [LIN_W-1:0] fresh_origin;
 
-  assign now_origin = now_lin - LATENCY;
-
-  always_ff @(posedge clk) begin
-    if (rst) taken_q <= 1'b0;
-    else     taken_q <= b_go && !b_drop;
-    taken_origin <= now_origin;
-  end
+  always_ff @(posedge clk) fresh_origin <= now_lin - LATENCY;
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] count, input logic step);
     return (step && count != 16'hFFFF) ? count + 1'b1 : count;
@@ -244,12 +237,12 @@ module kc_merge (
 
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
-    logic             on_d, open_d, unread_q, unread_d;
+    logic             on_d, open_d, unread_q, unread_d, fresh_q, fresh_d;
     logic [LIN_W-1:0] first_d, end_d, origin_q, origin_d, origin;
     logic [LIN_W-1:0] since_first, since_end, since_origin, ahead_of_readout;
 
     // The origin is the last good arrival minus 480, where a loss starts the mark.
-    assign origin       = taken_q && ins_asic == 2'(k) ? taken_origin : origin_q;
+    assign origin       = fresh_q ? fresh_origin : origin_q;
     assign since_first  = now_lin - mark_first[k];
     assign since_end    = now_lin - mark_end[k];
     assign since_origin = now_lin - origin;
@@ -276,6 +269,7 @@ module kc_merge (
       first_d   = mark_first[k];
       end_d     = mark_end[k];
       origin_d  = origin;
+      fresh_d   = b_go && b_link == 2'(k) && !b_drop;
 
       // Marks and arrival times follow now_lin at a fixed reach, so the modulo
       // comparisons stay valid however long a link stays down or silent.
@@ -304,8 +298,8 @@ module kc_merge (
             open_d  = 1'b0;
             end_d   = now_lin + LATENCY;
           end else if (state_q == DISCARD && !since_end[LIN_W-1]) begin
-            state_d  = UP;
-            origin_d = now_origin;
+            state_d = UP;
+            fresh_d = 1'b1;
           end
         end
       endcase
@@ -318,10 +312,10 @@ module kc_merge (
         open_d  = 1'b1;
         first_d = now_lin - MARK_REACH;
         if (deciding && !restart_q && link_up[k]) begin
-          state_d  = UP;
-          on_d     = 1'b0;
-          open_d   = 1'b0;
-          origin_d = now_origin;
+          state_d = UP;
+          on_d    = 1'b0;
+          open_d  = 1'b0;
+          fresh_d = 1'b1;
         end
       end
     end
@@ -331,6 +325,8 @@ module kc_merge (
       .d({state_d, on_d, open_d, first_d, end_d, origin_d, unread_d}),
       .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], origin_q, unread_q})
     );
+
+    kc_tmr_reg #(.W(1)) fresh_reg (.clk, .rst, .en(1'b1), .d(fresh_d), .q(fresh_q));
 
     assign link_good[k] = state_q == UP;
   end
