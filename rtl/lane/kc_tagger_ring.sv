@@ -112,8 +112,8 @@ module kc_tagger_ring #(
   // in which it would. The words in the two read stages that can't move on are then sent back
   // to be read again, which frees the stage register for the scrub word. No word is lost,
   // because their slots are kept from the writer.
-  assign scrub_slot = scrub_pending && (!(advance_ram && level != '0) || scrub_force);
-  assign issue      = advance_ram && level != '0 && !scrub_slot;
+  assign scrub_slot = scrub_pending && (!(advance_ram && wr_ptr != rd_ptr) || scrub_force);
+  assign issue      = advance_ram && wr_ptr != rd_ptr && !scrub_slot;
   assign unissue    = 2'(stage_valid[0]) + 2'(stage_valid[1] && spare_valid);
 
   kc_tmr_reg #(.W(PTR_W)) rd_ptr_reg (
