@@ -96,10 +96,11 @@ module kc_lane #(
   logic [2:0][LIN_W-1:0]  mark_end;
   logic [15:0]            merge_early, merge_late, merge_discard;
   logic [LIN_W-1:0]       lag;                     // readout pointer behind now_lin - D
+  logic [LIN_W-1:0]       read_pointer;
 
   kc_merge merge (
     .clk, .rst(merge_rst), .now_lin, .now_bx, .orbit_len, .sync_event(sync_load), .counter_rst,
-    .read_lag(lag),
+    .read_pointer,
     .link_up(in_up),
     .link_valid(in_valid), .link_ready(in_ready), .link_data(in_data),
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
@@ -128,7 +129,7 @@ module kc_lane #(
     .out_run(sorted_run), .out_lin(sorted_lin), .out_marks(sorted_marks), .out_rec(sorted_rec),
     .scrub_tick(sorter_scrub_tick), .scrub_addr(sorter_scrub_addr), .scrub_miss(sorter_scrub_miss),
     .ecc_valid(sorter_ecc_valid), .ecc_event(sorter_ecc_event),
-    .sweeping, .occupancy, .lag,
+    .sweeping, .occupancy, .lag, .read_pointer,
     .late_count(sort_late), .overrun_count(sort_overrun), .full_count(sort_full),
     .leak_count(sort_leak)
   );

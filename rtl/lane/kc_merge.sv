@@ -7,7 +7,7 @@ module kc_merge (
   input  logic [12:0]                        orbit_len,
   input  logic                               sync_event,   // one cycle, when the crossing counter is loaded
   input  logic                               counter_rst,  // reset of the crossing counter
-  input  logic [kc_pkg::LIN_W-1:0]           read_lag,     // sorter's readout pointer behind now_lin - D
+  input  logic [kc_pkg::LIN_W-1:0]           read_pointer, // sorter's readout pointer
   input  logic [2:0]                         link_up,
 
   // LINK FIFO READ SIDES
@@ -217,11 +217,11 @@ module kc_merge (
   assign reach_lin = now_lin - REACH_STEP;
 
   // READOUT POINTER
-  // The pointer is taken from the sorter's lag a cycle late, so it is two cycles old when a
-  // loss reads the unread flag. An older pointer only sets the flag for longer.
+  // The sorter's pointer is taken a cycle late, so it is two cycles old when a loss reads
+  // the unread flag. An older pointer only sets the flag for longer.
   logic [LIN_W-1:0] readout_q;
 
-  always_ff @(posedge clk) readout_q <= now_lin - LIN_W'(kc_pkg::READOUT_DELAY) - read_lag;
+  always_ff @(posedge clk) readout_q <= read_pointer;
 
   logic       restart_q;
   logic [2:0] settle_q;

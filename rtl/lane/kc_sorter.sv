@@ -44,6 +44,7 @@ module kc_sorter
   output logic                               sweeping,
   output logic [kc_pkg::PTR_W:0]             occupancy,
   output logic [kc_pkg::LIN_W-1:0]           lag,
+  output logic [kc_pkg::LIN_W-1:0]           read_pointer,
   output logic [15:0]                        late_count,
   output logic [15:0]                        full_count,
   output logic [15:0]                        overrun_count,
@@ -121,7 +122,7 @@ module kc_sorter
   );
 
   // INSERT
-  logic [LIN_W-1:0]    read_pointer, overrun_lin, start_lin;
+  logic [LIN_W-1:0]    overrun_lin, start_lin;
   logic                pointer_step, probe_busy, start;
   logic                late_event, full_event, overrun_event;
   logic                insert_sbe, insert_dbe, insert_leak, insert_event_scrub;
