@@ -41,7 +41,6 @@ module kc_merge (
 
   localparam logic [LIN_W-1:0] LATENCY      = LIN_W'(kc_pkg::LATENCY_MAX);  // 480
   localparam logic [LIN_W-1:0] MARK_REACH   = 12'd1600;  // oldest crossing a mark must cover
-  localparam logic [LIN_W-1:0] REACH_STEP   = MARK_REACH - 12'd1;
 
   // PIPELINE CONTROL
   // Stage A holds the popped word, stage B its age, and the output register the packet.
@@ -210,11 +209,11 @@ module kc_merge (
   localparam logic [2:0] SETTLE = 3'd4;
 
   // REACH
-  // A mark start or a link origin that reaches 1,600 crossings is moved up to 1,599. Both
-  // are at most 1,601 old, so this is the step of one that the modulo rule needs.
+  // A mark start or a link origin more than 1,600 crossings old is moved up to 1,600, the
+  // value that the restart gives the mark start as well.
   logic [LIN_W-1:0] reach_lin;
 
-  assign reach_lin = now_lin - REACH_STEP;
+  assign reach_lin = now_lin - MARK_REACH;
 
   // READOUT POINTER
   // The sorter's pointer is taken a cycle late, so it is two cycles old when a loss reads
@@ -247,12 +246,12 @@ module kc_merge (
     assign since_end    = now_lin - mark_end[k];
     assign since_origin = now_lin - origin;
 
-    // Range tests on the bits: 1,600 to 2,047 for the mark start, 1,600 to 2,527 for the
-    // origin (an arrival 1,120 to 2,047 old) and 1,536 to 2,047 for the hold.
+    // Range tests on the bits: 1,601 to 2,047 for the mark start, 1,601 to 2,527 for the
+    // origin (an arrival 1,121 to 2,047 old) and 1,536 to 2,047 for the hold.
     logic first_far, origin_far, end_far;
 
-    assign first_far  = since_first[11:9] == 3'b011 && since_first[8:6] != '0;
-    assign origin_far = since_origin[11:9] == 3'b011 && since_origin[8:6] != '0 ||
+    assign first_far  = since_first[11:9] == 3'b011 && (since_first[8:7] != '0 || since_first[6] && since_first[5:0] != '0);
+    assign origin_far = since_origin[11:9] == 3'b011 && (since_origin[8:7] != '0 || since_origin[6] && since_origin[5:0] != '0) ||
                         since_origin[11:9] == 3'b100 && since_origin[8:5] != '1;
     assign end_far    = since_end[11:9] == 3'b011;
 
@@ -310,7 +309,7 @@ module kc_merge (
         state_d = LOST;
         on_d    = 1'b1;
         open_d  = 1'b1;
-        first_d = now_lin - MARK_REACH;
+        first_d = reach_lin;
         if (deciding && !restart_q && link_up[k]) begin
           state_d = UP;
           on_d    = 1'b0;
