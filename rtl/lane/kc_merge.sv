@@ -234,10 +234,16 @@ module kc_merge (
     .clk, .rst(counter_rst), .en(settled), .d(1'b0), .q(restart_q)
   );
 
+  // Shared values that the links load
+  logic [LIN_W-1:0] end_lin;
+
+  assign end_lin = now_lin + LATENCY;
+
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
     logic             on_d, open_d, unread_q, unread_d, fresh_q, fresh_d;
-    logic [LIN_W-1:0] first_d, end_d, origin_q, origin_d, origin;
+    logic             first_load, first_from_origin, end_load, origin_load;
+    logic [LIN_W-1:0] origin_q, origin;
     logic [LIN_W-1:0] since_first, since_end, since_origin, ahead_of_readout;
 
     // The origin is the last good arrival minus 480, where a loss starts the mark.
@@ -256,24 +262,23 @@ module kc_merge (
     assign end_far    = since_end[11:9] == 3'b011;
 
     logic unused;
-    assign unused = ^{since_first[5:0], since_origin[4:0], since_end[8:0]};
+    assign unused = ^since_end[8:0];
 
     assign ahead_of_readout = mark_end[k] - readout_q;
     assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
 
-    always_comb begin
-      state_d   = state_q;
-      on_d      = mark_on[k];
-      open_d    = mark_open[k];
-      first_d   = mark_first[k];
-      end_d     = mark_end[k];
-      origin_d  = origin;
-      fresh_d   = b_go && b_link == 2'(k) && !b_drop;
+    // Marks and origins follow now_lin at a fixed reach, so the modulo comparisons stay valid
+    // however long a link stays down or silent. Each value register loads only on a change.
+    assign origin_load = fresh_q || origin_far;
 
-      // Marks and arrival times follow now_lin at a fixed reach, so the modulo
-      // comparisons stay valid however long a link stays down or silent.
-      if (mark_on[k] && first_far) first_d = reach_lin;
-      if (origin_far) origin_d = reach_lin;
+    always_comb begin
+      state_d           = state_q;
+      on_d              = mark_on[k];
+      open_d            = mark_open[k];
+      first_load        = mark_on[k] && first_far;
+      first_from_origin = 1'b0;
+      end_load          = 1'b0;
+      fresh_d           = b_go && b_link == 2'(k) && !b_drop;
 
       case (state_q)
         UP: begin
@@ -282,7 +287,10 @@ module kc_merge (
             state_d = LOST;
             // A loss before the readout has passed the end of the previous mark extends that
             // mark over the crossings since its end, so its unread crossings keep their mark.
-            if (!unread_q) first_d = origin;
+            if (!unread_q) begin
+              first_load        = 1'b1;
+              first_from_origin = 1'b1;
+            end
             on_d   = 1'b1;
             open_d = 1'b1;
           end
@@ -293,9 +301,9 @@ module kc_merge (
             state_d = LOST;
             open_d  = 1'b1;
           end else if (sync_event) begin
-            state_d = DISCARD;
-            open_d  = 1'b0;
-            end_d   = now_lin + LATENCY;
+            state_d  = DISCARD;
+            open_d   = 1'b0;
+            end_load = 1'b1;
           end else if (state_q == DISCARD && !since_end[LIN_W-1]) begin
             state_d = UP;
             fresh_d = 1'b1;
@@ -306,10 +314,11 @@ module kc_merge (
       // Until the restart is decided, and while the counter restarts, every link counts as
       // lost with the mark reaching back in full.
       if (!settled || restart_q) begin
-        state_d = LOST;
-        on_d    = 1'b1;
-        open_d  = 1'b1;
-        first_d = reach_lin;
+        state_d           = LOST;
+        on_d              = 1'b1;
+        open_d            = 1'b1;
+        first_load        = 1'b1;
+        first_from_origin = 1'b0;
         if (deciding && !restart_q && link_up[k]) begin
           state_d = UP;
           on_d    = 1'b0;
@@ -319,13 +328,23 @@ module kc_merge (
       end
     end
 
-    kc_tmr_reg #(.W(2 + 1 + 1 + 3 * LIN_W + 1), .INIT({LOST, 2'b11, {3 * LIN_W{1'b0}}, 1'b0})) state_reg (
+    kc_tmr_reg #(.W(2 + 1 + 1 + 1 + 1), .INIT({LOST, 2'b11, 2'b00})) state_reg (
       .clk, .rst, .en(1'b1),
-      .d({state_d, on_d, open_d, first_d, end_d, origin_d, unread_d}),
-      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], origin_q, unread_q})
+      .d({state_d, on_d, open_d, unread_d, fresh_d}),
+      .q({state_q, mark_on[k], mark_open[k], unread_q, fresh_q})
     );
 
-    kc_tmr_reg #(.W(1)) fresh_reg (.clk, .rst, .en(1'b1), .d(fresh_d), .q(fresh_q));
+    kc_tmr_reg #(.W(LIN_W)) first_reg (
+      .clk, .rst, .en(first_load), .d(first_from_origin ? origin : reach_lin), .q(mark_first[k])
+    );
+
+    kc_tmr_reg #(.W(LIN_W)) end_reg (
+      .clk, .rst, .en(end_load), .d(end_lin), .q(mark_end[k])
+    );
+
+    kc_tmr_reg #(.W(LIN_W)) origin_reg (
+      .clk, .rst, .en(origin_load), .d(origin_far ? reach_lin : fresh_origin), .q(origin_q)
+    );
 
     assign link_good[k] = state_q == UP;
   end
