@@ -106,7 +106,10 @@ module kc_tagger
   logic        fifo_ecc_valid, fifo_ecc_dbe, fifo_ecc_scrub;
   logic [8:0]  fifo_ecc_addr;
 
-  assign in_ready = !rst && swept && fifo_room;
+  // The reset is left out of the ready, which keeps the reset net off the sorter's output
+  // queue. swept is clear from the first reset edge, and in the cycle before it the sorter,
+  // which shares the lane's reset root, is in reset as well.
+  assign in_ready = swept && fifo_room;
   assign in_take  = in_valid && in_ready;
 
   kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1)) input_fifo (
