@@ -19,7 +19,7 @@ define flow_stamp
 endef
 
 .PHONY: lint-top synth pack-ci pnr pnr-seeds bit pins placement ooc-all ooc-top-units \
-  ooc-cmd-decoder ooc-xing-counter ooc-lane ooc-host FORCE
+  ooc-cmd-decoder ooc-xing-counter ooc-lane ooc-lane-seeds ooc-host FORCE
 FORCE:
 
 lint: lint-top
@@ -164,6 +164,21 @@ ooc-xing-counter: $(FLOW_BUILD)/ooc/kc_xing_counter.log
 	python3 flow/report.py --ooc 107 $(FLOW_BUILD)/ooc/kc_xing_counter.report.json
 ooc-lane: $(FLOW_BUILD)/ooc/kc_lane.log
 	python3 flow/report.py --ooc 107 $(FLOW_BUILD)/ooc/kc_lane.report.json
+
+# The lane's figure moves with the placement, so its netlist is placed again with seeds 1 to 4,
+# side by side under make -j.
+FLOW_LANE_SEEDS := 1 2 3 4
+
+$(FLOW_BUILD)/ooc/kc_lane-seed%.log: $(FLOW_BUILD)/ooc/kc_lane.log
+	nextpnr-ecp5 --quiet $(FLOW_DEVICE) --out-of-context --freq 107 --timing-allow-fail --seed $* \
+	  --json $(FLOW_BUILD)/ooc/kc_lane.json --report $(FLOW_BUILD)/ooc/kc_lane-seed$*.report.json \
+	  --log $(FLOW_BUILD)/ooc/kc_lane-seed$*.tmp.log
+	mv $(FLOW_BUILD)/ooc/kc_lane-seed$*.tmp.log $@
+
+ooc-lane-seeds: $(foreach seed,$(FLOW_LANE_SEEDS),$(FLOW_BUILD)/ooc/kc_lane-seed$(seed).log)
+	@status=0; for seed in $(FLOW_LANE_SEEDS); do \
+	  python3 flow/report.py --ooc 107 $(FLOW_BUILD)/ooc/kc_lane-seed$$seed.report.json || status=1; \
+	done; exit $$status
 
 ooc-top-units: ooc-cmd-decoder ooc-xing-counter ooc-lane
 
