@@ -520,6 +520,10 @@ Findings from the build
      - serious
      - The framer's write pointers, regenerated crossing, link room and scrub pick, the tagger's
        map-state tests and a scrub copy per unit took it to 100.4 MHz (default seed) and 88.8 to
-       99.3 MHz on seeds 1 to 4. Open: the critical paths are now in the merge, from the sorter's
-       lag into the mark flags and from the accept into a link's arrival time.
-     - ``make ooc-lane``, the specification's table Units alone
+       99.3 MHz on seeds 1 to 4. The merge takes the accept into a link's arrival time a cycle
+       late from a record and the readout pointer from a register, and neither path has been
+       critical since (commits ce8914b and 0d1dcaa). With the tagger ring's equality test and
+       the tagger's ready off its reset, the lane gives 100.7 MHz on the default seed and 94.3 to
+       102.5 MHz on seeds 1 to 4 at d0723f5. Open: the paths left are inside the framer and the
+       tagger, each with 7.5 to 9.4 ns of routing.
+     - ``make ooc-lane``, ``make ooc-lane-seeds``, the specification's table Units alone

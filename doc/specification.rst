@@ -1668,6 +1668,12 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
 - While the mark is on, ``mark_first`` is moved up to ``now_lin`` - 1,600 whenever it falls
   further behind. R is never behind ``now_lin`` - 1,007, so no unread crossing leaves the mark, and
   every marked crossing (at most ``now_lin`` + 16) stays within 1,616 of ``mark_first``.
+- The merge keeps the last good arrival minus 480 of each link as the link's origin, which a loss
+  copies into ``mark_first``. The origin follows the same reach of 1,600, which a silent link
+  reaches 1,120 crossings after its last packet. An accepted packet and a link coming up set the
+  origin to ``now_lin`` - 480 through a triplicated flag per link and one register, a cycle late,
+  and the link reads its origin through the flag in that cycle. The accept terms therefore end at
+  the flag and not at the link state, and a loss sees the same origin as before.
 - The merge discards and counts the link's packets from the loss until the end of the mark.
 - At the first SYNC after the link is aligned again, ``mark_end`` becomes the sync crossing plus
   480 and ``mark_open`` is cleared. The merge discards the link's packets until ``now_lin`` reaches
@@ -1682,8 +1688,9 @@ would be read with neither mark. This happens for every loss between 480 and 576
 after E, because the new mark starts at E or later and R is still behind E.
 
 The merge therefore keeps a flag per link that is set while ``mark_on`` is set and ``mark_end`` lies
-ahead of R. It takes R as ``now_lin`` - D - ``lag``, with the readout's ``lag`` from the sorter, and
-the flag is a cycle old when a loss uses it. A loss with the flag set keeps ``mark_first``, which
+ahead of R. It takes R from the sorter's readout pointer through a register, so the flag is two
+cycles old when a loss uses it. The pointer only moves forward, so an older R can only set the
+flag, which extends a mark and never cuts one short. A loss with the flag set keeps ``mark_first``, which
 extends the old mark over the crossings from E to the new start. A loss with the flag clear starts
 a new mark at the last good arrival minus 480, as above. An extended mark also covers crossings that
 the link delivered in full, at most 576 + 432 - 480 = 528 of them, because one mark per link can't
@@ -2046,10 +2053,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 216.4 MHz
    * - ``kc_merge``
      - 80 MHz
-     - 1,221
-     - 608
+     - 989
+     - 627
      - 0
-     - 137.1 MHz
+     - 118.1 MHz
    * - ``kc_sorter``
      - 80 MHz
      - 2,788
@@ -2070,10 +2077,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 112.2 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 12,844
-     - 8,445
+     - 12,439
+     - 8,424
      - 37
-     - 100.4 MHz, fails
+     - 100.7 MHz, fails
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -2099,9 +2106,9 @@ The host port is timed with each of its clocks a third above its own, osc at 33.
 estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1,392 link and
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
-those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
+those of the framer, the transmitter, the tagger, the merge and the lane. The framer is from ``make ooc-framer``
 at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
-the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
+the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), the merge from ``flow/ooc/sorter_ooc.sh kc_merge`` (seed 1) at commit d0723f5, and the lane from the flow of ``make ooc-lane`` at commit d0723f5 (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
@@ -2164,6 +2171,32 @@ the default seed and 97.5 MHz on seed 1, so the two are different seeds.
      - 97.5 MHz
      - 88.8 MHz
      - sorter: readout pointer through the lag into a link's unread flag in the merge
+   * - f83e4a3
+     - 101.8 MHz
+     - 101.2 MHz
+     - 90.5 MHz
+     - tagger: its scrub copy through the map banks' write enables into the write-back mask
+   * - ce8914b
+     - 97.4 MHz
+     - 92.6 MHz
+     - 95.9 MHz
+     - tagger: probe buffer's read pointer through its level into the scrub slot and the block
+       RAM's read address
+   * - 995f2f1
+     - 104.3 MHz
+     - 100.1 MHz
+     - 104.0 MHz
+     - tagger: its scrub copy through the clear-list write into the write-back mask
+   * - 1768602
+     - 104.6 MHz
+     - 87.8 MHz
+     - 96.4 MHz
+     - framer: tail register through the write hold into the tail register
+   * - d0723f5
+     - 100.7 MHz
+     - 102.5 MHz
+     - 94.3 MHz
+     - framer: scrub word through the read clash of a buffer into the scrub state
 
 The two framer changes up to 8744ed8 form each link's next write pointer from its own pointer and
 sum the next regenerated crossing ahead of its load. Commit e3b4d17 adds the host port's status
@@ -2197,6 +2230,37 @@ columns from the merge's pipeline, so the paths carry 9 to 10 ns of routing. See
 framer's frame_full through the item take into the tail register, and seed 4 on the framer's
 scrub word through the write-back hold into the new room register, both with about 8 ns of
 routing.
+
+The merge's two paths are taken out at ce8914b, and every figure since comes from another unit:
+
+- ce8914b writes a link's arrival time a cycle late from a record of the accept, and the link
+  reads its arrival through the record in that cycle (through a triplicated flag per link since
+  9d3bb4a). The accept terms end at the record, and a loss sees the same arrival as before. The unread flag takes the readout pointer through a register,
+  so it is two cycles old at a loss (section Missing marks of a lost link).
+- 995f2f1 tests the tagger ring's pointers for equality where the issue and the scrub slot took
+  the level, which kept the level's carry chain off the block RAM's read address.
+- 0d1dcaa takes the readout pointer from a new sorter output, so the pointer register in the merge
+  loads from the sorter's voter alone.
+- d0723f5 leaves the reset out of the tagger's input ready, which seed 3 of ce8914b and seed 2 of
+  1768602 found on the path from the tagger's reset copy into the sorter's output queue.
+
+Every top-level case gives 48 passes and the 6 known failures with the same mismatch counts at
+1768602 and at d0723f5 as at f83e4a3. The merges of f83e4a3 and 1768602 were also simulated side by side on the
+same random input (20 runs of 1.2 M cycles with about 250 link losses each, a bench kept outside
+the repository because it needs the old RTL). The insert stream, the counts and the mark state
+were equal in 19 runs, apart from ``mark_first`` one crossing apart at the reach of 1,600. In the
+other run one loss found the unread flag set where the old merge, with a pointer a cycle newer,
+had it clear, and the old mark was extended as intended. The merge alone reaches 118.1 MHz against 137.9 MHz at f83e4a3 (seed
+1), on its age path into the registered early flag.
+
+The lane still fails its target on every seed. The default seed and seeds 1 to 4 give 104.6, 87.8,
+96.4, 102.8 and 103.3 MHz at 1768602 and 100.7, 102.5, 94.3, 101.1 and 98.0 MHz at d0723f5
+(``make ooc-lane`` and ``make -j4 ooc-lane-seeds``). The paths left run inside the framer (its
+tail register's yield to a record, the frame-full flag through the item take and the input slice
+into the current item, the buffer scrub's read clash) and the tagger (its scrub copy through the
+map scrub into the write-back mask, the hold stage into the input FIFO's output register), each
+with 7.5 to 9.4 ns of routing in 9.6 to 11.4 ns. The earlier commits were run with the same
+commands as the flow, one core per seed.
 
 LUT4 sites
 count the packed TRELLIS_COMB cells, so a carry cell counts once. The receiver's budget is the
@@ -2583,6 +2647,62 @@ encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logi
 on the voters and reload multiplexers of their triplicated registers. The largest single items are
 the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
 framer's link buffers.
+
+The merges took 4,864 LUT equivalents in the image's netlist. One merge synthesized alone with the
+flow's settings (``synth_ecp5 -nowidelut``, flattened with the triplicated copies kept) went from
+1,070 to 891 LUT equivalents, and with its hierarchy kept, as in the image, from 1,217 to 975
+(commit 1768602 against f83e4a3). The link state carried most of it:
+
+- Each link keeps its origin, the last good arrival minus 480, in place of the arrival, so a loss
+  copies it without a subtraction.
+- The mark start and the origin move up to one shared ``now_lin`` - 1,600 in place of an
+  incrementer each, and the reach and hold tests read the bits of their ranges.
+- The age classes and the crossing offset are registered with the packet, and the crossing is
+  one addition.
+- The unread flag takes the sorter's readout pointer, where it formed the pointer from the lag.
+- Mark start, mark end and origin are registers of their own that load only on a change. With
+  the hierarchy kept, the hold then costs nothing beyond the triplicated register's own reload
+  multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - One merge
+     - LUT4
+     - CCU2C
+     - LUTs
+     - FF
+   * - Flattened, f83e4a3
+     - 628
+     - 221
+     - 1,070
+     - 617
+   * - Flattened, 1768602
+     - 599
+     - 146
+     - 891
+     - 627
+   * - Hierarchy kept, own logic, f83e4a3
+     - 525
+     - 217
+     - 959
+     - 230
+   * - Hierarchy kept, own logic, 1768602
+     - 410
+     - 146
+     - 702
+     - 231
+   * - Hierarchy kept, triplicated registers, f83e4a3
+     - 258
+     - 0
+     - 258
+     - 387
+   * - Hierarchy kept, triplicated registers, 1768602
+     - 273
+     - 0
+     - 273
+     - 396
 
 Test plan
 =========

@@ -116,7 +116,7 @@ Open targets:
 - CI fails: `pack-ci` finds the packed image larger than the device (the size target below). Every other step of `make test` passed in the clean-clone run on commit 08af44e.
 - Size. The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit a2eee95, `runs/full-pnr-run-13.md`); the ECC collectors took 14,716 LUT equivalents of it. With the collector counting only its forwarded event by class, the netlist of commit 0052ab7 holds 79,739 LUT equivalents and packs into 85,977 logic cells of the 83,640 (102 %), so it still does not fit. The taggers, framers with transmitters and host port are over their unit budgets (the specification, sections Where the LUTs go and Where the framer LUTs go). The 50,600-LUT estimate is missed.
 - Timing of the full image. Run 13 did not fit, so no clock of the image with every unit in has been placed and routed. Run 12 (the netlist of run 11 with the copies in stripes) fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4, on the FIFO pointer loops that now cross stripes; the FIFO flags registered a cycle ahead (S28) and a local voted copy after each link reset synchronizer (S27) answer those paths and are not yet placed and routed. With the host port alone added to the release, seed 1 failed every fast clock (`runs/full-pnr-host-port.md`).
-- The lane alone reaches 100.7 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane` (commit d0723f5), and 87.8 to 104.6 MHz on the default seed and seeds 1 to 4 at commit 1768602, with the critical paths in the framer and the tagger (S37).
+- The lane alone reaches 100.7 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane` and 94.3 to 102.5 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit d0723f5), with the critical paths in the framer and the tagger (S37).
 - CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 08af44e passed (rc 0) in 39 minutes 20 seconds, on a machine shared with other runs, against the 20-minute aim (the previous release took 20 to 22 minutes). Synthesis of the whole image for `pack-ci` is the long pole, and it has grown with the image. Two ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes (each lane and the rest, then a link of the netlists) took 5.2 instead of 18.5 minutes but differs in 8 of 3,289 modules, and a pass-by-pass script without the FSM pass (17 % of the CPU time, which finds no state machine) differs from `synth_ecp5` in 78 modules. In that run `pack-ci` passed although the image does not fit (86,357 logic cells of 83,640), because nextpnr packs a design larger than the device without an error. `pack-ci` now checks every resource against the device, and CI fails on it until the image fits; it was seen to fail on the netlist of commit 0052ab7 (TRELLIS_COMB 85,977 of 83,640) and to pass on the same log with a count inside the device.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
