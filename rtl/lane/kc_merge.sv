@@ -7,7 +7,7 @@ module kc_merge (
   input  logic [12:0]                        orbit_len,
   input  logic                               sync_event,   // one cycle, when the crossing counter is loaded
   input  logic                               counter_rst,  // reset of the crossing counter
-  input  logic [kc_pkg::LIN_W-1:0]           read_lag,     // sorter's readout pointer behind now_lin - D
+  input  logic [kc_pkg::LIN_W-1:0]           read_pointer, // sorter's readout pointer
   input  logic [2:0]                         link_up,
 
   // LINK FIFO READ SIDES
@@ -41,8 +41,6 @@ module kc_merge (
 
   localparam logic [LIN_W-1:0] LATENCY      = LIN_W'(kc_pkg::LATENCY_MAX);  // 480
   localparam logic [LIN_W-1:0] MARK_REACH   = 12'd1600;  // oldest crossing a mark must cover
-  localparam logic [LIN_W-1:0] ARRIVAL_REACH = MARK_REACH - LATENCY;
-  localparam logic [LIN_W-1:0] MARK_HOLD    = 12'd1536;  // a closed mark is kept this long past its end
 
   // PIPELINE CONTROL
   // Stage A holds the popped word, stage B its age, and the output register the packet.
@@ -124,25 +122,27 @@ module kc_merge (
 
   // STAGE B: AGE
   // age = (now_bx - bx) mod orbit_len, and the distance into the future is orbit_len - age.
+  // The age classes are registered with the packet.
   logic [12:0]       difference, age, ahead;
-  logic [12:0]       b_age, b_ahead, b_half;
-  logic [LIN_W-1:0]  b_now;
+  logic              b_past, b_future, b_early;
+  logic [LIN_W-1:0]  b_offset, b_now;
   logic [WORD_W-1:0] b_word;
 
   assign difference = {1'b0, now_bx} - {1'b0, a_bx};
   assign age        = difference[12] ? difference + orbit_len : difference;
-  assign ahead      = difference[12] ? -difference : orbit_len - difference;
+  assign ahead      = orbit_len - age;
 
   always_ff @(posedge clk) begin
     if (rst)           b_valid <= 1'b0;
     else if (b_accept) b_valid <= a_go;
     if (a_go) begin
-      b_link  <= a_link;
-      b_word  <= a_word;
-      b_age   <= age;
-      b_ahead <= ahead;
-      b_half  <= orbit_len >> 1;
-      b_now   <= now_lin;
+      b_link   <= a_link;
+      b_word   <= a_word;
+      b_past   <= age[12:10] == '0;
+      b_future <= ahead[12:5] == '0 && (!ahead[4] || ahead[3:0] == '0);  // 16 or less
+      b_early  <= ahead <= orbit_len >> 1;
+      b_offset <= age[12:10] == '0 ? -age[LIN_W-1:0] : ahead[LIN_W-1:0];
+      b_now    <= now_lin;
     end
   end
 
@@ -151,13 +151,13 @@ module kc_merge (
   logic [LIN_W-1:0] lin;
   logic [2:0]       link_good;
 
-  assign past    = b_age < 13'd1024;
-  assign future  = !past && b_ahead <= 13'(kc_pkg::EARLY_LIMIT);
-  assign early   = !past && !future && b_ahead <= b_half;
+  assign past    = b_past;
+  assign future  = !past && b_future;
+  assign early   = !past && !future && b_early;
   assign late    = !past && !future && !early;
   assign discard = !link_good[b_link];
   assign b_drop  = discard || (!past && !future);
-  assign lin     = past ? b_now - b_age[LIN_W-1:0] : b_now + b_ahead[LIN_W-1:0];
+  assign lin     = b_now + b_offset;
 
   always_ff @(posedge clk) begin
     if (rst)           ins_valid <= 1'b0;
@@ -169,6 +169,14 @@ module kc_merge (
       ins_hitmap <= b_word[kc_pkg::HITMAP_W-1:0];
     end
   end
+
+  // NEW ORIGIN
+  // An accept or a link coming up sets the link's origin to now_lin - 480 a cycle late, from
+  // the link's fresh flag and this register, so the accept terms stay off the link state.
+  // Each link reads its origin through the flag.
+  logic [LIN_W-1:0] fresh_origin;
+
+  always_ff @(posedge clk) fresh_origin <= now_lin - LATENCY;
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] count, input logic step);
     return (step && count != 16'hFFFF) ? count + 1'b1 : count;
@@ -200,6 +208,20 @@ module kc_merge (
   // the lane reset.
   localparam logic [2:0] SETTLE = 3'd4;
 
+  // REACH
+  // A mark start or a link origin more than 1,600 crossings old is moved up to 1,600, the
+  // value that the restart gives the mark start as well.
+  logic [LIN_W-1:0] reach_lin;
+
+  assign reach_lin = now_lin - MARK_REACH;
+
+  // READOUT POINTER
+  // The sorter's pointer is taken a cycle late, so it is two cycles old when a loss reads
+  // the unread flag. An older pointer only sets the flag for longer.
+  logic [LIN_W-1:0] readout_q;
+
+  always_ff @(posedge clk) readout_q <= read_pointer;
+
   logic       restart_q;
   logic [2:0] settle_q;
   logic       settled, deciding;
@@ -212,46 +234,63 @@ module kc_merge (
     .clk, .rst(counter_rst), .en(settled), .d(1'b0), .q(restart_q)
   );
 
+  // Shared values that the links load
+  logic [LIN_W-1:0] end_lin;
+
+  assign end_lin = now_lin + LATENCY;
+
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
-    logic             on_d, open_d, unread_q, unread_d;
-    logic [LIN_W-1:0] first_d, end_d, arrival_q, arrival_d;
-    logic [LIN_W-1:0] since_first, since_end, since_arrival, ahead_of_readout;
-    logic             accepted;
+    logic             on_d, open_d, unread_q, unread_d, fresh_q, fresh_d;
+    logic             first_load, first_from_origin, end_load, origin_load;
+    logic [LIN_W-1:0] origin_q, origin;
+    logic [LIN_W-1:0] since_first, since_end, since_origin, ahead_of_readout;
 
-    assign since_first   = now_lin - mark_first[k];
-    assign since_end     = now_lin - mark_end[k];
-    assign since_arrival = now_lin - arrival_q;
-    assign accepted      = b_go && b_link == 2'(k) && !b_drop;
+    // The origin is the last good arrival minus 480, where a loss starts the mark.
+    assign origin       = fresh_q ? fresh_origin : origin_q;
+    assign since_first  = now_lin - mark_first[k];
+    assign since_end    = now_lin - mark_end[k];
+    assign since_origin = now_lin - origin;
 
-    // The readout pointer is now_lin - D - read_lag, so mark_end lies ahead of it by
-    // D + read_lag - since_end. The flag is a cycle old when a loss uses it, which the
-    // readout, at one crossing per two cycles, never outruns.
-    assign ahead_of_readout = LIN_W'(kc_pkg::READOUT_DELAY) + read_lag - since_end;
+    // Range tests on the bits: 1,601 to 2,047 for the mark start, 1,601 to 2,527 for the
+    // origin (an arrival 1,121 to 2,047 old) and 1,536 to 2,047 for the hold.
+    logic first_far, origin_far, end_far;
+
+    assign first_far  = since_first[11:9] == 3'b011 && (since_first[8:7] != '0 || since_first[6] && since_first[5:0] != '0);
+    assign origin_far = since_origin[11:9] == 3'b011 && (since_origin[8:7] != '0 || since_origin[6] && since_origin[5:0] != '0) ||
+                        since_origin[11:9] == 3'b100 && since_origin[8:5] != '1;
+    assign end_far    = since_end[11:9] == 3'b011;
+
+    logic unused;
+    assign unused = ^since_end[8:0];
+
+    assign ahead_of_readout = mark_end[k] - readout_q;
     assign unread_d         = mark_on[k] && ahead_of_readout != '0 && !ahead_of_readout[LIN_W-1];
 
-    always_comb begin
-      state_d   = state_q;
-      on_d      = mark_on[k];
-      open_d    = mark_open[k];
-      first_d   = mark_first[k];
-      end_d     = mark_end[k];
-      arrival_d = arrival_q;
+    // Marks and origins follow now_lin at a fixed reach, so the modulo comparisons stay valid
+    // however long a link stays down or silent. Each value register loads only on a change.
+    assign origin_load = fresh_q || origin_far;
 
-      // Marks and arrival times follow now_lin at a fixed reach, so the modulo
-      // comparisons stay valid however long a link stays down or silent.
-      if (mark_on[k] && since_first >= MARK_REACH && !since_first[LIN_W-1]) first_d = mark_first[k] + 1'b1;
-      if (since_arrival >= ARRIVAL_REACH && !since_arrival[LIN_W-1]) arrival_d = arrival_q + 1'b1;
-      if (accepted) arrival_d = now_lin;
+    always_comb begin
+      state_d           = state_q;
+      on_d              = mark_on[k];
+      open_d            = mark_open[k];
+      first_load        = mark_on[k] && first_far;
+      first_from_origin = 1'b0;
+      end_load          = 1'b0;
+      fresh_d           = b_go && b_link == 2'(k) && !b_drop;
 
       case (state_q)
         UP: begin
-          if (mark_on[k] && !mark_open[k] && since_end >= MARK_HOLD && !since_end[LIN_W-1]) on_d = 1'b0;
+          if (mark_on[k] && !mark_open[k] && end_far) on_d = 1'b0;
           if (!link_up[k]) begin
             state_d = LOST;
             // A loss before the readout has passed the end of the previous mark extends that
             // mark over the crossings since its end, so its unread crossings keep their mark.
-            if (!unread_q) first_d = arrival_q - LATENCY;
+            if (!unread_q) begin
+              first_load        = 1'b1;
+              first_from_origin = 1'b1;
+            end
             on_d   = 1'b1;
             open_d = 1'b1;
           end
@@ -262,12 +301,12 @@ module kc_merge (
             state_d = LOST;
             open_d  = 1'b1;
           end else if (sync_event) begin
-            state_d = DISCARD;
-            open_d  = 1'b0;
-            end_d   = now_lin + LATENCY;
+            state_d  = DISCARD;
+            open_d   = 1'b0;
+            end_load = 1'b1;
           end else if (state_q == DISCARD && !since_end[LIN_W-1]) begin
-            state_d   = UP;
-            arrival_d = now_lin;
+            state_d = UP;
+            fresh_d = 1'b1;
           end
         end
       endcase
@@ -275,23 +314,36 @@ module kc_merge (
       // Until the restart is decided, and while the counter restarts, every link counts as
       // lost with the mark reaching back in full.
       if (!settled || restart_q) begin
-        state_d = LOST;
-        on_d    = 1'b1;
-        open_d  = 1'b1;
-        first_d = now_lin - MARK_REACH;
+        state_d           = LOST;
+        on_d              = 1'b1;
+        open_d            = 1'b1;
+        first_load        = 1'b1;
+        first_from_origin = 1'b0;
         if (deciding && !restart_q && link_up[k]) begin
-          state_d   = UP;
-          on_d      = 1'b0;
-          open_d    = 1'b0;
-          arrival_d = now_lin;
+          state_d = UP;
+          on_d    = 1'b0;
+          open_d  = 1'b0;
+          fresh_d = 1'b1;
         end
       end
     end
 
-    kc_tmr_reg #(.W(2 + 1 + 1 + 3 * LIN_W + 1), .INIT({LOST, 2'b11, {3 * LIN_W{1'b0}}, 1'b0})) state_reg (
+    kc_tmr_reg #(.W(2 + 1 + 1 + 1 + 1), .INIT({LOST, 2'b11, 2'b00})) state_reg (
       .clk, .rst, .en(1'b1),
-      .d({state_d, on_d, open_d, first_d, end_d, arrival_d, unread_d}),
-      .q({state_q, mark_on[k], mark_open[k], mark_first[k], mark_end[k], arrival_q, unread_q})
+      .d({state_d, on_d, open_d, unread_d, fresh_d}),
+      .q({state_q, mark_on[k], mark_open[k], unread_q, fresh_q})
+    );
+
+    kc_tmr_reg #(.W(LIN_W)) first_reg (
+      .clk, .rst, .en(first_load), .d(first_from_origin ? origin : reach_lin), .q(mark_first[k])
+    );
+
+    kc_tmr_reg #(.W(LIN_W)) end_reg (
+      .clk, .rst, .en(end_load), .d(end_lin), .q(mark_end[k])
+    );
+
+    kc_tmr_reg #(.W(LIN_W)) origin_reg (
+      .clk, .rst, .en(origin_load), .d(origin_far ? reach_lin : fresh_origin), .q(origin_q)
     );
 
     assign link_good[k] = state_q == UP;
