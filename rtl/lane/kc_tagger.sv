@@ -342,7 +342,7 @@ module kc_tagger
   // The block RAM comes up all zero, a good codeword, and the scrub reads words that were never
   // written.
   initial list_mem = '{default: '0};
-  logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
+  logic [MAPS-1:0][8:0]    list_count, list_count_d;
   logic [LIST_CHECK-1:0]   list_check, list_back_check;
   logic                    list_write, list_back, list_back_pending, list_back_cancel;
   logic [LIST_W-1:0]       list_back_data;
@@ -350,7 +350,7 @@ module kc_tagger
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
   assign list_back  = list_back_pending && !list_back_cancel && !list_write;
-  assign list_waddr = list_write ? {write_4.map, list_length[write_4.map]} : scrub_addr[10:0];
+  assign list_waddr = list_write ? {write_4.map, list_count[write_4.map]} : scrub_addr[10:0];
 
   // The scrub's write-back word has its own encoder, so the list write only picks a word.
   kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
@@ -363,7 +363,8 @@ module kc_tagger
 
   kc_tmr_reg #(.W(1)) list_room_reg (
     .clk, .rst, .en(1'b1),
-    .d(list_length[0] < 9'd500 && list_length[1] < 9'd500 && list_length[2] < 9'd500 && list_length[3] < 9'd500),
+    .d(less_than(10'(list_count[0]), 10'd500) && less_than(10'(list_count[1]), 10'd500)
+       && less_than(10'(list_count[2]), 10'd500) && less_than(10'(list_count[3]), 10'd500)),
     .q(list_room)
   );
 
@@ -676,7 +677,7 @@ module kc_tagger
   logic [1:0]  list_stage;
 
   assign list_slot  = list_pending && !clear_any;
-  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_read[clear_pick]};
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_count[clear_pick] - 9'd1};
 
   always_ff @(posedge clk) begin
     list_q         <= list_mem[list_raddr];
@@ -723,47 +724,31 @@ module kc_tagger
   end
 
   // LIST LENGTHS
-  // List lengths and read positions restart when a crossing takes the map.
+  // A list is read from its top down, so one count per map serves both steps. The write
+  // step writes at the count, and the clear step reads at the count it leaves. The two never
+  // meet in one map, and a map is taken only with its list empty.
+  logic [MAPS-1:0] list_grow, list_shrink;
+
   always_comb begin
-    list_length_d = list_length;
-    list_read_d   = list_read;
-    if (list_write) list_length_d[write_4.map] = list_length[write_4.map] + 9'd1;
     for (int m = 0; m < MAPS; m++) begin
-      if (clear_issue[m]) list_read_d[m] = list_read[m] + 9'd1;
-      if (write_alloc && alloc_map == 2'(m)) begin
-        list_length_d[m] = '0;
-        list_read_d[m]   = '0;
-      end
+      list_grow[m]    = list_write && write_4.map == 2'(m);
+      list_shrink[m]  = clear_issue[m];
+      list_count_d[m] = list_count[m] + {{8{list_shrink[m]}}, list_shrink[m] || list_grow[m]};
     end
   end
 
-  kc_tmr_reg #(.W(2 * MAPS * 9)) list_reg (
-    .clk, .rst, .en(1'b1), .d({list_length_d, list_read_d}), .q({list_length, list_read})
+  kc_tmr_reg #(.W(MAPS * 9)) list_reg (
+    .clk, .rst, .en(1'b1), .d(list_count_d), .q(list_count)
   );
 
-  // The flags of the next cycle come from the words left now and this cycle's write and
-  // read, so that no compare follows the length and position updates.
-  logic [MAPS-1:0][8:0] list_left;
-  logic [MAPS-1:0]      list_grow, list_shrink;
-
+  // The flags of the next cycle come from the count now and this cycle's write and read, so
+  // that no compare follows the count update.
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      list_left[m]   = list_length[m] - list_read[m];
-      list_grow[m]   = list_write && write_4.map == 2'(m);
-      list_shrink[m] = clear_issue[m];
-    end
-  end
-
-  always_comb begin
-    for (int m = 0; m < MAPS; m++) begin
-      words_left_d[m]   = list_grow[m] && !list_shrink[m] ? 1'b1
-                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd2 : list_left[m] != '0;
-      words_left_2_d[m] = list_grow[m] && !list_shrink[m] ? list_left[m] != '0
-                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd3 : list_left[m] >= 9'd2;
-      if (write_alloc && alloc_map == 2'(m)) begin
-        words_left_d[m]   = 1'b0;
-        words_left_2_d[m] = 1'b0;
-      end
+      words_left_d[m]   = list_grow[m] || (list_shrink[m] ? list_count[m][8:1] != '0 : list_count[m] != '0);
+      words_left_2_d[m] = list_grow[m] ? list_count[m] != '0
+                        : list_shrink[m] ? list_count[m][8:2] != '0 || list_count[m][1:0] == 2'd3
+                        : list_count[m][8:1] != '0;
     end
   end
 

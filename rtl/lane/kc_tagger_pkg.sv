@@ -36,4 +36,18 @@ package kc_tagger_pkg;
     return {group, phase};
   endfunction
 
+  // COMPARE WITH A CONSTANT
+  // Written bit by bit from the top, so that a constant limit leaves a few LUTs where a
+  // compare operator would take a carry chain.
+  function automatic logic less_than(input logic [9:0] value, input logic [9:0] limit);
+    logic less, equal;
+    less  = 1'b0;
+    equal = 1'b1;
+    for (int i = 9; i >= 0; i--) begin
+      less  = less || (equal && !value[i] && limit[i]);
+      equal = equal && value[i] == limit[i];
+    end
+    return less;
+  endfunction
+
 endpackage

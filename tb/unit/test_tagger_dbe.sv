@@ -324,7 +324,7 @@ module test_tagger_dbe;
     check(alloc_log.size() == allocs_before + 1, "crossing under test took no map");
     map = alloc_log.size() > allocs_before ? int'(alloc_log[allocs_before]) : 0;
     waited = 0;
-    while (!(int'(dut.list_length[map]) == RECORDS
+    while (!(int'(dut.list_count[map]) == RECORDS
              && dut.map_state[map] inside {MAP_FULL, MAP_PROBE}) && waited < 2000) begin
       @(negedge clk);
       waited++;
@@ -356,9 +356,9 @@ module test_tagger_dbe;
       LIST_DBE, LIST_SBE: begin
         logic [17:0] stored;
         stored = dut.list_mem[map * 512 + TARGET_INDEX];
-        check(stored[11:0] == {2'(bank), 10'(word)} && int'(dut.list_read[map]) <= TARGET_INDEX,
-              $sformatf("clear list word %0d of map %0d holds %h, read position %0d", TARGET_INDEX, map,
-                        stored, dut.list_read[map]));
+        check(stored[11:0] == {2'(bank), 10'(word)} && int'(dut.list_count[map]) > TARGET_INDEX,
+              $sformatf("clear list word %0d of map %0d holds %h, list count %0d", TARGET_INDEX, map,
+                        stored, dut.list_count[map]));
         dut.list_mem[map * 512 + TARGET_INDEX] = stored ^ (fault == LIST_DBE ? 18'h00021 : 18'h00004);
       end
       MAP_DBE: begin

@@ -287,7 +287,7 @@ module test_tagger_scrub;
     repeat (10) @(negedge clk);
     target_map = -1;
     for (int m = 0; m < MAPS; m++)
-      if (dut.map_state[m] == MAP_FULL && int'(dut.list_length[m]) == 9) target_map = m;
+      if (dut.map_state[m] == MAP_FULL && int'(dut.list_count[m]) == 9) target_map = m;
     check(target_map >= 0, "target crossing holds no map in the full state");
     if (target_map < 0) target_map = 0;
   endtask
