@@ -34,7 +34,7 @@ UNIT_SRC_test_tagger := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/k
 UNIT_SRC_test_tagger_dbe := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_end_dbe := $(UNIT_SRC_test_tagger)
 UNIT_SRC_test_tagger_scrub := $(UNIT_SRC_test_tagger)
-UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_ring.sv
+UNIT_SRC_test_tagger_ring := $(UNIT_LANE_COMMON) rtl/lane/kc_tagger_pkg.sv rtl/lane/kc_tagger_ring.sv
 UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lane/kc_framer.sv
 UNIT_SRC_test_framer_restart := $(UNIT_SRC_test_framer)
 UNIT_SRC_test_framer_scrub := $(UNIT_SRC_test_framer)
@@ -92,7 +92,7 @@ UNIT_PLANT_SED_test_tagger_end_dbe := s/if \(gap\) out_entry/if (1'b0) out_entry
 UNIT_PLANT_FILE_test_tagger_scrub := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger_scrub := s/wdata_b\(map_write_1 \? /wdata_b(1'b0 ? /
 UNIT_PLANT_FILE_test_tagger_ring := rtl/lane/kc_tagger_ring.sv
-UNIT_PLANT_SED_test_tagger_ring := s/< DEPTH - ROOM - k;/<= DEPTH - ROOM - k;/
+UNIT_PLANT_SED_test_tagger_ring := s/10'\(DEPTH - ROOM - k\)\);/10'(DEPTH - ROOM - k + 1));/
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv
 UNIT_PLANT_SED_test_framer := s/16'h1021/16'h1023/
 UNIT_PLANT_FILE_test_framer_restart := rtl/lane/kc_framer.sv

@@ -1,8 +1,11 @@
 // Circular buffer in one block RAM with SECDED words and a stallable read pipeline.
-module kc_tagger_ring #(
+module kc_tagger_ring
+  import kc_tagger_pkg::less_than;
+#(
   parameter int DATA_W = 24,
   parameter int DEPTH_LOG2 = 9,
-  parameter int ROOM = 1                   // free words needed for wr_room
+  parameter int ROOM = 1,                  // free words needed for wr_room
+  parameter bit PUSH_ON_ROOM = 1'b0        // the writer pushes only while wr_room is high
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -47,26 +50,25 @@ module kc_tagger_ring #(
   // scrub reads words that were never written.
   initial mem = '{default: '0};
 
-  logic [CHECK_W-1:0] wr_check;
   logic [PTR_W-1:0] wr_ptr, rd_ptr;
 
   logic                    write_back, back_pending, back_cancel;
-  logic [DATA_W-1:0]       back_data;
-  logic [CHECK_W-1:0]      back_check;
+  logic [DATA_W-1:0]       back_data, write_data;
+  logic [CHECK_W-1:0]      write_check;
   logic [DEPTH_LOG2-1:0]   write_addr;
 
-  // The scrub writes a corrected word back in a cycle without a push. The word has its own
-  // encoder, so that the push handshake only picks between two finished words.
-  assign write_back = back_pending && !back_cancel && !wr_valid;
-  assign write_addr = wr_valid ? wr_ptr[DEPTH_LOG2-1:0] : scrub_addr;
+  // The scrub writes a corrected word back in a cycle without a push, and the push and the
+  // write-back share one encoder. A writer that pushes only with room can't push once a
+  // pending write-back has taken the room away, so its push handshake stays off the encoder.
+  assign write_back = back_pending && !back_cancel && (PUSH_ON_ROOM ? !wr_room : !wr_valid);
+  assign write_addr = write_back ? scrub_addr : wr_ptr[DEPTH_LOG2-1:0];
+  assign write_data = write_back ? back_data : wr_data;
 
-  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(wr_data), .check(wr_check));
-  kc_secded_enc #(.DATA_W(DATA_W)) back_encoder (.data(back_data), .check(back_check));
+  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(write_data), .check(write_check));
 
   always_ff @(posedge clk) begin
     if (wr_valid || write_back)
-      mem[write_addr] <= wr_valid ? {{FLAG_COPIES{wr_data[DATA_W-1]}}, wr_check, wr_data}
-                                  : {{FLAG_COPIES{back_data[DATA_W-1]}}, back_check, back_data};
+      mem[write_addr] <= {{FLAG_COPIES{write_data[DATA_W-1]}}, write_check, write_data};
   end
 
   kc_tmr_reg #(.W(PTR_W)) wr_ptr_reg (
@@ -84,7 +86,7 @@ module kc_tagger_ring #(
 
   // The level is compared with the three limits side by side, so no adder follows it.
   always_comb begin
-    for (int k = 0; k < 3; k++) below[k] = 32'(level) < DEPTH - ROOM - k;
+    for (int k = 0; k < 3; k++) below[k] = less_than(10'(level), 10'(DEPTH - ROOM - k));
   end
 
   kc_tmr_reg #(.W(1)) room_reg (
@@ -117,7 +119,7 @@ module kc_tagger_ring #(
   assign unissue    = 2'(stage_valid[0]) + 2'(stage_valid[1] && spare_valid);
 
   kc_tmr_reg #(.W(PTR_W)) rd_ptr_reg (
-    .clk, .rst, .en(issue || scrub_slot), .d(scrub_slot ? rd_ptr - PTR_W'(unissue) : rd_ptr + 1'b1), .q(rd_ptr)
+    .clk, .rst, .en(issue || scrub_slot), .d(rd_ptr + (scrub_slot ? -PTR_W'(unissue) : PTR_W'(1))), .q(rd_ptr)
   );
 
   kc_tmr_reg #(.W(2)) stage_valid_reg (

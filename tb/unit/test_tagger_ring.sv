@@ -525,7 +525,9 @@ endmodule
 
 // Scrub of a ring word that a push reaches in the cycle of the scrub read, and of one that no
 // push reaches.
-module test_tagger_ring_scrub (
+module test_tagger_ring_scrub #(
+  parameter bit PUSH_ON_ROOM = 1'b0
+) (
   output int   checks,
   output int   errors,
   output logic done
@@ -552,7 +554,7 @@ module test_tagger_ring_scrub (
   logic                  scrub_miss, ecc_valid, ecc_dbe, ecc_scrub;
   logic [DEPTH_LOG2-1:0] ecc_addr;
 
-  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1)) dut (
+  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1), .PUSH_ON_ROOM(PUSH_ON_ROOM)) dut (
     .clk, .rst,
     .wr_valid, .wr_data, .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
@@ -564,7 +566,7 @@ module test_tagger_ring_scrub (
     checks++;
     if (!condition) begin
       errors++;
-      $display("FAIL ring scrub at %0t ns: %s", $time, what);
+      $display("FAIL ring scrub (push on room %b) at %0t ns: %s", PUSH_ON_ROOM, $time, what);
     end
   endtask
 
@@ -598,6 +600,7 @@ module test_tagger_ring_scrub (
     wr_valid = pushed_with_scrub;
     wr_data = word;
     check(dut.scrub_slot, "the scrub read did not take the cycle after the tick");
+    check(!wr_valid || wr_room, "testbench pushed without wr_room");
     @(negedge clk);
     wr_valid = 1'b0;
     events = 0;
@@ -639,7 +642,7 @@ endmodule
 
 module test_tagger_ring;
 
-  localparam int CASES = 5;
+  localparam int CASES = 6;
 
   int   checks [CASES];
   int   errors [CASES];
@@ -656,6 +659,7 @@ module test_tagger_ring;
   test_tagger_ring_case #(.DATA_W(25), .DEPTH_LOG2(4), .ROOM(5), .SEED(14)) small_room_5 (
     checks[3], errors[3], latency[3], rate[3], done[3]);
   test_tagger_ring_scrub scrub (checks[4], errors[4], done[4]);
+  test_tagger_ring_scrub #(.PUSH_ON_ROOM(1'b1)) scrub_on_room (checks[5], errors[5], done[5]);
 
   initial begin
     int total_checks;
