@@ -1023,9 +1023,9 @@ module kc_tagger
         .clk,
         .addr_a, .we_a,
         .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
-        .keep_a_write(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b)),
-        .keep_a_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
-        .keep_b_probe((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m))),
+        .drop_a_write(!(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b))),
+        .drop_a_probe(!(probe_valid_stage[2] && probe_2.map == 2'(m))),
+        .drop_b_probe(!((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m)))),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])

@@ -10,9 +10,9 @@ module kc_tagger_bank #(
   input  logic [DEPTH_LOG2-1:0] addr_b,
   input  logic                  we_b,
   input  logic [W-1:0]          wdata_b,
-  input  logic                  keep_a_write,
-  input  logic                  keep_a_probe,
-  input  logic                  keep_b_probe,
+  input  logic                  drop_a_write,
+  input  logic                  drop_a_probe,
+  input  logic                  drop_b_probe,
   output logic [W-1:0]          q_a_write,
   output logic [W-1:0]          q_a_probe,
   output logic [W-1:0]          q_b_probe
@@ -37,11 +37,13 @@ module kc_tagger_bank #(
 
   // OUTPUT REGISTERS
   // Each reader gets its own register, cleared unless it reads this bank, so the
-  // readers combine the banks of all maps with an OR instead of a multiplexer.
+  // readers combine the banks of all maps with an OR instead of a multiplexer. The clears
+  // come in active high, because the flip-flop's reset can't invert them and the hierarchy
+  // kept here would leave an inverter in front of each.
   always_ff @(posedge clk) begin
-    q_a_write <= keep_a_write ? ram_a : '0;
-    q_a_probe <= keep_a_probe ? ram_a : '0;
-    q_b_probe <= keep_b_probe ? ram_b : '0;
+    q_a_write <= drop_a_write ? '0 : ram_a;
+    q_a_probe <= drop_a_probe ? '0 : ram_a;
+    q_b_probe <= drop_b_probe ? '0 : ram_b;
   end
 
 endmodule
