@@ -85,8 +85,8 @@ module kc_tagger
   logic        fifo_miss, probe_miss, list_miss, map_miss;
 
   kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
-    .clk, .rst, .en(scrub_tick || scrub_wait != 6'd63),
-    .d(scrub_tick ? 6'd0 : scrub_wait + 6'd1), .q(scrub_wait)
+    .clk, .rst, .en(1'b1),
+    .d(scrub_tick ? 6'd0 : scrub_wait + 6'(scrub_wait != 6'd63)), .q(scrub_wait)
   );
 
   assign scrub_force = scrub_wait >= 6'd30;
@@ -768,9 +768,11 @@ module kc_tagger
   assign sweep_start = !sweep_run && any_swait;
   assign sweep_done  = sweep_run && sweep_addr == 10'd1023;
 
+  // The run flag is the top bit of the count, so the carry out of the last address ends the
+  // sweep and leaves the address at zero for the next.
   kc_tmr_reg #(.W(11)) sweep_reg (
-    .clk, .rst, .en(sweep_start || sweep_run),
-    .d(sweep_start ? 11'h400 : {!sweep_done, sweep_addr + 10'd1}),
+    .clk, .rst, .en(1'b1),
+    .d({sweep_run, sweep_addr} + (sweep_run ? 11'd1 : sweep_start ? 11'h400 : 11'd0)),
     .q({sweep_run, sweep_addr})
   );
 

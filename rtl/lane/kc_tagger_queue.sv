@@ -19,12 +19,13 @@ module kc_tagger_queue #(
   logic [PTR_W-1:0] head, tail;
 
   // POINTERS
+  // The enables go into the adders, which leaves the voters without a reload multiplexer.
   kc_tmr_reg #(.W(PTR_W)) head_reg (
-    .clk, .rst, .en(pop), .d(head + 1'b1), .q(head)
+    .clk, .rst, .en(1'b1), .d(head + PTR_W'(pop)), .q(head)
   );
 
   kc_tmr_reg #(.W(PTR_W)) tail_reg (
-    .clk, .rst, .en(push), .d(tail + 1'b1), .q(tail)
+    .clk, .rst, .en(1'b1), .d(tail + PTR_W'(push)), .q(tail)
   );
 
   // STORAGE

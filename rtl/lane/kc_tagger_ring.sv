@@ -71,8 +71,10 @@ module kc_tagger_ring
       mem[write_addr] <= {{FLAG_COPIES{write_data[DATA_W-1]}}, write_check, write_data};
   end
 
+  // The pointers take their enables into the adders, which leaves the voters without a
+  // reload multiplexer.
   kc_tmr_reg #(.W(PTR_W)) wr_ptr_reg (
-    .clk, .rst, .en(wr_valid), .d(wr_ptr + 1'b1), .q(wr_ptr)
+    .clk, .rst, .en(1'b1), .d(wr_ptr + PTR_W'(wr_valid)), .q(wr_ptr)
   );
 
   assign level = wr_ptr - rd_ptr;
@@ -119,7 +121,7 @@ module kc_tagger_ring
   assign unissue    = 2'(stage_valid[0]) + 2'(stage_valid[1] && spare_valid);
 
   kc_tmr_reg #(.W(PTR_W)) rd_ptr_reg (
-    .clk, .rst, .en(issue || scrub_slot), .d(rd_ptr + (scrub_slot ? -PTR_W'(unissue) : PTR_W'(1))), .q(rd_ptr)
+    .clk, .rst, .en(1'b1), .d(rd_ptr + (scrub_slot ? -PTR_W'(unissue) : PTR_W'(issue))), .q(rd_ptr)
   );
 
   kc_tmr_reg #(.W(2)) stage_valid_reg (
