@@ -180,6 +180,18 @@ module test_tagger;
     end
   end
 
+  // The probe's map flags follow the map states
+  always @(negedge clk) begin
+    if (!rst)
+      for (int m = 0; m < 4; m++) begin
+        checks++;
+        if (dut.map_full[m] !== (dut.map_state[m] == kc_tagger_pkg::MAP_FULL)
+            || dut.map_ready[m] !== (dut.map_state[m] inside {kc_tagger_pkg::MAP_FULL, kc_tagger_pkg::MAP_PROBE}))
+          fail($sformatf("map %0d in state %s with full flag %b and ready flag %b", m, dut.map_state[m].name(),
+                         dut.map_full[m], dut.map_ready[m]));
+      end
+  end
+
   task automatic drain;
     int waited;
     waited = 0;

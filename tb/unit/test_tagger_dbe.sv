@@ -69,6 +69,16 @@ module test_tagger_dbe;
     end
   endtask
 
+  // The probe's map flags follow the map states, also when every record of a crossing is lost
+  always @(negedge clk) begin
+    if (!rst)
+      for (int m = 0; m < MAPS; m++)
+        check(dut.map_full[m] === (dut.map_state[m] == MAP_FULL)
+              && dut.map_ready[m] === (dut.map_state[m] inside {MAP_FULL, MAP_PROBE}),
+              $sformatf("map %0d in state %s with full flag %b and ready flag %b", m, dut.map_state[m].name(),
+                        dut.map_full[m], dut.map_ready[m]));
+  end
+
   // CROSSINGS
   // A crossing that takes an uncorrectable error expects the bad mark. Its records may then
   // lose one record and their flags are not compared, but each must be one that was sent.
