@@ -90,7 +90,7 @@ UNIT_PLANT_SED_test_tagger_dbe := s/next = sweep_req\[m\] \? MAP_SWAIT : MAP_FRE
 UNIT_PLANT_FILE_test_tagger_end_dbe := rtl/lane/kc_tagger.sv
 UNIT_PLANT_SED_test_tagger_end_dbe := s/if \(gap\) out_entry/if (1'b0) out_entry/
 UNIT_PLANT_FILE_test_tagger_scrub := rtl/lane/kc_tagger.sv
-UNIT_PLANT_SED_test_tagger_scrub := s/wdata_b\(map_write_1 \? /wdata_b(1'b0 ? /
+UNIT_PLANT_SED_test_tagger_scrub := s/assign map_data_b = map_write_1 \? /assign map_data_b = 1'b0 ? /
 UNIT_PLANT_FILE_test_tagger_ring := rtl/lane/kc_tagger_ring.sv
 UNIT_PLANT_SED_test_tagger_ring := s/10'\(DEPTH - ROOM - k\)\);/10'(DEPTH - ROOM - k + 1));/
 UNIT_PLANT_FILE_test_framer := rtl/lane/kc_framer_buffer.sv

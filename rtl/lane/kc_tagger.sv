@@ -247,7 +247,6 @@ module kc_tagger
   logic              write_ram_sbe, write_ram_dbe;
   logic              write_record_3, write_record_4, write_forwarded;
   logic              write_map_sbe, write_map_dbe;
-  logic [WORD_CHECK-1:0] write_check_4;
   write_history_t    history_1, history_2;
 
   always_comb begin
@@ -295,8 +294,6 @@ module kc_tagger
     end
   end
 
-  kc_secded_enc #(.DATA_W(WORD_BITS)) write_encoder (.data(write_data_4), .check(write_check_4));
-
   // Crossing bad flag, collected up to the end item of the crossing.
   assign write_bad_d = ((write_valid[4] && write_4.last) ? 1'b0 : write_bad)
                      | (write_valid[4] && !write_4.last && (write_4.drop || (write_map_dbe && !write_4.single)));
@@ -343,22 +340,22 @@ module kc_tagger
   // written.
   initial list_mem = '{default: '0};
   logic [MAPS-1:0][8:0]    list_count, list_count_d;
-  logic [LIST_CHECK-1:0]   list_check, list_back_check;
+  logic [LIST_CHECK-1:0]   list_check;
   logic                    list_write, list_back, list_back_pending, list_back_cancel;
-  logic [LIST_W-1:0]       list_back_data;
+  logic [LIST_W-1:0]       list_back_data, list_wdata;
   logic [10:0]             list_waddr;
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
   assign list_back  = list_back_pending && !list_back_cancel && !list_write;
   assign list_waddr = list_write ? {write_4.map, list_count[write_4.map]} : scrub_addr[10:0];
 
-  // The scrub's write-back word has its own encoder, so the list write only picks a word.
-  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
-  kc_secded_enc #(.DATA_W(LIST_W)) list_back_encoder (.data(list_back_data), .check(list_back_check));
+  // The list write and the scrub's write-back share one encoder.
+  assign list_wdata = list_write ? {write_4.bank, write_4.word} : list_back_data;
+
+  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data(list_wdata), .check(list_check));
 
   always_ff @(posedge clk) begin
-    if (list_write || list_back)
-      list_mem[list_waddr] <= list_write ? {list_check, write_4.bank, write_4.word} : {list_back_check, list_back_data};
+    if (list_write || list_back) list_mem[list_waddr] <= {list_check, list_wdata};
   end
 
   kc_tmr_reg #(.W(1)) list_room_reg (
@@ -867,8 +864,7 @@ module kc_tagger
   logic [3:1][1:0]        scrub_map;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
-  logic [MAP_W-1:0]       map_write_word_1;
-  logic [WORD_CHECK-1:0]  back_check;
+  logic [WORD_BITS-1:0]   map_write_data_1;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
   logic                   scrub_free_3;
 
@@ -943,12 +939,10 @@ module kc_tagger
     .q({map_pending, map_read_stage, map_write_1})
   );
 
-  kc_secded_enc #(.DATA_W(WORD_BITS)) back_encoder (.data(back_word[back_bank]), .check(back_check));
-
   always_ff @(posedge clk) begin
     scrub_map        <= {scrub_map[2:1], map_scrub_map};
     map_write_bank_1 <= back_bank;
-    map_write_word_1 <= {back_check, back_word[back_bank]};
+    map_write_data_1 <= back_word[back_bank];
     cancel_2         <= map_hit[scrub_map[1]];
     cancel_3         <= cancel_2 | map_hit[scrub_map[2]];
     cancel_4         <= cancel_3 | map_hit[scrub_map[3]];
@@ -992,6 +986,13 @@ module kc_tagger
   // clear step and the sweep. Port B writes for the write step, reads for the probe and
   // serves the scrub.
   logic [BANKS-1:0][9:0] probe_addr_b;
+  logic [WORD_BITS-1:0]  map_data_b;
+  logic [WORD_CHECK-1:0] map_check_b;
+
+  // The write step and the scrub's write-back share the encoder of port B.
+  assign map_data_b = map_write_1 ? map_write_data_1 : write_data_4;
+
+  kc_secded_enc #(.DATA_W(WORD_BITS)) map_encoder (.data(map_data_b), .check(map_check_b));
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
@@ -1024,7 +1025,7 @@ module kc_tagger
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
         .clk,
         .addr_a, .we_a,
-        .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
+        .addr_b, .we_b, .wdata_b({map_check_b, map_data_b}),
         .drop_a_write(!(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b))),
         .drop_a_probe(!(probe_valid_stage[2] && probe_2.map == 2'(m))),
         .drop_b_probe(!((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m)))),
