@@ -22,18 +22,36 @@ package kc_tagger_pkg;
   } map_state_t;
 
   // COLUMN SPLIT
-  // Lane column 128*asic + col is split into its bank (column mod 3) and its
-  // column group (column div 3). The group is (column * 171) >> 9, exact below 512.
+  // Lane column 128*asic + col is split into its bank (column mod 3) and its column group
+  // (column div 3) by long division from the top. The ASIC number is below 3, so it is the
+  // first remainder. The column then goes in one bit and three base-4 digits, each step a
+  // small table, which takes a few LUTs where a product by the reciprocal took adders.
   function automatic logic [8:0] split_column(input logic [1:0] asic, input logic [6:0] col);
-    logic [8:0]  column;
-    logic [16:0] product;
-    logic [6:0]  group;
-    logic [1:0]  phase;
-    column  = {asic[1:0], col};
-    product = (17'(column) << 7) + (17'(column) << 5) + (17'(column) << 3) + (17'(column) << 1) + 17'(column);
-    group   = product[15:9];
-    phase   = 2'(column - 9'(group) - {1'b0, group, 1'b0});
-    return {group, phase};
+    logic [6:0] group;
+    logic [1:0] rest;
+    case ({asic, col[6]})
+      3'd0, 3'd1, 3'd2: group[6] = 1'b0;
+      default:          group[6] = 1'b1;
+    endcase
+    case ({asic, col[6]})
+      3'd0, 3'd3: rest = 2'd0;
+      3'd1, 3'd4: rest = 2'd1;
+      default:    rest = 2'd2;
+    endcase
+    for (int d = 2; d >= 0; d--) begin
+      case ({rest, col[2*d +: 2]})
+        4'd0, 4'd1, 4'd2: group[2*d +: 2] = 2'd0;
+        4'd3, 4'd4, 4'd5: group[2*d +: 2] = 2'd1;
+        4'd6, 4'd7, 4'd8: group[2*d +: 2] = 2'd2;
+        default:          group[2*d +: 2] = 2'd3;
+      endcase
+      case ({rest, col[2*d +: 2]})
+        4'd0, 4'd3, 4'd6, 4'd9:  rest = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: rest = 2'd1;
+        default:                 rest = 2'd2;
+      endcase
+    end
+    return {group, rest};
   endfunction
 
   // COMPARE WITH A CONSTANT
