@@ -493,10 +493,15 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d({probe_valid_stage[3:1], probe_take}), .q(probe_valid_stage)
   );
 
+  // Port B takes the scrub's address in the slot that a map scrub leaves the probe, and the
+  // stages after it carry that address on for the ECC event.
+  logic [BANKS-1:0][9:0] probe_addr_b;
+
   always_ff @(posedge clk) begin
-    probe_1 <= probe_in;
-    probe_2 <= probe_1;
-    probe_3 <= probe_2;
+    probe_1        <= probe_in;
+    probe_2        <= probe_1;
+    probe_2.addr_b <= probe_addr_b;
+    probe_3        <= probe_2;
   end
 
   // ISOLATION
@@ -985,7 +990,6 @@ module kc_tagger
   // Port A reads for the write step and the probe and writes the zero words of the
   // clear step and the sweep. Port B writes for the write step, reads for the probe and
   // serves the scrub.
-  logic [BANKS-1:0][9:0] probe_addr_b;
   logic [WORD_BITS-1:0]  map_data_b;
   logic [WORD_CHECK-1:0] map_check_b;
 
@@ -1071,7 +1075,7 @@ module kc_tagger
       event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
       event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
                               unit: bank_unit(event_map_b, 4'(b)),
-                              addr: map_read_stage[3] ? 12'(scrub_addr[9:0]) : 12'(probe_3.addr_b[b])};
+                              addr: 12'(probe_3.addr_b[b])};
     end
   end
 

@@ -106,7 +106,7 @@ module kc_tagger_ring
   logic [1:0] scrub_stage, unissue;
   logic       take, load_out, fill_spare;
   logic [WORD_W-1:0] ram_q, read_word;
-  logic [DEPTH_LOG2-1:0] ram_addr, word_addr;
+  logic [DEPTH_LOG2-1:0] read_addr, ram_addr, word_addr;
 
   assign advance_out = !stage_valid[1] || !spare_valid;
   assign advance_ram = !stage_valid[0] || advance_out;
@@ -136,10 +136,13 @@ module kc_tagger_ring
     .q({scrub_pending, scrub_stage})
   );
 
+  // The read address goes along with the word, the scrub's too, for the ECC event.
+  assign read_addr = scrub_slot ? scrub_addr : rd_ptr[DEPTH_LOG2-1:0];
+
   always_ff @(posedge clk) begin
     if (advance_ram || scrub_slot) begin
-      ram_q    <= mem[scrub_slot ? scrub_addr : rd_ptr[DEPTH_LOG2-1:0]];
-      ram_addr <= rd_ptr[DEPTH_LOG2-1:0];
+      ram_q    <= mem[read_addr];
+      ram_addr <= read_addr;
     end
     if (advance_out) begin
       read_word <= ram_q;
@@ -189,7 +192,7 @@ module kc_tagger_ring
     ecc_valid <= (scrub_stage[1] || word_ready) && (sbe || dbe);
     ecc_dbe   <= dbe;
     ecc_scrub <= scrub_stage[1];
-    ecc_addr  <= scrub_stage[1] ? scrub_addr : word_addr;
+    ecc_addr  <= word_addr;
     if (rst) ecc_valid <= 1'b0;
   end
   assign word_ready = stage_valid[1] && !spare_valid;

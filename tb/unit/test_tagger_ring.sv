@@ -606,7 +606,12 @@ module test_tagger_ring_scrub #(
     events = 0;
     repeat (12) begin
       @(negedge clk);
-      if (ecc_valid) events++;
+      if (ecc_valid) begin
+        events++;
+        check(ecc_scrub && !ecc_dbe && ecc_addr == slot,
+              $sformatf("event scrub %b dbe %b address %0d, expected a scrub single error at %0d", ecc_scrub,
+                        ecc_dbe, ecc_addr, slot));
+      end
     end
     if (!pushed_with_scrub)
       check(dut.mem[slot] == stale, $sformatf("slot %0d holds %h after the scrub, %h before the error", slot,
