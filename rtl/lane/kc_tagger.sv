@@ -78,20 +78,21 @@ module kc_tagger
   // probe's read path and force their slots from the 23rd cycle, so that the last of them is
   // read by the 31st, and the write step and the clear step give way while a forced scrub
   // waits for its port.
-  logic [5:0]  scrub_wait;
+  logic [4:0]  scrub_wait;
   logic        scrub_force, list_force, map_due, scrub_hold, map_scrub_first;
   logic        list_pending, map_scrub_go;
   logic [1:0]  map_scrub_map;
   logic        fifo_miss, probe_miss, list_miss, map_miss;
 
-  kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
+  // The count stops at 31, where every limit below has passed.
+  kc_tmr_reg #(.W(5), .INIT(5'd31)) scrub_wait_reg (
     .clk, .rst, .en(1'b1),
-    .d(scrub_tick ? 6'd0 : scrub_wait + 6'(scrub_wait != 6'd63)), .q(scrub_wait)
+    .d(scrub_tick ? 5'd0 : scrub_wait + 5'(scrub_wait != 5'd31)), .q(scrub_wait)
   );
 
-  assign scrub_force = scrub_wait >= 6'd30;
-  assign list_force  = scrub_wait >= 6'd29;
-  assign map_due     = scrub_wait >= 6'd22;
+  assign scrub_force = scrub_wait >= 5'd30;
+  assign list_force  = scrub_wait >= 5'd29;
+  assign map_due     = scrub_wait >= 5'd22;
 
   always_ff @(posedge clk) begin
     scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
@@ -135,7 +136,7 @@ module kc_tagger
     logic [1:0]  bank;
     logic [9:0]  word;
     logic [2:0]  row_bit;
-    logic [22:0] payload;   // record without its flag, or {lin, run, marks} of an end item
+    logic [22:0] payload;   // record without its flag, or {has_map, lin, 00, run, marks} of an end item
   } write_stage_t;
 
   typedef struct packed {
@@ -223,7 +224,7 @@ module kc_tagger
     write_in.word    = {write_split[8:2], hold_data[13:11]};
     write_in.row_bit = hold_data[10:8];
     write_in.payload = {write_split, hold_data[13:0]};   // group and bank replace asic and column
-    if (hold_last) write_in.payload = {hold_data[22:11], 3'b0, hold_dbe ? 8'b0000_1000 : hold_data[7:0]};
+    if (hold_last) write_in.payload = {cur_has_map, hold_data[22:11], 2'b0, hold_dbe ? 8'b0000_1000 : hold_data[7:0]};
   end
 
   kc_tmr_reg #(.W(4)) write_valid_reg (
@@ -315,9 +316,8 @@ module kc_tagger
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
     .wr_valid(write_valid[4] && !write_4.drop),
-    .wr_data(write_4.last ? {1'b1, write_4.repair, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
-                           write_4.payload[3:0] | {write_bad, 3'b0}}
-                          : {1'b0, write_4.single, write_4.payload}),
+    .wr_data({write_4.last, write_4.repair || write_4.single, write_4.payload[22:4],
+              write_4.payload[3] || (write_4.last && write_bad), write_4.payload[2:0]}),
     .wr_room(probe_ring_room),
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
@@ -464,9 +464,7 @@ module kc_tagger
     probe_in.check   = probe_last && !probe_lost && chain_broken;
     probe_in.has_map = probe_end_has_map;
     probe_in.map     = probe_map;
-    probe_in.payload = {column, probe_data[13:0]};
-    if (probe_last) probe_in.payload = {probe_data[21:10], 3'b0, probe_data[7:0]};
-    if (probe_lost) probe_in.payload = {12'd0, 11'b000_0000_1000};
+    probe_in.payload = {probe_last ? probe_data[22:14] : column, probe_data[13:0]};
 
     for (int b = 0; b < BANKS; b++) begin
       relative = 2'((b + 3 - int'(phase)) % 3);
@@ -577,12 +575,17 @@ module kc_tagger
   logic        gap, records_sent, deferred_valid;
   logic [44:0] deferred;
 
-  assign end_lin = probe_4.lost ? record_lin : probe_4.payload[22:11];
+  // A lost end item goes out with the crossing expected, run 0 and the bad mark.
+  logic [3:0] end_run, end_marks;
+
+  assign end_lin   = probe_4.lost ? record_lin : probe_4.payload[21:10];
+  assign end_run   = probe_4.lost ? 4'd0 : probe_4.payload[7:4];
+  assign end_marks = probe_4.lost ? 4'b1000 : probe_4.payload[3:0];
   assign gap     = probe_end_4 && probe_4.check && end_lin != record_lin;
 
   always_ff @(posedge clk) begin
     if (!started && in_take) record_lin <= in_lin;
-    else if (probe_end_4) record_lin <= end_lin + 12'(probe_4.payload[7:4]) + 12'd1;
+    else if (probe_end_4) record_lin <= end_lin + 12'(end_run) + 12'd1;
   end
 
   // The gap ends at the crossing before the good end item, or at the end of its group.
@@ -603,14 +606,14 @@ module kc_tagger
 
   always_comb begin
     out_entry = probe_4.last
-      ? {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
+      ? {1'b1, end_run, end_lin, end_marks | {probe_bad, 3'b0}, 24'b0}
       : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
     if (gap) out_entry = {1'b1, fill_run, record_lin, 4'b1000, 24'b0};
     if (deferred_valid) out_entry = deferred;
   end
 
   always_ff @(posedge clk) begin
-    deferred <= {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {records_sent, 3'b0}, 24'b0};
+    deferred <= {1'b1, end_run, end_lin, end_marks | {records_sent, 3'b0}, 24'b0};
   end
 
   kc_tagger_queue #(.W(45), .DEPTH_LOG2(3)) out_queue (
