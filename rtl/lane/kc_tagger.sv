@@ -762,22 +762,25 @@ module kc_tagger
   );
 
   // SWEEP
-  logic       sweep_run, sweep_start, sweep_done, any_swait;
-  logic [9:0] sweep_addr;
+  logic       sweep_run, sweep_start, sweep_step, sweep_done, any_swait;
+  logic [9:0] sweep_addr, zero_word;
 
   always_comb begin
     any_swait = 1'b0;
     for (int m = 0; m < MAPS; m++) any_swait = any_swait || map_state[m] == MAP_SWAIT;
   end
 
+  // The sweep and the clear step share one address for their zero words, and the sweep gives
+  // way in a cycle in which the clear step writes. The run flag is the top bit of the count,
+  // so the carry out of the last address ends the sweep and leaves the address at zero.
   assign sweep_start = !sweep_run && any_swait;
-  assign sweep_done  = sweep_run && sweep_addr == 10'd1023;
+  assign sweep_step  = sweep_run && !clear_write_valid;
+  assign sweep_done  = sweep_step && sweep_addr == 10'd1023;
+  assign zero_word   = clear_write_valid ? clear_write_word : sweep_addr;
 
-  // The run flag is the top bit of the count, so the carry out of the last address ends the
-  // sweep and leaves the address at zero for the next.
   kc_tmr_reg #(.W(11)) sweep_reg (
     .clk, .rst, .en(1'b1),
-    .d({sweep_run, sweep_addr} + (sweep_run ? 11'd1 : sweep_start ? 11'h400 : 11'd0)),
+    .d({sweep_run, sweep_addr} + (sweep_run ? 11'(sweep_step) : sweep_start ? 11'h400 : 11'd0)),
     .q({sweep_run, sweep_addr})
   );
 
@@ -1007,12 +1010,11 @@ module kc_tagger
   end
 
   for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic [9:0] zero_addr, step_addr;
+    logic [9:0] step_addr;
 
     // The write step's and the zero words' address is chosen once per map, and each bank
     // only puts its probe address in front of it.
-    assign zero_addr = map_state[m] == MAP_SWEEP ? sweep_addr : clear_write_word;
-    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_addr;
+    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_word;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
@@ -1024,7 +1026,7 @@ module kc_tagger
                ? probe_addr_b[b] : write_4.word;
         we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
                 && clear_write_bank == 2'(b))
-            || (map_state[m] == MAP_SWEEP && sweep_run);
+            || (map_state[m] == MAP_SWEEP && sweep_step);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
             || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
       end
