@@ -147,7 +147,7 @@ module kc_tagger
     logic [7:0] data;
   } write_history_t;
 
-  logic            ring_room, probe_ring_room, list_room;
+  logic            ring_room;
   logic            cur_has_map;
   logic [1:0]      cur_map;
   logic [MAPS-1:0] free_mask;
@@ -161,7 +161,6 @@ module kc_tagger
   logic [4:1]      write_valid;
   logic            write_bad, write_bad_d;
 
-  assign ring_room = probe_ring_room && list_room;
 
   // The lowest free map is found a cycle ahead and registered, which keeps the search
   // off the input handshake. A map freed in this cycle shows a cycle later, and the map
@@ -318,7 +317,7 @@ module kc_tagger
     .wr_valid(write_valid[4] && !write_4.drop),
     .wr_data({write_4.last, write_4.repair || write_4.single, write_4.payload[22:4],
               write_4.payload[3] || (write_4.last && write_bad), write_4.payload[2:0]}),
-    .wr_room(probe_ring_room),
+    .wr_room(ring_room),
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
     .level(replay_level),
@@ -330,7 +329,8 @@ module kc_tagger
   // One block RAM holds a list of 512 words for each map, written in order by the write
   // step and read back by the clear step. A map clears as soon as its own probe is done,
   // so a long clear never holds up the maps of the crossings after it. A list holds one
-  // crossing at most, and the write step waits when a list is near full.
+  // crossing at most. The records of the crossing being written all wait in the probe
+  // buffer until its probe starts, so the buffer's room keeps the list below 512 words.
   localparam int LIST_W = 12;
   localparam int LIST_CHECK = kc_pkg::secded_check_w(LIST_W);
 
@@ -357,13 +357,6 @@ module kc_tagger
   always_ff @(posedge clk) begin
     if (list_write || list_back) list_mem[list_waddr] <= {list_check, list_wdata};
   end
-
-  kc_tmr_reg #(.W(1)) list_room_reg (
-    .clk, .rst, .en(1'b1),
-    .d(less_than(10'(list_count[0]), 10'd500) && less_than(10'(list_count[1]), 10'd500)
-       && less_than(10'(list_count[2]), 10'd500) && less_than(10'(list_count[3]), 10'd500)),
-    .q(list_room)
-  );
 
   // PROBE STEP
   typedef struct packed {
@@ -449,7 +442,7 @@ module kc_tagger
 
     group     = probe_data[22:16];
     phase     = probe_data[15:14];
-    column    = {group, 1'b0} + 9'(group) + 9'(phase);
+    column    = {group, 2'b00} - 9'(group) + 9'(phase);
     row       = probe_data[13:8];
     row_group = row[5:3];
     row_bit   = row[2:0];
@@ -827,7 +820,7 @@ module kc_tagger
   end
 
   kc_tmr_reg #(.W(2*MAPS)) order_reg (
-    .clk, .rst, .en(write_alloc), .d(order_d), .q(order_q)
+    .clk, .rst, .en(1'b1), .d(order_d), .q(order_q)
   );
 
   kc_tmr_reg #(.W(MAPS)) sweep_req_reg (
@@ -1024,8 +1017,9 @@ module kc_tagger
         addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
         addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
                ? probe_addr_b[b] : write_4.word;
-        we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
-                && clear_write_bank == 2'(b))
+        // A zero word of the clear step is written while its map is still in the clear state,
+        // because the map is freed only once the word has left the list stages.
+        we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_step);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
             || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
