@@ -223,7 +223,7 @@ module kc_tagger
     write_in.word    = {write_split[8:2], hold_data[13:11]};
     write_in.row_bit = hold_data[10:8];
     write_in.payload = {write_split, hold_data[13:0]};   // group and bank replace asic and column
-    if (hold_last) write_in.payload = {cur_has_map, hold_data[22:11], 2'b0, hold_dbe ? 8'b0000_1000 : hold_data[7:0]};
+    if (hold_last) write_in.payload = {cur_has_map, hold_data[22:11], 2'b0, hold_data[7:0]};
   end
 
   kc_tmr_reg #(.W(4)) write_valid_reg (
@@ -484,16 +484,7 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d({probe_valid_stage[3:1], probe_take}), .q(probe_valid_stage)
   );
 
-  // Port B takes the scrub's address in the slot that a map scrub leaves the probe, and the
-  // stages after it carry that address on for the ECC event.
   logic [BANKS-1:0][9:0] probe_addr_b;
-
-  always_ff @(posedge clk) begin
-    probe_1        <= probe_in;
-    probe_2        <= probe_1;
-    probe_2.addr_b <= probe_addr_b;
-    probe_3        <= probe_2;
-  end
 
   // ISOLATION
   // Isolation decision on the corrected neighbourhood words.
@@ -675,7 +666,7 @@ module kc_tagger
   logic [1:0]  list_stage;
 
   assign list_slot  = list_pending && !clear_any;
-  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_count[clear_pick] - 9'd1};
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_count_d[clear_pick]};
 
   always_ff @(posedge clk) begin
     list_q         <= list_mem[list_raddr];
@@ -865,7 +856,7 @@ module kc_tagger
   logic [1:0]             back_bank;
   logic                   map_port_free, map_read_go, map_write_go, back_allowed, map_block, map_work;
   logic [4:1]             map_read_stage;
-  logic [3:1][1:0]        scrub_map;
+  logic [1:0]             scrub_map_1;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
   logic [WORD_BITS-1:0]   map_write_data_1;
@@ -944,19 +935,19 @@ module kc_tagger
   );
 
   always_ff @(posedge clk) begin
-    scrub_map        <= {scrub_map[2:1], map_scrub_map};
+    scrub_map_1      <= map_scrub_map;
     map_write_bank_1 <= back_bank;
     map_write_data_1 <= back_word[back_bank];
-    cancel_2         <= map_hit[scrub_map[1]];
-    cancel_3         <= cancel_2 | map_hit[scrub_map[2]];
-    cancel_4         <= cancel_3 | map_hit[scrub_map[3]];
+    cancel_2         <= map_hit[scrub_map_1];
+    cancel_3         <= cancel_2 | map_hit[probe_2.map];
+    cancel_4         <= cancel_3 | map_hit[probe_3.map];
   end
 
   // Read result, registered: the banks to write back and the words to write
-  assign scrub_free_3 = map_state[scrub_map[3]] == MAP_FREE;
+  assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
 
   always_ff @(posedge clk) begin
-    read_map_4 <= scrub_map[3];
+    read_map_4 <= probe_3.map;
     for (int b = 0; b < BANKS; b++) begin
       read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
       read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
@@ -1002,6 +993,16 @@ module kc_tagger
       probe_addr_b[b] = map_read_stage[1] || map_write_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
   end
 
+  // A map scrub takes the probe's stage-1 slot with its own map and port-B address, and the
+  // stages after it carry both on for the read result and the ECC event.
+  always_ff @(posedge clk) begin
+    probe_1        <= probe_in;
+    probe_2        <= probe_1;
+    probe_2.addr_b <= probe_addr_b;
+    probe_2.map    <= map_read_stage[1] || map_write_1 ? scrub_map_1 : probe_1.map;
+    probe_3        <= probe_2;
+  end
+
   for (genvar m = 0; m < MAPS; m++) begin : g_map
     logic [9:0] step_addr;
 
@@ -1015,14 +1016,14 @@ module kc_tagger
 
       always_comb begin
         addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
-        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
+        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map_1 == 2'(m))
                ? probe_addr_b[b] : write_4.word;
         // A zero word of the clear step is written while its map is still in the clear state,
         // because the map is freed only once the word has left the list stages.
         we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_step);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
-            || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
+            || (map_write_1 && scrub_map_1 == 2'(m) && map_write_bank_1 == 2'(b));
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
@@ -1031,7 +1032,7 @@ module kc_tagger
         .addr_b, .we_b, .wdata_b({map_check_b, map_data_b}),
         .drop_a_write(!(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b))),
         .drop_a_probe(!(probe_valid_stage[2] && probe_2.map == 2'(m))),
-        .drop_b_probe(!((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m)))),
+        .drop_b_probe(!((probe_valid_stage[2] || map_read_stage[2]) && probe_2.map == 2'(m))),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])
@@ -1045,14 +1046,11 @@ module kc_tagger
 
   logic [EVENTS-1:0]  event_valid;
   kc_pkg::ecc_event_t event_record [EVENTS];
-  logic [1:0]         event_map_b;
 
   // Unit number of a map bank, 3 x map + bank, by shift and add: a product here is mapped to a DSP.
   function automatic logic [3:0] bank_unit(input logic [1:0] map, input logic [3:0] bank);
     return {1'b0, map, 1'b0} + {2'b00, map} + bank;
   endfunction
-
-  assign event_map_b = map_read_stage[3] ? scrub_map[3] : probe_3.map;
 
   always_comb begin
     event_valid[0]  = fifo_ecc_valid;
@@ -1073,7 +1071,7 @@ module kc_tagger
                               unit: bank_unit(2'(probe_3.map), 4'(b)), addr: 12'(probe_3.addr_a[b])};
       event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
       event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
-                              unit: bank_unit(event_map_b, 4'(b)),
+                              unit: bank_unit(2'(probe_3.map), 4'(b)),
                               addr: 12'(probe_3.addr_b[b])};
     end
   end
