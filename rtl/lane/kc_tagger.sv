@@ -113,7 +113,7 @@ module kc_tagger
   kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1), .PUSH_ON_ROOM(1'b1)) input_fifo (
     .clk, .rst,
     .wr_valid(in_take),
-    .wr_data(in_last ? {1'b1, in_lin, 3'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),
+    .wr_data(in_last ? {2'b10, in_lin, 2'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),
     .wr_room(fifo_room),
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
     .rd_sbe(fifo_sbe), .rd_dbe(fifo_dbe),
@@ -222,8 +222,8 @@ module kc_tagger
     write_in.bank    = write_split[1:0];
     write_in.word    = {write_split[8:2], hold_data[13:11]};
     write_in.row_bit = hold_data[10:8];
-    write_in.payload = {write_split, hold_data[13:0]};   // group and bank replace asic and column
-    if (hold_last) write_in.payload = {cur_has_map, hold_data[22:11], 2'b0, hold_data[7:0]};
+    // group and bank replace asic and column, and an end item keeps its word
+    write_in.payload = {hold_last ? {cur_has_map, hold_data[21:14]} : write_split, hold_data[13:0]};
   end
 
   kc_tmr_reg #(.W(4)) write_valid_reg (
@@ -612,12 +612,12 @@ module kc_tagger
 
   // CLEAR STEP
   // One word is read per cycle, taking the maps with words left in turn. The map to read
-  // is chosen a cycle ahead from registered counts of the words left, which keeps the
-  // choice off the block RAM address. A map is free once its last word has been read and
+  // is chosen a cycle ahead from the counts of the words left, which keeps the choice off
+  // the block RAM address. A map is free once its last word has been read and
   // its zero write is under way. A word lost to a double-bit error is skipped, and its
   // map is swept before it is used again.
   logic [MAPS-1:0] clear_ok, clear_want, clear_issue, clear_start, clear_finish, clear_dbe_sets;
-  logic [MAPS-1:0] clear_inflight, words_left, words_left_2, words_left_d, words_left_2_d;
+  logic [MAPS-1:0] clear_inflight, words_left, words_left_2;
   logic [1:0]      clear_turn, clear_pick, clear_pick_d;
   logic            clear_any, clear_any_d;
   logic [1:0]      clear_stage_valid;   // list word read, list word registered
@@ -730,20 +730,13 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d(list_count_d), .q(list_count)
   );
 
-  // The flags of the next cycle come from the count now and this cycle's write and read, so
-  // that no compare follows the count update.
+  // Words left in each list, one and two or more
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      words_left_d[m]   = list_grow[m] || (list_shrink[m] ? list_count[m][8:1] != '0 : list_count[m] != '0);
-      words_left_2_d[m] = list_grow[m] ? list_count[m] != '0
-                        : list_shrink[m] ? list_count[m][8:2] != '0 || list_count[m][1:0] == 2'd3
-                        : list_count[m][8:1] != '0;
+      words_left[m]   = list_count[m] != '0;
+      words_left_2[m] = list_count[m][8:1] != '0;
     end
   end
-
-  kc_tmr_reg #(.W(2 * MAPS)) words_left_reg (
-    .clk, .rst, .en(1'b1), .d({words_left_d, words_left_2_d}), .q({words_left, words_left_2})
-  );
 
   // SWEEP
   logic       sweep_run, sweep_start, sweep_step, sweep_done, any_swait;
@@ -861,7 +854,7 @@ module kc_tagger
   logic [1:0]             map_write_bank_1;
   logic [WORD_BITS-1:0]   map_write_data_1;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
-  logic                   scrub_free_3;
+  logic                   scrub_free_3, read_zero_4, back_zero;
 
   // Maps that the write step doesn't write are read first, so the write step waits only for
   // the read of its own map and for write-backs.
@@ -937,21 +930,21 @@ module kc_tagger
   always_ff @(posedge clk) begin
     scrub_map_1      <= map_scrub_map;
     map_write_bank_1 <= back_bank;
-    map_write_data_1 <= back_word[back_bank];
+    map_write_data_1 <= back_zero ? 8'd0 : back_word[back_bank];
     cancel_2         <= map_hit[scrub_map_1];
     cancel_3         <= cancel_2 | map_hit[probe_2.map];
     cancel_4         <= cancel_3 | map_hit[probe_3.map];
   end
 
-  // Read result, registered: the banks to write back and the words to write
+  // Read result, registered: the banks to write back and the words to write. A free map is
+  // written back with zero words, which is applied once, to the word that goes out.
   assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
 
   always_ff @(posedge clk) begin
-    read_map_4 <= probe_3.map;
-    for (int b = 0; b < BANKS; b++) begin
-      read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
-      read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
-    end
+    read_map_4  <= probe_3.map;
+    read_zero_4 <= scrub_free_3;
+    read_word_4 <= near_b;
+    for (int b = 0; b < BANKS; b++) read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
   end
 
   // Write-backs of one map wait at a time. A result that finds another map's write-back
@@ -972,6 +965,7 @@ module kc_tagger
   always_ff @(posedge clk) begin
     if (back_mask == '0) begin
       back_map  <= read_map_4;
+      back_zero <= read_zero_4;
       back_word <= read_word_4;
     end
   end

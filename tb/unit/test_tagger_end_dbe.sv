@@ -173,7 +173,7 @@ module test_tagger_end_dbe;
     write_ptr = dut.input_fifo.wr_ptr;
     for (logic [9:0] p = read_ptr; p != write_ptr; p++) begin
       stored = dut.input_fifo.mem[p[8:0]];
-      if (stored[23] && stored[22:11] == 12'(lin)) return int'(p[8:0]);
+      if (stored[23] && stored[21:10] == 12'(lin)) return int'(p[8:0]);
     end
     return -1;
   endfunction
