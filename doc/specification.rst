@@ -757,7 +757,7 @@ Input FIFO
 The readout writes its stream into a 512-word FIFO in block RAM. A word holds 24 data bits, 6
 check bits and four copies of the end flag, which tell a record from an end word even when the
 check bits can't. A record word is ``{0, asic, addr, hitmap}`` and an end word is
-``{1, lin, 000, run, marks}``. The FIFO lets the list walk go on while the tagger waits for a map,
+``{1, 0, lin, 00, run, marks}``, with the crossing where the probe buffer keeps it. The FIFO lets the list walk go on while the tagger waits for a map,
 and the tagger drains it at one word per cycle. The walk stops only when the FIFO is full.
 The read side is the block RAM register, the output register of the RAM and a corrected output
 word with one spare word behind it. The two RAM registers hold only while the spare is full, and
@@ -816,7 +816,8 @@ The probe buffer holds every record and end word in the order written, 512 words
 6 check bits and four copies of the end flag. A record is kept as its column group (C div 3), bank,
 row and hit map, so the probe needs no division. The end word keeps its run and marks. A crossing
 holds at most 346 records, so the buffer holds the largest crossing with 166 words to spare, and a
-write step that finds it full waits.
+write step that finds it full waits. The records of the crossing being written all wait in the
+probe buffer until its probe starts, so no crossing can have more records than the buffer holds.
 
 Each map has a clear list of 512 words of 12 data (bank and word address) and 6 check bits. The
 four lists share one 2,048 x 18 block RAM of two EBRs, with the map number as the top address bits.
@@ -825,9 +826,16 @@ clear of the map ahead, and the lag in the period of 272 and eight of two grew t
 (see the design review). Only crossings that take a map write a clear list, so runs of empty
 crossings never wait behind a long clear.
 
+A list is read back from its top down, so one triplicated count per map serves both steps. The
+write step writes at the count and raises it, and the clear step lowers it and reads at the new
+count. The two steps never work on one map at once, and a map is taken only with its list empty.
+The probe buffer's room keeps a list below its 512 words, so the write step needs no room flag of
+the lists.
+
 After a core reset the four maps are swept to zero, one word per cycle on port A of every bank in
 1,024 cycles, before the tagger raises its input ready. A map that needs a sweep later is swept
-the same way while the other maps go on.
+the same way while the other maps go on. The sweep and the clear step share the address of their
+zero words, so a sweep gives way in each cycle in which the clear step writes a word.
 
 Cycles per crossing
 -------------------
@@ -915,7 +923,9 @@ A ring scrub read sends the words in its two read stages that can't move on back
 which frees the stage register for the scrub word. It can take any cycle this way, even while the
 reader is stalled and the FIFO is full, so the two stage words keep their slots from the writer and
 the room of a ring counts them. The clear lists and rings drop the writer's room, or hold the write
-step, while a write-back waits for its cycle. A map scrub needs a cycle in which the probe leaves
+step, while a write-back waits for its cycle. In each RAM the write and the write-back share one
+encoder. The input FIFO writes back in a cycle in which its room flag is down, because its writer
+pushes only with room, and so the push handshake stays off the encoder. A map scrub needs a cycle in which the probe leaves
 its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
 the maps that the write step doesn't write first, so the due cycle is early enough for the last
 of them to be read by the 31st cycle. The probe then waits one cycle for each, and the write step
@@ -2058,10 +2068,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 122.3 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 3,561
-     - 2,423
+     - 2,784
+     - 2,285
      - 16
-     - 125.4 MHz
+     - 116.9 MHz
    * - ``kc_framer``
      - 80 MHz
      - 4,330
@@ -2101,7 +2111,8 @@ lane count bits (12 of each count) and 384 other count bits, and the core regist
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
 at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
-the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
+the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` on the RTL of commit bacb2d0, after the size cuts of
+section Where the LUTs go (3,557 LUT4 sites and 123.1 MHz on the RTL of commit f83e4a3), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
@@ -2583,6 +2594,126 @@ encoders. The taggers and framers together spend about 3,400 LUTs on SECDED logi
 on the voters and reload multiplexers of their triplicated registers. The largest single items are
 the tagger's map bank address multiplexers and the symbol and RAM output multiplexers of the
 framer's link buffers.
+
+We then cut one tagger from 3,327 to 2,646 LUT equivalents out of context, 20.5 % fewer. A LUT
+equivalent here is a LUT4, and a carry cell or a 16 x 4 distributed RAM counts as two. The runs
+are ``make ooc-tagger`` (``read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut``, flattened
+with the copies of the triplicated registers kept) on the RTL of commit f83e4a3 and of commit
+bacb2d0, nextpnr seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - One tagger, flattened
+     - LUT4
+     - CCU2C
+     - LUT eq.
+     - FF
+     - EBR
+     - Reached
+   * - f83e4a3
+     - 2,915
+     - 194
+     - 3,327
+     - 2,422
+     - 16
+     - 123.1 MHz
+   * - bacb2d0
+     - 2,432
+     - 95
+     - 2,646
+     - 2,285
+     - 16
+     - 116.9 MHz
+
+Both have 12 distributed RAM cells in the output queue. The split below is from the same RTL
+synthesized with ``-noflatten``. There a register's enable stays in its voter module, so those
+figures are higher than the flattened ones. Each ring holds its own decoder, encoder and
+triplicated pointers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - One tagger, kept hierarchy, f83e4a3 / bacb2d0
+     - LUT4
+     - CCU2C
+     - LUT eq.
+     - FF
+     - EBR
+   * - Own logic
+     - 1,745 / 1,497
+     - 130 / 65
+     - 2,005 / 1,627
+     - 888 / 889
+     - 2 / 2
+   * - Input FIFO ring
+     - 344 / 287
+     - 34 / 15
+     - 412 / 317
+     - 230 / 230
+     - 1 / 1
+   * - Probe buffer ring
+     - 339 / 282
+     - 34 / 15
+     - 407 / 312
+     - 234 / 234
+     - 1 / 1
+   * - Triplicated registers of the tagger
+     - 390 / 298
+     - 0 / 0
+     - 390 / 298
+     - 582 / 444
+     - 0 / 0
+   * - Probe, write and clear-list SECDED decoders and encoders
+     - 302 / 275
+     - 0 / 0
+     - 302 / 275
+     - 0 / 0
+     - 0 / 0
+   * - Output queue
+     - 33 / 35
+     - 0 / 0
+     - 57 / 59
+     - 24 / 24
+     - 0 / 0
+   * - Map banks
+     - 36 / 0
+     - 0 / 0
+     - 36 / 0
+     - 468 / 468
+     - 12 / 12
+   * - Total
+     - 3,189 / 2,674
+     - 198 / 95
+     - 3,609 / 2,888
+     - 2,426 / 2,289
+     - 16 / 16
+
+The cuts, each in its own commit with its figure:
+
+- Each clear list keeps one count, read from the top down, in place of a length and a read
+  position, and the clear step tests the counts in place of two registered flags per map. The
+  lists lose their room flag, which the probe buffer's room implies.
+- The rings share one encoder between the push and the scrub write-back, take their enables into
+  the pointer adders and compare their room limits as constants. The map and clear-list writes
+  share their encoders with their write-backs in the same way.
+- The column is split into bank and group by a long division in small tables, not by a product
+  with the reciprocal.
+- The bank output registers take active-high clears, which removes an inverter per reader and
+  bank in front of the kept hierarchy.
+- The read stages carry the scrub's address and map on, so the ECC events and the map scrub's
+  read result need no multiplexer.
+- The sweep and the clear step share one zero-word address. A later sweep therefore gives way to
+  clear writes, which only lengthens the sweep after a double error.
+
+Nothing that the requirements ask for was removed: every block RAM keeps its code and scrub, and
+no triplicated register was made single. The map bank address multiplexers remain the largest
+item (about 290 LUTs), because each of the 24 bank ports needs its probe address against the
+write step's or the zero words' address. The out-of-context clock fell from 123.1 to 116.9 MHz,
+still above the 107 MHz target, and the worst path is now the input FIFO's write-back choice
+into its encoder. Seeds other than 1 and the lane out of context were not run.
 
 Test plan
 =========
