@@ -78,20 +78,21 @@ module kc_tagger
   // probe's read path and force their slots from the 23rd cycle, so that the last of them is
   // read by the 31st, and the write step and the clear step give way while a forced scrub
   // waits for its port.
-  logic [5:0]  scrub_wait;
+  logic [4:0]  scrub_wait;
   logic        scrub_force, list_force, map_due, scrub_hold, map_scrub_first;
   logic        list_pending, map_scrub_go;
   logic [1:0]  map_scrub_map;
   logic        fifo_miss, probe_miss, list_miss, map_miss;
 
-  kc_tmr_reg #(.W(6), .INIT(6'd63)) scrub_wait_reg (
-    .clk, .rst, .en(scrub_tick || scrub_wait != 6'd63),
-    .d(scrub_tick ? 6'd0 : scrub_wait + 6'd1), .q(scrub_wait)
+  // The count stops at 31, where every limit below has passed.
+  kc_tmr_reg #(.W(5), .INIT(5'd31)) scrub_wait_reg (
+    .clk, .rst, .en(1'b1),
+    .d(scrub_tick ? 5'd0 : scrub_wait + 5'(scrub_wait != 5'd31)), .q(scrub_wait)
   );
 
-  assign scrub_force = scrub_wait >= 6'd30;
-  assign list_force  = scrub_wait >= 6'd29;
-  assign map_due     = scrub_wait >= 6'd22;
+  assign scrub_force = scrub_wait >= 5'd30;
+  assign list_force  = scrub_wait >= 5'd29;
+  assign map_due     = scrub_wait >= 5'd22;
 
   always_ff @(posedge clk) begin
     scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
@@ -112,10 +113,10 @@ module kc_tagger
   assign in_ready = swept && fifo_room;
   assign in_take  = in_valid && in_ready;
 
-  kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1)) input_fifo (
+  kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1), .PUSH_ON_ROOM(1'b1)) input_fifo (
     .clk, .rst,
     .wr_valid(in_take),
-    .wr_data(in_last ? {1'b1, in_lin, 3'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),
+    .wr_data(in_last ? {2'b10, in_lin, 2'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),
     .wr_room(fifo_room),
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
     .rd_sbe(fifo_sbe), .rd_dbe(fifo_dbe),
@@ -138,7 +139,7 @@ module kc_tagger
     logic [1:0]  bank;
     logic [9:0]  word;
     logic [2:0]  row_bit;
-    logic [22:0] payload;   // record without its flag, or {lin, run, marks} of an end item
+    logic [22:0] payload;   // record without its flag, or {has_map, lin, 00, run, marks} of an end item
   } write_stage_t;
 
   typedef struct packed {
@@ -149,7 +150,7 @@ module kc_tagger
     logic [7:0] data;
   } write_history_t;
 
-  logic            ring_room, probe_ring_room, list_room;
+  logic            ring_room;
   logic            cur_has_map;
   logic [1:0]      cur_map;
   logic [MAPS-1:0] free_mask;
@@ -163,7 +164,6 @@ module kc_tagger
   logic [4:1]      write_valid;
   logic            write_bad, write_bad_d;
 
-  assign ring_room = probe_ring_room && list_room;
 
   // The lowest free map is found a cycle ahead and registered, which keeps the search
   // off the input handshake. A map freed in this cycle shows a cycle later, and the map
@@ -225,8 +225,8 @@ module kc_tagger
     write_in.bank    = write_split[1:0];
     write_in.word    = {write_split[8:2], hold_data[13:11]};
     write_in.row_bit = hold_data[10:8];
-    write_in.payload = {write_split, hold_data[13:0]};   // group and bank replace asic and column
-    if (hold_last) write_in.payload = {hold_data[22:11], 3'b0, hold_dbe ? 8'b0000_1000 : hold_data[7:0]};
+    // group and bank replace asic and column, and an end item keeps its word
+    write_in.payload = {hold_last ? {cur_has_map, hold_data[21:14]} : write_split, hold_data[13:0]};
   end
 
   kc_tmr_reg #(.W(4)) write_valid_reg (
@@ -250,7 +250,6 @@ module kc_tagger
   logic              write_ram_sbe, write_ram_dbe;
   logic              write_record_3, write_record_4, write_forwarded;
   logic              write_map_sbe, write_map_dbe;
-  logic [WORD_CHECK-1:0] write_check_4;
   write_history_t    history_1, history_2;
 
   always_comb begin
@@ -298,8 +297,6 @@ module kc_tagger
     end
   end
 
-  kc_secded_enc #(.DATA_W(WORD_BITS)) write_encoder (.data(write_data_4), .check(write_check_4));
-
   // Crossing bad flag, collected up to the end item of the crossing.
   assign write_bad_d = ((write_valid[4] && write_4.last) ? 1'b0 : write_bad)
                      | (write_valid[4] && !write_4.last && (write_4.drop || (write_map_dbe && !write_4.single)));
@@ -321,10 +318,9 @@ module kc_tagger
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
     .wr_valid(write_valid[4] && !write_4.drop),
-    .wr_data(write_4.last ? {1'b1, write_4.repair, write_4.has_map, write_4.payload[22:11], 2'b0, write_4.payload[7:4],
-                           write_4.payload[3:0] | {write_bad, 3'b0}}
-                          : {1'b0, write_4.single, write_4.payload}),
-    .wr_room(probe_ring_room),
+    .wr_data({write_4.last, write_4.repair || write_4.single, write_4.payload[22:4],
+              write_4.payload[3] || (write_4.last && write_bad), write_4.payload[2:0]}),
+    .wr_room(ring_room),
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
     .level(replay_level),
@@ -336,7 +332,8 @@ module kc_tagger
   // One block RAM holds a list of 512 words for each map, written in order by the write
   // step and read back by the clear step. A map clears as soon as its own probe is done,
   // so a long clear never holds up the maps of the crossings after it. A list holds one
-  // crossing at most, and the write step waits when a list is near full.
+  // crossing at most. The records of the crossing being written all wait in the probe
+  // buffer until its probe starts, so the buffer's room keeps the list below 512 words.
   localparam int LIST_W = 12;
   localparam int LIST_CHECK = kc_pkg::secded_check_w(LIST_W);
 
@@ -345,30 +342,24 @@ module kc_tagger
   // The block RAM comes up all zero, a good codeword, and the scrub reads words that were never
   // written.
   initial list_mem = '{default: '0};
-  logic [MAPS-1:0][8:0]    list_length, list_read, list_length_d, list_read_d;
-  logic [LIST_CHECK-1:0]   list_check, list_back_check;
+  logic [MAPS-1:0][8:0]    list_count, list_count_d;
+  logic [LIST_CHECK-1:0]   list_check;
   logic                    list_write, list_back, list_back_pending, list_back_cancel;
-  logic [LIST_W-1:0]       list_back_data;
+  logic [LIST_W-1:0]       list_back_data, list_wdata;
   logic [10:0]             list_waddr;
 
   assign list_write = write_valid[4] && !write_4.last && !write_4.drop && !write_4.single;
   assign list_back  = list_back_pending && !list_back_cancel && !list_write;
-  assign list_waddr = list_write ? {write_4.map, list_length[write_4.map]} : scrub_addr[10:0];
+  assign list_waddr = list_write ? {write_4.map, list_count[write_4.map]} : scrub_addr[10:0];
 
-  // The scrub's write-back word has its own encoder, so the list write only picks a word.
-  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data({write_4.bank, write_4.word}), .check(list_check));
-  kc_secded_enc #(.DATA_W(LIST_W)) list_back_encoder (.data(list_back_data), .check(list_back_check));
+  // The list write and the scrub's write-back share one encoder.
+  assign list_wdata = list_write ? {write_4.bank, write_4.word} : list_back_data;
+
+  kc_secded_enc #(.DATA_W(LIST_W)) list_encoder (.data(list_wdata), .check(list_check));
 
   always_ff @(posedge clk) begin
-    if (list_write || list_back)
-      list_mem[list_waddr] <= list_write ? {list_check, write_4.bank, write_4.word} : {list_back_check, list_back_data};
+    if (list_write || list_back) list_mem[list_waddr] <= {list_check, list_wdata};
   end
-
-  kc_tmr_reg #(.W(1)) list_room_reg (
-    .clk, .rst, .en(1'b1),
-    .d(list_length[0] < 9'd500 && list_length[1] < 9'd500 && list_length[2] < 9'd500 && list_length[3] < 9'd500),
-    .q(list_room)
-  );
 
   // PROBE STEP
   typedef struct packed {
@@ -454,7 +445,7 @@ module kc_tagger
 
     group     = probe_data[22:16];
     phase     = probe_data[15:14];
-    column    = {group, 1'b0} + 9'(group) + 9'(phase);
+    column    = {group, 2'b00} - 9'(group) + 9'(phase);
     row       = probe_data[13:8];
     row_group = row[5:3];
     row_bit   = row[2:0];
@@ -469,9 +460,7 @@ module kc_tagger
     probe_in.check   = probe_last && !probe_lost && chain_broken;
     probe_in.has_map = probe_end_has_map;
     probe_in.map     = probe_map;
-    probe_in.payload = {column, probe_data[13:0]};
-    if (probe_last) probe_in.payload = {probe_data[21:10], 3'b0, probe_data[7:0]};
-    if (probe_lost) probe_in.payload = {12'd0, 11'b000_0000_1000};
+    probe_in.payload = {probe_last ? probe_data[22:14] : column, probe_data[13:0]};
 
     for (int b = 0; b < BANKS; b++) begin
       relative = 2'((b + 3 - int'(phase)) % 3);
@@ -498,11 +487,7 @@ module kc_tagger
     .clk, .rst, .en(1'b1), .d({probe_valid_stage[3:1], probe_take}), .q(probe_valid_stage)
   );
 
-  always_ff @(posedge clk) begin
-    probe_1 <= probe_in;
-    probe_2 <= probe_1;
-    probe_3 <= probe_2;
-  end
+  logic [BANKS-1:0][9:0] probe_addr_b;
 
   // ISOLATION
   // Isolation decision on the corrected neighbourhood words.
@@ -577,12 +562,17 @@ module kc_tagger
   logic        gap, records_sent, deferred_valid;
   logic [44:0] deferred;
 
-  assign end_lin = probe_4.lost ? record_lin : probe_4.payload[22:11];
+  // A lost end item goes out with the crossing expected, run 0 and the bad mark.
+  logic [3:0] end_run, end_marks;
+
+  assign end_lin   = probe_4.lost ? record_lin : probe_4.payload[21:10];
+  assign end_run   = probe_4.lost ? 4'd0 : probe_4.payload[7:4];
+  assign end_marks = probe_4.lost ? 4'b1000 : probe_4.payload[3:0];
   assign gap     = probe_end_4 && probe_4.check && end_lin != record_lin;
 
   always_ff @(posedge clk) begin
     if (!started && in_take) record_lin <= in_lin;
-    else if (probe_end_4) record_lin <= end_lin + 12'(probe_4.payload[7:4]) + 12'd1;
+    else if (probe_end_4) record_lin <= end_lin + 12'(end_run) + 12'd1;
   end
 
   // The gap ends at the crossing before the good end item, or at the end of its group.
@@ -603,14 +593,14 @@ module kc_tagger
 
   always_comb begin
     out_entry = probe_4.last
-      ? {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {probe_bad, 3'b0}, 24'b0}
+      ? {1'b1, end_run, end_lin, end_marks | {probe_bad, 3'b0}, 24'b0}
       : {1'b0, 4'b0, record_lin, 4'b0, probe_4.payload, !probe_hit_4};
     if (gap) out_entry = {1'b1, fill_run, record_lin, 4'b1000, 24'b0};
     if (deferred_valid) out_entry = deferred;
   end
 
   always_ff @(posedge clk) begin
-    deferred <= {1'b1, probe_4.payload[7:4], end_lin, probe_4.payload[3:0] | {records_sent, 3'b0}, 24'b0};
+    deferred <= {1'b1, end_run, end_lin, end_marks | {records_sent, 3'b0}, 24'b0};
   end
 
   kc_tagger_queue #(.W(45), .DEPTH_LOG2(3)) out_queue (
@@ -625,12 +615,12 @@ module kc_tagger
 
   // CLEAR STEP
   // One word is read per cycle, taking the maps with words left in turn. The map to read
-  // is chosen a cycle ahead from registered counts of the words left, which keeps the
-  // choice off the block RAM address. A map is free once its last word has been read and
+  // is chosen a cycle ahead from the counts of the words left, which keeps the choice off
+  // the block RAM address. A map is free once its last word has been read and
   // its zero write is under way. A word lost to a double-bit error is skipped, and its
   // map is swept before it is used again.
   logic [MAPS-1:0] clear_ok, clear_want, clear_issue, clear_start, clear_finish, clear_dbe_sets;
-  logic [MAPS-1:0] clear_inflight, words_left, words_left_2, words_left_d, words_left_2_d;
+  logic [MAPS-1:0] clear_inflight, words_left, words_left_2;
   logic [1:0]      clear_turn, clear_pick, clear_pick_d;
   logic            clear_any, clear_any_d;
   logic [1:0]      clear_stage_valid;   // list word read, list word registered
@@ -679,7 +669,7 @@ module kc_tagger
   logic [1:0]  list_stage;
 
   assign list_slot  = list_pending && !clear_any;
-  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_read[clear_pick]};
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_count_d[clear_pick]};
 
   always_ff @(posedge clk) begin
     list_q         <= list_mem[list_raddr];
@@ -726,69 +716,51 @@ module kc_tagger
   end
 
   // LIST LENGTHS
-  // List lengths and read positions restart when a crossing takes the map.
+  // A list is read from its top down, so one count per map serves both steps. The write
+  // step writes at the count, and the clear step reads at the count it leaves. The two never
+  // meet in one map, and a map is taken only with its list empty.
+  logic [MAPS-1:0] list_grow, list_shrink;
+
   always_comb begin
-    list_length_d = list_length;
-    list_read_d   = list_read;
-    if (list_write) list_length_d[write_4.map] = list_length[write_4.map] + 9'd1;
     for (int m = 0; m < MAPS; m++) begin
-      if (clear_issue[m]) list_read_d[m] = list_read[m] + 9'd1;
-      if (write_alloc && alloc_map == 2'(m)) begin
-        list_length_d[m] = '0;
-        list_read_d[m]   = '0;
-      end
+      list_grow[m]    = list_write && write_4.map == 2'(m);
+      list_shrink[m]  = clear_issue[m];
+      list_count_d[m] = list_count[m] + {{8{list_shrink[m]}}, list_shrink[m] || list_grow[m]};
     end
   end
 
-  kc_tmr_reg #(.W(2 * MAPS * 9)) list_reg (
-    .clk, .rst, .en(1'b1), .d({list_length_d, list_read_d}), .q({list_length, list_read})
+  kc_tmr_reg #(.W(MAPS * 9)) list_reg (
+    .clk, .rst, .en(1'b1), .d(list_count_d), .q(list_count)
   );
 
-  // The flags of the next cycle come from the words left now and this cycle's write and
-  // read, so that no compare follows the length and position updates.
-  logic [MAPS-1:0][8:0] list_left;
-  logic [MAPS-1:0]      list_grow, list_shrink;
-
+  // Words left in each list, one and two or more
   always_comb begin
     for (int m = 0; m < MAPS; m++) begin
-      list_left[m]   = list_length[m] - list_read[m];
-      list_grow[m]   = list_write && write_4.map == 2'(m);
-      list_shrink[m] = clear_issue[m];
+      words_left[m]   = list_count[m] != '0;
+      words_left_2[m] = list_count[m][8:1] != '0;
     end
   end
-
-  always_comb begin
-    for (int m = 0; m < MAPS; m++) begin
-      words_left_d[m]   = list_grow[m] && !list_shrink[m] ? 1'b1
-                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd2 : list_left[m] != '0;
-      words_left_2_d[m] = list_grow[m] && !list_shrink[m] ? list_left[m] != '0
-                        : list_shrink[m] && !list_grow[m] ? list_left[m] >= 9'd3 : list_left[m] >= 9'd2;
-      if (write_alloc && alloc_map == 2'(m)) begin
-        words_left_d[m]   = 1'b0;
-        words_left_2_d[m] = 1'b0;
-      end
-    end
-  end
-
-  kc_tmr_reg #(.W(2 * MAPS)) words_left_reg (
-    .clk, .rst, .en(1'b1), .d({words_left_d, words_left_2_d}), .q({words_left, words_left_2})
-  );
 
   // SWEEP
-  logic       sweep_run, sweep_start, sweep_done, any_swait;
-  logic [9:0] sweep_addr;
+  logic       sweep_run, sweep_start, sweep_step, sweep_done, any_swait;
+  logic [9:0] sweep_addr, zero_word;
 
   always_comb begin
     any_swait = 1'b0;
     for (int m = 0; m < MAPS; m++) any_swait = any_swait || map_state[m] == MAP_SWAIT;
   end
 
+  // The sweep and the clear step share one address for their zero words, and the sweep gives
+  // way in a cycle in which the clear step writes. The run flag is the top bit of the count,
+  // so the carry out of the last address ends the sweep and leaves the address at zero.
   assign sweep_start = !sweep_run && any_swait;
-  assign sweep_done  = sweep_run && sweep_addr == 10'd1023;
+  assign sweep_step  = sweep_run && !clear_write_valid;
+  assign sweep_done  = sweep_step && sweep_addr == 10'd1023;
+  assign zero_word   = clear_write_valid ? clear_write_word : sweep_addr;
 
   kc_tmr_reg #(.W(11)) sweep_reg (
-    .clk, .rst, .en(sweep_start || sweep_run),
-    .d(sweep_start ? 11'h400 : {!sweep_done, sweep_addr + 10'd1}),
+    .clk, .rst, .en(1'b1),
+    .d({sweep_run, sweep_addr} + (sweep_run ? 11'(sweep_step) : sweep_start ? 11'h400 : 11'd0)),
     .q({sweep_run, sweep_addr})
   );
 
@@ -835,7 +807,7 @@ module kc_tagger
   end
 
   kc_tmr_reg #(.W(2*MAPS)) order_reg (
-    .clk, .rst, .en(write_alloc), .d(order_d), .q(order_q)
+    .clk, .rst, .en(1'b1), .d(order_d), .q(order_q)
   );
 
   kc_tmr_reg #(.W(MAPS)) sweep_req_reg (
@@ -880,13 +852,12 @@ module kc_tagger
   logic [1:0]             back_bank;
   logic                   map_port_free, map_read_go, map_write_go, back_allowed, map_block, map_work;
   logic [4:1]             map_read_stage;
-  logic [3:1][1:0]        scrub_map;
+  logic [1:0]             scrub_map_1;
   logic                   map_write_1;
   logic [1:0]             map_write_bank_1;
-  logic [MAP_W-1:0]       map_write_word_1;
-  logic [WORD_CHECK-1:0]  back_check;
+  logic [WORD_BITS-1:0]   map_write_data_1;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
-  logic                   scrub_free_3;
+  logic                   scrub_free_3, read_zero_4, back_zero;
 
   // Maps that the write step doesn't write are read first, so the write step waits only for
   // the read of its own map and for write-backs.
@@ -959,26 +930,24 @@ module kc_tagger
     .q({map_pending, map_read_stage, map_write_1})
   );
 
-  kc_secded_enc #(.DATA_W(WORD_BITS)) back_encoder (.data(back_word[back_bank]), .check(back_check));
-
   always_ff @(posedge clk) begin
-    scrub_map        <= {scrub_map[2:1], map_scrub_map};
+    scrub_map_1      <= map_scrub_map;
     map_write_bank_1 <= back_bank;
-    map_write_word_1 <= {back_check, back_word[back_bank]};
-    cancel_2         <= map_hit[scrub_map[1]];
-    cancel_3         <= cancel_2 | map_hit[scrub_map[2]];
-    cancel_4         <= cancel_3 | map_hit[scrub_map[3]];
+    map_write_data_1 <= back_zero ? 8'd0 : back_word[back_bank];
+    cancel_2         <= map_hit[scrub_map_1];
+    cancel_3         <= cancel_2 | map_hit[probe_2.map];
+    cancel_4         <= cancel_3 | map_hit[probe_3.map];
   end
 
-  // Read result, registered: the banks to write back and the words to write
-  assign scrub_free_3 = map_state[scrub_map[3]] == MAP_FREE;
+  // Read result, registered: the banks to write back and the words to write. A free map is
+  // written back with zero words, which is applied once, to the word that goes out.
+  assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
 
   always_ff @(posedge clk) begin
-    read_map_4 <= scrub_map[3];
-    for (int b = 0; b < BANKS; b++) begin
-      read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
-      read_word_4[b] <= scrub_free_3 ? 8'd0 : near_b[b];
-    end
+    read_map_4  <= probe_3.map;
+    read_zero_4 <= scrub_free_3;
+    read_word_4 <= near_b;
+    for (int b = 0; b < BANKS; b++) read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
   end
 
   // Write-backs of one map wait at a time. A result that finds another map's write-back
@@ -999,6 +968,7 @@ module kc_tagger
   always_ff @(posedge clk) begin
     if (back_mask == '0) begin
       back_map  <= read_map_4;
+      back_zero <= read_zero_4;
       back_word <= read_word_4;
     end
   end
@@ -1007,20 +977,35 @@ module kc_tagger
   // Port A reads for the write step and the probe and writes the zero words of the
   // clear step and the sweep. Port B writes for the write step, reads for the probe and
   // serves the scrub.
-  logic [BANKS-1:0][9:0] probe_addr_b;
+  logic [WORD_BITS-1:0]  map_data_b;
+  logic [WORD_CHECK-1:0] map_check_b;
+
+  // The write step and the scrub's write-back share the encoder of port B.
+  assign map_data_b = map_write_1 ? map_write_data_1 : write_data_4;
+
+  kc_secded_enc #(.DATA_W(WORD_BITS)) map_encoder (.data(map_data_b), .check(map_check_b));
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
       probe_addr_b[b] = map_read_stage[1] || map_write_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
   end
 
+  // A map scrub takes the probe's stage-1 slot with its own map and port-B address, and the
+  // stages after it carry both on for the read result and the ECC event.
+  always_ff @(posedge clk) begin
+    probe_1        <= probe_in;
+    probe_2        <= probe_1;
+    probe_2.addr_b <= probe_addr_b;
+    probe_2.map    <= map_read_stage[1] || map_write_1 ? scrub_map_1 : probe_1.map;
+    probe_3        <= probe_2;
+  end
+
   for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic [9:0] zero_addr, step_addr;
+    logic [9:0] step_addr;
 
     // The write step's and the zero words' address is chosen once per map, and each bank
     // only puts its probe address in front of it.
-    assign zero_addr = map_state[m] == MAP_SWEEP ? sweep_addr : clear_write_word;
-    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_addr;
+    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_word;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
@@ -1028,22 +1013,23 @@ module kc_tagger
 
       always_comb begin
         addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
-        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map[1] == 2'(m))
+        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map_1 == 2'(m))
                ? probe_addr_b[b] : write_4.word;
-        we_a = (map_state[m] == MAP_CLEAR && clear_write_valid && clear_write_map == 2'(m)
-                && clear_write_bank == 2'(b))
-            || (map_state[m] == MAP_SWEEP && sweep_run);
+        // A zero word of the clear step is written while its map is still in the clear state,
+        // because the map is freed only once the word has left the list stages.
+        we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
+            || (map_state[m] == MAP_SWEEP && sweep_step);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
-            || (map_write_1 && scrub_map[1] == 2'(m) && map_write_bank_1 == 2'(b));
+            || (map_write_1 && scrub_map_1 == 2'(m) && map_write_bank_1 == 2'(b));
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (
         .clk,
         .addr_a, .we_a,
-        .addr_b, .we_b, .wdata_b(map_write_1 ? map_write_word_1 : {write_check_4, write_data_4}),
-        .keep_a_write(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b)),
-        .keep_a_probe(probe_valid_stage[2] && probe_2.map == 2'(m)),
-        .keep_b_probe((probe_valid_stage[2] && probe_2.map == 2'(m)) || (map_read_stage[2] && scrub_map[2] == 2'(m))),
+        .addr_b, .we_b, .wdata_b({map_check_b, map_data_b}),
+        .drop_a_write(!(write_valid[2] && write_2.map == 2'(m) && write_2.bank == 2'(b))),
+        .drop_a_probe(!(probe_valid_stage[2] && probe_2.map == 2'(m))),
+        .drop_b_probe(!((probe_valid_stage[2] || map_read_stage[2]) && probe_2.map == 2'(m))),
         .q_a_write(map_q_a_write[m][b]),
         .q_a_probe(map_q_a_probe[m][b]),
         .q_b_probe(map_q_b_probe[m][b])
@@ -1057,14 +1043,11 @@ module kc_tagger
 
   logic [EVENTS-1:0]  event_valid;
   kc_pkg::ecc_event_t event_record [EVENTS];
-  logic [1:0]         event_map_b;
 
   // Unit number of a map bank, 3 x map + bank, by shift and add: a product here is mapped to a DSP.
   function automatic logic [3:0] bank_unit(input logic [1:0] map, input logic [3:0] bank);
     return {1'b0, map, 1'b0} + {2'b00, map} + bank;
   endfunction
-
-  assign event_map_b = map_read_stage[3] ? scrub_map[3] : probe_3.map;
 
   always_comb begin
     event_valid[0]  = fifo_ecc_valid;
@@ -1085,8 +1068,8 @@ module kc_tagger
                               unit: bank_unit(2'(probe_3.map), 4'(b)), addr: 12'(probe_3.addr_a[b])};
       event_valid[7 + b]  = (check_b[b] || map_read_stage[3]) && (near_sbe_b[b] || near_dbe_b[b]);
       event_record[7 + b] = '{dbe: near_dbe_b[b], scrub: map_read_stage[3], ram_class: kc_pkg::ECC_TAG_MAP,
-                              unit: bank_unit(event_map_b, 4'(b)),
-                              addr: map_read_stage[3] ? 12'(scrub_addr[9:0]) : 12'(probe_3.addr_b[b])};
+                              unit: bank_unit(2'(probe_3.map), 4'(b)),
+                              addr: 12'(probe_3.addr_b[b])};
     end
   end
 

@@ -69,6 +69,16 @@ module test_tagger_dbe;
     end
   endtask
 
+  // The probe's map flags follow the map states, also when every record of a crossing is lost
+  always @(negedge clk) begin
+    if (!rst)
+      for (int m = 0; m < MAPS; m++)
+        check(dut.map_full[m] === (dut.map_state[m] == MAP_FULL)
+              && dut.map_ready[m] === (dut.map_state[m] inside {MAP_FULL, MAP_PROBE}),
+              $sformatf("map %0d in state %s with full flag %b and ready flag %b", m, dut.map_state[m].name(),
+                        dut.map_full[m], dut.map_ready[m]));
+  end
+
   // CROSSINGS
   // A crossing that takes an uncorrectable error expects the bad mark. Its records may then
   // lose one record and their flags are not compared, but each must be one that was sent.
@@ -324,7 +334,7 @@ module test_tagger_dbe;
     check(alloc_log.size() == allocs_before + 1, "crossing under test took no map");
     map = alloc_log.size() > allocs_before ? int'(alloc_log[allocs_before]) : 0;
     waited = 0;
-    while (!(int'(dut.list_length[map]) == RECORDS
+    while (!(int'(dut.list_count[map]) == RECORDS
              && dut.map_state[map] inside {MAP_FULL, MAP_PROBE}) && waited < 2000) begin
       @(negedge clk);
       waited++;
@@ -356,9 +366,9 @@ module test_tagger_dbe;
       LIST_DBE, LIST_SBE: begin
         logic [17:0] stored;
         stored = dut.list_mem[map * 512 + TARGET_INDEX];
-        check(stored[11:0] == {2'(bank), 10'(word)} && int'(dut.list_read[map]) <= TARGET_INDEX,
-              $sformatf("clear list word %0d of map %0d holds %h, read position %0d", TARGET_INDEX, map,
-                        stored, dut.list_read[map]));
+        check(stored[11:0] == {2'(bank), 10'(word)} && int'(dut.list_count[map]) > TARGET_INDEX,
+              $sformatf("clear list word %0d of map %0d holds %h, list count %0d", TARGET_INDEX, map,
+                        stored, dut.list_count[map]));
         dut.list_mem[map * 512 + TARGET_INDEX] = stored ^ (fault == LIST_DBE ? 18'h00021 : 18'h00004);
       end
       MAP_DBE: begin
