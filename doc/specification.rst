@@ -3041,7 +3041,7 @@ flow's settings (``synth_ecp5 -nowidelut``, flattened with the triplicated copie
 Tagger size
 ~~~~~~~~~~~
 
-We then cut one tagger from 3,327 to 2,646 LUT equivalents out of context, 20.5 % fewer. A LUT
+We cut one tagger from 3,327 to 2,646 LUT equivalents out of context, 20.5 % fewer. A LUT
 equivalent here is a LUT4, and a carry cell or a 16 x 4 distributed RAM counts as two. The runs
 are ``make ooc-tagger`` (``read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut``, flattened
 with the copies of the triplicated registers kept) on the RTL of commit f83e4a3 and of commit
