@@ -578,8 +578,7 @@ module kc_framer #(
 
   // BUFFER PORTS
   logic [LINKS-1:0]       write_clash;        // the framer wrote the word being scrubbed
-  logic [LINKS-1:0][8:0]  functional_addr;
-  logic [LINKS-1:0][26:0] scrub_fixed;
+  logic [26:0]            scrub_fixed;        // corrected word of the write-back
 
   // The pointer sums are formed from registers and chosen once the item is known.
   logic [9:0] tail_offset;
@@ -603,28 +602,27 @@ module kc_framer #(
     assign link_ptr_next[l] = (!cur.last && !record_drop) ? ptr_record : frame_close ? ptr_tail : ptr_item;
   end
 
+  // A scrub write-back holds off every framer write, so the tail and the write-back share
+  // one word and one address, and only the link of a record takes the record instead.
+  logic [8:0]  shared_addr;
+  logic [26:0] shared_symbols, record_symbols;
+
+  assign record_symbols = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
+  assign shared_addr    = write_hold ? scrub_word
+                        : tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
+  assign shared_symbols = write_hold ? scrub_fixed : tail_symbols;
+
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
-      buffer_we[l]      = 1'b0;
-      buffer_addr[l]    = item_ptr[8:0];
-      buffer_symbols[l] = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
+      logic record_here;
+
+      record_here       = record_write && item_link == 2'(l);
+      functional_we[l]  = record_here || (tail_write && tail_link == 2'(l));
+      buffer_we[l]      = functional_we[l] || scrub_write[l];
+      buffer_addr[l]    = record_here ? item_ptr[8:0] : shared_addr;
+      buffer_symbols[l] = record_here ? record_symbols : shared_symbols;
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
-      write_ptr_d[l]    = write_ptr[l];
-      if (record_write && item_link == 2'(l)) begin
-        buffer_we[l] = 1'b1;
-      end else if (tail_write && tail_link == 2'(l)) begin
-        buffer_we[l]      = 1'b1;
-        buffer_addr[l]    = tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
-        buffer_symbols[l] = tail_symbols;
-      end
-      functional_we[l]   = buffer_we[l];
-      functional_addr[l] = buffer_addr[l];
-      if (scrub_write[l]) begin
-        buffer_we[l]      = 1'b1;
-        buffer_addr[l]    = scrub_word;
-        buffer_symbols[l] = scrub_fixed[l];
-      end
-      if (take_synced && item_link == 2'(l)) write_ptr_d[l] = link_ptr_next[l];
+      write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? link_ptr_next[l] : write_ptr[l];
     end
   end
 
@@ -907,7 +905,7 @@ module kc_framer #(
 
   always_ff @(posedge clk) begin
     written      <= functional_we;
-    written_addr <= functional_addr;
+    written_addr <= buffer_addr;
   end
 
   always_comb begin
@@ -984,19 +982,18 @@ module kc_framer #(
       .q({step_q[l], ready, cancel, scrub_force[l], waited})
     );
 
-    // The word is taken from the block RAM in the cycle after its read, and the corrected
-    // data goes back into it for the write-back. The read moves the step a cycle later,
-    // which keeps the drain's pop off the scrub state.
+    // The word is taken from the block RAM in the cycle after its read. The read moves the
+    // step a cycle later, which keeps the drain's pop off the scrub state.
     always_ff @(posedge clk) begin
       read_q     <= scrub_read[l];
       read_clash <= scrub_read[l] && write_clash[l];
       wrote  <= scrub_write[l];
       if (read_q) scrub_saved[l] <= scrub_data[l];
-      else if (done) scrub_saved[l][26:0] <= result_data;
     end
-
-    assign scrub_fixed[l] = scrub_saved[l][26:0];
   end
+
+  // The write-back follows its result by one cycle, so one register serves every buffer.
+  always_ff @(posedge clk) scrub_fixed <= result_data;
 
   // SHARED SCRUB DECODER
   // The picked word is registered ahead of the decoder, which keeps the pick off the
