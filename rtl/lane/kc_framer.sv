@@ -89,7 +89,7 @@ module kc_framer #(
   logic [LINKS-1:0][1:0]  room_d;             // {record, start}
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
-  logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
+  logic [LINKS-1:0]       scrub_read, scrub_write, functional_we;
   logic [LINKS-1:0]       scrub_want, force_read;
   logic [LINKS-1:0]       hold_d;             // a write-back is forced in the next cycle
   logic                   write_hold;         // a scrub write-back waits for a free write port
@@ -939,14 +939,22 @@ module kc_framer #(
       if (check_ready[l] && check_pick == '0) check_pick[l] = 1'b1;
   end
 
+  // Every buffer enters its read step at the tick, so one count of the cycles since the
+  // tick tells each read how long it has waited. It stops at SCRUB_FORCE.
+  logic [4:0] since_tick;
+
+  kc_tmr_reg #(.W(5)) since_tick_reg (
+    .clk, .rst, .en(scrub_tick || since_tick != 5'(SCRUB_FORCE)), .d(scrub_tick ? 5'd0 : since_tick + 5'd1),
+    .q(since_tick)
+  );
+
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
     scrub_step_t step, step_d;
-    logic [4:0]  waited, waited_d;
-    logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote, read_q, read_clash;
+    logic        ready, ready_d, cancel, cancel_d, done, wrote, read_q, read_clash;
 
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
-    assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
+    assign force_read[l]  = since_tick == 5'(SCRUB_FORCE) && step == SCRUB_READ;
     assign hold_d[l]      = step_d == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
@@ -965,21 +973,15 @@ module kc_framer #(
         SCRUB_WRITE: if (wrote || cancel_d) step_d = SCRUB_IDLE;
         default: ;
       endcase
-      waited_d = step_d != step ? 5'd0 : waited + 5'(waited != 5'd31);
-      force_d  = (step_d == SCRUB_READ || step_d == SCRUB_WRITE) && waited_d >= 5'(SCRUB_FORCE);
       if (scrub_tick) begin
         step_d   = SCRUB_READ;
         ready_d  = 1'b0;
         cancel_d = 1'b0;
-        waited_d = 5'd0;
-        force_d  = 1'b0;
       end
     end
 
-    kc_tmr_reg #(.W(2 + 1 + 1 + 1 + 5)) scrub_reg (
-      .clk, .rst, .en(1'b1),
-      .d({step_d, ready_d, cancel_d, force_d, waited_d}),
-      .q({step_q[l], ready, cancel, scrub_force[l], waited})
+    kc_tmr_reg #(.W(2 + 1 + 1)) scrub_reg (
+      .clk, .rst, .en(1'b1), .d({step_d, ready_d, cancel_d}), .q({step_q[l], ready, cancel})
     );
 
     // The word is taken from the block RAM in the cycle after its read. The read moves the
