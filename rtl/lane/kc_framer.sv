@@ -243,7 +243,7 @@ module kc_framer #(
   logic        start_frame, start_room;
   logic        frame_room_record, frame_room_start;
   logic [1:0]  item_link;
-  logic [9:0]  item_ptr, item_ptr_tail;
+  logic [9:0]  item_ptr, item_ptr_next;
   logic        record_room, record_write, record_drop;
   logic        end_item, frame_close;
   logic [11:0] age;
@@ -562,7 +562,7 @@ module kc_framer #(
       start_link <= item_link;
       start_ext  <= handoff_ext;
       start_addr <= item_ptr;
-      start_end  <= item_ptr_tail;
+      start_end  <= item_ptr_next;
     end
   end
 
@@ -580,27 +580,14 @@ module kc_framer #(
   logic [LINKS-1:0]       write_clash;        // the framer wrote the word being scrubbed
   logic [26:0]            scrub_fixed;        // corrected word of the write-back
 
-  // The pointer sums are formed from registers and chosen once the item is known.
-  logic [9:0] tail_offset;
+  // The step of the write pointer is chosen from the item alone, which is what record_write
+  // and the handoff decide whenever the item is taken. Only the link of the frame takes it.
+  logic [4:0] tail_offset, ptr_offset;
 
-  assign tail_offset     = 10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2);
-  assign item_ptr_tail   = write_ptr[frame_link] + tail_offset;
-
-  // Each link forms the next value of its own write pointer from its own pointer, which
-  // keeps the link choice off the adders. Only the link of the frame takes it. The value
-  // is chosen from the item alone, which is what record_write and the handoff decide
-  // whenever the item is taken.
-  logic [LINKS-1:0][9:0] link_ptr_next;
-
-  for (genvar l = 0; l < LINKS; l++) begin : g_next
-    logic [9:0] ptr_item, ptr_record, ptr_tail;
-
-    assign ptr_item   = write_ptr[l] + (in_frame ? 10'd0 : 10'd2);
-    assign ptr_record = write_ptr[l] + (in_frame ? 10'd1 : 10'd3);
-    assign ptr_tail   = write_ptr[l] + tail_offset;
-
-    assign link_ptr_next[l] = (!cur.last && !record_drop) ? ptr_record : frame_close ? ptr_tail : ptr_item;
-  end
+  assign tail_offset   = tail_reserve + (in_frame ? 5'd0 : 5'd2);
+  assign ptr_offset    = (!cur.last && !record_drop) ? (in_frame ? 5'd1 : 5'd3)
+                       : frame_close ? tail_offset : (in_frame ? 5'd0 : 5'd2);
+  assign item_ptr_next = write_ptr[frame_link] + 10'(ptr_offset);
 
   // A scrub write-back holds off every framer write, so the tail and the write-back share
   // one word and one address, and only the link of a record takes the record instead.
@@ -622,7 +609,7 @@ module kc_framer #(
       buffer_addr[l]    = record_here ? item_ptr[8:0] : shared_addr;
       buffer_symbols[l] = record_here ? record_symbols : shared_symbols;
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
-      write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? link_ptr_next[l] : write_ptr[l];
+      write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? item_ptr_next : write_ptr[l];
     end
   end
 
