@@ -868,7 +868,7 @@ module kc_framer #(
   // port from the drain. One decoder takes the words in turn. A single error is written
   // back while the framer's writes are held, unless the framer wrote the word since the
   // scrub read it. Words outside the frames are scrubbed as well.
-  localparam int SCRUB_FORCE = 16;
+  localparam int SCRUB_FORCE = 16;   // a power of two, the top bit of the count since the tick
 
   typedef enum logic [1:0] {
     SCRUB_IDLE  = 2'd0,
@@ -928,11 +928,15 @@ module kc_framer #(
 
   // Every buffer enters its read step at the tick, so one count of the cycles since the
   // tick tells each read how long it has waited. It stops at SCRUB_FORCE.
-  logic [4:0] since_tick;
+  localparam int SINCE_W = $clog2(SCRUB_FORCE) + 1;
 
-  kc_tmr_reg #(.W(5)) since_tick_reg (
-    .clk, .rst, .en(scrub_tick || since_tick != 5'(SCRUB_FORCE)), .d(scrub_tick ? 5'd0 : since_tick + 5'd1),
-    .q(since_tick)
+  logic [SINCE_W-1:0] since_tick;
+  logic               forced;
+
+  assign forced = since_tick[SINCE_W-1];
+
+  kc_tmr_reg #(.W(SINCE_W)) since_tick_reg (
+    .clk, .rst, .en(scrub_tick || !forced), .d(scrub_tick ? '0 : since_tick + 1'b1), .q(since_tick)
   );
 
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
@@ -941,7 +945,7 @@ module kc_framer #(
 
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
-    assign force_read[l]  = since_tick == 5'(SCRUB_FORCE) && step == SCRUB_READ;
+    assign force_read[l]  = forced && step == SCRUB_READ;
     assign hold_d[l]      = step_d == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
