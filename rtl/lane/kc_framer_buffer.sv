@@ -34,7 +34,11 @@ module kc_framer_buffer (
   localparam logic [8:0] SYM_EOF  = {1'b1, kc_pkg::K29_7};
 
   // STORAGE
-  logic [33:0] mem [512];
+  // A drain read never meets a framer write on one word, because the drain reads only
+  // committed words. A scrub read that meets one can return any value and has its
+  // write-back dropped. A write-back that meets a drain read is dropped here, so the drain
+  // reads the word as it was. The collision check is therefore off.
+  (* no_rw_check *) logic [33:0] mem [512];
 
   // The block RAM comes up all zero, a good codeword, and the scrub reads words that were never
   // written.
@@ -55,8 +59,10 @@ module kc_framer_buffer (
 
   kc_secded_enc #(.DATA_W(27)) encoder (.data(write_symbols), .check(wr_check));
 
+  logic collide;
+
   always_ff @(posedge clk) begin
-    if (write_en) mem[write_addr] <= {wr_check, write_symbols};
+    if (write_en && !collide) mem[write_addr] <= {wr_check, write_symbols};
   end
 
   // COMMITTED END
@@ -91,6 +97,7 @@ module kc_framer_buffer (
   assign moving      = !stage_valid[1] || !stage_valid[2];
   assign issue       = read_next && !scrub_read;
   assign clobber     = steal && !moving;
+  assign collide     = write_en && issue && write_addr == read_ptr[8:0];
 
   kc_tmr_reg #(.W(10)) read_ptr_reg (
     .clk, .rst, .en(issue || clobber), .d(clobber ? read_ptr - 10'd1 : read_ptr + 10'd1), .q(read_ptr)
