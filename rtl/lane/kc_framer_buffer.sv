@@ -99,8 +99,9 @@ module kc_framer_buffer (
   assign clobber     = steal && !moving;
   assign collide     = write_en && issue && write_addr == read_ptr[8:0];
 
+  // One adder adds one for an issue and all ones for a clobber.
   kc_tmr_reg #(.W(10)) read_ptr_reg (
-    .clk, .rst, .en(issue || clobber), .d(clobber ? read_ptr - 10'd1 : read_ptr + 10'd1), .q(read_ptr)
+    .clk, .rst, .en(issue || clobber), .d(read_ptr + {{9{clobber}}, 1'b1}), .q(read_ptr)
   );
 
   kc_tmr_reg #(.W(3)) stage_valid_reg (
