@@ -441,6 +441,8 @@ module kc_framer #(
   // TAIL HANDOFF
   // The nibbles are taken two cycles after the handoff, once the closing item has written
   // its own. The next frame cannot close before then, so nothing overwrites them early.
+  // The header and the frame start are taken a cycle after the handoff, when a frame of one
+  // item has loaded them too. A frame that starts in that cycle changes them a cycle later.
   logic tail_take;
 
   always_ff @(posedge clk) tail_take <= tail_start;
@@ -458,11 +460,10 @@ module kc_framer #(
       tail_counts <= count_nibble;
       tail_marks  <= mark_nibble;
     end
-    if (handoff) begin
-      tail_has_marks    <= handoff_marks;
-      tail_frame_start  <= in_frame ? frame_start : write_ptr[frame_link][8:0];
-      tail_header       <= in_frame ? {handoff_marks, header_d, 2'(LANE), header_bx, header_orbit}
-                                    : {handoff_marks, pending_d, 2'(LANE), start_bx, start_orbit};
+    if (handoff) tail_has_marks <= handoff_marks;
+    if (tail_start) begin
+      tail_frame_start <= frame_start;
+      tail_header      <= {tail_has_marks, header_d, 2'(LANE), header_bx, header_orbit};
     end
   end
 
