@@ -166,7 +166,7 @@ module kc_framer #(
   // CURRENT ITEM
   // After a restart the regenerated crossings come first, then the held items. Items of a
   // crossing that a link-tx restart has already sent empty are dropped.
-  item_t cur, regen_item;
+  item_t cur;
   logic  cur_valid, cur_ready, take, take_synced;
   logic  regen_mode, regen_valid, regen_take, skip_on;
   logic  accept, in_sync_ok;
@@ -266,11 +266,10 @@ module kc_framer #(
   assign frame_close = cur.close;
 
   always_comb begin
-    if (!in_sync_ok)                   accept = 1'b1;
-    else if (!in_frame && !start_room) accept = 1'b0;
-    else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
-    else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room;
+    if (!in_sync_ok)    accept = 1'b1;
+    else if (end_item)  accept = (in_frame || start_room) && (!frame_close || (!tail_busy && !tail_start));
+    else if (in_frame)  accept = frame_full || frame_room_record;
+    else                accept = start_room;
   end
 
   assign record_write = take_synced && !cur.last && !record_drop;
@@ -853,14 +852,15 @@ module kc_framer #(
                         close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
   assign held_next  = held_load ? (spare_valid ? spare : incoming) : held;
 
+  // The current item is loaded with the next regenerated item or the next held one, so the
+  // choice between them stays off the accept path. A regenerated item stays in it until it
+  // is taken, because the run keeps its item valid until then and no restart or end of
+  // the run comes first. Fields that are constant in a regenerated item are loaded as such.
   always_ff @(posedge clk) begin
-    if (regen_load) regen_item <= regen_next;
-  end
-
-  // The current item is a copy of the regenerated item or the held one, loaded with their
-  // next values, so the choice between them stays off the accept path.
-  always_ff @(posedge clk) begin
-    cur <= regen_mode_d ? (regen_load ? regen_next : regen_item) : held_next;
+    if (!regen_mode_d)   cur <= held_next;
+    else if (regen_load) cur <= regen_next;
+    else                 cur <= '{last: 1'b1, run: 4'd0, lin: cur.lin, marks: cur.marks, rec: '0,
+                                  close: cur.close, first: cur.first};
   end
 
   // SCRUB
