@@ -299,16 +299,13 @@ module kc_framer #(
     .q({synced, in_frame, frame_link})
   );
 
-  // Room of the frame's link, picked a cycle ahead between the link held and the least
-  // loaded one, so accept starts from a register and not from the link choice.
-  logic [1:0] room_held_d, room_least_d;
-
-  assign room_held_d  = room_d[frame_link];
-  assign room_least_d = room_d[least];
-
+  // Room of the frame's link, taken a cycle ahead, so accept starts from a register and not
+  // from the link choice. A record needs room on the link held, which is the frame's link
+  // in the next cycle whenever a frame is open then, and a start needs room on the least
+  // loaded link, which is the frame's link in the next cycle whenever none is open.
   kc_tmr_reg #(.W(2)) frame_room_reg (
     .clk, .rst(frame_rst), .en(1'b1),
-    .d(frame_open_d ? room_held_d : room_least_d), .q({frame_room_record, frame_room_start})
+    .d({room_d[frame_link][1], room_d[least][0]}), .q({frame_room_record, frame_room_start})
   );
 
   always_ff @(posedge clk) begin
