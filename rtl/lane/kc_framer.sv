@@ -167,13 +167,13 @@ module kc_framer #(
   // After a restart the regenerated crossings come first, then the held items. Items of a
   // crossing that a link-tx restart has already sent empty are dropped.
   item_t cur;
-  logic  cur_valid, cur_ready, take, take_synced;
+  logic  cur_valid, cur_ready, take, take_synced, item_ok;
   logic  regen_mode, regen_valid, regen_take, skip_on;
   logic  accept, in_sync_ok;
 
   assign cur_ready   = accept;
   assign take        = cur_valid && cur_ready;
-  assign take_synced = take && in_sync_ok;
+  assign take_synced = cur_valid && in_sync_ok && item_ok;
   assign regen_take  = regen_mode && take;
   assign held_ready  = !rst && !flushing && !regen_mode && (skip_on || accept);
 
@@ -265,14 +265,16 @@ module kc_framer #(
   assign end_item    = cur.last;
   assign frame_close = cur.close;
 
+  // The take and the record write are formed from registers directly, which keeps them
+  // shallow for the many registers they enable.
   always_comb begin
-    if (!in_sync_ok)    accept = 1'b1;
-    else if (end_item)  accept = (in_frame || start_room) && (!frame_close || (!tail_busy && !tail_start));
-    else if (in_frame)  accept = frame_full || frame_room_record;
-    else                accept = start_room;
+    if (end_item)      item_ok = (in_frame || start_room) && (!frame_close || (!tail_busy && !tail_start));
+    else if (in_frame) item_ok = frame_full || frame_room_record;
+    else               item_ok = start_room;
   end
 
-  assign record_write = take_synced && !cur.last && !record_drop;
+  assign accept       = !in_sync_ok || item_ok;
+  assign record_write = cur_valid && in_sync_ok && !cur.last && !frame_full && (in_frame ? frame_room_record : start_room);
 
   // First crossing of the frame, placed in the orbit from its age.
   assign age = now_lin - cur.lin;
@@ -727,15 +729,16 @@ module kc_framer #(
   // by at least two early limits.
   localparam int RESTART_PACE = kc_pkg::READOUT_DELAY + 2 * kc_pkg::EARLY_LIMIT;
 
-  logic [11:0] regen_lin, regen_end, taken_next, regen_age;
+  logic [11:0] regen_lin, regen_end, taken_end, regen_age;
   logic        end_known, taken_partial, regen_paced, regen_more, regen_load;
   logic        regen_mode_d, end_known_d, skip_d;
   logic [11:0] regen_lin_d, regen_end_d;
 
+  // End of a link-tx run, the crossing after the last one taken, whole or in part
   kc_tmr_reg #(.W(1 + 12)) taken_reg (
     .clk, .rst, .en(take_synced),
-    .d(cur.last ? {1'b0, cur.lin + 12'(cur.run) + 12'd1} : {1'b1, cur.lin}),
-    .q({taken_partial, taken_next})
+    .d({!cur.last, cur.lin + (cur.last ? 12'(cur.run) + 12'd1 : 12'd1)}),
+    .q({taken_partial, taken_end})
   );
 
   // The merge decides the state of its links a few cycles after a core reset, so the run
@@ -776,7 +779,7 @@ module kc_framer #(
       end_known_d  = restart_tx && !(regen_mode && !end_known);
       skip_d       = restart_tx && taken_partial;
       regen_lin_d  = {restart_frame, 4'd0};
-      regen_end_d  = taken_next + 12'(taken_partial);
+      regen_end_d  = taken_end;
     end
   end
 
