@@ -84,8 +84,8 @@ module kc_framer #(
   logic [LINKS-1:0][8:0]  buffer_addr;
   logic [LINKS-1:0][26:0] buffer_symbols;
   logic [LINKS-1:0]       buffer_commit;
-  logic [LINKS-1:0][9:0]  read_ptr, write_ptr, write_ptr_d;
-  logic [LINKS-1:0][9:0]  used, used_choice;
+  logic [LINKS-1:0][8:0]  read_ptr, write_ptr, write_ptr_d;
+  logic [LINKS-1:0][8:0]  used, used_choice;
   logic [LINKS-1:0][1:0]  room_d;             // {record, start}
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
@@ -95,7 +95,7 @@ module kc_framer #(
   logic                   write_hold;         // a scrub write-back waits for a free write port
   logic [LINKS-1:0][33:0] scrub_data;
   logic [8:0]             scrub_word;         // word of the current tick
-  logic [9:0]             commit_ptr;
+  logic [8:0]             commit_ptr;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     kc_framer_buffer buffer (
@@ -108,20 +108,21 @@ module kc_framer #(
       .read_ptr(read_ptr[l]), .sbe(buffer_sbe[l]), .dbe(buffer_dbe[l]), .error_addr(buffer_error_addr[l])
     );
 
-    kc_tmr_reg #(.W(10)) write_ptr_reg (
+    kc_tmr_reg #(.W(9)) write_ptr_reg (
       .clk, .rst(frame_rst), .en(1'b1), .d(write_ptr_d[l]), .q(write_ptr[l])
     );
 
     // Buffer load and room as of the previous cycle, registered to keep the subtraction
-    // off the accept path. The room checks allow for one cycle of growth.
-    logic [9:0] used_now;
+    // off the accept path. The room checks allow for one cycle of growth. They keep the
+    // load below 512 words, so the pointers need no wrap bit.
+    logic [8:0] used_now;
 
     assign used_now = write_ptr[l] - read_ptr[l];
 
     always_ff @(posedge clk) used[l] <= used_now;
 
-    assign room_d[l] = {used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
-                        used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)};
+    assign room_d[l] = {used_now <= 9'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
+                        used_now <= 9'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)};
 
     // Load seen by the link choice. A link that must not take the next frame after a
     // restart looks full.
@@ -222,7 +223,7 @@ module kc_framer #(
   logic [8:0]  tail_frame_start;
   logic [31:0] tail_header;
   logic        tail_append;                         // step writes at the tail address
-  logic [9:0]  tail_addr, tail_end;
+  logic [8:0]  tail_addr, tail_end;
   logic        tail_write, tail_yield, tail_wants, tail_blocked;
   logic        tail_start;                          // tail begins in the next cycle
 
@@ -243,8 +244,8 @@ module kc_framer #(
   logic        start_frame, start_room;
   logic        frame_room_record, frame_room_start;
   logic [1:0]  item_link;
-  logic [9:0]  item_ptr, item_ptr_next;
-  logic        record_room, record_write, record_drop;
+  logic [8:0]  item_ptr, item_ptr_next;
+  logic        record_write, record_drop;
   logic        end_item, frame_close;
   logic [11:0] age;
   logic [11:0] start_bx;
@@ -254,9 +255,8 @@ module kc_framer #(
   assign start_frame = cur_valid && in_sync_ok && !in_frame;
   assign item_link   = frame_link;
   assign start_room  = frame_room_start;
-  assign item_ptr    = write_ptr[frame_link] + (in_frame ? 10'd0 : 10'd2);
+  assign item_ptr    = write_ptr[frame_link] + (in_frame ? 9'd0 : 9'd2);
   assign record_drop = !cur.last && frame_full;
-  assign record_room = in_frame ? frame_room_record : frame_room_start;
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
   assign tail_blocked = tail_wants && write_hold;
@@ -312,7 +312,7 @@ module kc_framer #(
 
   always_ff @(posedge clk) begin
     if (start_frame && cur_ready) begin
-      frame_start  <= write_ptr[frame_link][8:0];
+      frame_start  <= write_ptr[frame_link];
       header_bx    <= start_bx;
       header_orbit <= start_orbit;
     end
@@ -537,11 +537,11 @@ module kc_framer #(
   logic [4:0] tail_reserve;
   logic       tail_advance;
   logic [4:0] tail_ext_less;
-  logic [9:0] tail_addr_next;
+  logic [8:0] tail_addr_next;
 
   // Steps are computed ahead and chosen late, because the yield to a record decides them.
   assign tail_ext_less  = tail_ext_left - 5'd1;
-  assign tail_addr_next = tail_addr + 10'd1;
+  assign tail_addr_next = tail_addr + 9'd1;
 
   assign tail_reserve = 5'd8 + ext_pushed;
   assign tail_advance = tail_busy && !tail_blocked && (!tail_write || !tail_yield);
@@ -550,7 +550,7 @@ module kc_framer #(
   // the input handshake off the enables of the tail registers.
   logic [1:0] start_link;
   logic [4:0] start_ext;
-  logic [9:0] start_addr, start_end;
+  logic [8:0] start_addr, start_end;
 
   kc_tmr_reg #(.W(1)) tail_start_reg (
     .clk, .rst(frame_rst), .en(1'b1), .d(handoff), .q(tail_start)
@@ -565,7 +565,7 @@ module kc_framer #(
     end
   end
 
-  kc_tmr_reg #(.W(5 + 2 + 5 + 10 + 10)) tail_reg (
+  kc_tmr_reg #(.W(5 + 2 + 5 + 9 + 9)) tail_reg (
     .clk, .rst(frame_rst), .en(tail_start || tail_advance),
     .d(tail_start ? {1'b1, TAIL_HEAD_0, start_link, start_ext, start_addr, start_end}
                : {!tail_done, tail_next, tail_link, ext_pop ? tail_ext_less : tail_ext_left,
@@ -586,7 +586,7 @@ module kc_framer #(
   assign tail_offset   = tail_reserve + (in_frame ? 5'd0 : 5'd2);
   assign ptr_offset    = (!cur.last && !record_drop) ? (in_frame ? 5'd1 : 5'd3)
                        : frame_close ? tail_offset : (in_frame ? 5'd0 : 5'd2);
-  assign item_ptr_next = write_ptr[frame_link] + 10'(ptr_offset);
+  assign item_ptr_next = write_ptr[frame_link] + 9'(ptr_offset);
 
   // A scrub write-back holds off every framer write, so the tail and the write-back share
   // one word and one address, and only the link of a record takes the record instead.
@@ -595,7 +595,7 @@ module kc_framer #(
 
   assign record_symbols = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
   assign shared_addr    = write_hold ? scrub_word
-                        : tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
+                        : tail_append ? tail_addr : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
   assign shared_symbols = write_hold ? scrub_fixed : tail_symbols;
 
   always_comb begin
@@ -605,7 +605,7 @@ module kc_framer #(
       record_here       = record_write && item_link == 2'(l);
       functional_we[l]  = record_here || (tail_write && tail_link == 2'(l));
       buffer_we[l]      = functional_we[l] || scrub_write[l];
-      buffer_addr[l]    = record_here ? item_ptr[8:0] : shared_addr;
+      buffer_addr[l]    = record_here ? item_ptr : shared_addr;
       buffer_symbols[l] = record_here ? record_symbols : shared_symbols;
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
       write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? item_ptr_next : write_ptr[l];
@@ -1058,7 +1058,7 @@ module kc_framer #(
       skip_count  <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++)
-        if (used[l] > fill_max[l]) fill_max[l] <= used[l];
+        if (10'(used[l]) > fill_max[l]) fill_max[l] <= 10'(used[l]);
       frame_count <= frame_count + 16'(handoff_q);
       drop_count  <= drop_count + 16'(drop_q);
       skip_count  <= skip_count + 16'(skip_q);

@@ -8,7 +8,7 @@ module kc_framer_buffer (
   input  logic [8:0]  wr_addr,
   input  logic [26:0] wr_symbols,     // three {k, byte} symbols, first in the low bits
   input  logic        commit,         // frame complete up to commit_ptr
-  input  logic [9:0]  commit_ptr,
+  input  logic [8:0]  commit_ptr,
 
   // LINK STREAM
   output logic        sym_valid,
@@ -23,7 +23,7 @@ module kc_framer_buffer (
   output logic [33:0] scrub_data,     // word read, in the next cycle
 
   // STATE
-  output logic [9:0]  read_ptr,
+  output logic [8:0]  read_ptr,
   output logic        sbe,           // pulse per corrected word
   output logic        dbe,
   output logic [8:0]  error_addr     // word of the sbe or dbe pulse
@@ -66,9 +66,9 @@ module kc_framer_buffer (
   end
 
   // COMMITTED END
-  logic [9:0] committed;
+  logic [8:0] committed;
 
-  kc_tmr_reg #(.W(10)) committed_reg (
+  kc_tmr_reg #(.W(9)) committed_reg (
     .clk, .rst, .en(commit), .d(commit_ptr), .q(committed)
   );
 
@@ -97,11 +97,11 @@ module kc_framer_buffer (
   assign moving      = !stage_valid[1] || !stage_valid[2];
   assign issue       = read_next && !scrub_read;
   assign clobber     = steal && !moving;
-  assign collide     = write_en && issue && write_addr == read_ptr[8:0];
+  assign collide     = write_en && issue && write_addr == read_ptr;
 
   // One adder adds one for an issue and all ones for a clobber.
-  kc_tmr_reg #(.W(10)) read_ptr_reg (
-    .clk, .rst, .en(issue || clobber), .d(read_ptr + {{9{clobber}}, 1'b1}), .q(read_ptr)
+  kc_tmr_reg #(.W(9)) read_ptr_reg (
+    .clk, .rst, .en(issue || clobber), .d(read_ptr + {{8{clobber}}, 1'b1}), .q(read_ptr)
   );
 
   kc_tmr_reg #(.W(3)) stage_valid_reg (
@@ -115,9 +115,9 @@ module kc_framer_buffer (
   logic [8:0] ram_addr, word_addr;
 
   always_ff @(posedge clk) begin
-    if (advance_ram || scrub_read) ram_q <= mem[scrub_read ? scrub_addr : read_ptr[8:0]];
+    if (advance_ram || scrub_read) ram_q <= mem[scrub_read ? scrub_addr : read_ptr];
     if (advance_out) read_word <= ram_q;
-    if (advance_ram) ram_addr <= read_ptr[8:0];
+    if (advance_ram) ram_addr <= read_ptr;
     if (advance_out) word_addr <= ram_addr;
   end
 
