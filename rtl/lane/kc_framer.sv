@@ -279,15 +279,11 @@ module kc_framer #(
   // First crossing of the frame, placed in the orbit from its age.
   assign age = now_lin - cur.lin;
 
-  always_comb begin
-    if (now_bx >= age) begin
-      start_bx    = now_bx - age;
-      start_orbit = orbit_cnt;
-    end else begin
-      start_bx    = 12'(13'(now_bx) + orbit_len - 13'(age));
-      start_orbit = orbit_cnt - 16'd1;
-    end
-  end
+  logic [12:0] bx_diff;                             // borrow in the top bit
+
+  assign bx_diff     = {1'b0, now_bx} - {1'b0, age};
+  assign start_bx    = bx_diff[12] ? 12'(bx_diff + orbit_len) : bx_diff[11:0];
+  assign start_orbit = orbit_cnt - 16'(bx_diff[12]);
 
   logic       frame_open_d;
   logic [1:0] frame_link_d;
