@@ -185,7 +185,7 @@ module kc_framer #(
   logic [11:0] header_bx;
   logic [15:0] header_orbit;
   logic        header_d;
-  logic [11:0] xing_records;
+  logic [8:0]  xing_records;                        // at most the frame limit
   logic        xing_dropped;
   logic [8:0]  frame_records;
   logic        frame_full;                          // frame holds its most records
@@ -328,7 +328,7 @@ module kc_framer #(
 
   // Record and mark counts of the open frame. An end item writes the nibbles of its own
   // crossing and of the empty crossings of its run.
-  logic [11:0] records_now;
+  logic [8:0]  records_now;
   logic        escaped;
   logic [3:0]  run_end;
   logic [15:0] run_mask, run_first;
@@ -343,11 +343,11 @@ module kc_framer #(
   end
 
   logic [4:0]  ext_head, ext_tail;
-  logic [11:0] ext_mem [32];
-  logic [11:0] ext_out;
+  logic [8:0]  ext_mem [32];
+  logic [8:0]  ext_out;
 
   assign records_now = xing_records;
-  assign escaped     = records_now[11:4] != '0 || records_now[3:0] == 4'hF;
+  assign escaped     = records_now[8:4] != '0 || records_now[3:0] == 4'hF;
 
   always_ff @(posedge clk) begin
     if (frame_rst) begin
@@ -366,7 +366,7 @@ module kc_framer #(
           frame_marked  <= 1'b0;
         end else if (cur.marks != '0 || xing_dropped) frame_marked <= 1'b1;
       end else begin
-        xing_records <= xing_records + 12'(!record_drop);
+        xing_records <= xing_records + 9'(!record_drop);
         xing_dropped <= xing_dropped || record_drop;
         frame_records <= frame_records + 9'(!record_drop);
         if (frame_records == 9'(FRAME_RECORDS_MAX - 1)) frame_full <= 1'b1;
@@ -410,7 +410,7 @@ module kc_framer #(
   // The push is registered to keep it off the accept path. The tail reads extension
   // counts three cycles after its handoff at the earliest, so the late push is safe.
   logic        ext_push, ext_pop;
-  logic [11:0] ext_value;
+  logic [8:0]  ext_value;
 
   always_ff @(posedge clk) begin
     ext_value <= records_now;
@@ -496,7 +496,7 @@ module kc_framer #(
         tail_next = tail_ext_left != '0 ? TAIL_EXT : tail_has_marks ? TAIL_MARK_0 : TAIL_END;
       end
       TAIL_EXT: begin
-        tail_symbols = pack(data_symbol({4'b0, ext_out[11:8]}), data_symbol(ext_out[7:0]), SYM_FILL);
+        tail_symbols = pack(data_symbol({7'b0, ext_out[8]}), data_symbol(ext_out[7:0]), SYM_FILL);
         ext_pop      = tail_busy && !tail_yield && !tail_blocked;
         tail_next    = tail_ext_left != 5'd1 ? TAIL_EXT : tail_has_marks ? TAIL_MARK_0 : TAIL_END;
       end
