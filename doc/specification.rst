@@ -1068,6 +1068,13 @@ the RAM, which keeps the compare off the accept path. A double error is reported
 Every decoder check that finds an error, on the drain's read or the scrub's, raises one ECC event
 with class 7 and the link (0 to 2) as the unit.
 
+The block RAM's read-write collision check is off, as in the other units. The drain reads only
+committed words, which the framer never writes. A scrub read that meets a framer write on its word
+can return any value, and its write-back is dropped as above. Its check can then raise an ECC
+event that no upset caused. A write-back that meets a drain read
+of its word is dropped at the RAM, so the drain reads the word as it was and corrects it. The
+room checks keep every buffer below 512 words, so the buffer pointers are 9 bits wide.
+
 Output budget
 -------------
 
@@ -2064,10 +2071,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 125.4 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 4,330
-     - 2,921
+     - 3,466
+     - 2,555
      - 3
-     - 112.2 MHz
+     - 114.7 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 12,844
@@ -2100,7 +2107,7 @@ estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
-at commit 77eedb6, and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
+at commit ad643e4 (see where the framer LUTs go), and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
 the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
@@ -2376,67 +2383,100 @@ The taggers and the framers carry most of the excess, and the FIFOs had no line 
 Where the framer LUTs go
 ------------------------
 
-We synthesized one framer and one transmitter with ``synth_ecp5 -nowidelut -noflatten`` and took
-``stat`` per module, on the RTL with the lane restart and the buffer scrub. LUT4 equivalents count
-a carry cell as two. The split of the framer's own logic is by the names of the nets that its
-cells drive in the flattened netlist of ``make ooc-framer``, so it is approximate.
+We synthesized one framer with the flow's settings (``synth_ecp5 -nowidelut``, hierarchy kept
+through ``read_slang --keep-hierarchy``) and counted LUT equivalents as LUT4 + 2 x CCU2C + 2 x
+TRELLIS_DPR16X4. The totals are from ``make ooc-framer``, which flattens every module but the
+triplicated copies. The split by sub-block is from the same synthesis with ``-noflatten``, which
+gives a few hundred more LUTs because no logic is shared across module boundaries. The base is
+commit f83e4a3, the release RTL with the lane restart and the buffer scrub.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 40 15 15 15 15
 
-   * - Sub-block (one framer, three links)
-     - LUT4 eq.
-     - Needed for
-   * - Buffer drain, serializer and CRC-16, three buffers
-     - 603
-     - reading three words ahead, skipping fill positions, the CRC and its inversion on a double
-       error, the scrub's read slot
-   * - SECDED decoders of the buffer reads, three
-     - 255
-     - correcting every word the drain reads
-   * - SECDED encoders of the buffer writes, three
-     - 93
-     - check bits of every word written, the scrub write-back included
-   * - Triplicated buffer pointers and drain state, voters
-     - 162
-     - read pointer, committed end, stage valids and serializer state
-   * - Tail sequence, extension counts and header
-     - about 420
-     - counts, escapes, marks, CRC and EOF words, and the orbit placement of the first crossing
-   * - Counts, marks and frame state
-     - about 300
-     - the 16 count and mark nibbles, the frame limit and the link choice
-   * - Scrub engine and its decoder
-     - about 450
-     - one read and write-back per buffer and tick, the write compare and the deadline
-   * - Regenerated crossings
-     - about 390
-     - the run from K, its pace and its end, and the missing marks from the merge's state and
-       from the copy kept over the reset
-   * - Kept frames and restart
-     - about 340
-     - three queues of 16 frame numbers, K, the EOF reports and the link floors
-   * - Buffer pointers and room
-     - about 110
-     - write pointers, load and room of each buffer
-   * - Status counts
-     - about 90
-     - frames, dropped records, skipped crossings and the largest fill
-   * - Not attributed by the net names
-     - about 830
-     - input register and current item, buffer write muxes and the rest of the voters
-   * - Framer total
-     - 4,042
-     - 3,298 LUT4, 372 carry cells and 12 distributed RAM cells
-   * - Transmitter
-     - 202
-     - 8b/10b tables and disparity, 10:4 gearbox, comma count (170 LUT4, 16 carry cells)
+   * - One framer, three links
+     - LUT4 (base, now)
+     - CCU2C (base, now)
+     - LUT eq. (base, now)
+     - FF (base, now)
+   * - ``make ooc-framer`` (flattened), 3 EBR in both
+     - 3,095, 2,428
+     - 415, 334
+     - 3,949, 3,120
+     - 2,921, 2,555
+   * - Framer own logic (``-noflatten``), with 12 distributed RAM cells
+     - 1,638, 1,218
+     - 385, 319
+     - 2,432, 1,880
+     - 1,247, 1,211
+   * - Framer triplicated registers and voters
+     - 515, 482
+     - 0, 0
+     - 515, 482
+     - 765, 711
+   * - Shared scrub decoder
+     - 85, 85
+     - 0, 0
+     - 85, 85
+     - 0, 0
+   * - Buffers: drain, serializer, CRC-16 and scrub port, three
+     - 560, 447
+     - 30, 15
+     - 620, 477
+     - 672, 435
+   * - Buffers: triplicated pointers and drain state, three
+     - 162, 156
+     - 0, 0
+     - 162, 156
+     - 243, 225
+   * - Buffers: SECDED decoders of the drain, three
+     - 255, 255
+     - 0, 0
+     - 255, 255
+     - 0, 0
+   * - Buffers: SECDED encoders, three
+     - 93, 93
+     - 0, 0
+     - 93, 93
+     - 0, 0
+   * - Total (``-noflatten``)
+     - 3,308, 2,736
+     - 415, 334
+     - 4,162, 3,428
+     - 2,927, 2,582
 
-The framer of the release RTL held 2,490 LUT4 equivalents in the same synthesis, so the lane
-restart and the scrub add about 1,550 per framer, of which 333 are voters of the new triplicated
-state. We took out the saturation of the status counts, which the host
-reads by difference, and a stall count that no register reads.
+``make ooc-framer`` at commit ad643e4 gives 114.7 MHz on seed 1, against 114.3 MHz for the base. The flattened
+framer is 21 % smaller, short of the 25 % that the image needs from it. After each cut we
+compared a trace of every framer output, cycle by cycle, with that of the base in the three framer
+unit tests, and none changed. The cuts, with the LUT equivalents each saved in ``make ooc-framer``:
+
+- A scrub write-back holds off every framer write, so the tail and the write-back share one word
+  and one address into the buffers, and the corrected word is one register for all three (249).
+- The buffers' forced scrub reads take one count of the cycles since the tick, because every
+  buffer enters its read step at the tick, and the force is its top bit (62).
+- One adder forms the next write pointer from the pointer of the frame's link, in place of three
+  sums on each link's pointer (126).
+- The collision check of the buffer RAM is off, with the write-back dropped on a drain read of its
+  word. The check had put a bypass register and multiplexer on each read port (80 LUTs, 231 FF).
+- The read pointer steps back and forth through one adder (63), the tail takes the header and the
+  frame start from the frame's own registers a cycle after the handoff (58), and the current item
+  holds a regenerated item until it is taken, in place of a second copy (73).
+- Buffer pointers without a wrap bit (61), a 9-bit record count per crossing (18), and the header
+  crossing from one difference and its borrow (53).
+
+The room register, the accept and the take were rewritten along the way to hold their depth,
+because the paths from the item take into the room register, the tail and the regenerated item's
+valid are the framer's critical paths and fell to 104 to 106 MHz after some of the cuts. Together
+with keeping the end of a link-tx run directly, which alone saved 23, they came to 14 LUTs more.
+The per-link pointer sums that commit 8744ed8 added for timing are gone, and the framer still meets
+its clock.
+
+The rest of the framer is mostly what the restart and the scrub need: the missing marks of the
+regenerated crossings take twelve 12-bit differences (72 carry cells), the four SECDED decoders
+about 340 LUTs, and the voters and reload multiplexers of the triplicated registers about 640.
+We took out the saturation of the status counts earlier, which the host reads by difference, and
+a stall count that no register reads. The transmitter was not changed (202 LUT4 equivalents, 170
+LUT4 and 16 carry cells).
 
 Hold
 ----
