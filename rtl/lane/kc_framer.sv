@@ -55,6 +55,8 @@ module kc_framer #(
   localparam int TAIL_WORDS_MAX = 3 + 16 + 3 + 1 + 1;  // counts, extension counts, marks, end, spare
   localparam int STALE_WORDS = 2 + 1 + TAIL_WORDS_MAX; // most a buffer can grow in one cycle
   localparam int FRAME_RECORDS_MAX = 512 - 2 - TAIL_WORDS_MAX - STALE_WORDS;  // fits an empty buffer
+  localparam int ROOM_RECORD_MAX = 512 - STALE_WORDS - 1 - TAIL_WORDS_MAX;     // load for a record
+  localparam int ROOM_START_MAX = ROOM_RECORD_MAX - 2;                         // load for a start
 
   function automatic logic [26:0] pack(input logic [8:0] first, input logic [8:0] second, input logic [8:0] third);
     return {third, second, first};
@@ -121,8 +123,12 @@ module kc_framer #(
 
     always_ff @(posedge clk) used[l] <= used_now;
 
-    assign room_d[l] = {used_now <= 9'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
-                        used_now <= 9'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)};
+    // The record limit is two words above the start limit, so one difference serves both.
+    logic [9:0] over_start;
+
+    assign over_start = {1'b0, used_now} - 10'(ROOM_START_MAX + 1);
+    assign room_d[l]  = {(over_start[9] || over_start[8:0] <= 9'd1) && !(|hold_d),
+                         over_start[9] && kept_room[l] && !(|hold_d)};
 
     // Load seen by the link choice. A link that must not take the next frame after a
     // restart looks full.
