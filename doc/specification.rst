@@ -2071,10 +2071,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 125.4 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 3,466
+     - 3,442
      - 2,555
      - 3
-     - 114.7 MHz
+     - 115.4 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 12,844
@@ -2107,7 +2107,7 @@ estimate of 2,800 LUTs. About 2,200 of them are multiplexers: the polls select 1
 lane count bits (12 of each count) and 384 other count bits, and the core register read selects
 about 470 bits. The two SECDED coders of the 64-bit counter words take 270. The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the transmitter, the tagger and the lane. The framer is from ``make ooc-framer``
-at commit ad643e4 (see where the framer LUTs go), and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
+at commit ef0743e (see where the framer LUTs go), and the transmitter from ``flow/ooc/link_ooc.sh kc_link_tx`` on the RTL with
 the lane restart and the framer buffer scrub. The tagger is from ``make ooc-tagger`` at commit 610f29d (120.4 MHz on seed 2), and the lane from ``make ooc-lane`` at commit 0eeca8a (below). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
@@ -2401,13 +2401,13 @@ commit f83e4a3, the release RTL with the lane restart and the buffer scrub.
      - FF (base, now)
    * - ``make ooc-framer`` (flattened), 3 EBR in both
      - 3,095, 2,428
-     - 415, 334
-     - 3,949, 3,120
+     - 415, 328
+     - 3,949, 3,108
      - 2,921, 2,555
    * - Framer own logic (``-noflatten``), with 12 distributed RAM cells
-     - 1,638, 1,218
-     - 385, 319
-     - 2,432, 1,880
+     - 1,638, 1,202
+     - 385, 313
+     - 2,432, 1,852
      - 1,247, 1,211
    * - Framer triplicated registers and voters
      - 515, 482
@@ -2440,13 +2440,14 @@ commit f83e4a3, the release RTL with the lane restart and the buffer scrub.
      - 93, 93
      - 0, 0
    * - Total (``-noflatten``)
-     - 3,308, 2,736
-     - 415, 334
-     - 4,162, 3,428
+     - 3,308, 2,720
+     - 415, 328
+     - 4,162, 3,400
      - 2,927, 2,582
 
-``make ooc-framer`` at commit ad643e4 gives 114.7 MHz on seed 1, against 114.3 MHz for the base. The flattened
-framer is 21 % smaller, short of the 25 % that the image needs from it. After each cut we
+``make ooc-framer`` at commit ef0743e gives 115.4 MHz on seed 1 (114.1 MHz on seed 2), against
+114.3 MHz for the base. The flattened framer is 21 % smaller, short of the 25 % that the image
+needs from it. After each cut we
 compared a trace of every framer output, cycle by cycle, with that of the base in the three framer
 unit tests, and none changed. The cuts, with the LUT equivalents each saved in ``make ooc-framer``:
 
@@ -2461,8 +2462,9 @@ unit tests, and none changed. The cuts, with the LUT equivalents each saved in `
 - The read pointer steps back and forth through one adder (63), the tail takes the header and the
   frame start from the frame's own registers a cycle after the handoff (58), and the current item
   holds a regenerated item until it is taken, in place of a second copy (73).
-- Buffer pointers without a wrap bit (61), a 9-bit record count per crossing (18), and the header
-  crossing from one difference and its borrow (53).
+- Buffer pointers without a wrap bit (61), a 9-bit record count per crossing (18), the header
+  crossing from one difference and its borrow (53), and both room limits of a buffer from one
+  difference (12).
 
 The room register, the accept and the take were rewritten along the way to hold their depth,
 because the paths from the item take into the room register, the tail and the regenerated item's
