@@ -55,6 +55,8 @@ module kc_framer #(
   localparam int TAIL_WORDS_MAX = 3 + 16 + 3 + 1 + 1;  // counts, extension counts, marks, end, spare
   localparam int STALE_WORDS = 2 + 1 + TAIL_WORDS_MAX; // most a buffer can grow in one cycle
   localparam int FRAME_RECORDS_MAX = 512 - 2 - TAIL_WORDS_MAX - STALE_WORDS;  // fits an empty buffer
+  localparam int ROOM_RECORD_MAX = 512 - STALE_WORDS - 1 - TAIL_WORDS_MAX;     // load for a record
+  localparam int ROOM_START_MAX = ROOM_RECORD_MAX - 2;                         // load for a start
 
   function automatic logic [26:0] pack(input logic [8:0] first, input logic [8:0] second, input logic [8:0] third);
     return {third, second, first};
@@ -84,18 +86,18 @@ module kc_framer #(
   logic [LINKS-1:0][8:0]  buffer_addr;
   logic [LINKS-1:0][26:0] buffer_symbols;
   logic [LINKS-1:0]       buffer_commit;
-  logic [LINKS-1:0][9:0]  read_ptr, write_ptr, write_ptr_d;
-  logic [LINKS-1:0][9:0]  used, used_choice;
+  logic [LINKS-1:0][8:0]  read_ptr, write_ptr, write_ptr_d;
+  logic [LINKS-1:0][8:0]  used, used_choice;
   logic [LINKS-1:0][1:0]  room_d;             // {record, start}
   logic [LINKS-1:0]       buffer_sbe, buffer_dbe;
   logic [LINKS-1:0][8:0]  buffer_error_addr;
-  logic [LINKS-1:0]       scrub_read, scrub_write, scrub_force, functional_we;
+  logic [LINKS-1:0]       scrub_read, scrub_write, functional_we;
   logic [LINKS-1:0]       scrub_want, force_read;
   logic [LINKS-1:0]       hold_d;             // a write-back is forced in the next cycle
   logic                   write_hold;         // a scrub write-back waits for a free write port
   logic [LINKS-1:0][33:0] scrub_data;
   logic [8:0]             scrub_word;         // word of the current tick
-  logic [9:0]             commit_ptr;
+  logic [8:0]             commit_ptr;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     kc_framer_buffer buffer (
@@ -108,20 +110,25 @@ module kc_framer #(
       .read_ptr(read_ptr[l]), .sbe(buffer_sbe[l]), .dbe(buffer_dbe[l]), .error_addr(buffer_error_addr[l])
     );
 
-    kc_tmr_reg #(.W(10)) write_ptr_reg (
+    kc_tmr_reg #(.W(9)) write_ptr_reg (
       .clk, .rst(frame_rst), .en(1'b1), .d(write_ptr_d[l]), .q(write_ptr[l])
     );
 
     // Buffer load and room as of the previous cycle, registered to keep the subtraction
-    // off the accept path. The room checks allow for one cycle of growth.
-    logic [9:0] used_now;
+    // off the accept path. The room checks allow for one cycle of growth. They keep the
+    // load below 512 words, so the pointers need no wrap bit.
+    logic [8:0] used_now;
 
     assign used_now = write_ptr[l] - read_ptr[l];
 
     always_ff @(posedge clk) used[l] <= used_now;
 
-    assign room_d[l] = {used_now <= 10'(512 - STALE_WORDS - 1 - TAIL_WORDS_MAX) && !(|hold_d),
-                        used_now <= 10'(512 - STALE_WORDS - 2 - 1 - TAIL_WORDS_MAX) && kept_room[l] && !(|hold_d)};
+    // The record limit is two words above the start limit, so one difference serves both.
+    logic [9:0] over_start;
+
+    assign over_start = {1'b0, used_now} - 10'(ROOM_START_MAX + 1);
+    assign room_d[l]  = {(over_start[9] || over_start[8:0] <= 9'd1) && !(|hold_d),
+                         over_start[9] && kept_room[l] && !(|hold_d)};
 
     // Load seen by the link choice. A link that must not take the next frame after a
     // restart looks full.
@@ -166,14 +173,14 @@ module kc_framer #(
   // CURRENT ITEM
   // After a restart the regenerated crossings come first, then the held items. Items of a
   // crossing that a link-tx restart has already sent empty are dropped.
-  item_t cur, regen_item;
-  logic  cur_valid, cur_ready, take, take_synced;
+  item_t cur;
+  logic  cur_valid, cur_ready, take, take_synced, item_ok;
   logic  regen_mode, regen_valid, regen_take, skip_on;
   logic  accept, in_sync_ok;
 
   assign cur_ready   = accept;
   assign take        = cur_valid && cur_ready;
-  assign take_synced = take && in_sync_ok;
+  assign take_synced = cur_valid && in_sync_ok && item_ok;
   assign regen_take  = regen_mode && take;
   assign held_ready  = !rst && !flushing && !regen_mode && (skip_on || accept);
 
@@ -184,7 +191,7 @@ module kc_framer #(
   logic [11:0] header_bx;
   logic [15:0] header_orbit;
   logic        header_d;
-  logic [11:0] xing_records;
+  logic [8:0]  xing_records;                        // at most the frame limit
   logic        xing_dropped;
   logic [8:0]  frame_records;
   logic        frame_full;                          // frame holds its most records
@@ -222,7 +229,7 @@ module kc_framer #(
   logic [8:0]  tail_frame_start;
   logic [31:0] tail_header;
   logic        tail_append;                         // step writes at the tail address
-  logic [9:0]  tail_addr, tail_end;
+  logic [8:0]  tail_addr, tail_end;
   logic        tail_write, tail_yield, tail_wants, tail_blocked;
   logic        tail_start;                          // tail begins in the next cycle
 
@@ -243,8 +250,8 @@ module kc_framer #(
   logic        start_frame, start_room;
   logic        frame_room_record, frame_room_start;
   logic [1:0]  item_link;
-  logic [9:0]  item_ptr, item_ptr_tail;
-  logic        record_room, record_write, record_drop;
+  logic [8:0]  item_ptr, item_ptr_next;
+  logic        record_write, record_drop;
   logic        end_item, frame_close;
   logic [11:0] age;
   logic [11:0] start_bx;
@@ -254,9 +261,8 @@ module kc_framer #(
   assign start_frame = cur_valid && in_sync_ok && !in_frame;
   assign item_link   = frame_link;
   assign start_room  = frame_room_start;
-  assign item_ptr    = write_ptr[frame_link] + (in_frame ? 10'd0 : 10'd2);
+  assign item_ptr    = write_ptr[frame_link] + (in_frame ? 9'd0 : 9'd2);
   assign record_drop = !cur.last && frame_full;
-  assign record_room = in_frame ? frame_room_record : frame_room_start;
   assign tail_append = tail_step != TAIL_HEAD_0 && tail_step != TAIL_HEAD_1;
   assign tail_wants   = tail_busy && tail_step != TAIL_COMMIT && !(tail_step == TAIL_FILL && tail_addr == tail_end);
   assign tail_blocked = tail_wants && write_hold;
@@ -265,28 +271,25 @@ module kc_framer #(
   assign end_item    = cur.last;
   assign frame_close = cur.close;
 
+  // The take and the record write are formed from registers directly, which keeps them
+  // shallow for the many registers they enable.
   always_comb begin
-    if (!in_sync_ok)                   accept = 1'b1;
-    else if (!in_frame && !start_room) accept = 1'b0;
-    else if (end_item)                 accept = !frame_close || (!tail_busy && !tail_start);
-    else if (record_drop)              accept = 1'b1;
-    else                               accept = record_room;
+    if (end_item)      item_ok = (in_frame || start_room) && (!frame_close || (!tail_busy && !tail_start));
+    else if (in_frame) item_ok = frame_full || frame_room_record;
+    else               item_ok = start_room;
   end
 
-  assign record_write = take_synced && !cur.last && !record_drop;
+  assign accept       = !in_sync_ok || item_ok;
+  assign record_write = cur_valid && in_sync_ok && !cur.last && !frame_full && (in_frame ? frame_room_record : start_room);
 
   // First crossing of the frame, placed in the orbit from its age.
   assign age = now_lin - cur.lin;
 
-  always_comb begin
-    if (now_bx >= age) begin
-      start_bx    = now_bx - age;
-      start_orbit = orbit_cnt;
-    end else begin
-      start_bx    = 12'(13'(now_bx) + orbit_len - 13'(age));
-      start_orbit = orbit_cnt - 16'd1;
-    end
-  end
+  logic [12:0] bx_diff;                             // borrow in the top bit
+
+  assign bx_diff     = {1'b0, now_bx} - {1'b0, age};
+  assign start_bx    = bx_diff[12] ? 12'(bx_diff + orbit_len) : bx_diff[11:0];
+  assign start_orbit = orbit_cnt - 16'(bx_diff[12]);
 
   logic       frame_open_d;
   logic [1:0] frame_link_d;
@@ -300,21 +303,18 @@ module kc_framer #(
     .q({synced, in_frame, frame_link})
   );
 
-  // Room of the frame's link, picked a cycle ahead between the link held and the least
-  // loaded one, so accept starts from a register and not from the link choice.
-  logic [1:0] room_held_d, room_least_d;
-
-  assign room_held_d  = room_d[frame_link];
-  assign room_least_d = room_d[least];
-
+  // Room of the frame's link, taken a cycle ahead, so accept starts from a register and not
+  // from the link choice. A record needs room on the link held, which is the frame's link
+  // in the next cycle whenever a frame is open then, and a start needs room on the least
+  // loaded link, which is the frame's link in the next cycle whenever none is open.
   kc_tmr_reg #(.W(2)) frame_room_reg (
     .clk, .rst(frame_rst), .en(1'b1),
-    .d(frame_open_d ? room_held_d : room_least_d), .q({frame_room_record, frame_room_start})
+    .d({room_d[frame_link][1], room_d[least][0]}), .q({frame_room_record, frame_room_start})
   );
 
   always_ff @(posedge clk) begin
     if (start_frame && cur_ready) begin
-      frame_start  <= write_ptr[frame_link][8:0];
+      frame_start  <= write_ptr[frame_link];
       header_bx    <= start_bx;
       header_orbit <= start_orbit;
     end
@@ -334,7 +334,7 @@ module kc_framer #(
 
   // Record and mark counts of the open frame. An end item writes the nibbles of its own
   // crossing and of the empty crossings of its run.
-  logic [11:0] records_now;
+  logic [8:0]  records_now;
   logic        escaped;
   logic [3:0]  run_end;
   logic [15:0] run_mask, run_first;
@@ -349,11 +349,11 @@ module kc_framer #(
   end
 
   logic [4:0]  ext_head, ext_tail;
-  logic [11:0] ext_mem [32];
-  logic [11:0] ext_out;
+  logic [8:0]  ext_mem [32];
+  logic [8:0]  ext_out;
 
   assign records_now = xing_records;
-  assign escaped     = records_now[11:4] != '0 || records_now[3:0] == 4'hF;
+  assign escaped     = records_now[8:4] != '0 || records_now[3:0] == 4'hF;
 
   always_ff @(posedge clk) begin
     if (frame_rst) begin
@@ -372,7 +372,7 @@ module kc_framer #(
           frame_marked  <= 1'b0;
         end else if (cur.marks != '0 || xing_dropped) frame_marked <= 1'b1;
       end else begin
-        xing_records <= xing_records + 12'(!record_drop);
+        xing_records <= xing_records + 9'(!record_drop);
         xing_dropped <= xing_dropped || record_drop;
         frame_records <= frame_records + 9'(!record_drop);
         if (frame_records == 9'(FRAME_RECORDS_MAX - 1)) frame_full <= 1'b1;
@@ -416,7 +416,7 @@ module kc_framer #(
   // The push is registered to keep it off the accept path. The tail reads extension
   // counts three cycles after its handoff at the earliest, so the late push is safe.
   logic        ext_push, ext_pop;
-  logic [11:0] ext_value;
+  logic [8:0]  ext_value;
 
   always_ff @(posedge clk) begin
     ext_value <= records_now;
@@ -441,6 +441,8 @@ module kc_framer #(
   // TAIL HANDOFF
   // The nibbles are taken two cycles after the handoff, once the closing item has written
   // its own. The next frame cannot close before then, so nothing overwrites them early.
+  // The header and the frame start are taken a cycle after the handoff, when a frame of one
+  // item has loaded them too. A frame that starts in that cycle changes them a cycle later.
   logic tail_take;
 
   always_ff @(posedge clk) tail_take <= tail_start;
@@ -458,11 +460,10 @@ module kc_framer #(
       tail_counts <= count_nibble;
       tail_marks  <= mark_nibble;
     end
-    if (handoff) begin
-      tail_has_marks    <= handoff_marks;
-      tail_frame_start  <= in_frame ? frame_start : write_ptr[frame_link][8:0];
-      tail_header       <= in_frame ? {handoff_marks, header_d, 2'(LANE), header_bx, header_orbit}
-                                    : {handoff_marks, pending_d, 2'(LANE), start_bx, start_orbit};
+    if (handoff) tail_has_marks <= handoff_marks;
+    if (tail_start) begin
+      tail_frame_start <= frame_start;
+      tail_header      <= {tail_has_marks, header_d, 2'(LANE), header_bx, header_orbit};
     end
   end
 
@@ -501,7 +502,7 @@ module kc_framer #(
         tail_next = tail_ext_left != '0 ? TAIL_EXT : tail_has_marks ? TAIL_MARK_0 : TAIL_END;
       end
       TAIL_EXT: begin
-        tail_symbols = pack(data_symbol({4'b0, ext_out[11:8]}), data_symbol(ext_out[7:0]), SYM_FILL);
+        tail_symbols = pack(data_symbol({7'b0, ext_out[8]}), data_symbol(ext_out[7:0]), SYM_FILL);
         ext_pop      = tail_busy && !tail_yield && !tail_blocked;
         tail_next    = tail_ext_left != 5'd1 ? TAIL_EXT : tail_has_marks ? TAIL_MARK_0 : TAIL_END;
       end
@@ -538,11 +539,11 @@ module kc_framer #(
   logic [4:0] tail_reserve;
   logic       tail_advance;
   logic [4:0] tail_ext_less;
-  logic [9:0] tail_addr_next;
+  logic [8:0] tail_addr_next;
 
   // Steps are computed ahead and chosen late, because the yield to a record decides them.
   assign tail_ext_less  = tail_ext_left - 5'd1;
-  assign tail_addr_next = tail_addr + 10'd1;
+  assign tail_addr_next = tail_addr + 9'd1;
 
   assign tail_reserve = 5'd8 + ext_pushed;
   assign tail_advance = tail_busy && !tail_blocked && (!tail_write || !tail_yield);
@@ -551,7 +552,7 @@ module kc_framer #(
   // the input handshake off the enables of the tail registers.
   logic [1:0] start_link;
   logic [4:0] start_ext;
-  logic [9:0] start_addr, start_end;
+  logic [8:0] start_addr, start_end;
 
   kc_tmr_reg #(.W(1)) tail_start_reg (
     .clk, .rst(frame_rst), .en(1'b1), .d(handoff), .q(tail_start)
@@ -562,11 +563,11 @@ module kc_framer #(
       start_link <= item_link;
       start_ext  <= handoff_ext;
       start_addr <= item_ptr;
-      start_end  <= item_ptr_tail;
+      start_end  <= item_ptr_next;
     end
   end
 
-  kc_tmr_reg #(.W(5 + 2 + 5 + 10 + 10)) tail_reg (
+  kc_tmr_reg #(.W(5 + 2 + 5 + 9 + 9)) tail_reg (
     .clk, .rst(frame_rst), .en(tail_start || tail_advance),
     .d(tail_start ? {1'b1, TAIL_HEAD_0, start_link, start_ext, start_addr, start_end}
                : {!tail_done, tail_next, tail_link, ext_pop ? tail_ext_less : tail_ext_left,
@@ -578,53 +579,38 @@ module kc_framer #(
 
   // BUFFER PORTS
   logic [LINKS-1:0]       write_clash;        // the framer wrote the word being scrubbed
-  logic [LINKS-1:0][8:0]  functional_addr;
-  logic [LINKS-1:0][26:0] scrub_fixed;
+  logic [26:0]            scrub_fixed;        // corrected word of the write-back
 
-  // The pointer sums are formed from registers and chosen once the item is known.
-  logic [9:0] tail_offset;
+  // The step of the write pointer is chosen from the item alone, which is what record_write
+  // and the handoff decide whenever the item is taken. Only the link of the frame takes it.
+  logic [4:0] tail_offset, ptr_offset;
 
-  assign tail_offset     = 10'(tail_reserve) + (in_frame ? 10'd0 : 10'd2);
-  assign item_ptr_tail   = write_ptr[frame_link] + tail_offset;
+  assign tail_offset   = tail_reserve + (in_frame ? 5'd0 : 5'd2);
+  assign ptr_offset    = (!cur.last && !record_drop) ? (in_frame ? 5'd1 : 5'd3)
+                       : frame_close ? tail_offset : (in_frame ? 5'd0 : 5'd2);
+  assign item_ptr_next = write_ptr[frame_link] + 9'(ptr_offset);
 
-  // Each link forms the next value of its own write pointer from its own pointer, which
-  // keeps the link choice off the adders. Only the link of the frame takes it. The value
-  // is chosen from the item alone, which is what record_write and the handoff decide
-  // whenever the item is taken.
-  logic [LINKS-1:0][9:0] link_ptr_next;
+  // A scrub write-back holds off every framer write, so the tail and the write-back share
+  // one word and one address, and only the link of a record takes the record instead.
+  logic [8:0]  shared_addr;
+  logic [26:0] shared_symbols, record_symbols;
 
-  for (genvar l = 0; l < LINKS; l++) begin : g_next
-    logic [9:0] ptr_item, ptr_record, ptr_tail;
-
-    assign ptr_item   = write_ptr[l] + (in_frame ? 10'd0 : 10'd2);
-    assign ptr_record = write_ptr[l] + (in_frame ? 10'd1 : 10'd3);
-    assign ptr_tail   = write_ptr[l] + tail_offset;
-
-    assign link_ptr_next[l] = (!cur.last && !record_drop) ? ptr_record : frame_close ? ptr_tail : ptr_item;
-  end
+  assign record_symbols = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
+  assign shared_addr    = write_hold ? scrub_word
+                        : tail_append ? tail_addr : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
+  assign shared_symbols = write_hold ? scrub_fixed : tail_symbols;
 
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
-      buffer_we[l]      = 1'b0;
-      buffer_addr[l]    = item_ptr[8:0];
-      buffer_symbols[l] = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
+      logic record_here;
+
+      record_here       = record_write && item_link == 2'(l);
+      functional_we[l]  = record_here || (tail_write && tail_link == 2'(l));
+      buffer_we[l]      = functional_we[l] || scrub_write[l];
+      buffer_addr[l]    = record_here ? item_ptr : shared_addr;
+      buffer_symbols[l] = record_here ? record_symbols : shared_symbols;
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
-      write_ptr_d[l]    = write_ptr[l];
-      if (record_write && item_link == 2'(l)) begin
-        buffer_we[l] = 1'b1;
-      end else if (tail_write && tail_link == 2'(l)) begin
-        buffer_we[l]      = 1'b1;
-        buffer_addr[l]    = tail_append ? tail_addr[8:0] : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
-        buffer_symbols[l] = tail_symbols;
-      end
-      functional_we[l]   = buffer_we[l];
-      functional_addr[l] = buffer_addr[l];
-      if (scrub_write[l]) begin
-        buffer_we[l]      = 1'b1;
-        buffer_addr[l]    = scrub_word;
-        buffer_symbols[l] = scrub_fixed[l];
-      end
-      if (take_synced && item_link == 2'(l)) write_ptr_d[l] = link_ptr_next[l];
+      write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? item_ptr_next : write_ptr[l];
     end
   end
 
@@ -745,15 +731,16 @@ module kc_framer #(
   // by at least two early limits.
   localparam int RESTART_PACE = kc_pkg::READOUT_DELAY + 2 * kc_pkg::EARLY_LIMIT;
 
-  logic [11:0] regen_lin, regen_end, taken_next, regen_age;
+  logic [11:0] regen_lin, regen_end, taken_end, regen_age;
   logic        end_known, taken_partial, regen_paced, regen_more, regen_load;
   logic        regen_mode_d, end_known_d, skip_d;
   logic [11:0] regen_lin_d, regen_end_d;
 
+  // End of a link-tx run, the crossing after the last one taken, whole or in part
   kc_tmr_reg #(.W(1 + 12)) taken_reg (
     .clk, .rst, .en(take_synced),
-    .d(cur.last ? {1'b0, cur.lin + 12'(cur.run) + 12'd1} : {1'b1, cur.lin}),
-    .q({taken_partial, taken_next})
+    .d({!cur.last, cur.lin + (cur.last ? 12'(cur.run) + 12'd1 : 12'd1)}),
+    .q({taken_partial, taken_end})
   );
 
   // The merge decides the state of its links a few cycles after a core reset, so the run
@@ -794,7 +781,7 @@ module kc_framer #(
       end_known_d  = restart_tx && !(regen_mode && !end_known);
       skip_d       = restart_tx && taken_partial;
       regen_lin_d  = {restart_frame, 4'd0};
-      regen_end_d  = taken_next + 12'(taken_partial);
+      regen_end_d  = taken_end;
     end
   end
 
@@ -867,14 +854,15 @@ module kc_framer #(
                         close: regen_lin[3:0] == 4'd15, first: regen_lin[3:0] == 4'd0};
   assign held_next  = held_load ? (spare_valid ? spare : incoming) : held;
 
+  // The current item is loaded with the next regenerated item or the next held one, so the
+  // choice between them stays off the accept path. A regenerated item stays in it until it
+  // is taken, because the run keeps its item valid until then and no restart or end of
+  // the run comes first. Fields that are constant in a regenerated item are loaded as such.
   always_ff @(posedge clk) begin
-    if (regen_load) regen_item <= regen_next;
-  end
-
-  // The current item is a copy of the regenerated item or the held one, loaded with their
-  // next values, so the choice between them stays off the accept path.
-  always_ff @(posedge clk) begin
-    cur <= regen_mode_d ? (regen_load ? regen_next : regen_item) : held_next;
+    if (!regen_mode_d)   cur <= held_next;
+    else if (regen_load) cur <= regen_next;
+    else                 cur <= '{last: 1'b1, run: 4'd0, lin: cur.lin, marks: cur.marks, rec: '0,
+                                  close: cur.close, first: cur.first};
   end
 
   // SCRUB
@@ -883,7 +871,7 @@ module kc_framer #(
   // port from the drain. One decoder takes the words in turn. A single error is written
   // back while the framer's writes are held, unless the framer wrote the word since the
   // scrub read it. Words outside the frames are scrubbed as well.
-  localparam int SCRUB_FORCE = 16;
+  localparam int SCRUB_FORCE = 16;   // a power of two, the top bit of the count since the tick
 
   typedef enum logic [1:0] {
     SCRUB_IDLE  = 2'd0,
@@ -907,7 +895,7 @@ module kc_framer #(
 
   always_ff @(posedge clk) begin
     written      <= functional_we;
-    written_addr <= functional_addr;
+    written_addr <= buffer_addr;
   end
 
   always_comb begin
@@ -941,14 +929,26 @@ module kc_framer #(
       if (check_ready[l] && check_pick == '0) check_pick[l] = 1'b1;
   end
 
+  // Every buffer enters its read step at the tick, so one count of the cycles since the
+  // tick tells each read how long it has waited. It stops at SCRUB_FORCE.
+  localparam int SINCE_W = $clog2(SCRUB_FORCE) + 1;
+
+  logic [SINCE_W-1:0] since_tick;
+  logic               forced;
+
+  assign forced = since_tick[SINCE_W-1];
+
+  kc_tmr_reg #(.W(SINCE_W)) since_tick_reg (
+    .clk, .rst, .en(scrub_tick || !forced), .d(scrub_tick ? '0 : since_tick + 1'b1), .q(since_tick)
+  );
+
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
     scrub_step_t step, step_d;
-    logic [4:0]  waited, waited_d;
-    logic        ready, ready_d, cancel, cancel_d, force_d, done, wrote, read_q, read_clash;
+    logic        ready, ready_d, cancel, cancel_d, done, wrote, read_q, read_clash;
 
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
-    assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
+    assign force_read[l]  = forced && step == SCRUB_READ;
     assign hold_d[l]      = step_d == SCRUB_WRITE;
     assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
@@ -967,36 +967,29 @@ module kc_framer #(
         SCRUB_WRITE: if (wrote || cancel_d) step_d = SCRUB_IDLE;
         default: ;
       endcase
-      waited_d = step_d != step ? 5'd0 : waited + 5'(waited != 5'd31);
-      force_d  = (step_d == SCRUB_READ || step_d == SCRUB_WRITE) && waited_d >= 5'(SCRUB_FORCE);
       if (scrub_tick) begin
         step_d   = SCRUB_READ;
         ready_d  = 1'b0;
         cancel_d = 1'b0;
-        waited_d = 5'd0;
-        force_d  = 1'b0;
       end
     end
 
-    kc_tmr_reg #(.W(2 + 1 + 1 + 1 + 5)) scrub_reg (
-      .clk, .rst, .en(1'b1),
-      .d({step_d, ready_d, cancel_d, force_d, waited_d}),
-      .q({step_q[l], ready, cancel, scrub_force[l], waited})
+    kc_tmr_reg #(.W(2 + 1 + 1)) scrub_reg (
+      .clk, .rst, .en(1'b1), .d({step_d, ready_d, cancel_d}), .q({step_q[l], ready, cancel})
     );
 
-    // The word is taken from the block RAM in the cycle after its read, and the corrected
-    // data goes back into it for the write-back. The read moves the step a cycle later,
-    // which keeps the drain's pop off the scrub state.
+    // The word is taken from the block RAM in the cycle after its read. The read moves the
+    // step a cycle later, which keeps the drain's pop off the scrub state.
     always_ff @(posedge clk) begin
       read_q     <= scrub_read[l];
       read_clash <= scrub_read[l] && write_clash[l];
       wrote  <= scrub_write[l];
       if (read_q) scrub_saved[l] <= scrub_data[l];
-      else if (done) scrub_saved[l][26:0] <= result_data;
     end
-
-    assign scrub_fixed[l] = scrub_saved[l][26:0];
   end
+
+  // The write-back follows its result by one cycle, so one register serves every buffer.
+  always_ff @(posedge clk) scrub_fixed <= result_data;
 
   // SHARED SCRUB DECODER
   // The picked word is registered ahead of the decoder, which keeps the pick off the
@@ -1067,7 +1060,7 @@ module kc_framer #(
       skip_count  <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++)
-        if (used[l] > fill_max[l]) fill_max[l] <= used[l];
+        if (10'(used[l]) > fill_max[l]) fill_max[l] <= 10'(used[l]);
       frame_count <= frame_count + 16'(handoff_q);
       drop_count  <= drop_count + 16'(drop_q);
       skip_count  <= skip_count + 16'(skip_q);
