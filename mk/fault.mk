@@ -59,3 +59,27 @@ fault-injection: $(FAULT_BUILD)/model/Vkc_top
 fault-injection-planted: $(FAULT_BUILD)/model/Vkc_top
 	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
 	$(FAULT_RUN) --work $(FAULT_BUILD)/planted --name fault-injection-planted --planted
+
+# RTL STREAM
+# The RTL model of the top-level testbench with its line stream traced. Single errors planted
+# through the harness's backdoor must leave the stream of the run without them unchanged.
+FAULT_RTL_BUILD := $(BUILD)/fault-rtl
+FAULT_STREAM_CASE := tests/cases/full_input.case
+FAULT_STREAM_FLIPS := $(sort $(wildcard tb/fault/stream/*.backdoor))
+
+.PHONY: fault-stream fault-stream-model
+
+$(FAULT_RTL_BUILD)/model/Vkc_top: $(wildcard rtl/*/*.sv) $(wildcard sim/prim/*.v) $(wildcard tb/top/*.sv) \
+  $(FAULT_HARNESS) tb/fault/kc_fault_trace.sv mk/tb.mk mk/fault.mk
+	@mkdir -p $(@D)
+	@rm -f $@
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vkc_top $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) \
+	  tb/fault/kc_fault_trace.sv $(TB_MODEL_CPP) tb/fault/kc_fault_dpi.cpp >$(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; rm -f $@; exit 1; }
+
+fault-stream-model: $(FAULT_RTL_BUILD)/model/Vkc_top
+
+fault-stream: $(FAULT_RTL_BUILD)/model/Vkc_top
+	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
+	python3 tb/fault/stream.py --model $< --reference $(REF_BUILD)/kcref --case $(FAULT_STREAM_CASE) \
+	  --work $(FAULT_RTL_BUILD)/runs --jobs $(FAULT_JOBS) $(FAULT_STREAM_FLIPS)
