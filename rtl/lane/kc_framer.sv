@@ -881,8 +881,8 @@ module kc_framer #(
   // At each tick every buffer reads the word at the scrub address on its read port, in a
   // cycle that the drain leaves free. A read that has waited SCRUB_FORCE cycles takes the
   // port from the drain. One decoder takes the words in turn. A single error is written
-  // back while the framer's writes are held, unless the framer wrote the word since the
-  // scrub read it. Words outside the frames are scrubbed as well.
+  // back in a cycle without a framer write to that buffer, unless the framer wrote the word
+  // since the scrub read it. Words outside the frames are scrubbed as well.
   localparam int SCRUB_FORCE = 16;
 
   typedef enum logic [1:0] {
@@ -918,9 +918,9 @@ module kc_framer #(
     .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
   );
 
-  // A write-back holds off every framer write for the cycles it needs, so it never waits
-  // for a free port and its grant comes from registers. Single errors are rare, so the
-  // stall costs nothing at full input.
+  // A write-back takes a cycle in which the framer doesn't write that buffer. Only one that
+  // has waited SCRUB_FORCE cycles holds off the framer's writes, because a held write can
+  // move a frame on the line.
   kc_tmr_reg #(.W(1)) write_hold_reg (.clk, .rst, .en(1'b1), .d(|hold_d), .q(write_hold));
 
   // A tick that finds a buffer still busy with the last one is a miss.
@@ -949,8 +949,9 @@ module kc_framer #(
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
     assign force_read[l]  = scrub_force[l] && step == SCRUB_READ;
-    assign hold_d[l]      = step_d == SCRUB_WRITE;
-    assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
+    assign hold_d[l]      = step_d == SCRUB_WRITE && force_d;
+    assign scrub_write[l] = step == SCRUB_WRITE && (write_hold || !functional_we[l]) && !wrote && !cancel
+                            && !write_clash[l];
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
 

@@ -77,9 +77,11 @@ module kc_tagger
   // a free read cycle and force one on the 31st cycle after the tick. The four maps share the
   // probe's read path and force their slots from the 23rd cycle, so that the last of them is
   // read by the 31st, and the write step and the clear step give way while a forced scrub
-  // waits for its port.
+  // waits for its port. The ring and list write-backs take only free cycles until the 49th
+  // cycle and then go ahead of functional traffic, because a held write step can move a frame
+  // on the line.
   logic [5:0]  scrub_wait;
-  logic        scrub_force, list_force, map_due, scrub_hold, map_scrub_first;
+  logic        scrub_force, list_force, map_due, back_force, scrub_hold, map_scrub_first;
   logic        list_pending, map_scrub_go;
   logic [1:0]  map_scrub_map;
   logic        fifo_miss, probe_miss, list_miss, map_miss;
@@ -92,6 +94,7 @@ module kc_tagger
   assign scrub_force = scrub_wait >= 6'd30;
   assign list_force  = scrub_wait >= 6'd29;
   assign map_due     = scrub_wait >= 6'd22;
+  assign back_force  = scrub_wait >= 6'd48;
 
   always_ff @(posedge clk) begin
     scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
@@ -117,7 +120,7 @@ module kc_tagger
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
     .rd_sbe(fifo_sbe), .rd_dbe(fifo_dbe),
     .level(fifo_level),
-    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(fifo_miss),
+    .scrub_tick, .scrub_force, .back_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(fifo_miss),
     .ecc_valid(fifo_ecc_valid), .ecc_dbe(fifo_ecc_dbe), .ecc_scrub(fifo_ecc_scrub), .ecc_addr(fifo_ecc_addr)
   );
 
@@ -325,7 +328,7 @@ module kc_tagger
     .rd_valid(probe_valid), .rd_ready(probe_ready), .rd_data(probe_data),
     .rd_sbe(probe_sbe), .rd_dbe(probe_dbe),
     .level(replay_level),
-    .scrub_tick, .scrub_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(probe_miss),
+    .scrub_tick, .scrub_force, .back_force, .scrub_addr(scrub_addr[8:0]), .scrub_miss(probe_miss),
     .ecc_valid(probe_ecc_valid), .ecc_dbe(probe_ecc_dbe), .ecc_scrub(probe_ecc_scrub), .ecc_addr(probe_ecc_addr)
   );
 
@@ -703,7 +706,8 @@ module kc_tagger
 
   // LIST SCRUB
   // The word comes out of the decoder two cycles after its read. A single error is written
-  // back in a cycle without a list write, and the write step gives way while it waits.
+  // back in a cycle without a list write, and once forced the write step gives way while it
+  // waits.
   kc_tmr_reg #(.W(5)) list_scrub_reg (
     .clk, .rst, .en(1'b1),
     .d({scrub_tick || (list_pending && !list_slot), list_stage[0], list_slot,
@@ -870,6 +874,10 @@ module kc_tagger
   // functional write or a clear reaches the word after the scrub read. Only one map's
   // write-backs wait at a time, so a second map with a single error at the same address in
   // the same tick is corrected on the next pass.
+  // A write-back takes only a slot that the probe leaves free after the reads, because a
+  // probe cycle taken from a busy probe moves a frame on the line. One that finds no such
+  // slot before the tick is dropped, and the next pass finds the word again. Its slot ends
+  // before the tick, which brings the next address.
   logic [MAPS-1:0]        map_pending, map_pending_d;
   logic [1:0]             map_pick, back_map, read_map_4;
   logic [BANKS-1:0]       back_mask, back_mask_d, back_take, read_need_4, need_4, cancel_2, cancel_3, cancel_4;
@@ -918,7 +926,8 @@ module kc_tagger
   assign back_allowed  = map_state[back_map] inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
   assign back_take     = back_mask & ~map_hit[back_map];
   assign map_port_free = !write_record_3 && !write_record_4;
-  assign map_write_go  = back_mask != '0 && back_allowed && map_port_free;
+  assign map_write_go  = back_mask != '0 && back_allowed && map_port_free && map_pending == '0 && !probe_take_wanted
+                       && scrub_wait < 6'd62;
   assign map_read_go   = map_pending != '0 && !map_write_go
                        && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
   assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
@@ -927,18 +936,18 @@ module kc_tagger
   // From the due cycle the probe gives the scrub a cycle in which the write step doesn't
   // write, and the write step waits. Both are decided a cycle ahead from registers, so that
   // they stay off the probe's ready and the write step's issue.
-  assign map_work        = map_pending != '0 || back_mask != '0;
+  assign map_work        = map_pending != '0;
   assign map_scrub_first = map_block;
 
   logic map_wait_write;
 
-  assign map_wait_write = back_mask != '0 || (map_pending != '0 && pending_calm == '0);
+  assign map_wait_write = map_pending != '0 && pending_calm == '0;
 
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),
     .d({map_due && (pending_calm != '0 || (map_work && !write_record_3
                                            && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single))),
-        (map_due && map_wait_write) || list_back_pending}),
+        (map_due && map_wait_write) || (list_back_pending && back_force)}),
     .q({map_block, scrub_hold})
   );
 
@@ -979,7 +988,7 @@ module kc_tagger
   end
 
   // Write-backs of one map wait at a time. A result that finds another map's write-back
-  // still pending is dropped.
+  // still pending is dropped, and so is a write-back still pending at the tick.
   always_comb begin
     need_4 = map_read_stage[4] ? read_need_4 & ~cancel_4 & ~map_hit[read_map_4] : '0;
     if (back_mask == '0) back_mask_d = need_4;
@@ -987,6 +996,7 @@ module kc_tagger
       back_mask_d = back_allowed ? back_take : '0;
       if (map_scrub_go && map_write_go) back_mask_d[back_bank] = 1'b0;
     end
+    if (scrub_tick) back_mask_d = '0;
   end
 
   kc_tmr_reg #(.W(BANKS)) back_mask_reg (

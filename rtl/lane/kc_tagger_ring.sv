@@ -22,6 +22,7 @@ module kc_tagger_ring #(
   // SCRUB
   input  logic                  scrub_tick,
   input  logic                  scrub_force,   // the tick has waited its longest
+  input  logic                  back_force,    // a write-back has waited its longest
   input  logic [DEPTH_LOG2-1:0] scrub_addr,    // held from the tick to the next
   output logic                  scrub_miss,
   output logic                  ecc_valid,     // a decoder check found an error
@@ -77,8 +78,9 @@ module kc_tagger_ring #(
 
   // Room as of the previous cycle, so the level can reach DEPTH - ROOM + 1 and ROOM - 1 words
   // stay free. The writer counts its own words in flight against that. The two words in the
-  // read stages keep their slots, because a scrub can send them back to be read again, and
-  // a pending write-back takes the room away until it has found a cycle without a push.
+  // read stages keep their slots, because a scrub can send them back to be read again. A
+  // write-back waits for a cycle without a push, and once forced it takes the room away
+  // until it finds one. Earlier it leaves the room alone, so it moves no push.
   logic [1:0] stage_valid;
   logic [2:0] below;
 
@@ -89,7 +91,7 @@ module kc_tagger_ring #(
 
   kc_tmr_reg #(.W(1)) room_reg (
     .clk, .rst, .en(1'b1),
-    .d(below[2'(stage_valid[0]) + 2'(stage_valid[1])] && !back_pending),
+    .d(below[2'(stage_valid[0]) + 2'(stage_valid[1])] && !(back_pending && back_force)),
     .q(wr_room)
   );
 
