@@ -47,14 +47,15 @@ fault-injection-model: $(FAULT_BUILD)/model/Vkc_top
 # RUNS
 # fault-injection: every triplicated flip-flop once over FAULT_RUNS runs, and single RAM bits.
 # fault-injection-planted: an untriplicated control flip-flop, and two bits of one RAM word.
+# FAULT_ONLY=ff or ram keeps the upsets of one kind from the same draw.
 FAULT_RUN = python3 tb/fault/run.py --model $(FAULT_BUILD)/model/Vkc_top --reference $(REF_BUILD)/kcref \
   --cells $(FAULT_BUILD)/cells.tsv --case $(FAULT_CASE) --seed $(FAULT_SEED) --runs $(FAULT_RUNS) \
   --jobs $(FAULT_JOBS) --wall-limit $(FAULT_TIMEOUT) --planted-ff '$(FAULT_PLANTED_FF)' \
-  --planted-ram '$(FAULT_PLANTED_RAM)'
+  --planted-ram '$(FAULT_PLANTED_RAM)' $(if $(FAULT_ONLY),--only $(FAULT_ONLY))
 
 fault-injection: $(FAULT_BUILD)/model/Vkc_top
 	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
-	$(FAULT_RUN) --work $(FAULT_BUILD)/injection --name fault-injection
+	$(FAULT_RUN) --work $(FAULT_BUILD)/injection$(if $(FAULT_ONLY),-$(FAULT_ONLY)) --name fault-injection
 
 fault-injection-planted: $(FAULT_BUILD)/model/Vkc_top
 	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref

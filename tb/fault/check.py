@@ -45,7 +45,8 @@ def read_upsets(path):
                 continue
             kind, identity, due, taken, status, in_reset, word, mask, access, access_time = line.split()
             upsets.append({"type": kind, "id": int(identity), "due": int(due), "taken": int(taken), "status": status,
-                           "in_reset": int(in_reset), "word": int(word), "mask": int(mask, 16), "access": access})
+                           "in_reset": int(in_reset), "word": int(word), "mask": int(mask, 16), "access": access,
+                           "access_time": int(access_time)})
     return upsets
 
 
@@ -71,6 +72,7 @@ def main():
     parser.add_argument("--clean", required=True, help="folder of the fault-free run")
     parser.add_argument("--runs", nargs="+", required=True)
     parser.add_argument("--planted", action="store_true")
+    parser.add_argument("--only", choices=("ff", "ram"), help="runs of one kind of upset")
     parser.add_argument("--name", required=True)
     args = parser.parse_args()
 
@@ -136,7 +138,10 @@ def main():
                 problems.append(f"model comparison: {verdict}")
             if difference is not None:
                 problems.append(stream)
-                suspects = [upset for upset in taken if upset["taken"] < (difference[0] + 1) * 1000000]
+                # Last upsets before the departure, in the lanes of the links that depart
+                lanes = {f"g_lane[{link // 3}]" for link in difference[1]}
+                suspects = [upset for upset in taken if upset["taken"] < (difference[0] + 1) * 1000000
+                            and any(lane in cells[upset["id"]]["name"] for lane in lanes)]
                 findings.append((run, difference, suspects[-8:]))
             if status[("ff", "pending")] or status[("ram", "pending")]:
                 problems.append("upsets still pending at the end of the case")
@@ -147,7 +152,7 @@ def main():
         else:
             passed += 1
 
-    if not args.planted:
+    if not args.planted and args.only != "ram":
         triplicated = [identity for identity, cell in cells.items()
                        if cell["type"] == "ff" and cell["kind"] == "triplicated"]
         missing = [identity for identity in triplicated if not flipped[identity]]
@@ -158,6 +163,7 @@ def main():
         if missing:
             print(f"{args.name}: FAIL ({len(missing)} triplicated flip-flops never flipped)")
             failed += 1
+    if not args.planted and args.only != "ff":
         kinds = sorted({cell["kind"] for cell in cells.values() if cell["type"] == "ram"})
         for kind in kinds:
             total = sum(1 for cell in cells.values() if cell["type"] == "ram" and cell["kind"] == kind)
@@ -168,11 +174,14 @@ def main():
             if len(ram_cells[kind]) < total:
                 print(f"{args.name}: FAIL ({kind.replace('_', ' ')}: {total - len(ram_cells[kind])} cells never hit)")
                 failed += 1
+    if not args.planted:
         for run, difference, suspects in findings:
             print(f"finding in {run}: output from {difference[0]} us on links {difference[1]}; last upsets before it:")
             for upset in suspects:
                 print(f"  {upset['taken'] / 1e6:.4f} us {cells[upset['id']]['name']}"
-                      + (f" word {upset['word']} mask {upset['mask']:x}" if upset["type"] == "ram" else ""))
+                      + (f" word {upset['word']} mask {upset['mask']:x}, first {upset['access']}"
+                         + (f" at {upset['access_time'] / 1e6:.4f} us" if upset["access_time"] >= 0 else "")
+                         if upset["type"] == "ram" else ""))
 
     print(f"{args.name}: {passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--ram-per-cell", type=int, default=2, help="upsets of each RAM cell in each run")
     parser.add_argument("--planted-ff", help="flip-flop to upset instead of the drawn upsets")
     parser.add_argument("--planted-ram", help="RAM cell to upset in two bits of one word instead")
+    parser.add_argument("--only", choices=("ff", "ram"), help="keep the drawn upsets of one kind")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -96,6 +97,9 @@ def main():
                 plan.append(("ram", random_source.randint(args.start, args.end), ram["id"], ram["group"], mode,
                              random_source.randrange(ram["words"]), format(1 << random_source.randrange(ram["width"]), "x")))
 
+    # A run of one kind keeps the draw of both, so its upsets are those of the mixed run.
+    if args.only:
+        plans = [[upset for upset in plan if upset[0] == args.only] for plan in plans]
     for run, plan in enumerate(plans, 1):
         write_plan(os.path.join(args.out, f"plan-{run}.txt"), header, plan)
 

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--planted", action="store_true")
     parser.add_argument("--planted-ff", required=True)
     parser.add_argument("--planted-ram", required=True)
+    parser.add_argument("--only", choices=("ff", "ram"))
     parser.add_argument("--name", required=True)
     args = parser.parse_args()
 
@@ -69,6 +70,8 @@ def main():
                "--runs", str(args.runs), "--case", args.case, "--log", os.path.join(clean, "sim.log"), "--out", plans]
     if args.planted:
         command += ["--planted-ff", args.planted_ff, "--planted-ram", args.planted_ram]
+    elif args.only:
+        command += ["--only", args.only]
     if subprocess.run(command).returncode:
         print(f"{args.name}: FAIL (no plan)")
         return 1
@@ -82,6 +85,7 @@ def main():
 
     command = [sys.executable, os.path.join(HERE, "check.py"), "--cells", args.cells, "--clean", clean, "--name",
                args.name, "--runs"] + [os.path.join(args.work, run) for run in runs]
+    command += ["--only", args.only] if args.only and not args.planted else []
     return subprocess.run(command + (["--planted"] if args.planted else [])).returncode
 
 
