@@ -901,25 +901,31 @@ modulo the depth. It counts the cycles since the tick in a triplicated counter.
    * - Input FIFO, probe buffer
      - read port, a cycle without an issue
      - 31st cycle after the tick, in place of an issue
-     - write port, a cycle without a push
+     - write port, a cycle without a push, forced from the 49th cycle
    * - Clear lists
      - read port, a cycle without a clear word
      - 31st cycle, the clear step skips a turn
-     - write port, a cycle without a list write
+     - write port, a cycle without a list write, forced from the 49th cycle
    * - Maps
      - port B of the three banks of one map, through the probe's stage-1 slot and decoders
      - from the 23rd cycle, ahead of the probe
-     - port B through the same slot, one bank per slot
+     - port B through the same slot, one bank per slot that the probe leaves free after the reads,
+       never forced
 
 A ring scrub read sends the words in its two read stages that can't move on back to be read again,
 which frees the stage register for the scrub word. It can take any cycle this way, even while the
 reader is stalled and the FIFO is full, so the two stage words keep their slots from the writer and
-the room of a ring counts them. The clear lists and rings drop the writer's room, or hold the write
-step, while a write-back waits for its cycle. A map scrub needs a cycle in which the probe leaves
+the room of a ring counts them. A write-back takes only a free cycle until the 49th cycle after the
+tick, because a held writer can move a frame on the line. From then on the clear lists and rings
+drop the writer's room, or hold the write step, until it has found its cycle. A map scrub needs a cycle in which the probe leaves
 its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
 the maps that the write step doesn't write first, so the due cycle is early enough for the last
 of them to be read by the 31st cycle. The probe then waits one cycle for each, and the write step
-waits only for the read of its own map and for a write-back, whose data path all banks share. A single error is written back unless a functional write or a clear reached
+waits only for the read of its own map. A map write-back never holds the probe or the write step,
+because the probe is busy in most cycles at full input and every cycle taken from it moves a frame
+on the line. It waits for a slot that the probe leaves free after the reads of the tick, and one
+that finds none before the next tick is dropped. The next pass reads the word again 0.82 ms later,
+and the functional reads correct it meanwhile. A single error is written back unless a functional write or a clear reached
 the word after the scrub read. Map write-backs go only into a map that is free or holds a crossing
 before its clear, because a clear or sweep zeroes the others. A double error in a free map is
 written to zero, because a free map is all zero. Elsewhere a double error is logged and left for
@@ -1062,8 +1068,10 @@ the first stage of its drain is empty, which it is in the cycle after every pop 
 and whenever nothing is left to read. A read that has waited 16 cycles holds the serializer for one
 cycle and takes the port, and the drain reads the displaced word again, so each buffer is read
 within 18 cycles of the tick. One decoder per framer checks the three words in turn. A single error
-is written back while every framer write is held off, for two cycles, unless the framer wrote the
-word after the scrub read it. The framer's writes are compared with the scrub word as they reach
+is written back in a cycle without a framer write to that buffer, unless the framer wrote the word
+after the scrub read it. A write-back that has waited 16 cycles holds off every framer write for two
+cycles and takes the port. A held framer write can move a frame on the line, so the write-back holds
+nothing before then. The framer's writes are compared with the scrub word as they reach
 the RAM, which keeps the compare off the accept path. A double error is reported and left alone.
 Every decoder check that finds an error, on the drain's read or the scrub's, raises one ECC event
 with class 7 and the link (0 to 2) as the unit.
@@ -1311,7 +1319,10 @@ packets (74 %). The other RAMs never wait:
   slot only after the store read, and the slot's write cycle or the cycle after it is always free.
 
 A tick is therefore served within 40 cycles of the scheduler's tick in every owner, counting the
-lane's register, the 32 cycles of wait, the next slot and the write. The ECC log is the one
+lane's register, the 32 cycles of wait, the next slot and the write. The framer buffers and the
+tagger RAMs are the exception for the write-back: it waits for a free cycle so that it never moves
+a frame on the line, and it ends before the next tick or, for a map, is dropped there (see the
+sections Framer buffers and Scrub of the tagger RAMs). The ECC log is the other
 exception: its write-back waits for a cycle without a new entry, so a stream of one error per cycle
 for the whole interval delays it to the next tick. The scheduler counts a tick that an owner did not
 serve as a scrub miss, which otherwise never happens. The revisit time of a
