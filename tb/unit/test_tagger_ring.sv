@@ -45,7 +45,7 @@ module test_tagger_ring_case #(
     .wr_valid, .wr_data, .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
     .level,
-    .scrub_tick(1'b0), .scrub_force(1'b0), .scrub_addr('0), .scrub_miss(), .ecc_valid(), .ecc_dbe(),
+    .scrub_tick(1'b0), .scrub_force(1'b0), .back_force(1'b0), .scrub_addr('0), .scrub_miss(), .ecc_valid(), .ecc_dbe(),
     .ecc_scrub(), .ecc_addr()
   );
 
@@ -557,7 +557,7 @@ module test_tagger_ring_scrub (
     .wr_valid, .wr_data, .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
     .level,
-    .scrub_tick, .scrub_force(1'b0), .scrub_addr, .scrub_miss, .ecc_valid, .ecc_dbe, .ecc_scrub, .ecc_addr
+    .scrub_tick, .scrub_force(1'b0), .back_force(1'b0), .scrub_addr, .scrub_miss, .ecc_valid, .ecc_dbe, .ecc_scrub, .ecc_addr
   );
 
   task automatic check(input bit condition, input string what);
