@@ -523,3 +523,19 @@ Findings from the build
        99.3 MHz on seeds 1 to 4. Open: the critical paths are now in the merge, from the sorter's
        lag into the mark flags and from the accept into a link's arrival time.
      - ``make ooc-lane``, the specification's table Units alone
+   * - S38
+     - After a corrected single-bit error in a tagger RAM or a framer buffer the output line
+       stream left that of the run without upsets, in 10 of 14 runs of fault injection run 2,
+       while every frame still matched the model. The write-backs held functional traffic for
+       a cycle or two: the framer's writes, the tagger's write step, a ring writer's room and,
+       for a map, a probe cycle. The probe and the framer drain are busy in most cycles at full
+       input, so a held cycle moved the frame on the line. The sorter's write-backs wait for
+       free cycles and moved nothing.
+     - serious
+     - A write-back takes only a free cycle of its port. The framer forces one that has waited
+       16 cycles, the rings and clear lists force from the 49th cycle after the tick, and a map
+       write-back is never forced but dropped at the next tick and left to the next pass.
+       Open: a forced write-back can still move a frame when its port stays busy that long,
+       which no run has shown, and a map word whose write-back was dropped stays in error for
+       one more pass (0.82 ms).
+     - ``make fault-stream``, fault injection run 3

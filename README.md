@@ -84,7 +84,7 @@ in `runs/`.
 
 | Item | Figure | Source |
 |---|---|---|
-| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S37 | `doc/` |
+| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S38 | `doc/` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
 | Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (CI run on commit 08af44e) | `make test-unit`, `make test-unit-planted` |
@@ -98,7 +98,8 @@ in `runs/`.
 | Line coverage of the top-level testbench | 92.5 %, 2,386 of 2,580 RTL lines over 54 runs (commit 08af44e) | `make tb-top-coverage` |
 | Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-1.md` |
+| Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches. Run 3, on the netlist of commit 0052ab7 with one kind of upset at a time: all 18,309 triplicated flip-flops leave the output stream unchanged in 14 of 14 runs, and the 4,224 RAM bits alone move it in 10 runs, each reproduced by the tagger and framer RAM upsets of its lane alone (S38) | `make fault-injection`, `make fault-injection-planted`, `FAULT_ONLY=ff` or `ram`, `runs/fault-injection-run-1.md`, `runs/fault-injection-run-3.md` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged (9 of 9 kinds, commit 03275c6); before the fix the clear list, framer buffer, input FIFO, map and probe buffer errors moved it | `make fault-stream` |
 | Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 58.0 (target 33.3), core 215.7 (107), link-rx 192.1 and link-tx 287.8 MHz (160, commit f10378d) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
 | Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
@@ -111,7 +112,7 @@ in `runs/`.
 ### Known issues
 
 Open targets:
-- Fault injection with every unit in (run 2, netlist of commit 0052ab7, `runs/fault-injection-run-2.md`): all 18,309 triplicated flip-flops and 4,224 single RAM bits of all 151 block RAMs flipped over 14 runs of full_input, seed 1; the frames match the model in every run, but the output line stream leaves the fault-free one in 10 of 14 runs, after corrected RAM flips, so masking is not shown with the scrubber in. The planted untriplicated flip-flop and double error are caught (13 and 4 mismatches).
+- Fault injection with every unit in (run 2, netlist of commit 0052ab7, `runs/fault-injection-run-2.md`): all 18,309 triplicated flip-flops and 4,224 single RAM bits of all 151 block RAMs flipped over 14 runs of full_input, seed 1; the frames match the model in every run, but the output line stream leaves the fault-free one in 10 of 14 runs. Run 3 traced this to scrub write-backs in the tagger RAMs and framer buffers that held functional traffic, and commit 03275c6 makes them take free cycles (S38). The fixed RTL keeps the line stream with single errors in every RAM kind (`make fault-stream`), but fault injection has not been run on a netlist of it, so masking is not yet shown on the netlist.
 - CI fails: `pack-ci` finds the packed image larger than the device (the size target below). Every other step of `make test` passed in the clean-clone run on commit 08af44e.
 - Size. The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit a2eee95, `runs/full-pnr-run-13.md`); the ECC collectors took 14,716 LUT equivalents of it. With the collector counting only its forwarded event by class, the netlist of commit 0052ab7 holds 79,739 LUT equivalents and packs into 85,977 logic cells of the 83,640 (102 %), so it still does not fit. The taggers, framers with transmitters and host port are over their unit budgets (the specification, sections Where the LUTs go and Where the framer LUTs go). The 50,600-LUT estimate is missed.
 - Timing of the full image. Run 13 did not fit, so no clock of the image with every unit in has been placed and routed. Run 12 (the netlist of run 11 with the copies in stripes) fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4, on the FIFO pointer loops that now cross stripes; the FIFO flags registered a cycle ahead (S28) and a local voted copy after each link reset synchronizer (S27) answer those paths and are not yet placed and routed. With the host port alone added to the release, seed 1 failed every fast clock (`runs/full-pnr-host-port.md`).
@@ -134,7 +135,8 @@ Weaknesses found by tests, reasoning or the build:
 - Single control state found by fault injection: the framer buffers' write pipeline registers, the buffer's head and the framer's header fields (S35); the transmitter's EOF toggle and the flags that follow the EOF through the gearbox (S36); the FIFO flush synchronizers, where an upset empties a FIFO without a missing mark.
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
 - Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
-- The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
+- The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later. A map write-back that finds no free probe slot before the next tick is dropped as well, and the next pass logs and counts the word again.
+- A scrub write-back forced after waiting (framer buffers after 16 cycles, tagger rings and clear lists from the 49th cycle after the tick) still holds functional traffic and can move a frame on the line (S38). No run has reached one, and no test forces one.
 - The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.
 - Host port: the lane, merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
 - Restart checks: frames sent in the 64 crossings before a restart are left free in the comparison and need only arrive whole once, and the model's restart delay of 46 crossings after relock is matched to this build's traces.
