@@ -542,3 +542,19 @@ Findings from the build
      - Open. Found by reasoning while the overrun logic was rewritten for size, which keeps its
        outcome, so the rewrite leaves the fault as it was.
      - Not run. The stalled phase of ``test_sorter`` does not reach it.
+   * - S39
+     - After a corrected single-bit error in a tagger RAM or a framer buffer the output line
+       stream left that of the run without upsets, in 10 of 14 runs of fault injection run 2,
+       while every frame still matched the model. The write-backs held functional traffic for
+       a cycle or two: the framer's writes, the tagger's write step, a ring writer's room and,
+       for a map, a probe cycle. The probe and the framer drain are busy in most cycles at full
+       input, so a held cycle moved the frame on the line. The sorter's write-backs wait for
+       free cycles and moved nothing.
+     - serious
+     - A write-back takes only a free cycle of its port. The framer forces one from the 33rd
+       cycle after the tick, the rings and clear lists from the 49th, and a map
+       write-back is never forced but dropped at the next tick and left to the next pass.
+       Open: a forced write-back can still move a frame when its port stays busy that long,
+       which no run has shown, and a map word whose write-back was dropped stays in error for
+       one more pass (0.82 ms).
+     - ``make fault-stream``, fault injection run 3

@@ -47,15 +47,40 @@ fault-injection-model: $(FAULT_BUILD)/model/Vkc_top
 # RUNS
 # fault-injection: every triplicated flip-flop once over FAULT_RUNS runs, and single RAM bits.
 # fault-injection-planted: an untriplicated control flip-flop, and two bits of one RAM word.
+# FAULT_ONLY=ff or ram keeps the upsets of one kind from the same draw.
 FAULT_RUN = python3 tb/fault/run.py --model $(FAULT_BUILD)/model/Vkc_top --reference $(REF_BUILD)/kcref \
   --cells $(FAULT_BUILD)/cells.tsv --case $(FAULT_CASE) --seed $(FAULT_SEED) --runs $(FAULT_RUNS) \
   --jobs $(FAULT_JOBS) --wall-limit $(FAULT_TIMEOUT) --planted-ff '$(FAULT_PLANTED_FF)' \
-  --planted-ram '$(FAULT_PLANTED_RAM)'
+  --planted-ram '$(FAULT_PLANTED_RAM)' $(if $(FAULT_ONLY),--only $(FAULT_ONLY))
 
 fault-injection: $(FAULT_BUILD)/model/Vkc_top
 	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
-	$(FAULT_RUN) --work $(FAULT_BUILD)/injection --name fault-injection
+	$(FAULT_RUN) --work $(FAULT_BUILD)/injection$(if $(FAULT_ONLY),-$(FAULT_ONLY)) --name fault-injection
 
 fault-injection-planted: $(FAULT_BUILD)/model/Vkc_top
 	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
 	$(FAULT_RUN) --work $(FAULT_BUILD)/planted --name fault-injection-planted --planted
+
+# RTL STREAM
+# The RTL model of the top-level testbench with its line stream traced. Single errors planted
+# through the harness's backdoor must leave the stream of the run without them unchanged.
+FAULT_RTL_BUILD := $(BUILD)/fault-rtl
+FAULT_STREAM_CASE := tests/cases/full_input.case
+FAULT_STREAM_FLIPS := $(sort $(wildcard tb/fault/stream/*.backdoor))
+
+.PHONY: fault-stream fault-stream-model
+
+$(FAULT_RTL_BUILD)/model/Vkc_top: $(wildcard rtl/*/*.sv) $(wildcard sim/prim/*.v) $(wildcard tb/top/*.sv) \
+  $(FAULT_HARNESS) tb/fault/kc_fault_trace.sv mk/tb.mk mk/fault.mk
+	@mkdir -p $(@D)
+	@rm -f $@
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) -o Vkc_top $(TB_RTL) $(TB_PRIMS) $(TB_MONITORS) \
+	  tb/fault/kc_fault_trace.sv $(TB_MODEL_CPP) tb/fault/kc_fault_dpi.cpp >$(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; rm -f $@; exit 1; }
+
+fault-stream-model: $(FAULT_RTL_BUILD)/model/Vkc_top
+
+fault-stream: $(FAULT_RTL_BUILD)/model/Vkc_top
+	@$(MAKE) --no-print-directory $(REF_BUILD)/kcref
+	python3 tb/fault/stream.py --model $< --reference $(REF_BUILD)/kcref --case $(FAULT_STREAM_CASE) \
+	  --work $(FAULT_RTL_BUILD)/runs --jobs $(FAULT_JOBS) $(FAULT_STREAM_FLIPS)

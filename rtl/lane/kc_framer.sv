@@ -590,25 +590,27 @@ module kc_framer #(
                        : frame_close ? tail_offset : (in_frame ? 5'd0 : 5'd2);
   assign item_ptr_next = write_ptr[frame_link] + 9'(ptr_offset);
 
-  // A scrub write-back holds off every framer write, so the tail and the write-back share
-  // one word and one address, and only the link of a record takes the record instead.
-  logic [8:0]  shared_addr;
-  logic [26:0] shared_symbols, record_symbols;
+  // The tail and a scrub write-back share one word and one address, so a write-back goes in a
+  // cycle when the tail doesn't write, and only the link of a record takes the record instead.
+  logic [8:0]       shared_addr;
+  logic [26:0]      shared_symbols, record_symbols;
+  logic             scrub_shared;
+  logic [LINKS-1:0] record_at;
+
+  assign scrub_shared   = write_hold || !tail_wants;
 
   assign record_symbols = pack(data_symbol(cur.rec[23:16]), data_symbol(cur.rec[15:8]), data_symbol(cur.rec[7:0]));
-  assign shared_addr    = write_hold ? scrub_word
+  assign shared_addr    = scrub_shared ? scrub_word
                         : tail_append ? tail_addr : tail_frame_start + 9'(tail_step == TAIL_HEAD_1);
-  assign shared_symbols = write_hold ? scrub_fixed : tail_symbols;
+  assign shared_symbols = scrub_shared ? scrub_fixed : tail_symbols;
 
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
-      logic record_here;
-
-      record_here       = record_write && item_link == 2'(l);
-      functional_we[l]  = record_here || (tail_write && tail_link == 2'(l));
+      record_at[l]      = record_write && item_link == 2'(l);
+      functional_we[l]  = record_at[l] || (tail_write && tail_link == 2'(l));
       buffer_we[l]      = functional_we[l] || scrub_write[l];
-      buffer_addr[l]    = record_here ? item_ptr : shared_addr;
-      buffer_symbols[l] = record_here ? record_symbols : shared_symbols;
+      buffer_addr[l]    = record_at[l] ? item_ptr : shared_addr;
+      buffer_symbols[l] = record_at[l] ? record_symbols : shared_symbols;
       buffer_commit[l]  = tail_done && tail_link == 2'(l);
       write_ptr_d[l]    = (take_synced && item_link == 2'(l)) ? item_ptr_next : write_ptr[l];
     end
@@ -869,9 +871,9 @@ module kc_framer #(
   // At each tick every buffer reads the word at the scrub address on its read port, in a
   // cycle that the drain leaves free. A read that has waited SCRUB_FORCE cycles takes the
   // port from the drain. One decoder takes the words in turn. A single error is written
-  // back while the framer's writes are held, unless the framer wrote the word since the
-  // scrub read it. Words outside the frames are scrubbed as well.
-  localparam int SCRUB_FORCE = 16;   // a power of two, the top bit of the count since the tick
+  // back in a cycle without a framer write to the shared word, unless the framer wrote the
+  // word since the scrub read it. Words outside the frames are scrubbed as well.
+  localparam int SCRUB_FORCE = 16;   // a power of two
 
   typedef enum logic [1:0] {
     SCRUB_IDLE  = 2'd0,
@@ -906,9 +908,8 @@ module kc_framer #(
     .clk, .rst, .en(scrub_tick), .d(scrub_addr[8:0]), .q(scrub_word)
   );
 
-  // A write-back holds off every framer write for the cycles it needs, so it never waits
-  // for a free port and its grant comes from registers. Single errors are rare, so the
-  // stall costs nothing at full input.
+  // Only a write-back still waiting 2 x SCRUB_FORCE cycles after the tick holds off the
+  // framer's writes, because a held write can move a frame on the line.
   kc_tmr_reg #(.W(1)) write_hold_reg (.clk, .rst, .en(1'b1), .d(|hold_d), .q(write_hold));
 
   // A tick that finds a buffer still busy with the last one is a miss.
@@ -922,24 +923,28 @@ module kc_framer #(
     else     scrub_miss <= scrub_tick && any_busy;
   end
 
-  // Lowest buffer with a word waiting goes to the decoder.
+  // Lowest buffer with a word waiting goes to the decoder, one word at a time, since the
+  // corrected word is held in one register until its write-back.
+  logic [LINKS-1:0] pending;
+
   always_comb begin
     check_pick = '0;
     for (int l = 0; l < LINKS; l++)
-      if (check_ready[l] && check_pick == '0) check_pick[l] = 1'b1;
+      if (check_ready[l] && check_pick == '0 && pending == '0) check_pick[l] = 1'b1;
   end
 
   // Every buffer enters its read step at the tick, so one count of the cycles since the
-  // tick tells each read how long it has waited. It stops at SCRUB_FORCE.
-  localparam int SINCE_W = $clog2(SCRUB_FORCE) + 1;
+  // tick tells each read and write-back how long it has waited. It stops at 2 x SCRUB_FORCE.
+  localparam int SINCE_W = $clog2(SCRUB_FORCE) + 2;
 
   logic [SINCE_W-1:0] since_tick;
-  logic               forced;
+  logic               forced, write_forced;
 
-  assign forced = since_tick[SINCE_W-1];
+  assign forced       = |since_tick[SINCE_W-1:SINCE_W-2];
+  assign write_forced = since_tick[SINCE_W-1];
 
   kc_tmr_reg #(.W(SINCE_W)) since_tick_reg (
-    .clk, .rst, .en(scrub_tick || !forced), .d(scrub_tick ? '0 : since_tick + 1'b1), .q(since_tick)
+    .clk, .rst, .en(scrub_tick || !write_forced), .d(scrub_tick ? '0 : since_tick + 1'b1), .q(since_tick)
   );
 
   for (genvar l = 0; l < LINKS; l++) begin : g_scrub
@@ -949,8 +954,10 @@ module kc_framer #(
     assign step           = scrub_step_t'(step_q[l]);
     assign scrub_want[l]  = step == SCRUB_READ && !read_q;
     assign force_read[l]  = forced && step == SCRUB_READ;
-    assign hold_d[l]      = step_d == SCRUB_WRITE;
-    assign scrub_write[l] = step == SCRUB_WRITE && write_hold && !wrote && !cancel && !write_clash[l];
+    assign hold_d[l]      = step_d == SCRUB_WRITE && write_forced;
+    assign scrub_write[l] = step == SCRUB_WRITE && (write_hold || (!tail_wants && !record_at[l]))
+                            && !wrote && !cancel && !write_clash[l];
+    assign pending[l]     = (step == SCRUB_CHECK && !ready) || step == SCRUB_WRITE;
     assign check_ready[l] = step == SCRUB_CHECK && ready;
     assign done           = result_valid && result_link == 2'(l);
 
@@ -988,8 +995,9 @@ module kc_framer #(
     end
   end
 
-  // The write-back follows its result by one cycle, so one register serves every buffer.
-  always_ff @(posedge clk) scrub_fixed <= result_data;
+  // The decoder takes a word only when no write-back is pending, so one register serves
+  // every buffer.
+  always_ff @(posedge clk) if (result_valid) scrub_fixed <= result_data;
 
   // SHARED SCRUB DECODER
   // The picked word is registered ahead of the decoder, which keeps the pick off the
