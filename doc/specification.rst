@@ -927,8 +927,7 @@ reader is stalled and the FIFO is full, so the two stage words keep their slots 
 the room of a ring counts them. A write-back takes only a free cycle until the 49th cycle after the
 tick, because a held writer can move a frame on the line. From then on the clear lists and rings
 drop the writer's room, or hold the write step, until it has found its cycle. In each RAM the write
-and the write-back share one encoder. The input FIFO writes back in a cycle in which its room flag
-is down, because its writer pushes only with room, and so the push handshake stays off the encoder.
+and the write-back share one encoder.
 A map scrub needs a cycle in which the probe leaves
 its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
 the maps that the write step doesn't write first, so the due cycle is early enough for the last

@@ -116,7 +116,7 @@ module kc_tagger
   assign in_ready = swept && fifo_room;
   assign in_take  = in_valid && in_ready;
 
-  kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1), .PUSH_ON_ROOM(1'b1)) input_fifo (
+  kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1)) input_fifo (
     .clk, .rst,
     .wr_valid(in_take),
     .wr_data(in_last ? {2'b10, in_lin, 2'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),

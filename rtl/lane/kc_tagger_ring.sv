@@ -4,8 +4,7 @@ module kc_tagger_ring
 #(
   parameter int DATA_W = 24,
   parameter int DEPTH_LOG2 = 9,
-  parameter int ROOM = 1,                  // free words needed for wr_room
-  parameter bit PUSH_ON_ROOM = 1'b0        // the writer pushes only while wr_room is high
+  parameter int ROOM = 1                   // free words needed for wr_room
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -59,9 +58,8 @@ module kc_tagger_ring
   logic [DEPTH_LOG2-1:0]   write_addr;
 
   // The scrub writes a corrected word back in a cycle without a push, and the push and the
-  // write-back share one encoder. A writer that pushes only with room can't push once a
-  // pending write-back has taken the room away, so its push handshake stays off the encoder.
-  assign write_back = back_pending && !back_cancel && (PUSH_ON_ROOM ? !wr_room : !wr_valid);
+  // write-back share one encoder.
+  assign write_back = back_pending && !back_cancel && !wr_valid;
   assign write_addr = write_back ? scrub_addr : wr_ptr[DEPTH_LOG2-1:0];
   assign write_data = write_back ? back_data : wr_data;
 

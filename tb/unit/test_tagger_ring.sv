@@ -554,7 +554,7 @@ module test_tagger_ring_scrub #(
   logic                  scrub_miss, ecc_valid, ecc_dbe, ecc_scrub;
   logic [DEPTH_LOG2-1:0] ecc_addr;
 
-  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1), .PUSH_ON_ROOM(PUSH_ON_ROOM)) dut (
+  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1)) dut (
     .clk, .rst,
     .wr_valid, .wr_data, .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
