@@ -118,7 +118,7 @@ module kc_tagger
 
   kc_tagger_ring #(.DATA_W(24), .DEPTH_LOG2(9), .ROOM(1), .PUSH_ON_ROOM(1'b1)) input_fifo (
     .clk, .rst,
-    .wr_valid(in_take),
+    .wr_valid(in_take), .wr_idle(!in_valid),
     .wr_data(in_last ? {2'b10, in_lin, 2'b0, in_run, in_marks} : {1'b0, in_rec[23:1]}),
     .wr_room(fifo_room),
     .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_data),
@@ -320,7 +320,7 @@ module kc_tagger
 
   kc_tagger_ring #(.DATA_W(25), .DEPTH_LOG2(9), .ROOM(5)) probe_buffer (
     .clk, .rst,
-    .wr_valid(write_valid[4] && !write_4.drop),
+    .wr_valid(write_valid[4] && !write_4.drop), .wr_idle(1'b0),
     .wr_data({write_4.last, write_4.repair || write_4.single, write_4.payload[22:4],
               write_4.payload[3] || (write_4.last && write_bad), write_4.payload[2:0]}),
     .wr_room(ring_room),
@@ -843,16 +843,17 @@ module kc_tagger
   // A map scrub reads the three banks of one map on port B through the probe's stage-1 slot
   // and its decoders. It takes a slot that the probe leaves free and in which the write step
   // doesn't write, and from its due cycle it goes ahead of the probe while the write step
-  // waits. A single error is written back through the same slot, one bank at a time, in a map
-  // that is free or holds a crossing before its clear. A double error in a free map is
-  // written to zero, because a free map is all zero. A write-back is dropped when a
+  // waits. A single error is written back on port B of its bank, one bank at a time, in a
+  // cycle in which the write step doesn't use the encoder and the probe doesn't read port B
+  // of that map. A map that is free or waits for its sweep is written back with zero words,
+  // and a double error there is written to zero too. A write-back is dropped when a
   // functional write or a clear reaches the word after the scrub read. Only one map's
   // write-backs wait at a time, so a second map with a single error at the same address in
   // the same tick is corrected on the next pass.
-  // A write-back takes only a slot that the probe leaves free after the reads, because a
-  // probe cycle taken from a busy probe moves a frame on the line. One that finds no such
-  // slot before the tick is dropped, and the next pass finds the word again. Its slot ends
-  // before the tick, which brings the next address.
+  // A write-back into a map under its sweep goes only to a word the sweep has passed, and one
+  // ahead of the sweep is left to it. A write-back still waiting from the 52nd cycle holds the
+  // probe and the write step until it is done, so that it ends before the tick, which brings
+  // the next address. Only then can it move a frame on the line.
   logic [MAPS-1:0]        map_pending, map_pending_d;
   logic [1:0]             map_pick, back_map, read_map_4;
   logic [BANKS-1:0]       back_mask, back_mask_d, back_take, read_need_4, need_4, cancel_2, cancel_3, cancel_4;
@@ -865,7 +866,7 @@ module kc_tagger
   logic [1:0]             map_write_bank_1;
   logic [WORD_BITS-1:0]   map_write_data_1;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
-  logic                   scrub_free_3, read_zero_4, back_zero;
+  logic                   scrub_zero_3, read_zero_4, back_zero, back_hold, probe_reads_back, sweep_passed;
 
   // Maps that the write step doesn't write are read first, so the write step waits only for
   // the read of its own map and for write-backs.
@@ -895,16 +896,20 @@ module kc_tagger
                          && clear_word_hit);
   end
 
-  // No functional write reaches a word in the cycle of its write-back or the cycle before,
-  // because the write step writes neither, and a clear writes only maps that take none.
-  assign back_allowed  = map_state[back_map] inside {MAP_FREE, MAP_WRITE, MAP_FULL, MAP_PROBE};
-  assign back_take     = back_mask & ~map_hit[back_map];
-  assign map_port_free = !write_record_3 && !write_record_4;
-  assign map_write_go  = back_mask != '0 && back_allowed && map_port_free && map_pending == '0 && !probe_take_wanted
-                       && scrub_wait < 6'd62;
-  assign map_read_go   = map_pending != '0 && !map_write_go
-                       && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
-  assign map_scrub_go  = (map_write_go || map_read_go) && (!probe_take_wanted || map_block);
+  // The write step writes in neither the cycle of a write-back nor the cycle before. A clear
+  // that writes the word in the cycle of the write-back takes the bank's write enable from it,
+  // and the sweep has passed the word or is not running.
+  assign sweep_passed     = scrub_addr[9:0] < sweep_addr;
+  assign back_allowed     = map_state[back_map] == MAP_SWEEP ? back_zero && sweep_passed
+                          : map_state[back_map] != MAP_SWAIT || !sweep_start;
+  assign back_take        = back_mask & ~map_hit[back_map];
+  assign map_port_free    = !write_record_3 && !write_record_4;
+  assign probe_reads_back = probe_take_wanted && probe_map == back_map && probe_in.mask_b != '0;
+  assign map_write_go     = back_mask != '0 && back_allowed && map_port_free && map_pending == '0
+                          && !map_hit[back_map][back_bank] && (!probe_reads_back || map_block) && scrub_wait < 6'd62;
+  assign map_read_go      = map_pending != '0 && !map_write_go
+                          && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
+  assign map_scrub_go     = map_write_go || (map_read_go && (!probe_take_wanted || map_block));
   assign map_scrub_map = map_write_go ? back_map : map_pick;
 
   // From the due cycle the probe gives the scrub a cycle in which the write step doesn't
@@ -916,12 +921,14 @@ module kc_tagger
   logic map_wait_write;
 
   assign map_wait_write = map_pending != '0 && pending_calm == '0;
+  assign back_hold      = back_mask_d != '0 && scrub_wait >= 6'd51;
 
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),
-    .d({map_due && (pending_calm != '0 || (map_work && !write_record_3
-                                           && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single))),
-        (map_due && map_wait_write) || (list_back_pending && back_force)}),
+    .d({(map_due && (pending_calm != '0 || (map_work && !write_record_3
+                                            && !(write_valid[2] && !write_2.last && !write_2.drop && !write_2.single))))
+        || back_hold,
+        (map_due && map_wait_write) || (list_back_pending && back_force) || back_hold}),
     .q({map_block, scrub_hold})
   );
 
@@ -948,15 +955,16 @@ module kc_tagger
     cancel_4         <= cancel_3 | map_hit[probe_3.map];
   end
 
-  // Read result, registered: the banks to write back and the words to write. A free map is
-  // written back with zero words, which is applied once, to the word that goes out.
-  assign scrub_free_3 = map_state[probe_3.map] == MAP_FREE;
+  // Read result, registered: the banks to write back and the words to write. A map that is
+  // free or waits for its sweep is written back with zero words, which is applied once, to the
+  // word that goes out.
+  assign scrub_zero_3 = map_state[probe_3.map] inside {MAP_FREE, MAP_SWAIT, MAP_SWEEP};
 
   always_ff @(posedge clk) begin
     read_map_4  <= probe_3.map;
-    read_zero_4 <= scrub_free_3;
+    read_zero_4 <= scrub_zero_3;
     read_word_4 <= near_b;
-    for (int b = 0; b < BANKS; b++) read_need_4[b] <= near_sbe_b[b] || (scrub_free_3 && near_dbe_b[b]);
+    for (int b = 0; b < BANKS; b++) read_need_4[b] <= near_sbe_b[b] || (scrub_zero_3 && near_dbe_b[b]);
   end
 
   // Write-backs of one map wait at a time. A result that finds another map's write-back
@@ -997,16 +1005,16 @@ module kc_tagger
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      probe_addr_b[b] = map_read_stage[1] || map_write_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
+      probe_addr_b[b] = map_read_stage[1] ? scrub_addr[9:0] : probe_1.addr_b[b];
   end
 
-  // A map scrub takes the probe's stage-1 slot with its own map and port-B address, and the
-  // stages after it carry both on for the read result and the ECC event.
+  // A map scrub read takes the probe's stage-1 slot with its own map and port-B address, and
+  // the stages after it carry both on for the read result and the ECC event.
   always_ff @(posedge clk) begin
     probe_1        <= probe_in;
     probe_2        <= probe_1;
     probe_2.addr_b <= probe_addr_b;
-    probe_2.map    <= map_read_stage[1] || map_write_1 ? scrub_map_1 : probe_1.map;
+    probe_2.map    <= map_read_stage[1] ? scrub_map_1 : probe_1.map;
     probe_3        <= probe_2;
   end
 
@@ -1019,18 +1027,20 @@ module kc_tagger
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
-      logic       we_a, we_b;
+      logic       we_a, we_b, back_b;
 
       always_comb begin
         addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
-        addr_b = map_state[m] == MAP_PROBE || ((map_read_stage[1] || map_write_1) && scrub_map_1 == 2'(m))
-               ? probe_addr_b[b] : write_4.word;
+        back_b = map_write_1 && scrub_map_1 == 2'(m) && map_write_bank_1 == 2'(b);
+        addr_b = back_b ? scrub_addr[9:0]
+               : map_state[m] == MAP_PROBE || (map_read_stage[1] && scrub_map_1 == 2'(m)) ? probe_addr_b[b]
+               : write_4.word;
         // A zero word of the clear step is written while its map is still in the clear state,
         // because the map is freed only once the word has left the list stages.
         we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_step);
         we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
-            || (map_write_1 && scrub_map_1 == 2'(m) && map_write_bank_1 == 2'(b));
+            || (back_b && !map_hit[m][b]);
       end
 
       kc_tagger_bank #(.W(MAP_W), .DEPTH_LOG2(MAP_ADDR_W)) bank (

@@ -12,6 +12,7 @@ module kc_tagger_ring
 
   input  logic                  wr_valid,
   input  logic [DATA_W-1:0]     wr_data,   // top bit is the end flag
+  input  logic                  wr_idle,   // the writer has nothing to push in this cycle
   output logic                  wr_room,
 
   output logic                  rd_valid,
@@ -59,9 +60,10 @@ module kc_tagger_ring
   logic [DEPTH_LOG2-1:0]   write_addr;
 
   // The scrub writes a corrected word back in a cycle without a push, and the push and the
-  // write-back share one encoder. A writer that pushes only with room can't push once a
-  // pending write-back has taken the room away, so its push handshake stays off the encoder.
-  assign write_back = back_pending && !back_cancel && (PUSH_ON_ROOM ? !wr_room : !wr_valid);
+  // write-back share one encoder. A writer that pushes only with room can't push while it is
+  // idle or once a forced write-back has taken the room away, so its push handshake stays off
+  // the encoder.
+  assign write_back = back_pending && !back_cancel && (PUSH_ON_ROOM ? !wr_room || wr_idle : !wr_valid);
   assign write_addr = write_back ? scrub_addr : wr_ptr[DEPTH_LOG2-1:0];
   assign write_data = write_back ? back_data : wr_data;
 

@@ -2,7 +2,6 @@
 import argparse
 import concurrent.futures
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -28,14 +27,6 @@ def simulate(model, case, frames, folder, backdoor, wall_limit):
         lines = log.read().strip().splitlines()
     verdict = lines[-1] if lines else "no output"
     return verdict, [line.strip() for line in lines if line.startswith("  ")]
-
-
-# A map write-back that finds no free probe slot before the next tick is dropped and left
-# to the next pass, so a map word may stay in error beyond the bound of a backdoor line.
-# Those lines are listed. Every other problem of the run fails it.
-def late_map(problems):
-    return problems and all(re.match(r"single error in map .*: still in error \d+ crossings later$", line)
-                            for line in problems)
 
 
 def main():
@@ -80,11 +71,10 @@ def main():
         difference = first_difference(read_trace(trace), reference) if os.path.exists(trace) else None
         stream = "no trace" if not os.path.exists(trace) else "stream unchanged" if difference is None else \
             f"stream differs from {difference[0]} us on links {','.join(map(str, difference[1]))}"
-        late = verdict == f"{name}: FAIL ({len(problems)} backdoor checks failed)" and late_map(problems)
-        ok = (verdict == f"{name}: pass" or late) and stream == "stream unchanged"
+        ok = verdict == f"{name}: pass" and stream == "stream unchanged"
         print(f"{run}: {'pass' if ok else 'FAIL'} ({verdict.split(': ', 1)[-1]}; {stream})")
         for line in problems:
-            print(f"  {'listed: ' if late else ''}{line}")
+            print(f"  {line}")
         passed += ok
         failed += not ok
     print(f"fault-stream: {passed} passed, {failed} failed")
