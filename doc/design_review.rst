@@ -552,9 +552,13 @@ Findings from the build
        free cycles and moved nothing.
      - serious
      - A write-back takes only a free cycle of its port. The framer forces one from the 33rd
-       cycle after the tick, the rings and clear lists from the 49th, and a map
-       write-back is never forced but dropped at the next tick and left to the next pass.
-       Open: a forced write-back can still move a frame when its port stays busy that long,
-       which no run has shown, and a map word whose write-back was dropped stays in error for
-       one more pass (0.82 ms).
-     - ``make fault-stream``, fault injection run 3
+       cycle after the tick, the rings and clear lists from the 49th. A map write-back uses
+       port B of its bank without the probe's slot, in every map state, and is forced from the
+       52nd cycle. Before that it waited for a cycle with no probe take and went only into maps
+       that were free or before their clear, so a map under its clear or a busy probe left the
+       word in error for good (three of five map words in ``make fault-stream`` at 4e19432). The
+       input FIFO writes back also while the sorter offers nothing, where it used to force every
+       write-back. Open: a forced write-back can still move a frame when its port stays busy that
+       long, which no run has shown.
+     - ``make fault-stream``, ``test_tagger_ring`` and ``test_framer_scrub`` (forced write-backs)
+       in ``make test-unit``, fault injection run 3

@@ -918,8 +918,8 @@ modulo the depth. It counts the cycles since the tick in a triplicated counter.
    * - Maps
      - port B of the three banks of one map, through the probe's stage-1 slot and decoders
      - from the 23rd cycle, ahead of the probe
-     - port B through the same slot, one bank per slot that the probe leaves free after the reads,
-       never forced
+     - port B of its bank after the reads, in a cycle without a write step write and without a
+       probe read of that map's port B, forced from the 52nd cycle
 
 A ring scrub read sends the words in its two read stages that can't move on back to be read again,
 which frees the stage register for the scrub word. It can take any cycle this way, even while the
@@ -927,23 +927,35 @@ reader is stalled and the FIFO is full, so the two stage words keep their slots 
 the room of a ring counts them. A write-back takes only a free cycle until the 49th cycle after the
 tick, because a held writer can move a frame on the line. From then on the clear lists and rings
 drop the writer's room, or hold the write step, until it has found its cycle. In each RAM the write
-and the write-back share one encoder. The input FIFO writes back in a cycle in which its room flag
-is down, because its writer pushes only with room, and so the push handshake stays off the encoder.
-A map scrub needs a cycle in which the probe leaves
-its slot free and the write step doesn't write the map's port B. The four maps are read in turn,
-the maps that the write step doesn't write first, so the due cycle is early enough for the last
-of them to be read by the 31st cycle. The probe then waits one cycle for each, and the write step
-waits only for the read of its own map. A map write-back never holds the probe or the write step,
-because the probe is busy in most cycles at full input and every cycle taken from it moves a frame
-on the line. It waits for a slot that the probe leaves free after the reads of the tick, and one
-that finds none before the next tick is dropped. The next pass reads the word again 0.82 ms later,
-and the functional reads correct it meanwhile. A single error is written back unless a functional write or a clear reached
-the word after the scrub read. Map write-backs go only into a map that is free or holds a crossing
-before its clear, because a clear or sweep zeroes the others. A double error in a free map is
-written to zero, because a free map is all zero. Elsewhere a double error is logged and left for
-the functional read, which marks its crossing as below. Write-backs of one map wait at a time,
-so a second map with a single error at the same address in the same tick is corrected on the
-next pass.
+and the write-back share one encoder. The input FIFO writes back in a cycle in which the sorter
+offers no item or its room flag is down, because its writer pushes only with room, and so the push
+handshake stays off the encoder.
+
+A map scrub read needs a cycle in which the probe leaves its slot free and the write step doesn't
+write the map's port B. The four maps are read in turn, the maps that the write step doesn't write
+first, so the due cycle is early enough for the last of them to be read by the 31st cycle. The
+probe then waits one cycle for each, and the write step waits only for the read of its own map.
+The reads come in every tick, with or without an error, so they move no frame against a run
+without upsets.
+
+A map write-back goes after the reads, one bank per cycle, on port B of its bank with the scrub
+address. It takes a cycle in which the write step uses neither the shared encoder nor the port,
+and in which the probe doesn't read port B of that map. The probe reads port B only for a record
+in the top or bottom row of its map word, so the write-back needs no probe slot in most cycles,
+and none at all in a map that the probe is not reading. A single error is written back unless a
+functional write or a clear reached the word after the scrub read. A clear that writes the word in
+the cycle of the write-back takes the write from it, since its zero word is the right value. A map
+that is free or waits for its sweep is all zero at the end, so it is written back with a zero word,
+and a double error there is written to zero as well. In a map under its sweep the write-back goes
+only to a word that the sweep has passed, and a word ahead of the sweep is left to it. Elsewhere a
+double error is logged and left for the functional read, which marks its crossing as below.
+
+A write-back still waiting on the 52nd cycle after the tick holds the probe and the write step
+until it has gone, which takes at most the three cycles that empty the write step and one cycle per
+bank. It therefore ends before the next tick, which brings the next address. This forced case is
+the only one in which a map write-back can move a frame on the line. Write-backs of one map wait at
+a time, so a second map with a single error at the same address in the same tick is corrected on
+the next pass.
 
 Every decoder check that finds an error raises an ECC event (class 4 input FIFO, 5 maps with unit
 3 x map + bank, 6 probe buffer with unit 0 and clear lists with unit 1). A tick that finds the
@@ -1341,9 +1353,9 @@ packets (74 %). The other RAMs never wait:
 
 A tick is therefore served within 40 cycles of the scheduler's tick in every owner, counting the
 lane's register, the 32 cycles of wait, the next slot and the write. The framer buffers and the
-tagger RAMs are the exception for the write-back: it waits for a free cycle so that it never moves
-a frame on the line, and it ends before the next tick or, for a map, is dropped there (see the
-sections Framer buffers and Scrub of the tagger RAMs). The ECC log is the other
+tagger RAMs are the exception for the write-back: it waits for a free cycle until it is forced,
+so that it moves a frame on the line only when its port stays busy that long, and it ends before
+the next tick (see the sections Framer buffers and Scrub of the tagger RAMs). The ECC log is the other
 exception: its write-back waits for a cycle without a new entry, so a stream of one error per cycle
 for the whole interval delays it to the next tick. The scheduler counts a tick that an owner did not
 serve as a scrub miss, which otherwise never happens. The revisit time of a

@@ -126,10 +126,16 @@ module test_framer_scrub;
 
   int forced_reads = 0;
   int held_writes = 0;
+  int forced_writes = 0;
+  int forced_at = -1;
 
   always @(posedge clk) begin
     cycle++;
     if (dut.write_hold) held_writes++;
+    if (dut.write_hold && dut.scrub_write != '0) begin
+      forced_writes++;
+      forced_at = cycle - tick_cycle;
+    end
     for (int l = 0; l < 3; l++) if (dut.scrub_read[l] && dut.force_read[l]) forced_reads++;
     for (int l = 0; l < 3; l++)
       if (dut.scrub_read[l]) begin
@@ -352,14 +358,45 @@ module test_framer_scrub;
     join
     drain(3000);
     checks++;
+    if (frames_seen != 2 + 40) fail($sformatf("%0d frames", frames_seen));
+
+    // A crossing of a record in every cycle keeps the write port of its link busy, so the
+    // write-back of a word outside the frame finds no free cycle and holds the framer's writes
+    // from the 33rd cycle after the tick. The records are only delayed.
+    phase = "forced write-back";
+    forced_writes = 0;
+    fork
+      crossing(lin, 150);
+      begin
+        int link, addr;
+        while (!dut.in_frame || dut.frame_records < 9'd8) @(negedge clk);
+        link = int'(dut.frame_link);
+        addr = (int'(dut.write_ptr[link]) + 200) % 512;
+        original = word_of(link, addr);
+        set_word(link, addr, original ^ (34'd1 << 11));
+        tick(addr);
+        drain(kc_pkg::SCRUB_INTERVAL - 2);
+        checks++;
+        if (forced_writes != 1 || forced_at < DEADLINE)
+          fail($sformatf("%0d forced write-backs, the last %0d cycles after the tick", forced_writes, forced_at));
+        checks++;
+        if (word_of(link, addr) != original)
+          fail($sformatf("link %0d word %0d holds %h after the write-back, %h before the error", link, addr,
+                         word_of(link, addr), original));
+      end
+    join
+    for (int c = 1; c < 16; c++) crossing(lin + c, 0);
+    lin += 16;
+    drain(3000);
+    checks++;
     if (misses != 0) fail($sformatf("%0d scrub misses", misses));
     checks++;
-    if (frames_seen != 2 + 40) fail($sformatf("%0d frames", frames_seen));
+    if (frames_seen != 2 + 40 + 1) fail($sformatf("%0d frames", frames_seen));
     $display("test_framer_scrub: %0d frames, scrub single errors %0d/%0d/%0d, read single errors %0d/%0d/%0d, latest read %0d cycles after its tick",
              frames_seen, events_scrub_sbe[0], events_scrub_sbe[1], events_scrub_sbe[2],
              events_read_sbe[0], events_read_sbe[1], events_read_sbe[2], latest_service);
-    $display("test_framer_scrub: %0d forced reads, %0d cycles of framer writes held for a write-back",
-             forced_reads, held_writes);
+    $display("test_framer_scrub: %0d forced reads, %0d cycles of framer writes held for a write-back, forced write-back %0d cycles after its tick",
+             forced_reads, held_writes, forced_at);
     $display("test_framer_scrub: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $fatal(1, "test_framer_scrub FAILED");
     $display("RESULT: PASS");

@@ -42,7 +42,7 @@ module test_tagger_ring_case #(
 
   kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(ROOM)) dut (
     .clk, .rst,
-    .wr_valid, .wr_data, .wr_room,
+    .wr_valid, .wr_data, .wr_idle(!wr_valid), .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
     .level,
     .scrub_tick(1'b0), .scrub_force(1'b0), .back_force(1'b0), .scrub_addr('0), .scrub_miss(), .ecc_valid(), .ecc_dbe(),
@@ -556,7 +556,7 @@ module test_tagger_ring_scrub #(
 
   kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1), .PUSH_ON_ROOM(PUSH_ON_ROOM)) dut (
     .clk, .rst,
-    .wr_valid, .wr_data, .wr_room,
+    .wr_valid, .wr_data, .wr_idle(!wr_valid), .wr_room,
     .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
     .level,
     .scrub_tick, .scrub_force(1'b0), .back_force(1'b0), .scrub_addr, .scrub_miss, .ecc_valid, .ecc_dbe, .ecc_scrub, .ecc_addr
@@ -645,9 +645,130 @@ module test_tagger_ring_scrub #(
 
 endmodule
 
+// Forced write-back: a push in every cycle leaves the write-back no free cycle, so it waits
+// for back_force, which takes the room away until it is done. Every word pushed must come out
+// in order, only later.
+module test_tagger_ring_force #(
+  parameter bit PUSH_ON_ROOM = 1'b0
+) (
+  output int   checks,
+  output int   errors,
+  output logic done
+);
+
+  localparam int DATA_W = 24;
+  localparam int DEPTH_LOG2 = 9;
+  localparam int WORD_W = 4 + kc_pkg::secded_check_w(DATA_W) + DATA_W;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = !clk;
+
+  logic                  wr_valid = 1'b0;
+  logic [DATA_W-1:0]     wr_data = '0;
+  logic                  wr_room;
+  logic                  rd_valid;
+  logic                  rd_ready = 1'b0;
+  logic [DATA_W-1:0]     rd_data;
+  logic                  rd_sbe, rd_dbe;
+  logic [DEPTH_LOG2:0]   level;
+  logic                  scrub_tick = 1'b0;
+  logic [DEPTH_LOG2-1:0] scrub_addr = '0;
+  logic                  scrub_miss, ecc_valid, ecc_dbe, ecc_scrub;
+  logic [DEPTH_LOG2-1:0] ecc_addr;
+  logic [5:0]            since_tick = 6'd63;
+
+  // Forcing limits of the tagger, counted from the tick
+  always @(posedge clk) since_tick <= scrub_tick ? 6'd0 : since_tick + 6'(since_tick != 6'd63);
+
+  kc_tagger_ring #(.DATA_W(DATA_W), .DEPTH_LOG2(DEPTH_LOG2), .ROOM(1), .PUSH_ON_ROOM(PUSH_ON_ROOM)) dut (
+    .clk, .rst,
+    .wr_valid, .wr_data, .wr_idle(!wr_valid), .wr_room,
+    .rd_valid, .rd_ready, .rd_data, .rd_sbe, .rd_dbe,
+    .level,
+    .scrub_tick, .scrub_force(since_tick >= 6'd30), .back_force(since_tick >= 6'd48), .scrub_addr, .scrub_miss,
+    .ecc_valid, .ecc_dbe, .ecc_scrub, .ecc_addr
+  );
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL ring forced write-back (push on room %b) at %0t ns: %s", PUSH_ON_ROOM, $time, what);
+    end
+  endtask
+
+  // WRITER AND READER
+  // The writer pushes in every cycle with room, the reader takes in every cycle.
+  int pushed = 0;
+  int taken = 0;
+  int room_down = 0;
+  int back_at = -1;
+  bit writing = 1'b0;
+
+  always @(negedge clk) begin
+    wr_valid = writing && wr_room;
+    wr_data = DATA_W'(pushed) & ~(DATA_W'(1) << (DATA_W - 1));
+  end
+
+  always @(posedge clk) begin
+    if (wr_valid) pushed++;
+    if (writing && !wr_room) room_down++;
+    if (dut.write_back) back_at = int'(since_tick);
+    if (rd_valid && rd_ready) begin
+      check(rd_data == DATA_W'(taken) && !rd_sbe && !rd_dbe,
+            $sformatf("word %0d came out %h (sbe %b dbe %b)", taken, rd_data, rd_sbe, rd_dbe));
+      taken++;
+    end
+  end
+
+  initial begin
+    int slot;
+    logic [WORD_W-1:0] stale;
+
+    checks = 0;
+    errors = 0;
+    done = 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    rd_ready = 1'b1;
+    writing = 1'b1;
+    repeat (20) @(negedge clk);
+
+    for (int n = 0; n < 4; n++) begin
+      // a word outside the contents, well ahead of the writer
+      slot = (int'(dut.wr_ptr) + 200) % (1 << DEPTH_LOG2);
+      stale = dut.mem[slot];
+      dut.mem[slot] = stale ^ (WORD_W'(1) << (3 + 7 * n));
+      room_down = 0;
+      back_at = -1;
+      @(negedge clk);
+      scrub_addr = DEPTH_LOG2'(slot);
+      scrub_tick = 1'b1;
+      @(negedge clk);
+      scrub_tick = 1'b0;
+      repeat (62) @(negedge clk);
+      check(back_at >= 48, $sformatf("write-back %0d cycles after the tick, before it was forced", back_at));
+      check(dut.mem[slot] == stale, $sformatf("slot %0d holds %h after the write-back, %h before the error", slot,
+                                              dut.mem[slot], stale));
+      check(room_down >= 1 && room_down <= 3, $sformatf("room taken away for %0d cycles", room_down));
+    end
+
+    writing = 1'b0;
+    repeat (40) @(negedge clk);
+    check(pushed > 4 * 64 && taken == pushed, $sformatf("%0d words pushed, %0d taken", pushed, taken));
+    check(!scrub_miss, "scrub miss");
+    $display("test_tagger_ring forced write-back (push on room %b): %0d words, written back %0d cycles after the tick",
+             PUSH_ON_ROOM, pushed, back_at);
+    done = 1'b1;
+  end
+
+endmodule
+
 module test_tagger_ring;
 
-  localparam int CASES = 6;
+  localparam int CASES = 8;
 
   int   checks [CASES];
   int   errors [CASES];
@@ -665,6 +786,8 @@ module test_tagger_ring;
     checks[3], errors[3], latency[3], rate[3], done[3]);
   test_tagger_ring_scrub scrub (checks[4], errors[4], done[4]);
   test_tagger_ring_scrub #(.PUSH_ON_ROOM(1'b1)) scrub_on_room (checks[5], errors[5], done[5]);
+  test_tagger_ring_force force_back (checks[6], errors[6], done[6]);
+  test_tagger_ring_force #(.PUSH_ON_ROOM(1'b1)) force_back_on_room (checks[7], errors[7], done[7]);
 
   initial begin
     int total_checks;

@@ -100,7 +100,7 @@ in `runs/`.
 | Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches. Run 3, on the netlist of commit 0052ab7 with one kind of upset at a time: all 18,309 triplicated flip-flops leave the output stream unchanged in 14 of 14 runs, and the 4,224 RAM bits alone move it in 10 runs, each reproduced by the tagger and framer RAM upsets of its lane alone (S39) | `make fault-injection`, `make fault-injection-planted`, `FAULT_ONLY=ff` or `ram`, `runs/fault-injection-run-1.md`, `runs/fault-injection-run-3.md` |
-| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged (9 of 9 kinds, commit 03275c6); before the fix the clear list, framer buffer, input FIFO, map and probe buffer errors moved it | `make fault-stream` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 84ac267). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
 | Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940, 3,798 LUT equivalents out of context) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
 | Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
@@ -136,8 +136,8 @@ Weaknesses found by tests, reasoning or the build:
 - The sorter's overrun range stops marking its crossings bad once the read pointer is 2,048 or more past its first crossing, which takes overruns for more than 3,072 crossings of readout in a row (design review S38, not run).
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
 - Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
-- The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later. A map write-back that finds no free probe slot before the next tick is dropped as well, and the next pass logs and counts the word again.
-- A scrub write-back forced after waiting (framer buffers from the 33rd cycle after the tick, tagger rings and clear lists from the 49th cycle after the tick) still holds functional traffic and can move a frame on the line (S39). No run has reached one, and no test forces one.
+- The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
+- A scrub write-back forced after waiting (framer buffers from the 33rd cycle after the tick, tagger rings and clear lists from the 49th, maps from the 52nd) still holds functional traffic and can move a frame on the line (S39). `make test-unit` forces the ring and framer write-backs. No test forces the clear list or map write-backs, and no `fault-stream` run reaches any of them.
 - The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.
 - Host port: the merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
 - Restart checks: frames sent in the 64 crossings before a restart are left free in the comparison and need only arrive whole once, and the model's restart delay of 46 crossings after relock is matched to this build's traces.

@@ -95,18 +95,90 @@ write-backs forced from the 31st cycle, the probe buffer and map runs still left
 the force moved to the 49th cycle, the map run still did, because the probe had no free slot from
 the 28th cycle on, so map write-backs are never forced.
 
-After the fix three of the five map errors stay in error beyond the 400 crossings that the
-backdoor line allows: the write-back of lane 0, map bank 5 was dropped at the tick, and the two
-others (lane 1 bank 7, lane 2 bank 4) were left in error before the fix as well. `fault-stream`
-lists these lines and fails on any other problem. `make tb-top` (48 passed, 6 known failures,
-`tb_scrub_single` with a map error included) and `make test-unit` (24 passed) pass.
+After the fix three of the five map errors stayed in error beyond the 400 crossings that the
+backdoor line allows, and `fault-stream` listed them instead of failing.
+
+## Map words left in error
+
+A trace of the map scrub in the `fault-stream` map run on commit 4e19432 shows that each of the
+three words was read and found with its single error, and that each write-back was then dropped:
+
+| Word | Map state when read | Why the write-back was dropped |
+|---|---|---|
+| lane 1, map 2 bank 1, word 300 | under its clear | only free maps and maps before their clear took write-backs |
+| lane 2, map 1 bank 1, word 313 | under its clear | the same |
+| lane 0, map 1 bank 2, word 338 | free | the probe wanted its slot in every cycle from the 28th to the 62nd |
+
+The clear zeroes only the words on its list, and a word with an upset outside the bits that the
+crossing set is not on it, so a map under its clear kept the word in error. At full input a map is
+under its clear in a large share of the cycles, so the same drop can come back at every pass. The
+RTL was wrong, not the check.
+
+The write-back used the probe's stage-1 slot and address, so it needed a cycle with no probe take
+at all, even into a map that the probe was not reading. Commit 84ac267 gives the write-back its own
+port-B address per bank:
+
+- it takes a cycle in which the write step uses neither the shared encoder nor the port, and the
+  probe doesn't read port B of that map (the probe reads port B only for the top or bottom row of
+  a map word)
+- maps under their clear take write-backs, and a clear that writes the word in the same cycle
+  takes the write from it
+- a map that waits for its sweep is written back with a zero word, and in a map under its sweep
+  only a word that the sweep has passed is written
+- one still waiting on the 52nd cycle after the tick holds the probe and the write step until it
+  has gone, so none is dropped at the tick
+
+`tb/fault/stream.py` no longer lists a map word left in error: every backdoor check that fails,
+that one included, fails the run. With the RTL of 4e19432 it now fails:
+
+```
+map: FAIL (FAIL (3 backdoor checks failed); stream unchanged)
+  single error in map lane 1 unit 7 word 300 at crossing 1400: still in error 400 crossings later
+  single error in map lane 2 unit 4 word 313 at crossing 1800: still in error 400 crossings later
+  single error in map lane 0 unit 5 word 338 at crossing 2600: still in error 400 crossings later
+fault-stream: 0 passed, 1 failed
+```
+
+The same run of 4e19432 also showed the input FIFO run leaving the line stream at 278 us on
+link 1. The input FIFO wrote back only while its room flag was down, which its writer never sees at
+full input, so every input FIFO write-back was forced on the 49th cycle and took a cycle from the
+sorter. It now also writes back in a cycle in which the sorter offers no item (commit 84ac267).
+
+| Check, `make fault-stream` | 4e19432 | 84ac267 |
+|---|---|---|
+| map run | 3 of 5 words still in error after 400 crossings, listed | 5 of 5 clean within 52 to 73 crossings |
+| input FIFO run | stream differs from 278 us on link 1 | stream unchanged, 5 of 5 clean within 44 to 65 crossings |
+| other seven RAM kinds | not run here | stream unchanged, every word clean |
+| result | map and input FIFO runs fail | 9 of 9 |
+
+## Forced write-backs
+
+The forced paths now have tests in `make test-unit`:
+
+- `test_tagger_ring` pushes and pops a word in every cycle, so the write-back of a word outside the
+  ring's contents finds no free cycle. It goes on the 49th cycle after the tick, takes the room for
+  one cycle, the word is corrected, and every word pushed comes out in order. Both ring kinds (input
+  FIFO and probe buffer) run it, four times each.
+- `test_framer_scrub` sends a crossing of 150 records, one per cycle, into one link, with a single
+  error in a word of that link's buffer outside the frame. The write-back holds the framer's writes
+  from the 33rd cycle, the word is corrected, and the frame of the crossing arrives whole.
+
+```
+test_tagger_ring forced write-back (push on room 0): 267 words, written back 49 cycles after the tick
+test_tagger_ring forced write-back (push on room 1): 267 words, written back 49 cycles after the tick
+test_framer_scrub: 6 forced reads, 2 cycles of framer writes held for a write-back, forced write-back 34 cycles after its tick
+```
+
+Both checks fail with the forcing taken out of the RTL by hand (the ring's room kept, the framer's
+hold never raised): the word stays in error and no forced write-back is seen.
 
 ## Not covered
 
 - The netlist of 03275c6 was synthesized but not simulated: its fault model takes about an hour to
   build, so fault injection was not run on the fixed design. Run 3's netlist figures are all from
-  the design before the fix.
-- A forced write-back (framer after 16 cycles, rings and lists from the 49th cycle) can still move
-  a frame. No run reached one, and none was planted.
-- A dropped map write-back leaves the word to the next pass, whose scrub logs and counts it again.
-- The two map words of lanes 1 and 2 that stay in error in `fault-stream` were not traced.
+  the design before the fix, and no netlist of 84ac267 was synthesized.
+- The forced write-backs of the clear lists (49th cycle) and of the maps (52nd cycle) are not driven
+  by any test. No `fault-stream` run reached either.
+- A forced write-back still holds functional traffic and can move a frame on the line, when its
+  port stays busy from the tick to its forcing cycle.
+- The cost of 84ac267 in LUTs was not measured.
