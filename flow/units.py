@@ -25,7 +25,7 @@ RULES = [
 KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
 # Cells that hold no LUT, flip-flop or block RAM.
 IGNORED = {"IDDRX2F", "ODDRX2F", "DELAYF", "IDDRX1F", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "TRELLIS_IO",
-           "ECLKBRIDGECS", "USRMCLK"}
+           "ECLKBRIDGECS", "USRMCLK", "$scopeinfo"}
 
 
 def unit_of(path, rules):
