@@ -2716,11 +2716,73 @@ the delay file and are not covered.
 Where the LUTs go
 -----------------
 
-``flow/units.py --blocks`` breaks every unit of the kept-hierarchy netlist down by the instances
-below it, summed over the lanes or links, and it lists the largest signals of each unit's own
-logic by the names that Yosys gives the mapped cells. ``--unit`` takes one block instead. The
-figures below are from the netlist of run 12, which is that of runs 9 and 11, and they count LUT
-equivalents over all four lanes.
+The image is synthesized flattened, with only the modules marked ``keep_hierarchy`` kept apart
+(the copies of triplicated registers, Gray pointer copies, reset chains and event copies), so the
+three copies of a register can't merge. Until commit f83e4a3 every unit kept its hierarchy. That
+stopped constants and shared terms at each module boundary, and each ``kc_tmr_reg`` with its
+enable tied high kept a reload multiplexer per bit. On the RTL of f83e4a3 the kept-hierarchy
+netlist held 79,739 LUT equivalents and packed into 85,977 logic cells of the device's 83,640
+(102 %). The flattened netlist of the same RTL holds 69,639 and packs into 75,617 (90 %).
+
+Each unit was then cut on its own, with its behaviour kept (the sections below give each unit's
+cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,
+400 distributed RAM cells) and 48,293 flip-flops, and packs into 62,941 logic cells (75 %), 48,293
+flip-flops (57 %) and 151 of 208 block RAMs. It is still 15 % above the requirements' 50,600 LUTs.
+The packer places 4,718 logic cells more than the LUT4, carry and RAM LUTs of the netlist, a
+difference that was not broken down. ``flow/units.py`` attributes each cell of the flattened netlist by the
+instance path in its name, which names the signal it drives, so a cell on a unit's boundary can
+fall to its neighbour. A LUT equivalent counts a carry cell as two and a distributed RAM cell as
+four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - LUT equivalents, flattened netlist
+     - f83e4a3
+     - 2c01f9c
+   * - Framers (4)
+     - 14,516
+     - 11,555
+   * - Taggers (4)
+     - 12,814
+     - 11,318
+   * - Sorters (4)
+     - 12,133
+     - 9,743
+   * - Link receivers (12)
+     - 9,689
+     - 8,617
+   * - Host port
+     - 4,355
+     - 3,756
+   * - Merges (4)
+     - 3,481
+     - 3,210
+   * - Receive and transmit FIFOs (24)
+     - 4,309
+     - 3,302
+   * - Link transmitters (12)
+     - 2,397
+     - 1,535
+   * - Top glue: ECC log, flash and boot block, scrub schedule
+     - 2,916
+     - 2,181
+   * - ECC collectors (4)
+     - 1,188
+     - 944
+   * - Lane glue, counts, timing units and the rest
+     - 1,841
+     - 2,062
+   * - Total
+     - 69,639
+     - 58,223
+
+``flow/units.py --blocks`` breaks every unit down by the instances below it, summed over the
+lanes or links, and it lists the largest signals of each unit's own logic by the names that Yosys
+gives the mapped cells. ``--unit`` takes one block instead. The figures that follow, down to the
+sections of each unit's cuts, are from the kept-hierarchy netlist of run 12, which is that of
+runs 9 and 11, and they count LUT equivalents over all four lanes.
 
 .. list-table::
    :header-rows: 1
