@@ -668,11 +668,17 @@ module kc_tagger
   );
 
   logic [10:0] list_raddr, list_addr_q, list_addr_word;
+  logic [8:0]  pick_count, pick_below;
   logic        list_slot;
   logic [1:0]  list_stage;
 
+  // The clear step reads at the count it leaves. The write step never grows the list of the
+  // map being cleared, so the address takes the picked count less the issue and not the full
+  // next count, which keeps the write step's valid off the block RAM address.
+  assign pick_count = list_count[clear_pick];
+  assign pick_below = pick_count - 9'd1;
   assign list_slot  = list_pending && !clear_any;
-  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, list_count_d[clear_pick]};
+  assign list_raddr = list_slot ? scrub_addr[10:0] : {clear_pick, clear_any ? pick_below : pick_count};
 
   always_ff @(posedge clk) begin
     list_q         <= list_mem[list_raddr];

@@ -192,6 +192,15 @@ module test_tagger;
       end
   end
 
+  // The write step never grows the list of the map that the clear step reads
+  always @(negedge clk) begin
+    if (!rst) begin
+      checks++;
+      if (dut.clear_any && dut.list_grow[dut.clear_pick])
+        fail($sformatf("list of map %0d written while its clear reads it", dut.clear_pick));
+    end
+  end
+
   task automatic drain;
     int waited;
     waited = 0;
