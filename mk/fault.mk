@@ -7,10 +7,9 @@ FAULT_RUNS ?= 14
 FAULT_JOBS ?= 4
 FAULT_TIMEOUT := 1800
 
-# Planted upsets: an untriplicated control flip-flop (a framer buffer's write address, loaded on
-# every cycle, so it is flipped 20 times), and two bits of the word last written to a sorter payload
-# cell.
-FAULT_PLANTED_FF := kc_top.g_lane[0].lane_path.framer.g_link[0].buffer.write_addr[4]
+# Planted upsets: an untriplicated control flip-flop (the framer's frame start address, flipped
+# 20 times), and two bits of the word last written to a sorter payload cell.
+FAULT_PLANTED_FF := kc_top.g_lane[0].lane_path.framer.frame_start[4]
 FAULT_PLANTED_RAM := kc_top.g_lane[0].lane_path.sorter.payload_store.mem.0.0
 
 FAULT_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
