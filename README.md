@@ -60,10 +60,12 @@ Runs outside CI:
 | `make tb-four-state` | four-state Icarus run of the elaborated image from power-up, with `tb-four-state-planted` |
 | `make tb-netlist-smoke` | the synthesized netlist in Verilator on one short case against the model, with `tb-netlist-smoke-planted` |
 | `make fault-injection` | the synthesized netlist in Verilator on `full_input` with every triplicated flip-flop flipped once and single bits of every block RAM, against the model and the fault-free output stream, with `fault-injection-planted`; `FAULT_NETLIST=` names another netlist |
+| `make fault-stream` | the RTL on `full_input` with single errors planted in each RAM kind of the lanes, one kind per run, against the run without them; fails on a changed line stream or a word still in error 400 crossings later |
 | `make tb-top-full` | the full-length cases (20 orbits) at the top level in Verilator against the model |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
 | `make ooc-host`, `make ooc-lane` | the host port and one lane placed and routed out of context |
 | `make -j4 ooc-lane-seeds` | the lane's netlist placed and routed again with nextpnr seeds 1 to 4 |
+| `make size-link`, `make ooc-scrub-flash` | sizes of the link units, and of the ECC log, collector, scrub schedule and flash block, flattened and with the hierarchy kept |
 | `make golden-synth golden-pnr golden-bit` | the golden image, placed and routed on the same device and pins, and its bitstream |
 | `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
 | `make release` | every result above from committed files, CI's `make test` included |
