@@ -74,13 +74,16 @@ Runs outside CI:
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state is that of commit 86f9500.
-It differs from the RTL of commit 08af44e only in how the tagger forms the map bank number of an
-ECC event (shift and add instead of a product that synthesis mapped to a multiplier), so the
-simulation figures of 08af44e hold for it. A figure below names its commit or run. The
-image with every unit in does not fit the device yet (run 13), so no place-and-route figure
-exists for it. The last image that met every clock is run 11 of the previous release (commit
-f134eef), before the scrubber, host port and loss monitor. The full place-and-route records are
+access and boot control, and the golden image. The RTL of this state is that of commit daa13f0
+(later commits change documents, records and the flow's lists only). Simulation figures below
+come from commit 2c01f9c or daa13f0, which differ only in how the tagger forms its clear list read
+address (section Probe buffer and clear lists of the specification), and each figure names its
+commit or run.
+
+The image is synthesized flattened, with only the copies of triplicated registers and the other
+kept modules apart, and the units were cut in size without a change of behaviour. The netlist of
+daa13f0 packs into 63,156 of the device's 83,640 logic cells (75 %), where that of f83e4a3 needed
+85,977 (102 %), and CI's `make test` passes again. PNR_STATUS The full place-and-route records are
 in `runs/`.
 
 ### Met
@@ -88,22 +91,23 @@ in `runs/`.
 | Item | Figure | Source |
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S39 | `doc/` |
+| Size of the image | the netlist of commit daa13f0 holds 58,414 LUT equivalents and 48,293 flip-flops and packs into 63,156 of 83,640 logic cells (75 %), 48,293 flip-flops (57 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
-| Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (CI run on commit 08af44e) | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (`make tb-top` on commit 57e5940) | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 08af44e, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (clean-clone CI run on commit ff444b8, RTL of 2c01f9c); the tagger test also checks every cycle that the write step never grows the list being cleared (commit daa13f0) | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8) | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 2c01f9c, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
-| Line coverage of the top-level testbench | 92.5 %, 2,386 of 2,580 RTL lines over 54 runs (commit 08af44e) | `make tb-top-coverage` |
+| Line coverage of the top-level testbench | 92.4 %, 2,346 of 2,538 RTL lines over 54 runs (commit 2c01f9c) | `make tb-top-coverage` |
 | Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 08af44e); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | on the netlist of the previous release (commit 911b243): every one of the 13,218 triplicated flip-flops flipped once and 4,141 single RAM bits of all 148 block RAMs flipped over 14 runs of full_input (69,664 core cycles of upsets, seed 1), every run matches the model and the fault-free output stream; a planted untriplicated flip-flop and a planted double-bit error are caught with 27 and 4 mismatches. Run 3, on the netlist of commit 0052ab7 with one kind of upset at a time: all 18,309 triplicated flip-flops leave the output stream unchanged in 14 of 14 runs, and the 4,224 RAM bits alone move it in 10 runs, each reproduced by the tagger and framer RAM upsets of its lane alone (S39) | `make fault-injection`, `make fault-injection-planted`, `FAULT_ONLY=ff` or `ram`, `runs/fault-injection-run-1.md`, `runs/fault-injection-run-3.md` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 2c01f9c); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | run 4, on the netlist of commit 2c01f9c with every unit in: all 16,659 triplicated flip-flops flipped once and 4,224 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. FAULT_RUN5 Runs 1 to 3 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-4.md` |
 | Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 84ac267). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | link rx 195.0 (commit dbf63f7) and tx 216.4 MHz (target 160); sorter 109.3 (scrub ports in), tagger 125.4 and framer 112.2 MHz (commit 0eeca8a), merge 137.1, command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940, 3,798 LUT equivalents out of context) | `make ooc-all`, `make ooc-host`, `runs/ooc-sorter-scrub.md`, the specification's table Units alone |
+| Units out of context, a third above their clock | link rx 186.0 and tx 255.2 MHz (target 160, commit 9d876fc); sorter 116.2 (commit db61e71), tagger 113.4 (seed 1, commit daa13f0), framer 112.7 (commit 2c01f9c), merge 118.1 (commit 1768602), command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
 | Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
@@ -115,12 +119,11 @@ in `runs/`.
 ### Known issues
 
 Open targets:
-- Fault injection with every unit in (run 2, netlist of commit 0052ab7, `runs/fault-injection-run-2.md`): all 18,309 triplicated flip-flops and 4,224 single RAM bits of all 151 block RAMs flipped over 14 runs of full_input, seed 1; the frames match the model in every run, but the output line stream leaves the fault-free one in 10 of 14 runs. Run 3 traced this to scrub write-backs in the tagger RAMs and framer buffers that held functional traffic, and commit 03275c6 makes them take free cycles (S39). The fixed RTL keeps the line stream with single errors in every RAM kind (`make fault-stream`), but fault injection has not been run on a netlist of it, so masking is not yet shown on the netlist.
-- CI fails: `pack-ci` finds the packed image larger than the device (the size target below). Every other step of `make test` passed in the clean-clone run on commit 08af44e.
-- Size. The image with every unit in needs 92,638 LUT4 of the device's 83,640 (run 13, commit a2eee95, `runs/full-pnr-run-13.md`); the ECC collectors took 14,716 LUT equivalents of it. With the collector counting only its forwarded event by class, the netlist of commit 0052ab7 holds 79,739 LUT equivalents and packs into 85,977 logic cells of the 83,640 (102 %), so it still does not fit. The taggers, framers with transmitters and host port are over their unit budgets (the specification, sections Where the LUTs go and Where the framer LUTs go). The 50,600-LUT estimate is missed.
-- Timing of the full image. Run 13 did not fit, so no clock of the image with every unit in has been placed and routed. Run 12 (the netlist of run 11 with the copies in stripes) fails the core clock on seeds 2 and 3 and a link clock on seeds 1, 3 and 4, on the FIFO pointer loops that now cross stripes; the FIFO flags registered a cycle ahead (S28) and a local voted copy after each link reset synchronizer (S27) answer those paths and are not yet placed and routed. With the host port alone added to the release, seed 1 failed every fast clock (`runs/full-pnr-host-port.md`).
-- The lane alone reaches 100.7 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane` and 94.3 to 102.5 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit d0723f5), with the critical paths in the framer and the tagger (S37).
-- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 08af44e passed (rc 0) in 39 minutes 20 seconds, on a machine shared with other runs, against the 20-minute aim (the previous release took 20 to 22 minutes). Synthesis of the whole image for `pack-ci` is the long pole, and it has grown with the image. Two ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes (each lane and the rest, then a link of the netlists) took 5.2 instead of 18.5 minutes but differs in 8 of 3,289 modules, and a pass-by-pass script without the FSM pass (17 % of the CPU time, which finds no state machine) differs from `synth_ecp5` in 78 modules. In that run `pack-ci` passed although the image does not fit (86,357 logic cells of 83,640), because nextpnr packs a design larger than the device without an error. `pack-ci` now checks every resource against the device, and CI fails on it until the image fits; it was seen to fail on the netlist of commit 0052ab7 (TRELLIS_COMB 85,977 of 83,640) and to pass on the same log with a count inside the device.
+- Timing of the full image. PNR_OPEN
+- Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
+- The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing.
+- The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
+- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit ff444b8 passed (rc 0) in 30 minutes 4 seconds, on a machine shared with other runs (load 8 to 12), against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole at 20.7 minutes. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
@@ -128,12 +131,18 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- Place and route, hold and the crossing report of the image with every unit in (run 13 did not fit).
-- Fault injection into the untriplicated flip-flops and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
+- PNR_NOTRUN
+- Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4) and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 
 Weaknesses found by tests, reasoning or the build:
+- The ECC log's LOG_ENTRY reads the log's single head register, so an upset there while the log is empty shows until the next fetch. The flash check's read address and its count of status reads are single registers, which can only fail a good check (the specification, section What triplication covers).
+- The framer buffers' read-write collision check is off. A scrub read that meets a framer write of its word can return any value and log an ECC event that no upset caused. That the drain never reads a word being written was checked only by a monitor in the unit tests, not committed, and the drop of a write-back that meets a drain read of its word never happened in a test.
+- The framer decodes one scrub word at a time and holds the corrected word in one register until its write-back, so single errors in two or three buffers at one scrub address can leave a write-back pending at the next tick, which counts a scrub miss and leaves the word to the next pass. This is found by reasoning and not run.
+- The host port keeps its command counts and its own error counts in 8 bits and the link counts it polls in 10, on the rate bounds of the interface document, section Event counters. No test drives more than 256 such events between two visits.
+- `test_link_loopback` passes with the receiver's guard probe distance planted one tap too far; only a cycle-by-cycle comparison with the previous receiver, not committed, caught it.
+- The specification's table of sorter lags gives a reader lag of 1 for three patterns where the runs give 0.
 - Single control state found by fault injection: the framer buffers' write pipeline registers, the buffer's head and the framer's header fields (S35); the transmitter's EOF toggle and the flags that follow the EOF through the gearbox (S36); the FIFO flush synchronizers, where an upset empties a FIFO without a missing mark.
 - The sorter's overrun range stops marking its crossings bad once the read pointer is 2,048 or more past its first crossing, which takes overruns for more than 3,072 crossings of readout in a row (design review S38, not run).
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
