@@ -123,10 +123,14 @@ $(GOLDEN_PNR)/kc_golden_top.config: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_
 	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) \
 	  --json $(GOLDEN_BUILD)/kc_golden_top.json --lpf $(FLOW_LPF) \
 	  --pre-place flow/regions.py --pre-route flow/regions_fix.py --post-route flow/post_route.py \
-	  --report $(@D)/report.json --textcfg $(@D)/kc_golden_top.tmp.config --log $(@D)/pnr.log
+	  --report $(@D)/report.json --sdf $(@D)/kc_golden_top.sdf --textcfg $(@D)/kc_golden_top.tmp.config \
+	  --log $(@D)/pnr.log
 	mv $(@D)/kc_golden_top.tmp.config $@
 
-golden-pnr: $(GOLDEN_PNR)/kc_golden_top.config
+$(GOLDEN_PNR)/hold.csv: $(GOLDEN_PNR)/kc_golden_top.config flow/hold.py
+	python3 flow/hold.py $(GOLDEN_PNR)/kc_golden_top.sdf --out $@
+
+golden-pnr: $(GOLDEN_PNR)/hold.csv
 	python3 flow/report.py $(GOLDEN_PNR)
 
 $(GOLDEN_BUILD)/kc_golden_top.bit: $(GOLDEN_PNR)/kc_golden_top.config
