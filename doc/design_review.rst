@@ -484,10 +484,12 @@ Findings from the build
        of a cycle into a count per class and kind.
      - serious
      - A collector counts by class only the event it forwards and the other events of that cycle
-       as not logged, 524 LUT equivalents per lane. Open: the image stays near the size of the
-       device (run 13 record), so it can't be closed before the framers, taggers and host port
-       are made smaller.
-     - ``test_ecc_log``, ``test_sorter_scrub`` in ``make test-unit``, run 13
+       as not logged, 524 LUT equivalents per lane. The image is synthesized flattened with only
+       the kept modules apart, which saved 10,100 LUT equivalents on the same RTL, and every unit
+       was cut without a change of behaviour. The netlist of daa13f0 packs into 63,156 logic
+       cells (75 %). Open: it is 15 % above the 50,600-LUT estimate, and it is not yet placed
+       with its copies in stripes (S40).
+     - ``test_ecc_log``, ``test_sorter_scrub`` in ``make test-unit``, run 13, ``make pack-ci``
    * - S34
      - Three host port rules differ from the interface document. A packet with a code error also
        counts as a CRC error. Counter 0x1AA counts transmit FIFO writes held by a full FIFO,
@@ -529,8 +531,11 @@ Findings from the build
        late from a record and the readout pointer from a register, and neither path has been
        critical since (commits ce8914b and 0d1dcaa). With the tagger ring's equality test and
        the tagger's ready off its reset, the lane gives 100.7 MHz on the default seed and 94.3 to
-       102.5 MHz on seeds 1 to 4 at d0723f5. Open: the paths left are inside the framer and the
-       tagger, each with 7.5 to 9.4 ns of routing.
+       102.5 MHz on seeds 1 to 4 at d0723f5. With the tagger's clear list read address taken
+       from the picked count less the issue (daa13f0), the lane reaches 109.2 MHz on the default
+       seed and 96.0 to 104.3 MHz on seeds 1 to 4. Open: the target is met on no second seed,
+       and the paths left are inside the framer and the tagger, each with 7.5 to 9.4 ns of
+       routing.
      - ``make ooc-lane``, ``make ooc-lane-seeds``, the specification's table Units alone
    * - S38
      - Overruns that go on while the read pointer advances more than 3,072 crossings keep the
@@ -561,4 +566,15 @@ Findings from the build
        write-back. Open: a forced write-back can still move a frame when its port stays busy that
        long, which no run has shown.
      - ``make fault-stream``, ``test_tagger_ring`` and ``test_framer_scrub`` (forced write-backs)
-       in ``make test-unit``, fault injection run 3
+       in ``make test-unit``, fault injection runs 3 and 4
+   * - S40
+     - The image with every unit in, synthesized flattened, does not finish placement with its
+       copies in stripes. The static placer's strict legalisation of the second placement ran
+       for 50 minutes or more on every seed of runs 14 and 15 without ending, while the same
+       netlist without regions passed it in minutes. Without stripes, seed 1 fails every fast
+       clock (core 60.1 MHz of 80) on paths that are 85 to 90 % routing.
+     - serious
+     - Open. The cause of the legalisation was not found (two candidates in the run 14 record),
+       and the paths of the run without stripes are listed there with the changes that would
+       answer them.
+     - runs 14 and 15 (``runs/full-pnr-run-14.md``)

@@ -830,6 +830,9 @@ crossings never wait behind a long clear.
 A list is read back from its top down, so one triplicated count per map serves both steps. The
 write step writes at the count and raises it, and the clear step lowers it and reads at the new
 count. The two steps never work on one map at once, and a map is taken only with its list empty.
+The read address is therefore the picked map's count, less one when the clear step issues a
+read, and not the next count of every map, which keeps the write step off the block RAM address.
+``test_tagger`` checks on every cycle that the write step never grows the list being cleared.
 The probe buffer's room keeps a list below its 512 words, so the write step needs no room flag of
 the lists.
 

@@ -1,0 +1,76 @@
+# Full place-and-route run 14
+
+Run 14 is the first place and route of the image with every unit in. Its netlist is that of commit
+2c01f9c, synthesized flattened (`make synth`, 20.7 minutes): 58,223 LUT equivalents, 48,293
+flip-flops and 151 block RAMs, packed into 62,941 logic cells (75 %). Seeds 1 to 4 ran side by side
+through `make -k -j4 pnr-seeds`, with no `--timing-allow-fail` and one thread each, on a machine
+loaded to 8 to 15 runnable jobs. Run 15 took the same flow on the netlist of commit daa13f0
+(63,156 logic cells), which differs in the tagger's clear list read address.
+
+## Placement with stripes did not finish
+
+The first placement without regions (`flow/guide.py`) ended on every seed in about 25 minutes.
+The second placement, with each copy held in its stripe (`flow/regions.py`: 21 stripes of four
+logic rows, 6,037 to 6,051 copies per set and 5,413 flip-flops and LUTs paired with them), reached
+the static placer's strict legalisation about ten minutes later and stayed there:
+
+```
+regions: 21 stripes of 4 logic rows, constrained cells a=6037 b=6039 c=6051, paired cells 5413
+Info: Strict legalising 78285 cells...
+```
+
+Seeds 3 and 4 were stopped after 50 minutes in that step, seeds 1 and 2 after RUN14_STOP minutes,
+and run 15 after RUN15_STOP. A placement of the netlist without regions passed the same step in a
+few minutes. The cause was not found. The legaliser searches for a site of each cell in a
+growing square around its solver position and rips up only cells that are not in a cluster, so a
+cell whose stripe is full of clustered cells near it, or a cluster whose cells are held to
+different stripes, keeps it searching. The 5,413 copies paired with their next-state LUT are
+such clusters. Synthesis also gave 22 LUTs of the sorter readout names that contain
+the name of a triplicated LUT RAM copy (`readout.copy_b.slot..._DO_LUT4...`), which the region
+script therefore holds to that copy's set. Neither was shown to be the cause.
+
+So no seed has a routed result with the copies in their stripes, and neither hold nor the
+stripe report exists for this netlist.
+
+## Without stripes
+
+To see where the netlist stands on timing, seed 1 of the daa13f0 netlist was placed and routed
+once by hand without the region scripts (`nextpnr-ecp5 --placer static --router router2
+--threads 1 --seed 1`, with the project's constraints). This is not a release run, since every
+copy must sit in its stripe. It fails every fast clock:
+
+| Clock | Target | Seed 1 without stripes |
+|---|---|---|
+| core | 80 MHz | 60.09 MHz |
+| link-rx | 120 MHz | 103.15 MHz |
+| link-tx | 120 MHz | 90.61 MHz |
+| osc | 25 MHz | 53.81 MHz |
+| crossing | 40 MHz | 768.64 MHz |
+
+The worst paths are routing, 85 to 90 % of each:
+
+```
+core  tagger.state_reg.copy_b -> free_map_reg voter -> map bank addr_a, addr_b -> bank RAM address   16.64 ns (14.99 routing)
+ltx   g_tx[11].local_reset.copy_c -> fifo rd_fill reset -> fifo RAM DO -> transmitter since_comma LSR 11.04 ns (9.81 routing)
+lrx   g_rx[10].local_reset.copy_b -> fifo wr_phase reset -> wr_push -> wr_bin_next -> gray copy      9.69 ns (8.04 routing)
+```
+
+The core path runs from the tagger's map state through the bank address multiplexers of one map
+bank, which every lane has 24 of. The link paths start at the voted local reset copies that each
+receiver and transmitter takes since S27, and their reset fans out to the FIFO's pointers and the
+transmitter's state in the same cycle. The lane placed and routed alone reaches 109.2 MHz on its
+default seed at daa13f0, so the loss is in the placement of the whole image. Run 11 of the
+previous release, on a kept-hierarchy netlist of 56,463 LUT equivalents without the scrubber,
+host port and loss monitor, met every clock.
+
+## Next
+
+- Find the cell or cluster the legaliser can't place: run the second placement with a region script
+  that writes its constraints, and check each packed cluster for cells held to different stripes
+  or a stripe short of sites for its clusters.
+- Core: register the map bank address selection of the tagger, or give each map its own state
+  decode, so the state register does not reach 24 address multiplexers in one cycle.
+- Links: take the FIFO and transmitter resets from a registered copy per unit, a cycle after the
+  local voted reset, so the reset net's fan-out is off the pointer paths.
+
+No placement picture was made for this run, since no seed completed the flow that writes it.
