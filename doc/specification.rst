@@ -2118,10 +2118,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 116.2 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 2,784
-     - 2,285
+     - 3,053
+     - 2,288
      - 16
-     - 116.9 MHz
+     - 113.4 MHz
    * - ``kc_framer``
      - 80 MHz
      - 3,442
@@ -2130,10 +2130,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 115.4 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 12,439
-     - 8,424
+     - 10,583
+     - 7,661
      - 37
-     - 100.7 MHz, fails
+     - 109.2 MHz, fails on seeds 1 to 4
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 74
@@ -2229,9 +2229,11 @@ those of the framer, the link units, the sorter, the tagger, the merge and the l
 from ``make ooc-framer`` at commit ef0743e (see where the framer LUTs go), and the receiver and the transmitter from ``make
 ooc-link`` at commit 9d876fc (see where the link LUTs go). The sorter is from ``make ooc-sorter``
 at commit db61e71 (section Sorter size). The tagger is from ``make ooc-tagger`` on the RTL of commit
-bacb2d0, after the size cuts of section Where the LUTs go (3,557 LUT4 sites and 123.1 MHz on the
-RTL of commit f83e4a3), the merge from ``flow/ooc/sorter_ooc.sh kc_merge`` (seed 1) at commit
-d0723f5, and the lane from the flow of ``make ooc-lane`` at commit d0723f5 (below). The lane reached 105.5 MHz at commit 6fde7dd,
+daa13f0, after the size cuts of section Where the LUTs go and the map write-backs of section Scrub
+of the tagger RAMs (3,557 LUT4 sites and 123.1 MHz on the RTL of commit f83e4a3, 106.3 MHz on
+2c01f9c before the clear list read address change), the merge from ``flow/ooc/sorter_ooc.sh
+kc_merge`` (seed 1) at commit d0723f5, and the lane from ``make ooc-lane`` at commit daa13f0,
+which gives 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
