@@ -2124,10 +2124,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 113.4 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 3,442
-     - 2,555
+     - 3,456
+     - 2,558
      - 3
-     - 115.4 MHz
+     - 112.7 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
      - 10,583
@@ -2226,7 +2226,8 @@ of the triplicated registers 410.
 
 The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
 those of the framer, the link units, the sorter, the tagger, the merge and the lane. The framer is
-from ``make ooc-framer`` at commit ef0743e (see where the framer LUTs go), and the receiver and the transmitter from ``make
+from ``make ooc-framer`` at commit 2c01f9c, with the write-backs in free cycles (115.4 MHz at commit
+ef0743e after the size cuts, see where the framer LUTs go), and the receiver and the transmitter from ``make
 ooc-link`` at commit 9d876fc (see where the link LUTs go). The sorter is from ``make ooc-sorter``
 at commit db61e71 (section Sorter size). The tagger is from ``make ooc-tagger`` on the RTL of commit
 daa13f0, after the size cuts of section Where the LUTs go and the map write-backs of section Scrub
