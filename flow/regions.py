@@ -69,17 +69,63 @@ def wanted_set(cell_name):
     return SETS[int(match.group(1))] if match else None
 
 
+# CARRY CHAINS
+# The packer puts a flip-flop fed by a carry cell into the carry chain's cluster, and the chain
+# is placed as one. The copies in one chain all take the stripe of the first, and a chain that
+# holds copies of two sets can't be placed in stripes at all. Its copies are left without a
+# region, and the run report lists them outside their set.
+def port_net(cell, wanted):
+    for port_name, port in cell.ports:
+        if port_name == wanted:
+            return port.net
+    return None
+
+
+def chain_root(comb):
+    while True:
+        net = port_net(comb, "FCI")
+        if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+            return comb.name
+        comb = net.driver.cell
+
+
+chains = {}
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or wanted_set(cell_name) is None:
+        continue
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        continue
+    driver = net.driver.cell
+    if port_net(driver, "FCI") is None and port_net(driver, "FCO") is None:
+        continue
+    chains.setdefault(chain_root(driver), []).append(cell_name)
+
+chain_stripe = {}
+unplaceable = []
+for members in chains.values():
+    sets = {wanted_set(name) for name in members}
+    if len(sets) > 1:
+        unplaceable.extend(members)
+        continue
+    first = sorted(members)[0]
+    if first in guide:
+        stripe = nearest_stripe(sets.pop(), guide[first])
+        for name in members:
+            chain_stripe[name] = stripe
+
 counts = {name: 0 for name in SETS}
 stripe_of = {}
 missing = []
+skipped = set(unplaceable)
 for cell_name, cell in ctx.cells:
     name = wanted_set(cell_name)
-    if name is None:
+    if name is None or cell_name in skipped:
         continue
     if cell_name not in guide:
         missing.append(cell_name)
         continue
-    stripe = nearest_stripe(name, guide[cell_name])
+    stripe = chain_stripe.get(cell_name, nearest_stripe(name, guide[cell_name]))
     ctx.constrainCellToRegion(cell_name, "stripe_%d" % stripe)
     stripe_of[cell_name] = stripe
     counts[name] += 1
@@ -110,6 +156,8 @@ for cell_name, cell in list(ctx.cells):
 
 print("regions: %d stripes of %d logic rows, constrained cells a=%d b=%d c=%d, paired cells %d" %
       (len(stripes), HEIGHT, counts["a"], counts["b"], counts["c"], pulled))
+print("regions: %d copies in %d carry chains, %d of them left without a region in chains of two or more sets" %
+      (sum(len(members) for members in chains.values()), len(chains), len(unplaceable)))
 if missing:
     raise SystemExit("regions: %d copies are not in the first placement, e.g. %s" % (len(missing), missing[0]))
 if min(counts.values()) == 0:
