@@ -49,6 +49,19 @@ since the framer's size cuts and has no flip-flop of its own. The planted RAM up
 the word last written to a sorter payload cell, as before. The number of triplicated flip-flops
 fell with the cuts that removed registers repeating values other registers hold.
 
+Run 5 repeated both targets on the netlist of commit daa13f0, which differs in the tagger's clear
+list read address (63,156 logic cells), with the same seed and draw:
+
+```
+fault-injection: 16659 of 16659 triplicated flip-flops flipped (16659 upsets), 69664 core cycles of upsets over 14 runs
+fault-injection: 14 passed, 0 failed
+fault-injection-planted: 2 passed, 0 failed
+```
+
+Its RAM bits per kind are those of the table above, and every run again matches the model and
+leaves the output stream unchanged.
+
 Not covered: the untriplicated flip-flops of the netlist (31,634) and the distributed RAM, as in
-the earlier runs; forced scrub write-backs, which no run reached (design review S39); and this
-netlist was not placed and routed, so the run says nothing of timing.
+the earlier runs; forced scrub write-backs, which no run reached (design review S39). Neither
+netlist has a routed placement with its copies in stripes (run 14), so the runs say nothing of
+timing.
