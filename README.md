@@ -116,7 +116,7 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 1 (commit ba8f7e2), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Golden image clocks, no allow-fail option | run 2 (RTL of commit daa13f0), seed 1: link-rx 133.1, link-tx 261.9 (target 120), osc 77.8 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); bitstream 483,561 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-2.md` |
 | Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack (on the golden branch's main image, commit ba8f7e2) | `make golden-flash` |
 
 ### Known issues
