@@ -569,12 +569,15 @@ Findings from the build
        in ``make test-unit``, fault injection runs 3 and 4
    * - S40
      - The image with every unit in, synthesized flattened, does not finish placement with its
-       copies in stripes. The static placer's strict legalisation of the second placement ran
-       for 50 minutes or more on every seed of runs 14 and 15 without ending, while the same
-       netlist without regions passed it in minutes. Without stripes, seed 1 fails every fast
-       clock (core 60.1 MHz of 80) on paths that are 85 to 90 % routing.
+       copies in stripes. The static placer's strict legalisation of the second placement did
+       not end on any seed of runs 14 to 16, while the same netlist without regions passed it in
+       minutes. Without stripes, seed 1 fails every fast clock (core 60.1 MHz of 80) on paths
+       that are 85 to 90 % routing.
      - serious
-     - Open. The cause of the legalisation was not found (two candidates in the run 14 record),
-       and the paths of the run without stripes are listed there with the changes that would
-       answer them.
-     - runs 14 and 15 (``runs/full-pnr-run-14.md``)
+     - Two carry chains held copies of two or three sets, a cluster that the legaliser can't
+       place and searches for without end. The region script gives the copies of one chain one
+       stripe and leaves a mixed chain's 21 copies without a region (commit 6af21c6). Open: run
+       16 still did not leave the step, the next suspect being the slices' shared control
+       signals, and the paths of the run without stripes are listed in the run 14 record with
+       the changes that would answer them.
+     - runs 14 to 16 (``runs/full-pnr-run-14.md``)

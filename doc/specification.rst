@@ -1917,7 +1917,10 @@ Each copy is held in one stripe of its set, chosen before placement. The flow pl
 twice (``flow/guide.py``). The first placement has no region, and the placement script
 (``flow/regions.py``) gives each copy the stripe of its set nearest to where the first placement
 put it, so a register's copies land in neighbouring stripes close to its logic. It pulls into the
-same stripe a LUT that the packer pairs with a copy's flip-flop. The second placement is routed.
+same stripe a LUT that the packer pairs with a copy's flip-flop. A flip-flop fed by a carry cell
+joins the carry chain's cluster, so the copies in one chain all take one stripe, and a chain that
+holds copies of two sets leaves its copies without a region, which the run report counts as
+outside their set. The second placement is routed.
 
 The placer's refinement (simulated annealing) looks for a new site of a cell near its place,
 clamped into the bounding box of the cell's region, and searches until it finds one in the

@@ -84,7 +84,7 @@ The image is synthesized flattened, with only the copies of triplicated register
 kept modules apart, and the units were cut in size without a change of behaviour. The netlist of
 daa13f0 packs into 63,156 of the device's 83,640 logic cells (75 %), where that of f83e4a3 needed
 85,977 (102 %), and CI's `make test` passes again. The image is not yet placed and routed with the copies in their
-stripes: in runs 14 and 15 the static placer's strict legalisation did not end on any seed, and a
+stripes: in runs 14 to 16 the static placer's strict legalisation did not end on any seed, and a
 placement without stripes fails every fast clock (core 60.1 of 80 MHz). The last image that met
 every clock is run 11 of the previous release (commit f134eef), before the scrubber, host port and
 loss monitor. The full place-and-route records are in `runs/`.
@@ -122,7 +122,7 @@ loss monitor. The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c) and 15 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped after 50 minutes or more, so no seed was routed and no hold, stripe or crossing figure exists for this netlist; the cause was not found. Seed 1 without the stripes, placed and routed by hand, fails every fast clock: core 60.1 MHz (80), link-rx 103.2 (120), link-tx 90.6 MHz (120), on paths that are 85 to 90 % routing (the tagger's map state into its bank address multiplexers, and the links' voted local resets into the FIFO pointers and transmitter state).
+- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c), 15 and 16 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped, so no seed was routed and no hold, stripe or crossing figure exists for this netlist. One cause was found and answered (carry chains holding copies of two sets, which the legaliser searches for without end; commit 6af21c6), and run 16 still did not leave the step. Seed 1 without the stripes, placed and routed by hand, fails every fast clock: core 60.1 MHz (80), link-rx 103.2 (120), link-tx 90.6 MHz (120), on paths that are 85 to 90 % routing (the tagger's map state into its bank address multiplexers, and the links' voted local resets into the FIFO pointers and transmitter state).
 - Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing.
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
@@ -134,7 +134,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 and 15 did not leave placement). `make golden-flash` needs the routed main image and was last run with the main image of commit ba8f7e2.
+- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 to 16 did not leave placement). `make golden-flash` needs the routed main image and was last run with the main image of commit ba8f7e2.
 - Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4) and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).

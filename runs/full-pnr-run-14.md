@@ -5,7 +5,8 @@ Run 14 is the first place and route of the image with every unit in. Its netlist
 flip-flops and 151 block RAMs, packed into 62,941 logic cells (75 %). Seeds 1 to 4 ran side by side
 through `make -k -j4 pnr-seeds`, with no `--timing-allow-fail` and one thread each, on a machine
 loaded to 8 to 15 runnable jobs. Run 15 took the same flow on the netlist of commit daa13f0
-(63,156 logic cells), which differs in the tagger's clear list read address.
+(63,156 logic cells), which differs in the tagger's clear list read address, and was stopped in the
+same step once the cause below was found.
 
 ## Placement with stripes did not finish
 
@@ -19,15 +20,24 @@ regions: 21 stripes of 4 logic rows, constrained cells a=6037 b=6039 c=6051, pai
 Info: Strict legalising 78285 cells...
 ```
 
-Seeds 3 and 4 were stopped after 50 minutes in that step, seeds 1 and 2 after RUN14_STOP minutes,
-and run 15 after RUN15_STOP. A placement of the netlist without regions passed the same step in a
-few minutes. The cause was not found. The legaliser searches for a site of each cell in a
-growing square around its solver position and rips up only cells that are not in a cluster, so a
-cell whose stripe is full of clustered cells near it, or a cluster whose cells are held to
-different stripes, keeps it searching. The 5,413 copies paired with their next-state LUT are
-such clusters. Synthesis also gave 22 LUTs of the sorter readout names that contain
-the name of a triplicated LUT RAM copy (`readout.copy_b.slot..._DO_LUT4...`), which the region
-script therefore holds to that copy's set. Neither was shown to be the cause.
+Seeds 3 and 4 were stopped after 50 minutes in that step and seeds 1 and 2 after 54 minutes. A
+placement of the netlist without regions passed the same step in a few minutes. The legaliser
+searches for a site of each cell in a growing square around its solver position and rips up only
+cells that are not in a cluster, and it has no limit on the search for one cell, so a cluster
+whose cells are held to two different stripes is searched for without end.
+
+One such case was found. The packer puts a flip-flop fed by a carry cell into the carry chain's
+cluster, and with the units flattened the three copies of a counter take their next value straight
+from its carry chain. A probe of the packed netlist found 557 copies in 63 carry chains, and two
+chains holding copies of two or three sets (21 copies). The region script now gives the copies of
+one chain one stripe and leaves the copies of a mixed chain without a region (commit 6af21c6),
+where the run report counts them outside their set. Run 16 took that script with the guides of
+run 15 (the netlist of daa13f0) on seeds 1 to 4, and a run by hand on seed 1 beside it. Both
+reached the strict legalisation and were still in it after RUN16_MIN minutes, when they were
+stopped, so the carry chains were not the only cause. The next suspect is the slices' shared
+control signals: two flip-flops of a slice share clock, set/reset and enable, the flattened
+netlist has more enables and synchronous resets folded into its flip-flops, and a copy held to a
+stripe whose slices are taken by clusters of other control sets has no site. This was not shown.
 
 So no seed has a routed result with the copies in their stripes, and neither hold nor the
 stripe report exists for this netlist.
@@ -65,9 +75,9 @@ host port and loss monitor, met every clock.
 
 ## Next
 
-- Find the cell or cluster the legaliser can't place: run the second placement with a region script
-  that writes its constraints, and check each packed cluster for cells held to different stripes
-  or a stripe short of sites for its clusters.
+- Find the cell the legaliser can't place: log each constrained cell with its control set and
+  count, per stripe, the slices free for each control set, or keep the kc_tmr_reg reload
+  multiplexer in the netlist so that the copies take their next value from a LUT of their own.
 - Core: register the map bank address selection of the tagger, or give each map its own state
   decode, so the state register does not reach 24 address multiplexers in one cycle.
 - Links: take the FIFO and transmitter resets from a registered copy per unit, a cycle after the
