@@ -75,7 +75,7 @@ Runs outside CI:
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
 access and boot control, and the golden image. The RTL of this state is that of commit daa13f0
-(later commits change documents, records and the flow's lists only). Simulation figures below
+(later commits change documents, records, flow scripts and make files only). Simulation figures below
 come from commit 2c01f9c or daa13f0, which differ only in how the tagger forms its clear list read
 address (section Probe buffer and clear lists of the specification), and each figure names its
 commit or run.
@@ -98,10 +98,10 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
 | Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (clean-clone CI run on commit ff444b8, RTL of 2c01f9c); the tagger test also checks every cycle that the write step never grows the list being cleared (commit daa13f0) | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8) | `make tb-top` |
+| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8, and `make tb-top` on the RTL of daa13f0) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 2c01f9c, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
-| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`) | `make tb-top`, `test_spi_slave`, `test_host` |
+| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
