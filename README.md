@@ -75,7 +75,7 @@ Runs outside CI:
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
 access and boot control, and the golden image. The RTL of this state is that of commit daa13f0
-(later commits change documents, records and the flow's lists only). Simulation figures below
+(later commits change documents, records, flow scripts and make files only). Simulation figures below
 come from commit 2c01f9c or daa13f0, which differ only in how the tagger forms its clear list read
 address (section Probe buffer and clear lists of the specification), and each figure names its
 commit or run.
@@ -84,7 +84,7 @@ The image is synthesized flattened, with only the copies of triplicated register
 kept modules apart, and the units were cut in size without a change of behaviour. The netlist of
 daa13f0 packs into 63,156 of the device's 83,640 logic cells (75 %), where that of f83e4a3 needed
 85,977 (102 %), and CI's `make test` passes again. The image is not yet placed and routed with the copies in their
-stripes: in runs 14 and 15 the static placer's strict legalisation did not end on any seed, and a
+stripes: in runs 14 to 16 the static placer's strict legalisation did not end on any seed, and a
 placement without stripes fails every fast clock (core 60.1 of 80 MHz). The last image that met
 every clock is run 11 of the previous release (commit f134eef), before the scrubber, host port and
 loss monitor. The full place-and-route records are in `runs/`.
@@ -98,17 +98,17 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
 | Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (clean-clone CI run on commit ff444b8, RTL of 2c01f9c); the tagger test also checks every cycle that the write step never grows the list being cleared (commit daa13f0) | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8) | `make tb-top` |
+| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8, and `make tb-top` on the RTL of daa13f0) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 2c01f9c, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
-| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`) | `make tb-top`, `test_spi_slave`, `test_host` |
+| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
 | Line coverage of the top-level testbench | 92.4 %, 2,346 of 2,538 RTL lines over 54 runs (commit 2c01f9c) | `make tb-top-coverage` |
 | Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 2c01f9c); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | run 4, on the netlist of commit 2c01f9c with every unit in: all 16,659 triplicated flip-flops flipped once and 4,224 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. FAULT_RUN5 Runs 1 to 3 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-4.md` |
+| Fault injection on the synthesized netlist | run 4, on the netlist of commit 2c01f9c with every unit in: all 16,659 triplicated flip-flops flipped once and 4,224 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 5 repeats both on the netlist of commit daa13f0 with the same result. Runs 1 to 3 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-4.md` (runs 4 and 5) |
 | Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 84ac267). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
 | Units out of context, a third above their clock | link rx 186.0 and tx 255.2 MHz (target 160, commit 9d876fc); sorter 116.2 (commit db61e71), tagger 113.4 (seed 1, commit daa13f0), framer 112.7 (commit 2c01f9c), merge 118.1 (commit 1768602), command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
@@ -116,13 +116,13 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 1 (commit ba8f7e2), seed 1: link-rx 134.6, link-tx 294.9 (target 120), osc 66.3 MHz (target 25); copies in their regions; bitstream 500,775 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-1.md` |
+| Golden image clocks, no allow-fail option | run 2 (RTL of commit daa13f0), seed 1: link-rx 133.1, link-tx 261.9 (target 120), osc 77.8 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); bitstream 483,561 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-2.md` |
 | Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack (on the golden branch's main image, commit ba8f7e2) | `make golden-flash` |
 
 ### Known issues
 
 Open targets:
-- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c) and 15 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped after 50 minutes or more, so no seed was routed and no hold, stripe or crossing figure exists for this netlist; the cause was not found. Seed 1 without the stripes, placed and routed by hand, fails every fast clock: core 60.1 MHz (80), link-rx 103.2 (120), link-tx 90.6 MHz (120), on paths that are 85 to 90 % routing (the tagger's map state into its bank address multiplexers, and the links' voted local resets into the FIFO pointers and transmitter state).
+- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c), 15 and 16 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped, so no seed was routed and no hold, stripe or crossing figure exists for this netlist. One cause was found and answered (carry chains holding copies of two sets, which the legaliser searches for without end; commit 6af21c6), and run 16 still did not leave the step. Seed 1 without the stripes, placed and routed by hand, fails every fast clock: core 60.1 MHz (80), link-rx 103.2 (120), link-tx 90.6 MHz (120), on paths that are 85 to 90 % routing (the tagger's map state into its bank address multiplexers, and the links' voted local resets into the FIFO pointers and transmitter state).
 - Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing.
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
@@ -134,7 +134,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 and 15 did not leave placement). `make golden-flash` needs the routed main image and was last run with the main image of commit ba8f7e2.
+- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 to 16 did not leave placement). `make golden-flash` needs the routed main image and was last run with the main image of commit ba8f7e2.
 - Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4) and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
