@@ -117,7 +117,7 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
 | Golden image clocks, no allow-fail option | run 2 (RTL of commit daa13f0), seed 1: link-rx 133.1, link-tx 261.9 (target 120), osc 77.8 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); bitstream 483,561 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-2.md` |
-| Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000; boot addresses read back with ecpunpack (on the golden branch's main image, commit ba8f7e2) | `make golden-flash` |
+| Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000, boot addresses read back with ecpunpack; the recipe run by hand on the golden image of run 2 and a main image of daa13f0 placed without stripes (it fails timing), 30 and 35 of the 64 and 63 sectors | `make golden-flash`, `runs/golden-pnr-run-2.md` |
 
 ### Known issues
 
@@ -134,7 +134,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 to 16 did not leave placement). `make golden-flash` needs the routed main image and was last run with the main image of commit ba8f7e2.
+- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 to 16 did not leave placement). `make golden-flash` itself, which needs the main image of the committed seed routed with stripes; its commands were run by hand (golden run 2 record).
 - Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4) and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).

@@ -32,12 +32,23 @@ from its carry chain. A probe of the packed netlist found 557 copies in 63 carry
 chains holding copies of two or three sets (21 copies). The region script now gives the copies of
 one chain one stripe and leaves the copies of a mixed chain without a region (commit 6af21c6),
 where the run report counts them outside their set. Run 16 took that script with the guides of
-run 15 (the netlist of daa13f0) on seeds 1 to 4, and a run by hand on seed 1 beside it. Both
-reached the strict legalisation and were still in it after RUN16_MIN minutes, when they were
-stopped, so the carry chains were not the only cause. The next suspect is the slices' shared
-control signals: two flip-flops of a slice share clock, set/reset and enable, the flattened
-netlist has more enables and synchronous resets folded into its flip-flops, and a copy held to a
-stripe whose slices are taken by clusters of other control sets has no site. This was not shown.
+run 15 (the netlist of daa13f0) on seeds 1 to 4, and a run by hand on seed 1 beside it. With the
+carry chains answered, the legaliser no longer searched without end on seed 1 but gave up after
+about 13 minutes in the step, in both runs:
+
+```
+regions: 557 copies in 63 carry chains, 21 of them left without a region in chains of two or more sets
+Info: Strict legalising 78438 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+Seed 4 passed the step and the refinement, but its routing diverged: overused wires rose from
+about 6,000 at the router's 12th iteration to 26,384 at its 41st, when this record was written.
+Seeds 2 and 3 were still in the legalisation after 75 minutes. So the carry chains were not the
+only obstacle. The next suspect is the slices' shared control signals: two flip-flops of a slice
+share clock, set/reset and enable, the flattened netlist folds more enables and synchronous resets
+into its flip-flops, and a copy held to a stripe whose free sites sit beside flip-flops of other
+control sets has no legal site. This was not shown.
 
 So no seed has a routed result with the copies in their stripes, and neither hold nor the
 stripe report exists for this netlist.

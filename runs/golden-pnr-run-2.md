@@ -28,5 +28,19 @@ pnr: 1 passed, 0 failed
 ```
 
 The image takes 13,778 logic cells and 9,200 flip-flops, and the compressed bitstream 483,561
-bytes. The multi-boot flash image (`make golden-flash`) was not built again, because it needs a
-routed main image.
+bytes.
+
+`make golden-flash` needs the main image of the committed seed, which no run of this release has
+routed with its copies in stripes (run 14). The recipe's commands were run by hand on this golden
+bitstream and a main bitstream of the daa13f0 netlist, placed and routed without stripes on seed 1
+with `--timing-allow-fail` only to have a bitstream of the real size (1,643,546 bytes compressed;
+it fails every fast clock, run 14). Both fit their regions, and the boot addresses read back:
+
+```
+Region            Start      Bytes  Sectors     Room
+golden       0x00000000    1927977       30       64
+main slot    0x00400000    2277999       35       63
+valid mark   0x007f0000         12        1        1
+mark: magic 0x4b43564d, length 2277999, CRC-32 0x79bc0150
+word: BOOTADDR 01000000
+```
