@@ -126,7 +126,7 @@ Open targets:
 - Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing.
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit ff444b8 passed (rc 0) in 30 minutes 4 seconds, on a machine shared with other runs (load 8 to 12), against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole at 20.7 minutes. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
+- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 6bc8406 passed (rc 0) in 30 minutes 21 seconds (30 minutes 4 seconds on ff444b8), on a machine shared with other runs (load 8 to 12), against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole at 20.7 minutes. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
