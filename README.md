@@ -142,6 +142,7 @@ Not run:
 Weaknesses found by tests, reasoning or the build:
 - The ECC log's LOG_ENTRY reads the log's single head register, so an upset there while the log is empty shows until the next fetch. The flash check's read address and its count of status reads are single registers, which can only fail a good check (the specification, section What triplication covers).
 - The framer buffers' read-write collision check is off. A scrub read that meets a framer write of its word can return any value and log an ECC event that no upset caused. That the drain never reads a word being written was checked only by a monitor in the unit tests, not committed, and the drop of a write-back that meets a drain read of its word never happened in a test.
+- A forced framer write-back (`write_hold`) holds the tail but not the record writer, and `scrub_write` does not test `record_at` on that path. A record write to the same buffer in that cycle takes the port, the write-back is counted as done, and the word stays in error to the next pass, where the functional reads still correct it. Found by reading the RTL of daa13f0, not run; the fix is to test `record_at` on both paths of `scrub_write` in `rtl/lane/kc_framer.sv`.
 - The framer decodes one scrub word at a time and holds the corrected word in one register until its write-back, so single errors in two or three buffers at one scrub address can leave a write-back pending at the next tick, which counts a scrub miss and leaves the word to the next pass. This is found by reasoning and not run.
 - The host port keeps its command counts and its own error counts in 8 bits and the link counts it polls in 10, on the rate bounds of the interface document, section Event counters. No test drives more than 256 such events between two visits.
 - `test_link_loopback` passes with the receiver's guard probe distance planted one tap too far; only a cycle-by-cycle comparison with the previous receiver, not committed, caught it.
