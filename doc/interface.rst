@@ -295,9 +295,6 @@ termination of every LVDS input is on the board (board assumption). Banks 2, 3, 
      - osc
      - to PROGRAMN, low for 10 us to reconfigure
 
-Until the host port is built, the SPI inputs are unused, ``spi_miso`` and ``alarm`` are held low
-and ``reconfig_n`` is held high.
-
 Output link k belongs to lane k div 3, like input link k. Lane L takes input links 3L to 3L + 2,
 and input link 3L + k is ASIC k of the sensor, counted from the left.
 
@@ -382,8 +379,8 @@ synchronous to the crossing clock:
    bit 15     14..11     10..7      6..0
    1 (start)  code[3:0]  arg[3:0]   check[6:0] = CRC-7 over {code, arg}
 
-At least four idle bits separate two commands, and the decoder needs at least one bit time of
-idle line before a start bit. The argument is sent as zero and ignored.
+A command starts on a rising edge of ``xing_clk``. At least four idle bits separate two commands,
+and the decoder needs at least one bit time of idle line before a start bit. The argument is sent as zero and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +392,8 @@ idle line before a start bit. The argument is sent as zero and ignored.
    * - 0x1
      - SYNC
      - ``now_bx`` is ``sync_offset`` in the crossing that starts two crossings after the crossing
-       holding the last command bit
+       holding the last command bit. A SYNC moves the counter only at power-up and after a clock
+       loss, when every link is marked. While links are up, every SYNC is in step
    * - 0x2
      - ORBIT_RESET
      - the orbit count is 0 from that same crossing
@@ -414,7 +412,7 @@ idle line before a start bit. The argument is sent as zero and ignored.
        crossing taken is sent again empty with the bad mark, and the frame at K carries D
    * - 0x6
      - COUNTER_RESET
-     - every event counter reads 0 afterwards (counters not built, no effect in this build)
+     - every event counter reads 0 afterwards
 
 A bad check, or a good check with another code, is counted as a bad command and has no other
 effect. The decoder takes two samples per bit and uses, for every bit of a command, the sample
@@ -496,8 +494,8 @@ with the bad mark, but a link never carries an earlier frame after a later one.
    * - [8:1]
      - hit map
    * - [0]
-     - isolated: no hit among the eight neighbors in the same crossing, across ASIC edges inside
-       the sensor
+     - isolated: no packet for any of the eight neighbors in the same crossing, whatever its hit
+       map, across ASIC edges inside the sensor
 
 The records of one crossing may come in any order, and a super-pixel can appear twice in one
 crossing. M is set when any crossing of the frame has a mark. D is set on the first frame of a lane
@@ -864,7 +862,8 @@ read through the handshake into the core domain.
    * - 18
      - host_error
      - sticky, a transaction was malformed, a value was out of range, a write went to a
-       read-only or unused address, or the flash block refused a value
+       read-only or unused address, or the flash block refused a value of FLASH_CONTROL or the
+       BOOT_CONTROL key. A refused flash transfer sets only FLASH_STATUS[1]
    * - 19
      - dbe_seen
      - sticky, a double-bit error count of any RAM class moved (within 50 us of the error)
@@ -874,6 +873,8 @@ read through the handshake into the core domain.
    * - 21
      - log_overflow_seen
      - sticky, the count of ECC errors not logged moved (within 50 us)
+
+Until the core domain leaves its first reset, bits 6 to 9 are free.
 
 Event counters
 --------------
@@ -976,7 +977,8 @@ A receiver counts every packet that it drops once, by the first of its faults in
 code error, CRC error, range error. A packet with a code error is therefore not counted as a CRC
 error however many of its characters are bad, and the range is checked only on packets that pass
 their CRC. A code error outside a packet, such as one in a corrupted K28.5, is counted with the
-packet whose position it takes.
+packet whose position it takes. A corrupted comma that shifts the packet phase gives two counts,
+one for each failed window, for the one packet it costs.
 
 The RAM classes c are 0 store payload, 1 store next pointer, 2 free list, 3 bucket table, 4 tagger
 input FIFO, 5 tagger maps, 6 probe buffer and clear lists, 7 framer buffers, 8 ECC log and 9 event
@@ -1016,8 +1018,9 @@ ECC log entry
 Flash access and boot
 ---------------------
 
-The flash master drives the configuration flash in SPI mode 0 at 12.5 MHz, half the osc rate. A
-flash transfer shifts FLASH_CONTROL[2:0] bytes out of FLASH_DATA and captures as many bytes in. The
+The flash master drives the configuration flash in SPI mode 0 at 12.5 MHz, half the osc rate.
+Each bit on ``flash_mosi`` lasts two osc cycles, with MCLK rising in its middle, and the first bit
+of a command comes with the fall of ``flash_cs_n``. A flash transfer shifts FLASH_CONTROL[2:0] bytes out of FLASH_DATA and captures as many bytes in. The
 chip select stays low between transfers until a transfer with FLASH_CONTROL[8] set ends, so a
 flash command of any length is a series of transfers. The clock rests low between transfers, and
 the chip select stays high for at least four osc cycles (160 ns) between commands. A write to
@@ -1084,7 +1087,7 @@ Golden image
 The golden image has the pins and I/O standards of the main image. The input links run the same
 receivers as the main image, with the range check at the default orbit length of 3,564, and every
 output link sends K28.5 characters of alternating disparity. ``alarm`` is held low, ``cmd_in`` is not used, and the host port speaks the protocol
-above. Its registers are those below, and every other address reads 0 and ignores writes.
+above. Its registers are those below, and every other address reads 0 and ignores writes, and a write there sets no ``host_error``.
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ Design
    * - Host port
      - 1
      - osc
-     - SPI register bus, event counters, flash access (flash access not built)
+     - SPI register bus, event counters, flash access
 
 The four clocks are the 40 MHz crossing clock (PLL reference only), the 80 MHz core clock (two
 cycles per crossing), the 120 MHz link clocks (480 Mb/s at 4:1 gearing) and the 25 MHz oscillator.
@@ -135,7 +135,8 @@ Packet format
 -------------
 
 A packet is 40 bits, sent as five data characters, most significant byte first. A 10-bit symbol
-is sent bit ``a`` first (IEEE 802.3 clause 36 code).
+is sent bit ``a`` first (IEEE 802.3 clause 36 code). The 8b/10b encoder and decoder units carry a
+code group in ``code[9:0]`` in line order, bit ``a`` in ``code[0]``.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,9 @@ packet ends in a row the receiver repairs the phase:
   moves one character earlier. The packet in that window is lost.
 - Otherwise the next character is tried as a packet end. If that window passes, its packet is
   delivered and the phase moves one character later.
+
+A window that a corrupted comma shifts passes the CRC-7 about once in 128, and its packet is then
+delivered although no front end sent it.
 
 A valid packet leaves the receiver (``out_valid``) 10 link cycles after the cycle that carried its
 last bit, plus the IDDRX2F delay. From the last bit of a packet to its issue at the sorter the
@@ -290,7 +294,8 @@ keeps a loss score:
 
 - a code error (invalid symbol, or a K character other than K28.5) adds 16,
 - a running disparity error adds 16 only while the score is 0, because the running disparity is
-  unknown after a code error,
+  unknown after a code error. A code group whose six-bit and four-bit sub-blocks are each valid
+  but whose disparities conflict is a running disparity error,
 - a failed packet end adds 16 only if all five characters decoded cleanly, so a garbled window is
   scored once, by its code error,
 - every clean symbol takes 1 away, down to 0,
@@ -1711,8 +1716,9 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
            and (mark_open or (X - mark_end) mod 4096 >= 2048)
 
 - When the link is lost, ``mark_on`` and ``mark_open`` are set and ``mark_first`` is the
-  ``now_lin`` of the last good arrival minus 480. None of these crossings has been read out, because
-  loss is known within 64 crossings and D leaves 96. If the readout has not yet passed the end of
+  ``now_lin`` of the last good arrival minus 480. Crossings that the readout has already emitted
+  when the loss is known keep no mark. A link that delivered within the last 96 crossings has none,
+  because loss is known within 64 crossings and D leaves 96. If the readout has not yet passed the end of
   the previous mark, ``mark_first`` is kept instead (see below).
 - While the mark is on, ``mark_first`` is moved up to ``now_lin`` - 1,600 whenever it falls
   further behind. R is never behind ``now_lin`` - 1,007, so no unread crossing leaves the mark, and
@@ -1846,7 +1852,8 @@ where the start of a frame can fall on either side of a counter jump it lists bo
 
 After a clock loss the merge comes out of its reset with every link lost and marked back to
 ``now_lin`` - 1,600 (see the missing marks of a lost link), so every crossing sent again carries
-``miss[2:0]`` with the bad mark, from K on.
+``miss[2:0]`` with the bad mark, from K on. Crossings of the run more than 1,600 before ``now_lin``
+when the merge leaves its reset carry ``bad`` alone.
 
 Marks of each event
 -------------------
@@ -1859,14 +1866,15 @@ Marks of each event
      - Crossings
      - Mark
    * - Link k lost (dead line, code or CRC errors, link-rx reset, disabled)
-     - last good arrival - 480 up to the first sync after realignment + 480
+     - from the later of the mark start and the first crossing not yet read out, up to the first
+       sync after realignment + 480. The mark start is the last good arrival - 480
      - ``miss[k]``
    * - Power-up
      - every crossing up to the first sync + 480, on every link
      - ``miss[2:0]``
    * - Clock loss
      - as a core reset, and every link as a lost link from K
-     - ``bad`` and ``miss[2:0]``
+     - ``bad``, and ``miss[2:0]`` within 1,600 crossings of the restart
    * - Core reset
      - K up to E + 15
      - ``bad``, D on the first frame
