@@ -36,9 +36,11 @@ struct ClockLoss {
     int line = 0;
 };
 
+constexpr int ORBIT_DEFAULT = 3564;  // ORBIT_LEN after power-up
+
 struct Case {
     std::string name;
-    int orbit_len = 3564;
+    int orbit_len = ORBIT_DEFAULT;      // written before the first sync
     int comma_interval = 256;
     int sync_offset = 0;
     long crossings = -1;

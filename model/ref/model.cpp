@@ -48,6 +48,7 @@ std::string hex(uint32_t value, int digits)
 
 struct Timing {
     std::vector<int> bx, orbit;
+    std::vector<int> length;   // orbit length in force, taken at a sync
     std::vector<long> syncs;
     std::vector<long> jumps;   // syncs that moved the counter and orbit resets that moved the count
     long first_sync = -1, first_orbit_reset = -1;
@@ -59,6 +60,7 @@ Timing make_timing(const Case& input, Stats& stats)
     long length = input.crossings + 2 * LIN_MODULUS;
     timing.bx.resize(length);
     timing.orbit.resize(length);
+    timing.length.resize(length);
     std::map<long, Command> commands;
     for (auto& event : input.commands) {
         if (event.bad) {
@@ -68,10 +70,10 @@ Timing make_timing(const Case& input, Stats& stats)
         if (event.crossing < input.crossings)
             commands[event.crossing] = event.command;
     }
-    int bx = 0, orbit = 0;
+    int bx = 0, orbit = 0, in_force = ORBIT_DEFAULT;
     for (long t = 0; t < length; ++t) {
         if (t > 0) {
-            bx = (bx + 1) % input.orbit_len;
+            bx = (bx + 1) % in_force;
             if (bx == 0)
                 orbit = (orbit + 1) & 0xffff;
         }
@@ -84,6 +86,7 @@ Timing make_timing(const Case& input, Stats& stats)
                     timing.jumps.push_back(t);
                 }
                 bx = input.sync_offset;
+                in_force = input.orbit_len;
                 ++stats.syncs;
                 timing.syncs.push_back(t);
                 if (timing.first_sync < 0)
@@ -105,6 +108,7 @@ Timing make_timing(const Case& input, Stats& stats)
         }
         timing.bx[t] = bx;
         timing.orbit[t] = orbit;
+        timing.length[t] = in_force;
     }
     return timing;
 }
@@ -360,7 +364,7 @@ Fate LaneSim::fate_of(const Packet& packet, long issue, long reader, long down_s
             return fate;
         }
     long offset = 0;
-    int age = age_rule(timing_.bx[issue], packet.bx, input_.orbit_len, &offset);
+    int age = age_rule(timing_.bx[issue], packet.bx, timing_.length[issue], &offset);
     if (age == 2) {
         fate.kind = MergeEarly;
         return fate;
@@ -769,7 +773,7 @@ bool LaneSim::start_group(long first)
     long bx = timing_.bx[now_] - distance;
     int orbit = timing_.orbit[now_];
     while (bx < 0) {
-        bx += input_.orbit_len;
+        bx += timing_.length[now_];
         orbit = (orbit - 1) & 0xffff;
     }
     group_.bx = int(bx);
@@ -1103,7 +1107,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
             long floor = restart.up + EARLY_LIMIT;
             if (packet.issue >= restart.at && packet.issue < floor + READOUT_DELAY) {
                 long offset = 0;
-                int age = age_rule(timing_.bx[packet.issue], packet.bx, input_.orbit_len, &offset);
+                int age = age_rule(timing_.bx[packet.issue], packet.bx, timing_.length[packet.issue], &offset);
                 long crossing = packet.issue + offset;
                 if (age <= 1 && std::abs(crossing - floor) <= CORE_DOWN_DONT_CARE) {
                     differs = true;
@@ -1170,7 +1174,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
         long bx = timing_.bx[t] - (t - first);
         int orbit = timing_.orbit[t];
         while (bx < 0) {
-            bx += input_.orbit_len;
+            bx += timing_.length[t];
             orbit = (orbit - 1) & 0xffff;
         }
         return std::make_pair(int(bx), orbit);
@@ -1510,7 +1514,8 @@ Result simulate(const Case& input, const Options& options)
                 continue;
             }
             long end_tick = (symbol + SYMBOLS_PER_PACKET) * options.symbol_ticks;
-            long arrival = (end_tick - 1) / TICKS_PER_CROSSING + ARRIVAL_LATENCY;
+            long last_bit = (end_tick - 1) / TICKS_PER_CROSSING;
+            long arrival = last_bit + ARRIVAL_LATENCY;
             symbol += SYMBOLS_PER_PACKET;
             int bx = item.bx;
             PacketError error = item.error;
@@ -1518,8 +1523,16 @@ Result simulate(const Case& input, const Options& options)
                 bx = gray_decode(uint16_t(item.error_arg));
                 error = PacketError::None;
             }
-            if (error == PacketError::None && bx >= input.orbit_len)
-                error = PacketError::Gray;
+            // the range check takes the length in force in the crossing of the last bit
+            if (error == PacketError::None) {
+                for (long t = std::max(0L, last_bit - DONT_CARE); t <= last_bit + DONT_CARE; ++t)
+                    if ((bx >= timing.length[t]) != (bx >= timing.length[last_bit]))
+                        throw CaseError("packet of crossing number " + std::to_string(bx) + " on link " +
+                                        std::to_string(link) + " reaches the range check within " +
+                                        std::to_string(DONT_CARE) + " crossings of a change of the orbit length");
+                if (bx >= timing.length[last_bit])
+                    error = PacketError::Gray;
+            }
             if (error != PacketError::None) {
                 link_errors[link].push_back({arrival, error});
                 continue;

@@ -377,6 +377,19 @@ int main()
         check(header, "header numbered from the counter when the frame starts");
     }
 
+    // ORBIT LENGTH TAKEN AT THE SYNC
+    {
+        // Both packets have crossing number 3000 and end in crossings 4 and 999. The length of
+        // 2048 is only in force from the sync of 300, so only the second is a range error.
+        Case input = parse_text("orbit_len 2048\ncrossings 2000\nc 300 sync\nc 320 orbit_reset\n"
+                                "p 0 3000 10 20 3\ni 0 1190\np 0 3000 10 20 3\n");
+        Result result = simulate(input);
+        check(result.stats.links[0].range_errors == 1, "range check on the length in force");
+        check(parse_fails("orbit_len 2048\ncrossings 2000\nc 300 sync\ni 0 355\np 0 3000 10 20 3\n",
+                          "change of the orbit length"),
+              "range check at a change of the length refused");
+    }
+
     // CORE RESET
     {
         Case input = full_input(4000, 256);

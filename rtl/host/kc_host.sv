@@ -33,7 +33,6 @@ module kc_host #(
 
   // LINK-RX DOMAIN
   input  logic                      lrx_clk,
-  output logic [12:0]               lrx_orbit_len,
   output logic [5:0]                loss_limit,
   output logic [5:0]                loss_step,
   input  logic [11:0]               link_up,
@@ -46,7 +45,7 @@ module kc_host #(
   // CORE DOMAIN
   input  logic                      core_clk,
   input  logic                      core_rst,         // crossing counter reset
-  output logic [12:0]               orbit_len,
+  output logic [12:0]               orbit_len,        // as written, for the crossing counter
   output logic [11:0]               sync_offset,
   output logic [11:0]               link_enable,
   output logic                      scrub_enable,
@@ -249,16 +248,24 @@ module kc_host #(
   kc_reset_sync lrx_copy_reset  (.clk(lrx_clk),  .arst(domain_rst_req[1]), .rst(lrx_copy_rst));
   kc_reset_sync ltx_copy_reset  (.clk(ltx_clk),  .arst(domain_rst_req[2]), .rst(ltx_copy_rst));
 
-  kc_host_copy #(.W(13 + 12 + 12 + 1), .INIT({13'(ORBIT_DEFAULT), 12'd0, 12'hFFF, 1'b1})) core_copy (
+  kc_host_copy #(.W(12 + 1), .INIT({12'hFFF, 1'b1})) core_copy (
     .clk(core_clk), .rst(core_copy_rst), .update,
-    .value({cfg_orbit_len, cfg_sync_offset, cfg_link_enable, cfg_scrub}),
-    .q({orbit_len, sync_offset, link_enable, scrub_enable})
+    .value({cfg_link_enable, cfg_scrub}),
+    .q({link_enable, scrub_enable})
   );
 
-  kc_host_copy #(.W(13 + 6 + 6), .INIT({13'(ORBIT_DEFAULT), 6'd48, 6'd16})) lrx_copy (
+  // The crossing counter takes the length and offset at a sync, which can come while the core
+  // is in reset, so their copy is reset only with the counter.
+  kc_host_copy #(.W(13 + 12), .INIT({13'(ORBIT_DEFAULT), 12'd0})) counter_copy (
+    .clk(core_clk), .rst(core_rst), .update,
+    .value({cfg_orbit_len, cfg_sync_offset}),
+    .q({orbit_len, sync_offset})
+  );
+
+  kc_host_copy #(.W(6 + 6), .INIT({6'd48, 6'd16})) lrx_copy (
     .clk(lrx_clk), .rst(lrx_copy_rst), .update,
-    .value({cfg_orbit_len, cfg_loss_limit, cfg_loss_step}),
-    .q({lrx_orbit_len, loss_limit, loss_step})
+    .value({cfg_loss_limit, cfg_loss_step}),
+    .q({loss_limit, loss_step})
   );
 
   kc_host_copy #(.W(16), .INIT(16'(COMMA_INTERVAL_DEFAULT))) ltx_copy (

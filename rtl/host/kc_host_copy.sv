@@ -1,12 +1,12 @@
-// Triplicated copy of host configuration in the clock domain that uses it.
+// Triplicated copy of a quasi-static value in the clock domain that uses it.
 module kc_host_copy #(
   parameter int W = 1,
   parameter logic [W-1:0] INIT = '0
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic [W-1:0] value,        // osc configuration, steady around every change of update
-  input  logic         update,       // osc toggle, flipped after each configuration write
+  input  logic [W-1:0] value,        // steady around every change of update
+  input  logic         update,       // source toggle, flipped a cycle after each change of value
   output logic [W-1:0] q
 );
 
@@ -19,7 +19,7 @@ module kc_host_copy #(
 
   // RELOAD AFTER RESET
   // The copy reloads in the first four cycles after its reset, so a domain leaving reset has
-  // the host value before it accepts traffic.
+  // the source value before it accepts traffic.
   logic [2:0] since_reset;
 
   kc_tmr_reg #(.W(3)) since_reset_reg (

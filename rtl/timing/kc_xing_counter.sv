@@ -2,14 +2,16 @@
 module kc_xing_counter (
   input  logic        clk,
   input  logic        rst,
-  input  logic [12:0] orbit_len,          // configuration, 2048 to 4096
-  input  logic [11:0] sync_offset,        // configuration, below orbit_len
+  input  logic [12:0] written_len,        // ORBIT_LEN as written, 2048 to 4096
+  input  logic [11:0] written_offset,     // SYNC_OFFSET as written, below written_len
   input  logic        sync_cmd,           // decoder strobe, two cycles after the last sample
   input  logic        orbit_reset_cmd,
 
   output logic        xing_stb,
   output logic [11:0] now_lin,
   output logic [11:0] now_bx,
+  output logic [12:0] orbit_len,          // in force, taken at a sync
+  output logic        orbit_len_update,   // toggles a cycle after every sync load
   output logic [15:0] orbit_cnt,
   output logic        sync_load,          // first cycle of the crossing loaded by a sync
   output logic        sync_slip,          // with sync_load when the counter was out of step
@@ -46,6 +48,13 @@ module kc_xing_counter (
     .q({sync_wait, orbit_wait})
   );
 
+  // LENGTH IN FORCE
+  // A sync takes the written length with its offset, and only the power-up reset returns it to
+  // the default. A register write between syncs or a core reset must not move the counter.
+  kc_tmr_reg #(.W(13), .INIT(13'(kc_pkg::ORBIT_DEFAULT))) len_reg (
+    .clk, .rst, .en(load_sync), .d(written_len), .q(orbit_len)
+  );
+
   // COUNTERS
   logic        wrap;
   logic [11:0] bx_step;
@@ -56,8 +65,8 @@ module kc_xing_counter (
 
   assign wrap       = {1'b0, now_bx} >= orbit_len - 13'd1;
   assign bx_step    = wrap ? 12'd0 : now_bx + 12'd1;
-  assign bx_next    = load_sync ? sync_offset : bx_step;
-  assign slip       = load_sync && bx_step != sync_offset;
+  assign bx_next    = load_sync ? written_offset : bx_step;
+  assign slip       = load_sync && bx_step != written_offset;
   assign lin_next   = now_lin + 12'd1;
   assign orbit_next = clear_orbit ? 16'd0 : (wrap ? orbit_cnt + 16'd1 : orbit_cnt);
 
@@ -75,6 +84,10 @@ module kc_xing_counter (
 
   kc_tmr_reg #(.W(2)) sync_flag_reg (
     .clk, .rst, .en(1'b1), .d({load_sync, slip}), .q({sync_load, sync_slip})
+  );
+
+  kc_tmr_reg #(.W(1)) len_update_reg (
+    .clk, .rst, .en(sync_load), .d(!orbit_len_update), .q(orbit_len_update)
   );
 
   // SLIP COUNT

@@ -127,11 +127,10 @@ module kc_top (
   end
 
   // HOST CONFIGURATION AND STATUS
-  logic [12:0]                orbit_len;          // core copies
-  logic [11:0]                sync_offset;
+  logic [12:0]                written_len;        // core copies
+  logic [11:0]                written_offset;
   logic [LINKS-1:0]           link_enable;
-  logic [12:0]                lrx_orbit_len;      // link-rx copies
-  logic [5:0]                 loss_limit, loss_step;
+  logic [5:0]                 loss_limit, loss_step;  // link-rx copies
   logic [15:0]                comma_interval;     // link-tx copy
   logic [LINKS-1:0][6:0][15:0] link_counts;
   logic [LANES-1:0][7:0][15:0] lane_counts;
@@ -182,6 +181,8 @@ module kc_top (
   logic        xing_stb;
   logic [11:0] now_lin;
   logic [11:0] now_bx;
+  logic [12:0] orbit_len;                 // in force
+  logic        orbit_len_update;
   logic [15:0] orbit_cnt;
   logic        sync_load;
   logic        sync_slip;
@@ -189,10 +190,22 @@ module kc_top (
 
   kc_xing_counter xing_counter (
     .clk(core_clk), .rst(core_rst),
-    .orbit_len, .sync_offset,
+    .written_len, .written_offset,
     .sync_cmd, .orbit_reset_cmd,
-    .xing_stb, .now_lin, .now_bx, .orbit_cnt,
+    .xing_stb, .now_lin, .now_bx, .orbit_len, .orbit_len_update, .orbit_cnt,
     .sync_load, .sync_slip, .sync_slip_count
+  );
+
+  // The receivers check crossing numbers against the length in force. Their copy follows the
+  // counter's toggle, and a link-rx reset reloads it from the counter after the release.
+  logic        orbit_copy_rst;
+  logic [12:0] lrx_orbit_len;
+
+  kc_reset_sync orbit_copy_reset (.clk(lrx_clk), .arst(lrx_rst_req), .rst(orbit_copy_rst));
+
+  kc_host_copy #(.W(13), .INIT(13'(ORBIT_DEFAULT))) orbit_copy (
+    .clk(lrx_clk), .rst(orbit_copy_rst), .update(orbit_len_update), .value(orbit_len),
+    .q(lrx_orbit_len)
   );
 
   // LINK INPUTS
@@ -235,9 +248,9 @@ module kc_top (
       .Q0(bits[0]), .Q1(bits[1]), .Q2(bits[2]), .Q3(bits[3])
     );
 
-    // Each receiver takes its configuration through its own register, so the voted copy in the
-    // host port does not reach the score logic of twelve receivers within one cycle. The
-    // register reloads every cycle, so an upset in it lasts one cycle.
+    // Each receiver takes its configuration through its own register, so the voted copies do
+    // not reach the score logic of twelve receivers within one cycle. The register reloads
+    // every cycle, so an upset in it lasts one cycle.
     logic [12:0] link_orbit_len;
     logic [5:0]  link_loss_limit, link_loss_step;
 
@@ -314,15 +327,11 @@ module kc_top (
     logic             record_taken;
     logic [15:0]      records;
 
-    // Local configuration register, as for the receivers.
-    logic [12:0] lane_orbit_len;
-
-    always_ff @(posedge core_clk) lane_orbit_len <= orbit_len;
-
-    // A disabled link looks lost to its merge, which discards and marks it.
+    // A disabled link looks lost to its merge, which discards and marks it. The lane takes
+    // now_bx and the length in force from the counter's voters, so both change on one edge.
     kc_lane #(.LANE(lane)) lane_path (
       .clk(core_clk), .rst_request(core_rst_req), .rst(lane_rst[lane]),
-      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len(lane_orbit_len), .sync_load,
+      .xing_stb, .now_lin, .now_bx, .orbit_cnt, .orbit_len, .sync_load,
       .counter_rst(core_rst),
       .tx_flush(lane_tx_flush[lane] && !lane_tx_flushed[lane]),
       .in_valid(core_valid[3*lane +: 3]), .in_ready(core_ready[3*lane +: 3]),
@@ -450,9 +459,10 @@ module kc_top (
     .counter_rst_req(core_rst_req && power_up),
     .reset_request(host_request), .clock_loss_limit,
     .ecc_valid(host_ecc_valid), .ecc_event(host_ecc_event),
-    .lrx_clk, .lrx_orbit_len, .loss_limit, .loss_step, .link_up(rx_up), .link_counts,
+    .lrx_clk, .loss_limit, .loss_step, .link_up(rx_up), .link_counts,
     .ltx_clk, .comma_interval,
-    .core_clk, .core_rst, .orbit_len, .sync_offset, .link_enable, .scrub_enable,
+    .core_clk, .core_rst, .orbit_len(written_len), .sync_offset(written_offset), .link_enable,
+    .scrub_enable,
     .lane_lag, .lane_occupancy, .lane_fifo_max, .lane_fill_max, .lane_sweeping, .link_marked,
     .lane_counts,
     .now_bx, .now_lin, .orbit_cnt, .sync_cmd, .sync_load, .sync_slip_count, .bad_check_count,

@@ -17,6 +17,7 @@ module kc_timing_tb;
   logic [15:0] bad_check_count;
   logic        xing_stb, sync_load, sync_slip;
   logic [11:0] now_lin, now_bx;
+  logic [12:0] len_in_force;
   logic [15:0] orbit_cnt, sync_slip_count;
 
   kc_cmd_decoder decoder (
@@ -26,9 +27,10 @@ module kc_timing_tb;
   );
 
   kc_xing_counter counter (
-    .clk, .rst, .orbit_len, .sync_offset,
+    .clk, .rst, .written_len(orbit_len), .written_offset(sync_offset),
     .sync_cmd(sync_stb), .orbit_reset_cmd(orbit_reset_stb),
-    .xing_stb, .now_lin, .now_bx, .orbit_cnt, .sync_load, .sync_slip, .sync_slip_count
+    .xing_stb, .now_lin, .now_bx, .orbit_len(len_in_force), .orbit_len_update(),
+    .orbit_cnt, .sync_load, .sync_slip, .sync_slip_count
   );
 
   // CHECKS
@@ -151,6 +153,21 @@ module kc_timing_tb;
       check(orbit_cnt == orbit_before + 16'd1, "wrap at orbit length counts an orbit");
     end
 
+    // LENGTH TAKEN AT THE SYNC
+    // A length written between syncs leaves the wrap alone, and the next sync takes it.
+    orbit_len = 13'd2100;
+    wait (now_bx == 12'd2047);
+    @(posedge clk iff now_bx != 12'd2047);
+    check(now_bx == 12'd0 && len_in_force == 13'd2048,
+          $sformatf("written length not in force before the sync (%0d %0d)", now_bx, len_in_force));
+    sync_offset = 12'd2000;
+    send(kc_pkg::CMD_SYNC, 4'd0, 1'b0, 1'b0);
+    repeat (8) @(posedge clk);
+    check(len_in_force == 13'd2100, "sync takes the written length");
+    wait (now_bx == 12'd2099);
+    @(posedge clk iff now_bx != 12'd2099);
+    check(now_bx == 12'd0, "wrap at the length taken by the sync");
+
     // BAD CHECK
     send(kc_pkg::CMD_CORE_RESET, 4'd3, 1'b1, 1'b0);
     repeat (4) @(posedge clk);
@@ -176,7 +193,7 @@ module kc_timing_tb;
     join
 
     // The tail of a last bit of one must not start a phantom command.
-    check(words == 8, $sformatf("one decode per command sent (%0d)", words));
+    check(words == 9, $sformatf("one decode per command sent (%0d)", words));
 
     $display("kc_timing_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "kc_timing_tb failed");

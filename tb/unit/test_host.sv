@@ -29,7 +29,7 @@ module test_host;
   logic [7:0]  clock_loss_limit;
   logic        ecc_valid;
   ecc_event_t  ecc_event;
-  logic [12:0] lrx_orbit_len, orbit_len;
+  logic [12:0] orbit_len;
   logic [5:0]  loss_limit, loss_step;
   logic [11:0] link_up = '0;
   logic [11:0][6:0][15:0] link_counts = {84{16'hFE00}};   // wraps in the counter test
@@ -184,7 +184,7 @@ module test_host;
     expect_reg(10'h3FF, 32'd0, "unmapped address");
     status_bits(status);
     check(status[21:16] == '0 && !alarm, $sformatf("sticky bits after reset: %h", status));
-    check(orbit_len == 13'd3564 && lrx_orbit_len == 13'd3564 && comma_interval == 16'd256
+    check(orbit_len == 13'd3564 && comma_interval == 16'd256
           && loss_limit == 6'd48 && loss_step == 6'd16 && link_enable == 12'hFFF && scrub_enable
           && clock_loss_limit == 8'd16, "domain copies after reset");
 
@@ -219,11 +219,11 @@ module test_host;
 
     // DOMAIN COPIES
     #2000;
-    check(orbit_len == 13'd3000 && lrx_orbit_len == 13'd3000 && sync_offset == 12'd17
+    check(orbit_len == 13'd3000 && sync_offset == 12'd17
           && comma_interval == 16'd65535 && link_enable == 12'h5A5 && loss_limit == 6'd1
           && loss_step == 6'd63 && clock_loss_limit == 8'd255 && !scrub_enable,
-          $sformatf("domain copies after writes: %0d %0d %0d %0d %h %0d %0d %0d %b", orbit_len,
-                    lrx_orbit_len, sync_offset, comma_interval, link_enable, loss_limit, loss_step,
+          $sformatf("domain copies after writes: %0d %0d %0d %h %0d %0d %0d %b", orbit_len,
+                    sync_offset, comma_interval, link_enable, loss_limit, loss_step,
                     clock_loss_limit, scrub_enable));
 
     // a core reset reloads the core copy from the osc registers
@@ -232,7 +232,9 @@ module test_host;
     dut.core_copy.copy.copy_c.state = '0;
     domain_rst_req[0] = 1'b1;
     #1000;
-    check(orbit_len == 13'd3564, "core copy takes its reset value in reset");
+    check(link_enable == 12'hFFF, "core copy takes its reset value in reset");
+    check(orbit_len == 13'd3000 && sync_offset == 12'd17,
+          "a core reset leaves the counter's length and offset");
     domain_rst_req[0] = 1'b0;
     #500;
     check(orbit_len == 13'd3000 && sync_offset == 12'd17 && link_enable == 12'h5A5,
