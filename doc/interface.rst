@@ -355,8 +355,8 @@ Each input link carries 8b/10b symbols (IEEE 802.3 clause 36) at 480 Mb/s, each 
 
 Packets may follow back to back with no idle character. K28.5 may appear anywhere, also inside a
 packet, and is dropped. Any other K character, an invalid symbol or a running disparity error is a
-code error. A packet with a code error, a CRC error or a crossing number of the orbit length or
-more is dropped and counted on its link. The front end runs from the same machine clock as the
+code error. A packet with a code error, a CRC error or a crossing number of the orbit length in
+force or more is dropped and counted on its link. The front end runs from the same machine clock as the
 crossing clock, so the input links have a frequency tolerance of zero and the link phase is fixed
 apart from slow drift. The receiver tracks a phase drift of at most about 23 ps per ms (0.011 UI
 per ms), one DELAYF tap per guard probe every 1.09 ms. A phase wander that stays inside the eye
@@ -504,7 +504,7 @@ crossing. M is set when any crossing of the frame has a mark. D is set on the fi
 after it restarts and on the first frame after a SYNC that moved the crossing counter. ``miss[k]``
 says that the crossing may lack records of ASIC k, and ``bad`` that it may lack records or carry
 wrong isolated flags. The orbit length is not a multiple of 16, so the crossing numbers of a frame
-continue over the orbit boundary with the configured orbit length.
+continue over the orbit boundary with the orbit length in force.
 
 A frame for a crossing leaves at least 576 crossings (14.4 us) after the crossing, and later by the
 readout lag and the queues. Frames of one lane never go out of crossing order on one link, but
@@ -650,7 +650,10 @@ read through the handshake into the core domain.
      - ORBIT_LEN
      - RW
      - 3,564
-     - [12:0] orbit length, 2,048 .. 4,096 and above SYNC_OFFSET, taken at the next SYNC
+     - [12:0] orbit length, 2,048 .. 4,096 and above SYNC_OFFSET. The next SYNC puts the written
+       value in force, and only a power-up returns the length in force to 3,564. A register
+       write, a core reset or a clock loss never changes it. The crossing counter, the packet
+       ages, the frame headers and the receivers' range check use the length in force
    * - 0x011
      - SYNC_OFFSET
      - RW
@@ -923,7 +926,7 @@ time-out of 32 osc cycles and is skipped until it answers.
    * - 0x100 + 8k + 2
      - link k: code errors
    * - 0x100 + 8k + 3
-     - link k: range errors (crossing number of the orbit length or more)
+     - link k: range errors (crossing number of the orbit length in force or more)
    * - 0x100 + 8k + 4
      - link k: packets refused by the full receive FIFO. Packets that the merge discards for a
        mark, a disabled link or a sweep are not counted per link in this release
@@ -1176,7 +1179,8 @@ Where requests meet
    * - Host register in the core
      - host access during a core reset or clock loss
      - reads return 0 and set ``void_read``, LANE_MAX_CLEAR and LOG_POP are dropped, writes to
-       configuration go to the osc copy and reach the core when it leaves reset
+       configuration go to the osc copy and reach the core when it leaves reset. ORBIT_LEN and
+       SYNC_OFFSET reach the crossing counter's copy whenever the core clock runs
    * - Host register in the core
      - read and a core reset that starts before the answer
      - the read returns 0 and sets ``void_read``, and a write action in flight is either done
@@ -1184,7 +1188,8 @@ Where requests meet
    * - Configuration copy
      - host write and a reset of the domain that holds the copy
      - the copy takes its reset value in reset and reloads the osc value in the first four cycles
-       after the release, and a write during that time reaches it three cycles later
+       after the release, and a write during that time reaches it three cycles later. The
+       crossing counter's copy of ORBIT_LEN and SYNC_OFFSET is reset at power-up only
    * - Host port
      - access during the host port soft reset
      - ignored, and ``spi_miso`` is 0. A transaction whose ``spi_cs_n`` falls after the last osc
@@ -1252,7 +1257,12 @@ Where requests meet
      - the command fires only when two copies agree
    * - Crossing counter
      - SYNC and CORE_RESET together
-     - the counter is outside the core reset, so the SYNC acts
+     - the counter is outside the core reset, so the SYNC acts and takes the written ORBIT_LEN
+       and SYNC_OFFSET
+   * - Receiver range check
+     - SYNC that changes the orbit length and a packet
+     - a packet whose last bit comes within 3 crossings of the crossing in which the SYNC loads
+       ``now_bx`` may be checked against either length
    * - Flash master
      - host transfer and a CRC check
      - the transfer is refused while the check runs

@@ -355,9 +355,19 @@ advance at the end of that crossing, whichever half of the earlier crossing held
 it is counted as out of step. The load also raises ``sync_load`` for one cycle, which the merges
 take as the sync event of their missing marks.
 
-New values of ``orbit_len`` and ``sync_offset`` are to be taken at the next SYNC, because a register
-write must never move the counter between syncs. The orbit length, the sync offset and the comma
-interval are host registers, and their reset values are the defaults of this document.
+A register write must never move the counter between syncs. The counter therefore holds the orbit
+length in force, ``orbit_len``, in a triplicated register of its own. A SYNC loads it with the
+written ORBIT_LEN at the same advance that loads ``now_bx`` with the written SYNC_OFFSET, and only
+the counter's power-up reset returns it to 3,564. Until the first SYNC the counter wraps at 3,564.
+The host port's core copy of the two registers is reset with the counter only, so a SYNC during a
+core reset or after a clock loss takes the written values. Every unit that works with crossing
+numbers uses the length in force: the counter's wrap, the merge's age, the framer's header and the
+receivers' range check. The merges and framers take it from the counter's voter, as they take
+``now_bx``, so both change on one edge. The receivers take it through a link-rx copy (see the domain
+resets). Because of the receiver's latency and the copy's synchronizer, a packet whose last bit
+comes within 3 crossings of the SYNC's load may be checked against either length. The orbit
+length, the sync offset and the comma interval are host registers, and their reset values are the
+defaults of this document.
 
 The crossing counter and the command decoder are reset only at power-up, so a core reset leaves
 them running and the lanes come back in step without a sync. Each lane has its own reset
@@ -1540,9 +1550,12 @@ the triplication).
 
 Each domain that uses configuration holds a triplicated copy of it. The copy takes the reset value
 in reset and reloads from the osc registers in its first four cycles after the release, before the
-domain accepts traffic, and again two to three cycles after every host write. The receivers take
-the loss limit and step of LINK_LOSS from the link-rx copy, and a disabled link looks lost to its
-merge.
+domain accepts traffic, and again two to three cycles after every host write. The core copy of
+ORBIT_LEN and SYNC_OFFSET is the exception, because it is reset with the crossing counter only.
+The receivers take the loss limit and step of LINK_LOSS from the link-rx copy, and a disabled link
+looks lost to its merge. The orbit length in force reaches the receivers through a copy of the same
+kind in the link-rx domain, which reloads after a toggle that the counter flips a cycle after every
+SYNC, and after a link-rx reset.
 
 The host port crosses clocks only through two-flop synchronizers of toggles and levels:
 
@@ -1553,7 +1566,9 @@ The host port crosses clocks only through two-flop synchronizers of toggles and 
   next request,
 - the core status levels, the store-high toggle, the COUNTER_RESET toggle and ``link_up``.
 
-The multi-bit values beside a toggle (selection, answer and configuration) are not synchronized.
+The crossing counter's toggle of the orbit length in force crosses into the link-rx domain through
+the same kind of synchronizer. The multi-bit values beside a toggle (selection, answer,
+configuration and the orbit length in force) are not synchronized.
 They rely on a routed delay below one period of the clock that takes them, 8.3 ns at link-rx. The
 crossing report of the full run measures synchronizer inputs only, so these paths are not bounded
 by a routed figure in this release.

@@ -56,6 +56,10 @@ The latencies follow the design's paths:
   synchronizer take about 10 crossings before the reset is asserted, and the sequencer holds it
   for 16 osc cycles (25.6 crossings).
 
+The crossing counter wraps at the orbit length in force, which is 3,564 until the first SYNC and
+the case's `orbit_len` from it on, as the specification's crossing counter states. The age rule,
+the frame headers and the range check take the length in force of their own crossing.
+
 ## Pointer bounds
 
 Through the interlock the pointer depends on the issue times, so a packet issued a crossing earlier
@@ -139,9 +143,10 @@ escape and marks block), isolation across both ASIC edges, the age rule at the o
 half-orbit split, the readout-pointer rule, single packets at the late edge, the readout interlock
 (a packet accepted in crossing n holds the read of its bucket through crossing n + 1 and lets it be
 read in n + 2), a chained packet that only the pointer bounds make don't care, a dead link with an
-early and a recovery sync, a command with a bad check, a sync that moves the counter, a core reset in
-mid-traffic, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
-crafted input: the lag check with a comma after every output symbol, the window store check and the
+early and a recovery sync, a command with a bad check, a sync that moves the counter, the range
+check before and after the sync that puts the orbit length in force, a core reset in mid-traffic,
+the refusal of undefined cases (one of them a range check at the change of the orbit length), and
+the bound checks. Each bound check is made to fire on crafted input: the lag check with a comma after every output symbol, the window store check and the
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a
 540-record crossing on such links.

@@ -27,8 +27,8 @@ testbench reaches it after about 8,192 crossings of link alignment that follow t
 so frame groups start at multiples of 16 of `t`. The model takes `now_lin = t mod 4096`, and the
 crossing counter keeps counting through every reset and through a crossing-clock loss. `now_bx` and
 `orbit_cnt` run through the alignment stretch, so the model can't know them before the first SYNC
-and ORBIT_RESET. It takes `now_bx = t mod orbit_len` and `orbit_cnt = 0` there, and no frame
-before them is compared. No frame of a crossing below 64 is compared either, so the first SYNC of
+and ORBIT_RESET. It takes `now_bx = t mod 3564` and `orbit_cnt = 0` there, because the default
+length is in force until the first SYNC, and no frame before them is compared. No frame of a crossing below 64 is compared either, so the first SYNC of
 a case must be at crossing 64 or later.
 
 Every input link sends one 10-bit symbol each 5/6 crossing (48 M symbols/s). The first symbol of a
@@ -45,9 +45,9 @@ lines matters. Event lines may appear anywhere.
 
 | Line | Meaning |
 |---|---|
-| `orbit_len N` | orbit length in crossings, 2048..4096 (default 3564) |
+| `orbit_len N` | orbit length in crossings, 2048..4096 (default 3564), written before the first SYNC, which puts it in force |
 | `comma_interval N` | output comma interval in symbols, 0 (off) or 64 and above (default 256) |
-| `sync_offset N` | value loaded into `now_bx` by SYNC (default 0) |
+| `sync_offset N` | value loaded into `now_bx` by SYNC (default 0), written before the first SYNC |
 | `crossings N` | length of the run in crossings (required); nothing is simulated at or after `t = N` |
 | `realign MIN MAX` | a returning link is aligned again no sooner than MIN and no later than MAX crossings after it returns (default 7500 44000) |
 | `p K BX COL ROW MAP [ERR]` | one packet on link K (0..11): crossing number BX (binary, 0..4095, the testbench Gray-codes it), super-pixel column COL (0..127), row ROW (0..63), hit map MAP (0..255) |
@@ -103,8 +103,9 @@ rules cover.
 
 ## Data rules
 
-- A packet with a code error, a CRC error or a crossing number of `orbit_len` or more is dropped by
-  its receiver. Errors in a case are at least 64 packets apart on one link, so a receiver must lose
+- A packet with a code error, a CRC error or a crossing number of the orbit length in force or
+  more is dropped by its receiver. The length in force is 3564 before the first SYNC and
+  `orbit_len` from it on, and the check takes the one of the crossing of the packet's last bit. Errors in a case are at least 64 packets apart on one link, so a receiver must lose
   only the bad packet and stay aligned.
 - Age, lateness, earliness and overrun follow the specification's age rule and readout-pointer
   rule. The readout pointer of crossing t is the bucket the sorter reads next at its start.
@@ -147,8 +148,9 @@ rules cover.
   one crossing both appear, and neither counts as a neighbour of the other.
 
 The model refuses (status 2) a SYNC while a returning link may or may not be aligned, a core reset
-or clock loss inside a link's missing mark, and restarts closer than 1600 crossings, because the
-specification leaves those combinations open.
+or clock loss inside a link's missing mark, restarts closer than 1600 crossings, and a packet whose
+last bit comes within `DONT_CARE` of a change of the orbit length in force while its crossing number
+lies between the two lengths, because the specification leaves those combinations open.
 
 ## Don't-care packets and events
 
