@@ -3479,6 +3479,7 @@ commit 08af44e. It was 97.8 % of 1,385 lines on the previous release.
      - Every configuration register at and beyond its limits, reset requests, core reads in and
        out of a core reset, counts past their wraps and across a link-rx reset, single and
        double upsets in the counter RAM
-     - refused values flagged and kept, copies reloaded, void_read only in reset, counters exact,
-       a double error clears its pair and is counted
+     - refused values flagged and kept, copies reloaded, the crossing counter's copy kept through
+       a core reset, void_read only in reset, counters exact, a double error clears its pair and
+       is counted
      - host port (unit test ``test_host``)

@@ -143,10 +143,12 @@ escape and marks block), isolation across both ASIC edges, the age rule at the o
 half-orbit split, the readout-pointer rule, single packets at the late edge, the readout interlock
 (a packet accepted in crossing n holds the read of its bucket through crossing n + 1 and lets it be
 read in n + 2), a chained packet that only the pointer bounds make don't care, a dead link with an
-early and a recovery sync, a command with a bad check, a sync that moves the counter, the range
-check before and after the sync that puts the orbit length in force, a core reset in mid-traffic,
-the refusal of undefined cases (one of them a range check at the change of the orbit length), and
-the bound checks. Each bound check is made to fire on crafted input: the lag check with a comma after every output symbol, the window store check and the
+early and a recovery sync, a command with a bad check, a sync that moves the counter, a core reset in
+mid-traffic, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
+crafted input: the lag check with a comma after every output symbol, the window store check and the
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a
 540-record crossing on such links.
+
+The range check is tested before and after the sync that puts an orbit length of 2,048 in force, and
+a packet that reaches it within `DONT_CARE` of that sync is refused.
