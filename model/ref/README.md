@@ -58,7 +58,9 @@ The latencies follow the design's paths:
 
 The crossing counter wraps at the orbit length in force, which is 3,564 until the first SYNC and
 the case's `orbit_len` from it on, as the specification's crossing counter states. The age rule,
-the frame headers and the range check take the length in force of their own crossing.
+the frame headers and the range check take the length in force of their own crossing. A self-test
+checks the range check before and after the sync that puts a length of 2,048 in force, and that a
+packet reaching the check within `DONT_CARE` of that sync is refused.
 
 ## Pointer bounds
 
@@ -149,6 +151,3 @@ crafted input: the lag check with a comma after every output symbol, the window 
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a
 540-record crossing on such links.
-
-The range check is tested before and after the sync that puts an orbit length of 2,048 in force, and
-a packet that reaches it within `DONT_CARE` of that sync is refused.
