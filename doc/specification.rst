@@ -2160,10 +2160,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 258.8 MHz
    * - ``kc_xing_counter``
      - 80 MHz
-     - 236
-     - 151
+     - 238
+     - 193
      - 0
-     - 165.2 MHz
+     - 133.3 MHz
    * - ``kc_host``
      - 25, 80, 120 MHz
      - 3,948 (estimate 2,800)

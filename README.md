@@ -110,7 +110,7 @@ loss monitor. The full place-and-route records are in `runs/`.
 | Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 2c01f9c); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
 | Fault injection on the synthesized netlist | run 4, on the netlist of commit 2c01f9c with every unit in: all 16,659 triplicated flip-flops flipped once and 4,224 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 5 repeats both on the netlist of commit daa13f0 with the same result. Runs 1 to 3 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-4.md` (runs 4 and 5) |
 | Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 84ac267). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | link rx 186.0 and tx 255.2 MHz (target 160, commit 9d876fc); sorter 116.2 (commit db61e71), tagger 113.4 (seed 1, commit daa13f0), framer 112.7 (commit 2c01f9c), merge 118.1 (commit 1768602), command decoder 258.8, crossing counter 165.2 MHz (target 107); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
+| Units out of context, a third above their clock | link rx 186.0 and tx 255.2 MHz (target 160, commit 9d876fc); sorter 116.2 (commit db61e71), tagger 113.4 (seed 1, commit daa13f0), framer 112.7 (commit 2c01f9c), merge 118.1 (commit 1768602), command decoder 258.8, crossing counter 133.3 MHz (target 107, commit 7b651ce); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
 | Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
 | Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
