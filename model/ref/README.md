@@ -56,6 +56,12 @@ The latencies follow the design's paths:
   synchronizer take about 10 crossings before the reset is asserted, and the sequencer holds it
   for 16 osc cycles (25.6 crossings).
 
+The crossing counter wraps at the orbit length in force, which is 3,564 until the first SYNC and
+the case's `orbit_len` from it on, as the specification's crossing counter states. The age rule,
+the frame headers and the range check take the length in force of their own crossing. A self-test
+checks the range check before and after the sync that puts a length of 2,048 in force, and that a
+packet reaching the check within `DONT_CARE` of that sync is refused.
+
 ## Pointer bounds
 
 Through the interlock the pointer depends on the issue times, so a packet issued a crossing earlier
