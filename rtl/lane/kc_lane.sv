@@ -95,10 +95,12 @@ module kc_lane #(
   logic [15:0]            merge_early, merge_late, merge_discard;
   logic [LIN_W-1:0]       lag;                     // readout pointer behind now_lin - D
   logic [LIN_W-1:0]       read_pointer;
+  logic                   sweeping;
 
   kc_merge merge (
     .clk, .rst(merge_rst), .now_lin, .now_bx, .orbit_len, .sync_event(sync_load), .counter_rst,
     .read_pointer,
+    .sweeping,
     .link_up(in_up),
     .link_valid(in_valid), .link_ready(in_ready), .link_data(in_data),
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
@@ -112,7 +114,6 @@ module kc_lane #(
   logic [LIN_W-1:0]   sorted_lin;
   logic [MARKS_W-1:0] sorted_marks;
   logic [REC_W-1:0]   sorted_rec;
-  logic               sweeping;
   logic [PTR_W:0]     occupancy;
   logic [15:0]        sort_late, sort_overrun, sort_leak, sort_full;
   logic               sorter_scrub_miss;

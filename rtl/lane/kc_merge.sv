@@ -8,6 +8,7 @@ module kc_merge (
   input  logic                               sync_event,   // one cycle, when the crossing counter is loaded
   input  logic                               counter_rst,  // reset of the crossing counter
   input  logic [kc_pkg::LIN_W-1:0]           read_pointer, // sorter's readout pointer
+  input  logic                               sweeping,     // sorter sweeps after a reset
   input  logic [2:0]                         link_up,
 
   // LINK FIFO READ SIDES
@@ -39,7 +40,9 @@ module kc_merge (
   localparam int BX_W   = kc_pkg::BX_W;
   localparam int WORD_W = kc_pkg::ADDR_W + kc_pkg::HITMAP_W;
 
-  localparam logic [LIN_W-1:0] LATENCY      = LIN_W'(kc_pkg::LATENCY_MAX);  // 480
+  localparam logic [LIN_W-1:0] ORIGIN_DELAY = LIN_W'(kc_pkg::ORIGIN_DELAY);  // 489
+  localparam logic [LIN_W-1:0] MARK_SPAN    = LIN_W'(kc_pkg::MARK_SPAN);     // 506
+  localparam logic [LIN_W-1:0] EARLY_LIMIT  = LIN_W'(kc_pkg::EARLY_LIMIT);
   localparam logic [LIN_W-1:0] MARK_REACH   = 12'd1600;  // oldest crossing a mark must cover
 
   // PIPELINE CONTROL
@@ -147,6 +150,8 @@ module kc_merge (
   end
 
   // STAGE C: CLASSIFY AND COUNT
+  // The sorter takes no packet while it sweeps, so the merge discards them then rather than
+  // let the receive FIFOs fill and refuse the first packets after the sweep.
   logic             past, future, early, late, discard;
   logic [LIN_W-1:0] lin;
   logic [2:0]       link_good;
@@ -155,7 +160,7 @@ module kc_merge (
   assign future  = !past && b_future;
   assign early   = !past && !future && b_early;
   assign late    = !past && !future && !early;
-  assign discard = !link_good[b_link];
+  assign discard = !link_good[b_link] || sweeping;
   assign b_drop  = discard || (!past && !future);
   assign lin     = b_now + b_offset;
 
@@ -171,12 +176,12 @@ module kc_merge (
   end
 
   // NEW ORIGIN
-  // An accept or a link coming up sets the link's origin to now_lin - 480 a cycle late, from
+  // An accept or a link coming up sets the link's origin to now_lin - 489 a cycle late, from
   // the link's fresh flag and this register, so the accept terms stay off the link state.
   // Each link reads its origin through the flag.
   logic [LIN_W-1:0] fresh_origin;
 
-  always_ff @(posedge clk) fresh_origin <= now_lin - LATENCY;
+  always_ff @(posedge clk) fresh_origin <= now_lin - ORIGIN_DELAY;
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] count, input logic step);
     return (step && count != 16'hFFFF) ? count + 1'b1 : count;
@@ -195,9 +200,11 @@ module kc_merge (
   end
 
   // LINK-MISSING STATE
-  // A lost link is marked from its last good arrival minus 480. After it is back, the
-  // first sync opens a 480-crossing discard window, because packets stamped by a
-  // counter that was out of step can still arrive that long after the sync.
+  // A packet reaches the merge up to 480 + 9 crossings after its crossing, so a lost link
+  // is marked from its last accept minus 489. After it is back, the first sync sets
+  // mark_end to sync + 506, and the link's packets are discarded until now_lin + 16 reaches
+  // it. A packet stamped before the sync is then discarded, and every discarded packet,
+  // up to 16 crossings ahead, belongs to a marked crossing.
   typedef enum logic [1:0] {UP, LOST, WAIT_SYNC, DISCARD} link_state_e;
 
   // RESTART KIND
@@ -235,9 +242,10 @@ module kc_merge (
   );
 
   // Shared values that the links load
-  logic [LIN_W-1:0] end_lin;
+  logic [LIN_W-1:0] end_lin, lead_lin;
 
-  assign end_lin = now_lin + LATENCY;
+  assign end_lin  = now_lin + MARK_SPAN;
+  assign lead_lin = now_lin + EARLY_LIMIT;  // newest crossing a packet can carry
 
   for (genvar k = 0; k < 3; k++) begin : g_link
     link_state_e      state_q, state_d;
@@ -246,14 +254,14 @@ module kc_merge (
     logic [LIN_W-1:0] origin_q, origin;
     logic [LIN_W-1:0] since_first, since_end, since_origin, ahead_of_readout;
 
-    // The origin is the last good arrival minus 480, where a loss starts the mark.
+    // The origin is the last accept minus 489, where a loss starts the mark.
     assign origin       = fresh_q ? fresh_origin : origin_q;
     assign since_first  = now_lin - mark_first[k];
-    assign since_end    = now_lin - mark_end[k];
+    assign since_end    = lead_lin - mark_end[k];
     assign since_origin = now_lin - origin;
 
     // Range tests on the bits: 1,601 to 2,047 for the mark start, 1,601 to 2,527 for the
-    // origin (an arrival 1,121 to 2,047 old) and 1,536 to 2,047 for the hold.
+    // origin (an accept 1,112 to 2,038 old) and 1,536 to 2,047 after the discard for the hold.
     logic first_far, origin_far, end_far;
 
     assign first_far  = since_first[11:9] == 3'b011 && (since_first[8:7] != '0 || since_first[6] && since_first[5:0] != '0);

@@ -133,7 +133,7 @@ module kc_sorter
   // INSERT
   logic [LIN_W-1:0]    overrun_lin, start_lin;
   logic [BUCKET_W-1:0] next_bucket;
-  logic                pointer_step, probe_busy, start;
+  logic                pointer_step, pointer_held, probe_busy, start;
   logic                late_event, full_event, overrun_event;
   logic                insert_sbe, insert_dbe, insert_leak, insert_event_scrub;
   logic [BUCKET_W-1:0] insert_event_bucket;
@@ -141,7 +141,7 @@ module kc_sorter
   logic [BUCKET_W-1:0] slot_bucket;
 
   kc_sorter_insert insert (
-    .clk, .rst, .xing_stb, .sweeping, .read_pointer, .next_bucket,
+    .clk, .rst, .xing_stb, .sweeping, .read_pointer, .next_bucket, .pointer_held,
     .ins_valid, .ins_ready, .ins_lin, .ins_asic, .ins_addr, .ins_hitmap,
     .free_valid, .free_entry, .free_take,
     .bucket_addr(bucket_a_addr), .bucket_write(bucket_a_write),
@@ -167,7 +167,7 @@ module kc_sorter
 
   kc_sorter_readout readout (
     .clk, .rst, .now_lin,
-    .sweeping, .start, .start_lin, .read_pointer, .next_bucket, .lag,
+    .sweeping, .start, .start_lin, .read_pointer, .next_bucket, .pointer_held, .lag,
     .bucket_addr(bucket_b_addr), .bucket_write(bucket_b_write),
     .bucket_write_data(bucket_b_write_data), .bucket_read_data(bucket_b_read_data),
     .pointer_step, .probe_busy, .closing,

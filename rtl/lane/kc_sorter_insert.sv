@@ -8,6 +8,7 @@ module kc_sorter_insert
   input  logic                               sweeping,
   input  logic [kc_pkg::LIN_W-1:0]           read_pointer,
   input  logic [BUCKET_W-1:0]                next_bucket,    // bucket of read_pointer + 1
+  input  logic                               pointer_held,   // bucket of read_pointer is not read yet
 
   // INSERT STREAM
   input  logic                               ins_valid,
@@ -75,8 +76,9 @@ module kc_sorter_insert
   assign scrub_slot  = scrub_request && (!ins_valid || scrub_force);
   assign scrub_issue = xing_stb && !sweeping && scrub_slot;
 
+  // A packet for R is late unless the readout holds R after a restart.
   assign offset    = ins_lin - read_pointer;
-  assign late      = offset == '0 || offset[LIN_W-1];
+  assign late      = (offset == '0 && !pointer_held) || offset[LIN_W-1];
   assign overrun   = !late && offset[LIN_W-2];
   assign accept    = fire && !late && !overrun;
   assign free_take = accept && free_valid;

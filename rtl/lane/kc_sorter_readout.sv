@@ -11,6 +11,7 @@ module kc_sorter_readout
   output logic [kc_pkg::LIN_W-1:0]   start_lin,
   output logic [kc_pkg::LIN_W-1:0]   read_pointer,
   output logic [BUCKET_W-1:0]        next_bucket,    // bucket of read_pointer + 1
+  output logic                       pointer_held,   // restart hold, bucket R is not read yet
   output logic [kc_pkg::LIN_W-1:0]   lag,
 
   // BUCKET PORT B
@@ -116,10 +117,15 @@ module kc_sorter_readout
   );
 
   // After the sweep the pointer starts at E + 16, the first crossing whose packets can all
-  // arrive after the lane accepts again, and it holds until that crossing is D old.
+  // arrive after the lane accepts again, and it holds until that crossing is D old. The insert
+  // accepts packets for the held crossing, because its bucket can't be read in the same cycle.
+  // The hold drops a cycle before the first read can issue, when a packet accepted in the last
+  // held cycle is in stage 1 of the insert, so the interlock sees it from that read on.
   kc_tmr_reg #(.W(1)) hold_reg (
     .clk, .rst, .en(sweep_end || wait_lin == now_lin), .d(sweep_end), .q(hold)
   );
+
+  assign pointer_held = hold;
 
   // PORT B
   // One read-before-write access reads the crossing's bucket and leaves it invalid.

@@ -95,14 +95,15 @@ module test_sorter;
   int accepted = 0;
   int records_out = 0;
 
-  // Packets are classified against the readout pointer in the cycle they are taken.
+  // Packets are classified against the readout pointer in the cycle they are taken. A packet
+  // for the pointer's own crossing is accepted while the readout holds after the sweep.
   always @(posedge clk) begin
     if (ins_valid && ins_ready && !rst) begin
       logic [LIN_W-1:0] ahead;
       logic [REC_W-1:0] rec;
       ahead = ins_lin - dut.read_pointer;
       rec = {ins_asic, ins_addr, ins_hitmap, 1'b0};
-      if (ahead == 0 || ahead >= 2048) begin
+      if ((ahead == 0 && !dut.pointer_held) || ahead >= 2048) begin
         late_expected++;
       end else if (ahead >= 1024) begin
         overrun_expected++;
