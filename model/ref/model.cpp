@@ -122,7 +122,8 @@ struct Episode {
     // A loss that the merge sees in crossing extend_at, before the readout has passed the end
     // of the previous mark (extend_from), extends that mark over the crossings up to mark_first.
     long extend_from = NEVER, extend_at = NEVER;
-    long end() const { return sync < 0 ? NEVER : sync + LATENCY_MAX; }
+    long discard_end() const { return sync < 0 ? NEVER : sync + DISCARD_SPAN; }
+    long mark_end() const { return sync < 0 ? NEVER : sync + MARK_SPAN; }
 };
 
 // PACKETS
@@ -228,7 +229,7 @@ public:
           episodes_(std::move(episodes)), restarts_(std::move(restarts)), stats_(stats)
     {
         for (auto& episode : episodes_)
-            discard_[episode.link - 3 * lane_].push_back({episode.discard_from, episode.end()});
+            discard_[episode.link - 3 * lane_].push_back({episode.discard_from, episode.discard_end()});
         reader_history_.assign(input.crossings, 0);
         read_state_.assign(input.crossings * CYCLES_PER_CROSSING, ReadDown);
     }
@@ -317,6 +318,7 @@ private:
 
     Fate fate_of(const Packet& packet, long issue, long reader, long down_shift) const;
     bool in_down(long crossing, long shift) const;
+    bool held(long issue, long reader) const;
     int marks_of(long crossing) const;
     bool extended(const Episode& episode) const;
     bool is_bad(long crossing) const;
@@ -347,6 +349,17 @@ bool LaneSim::in_down(long crossing, long shift) const
     return false;
 }
 
+// After a core restart the readout holds at E + 16 until that crossing is D old, and the
+// bucket is first read in the crossing after that.
+bool LaneSim::held(long issue, long reader) const
+{
+    for (auto& restart : restarts_)
+        if (restart.core && reader == restart.up + EARLY_LIMIT && issue >= restart.up &&
+            issue < reader + READOUT_DELAY)
+            return true;
+    return false;
+}
+
 Fate LaneSim::fate_of(const Packet& packet, long issue, long reader, long down_shift) const
 {
     Fate fate;
@@ -370,7 +383,7 @@ Fate LaneSim::fate_of(const Packet& packet, long issue, long reader, long down_s
         return fate;
     }
     fate.crossing = issue + offset;
-    int pointer = pointer_rule(fate.crossing, reader);
+    int pointer = pointer_rule(fate.crossing, reader, held(issue, reader));
     fate.kind = pointer == 0 ? Accepted : pointer == 1 ? SorterLate : Overrun;
     return fate;
 }
@@ -390,12 +403,12 @@ int LaneSim::marks_of(long crossing) const
 {
     int marks = is_bad(crossing) ? 8 : 0;
     for (auto& episode : episodes_) {
-        bool marked = crossing >= episode.mark_first && crossing < episode.end();
+        bool marked = crossing >= episode.mark_first && crossing < episode.mark_end();
         if (crossing >= episode.extend_from && crossing < episode.mark_first)
             marked = extended(episode);
         // the merge comes out of a clock loss with every link lost, marked back to now_lin - 1600,
         // so crossings sent after the loss carry the mark from there
-        if (now_ >= episode.loss && crossing >= episode.reach_first && crossing < episode.end())
+        if (now_ >= episode.loss && crossing >= episode.reach_first && crossing < episode.mark_end())
             marked = true;
         if (marked)
             marks |= 1 << (episode.link - 3 * lane_);
@@ -1273,7 +1286,7 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
                     crossing < episode.mark_first &&
                     std::abs(reader_history_[episode.extend_at] - episode.extend_from) <= EXTEND_DONT_CARE)
                     mask |= bit;
-                if (episode.sync >= 0 && std::abs(crossing - episode.end()) <= DONT_CARE)
+                if (episode.sync >= 0 && std::abs(crossing - episode.mark_end()) <= DONT_CARE)
                     mask |= bit;
             }
             if (in_ranges(bad_dont_care_, crossing) || overrun_dont_care_.count(crossing))
@@ -1354,10 +1367,10 @@ int age_rule(int now_bx, int bx, int orbit_len, long* offset)
     return ahead <= orbit_len / 2 ? 2 : 3;
 }
 
-int pointer_rule(long crossing, long reader)
+int pointer_rule(long crossing, long reader, bool held)
 {
     long distance = ((crossing - reader) % LIN_MODULUS + LIN_MODULUS) % LIN_MODULUS;
-    if (distance == 0 || distance >= LIN_MODULUS / 2)
+    if ((distance == 0 && !held) || distance >= LIN_MODULUS / 2)
         return 1;
     if (distance >= BUCKETS)
         return 2;
@@ -1505,7 +1518,7 @@ Result simulate(const Case& input, const Options& options)
                 episode.resume = (symbol * options.symbol_ticks + TICKS_PER_CROSSING - 1) / TICKS_PER_CROSSING;
                 episode.discard_from = episode.resume;
                 episode.back = episode.resume + input.realign_max;
-                episode.mark_first = (last_good == -NEVER ? 0 : last_good) - LATENCY_MAX;
+                episode.mark_first = (last_good == -NEVER ? 0 : last_good) - ORIGIN_DELAY;
                 link_episodes[link].push_back(episode);
                 continue;
             }
@@ -1540,7 +1553,7 @@ Result simulate(const Case& input, const Options& options)
             for (auto& packet : link_packets[link])
                 if (packet.arrival < at)
                     found = std::max(found, packet.arrival);
-            return (found == -NEVER ? 0 : found) - LATENCY_MAX;
+            return (found == -NEVER ? 0 : found) - ORIGIN_DELAY;
         };
         for (long at : link_rx_resets) {
             Episode episode;
@@ -1586,7 +1599,7 @@ Result simulate(const Case& input, const Options& options)
         std::vector<Episode> merged;
         for (auto episode : episodes) {
             episode.sync = first_sync_from(episode.back);
-            if (!merged.empty() && episode.loss < merged.back().end()) {
+            if (!merged.empty() && episode.loss < merged.back().discard_end()) {
                 Episode& open = merged.back();
                 open.back = std::max(open.back, episode.back);
                 open.resume = std::max(open.resume, episode.resume);
@@ -1597,12 +1610,12 @@ Result simulate(const Case& input, const Options& options)
                 // unless a core reset cleared the mark in between
                 bool cleared = false;
                 for (auto& restart : restarts)
-                    if (!merged.empty() && restart.core && restart.at >= merged.back().end() &&
+                    if (!merged.empty() && restart.core && restart.at >= merged.back().mark_end() &&
                         restart.at < episode.loss)
                         cleared = true;
                 if (!merged.empty() && episode.extendable && !cleared &&
-                    merged.back().end() < episode.mark_first) {
-                    episode.extend_from = merged.back().end();
+                    merged.back().mark_end() < episode.mark_first) {
+                    episode.extend_from = merged.back().mark_end();
                     episode.extend_at = episode.loss + LOSS_DETECT;
                 }
                 merged.push_back(episode);
@@ -1617,7 +1630,7 @@ Result simulate(const Case& input, const Options& options)
             continue;
         for (auto& episodes : link_episodes)
             for (auto& episode : episodes)
-                if (episode.loss != restart.at && episode.loss <= restart.at && restart.at < episode.end())
+                if (episode.loss != restart.at && episode.loss <= restart.at && restart.at < episode.discard_end())
                     throw CaseError("the restart in crossing " + std::to_string(restart.at) +
                                     " falls inside the missing mark of link " + std::to_string(episode.link));
     }

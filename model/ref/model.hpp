@@ -25,6 +25,10 @@ constexpr long CYCLES_PER_CROSSING = 2;
 
 // DESIGN ASSUMPTIONS
 constexpr long ARRIVAL_LATENCY = 8;
+constexpr long ARRIVAL_MAX = 9;     // last bit at the pins to issue in the design, 7 to 9
+constexpr long ORIGIN_DELAY = LATENCY_MAX + ARRIVAL_MAX;   // last accept to the start of a lost link's mark
+constexpr long DISCARD_SPAN = ORIGIN_DELAY + 1;            // sync to the end of the discard
+constexpr long MARK_SPAN = DISCARD_SPAN + EARLY_LIMIT;     // sync to the first crossing left unmarked
 constexpr long DONT_CARE = 3;
 constexpr long CORE_DOWN = 550;
 constexpr long CORE_DOWN_DONT_CARE = 16;
@@ -119,8 +123,9 @@ long store_bound(long window_crossings, long symbol_ticks = TICKS_PER_SYMBOL);
 // Age rule of the merge: returns 0 past/present, 1 future, 2 early, 3 late; lin offset in *offset.
 int age_rule(int now_bx, int bx, int orbit_len, long* offset);
 
-// Readout-pointer rule: 0 accepted, 1 late, 2 overrun.
-int pointer_rule(long crossing, long reader);
+// Readout-pointer rule: 0 accepted, 1 late, 2 overrun. While the readout holds after a
+// restart, a packet for the reader's own crossing is accepted.
+int pointer_rule(long crossing, long reader, bool held = false);
 
 std::vector<uint8_t> frame_bytes(int lane, bool discontinuity, int bx, int orbit,
                                  const std::array<std::vector<uint32_t>, FRAME_CROSSINGS>& records,

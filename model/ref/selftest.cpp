@@ -95,6 +95,32 @@ const FrameLine* find_frame(const Result& result, int lane, long first)
     return nullptr;
 }
 
+// Marks block of a frame, one hex digit per crossing, or zeros when the frame has none.
+std::string frame_marks(const Result& result, int lane, long first)
+{
+    const FrameLine* line = find_frame(result, lane, first);
+    if (!line)
+        return "missing";
+    std::string bytes = hex_bytes(line->bytes);
+    return (line->bytes[0] & 0x80) ? bytes.substr(bytes.size() - 20, 16) : std::string(16, '0');
+}
+
+// Lines of the packet log that contain every one of the words.
+std::vector<std::string> log_lines(const std::string& log, const std::vector<std::string>& words)
+{
+    std::vector<std::string> found;
+    std::istringstream lines(log);
+    std::string line;
+    while (std::getline(lines, line)) {
+        bool all = true;
+        for (auto& word : words)
+            all = all && line.find(word) != std::string::npos;
+        if (all)
+            found.push_back(line);
+    }
+    return found;
+}
+
 }
 
 int main()
@@ -195,19 +221,19 @@ int main()
 
     // ONE PACKET THROUGH THE MODEL
     {
-        // Packet ends in crossing 1004, arrives in 1012 with bx 712 - 212 = 500, so crossing 800.
+        // Packet ends in crossing 1004, arrives in 1012 with bx 712 - 196 = 516, so crossing 816.
         Case input = parse_text("crossings 2000\nc 300 sync\nc 320 orbit_reset\n"
-                                "i 0 1200\np 0 500 10 20 3\ni 1 1200\np 1 500 0 21 5\n");
+                                "i 0 1200\np 0 516 10 20 3\ni 1 1200\np 1 516 0 21 5\n");
         Result result = simulate(input);
-        const FrameLine* line = find_frame(result, 0, 800);
-        std::vector<uint8_t> expect = {0x01, 0xf4, 0x00, 0x00, 0x05, 0x28, 0x07, 0x40, 0x2a, 0x0b,
+        const FrameLine* line = find_frame(result, 0, 816);
+        std::vector<uint8_t> expect = {0x02, 0x04, 0x00, 0x00, 0x05, 0x28, 0x07, 0x40, 0x2a, 0x0b,
                                        0x20, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00};
         uint16_t crc = crc16(expect.data(), expect.size());
         expect.push_back(uint8_t(crc >> 8));
         expect.push_back(uint8_t(crc));
         check(line && line->kind == "=" && line->bytes == expect, "two isolated packets in one frame");
-        const FrameLine* marked = find_frame(result, 0, 768);
-        check(marked && marked->bytes[0] == 0x81 && marked->kind == "m", "power-up mark ends at sync + 480");
+        check(frame_marks(result, 0, 784) == "7777777777777777", "power-up mark goes on past sync + 480");
+        check(frame_marks(result, 0, 800) == "7777770000000000", "power-up mark ends at sync + 506");
         check(result.failures.empty(), "no failure on a quiet case");
     }
 
@@ -296,20 +322,20 @@ int main()
 
     // DEAD LINK AND RECOVERY SYNC
     {
-        // Last good arrival 1012, so the mark starts at 532. The link returns in 1505; the in-step
-        // sync of 2348 comes before it can be aligned, and the one of 47404 ends the mark at 47884.
+        // Last good arrival 1012, so the mark starts at 523. The link returns in 1505; the in-step
+        // sync of 2348 comes before it can be aligned, and the one of 47404 ends the mark at 47910.
         Case input = parse_text("orbit_len 2048\ncrossings 48800\nc 300 sync\nc 320 orbit_reset\nc 2348 sync\n"
                                 "c 47404 sync\nc 1000 sync bad\ni 0 1200\np 0 500 10 20 3\nd 0 600\n");
         Result result = simulate(input);
-        const FrameLine* start = find_frame(result, 0, 528);
+        const FrameLine* start = find_frame(result, 0, 512);
         const FrameLine* inside = find_frame(result, 0, 2912);
-        const FrameLine* end = find_frame(result, 0, 47872);
-        const FrameLine* after = find_frame(result, 0, 47888);
-        check(start && start->kind == "m" && start->bytes[0] == 0x80, "dead link mark starts at last arrival - 480");
+        const FrameLine* end = find_frame(result, 0, 47904);
+        const FrameLine* after = find_frame(result, 0, 47920);
+        check(start && start->kind == "m" && start->bytes[0] == 0x80, "dead link mark starts at last arrival - 489");
         check(inside && hex_bytes(inside->bytes).find("1111111111111111") == 24,
               "an early sync leaves the mark open");
-        check(end && end->kind == "m" && hex_bytes(end->bytes).substr(24, 16) == "1111111111110000",
-              "mark ends 480 crossings after the recovery sync");
+        check(end && end->kind == "m" && hex_bytes(end->bytes).substr(24, 16) == "1111110000000000",
+              "mark ends 506 crossings after the recovery sync");
         check(after && !(after->bytes[0] & 0x80), "no mark after the recovery window");
         const FrameLine* counter = find_frame(result, 0, 1008);
         check(counter && counter->bytes[1] == (708 & 255), "a sync with a bad check is not executed");
@@ -318,8 +344,9 @@ int main()
 
     // LOSS WHILE THE PREVIOUS MARK IS STILL ON
     {
-        // Link 0 dies at 1004 and the sync of 47404 ends its mark at 47884. Packets of link 0
-        // arrive every 20 crossings from 47900 until 4 crossings before it dies again.
+        // Link 0 dies at 1004 and the sync of 47404 ends its discard at 47894 and its mark at
+        // 47910. Packets of link 0 arrive every 20 crossings from 47900 until 4 crossings before
+        // it dies again.
         auto run = [&](long loss) {
             std::string text = "orbit_len 2048\ncrossings " + std::to_string(loss + 700) +
                                "\nc 300 sync\nc 320 orbit_reset\nc 2348 sync\nc 47404 sync\n"
@@ -342,22 +369,55 @@ int main()
             return (line->bytes[0] & 0x80) ? bytes.substr(bytes.size() - 20, 16) : std::string(16, '0');
         };
 
-        // Loss in 48444, 560 crossings after the old end: the readout is at 47868, so the old
-        // mark is not read out yet, and the new one starts at 47960.
+        // Loss in 48444, 534 crossings after the old end: the readout is at 47876, so the old
+        // mark is not read out yet, and the new one starts at 48440 - 489 = 47951.
         Result early = run(48444);
         check(marks(early, 47872) == "1111111111111111", "old mark read after a later loss keeps it");
         check(marks(early, 47888) == "1111111111111111" && marks(early, 47936) == "1111111111111111",
               "crossings since the old end read after the loss are marked");
-        check(marks(early, 47968) == "1111111111111111", "the new mark goes on from the last arrival - 480");
+        check(marks(early, 47968) == "1111111111111111", "the new mark goes on from the last arrival - 489");
         check(early.failures.empty(), "no failure around the extended mark");
 
-        // Loss in 48524: the readout is at 47948 and has passed the old end, so the new mark
-        // starts at 48040 and the crossings since the old end keep no mark.
+        // Loss in 48524: the readout is at 47956 and has passed the old end, so the new mark
+        // starts at 48520 - 489 = 48031 and the crossings since the old end keep no mark.
         Result late = run(48524);
-        check(marks(late, 47888) == "0000000000000000" && marks(late, 48016) == "0000000000000000",
+        check(marks(late, 47904) == "1111110000000000", "the old mark ends at 47910");
+        check(marks(late, 47920) == "0000000000000000" && marks(late, 48000) == "0000000000000000",
               "a loss after the old mark is read out starts a new mark");
-        check(marks(late, 48032) == "0000000011111111", "the new mark starts at the last arrival - 480");
+        check(marks(late, 48016) == "0000000000000001" && marks(late, 48032) == "1111111111111111",
+              "the new mark starts at the last arrival - 489");
         check(late.failures.empty(), "no failure after the old mark is read out");
+    }
+
+    // MARK START OF A LOST LINK
+    {
+        // The packet of crossing 1100 ends in crossing 1500 and arrives in 1508, then the line
+        // dies. Packets behind it can be of any crossing from 1500 - 480 = 1020 on, and the
+        // design issues a packet up to 9 crossings after its last bit, so the mark starts at 1019.
+        Case input = parse_text("crossings 3000\nc 300 sync\nc 320 orbit_reset\n"
+                                "i 0 1796\np 0 800 10 20 3\nd 0 600\n");
+        Result result = simulate(input);
+        check(frame_marks(result, 0, 992) == "0000000000000000", "no mark before the last arrival - 489");
+        check(frame_marks(result, 0, 1008) == "0000000000011111", "lost link marked from the last arrival - 489");
+        check(result.failures.empty(), "no failure around a lost link");
+    }
+
+    // END OF THE DISCARD AFTER A SYNC
+    {
+        // Packets issued in 789 and 790, 489 and 490 crossings after the sync of 300. A packet
+        // stamped before the sync can still be issued in 789, so it is discarded, and the one
+        // of 790 is accepted into crossing 781, inside the mark that ends at 806.
+        std::string text = "crossings 2000\nc 300 sync\nc 320 orbit_reset\n"
+                           "i 1 933\np 1 480 1 1 1\ni 2 934\np 2 481 1 3 1\n";
+        Options options;
+        std::ostringstream log;
+        options.packet_log = &log;
+        Result result = simulate(parse_text(text), options);
+        check(log_lines(log.str(), {"link 1 ", "issue 789 ", "discarded"}).size() == 1,
+              "packet issued at sync + 489 is discarded");
+        check(log_lines(log.str(), {"link 2 ", "issue 790 ", "accepted crossing 781"}).size() == 1,
+              "packet issued at sync + 490 is accepted");
+        check(frame_marks(result, 0, 768).substr(13, 1) == "7", "its crossing is marked");
     }
 
     // SYNC THAT MOVES THE COUNTER
@@ -398,6 +458,26 @@ int main()
         check(restart_bad, "crossings after the restart point carry the bad mark");
         check(clean_after, "records and no marks from E + 16 on");
         check(result.failures.empty(), "no bound failure around a core reset");
+    }
+
+    // FIRST CROSSING AFTER A CORE RESET
+    {
+        // E = 2550, so the readout holds at 2566 until crossing 3142. Packets of crossings 2565,
+        // 2566 and 2567 arrive in 2700, while it holds.
+        std::string text = "crossings 4000\nc 300 sync\nc 320 orbit_reset\nc 2000 core_reset\n"
+                           "i 3 3226\np 3 2265 1 1 1\ni 4 3226\np 4 2266 1 3 1\ni 5 3226\np 5 2267 1 5 1\n";
+        Options options;
+        std::ostringstream log;
+        options.packet_log = &log;
+        Result result = simulate(parse_text(text), options);
+        check(log_lines(log.str(), {"link 3 ", "issue 2700 ", "sorter_late"}).size() == 1,
+              "packet of E + 15 is late after a core reset");
+        check(log_lines(log.str(), {"link 4 ", "accepted crossing 2566"}).size() == 1,
+              "packet of E + 16 is accepted while the readout holds");
+        check(log_lines(log.str(), {"link 5 ", "accepted crossing 2567"}).size() == 1,
+              "packet of E + 17 is accepted");
+        check(frame_marks(result, 1, 2560) == "8888880000000000", "crossings up to E + 15 carry the bad mark");
+        check(result.failures.empty(), "no failure after a core reset");
     }
 
     // STORE BOUND

@@ -47,6 +47,8 @@ The latencies follow the design's paths:
 - Arrival, 8 crossings from the crossing of the last bit: the receiver's 10 link cycles and the
   IDDRX2F (about 4 crossings), the receive FIFO's pointer synchronizer (about 2), and the input
   slice, the three merge stages and the insert slice before the sorter's issue slot (2 to 3).
+  The top-level testbench measured 7 to 9, and the missing marks and discards take the upper end
+  (`ARRIVAL_MAX`), as the design does.
 - Reset command, 7 crossings: the decoder strobes about one crossing before T, the event crosses
   into the osc domain through a two-flop synchronizer and the sequencer's vote and request
   registers (4 to 5 osc cycles, 6 to 8 crossings), and the flush request reaches the FIFO sides
@@ -139,8 +141,10 @@ escape and marks block), isolation across both ASIC edges, the age rule at the o
 half-orbit split, the readout-pointer rule, single packets at the late edge, the readout interlock
 (a packet accepted in crossing n holds the read of its bucket through crossing n + 1 and lets it be
 read in n + 2), a chained packet that only the pointer bounds make don't care, a dead link with an
-early and a recovery sync, a command with a bad check, a sync that moves the counter, a core reset in
-mid-traffic, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
+early and a recovery sync, the start of a lost link's mark at its last arrival minus 489, the end of
+the discard at sync + 490 and of the mark at sync + 506, a command with a bad check, a sync that
+moves the counter, a core reset in mid-traffic, packets of `E + 15`, `E + 16` and `E + 17` while the
+readout holds at `E + 16`, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
 crafted input: the lag check with a comma after every output symbol, the window store check and the
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a

@@ -46,7 +46,7 @@ runs an alignment stretch before the case:
    links align within 8,112 crossings and at most 4 bits otherwise.
 
 The alignment packets reach the merge, which discards them because every link is still marked
-missing from power-up until the first SYNC plus 480 crossings. The lanes send frames of the
+missing from power-up, and its packets discarded until the first SYNC plus 490 crossings. The lanes send frames of the
 alignment crossings, and those end before crossing 656. The harness ignores every frame that ends
 before crossing 656, and a case that compares a frame of a crossing below 64 is refused. The first
 SYNC of a case must therefore come after crossing 64, and every case has it at 300. The SYNC

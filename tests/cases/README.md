@@ -110,21 +110,22 @@ rules cover.
   rule. The readout pointer of crossing t is the bucket the sorter reads next at its start.
 - A link is lost at power-up, when its line goes dead (`d`), at a link-rx reset (in crossing
   `T + COMMAND_DELAY + MERGE_DELAY` for a command of crossing T) and at a clock loss. It is marked missing from
-  its last good arrival minus 480 crossings (the arrival crossing of the last packet that passed
-  its receiver) onwards. The mark stays open until the first SYNC after the link is aligned again
-  and ends 480 crossings after that SYNC. At power-up the mark covers every crossing from 0.
-  Packets that reach the merge from the loss (a reset or clock loss) or from the return of the line
-  (`d`) until the end of the mark are discarded. A loss while the link's mark is still open or
-  running keeps the earlier start. A dead line or a link-rx reset whose readout pointer, 8
+  its last good arrival minus 489 crossings (`ORIGIN_DELAY`, the arrival crossing of the last
+  packet that passed its receiver) onwards. The mark stays open until the first SYNC after the
+  link is aligned again and ends 506 crossings after that SYNC (`MARK_SPAN`). At power-up the mark
+  covers every crossing from 0. Packets that reach the merge from the loss (a reset or clock loss)
+  or from the return of the line (`d`) until 490 crossings after that SYNC (`DISCARD_SPAN`) are
+  discarded. A loss before the discard ends keeps the earlier start. A dead line or a link-rx reset whose readout pointer, 8
   crossings after the loss, is still behind the end of the link's previous mark extends that mark
   over the crossings from its end, and these marks are don't care where the pointer lies within 8
   crossings of that end. A case therefore starts with a SYNC, and nothing of a link
-  counts before `sync + 480`. A core reset alone loses no link, because the receivers and the
+  counts before `sync + 490`. A core reset alone loses no link, because the receivers and the
   front-end counters keep running through it.
 - A core reset in crossing T empties the lanes. The output of a lane restarts at the first crossing
   K of the oldest frame that is not fully sent at the start of crossing T. Every crossing from K up
   to `E + 15` is sent again empty with the bad mark, frame by frame, and the frame at K has the D
-  flag. The readout pointer starts at `E + 16`, so packets of earlier crossings are late.
+  flag. The readout pointer starts at `E + 16`, so packets of earlier crossings are late. It holds
+  there until `E + 16` is D old, and a packet of `E + 16` issued while it holds is accepted.
 - A link-tx reset of crossing T loses the frames not fully sent at `T + COMMAND_DELAY`, and the
   output links stay silent until `T + COMMAND_DELAY + TX_DOWN`. Every crossing from K up to the
   last crossing the framer had taken by `T + COMMAND_DELAY` is sent again empty with the bad mark,
