@@ -61,7 +61,7 @@ Plan review
      - With D = 512 a link lost at T and detected 400 crossings later leaves crossings T - 479 to
        T - 113 sent without their mark. Clock loss does the same while the PLL coasts.
      - serious
-     - D = 576, loss known within 64 crossings, mark from the last good arrival minus 480.
+     - D = 576, loss known within 64 crossings, mark from the last accept minus 489.
      - T6
    * - R7
      - A core reset restarts the free list but leaves valid bucket words and set map bits, so lists
@@ -137,7 +137,7 @@ Later cases against the plan
        age and is stored in a good crossing of the new orbit.
      - serious
      - After a recovery sync (power-up, clock loss, link loss, link-rx reset) the link's packets
-       are discarded for 480 crossings and it stays marked missing up to sync + 480.
+       are discarded until sync + 490 and it stays marked missing up to sync + 505.
      - T13
    * - L4
      - A link-rx reset clears the core-side FIFO pointer asynchronously while the merge pops, so a
@@ -406,7 +406,7 @@ Findings from the build
      - serious
      - The merge keeps a flag per link, set while the old end lies ahead of the readout pointer
        (from the sorter's lag), and a loss with the flag set extends the old mark. The extension
-       also marks up to 528 crossings that the link delivered in full. The reference model
+       also marks up to 519 crossings that the link delivered in full. The reference model
        applies the same rule.
      - ``tb_mark_gap`` in ``make tb-top``, model self-test in ``make test-ref``
    * - S27

@@ -513,7 +513,7 @@ frames on different links of the lane may arrive out of order with each other.
 After power-up a lane starts with the first group whose ``lin[3:0]`` is 0 after its sweep, and
 that frame carries D. After a core reset, a clock loss or a link-tx reset it starts again at K. After power-up or a loss of the crossing clock, the crossing
 numbers follow the unsynchronized counter until the first SYNC, every crossing carries
-``miss[2:0]``, and crossings up to 480 after the SYNC still carry ``miss[2:0]``. A core reset alone
+``miss[2:0]``, and crossings up to 505 after the SYNC still carry ``miss[2:0]``. A core reset alone
 leaves the counter running and the links that are up unmarked. The first frame after a SYNC that moved the counter is to carry D,
 which is not built yet.
 
@@ -1148,8 +1148,8 @@ Where requests meet
    * - Bucket of crossing R
      - insert (port A) and readout (port B)
      - The readout waits until every slot issued for that bucket has written. A packet issued in
-       the cycle that R equals its crossing is late. Every accepted packet leaves with its
-       crossing.
+       the cycle that R equals its crossing is late, except while the readout holds R after a
+       restart, when it is accepted. Every accepted packet leaves with its crossing.
    * - Bucket word
      - two inserts one slot apart
      - the second takes the first's word from the write-back register, both records are kept

@@ -402,10 +402,10 @@ rules:
 
 - Arrival latency varies by up to 12 us (The LHCb VELO detector: Design, operation and first
   results, section 2.2), which is 480 crossings.
-- A lost link is marked from its last good arrival minus 480 (see the marks below). The mark must
-  be in place before the oldest crossing it covers is read out, which is 480 crossings before the
-  loss. D = 480 + 96 leaves 96 crossings for detection and transport, and the loss must be known within
-  64 (see loss detection).
+- A lost link is marked from its last accept minus 489 (see the window bounds below). The mark must
+  be in place before the oldest crossing it covers is read out. D = 576 leaves 87 crossings after
+  the last accept for detection and transport, and the loss must be known within 64 (see loss
+  detection).
 - The buckets cover D, the 16 future crossings and the lag allowance. The allowance is therefore
   1,024 - 576 - 16 = 432 crossings.
 
@@ -422,17 +422,20 @@ difference. At issue the sorter compares the packet with R:
 
    * - ``(lin - R) mod 4096``
      - Outcome
-   * - 0, or 2,048 and above
+   * - 0 outside the restart hold, or 2,048 and above
      - late, dropped and counted
-   * - 1 .. 1,023
+   * - 0 during the restart hold, and 1 .. 1,023
      - accepted
    * - 1,024 .. 2,047
      - overrun, dropped and counted, and the crossing is marked bad when read
 
-A packet for R itself is late because the readout may read bucket R in the same cycle. The check
-uses R at issue, not an age stamp taken earlier in the merge, so a packet that waited in a FIFO
+A packet for R itself is late because the readout may read bucket R in the same cycle. After a
+restart the readout holds R at E + 16 until that crossing is D old (see the lane restart), and
+bucket R can't be read during the hold, so a packet for R is accepted then. The hold ends one cycle
+before the first read can issue, when a packet accepted in the last held cycle is already in the
+insert pipeline, so the interlock holds that read. The check uses R at issue, not an age stamp taken earlier in the merge, so a packet that waited in a FIFO
 while its crossing was read out is never inserted into a bucket already read. A packet with a
-legal latency is never late, because its ``lin`` is at least ``now_lin`` - 480 and R is at most
+legal latency is never late, because its ``lin`` is at least ``now_lin`` - 489 and R is at most
 ``now_lin`` - 575.
 
 An accepted packet has ``lin`` at most ``now_lin`` + 16. It can reach a bucket that holds an
@@ -1602,8 +1605,9 @@ Block RAM keeps its contents through a logic reset. A core reset therefore sweep
 invalid (port B of the bucket table) and every map word to zero (port A of every map bank), with
 correct check bits, one word per cycle in 1,024 cycles (12.8 us, 512 crossings). The tagger raises
 its input ready only after all four maps are swept. The free list restarts from its counter. The other RAMs are written
-before they are read and need no sweep. The merge discards packets until the sweep ends, and the
-discarded packets are counted. The lane accepts packets again about 550 crossings after the command
+before they are read and need no sweep. The sorter takes no packet while it sweeps, and the merge
+discards and counts every packet until the sweep ends, so the receive FIFOs keep draining and have
+room for the first packets after it. The lane accepts packets again about 550 crossings after the command
 (the sequencer takes about 1 us). That figure is not measured, because the core reset cases of
 the top-level testbench are listed known failures.
 
@@ -1711,29 +1715,45 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
            and (mark_open or (X - mark_end) mod 4096 >= 2048)
 
 - When the link is lost, ``mark_on`` and ``mark_open`` are set and ``mark_first`` is the
-  ``now_lin`` of the last good arrival minus 480. None of these crossings has been read out, because
-  loss is known within 64 crossings and D leaves 96. If the readout has not yet passed the end of
+  ``now_lin`` of the last accept minus 489. None of these crossings has been read out, because
+  loss is known within 64 crossings and D leaves 87. If the readout has not yet passed the end of
   the previous mark, ``mark_first`` is kept instead (see below).
 - While the mark is on, ``mark_first`` is moved up to ``now_lin`` - 1,600 whenever it falls
   further behind. R is never behind ``now_lin`` - 1,007, so no unread crossing leaves the mark, and
   every marked crossing (at most ``now_lin`` + 16) stays within 1,616 of ``mark_first``.
-- The merge keeps the last good arrival minus 480 of each link as the link's origin, which a loss
+- The merge keeps the last accept minus 489 of each link as the link's origin, which a loss
   copies into ``mark_first``. The origin follows the same reach of 1,600, which a silent link
-  reaches 1,120 crossings after its last packet. An accepted packet and a link coming up set the
-  origin to ``now_lin`` - 480 through a triplicated flag per link and one register, a cycle late,
+  reaches 1,111 crossings after its last packet. An accepted packet and a link coming up set the
+  origin to ``now_lin`` - 489 through a triplicated flag per link and one register, a cycle late,
   and the link reads its origin through the flag in that cycle. The accept terms therefore end at
   the flag and not at the link state, and a loss sees the same origin as before.
 - The merge discards and counts the link's packets from the loss until the end of the mark.
 - At the first SYNC after the link is aligned again, ``mark_end`` becomes the sync crossing plus
-  480 and ``mark_open`` is cleared. The merge discards the link's packets until ``now_lin`` reaches
-  ``mark_end``, and a second sync inside that window restarts it. ``mark_on`` is cleared 1,536
-  crossings after ``mark_end``, when R has passed it by more than 500 crossings.
+  506 and ``mark_open`` is cleared. The merge discards the link's packets until ``now_lin`` + 16
+  reaches ``mark_end``, which is sync + 490, and a second sync inside that window restarts it.
+  ``mark_on`` is cleared 1,536 crossings after the discard ends, when R has passed ``mark_end`` by
+  more than 500 crossings.
+
+The window bounds follow from three figures. A packet's last bit reaches the pins at most 480
+crossings after its crossing (the sort window). The merge issues the packet 7 to 9 crossings after
+that bit (see alignment), and the windows take the upper end (``ARRIVAL_MAX`` = 9). A packet can
+belong to a crossing up to 16 after ``now_lin`` at its issue (the linear crossing count).
+
+- Mark start. A packet that the loss cuts off comes after the last accepted one, so its last bit
+  reaches the pins no earlier than that of the last accepted packet, which is at least
+  ``now_lin`` - 9 at its accept. Its crossing is therefore at least that ``now_lin`` - 489
+  (``ORIGIN_DELAY``).
+- End of the discard. A packet stamped before the sync has its last bit at the pins by sync + 480
+  and is issued by sync + 489, so the discard lasts until sync + 490 (``DISCARD_SPAN``).
+- End of the mark. A packet discarded at ``now_lin`` = sync + 489 can belong to a crossing up to
+  sync + 505, so ``mark_end`` is sync + 506 (``MARK_SPAN``). Because the discard ends when
+  ``now_lin`` + 16 reaches ``mark_end``, every discarded packet belongs to a marked crossing.
 
 The state holds one mark per link, so a second loss has to decide what becomes of the first. Take a
 mark that ended at ``mark_end`` = E and a link lost again at ``now_lin`` = E + 500, with its last
-good arrival at E + 496. A new mark would start at E + 16 and forget the old one. The readout is
+accept at E + 496. A new mark would start at E + 7 and forget the old one. The readout is
 then at R = E - 76 - lag, so the crossings from R to E - 1, which the link did not deliver in full,
-would be read with neither mark. This happens for every loss between 480 and 576 + lag crossings
+would be read with neither mark. This happens for every loss between 489 and 576 + lag crossings
 after E, because the new mark starts at E or later and R is still behind E.
 
 The merge therefore keeps a flag per link that is set while ``mark_on`` is set and ``mark_end`` lies
@@ -1741,30 +1761,30 @@ ahead of R. It takes R from the sorter's readout pointer through a register, so 
 cycles old when a loss uses it. The pointer only moves forward, so an older R can only set the
 flag, which extends a mark and never cuts one short. A loss with the flag set keeps ``mark_first``, which
 extends the old mark over the crossings from E to the new start. A loss with the flag clear starts
-a new mark at the last good arrival minus 480, as above. An extended mark also covers crossings that
-the link delivered in full, at most 576 + 432 - 480 = 528 of them, because one mark per link can't
+a new mark at the last accept minus 489, as above. An extended mark also covers crossings that
+the link delivered in full, at most 576 + 432 - 489 = 519 of them, because one mark per link can't
 leave a hole. The reference model applies the same rule with its own readout pointer eight crossings
 after the loss, and leaves the marks of those crossings free where its pointer lies within 8
-crossings of E. ``tb_mark_gap`` loses link 0 510 crossings after the power-up mark ended at 780,
-when R is at about 714, and the model self-test works the case above at 560 and 640 crossings after E.
+crossings of E. ``tb_mark_gap`` loses link 0 484 crossings after the power-up mark ended at 806,
+when R is at about 714, and the model self-test works the case above at 534 and 614 crossings after E.
 
 A core reset alone loses no link, because the receivers stay aligned and the front-end counters
 stay in step, so it starts no discard window. Four cycles after the lane reset, every link that is
 up starts good and unmarked. A link that is down then, and every link after a reset of the crossing
-counter, starts lost with its mark reaching back to ``now_lin`` - 1,600 until 480 crossings after
+counter, starts lost with its mark reaching back to ``now_lin`` - 1,600 until 505 crossings after
 the first sync after its realignment. After a crossing-clock loss every link is down, because the
 link-rx domain was reset.
 
 Recovery sync
 ~~~~~~~~~~~~~
 
-The discard until sync + 480 is needed because the front-end counters may have been out of step
+The discard until sync + 490 is needed because the front-end counters may have been out of step
 before the sync. A hit that an ASIC numbered 150, 50 crossings before a sync that moved its counter
 from 200 to 0, can arrive 250 crossings later with a legal latency. The merge would compute age 50
 and store it in crossing 150 of the new orbit, a good crossing, and the neighbors of that hit
-would lose their isolated flag. Any packet with an old number arrives within 480 crossings of the
-sync, so discarding the link's packets until then and marking the link missing on every crossing
-up to sync + 480 removes the case. The same rule applies at power-up, after a clock loss and after
+would lose their isolated flag. Any packet with an old number reaches the pins within 480
+crossings of the sync and the merge by sync + 489, so discarding the link's packets until then and
+marking the link missing on every crossing up to sync + 505 removes the case. The same rule applies at power-up, after a clock loss and after
 a link-rx reset, because every link starts as a lost link then. A marked crossing may carry some of
 the link's records, but never all of them.
 
@@ -1811,7 +1831,7 @@ We build it as follows:
   mark, and go through the normal frame path ahead of the held input. After a link-tx reset the run
   ends with the last crossing taken, and the rest of a crossing taken in part is dropped. After a
   core reset it ends where the sorter's first item starts. The sorter's readout starts at E + 16 and
-  holds until that crossing is D old. Until the first item comes, a crossing is sent only once it
+  holds until that crossing is D old, and the insert accepts packets of E + 16 during the hold. Until the first item comes, a crossing is sent only once it
   is D + 32 crossings old, so the run stays behind the sorter's first crossing.
 - A sent-again crossing carries the missing marks of the sorter's rule, from the merge's state and
   from a copy of it taken before the restart. The merge forgets its marks at a core reset, and the
@@ -1859,10 +1879,10 @@ Marks of each event
      - Crossings
      - Mark
    * - Link k lost (dead line, code or CRC errors, link-rx reset, disabled)
-     - last good arrival - 480 up to the first sync after realignment + 480
+     - last accept - 489 up to the first sync after realignment + 505
      - ``miss[k]``
    * - Power-up
-     - every crossing up to the first sync + 480, on every link
+     - every crossing up to the first sync + 505, on every link
      - ``miss[2:0]``
    * - Clock loss
      - as a core reset, and every link as a lost link from K
@@ -3126,7 +3146,7 @@ flow's settings (``synth_ecp5 -nowidelut``, flattened with the triplicated copie
 1,070 to 891 LUT equivalents, and with its hierarchy kept, as in the image, from 1,217 to 975
 (commit 1768602 against f83e4a3). The link state carried most of it:
 
-- Each link keeps its origin, the last good arrival minus 480, in place of the arrival, so a loss
+- Each link keeps its origin, the last accept minus 489, in place of the arrival, so a loss
   copies it without a subtraction.
 - The mark start and the origin move up to one shared ``now_lin`` - 1,600 in place of an
   incrementer each, and the reach and hold tests read the bits of their ranges.
@@ -3403,7 +3423,7 @@ commit 08af44e. It was 97.8 % of 1,385 lines on the previous release.
    * - T13
      - After a sync that moves the counter, a packet numbered 50 crossings before the sync
        arrives 250 crossings after it
-     - packet discarded, link marked missing up to sync + 480
+     - packet discarded, link marked missing up to sync + 505
      - recovery sync
    * - T14
      - Golden image start against a flash model: mark erased, mark valid with a CRC mismatch,
