@@ -1107,6 +1107,15 @@ void LaneSim::finish(std::vector<FrameLine>& lines)
             compare(fate_of(packet, issue, reader_low_[issue], 0));
             compare(fate_of(packet, issue, reader_high_[issue], 0));
         }
+        // The design's merge drops a discarded packet without waiting for an issue slot, so at
+        // the end of a discard window it can decide a packet as early as its arrival.
+        if (packet.fate.kind != Discarded)
+            for (long at = packet.arrival - DONT_CARE; at < packet.issue - DONT_CARE; ++at) {
+                long issue = std::clamp(at, 0L, last);
+                Fate early = fate_of(packet, issue, reader_history_[issue], 0);
+                if (early.kind == Discarded)
+                    compare(early);
+            }
         for (auto& restart : restarts_) {
             if (!restart.core)
                 continue;

@@ -158,6 +158,9 @@ crossing. Where an issue up to `DONT_CARE` crossings earlier or later would chan
 late and early edges of the age rule, the readout pointer, a SYNC, the start or end of a discard
 window), or where E moved by `CORE_DOWN_DONT_CARE` would (the end of the drop and the restart of
 the readout at `E + 16`), the packet is don't care: the design may deliver its record or not.
+The design's merge drops a discarded packet without waiting for an issue slot, so a packet that a
+discard window would have dropped at any crossing from `DONT_CARE` before its arrival on is don't
+care too.
 The readout pointer depends on the issue times through the insert interlock, so a shifted issue is
 judged against every pointer between one that never holds a bucket and one that holds each bucket
 for every packet that could be accepted into it within `DONT_CARE` of its own issue.
