@@ -76,7 +76,7 @@ UNIT_PLANT_SED_test_8b10b := s/6'b101011, 6'b011110/6'b101101, 6'b011110/
 UNIT_PLANT_FILE_test_link_loopback := rtl/link/kc_link_rx.sv
 UNIT_PLANT_SED_test_link_loopback := s/bx_decoded\[i \+ 1\] \^ bx_gray\[i\]/bx_gray[i]/
 UNIT_PLANT_FILE_test_sorter := rtl/lane/kc_sorter_insert.sv
-UNIT_PLANT_SED_test_sorter := s/assign late      = offset == '0 \|\| offset/assign late      = offset/
+UNIT_PLANT_SED_test_sorter := s/assign late      = \(offset == '0 \&\& !pointer_held\) \|\| offset/assign late      = offset/
 UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter_scrub := s/assign scrub_write = s4_scrub \&\& s4_sbe \&\& !s4_bypass;/assign scrub_write = s4_scrub \&\& s4_sbe;/
 UNIT_PLANT_FILE_test_scrub_sched := rtl/scrub/kc_scrub_sched.sv
