@@ -402,10 +402,10 @@ rules:
 
 - Arrival latency varies by up to 12 us (The LHCb VELO detector: Design, operation and first
   results, section 2.2), which is 480 crossings.
-- A lost link is marked from its last accept minus 489 (see the window bounds below). The mark must
-  be in place before the oldest crossing it covers is read out. D = 576 leaves 87 crossings after
-  the last accept for detection and transport, and the loss must be known within 64 (see loss
-  detection).
+- A loss can cut off packets of crossings from 480 before the loss on, and the mark must be in
+  place before the oldest of them is read out. D = 480 + 96 leaves 96 crossings for detection and
+  transport, and the loss must be known within 64 (see loss detection). The mark itself starts at
+  the last accept minus 489 (see the window bounds of the missing marks).
 - The buckets cover D, the 16 future crossings and the lag allowance. The allowance is therefore
   1,024 - 576 - 16 = 432 crossings.
 
@@ -1715,9 +1715,9 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
            and (mark_open or (X - mark_end) mod 4096 >= 2048)
 
 - When the link is lost, ``mark_on`` and ``mark_open`` are set and ``mark_first`` is the
-  ``now_lin`` of the last accept minus 489. None of these crossings has been read out, because
-  loss is known within 64 crossings and D leaves 87. If the readout has not yet passed the end of
-  the previous mark, ``mark_first`` is kept instead (see below).
+  ``now_lin`` of the last accept minus 489. No crossing that the loss can cut a packet of has been
+  read out, because loss is known within 64 crossings and D leaves 96. If the readout has not yet
+  passed the end of the previous mark, ``mark_first`` is kept instead (see below).
 - While the mark is on, ``mark_first`` is moved up to ``now_lin`` - 1,600 whenever it falls
   further behind. R is never behind ``now_lin`` - 1,007, so no unread crossing leaves the mark, and
   every marked crossing (at most ``now_lin`` + 16) stays within 1,616 of ``mark_first``.
@@ -1784,8 +1784,9 @@ from 200 to 0, can arrive 250 crossings later with a legal latency. The merge wo
 and store it in crossing 150 of the new orbit, a good crossing, and the neighbors of that hit
 would lose their isolated flag. Any packet with an old number reaches the pins within 480
 crossings of the sync and the merge by sync + 489, so discarding the link's packets until then and
-marking the link missing on every crossing up to sync + 505 removes the case. The same rule applies at power-up, after a clock loss and after
-a link-rx reset, because every link starts as a lost link then. A marked crossing may carry some of
+marking the link missing on every crossing up to sync + 505 removes the case. The same rule
+applies at power-up, after a clock loss and after a link-rx reset, because every link starts as a
+lost link then. A marked crossing may carry some of
 the link's records, but never all of them.
 
 A link that is disabled in the host registers is treated as lost until it is enabled and the next
