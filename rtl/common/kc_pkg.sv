@@ -24,14 +24,14 @@ package kc_pkg;
   localparam int LAG_LIMIT      = BUCKETS - READOUT_DELAY - EARLY_LIMIT;  // 432
   localparam int LATENCY_MAX    = 480;   // 12 us in crossings
   localparam int ARRIVAL_MAX    = 9;     // last bit at the pins to issue by the merge
-
-  // MISSING MARKS
-  localparam int ORIGIN_DELAY   = LATENCY_MAX + ARRIVAL_MAX;      // 489, last accept to mark start
-  localparam int DISCARD_SPAN   = ORIGIN_DELAY + 1;               // 490, sync to end of discard
-  localparam int MARK_SPAN      = DISCARD_SPAN + EARLY_LIMIT;     // 506, sync to mark_end
   localparam int ORBIT_DEFAULT  = 3564;
   localparam int ORBIT_MIN      = 2048;
   localparam int ORBIT_MAX      = 4096;
+
+  // MISSING MARKS
+  localparam int ORIGIN_DELAY   = LATENCY_MAX + ARRIVAL_MAX;   // 489, last accept to mark start
+  localparam int DISCARD_SPAN   = ORIGIN_DELAY + 1;            // 490, sync to end of discard
+  localparam int MARK_SPAN      = DISCARD_SPAN + EARLY_LIMIT;  // 506, sync to mark_end
 
   // STORE
   localparam int STORE_ENTRIES = 4096;
