@@ -141,11 +141,14 @@ escape and marks block), isolation across both ASIC edges, the age rule at the o
 half-orbit split, the readout-pointer rule, single packets at the late edge, the readout interlock
 (a packet accepted in crossing n holds the read of its bucket through crossing n + 1 and lets it be
 read in n + 2), a chained packet that only the pointer bounds make don't care, a dead link with an
-early and a recovery sync, the start of a lost link's mark at its last arrival minus 489, the end of
-the discard at sync + 490 and of the mark at sync + 506, a command with a bad check, a sync that
-moves the counter, a core reset in mid-traffic, packets of `E + 15`, `E + 16` and `E + 17` while the
-readout holds at `E + 16`, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
+early and a recovery sync, a command with a bad check, a sync that moves the counter, a core reset in
+mid-traffic, the refusal of undefined cases, and the bound checks. Each bound check is made to fire on
 crafted input: the lag check with a comma after every output symbol, the window store check and the
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a
 540-record crossing on such links.
+
+The mark windows have their own cases: a lost link marked from its last arrival minus 489, a packet
+issued at sync + 489 discarded and one at sync + 490 accepted, the power-up and recovery marks
+ending at sync + 506, and packets of `E + 15`, `E + 16` and `E + 17` that arrive while the readout
+holds at `E + 16` after a core reset.
