@@ -47,6 +47,8 @@ The latencies follow the design's paths:
 - Arrival, 8 crossings from the crossing of the last bit: the receiver's 10 link cycles and the
   IDDRX2F (about 4 crossings), the receive FIFO's pointer synchronizer (about 2), and the input
   slice, the three merge stages and the insert slice before the sorter's issue slot (2 to 3).
+  The top-level testbench measured 7 to 9, and the missing marks and discards take the upper end
+  (`ARRIVAL_MAX`), as the design does.
 - Reset command, 7 crossings: the decoder strobes about one crossing before T, the event crosses
   into the osc domain through a two-flop synchronizer and the sequencer's vote and request
   registers (4 to 5 osc cycles, 6 to 8 crossings), and the flush request reaches the FIFO sides
@@ -151,3 +153,8 @@ crafted input: the lag check with a comma after every output symbol, the window 
 receive FIFO check with input links at 80 M symbols/s carrying packets of the current crossing, the
 fixed store bound with such links and the output jammed as well, and the framer check with a
 540-record crossing on such links.
+
+The mark windows have their own cases: a lost link marked from its last arrival minus 489, a packet
+issued at sync + 489 discarded and one at sync + 490 accepted, the power-up and recovery marks
+ending at sync + 506, and packets of `E + 15`, `E + 16` and `E + 17` that arrive while the readout
+holds at `E + 16` after a core reset.
