@@ -11,7 +11,7 @@ TB_DEFINES := $(if $(wildcard rtl/scrub/kc_scrub_sched.sv),+define+KC_TB_SCRUB) 
   $(if $(shell grep -l ecc_valid rtl/lane/kc_tagger.sv 2>/dev/null),+define+KC_TB_ECC_TAGGER) \
   $(if $(shell grep -l ecc_valid rtl/lane/kc_framer.sv 2>/dev/null),+define+KC_TB_ECC_FRAMER)
 TB_MODEL_CPP := tb/top/harness/tb_main.cpp tb/top/harness/monitors.cpp tb/top/harness/backdoor.cpp \
-  tb/top/harness/host.cpp $(TB_LIBRARY)
+  tb/top/harness/host.cpp tb/top/harness/complete.cpp $(TB_LIBRARY)
 TB_RTL_PACKAGES := rtl/common/kc_pkg.sv $(filter-out rtl/common/kc_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL := $(TB_RTL_PACKAGES) $(filter-out $(TB_RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/link/*.sv \
   rtl/lane/*.sv rtl/scrub/*.sv rtl/timing/*.sv rtl/host/*.sv rtl/top/*.sv rtl/flash/*.sv))

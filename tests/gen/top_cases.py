@@ -282,6 +282,105 @@ def reset_case(name, command, title, seed):
     case.write(end_of(when + 900 + LATENCY_MAX))
 
 
+# LANE RESTART AND MARK WINDOWS
+# The crossings after a core reset's run sent again get their packets 150 to 350 crossings late,
+# long after the lanes take packets again.
+def restart_late_packets():
+    case = Case("tb_restart_late_packets", "core reset, packets of the first crossings after the restart sent 150 to "
+                "350 crossings late", 60)
+    when = DATA_START + 400
+    resumed = when + 550
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, when, rate=LINK_RATE / 2)
+        case.traffic(link, resumed - 20, resumed + 70, latency=(150, 350))
+        case.traffic(link, resumed + 70, resumed + 350, rate=LINK_RATE / 2, latency=(20, 200))
+    case.commands.append((when, "core_reset", False))
+    case.write(end_of(resumed + 350 + 200))
+
+
+# Packets from 24 crossings ahead of their crossing to 60 after it keep coming through the sweep.
+def restart_fifo_full():
+    case = Case("tb_restart_fifo_full", "core reset amid packets sent from 24 crossings ahead of their crossing to 60 "
+                "after it", 61)
+    when = DATA_START + 400
+    resumed = when + 550
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, resumed - 40, rate=0.9 * LINK_RATE, latency=(-24, 60))
+        # back to back over the end of the sweep, 18 crossings ahead
+        for arrival in range(resumed - 6 + link % 4, resumed + 30, 4):
+            case.packet(link, arrival + 18, -18)
+        case.traffic(link, resumed + 60, when + 900, rate=0.9 * LINK_RATE, latency=(-24, 60))
+    case.commands.append((when, "core_reset", False))
+    case.write(end_of(when + 900 + 60))
+
+
+# Packet B follows packet A on one link of each lane with the largest latency, and the line dies
+# in B. The mark of the lost link must reach back to B's crossing.
+def mark_start_cut():
+    case = Case("tb_mark_start_cut", "a link dies in a packet of the largest latency right behind the last good one", 62)
+    last = FIRST_SYNC + LATENCY_MAX + READOUT_DELAY + 200 + 120
+    lost = [1, 4, 8, 9]
+    for link in range(LINKS):
+        if link in lost:
+            end = last + 7 * link
+            case.traffic(link, DATA_START, end - 100, rate=LINK_RATE / 2, latency=(20, 60))
+            case.packet(link, end - 100, 100)
+            case.packet(link, end - 475, 479, error="code=2")
+            case.dead[link].append((end + 4, 600))
+        else:
+            case.traffic(link, DATA_START, last + 200, rate=LINK_RATE / 2, latency=(20, 200))
+    case.write(end_of(last + 200))
+
+
+# Before the first SYNC the front ends count 483 to 490 crossings ahead of the count that the SYNC
+# sets. One packet per link from the three crossings before the SYNC arrives 475 to 478 crossings
+# late and falls, by the new count, 482 to 487 crossings after the SYNC.
+def mark_end_stale_count():
+    case = Case("tb_mark_end_stale_count", "packets numbered by a count 483 to 490 ahead before the first SYNC, "
+                "arriving up to 478 crossings later", 63)
+    for link in range(LINKS):
+        crossing = FIRST_SYNC - 1 - link % 3
+        target = FIRST_SYNC + 482 + link % 6
+        case.packet(link, crossing, 475 + link % 4, bx=(target - FIRST_SYNC + case.sync_offset) % case.orbit_len)
+        case.traffic(link, DATA_START, DATA_START + 300, rate=LINK_RATE / 2, latency=(20, 200))
+    case.write(end_of(DATA_START + 300 + 200))
+
+
+# From 16 crossings before the end of the power-up mark to 40 after it, every link runs at 80 %
+# of full rate with packets 0 to 14 crossings ahead of the count at their issue.
+def mark_end_future():
+    case = Case("tb_mark_end_future", "packets up to 14 crossings ahead around the end of the power-up mark", 64)
+    end = FIRST_SYNC + LATENCY_MAX
+    for link in range(LINKS):
+        case.traffic(link, end - 16, end + 54, rate=0.8 * LINK_RATE, latency=(-ARRIVAL_LATENCY - 14, -ARRIVAL_LATENCY))
+        case.traffic(link, end + 54, end + 400, rate=LINK_RATE / 2, latency=(20, 200))
+    case.write(end_of(end + 400 + 200))
+
+
+# CROSSING COUNTER
+# ORBIT_LEN written 2,000 crossings after the SYNC, with no SYNC after it.
+def orbit_len_between_syncs():
+    case = Case("tb_orbit_len_between_syncs", "ORBIT_LEN written between syncs, never taken", 65)
+    host = case.host = Host()
+    write_at = FIRST_SYNC + 2000
+    host.write(ORBIT_LEN, 2230, when=f"x:{write_at}")
+    taken = int(host.cursor)
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, taken + 100, rate=LINK_RATE / 4, latency=(20, 200))
+    case.write(end_of(taken + 100))
+
+
+# ORBIT_LEN 4,089 taken at the first SYNC, and a core reset while now_bx is about 4,070.
+def orbit_len_core_reset():
+    when = DATA_START + 400
+    case = Case("tb_orbit_len_core_reset", "orbit length 4089 and a core reset 20 crossings before the orbit wraps", 66,
+                orbit_len=4089, sync_offset=4070 - (when - FIRST_SYNC))
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, when + 900, rate=LINK_RATE / 2)
+    case.commands.append((when, "core_reset", False))
+    case.write(end_of(when + 900 + LATENCY_MAX))
+
+
 # Link errors: CRC, code, range, and a dead link
 def link_errors():
     case = Case("tb_link_errors", "CRC, code and range errors and a dead link with marks", 23)
@@ -813,6 +912,13 @@ def main():
     reset_case("tb_core_reset", "core_reset", "core reset in mid-traffic at full input", 26)
     reset_case("tb_link_rx_reset", "link_rx_reset", "link-rx reset alone in mid-traffic", 27)
     reset_case("tb_link_tx_reset", "link_tx_reset", "link-tx reset alone in mid-traffic", 28)
+    restart_late_packets()
+    restart_fifo_full()
+    mark_start_cut()
+    mark_end_stale_count()
+    mark_end_future()
+    orbit_len_between_syncs()
+    orbit_len_core_reset()
     link_errors()
     input_stalls()
     output_stalls()

@@ -83,11 +83,18 @@ bool CaseFile::load(const std::string& file_path, std::string& error) {
         else return fail("bad packet error field " + extra);
       }
       uint64_t bits = packet_bits(bx_field, column, row, hit_map, crc_error);
+      SentPacket sent_packet;
+      for (int shift = bx_field; shift; shift >>= 1) sent_packet.bx ^= shift;
+      sent_packet.record = (static_cast<uint32_t>(column & 0x7F) << 15) | (static_cast<uint32_t>(row & 0x3F) << 9) |
+                           (static_cast<uint32_t>(hit_map & 0xFF) << 1);
+      sent_packet.error = crc_error || code_error >= 0 || sent_packet.bx >= orbit_len;
       for (int index = 0; index < 5; ++index) {
         uint8_t byte = static_cast<uint8_t>(bits >> (32 - 8 * index));
         if (index == code_error) symbols[link].push_back(encoders[link].encode(K23_7, true));
         else symbols[link].push_back(encoders[link].encode(byte, false));
       }
+      sent_packet.end_symbol = static_cast<long>(symbols[link].size());
+      sent[link].push_back(sent_packet);
       ++packets[link];
     } else if (key == "i") {
       int link;
@@ -98,6 +105,9 @@ bool CaseFile::load(const std::string& file_path, std::string& error) {
       int link;
       long count;
       if (!(fields >> link >> count) || link < 0 || link >= LINKS || count < 0) return fail("bad dead line");
+      if (!sent[link].empty() && sent[link].back().error &&
+          sent[link].back().end_symbol == static_cast<long>(symbols[link].size()))
+        sent[link].back().cut = true;
       symbols[link].insert(symbols[link].end(), count, DEAD_SYMBOL);
     } else if (key == "c") {
       Command command;

@@ -25,6 +25,15 @@ struct Command {
   bool bad = false;
 };
 
+// A packet of the case as sent, for the checks that need no reference model.
+struct SentPacket {
+  int bx = 0;            // crossing number that the front end sent, Gray code decoded
+  uint32_t record = 0;   // {column, row, hit map}, bits [21:1] of its record
+  long end_symbol = 0;   // symbols of its link up to and including its last one
+  bool error = false;    // code, CRC or range error
+  bool cut = false;      // an error directly followed by a dead line
+};
+
 struct ClockLoss {
   long crossing = 0;
   long length = 0;
@@ -41,6 +50,7 @@ struct CaseFile {
   long crossings = 0;
   std::vector<uint16_t> symbols[LINKS];
   long packets[LINKS] = {};
+  std::vector<SentPacket> sent[LINKS];
   std::vector<Command> commands;
   std::vector<ClockLoss> losses;
 

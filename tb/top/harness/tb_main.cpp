@@ -14,6 +14,7 @@
 #include "Vkc_top___024root.h"
 #include "backdoor.h"
 #include "case_file.h"
+#include "complete.h"
 #include "frames.h"
 #include "host.h"
 #include "line_code.h"
@@ -60,6 +61,7 @@ struct Options {
   int store_bound = 738;      // specification, section Store bound
   int lag_allowance = 432;    // specification, section Sort window
   bool expect_store_empty = false;
+  bool expect_complete = false;  // frame checks from the case alone, without the model
   long expect_readout_meetings = 0;
   long expect_insert_meetings = 0;
   long expect_after_read = 0;
@@ -107,6 +109,7 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--expect-insert-meetings")) options.expect_insert_meetings = std::atol(v);
     else if (const char* v = value("--expect-after-read")) options.expect_after_read = std::atol(v);
     else if (argument == "--expect-store-empty") options.expect_store_empty = true;
+    else if (argument == "--expect-complete") options.expect_complete = true;
     else if (argument == "--corrupt-expected") options.corrupt_expected = true;
     else if (argument == "--corrupt-host") options.corrupt_host = true;
     else if (argument == "--loss-glitch") options.loss_glitch = true;
@@ -439,6 +442,8 @@ int main(int argc, char** argv) {
   std::vector<LinkSink> sinks;
   long frames_seen = 0;
   checker.set_horizon(test.crossings);
+  std::unique_ptr<CompletenessCheck> complete;
+  if (options.expect_complete) complete = std::make_unique<CompletenessCheck>(test);
 
   // Output use is measured from the first SYNC + 480 + D + 64 on, as the reference model does.
   long first_sync = -1;
@@ -479,6 +484,7 @@ int main(int argc, char** argv) {
       count_frame(received);
       if (received.crossing < PREROLL_FRAMES) return;
       checker.add(received);
+      if (complete) complete->add(received);
     });
   for (int k = 0; k < LINKS; ++k)
     sinks[k].on_comma = [&, k](uint64_t time) {
@@ -795,6 +801,17 @@ int main(int argc, char** argv) {
                 100.0 * commas / all_slots, busy_min, busy_max);
   }
 
+  std::vector<std::string> complete_problems;
+  if (complete) {
+    complete_problems = complete->finish();
+    std::printf("%s: %s\n", options.name.c_str(), complete->summary().c_str());
+    int listed = 0;
+    for (const std::string& line : complete_problems)
+      if (listed++ < options.report_lines) std::printf("  %s\n", line.c_str());
+    if (listed > options.report_lines)
+      std::printf("  ... %d more\n", listed - options.report_lines);
+  }
+
   std::vector<std::string> backdoor_problems;
   if (zero_known && !backdoor.empty()) {
     backdoor_problems = backdoor.finish(test.crossings);
@@ -821,6 +838,7 @@ int main(int argc, char** argv) {
   else if (timed_out) verdict = "wall-clock limit reached";
   else if (checker.compared() == 0) verdict = "no frame compared";
   else if (checker.failures()) verdict = std::to_string(checker.failures()) + " mismatches";
+  else if (!complete_problems.empty()) verdict = std::to_string(complete_problems.size()) + " completeness checks failed";
   else if (collision_count) verdict = std::to_string(collision_count) + " bucket port collisions";
   else if (!host_problems.empty()) verdict = std::to_string(host_problems.size()) + " host port checks failed";
   else if (!backdoor_problems.empty()) verdict = std::to_string(backdoor_problems.size()) + " backdoor checks failed";
