@@ -96,6 +96,36 @@ a `?` frame of that key, because a key can come back after a SYNC.
 A run passes when it reaches the end of the case, compares at least one frame and finds no
 mismatch. It fails on a wall-clock limit of 600 s.
 
+## Checks without the model
+
+The reference model takes some timing rules from the design, so where both lose the same packets
+the comparison passes. With `--expect-complete` the harness also checks every good frame against
+the case alone, by the interface's rules for frames:
+
+- The header must name a crossing of the case's crossing count. The count starts at the first
+  SYNC and ORBIT_RESET of the case and keeps the case's orbit length and sync offset, because a
+  register write never moves the counter between syncs. The frame is placed at the latest first
+  crossing, up to 2,048 crossings before its arrival less the readout delay, whose count gives its
+  header, either at that crossing or at the arrival. A frame that arrives before the count can have
+  reached it is not placed.
+- The crossing of a packet follows from its last bit plus `ARRIVAL_LATENCY` (8) by the age rule of
+  the specification, section Linear crossing count. A crossing without the bad mark and without
+  `miss[k]` must hold the record of every packet that link k sent for it with its last bit from 21
+  crossings ahead to 480 crossings after it. It must hold no record that was sent for no such
+  crossing.
+- After a core reset at crossing T, packets issued from T - 3 to E + 3 are not required. E is read
+  from the lane's own frames, as 16 crossings before the first crossing after T without the bad
+  mark. A case with a core reset and no such crossing fails.
+- A packet whose last bit comes before the first SYNC + 480 may carry a crossing number from
+  before the SYNC (specification, section Recovery sync), so its crossing must carry `miss[k]`.
+- A packet with a code error followed directly by a dead line is taken as cut by the loss of its
+  link. It is required like a good packet, so the mark of the lost link must cover its crossing.
+
+The records are compared without the isolated flag. A crossing that arrives twice (sent in full,
+then again with the bad mark) is checked in each copy. The restart, mark window and orbit length
+cases (`tb_restart_*`, `tb_mark_start_cut`, `tb_mark_end_*`, `tb_orbit_len_*`) run with the option,
+as `tb/top/cases.txt` lists.
+
 ## Monitors
 
 Bound monitors (`kc_tb_monitors.sv`, `kc_tb_scrub_monitors.sv`) report to the harness through DPI:
@@ -140,6 +170,7 @@ harness of this release:
 | `tb_short_frames` with the backdoor lines `bad 0 1030` and `single 1500 payload 0 0 300 5 400`, no scrubber in the model | FAIL, no bad mark on crossing 1030, payload word 300 still in error 400 crossings later |
 | `tb_m1_scrub_meets_readout`, no scrubber in the model | FAIL, no scrub monitor |
 | `reset_core` with every `?c` frame of the expected frames changed to `?` | FAIL, `bad frame: SOF inside a frame [22]` on link 6 |
+| `tb_core_reset` with `--expect-complete`, RTL of commit b83b246 | FAIL, crossing 1790 (E + 16) short of its records in all four lanes, while the comparison with the model passes |
 
 ## Backdoor bit flips
 
@@ -309,6 +340,13 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_host_counters` | every event counter read 50 us after the case against the model's counts, after a counter reset through RESET[4]: good packets, CRC, code and range errors, sorter-late, merge-late and early packets, records, frames, commands, ECC classes |
 | `tb_host_resets` | a core register read 200 ns into a core reset (0 and `void_read`) and 0, 40 and 120 ns after its release, configuration writes 200 ns into and at the release of link-tx and link-rx resets, and reads started at, 40 ns after and 250 ns into the host port soft reset |
 | `tb_host_config_2048`, `tb_host_config_4096` | ORBIT_LEN, SYNC_OFFSET and COMMA_INTERVAL written in the case before the first SYNC, which takes them (2,048, 100 and 64, and 4,096, 4,000 and 0 at 500 kHz), with the orbit wrap in the traffic |
+| `tb_restart_late_packets` | core reset, with the packets of the crossings around E + 16 sent 150 to 350 crossings after their crossing |
+| `tb_restart_fifo_full` | core reset amid packets sent from 24 crossings ahead of their crossing to 60 after it, and back to back 18 crossings ahead across the end of the sweep |
+| `tb_mark_start_cut` | on one link of each lane a packet of 479 crossings latency right behind the last good packet, and the line dies in it |
+| `tb_mark_end_stale_count` | before the first SYNC the front ends count 483 to 490 crossings ahead, and one packet per link from the three crossings before the SYNC arrives 475 to 478 crossings later |
+| `tb_mark_end_future` | from 16 crossings before the end of the power-up mark to 54 after it, every link at 80 % of full rate with packets 0 to 14 crossings ahead of the count at their issue |
+| `tb_orbit_len_between_syncs` | ORBIT_LEN 2,230 written about 2,780 crossings after the SYNC, with no SYNC after it |
+| `tb_orbit_len_core_reset` | orbit length 4,089 and sync offset 3,150 taken at the first SYNC, and a core reset while `now_bx` is 4,070 |
 
 The sorter model cases can't force the cycles of the Murphi traces from the pins. M2 and M3 sweep
 the arrival around the slot or crossing that matters. M5 needs a readout lag of 431 crossings to
