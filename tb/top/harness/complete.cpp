@@ -21,9 +21,9 @@ long floor_mod(long value, long modulus) { return ((value % modulus) + modulus) 
 
 long floor_div(long value, long modulus) { return (value - floor_mod(value, modulus)) / modulus; }
 
-std::string line(const char* format, long a = 0, long b = 0, long c = 0, long d = 0, long e = 0) {
+std::string line(const char* format, long a = 0, long b = 0, long c = 0, long d = 0, long e = 0, long f = 0) {
   char buffer[256];
-  std::snprintf(buffer, sizeof buffer, format, a, b, c, d, e);
+  std::snprintf(buffer, sizeof buffer, format, a, b, c, d, e, f);
   return buffer;
 }
 
@@ -200,7 +200,7 @@ std::vector<std::string> CompletenessCheck::finish() {
               problems_.push_back(line("lane %ld crossing %ld: no miss[%ld], but packet %06lx of link %ld, whose last bit "
                                        "came at %ld, before the first SYNC + 480, was sent for it",
                                        lane, crossing, key >> 21, static_cast<long>(key << 1),
-                                       3 * lane + (key >> 21)) +
+                                       3 * lane + (key >> 21), last_bit) +
                                   (copy.records.count(key) ? " and is in it" : " and is not in it"));
 
         std::multiset<uint32_t> sent;
