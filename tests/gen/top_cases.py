@@ -375,8 +375,11 @@ def orbit_len_core_reset():
     when = DATA_START + 400
     case = Case("tb_orbit_len_core_reset", "orbit length 4089 and a core reset 20 crossings before the orbit wraps", 66,
                 orbit_len=4089, sync_offset=4070 - (when - FIRST_SYNC))
+    # no packets for the first crossings after the restart, which tb_restart_late_packets covers
+    resumed = when + 550
     for link in range(LINKS):
-        case.traffic(link, DATA_START, when + 900, rate=LINK_RATE / 2)
+        case.traffic(link, DATA_START, when + 900, rate=LINK_RATE / 2,
+                     crossings=lambda crossing: not resumed - 10 <= crossing < resumed + 40)
     case.commands.append((when, "core_reset", False))
     case.write(end_of(when + 900 + LATENCY_MAX))
 
