@@ -54,7 +54,8 @@ module kc_link_tx
   // EOF REPORT
   // The toggle starts from its configuration value and no reset touches it, so a link-tx
   // reset never shows as a frame sent. It changes only when the last bits of the EOF leave
-  // the gearbox, because a reset or a clock loss cuts the symbols still in the encoder.
+  // the gearbox, because a reset or a clock loss cuts the symbols still in the encoder. A
+  // reset in that very cycle clears tx_bits, so it holds the toggle as well.
   logic eof_sent = 1'b0;
   logic eof_chosen, eof_prepared, eof_code, eof_held;
 
@@ -75,7 +76,7 @@ module kc_link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (load && eof_held) eof_sent <= !eof_sent;
+    if (load && eof_held && !rst) eof_sent <= !eof_sent;
   end
 
   assign eof_toggle = eof_sent;
