@@ -324,7 +324,7 @@ module kc_link_rx
   logic test_fail;
   logic packet_end;
   logic probe_hit_now;
-  logic realign_event;
+  logic lock_event;
 
   // Delay steps take four cycles. The flags are fresh in the second, which decides, raises
   // MOVE and sets the step direction. The step happens as MOVE falls in the third, where the
@@ -432,8 +432,8 @@ module kc_link_rx
         || (state[CONFIRM] && !request.lost && request.confirm_failed);
     control_next.state[CONFIRM]     = stay[CONFIRM]
         || (state[FRAME] && !request.lost && request.frame_found);
-    control_next.state[LOCKED]      = stay[LOCKED]
-        || (state[CONFIRM] && !request.lost && request.confirm_done && !request.confirm_failed)
+    lock_event = state[CONFIRM] && !request.lost && request.confirm_done && !request.confirm_failed;
+    control_next.state[LOCKED]      = stay[LOCKED] || lock_event
         || (state[PROBE_BACK] && request.at_center);
     control_next.state[PROBE_OUT]   = stay[PROBE_OUT]
         || (state[LOCKED] && !request.lost && request.period && !center_at_limit);
@@ -441,8 +441,6 @@ module kc_link_rx
         || (state[PROBE_OUT] && !request.lost && request.offset_reached);
     control_next.state[PROBE_BACK]  = stay[PROBE_BACK]
         || (state[PROBE_TEST] && !request.lost && (request.probe_hit || request.probe_done));
-
-    realign_event = lose || give_up;
   end
 
   // DELAY STEPS
@@ -679,9 +677,9 @@ module kc_link_rx
   end
 
   // EVENT COUNTS
-  logic realign_seen;
+  logic lock_seen;
 
-  always_ff @(posedge clk) realign_seen <= realign_event && !rst;
+  always_ff @(posedge clk) lock_seen <= lock_event && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -693,7 +691,7 @@ module kc_link_rx
       code_errors  <= code_errors + 16'(code_event);
       crc_errors   <= crc_errors + 16'(crc_event);
       range_errors <= range_errors + 16'(range_event);
-      realigns     <= realigns + 16'(realign_seen);
+      realigns     <= realigns + 16'(lock_seen);
     end
   end
 
