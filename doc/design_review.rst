@@ -296,9 +296,9 @@ Findings from the build
      - A corrupted comma is not dropped and takes a character position, so every later packet
        fails its CRC and the link is declared lost after four packets.
      - serious
-     - After two failed packet ends the receiver tries the window one character earlier, then
-       one character later, and moves the packet phase to the one that passes. A corrupted comma
-       scores at most 32.
+     - After two failed packet ends the receiver tries the windows one character earlier and one
+       character later, in the order that the first failed packet points to, and moves the packet
+       phase to the one that passes. A corrupted comma scores at most 32.
      - ``test_link_loopback`` in ``make test-unit``, T22
    * - S16
      - A voter and an enable multiplexer in every copy cost about 6 LUT4 per triplicated bit. The

@@ -184,13 +184,21 @@ wait for a comma. It aligns from code validity and the CRC, and uses commas when
 
 K28.5 is dropped wherever it appears, also between the characters of one packet, and it does not
 advance the packet phase. Every other character takes one position, a corrupted comma included.
-A comma hit by an error therefore shifts the packet phase by one character. After two failed
-packet ends in a row the receiver repairs the phase:
+A comma hit by an error therefore shifts the packet phase by one character later, and a data
+character that turns into a comma shifts it one character earlier. After two failed packet ends in
+a row the receiver repairs the phase with one of two moves:
 
-- If the window one character earlier passes its CRC and its characters decoded cleanly, the phase
-  moves one character earlier. The packet in that window is lost.
-- Otherwise the next character is tried as a packet end. If that window passes, its packet is
+- Early move. The window one character before the second failed end passed its CRC and its
+  characters decoded cleanly. The phase moves one character earlier, and the packet in that window
+  is lost.
+- Late move. The next character is tried as a packet end. If that window passes, its packet is
   delivered and the phase moves one character later.
+
+Random data passes the CRC-7 of a shifted window once in 128, so the first of the two failed
+packets picks the move tried first. When its window held a bad character, or the window one
+character after it passed, it points to a corrupted comma, and the late move is tried first. The
+early move then follows if the late window fails, a character later. Otherwise the early move is
+tried first and the late move follows.
 
 A valid packet leaves the receiver (``out_valid``) 10 link cycles after the cycle that carried its
 last bit, plus the IDDRX2F delay. From the last bit of a packet to its issue at the sorter the

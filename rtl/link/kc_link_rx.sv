@@ -64,6 +64,7 @@ module kc_link_rx
     logic [2:0]        phase;        // character within the packet
     logic [5:0]        score;        // leaky error bucket
     logic              failed;       // the last packet end failed
+    logic              late_first;   // the failed packet points one character late
     logic              retry;        // try the next character as a packet end
     logic              early_pass;   // the window one character before the end passed
     logic              probe_side;   // 1 = later taps
@@ -470,6 +471,7 @@ module kc_link_rx
   logic packet_take;
   logic late_take;
   logic early_skip;
+  logic early_second;
 
   always_comb begin
     // gearbox position, four bits a cycle, ten per symbol taken
@@ -501,29 +503,39 @@ module kc_link_rx
     // After two failed packet ends in a row, a clean window one character late or early moves
     // the phase there. A corrupted comma can decode as a data character and push the packets
     // one character late, and a data character can turn into a comma and pull them early. The
-    // late packet is delivered and the early one is lost.
+    // late packet is delivered and the early one is lost. Random data passes a shifted window
+    // once in 128, so the first failed packet picks the side tried first. A bad character in
+    // its window, or a pass one character after it, points late, and the early move then
+    // waits a character for the late window to fail.
     late_take  = delivering && packet_char && control.retry && packet_crc_ok;
-    early_skip = delivering && packet_end && !packet_crc_ok && control.failed && control.early_pass;
+    early_skip = delivering && packet_end && !packet_crc_ok && control.failed && control.early_pass
+                 && !control.late_first;
+    early_second = delivering && packet_char && control.retry && !packet_crc_ok && control.early_pass;
 
     control_next.phase = control.phase;
     if (tracking && packet_char) control_next.phase = phase_at_end ? 3'd0 : control.phase + 1'b1;
     if (state[FRAME] && packet_char && packet_crc_ok) control_next.phase = '0;
     if (late_take) control_next.phase = '0;
     if (early_skip) control_next.phase = 3'd1;
+    if (early_second) control_next.phase = 3'd2;
     packet_take = delivering && ((packet_end && packet_crc_ok) || late_take);
 
     control_next.failed     = control.failed;
+    control_next.late_first = control.late_first;
     control_next.retry      = control.retry;
     control_next.early_pass = control.early_pass;
     if (packet_char) begin
       control_next.retry      = 1'b0;
       control_next.early_pass = control.phase == 3'd3 && packet_crc_ok;
+      if (control.phase == 3'd0 && control.failed && packet_crc_ok) control_next.late_first = 1'b1;
     end
     if (packet_end) begin
-      control_next.failed = !packet_crc_ok && !early_skip;
-      control_next.retry  = !packet_crc_ok && control.failed && !early_skip;
+      control_next.failed     = !packet_crc_ok && !early_skip;
+      control_next.late_first = packet_chars_bad;
+      control_next.retry      = !packet_crc_ok && control.failed && !early_skip;
+      control_next.early_pass = control.early_pass && control.failed && control.late_first;
     end
-    if (late_take) control_next.failed = 1'b0;
+    if (late_take || early_second) control_next.failed = 1'b0;
     if (!delivering) begin
       control_next.failed = 1'b0;
       control_next.retry  = 1'b0;
