@@ -212,7 +212,13 @@ This tracks the slow phase drift between the front-end clocks and ours without l
 
 The receiver has a single sampling path, because the LVDS input pad has one DELAYF (nextpnr refuses
 a second delay on the pad). The symbols of a probe are therefore data symbols, and every one sampled
-past the eye edge is lost. The probe distance is a quarter of the narrowest usable eye (8 taps),
+past the eye edge is lost. Such symbols can also turn commas into characters and characters into
+commas, and leave the packet phase more than one character off, which the repair above can't reach.
+After a probe that met an error, the receiver therefore keeps its packet phase until a packet end
+fails. It then takes every window that passes its CRC as the end of a packet, as in the packet
+boundary search, until a packet end passes at the new phase. A window that only restarts the phase
+is dropped, because one pass of random data proves nothing. The failed packet ends of this time are
+counted but not scored, and after 255 characters without a pass they are scored again. The probe distance is a quarter of the narrowest usable eye (8 taps),
 whatever the width of the eye found at alignment, so a probe meets errors only when the sampling
 point is already within two taps of an edge. An earlier rule probed a quarter of the eye found at
 alignment, about 20 taps, and the default testbench wander of up to 0.25 UI (21 taps) carried that

@@ -69,6 +69,7 @@ module kc_link_rx
     logic              early_pass;   // the window one character before the end passed
     logic              probe_side;   // 1 = later taps
     logic              probe_hit;
+    logic              rephase;      // packet phase in doubt after a probe hit
     logic              step_up;      // the tap count follows MOVE in the next cycle
     logic              step_down;
   } control_t;
@@ -285,12 +286,16 @@ module kc_link_rx
 
   // BUCKET EVENTS
   // Errors reach the loss bucket and the counters a cycle later. The way back from a failed
-  // guard probe is exempt, because its errors are expected and end at the center. One line
-  // error scores once: the running disparity is unknown after it, so a disparity error while
-  // the score is above zero is not scored, and a failed packet is scored only when all its
-  // characters decoded cleanly.
+  // guard probe is exempt, because its errors are expected and end at the center. Its symbols
+  // can also turn commas into characters and back, which moves the packet phase by more than
+  // the repair reaches, so after a hit failed packets are not scored until one passes. One
+  // line error scores once: the running disparity is unknown after it, so a disparity error
+  // while the score is above zero is not scored, and a failed packet is scored only when all
+  // its characters decoded cleanly.
   logic tracking;              // packet boundary known
   logic delivering;            // packets go out
+  logic doubting;              // packet phase in doubt after a guard probe
+  logic searching;             // and a packet end has failed since
   logic bucket_bad;
   logic bucket_good;
   logic code_event;
@@ -303,12 +308,14 @@ module kc_link_rx
 
   assign tracking    = state[CONFIRM] || delivering;
   assign delivering  = state[LOCKED] || state[PROBE_OUT] || state[PROBE_TEST] || state[PROBE_BACK];
+  assign doubting    = state[LOCKED] && control.rephase;
+  assign searching   = doubting && control.failed;
   assign packet_fail = delivering && packet_char && phase_at_end && !packet_crc_ok;
   assign char_scored = char_seen && (char_code_err || (char_bad && control.score == '0));
 
   always_ff @(posedge clk) begin
     bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK]))
-                   && (char_scored || (packet_fail && !packet_chars_bad)) && !rst;
+                   && (char_scored || (packet_fail && !packet_chars_bad && !doubting)) && !rst;
     bucket_good <= char_seen && !char_bad && !rst;
     code_event  <= packet_fail && packet_chars_bad && !rst;
     crc_event   <= packet_fail && !packet_chars_bad && !rst;
@@ -492,11 +499,12 @@ module kc_link_rx
       else if (test_clean) count_next = count + 1'b1;
     end
     if ((state[FRAME] && packet_char) || (state[PROBE_TEST] && char_seen)
-        || (state[PROBE_OUT] && (control.step_up || control.step_down)))
+        || (state[PROBE_OUT] && (control.step_up || control.step_down)) || (doubting && packet_char))
       count_next = count + 1'b1;
     if ((state[SCAN_SETTLE] || state[HUNT_SETTLE]) && settle_done) count_next = '0;
     if ((state[HUNT] && hunt_pass) || (state[CONFIRM] && packet_end && !packet_crc_ok)
-        || (state[LOCKED] && period_done) || (state[PROBE_OUT] && step_decide && offset_reached))
+        || (state[LOCKED] && period_done) || (state[PROBE_OUT] && step_decide && offset_reached)
+        || (state[PROBE_BACK] && leave[PROBE_BACK]))
       count_next = '0;
 
     // packet phase once the boundary is known
@@ -507,14 +515,15 @@ module kc_link_rx
     // once in 128, so the first failed packet picks the side tried first. A bad character in
     // its window, or a pass one character after it, points late, and the early move then
     // waits a character for the late window to fail.
-    late_take  = delivering && packet_char && control.retry && packet_crc_ok;
-    early_skip = delivering && packet_end && !packet_crc_ok && control.failed && control.early_pass
-                 && !control.late_first;
-    early_second = delivering && packet_char && control.retry && !packet_crc_ok && control.early_pass;
+    late_take    = delivering && !doubting && packet_char && control.retry && packet_crc_ok;
+    early_skip   = delivering && !doubting && packet_end && !packet_crc_ok && control.failed
+                   && control.early_pass && !control.late_first;
+    early_second = delivering && !doubting && packet_char && control.retry && !packet_crc_ok
+                   && control.early_pass;
 
     control_next.phase = control.phase;
     if (tracking && packet_char) control_next.phase = phase_at_end ? 3'd0 : control.phase + 1'b1;
-    if (state[FRAME] && packet_char && packet_crc_ok) control_next.phase = '0;
+    if ((state[FRAME] || searching) && packet_char && packet_crc_ok) control_next.phase = '0;
     if (late_take) control_next.phase = '0;
     if (early_skip) control_next.phase = 3'd1;
     if (early_second) control_next.phase = 3'd2;
@@ -536,10 +545,19 @@ module kc_link_rx
       control_next.early_pass = control.early_pass && control.failed && control.late_first;
     end
     if (late_take || early_second) control_next.failed = 1'b0;
-    if (!delivering) begin
+    if (doubting) control_next.retry = 1'b0;
+    if (!delivering || (state[PROBE_BACK] && leave[PROBE_BACK])) begin
       control_next.failed = 1'b0;
       control_next.retry  = 1'b0;
     end
+
+    // After a probe hit, the phase holds until a packet end fails. From then on any window that
+    // passes starts the packet, until a packet end passes, or for FRAME_LIMIT characters. A
+    // packet that only starts the phase is dropped, because one pass of random data is no proof.
+    control_next.rephase = control.rephase;
+    if (!state[LOCKED] || (doubting && packet_char && (packet_take || frame_count_done)))
+      control_next.rephase = 1'b0;
+    if (state[PROBE_BACK] && leave[PROBE_BACK] && control.probe_hit) control_next.rephase = 1'b1;
 
     confirms_next = confirms;
     if (state[FRAME]) confirms_next = '0;
