@@ -212,17 +212,26 @@ This tracks the slow phase drift between the front-end clocks and ours without l
 
 The receiver has a single sampling path, because the LVDS input pad has one DELAYF (nextpnr refuses
 a second delay on the pad). The symbols of a probe are therefore data symbols, and every one sampled
-past the eye edge is lost. Such symbols can also turn commas into characters and characters into
-commas, and leave the packet phase more than one character off, which the repair above can't reach.
-After a probe that met an error, the receiver therefore keeps its packet phase until a packet end
-fails. It then takes every window that passes its CRC as the end of a packet, as in the packet
-boundary search, until a packet end passes at the new phase. A window that only restarts the phase
-is dropped, because one pass of random data proves nothing. The failed packet ends of this time are
-counted but not scored, and after 255 characters without a pass they are scored again. The probe distance is a quarter of the narrowest usable eye (8 taps),
+past the eye edge is lost. The probe distance is a quarter of the narrowest usable eye (8 taps),
 whatever the width of the eye found at alignment, so a probe meets errors only when the sampling
 point is already within two taps of an edge. An earlier rule probed a quarter of the eye found at
 alignment, about 20 taps, and the default testbench wander of up to 0.25 UI (21 taps) carried that
 point past the edge, so one link lost 4 to 6 packets in every full-length run.
+
+A probe that finds the edge must not declare the link lost, so its errors are scored as follows:
+
+- While the sampling point steps out and tests the probe tap, an error is scored only while the
+  score is 0. The errors of the walk back to the center are not scored.
+- The symbols past the edge can turn commas into characters and characters into commas, and leave
+  the packet phase more than one character off, out of reach of the repair above. After a probe
+  that met an error, the receiver keeps its packet phase until a packet end fails. It then takes
+  every window that passes its CRC as the end of a packet, as in the packet boundary search, until
+  a packet end passes at the new phase.
+- A window that only restarts the phase is dropped and counted as a CRC error, because one pass of
+  random data proves nothing. The failed packet ends of this time are counted but not scored, and
+  after 255 characters without a pass they are scored again.
+- Code errors are scored as usual once the sampling point is back at the center, so a line that
+  dies after a probe is declared lost in the normal time.
 
 The guard probe moves the center by one tap (about 25 ps) every 2^17 link-rx cycles (1.09 ms), so
 the receiver tracks a phase drift of at most about 23 ps per ms (0.011 UI per ms). The front ends
@@ -322,9 +331,10 @@ average and declare loss in the end, more slowly. Sparser errors lose single pac
 dropped and counted but mark nothing, because their crossing is unknown.
 
 The link loopback unit test measured a dead line declared lost after 15 to 82 link cycles. During
-a guard probe the sampling point is two taps off center, and the walk back to the center, whose
-errors are not scored, adds about 8 cycles. Both are inside the 192-cycle limit less the two-flop
-synchronizer into the core.
+a guard probe the sampling point is two taps off center. A line that dies then scores once, ends the
+probe at its first error and is scored again after the walk back to the center. The steps out and
+back add about 8 cycles each (derived, not measured). Both are inside the 192-cycle limit less the
+two-flop synchronizer into the core.
 
 The requirements ask for any link loss to be known within 10 us. We derive the worst case of a dead
 line from these figures:

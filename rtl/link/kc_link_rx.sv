@@ -285,17 +285,19 @@ module kc_link_rx
   end
 
   // BUCKET EVENTS
-  // Errors reach the loss bucket and the counters a cycle later. The way back from a failed
-  // guard probe is exempt, because its errors are expected and end at the center. Its symbols
-  // can also turn commas into characters and back, which moves the packet phase by more than
-  // the repair reaches, so after a hit failed packets are not scored until one passes. One
-  // line error scores once: the running disparity is unknown after it, so a disparity error
-  // while the score is above zero is not scored, and a failed packet is scored only when all
-  // its characters decoded cleanly.
+  // Errors reach the loss bucket and the counters a cycle later. A guard probe scores only
+  // while the score is 0, and the way back from a failed one is exempt, because its errors are
+  // expected and end at the center. Its symbols can also turn commas into characters and back,
+  // which moves the packet phase by more than the repair reaches, so after a hit failed packets
+  // are not scored until one passes. One line error scores once: the running disparity is
+  // unknown after it, so a disparity error while the score is above zero is not scored, and a
+  // failed packet is scored only when all its characters decoded cleanly.
   logic tracking;              // packet boundary known
   logic delivering;            // packets go out
+  logic probing;               // sampling point off center
   logic doubting;              // packet phase in doubt after a guard probe
   logic searching;             // and a packet end has failed since
+  logic restart;               // a passing window restarts the packet phase
   logic bucket_bad;
   logic bucket_good;
   logic code_event;
@@ -308,17 +310,19 @@ module kc_link_rx
 
   assign tracking    = state[CONFIRM] || delivering;
   assign delivering  = state[LOCKED] || state[PROBE_OUT] || state[PROBE_TEST] || state[PROBE_BACK];
+  assign probing     = state[PROBE_OUT] || state[PROBE_TEST];
   assign doubting    = state[LOCKED] && control.rephase;
   assign searching   = doubting && control.failed;
+  assign restart     = searching && packet_char && packet_crc_ok;
   assign packet_fail = delivering && packet_char && phase_at_end && !packet_crc_ok;
   assign char_scored = char_seen && (char_code_err || (char_bad && control.score == '0));
 
   always_ff @(posedge clk) begin
-    bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK]))
+    bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK] && !(probing && control.score != '0)))
                    && (char_scored || (packet_fail && !packet_chars_bad && !doubting)) && !rst;
     bucket_good <= char_seen && !char_bad && !rst;
     code_event  <= packet_fail && packet_chars_bad && !rst;
-    crc_event   <= packet_fail && !packet_chars_bad && !rst;
+    crc_event   <= ((packet_fail && !packet_chars_bad) || (restart && !phase_at_end)) && !rst;
   end
 
   // NEXT STATE
@@ -523,7 +527,7 @@ module kc_link_rx
 
     control_next.phase = control.phase;
     if (tracking && packet_char) control_next.phase = phase_at_end ? 3'd0 : control.phase + 1'b1;
-    if ((state[FRAME] || searching) && packet_char && packet_crc_ok) control_next.phase = '0;
+    if ((state[FRAME] && packet_char && packet_crc_ok) || restart) control_next.phase = '0;
     if (late_take) control_next.phase = '0;
     if (early_skip) control_next.phase = 3'd1;
     if (early_second) control_next.phase = 3'd2;
