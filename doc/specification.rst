@@ -184,8 +184,8 @@ wait for a comma. It aligns from code validity and the CRC, and uses commas when
 
 K28.5 is dropped wherever it appears, also between the characters of one packet, and it does not
 advance the packet phase. Every other character takes one position, a corrupted comma included.
-A comma hit by an error therefore shifts the packet phase by one character later, and a data
-character that turns into a comma shifts it one character earlier. After two failed packet ends in
+A comma hit by an error therefore shifts the packet phase one character late, and a data
+character that turns into a comma shifts it one character early. After two failed packet ends in
 a row the receiver repairs the phase with one of two moves:
 
 - Early move. The window one character before the second failed end passed its CRC and its
