@@ -64,10 +64,12 @@ module kc_link_rx
     logic [2:0]        phase;        // character within the packet
     logic [5:0]        score;        // leaky error bucket
     logic              failed;       // the last packet end failed
+    logic              late_first;   // the failed packet points one character late
     logic              retry;        // try the next character as a packet end
     logic              early_pass;   // the window one character before the end passed
     logic              probe_side;   // 1 = later taps
     logic              probe_hit;
+    logic              rephase;      // packet phase in doubt after a probe hit
     logic              step_up;      // the tap count follows MOVE in the next cycle
     logic              step_down;
   } control_t;
@@ -283,13 +285,19 @@ module kc_link_rx
   end
 
   // BUCKET EVENTS
-  // Errors reach the loss bucket and the counters a cycle later. The way back from a failed
-  // guard probe is exempt, because its errors are expected and end at the center. One line
-  // error scores once: the running disparity is unknown after it, so a disparity error while
-  // the score is above zero is not scored, and a failed packet is scored only when all its
-  // characters decoded cleanly.
+  // Errors reach the loss bucket and the counters a cycle later. A guard probe scores only
+  // while the score is 0, and the way back from a failed one is exempt, because its errors are
+  // expected and end at the center. Its symbols can also turn commas into characters and back,
+  // which moves the packet phase by more than the repair reaches, so after a hit failed packets
+  // are not scored until one passes. One line error scores once: the running disparity is
+  // unknown after it, so a disparity error while the score is above zero is not scored, and a
+  // failed packet is scored only when all its characters decoded cleanly.
   logic tracking;              // packet boundary known
   logic delivering;            // packets go out
+  logic probing;               // sampling point off center
+  logic doubting;              // packet phase in doubt after a guard probe
+  logic searching;             // and a packet end has failed since
+  logic restart;               // a passing window restarts the packet phase
   logic bucket_bad;
   logic bucket_good;
   logic code_event;
@@ -302,15 +310,19 @@ module kc_link_rx
 
   assign tracking    = state[CONFIRM] || delivering;
   assign delivering  = state[LOCKED] || state[PROBE_OUT] || state[PROBE_TEST] || state[PROBE_BACK];
+  assign probing     = state[PROBE_OUT] || state[PROBE_TEST];
+  assign doubting    = state[LOCKED] && control.rephase;
+  assign searching   = doubting && control.failed;
+  assign restart     = searching && packet_char && packet_crc_ok;
   assign packet_fail = delivering && packet_char && phase_at_end && !packet_crc_ok;
   assign char_scored = char_seen && (char_code_err || (char_bad && control.score == '0));
 
   always_ff @(posedge clk) begin
-    bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK]))
-                   && (char_scored || (packet_fail && !packet_chars_bad)) && !rst;
+    bucket_bad  <= (state[FRAME] || (tracking && !state[PROBE_BACK] && !(probing && control.score != '0)))
+                   && (char_scored || (packet_fail && !packet_chars_bad && !doubting)) && !rst;
     bucket_good <= char_seen && !char_bad && !rst;
     code_event  <= packet_fail && packet_chars_bad && !rst;
-    crc_event   <= packet_fail && !packet_chars_bad && !rst;
+    crc_event   <= ((packet_fail && !packet_chars_bad) || (restart && !phase_at_end)) && !rst;
   end
 
   // NEXT STATE
@@ -324,7 +336,7 @@ module kc_link_rx
   logic test_fail;
   logic packet_end;
   logic probe_hit_now;
-  logic realign_event;
+  logic lock_event;
 
   // Delay steps take four cycles. The flags are fresh in the second, which decides, raises
   // MOVE and sets the step direction. The step happens as MOVE falls in the third, where the
@@ -432,8 +444,8 @@ module kc_link_rx
         || (state[CONFIRM] && !request.lost && request.confirm_failed);
     control_next.state[CONFIRM]     = stay[CONFIRM]
         || (state[FRAME] && !request.lost && request.frame_found);
-    control_next.state[LOCKED]      = stay[LOCKED]
-        || (state[CONFIRM] && !request.lost && request.confirm_done && !request.confirm_failed)
+    lock_event = state[CONFIRM] && !request.lost && request.confirm_done && !request.confirm_failed;
+    control_next.state[LOCKED]      = stay[LOCKED] || lock_event
         || (state[PROBE_BACK] && request.at_center);
     control_next.state[PROBE_OUT]   = stay[PROBE_OUT]
         || (state[LOCKED] && !request.lost && request.period && !center_at_limit);
@@ -441,8 +453,6 @@ module kc_link_rx
         || (state[PROBE_OUT] && !request.lost && request.offset_reached);
     control_next.state[PROBE_BACK]  = stay[PROBE_BACK]
         || (state[PROBE_TEST] && !request.lost && (request.probe_hit || request.probe_done));
-
-    realign_event = lose || give_up;
   end
 
   // DELAY STEPS
@@ -472,6 +482,7 @@ module kc_link_rx
   logic packet_take;
   logic late_take;
   logic early_skip;
+  logic early_second;
 
   always_comb begin
     // gearbox position, four bits a cycle, ten per symbol taken
@@ -492,44 +503,65 @@ module kc_link_rx
       else if (test_clean) count_next = count + 1'b1;
     end
     if ((state[FRAME] && packet_char) || (state[PROBE_TEST] && char_seen)
-        || (state[PROBE_OUT] && (control.step_up || control.step_down)))
+        || (state[PROBE_OUT] && (control.step_up || control.step_down)) || (doubting && packet_char))
       count_next = count + 1'b1;
     if ((state[SCAN_SETTLE] || state[HUNT_SETTLE]) && settle_done) count_next = '0;
     if ((state[HUNT] && hunt_pass) || (state[CONFIRM] && packet_end && !packet_crc_ok)
-        || (state[LOCKED] && period_done) || (state[PROBE_OUT] && step_decide && offset_reached))
+        || (state[LOCKED] && period_done) || (state[PROBE_OUT] && step_decide && offset_reached)
+        || (state[PROBE_BACK] && leave[PROBE_BACK]))
       count_next = '0;
 
     // packet phase once the boundary is known
     // After two failed packet ends in a row, a clean window one character late or early moves
     // the phase there. A corrupted comma can decode as a data character and push the packets
     // one character late, and a data character can turn into a comma and pull them early. The
-    // late packet is delivered and the early one is lost.
-    late_take  = delivering && packet_char && control.retry && packet_crc_ok;
-    early_skip = delivering && packet_end && !packet_crc_ok && control.failed && control.early_pass;
+    // late packet is delivered and the early one is lost. Random data passes a shifted window
+    // once in 128, so the first failed packet picks the side tried first. A bad character in
+    // its window, or a pass one character after it, points late, and the early move then
+    // waits a character for the late window to fail.
+    late_take    = delivering && !doubting && packet_char && control.retry && packet_crc_ok;
+    early_skip   = delivering && !doubting && packet_end && !packet_crc_ok && control.failed
+                   && control.early_pass && !control.late_first;
+    early_second = delivering && !doubting && packet_char && control.retry && !packet_crc_ok
+                   && control.early_pass;
 
     control_next.phase = control.phase;
     if (tracking && packet_char) control_next.phase = phase_at_end ? 3'd0 : control.phase + 1'b1;
-    if (state[FRAME] && packet_char && packet_crc_ok) control_next.phase = '0;
+    if ((state[FRAME] && packet_char && packet_crc_ok) || restart) control_next.phase = '0;
     if (late_take) control_next.phase = '0;
     if (early_skip) control_next.phase = 3'd1;
+    if (early_second) control_next.phase = 3'd2;
     packet_take = delivering && ((packet_end && packet_crc_ok) || late_take);
 
     control_next.failed     = control.failed;
+    control_next.late_first = control.late_first;
     control_next.retry      = control.retry;
     control_next.early_pass = control.early_pass;
     if (packet_char) begin
       control_next.retry      = 1'b0;
       control_next.early_pass = control.phase == 3'd3 && packet_crc_ok;
+      if (control.phase == 3'd0 && control.failed && packet_crc_ok) control_next.late_first = 1'b1;
     end
     if (packet_end) begin
-      control_next.failed = !packet_crc_ok && !early_skip;
-      control_next.retry  = !packet_crc_ok && control.failed && !early_skip;
+      control_next.failed     = !packet_crc_ok && !early_skip;
+      control_next.late_first = packet_chars_bad;
+      control_next.retry      = !packet_crc_ok && control.failed && !early_skip;
+      control_next.early_pass = control.early_pass && control.failed && control.late_first;
     end
-    if (late_take) control_next.failed = 1'b0;
-    if (!delivering) begin
+    if (late_take || early_second) control_next.failed = 1'b0;
+    if (doubting) control_next.retry = 1'b0;
+    if (!delivering || (state[PROBE_BACK] && leave[PROBE_BACK])) begin
       control_next.failed = 1'b0;
       control_next.retry  = 1'b0;
     end
+
+    // After a probe hit, the phase holds until a packet end fails. From then on any window that
+    // passes starts the packet, until a packet end passes, or for FRAME_LIMIT characters. A
+    // packet that only starts the phase is dropped, because one pass of random data is no proof.
+    control_next.rephase = control.rephase;
+    if (!state[LOCKED] || (doubting && packet_char && (packet_take || frame_count_done)))
+      control_next.rephase = 1'b0;
+    if (state[PROBE_BACK] && leave[PROBE_BACK] && control.probe_hit) control_next.rephase = 1'b1;
 
     confirms_next = confirms;
     if (state[FRAME]) confirms_next = '0;
@@ -679,9 +711,9 @@ module kc_link_rx
   end
 
   // EVENT COUNTS
-  logic realign_seen;
+  logic lock_seen;
 
-  always_ff @(posedge clk) realign_seen <= realign_event && !rst;
+  always_ff @(posedge clk) lock_seen <= lock_event && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -693,7 +725,7 @@ module kc_link_rx
       code_errors  <= code_errors + 16'(code_event);
       crc_errors   <= crc_errors + 16'(crc_event);
       range_errors <= range_errors + 16'(range_event);
-      realigns     <= realigns + 16'(realign_seen);
+      realigns     <= realigns + 16'(lock_seen);
     end
   end
 
