@@ -17,6 +17,9 @@ UNIT_SRC_test_crc7 := rtl/common/kc_pkg.sv rtl/link/kc_crc7.sv
 UNIT_SRC_test_8b10b := rtl/link/kc_8b10b_pkg.sv rtl/link/kc_8b10b_enc.sv rtl/link/kc_8b10b_dec.sv
 UNIT_SRC_test_link_loopback := $(UNIT_TMR) rtl/link/kc_8b10b_pkg.sv rtl/link/kc_crc7.sv \
   rtl/link/kc_link_tx.sv rtl/link/kc_link_rx.sv
+UNIT_SRC_test_link_tx_reset := $(UNIT_TMR) rtl/link/kc_8b10b_pkg.sv rtl/link/kc_link_tx.sv
+UNIT_SRC_test_link_comma := $(UNIT_SRC_test_link_loopback)
+UNIT_SRC_test_link_probe_edge := $(UNIT_SRC_test_link_loopback)
 UNIT_SRC_test_sorter := $(UNIT_LANE_COMMON) rtl/scrub/kc_scrub_sched.sv rtl/lane/kc_sorter_pkg.sv rtl/lane/kc_sorter_ram.sv \
   rtl/lane/kc_sorter_bucket_ram.sv rtl/lane/kc_sorter_insert.sv rtl/lane/kc_sorter_readout.sv \
   rtl/lane/kc_sorter_walk.sv rtl/lane/kc_sorter_outq.sv rtl/lane/kc_sorter_free.sv rtl/lane/kc_sorter_scrub.sv \
@@ -51,13 +54,15 @@ UNIT_SRC_test_host := $(UNIT_LANE_COMMON) rtl/common/kc_sync.sv rtl/common/kc_pu
   rtl/host/kc_host_copy.sv rtl/host/kc_host_core.sv rtl/host/kc_host_counters.sv rtl/host/kc_host.sv
 
 UNIT_TESTS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b test_link_loopback \
+  test_link_tx_reset test_link_comma test_link_probe_edge \
   test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger test_tagger_dbe \
   test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer test_framer_restart test_framer_scrub \
   test_loss_monitor test_reset_copy test_spi_slave test_host
 
 # A run is a test, or a test and the line delay in ps after @.
 UNIT_RUNS := test_secded test_tmr_reg test_async_fifo test_crc7 test_8b10b \
-  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger \
+  test_link_loopback@0 test_link_loopback@1000 test_link_loopback@5555 test_link_tx_reset test_link_comma \
+  test_link_probe_edge test_sorter test_sorter_scrub test_scrub_sched test_ecc_log test_tagger \
   test_tagger_dbe test_tagger_end_dbe test_tagger_scrub test_tagger_ring test_framer test_framer_restart test_framer_scrub \
   test_loss_monitor test_reset_copy test_spi_slave test_host
 
@@ -75,6 +80,12 @@ UNIT_PLANT_FILE_test_8b10b := rtl/link/kc_8b10b_pkg.sv
 UNIT_PLANT_SED_test_8b10b := s/6'b101011, 6'b011110/6'b101101, 6'b011110/
 UNIT_PLANT_FILE_test_link_loopback := rtl/link/kc_link_rx.sv
 UNIT_PLANT_SED_test_link_loopback := s/bx_decoded\[i \+ 1\] \^ bx_gray\[i\]/bx_gray[i]/
+UNIT_PLANT_FILE_test_link_tx_reset := rtl/link/kc_link_tx.sv
+UNIT_PLANT_SED_test_link_tx_reset := s/eof_held     <= eof_code;/eof_held     <= eof_prepared;/
+UNIT_PLANT_FILE_test_link_comma := rtl/link/kc_link_rx.sv
+UNIT_PLANT_SED_test_link_comma := s/lost             <= control.score >= loss_limit;/lost             <= control.score >= 6'd16;/
+UNIT_PLANT_FILE_test_link_probe_edge := rtl/link/kc_link_rx.sv
+UNIT_PLANT_SED_test_link_probe_edge := s/lost             <= control.score >= loss_limit;/lost             <= control.score >= 6'd16;/
 UNIT_PLANT_FILE_test_sorter := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter := s/assign late      = offset == '0 \|\| offset/assign late      = offset/
 UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
