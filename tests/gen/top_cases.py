@@ -506,6 +506,7 @@ ORBIT_LEN, SYNC_OFFSET, COMMA_INTERVAL, LINK_ENABLE, LINK_LOSS, CLOCK_LOSS, SCRU
 LINK_ALIGNED, LINK_MARKED, LINK_LOST_SEEN = 0x020, 0x021, 0x022
 CROSSING, ORBIT = 0x035, 0x036
 FLASH_CONTROL, FLASH_CHECK_BASE, FLASH_CHECK_LENGTH, BOOT_CONTROL, BOOT_HOLDOFF = 0x050, 0x053, 0x054, 0x058, 0x05A
+FLASH_STATUS, FLASH_CHECK_RESULT, BOOT_STATUS = 0x052, 0x056, 0x059
 ID_VALUE = 0x4B430101
 RESET_KEY = 0x5253 << 16
 VOID_READ, HOST_ERROR = 1 << 17, 1 << 18
@@ -766,6 +767,70 @@ def host_resets():
     case.write(max(end_of(at + LATENCY_MAX), int(host.cursor) + 200))
 
 
+# Writes to the read-only and unused addresses among the flash and boot registers.
+def host_write_decode():
+    case = Case("tb_host_write_decode", "writes to read-only and unused flash and boot addresses set host_error", 57)
+    host = case.host = Host()
+    host.write(STATUS_CLEAR, STICKY, when="x:100")
+    host.error(False)
+    for address, check in [(FLASH_STATUS, None), (FLASH_CHECK_RESULT, None), (0x057, 0), (BOOT_STATUS, None),
+                           (0x05B, 0), (0x05C, 0), (0x05D, 0), (0x05E, 0), (0x05F, 0)]:
+        host.write(address, 0xFFFFFFFF)
+        if check is not None:
+            host.read(address, check)
+        host.error(True)
+    host.comment("writable neighbours still accepted")
+    host.write(FLASH_CHECK_LENGTH, 0x10)
+    host.read(FLASH_CHECK_LENGTH, 0x10)
+    host.error(False)
+    host.write(BOOT_HOLDOFF, 30)
+    host.error(False)
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, DATA_START + 300, rate=LINK_RATE / 4, latency=(20, 200))
+    case.write(max(end_of(DATA_START + 300 + 200), int(host.cursor) + 200))
+
+
+# Commands of the unused codes with a good check, which tb/top/cases.txt adds with --command
+# because the case format and the model know only the named commands.
+UNUSED_CODES = [0, 7, 8, 9, 12, 15]
+UNUSED_FROM = FIRST_SYNC + 100
+UNUSED_STEP = 20
+
+
+def unused_commands():
+    case = Case("tb_unused_commands", "commands of unused codes with a good check, counted as bad commands", 55)
+    host = case.host = Host()
+    last = UNUSED_FROM + UNUSED_STEP * (len(UNUSED_CODES) - 1)
+    host.read(0x1A2, 0, when=f"x:{UNUSED_FROM - 40}")
+    host.read(0x1A2, len(UNUSED_CODES), when=f"x:{last + COUNTER_LATENCY + 100}")
+    for address, name in [(0x1A0, "commands.syncs"), (0x1A4, "commands.orbit_resets"),
+                          (0x1A5, "commands.core_resets"), (0x1A6, "commands.link_rx_resets"),
+                          (0x1A7, "commands.link_tx_resets")]:
+        host.read(address, f"count:{name}")
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, DATA_START + 300, rate=LINK_RATE / 4, latency=(20, 200))
+    case.write(max(end_of(DATA_START + 300 + 200), int(host.cursor) + 200))
+
+
+# Alignments completed: one per link at power-up, and none while a line is dead for 150 us, in which
+# the receiver starts a new attempt about every 50 us.
+def link_alignments():
+    case = Case("tb_link_alignments", "alignments counted at power-up and not while a line is dead", 56)
+    host = case.host = Host()
+    dead_link, dead_from, dead_length = 4, DATA_START + 200, 6000
+    host.read(LINK_ALIGNED, 0xFFF, when="x:100")
+    host.read(0x100 + 8 * dead_link + 6, 1)
+    host.read(0x100 + 6, 1)
+    read_at = dead_from + dead_length - 2 * host.crossings(56) - 100
+    host.read(0x100 + 8 * dead_link + 5, 1, when=f"x:{int(read_at)}")
+    host.read(0x100 + 8 * dead_link + 6, 1)
+    for link in range(LINKS):
+        case.traffic(link, DATA_START, dead_from if link == dead_link else DATA_START + 300, rate=LINK_RATE / 4,
+                     latency=(20, 200))
+    case.dead[dead_link].append((dead_from + 20, int(dead_length * SYMBOLS_PER_CROSSING)))
+    case.write(max(dead_from + dead_length, int(host.cursor) + 100))
+
+
 # ORBIT_LEN, SYNC_OFFSET and COMMA_INTERVAL written over the host port in the case, before the
 # first sync, which takes them.
 def host_config(name, title, seed, orbit_len, sync_offset, comma_interval, half_ns=200):
@@ -841,6 +906,9 @@ def main():
                 "first sync", 53, 2048, 100, 64)
     host_config("tb_host_config_4096", "orbit length 4096, sync offset 4000 and commas off, written at 500 kHz before "
                 "the first sync", 54, 4096, 4000, 0, half_ns=1000)
+    host_write_decode()
+    unused_commands()
+    link_alignments()
 
 
 if __name__ == "__main__":

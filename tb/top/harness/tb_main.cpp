@@ -66,6 +66,7 @@ struct Options {
   int report_lines = 40;
   bool corrupt_expected = false;
   bool loss_glitch = false;  // the clock pin glitches during a loss instead of holding low
+  std::vector<Command> extra_commands;  // sent with a good check beside the case's, unknown to the model
   bool verbose = false;
 };
 
@@ -106,6 +107,21 @@ bool parse_options(int argc, char** argv, Options& options) {
     else if (const char* v = value("--expect-readout-meetings")) options.expect_readout_meetings = std::atol(v);
     else if (const char* v = value("--expect-insert-meetings")) options.expect_insert_meetings = std::atol(v);
     else if (const char* v = value("--expect-after-read")) options.expect_after_read = std::atol(v);
+    else if (const char* v = value("--command")) {
+      Command command;
+      char* end = nullptr;
+      command.crossing = std::strtol(v, &end, 10);
+      if (*end != ':') {
+        std::fprintf(stderr, "tb-top: --command=T:CODE expected, got %s\n", argv[i]);
+        return false;
+      }
+      command.code = static_cast<int>(std::strtol(end + 1, &end, 0));
+      if (*end != '\0' || command.code < 0 || command.code > 15) {
+        std::fprintf(stderr, "tb-top: command code 0 to 15 expected in %s\n", argv[i]);
+        return false;
+      }
+      options.extra_commands.push_back(command);
+    }
     else if (argument == "--expect-store-empty") options.expect_store_empty = true;
     else if (argument == "--corrupt-expected") options.corrupt_expected = true;
     else if (argument == "--corrupt-host") options.corrupt_host = true;
@@ -249,6 +265,7 @@ int main(int argc, char** argv) {
     return 1;
   };
   if (!test.load(options.case_path, error)) return give_up(error);
+  test.commands.insert(test.commands.end(), options.extra_commands.begin(), options.extra_commands.end());
   if (!load_expected(options.frames_path, expected, error)) return give_up(error);
   // HOST PORT
   // A host file beside the case schedules register accesses and checks. Unless it says

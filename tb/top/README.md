@@ -25,6 +25,9 @@ We drive the pins as the board would see them:
   `T - 2` of the case, in the first half of that crossing for even-numbered commands and in the
   second half for odd ones, and every bit edge keeps an eighth of a crossing away from the core
   clock edges.
+  `--command=T:CODE` adds a command of any code with a good check in crossing T, which the case
+  format and the reference model can't express. It is meant for the unused codes, which must
+  have no effect beyond the bad command count.
 
 ## Alignment before crossing 0
 
@@ -309,6 +312,9 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_host_counters` | every event counter read 50 us after the case against the model's counts, after a counter reset through RESET[4]: good packets, CRC, code and range errors, sorter-late, merge-late and early packets, records, frames, commands, ECC classes |
 | `tb_host_resets` | a core register read 200 ns into a core reset (0 and `void_read`) and 0, 40 and 120 ns after its release, configuration writes 200 ns into and at the release of link-tx and link-rx resets, and reads started at, 40 ns after and 250 ns into the host port soft reset |
 | `tb_host_config_2048`, `tb_host_config_4096` | ORBIT_LEN, SYNC_OFFSET and COMMA_INTERVAL written in the case before the first SYNC, which takes them (2,048, 100 and 64, and 4,096, 4,000 and 0 at 500 kHz), with the orbit wrap in the traffic |
+| `tb_host_write_decode` | writes to FLASH_STATUS, FLASH_CHECK_RESULT, BOOT_STATUS and the unused 0x057 and 0x05B to 0x05F, each of which must set `host_error`, and writes to their writable neighbours, which must not |
+| `tb_unused_commands` | commands of codes 0, 7, 8, 9, 12 and 15 with a good check (`--command`), counted as six bad commands and otherwise without effect |
+| `tb_link_alignments` | alignments completed on links 0 and 4, one each after power-up, and still one on link 4 after its line has been held low for 150 us, with one loss counted |
 
 The sorter model cases can't force the cycles of the Murphi traces from the pins. M2 and M3 sweep
 the arrival around the slot or crossing that matters. M5 needs a readout lag of 431 crossings to
