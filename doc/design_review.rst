@@ -327,8 +327,10 @@ Findings from the build
      - ``read_slang`` flattens the design while it elaborates unless told to keep the hierarchy.
        In the flat netlist ``opt_merge`` folds the three copies of a register into one, silently.
      - serious
-     - Every synthesis run passes ``--keep-hierarchy``. A check synthesizes a triplicated register
-       and the FIFO and asserts three kept copies of every flip-flop.
+     - Every synthesis run passes ``--keep-hierarchy``. The voted lock and divider synchronizers,
+       whose three copies share one input, are kept modules (``kc_sync_copy``). A check
+       synthesizes a triplicated register, the FIFO, and the clock tree with the loss monitor, and
+       asserts three kept copies of every flip-flop.
      - ``make check-tmr-link``, copy count in the report of ``make pnr``
    * - S19
      - The core clock reached 69.6 MHz of 80 in run 4. The synchronous reset of each lane fans

@@ -1903,6 +1903,12 @@ Synthesis must keep the hierarchy. ``read_slang`` flattens while it elaborates u
 passes the option to every synthesis run, and the report of each full run (``flow/report.py``)
 counts the copies in each set and those placed outside it.
 
+The voted synchronizers of the loss monitor and of each edge-clock start have three copies with
+one input, which ``opt_merge`` folds as well, so each copy is a kept ``kc_sync_copy``. Of their
+30 flip-flops a flat netlist leaves 6. ``make check-tmr-link`` runs the flow's synthesis commands
+on the clock tree and the loss monitor, wired as in the top level, and fails unless all 30
+remain in 9 kept copies.
+
 Region sets
 -----------
 
@@ -2725,13 +2731,14 @@ the delay file and are not covered.
 Where the LUTs go
 -----------------
 
-The image is synthesized flattened, with only the modules marked ``keep_hierarchy`` kept apart
-(the copies of triplicated registers, Gray pointer copies, reset chains and event copies), so the
-three copies of a register can't merge. Until commit f83e4a3 every unit kept its hierarchy. That
-stopped constants and shared terms at each module boundary, and each ``kc_tmr_reg`` with its
-enable tied high kept a reload multiplexer per bit. On the RTL of f83e4a3 the kept-hierarchy
-netlist held 79,739 LUT equivalents and packed into 85,977 logic cells of the device's 83,640
-(102 %). The flattened netlist of the same RTL holds 69,639 and packs into 75,617 (90 %).
+The image is synthesized flattened, with only the modules marked ``keep_hierarchy`` kept apart (the
+copies of triplicated registers and voted synchronizers, Gray pointer copies, reset chains and event
+copies), so the three copies of a register can't merge. Until commit f83e4a3 every unit kept its
+hierarchy. That stopped constants and shared terms at each module boundary, and each ``kc_tmr_reg``
+with its enable tied high kept a reload multiplexer per bit. On the RTL of f83e4a3 the
+kept-hierarchy netlist held 79,739 LUT equivalents and packed into 85,977 logic cells of the
+device's 83,640 (102 %). The flattened netlist of the same RTL holds 69,639 and packs into 75,617
+(90 %).
 
 Each unit was then cut on its own, with its behaviour kept (the sections below give each unit's
 cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,

@@ -56,9 +56,9 @@ def nearest_stripe(name, y):
 
 # COPIES
 # Copies of a triplicated register are found by instance name, and so are the three
-# power-on counters and command event crossings.
+# power-on counters, command event crossings and lock and divider synchronizers.
 copy_pattern = re.compile(r"\.copy_([abc])\.")
-index_pattern = re.compile(r"(?:g_power_on|g_request)\[([012])\]\.")
+index_pattern = re.compile(r"(?:g_power_on|g_request|g_sync|g_lock)\[([012])\]\.")
 
 
 def wanted_set(cell_name):

@@ -22,7 +22,7 @@ def read_stripes(path):
 
 def check_regions(path, stripes_path):
     copy_pattern = re.compile(r"\.copy_([abc])\.")
-    index_pattern = re.compile(r"(?:g_power_on|g_request)\[([012])\]\.")
+    index_pattern = re.compile(r"(?:g_power_on|g_request|g_sync|g_lock)\[([012])\]\.")
     set_of_row = read_stripes(stripes_path)
     counts = {"a": 0, "b": 0, "c": 0}
     misplaced = []

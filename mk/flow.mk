@@ -28,7 +28,7 @@ lint: lint-top
 # The timing units and the clock tree are linted on their own files, and the top and the lane
 # on the whole image, so a fault in one unit is reported against that unit.
 FLOW_LINT_UNIT_RTL := rtl/common/kc_pkg.sv rtl/common/kc_tmr_copy.sv rtl/common/kc_tmr_reg.sv \
-  rtl/common/kc_sync.sv rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
+  rtl/common/kc_sync.sv rtl/common/kc_sync_copy.sv rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
   $(sort $(wildcard rtl/timing/*.sv)) \
   rtl/top/kc_clocks.sv rtl/top/kc_eclk_start.sv rtl/lane/kc_lane_slice.sv \
   rtl/common/kc_pulse_sync.sv rtl/common/kc_secded_enc.sv rtl/common/kc_secded_dec.sv \
@@ -55,9 +55,9 @@ pins:
 
 # SYNTHESIS
 # read_slang keeps the hierarchy so that the modules marked keep_hierarchy (the copies of
-# triplicated registers, Gray pointers, reset chains and events) stay apart, and synth_ecp5
-# flattens the rest. Kept unit boundaries cost 10,100 LUT equivalents in the netlist of commit
-# f83e4a3, because constants and shared terms did not cross them.
+# triplicated registers, voted synchronizers, Gray pointers, reset chains and events) stay
+# apart, and synth_ecp5 flattens the rest. Kept unit boundaries cost 10,100 LUT equivalents in
+# the netlist of commit f83e4a3, because constants and shared terms did not cross them.
 # The flow stops before the check stage's stat, because the two stat calls took 31 of the 56
 # minutes on the flattened netlist with its 3,015 kept modules. flow/units.py counts the cells.
 FLOW_SYNTH := read_slang --keep-hierarchy -v $(FLOW_CELLS) $(FLOW_RTL) --top kc_top; \

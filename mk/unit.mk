@@ -39,7 +39,7 @@ UNIT_SRC_test_framer := $(UNIT_LANE_COMMON) rtl/lane/kc_framer_buffer.sv rtl/lan
 UNIT_SRC_test_framer_restart := $(UNIT_SRC_test_framer)
 UNIT_SRC_test_framer_scrub := $(UNIT_SRC_test_framer)
 
-UNIT_SRC_test_loss_monitor := $(UNIT_TMR) rtl/common/kc_sync.sv rtl/timing/kc_loss_monitor.sv \
+UNIT_SRC_test_loss_monitor := $(UNIT_TMR) rtl/common/kc_sync.sv rtl/common/kc_sync_copy.sv rtl/timing/kc_loss_monitor.sv \
   sim/prim/EHXPLLL.v
 UNIT_SRC_test_reset_copy := rtl/common/kc_reset_chain.sv rtl/common/kc_reset_sync.sv \
   rtl/top/kc_reset_copy.sv

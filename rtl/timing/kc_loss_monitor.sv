@@ -24,13 +24,14 @@ module kc_loss_monitor #(
 
   // SYNCHRONIZERS
   // Three copies are voted, so an upset in one synchronizer flop reads neither as a divider
-  // edge nor as a lost lock. The copies may resolve an edge a cycle apart, and the divider
-  // holds each level for at least two osc cycles, so the vote moves once per edge.
+  // edge nor as a lost lock. The copies are kept modules, because synthesis would otherwise
+  // merge three flops with one input into one. The copies may resolve an edge a cycle apart,
+  // and the divider holds each level for at least two osc cycles, so the vote moves once per edge.
   logic [2:0] sampled [3];
   logic       toggle, left_seen, right_seen;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_sync
-    kc_sync #(.W(3)) sync (
+    kc_sync_copy #(.W(3)) sync (
       .clk(osc_clk), .rst(osc_rst), .d({right_lock, left_lock, divider[2]}), .q(sampled[copy])
     );
   end

@@ -9,13 +9,13 @@ module kc_eclk_start (
 );
 
   // LOCK SYNCHRONIZERS
-  // Three copies are voted, so an upset in one synchronizer flop never reads as lost lock and
-  // restarts the edge clocks.
+  // Three kept copies are voted, so an upset in one synchronizer flop never reads as lost lock
+  // and restarts the edge clocks.
   logic [2:0] lock_copies;
   logic       lock_sync;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_lock
-    kc_sync #(.W(1)) lock_synchronizer (
+    kc_sync_copy #(.W(1)) lock_synchronizer (
       .clk(osc_clk), .rst(osc_rst), .d(lock), .q(lock_copies[copy])
     );
   end

@@ -69,6 +69,15 @@ def route(modules, order, leaves):
                     cell["connections"][bus] = wires[bus]
 
 
+# A synchronizer copy is named by its generate index, a register copy by its letter.
+def copy_of(path):
+    match = re.search(r"\.copy_([abc])$", path)
+    if match:
+        return "copy_" + match.group(1)
+    match = re.search(r"\.(?:g_sync|g_lock)\[([012])\]\.\w+$", path)
+    return "copy_" + "abc"[int(match.group(1))] if match else "-"
+
+
 def number(value):
     return int(value, 2) if isinstance(value, str) and re.fullmatch(r"[01]+", value) else value
 
@@ -112,7 +121,7 @@ def main():
                 label = net_name if len(net["bits"]) == 1 else f"{net_name}[{index}]"
                 if bit not in bit_names or net.get("hide_name", 0) == 0 and "_TRELLIS_FF_" in bit_names[bit]:
                     bit_names[bit] = label
-        triplicated = name.startswith("kc_tmr_copy")
+        triplicated = name.startswith(("kc_tmr_copy", "kc_sync_copy"))
         for cell_name, cell in sorted(module["cells"].items()):
             parameters = cell["parameters"]
             if cell["type"] == "TRELLIS_FF":
@@ -122,13 +131,12 @@ def main():
                 identity = len(rows) + 1
                 label = f"{paths[name]}.{bit_names.get(cell['connections']['Q'][0], cell_name)}"
                 kind = "triplicated" if triplicated else "single"
-                copy = re.search(r"\.(copy_[abc])$", paths[name])
                 if triplicated or label in args.also:
                     cell["type"] = "kc_fault_ff"
                     attach(cell, identity)
                 else:
                     kind = "untouched"
-                rows.append((identity, "ff", kind, copy.group(1) if copy else "-", 0, 0, "-", label))
+                rows.append((identity, "ff", kind, copy_of(paths[name]), 0, 0, "-", label))
             elif cell["type"] == "DP16KD":
                 initial = [key for key in parameters if key.startswith("INITVAL_")]
                 if any(int(parameters[key], 2) if re.fullmatch(r"[01]+", parameters[key]) else 1 for key in initial):
