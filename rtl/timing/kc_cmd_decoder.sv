@@ -72,10 +72,13 @@ module kc_cmd_decoder (
 
   // CHECK AND STROBES
   logic       good;
+  logic       known;
   logic [3:0] code;
 
-  assign code = word[14:11];
-  assign good = crc7(word[14:7]) == word[6:0];
+  assign code  = word[14:11];
+  assign good  = crc7(word[14:7]) == word[6:0];
+  assign known = code inside {CMD_SYNC, CMD_ORBIT_RESET, CMD_CORE_RESET, CMD_LINK_RX_RESET,
+                              CMD_LINK_TX_RESET, CMD_COUNTER_RESET};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,12 +97,12 @@ module kc_cmd_decoder (
       lrx_reset_stb     <= last_bit && good && code == CMD_LINK_RX_RESET;
       ltx_reset_stb     <= last_bit && good && code == CMD_LINK_TX_RESET;
       counter_reset_stb <= last_bit && good && code == CMD_COUNTER_RESET;
-      bad_check_stb     <= last_bit && !good;
+      bad_check_stb     <= last_bit && !(good && known);
       if (last_bit) cmd_arg <= word[10:7];
     end
   end
 
-  // BAD CHECK COUNT
+  // BAD COMMAND COUNT
   always_ff @(posedge clk) begin
     if (rst)                                  bad_check_count <= '0;
     else if (bad_check_stb && bad_check_count != '1) bad_check_count <= bad_check_count + 16'd1;
