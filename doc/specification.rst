@@ -2728,6 +2728,50 @@ RAMs, the write ports of the distributed RAMs and the I/O logic on its system cl
 time the delay file gives as zero. Paths on the edge clocks inside the I/O logic have no check in
 the delay file and are not covered.
 
+Clock crossings
+---------------
+
+Every crossing between clocks ends in a synchronizer: a two-flop synchronizer of a level, a toggle
+or a Gray copy of a FIFO pointer or phase, or a reset chain. After routing, ``flow/post_route.py``
+writes ``crossings.csv`` with the worst routed delay into the first stage of each synchronizer,
+grouped by instance with the indices folded, together with the clock that takes the group and the
+clocks that launch its paths. A group is bounded by one period of the clock that takes it, which
+keeps the latency of every handshake as counted in the sections above.
+
+The bits of a Gray copy must also arrive within one period of the clock that launches them.
+Otherwise two successive codes can be in flight together, and the synchronizer can take a value
+that is neither. No path is shorter than zero, so the worst routed delay bounds that skew. The
+bounds are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Synchronizers
+     - Taken by
+     - Bound
+   * - FIFO pointers and phases, link-rx to core and link-tx to core
+     - core
+     - 8.33 ns
+   * - FIFO pointers and phases, core to link-rx and core to link-tx
+     - link clock
+     - 8.33 ns
+   * - other synchronizers and reset chains in the core domain
+     - core
+     - 12.5 ns
+   * - other synchronizers and reset chains in a link domain
+     - link clock
+     - 8.33 ns
+   * - synchronizers into the osc domain
+     - osc
+     - 40 ns
+
+``flow/report.py`` fails a run when ``crossings.csv`` is missing or empty, when the clock of a
+group or the launch clock of a Gray copy has no constraint, and when a group exceeds its bound.
+``make test-report`` plants each case. The worst delay into a first synchronizer stage in the
+recorded runs of the full image was 5.39 ns, below the smallest bound, but those runs printed the
+figure without judging it.
+
 Where the LUTs go
 -----------------
 

@@ -15,10 +15,21 @@ with open(os.path.join(directory, "placement.csv"), "w") as out:
 
 # CLOCK CROSSINGS
 # Routed delay into the first stage of every synchronizer and into every reset synchronizer,
-# grouped by instance with the indices taken out.
+# grouped by instance with the indices taken out and by the clock that takes it. The clock of
+# the flip-flop that drives a path is kept as well, because a Gray pointer's bound depends on it.
+# A path driven by anything but a flip-flop has no launch clock and is listed as "-".
 synchronizer = re.compile(r"\.meta_TRELLIS_FF_Q(_\d+)?$")
 reset_chain = re.compile(r"\.chain_TRELLIS_FF_Q(_\d+)?$")
-worst = collections.defaultdict(lambda: [0.0, 0, ""])
+
+
+def clock_of(cell):
+    for port_name, port in cell.ports:
+        if port_name == "CLK" and port.net is not None:
+            return port.net.name
+    return "-"
+
+
+worst = collections.defaultdict(lambda: [0.0, 0, "", set()])
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":
         continue
@@ -37,14 +48,17 @@ for name, cell in ctx.cells:
                 continue
             delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
             group = re.sub(r"\[\d+\]", "[*]", re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name)) + "." + port_name
-            entry = worst[group]
+            source = net.driver.cell
+            entry = worst[(group, clock_of(cell))]
             entry[1] += 1
+            entry[3].add(clock_of(source) if source.type == "TRELLIS_FF" else "-")
             if delay > entry[0]:
                 entry[0] = delay
-                entry[2] = net.driver.cell.name
+                entry[2] = source.name
 
 with open(os.path.join(directory, "crossings.csv"), "w") as out:
-    out.write("synchronizer,paths,worst_ns,worst_source\n")
-    for group in sorted(worst):
-        delay, count, source = worst[group]
-        out.write("%s,%d,%.3f,%s\n" % (group, count, delay, source.replace(",", ";")))
+    out.write("synchronizer,clock,source_clocks,paths,worst_ns,worst_source\n")
+    for group, clock in sorted(worst):
+        delay, count, source, sources = worst[(group, clock)]
+        fields = [group, clock, ";".join(sorted(sources)), str(count), "%.3f" % delay, source]
+        out.write(",".join(field.replace(",", ";") for field in fields) + "\n")

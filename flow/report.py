@@ -102,6 +102,61 @@ def check_hold(directory):
     return ok
 
 
+# Every synchronizer input must arrive within a period of the clock that takes it. The bits of a
+# Gray copy (FIFO pointer or phase) must also arrive within a period of the clock that launches
+# them, so that two of its codes are never in flight together. The worst routed delay bounds
+# that skew, because no path is shorter than zero.
+GRAY_COPY = re.compile(r"\.(?:wr|rd)_(?:pointer|phase)_sync\.")
+
+
+def check_crossings(path, clocks):
+    if not os.path.exists(path):
+        print("crossings.csv missing, clock crossings not checked")
+        return False
+    with open(path) as table:
+        rows = list(csv.DictReader(table))
+    if not rows:
+        print("crossings.csv has no synchronizer")
+        return False
+    periods = {name: 1000.0 / figures["constraint"] for name, figures in clocks.items() if figures["constraint"] > 0}
+    ok = True
+    paths = 0
+    worst = 0.0
+    tightest = None
+    for row in rows:
+        try:
+            group = row["synchronizer"]
+            delay = float(row["worst_ns"])
+            paths += int(row["paths"])
+            capture = row["clock"]
+            sources = row["source_clocks"].split(";")
+            worst = max(worst, delay)
+        except (KeyError, TypeError, ValueError, AttributeError):
+            print("crossings.csv: unreadable row %s" % row)
+            ok = False
+            continue
+        if capture not in periods:
+            print("  %s: clock %s has no constraint, no bound" % (group, capture))
+            ok = False
+            continue
+        bound = periods[capture]
+        if GRAY_COPY.search(group):
+            if any(source not in periods for source in sources):
+                print("  %s: Gray copy from %s, launch clock without a constraint" % (group, ";".join(sources)))
+                ok = False
+                continue
+            bound = min([bound] + [periods[source] for source in sources])
+        if delay > bound:
+            print("  %s: %.2f ns, bound %.2f ns FAIL" % (group, delay, bound))
+            ok = False
+        if tightest is None or bound - delay < tightest[0]:
+            tightest = (bound - delay, group, delay, bound)
+    print("synchronizer inputs: %d groups, %d paths, worst %.2f ns" % (len(rows), paths, worst))
+    if tightest:
+        print("  least margin %.2f ns: %s, %.2f of %.2f ns" % tightest)
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ooc", type=float, help="out-of-context target in MHz")
@@ -148,13 +203,8 @@ def main():
         ok &= check_hold(directory)
 
     # CLOCK CROSSINGS
-    crossings = os.path.join(os.path.dirname(report_path), "crossings.csv")
-    if not args.ooc and os.path.exists(crossings):
-        with open(crossings) as table:
-            rows = list(csv.DictReader(table))
-        print("synchronizer inputs: %d groups, %d paths, worst %.2f ns" %
-              (len(rows), sum(int(r["paths"]) for r in rows),
-               max([float(r["worst_ns"]) for r in rows], default=0.0)))
+    if not args.ooc and not args.ooc_clocks:
+        ok &= check_crossings(os.path.join(directory, "crossings.csv"), report["fmax"])
 
     if args.path.endswith(".json"):
         name = os.path.basename(report_path).split(".")[0]

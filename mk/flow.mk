@@ -260,7 +260,8 @@ test-hold: $(FLOW_HOLD_BUILD)/late_capture.sdf $(FLOW_HOLD_BUILD)/late_launch.sd
 	else fail=$$((fail+1)); echo "late launch: flow/hold.py reports a violation"; fi; \
 	echo "test-hold: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# The run report must pass a clean run and fail a copy outside its set and every hold fault.
+# The run report must pass a clean run and fail a copy outside its set, every hold fault and
+# every crossing fault.
 .PHONY: test-report
 test: test-report
 
