@@ -99,8 +99,8 @@ module test_link_comma;
 
   // SERIAL LINE
   // The line runs LINE_LAG bits behind the transmitter, so a comma can be corrupted once it has
-  // been recognized in full. The receiver samples line bit s at s * BIT_PS + BIT_PS / 2 + skew -
-  // delay, and a sample within EDGE_PS of a bit edge reads a random bit.
+  // been recognized in full. The receiver samples line bit s at s * BIT_PS + BIT_PS / 2 less the
+  // line and tap delays, and a sample within EDGE_PS of a bit edge reads a random bit.
   localparam int EDGE_PS = 300;
 
   logic line [LINE_BITS];
@@ -109,7 +109,7 @@ module test_link_comma;
   logic move_before = 1'b0;
   bit   corrupt = 0;
   int   flips = 0;
-  logic [9:0] recent = '0;   // last ten line bits, newest in bit 9
+  logic [9:0] recent = '0;   // last ten bits sent, newest in bit 9
 
   always @(posedge clk) begin
     logic [3:0] sampled;
