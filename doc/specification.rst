@@ -1972,6 +1972,12 @@ Synthesis must keep the hierarchy. ``read_slang`` flattens while it elaborates u
 passes the option to every synthesis run, and the report of each full run (``flow/report.py``)
 counts the copies in each set and those placed outside it.
 
+The voted synchronizers of the loss monitor and of each edge-clock start have three copies with
+one input, which ``opt_merge`` folds as well, so each copy is a kept ``kc_sync_copy``. Of their
+30 flip-flops a flat netlist leaves 6. ``make check-tmr-link`` runs the flow's synthesis commands
+on the clock tree and the loss monitor, wired as in the top level, and fails unless all 30
+remain in 9 kept copies.
+
 Region sets
 -----------
 
@@ -2791,16 +2797,61 @@ RAMs, the write ports of the distributed RAMs and the I/O logic on its system cl
 time the delay file gives as zero. Paths on the edge clocks inside the I/O logic have no check in
 the delay file and are not covered.
 
+Clock crossings
+---------------
+
+Every crossing between clocks ends in a synchronizer: a two-flop synchronizer of a level, a toggle
+or a Gray copy of a FIFO pointer or phase, or a reset chain. After routing, ``flow/post_route.py``
+writes ``crossings.csv`` with the worst routed delay into the first stage of each synchronizer,
+grouped by instance with the indices folded, together with the clock that takes the group and the
+clocks that launch its paths. A group is bounded by one period of the clock that takes it, which
+keeps the latency of every handshake as counted in the sections above.
+
+The bits of a Gray copy must also arrive within one period of the clock that launches them.
+Otherwise two successive codes can be in flight together, and the synchronizer can take a value
+that is neither. No path is shorter than zero, so the worst routed delay bounds that skew. The
+bounds are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Synchronizers
+     - Taken by
+     - Bound
+   * - FIFO pointers and phases, link-rx to core and link-tx to core
+     - core
+     - 8.33 ns
+   * - FIFO pointers and phases, core to link-rx and core to link-tx
+     - link clock
+     - 8.33 ns
+   * - other synchronizers and reset chains in the core domain
+     - core
+     - 12.5 ns
+   * - other synchronizers and reset chains in a link domain
+     - link clock
+     - 8.33 ns
+   * - synchronizers into the osc domain
+     - osc
+     - 40 ns
+
+``flow/report.py`` fails a run when ``crossings.csv`` is missing or empty, when the clock of a
+group or the launch clock of a Gray copy has no constraint, and when a group exceeds its bound.
+``make test-report`` plants each case. The worst delay into a first synchronizer stage in the
+recorded runs of the full image was 5.39 ns, below the smallest bound, but those runs printed the
+figure without judging it.
+
 Where the LUTs go
 -----------------
 
-The image is synthesized flattened, with only the modules marked ``keep_hierarchy`` kept apart
-(the copies of triplicated registers, Gray pointer copies, reset chains and event copies), so the
-three copies of a register can't merge. Until commit f83e4a3 every unit kept its hierarchy. That
-stopped constants and shared terms at each module boundary, and each ``kc_tmr_reg`` with its
-enable tied high kept a reload multiplexer per bit. On the RTL of f83e4a3 the kept-hierarchy
-netlist held 79,739 LUT equivalents and packed into 85,977 logic cells of the device's 83,640
-(102 %). The flattened netlist of the same RTL holds 69,639 and packs into 75,617 (90 %).
+The image is synthesized flattened, with only the modules marked ``keep_hierarchy`` kept apart (the
+copies of triplicated registers and voted synchronizers, Gray pointer copies, reset chains and event
+copies), so the three copies of a register can't merge. Until commit f83e4a3 every unit kept its
+hierarchy. That stopped constants and shared terms at each module boundary, and each ``kc_tmr_reg``
+with its enable tied high kept a reload multiplexer per bit. On the RTL of f83e4a3 the
+kept-hierarchy netlist held 79,739 LUT equivalents and packed into 85,977 logic cells of the
+device's 83,640 (102 %). The flattened netlist of the same RTL holds 69,639 and packs into 75,617
+(90 %).
 
 Each unit was then cut on its own, with its behaviour kept (the sections below give each unit's
 cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,

@@ -25,6 +25,9 @@ We drive the pins as the board would see them:
   `T - 2` of the case, in the first half of that crossing for even-numbered commands and in the
   second half for odd ones, and every bit edge keeps an eighth of a crossing away from the core
   clock edges.
+  `--command=T:CODE` adds a command of any code with a good check in crossing T, which the case
+  format and the reference model can't express. It is meant for the unused codes, which must
+  have no effect beyond the bad command count.
 
 ## Alignment before crossing 0
 
@@ -347,6 +350,9 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_mark_end_future` | from 16 crossings before the end of the power-up mark to 54 after it, every link at 80 % of full rate with packets 0 to 14 crossings ahead of the count at their issue |
 | `tb_orbit_len_between_syncs` | ORBIT_LEN 2,230 written about 2,780 crossings after the SYNC, with no SYNC after it |
 | `tb_orbit_len_core_reset` | orbit length 4,089 and sync offset 3,150 taken at the first SYNC, and a core reset while `now_bx` is 4,070 |
+| `tb_host_write_decode` | writes to FLASH_STATUS, FLASH_CHECK_RESULT, BOOT_STATUS and the unused 0x057 and 0x05B to 0x05F, each of which must set `host_error`, and writes to their writable neighbours, which must not |
+| `tb_unused_commands` | commands of codes 0, 7, 8, 9, 12 and 15 with a good check (`--command`), counted as six bad commands and otherwise without effect |
+| `tb_link_alignments` | alignments completed on links 0 and 4, one each after power-up, and still one on link 4 after its line has been held low for 150 us, with one loss counted |
 
 The sorter model cases can't force the cycles of the Murphi traces from the pins. M2 and M3 sweep
 the arrival around the slot or crossing that matters. M5 needs a readout lag of 431 crossings to
