@@ -1811,8 +1811,8 @@ a new mark at the last accept minus 489, as above. An extended mark also covers 
 the link delivered in full, at most 576 + 432 - 489 = 519 of them, because one mark per link can't
 leave a hole. The reference model applies the same rule with its own readout pointer eight crossings
 after the loss, and leaves the marks of those crossings free where its pointer lies within 8
-crossings of E. ``tb_mark_gap`` loses link 0 484 crossings after the power-up mark ended at 806,
-when R is at about 714, and the model self-test works the case above at 534 and 614 crossings after E.
+crossings of E. ``tb_mark_gap`` loses link 0 530 crossings after the power-up mark ended at 806,
+when R is at about 760, and the model self-test works the case above at 534 and 614 crossings after E.
 
 A core reset alone loses no link, because the receivers stay aligned and the front-end counters
 stay in step, so it starts no discard window. Four cycles after the lane reset, every link that is

@@ -259,12 +259,12 @@ def recovery_sync():
     case.write(end_of(recovery + 900 + LATENCY_MAX))
 
 
-# A link lost 510 crossings after the power-up mark ended, while the readout is still 66
-# crossings short of that end. The mark must cover those crossings and the ones up to the new
-# loss's last arrival minus 480.
+# A link lost 530 crossings after the power-up mark ended (sync + 506), while the readout is still
+# about 46 crossings short of that end. The mark must cover those crossings and the ones up to the
+# new loss's last accept minus 489.
 def mark_gap():
-    case = Case("tb_mark_gap", "link 0 lost 510 crossings after the power-up mark ended", 29)
-    loss = FIRST_SYNC + LATENCY_MAX + 510
+    case = Case("tb_mark_gap", "link 0 lost 530 crossings after the power-up mark ended", 29)
+    loss = FIRST_SYNC + 506 + 530
     case.traffic(0, FIRST_SYNC - 100, loss - 60, rate=0.12, latency=(20, 60))
     for link in range(1, LINKS):
         case.traffic(link, FIRST_SYNC - 100, loss + 200, rate=0.12, latency=(20, 200))
