@@ -1,3 +1,4 @@
+import collections
 import csv
 import os
 import re
@@ -134,7 +135,7 @@ for cell_name, cell in ctx.cells:
 # The packer pairs a flip-flop with the LUT that feeds its DI input, and the pair moves as one.
 # A copy paired with a LUT outside the copies pulls that LUT into its stripe, and a flip-flop
 # paired with a LUT inside a copy goes into that LUT's stripe.
-pulled = 0
+pulled = {}
 for cell_name, cell in list(ctx.cells):
     if cell_name not in stripe_of:
         continue
@@ -147,18 +148,188 @@ for cell_name, cell in list(ctx.cells):
             driver = net.driver.cell
             if driver.type == "TRELLIS_COMB" and wanted_set(driver.name) is None:
                 ctx.constrainCellToRegion(driver.name, region)
-                pulled += 1
+                pulled[driver.name] = stripe_of[cell_name]
         if cell.type == "TRELLIS_COMB" and net.driver.cell.name == cell_name:
             for user in net.users:
                 if user.cell.type == "TRELLIS_FF" and user.port == "DI" and wanted_set(user.cell.name) is None:
                     ctx.constrainCellToRegion(user.cell.name, region)
-                    pulled += 1
+                    pulled[user.cell.name] = stripe_of[cell_name]
 
 print("regions: %d stripes of %d logic rows, constrained cells a=%d b=%d c=%d, paired cells %d" %
-      (len(stripes), HEIGHT, counts["a"], counts["b"], counts["c"], pulled))
+      (len(stripes), HEIGHT, counts["a"], counts["b"], counts["c"], len(pulled)))
 print("regions: %d copies in %d carry chains, %d of them left without a region in chains of two or more sets" %
       (sum(len(members) for members in chains.values()), len(chains), len(unplaceable)))
 if missing:
     raise SystemExit("regions: %d copies are not in the first placement, e.g. %s" % (len(missing), missing[0]))
 if min(counts.values()) == 0:
     raise SystemExit("regions: a region set has no cells, the copies were not found")
+
+# SEED PLACES
+# The static placer solves without regions and legalises each cell by a random search around
+# its solved place. Two thirds of the held cells are solved outside their stripe, and when the
+# search reaches the stripe, most of its tiles already hold flip-flops of other clock and reset
+# nets, which all flip-flops of a tile share. Ripping up one cell can't free such a tile, so the
+# legaliser searches without end or gives up. Each held flip-flop, LUT, and LUT with its paired
+# flip-flop is therefore bound before placement to a site of its stripe near its site in the
+# first placement, in a tile of its own control set where one is close. The placer keeps bound
+# cells in place while it solves the others. Carry chains and LUT RAMs are left to the
+# legaliser, which places clusters first.
+def parameter(cell, key, default):
+    return str(cell.params[key]).strip() if key in cell.params else default
+
+
+def control_set(cell):
+    # Every flip-flop of a tile shares clock and set/reset, and the two of a slice share the
+    # enable, in the legality check of nextpnr-ecp5 (Arch::slices_compatible).
+    clock = port_net(cell, "CLK")
+    reset = port_net(cell, "LSR")
+    enable = port_net(cell, "CE")
+    tile_key = (clock.name if clock else None, reset.name if reset else None,
+                parameter(cell, "CLKMUX", "CLK") in ("INV", "0"), parameter(cell, "LSRMUX", "LSR") == "INV",
+                parameter(cell, "SRMODE", "LSR_OVER_CE") == "ASYNC")
+    slice_key = (enable.name if enable else None, parameter(cell, "CEMUX", "1"),
+                 parameter(cell, "GSR", "DISABLED"))
+    return tile_key, slice_key
+
+
+def logic_lut(cell):
+    return (cell.type == "TRELLIS_COMB" and parameter(cell, "MODE", "LOGIC") == "LOGIC"
+            and port_net(cell, "FCI") is None and port_net(cell, "FCO") is None)
+
+
+held = dict(stripe_of)
+held.update(pulled)
+for name in chain_stripe:
+    held.pop(name, None)
+
+groups = []
+grouped = set()
+for cell_name, cell in ctx.cells:
+    if cell_name not in held or cell_name in grouped or cell.type not in ("TRELLIS_FF", "TRELLIS_COMB"):
+        continue
+    if cell.type == "TRELLIS_FF":
+        net = port_net(cell, "DI")
+        driver = net.driver.cell if net is not None else None
+        if driver is not None and driver.type == "TRELLIS_COMB":
+            if not logic_lut(driver) or held.get(driver.name, held[cell_name]) != held[cell_name]:
+                continue
+            groups.append((held[cell_name], driver, cell))
+            grouped.update((driver.name, cell_name))
+        else:
+            groups.append((held[cell_name], None, cell))
+            grouped.add(cell_name)
+    elif logic_lut(cell):
+        net = port_net(cell, "F")
+        partner = None
+        if net is not None:
+            for user in net.users:
+                if user.port == "DI" and user.cell.type == "TRELLIS_FF":
+                    partner = user.cell
+        if partner is not None:
+            if held.get(partner.name, held[cell_name]) != held[cell_name]:
+                continue
+            groups.append((held[cell_name], cell, partner))
+            grouped.update((cell_name, partner.name))
+        else:
+            groups.append((held[cell_name], cell, None))
+            grouped.add(cell_name)
+
+# Sites of each logic tile by logic cell, slice D first, so slices A and B, which alone can hold
+# LUT RAM, stay free longest.
+tiles = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+        location = ctx.getBelLocation(bel)
+        tile = tiles.setdefault((location.x, location.y), {"TRELLIS_COMB": [None] * 8, "TRELLIS_FF": [None] * 8,
+                                                           "key": None, "slices": [None] * 4})
+        tile[kind][location.z >> 2] = bel
+for tile in tiles.values():
+    for index, bel in enumerate(tile["TRELLIS_FF"]):
+        bound = ctx.getBoundBelCell(bel)
+        if bound is not None:
+            tile["key"], tile["slices"][index >> 1] = control_set(bound)
+columns = sorted({x for x, y in tiles})
+LOGIC_CELLS = range(7, -1, -1)
+NEW_TILE_COST = 2
+
+
+def fits(tile, index, lut, flip_flop):
+    if lut is not None and ctx.getBoundBelCell(tile["TRELLIS_COMB"][index]) is not None:
+        return False
+    if flip_flop is None:
+        return True
+    if ctx.getBoundBelCell(tile["TRELLIS_FF"][index]) is not None:
+        return False
+    tile_key, slice_key = control_set(flip_flop)
+    if tile["key"] is not None and tile["key"] != tile_key:
+        return False
+    neighbour = tile["TRELLIS_FF"][index ^ 1]
+    if ctx.getBoundBelCell(neighbour) is not None and tile["slices"][index >> 1] != slice_key:
+        return False
+    return True
+
+
+def seed(stripe, lut, flip_flop):
+    first, last = stripes[stripe]
+    anchor = lut if lut is not None else flip_flop
+    column, row = guide_site[anchor.name]
+    row = min(max(row, first), last)
+    reach = 4
+    while True:
+        candidates = []
+        for x in columns:
+            if abs(x - column) > reach:
+                continue
+            for y in range(first, last + 1):
+                tile = tiles.get((x, y))
+                if tile is None:
+                    continue
+                cost = abs(x - column) + abs(y - row)
+                if flip_flop is not None and tile["key"] is None:
+                    cost += NEW_TILE_COST
+                candidates.append((cost, x, y))
+        candidates.sort()
+        for cost, x, y in candidates:
+            tile = tiles[(x, y)]
+            for index in LOGIC_CELLS:
+                if fits(tile, index, lut, flip_flop):
+                    strength = STRENGTH_STRONG if lut is not None and flip_flop is not None else STRENGTH_WEAK
+                    if lut is not None:
+                        ctx.bindBel(tile["TRELLIS_COMB"][index], lut, strength)
+                    if flip_flop is not None:
+                        ctx.bindBel(tile["TRELLIS_FF"][index], flip_flop, strength)
+                        tile["key"], tile["slices"][index >> 1] = control_set(flip_flop)
+                    return x, y
+        if reach > len(columns):
+            return None
+        reach *= 2
+
+
+guide_site = {}
+with open(os.path.join(directory, "guide.csv")) as placement:
+    for row in csv.DictReader(placement):
+        guide_site[row["cell"]] = (int(row["x"]), int(row["y"]))
+
+groups.sort(key=lambda group: (group[1] is None or group[2] is None,
+                               guide_site[(group[1] or group[2]).name]))
+seeded = collections.Counter()
+touched = set()
+unseeded = []
+for stripe, lut, flip_flop in groups:
+    site = seed(stripe, lut, flip_flop)
+    if site is None:
+        unseeded.append((lut or flip_flop).name)
+        continue
+    touched.add(site)
+    seeded["pairs" if lut is not None and flip_flop is not None else "luts" if lut is not None else "flip-flops"] += 1
+
+invalid = [site for site in touched
+           if not ctx.isBelLocationValid(tiles[site]["TRELLIS_COMB"][0], False)]
+print("regions: seeded %d pairs, %d flip-flops and %d LUTs in %d tiles, %d left to the placer" %
+      (seeded["pairs"], seeded["flip-flops"], seeded["luts"], len(touched),
+       len(held) + len(chain_stripe) - 2 * seeded["pairs"] - seeded["flip-flops"] - seeded["luts"]))
+if unseeded:
+    raise SystemExit("regions: %d held cells found no site in their stripe, e.g. %s" % (len(unseeded), unseeded[0]))
+if invalid:
+    raise SystemExit("regions: %d seeded tiles fail the legality check, e.g. %s" % (len(invalid), invalid[0]))
