@@ -10,7 +10,7 @@ import re
 SETS = "abc"
 RADIUS = 8
 copy_pattern = re.compile(r"\.copy_([abc])\.")
-index_pattern = re.compile(r"(?:g_power_on|g_request)\[([012])\]\.")
+index_pattern = re.compile(r"(?:g_power_on|g_request|g_sync|g_lock)\[([012])\]\.")
 
 
 def wanted_set(cell_name):
