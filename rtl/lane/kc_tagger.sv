@@ -869,7 +869,6 @@ module kc_tagger
   logic [4:1]             map_read_stage;
   logic [1:0]             scrub_map_1;
   logic                   map_write_1;
-  logic [1:0]             map_write_bank_1;
   logic [WORD_BITS-1:0]   map_write_data_1;
   logic [MAPS-1:0][BANKS-1:0] map_hit;
   logic                   scrub_zero_3, read_zero_4, back_zero, back_hold, probe_reads_back, sweep_passed;
@@ -954,7 +953,6 @@ module kc_tagger
 
   always_ff @(posedge clk) begin
     scrub_map_1      <= map_scrub_map;
-    map_write_bank_1 <= back_bank;
     map_write_data_1 <= back_zero ? 8'd0 : back_word[back_bank];
     cancel_2         <= map_hit[scrub_map_1];
     cancel_3         <= cancel_2 | map_hit[probe_2.map];
@@ -1009,9 +1007,38 @@ module kc_tagger
 
   kc_secded_enc #(.DATA_W(WORD_BITS)) map_encoder (.data(map_data_b), .check(map_check_b));
 
+  // BANK ADDRESS SELECTION
+  // The address choices of each map are registered from the next state and the next scrub
+  // slot, so the voted state no longer reaches the 24 address multiplexers of the lane in one
+  // cycle. They equal the decodes of the voted registers in every cycle. They are single flops
+  // reloaded every cycle, so an upset in one lasts one cycle.
+  logic                       scrub_read_1;
+  logic [MAPS-1:0]            select_probe_a, select_write, select_probe_b;
+  logic [MAPS-1:0][BANKS-1:0] select_back_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_read_1   <= 1'b0;
+      select_probe_a <= '0;
+      select_write   <= '0;
+      select_probe_b <= '0;
+      select_back_b  <= '0;
+    end else begin
+      scrub_read_1 <= map_scrub_go && map_read_go;
+      for (int m = 0; m < MAPS; m++) begin
+        select_probe_a[m] <= map_state_t'(state_d[3*m +: 3]) == MAP_PROBE;
+        select_write[m]   <= map_state_t'(state_d[3*m +: 3]) == MAP_WRITE;
+        select_probe_b[m] <= map_state_t'(state_d[3*m +: 3]) == MAP_PROBE
+                          || (map_scrub_go && map_read_go && map_scrub_map == 2'(m));
+        for (int b = 0; b < BANKS; b++)
+          select_back_b[m][b] <= map_scrub_go && map_write_go && map_scrub_map == 2'(m) && back_bank == 2'(b);
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      probe_addr_b[b] = map_read_stage[1] ? scrub_addr[9:0] : probe_1.addr_b[b];
+      probe_addr_b[b] = scrub_read_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
   end
 
   // A map scrub read takes the probe's stage-1 slot with its own map and port-B address, and
@@ -1020,7 +1047,7 @@ module kc_tagger
     probe_1        <= probe_in;
     probe_2        <= probe_1;
     probe_2.addr_b <= probe_addr_b;
-    probe_2.map    <= map_read_stage[1] ? scrub_map_1 : probe_1.map;
+    probe_2.map    <= scrub_read_1 ? scrub_map_1 : probe_1.map;
     probe_3        <= probe_2;
   end
 
@@ -1029,23 +1056,21 @@ module kc_tagger
 
     // The write step's and the zero words' address is chosen once per map, and each bank
     // only puts its probe address in front of it.
-    assign step_addr = map_state[m] == MAP_WRITE ? write_1.word : zero_word;
+    assign step_addr = select_write[m] ? write_1.word : zero_word;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
       logic       we_a, we_b, back_b;
 
       always_comb begin
-        addr_a = map_state[m] == MAP_PROBE ? probe_1.addr_a[b] : step_addr;
-        back_b = map_write_1 && scrub_map_1 == 2'(m) && map_write_bank_1 == 2'(b);
-        addr_b = back_b ? scrub_addr[9:0]
-               : map_state[m] == MAP_PROBE || (map_read_stage[1] && scrub_map_1 == 2'(m)) ? probe_addr_b[b]
-               : write_4.word;
+        addr_a = select_probe_a[m] ? probe_1.addr_a[b] : step_addr;
+        back_b = select_back_b[m][b];
+        addr_b = back_b ? scrub_addr[9:0] : select_probe_b[m] ? probe_addr_b[b] : write_4.word;
         // A zero word of the clear step is written while its map is still in the clear state,
         // because the map is freed only once the word has left the list stages.
         we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_step);
-        we_b = (map_state[m] == MAP_WRITE && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
+        we_b = (select_write[m] && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
             || (back_b && !map_hit[m][b]);
       end
 

@@ -212,18 +212,22 @@ module kc_top (
     logic       delay_loadn, delay_move, delay_direction;
     logic [15:0] code_errors, crc_errors, range_errors, realigns;
     logic [15:0] good_packets, dropped_packets, losses;
-    logic       link_rst;
+    logic       link_rst;                 // receiver
+    logic       fifo_rst;                 // FIFO write side and its flush synchronizer
+    logic       counts_rst;
     logic       wr_flush;
 
     logic       link_root;
 
     // The synchronizer's chains are reached only through the asynchronous request, so the
-    // placer may put them far from the link. A local voted copy keeps that wire off the
-    // receiver and FIFO paths.
+    // placer may put them far from the link. Each unit of the link takes its own voted copy,
+    // so no reset net spans the receiver and the FIFO, and all copies leave reset on one edge.
     kc_reset_sync reset (.clk(lrx_clk), .arst(lrx_rst_req), .rst(link_root));
     kc_reset_copy local_reset (.clk(lrx_clk), .arst(lrx_rst_req), .root(link_root), .rst(link_rst));
+    kc_reset_copy fifo_reset (.clk(lrx_clk), .arst(lrx_rst_req), .root(link_root), .rst(fifo_rst));
+    kc_reset_copy counts_reset (.clk(lrx_clk), .arst(lrx_rst_req), .root(link_root), .rst(counts_rst));
 
-    kc_sync #(.W(1)) flush_sync (.clk(lrx_clk), .rst(link_rst), .d(rx_wr_flush_req), .q(wr_flush));
+    kc_sync #(.W(1)) flush_sync (.clk(lrx_clk), .rst(fifo_rst), .d(rx_wr_flush_req), .q(wr_flush));
 
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
       .A(link_in[link]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
@@ -255,7 +259,7 @@ module kc_top (
 
     // The receiver has no back-pressure. A full FIFO drops the packet and counts it.
     kc_async_fifo #(.W(RX_WORD_W), .DEPTH_LOG2(4)) fifo (
-      .wr_clk(lrx_clk), .wr_rst(link_rst), .wr_flush(wr_flush), .wr_flush_ack(rx_wr_ack[link]),
+      .wr_clk(lrx_clk), .wr_rst(fifo_rst), .wr_flush(wr_flush), .wr_flush_ack(rx_wr_ack[link]),
       .wr_valid(rx_valid[link]), .wr_ready(rx_ready[link]), .wr_data(rx_data[link]),
       .rd_clk(core_clk), .rd_rst(rx_side_rst[link]), .rd_flush(lane_rx_flush[link / 3]),
       .rd_flush_ack(rx_rd_ack[link]),
@@ -268,7 +272,7 @@ module kc_top (
     );
 
     kc_link_counts counts (
-      .clk(lrx_clk), .rst(link_rst), .packet(rx_valid[link]), .dropped(rx_overflow[link]),
+      .clk(lrx_clk), .rst(counts_rst), .packet(rx_valid[link]), .dropped(rx_overflow[link]),
       .link_up(rx_up[link]), .good_count(good_packets), .drop_count(dropped_packets),
       .lost_count(losses)
     );
@@ -375,21 +379,23 @@ module kc_top (
 
   for (genvar link = 0; link < LINKS; link++) begin : g_tx
     logic [3:0] bits;                     // [0] sent first
-    logic       link_rst;
+    logic       link_rst;                 // transmitter
+    logic       fifo_rst;                 // FIFO read side and its flush synchronizer
     logic       rd_flush;
 
     logic       link_root;
 
     kc_reset_sync reset (.clk(ltx_clk), .arst(ltx_rst_req), .rst(link_root));
     kc_reset_copy local_reset (.clk(ltx_clk), .arst(ltx_rst_req), .root(link_root), .rst(link_rst));
+    kc_reset_copy fifo_reset (.clk(ltx_clk), .arst(ltx_rst_req), .root(link_root), .rst(fifo_rst));
 
-    kc_sync #(.W(1)) flush_sync (.clk(ltx_clk), .rst(link_rst), .d(tx_rd_flush_req), .q(rd_flush));
+    kc_sync #(.W(1)) flush_sync (.clk(ltx_clk), .rst(fifo_rst), .d(tx_rd_flush_req), .q(rd_flush));
 
     kc_async_fifo #(.W(9), .DEPTH_LOG2(4)) fifo (
       .wr_clk(core_clk), .wr_rst(tx_side_rst[link]), .wr_flush(lane_tx_flush[link / 3]),
       .wr_flush_ack(tx_wr_ack[link]),
       .wr_valid(frame_valid[link]), .wr_ready(frame_ready[link]), .wr_data(frame_data[link]),
-      .rd_clk(ltx_clk), .rd_rst(link_rst), .rd_flush(rd_flush), .rd_flush_ack(tx_rd_ack[link]),
+      .rd_clk(ltx_clk), .rd_rst(fifo_rst), .rd_flush(rd_flush), .rd_flush_ack(tx_rd_ack[link]),
       .rd_valid(tx_valid[link]), .rd_ready(tx_ready[link]), .rd_data(tx_data[link]),
       .wr_overflow(tx_overflow[link])
     );
