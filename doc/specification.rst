@@ -787,6 +787,12 @@ shape. The 3 x 3 neighborhood of ``(C, r)`` touches columns C - 1, C and C + 1, 
 different banks, and rows r - 1 to r + 1, which lie in at most two words of each bank. Both ports of
 the three banks therefore return the whole neighborhood in one cycle.
 
+Each bank chooses the address of each port from four flags (probe on port A, probe or scrub read
+on port B, write step, scrub write-back), held in a triplicated register of its own. The flags are
+loaded from the next map state and the next scrub slot, so they equal the decodes of those
+registers in every cycle, and the voted map state doesn't reach the 24 address multiplexers of a
+lane in one cycle.
+
 Steps
 -----
 
@@ -1463,26 +1469,28 @@ synchronizer asserts asynchronously at its own flop and releases synchronously, 
 see the synchronous version.
 
 Each lane reset synchronizer feeds one local copy per lane unit, per FIFO core side and per flush
-synchronizer. A copy is asserted with the request and released one edge after its root, so every
-part of the lane leaves reset on the same edge.
+synchronizer. Each link synchronizer feeds one copy per unit of the link, which are the receiver,
+its counters and the FIFO write side on link-rx, and the transmitter and the FIFO read side on
+link-tx. A flush synchronizer takes the copy of its FIFO side. A copy is asserted with the request
+and released one edge after its root, so every part of a lane or a link leaves reset on the same
+edge.
 
 Every synchronizer is three kept chains of three flops, and its output is their vote. Every copy
 is three kept flops that load the voted root, and the unit takes their vote. A single upset in
 any of these flops is therefore outvoted, and it is gone within three edges. The chains may leave
 reset a cycle apart when the release is metastable, but every copy loads the one voted root, so
 the lane still leaves reset on one edge. A lane has 13 copies (six units, six FIFO sides and the
-flush synchronizers), which makes 156 flip-flops and 52 voters for the four lanes. The 29
+flush synchronizers), which makes 156 flip-flops and 52 voters for the four lanes, and the links
+have 60 copies with 180 flip-flops and 60 voters. The 29
 synchronizers (four lanes, the timing units, twelve receivers and twelve transmitters) hold 261
 flip-flops and 29 voters. The unit test ``test_reset_copy`` flips each of the 12 flops of one unit's
 path alone, before, during and after a request and at every cycle of the release, 1,164 upsets in
 all, and the unit reset never differs from an undisturbed copy.
 
-The voted synchronizers do not close timing yet. On three seeds the link-rx clock reached 105.6 to
-117.1 MHz and the core clock 69.3 to 79.1 MHz. The worst link-rx path runs from a chain copy of a
-link synchronizer to its vote at the left edge. The copy has no connection but the vote and the
-asynchronous request from the sequencer, so the placer puts it near the die center. A local copy
-stage after each link synchronizer, as in the lanes, or a placement rule that keeps the chains
-beside their vote, is to fix it.
+A reset is also data. A FIFO side gates its ready and valid with it, and the transmitter gates its
+ready, so a reset net that spans two units lies on their handshake paths. With one copy per link,
+the copy sat between the receiver or transmitter and the FIFO, and its paths failed link-rx and
+link-tx (``runs/full-pnr-timing-1.md``). With one copy per unit, each copy drives only its own unit.
 
 The reset sequencer in the osc domain runs every reset:
 

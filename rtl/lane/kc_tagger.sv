@@ -1007,38 +1007,9 @@ module kc_tagger
 
   kc_secded_enc #(.DATA_W(WORD_BITS)) map_encoder (.data(map_data_b), .check(map_check_b));
 
-  // BANK ADDRESS SELECTION
-  // The address choices of each map are registered from the next state and the next scrub
-  // slot, so the voted state no longer reaches the 24 address multiplexers of the lane in one
-  // cycle. They equal the decodes of the voted registers in every cycle. They are single flops
-  // reloaded every cycle, so an upset in one lasts one cycle.
-  logic                       scrub_read_1;
-  logic [MAPS-1:0]            select_probe_a, select_write, select_probe_b;
-  logic [MAPS-1:0][BANKS-1:0] select_back_b;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scrub_read_1   <= 1'b0;
-      select_probe_a <= '0;
-      select_write   <= '0;
-      select_probe_b <= '0;
-      select_back_b  <= '0;
-    end else begin
-      scrub_read_1 <= map_scrub_go && map_read_go;
-      for (int m = 0; m < MAPS; m++) begin
-        select_probe_a[m] <= map_state_t'(state_d[3*m +: 3]) == MAP_PROBE;
-        select_write[m]   <= map_state_t'(state_d[3*m +: 3]) == MAP_WRITE;
-        select_probe_b[m] <= map_state_t'(state_d[3*m +: 3]) == MAP_PROBE
-                          || (map_scrub_go && map_read_go && map_scrub_map == 2'(m));
-        for (int b = 0; b < BANKS; b++)
-          select_back_b[m][b] <= map_scrub_go && map_write_go && map_scrub_map == 2'(m) && back_bank == 2'(b);
-      end
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      probe_addr_b[b] = scrub_read_1 ? scrub_addr[9:0] : probe_1.addr_b[b];
+      probe_addr_b[b] = map_read_stage[1] ? scrub_addr[9:0] : probe_1.addr_b[b];
   end
 
   // A map scrub read takes the probe's stage-1 slot with its own map and port-B address, and
@@ -1047,30 +1018,40 @@ module kc_tagger
     probe_1        <= probe_in;
     probe_2        <= probe_1;
     probe_2.addr_b <= probe_addr_b;
-    probe_2.map    <= scrub_read_1 ? scrub_map_1 : probe_1.map;
+    probe_2.map    <= map_read_stage[1] ? scrub_map_1 : probe_1.map;
     probe_3        <= probe_2;
   end
 
   for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic [9:0] step_addr;
+    logic probe_next, write_next, scrub_read_next;
 
-    // The write step's and the zero words' address is chosen once per map, and each bank
-    // only puts its probe address in front of it.
-    assign step_addr = select_write[m] ? write_1.word : zero_word;
+    assign probe_next      = map_state_t'(state_d[3*m +: 3]) == MAP_PROBE;
+    assign write_next      = map_state_t'(state_d[3*m +: 3]) == MAP_WRITE;
+    assign scrub_read_next = map_scrub_go && map_read_go && map_scrub_map == 2'(m);
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
-      logic       we_a, we_b, back_b;
+      logic       we_a, we_b;
+      logic       probe_a, probe_b, write_b, back_b;
+
+      // Each bank registers its own address selection from the next map state and the next
+      // scrub slot, so the map state doesn't reach the 24 address multiplexers of the lane in
+      // one cycle. The flags equal the decodes of the state and scrub registers in every cycle.
+      kc_tmr_reg #(.W(4)) select_reg (
+        .clk, .rst, .en(1'b1),
+        .d({probe_next, probe_next || scrub_read_next, write_next,
+            map_scrub_go && map_write_go && map_scrub_map == 2'(m) && back_bank == 2'(b)}),
+        .q({probe_a, probe_b, write_b, back_b})
+      );
 
       always_comb begin
-        addr_a = select_probe_a[m] ? probe_1.addr_a[b] : step_addr;
-        back_b = select_back_b[m][b];
-        addr_b = back_b ? scrub_addr[9:0] : select_probe_b[m] ? probe_addr_b[b] : write_4.word;
+        addr_a = probe_a ? probe_1.addr_a[b] : write_b ? write_1.word : zero_word;
+        addr_b = back_b ? scrub_addr[9:0] : probe_b ? probe_addr_b[b] : write_4.word;
         // A zero word of the clear step is written while its map is still in the clear state,
         // because the map is freed only once the word has left the list stages.
         we_a = (clear_write_valid && clear_write_map == 2'(m) && clear_write_bank == 2'(b))
             || (map_state[m] == MAP_SWEEP && sweep_step);
-        we_b = (select_write[m] && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
+        we_b = (write_b && write_record_4 && write_4.map == 2'(m) && write_4.bank == 2'(b))
             || (back_b && !map_hit[m][b]);
       end
 
