@@ -4,6 +4,7 @@ module kc_framer #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic [2:0]  buffer_rst,       // copies of rst for the link buffers, released with it
 
   // TAGGED STREAM
   input  logic        in_valid,
@@ -81,6 +82,11 @@ module kc_framer #(
 
   assign frame_rst = rst || flushing;
 
+  // Each link buffer sits by its output link, away from the framer, so it takes its own reset
+  // copy and flush flag. Its reset then equals frame_rst in every cycle without a net across
+  // the lane.
+  logic [LINKS-1:0] buffer_flushing, buffer_frame_rst;
+
   // BUFFERS
   logic [LINKS-1:0]       buffer_we;
   logic [LINKS-1:0][8:0]  buffer_addr;
@@ -100,8 +106,14 @@ module kc_framer #(
   logic [8:0]             commit_ptr;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
+    kc_tmr_reg #(.W(1)) buffer_flushing_reg (
+      .clk, .rst(buffer_rst[l]), .en(1'b1), .d(tx_flush), .q(buffer_flushing[l])
+    );
+
+    assign buffer_frame_rst[l] = buffer_rst[l] || buffer_flushing[l];
+
     kc_framer_buffer buffer (
-      .clk, .rst(frame_rst),
+      .clk, .rst(buffer_frame_rst[l]),
       .wr_en(buffer_we[l]), .wr_addr(buffer_addr[l]), .wr_symbols(buffer_symbols[l]),
       .commit(buffer_commit[l]), .commit_ptr,
       .sym_valid(sym_valid[l]), .sym_ready(sym_ready[l]), .sym_data(sym_data[l]),

@@ -62,6 +62,12 @@ module kc_lane #(
   kc_reset_copy output_reset (.clk, .arst(rst_request), .root(rst), .rst(output_rst));
   kc_reset_copy ecc_reset    (.clk, .arst(rst_request), .root(rst), .rst(ecc_rst));
 
+  logic [2:0] buffer_rst;                 // framer's link buffers
+
+  for (genvar link = 0; link < 3; link++) begin : g_buffer_reset
+    kc_reset_copy reset (.clk, .arst(rst_request), .root(rst), .rst(buffer_rst[link]));
+  end
+
   // SCRUB SCHEDULE COPIES
   // Sorter, tagger and framer each take tick and address from a copy of their own at the
   // lane's edge, so no single copy is routed to all three units. The copies are in parallel
@@ -192,7 +198,7 @@ module kc_lane #(
   );
 
   kc_framer #(.LANE(LANE)) framer (
-    .clk, .rst(framer_rst),
+    .clk, .rst(framer_rst), .buffer_rst,
     .in_valid(framed_valid), .in_ready(framed_ready), .in_last(framed_last), .in_run(framed_run),
     .in_lin(framed_lin), .in_marks(framed_marks), .in_rec(framed_rec),
     .now_lin, .now_bx, .orbit_cnt, .orbit_len,

@@ -63,7 +63,7 @@ module test_framer;
   end
 
   kc_framer #(.LANE(LANE)) dut (
-    .clk, .rst,
+    .clk, .rst, .buffer_rst({3{rst}}),
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks, .in_rec,
     .now_lin, .now_bx, .orbit_cnt, .orbit_len(13'(ORBIT_LEN)),
     .counter_rst(rst), .tx_flush(1'b0), .eof_toggle(eof_sync),

@@ -53,7 +53,7 @@ module test_framer_restart;
   end
 
   kc_framer #(.LANE(LANE)) dut (
-    .clk, .rst,
+    .clk, .rst, .buffer_rst({3{rst}}),
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks, .in_rec,
     .now_lin, .now_bx, .orbit_cnt(16'd0), .orbit_len(13'(ORBIT_LEN)),
     .counter_rst, .tx_flush, .eof_toggle(eof_sync),

@@ -39,7 +39,7 @@ module test_framer_scrub;
   end
 
   kc_framer #(.LANE(LANE)) dut (
-    .clk, .rst,
+    .clk, .rst, .buffer_rst({3{rst}}),
     .in_valid, .in_ready, .in_last, .in_run, .in_lin, .in_marks(4'd0), .in_rec,
     .now_lin, .now_bx(now_lin), .orbit_cnt(16'd0), .orbit_len(13'(ORBIT_LEN)),
     .counter_rst(rst), .tx_flush(1'b0), .eof_toggle,
