@@ -787,11 +787,11 @@ shape. The 3 x 3 neighborhood of ``(C, r)`` touches columns C - 1, C and C + 1, 
 different banks, and rows r - 1 to r + 1, which lie in at most two words of each bank. Both ports of
 the three banks therefore return the whole neighborhood in one cycle.
 
-Each bank chooses the address of each port from four flags (probe on port A, probe or scrub read
-on port B, write step, scrub write-back), held in a triplicated register of its own. The flags are
-loaded from the next map state and the next scrub slot, so they equal the decodes of those
-registers in every cycle, and the voted map state doesn't reach the 24 address multiplexers of a
-lane in one cycle.
+Each map chooses the port addresses of its banks from flags held in a triplicated register of its
+own: probe on port A, probe or scrub read on port B, write step, and a scrub write-back for each
+bank. The flags are loaded from the next map state and the next scrub slot, so they equal the
+decodes of those registers in every cycle, and the voted map state doesn't reach the 24 address
+multiplexers of a lane in one cycle.
 
 Steps
 -----
@@ -1468,8 +1468,8 @@ because one synchronous reset net per domain would have to cross the die within 
 synchronizer asserts asynchronously at its own flop and releases synchronously, and units only ever
 see the synchronous version.
 
-Each lane reset synchronizer feeds one local copy per lane unit, per FIFO core side and per flush
-synchronizer. Each link synchronizer feeds one copy per unit of the link, which are the receiver,
+Each lane reset synchronizer feeds one local copy per lane unit, per link buffer of the framer,
+per FIFO core side and per flush synchronizer. Each link synchronizer feeds one copy per unit of the link, which are the receiver,
 its counters and the FIFO write side on link-rx, and the transmitter and the FIFO read side on
 link-tx. A flush synchronizer takes the copy of its FIFO side. A copy is asserted with the request
 and released one edge after its root, so every part of a lane or a link leaves reset on the same
@@ -1479,8 +1479,9 @@ Every synchronizer is three kept chains of three flops, and its output is their 
 is three kept flops that load the voted root, and the unit takes their vote. A single upset in
 any of these flops is therefore outvoted, and it is gone within three edges. The chains may leave
 reset a cycle apart when the release is metastable, but every copy loads the one voted root, so
-the lane still leaves reset on one edge. A lane has 13 copies (six units, six FIFO sides and the
-flush synchronizers), which makes 156 flip-flops and 52 voters for the four lanes, and the links
+the lane still leaves reset on one edge. A lane has 16 copies (six units, the framer's three link
+buffers, six FIFO sides and the flush synchronizers), which makes 192 flip-flops and 64 voters for
+the four lanes, and the links
 have 60 copies with 180 flip-flops and 60 voters. The 29
 synchronizers (four lanes, the timing units, twelve receivers and twelve transmitters) hold 261
 flip-flops and 29 voters. The unit test ``test_reset_copy`` flips each of the 12 flops of one unit's

@@ -1023,26 +1023,32 @@ module kc_tagger
   end
 
   for (genvar m = 0; m < MAPS; m++) begin : g_map
-    logic probe_next, write_next, scrub_read_next;
+    logic             probe_next, write_next, scrub_read_next;
+    logic             probe_a, probe_b, write_b;
+    logic [BANKS-1:0] back_next, back_select;
 
     assign probe_next      = map_state_t'(state_d[3*m +: 3]) == MAP_PROBE;
     assign write_next      = map_state_t'(state_d[3*m +: 3]) == MAP_WRITE;
     assign scrub_read_next = map_scrub_go && map_read_go && map_scrub_map == 2'(m);
 
+    for (genvar b = 0; b < BANKS; b++) begin : g_back
+      assign back_next[b] = map_scrub_go && map_write_go && map_scrub_map == 2'(m) && back_bank == 2'(b);
+    end
+
+    // Each map registers its bank address selection from the next map state and the next
+    // scrub slot, so the map state doesn't reach the 24 address multiplexers of the lane in
+    // one cycle. The flags equal the decodes of the state and scrub registers in every cycle.
+    kc_tmr_reg #(.W(3 + BANKS)) select_reg (
+      .clk, .rst, .en(1'b1),
+      .d({probe_next, probe_next || scrub_read_next, write_next, back_next}),
+      .q({probe_a, probe_b, write_b, back_select})
+    );
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [9:0] addr_a, addr_b;
-      logic       we_a, we_b;
-      logic       probe_a, probe_b, write_b, back_b;
+      logic       we_a, we_b, back_b;
 
-      // Each bank registers its own address selection from the next map state and the next
-      // scrub slot, so the map state doesn't reach the 24 address multiplexers of the lane in
-      // one cycle. The flags equal the decodes of the state and scrub registers in every cycle.
-      kc_tmr_reg #(.W(4)) select_reg (
-        .clk, .rst, .en(1'b1),
-        .d({probe_next, probe_next || scrub_read_next, write_next,
-            map_scrub_go && map_write_go && map_scrub_map == 2'(m) && back_bank == 2'(b)}),
-        .q({probe_a, probe_b, write_b, back_b})
-      );
+      assign back_b = back_select[b];
 
       always_comb begin
         addr_a = probe_a ? probe_1.addr_a[b] : write_b ? write_1.word : zero_word;
