@@ -122,7 +122,7 @@ loss monitor. The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c), 15 and 16 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped, so no seed was routed and no hold, stripe or crossing figure exists for this netlist. One cause was found and answered (carry chains holding copies of two sets, which the legaliser searches for without end; commit 6af21c6), and run 16 still did not leave the step. Without the stripes, placed and routed by hand, every fast clock fails (`runs/full-pnr-timing-1.md`). Per-unit reset copies on the links and the framer's buffers and registered bank selects in the tagger took the tagger's map state and the framer's reset off the worst paths, and seed 1 went from core 60.1, link-rx 103.2 and link-tx 90.6 MHz to 62.5, 100.6 and 104.1 MHz (targets 80, 120 and 120). The paths left are the tagger's scrub write-back logic in the core and the link reset copies, which the domain's asynchronous request pulls 35 to 55 tiles from their units.
+- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c), 15 and 16 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped, so no seed was routed and no hold, stripe or crossing figure exists for this netlist. One cause was found and answered (carry chains holding copies of two sets, which the legaliser searches for without end; commit 6af21c6), and run 16 still did not leave the step. Without the stripes, placed and routed by hand, every fast clock fails (`runs/full-pnr-timing-1.md`). Per-unit reset copies on the links and the framer's buffers and registered bank selects in the tagger took the tagger's map state and the framer's reset off the worst paths, but the clocks did not gain as a whole. Seed 1 went from core 60.1, link-rx 103.2 and link-tx 90.6 MHz to 62.5, 100.6 and 104.1 MHz, and seed 2 from 64.9, 102.8 and 110.1 MHz to 59.3, 110.0 and 95.0 MHz (targets 80, 120 and 120). The paths left are the tagger's scrub write-back and write-step logic in the core and the link reset copies, which the domain's asynchronous request pulls 35 to 55 tiles from their units.
 - Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing. With the tagger's registered bank selects (commit ee63d7f) the lane gives 93.1 MHz on the default seed and 96.7, 89.7, 100.4 and 99.5 MHz on seeds 1 to 4 (`runs/full-pnr-timing-1.md`).
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.

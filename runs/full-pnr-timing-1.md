@@ -62,18 +62,20 @@ state.
 
 | Clock | Target (MHz) | Baseline seed 1 | Baseline seed 2 | 2bb6111 seed 2 | ee63d7f seed 1 | ee63d7f seed 2 |
 |---|---|---|---|---|---|---|
-| core | 80 | 60.09 | 64.87 | 61.48 | 62.46 | SEED2_CORE |
-| link-rx | 120 | 103.15 | 102.77 | 111.63 | 100.62 | SEED2_LRX |
-| link-tx | 120 | 90.61 | 110.08 | 117.34 | 104.10 | SEED2_LTX |
-| osc | 25 | 53.81 | 52.50 | 54.71 | 57.42 | SEED2_OSC |
+| core | 80 | 60.09 | 64.87 | 61.48 | 62.46 | 59.34 |
+| link-rx | 120 | 103.15 | 102.77 | 111.63 | 100.62 | 110.02 |
+| link-tx | 120 | 90.61 | 110.08 | 117.34 | 104.10 | 94.98 |
+| osc | 25 | 53.81 | 52.50 | 54.71 | 57.42 | 55.75 |
 
 The netlist of 2bb6111 diverged in routing on seed 1 (2,333 overused wires at the router's 108th
 iteration, rising), and that of d99eabb on seed 2 (3,643 at the 551st), so both runs were
 stopped. Seed 1 of d99eabb gave core 62.58, link-rx 103.91 and link-tx 109.71 MHz. The netlist
 of ee63d7f packs into 63,285 logic cells and 48,749 flip-flops, against 63,156 and 48,293.
 
-The tagger's map state and the framer's reset are gone from the worst paths, and link-tx gained
-on both seeds. On seed 1 of ee63d7f a transmitter's reset has 64 loads and its FIFO side's 89, at
+The tagger's map state and the framer's reset are gone from the worst paths, but the clocks did
+not gain as a whole. Link-tx gained 13.5 MHz on seed 1 and lost 15.1 on seed 2, link-rx gained 7.3
+MHz on seed 2 and lost 2.5 on seed 1, and core lost 5.5 MHz on seed 2. Seed 2 of ee63d7f needed 410
+router iterations (24 minutes) against 89 for the baseline. On seed 1 of ee63d7f a transmitter's reset has 64 loads and its FIFO side's 89, at
 up to 5.9 ns, and `frame_rst` has 264 loads, with 92 on each buffer's reset. A receiver's own reset
 still has 220 loads at up to 8.8 ns. No clock is met, and the worst paths moved:
 
@@ -85,6 +87,12 @@ seed 1 lrx  g_rx[2].fifo_reset.copy_c (45,7) -> fifo_rst (20,43) 4.19 ns -> wr_r
 seed 1 ltx  g_tx[11].fifo_reset.copy_b (113,32) -> fifo_rst (114,87) 3.15 ns -> transmitter
             -> fifo rd_bin_next -> rd_fill                                        9.61 ns (7.77 routing)
 seed 1 lrx  g_rx[2].receiver.packet_window -> CRC remainder (10 LUTs)           9.62 ns (d99eabb)
+seed 2 core tagger g_map[1].g_bank[1] q_a_write (94,45) 4.89 ns -> write decoder 4.01 ns
+            -> write_merged -> write_data_4                                      16.85 ns (14.66 routing)
+seed 2 lrx  g_rx[10].local_reset.copy_c (56,36) -> link_rst (8,92) 3.45 ns
+            -> receiver settle count                                              9.09 ns
+seed 2 ltx  g_tx[11].fifo_reset.copy_c (106,33) -> fifo_rst (110,90) 4.07 ns -> fifo rd_valid
+            -> transmitter since_comma LSR (112,30) 3.10 ns                      10.53 ns (8.95 routing)
 seed 2 ltx  g_tx[11].flush_sync.stable (70,52) -> rd_flush (120,79) 3.39 ns -> transmitter
             -> fifo rd_bin_next -> rd_gray_copy                                   8.52 ns (2bb6111)
 ```
