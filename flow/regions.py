@@ -37,22 +37,12 @@ for index, (first, last) in enumerate(stripes):
 
 # GUIDE
 # The stripe of a copy is the stripe of its set nearest to the row the copy had in the first
-# placement, which had no region. The three copies of a bit then sit in neighbouring stripes.
+# placement, which had no region, unless that stripe is full (STRIPE LOADS). The three copies
+# of a bit then sit in neighbouring stripes.
 guide = {}
 with open(os.path.join(directory, "guide.csv")) as placement:
     for row in csv.DictReader(placement):
         guide[row["cell"]] = int(row["y"])
-
-
-def nearest_stripe(name, y):
-    best = None
-    for index, (first, last) in enumerate(stripes):
-        if SETS[index % 3] != name:
-            continue
-        distance = max(first - y, y - last, 0)
-        if best is None or distance < best[0]:
-            best = (distance, index)
-    return best[1]
 
 
 # COPIES
@@ -102,34 +92,94 @@ for cell_name, cell in ctx.cells:
         continue
     chains.setdefault(chain_root(driver), []).append(cell_name)
 
-chain_stripe = {}
 unplaceable = []
+missing = []
+in_chain = set()
+groups_of_copies = []
 for members in chains.values():
     sets = {wanted_set(name) for name in members}
+    in_chain.update(members)
     if len(sets) > 1:
         unplaceable.extend(members)
         continue
     first = sorted(members)[0]
     if first in guide:
-        stripe = nearest_stripe(sets.pop(), guide[first])
-        for name in members:
-            chain_stripe[name] = stripe
-
-counts = {name: 0 for name in SETS}
-stripe_of = {}
-missing = []
-skipped = set(unplaceable)
+        groups_of_copies.append((sets.pop(), guide[first], members))
+    else:
+        missing.append(first)
 for cell_name, cell in ctx.cells:
     name = wanted_set(cell_name)
-    if name is None or cell_name in skipped:
+    if name is None or cell_name in in_chain:
         continue
     if cell_name not in guide:
         missing.append(cell_name)
         continue
-    stripe = chain_stripe.get(cell_name, nearest_stripe(name, guide[cell_name]))
+    groups_of_copies.append((name, guide[cell_name], [cell_name]))
+
+
+# STRIPE LOADS
+# A stripe at the top or bottom edge takes the copies of more rows than one inside, because the
+# next stripe of its set lies on one side only. The last set-A stripe took the set-A copies of the
+# bottom 19 rows (run 17) and its tiles ran out, which crowded the logic around it. A stripe
+# above LOAD_LIMIT times its set's mean load passes the single copies furthest from it to the
+# next stripe of the set that has room. A carry chain keeps its nearest stripe, because the
+# legaliser searches for a chain's site from where the solver put it, without regions.
+LOAD_LIMIT = 1.2
+
+
+def stripe_distance(index, y):
+    first, last = stripes[index]
+    return max(first - y, y - last, 0)
+
+
+def stripes_by_distance(name, y):
+    choices = [index for index in range(len(stripes)) if SETS[index % 3] == name]
+    return sorted(choices, key=lambda index: (stripe_distance(index, y), index))
+
+
+assigned = {}
+load = collections.Counter()
+for number, (name, y, members) in enumerate(groups_of_copies):
+    assigned[number] = stripes_by_distance(name, y)[0]
+    load[assigned[number]] += len(members)
+limit = {}
+for name in SETS:
+    own = [index for index in range(len(stripes)) if SETS[index % 3] == name]
+    limit[name] = LOAD_LIMIT * sum(load[index] for index in own) / len(own)
+passed_on = 0
+for index in range(len(stripes)):
+    name = SETS[index % 3]
+    if load[index] <= limit[name]:
+        continue
+    members_here = [number for number in assigned if assigned[number] == index]
+    members_here.sort(key=lambda number: -stripe_distance(index, groups_of_copies[number][1]))
+    for number in members_here:
+        if load[index] <= limit[name]:
+            break
+        _, y, members = groups_of_copies[number]
+        if members[0] in in_chain:
+            continue
+        for other in stripes_by_distance(name, y)[1:]:
+            if load[other] + len(members) <= limit[name]:
+                load[index] -= len(members)
+                load[other] += len(members)
+                assigned[number] = other
+                passed_on += len(members)
+                break
+print("regions: %d copies passed on from stripes above %.1f times their set's mean load" % (passed_on, LOAD_LIMIT))
+
+chain_stripe = {}
+copy_stripe = {}
+for number, (name, y, members) in enumerate(groups_of_copies):
+    for cell_name in members:
+        (chain_stripe if cell_name in in_chain else copy_stripe)[cell_name] = assigned[number]
+
+counts = {name: 0 for name in SETS}
+stripe_of = {}
+for cell_name, stripe in list(chain_stripe.items()) + list(copy_stripe.items()):
     ctx.constrainCellToRegion(cell_name, "stripe_%d" % stripe)
     stripe_of[cell_name] = stripe
-    counts[name] += 1
+    counts[wanted_set(cell_name)] += 1
 
 # PAIRED CELLS
 # The packer pairs a flip-flop with the LUT that feeds its DI input, and the pair moves as one.
