@@ -1997,6 +1997,15 @@ joins the carry chain's cluster, so the copies in one chain all take one stripe,
 holds copies of two sets leaves its copies without a region, which the run report counts as
 outside their set. The second placement is routed.
 
+The static placer solves every cell's place without regions and then legalises each cell by a
+search around that place, ripping up single cells. Every flip-flop of a tile shares clock and
+set/reset, so ripping up one never frees a tile that holds another control set, and copies that
+reach their stripe late find its tiles taken. The region script therefore binds every held
+flip-flop, LUT, and LUT with its paired flip-flop to a site of its stripe before the second
+placement, near its place in the first one and in a tile of its own control set where one is
+close, and stops if a seeded tile fails nextpnr's legality check. Carry chains and LUT RAMs are
+left to the legaliser, which places clusters first.
+
 The placer's refinement (simulated annealing) looks for a new site of a cell near its place,
 clamped into the bounding box of the cell's region, and searches until it finds one in the
 region. When it moves a cell into an occupied site, it moves the other cell to the first cell's

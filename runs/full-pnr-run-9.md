@@ -30,7 +30,7 @@ seed 4  lane 0 sorter.next_store.read_data (42,20) -> walk.next_decoder -> store
         (88,21) -> (51,22) 4.68 ns -> payload_store port B address                  12.31 ns
 ```
 
-The placement of seed 1 is run9-placement.png beside this file (`make placement`): receivers teal
+The placement of seed 1 was drawn with `make placement` (the picture kept in `runs/` is now that of run 18): receivers teal
 on the left, transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing
 units purple, block RAM rows white. Lanes 1 and 2 are each split into two patches.
 
