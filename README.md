@@ -70,63 +70,78 @@ Runs outside CI:
 | `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
 | `make release` | every result above from committed files, CI's `make test` included |
 
+`flow/stripe_room.py` is not part of any target. It counts, per stripe, the held flip-flops that
+find no tile of their own control set on a first placement, and was run by hand with nextpnr's
+`--run` for run 17 at commit 2d67c0e.
+
 ## Status
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state is that of commit daa13f0
-(later commits change documents, records, flow scripts and make files only). Simulation figures below
-come from commit 2c01f9c or daa13f0, which differ only in how the tagger forms its clear list read
-address (section Probe buffer and clear lists of the specification), and each figure names its
-commit or run.
+access and boot control, and the golden image. The RTL of this state is that of commit 7c503b2
+(later commits change documents, records, test cases, flow scripts and make files only), and every
+figure below names its commit or run.
 
-The image is synthesized flattened, with only the copies of triplicated registers and the other
-kept modules apart, and the units were cut in size without a change of behaviour. The netlist of
-daa13f0 packs into 63,156 of the device's 83,640 logic cells (75 %), where that of f83e4a3 needed
-85,977 (102 %), and CI's `make test` passes again. The image is not yet placed and routed with the copies in their
-stripes: in runs 14 to 16 the static placer's strict legalisation did not end on any seed, and a
-placement without stripes fails every fast clock (core 60.1 of 80 MHz). The last image that met
-every clock is run 11 of the previous release (commit f134eef), before the scrubber, host port and
-loss monitor. The full place-and-route records are in `runs/`.
+This state mends faults seen at the ports: records lost after a core reset and at the ends of the
+merge's mark and discard windows, an orbit length taken between syncs or lost at a core reset, an
+EOF cut by a link-tx reset that counted as sent, links declared lost by one corrupted comma or by
+a guard probe at the eye edge, voted synchronizers that synthesis merged, writes to read-only flash
+addresses and unused command codes that were not flagged or counted, an alignment count that
+counted attempts, and a run report that did not judge the routed bound of the clock crossings.
+Each has a test that failed on the RTL before its mend and passes after it: the top-level cases
+`tb_restart_late_packets`, `tb_restart_fifo_full`, `tb_mark_start_cut`, `tb_mark_end_stale_count`,
+`tb_mark_end_future`, `tb_orbit_len_between_syncs`, `tb_orbit_len_core_reset`,
+`tb_host_write_decode`, `tb_unused_commands` and `tb_link_alignments`, the unit tests
+`test_link_tx_reset`, `test_link_comma` and `test_link_probe_edge`, the synchronizer count of
+`make check-tmr-link`, and the planted cases of `make test-report`.
+
+The image is synthesized flattened and packs into 63,462 of the device's 83,640 logic cells
+(75 %). With the copies in their stripes it now passes the placer's legalisation on every seed
+(run 17), but it is not closed: in run 18 only seed 3 routes, and it fails the core clock (55.4 of
+80 MHz) and the link-rx clock (78.0 of 120 MHz), while seeds 1 (the committed seed), 2 and 4
+diverge in routing. So no bitstream of the main image exists for this state. The last image that
+met every clock is run 11 of the previous release (commit f134eef), before the scrubber, host port
+and loss monitor. The full place-and-route records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S40 | `doc/` |
-| Size of the image | the netlist of commit daa13f0 holds 58,414 LUT equivalents and 48,293 flip-flops and packs into 63,156 of 83,640 logic cells (75 %), 48,293 flip-flops (57 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
-| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 16 s and 113 s; 11 variants fail as they must (models unchanged since the previous release) | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 90 passed; 16 short cases pass | `make test-ref`, `make ref` |
-| Unit tests from the specification | 24 passed, 0 failed; 22 planted faults caught (clean-clone CI run on commit ff444b8, RTL of 2c01f9c); the tagger test also checks every cycle that the write step never grows the list being cleared (commit daa13f0) | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 50 passed, 0 failed, 4 known failures (clean-clone CI run on commit ff444b8, and `make tb-top` on the RTL of daa13f0) | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 2c01f9c, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Size of the image | the netlist of commit 7c503b2 holds 58,728 LUT equivalents and 48,448 flip-flops and packs into 63,462 of 83,640 logic cells (75 %), 48,448 flip-flops (57 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
+| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2); 11 variants fail as they must (`make model-mutants` at the previous release; the models are unchanged since) | `make model`, `make model-mutants` |
+| Reference model self-tests and cases | 105 passed; 16 short cases pass (commit 7c503b2) | `make test-ref`, `make ref` |
+| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (commit 7c503b2); the tagger test also checks every cycle that the write step never grows the list being cleared | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (commit 7c503b2; `tb_mark_gap` again, after its case moved, on commit 3b61759) | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 7c503b2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
-| Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model | `make tb-top`, `test_framer_restart` |
+| Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model; after a core reset every packet of the first crossings after the restart is in its frame or its crossing is marked (`tb_restart_late_packets`, `tb_restart_fifo_full`, checked against the case alone with `--expect-complete`); an EOF cut by a link-tx reset at any cycle around it never counts as sent (`test_link_tx_reset`) | `make tb-top`, `test_framer_restart`, `test_link_tx_reset` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
-| Line coverage of the top-level testbench | 92.4 %, 2,346 of 2,538 RTL lines over 54 runs (commit 2c01f9c) | `make tb-top-coverage` |
-| Smoke test of the synthesized netlist | the netlist of commit 0052ab7, with every unit in, passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models | `make tb-netlist-smoke SMOKE_NETLIST=...` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 2c01f9c); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | run 4, on the netlist of commit 2c01f9c with every unit in: all 16,659 triplicated flip-flops flipped once and 4,224 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 5 repeats both on the netlist of commit daa13f0 with the same result. Runs 1 to 3 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-4.md` (runs 4 and 5) |
-| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 84ac267). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | link rx 186.0 and tx 255.2 MHz (target 160, commit 9d876fc); sorter 116.2 (commit db61e71), tagger 113.4 (seed 1, commit daa13f0), framer 112.7 (commit 2c01f9c), merge 118.1 (commit 1768602), command decoder 258.8, crossing counter 133.3 MHz (target 107, commit 7b651ce); host port osc 61.8 (target 33.3), core 126.1 (107), link-rx 226.6 and link-tx 287.4 MHz (160, commit 57e5940) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
-| Hold check | worst slack 0.259 ns on every clock on every seed of run 12 (the netlist of run 11 with the copies in stripes) and on run 11 seed 1 routed again (min corner, 0.10 ns assumed skew allowance); `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-12.md` |
-| Region sets in stripes | four logic rows per stripe, A, B and C in turn; no copy outside its set on any seed of run 12, the two nearest copies of a bit a median of two rows apart | `make pnr-seeds`, `runs/full-pnr-run-12.md` |
+| Line coverage of the top-level testbench | 92.3 %, 2,359 of 2,557 RTL lines over 64 runs (commit 7c503b2) | `make tb-top-coverage` |
+| Smoke test of the synthesized netlist | the netlist of commit 7c503b2 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 7c503b2); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | run 7, on the netlist of commit 7c503b2: all 16,821 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,226 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177. Runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-7.md`, `runs/fault-injection-run-6.md` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 7c503b2). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
+| Units out of context, a third above their clock | on commit 7c503b2 (`make ooc-all`): link rx 182.3 and tx 211.8 MHz (target 160); sorter 114.0, tagger 113.4, framer 112.7, merge 118.1, command decoder 248.7, crossing counter 133.3 MHz (target 107); host port osc 59.5 (target 33.3), core 134.6 (107), link-rx 265.0 and link-tx 214.1 MHz (160). The lane misses its target (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
+| Hold check | worst slack 0.259 ns on every clock (0.369 ns on the crossing clock) on the only routed seed of run 18 (seed 3, netlist of commit 7c503b2, copies in their stripes), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-18.md` |
+| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.08 ns, least margin 2.97 ns (run 18 seed 3); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns and an unconstrained clock | `flow/report.py`, `make test-report`, `runs/full-pnr-run-18.md` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 2 (RTL of commit daa13f0), seed 1: link-rx 133.1, link-tx 261.9 (target 120), osc 77.8 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); bitstream 483,561 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-2.md` |
-| Multi-boot flash image | golden image at 0 with boot address 0x400000, main image at 0x400000 with boot address 0, valid mark at 0x7F0000, boot addresses read back with ecpunpack; the recipe run by hand on the golden image of run 2 and a main image of daa13f0 placed without stripes (it fails timing), 30 and 35 of the 64 and 63 sectors | `make golden-flash`, `runs/golden-pnr-run-2.md` |
+| Golden image clocks, no allow-fail option | run 4 (RTL of commit 7c503b2), seed 1: link-rx 125.1, link-tx 282.8 (target 120), osc 79.1 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); 16 synchronizer groups within bound, worst 3.42 ns; bitstream 485,964 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-4.md` |
 
 ### Known issues
 
 Open targets:
-- Timing of the full image (`runs/full-pnr-run-14.md`). With the copies in their stripes, the second placement of runs 14 (commit 2c01f9c), 15 and 16 (commit daa13f0) stayed in the static placer's strict legalisation on every seed until stopped, so no seed was routed and no hold, stripe or crossing figure exists for this netlist. One cause was found and answered (carry chains holding copies of two sets, which the legaliser searches for without end; commit 6af21c6), and run 16 still did not leave the step. Seed 1 without the stripes, placed and routed by hand, fails every fast clock: core 60.1 MHz (80), link-rx 103.2 (120), link-tx 90.6 MHz (120), on paths that are 85 to 90 % routing (the tagger's map state into its bank address multiplexers, and the links' voted local resets into the FIFO pointers and transmitter state).
-- Size. The image fits with 25 % of the logic cells free, but its 58,414 LUT equivalents are 15 % above the requirements' estimate of 50,600 LUTs. The taggers (11,449), framers (11,555) and host port (3,756) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
-- The lane alone reaches 109.2 MHz against its 107 MHz out-of-context target on the default seed of `make ooc-lane`, but 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit daa13f0), so it does not meet the target on a second seed. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0, 98.6 to 109.2 MHz on the default seed). The paths left are in the framer's take and tail and the tagger's scrub copy, each with 7.5 to 9.4 ns of routing.
+- Timing of the full image (`runs/full-pnr-run-18.md`). The copies now pass the placer's legalisation in their stripes on every seed, because the region script binds every held cell to a site of its stripe before the second placement (run 17). In run 18 (netlist of commit 7c503b2) only seed 3 routes, and it fails the core clock at 55.4 MHz (target 80) and the link-rx clock at 78.0 MHz (target 120), with link-tx at 120.5 and osc at 55.0 MHz. Seeds 1 (committed), 2 and 4 diverge in routing around lane 2's tagger at the bottom edge, where the last set-A stripe takes the copies of 19 rows. The worst paths are 80 to 90 % routing: the tagger's scrub and cancel logic, and a receiver's voted reset into the write side of its receive FIFO, which the placer puts next to the lane that reads it. Three attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`, no clock gained, not taken), the seeding of held cells (run 17, placement legal, routing still diverges), and a load limit on the stripes (run 18, legalisation no longer ended, not taken). So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Size. The image fits with 25 % of the logic cells free, but its 58,728 LUT equivalents (commit 7c503b2) are 16 % above the requirements' estimate of 50,600 LUTs. The taggers (11,490), framers (11,502) and host port (3,706) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
+- The lane alone misses its 107 MHz out-of-context target: 94.5 MHz on the default seed of `make ooc-lane` and 93.6, 89.0, 99.4 and 92.7 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit 7c503b2), against 109.2 and 96.0 to 104.3 MHz at daa13f0. The worst paths lie in the tagger's write valid into the probe buffer and the framer's frame and scrub registers into its room and valid flags, 80 % routing, in units that this change did not touch, so the figures follow the placement of the changed merge and sorter. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 6bc8406 passed (rc 0) in 30 minutes 21 seconds (30 minutes 4 seconds on ff444b8), on a machine shared with other runs (load 8 to 12), against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole at 20.7 minutes. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
+- CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 6bc8406 passed (rc 0) in 30 minutes 21 seconds, against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
+
+- Region sets. In run 18 seed 3, 13 copies sit outside their set: those of the two carry chains of lane 2's tagger (`probe_buffer.wr_ptr_reg`, `sweep_reg`) that hold copies of two sets, which no stripe can hold, so `flow/report.py` fails its region check. Only a netlist in which the copies don't join their counter's carry chain can clear them. The other copies are in their stripes, the two nearest copies of a bit a median of 2 and at most 8 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
@@ -134,8 +149,8 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- A routed image with every unit in and the copies in their stripes, and so hold, the stripe distances and the crossing report on it (runs 14 to 16 did not leave placement). `make golden-flash` itself, which needs the main image of the committed seed routed with stripes; its commands were run by hand (golden run 2 record).
-- Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4) and the LUT RAM. Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
+- A routed image of the committed seed, and so its hold, stripe and crossing figures and the main bitstream (`make bit`), and `make golden-flash`, which needs that bitstream. The flash image recipe was last run by hand at commit daa13f0, on golden run 2 and a main image placed without stripes (`runs/golden-pnr-run-2.md`).
+- Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4), the LUT RAM and the kept modules other than the register and synchronizer copies (Gray copies, reset chains, event copies, power-on counters). Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
 
@@ -156,7 +171,14 @@ Weaknesses found by tests, reasoning or the build:
 - The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.
 - Host port: the merge and framer counts saturate at 65,535 instead of wrapping; the list walk limit has no count; merges discard per lane and not per link; the data beside the host port's toggles crosses clocks unsynchronized and has no routed bound.
 - Restart checks: frames sent in the 64 crossings before a restart are left free in the comparison and need only arrive whole once, and the model's restart delay of 46 crossings after relock is matched to this build's traces.
-- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 528 crossings that the link delivered in full also carry the missing mark.
+- A link lost before the readout has passed the end of its previous mark extends that mark, so up to 519 crossings that the link delivered in full also carry the missing mark.
 - The crossing-clock divider watch meets the 10 us only for CLOCK_LOSS up to 244 when the PLLs keep lock through a loss; the register allows 255.
 - The flash master refuses program and erase by opcode and address; other writing commands, such as a status register write that sets block protection, are sent. The golden image's link counters are 16 bits and wrap, and its place and route ran on seed 1 only.
 - With two samples per command bit, the chosen sample can sit on a bit edge; the interface assumes 1.5 ns of board margin.
+- The completeness check of the top-level testbench (`--expect-complete`) knows core resets sent as commands, not RESET[0] over the host port, link-tx resets or clock losses, and takes the case's orbit length and offset as fixed. The restart case of a full receive FIFO after the sweep (`tb_restart_fifo_full`) rests on one packet per run.
+- Each core reset still shows two or three packets refused by a full receive FIFO at about the end of the FIFO flush. Their crossings carry the bad mark, so no record is lost, but the overflow count rises.
+- The reference model leaves free a packet that a discard window would have dropped from three crossings before its arrival, because the merge decides a discard when the packet arrives and the model when it issues.
+- A front end whose counter syncs later than ours could stamp packets with the old count after our sync. The specification gives no bound for that, and the discard window does not cover it.
+- At a change of the orbit length the receivers may check a packet against either length for three crossings, a figure from reasoning that no test measures. The receivers' copy of the length in force crosses into link-rx beside its toggle like the host port's copies, with no routed bound, and the lanes take the length from the counter's voter on one net across the die.
+- Receivers: a corrupted comma that decodes as a clean data character lets its window pass the CRC-7 about once in 128, and that packet is delivered (60 to 80 in 10,000 corrupted commas in `test_link_comma`, which counts but allows them); a phase search can still end at a wrong phase on such a pass; a single packet with a bad CRC during a guard probe's test counts as a probe hit and moves the center; and the corrupted-comma step of `test_link_loopback` accepts a lost link.
+- In the golden image, the link-rx busy synchronizer samples the voted link-rx reset, a LUT output, not a flip-flop.
