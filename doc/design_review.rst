@@ -578,8 +578,77 @@ Findings from the build
      - serious
      - Two carry chains held copies of two or three sets, a cluster that the legaliser can't
        place and searches for without end. The region script gives the copies of one chain one
-       stripe and leaves a mixed chain's 21 copies without a region (commit 6af21c6). Open: run
-       16 still did not leave the step, the next suspect being the slices' shared control
-       signals, and the paths of the run without stripes are listed in the run 14 record with
-       the changes that would answer them.
-     - runs 14 to 16 (``runs/full-pnr-run-14.md``)
+       stripe and leaves a mixed chain's 21 copies without a region (commit 6af21c6). Held
+       flip-flops came to their stripe after its tiles were taken by other control sets, so the
+       region script binds every held cell to a site of its stripe before placement (run 17), and
+       every seed now leaves the legalisation. Open: in run 18 seeds 1, 2 and 4 diverge in
+       routing, seed 3 fails core (55.4 MHz) and link-rx (78.0 MHz), and the 13 copies of the
+       mixed chains stay outside their set.
+     - runs 14 to 18 (``runs/full-pnr-run-14.md``, ``-17.md``, ``-18.md``)
+   * - S41
+     - After a core reset the records of E + 16, and of the next crossings in a full receive
+       FIFO, were lost without a mark. The insert took packets for the held read pointer as late,
+       and the merge stalled rather than discarded during the sweep, so the receive FIFOs filled.
+     - serious
+     - The insert accepts packets for R while the readout holds it, and the merge discards and
+       counts every packet while its lane sweeps.
+     - ``tb_restart_late_packets``, ``tb_restart_fifo_full`` (``--expect-complete``)
+   * - S42
+     - The merge's mark and discard windows left out the 7 to 9 crossings from the pins to the
+       merge and the 16 future crossings, so the first crossing cut by a loss, a packet stamped
+       before a sync, and the crossings after a mark's end lost records without a mark.
+     - serious
+     - A loss marks from the last accept minus 489, a sync sets the mark's end to sync + 506, and
+       the link's packets are discarded until ``now_lin`` + 16 reaches it (sync + 490). The
+       reference model states the same windows.
+     - ``tb_mark_start_cut``, ``tb_mark_end_stale_count``, ``tb_mark_end_future``, model
+       self-tests
+   * - S43
+     - The crossing counter wrapped on the live ORBIT_LEN, which a write changed between syncs
+       and a core reset returned to its default, so frame headers and packet ages jumped.
+     - serious
+     - The counter keeps the length in force, taken with the offset at a sync and reset only with
+       the counter, and every unit that works with crossing numbers takes that length.
+     - ``tb_orbit_len_between_syncs``, ``tb_orbit_len_core_reset``, ``kc_timing_tb``
+   * - S44
+     - A link-tx reset in the cycle that moved the last bits of an EOF toggled the EOF report, so
+       the cut frame counted as sent and its group never came again.
+     - serious
+     - The toggle moves only out of reset.
+     - ``test_link_tx_reset``
+   * - S45
+     - One corrupted K28.5 could declare a link lost. The phase repair moved early on a single
+       chance CRC-7 pass of a shifted window, the wrong way for a comma hit by an error.
+     - serious
+     - The first failed packet picks the repair move tried first: the late move when its window
+       held a bad character or the next window passes.
+     - ``test_link_comma``
+   * - S46
+     - A guard probe that found the eye edge could declare the link lost, because failed packet
+       ends after the walk back scored before the packet phase was found again.
+     - serious
+     - After a probe hit, a failed packet end starts a phase search whose failures are counted
+       but not scored, and errors during the probe's step out score only from a zero score.
+     - ``test_link_probe_edge``
+   * - S47
+     - Synthesis merged the three copies of each voted lock and divider synchronizer, so one
+       upset in a lock flop reset every domain.
+     - serious
+     - Each copy is a kept ``kc_sync_copy``, counted by the synchronizer check and flipped by the
+       fault injection.
+     - ``make check-tmr-link``, fault injection runs 6 and 7
+   * - S48
+     - Writes to the read-only flash and boot addresses and to unused addresses in their range
+       set no host error, commands with a good check and an unused code were not counted as bad,
+       and the alignment count counted attempts instead of locks.
+     - minor
+     - Mended in the host port write decode, the command decoder and the receiver.
+     - ``tb_host_write_decode``, ``tb_unused_commands``, ``tb_link_alignments``
+   * - S49
+     - The run report printed the worst synchronizer input without a bound and passed without
+       ``crossings.csv``.
+     - serious
+     - The report fails a missing file, a group above the period of the clock that takes it, a
+       Gray pointer bit above the period of the clock that launches it, and an unconstrained
+       clock.
+     - ``make test-report`` (planted cases), run 18 and golden run 4

@@ -107,7 +107,7 @@ and loss monitor. The full place-and-route records are in `runs/`.
 
 | Item | Figure | Source |
 |---|---|---|
-| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S40 | `doc/` |
+| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S49 | `doc/` |
 | Size of the image | the netlist of commit 7c503b2 holds 58,728 LUT equivalents and 48,448 flip-flops and packs into 63,462 of 83,640 logic cells (75 %), 48,448 flip-flops (57 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2); 11 variants fail as they must (`make model-mutants` at the previous release; the models are unchanged since) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 105 passed; 16 short cases pass (commit 7c503b2) | `make test-ref`, `make ref` |
