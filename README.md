@@ -140,7 +140,6 @@ Open targets:
 - The lane alone misses its 107 MHz out-of-context target: 94.5 MHz on the default seed of `make ooc-lane` and 93.6, 89.0, 99.4 and 92.7 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit 7c503b2), against 109.2 and 96.0 to 104.3 MHz at daa13f0. The worst paths lie in the tagger's write valid into the probe buffer and the framer's frame and scrub registers into its room and valid flags, 80 % routing, in units that this change did not touch, so the figures follow the placement of the changed merge and sorter. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
 - CI time. A clean-clone run of `.ci/run` with an empty HOME on commit 6bc8406 passed (rc 0) in 30 minutes 21 seconds, against the 20-minute aim. Synthesis of the whole image for `pack-ci` is the long pole. The flattened synthesis runs without the check stage's `stat`, which took 31 of the 56 minutes of the first flattened run. Two earlier ways to shorten it were measured and not taken, because neither gives the same netlist as the single `synth_ecp5` run: synthesis split into five processes and a pass-by-pass script without the FSM pass.
-
 - Region sets. In run 18 seed 3, 13 copies sit outside their set: those of the two carry chains of lane 2's tagger (`probe_buffer.wr_ptr_reg`, `sweep_reg`) that hold copies of two sets, which no stripe can hold, so `flow/report.py` fails its region check. Only a netlist in which the copies don't join their counter's carry chain can clear them. The other copies are in their stripes, the two nearest copies of a bit a median of 2 and at most 8 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
