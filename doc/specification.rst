@@ -2181,28 +2181,28 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - Reached
    * - ``kc_link_rx``
      - 120 MHz
-     - 827 (budget 900)
-     - 616
+     - 858 (budget 900)
+     - 622
      - 0
-     - 186.0 MHz
+     - 182.3 MHz
    * - ``kc_link_tx``
      - 120 MHz
-     - 149
+     - 152
      - 85
      - 0
-     - 255.2 MHz
+     - 211.8 MHz
    * - ``kc_merge``
      - 80 MHz
-     - 989
+     - 1,007
      - 627
      - 0
      - 118.1 MHz
    * - ``kc_sorter``
      - 80 MHz
-     - 2,768
+     - 2,789
      - 1,778
      - 18
-     - 116.2 MHz
+     - 114.0 MHz
    * - ``kc_tagger``
      - 80 MHz
      - 3,053
@@ -2217,31 +2217,32 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 112.7 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 10,583
+     - 10,600
      - 7,661
      - 37
-     - 109.2 MHz, fails on seeds 1 to 4
+     - 94.5 MHz, fails
+       on seeds 1 to 4
    * - ``kc_cmd_decoder``
      - 80 MHz
-     - 74
+     - 77
      - 62
      - 0
-     - 258.8 MHz
+     - 248.7 MHz
    * - ``kc_xing_counter``
      - 80 MHz
-     - 238
+     - 264
      - 193
      - 0
      - 133.3 MHz
    * - ``kc_host``
      - 25, 80, 120 MHz
-     - 3,948 (estimate 2,800)
-     - 1,955
+     - 3,941 (estimate 2,800)
+     - 1,925
      - 2
-     - osc 61.8, core 126.1, link-rx 226.6, link-tx 287.4 MHz
+     - osc 59.5, core 134.6, link-rx 265.0, link-tx 214.1 MHz
 
 The host port is timed with each of its clocks a third above its own, osc at 33.3 MHz, core at
-107 MHz and the link clocks at 160 MHz (``make ooc-host``, seed 1, on commit 57e5940). The core
+107 MHz and the link clocks at 160 MHz (``make ooc-host``, seed 1, on commit 7c503b2). The core
 clock's critical path is the largest framer buffer fill, which is taken over the three links of
 the lane being read on its way into the read handshake. Most of the unit is multiplexers: the
 link-rx poll selects 840 count bits (10 of each link count), the core poll 672 and the core
@@ -2311,17 +2312,11 @@ without wide multiplexers, and the bits follow from the register map and the cou
 SECDED coders of the 64-bit counter words take 268 LUTs and the voters and reload multiplexers
 of the triplicated registers 410.
 
-The figures are from ``make ooc-all`` on the RTL of commit 6fde7dd, the release RTL, except
-those of the framer, the link units, the sorter, the tagger, the merge and the lane. The framer is
-from ``make ooc-framer`` at commit 2c01f9c, with the write-backs in free cycles (115.4 MHz at commit
-ef0743e after the size cuts, see where the framer LUTs go), and the receiver and the transmitter from ``make
-ooc-link`` at commit 9d876fc (see where the link LUTs go). The sorter is from ``make ooc-sorter``
-at commit db61e71 (section Sorter size). The tagger is from ``make ooc-tagger`` on the RTL of commit
-daa13f0, after the size cuts of section Where the LUTs go and the map write-backs of section Scrub
-of the tagger RAMs (3,557 LUT4 sites and 123.1 MHz on the RTL of commit f83e4a3, 106.3 MHz on
-2c01f9c before the clear list read address change), the merge from ``flow/ooc/sorter_ooc.sh
-kc_merge`` (seed 1) at commit d0723f5, and the lane from ``make ooc-lane`` at commit daa13f0,
-which gives 100.5, 104.3, 96.0 and 103.0 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). The lane reached 105.5 MHz at commit 6fde7dd,
+The figures are from ``make ooc-all`` on the RTL of commit 7c503b2, where the lane gives 93.6,
+89.0, 99.4 and 92.7 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). Its worst paths lie in the
+tagger's write valid into the probe buffer and in the framer's frame and scrub registers, units
+that the mends of that commit did not touch. At commit daa13f0 the lane gave 109.2 MHz, and 100.5,
+104.3, 96.0 and 103.0 MHz on seeds 1 to 4. The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
 as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
