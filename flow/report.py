@@ -74,6 +74,20 @@ def check_regions(path, stripes_path):
     return not misplaced and not shared and min(counts.values()) > 0 and total > 0
 
 
+def read_table(path, unchecked, empty):
+    # Rows of a CSV the check needs, or None after saying why it is missing or empty.
+    name = os.path.basename(path)
+    if not os.path.exists(path):
+        print("%s missing, %s" % (name, unchecked))
+        return None
+    with open(path) as table:
+        rows = list(csv.DictReader(table))
+    if not rows:
+        print("%s has %s" % (name, empty))
+        return None
+    return rows
+
+
 def check_hold(directory):
     ok = True
     log = os.path.join(directory, "pnr.log")
@@ -84,14 +98,8 @@ def check_hold(directory):
     else:
         print("pnr.log missing, nextpnr hold check not read")
         ok = False
-    path = os.path.join(directory, "hold.csv")
-    if not os.path.exists(path):
-        print("hold.csv missing, hold not checked")
-        return False
-    with open(path) as table:
-        rows = list(csv.DictReader(table))
+    rows = read_table(os.path.join(directory, "hold.csv"), "hold not checked", "no clock")
     if not rows:
-        print("hold.csv has no clock")
         return False
     print("%-40s %10s %12s" % ("hold, clock from", "endpoints", "worst ns"))
     for row in rows:
@@ -110,13 +118,8 @@ GRAY_COPY = re.compile(r"\.(?:wr|rd)_(?:pointer|phase)_sync\.")
 
 
 def check_crossings(path, clocks):
-    if not os.path.exists(path):
-        print("crossings.csv missing, clock crossings not checked")
-        return False
-    with open(path) as table:
-        rows = list(csv.DictReader(table))
+    rows = read_table(path, "clock crossings not checked", "no synchronizer")
     if not rows:
-        print("crossings.csv has no synchronizer")
         return False
     periods = {name: 1000.0 / figures["constraint"] for name, figures in clocks.items() if figures["constraint"] > 0}
     ok = True
