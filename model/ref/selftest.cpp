@@ -105,6 +105,17 @@ std::string frame_marks(const Result& result, int lane, long first)
     return (line->bytes[0] & 0x80) ? bytes.substr(bytes.size() - 20, 16) : std::string(16, '0');
 }
 
+// Runs the case and keeps its packet log.
+Result simulate_logged(const std::string& text, std::string& log)
+{
+    Options options;
+    std::ostringstream stream;
+    options.packet_log = &stream;
+    Result result = simulate(parse_text(text), options);
+    log = stream.str();
+    return result;
+}
+
 // Lines of the packet log that contain every one of the words.
 std::vector<std::string> log_lines(const std::string& log, const std::vector<std::string>& words)
 {
@@ -268,12 +279,10 @@ int main()
                            "i 0 1200\np 0 137 1 1 1\ni 1 1203\np 1 138 1 3 1\n"
                            "i 3 1200\np 3 137 1 1 1\ni 4 1204\np 4 138 1 3 1\n"
                            "i 7 1203\np 7 138 1 3 1\n";
-        Options options;
-        std::ostringstream log;
-        options.packet_log = &log;
-        Result result = simulate(parse_text(text), options);
+        std::string log;
+        Result result = simulate_logged(text, log);
         std::map<int, std::string> fates;
-        std::istringstream lines(log.str());
+        std::istringstream lines(log);
         std::string line;
         while (std::getline(lines, line)) {
             std::istringstream words(line);
@@ -305,16 +314,10 @@ int main()
                            "i 7 2\np 7 537 30 50 137\n"
                            "i 8 1665\np 8 523 55 60 187\ni 8 2\np 8 528 100 62 66\ni 8 2\np 8 533 46 15 93\n"
                            "i 8 2\np 8 538 68 22 243\n";
-        Options options;
-        std::ostringstream log;
-        options.packet_log = &log;
-        simulate(parse_text(text), options);
-        std::string found;
-        std::istringstream lines(log.str());
-        std::string line;
-        while (std::getline(lines, line))
-            if (line.find("link 8 seq 3 ") != std::string::npos)
-                found = line;
+        std::string log;
+        simulate_logged(text, log);
+        std::vector<std::string> lines = log_lines(log, {"link 8 seq 3 "});
+        std::string found = lines.empty() ? "" : lines.back();
         check(found.find("issue 1417 bx 538") != std::string::npos && found.find("sorter_late") != std::string::npos,
               "chained packet is late at its own issue");
         check(found.find("dont_care") != std::string::npos, "chained packet is don't care through the pointer bounds");
@@ -409,13 +412,11 @@ int main()
         // of 790 is accepted into crossing 781, inside the mark that ends at 806.
         std::string text = "crossings 2000\nc 300 sync\nc 320 orbit_reset\n"
                            "i 1 933\np 1 480 1 1 1\ni 2 934\np 2 481 1 3 1\n";
-        Options options;
-        std::ostringstream log;
-        options.packet_log = &log;
-        Result result = simulate(parse_text(text), options);
-        check(log_lines(log.str(), {"link 1 ", "issue 789 ", "discarded"}).size() == 1,
+        std::string log;
+        Result result = simulate_logged(text, log);
+        check(log_lines(log, {"link 1 ", "issue 789 ", "discarded"}).size() == 1,
               "packet issued at sync + 489 is discarded");
-        check(log_lines(log.str(), {"link 2 ", "issue 790 ", "accepted crossing 781"}).size() == 1,
+        check(log_lines(log, {"link 2 ", "issue 790 ", "accepted crossing 781"}).size() == 1,
               "packet issued at sync + 490 is accepted");
         check(frame_marks(result, 0, 768).substr(13, 1) == "7", "its crossing is marked");
     }
@@ -479,15 +480,13 @@ int main()
         // 2566 and 2567 arrive in 2700, while it holds.
         std::string text = "crossings 4000\nc 300 sync\nc 320 orbit_reset\nc 2000 core_reset\n"
                            "i 3 3226\np 3 2265 1 1 1\ni 4 3226\np 4 2266 1 3 1\ni 5 3226\np 5 2267 1 5 1\n";
-        Options options;
-        std::ostringstream log;
-        options.packet_log = &log;
-        Result result = simulate(parse_text(text), options);
-        check(log_lines(log.str(), {"link 3 ", "issue 2700 ", "sorter_late"}).size() == 1,
+        std::string log;
+        Result result = simulate_logged(text, log);
+        check(log_lines(log, {"link 3 ", "issue 2700 ", "sorter_late"}).size() == 1,
               "packet of E + 15 is late after a core reset");
-        check(log_lines(log.str(), {"link 4 ", "accepted crossing 2566"}).size() == 1,
+        check(log_lines(log, {"link 4 ", "accepted crossing 2566"}).size() == 1,
               "packet of E + 16 is accepted while the readout holds");
-        check(log_lines(log.str(), {"link 5 ", "accepted crossing 2567"}).size() == 1,
+        check(log_lines(log, {"link 5 ", "accepted crossing 2567"}).size() == 1,
               "packet of E + 17 is accepted");
         check(frame_marks(result, 1, 2560) == "8888880000000000", "crossings up to E + 15 carry the bad mark");
         check(result.failures.empty(), "no failure after a core reset");
