@@ -99,4 +99,18 @@ package kc_pkg;
   localparam int REG_ADDR_W = 10;
   localparam int REG_READ_CYCLES = 64;   // osc cycles from bus_read to bus_rvalid at most
 
+  // FLASH AND BOOT REGISTERS
+  // Offsets in the block at 0x050 that the flash block decodes.
+  localparam logic [5:0] FLASH_BLOCK        = 6'h05;
+  localparam logic [3:0] FLASH_CONTROL      = 4'h0;
+  localparam logic [3:0] FLASH_DATA         = 4'h1;
+  localparam logic [3:0] FLASH_STATUS       = 4'h2;
+  localparam logic [3:0] FLASH_CHECK_BASE   = 4'h3;
+  localparam logic [3:0] FLASH_CHECK_LENGTH = 4'h4;
+  localparam logic [3:0] FLASH_CHECK_START  = 4'h5;
+  localparam logic [3:0] FLASH_CHECK_RESULT = 4'h6;
+  localparam logic [3:0] BOOT_CONTROL       = 4'h8;
+  localparam logic [3:0] BOOT_STATUS        = 4'h9;
+  localparam logic [3:0] BOOT_HOLDOFF       = 4'hA;
+
 endpackage

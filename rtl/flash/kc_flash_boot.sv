@@ -21,16 +21,7 @@ module kc_flash_boot #(
   output logic        reconfig_n
 );
 
-  localparam logic [3:0] FLASH_CONTROL      = 4'h0;
-  localparam logic [3:0] FLASH_DATA         = 4'h1;
-  localparam logic [3:0] FLASH_STATUS       = 4'h2;
-  localparam logic [3:0] FLASH_CHECK_BASE   = 4'h3;
-  localparam logic [3:0] FLASH_CHECK_LENGTH = 4'h4;
-  localparam logic [3:0] FLASH_CHECK_START  = 4'h5;
-  localparam logic [3:0] FLASH_CHECK_RESULT = 4'h6;
-  localparam logic [3:0] BOOT_CONTROL       = 4'h8;
-  localparam logic [3:0] BOOT_STATUS        = 4'h9;
-  localparam logic [3:0] BOOT_HOLDOFF       = 4'hA;
+  import kc_pkg::*;
 
   localparam logic [15:0] BOOT_KEY = 16'h4254;
 

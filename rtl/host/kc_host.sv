@@ -120,13 +120,6 @@ module kc_host #(
   localparam logic [9:0] A_LINK_LOST_SEEN = 10'h022;
   localparam logic [9:0] A_LANE_MAX_CLEAR = 10'h034;
   localparam logic [9:0] A_LOG_POP        = 10'h042;
-  localparam logic [9:0] A_FLASH_CONTROL  = 10'h050;
-  localparam logic [9:0] A_FLASH_DATA     = 10'h051;
-  localparam logic [9:0] A_CHECK_BASE     = 10'h053;
-  localparam logic [9:0] A_CHECK_LENGTH   = 10'h054;
-  localparam logic [9:0] A_CHECK_START    = 10'h055;
-  localparam logic [9:0] A_BOOT_CONTROL   = 10'h058;
-  localparam logic [9:0] A_BOOT_HOLDOFF   = 10'h05A;
 
   logic is_core_read, is_core_write, is_flash, is_counter;
 
@@ -142,7 +135,7 @@ module kc_host #(
   end
 
   assign is_core_write = bus_addr == A_LANE_MAX_CLEAR || bus_addr == A_LOG_POP;
-  assign is_flash      = bus_addr[9:4] == 6'h05;
+  assign is_flash      = bus_addr[9:4] == FLASH_BLOCK;
   assign is_counter    = bus_addr[9:8] == 2'b01 && !(bus_addr[7] && (bus_addr[6] || (bus_addr[5] && bus_addr[4])));
 
   // CONFIGURATION
@@ -186,8 +179,9 @@ module kc_host #(
     write_ok = 1'b0;
     unique case (bus_addr)
       A_STATUS_CLEAR, A_ALARM_MASK, A_LINK_ENABLE, A_SCRUB_CONTROL, A_LINK_LOST_SEEN,
-      A_LANE_MAX_CLEAR, A_LOG_POP, A_FLASH_CONTROL, A_FLASH_DATA, A_CHECK_BASE, A_CHECK_LENGTH,
-      A_CHECK_START, A_BOOT_CONTROL, A_BOOT_HOLDOFF:
+      A_LANE_MAX_CLEAR, A_LOG_POP, {FLASH_BLOCK, FLASH_CONTROL}, {FLASH_BLOCK, FLASH_DATA},
+      {FLASH_BLOCK, FLASH_CHECK_BASE}, {FLASH_BLOCK, FLASH_CHECK_LENGTH},
+      {FLASH_BLOCK, FLASH_CHECK_START}, {FLASH_BLOCK, BOOT_CONTROL}, {FLASH_BLOCK, BOOT_HOLDOFF}:
                          write_ok = 1'b1;
       A_RESET:           write_ok = reset_ok;
       A_ORBIT_LEN:       write_ok = orbit_ok;
