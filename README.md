@@ -78,9 +78,11 @@ find no tile of their own control set on a first placement, and was run by hand 
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state is that of commit 7c503b2
-(later commits change documents, records, test cases, flow scripts and make files only), and every
-figure below names its commit or run.
+access and boot control, and the golden image. The RTL of this state synthesizes to the netlist
+of commit 7c503b2: commit 7d3fa57 moved the flash register offsets into the package, which leaves
+every cell, connection and net name of the flattened netlist the same, and the other later commits
+change documents, records, test cases, flow scripts and make files only. Every figure below names
+its commit or run.
 
 This state mends faults seen at the ports: records lost after a core reset and at the ends of the
 merge's mark and discard windows, an orbit length taken between syncs or lost at a core reset, an
