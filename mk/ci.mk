@@ -2,7 +2,7 @@ DOCS := doc/specification.rst doc/interface.rst doc/design_review.rst
 
 .PHONY: docs-check mutants
 lint: lint-link lint-sorter lint-tagframe lint-top
-test: lint docs-check check-tmr-link test-unit-planted pack-ci mutants
+test: lint docs-check check-tmr-link test-unit-planted check-carry pack-ci mutants
 
 # A document that docutils cannot render without a message fails.
 docs-check:

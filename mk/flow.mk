@@ -18,7 +18,7 @@ define flow_stamp
 	if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: lint-top synth pack-ci pnr pnr-seeds bit pins placement ooc-all ooc-top-units \
+.PHONY: lint-top synth check-carry pack-ci pnr pnr-seeds bit pins placement ooc-all ooc-top-units \
   ooc-cmd-decoder ooc-xing-counter ooc-lane ooc-lane-seeds ooc-host FORCE
 FORCE:
 
@@ -73,6 +73,10 @@ $(FLOW_BUILD)/kc_top.json: $(FLOW_BUILD)/synth.stamp
 
 synth: $(FLOW_BUILD)/kc_top.json
 	python3 flow/units.py --blocks $< | tee $(FLOW_BUILD)/units.txt
+
+# No kept copy may take its next state straight from a carry cell (flow/carry_check.py).
+check-carry: $(FLOW_BUILD)/kc_top.json
+	python3 flow/carry_check.py $<
 
 # PACK FOR THE DEVICE
 $(FLOW_BUILD)/pack.stamp: $(FLOW_BUILD)/kc_top.json FORCE

@@ -169,7 +169,7 @@ module kc_host_counters (
 
   control_t control, control_next;
 
-  kc_tmr_reg #(.W($bits(control_t)), .INIT(CONTROL_INIT)) control_reg (
+  kc_tmr_reg #(.W($bits(control_t)), .INIT(CONTROL_INIT), .SPLIT_CARRY(1'b1)) control_reg (
     .clk, .rst, .en(1'b1), .d(control_next), .q(control)
   );
 

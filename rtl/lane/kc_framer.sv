@@ -432,7 +432,7 @@ module kc_framer #(
 
   assign ext_out = ext_mem[ext_head];
 
-  kc_tmr_reg #(.W(10)) ext_ptr_reg (
+  kc_tmr_reg #(.W(10), .SPLIT_CARRY(1'b1)) ext_ptr_reg (
     .clk, .rst(frame_rst), .en(ext_push || ext_pop),
     .d({ext_pop ? ext_head + 5'd1 : ext_head, ext_tail + 5'(ext_push)}),
     .q({ext_head, ext_tail})
@@ -672,7 +672,7 @@ module kc_framer #(
     end
 
     // A restart empties the queue, because every frame in it is sent again.
-    kc_tmr_reg #(.W(10)) pointer_reg (
+    kc_tmr_reg #(.W(10), .SPLIT_CARRY(1'b1)) pointer_reg (
       .clk, .rst(counter_rst), .en(1'b1),
       .d({kept_write[l] + 5'(push), restart ? kept_write[l] : kept_read[l] + 5'(pop)}),
       .q({kept_write[l], kept_read[l]})

@@ -53,7 +53,7 @@ module kc_sorter_free
   assign take_fresh = fill && fresh_left;
   assign take_fifo  = fill && !fresh_left && write_ptr_q != {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]};
 
-  kc_tmr_reg #(.W(2 * (PTR_W + 1) + 1)) fifo_reg (
+  kc_tmr_reg #(.W(2 * (PTR_W + 1) + 1), .SPLIT_CARRY(1'b1)) fifo_reg (
     .clk, .rst, .en(1'b1),
     .d({write_ptr_q + (PTR_W + 1)'(free_return), read_ptr_q + (PTR_W + 1)'(take_fresh || take_fifo),
         fresh_done_q || read_ptr_q[PTR_W]}),

@@ -739,7 +739,7 @@ module kc_tagger
     end
   end
 
-  kc_tmr_reg #(.W(MAPS * 9)) list_reg (
+  kc_tmr_reg #(.W(MAPS * 9), .SPLIT_CARRY(1'b1)) list_reg (
     .clk, .rst, .en(1'b1), .d(list_count_d), .q(list_count)
   );
 
@@ -768,7 +768,7 @@ module kc_tagger
   assign sweep_done  = sweep_step && sweep_addr == 10'd1023;
   assign zero_word   = clear_write_valid ? clear_write_word : sweep_addr;
 
-  kc_tmr_reg #(.W(11)) sweep_reg (
+  kc_tmr_reg #(.W(11), .SPLIT_CARRY(1'b1)) sweep_reg (
     .clk, .rst, .en(1'b1),
     .d({sweep_run, sweep_addr} + (sweep_run ? 11'(sweep_step) : sweep_start ? 11'h400 : 11'd0)),
     .q({sweep_run, sweep_addr})

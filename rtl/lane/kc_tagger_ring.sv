@@ -76,7 +76,7 @@ module kc_tagger_ring
 
   // The pointers take their enables into the adders, which leaves the voters without a
   // reload multiplexer.
-  kc_tmr_reg #(.W(PTR_W)) wr_ptr_reg (
+  kc_tmr_reg #(.W(PTR_W), .SPLIT_CARRY(1'b1)) wr_ptr_reg (
     .clk, .rst, .en(1'b1), .d(wr_ptr + PTR_W'(wr_valid)), .q(wr_ptr)
   );
 
@@ -124,7 +124,7 @@ module kc_tagger_ring
   assign issue      = advance_ram && wr_ptr != rd_ptr && !scrub_slot;
   assign unissue    = 2'(stage_valid[0]) + 2'(stage_valid[1] && spare_valid);
 
-  kc_tmr_reg #(.W(PTR_W)) rd_ptr_reg (
+  kc_tmr_reg #(.W(PTR_W), .SPLIT_CARRY(1'b1)) rd_ptr_reg (
     .clk, .rst, .en(1'b1), .d(rd_ptr + (scrub_slot ? -PTR_W'(unissue) : PTR_W'(issue))), .q(rd_ptr)
   );
 

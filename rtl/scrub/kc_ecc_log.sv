@@ -77,7 +77,7 @@ module kc_ecc_log #(
   assign log_count = write_ptr_q - read_ptr_q;
   assign full      = log_count[INDEX_W];
 
-  kc_tmr_reg #(.W(2 * (INDEX_W + 1))) pointer_reg (
+  kc_tmr_reg #(.W(2 * (INDEX_W + 1)), .SPLIT_CARRY(1'b1)) pointer_reg (
     .clk, .rst, .en(1'b1),
     .d({write_ptr_q + (INDEX_W + 1)'(append), read_ptr_q + (INDEX_W + 1)'(pop)}),
     .q({write_ptr_q, read_ptr_q})
