@@ -2,17 +2,6 @@ import collections
 import os
 import re
 
-# PLACEMENT
-# Bel location of every placed cell, for the floorplan picture and the region check.
-directory = os.environ["KC_RUN_DIR"]
-with open(os.path.join(directory, "placement.csv"), "w") as out:
-    out.write("cell,type,x,y\n")
-    for name, cell in ctx.cells:
-        if cell.bel is None:
-            continue
-        location = ctx.getBelLocation(cell.bel)
-        out.write("%s,%s,%d,%d\n" % (name.replace(",", ";"), cell.type, location.x, location.y))
-
 # CLOCK CROSSINGS
 # Routed delay into the first stage of every synchronizer and into every reset synchronizer,
 # grouped by instance with the indices taken out and by the clock that takes it. The clock of
@@ -56,7 +45,7 @@ for name, cell in ctx.cells:
                 entry[0] = delay
                 entry[2] = source.name
 
-with open(os.path.join(directory, "crossings.csv"), "w") as out:
+with open(os.path.join(os.environ["KC_RUN_DIR"], "crossings.csv"), "w") as out:
     out.write("synchronizer,clock,source_clocks,paths,worst_ns,worst_source\n")
     for group, clock in sorted(worst):
         delay, count, source, sources = worst[(group, clock)]

@@ -123,3 +123,14 @@ print("regions: moved %d copies into their region set, swapped %d, %d left outsi
       (moved, swapped, len(stuck)))
 for name in stuck[:10]:
     print("regions: left outside " + name)
+
+# PLACEMENT
+# Routing moves no cell, so the place of every cell is written here, and the region check of
+# the run report reads it even when routing does not finish.
+with open(os.path.join(os.environ["KC_RUN_DIR"], "placement.csv"), "w") as out:
+    out.write("cell,type,x,y\n")
+    for name, cell in ctx.cells:
+        if cell.bel is None:
+            continue
+        location = ctx.getBelLocation(cell.bel)
+        out.write("%s,%s,%d,%d\n" % (name.replace(",", ";"), cell.type, location.x, location.y))

@@ -169,8 +169,14 @@ def main():
     args = parser.parse_args()
 
     report_path = args.path if args.path.endswith(".json") else os.path.join(args.path, "report.json")
-    report = json.load(open(report_path))
     ok = True
+    if os.path.exists(report_path):
+        report = json.load(open(report_path))
+    else:
+        print("%s missing, routing did not finish: clocks and utilisation not checked" %
+              os.path.basename(report_path))
+        report = {"fmax": {}, "utilization": {}}
+        ok = False
 
     # FREQUENCY
     print("%-40s %10s %10s" % ("clock", "MHz", "target"))
@@ -207,7 +213,11 @@ def main():
 
     # CLOCK CROSSINGS
     if not args.ooc and not args.ooc_clocks:
-        ok &= check_crossings(os.path.join(directory, "crossings.csv"), report["fmax"])
+        if report["fmax"]:
+            ok &= check_crossings(os.path.join(directory, "crossings.csv"), report["fmax"])
+        else:
+            print("no clock constraint read, clock crossings not checked")
+            ok = False
 
     if args.path.endswith(".json"):
         name = os.path.basename(report_path).split(".")[0]

@@ -16,15 +16,19 @@ CROSSINGS = ("synchronizer,clock,source_clocks,paths,worst_ns,worst_source\n"
              "loss_monitor.g_sync[*].sync.meta.M,osc_clk,-;xing_global,9,2.400,clocks.left_pll\n")
 
 
-def write_case(directory, copies=COPIES, hold=HOLD, log="Info: Program finished normally.\n", crossings=CROSSINGS):
+def write_case(directory, copies=COPIES, hold=HOLD, log="Info: Program finished normally.\n", crossings=CROSSINGS,
+               routed=True):
     os.makedirs(directory, exist_ok=True)
     report = {"fmax": {"core_clk": {"achieved": 85.0, "constraint": 80.0},
                        "lrx_clk": {"achieved": 125.0, "constraint": 120.0},
                        "xing_global": {"achieved": 200.0, "constraint": 40.0},
                        "osc_clk": {"achieved": 90.0, "constraint": 25.0}},
               "utilization": {"TRELLIS_FF": {"used": 3, "available": 83640}}}
-    with open(os.path.join(directory, "report.json"), "w") as out:
-        json.dump(report, out)
+    if routed:
+        with open(os.path.join(directory, "report.json"), "w") as out:
+            json.dump(report, out)
+    elif os.path.exists(os.path.join(directory, "report.json")):
+        os.remove(os.path.join(directory, "report.json"))
     with open(os.path.join(directory, "placement.csv"), "w") as out:
         out.write("cell,type,x,y\n")
         for name, x, y in copies:
@@ -54,6 +58,7 @@ def main(build):
         ("pointer_synchronizer_input_50ns", {"crossings": CROSSINGS.replace(",3.100,", ",50.000,")}, 1),
         ("gray_skew_over_launch_period", {"crossings": CROSSINGS.replace(",3.100,", ",9.000,")}, 1),
         ("crossing_clock_unconstrained", {"crossings": CROSSINGS.replace(",osc_clk,lrx_clk,", ",spi_clk,lrx_clk,")}, 1),
+        ("route_not_finished", {"routed": False}, 1),
     ]
     passed = failed = 0
     for name, change, expected in cases:
