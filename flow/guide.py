@@ -1,4 +1,8 @@
 import os
+import sys
+
+sys.path.insert(0, "flow")
+from placement_table import write_placement
 
 # PASS ONE
 # Pack and place with no region, the same seed and placer as the final run, and keep the place
@@ -6,12 +10,4 @@ import os
 ctx.pack()
 ctx.place()
 
-directory = os.environ["KC_RUN_DIR"]
-with open(os.path.join(directory, "guide.tmp.csv"), "w") as out:
-    out.write("cell,type,x,y\n")
-    for name, cell in ctx.cells:
-        if cell.bel is None:
-            continue
-        location = ctx.getBelLocation(cell.bel)
-        out.write("%s,%s,%d,%d\n" % (name.replace(",", ";"), cell.type, location.x, location.y))
-os.replace(os.path.join(directory, "guide.tmp.csv"), os.path.join(directory, "guide.csv"))
+write_placement(ctx, os.path.join(os.environ["KC_RUN_DIR"], "guide.csv"))

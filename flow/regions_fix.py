@@ -2,6 +2,10 @@ import collections
 import csv
 import os
 import re
+import sys
+
+sys.path.insert(0, "flow")
+from placement_table import write_placement
 
 # Placement can leave copies outside their stripe, because the annealer swaps a cell into the
 # site of a copy and moves the copy to the cell's old site without a region check. Each such
@@ -127,10 +131,4 @@ for name in stuck[:10]:
 # PLACEMENT
 # Routing moves no cell, so the place of every cell is written here, and the region check of
 # the run report reads it even when routing does not finish.
-with open(os.path.join(os.environ["KC_RUN_DIR"], "placement.csv"), "w") as out:
-    out.write("cell,type,x,y\n")
-    for name, cell in ctx.cells:
-        if cell.bel is None:
-            continue
-        location = ctx.getBelLocation(cell.bel)
-        out.write("%s,%s,%d,%d\n" % (name.replace(",", ";"), cell.type, location.x, location.y))
+write_placement(ctx, os.path.join(os.environ["KC_RUN_DIR"], "placement.csv"))

@@ -110,14 +110,14 @@ GOLDEN_PNR := $(GOLDEN_BUILD)/pnr
 
 # As in the main flow, a first placement without regions gives each copy its stripe.
 $(GOLDEN_PNR)/guide.stamp: $(GOLDEN_BUILD)/kc_golden_top.json FORCE
-	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF) flow/guide.py,$(FLOW_DEVICE) --placer static --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
+	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF) flow/guide.py flow/placement_table.py,$(FLOW_DEVICE) --placer static --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
 
 $(GOLDEN_PNR)/guide.csv: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_PNR)/guide.stamp
 	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) \
 	  --json $(GOLDEN_BUILD)/kc_golden_top.json --lpf $(FLOW_LPF) --run flow/guide.py --log $(@D)/guide.log
 
 $(GOLDEN_PNR)/pnr.stamp: $(GOLDEN_BUILD)/kc_golden_top.json FORCE
-	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF) flow/guide.py flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
+	$(call flow_stamp,$@,$(GOLDEN_BUILD)/kc_golden_top.json $(FLOW_LPF) flow/guide.py flow/placement_table.py flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) $(FLOW_NEXTPNR))
 
 $(GOLDEN_PNR)/kc_golden_top.config: $(GOLDEN_BUILD)/kc_golden_top.json $(GOLDEN_PNR)/guide.csv $(GOLDEN_PNR)/pnr.stamp
 	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_DEVICE) --placer static --router router2 --seed $(GOLDEN_SEED) \
