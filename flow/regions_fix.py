@@ -10,7 +10,8 @@ from placement_table import write_placement
 # Placement can leave copies outside their stripe, because the annealer swaps a cell into the
 # site of a copy and moves the copy to the cell's old site without a region check. Each such
 # copy is moved to the nearest free site of a stripe of its own set before routing, or else
-# swapped with a nearby cell that has no region.
+# swapped with a nearby cell that has no region. A copy paired with its LUT moves with it into a
+# free logic cell.
 SETS = "abc"
 RADIUS = 8
 copy_pattern = re.compile(r"\.copy_([abc])\.")
@@ -41,25 +42,76 @@ def region_of(location):
 
 
 sites = collections.defaultdict(list)
+logic_cell = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
         location = ctx.getBelLocation(bel)
         sites[(location.x, location.y, kind)].append(bel)
+        logic_cell[(location.x, location.y, location.z >> 2, kind)] = bel
 
-def paired(cell):
-    # A flip-flop fed on DI takes its data from the LUT of its own slice, so neither of the
-    # two may move alone.
+
+def partner_of(cell):
+    # The LUT that feeds a flip-flop on DI, or the flip-flop that a LUT feeds on DI.
     for port_name, port in cell.ports:
         net = port.net
         if net is None:
             continue
         if cell.type == "TRELLIS_FF" and port_name == "DI":
-            return True
+            return net.driver.cell
         if cell.type == "TRELLIS_COMB" and net.driver.cell is not None and net.driver.cell.name == cell.name:
             for user in net.users:
                 if user.port == "DI":
-                    return True
+                    return user.cell
+    return None
+
+
+def paired(cell):
+    # A flip-flop fed on DI takes its data from the LUT of its own slice, so neither of the
+    # two may move alone.
+    return partner_of(cell) is not None
+
+
+def try_pair(cells, bels):
+    # Move a LUT and its flip-flop into one free logic cell, and keep the move only if the
+    # new tile stays legal.
+    old = [cell.bel for cell in cells]
+    strengths = [cell.belStrength for cell in cells]
+    for bel in old:
+        ctx.unbindBel(bel)
+    for cell, bel, strength in zip(cells, bels, strengths):
+        ctx.bindBel(bel, cell, strength)
+    if all(ctx.isBelLocationValid(bel, False) for bel in bels):
+        return True
+    for bel in bels:
+        ctx.unbindBel(bel)
+    for cell, bel, strength in zip(cells, old, strengths):
+        ctx.bindBel(bel, cell, strength)
+    return False
+
+
+def logic_lut(cell):
+    # A LUT in a carry chain or a LUT RAM moves only with its cluster.
+    mode = str(cell.params["MODE"]).strip() if "MODE" in cell.params else "LOGIC"
+    carry = [port_name for port_name, port in cell.ports if port_name in ("FCI", "FCO") and port.net is not None]
+    return mode == "LOGIC" and not carry
+
+
+def move_pair(cell, wanted):
+    partner = partner_of(cell)
+    if partner is None or partner.bel is None or wanted_set(partner.name) not in (None, wanted):
+        return False
+    lut = cell if cell.type == "TRELLIS_COMB" else partner
+    if not logic_lut(lut):
+        return False
+    cells = [cell, partner]
+    for bel in nearest_sites(ctx.getBelLocation(cell.bel), wanted, cell.type):
+        location = ctx.getBelLocation(bel)
+        other = logic_cell.get((location.x, location.y, location.z >> 2, partner.type))
+        if other is None or not ctx.checkBelAvail(bel) or not ctx.checkBelAvail(other):
+            continue
+        if try_pair(cells, [bel, other]):
+            return True
     return False
 
 
@@ -95,6 +147,7 @@ def nearest_sites(home, wanted, kind):
 
 moved = 0
 swapped = 0
+pairs = 0
 stuck = []
 for cell_name, cell in list(ctx.cells):
     wanted = wanted_set(cell_name)
@@ -104,7 +157,10 @@ for cell_name, cell in list(ctx.cells):
     if region_of(home) == wanted:
         continue
     if paired(cell):
-        stuck.append(cell_name)
+        if move_pair(cell, wanted):
+            pairs += 1
+        else:
+            stuck.append(cell_name)
         continue
     old_bel = cell.bel
     strength = cell.belStrength
@@ -123,8 +179,8 @@ for cell_name, cell in list(ctx.cells):
     if not done:
         stuck.append(cell_name)
 
-print("regions: moved %d copies into their region set, swapped %d, %d left outside" %
-      (moved, swapped, len(stuck)))
+print("regions: moved %d copies into their region set, swapped %d, moved %d with their paired cell, "
+      "%d left outside" % (moved, swapped, pairs, len(stuck)))
 for name in stuck[:10]:
     print("regions: left outside " + name)
 
