@@ -43,12 +43,14 @@ def region_of(location):
 
 sites = collections.defaultdict(list)
 logic_cell = {}
+WIDTH = 0
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
         location = ctx.getBelLocation(bel)
         sites[(location.x, location.y, kind)].append(bel)
         logic_cell[(location.x, location.y, location.z >> 2, kind)] = bel
+        WIDTH = max(WIDTH, location.x + 1)
 
 
 def partner_of(cell):
@@ -98,20 +100,26 @@ def logic_lut(cell):
 
 
 def move_pair(cell, wanted):
+    # The search for a free logic cell of a legal tile spans the whole width of the stripe rows.
     partner = partner_of(cell)
     if partner is None or partner.bel is None or wanted_set(partner.name) not in (None, wanted):
+        print("regions: no pair move for %s, partner %s" % (cell.name, partner.name if partner else None))
         return False
     lut = cell if cell.type == "TRELLIS_COMB" else partner
     if not logic_lut(lut):
+        print("regions: no pair move for %s, its LUT %s is not a logic LUT" % (cell.name, lut.name))
         return False
     cells = [cell, partner]
-    for bel in nearest_sites(ctx.getBelLocation(cell.bel), wanted, cell.type):
+    free = 0
+    for bel in nearest_sites(ctx.getBelLocation(cell.bel), wanted, cell.type, radius=WIDTH):
         location = ctx.getBelLocation(bel)
         other = logic_cell.get((location.x, location.y, location.z >> 2, partner.type))
         if other is None or not ctx.checkBelAvail(bel) or not ctx.checkBelAvail(other):
             continue
+        free += 1
         if try_pair(cells, [bel, other]):
             return True
+    print("regions: no pair move for %s, %d free logic cells tried" % (cell.name, free))
     return False
 
 
@@ -137,8 +145,8 @@ def try_site(cell, old_bel, bel, strength):
     return False
 
 
-def nearest_sites(home, wanted, kind):
-    offsets = [(dx, dy) for dx in range(-RADIUS, RADIUS + 1) for dy in range(-ROW_RADIUS, ROW_RADIUS + 1)
+def nearest_sites(home, wanted, kind, radius=RADIUS):
+    offsets = [(dx, dy) for dx in range(-radius, radius + 1) for dy in range(-ROW_RADIUS, ROW_RADIUS + 1)
                if set_of_row.get(home.y + dy) == wanted]
     offsets.sort(key=lambda offset: (abs(offset[0]) + abs(offset[1]), abs(offset[1])))
     for dx, dy in offsets:
@@ -175,6 +183,14 @@ for cell_name, cell in list(ctx.cells):
             if not ctx.checkBelAvail(bel) and try_site(cell, old_bel, bel, strength):
                 done = True
                 swapped += 1
+                break
+    if not done:
+        # A tile of another clock or reset takes no flip-flop, so the last search for a free
+        # site spans the whole width of the stripe rows.
+        for bel in nearest_sites(home, wanted, cell.type, radius=WIDTH):
+            if ctx.checkBelAvail(bel) and try_site(cell, old_bel, bel, strength):
+                done = True
+                moved += 1
                 break
     if not done:
         stuck.append(cell_name)
