@@ -581,10 +581,11 @@ Findings from the build
        stripe and leaves a mixed chain's 21 copies without a region (commit 6af21c6). Held
        flip-flops came to their stripe after its tiles were taken by other control sets, so the
        region script binds every held cell to a site of its stripe before placement (run 17), and
-       every seed now leaves the legalisation. Open: in run 18 seeds 1, 2 and 4 diverge in
-       routing, seed 3 fails core (55.4 MHz) and link-rx (78.0 MHz), and the 13 copies of the
-       mixed chains stay outside their set.
-     - runs 14 to 18 (``runs/full-pnr-run-14.md``, ``-17.md``, ``-18.md``)
+       every seed now leaves the legalisation. No copy sits in a carry chain since S50. Open: in
+       run 19 seed 7 alone of seeds 1 to 10 routes, and it fails core (51.9 MHz), link-rx
+       (92.6 MHz) and link-tx (100.7 MHz). Routing without timing weights, one block RAM row per
+       lane and the HeAP placer did not make the other seeds route.
+     - runs 14 to 19 (``runs/full-pnr-run-14.md``, ``-17.md``, ``-18.md``, ``-19.md``)
    * - S41
      - After a core reset the records of E + 16, and of the next crossings in a full receive
        FIFO, were lost without a mark. The insert took packets for the held read pointer as late,
@@ -652,3 +653,14 @@ Findings from the build
        Gray pointer bit above the period of the clock that launches it, and an unconstrained
        clock.
      - ``make test-report`` (planted cases), run 18 and golden run 4
+   * - S50
+     - The packer put one copy of each bit of a triplicated register fed straight by an adder
+       into the adder's carry chain, taking whichever copy came first, so two chains of lane 2's
+       tagger held copies of two sets and 13 copies sat outside every stripe (run 18).
+     - serious
+     - The 46 registers fed by an adder set ``SPLIT_CARRY``, which puts the reset term in a LUT
+       in front of the copies, and the netlist grew by 592 LUT equivalents. ``make check-carry`` fails a netlist with a
+       copy fed by a carry cell, and a copy paired with its LUT moves with it into its stripe
+       before routing.
+     - ``make check-carry`` (0 of 2,442 copies, 138 on the netlist of 7c503b2), run 19, fault
+       injection run 8

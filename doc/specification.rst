@@ -1967,6 +1967,15 @@ next-state logic that feeds ``d`` is single, so a transient there reaches all th
 their voters do, and the per-copy voters covered nothing that one voter does not. One voter and one
 multiplexer cost about 2 LUT4 and 3 flip-flops per bit with an enable.
 
+A register whose next state comes straight from an adder (a pointer or count that steps on
+every cycle) sets ``SPLIT_CARRY``. The packer puts a flip-flop fed by a carry cell into the carry
+chain, and it takes whichever copy of a bit it meets first, so one chain could hold copies of two
+sets, which no region can hold (two chains in run 18). ``SPLIT_CARRY`` puts the reset term in a
+LUT between the adder and the copies. The copies reset on the same signal, so the term changes
+no state. Of the image's registers 46 set it, and the netlist of commit 417b354 has 592 LUT
+equivalents more than that of 7c503b2. ``make check-carry`` fails a netlist in which any kept copy
+takes its next state from a carry cell.
+
 Synthesis must keep the hierarchy. ``read_slang`` flattens while it elaborates unless it is given
 ``--keep-hierarchy``, and in a flat netlist ``opt_merge`` folds the three copies into one. The flow
 passes the option to every synthesis run, and the report of each full run (``flow/report.py``)
@@ -1992,10 +2001,10 @@ Each copy is held in one stripe of its set, chosen before placement. The flow pl
 twice (``flow/guide.py``). The first placement has no region, and the placement script
 (``flow/regions.py``) gives each copy the stripe of its set nearest to where the first placement
 put it, so a register's copies land in neighbouring stripes close to its logic. It pulls into the
-same stripe a LUT that the packer pairs with a copy's flip-flop. A flip-flop fed by a carry cell
-joins the carry chain's cluster, so the copies in one chain all take one stripe, and a chain that
-holds copies of two sets leaves its copies without a region, which the run report counts as
-outside their set. The second placement is routed.
+same stripe a LUT that the packer pairs with a copy's flip-flop. A copy in a carry chain would
+take the stripe of the chain, and a chain with copies of two sets would leave its copies without
+a region, which the run report counts as outside their set. ``SPLIT_CARRY`` (section
+Triplication) keeps every copy out of the carry chains. The second placement is routed.
 
 The static placer solves every cell's place without regions and then legalises each cell by a
 search around that place, ripping up single cells. Every flip-flop of a tile shares clock and
@@ -2013,9 +2022,11 @@ old site without checking that cell's region. A copy pushed out of a set made of
 was then searched for within one tile of its place, inside a bounding box that covers the whole
 die, and the search never ended. With one rectangular region per stripe the search starts inside
 the stripe and always ends. Copies pushed out this way are moved back into a stripe of their set
-before routing (``flow/regions_fix.py``). The report of each run (``flow/report.py``) fails when a
-copy is outside its set, and it gives the distribution of the rows between the two nearest copies
-of each triplicated flip-flop.
+before routing (``flow/regions_fix.py``), and a copy that the packer paired with a LUT moves with
+that LUT into a free logic cell of the stripe. The same script writes the place of every cell,
+because routing moves none. The report of each run (``flow/report.py``) fails when a copy is
+outside its set, and it gives the distribution of the rows between the two nearest copies of each
+triplicated flip-flop, also for a seed whose routing does not finish.
 
 In run 12 no copy was outside its set on any seed. The two nearest copies of a bit were a median
 of two rows apart (one to eight), where in run 11 three bits in four had two copies in one row, and
@@ -2199,28 +2210,28 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 118.1 MHz
    * - ``kc_sorter``
      - 80 MHz
-     - 2,789
+     - 2,796
      - 1,778
      - 18
-     - 114.0 MHz
+     - 114.5 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 3,053
+     - 3,155
      - 2,288
      - 16
-     - 113.4 MHz
+     - 106.1 MHz, fails
    * - ``kc_framer``
      - 80 MHz
-     - 3,456
+     - 3,484
      - 2,558
      - 3
-     - 112.7 MHz
+     - 115.1 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 10,600
+     - 10,656
      - 7,661
      - 37
-     - 94.5 MHz, fails
+     - 99.0 MHz, fails
        on seeds 1 to 4
    * - ``kc_cmd_decoder``
      - 80 MHz
@@ -2236,13 +2247,13 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 133.3 MHz
    * - ``kc_host``
      - 25, 80, 120 MHz
-     - 3,941 (estimate 2,800)
+     - 3,970 (estimate 2,800)
      - 1,925
      - 2
-     - osc 59.5, core 134.6, link-rx 265.0, link-tx 214.1 MHz
+     - osc 59.4, core 146.8, link-rx 273.1, link-tx 272.6 MHz
 
 The host port is timed with each of its clocks a third above its own, osc at 33.3 MHz, core at
-107 MHz and the link clocks at 160 MHz (``make ooc-host``, seed 1, on commit 7c503b2). The core
+107 MHz and the link clocks at 160 MHz (``make ooc-host``, seed 1, on commit 417b354). The core
 clock's critical path is the largest framer buffer fill, which is taken over the three links of
 the lane being read on its way into the read handshake. Most of the unit is multiplexers: the
 link-rx poll selects 840 count bits (10 of each link count), the core poll 672 and the core
@@ -2312,10 +2323,12 @@ without wide multiplexers, and the bits follow from the register map and the cou
 SECDED coders of the 64-bit counter words take 268 LUTs and the voters and reload multiplexers
 of the triplicated registers 410.
 
-The figures are from ``make ooc-all`` on the RTL of commit 7c503b2, where the lane gives 93.6,
-89.0, 99.4 and 92.7 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). Its worst paths lie in the
-tagger's write valid into the probe buffer and in the framer's frame and scrub registers, units
-that the mends of that commit did not touch. At commit daa13f0 the lane gave 109.2 MHz, and 100.5,
+The figures are from ``make ooc-all`` on the RTL of commit 417b354, where the lane gives 90.1,
+92.8, 92.7 and 96.3 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). The tagger alone now misses
+its target by 0.9 MHz on a path from its input FIFO's output stage through the write valid and
+the SECDED encoder into the FIFO's block RAM, 7.3 of its 9.4 ns routing, which ``SPLIT_CARRY``
+does not touch. At commit 7c503b2 the lane gave 94.5 MHz and 93.6, 89.0, 99.4 and 92.7 MHz on
+seeds 1 to 4, and the tagger 113.4 MHz. At commit daa13f0 the lane gave 109.2 MHz, and 100.5,
 104.3, 96.0 and 103.0 MHz on seeds 1 to 4. The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
 and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
@@ -2595,6 +2608,12 @@ that it forwards (section ECC events and the log), which leaves
 79,739 LUT-equivalents (commit 0052ab7). They pack into 85,977 logic cells of the device's
 83,640 (102 %), so the image still does not fit (``runs/full-pnr-run-13.md``).
 
+Runs 14 to 19 place the image with every unit in and the copies in stripes after the size cuts
+(section Where the LUTs go), and none meets a fast clock. In run 19 (commit 417b354, 64,054 logic
+cells, 77 %) one seed of sixteen routes, and it fails the core clock at 51.9 MHz, link-rx at
+92.6 MHz and link-tx at 100.7 MHz. On the others the router's overuse falls for some tens of
+iterations and then rises again (``runs/full-pnr-run-19.md``).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -2861,6 +2880,9 @@ Each unit was then cut on its own, with its behaviour kept (the sections below g
 cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,
 400 distributed RAM cells) and 48,293 flip-flops, and packs into 62,941 logic cells (75 %), 48,293
 flip-flops (57 %) and 151 of 208 block RAMs. It is still 15 % above the requirements' 50,600 LUTs.
+The mends since and ``SPLIT_CARRY`` brought the netlist of commit 417b354 to 59,320 LUT
+equivalents (47,868 LUT4, 4,926 carry cells, 400 distributed RAM cells) and 48,448 flip-flops,
+packed into 64,054 logic cells (77 %), 17 % above the requirements.
 The packer places 4,718 logic cells more than the LUT4, carry and RAM LUTs of the netlist, a
 difference that was not broken down. ``flow/units.py`` attributes each cell of the flattened netlist by the
 instance path in its name, which names the signal it drives, so a cell on a unit's boundary can

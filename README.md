@@ -18,7 +18,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
-| `flow/` | pin check, region and guide scripts, hold check, report, size and picture scripts, out-of-context flows, seed |
+| `flow/` | pin check, carry check, region and guide scripts, hold check, report, size and picture scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke`, `tb/fault` | four-state Icarus run of the image, smoke test and fault injection of the synthesized netlist |
@@ -44,7 +44,8 @@ make -k -j4 test
 `make test` lints the RTL, checks the documents render, runs the unit tests and their planted
 faults, the reference model's self-tests and cases, the top-level testbench against the reference
 model, the pin check, the hold check and the run report on planted cases (`test-hold`,
-`test-report`), and synthesizes the whole design and packs it for the device (`pack-ci`).
+`test-report`), and synthesizes the whole design, checks that no triplicated copy is fed by a
+carry cell (`check-carry`) and packs it for the device (`pack-ci`).
 Each step prints a closing line `name: N passed, N failed`.
 
 Runs outside CI:
@@ -78,11 +79,9 @@ find no tile of their own control set on a first placement, and was run by hand 
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state synthesizes to the netlist
-of commit 7c503b2: commit 7d3fa57 moved the flash register offsets into the package, which leaves
-every cell, connection and net name of the flattened netlist the same, and the other later commits
-change documents, records, test cases, flow scripts and make files only. Every figure below names
-its commit or run.
+access and boot control, and the golden image. The RTL of this state is that of commit 417b354,
+and the later commits change flow scripts, make files, documents and records only. Every figure
+below names its commit or run.
 
 This state mends faults seen at the ports: records lost after a core reset and at the ends of the
 merge's mark and discard windows, an orbit length taken between syncs or lost at a core reset, an
@@ -95,54 +94,59 @@ Each has a test that failed on the RTL before its mend and passes after it: the 
 `tb_mark_end_future`, `tb_orbit_len_between_syncs`, `tb_orbit_len_core_reset`,
 `tb_host_write_decode`, `tb_unused_commands` and `tb_link_alignments`, the unit tests
 `test_link_tx_reset`, `test_link_comma` and `test_link_probe_edge`, the synchronizer count of
-`make check-tmr-link`, and the planted cases of `make test-report`.
+`make check-tmr-link`, and the planted cases of `make test-report`. A triplicated register fed
+straight by an adder now sets `SPLIT_CARRY`, so no copy is packed into a carry chain, which had
+left 13 copies outside every stripe in run 18 (`make check-carry`, S50).
 
-The image is synthesized flattened and packs into 63,462 of the device's 83,640 logic cells
-(75 %). With the copies in their stripes it now passes the placer's legalisation on every seed
-(run 17), but it is not closed: in run 18 only seed 3 routes, and it fails the core clock (55.4 of
-80 MHz) and the link-rx clock (78.0 of 120 MHz), while seeds 1 (the committed seed), 2 and 4
-diverge in routing. So no bitstream of the main image exists for this state. The last image that
-met every clock is run 11 of the previous release (commit f134eef), before the scrubber, host port
-and loss monitor. The full place-and-route records are in `runs/`.
+The image is synthesized flattened and packs into 64,054 of the device's 83,640 logic cells
+(77 %). It is not closed. In run 19 (netlist of 417b354) seed 7 alone of seeds 1 to 16 routes,
+with one copy outside its stripe, and it fails the core clock (51.9 of 80 MHz), the link-rx clock
+(92.6 of 120 MHz) and the link-tx clock (100.7 of 120 MHz). On the other seeds, the committed
+seed 1 among them, the router's overuse falls to between 50 and 5,854 wires and then rises again,
+and seed 7 does the same once the final region script has moved its stray copy. So no bitstream
+of the main image exists for this state. The last image that met every clock is
+run 11 of the previous release (commit f134eef), before the scrubber, host port and loss monitor.
+The full place-and-route records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S49 | `doc/` |
-| Size of the image | the netlist of commit 7c503b2 holds 58,728 LUT equivalents and 48,448 flip-flops and packs into 63,462 of 83,640 logic cells (75 %), 48,448 flip-flops (57 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
-| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2); 11 variants fail as they must (`make model-mutants` at the previous release; the models are unchanged since) | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 105 passed; 16 short cases pass (commit 7c503b2) | `make test-ref`, `make ref` |
-| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit 3c0587f, netlist of 7c503b2); the tagger test also checks every cycle that the write step never grows the list being cleared | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 3c0587f, netlist of 7c503b2) | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 7c503b2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Specification, interface and review table | R1 to R12, L1 to L6, S1 to S50 | `doc/` |
+| Size of the image | the netlist of commit 417b354 holds 59,320 LUT equivalents and 48,448 flip-flops and packs into 64,054 of 83,640 logic cells (77 %), 48,448 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
+| No copy in a carry chain | 0 of the 2,442 kept copies of the netlist of commit 417b354 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
+| Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
+| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit b675a36) | `make test-ref`, `make ref` |
+| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit b675a36, RTL of 417b354); the tagger test also checks every cycle that the write step never grows the list being cleared | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit b675a36, RTL of 417b354) | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 417b354, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model; after a core reset every packet of the first crossings after the restart is in its frame or its crossing is marked (`tb_restart_late_packets`, `tb_restart_fifo_full`, checked against the case alone with `--expect-complete`); an EOF cut by a link-tx reset at any cycle around it never counts as sent (`test_link_tx_reset`) | `make tb-top`, `test_framer_restart`, `test_link_tx_reset` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
-| Line coverage of the top-level testbench | 92.3 %, 2,359 of 2,557 RTL lines over 64 runs (commit 7c503b2) | `make tb-top-coverage` |
-| Smoke test of the synthesized netlist | the netlist of commit 7c503b2 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 7c503b2); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | run 7, on the netlist of commit 7c503b2: all 16,821 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,226 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177. Runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-7.md`, `runs/fault-injection-run-6.md` |
-| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 7c503b2). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | on commit 7c503b2 (`make ooc-all`): link rx 182.3 and tx 211.8 MHz (target 160); sorter 114.0, tagger 113.4, framer 112.7, merge 118.1, command decoder 248.7, crossing counter 133.3 MHz (target 107); host port osc 59.5 (target 33.3), core 134.6 (107), link-rx 265.0 and link-tx 214.1 MHz (160). The lane misses its target (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
-| Hold check | worst slack 0.259 ns on every clock (0.369 ns on the crossing clock) on the only routed seed of run 18 (seed 3, netlist of commit 7c503b2, copies in their stripes), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-18.md` |
-| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.08 ns, least margin 2.97 ns (run 18 seed 3); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns and an unconstrained clock | `flow/report.py`, `make test-report`, `runs/full-pnr-run-18.md` |
+| Line coverage of the top-level testbench | 92.3 %, 2,360 of 2,558 RTL lines over 64 runs (commit 417b354) | `make tb-top-coverage` |
+| Smoke test of the synthesized netlist | the netlist of commit 417b354 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 417b354); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | run 8, on the netlist of commit 417b354: all 16,821 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,226 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 7 gave the same on the netlist of 7c503b2, run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-8.md`, `runs/fault-injection-run-6.md` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 417b354). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
+| Units out of context, a third above their clock | on commit 417b354 (`make ooc-all`): link rx 182.3 and tx 211.8 MHz (target 160); sorter 114.5, framer 115.1, merge 118.1, command decoder 248.7, crossing counter 133.3 MHz (target 107); host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160). The tagger and the lane miss their target (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
+| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the only routed seed of run 19 (seed 7, netlist of commit 417b354), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-19.md` |
+| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.53 ns, least margin 2.81 ns (run 19 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-19.md` |
 | CI | a clean-clone run of `.ci/run` with an empty HOME on commit 3c0587f passed (rc 0) in 14 minutes 5 seconds against the 20-minute aim (15 minutes 28 seconds on 469897a), on a 15-core machine that other runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 12 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
-| Golden image clocks, no allow-fail option | run 4 (RTL of commit 7c503b2), seed 1: link-rx 125.1, link-tx 282.8 (target 120), osc 79.1 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); 16 synchronizer groups within bound, worst 3.42 ns; bitstream 485,964 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-4.md` |
+| Golden image clocks, no allow-fail option | run 4 (RTL of commit 7c503b2), seed 1, made again on commit 70b612d to the same bitstream: link-rx 125.1, link-tx 282.8 (target 120), osc 79.1 MHz (target 25); copies in their stripes, none outside; hold worst slack 0.259 ns on every clock (0.10 ns skew allowance, assumed); 16 synchronizer groups within bound, worst 3.42 ns; bitstream 485,964 bytes | `make golden-pnr golden-bit`, `runs/golden-pnr-run-4.md` |
 
 ### Known issues
 
 Open targets:
-- Timing of the full image (`runs/full-pnr-run-18.md`). The copies now pass the placer's legalisation in their stripes on every seed, because the region script binds every held cell to a site of its stripe before the second placement (run 17). In run 18 (netlist of commit 7c503b2) only seed 3 routes, and it fails the core clock at 55.4 MHz (target 80) and the link-rx clock at 78.0 MHz (target 120), with link-tx at 120.5 and osc at 55.0 MHz. Seeds 1 (committed), 2 and 4 diverge in routing around lane 2's tagger at the bottom edge, where the last set-A stripe takes the copies of 19 rows. The worst paths are 80 to 90 % routing: the tagger's scrub and cancel logic, and a receiver's voted reset into the write side of its receive FIFO, which the placer puts next to the lane that reads it. Three attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`, no clock gained, not taken), the seeding of held cells (run 17, placement legal, routing still diverges), and a load limit on the stripes (run 18, legalisation no longer ended, not taken). So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
-- Size. The image fits with 25 % of the logic cells free, but its 58,728 LUT equivalents (commit 7c503b2) are 16 % above the requirements' estimate of 50,600 LUTs. The taggers (11,490), framers (11,502) and host port (3,706) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
-- The lane alone misses its 107 MHz out-of-context target: 94.5 MHz on the default seed of `make ooc-lane` and 93.6, 89.0, 99.4 and 92.7 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`, commit 7c503b2), against 109.2 and 96.0 to 104.3 MHz at daa13f0. The worst paths lie in the tagger's write valid into the probe buffer and the framer's frame and scrub registers into its room and valid flags, 80 % routing, in units that this change did not touch, so the figures follow the placement of the changed merge and sorter. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
-- The ECC log placed and routed alone reaches 98.4 MHz against 107 MHz (`make ooc-scrub-flash`, commit 6fadc4c; 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- Region sets. In run 18 seed 3, 13 copies sit outside their set: those of the two carry chains of lane 2's tagger (`probe_buffer.wr_ptr_reg`, `sweep_reg`) that hold copies of two sets, which no stripe can hold, so `flow/report.py` fails its region check. Only a netlist in which the copies don't join their counter's carry chain can clear them. The other copies are in their stripes, the two nearest copies of a bit a median of 2 and at most 8 rows apart.
+- Timing and routing of the full image (`runs/full-pnr-run-19.md`). In run 19 (netlist of commit 417b354) the copies pass the placer's legalisation in their stripes on every seed, but seed 7 alone of seeds 1 to 16 routes, with the region script of commit 70b612d and one copy outside its stripe, and it fails the core clock at 51.9 MHz (target 80), the link-rx clock at 92.6 MHz and the link-tx clock at 100.7 MHz (target 120). Placed again with the final region script, which moved that copy into its stripe, seed 7 came down to one overused wire and then diverged, so one moved flip-flop decides whether the image routes. On the other seeds the router's overuse falls to between 181 and 5,854 wires and rises again. The worst paths are 80 to 90 % routing: the tagger's scrub and cancel logic (15 LUT levels, 19.3 ns on seed 7), and link paths from flip-flops placed 40 to 47 rows away from the unit they drive. The lanes are also placed out of the order of their pins (on seed 7 lane 1 above lane 0), so their data crosses. Six attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), and routing without timing weights, one block RAM row per lane and the HeAP placer (run 19). So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Size. The image fits with 23 % of the logic cells free, but its 59,320 LUT equivalents (commit 417b354) are 17 % above the requirements' estimate of 50,600 LUTs. The taggers (11,797), framers (11,691) and host port (3,739) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
+- The lane and the tagger alone miss their 107 MHz out-of-context target (commit 417b354): the lane gives 99.0 MHz on the default seed of `make ooc-lane` and 90.1, 92.8, 92.7 and 96.3 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), and the tagger 106.1 MHz (`make ooc-tagger`), against 94.5, 89.0 to 99.4 and 113.4 MHz at 7c503b2 and 109.2 and 96.0 to 104.3 MHz for the lane at daa13f0. The worst paths of the lane lie in the tagger's scrub wait and scrub copy into its scrub block and in the framer's scrub word and regenerated-frame registers into its room flag and current-record reset, and the tagger's in its input FIFO's output stage through the SECDED encoder into the FIFO's RAM, 75 to 80 % routing. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
+- The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
+- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the final region script (commit 490df88) the nine seeds placed with it (7, 9 and 10 again, and 11 to 16) have no copy outside their set. The only routed image, seed 7 with the region script of 70b612d, has one copy outside (`g_lane_reset[2].flushed_reg.copy_a`), so `flow/report.py` fails its region check there. With the earlier script seeds 1, 7 and 9 left one copy outside and seed 10 seven. The two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.

@@ -82,6 +82,5 @@ did not raise the clocks.
   hold or stripe figure, and `make bit` has no input. The routing congestion that makes them
   diverge lies at the bottom edge around lane 2's tagger (run 17) and is not mended.
 - Seed 3 fails the core and link-rx clocks.
-- The placement picture `run18-placement.png` is that of seed 3 (`flow/picture.py`): receivers teal
-  on the left, transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing
-  units purple, block RAM rows white.
+- The placement picture of seed 3 (`flow/picture.py`) was replaced by that of run 19 seed 7
+  (`run19-placement.png`).
