@@ -1,9 +1,15 @@
 import os
+import sys
+
+sys.path.insert(0, "flow")
+from ram_rows import bind_ram_rows
 
 # PASS ONE
-# Pack and place with no region, the same seed and placer as the final run, and keep the place
-# of every cell. The region script takes the stripe of each copy from it.
+# Pack and place with no region, the same seed and placer and the same block RAM rows as the
+# final run, and keep the place of every cell. The region script takes the stripe of each copy
+# from it.
 ctx.pack()
+bind_ram_rows(ctx, STRENGTH_LOCKED)
 ctx.place()
 
 directory = os.environ["KC_RUN_DIR"]

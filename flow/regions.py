@@ -2,6 +2,12 @@ import collections
 import csv
 import os
 import re
+import sys
+
+sys.path.insert(0, "flow")
+from ram_rows import bind_ram_rows
+
+bind_ram_rows(ctx, STRENGTH_LOCKED)
 
 # STRIPES
 # Logic rows are counted without the block RAM rows, and every four of them make a stripe.

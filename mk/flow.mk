@@ -108,14 +108,14 @@ FLOW_PNR := $(FLOW_DEVICE) --placer static --router router2 --threads 1
   $(FLOW_BUILD)/hold/late_%.json
 
 $(FLOW_BUILD)/pnr-%/guide.stamp: $(FLOW_BUILD)/kc_top.json FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py,$(FLOW_PNR) --seed $* $(FLOW_NEXTPNR))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py flow/ram_rows.py,$(FLOW_PNR) --seed $* $(FLOW_NEXTPNR))
 
 $(FLOW_BUILD)/pnr-%/guide.csv: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pnr-%/guide.stamp
 	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_PNR) --seed $* --json $(FLOW_BUILD)/kc_top.json --lpf $(FLOW_LPF) \
 	  --run flow/guide.py --log $(@D)/guide.log
 
 $(FLOW_BUILD)/pnr-%/pnr.stamp: $(FLOW_BUILD)/kc_top.json FORCE
-	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_PNR) --seed $* $(PNR_EXTRA) $(FLOW_NEXTPNR))
+	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py flow/ram_rows.py flow/regions.py flow/regions_fix.py flow/post_route.py,$(FLOW_PNR) --seed $* $(PNR_EXTRA) $(FLOW_NEXTPNR))
 
 $(FLOW_BUILD)/pnr-%/kc_top.config: $(FLOW_BUILD)/kc_top.json $(FLOW_BUILD)/pnr-%/guide.csv $(FLOW_BUILD)/pnr-%/pnr.stamp
 	KC_RUN_DIR=$(@D) nextpnr-ecp5 --quiet $(FLOW_PNR) --seed $* $(PNR_EXTRA) \
