@@ -584,7 +584,8 @@ Findings from the build
        every seed now leaves the legalisation. No copy sits in a carry chain since S50. Open: in
        run 19 seed 7 alone of seeds 1 to 10 routes, and it fails core (51.9 MHz), link-rx
        (92.6 MHz) and link-tx (100.7 MHz). Routing without timing weights, one block RAM row per
-       lane and the HeAP placer did not make the other seeds route.
+       lane, the HeAP placer and the router's history-led weights did not make the other seeds
+       route.
      - runs 14 to 19 (``runs/full-pnr-run-14.md``, ``-17.md``, ``-18.md``, ``-19.md``)
    * - S41
      - After a core reset the records of E + 16, and of the next crossings in a full receive

@@ -98,15 +98,15 @@ site near it take a free site anywhere in those rows. Seeds 7 and 9 were placed 
 pair move (b675a36 with the wider search) and seed 10 with 490df88 itself. None of the three has a
 copy outside, and the two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
 
-## Why the routing diverges, and three attempts
+## Why the routing diverges, and four attempts
 
 The router's congestion maps (`--router2-heatmap`) on seeds 1, 2 and 4 of the netlist of run 18
 showed the overuse in bands along the block RAM rows (rows 22, 46, 70 and 82), where the static
 placer put the RAMs of two lanes into one row (46 of 52 sites in row 46 on seed 3 of run 18), and
 at the least overuse of seed 4 in two spots, at the right end of row 22 beside the transmitters and
 left of the middle of row 82. Over the iterations the overuse is in the general wires (H02, V02,
-H06, V06), not in a special resource. Three changes were tried on the netlist of 417b354, none
-taken:
+H06, V06), not in a special resource. Three changes were tried first on the netlist of 417b354,
+none taken:
 
 - Timing-driven weighting off. Router2 scales the congestion cost of an arc by
   max(0.05, 1 - criticality²), so an arc on a path near the worst slack nearly ignores congestion,
@@ -125,7 +125,20 @@ taken:
   10,001 attempts). Seed 2 placed (core estimate 58.0 MHz) and routing diverged from 2,247
   overused wires at iteration 25.
 
-The image has 77 % of the logic cells in use and 15 % more LUTs than the requirements' estimate.
+A fourth attempt followed, on the router's weights:
+
+- History-led negotiation (`--router2-alt-weights`). Router2 adds 2 to the weight of present
+  congestion after every iteration, so after 100 iterations an overused wire costs about 200 times
+  its base, and the arcs that must leave it take long detours. That matches the wire count rising
+  with the overuse on every diverging seed. The alternative weights hold the present weight at 5
+  and let the history cost do the work. Seeds 1 to 4, 7, 8, 13 and 14, placed with the final
+  region script (no copy outside), no longer diverged: the overuse fell slowly on 1.26 to 1.28
+  million wires, to a least of 100 (seeds 7 and 14) to 994 wires (seed 4) after 374 to 1,126
+  iterations, and stood at 100 to 1,154 wires when the runs were stopped after 387 to 1,217
+  iterations, about 35 minutes of routing. None reached zero, so this is not taken
+  either.
+
+The image has 77 % of the logic cells in use and 17 % more LUTs than the requirements' estimate.
 Run 11, which met every clock, had no scrubber, host port or loss monitor. The routing demand of
 this netlist is close to what the router can resolve on this device with the lanes spread over
 the width of the die by their RAM rows, and most seeds leave a few hundred to a few thousand
