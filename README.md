@@ -146,7 +146,7 @@ Open targets:
 - Size. The image fits with 23 % of the logic cells free, but its 59,320 LUT equivalents (commit 417b354) are 17 % above the requirements' estimate of 50,600 LUTs. The taggers (11,797), framers (11,691) and host port (3,739) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane and the tagger alone miss their 107 MHz out-of-context target (commit 417b354): the lane gives 99.0 MHz on the default seed of `make ooc-lane` and 90.1, 92.8, 92.7 and 96.3 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), and the tagger 106.1 MHz (`make ooc-tagger`), against 94.5, 89.0 to 99.4 and 113.4 MHz at 7c503b2 and 109.2 and 96.0 to 104.3 MHz for the lane at daa13f0. The worst paths of the lane lie in the tagger's scrub wait and scrub copy into its scrub block and in the framer's scrub word and regenerated-frame registers into its room flag and current-record reset, and the tagger's in its input FIFO's output stage through the SECDED encoder into the FIFO's RAM, 75 to 80 % routing. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the final region script (commit 490df88) the nine seeds placed with it (7, 9 and 10 again, and 11 to 16) have no copy outside their set. The only routed image, seed 7 with the region script of 70b612d, has one copy outside (`g_lane_reset[2].flushed_reg.copy_a`), so `flow/report.py` fails its region check there. With the earlier script seeds 1, 7 and 9 left one copy outside and seed 10 seven. The two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
+- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the final region script (commit 490df88) none of the fourteen seeds placed with it (1 to 4 and 7 to 16) has a copy outside its set. The only routed image, seed 7 with the region script of 70b612d, has one copy outside (`g_lane_reset[2].flushed_reg.copy_a`), so `flow/report.py` fails its region check there. With the earlier script seeds 1, 7 and 9 left one copy outside and seed 10 seven. The two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.

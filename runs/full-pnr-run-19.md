@@ -149,7 +149,8 @@ overused wires.
 - The committed seed (1) does not route, so it has no clock, hold or crossing figure, and no
   bitstream of the main image exists. `make golden-flash` was not run.
 - The only routed image (seed 7 with the region script of 70b612d) has one copy outside its set.
-  With the final region script no seed tried routes.
+  With the final region script fourteen seeds (1 to 4 and 7 to 16) have no copy outside, and none
+  of them routes.
 - Seed 7 fails the core, link-rx and link-tx clocks.
 - The picture `run19-placement.png` is seed 7 (`flow/picture.py`): receivers teal on the left,
   transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing units purple,
