@@ -153,9 +153,22 @@ def nearest_sites(home, wanted, kind, radius=RADIUS):
         yield from sites.get((home.x + dx, home.y + dy, kind), [])
 
 
-moved = 0
-swapped = 0
-pairs = 0
+# Free sites near the copy, then swaps near it, then free sites anywhere in the stripe rows near
+# its row, because a tile of another clock or reset takes no flip-flop.
+SEARCHES = ((RADIUS, True, "moved"), (RADIUS, False, "swapped"), (WIDTH, True, "moved"))
+
+
+def place_single(cell, home, wanted):
+    old_bel = cell.bel
+    strength = cell.belStrength
+    for radius, free, result in SEARCHES:
+        for bel in nearest_sites(home, wanted, cell.type, radius=radius):
+            if ctx.checkBelAvail(bel) == free and try_site(cell, old_bel, bel, strength):
+                return result
+    return None
+
+
+counts = collections.Counter()
 stuck = []
 for cell_name, cell in list(ctx.cells):
     wanted = wanted_set(cell_name)
@@ -165,38 +178,16 @@ for cell_name, cell in list(ctx.cells):
     if region_of(home) == wanted:
         continue
     if paired(cell):
-        if move_pair(cell, wanted):
-            pairs += 1
-        else:
-            stuck.append(cell_name)
-        continue
-    old_bel = cell.bel
-    strength = cell.belStrength
-    done = False
-    for bel in nearest_sites(home, wanted, cell.type):
-        if ctx.checkBelAvail(bel) and try_site(cell, old_bel, bel, strength):
-            done = True
-            moved += 1
-            break
-    if not done:
-        for bel in nearest_sites(home, wanted, cell.type):
-            if not ctx.checkBelAvail(bel) and try_site(cell, old_bel, bel, strength):
-                done = True
-                swapped += 1
-                break
-    if not done:
-        # A tile of another clock or reset takes no flip-flop, so the last search for a free
-        # site spans the whole width of the stripe rows.
-        for bel in nearest_sites(home, wanted, cell.type, radius=WIDTH):
-            if ctx.checkBelAvail(bel) and try_site(cell, old_bel, bel, strength):
-                done = True
-                moved += 1
-                break
-    if not done:
+        result = "pairs" if move_pair(cell, wanted) else None
+    else:
+        result = place_single(cell, home, wanted)
+    if result is None:
         stuck.append(cell_name)
+    else:
+        counts[result] += 1
 
 print("regions: moved %d copies into their region set, swapped %d, moved %d with their paired cell, "
-      "%d left outside" % (moved, swapped, pairs, len(stuck)))
+      "%d left outside" % (counts["moved"], counts["swapped"], counts["pairs"], len(stuck)))
 for name in stuck[:10]:
     print("regions: left outside " + name)
 
