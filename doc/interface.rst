@@ -511,7 +511,8 @@ frames on different links of the lane may arrive out of order with each other.
 After power-up a lane starts with the first group whose ``lin[3:0]`` is 0 after its sweep, and
 that frame carries D. After a core reset, a clock loss or a link-tx reset it starts again at K. After power-up or a loss of the crossing clock, the crossing
 numbers follow the unsynchronized counter until the first SYNC, every crossing carries
-``miss[2:0]``, and crossings up to 505 after the SYNC still carry ``miss[2:0]``. A core reset alone
+``miss[2:0]`` (a crossing sent again after a clock loss only while it is at most 1,600 crossings
+old, and ``bad`` alone after that), and crossings up to 505 after the SYNC still carry ``miss[2:0]``. A core reset alone
 leaves the counter running and the links that are up unmarked. The first frame after a SYNC that moved the counter is to carry D,
 which is not built yet.
 

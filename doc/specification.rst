@@ -317,8 +317,11 @@ keeps a loss score:
 
 - a code error (invalid symbol, or a K character other than K28.5) adds 16,
 - a running disparity error adds 16 only while the score is 0, because the running disparity is
-  unknown after a code error. A code group whose six-bit and four-bit sub-blocks are each valid
-  but whose disparities conflict is a running disparity error,
+  unknown after a code error. A code group is a code error when a sub-block is no code, when a
+  K28 sub-block is followed by a four-bit sub-block that no K28.y has after the disparity that it
+  leaves, or when D.x.7 takes the primary or alternate form that this disparity does not allow. A
+  group without a code error whose sub-blocks break the running disparity is a running disparity
+  error,
 - a failed packet end adds 16 only if all five characters decoded cleanly, so a garbled window is
   scored once, by its code error,
 - every clean symbol takes 1 away, down to 0,
@@ -1912,9 +1915,9 @@ started after it headers from the new count. The model follows this timing from 
 where the start of a frame can fall on either side of a counter jump it lists both headers.
 
 After a clock loss the merge comes out of its reset with every link lost and marked back to
-``now_lin`` - 1,600 (see the missing marks of a lost link), so every crossing sent again carries
-``miss[2:0]`` with the bad mark, from K on. Crossings of the run more than 1,600 before ``now_lin``
-when the merge leaves its reset carry ``bad`` alone.
+``now_lin`` - 1,600 (see the missing marks of a lost link), so a crossing sent again carries
+``miss[2:0]`` with the bad mark while it is at most 1,600 crossings old when the framer sends it,
+and ``bad`` alone once it is older.
 
 Marks of each event
 -------------------
@@ -1935,7 +1938,7 @@ Marks of each event
      - ``miss[2:0]``
    * - Clock loss
      - as a core reset, and every link as a lost link from K
-     - ``bad``, and ``miss[2:0]`` within 1,600 crossings of the restart
+     - ``bad``, and ``miss[2:0]`` on a crossing at most 1,600 old when it is sent again
    * - Core reset
      - K up to E + 15
      - ``bad``, D on the first frame
