@@ -890,18 +890,15 @@ module kc_framer #(
   logic [26:0]            result_data;
   logic                   any_busy;
 
-  // The framer's writes are compared with the scrub word as they reach the block RAM, a
-  // cycle after the framer makes them, which keeps the compare off the accept path.
-  logic [LINKS-1:0]      written;
-  logic [LINKS-1:0][8:0] written_addr;
+  // A framer write clashes with the scrub word as it reaches the block RAM, a cycle after the
+  // framer makes it. The compare is made with the scrub word of that cycle and registered,
+  // which keeps it off the scrub steps and the room path.
+  logic [8:0] scrub_word_d;
+
+  assign scrub_word_d = rst ? 9'd0 : scrub_tick ? scrub_addr[8:0] : scrub_word;
 
   always_ff @(posedge clk) begin
-    written      <= functional_we;
-    written_addr <= buffer_addr;
-  end
-
-  always_comb begin
-    for (int l = 0; l < LINKS; l++) write_clash[l] = written[l] && written_addr[l] == scrub_word;
+    for (int l = 0; l < LINKS; l++) write_clash[l] <= functional_we[l] && buffer_addr[l] == scrub_word_d;
   end
 
   kc_tmr_reg #(.W(9)) scrub_word_reg (

@@ -64,8 +64,8 @@ module kc_sorter_insert
 
   // ISSUE
   logic             fire;
-  logic [LIN_W-1:0] offset;
-  logic             late, overrun, accept;
+  logic [LIN_W-1:0] offset, late_diff;
+  logic             late, overrun, accept, unused_borrow;
 
   // A scrub rides a slot without a packet, or takes one from the packets once it has
   // waited too long.
@@ -76,9 +76,13 @@ module kc_sorter_insert
   assign scrub_slot  = scrub_request && (!ins_valid || scrub_force);
   assign scrub_issue = xing_stb && !sweeping && scrub_slot;
 
-  // A packet for R is late unless the readout holds R after a restart.
-  assign offset    = ins_lin - read_pointer;
-  assign late      = (offset == '0 && !pointer_held) || offset[LIN_W-1];
+  // A packet for R is late unless the readout holds R after a restart. The held bit borrows
+  // from a second subtraction, whose top bit is then set for an offset below 0 or, without
+  // the hold, of 0. Its sign alone misses an offset of -2048, which the offset's own sign
+  // takes. This keeps an equality test and the hold off the accept path.
+  assign offset                   = ins_lin - read_pointer;
+  assign {late_diff, unused_borrow} = {ins_lin, pointer_held} - {read_pointer, 1'b1};
+  assign late                     = late_diff[LIN_W-1] || offset[LIN_W-1];
   assign overrun   = !late && offset[LIN_W-2];
   assign accept    = fire && !late && !overrun;
   assign free_take = accept && free_valid;

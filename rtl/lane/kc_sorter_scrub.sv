@@ -130,7 +130,7 @@ module kc_sorter_scrub
   // The slot is requested once the store read is out, so its write cycle always comes
   // after the store words are corrected. The sweep rewrites every bucket, so a tick during
   // the sweep needs no slot.
-  logic               slot_pending_q, slot_armed_q, slot_pending_d, slot_armed_d;
+  logic               slot_pending_q, slot_armed_q, slot_pending_d, slot_armed_d, wait_full;
   logic [COUNT_W-1:0] wait_q;
 
   always_comb begin
@@ -142,15 +142,17 @@ module kc_sorter_scrub
     end
   end
 
-  kc_tmr_reg #(.W(2 + COUNT_W)) slot_reg (
+  // The force is asserted from the 32nd cycle after the tick. Its limit is registered with
+  // the count, taken a cycle early, which keeps the compare off the insert's ready.
+  kc_tmr_reg #(.W(3 + COUNT_W)) slot_reg (
     .clk, .rst, .en(1'b1),
-    .d({slot_pending_d, slot_armed_d, scrub_tick ? COUNT_W'(0) : wait_q + COUNT_W'(wait_q != '1)}),
-    .q({slot_pending_q, slot_armed_q, wait_q})
+    .d({slot_pending_d, slot_armed_d, !scrub_tick && wait_q >= COUNT_W'('1) - 1'b1,
+        scrub_tick ? COUNT_W'(0) : wait_q + COUNT_W'(wait_q != '1)}),
+    .q({slot_pending_q, slot_armed_q, wait_full, wait_q})
   );
 
-  // The force is asserted from the 32nd cycle after the tick.
   assign slot_request = slot_pending_q && slot_armed_q;
-  assign slot_force   = slot_request && wait_q == '1;
+  assign slot_force   = slot_request && wait_full;
   assign slot_bucket  = scrub_addr[BUCKET_W-1:0];
 
   assign scrub_miss = scrub_tick && (store_q != STORE_IDLE || slot_pending_q);

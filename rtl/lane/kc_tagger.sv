@@ -92,10 +92,16 @@ module kc_tagger
     .d(scrub_tick ? 6'd0 : scrub_wait + 6'(scrub_wait != 6'd63)), .q(scrub_wait)
   );
 
-  assign scrub_force = scrub_wait >= 6'd30;
-  assign list_force  = scrub_wait >= 6'd29;
-  assign map_due     = scrub_wait >= 6'd22;
-  assign back_force  = scrub_wait >= 6'd48;
+  // The limits are registered with the count, each taken a cycle early from the count, so
+  // that no compare of the voted count lies on the scrub paths.
+  logic scrub_late, scrub_last;
+
+  kc_tmr_reg #(.W(6), .INIT(6'b111111)) scrub_limit_reg (
+    .clk, .rst, .en(1'b1),
+    .d(scrub_tick ? 6'd0 : {scrub_wait >= 6'd29, scrub_wait >= 6'd28, scrub_wait >= 6'd21,
+                            scrub_wait >= 6'd47, scrub_wait >= 6'd50, scrub_wait >= 6'd61}),
+    .q({scrub_force, list_force, map_due, back_force, scrub_late, scrub_last})
+  );
 
   always_ff @(posedge clk) begin
     scrub_miss <= !rst && (fifo_miss || probe_miss || list_miss || map_miss);
@@ -888,11 +894,15 @@ module kc_tagger
     back_bank = back_mask[0] ? 2'd0 : back_mask[1] ? 2'd1 : 2'd2;
   end
 
-  // Functional writes that reach the scrubbed word of each bank
+  // Functional writes that reach the scrubbed word of each bank. The word compares are made
+  // a stage early and registered, against the address before a tick changes it. A hit in the
+  // cycle of the tick is unused, because no map scrub read or write-back is in flight then.
   logic write_word_hit, clear_word_hit;
 
-  assign write_word_hit = write_4.word == scrub_addr[9:0];
-  assign clear_word_hit = clear_write_word == scrub_addr[9:0];
+  always_ff @(posedge clk) begin
+    write_word_hit <= write_3.word == scrub_addr[9:0];
+    clear_word_hit <= list_data[9:0] == scrub_addr[9:0];
+  end
 
   always_comb begin
     for (int m = 0; m < MAPS; m++)
@@ -912,7 +922,7 @@ module kc_tagger
   assign map_port_free    = !write_record_3 && !write_record_4;
   assign probe_reads_back = probe_take_wanted && probe_map == back_map && probe_in.mask_b != '0;
   assign map_write_go     = back_mask != '0 && back_allowed && map_port_free && map_pending == '0
-                          && !map_hit[back_map][back_bank] && (!probe_reads_back || map_block) && scrub_wait < 6'd62;
+                          && !map_hit[back_map][back_bank] && (!probe_reads_back || map_block) && !scrub_last;
   assign map_read_go      = map_pending != '0 && !map_write_go
                           && !(write_record_3 && write_3.map == map_pick) && !(write_record_4 && write_4.map == map_pick);
   assign map_scrub_go     = map_write_go || (map_read_go && (!probe_take_wanted || map_block));
@@ -927,7 +937,7 @@ module kc_tagger
   logic map_wait_write;
 
   assign map_wait_write = map_pending != '0 && pending_calm == '0;
-  assign back_hold      = back_mask_d != '0 && scrub_wait >= 6'd51;
+  assign back_hold      = back_mask_d != '0 && scrub_late;
 
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),

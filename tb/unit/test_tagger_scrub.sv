@@ -204,6 +204,13 @@ module test_tagger_scrub;
     if (dut.map_scrub_go && dut.map_scrub_first && dut.probe_take_wanted) forced_map++;
   end
 
+  // The word hits of the map write-backs are registered against the address before a tick
+  // changes it, which holds only while no map scrub read or write-back is in flight at a tick.
+  always @(posedge clk) begin
+    if (!rst && scrub_tick)
+      check(dut.map_read_stage == '0 && !dut.map_write_1, "map scrub read or write-back in flight at the tick");
+  end
+
   task automatic tick(input int address);
     while (cycle - last_tick < 64) @(negedge clk);
     scrub_addr = 12'(address);
