@@ -87,7 +87,7 @@ UNIT_PLANT_SED_test_link_comma := s/lost             <= control.score >= loss_li
 UNIT_PLANT_FILE_test_link_probe_edge := rtl/link/kc_link_rx.sv
 UNIT_PLANT_SED_test_link_probe_edge := s/lost             <= control.score >= loss_limit;/lost             <= control.score >= 6'd16;/
 UNIT_PLANT_FILE_test_sorter := rtl/lane/kc_sorter_insert.sv
-UNIT_PLANT_SED_test_sorter := s/assign late      = \(offset == '0 \&\& !pointer_held\) \|\| offset/assign late      = offset/
+UNIT_PLANT_SED_test_sorter := s/= late_diff\[LIN_W-1\] \|\| offset/= offset/
 UNIT_PLANT_FILE_test_sorter_scrub := rtl/lane/kc_sorter_insert.sv
 UNIT_PLANT_SED_test_sorter_scrub := s/assign scrub_write = s4_scrub \&\& s4_sbe \&\& !s4_bypass;/assign scrub_write = s4_scrub \&\& s4_sbe;/
 UNIT_PLANT_FILE_test_scrub_sched := rtl/scrub/kc_scrub_sched.sv
