@@ -2213,29 +2213,31 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 118.1 MHz
    * - ``kc_sorter``
      - 80 MHz
-     - 2,796
-     - 1,778
+     - 2,818
+     - 1,781
      - 18
-     - 114.5 MHz
+     - 113.9 MHz
    * - ``kc_tagger``
      - 80 MHz
-     - 3,155
-     - 2,288
+     - 3,205
+     - 2,308
      - 16
-     - 106.1 MHz, fails
+     - 117.2 MHz
    * - ``kc_framer``
      - 80 MHz
-     - 3,484
+     - 3,473
      - 2,558
      - 3
-     - 115.1 MHz
+     - 112.3 MHz
    * - ``kc_lane`` (one lane)
      - 80 MHz
-     - 10,656
-     - 7,661
+     - 10,785
+     - 7,684
      - 37
-     - 99.0 MHz, fails
-       on seeds 1 to 4
+     - 96.9 MHz, fails;
+       108.9, 109.8, 100.7
+       and 104.2 MHz on
+       seeds 1 to 4
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 77
@@ -2326,11 +2328,14 @@ without wide multiplexers, and the bits follow from the register map and the cou
 SECDED coders of the 64-bit counter words take 268 LUTs and the voters and reload multiplexers
 of the triplicated registers 410.
 
-The figures are from ``make ooc-all`` on the RTL of commit 417b354, where the lane gives 90.1,
-92.8, 92.7 and 96.3 MHz on seeds 1 to 4 (``make -j4 ooc-lane-seeds``). The tagger alone now misses
-its target by 0.9 MHz on a path from its input FIFO's output stage through the write valid and
-the SECDED encoder into the FIFO's block RAM, 7.3 of its 9.4 ns routing, which ``SPLIT_CARRY``
-does not touch. At commit 7c503b2 the lane gave 94.5 MHz and 93.6, 89.0, 99.4 and 92.7 MHz on
+The sorter, merge, tagger, framer and lane figures are from commit ac6dcc2, the others from
+``make ooc-all`` on the RTL of commit 417b354. The lane misses its target on the default seed
+and on seeds 3 and 4 (``make -j4 ooc-lane-seeds``). Its worst paths run from the walk state
+through the free list's encoder, and from the free list's count through its read enable, into
+the free-list block RAM, with 2.5 ns on the last wire to the RAM column, and in the tagger from
+the probe buffer and map state. On commit 417b354 the lane gave 99.0 MHz and 90.1, 92.8, 92.7 and
+96.3 MHz on seeds 1 to 4, and the tagger 106.1 MHz, on the scrub paths that commit ac6dcc2 took
+off (``runs/ooc-lane-restart.md``). At commit 7c503b2 the lane gave 94.5 MHz and 93.6, 89.0, 99.4 and 92.7 MHz on
 seeds 1 to 4, and the tagger 113.4 MHz. At commit daa13f0 the lane gave 109.2 MHz, and 100.5,
 104.3, 96.0 and 103.0 MHz on seeds 1 to 4. The lane reached 105.5 MHz at commit 6fde7dd,
 limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
