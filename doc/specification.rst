@@ -2888,9 +2888,9 @@ Each unit was then cut on its own, with its behaviour kept (the sections below g
 cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,
 400 distributed RAM cells) and 48,293 flip-flops, and packs into 62,941 logic cells (75 %), 48,293
 flip-flops (57 %) and 151 of 208 block RAMs. It is still 15 % above the requirements' 50,600 LUTs.
-The mends since and ``SPLIT_CARRY`` brought the netlist of commit 417b354 to 59,320 LUT
-equivalents (47,868 LUT4, 4,926 carry cells, 400 distributed RAM cells) and 48,448 flip-flops,
-packed into 64,054 logic cells (77 %), 17 % above the requirements.
+The mends since, ``SPLIT_CARRY`` and the registered scrub limits and compares brought the netlist
+of commit ac6dcc2 to 59,485 LUT equivalents (47,945 LUT4, 4,970 carry cells, 400 distributed RAM
+cells) and 48,540 flip-flops, packed into 64,251 logic cells (77 %), 18 % above the requirements.
 The packer places 4,718 logic cells more than the LUT4, carry and RAM LUTs of the netlist, a
 difference that was not broken down. ``flow/units.py`` attributes each cell of the flattened netlist by the
 instance path in its name, which names the signal it drives, so a cell on a unit's boundary can
