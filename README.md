@@ -113,24 +113,24 @@ The full place-and-route records are in `runs/`.
 | Item | Figure | Source |
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S50 | `doc/` |
-| Size of the image | the netlist of commit 417b354 holds 59,320 LUT equivalents and 48,448 flip-flops and packs into 64,054 of 83,640 logic cells (77 %), 48,448 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
-| No copy in a carry chain | 0 of the 2,442 kept copies of the netlist of commit 417b354 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
+| Size of the image | the netlist of commit ac6dcc2 holds 59,485 LUT equivalents and 48,540 flip-flops and packs into 64,251 of 83,640 logic cells (77 %), 48,540 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
+| No copy in a carry chain | 0 of the 2,454 kept copies of the netlist of commit ac6dcc2 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit 1307b96) | `make test-ref`, `make ref` |
 | Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit 1307b96, RTL of 417b354); the tagger test also checks every cycle that the write step never grows the list being cleared | `make test-unit`, `make test-unit-planted` |
 | Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 1307b96, RTL of 417b354) | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit 417b354, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit ac6dcc2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model; after a core reset every packet of the first crossings after the restart is in its frame or its crossing is marked (`tb_restart_late_packets`, `tb_restart_fifo_full`, checked against the case alone with `--expect-complete`); an EOF cut by a link-tx reset at any cycle around it never counts as sent (`test_link_tx_reset`) | `make tb-top`, `test_framer_restart`, `test_link_tx_reset` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
-| Line coverage of the top-level testbench | 92.3 %, 2,360 of 2,558 RTL lines over 64 runs (commit 417b354) | `make tb-top-coverage` |
-| Smoke test of the synthesized netlist | the netlist of commit 417b354 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit 417b354); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | run 8, on the netlist of commit 417b354: all 16,821 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,226 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Run 7 gave the same on the netlist of 7c503b2, run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-8.md`, `runs/fault-injection-run-6.md` |
-| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit 417b354). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | on commit 417b354 (`make ooc-all`): link rx 182.3 and tx 211.8 MHz (target 160); sorter 114.5, framer 115.1, merge 118.1, command decoder 248.7, crossing counter 133.3 MHz (target 107); host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160). The tagger and the lane miss their target (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone |
+| Line coverage of the top-level testbench | 92.3 %, 2,361 of 2,559 RTL lines over 64 runs (commit ac6dcc2) | `make tb-top-coverage` |
+| Smoke test of the synthesized netlist | the netlist of commit ac6dcc2 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit ac6dcc2); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | run 9, on the netlist of commit ac6dcc2: all 16,905 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,225 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Runs 8 and 7 gave the same on the netlists of 417b354 and 7c503b2 (16,821 flip-flops), run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-9.md`, `runs/fault-injection-run-6.md` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit ac6dcc2). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
+| Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 and crossing counter 133.3 MHz (target 107) on commit 417b354 (`make ooc-all`); sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on three of five seeds (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
 | Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the only routed seed of run 19 (seed 7, netlist of commit 417b354), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-19.md` |
 | Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.53 ns, least margin 2.81 ns (run 19 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-19.md` |
 | CI | a clean-clone run of `.ci/run` with an empty HOME on commit 1307b96 passed (rc 0) in 16 minutes 46 seconds against the 20-minute aim (16 minutes 2 seconds on b675a36, 14 minutes 5 seconds on 3c0587f), on a 15-core machine that place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 12 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
@@ -144,7 +144,7 @@ The full place-and-route records are in `runs/`.
 Open targets:
 - Timing and routing of the full image (`runs/full-pnr-run-19.md`). In run 19 (netlist of commit 417b354) the copies pass the placer's legalisation in their stripes on every seed, but seed 7 alone of seeds 1 to 16 routes, with the region script of commit 70b612d and one copy outside its stripe, and it fails the core clock at 51.9 MHz (target 80), the link-rx clock at 92.6 MHz and the link-tx clock at 100.7 MHz (target 120). Placed again with the final region script, which moved that copy into its stripe, seed 7 came down to one overused wire and then diverged, so one moved flip-flop decides whether the image routes. On the other seeds the router's overuse falls to between 181 and 5,854 wires and rises again. The worst paths are 80 to 90 % routing: the tagger's scrub and cancel logic (15 LUT levels, 19.3 ns on seed 7), and link paths from flip-flops placed 40 to 47 rows away from the unit they drive. The lanes are also placed out of the order of their pins (on seed 7 lane 1 above lane 0), so their data crosses. Seven attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), and routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19). The last stops the divergence but left 100 to 1,154 overused wires on eight seeds when stopped after 387 to 1,217 iterations. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
 - Size. The image fits with 23 % of the logic cells free, but its 59,320 LUT equivalents (commit 417b354) are 17 % above the requirements' estimate of 50,600 LUTs. The taggers (11,797), framers (11,691) and host port (3,739) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
-- The lane and the tagger alone miss their 107 MHz out-of-context target (commit 417b354): the lane gives 99.0 MHz on the default seed of `make ooc-lane` and 90.1, 92.8, 92.7 and 96.3 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), and the tagger 106.1 MHz (`make ooc-tagger`), against 94.5, 89.0 to 99.4 and 113.4 MHz at 7c503b2 and 109.2 and 96.0 to 104.3 MHz for the lane at daa13f0. The worst paths of the lane lie in the tagger's scrub wait and scrub copy into its scrub block and in the framer's scrub word and regenerated-frame registers into its room flag and current-record reset, and the tagger's in its input FIFO's output stage through the SECDED encoder into the FIFO's RAM, 75 to 80 % routing. Three attempts moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
+- The lane alone misses its 107 MHz out-of-context target on three of five seeds (commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane`, and 108.9, 109.8, 100.7 and 104.2 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), against 109.2, 100.5, 104.3, 96.0 and 103.0 MHz at b83b246 and 99.0, 90.1, 92.8, 92.7 and 96.3 MHz at 417b354 before the restart hold's late test was reformed and four scrub paths took registered limits and compares. The mean of the five runs is 1.5 MHz above b83b246, but the default seed is 12.3 MHz below it. Its worst paths now run into the free-list block RAM, from the walk state through the free list's encoder and from the free list's count through its read enable, with 2.5 ns on the last wire to the RAM column, and in the tagger from the probe buffer and map state. Encoding the free list's two write sources apart did not help (91.6 to 104.5 MHz). Earlier attempts that moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
 - Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the final region script (commit 490df88) none of the fourteen seeds placed with it (1 to 4 and 7 to 16) has a copy outside its set. The only routed image, seed 7 with the region script of 70b612d, has one copy outside (`g_lane_reset[2].flushed_reg.copy_a`), so `flow/report.py` fails its region check there. With the earlier script seeds 1, 7 and 9 left one copy outside and seed 10 seven. The two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
 
