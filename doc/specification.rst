@@ -2502,8 +2502,8 @@ Full design
 -----------
 
 The whole image is synthesized with ``synth_ecp5`` and placed and routed on the LFE5U-85F-8BG381
-with the static placer and router2 (``make pnr`` for the committed seed 1, ``make pnr-seeds`` for
-seeds 1 to 4). Each run is recorded in ``runs/``. Runs 1 to 4 and run 7 used
+with the static placer and router2 (``make pnr`` for the committed seed 7, ``make pnr-seeds`` for
+it and seeds 2 to 4). The committed seed was 1 up to run 19. Each run is recorded in ``runs/``. Runs 1 to 4 and run 7 used
 ``--timing-allow-fail``. Runs 5 and 6 removed the lane reset fan-out and the merge's pop from the
 accept terms. Runs 7 to 9 took the three kinds of long core path that those runs left: ready
 chains through stallable read pipelines, subtractions from the crossing counter's counts before an
@@ -2616,11 +2616,11 @@ that it forwards (section ECC events and the log), which leaves
 79,739 LUT-equivalents (commit 0052ab7). They pack into 85,977 logic cells of the device's
 83,640 (102 %), so the image still does not fit (``runs/full-pnr-run-13.md``).
 
-Runs 14 to 19 place the image with every unit in and the copies in stripes after the size cuts
-(section Where the LUTs go), and none meets a fast clock. In run 19 (commit 417b354, 64,054 logic
-cells, 77 %) one seed of sixteen routes, and it fails the core clock at 51.9 MHz, link-rx at
-92.6 MHz and link-tx at 100.7 MHz. On the others the router's overuse falls for some tens of
-iterations and then rises again (``runs/full-pnr-run-19.md``).
+Runs 14 to 20 place the image with every unit in and the copies in stripes after the size cuts
+(section Where the LUTs go), and none meets a fast clock. In run 20 (commit ac6dcc2, 64,251 logic
+cells, 77 %) seed 7 routes with every copy in its stripe, and it fails the core clock at 60.3 MHz,
+link-rx at 92.8 MHz and link-tx at 99.7 MHz. On the other seeds the router's overuse falls for
+some tens of iterations and then rises again (``runs/full-pnr-run-20.md``).
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,7 @@ PNR_EXTRA ?=
 FLOW_PNR := $(FLOW_DEVICE) --placer static --router router2 --threads 1
 
 .PRECIOUS: $(FLOW_BUILD)/pnr-%/pnr.stamp $(FLOW_BUILD)/pnr-%/guide.stamp $(FLOW_BUILD)/pnr-%/guide.csv \
-  $(FLOW_BUILD)/hold/late_%.json
+  $(FLOW_BUILD)/pnr-%/kc_top.config $(FLOW_BUILD)/hold/late_%.json
 
 $(FLOW_BUILD)/pnr-%/guide.stamp: $(FLOW_BUILD)/kc_top.json FORCE
 	$(call flow_stamp,$@,$(FLOW_BUILD)/kc_top.json $(FLOW_LPF) flow/guide.py flow/placement_table.py,$(FLOW_PNR) --seed $* $(FLOW_NEXTPNR))

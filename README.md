@@ -79,7 +79,7 @@ find no tile of their own control set on a first placement, and was run by hand 
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state is that of commit 417b354,
+access and boot control, and the golden image. The RTL of this state is that of commit ac6dcc2,
 and the later commits change flow scripts, make files, documents and records only. Every figure
 below names its commit or run.
 
@@ -96,16 +96,20 @@ Each has a test that failed on the RTL before its mend and passes after it: the 
 `test_link_tx_reset`, `test_link_comma` and `test_link_probe_edge`, the synchronizer count of
 `make check-tmr-link`, and the planted cases of `make test-report`. A triplicated register fed
 straight by an adder now sets `SPLIT_CARRY`, so no copy is packed into a carry chain, which had
-left 13 copies outside every stripe in run 18 (`make check-carry`, S50).
+left 13 copies outside every stripe in run 18 (`make check-carry`, S50). The sorter insert takes
+the restart hold as a borrow in its late test, and the tagger, the sorter scrub slot and the
+framer take their scrub limits and compares from registers, which brought the lane alone from
+90.1 to 99.0 MHz to 96.9 to 109.8 MHz and the tagger alone from 106.1 to 117.2 MHz
+(`runs/ooc-lane-restart.md`).
 
-The image is synthesized flattened and packs into 64,054 of the device's 83,640 logic cells
-(77 %). It is not closed. In run 19 (netlist of 417b354) seed 7 alone of seeds 1 to 16 routes,
-with one copy outside its stripe, and it fails the core clock (51.9 of 80 MHz), the link-rx clock
-(92.6 of 120 MHz) and the link-tx clock (100.7 of 120 MHz). On the other seeds, the committed
-seed 1 among them, the router's overuse falls to between 50 and 5,854 wires and then rises again,
-and seed 7 does the same once the final region script has moved its stray copy. So no bitstream
-of the main image exists for this state. The last image that met every clock is
-run 11 of the previous release (commit f134eef), before the scrubber, host port and loss monitor.
+The image is synthesized flattened and packs into 64,251 of the device's 83,640 logic cells
+(77 %). It is not closed. In run 20 (netlist of ac6dcc2) seed 7 alone of seeds 1 to 16 routes,
+with every copy in its stripe, hold met on every clock and every clock crossing within its bound,
+and it fails the core clock (60.3 of 80 MHz), the link-rx clock (92.8 of 120 MHz) and the link-tx
+clock (99.7 of 120 MHz). Seed 7 is now the committed seed. On the other seeds the router's overuse
+falls to between 386 and 5,609 wires and then rises again. So no release bitstream of the main
+image exists for this state. The last image that met every clock is run 11 of the previous
+release (commit f134eef), before the scrubber, host port and loss monitor.
 The full place-and-route records are in `runs/`.
 
 ### Met
@@ -116,9 +120,9 @@ The full place-and-route records are in `runs/`.
 | Size of the image | the netlist of commit ac6dcc2 holds 59,485 LUT equivalents and 48,540 flip-flops and packs into 64,251 of 83,640 logic cells (77 %), 48,540 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
 | No copy in a carry chain | 0 of the 2,454 kept copies of the netlist of commit ac6dcc2 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit 1307b96) | `make test-ref`, `make ref` |
-| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit 1307b96, RTL of 417b354); the tagger test also checks every cycle that the write step never grows the list being cleared | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 1307b96, RTL of 417b354) | `make tb-top` |
+| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit 758735a) | `make test-ref`, `make ref` |
+| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit 758735a, RTL of ac6dcc2); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 758735a, RTL of ac6dcc2) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit ac6dcc2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
@@ -131,9 +135,9 @@ The full place-and-route records are in `runs/`.
 | Fault injection on the synthesized netlist | run 9, on the netlist of commit ac6dcc2: all 16,905 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,225 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Runs 8 and 7 gave the same on the netlists of 417b354 and 7c503b2 (16,821 flip-flops), run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-9.md`, `runs/fault-injection-run-6.md` |
 | Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit ac6dcc2). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
 | Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 and crossing counter 133.3 MHz (target 107) on commit 417b354 (`make ooc-all`); sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on three of five seeds (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
-| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the only routed seed of run 19 (seed 7, netlist of commit 417b354), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-19.md` |
-| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.53 ns, least margin 2.81 ns (run 19 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-19.md` |
-| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 1307b96 passed (rc 0) in 16 minutes 46 seconds against the 20-minute aim (16 minutes 2 seconds on b675a36, 14 minutes 5 seconds on 3c0587f), on a 15-core machine that place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 12 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
+| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the committed seed 7 of run 20, the only routed seed (netlist of commit ac6dcc2), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-20.md` |
+| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.45 ns, least margin 3.18 ns (run 20 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-20.md` |
+| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 758735a passed (rc 0) in 18 minutes 33 seconds against the 20-minute aim (16 minutes 46 seconds on 1307b96), on a 15-core machine that eight place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
@@ -142,11 +146,11 @@ The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing and routing of the full image (`runs/full-pnr-run-19.md`). In run 19 (netlist of commit 417b354) the copies pass the placer's legalisation in their stripes on every seed, but seed 7 alone of seeds 1 to 16 routes, with the region script of commit 70b612d and one copy outside its stripe, and it fails the core clock at 51.9 MHz (target 80), the link-rx clock at 92.6 MHz and the link-tx clock at 100.7 MHz (target 120). Placed again with the final region script, which moved that copy into its stripe, seed 7 came down to one overused wire and then diverged, so one moved flip-flop decides whether the image routes. On the other seeds the router's overuse falls to between 181 and 5,854 wires and rises again. The worst paths are 80 to 90 % routing: the tagger's scrub and cancel logic (15 LUT levels, 19.3 ns on seed 7), and link paths from flip-flops placed 40 to 47 rows away from the unit they drive. The lanes are also placed out of the order of their pins (on seed 7 lane 1 above lane 0), so their data crosses. Seven attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), and routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19). The last stops the divergence but left 100 to 1,154 overused wires on eight seeds when stopped after 387 to 1,217 iterations. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
-- Size. The image fits with 23 % of the logic cells free, but its 59,320 LUT equivalents (commit 417b354) are 17 % above the requirements' estimate of 50,600 LUTs. The taggers (11,797), framers (11,691) and host port (3,739) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
+- Timing and routing of the full image (`runs/full-pnr-run-20.md`). In run 20 (netlist of commit ac6dcc2) seed 7 alone of seeds 1 to 16 routes, with every copy in its stripe, and it fails the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120). On the other seeds the router's overuse falls to between 386 and 5,609 wires and rises again. The worst paths are 80 to 90 % routing: the crossing counter's wrap at the orbit length in force (16 LUTs, 16.6 ns, its length copy and count 29 columns apart), and on the link clocks a link's local reset copy, placed 20 to 60 columns from the FIFO that it resets. The tagger's scrub and cancel logic, the worst core path of runs 17 to 19 (19.3 ns), is gone. Eight attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), and the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Size. The image fits with 23 % of the logic cells free, but its 59,485 LUT equivalents (commit ac6dcc2) are 18 % above the requirements' estimate of 50,600 LUTs. The taggers (11,850), framers (11,741) and host port (3,748) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone misses its 107 MHz out-of-context target on three of five seeds (commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane`, and 108.9, 109.8, 100.7 and 104.2 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), against 109.2, 100.5, 104.3, 96.0 and 103.0 MHz at b83b246 and 99.0, 90.1, 92.8, 92.7 and 96.3 MHz at 417b354 before the restart hold's late test was reformed and four scrub paths took registered limits and compares. The mean of the five runs is 1.5 MHz above b83b246, but the default seed is 12.3 MHz below it. Its worst paths now run into the free-list block RAM, from the walk state through the free list's encoder and from the free list's count through its read enable, with 2.5 ns on the last wire to the RAM column, and in the tagger from the probe buffer and map state. Encoding the free list's two write sources apart did not help (91.6 to 104.5 MHz). Earlier attempts that moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the final region script (commit 490df88) none of the fourteen seeds placed with it (1 to 4 and 7 to 16) has a copy outside its set. The only routed image, seed 7 with the region script of 70b612d, has one copy outside (`g_lane_reset[2].flushed_reg.copy_a`), so `flow/report.py` fails its region check there. With the earlier script seeds 1, 7 and 9 left one copy outside and seed 10 seven. The two nearest copies of a bit lie a median of 2 and at most 7 to 9 rows apart.
+- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the region script of commit 490df88 none of the sixteen seeds of run 20 has a copy outside its set. On the routed seed 7 the two nearest copies of a bit lie a median of 2 and at most 8 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
@@ -154,7 +158,7 @@ Known failures of the top-level testbench (`tb/top/known_failures.txt` gives eac
 - tb_link_frequency_offset: a frequency offset on a link, where the specification allows none.
 
 Not run:
-- A routed image of the committed seed, and so its hold, stripe and crossing figures and the main bitstream (`make bit`), and `make golden-flash`, which needs that bitstream. The flash image recipe was last run by hand at commit daa13f0, on golden run 2 and a main image placed without stripes (`runs/golden-pnr-run-2.md`).
+- A routed image of the committed seed that meets its clocks, and so the main bitstream (`make bit`) and `make golden-flash`, which needs that bitstream. The flash image recipe was last run by hand at commit daa13f0, on golden run 2 and a main image placed without stripes (`runs/golden-pnr-run-2.md`).
 - Fault injection into the untriplicated flip-flops (31,634 in the netlist of run 4), the LUT RAM and the kept modules other than the register and synchronizer copies (Gray copies, reset chains, event copies, power-on counters). Of the RAM bits flipped in run 1, 2,138 of 4,141 sat in a word that reached a read port afterwards, and only 4 and 1 of the 112 in the tagger input FIFO and probe buffer.
 - `make ref-full` on the reference model as it now stands; the full-length top-level runs compare the RTL with it on the same cases.
 - The device's own fallback when the main image fails to load, and the timing of a real flash at the MCLK pin (the specification, section Golden image and flash, says what the design does instead).
@@ -171,6 +175,7 @@ Weaknesses found by tests, reasoning or the build:
 - The sorter's overrun range stops marking its crossings bad once the read pointer is 2,048 or more past its first crossing, which takes overruns for more than 3,072 crossings of readout in a row (design review S38, not run).
 - Data in the asynchronous FIFOs (distributed RAM) has no ECC. The sorter's list queue is triplicated LUT RAM that is not refreshed.
 - Two ECC errors of one lane in one cycle: only the forwarded one is counted in its class, the other as not logged.
+- A tagger map scrub read still in flight at a tick (a map scrub miss, which the forced slots from the 23rd cycle are there to prevent) returns after the scrub address has changed, and its write-back would go to the new address with the old word. Since commit ac6dcc2 its cancel also takes the word hits of the old address. Found by reading the RTL, not run; `test_tagger_scrub` checks at every tick that no such read is in flight.
 - The tagger's map scrub keeps the write-backs of one map at a time, so a second map with a single error at the same scrub address in the same tick is corrected one pass (0.82 ms) later.
 - A scrub write-back forced after waiting (framer buffers from the 33rd cycle after the tick, tagger rings and clear lists from the 49th, maps from the 52nd) still holds functional traffic and can move a frame on the line (S39). `make test-unit` forces the ring and framer write-backs. No test forces the clear list or map write-backs, and no `fault-stream` run reaches any of them.
 - The receiver's guard probe goes out two taps, so a drifting link is followed with about two taps of margin, and an eye scan during a wander can find its edges at different phases.

@@ -82,5 +82,4 @@ did not raise the clocks.
   hold or stripe figure, and `make bit` has no input. The routing congestion that makes them
   diverge lies at the bottom edge around lane 2's tagger (run 17) and is not mended.
 - Seed 3 fails the core and link-rx clocks.
-- The placement picture of seed 3 (`flow/picture.py`) was replaced by that of run 19 seed 7
-  (`run19-placement.png`).
+- The placement picture of seed 3 (`flow/picture.py`) was replaced by that of a later run.

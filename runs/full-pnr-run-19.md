@@ -152,6 +152,4 @@ overused wires.
   With the final region script fourteen seeds (1 to 4 and 7 to 16) have no copy outside, and none
   of them routes.
 - Seed 7 fails the core, link-rx and link-tx clocks.
-- The picture `run19-placement.png` is seed 7 (`flow/picture.py`): receivers teal on the left,
-  transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing units purple,
-  block RAM white.
+- The picture of seed 7 (`flow/picture.py`) was replaced by that of run 20 seed 7.
