@@ -87,6 +87,8 @@ top, lane 1 below it, and lanes 2 and 3 side by side at the bottom (`run20-place
 - Seed 7 fails the core, link-rx and link-tx clocks, so no release bitstream exists, and
   `make golden-flash` was not run.
 - Fifteen of sixteen seeds diverge in routing, the former committed seed 1 among them.
+- Not tried: seeding each link's local reset copies in the stripe rows nearest the FIFO and unit
+  that they reset, and a pipeline stage after the crossing counter's length copy.
 - The picture `run20-placement.png` is seed 7 (`flow/picture.py`): receivers teal on the left,
   transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing units purple,
   block RAM white.
