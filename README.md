@@ -98,9 +98,9 @@ Each has a test that failed on the RTL before its mend and passes after it: the 
 straight by an adder now sets `SPLIT_CARRY`, so no copy is packed into a carry chain, which had
 left 13 copies outside every stripe in run 18 (`make check-carry`, S50). The sorter insert takes
 the restart hold as a borrow in its late test, and the tagger, the sorter scrub slot and the
-framer take their scrub limits and compares from registers, which brought the lane alone from
-90.1 to 99.0 MHz to 96.9 to 109.8 MHz and the tagger alone from 106.1 to 117.2 MHz
-(`runs/ooc-lane-restart.md`).
+framer take their scrub limits and compares from registers, which brought the lane alone to
+96.9 to 109.8 MHz over five placements (90.1 to 99.0 MHz before) and the tagger alone to
+117.2 MHz (106.1 MHz before, `runs/ooc-lane-restart.md`).
 
 The image is synthesized flattened and packs into 64,251 of the device's 83,640 logic cells
 (77 %). It is not closed. In run 20 (netlist of ac6dcc2) seed 7 alone of seeds 1 to 16 routes,
