@@ -120,9 +120,9 @@ The full place-and-route records are in `runs/`.
 | Size of the image | the netlist of commit ac6dcc2 holds 59,485 LUT equivalents and 48,540 flip-flops and packs into 64,251 of 83,640 logic cells (77 %), 48,540 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
 | No copy in a carry chain | 0 of the 2,454 kept copies of the netlist of commit ac6dcc2 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit 758735a) | `make test-ref`, `make ref` |
-| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit 758735a, RTL of ac6dcc2); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 758735a, RTL of ac6dcc2) | `make tb-top` |
+| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit b9fd512) | `make test-ref`, `make ref` |
+| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit b9fd512, RTL of ac6dcc2); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit b9fd512, RTL of ac6dcc2) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit ac6dcc2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
@@ -137,7 +137,7 @@ The full place-and-route records are in `runs/`.
 | Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 and crossing counter 133.3 MHz (target 107) on commit 417b354 (`make ooc-all`); sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on three of five seeds (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
 | Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the committed seed 7 of run 20, the only routed seed (netlist of commit ac6dcc2), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-20.md` |
 | Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.45 ns, least margin 3.18 ns (run 20 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-20.md` |
-| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 758735a passed (rc 0) in 18 minutes 33 seconds against the 20-minute aim (16 minutes 46 seconds on 1307b96), on a 15-core machine that eight place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
+| CI | a clean-clone run of `.ci/run` with an empty HOME on commit b9fd512 passed (rc 0) in 17 minutes 44 seconds against the 20-minute aim (18 minutes 33 seconds on 758735a, 16 minutes 46 seconds on 1307b96), on a 15-core machine that eight place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
