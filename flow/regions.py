@@ -39,9 +39,29 @@ for index, (first, last) in enumerate(stripes):
 # The stripe of a copy is the stripe of its set nearest to the row the copy had in the first
 # placement, which had no region. The three copies of a bit then sit in neighbouring stripes.
 guide = {}
+guide_site = {}
 with open(os.path.join(directory, "guide.csv")) as placement:
     for row in csv.DictReader(placement):
         guide[row["cell"]] = int(row["y"])
+        guide_site[row["cell"]] = (int(row["x"]), int(row["y"]))
+
+# A link's local reset copy is taken to the middle of the cells it drives. The first placement
+# puts it between the reset sequencer and its link, 20 to 60 columns from the FIFO it resets,
+# and that wire was the worst path of both link clocks in run 20.
+local_reset = re.compile(r"^g_[rt]x\[\d+\]\.local_reset\.copy_[abc]\.")
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or not local_reset.match(cell_name):
+        continue
+    sites = []
+    for port_name, port in cell.ports:
+        if port_name == "Q" and port.net is not None:
+            for user in port.net.users:
+                if user.cell.name in guide_site:
+                    sites.append(guide_site[user.cell.name])
+    if sites:
+        guide_site[cell_name] = (round(sum(x for x, y in sites) / len(sites)),
+                                 round(sum(y for x, y in sites) / len(sites)))
+        guide[cell_name] = guide_site[cell_name][1]
 
 
 def nearest_stripe(name, y):
@@ -305,11 +325,6 @@ def seed(stripe, lut, flip_flop):
             return None
         reach *= 2
 
-
-guide_site = {}
-with open(os.path.join(directory, "guide.csv")) as placement:
-    for row in csv.DictReader(placement):
-        guide_site[row["cell"]] = (int(row["x"]), int(row["y"]))
 
 groups.sort(key=lambda group: (group[1] is None or group[2] is None,
                                guide_site[(group[1] or group[2]).name]))
