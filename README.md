@@ -146,7 +146,7 @@ The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing and routing of the full image (`runs/full-pnr-run-20.md`). In run 20 (netlist of commit ac6dcc2) seed 7 alone of seeds 1 to 16 routes, with every copy in its stripe, and it fails the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120). On the other seeds the router's overuse falls to between 386 and 5,609 wires and rises again. The worst paths are 80 to 90 % routing: the crossing counter's wrap at the orbit length in force (16 LUTs, 16.6 ns, its length copy and count 29 columns apart), and on the link clocks a link's local reset copy, placed 20 to 60 columns from the FIFO that it resets. The tagger's scrub and cancel logic, the worst core path of runs 17 to 19 (19.3 ns), is gone. Eight attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), and the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Timing and routing of the full image (`runs/full-pnr-run-20.md`). In run 20 (netlist of commit ac6dcc2) seed 7 alone of seeds 1 to 16 routes, with every copy in its stripe, and it fails the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120). On the other seeds the router's overuse falls to between 386 and 5,609 wires and rises again. The worst paths are 80 to 90 % routing: the crossing counter's wrap at the orbit length in force (16 LUTs, 16.6 ns, its length copy and count 29 columns apart), and on the link clocks a link's local reset copy, placed 20 to 60 columns from the FIFO that it resets. The tagger's scrub and cancel logic, the worst core path of runs 17 to 19 (19.3 ns), is gone. Nine attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7, and the links' local reset copies seeded at the middle of their loads (run 20, commit 071117e), with which two of six seeds route but the core and link-tx clocks fall. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
 - Size. The image fits with 23 % of the logic cells free, but its 59,485 LUT equivalents (commit ac6dcc2) are 18 % above the requirements' estimate of 50,600 LUTs. The taggers (11,850), framers (11,741) and host port (3,748) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone misses its 107 MHz out-of-context target on three of five seeds (commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane`, and 108.9, 109.8, 100.7 and 104.2 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), against 109.2, 100.5, 104.3, 96.0 and 103.0 MHz at b83b246 and 99.0, 90.1, 92.8, 92.7 and 96.3 MHz at 417b354 before the restart hold's late test was reformed and four scrub paths took registered limits and compares. The mean of the five runs is 1.5 MHz above b83b246, but the default seed is 12.3 MHz below it. Its worst paths now run into the free-list block RAM, from the walk state through the free list's encoder and from the free list's count through its read enable, with 2.5 ns on the last wire to the RAM column, and in the tagger from the probe buffer and map state. Encoding the free list's two write sources apart did not help (91.6 to 104.5 MHz). Earlier attempts that moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.

@@ -82,13 +82,34 @@ reset distribution of run 19: a link's local reset copy is placed between the re
 its unit, 20 to 60 columns from the FIFO that it resets. The lanes are placed with lane 0 at the
 top, lane 1 below it, and lanes 2 and 3 side by side at the bottom (`run20-placement.png`).
 
+## Tried and not taken
+
+Each link's local reset copies were seeded at the middle of the cells that they drive, in place
+of their site in the first placement (commit 071117e, merged without its change). Seeds 3, 4, 7,
+9, 13 and 15 were placed again with it from their guide placements of this run.
+
+| Seed | Least overused wires, at iteration | Then | core, link-rx, link-tx (MHz) |
+|---|---|---|---|
+| 3 | 1,111 at 34 | 6,789 at 63, stopped | |
+| 4 | 1,384 at 28 | 9,629 at 52, stopped | |
+| 7 | 0 at 149 | routed | 55.8, 103.5, 91.4 |
+| 9 | 1,854 at 23 | 12,445 at 46, stopped | |
+| 13 | 601 at 34 | 4,949 at 60, stopped | |
+| 15 | 0 at 238 | routed | 53.7, 97.2, 96.7 |
+
+Two of the six seeds route, against one of sixteen without it, with every copy in its stripe and
+hold met (0.259 ns) on both, but the core clock falls on seed 7 from 60.3 to 55.8 MHz and link-tx
+from 99.7 to 91.4 MHz. The link-rx path still starts at a local reset copy 40 columns from the
+FIFO write side that it resets (`g_rx[11]`, 9.67 ns), because the cells that it drives span the
+receiver at the edge and the FIFO, so their middle is far from both.
+
 ## Not met and not run
 
 - Seed 7 fails the core, link-rx and link-tx clocks, so no release bitstream exists, and
   `make golden-flash` was not run.
 - Fifteen of sixteen seeds diverge in routing, the former committed seed 1 among them.
-- Not tried: seeding each link's local reset copies in the stripe rows nearest the FIFO and unit
-  that they reset, and a pipeline stage after the crossing counter's length copy.
+- Not tried: a pipeline stage after the crossing counter's length copy, and reset copies for each
+  part of a link unit.
 - The picture `run20-placement.png` is seed 7 (`flow/picture.py`): receivers teal on the left,
   transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing units purple,
   block RAM white.
