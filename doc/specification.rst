@@ -379,6 +379,9 @@ The crossing counter in the core domain holds three counts, all triplicated:
 - ``now_bx[11:0]``, the crossing within the orbit, 0 .. ``orbit_len`` - 1,
 - ``orbit_cnt[15:0]``, which advances when ``now_bx`` wraps.
 
+The counts advance at every second core cycle. The wrap is compared in the cycle before each
+advance, while the count and the length in force hold, and taken from a triplicated register.
+
 A SYNC loads ``now_bx`` with ``sync_offset`` and an ORBIT_RESET clears ``orbit_cnt``, both at the
 crossing strobe two crossings after the crossing that holds the last bit of the command. The
 IDDRX1F register puts the decoder's strobe in the crossing after the one that holds the last
@@ -1574,7 +1577,9 @@ registers one cycle ahead from its next pointer and phase and the peer pointer i
 producer and the consumer therefore see a voted flop, and the pointer compare is off the loop
 through the consumer's ready, which did not close once the copies were placed in stripes of three
 region sets. A new word or new room shows one cycle later than the compare alone would show it.
-Reset and flush still mask ready and valid at once.
+Reset and flush still mask ready and valid at once. The pointer steps leave the reset out,
+because a domain's reset copy can be placed far from the FIFO. A step in the cycle that the reset
+asserts is cleared with the pointer at the next edge, and it can only write a free word.
 
 Nothing clears a FIFO pointer asynchronously, and a side in reset or flush is never ready. A
 running domain therefore never sees a pointer of a FIFO change under it, and no side reads words

@@ -133,8 +133,10 @@ module kc_async_fifo #(
 
   assign rd_seen       = majority(rd_gray_at_wr[0], rd_gray_at_wr[1], rd_gray_at_wr[2]);
   assign rd_phase_seen = majority2(rd_status_at_wr[0], rd_status_at_wr[1], rd_status_at_wr[2]);
+  // The reset stays out of the push, because the reset copy can lie far from the FIFO. A
+  // push in the cycle that the reset asserts is lost with every pointer it moved.
   assign wr_ready      = !wr_rst && !wr_flush && wr_room;
-  assign wr_push       = wr_valid && wr_ready;
+  assign wr_push       = wr_valid && !wr_flush && wr_room;
   assign wr_phase_next = next_phase(wr_phase, wr_flush, rd_phase_seen);
   assign wr_clear      = wr_phase == STOP && wr_phase_next == CLEAR;
 
@@ -216,7 +218,7 @@ module kc_async_fifo #(
   assign wr_seen       = majority(wr_gray_at_rd[0], wr_gray_at_rd[1], wr_gray_at_rd[2]);
   assign wr_phase_seen = majority2(wr_status_at_rd[0], wr_status_at_rd[1], wr_status_at_rd[2]);
   assign rd_valid      = !rd_rst && !rd_flush && rd_fill;
-  assign rd_pop        = rd_valid && rd_ready;
+  assign rd_pop        = rd_ready && !rd_flush && rd_fill;
   assign rd_data       = mem[rd_bin[DEPTH_LOG2-1:0]];
   assign rd_phase_next = next_phase(rd_phase, rd_flush, wr_phase_seen);
   assign rd_clear      = rd_phase == STOP && rd_phase_next == CLEAR;

@@ -56,14 +56,21 @@ module kc_xing_counter (
   );
 
   // COUNTERS
-  logic        wrap;
+  // The count and the length move only at an advance, and every advance follows a cycle
+  // without one, so the wrap is compared in that cycle and taken from a register.
+  logic        wrap, wrap_now;
   logic [11:0] bx_step;
   logic [11:0] bx_next;
   logic [11:0] lin_next;
   logic [15:0] orbit_next;
   logic        slip;
 
-  assign wrap       = {1'b0, now_bx} >= orbit_len - 13'd1;
+  assign wrap_now = {1'b0, now_bx} >= orbit_len - 13'd1;
+
+  kc_tmr_reg #(.W(1)) wrap_reg (
+    .clk, .rst, .en(1'b1), .d(wrap_now), .q(wrap)
+  );
+
   assign bx_step    = wrap ? 12'd0 : now_bx + 12'd1;
   assign bx_next    = load_sync ? written_offset : bx_step;
   assign slip       = load_sync && bx_step != written_offset;
