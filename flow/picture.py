@@ -13,6 +13,7 @@ COLOURS = {
     "rx": (40, 170, 170), "tx": (150, 100, 60), "timing": (170, 80, 200), "other": (120, 120, 120),
     "ram": (255, 255, 255), "io": (0, 0, 0),
 }
+OVERUSED = (255, 255, 0)
 BACKGROUND = (30, 30, 40)
 
 
@@ -46,7 +47,7 @@ def write_png(path, pixels, width, height):
         out.write(chunk(b"IEND", b""))
 
 
-def main(source, target):
+def main(source, target, congestion=None):
     tiles = collections.defaultdict(collections.Counter)
     with open(source) as placement:
         for row in csv.DictReader(placement):
@@ -60,8 +61,21 @@ def main(source, target):
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
+
+    # OVERUSED WIRES
+    # A router2 heatmap of one iteration has a row for each x and a column for each y.
+    if congestion:
+        with open(congestion) as heatmap:
+            for x, row in enumerate(csv.reader(heatmap)):
+                for y, value in enumerate(value for value in row if value.strip() != ""):
+                    if int(value) and x < WIDTH and y < HEIGHT:
+                        for dy in range(1, SCALE - 2):
+                            for dx in range(1, SCALE - 2):
+                                pixels[y * SCALE + dy][x * SCALE + dx] = OVERUSED
     write_png(target, pixels, WIDTH * SCALE, HEIGHT * SCALE)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: picture.py placement.csv picture.png [router2 congestion_by_coordinate.csv]")
+    main(*sys.argv[1:])
