@@ -172,9 +172,9 @@ ooc-xing-counter: $(FLOW_BUILD)/ooc/kc_xing_counter.log
 ooc-lane: $(FLOW_BUILD)/ooc/kc_lane.log
 	python3 flow/report.py --ooc 107 $(FLOW_BUILD)/ooc/kc_lane.report.json
 
-# The lane's figure moves with the placement, so its netlist is placed again with seeds 1 to 4,
-# side by side under make -j.
-FLOW_LANE_SEEDS := 1 2 3 4
+# The lane's figure moves by about 4 MHz with the placement alone, so its netlist is placed again
+# with seeds 1 to 15, side by side under make -j.
+FLOW_LANE_SEEDS := $(shell seq 1 15)
 
 $(FLOW_BUILD)/ooc/kc_lane-seed%.log: $(FLOW_BUILD)/ooc/kc_lane.log
 	nextpnr-ecp5 --quiet $(FLOW_DEVICE) --out-of-context --freq 107 --timing-allow-fail --seed $* \

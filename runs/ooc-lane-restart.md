@@ -72,6 +72,29 @@ Warning: Max frequency for clock 'clk': 104.17 MHz (FAIL at 107.00 MHz)
 Seeds 1 to 4 are above their figures of b83b246 and the mean is 1.5 MHz above it, but the default
 seed is 12.3 MHz below, so `make ooc-lane` still fails, and seeds 3 and 4 miss 107 MHz.
 
+## Sixteen placements
+
+The lane's figure moves by about 4 MHz (one standard deviation) with the placement alone, so the
+netlists were also placed with seeds 5 to 15 by the same nextpnr command as `ooc-lane-seeds`, on
+commit babccba for ac6dcc2 (the lane's RTL is unchanged since) and on a checkout of b83b246.
+
+| Netlist | Placements | Mean | Median | Least | Most | At or above 107 |
+|---|---|---|---|---|---|---|
+| b83b246 | 16 | 101.7 | 101.4 | 96.0 | 109.2 (default) | 2 |
+| ac6dcc2 | 16 | 103.7 | 103.6 | 96.9 (default) | 109.8 | 3 |
+| ac6dcc2 with the first two steps below | 16 | 102.5 | 103.2 | 92.0 | 106.8 | 0 |
+
+| Seed | default | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| b83b246 | 109.2 | 100.5 | 104.3 | 96.0 | 103.0 | 99.3 | 107.6 | 104.8 | 99.9 | 98.8 | 101.5 | 96.6 | 101.5 | 101.3 | 105.0 | 98.4 |
+| ac6dcc2 | 96.9 | 108.9 | 109.8 | 100.7 | 104.2 | 100.6 | 101.5 | 99.1 | 105.3 | 105.0 | 103.6 | 103.6 | 102.5 | 109.5 | 102.2 | 106.1 |
+
+On sixteen placements the lane of ac6dcc2 is 2.0 MHz above b83b246 on the mean and 2.2 MHz on
+the median. The default seed gave b83b246 its best placement of the sixteen and ac6dcc2 its worst,
+which is the whole of the 12.3 MHz gap on that seed. The restart hold's cost is therefore gone,
+and the lane misses 107 MHz on most placements, as it did at b83b246. `make ooc-lane-seeds` now
+places seeds 1 to 15, so that the release judges the lane on the sixteen placements.
+
 ## Tried and not taken
 
 - The framer's forced scrub write-back applied to the room after its register, in place of the
@@ -80,5 +103,21 @@ seed is 12.3 MHz below, so `make ooc-lane` still fails, and seeds 3 and 4 miss 1
 - The free list's push and scrub write-back encoded apart and picked after the encoders: 91.6,
   104.5, 98.7, 98.0 and 103.4 MHz, below the build without it.
 
-Not run: more than the five placements of each netlist, and the lane with the static placer of the
-full flow.
+- Five further paths made shorter, each exact with no cycle moved at a port (commit bd11a98,
+  merged without its change): the walk gives the freed entry's return flag and check bits from a
+  triplicated register loaded in the wait cycle; the free list keeps a registered empty flag in
+  place of its 13-bit pointer compare; each tagger ring encodes its push and its write-back apart;
+  the tagger's write-back hold takes both outcomes of the issue; the framer buffer decodes the
+  head word's symbol kinds as it loads, and the framer registers the tail's busy terms as one
+  flag. Every step moved the worst path into another unit (last the framer buffer's drain
+  enable, 9.3 to 10.3 ns), and none raised the mean.
+
+| Steps of bd11a98 | Default | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean |
+|---|---|---|---|---|---|---|
+| none (ac6dcc2) | 96.9 | 108.9 | 109.8 | 100.7 | 104.2 | 104.1 |
+| free-list write from registers | 103.4 | 93.5 | 106.9 | 95.6 | 97.1 | 99.3 |
+| and the empty flag and ring encoders | 105.8 | 100.1 | 103.0 | 102.9 | 101.4 | 102.7 |
+| and the framer symbol flags and tagger hold | 101.0 | 97.5 | 108.3 | 105.1 | 97.9 | 101.9 |
+| all five | 100.4 | 99.7 | 103.0 | 97.5 | 107.1 | 101.5 |
+
+Not run: the lane with the static placer of the full flow.
