@@ -232,6 +232,7 @@ module kc_framer #(
   logic [8:0]  tail_addr, tail_end;
   logic        tail_write, tail_yield, tail_wants, tail_blocked;
   logic        tail_start;                          // tail begins in the next cycle
+  logic        tail_free;                           // neither busy nor starting
 
   assign tail_step = tail_step_t'(tail_step_q);
 
@@ -274,7 +275,7 @@ module kc_framer #(
   // The take and the record write are formed from registers directly, which keeps them
   // shallow for the many registers they enable.
   always_comb begin
-    if (end_item)      item_ok = (in_frame || start_room) && (!frame_close || (!tail_busy && !tail_start));
+    if (end_item)      item_ok = (in_frame || start_room) && (!frame_close || tail_free);
     else if (in_frame) item_ok = frame_full || frame_room_record;
     else               item_ok = start_room;
   end
@@ -556,6 +557,13 @@ module kc_framer #(
 
   kc_tmr_reg #(.W(1)) tail_start_reg (
     .clk, .rst(frame_rst), .en(1'b1), .d(handoff), .q(tail_start)
+  );
+
+  // The tail's two busy terms for a closing item are registered as one flag, taken from
+  // the next values of both.
+  kc_tmr_reg #(.W(1), .INIT(1'b1)) tail_free_reg (
+    .clk, .rst(frame_rst), .en(1'b1),
+    .d(!handoff && !tail_start && !(tail_advance ? !tail_done : tail_busy)), .q(tail_free)
   );
 
   always_ff @(posedge clk) begin

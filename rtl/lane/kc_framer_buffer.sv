@@ -127,6 +127,7 @@ module kc_framer_buffer (
   logic        read_sbe, read_dbe;
   logic        head_valid;
   logic [27:0] head;
+  logic [2:0]  head_fill, head_sof, head_eof;  // symbol kinds of the head word
 
   kc_secded_dec #(.DATA_W(27)) decoder (
     .data(read_word[26:0]), .check(read_word[33:27]),
@@ -136,6 +137,11 @@ module kc_framer_buffer (
   always_ff @(posedge clk) begin
     if (!stage_valid[2] || pop) begin
       head       <= {read_dbe, corrected};
+      for (int k = 0; k < 3; k++) begin
+        head_fill[k] <= corrected[9*k +: 9] == SYM_FILL;
+        head_sof[k]  <= corrected[9*k +: 9] == SYM_SOF;
+        head_eof[k]  <= corrected[9*k +: 9] == SYM_EOF;
+      end
       sbe        <= stage_valid[1] && read_sbe;
       dbe        <= stage_valid[1] && read_dbe;
       error_addr <= word_addr;
@@ -167,10 +173,12 @@ module kc_framer_buffer (
   send_t       phase_d;
 
   assign phase   = send_t'(phase_q);
+  // The symbol kinds are decoded as the head word loads, so the serializer state
+  // selects a flag and no symbol compare follows its voter.
   assign symbol  = head[9*index +: 9];
-  assign is_fill = symbol == SYM_FILL;
-  assign is_sof  = symbol == SYM_SOF;
-  assign is_eof  = symbol == SYM_EOF;
+  assign is_fill = head_fill[index];
+  assign is_sof  = head_sof[index];
+  assign is_eof  = head_eof[index];
 
   function automatic logic [15:0] crc_byte(input logic [15:0] value, input logic [7:0] data);
     logic [15:0] next;

@@ -107,6 +107,7 @@ module kc_sorter
   // FREE LIST
   logic                  free_valid, free_take, free_return;
   logic [PTR_W-1:0]      free_entry, free_return_entry;
+  logic [PTR_CHECK_W-1:0] free_return_check;
   logic                  free_ram_write;
   logic [PTR_W-1:0]      free_ram_write_addr, free_ram_read_addr;
   logic [PTR_WORD_W-1:0] free_ram_write_data, free_ram_read_data;
@@ -120,7 +121,7 @@ module kc_sorter
 
   kc_sorter_free free_list (
     .clk, .rst,
-    .free_return, .free_return_entry,
+    .free_return, .free_return_entry, .free_return_check,
     .free_valid, .free_entry, .free_take,
     .ram_write(free_ram_write), .ram_write_addr(free_ram_write_addr),
     .ram_write_data(free_ram_write_data), .ram_read_addr(free_ram_read_addr),
@@ -194,7 +195,7 @@ module kc_sorter
     .store_addr(store_read_addr), .payload_read_data, .next_read_data,
     .store_free, .scrub_entry, .read_payload, .read_payload_sbe, .read_payload_dbe,
     .read_next, .read_next_sbe, .read_next_dbe,
-    .free_return, .free_return_entry,
+    .free_return, .free_return_entry, .free_return_check,
     .item_count, .item_write, .item,
     .sbe_events(walk_sbe), .dbe_events(walk_dbe), .leak_event(walk_leak)
   );

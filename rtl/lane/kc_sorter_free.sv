@@ -8,6 +8,7 @@ module kc_sorter_free
   // RETURNED ENTRIES
   input  logic                            free_return,
   input  logic [kc_pkg::PTR_W-1:0]        free_return_entry,
+  input  logic [PTR_CHECK_W-1:0]          free_return_check,
 
   // PREFETCH QUEUE
   output logic                            free_valid,
@@ -48,10 +49,13 @@ module kc_sorter_free
   logic             fresh_left, fill, take_fresh, take_fifo, push;
   logic [PTR_W-1:0] push_entry;
 
+  logic             empty_q, empty_d;  // the pointers meet, so the FIFO holds nothing
+  logic [PTR_W:0]   fifo_read_ptr;
+
   assign fresh_left = !fresh_done_q && !read_ptr_q[PTR_W];
   assign fill       = 3'(queue_count_q) + 3'(r1_valid) + 3'(r2_valid) < 3'(QUEUE_N);
   assign take_fresh = fill && fresh_left;
-  assign take_fifo  = fill && !fresh_left && write_ptr_q != {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]};
+  assign take_fifo  = fill && !fresh_left && !empty_q;
 
   kc_tmr_reg #(.W(2 * (PTR_W + 1) + 1), .SPLIT_CARRY(1'b1)) fifo_reg (
     .clk, .rst, .en(1'b1),
@@ -59,6 +63,22 @@ module kc_sorter_free
         fresh_done_q || read_ptr_q[PTR_W]}),
     .q({write_ptr_q, read_ptr_q, fresh_done_q})
   );
+
+  // EMPTY FLAG
+  // The pointer compare is registered to keep it off the read address. Each pointer moves
+  // by at most one, so the next compare is the present one or one of two compares at a
+  // distance of one, taken from the registered pointers and not from their adders.
+  assign fifo_read_ptr = {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]};
+
+  always_comb begin
+    case ({free_return, take_fresh || take_fifo})
+      2'b10:   empty_d = write_ptr_q + 1'b1 == fifo_read_ptr;
+      2'b01:   empty_d = write_ptr_q == fifo_read_ptr + 1'b1;
+      default: empty_d = empty_q;
+    endcase
+  end
+
+  kc_tmr_reg #(.W(1)) empty_reg (.clk, .rst, .en(1'b1), .d(empty_d), .q(empty_q));
 
   // SCRUB
   // The scrub address holds from one tick to the next, so it is used as it comes.
@@ -108,17 +128,15 @@ module kc_sorter_free
   end
 
   // RAM PORTS
-  // A push and a scrub write-back share the encoder.
-  logic [PTR_W-1:0]       write_entry;
-  logic [PTR_CHECK_W-1:0] write_check;
+  // A push comes with its check bits, and only the scrub write-back is encoded here.
+  logic [PTR_CHECK_W-1:0] scrub_check;
 
-  assign write_entry = free_return ? free_return_entry : scrub_data_q;
-
-  kc_secded_enc #(.DATA_W(PTR_W)) write_encoder (.data(write_entry), .check(write_check));
+  kc_secded_enc #(.DATA_W(PTR_W)) scrub_encoder (.data(scrub_data_q), .check(scrub_check));
 
   assign ram_write      = free_return || scrub_write;
   assign ram_write_addr = free_return ? write_ptr_q[PTR_W-1:0] : scrub_addr;
-  assign ram_write_data = {write_check, write_entry};
+  assign ram_write_data = free_return ? {free_return_check, free_return_entry}
+                                      : {scrub_check, scrub_data_q};
   assign ram_read_addr  = take_fifo ? read_ptr_q[PTR_W-1:0] : scrub_addr;
 
   kc_tmr_reg #(.W(2)) read_valid_reg (

@@ -33,6 +33,7 @@ module kc_sorter_walk
   // FREED ENTRIES
   output logic                              free_return,
   output logic [kc_pkg::PTR_W-1:0]          free_return_entry,
+  output logic [PTR_CHECK_W-1:0]            free_return_check,
 
   // ITEMS TO THE OUTPUT QUEUE
   input  logic [3:0]                        item_count,
@@ -151,7 +152,6 @@ module kc_sorter_walk
     list_pop    = 1'b0;
     write_d     = 1'b0;
     item_d      = '{lin: crossing_q, record: 1'b0, payload: payload, closes: 1'b1, bad: 1'b1};
-    free_return = 1'b0;
     sbe_events  = 2'd0;
     dbe_events  = 2'd0;
     leak_event  = 1'b0;
@@ -162,7 +162,6 @@ module kc_sorter_walk
       DATA: begin
         // One item per entry: its record unless the payload is lost, and the end of
         // the crossing when the walk stops here.
-        free_return   = 1'b1;
         sbe_events[0] = payload_sbe;
         dbe_events[0] = payload_dbe;
         sbe_events[1] = !tail_reached && next_sbe;
@@ -212,7 +211,19 @@ module kc_sorter_walk
 
   always_ff @(posedge clk) item <= item_d;
 
+  // FREED ENTRY
+  // The entry of a data cycle is freed from registers, so the free list's RAM write is a
+  // mux after flip-flops. A data cycle always follows a wait cycle, and the entry register
+  // holds over the wait, so both the return flag and the entry's check bits are taken there.
   assign free_return_entry = entry_q;
+
+  logic [PTR_CHECK_W-1:0] entry_check;
+
+  kc_secded_enc #(.DATA_W(PTR_W)) entry_encoder (.data(entry_q), .check(entry_check));
+
+  kc_tmr_reg #(.W(1 + PTR_CHECK_W)) return_reg (
+    .clk, .rst, .en(1'b1), .d({state_q == WAIT, entry_check}), .q({free_return, free_return_check})
+  );
 
   // Crossings before the one being walked, or before the next queued one, are complete.
   // Registering the frontier delays it by the same cycle as the item register, so it

@@ -936,8 +936,17 @@ module kc_tagger
 
   logic map_wait_write;
 
+  // The hold takes whether any write-back is left after this cycle from both outcomes of
+  // the write-back issue, so the late issue decision only selects between two results.
+  logic [BANKS-1:0] back_rest;
+  logic             back_left;
+
+  assign back_rest = back_take & ~(BANKS'(1) << back_bank);
+  assign back_left = back_mask == '0 ? need_4 != '0
+                   : back_allowed && (map_write_go ? back_rest != '0 : back_take != '0);
+
   assign map_wait_write = map_pending != '0 && pending_calm == '0;
-  assign back_hold      = back_mask_d != '0 && scrub_late;
+  assign back_hold      = back_left && !scrub_tick && scrub_late;
 
   kc_tmr_reg #(.W(2)) scrub_block_reg (
     .clk, .rst, .en(1'b1),

@@ -56,18 +56,22 @@ module kc_tagger_ring
 
   logic                    write_back, back_pending, back_cancel;
   logic [DATA_W-1:0]       back_data, write_data;
-  logic [CHECK_W-1:0]      write_check;
+  logic [CHECK_W-1:0]      push_check, back_check, write_check;
   logic [DEPTH_LOG2-1:0]   write_addr;
 
-  // The scrub writes a corrected word back in a cycle without a push, and the push and the
-  // write-back share one encoder. A writer that pushes only with room can't push while it is
-  // idle or once a forced write-back has taken the room away, so its push handshake stays off
-  // the encoder.
+  // The scrub writes a corrected word back in a cycle without a push. A writer that pushes
+  // only with room can't push while it is idle or once a forced write-back has taken the
+  // room away, so its push handshake stays off the write port.
+  // The push and the write-back have an encoder each, so the choice between them is made
+  // after encoding and the scrub's voted state only reaches the last multiplexer.
   assign write_back = back_pending && !back_cancel && (PUSH_ON_ROOM ? !wr_room || wr_idle : !wr_valid);
   assign write_addr = write_back ? scrub_addr : wr_ptr[DEPTH_LOG2-1:0];
-  assign write_data = write_back ? back_data : wr_data;
 
-  kc_secded_enc #(.DATA_W(DATA_W)) encoder (.data(write_data), .check(write_check));
+  kc_secded_enc #(.DATA_W(DATA_W)) push_encoder (.data(wr_data), .check(push_check));
+  kc_secded_enc #(.DATA_W(DATA_W)) back_encoder (.data(back_data), .check(back_check));
+
+  assign write_data  = write_back ? back_data : wr_data;
+  assign write_check = write_back ? back_check : push_check;
 
   always_ff @(posedge clk) begin
     if (wr_valid || write_back)
