@@ -2239,10 +2239,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 10,785
      - 7,684
      - 37
-     - 96.9 MHz, fails;
-       108.9, 109.8, 100.7
-       and 104.2 MHz on
-       seeds 1 to 4
+     - 103.7 MHz mean of
+       16 placements
+       (96.9 to 109.8),
+       fails on 13
    * - ``kc_cmd_decoder``
      - 80 MHz
      - 77
@@ -2251,10 +2251,10 @@ clock, 107 MHz for core units and 160 MHz for link units (``make ooc-all``).
      - 248.7 MHz
    * - ``kc_xing_counter``
      - 80 MHz
-     - 264
-     - 193
+     - 265
+     - 196
      - 0
-     - 133.3 MHz
+     - 179.1 MHz
    * - ``kc_host``
      - 25, 80, 120 MHz
      - 3,970 (estimate 2,800)
@@ -2333,21 +2333,15 @@ without wide multiplexers, and the bits follow from the register map and the cou
 SECDED coders of the 64-bit counter words take 268 LUTs and the voters and reload multiplexers
 of the triplicated registers 410.
 
-The sorter, merge, tagger, framer and lane figures are from commit ac6dcc2, the others from
-``make ooc-all`` on the RTL of commit 417b354. The lane misses its target on the default seed
-and on seeds 3 and 4 (``make -j4 ooc-lane-seeds``). Its worst paths run from the walk state
-through the free list's encoder, and from the free list's count through its read enable, into
-the free-list block RAM, with 2.5 ns on the last wire to the RAM column, and in the tagger from
-the probe buffer and map state. On commit 417b354 the lane gave 99.0 MHz and 90.1, 92.8, 92.7 and
-96.3 MHz on seeds 1 to 4, and the tagger 106.1 MHz, on the scrub paths that commit ac6dcc2 took
-off (``runs/ooc-lane-restart.md``). At commit 7c503b2 the lane gave 94.5 MHz and 93.6, 89.0, 99.4 and 92.7 MHz on
-seeds 1 to 4, and the tagger 113.4 MHz. At commit daa13f0 the lane gave 109.2 MHz, and 100.5,
-104.3, 96.0 and 103.0 MHz on seeds 1 to 4. The lane reached 105.5 MHz at commit 6fde7dd,
-limited by the tagger's clear-list flags. With the scrub ports in, its runs moved between 101.8
-and 109.9 MHz as paths of the tagger, the sorter's walk and the framer's link choice took turns
-as the critical path, and the tagger's were removed one by one. Commit f68c99b reached 109.2 MHz
-(tagger alone 120.3 MHz), and the run of commit 1747281 fails on the framer's path from its frame
-state through the link choice into the buffer write pointers.
+The sorter, merge, tagger, framer and lane figures are from commit ac6dcc2, the crossing
+counter's from commit babccba, and the others from ``make ooc-all`` on the RTL of commit 417b354.
+The lane's figure moves by about 4 MHz with the placement alone, so it is judged on sixteen
+placements (``make ooc-lane`` and ``make -j4 ooc-lane-seeds``, seeds 1 to 15). They give a mean
+of 103.7 MHz and a median of 103.6 MHz, from 96.9 MHz on the default seed to 109.8 MHz, and three
+of the sixteen reach the target. The worst path of a placement is one of many of 8 to 10 LUTs,
+into the free list's write and read ports, the writes of the tagger's probe buffer and input FIFO,
+and the framer's tail, scrub and buffer drain, with up to 2.5 ns on the last wire
+(``runs/ooc-lane-restart.md``).
 
 With the scrubber, the lane restart, the loss monitor and the voted resets merged, the lane was run
 with ``make ooc-lane``, which leaves nextpnr at its default seed, and with the same flow on
@@ -2621,11 +2615,13 @@ that it forwards (section ECC events and the log), which leaves
 79,739 LUT-equivalents (commit 0052ab7). They pack into 85,977 logic cells of the device's
 83,640 (102 %), so the image still does not fit (``runs/full-pnr-run-13.md``).
 
-Runs 14 to 20 place the image with every unit in and the copies in stripes after the size cuts
-(section Where the LUTs go), and none meets a fast clock. In run 20 (commit ac6dcc2, 64,251 logic
-cells, 77 %) seed 7 routes with every copy in its stripe, and it fails the core clock at 60.3 MHz,
-link-rx at 92.8 MHz and link-tx at 99.7 MHz. On the other seeds the router's overuse falls for
-some tens of iterations and then rises again (``runs/full-pnr-run-20.md``).
+Runs 14 to 21 place the image with every unit in and the copies in stripes after the size cuts
+(section Where the LUTs go), and none meets a fast clock. In run 21 (commit babccba, 64,220 logic
+cells, 77 %) no seed of sixteen routes. The router's overuse falls for some tens of iterations and
+then rises again, and its last overused wires lie in one lane's tagger, on the nets of the map
+banks beside a block RAM row (``runs/full-pnr-run-21.md``). In run 20 (commit ac6dcc2) seed 7
+routed with every copy in its stripe and failed the core clock at 60.3 MHz, link-rx at 92.8 MHz
+and link-tx at 99.7 MHz (``runs/full-pnr-run-20.md``).
 
 .. list-table::
    :header-rows: 1
@@ -2893,14 +2889,14 @@ Each unit was then cut on its own, with its behaviour kept (the sections below g
 cuts). The netlist of commit 2c01f9c holds 58,223 LUT equivalents (46,819 LUT4, 4,902 carry cells,
 400 distributed RAM cells) and 48,293 flip-flops, and packs into 62,941 logic cells (75 %), 48,293
 flip-flops (57 %) and 151 of 208 block RAMs. It is still 15 % above the requirements' 50,600 LUTs.
-The mends since, ``SPLIT_CARRY`` and the registered scrub limits and compares brought the netlist
-of commit ac6dcc2 to 59,485 LUT equivalents (47,945 LUT4, 4,970 carry cells, 400 distributed RAM
-cells) and 48,540 flip-flops, packed into 64,251 logic cells (77 %), 18 % above the requirements.
-The packer places 4,718 logic cells more than the LUT4, carry and RAM LUTs of the netlist, a
-difference that was not broken down. ``flow/units.py`` attributes each cell of the flattened netlist by the
-instance path in its name, which names the signal it drives, so a cell on a unit's boundary can
-fall to its neighbour. A LUT equivalent counts a carry cell as two and a distributed RAM cell as
-four.
+The mends since, ``SPLIT_CARRY``, the registered scrub limits and compares and the registered wrap
+of the crossing counter brought the netlist of commit babccba to 59,454 LUT equivalents (47,914
+LUT4, 4,970 carry cells, 400 distributed RAM cells) and 48,543 flip-flops, packed into 64,220 logic
+cells (77 %), 18 % above the requirements. The packer places more logic cells than the netlist's
+LUT4, carry and RAM LUTs, a difference that was not broken down. ``flow/units.py`` attributes each
+cell of the flattened netlist by the instance path in its name, which names the signal it drives,
+so a cell on a unit's boundary can fall to its neighbour. A LUT equivalent counts a carry cell as
+two and a distributed RAM cell as four.
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
-| `flow/` | pin check, carry check, region and guide scripts, hold check, report, size and picture scripts, out-of-context flows, seed |
+| `flow/` | pin check, carry check, region and guide scripts, hold check, report, size, picture and router congestion scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke`, `tb/fault` | four-state Icarus run of the image, smoke test and fault injection of the synthesized netlist |
@@ -65,7 +65,7 @@ Runs outside CI:
 | `make tb-top-full` | the full-length cases (20 orbits) at the top level in Verilator against the model |
 | `make tb-top-coverage` | line coverage of the top-level testbench |
 | `make ooc-host`, `make ooc-lane` | the host port and one lane placed and routed out of context |
-| `make -j4 ooc-lane-seeds` | the lane's netlist placed and routed again with nextpnr seeds 1 to 4 |
+| `make -j4 ooc-lane-seeds` | the lane's netlist placed and routed again with nextpnr seeds 1 to 15 |
 | `make size-link`, `make ooc-scrub-flash` | sizes of the link units, and of the ECC log, collector, scrub schedule and flash block, flattened and with the hierarchy kept |
 | `make golden-synth golden-pnr golden-bit` | the golden image, placed and routed on the same device and pins, and its bitstream |
 | `make golden-flash` | the multi-boot flash image of both bitstreams with the main image's valid mark (needs `make bit`) |
@@ -79,7 +79,7 @@ find no tile of their own control set on a first placement, and was run by hand 
 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
-access and boot control, and the golden image. The RTL of this state is that of commit ac6dcc2,
+access and boot control, and the golden image. The RTL of this state is that of commit babccba,
 and the later commits change flow scripts, make files, documents and records only. Every figure
 below names its commit or run.
 
@@ -99,17 +99,23 @@ straight by an adder now sets `SPLIT_CARRY`, so no copy is packed into a carry c
 left 13 copies outside every stripe in run 18 (`make check-carry`, S50). The sorter insert takes
 the restart hold as a borrow in its late test, and the tagger, the sorter scrub slot and the
 framer take their scrub limits and compares from registers, which brought the lane alone to
-96.9 to 109.8 MHz over five placements (90.1 to 99.0 MHz before) and the tagger alone to
-117.2 MHz (106.1 MHz before, `runs/ooc-lane-restart.md`).
+a mean of 103.7 MHz over sixteen placements (101.7 MHz at b83b246, before the restart hold) and
+the tagger alone to 117.2 MHz (106.1 MHz before, `runs/ooc-lane-restart.md`). The crossing
+counter takes its wrap from a register (133.3 to 179.1 MHz alone), and the asynchronous FIFOs step
+their pointers without the reset term. These shorten the worst core, link-rx and link-tx paths of
+run 20, which no routed seed has yet shown on the new netlist.
 
-The image is synthesized flattened and packs into 64,251 of the device's 83,640 logic cells
-(77 %). It is not closed. In run 20 (netlist of ac6dcc2) seed 7 alone of seeds 1 to 16 routes,
-with every copy in its stripe, hold met on every clock and every clock crossing within its bound,
-and it fails the core clock (60.3 of 80 MHz), the link-rx clock (92.8 of 120 MHz) and the link-tx
-clock (99.7 of 120 MHz). Seed 7 is now the committed seed. On the other seeds the router's overuse
-falls to between 386 and 5,609 wires and then rises again. So no release bitstream of the main
-image exists for this state. The last image that met every clock is run 11 of the previous
-release (commit f134eef), before the scrubber, host port and loss monitor.
+The image is synthesized flattened and packs into 64,220 of the device's 83,640 logic cells
+(77 %). It is not closed. In run 21 (netlist of babccba) none of seeds 1 to 16 routes: the
+router's overuse falls to between 1 and 5,763 wires and then rises again. The heatmaps of two
+seeds place the last overused wires in one lane's tagger, on the nets of its twelve map banks
+beside a block RAM row (`runs/full-pnr-run-21.md`). The last routed result is run 20 (netlist of
+ac6dcc2), whose seed 7 alone of sixteen routes, with every copy in its stripe, hold met on every
+clock and every clock crossing within its bound, and fails the core clock (60.3 of 80 MHz), the
+link-rx clock (92.8 of 120 MHz) and the link-tx clock (99.7 of 120 MHz). Seed 7 stays the
+committed seed. So no release bitstream of the main image exists for this state. The last image
+that met every clock is run 11 of the previous release (commit f134eef), before the scrubber,
+host port and loss monitor.
 The full place-and-route records are in `runs/`.
 
 ### Met
@@ -117,27 +123,27 @@ The full place-and-route records are in `runs/`.
 | Item | Figure | Source |
 |---|---|---|
 | Specification, interface and review table | R1 to R12, L1 to L6, S1 to S50 | `doc/` |
-| Size of the image | the netlist of commit ac6dcc2 holds 59,485 LUT equivalents and 48,540 flip-flops and packs into 64,251 of 83,640 logic cells (77 %), 48,540 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
-| No copy in a carry chain | 0 of the 2,454 kept copies of the netlist of commit ac6dcc2 take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
+| Size of the image | the netlist of commit babccba holds 59,454 LUT equivalents and 48,543 flip-flops and packs into 64,220 of 83,640 logic cells (77 %), 48,543 flip-flops (58 %) and 151 of 208 block RAMs; `pack-ci` checks every resource against the device | `make synth`, `make pack-ci`, the specification, section Where the LUTs go |
+| No copy in a carry chain | 0 of the 2,457 kept copies of the netlist of commit babccba take their next state from a carry cell; the netlist of 7c503b2 fails the check with 138 | `make check-carry` |
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
-| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit b9fd512) | `make test-ref`, `make ref` |
-| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit b9fd512, RTL of ac6dcc2); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit b9fd512, RTL of ac6dcc2) | `make tb-top` |
-| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit ac6dcc2, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
+| Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit babccba) | `make test-ref`, `make ref` |
+| Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit babccba); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit babccba) | `make tb-top` |
+| Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit babccba, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model; after a core reset every packet of the first crossings after the restart is in its frame or its crossing is marked (`tb_restart_late_packets`, `tb_restart_fifo_full`, checked against the case alone with `--expect-complete`); an EOF cut by a link-tx reset at any cycle around it never counts as sent (`test_link_tx_reset`) | `make tb-top`, `test_framer_restart`, `test_link_tx_reset` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |
-| Line coverage of the top-level testbench | 92.3 %, 2,361 of 2,559 RTL lines over 64 runs (commit ac6dcc2) | `make tb-top-coverage` |
-| Smoke test of the synthesized netlist | the netlist of commit ac6dcc2 passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
-| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit ac6dcc2); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
-| Fault injection on the synthesized netlist | run 9, on the netlist of commit ac6dcc2: all 16,905 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,225 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Runs 8 and 7 gave the same on the netlists of 417b354 and 7c503b2 (16,821 flip-flops), run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-9.md`, `runs/fault-injection-run-6.md` |
-| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit ac6dcc2). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
-| Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 and crossing counter 133.3 MHz (target 107) on commit 417b354 (`make ooc-all`); sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on three of five seeds (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
-| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the committed seed 7 of run 20, the only routed seed (netlist of commit ac6dcc2), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-20.md` |
-| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.45 ns, least margin 3.18 ns (run 20 seed 7); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-20.md` |
-| CI | a clean-clone run of `.ci/run` with an empty HOME on commit b9fd512 passed (rc 0) in 17 minutes 44 seconds against the 20-minute aim (18 minutes 33 seconds on 758735a, 16 minutes 46 seconds on 1307b96), on a 15-core machine that eight place-and-route runs of this project shared; synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
+| Line coverage of the top-level testbench | 92.3 %, 2,361 of 2,559 RTL lines over 64 runs (commit babccba) | `make tb-top-coverage` |
+| Smoke test of the synthesized netlist | the netlist of commit babccba passes tb_short_frames against the model in Verilator with the project's DP16KD and MULT18X18D models; the planted netlist fails | `make tb-netlist-smoke`, `make tb-netlist-smoke-planted` |
+| Four-state run after reset | no unknown on 65 control signals and outputs from the release of every domain to 20 us later (commit babccba); a planted receiver reset fault is caught | `make tb-four-state`, `make tb-four-state-planted` |
+| Fault injection on the synthesized netlist | run 10, on the netlist of commit babccba: all 16,908 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,225 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Runs 9, 8 and 7 gave the same on the netlists of ac6dcc2, 417b354 and 7c503b2 (16,905 and 16,821 flip-flops), run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-10.md`, `runs/fault-injection-run-6.md` |
+| Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit babccba). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
+| Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 MHz (target 107) on commit 417b354 (`make ooc-all`) and crossing counter 179.1 MHz on babccba; sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on thirteen of sixteen placements (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
+| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the committed seed 7 of run 20, the last routed seed (netlist of commit ac6dcc2; no seed of run 21 routes), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-20.md` |
+| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.45 ns, least margin 3.18 ns (run 20 seed 7, the last routed seed); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-20.md` |
+| CI | a clean-clone run of `.ci/run` with an empty HOME on commit babccba passed (rc 0) in 21 minutes 58 seconds, above the 20-minute aim, on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
@@ -146,11 +152,11 @@ The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing and routing of the full image (`runs/full-pnr-run-20.md`). In run 20 (netlist of commit ac6dcc2) seed 7 alone of seeds 1 to 16 routes, with every copy in its stripe, and it fails the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120). On the other seeds the router's overuse falls to between 386 and 5,609 wires and rises again. The worst paths are 80 to 90 % routing: the crossing counter's wrap at the orbit length in force (16 LUTs, 16.6 ns, its length copy and count 29 columns apart), and on the link clocks a link's local reset copy, placed 20 to 60 columns from the FIFO that it resets. The tagger's scrub and cancel logic, the worst core path of runs 17 to 19 (19.3 ns), is gone. Nine attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7, and the links' local reset copies seeded at the middle of their loads (run 20, commit 071117e), with which two of six seeds route but the core and link-tx clocks fall. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
-- Size. The image fits with 23 % of the logic cells free, but its 59,485 LUT equivalents (commit ac6dcc2) are 18 % above the requirements' estimate of 50,600 LUTs. The taggers (11,850), framers (11,741) and host port (3,748) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
-- The lane alone misses its 107 MHz out-of-context target on three of five seeds (commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane`, and 108.9, 109.8, 100.7 and 104.2 MHz on seeds 1 to 4 (`make -j4 ooc-lane-seeds`), against 109.2, 100.5, 104.3, 96.0 and 103.0 MHz at b83b246 and 99.0, 90.1, 92.8, 92.7 and 96.3 MHz at 417b354 before the restart hold's late test was reformed and four scrub paths took registered limits and compares. The mean of the five runs is 1.5 MHz above b83b246, but the default seed is 12.3 MHz below it. Its worst paths now run into the free-list block RAM, from the walk state through the free list's encoder and from the free list's count through its read enable, with 2.5 ns on the last wire to the RAM column, and in the tagger from the probe buffer and map state. Encoding the free list's two write sources apart did not help (91.6 to 104.5 MHz). Earlier attempts that moved the critical path without clearing it: the framer and tagger paths of the previous release (S37), the merge's arrival and unread-flag paths (commits ce8914b, 0d1dcaa), and the tagger's clear list read address (commit daa13f0).
+- Timing and routing of the full image (`runs/full-pnr-run-21.md`, `runs/full-pnr-run-20.md`). In run 21 (netlist of commit babccba) none of seeds 1 to 16 routes. The router's overuse falls to between 1 (seed 9, at iteration 239) and 5,763 wires and then rises again, and the router2 heatmaps of seeds 9 and 13 (`flow/congestion.py`) put the last overused wires in one lane's tagger, on the nets of its twelve map banks (their own port addresses and the read words into three output registers each) beside a block RAM row, from where the overuse spreads to the sorter readout and probe buffer around it. In run 20 (netlist of ac6dcc2) seed 7 alone of sixteen routed, with every copy in its stripe, and failed the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120), its worst paths the crossing counter's wrap (16.6 ns) and the links' reset through the FIFO push and pop. Run 21's netlist takes both off, but its placement estimates (core 66.0, link-rx 106.3, link-tx 101.6 MHz at best) are close to run 20's. Ten attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7, the links' local reset copies seeded at the middle of their loads (run 20, commit 071117e), with which two of six seeds route but the core and link-tx clocks fall, and the registered counter wrap and FIFO steps of run 21, with which no seed routes. Not tried: fewer nets at the tagger's map banks. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Size. The image fits with 23 % of the logic cells free, but its 59,454 LUT equivalents (commit babccba) are 18 % above the requirements' estimate of 50,600 LUTs. The taggers (11,862), framers (11,690) and host port (3,762) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
+- The lane alone misses its 107 MHz out-of-context target on thirteen of sixteen placements (RTL of commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane` and 99.1 to 109.8 MHz on seeds 1 to 15 (`make -j4 ooc-lane-seeds`), a mean of 103.7 MHz against 101.7 MHz at b83b246 (109.2 MHz on its default seed). The figure moves by about 4 MHz with the placement alone, and the worst path of a placement is one of many of 8 to 10 LUTs in the free list, the tagger's probe buffer and input FIFO writes and the framer's tail, scrub and buffer drain. Five further exact path cuts in these units (commit bd11a98, not taken) each moved the worst path to another unit and did not raise the mean.
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the region script of commit 490df88 none of the sixteen seeds of run 20 has a copy outside its set. On the routed seed 7 the two nearest copies of a bit lie a median of 2 and at most 8 rows apart.
+- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the region script of commit 490df88 none of the sixteen seeds of run 20 or of run 21 has a copy outside its set. On the routed seed 7 the two nearest copies of a bit lie a median of 2 and at most 8 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.

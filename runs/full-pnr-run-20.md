@@ -80,7 +80,7 @@ core path is the crossing counter's wrap at the orbit length in force, whose len
 count (66,29) lie 29 columns and 15 rows apart. The link paths are the
 reset distribution of run 19: a link's local reset copy is placed between the reset sequencer and
 its unit, 20 to 60 columns from the FIFO that it resets. The lanes are placed with lane 0 at the
-top, lane 1 below it, and lanes 2 and 3 side by side at the bottom (`run20-placement.png`).
+top, lane 1 below it, and lanes 2 and 3 side by side at the bottom.
 
 ## Tried and not taken
 
@@ -110,6 +110,6 @@ receiver at the edge and the FIFO, so their middle is far from both.
 - Fifteen of sixteen seeds diverge in routing, the former committed seed 1 among them.
 - Not tried: a pipeline stage after the crossing counter's length copy, and reset copies for each
   part of a link unit.
-- The picture `run20-placement.png` is seed 7 (`flow/picture.py`): receivers teal on the left,
-  transmitters brown on the right, lanes 0 to 3 red, orange, green and blue, timing units purple,
-  block RAM white.
+- The picture of seed 7 (`flow/picture.py`) was replaced by that of run 21, whose colours are
+  the same: receivers teal on the left, transmitters brown on the right, lanes 0 to 3 red,
+  orange, green and blue, timing units purple, block RAM white.

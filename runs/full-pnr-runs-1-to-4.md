@@ -3,7 +3,7 @@
 Runs 1 to 4 were made from the working tree while commits dcb97d7 to a308f4e landed; run 3 and
 run 4 used the netlist of commit e215a8d plus the per-lane reset synchronizers of 71f746a.
 Every run used `--timing-allow-fail`, so none of them is a release run. The placement picture
-kept beside these records is that of run 20 seed 7 (run20-placement.png).
+kept beside these records is that of run 21 seed 9 (run21-placement.png).
 
 ## Run 1: first place and route of the full main image
 

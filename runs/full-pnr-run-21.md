@@ -1,0 +1,84 @@
+# Full place-and-route run 21
+
+Run 21 places and routes the netlist of commit babccba, in which the crossing counter takes its
+wrap from a triplicated register and the FIFO pointer steps leave the reset out, the worst core,
+link-rx and link-tx paths of run 20. It was synthesized flattened by `make synth`: 59,454 LUT
+equivalents, 48,543 flip-flops, 151 block RAMs, packed into 64,220 of 83,640 logic cells (77 %).
+The flow and region scripts are those of run 20. Seeds 1, 3, 4, 5, 7, 9, 13 and 15 ran side by
+side with one thread each as `make PNR_EXTRA=--timing-allow-fail .../pnr-N/hold.csv` in a build
+folder of their own, then seeds 2, 6, 8, 10, 11, 12, 14 and 16 the same way in `build/`. Each
+guide placement took about 15 minutes and each second placement about 10.
+
+## Results
+
+No seed routes. The overused wires fall for 12 to 61 iterations (239 on seed 9) and then rise
+again with the wire count, as on fifteen seeds of run 20 and in runs 17 to 19. Each seed was
+stopped once its overuse had risen for at least 10 iterations to several times its least. Before
+routing, the region fix moved 380 to 574 copies of each seed into their stripes and left none
+outside (`regions: ... 0 left outside` on every seed), and routing moves no cell.
+
+| Seed | HPWL after legalisation | Placement estimate core, link-rx, link-tx (MHz) | Least overused wires, at iteration | Then, stopped |
+|---|---|---|---|---|
+| 1 | 574,978 | 58.3, 91.0, 99.1 | 3,418 at 19 | 5,687 at 28 |
+| 2 | 558,799 | 58.2, 79.2, 85.5 | 1,556 at 27 | 18,432 at 63 |
+| 3 | 586,130 | 56.6, 94.8, 94.4 | 5,763 at 15 | 8,111 at 22 |
+| 4 | 562,119 | 53.6, 95.0, 85.0 | 991 at 28 | 6,972 at 52 |
+| 5 | 605,447 | 51.6, 88.3, 77.7 | 2,948 at 21 | 9,619 at 36 |
+| 6 | 562,279 | 63.9, 95.0, 95.1 | 129 at 61 | 8,036 at 136 |
+| 7 (committed) | 591,416 | 58.0, 95.5, 91.2 | 5,715 at 16 | 11,366 at 26 |
+| 8 | 606,794 | 54.4, 77.5, 101.6 | 1,887 at 28 | 8,256 at 48 |
+| 9 | 551,816 | 66.0, 106.3, 82.4 | 1 at 239 | 5,115 at 400 |
+| 10 | 597,713 | 59.0, 84.0, 100.4 | 3,484 at 18 | 7,011 at 32 |
+| 11 | 541,808 | 60.7, 91.7, 93.9 | 509 at 31 | 10,715 at 79 |
+| 12 | 556,023 | 56.5, 90.7, 82.3 | 484 at 32 | 9,749 at 87 |
+| 13 | 550,797 | 50.5, 78.3, 97.2 | 646 at 43 | 8,365 at 82 |
+| 14 | 570,911 | 61.0, 91.7, 73.7 | 650 at 35 | 7,686 at 75 |
+| 15 | 567,333 | 46.3, 103.8, 79.9 | 1,310 at 22 | 9,320 at 49 |
+| 16 | 601,966 | 52.6, 90.3, 74.7 | 4,034 at 20 | 10,756 at 35 |
+
+The placement estimates of core, link-rx and link-tx reach 66.0, 106.3 and 101.6 MHz at best,
+against 65.7, 101.7 and 114.6 MHz in run 20, so the two cuts did not lift the estimates by much.
+With no routed seed there are no routed clock, hold, stripe or crossing figures for this netlist,
+and run 20's seed 7 stays the last routed result.
+
+## Where the router fails
+
+Seeds 9 and 13 were placed and routed again with `--router2-heatmap` added to `PNR_EXTRA`, which
+writes the overuse of each iteration by grid position and by net. Seed 9 repeated its first run
+iteration for iteration. `flow/congestion.py` sums the files by 10 x 10 tiles and by unit of a
+lane. Its overuse is the heatmap's sum over grid positions, not the router's count of overused
+wires:
+
+```
+seed 9  iterations 1 to 390, least overuse 2 at 239
+iteration 30: overuse 684
+  tiles (x, y) from: (20, 20) 94, (90, 80) 54, (30, 20) 50, (10, 20) 44, (30, 10) 38, (10, 80) 30
+  nets: g_lane[0].lane_path.tagger.g_map 33, g_lane[2].lane_path.tagger.g_map 25, g_lane[0].lane_path.tagger.map_q_a_write 15, ...
+iteration 239: overuse 2
+  tiles (x, y) from: (20, 20) 2
+  nets: g_lane[0].lane_path.tagger.g_map 2
+iteration 390: overuse 3280
+  tiles (x, y) from: (30, 10) 617, (30, 20) 516, (20, 20) 515, (20, 10) 379, (30, 0) 235, (10, 20) 160
+  nets: g_lane[0].lane_path.tagger.g_map 211, g_lane[0].lane_path.sorter.readout 178, g_lane[0].lane_path.tagger.probe_buffer 117, ...
+seed 13  iterations 1 to 82, least overuse 1292 at 43
+iteration 43: overuse 1292
+  tiles (x, y) from: (20, 40) 284, (30, 40) 178, (30, 50) 134, (10, 40) 106, (20, 50) 78, (40, 40) 64
+  nets: g_lane[2].lane_path.tagger.g_map 107, g_lane[0].lane_path.sorter.readout 58, g_lane[2].lane_path.tagger.probe_buffer 57, ...
+```
+
+On both seeds the last overused wires lie in one lane's tagger beside a block RAM row, on the nets
+of its twelve map banks (the port addresses and the read words into the banks' output registers),
+and the rise starts there and spreads to the sorter readout and the probe buffer of the same
+region. Each lane has twelve map banks. Each bank has its own two 10-bit port addresses and 26
+read bits into three 13-bit output registers, and the readers combine the output registers of the
+twelve banks with an OR, so about a thousand nets of each lane start or end at its map banks. The picture `run21-placement.png` is seed 9's
+placement (`flow/picture.py` with the heatmap of iteration 360 as its third argument), coloured
+as in run 20, with the tiles that hold an overused wire in yellow: lane 0 (red) is placed in two parts, and the overuse lies in the part beside the
+receivers, around the block RAM row that holds its map banks.
+
+## Not met and not run
+
+- No seed routes, so the clocks, hold, stripes and crossing bounds of this netlist are not
+  judged, `make pnr`, `make pnr-seeds` and `make bit` fail, and `make golden-flash` was not run.
+- Not tried: fewer nets at the map banks (the banks' output registers inside the block RAM, or one
+  address per map), and a placement that keeps each lane's tagger away from the receivers.
