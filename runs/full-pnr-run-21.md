@@ -41,6 +41,18 @@ against 65.7, 101.7 and 114.6 MHz in run 20, so the two cuts did not lift the es
 With no routed seed there are no routed clock, hold, stripe or crossing figures for this netlist,
 and run 20's seed 7 stays the last routed result.
 
+`flow/report.py` on seed 9, the nearest to routing, fails as it must for an unrouted run:
+
+```
+report.json missing, routing did not finish: clocks and utilisation not checked
+copies placed: a=6135 b=6130 c=6123, outside their region: 0
+triplicated flip-flops: 5831, two copies in one stripe: 0
+rows between the nearest copies: min 1, median 2, max 8
+hold.csv missing, hold not checked
+no clock constraint read, clock crossings not checked
+pnr-9: 0 passed, 1 failed
+```
+
 ## Where the router fails
 
 Seeds 9 and 13 were placed and routed again with `--router2-heatmap` added to `PNR_EXTRA`, which
