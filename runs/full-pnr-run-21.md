@@ -92,5 +92,6 @@ receivers, around the block RAM row that holds its map banks.
 
 - No seed routes, so the clocks, hold, stripes and crossing bounds of this netlist are not
   judged, `make pnr`, `make pnr-seeds` and `make bit` fail, and `make golden-flash` was not run.
-- Not tried: fewer nets at the map banks (the banks' output registers inside the block RAM, or one
-  address per map), and a placement that keeps each lane's tagger away from the receivers.
+- Not tried: fewer nets at the map banks (a port's output register inside the block RAM, with
+  its reset as the reader's clear), and a floorplan that keeps each lane in one area, since seed
+  9 placed lane 0 in two parts with the host port between them.
