@@ -18,7 +18,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `rtl/timing`, `rtl/top` | command decoder, crossing counter, reset sequencer, crossing-clock loss monitor, clock tree, reset copies, top level |
 | `rtl/flash`, `rtl/golden` | flash master, CRC-32 check and boot control; golden image top and its register decoder |
 | `constr/kc_top.lpf` | pins, I/O standards and clocks |
-| `flow/` | pin check, carry check, region and guide scripts, hold check, report, size, picture and router congestion scripts, out-of-context flows, seed |
+| `flow/` | pin check, carry check, region and guide scripts, hold check, report, size, picture, router congestion and lane spread scripts, out-of-context flows, seed |
 | `sim/prim` | behavioral models of the ECP5 clock and I/O primitives |
 | `tb/unit`, `tb/top` | unit testbenches, top-level Verilator testbench and its cases |
 | `tb/fourstate`, `tb/smoke`, `tb/fault` | four-state Icarus run of the image, smoke test and fault injection of the synthesized netlist |

@@ -88,10 +88,16 @@ placement (`flow/picture.py` with the heatmap of iteration 360 as its third argu
 as in run 20, with the tiles that hold an overused wire in yellow: lane 0 (red) is placed in two parts, and the overuse lies in the part beside the
 receivers, around the block RAM row that holds its map banks.
 
+The lanes are spread over the die on every seed, and the spread does not tell the seeds apart.
+The mean distance of a lane's cells from their centroid is 18 to 39 tiles, and a lane's framer
+lies 9 to 89 tiles from its tagger, on seed 9 (least overuse 1) as on seed 3 (5,763), so a lane
+placed in two parts is not by itself what makes a seed fail (measured on each seed's
+`placement.csv` with `flow/lane_spread.py`).
+
 ## Not met and not run
 
 - No seed routes, so the clocks, hold, stripes and crossing bounds of this netlist are not
   judged, `make pnr`, `make pnr-seeds` and `make bit` fail, and `make golden-flash` was not run.
 - Not tried: fewer nets at the map banks (a port's output register inside the block RAM, with
-  its reset as the reader's clear), and a floorplan that keeps each lane in one area, since seed
-  9 placed lane 0 in two parts with the host port between them.
+  its reset as the reader's clear), and a floorplan of the lanes, which the spread above does not
+  point to.
