@@ -81,12 +81,13 @@ iteration 43: overuse 1292
 On both seeds the last overused wires lie in one lane's tagger beside a block RAM row, on the nets
 of its twelve map banks (the port addresses and the read words into the banks' output registers),
 and the rise starts there and spreads to the sorter readout and the probe buffer of the same
-region. Each lane has twelve map banks. Each bank has its own two 10-bit port addresses and 26
-read bits into three 13-bit output registers, and the readers combine the output registers of the
-twelve banks with an OR, so about a thousand nets of each lane start or end at its map banks. The picture `run21-placement.png` is seed 9's
-placement (`flow/picture.py` with the heatmap of iteration 360 as its third argument), coloured
-as in run 20, with the tiles that hold an overused wire in yellow: lane 0 (red) is placed in two parts, and the overuse lies in the part beside the
-receivers, around the block RAM row that holds its map banks.
+region. Each lane has twelve map banks. Each bank has its own two 10-bit port addresses and 26 read
+bits into three 13-bit output registers, and the readers combine the output registers of the twelve
+banks with an OR, so about a thousand nets of each lane start or end at its map banks. The picture
+`run21-placement.png` is seed 9's placement (`flow/picture.py` with the heatmap of iteration 360 as
+its third argument), coloured as in run 20, with the tiles that hold an overused wire in yellow:
+lane 0 (red) is placed in two parts, and the overuse lies in the part beside the receivers, around
+the block RAM row that holds its map banks.
 
 The lanes are spread over the die on every seed, and the spread does not tell the seeds apart.
 The mean distance of a lane's cells from their centroid is 18 to 39 tiles, and a lane's framer
