@@ -109,6 +109,19 @@ module kc_timing_tb;
     end
   end
 
+  // REGISTERED WRAP
+  // The counter takes its wrap from a register loaded in the cycle before each advance, which
+  // holds only while the count and the length move at advances alone.
+  int wrap_advances = 0;
+  int wrap_mismatches = 0;
+
+  always @(posedge clk) begin
+    if (!rst && counter.advance) begin
+      wrap_advances++;
+      if (counter.wrap != ({1'b0, now_bx} >= len_in_force - 13'd1)) wrap_mismatches++;
+    end
+  end
+
   initial begin
     repeat (4) @(posedge clk);
     @(negedge clk) rst = 1'b0;
@@ -194,6 +207,9 @@ module kc_timing_tb;
 
     // The tail of a last bit of one must not start a phantom command.
     check(words == 9, $sformatf("one decode per command sent (%0d)", words));
+    check(wrap_advances > 4096 && wrap_mismatches == 0,
+          $sformatf("registered wrap equals the compare at every advance (%0d of %0d differ)",
+                    wrap_mismatches, wrap_advances));
 
     $display("kc_timing_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "kc_timing_tb failed");

@@ -80,7 +80,8 @@ find no tile of their own control set on a first placement, and was run by hand 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
 access and boot control, and the golden image. The RTL of this state is that of commit babccba,
-and the later commits change flow scripts, make files, documents and records only. Every figure
+and the later commits change flow scripts, a unit testbench, make files, documents and records
+only. Every figure
 below names its commit or run.
 
 This state mends faults seen at the ports: records lost after a core reset and at the ends of the
