@@ -81,8 +81,7 @@ Every unit of the image is built: the main path, the scrubber and ECC log, the h
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
 access and boot control, and the golden image. The RTL of this state is that of commit babccba,
 and the later commits change flow scripts, a unit testbench, make files, documents and records
-only. Every figure
-below names its commit or run.
+only. Every figure below names its commit or run.
 
 This state mends faults seen at the ports: records lost after a core reset and at the ends of the
 merge's mark and discard windows, an orbit length taken between syncs or lost at a core reset, an
