@@ -2617,11 +2617,11 @@ that it forwards (section ECC events and the log), which leaves
 
 Runs 14 to 21 place the image with every unit in and the copies in stripes after the size cuts
 (section Where the LUTs go), and none meets a fast clock. In run 21 (commit babccba, 64,220 logic
-cells, 77 %) no seed of sixteen routes. The router's overuse falls for some tens of iterations and
-then rises again, and its last overused wires lie in one lane's tagger, on the nets of the map
-banks beside a block RAM row (``runs/full-pnr-run-21.md``). In run 20 (commit ac6dcc2) seed 7
-routed with every copy in its stripe and failed the core clock at 60.3 MHz, link-rx at 92.8 MHz
-and link-tx at 99.7 MHz (``runs/full-pnr-run-20.md``).
+cells, 77 %) seeds 17 and 21 of 24 route with every copy in its stripe, and seed 21 fails the core
+clock at 61.8 MHz, link-rx at 100.2 MHz and link-tx at 100.2 MHz. On the other seeds the router's
+overuse falls for some tens of iterations and then rises again, and its last overused wires lie
+in one lane's tagger, on the nets of the map banks beside a block RAM row
+(``runs/full-pnr-run-21.md``).
 
 .. list-table::
    :header-rows: 1

@@ -102,20 +102,20 @@ framer take their scrub limits and compares from registers, which brought the la
 a mean of 103.7 MHz over sixteen placements (101.7 MHz at b83b246, before the restart hold) and
 the tagger alone to 117.2 MHz (106.1 MHz before, `runs/ooc-lane-restart.md`). The crossing
 counter takes its wrap from a register (133.3 to 179.1 MHz alone), and the asynchronous FIFOs step
-their pointers without the reset term. These shorten the worst core, link-rx and link-tx paths of
-run 20, which no routed seed has yet shown on the new netlist.
+their pointers without the reset term, which took the worst core and link-rx paths of run 20
+out of the worst paths of run 21. The link-tx path keeps the reset through the transmitter's
+ready.
 
 The image is synthesized flattened and packs into 64,220 of the device's 83,640 logic cells
-(77 %). It is not closed. In run 21 (netlist of babccba) none of seeds 1 to 16 routes: the
-router's overuse falls to between 1 and 5,763 wires and then rises again. The heatmaps of two
-seeds place the last overused wires in one lane's tagger, on the nets of its twelve map banks
-beside a block RAM row (`runs/full-pnr-run-21.md`). The last routed result is run 20 (netlist of
-ac6dcc2), whose seed 7 alone of sixteen routes, with every copy in its stripe, hold met on every
-clock and every clock crossing within its bound, and fails the core clock (60.3 of 80 MHz), the
-link-rx clock (92.8 of 120 MHz) and the link-tx clock (99.7 of 120 MHz). Seed 7 stays the
-committed seed. So no release bitstream of the main image exists for this state. The last image
-that met every clock is run 11 of the previous release (commit f134eef), before the scrubber,
-host port and loss monitor.
+(77 %). It is not closed. In run 21 (netlist of babccba) seeds 17 and 21 of seeds 1 to 24 route,
+with every copy in its stripe, hold met on every clock and every clock crossing within its bound.
+The committed seed is now 21, which fails the core clock (61.8 of 80 MHz), the link-rx clock
+(100.2 of 120 MHz) and the link-tx clock (100.2 of 120 MHz). On the other seeds the router's
+overuse falls to between 1 and 5,763 wires and then rises again, and the heatmaps of two of them
+place the last overused wires in one lane's tagger, on the nets of its twelve map banks beside a
+block RAM row (`runs/full-pnr-run-21.md`). So no release bitstream of the main image exists for
+this state. The last image that met every clock is run 11 of the previous release (commit
+f134eef), before the scrubber, host port and loss monitor.
 The full place-and-route records are in `runs/`.
 
 ### Met
@@ -141,8 +141,8 @@ The full place-and-route records are in `runs/`.
 | Fault injection on the synthesized netlist | run 10, on the netlist of commit babccba: all 16,908 triplicated flip-flops, the voted lock and divider synchronizers among them, flipped once and 4,225 single bits of all 151 block RAMs (every RAM kind) over 14 runs of full_input (69,664 core cycles of upsets, seed 1); every run matches the model and leaves the output stream of the fault-free run unchanged; a planted untriplicated flip-flop and a planted double-bit error are caught with 29 and 4 mismatches. Runs 9, 8 and 7 gave the same on the netlists of ac6dcc2, 417b354 and 7c503b2 (16,905 and 16,821 flip-flops), run 6 shows the lock synchronizer upset that the merged copies let through before commit 7734177, and runs 1 to 5 are the earlier netlists and the trace of the write-backs that moved the stream (S39) | `make fault-injection`, `make fault-injection-planted`, `runs/fault-injection-run-10.md`, `runs/fault-injection-run-6.md` |
 | Line stream after corrected single errors, RTL | single errors in every RAM kind of the lanes, five per kind, leave the output line stream of full_input unchanged, and every word reads back clean within the 400 crossings of its backdoor line (9 of 9 kinds, commit babccba). At 4e19432 three map words stayed in error, their write-backs dropped, and the input FIFO run moved the stream (S39) | `make fault-stream`, `runs/fault-injection-run-3.md` |
 | Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 MHz (target 107) on commit 417b354 (`make ooc-all`) and crossing counter 179.1 MHz on babccba; sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on thirteen of sixteen placements (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
-| Hold check | worst slack 0.259 ns on every clock (0.401 ns on the crossing clock) on the committed seed 7 of run 20, the last routed seed (netlist of commit ac6dcc2; no seed of run 21 routes), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-20.md` |
-| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 6.45 ns, least margin 3.18 ns (run 20 seed 7, the last routed seed); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-20.md` |
+| Hold check | worst slack 0.259 ns on every clock (0.369 ns on the crossing clock) on the committed seed 21 and on seed 17 of run 21, the routed seeds (netlist of commit babccba), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-21.md` |
+| Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.49 ns, least margin 3.38 ns (run 21 seed 21; seed 17 6.11 and 2.46 ns); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-21.md` |
 | CI | a clean-clone run of `.ci/run` with an empty HOME on commit babccba passed (rc 0) in 21 minutes 58 seconds, above the 20-minute aim, on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
@@ -152,11 +152,11 @@ The full place-and-route records are in `runs/`.
 ### Known issues
 
 Open targets:
-- Timing and routing of the full image (`runs/full-pnr-run-21.md`, `runs/full-pnr-run-20.md`). In run 21 (netlist of commit babccba) none of seeds 1 to 16 routes. The router's overuse falls to between 1 (seed 9, at iteration 239) and 5,763 wires and then rises again, and the router2 heatmaps of seeds 9 and 13 (`flow/congestion.py`) put the last overused wires in one lane's tagger, on the nets of its twelve map banks (their own port addresses and the read words into three output registers each) beside a block RAM row, from where the overuse spreads to the sorter readout and probe buffer around it. In run 20 (netlist of ac6dcc2) seed 7 alone of sixteen routed, with every copy in its stripe, and failed the core clock at 60.3 MHz (target 80), the link-rx clock at 92.8 MHz and the link-tx clock at 99.7 MHz (target 120), its worst paths the crossing counter's wrap (16.6 ns) and the links' reset through the FIFO push and pop. Run 21's netlist takes both off, but its placement estimates (core 66.0, link-rx 106.3, link-tx 101.6 MHz at best) are close to run 20's. Ten attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7, the links' local reset copies seeded at the middle of their loads (run 20, commit 071117e), with which two of six seeds route but the core and link-tx clocks fall, and the registered counter wrap and FIFO steps of run 21, with which no seed routes. Not tried: fewer nets at the tagger's map banks. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
+- Timing and routing of the full image (`runs/full-pnr-run-21.md`). In run 21 (netlist of commit babccba) seeds 17 and 21 of seeds 1 to 24 route, with every copy in its stripe, and the committed seed 21 fails the core clock at 61.8 MHz (target 80), the link-rx clock at 100.2 MHz and the link-tx clock at 100.2 MHz (target 120); seed 17 gives 55.5, 101.3 and 97.4 MHz. The worst paths are 80 to 90 % routing: on seed 21 a framer's reset copy 46 columns and 58 rows from the buffer stage that it clears (16.2 ns), a receiver's control state (10.0 ns), and a link's local reset through the transmitter's ready, which keeps a reset term of its own, into the transmit FIFO's pop (10.0 ns); on seed 17 the ECC log's decode and write-back (18.0 ns). On the other seeds the router's overuse falls to between 1 and 5,763 wires and rises again; the router2 heatmaps of seeds 9 and 13 (`flow/congestion.py`) put the last overused wires in one lane's tagger, on the nets of its twelve map banks (their own port addresses and the read words into three output registers each) beside a block RAM row. Ten attempts did not close it: registered tagger bank selects and per-unit reset copies (`runs/full-pnr-timing-1.md`), the seeding of held cells (run 17) and a load limit on the stripes (run 18), routing without timing weights, one block RAM row per lane, the HeAP placer and the router's history-led weights (run 19), the registered scrub limits and compares of run 20, which raised the core clock from 51.9 to 60.3 MHz on seed 7, the links' local reset copies seeded at the middle of their loads (run 20, commit 071117e), with which two of six seeds route but the core and link-tx clocks fall, and the registered counter wrap and FIFO steps of run 21, which took the core and link-rx paths off and raised the best routed core clock to 61.8 MHz. Not tried: the transmitter's ready without its reset term, a framer reset copy for each buffer, and fewer nets at the tagger's map banks. So `make pnr`, `make pnr-seeds` and `make bit` fail, and no bitstream of the main image exists for this state.
 - Size. The image fits with 23 % of the logic cells free, but its 59,454 LUT equivalents (commit babccba) are 18 % above the requirements' estimate of 50,600 LUTs. The taggers (11,862), framers (11,690) and host port (3,762) stay above their unit estimates (the specification, section Where the LUTs go). The host port's cut stopped at 16 % and the link units' at 17.6 % of the 30 % and 20 % aimed for, because what is left is mostly multiplexers whose inputs follow from the register map and count widths.
 - The lane alone misses its 107 MHz out-of-context target on thirteen of sixteen placements (RTL of commit ac6dcc2, `runs/ooc-lane-restart.md`): 96.9 MHz on the default seed of `make ooc-lane` and 99.1 to 109.8 MHz on seeds 1 to 15 (`make -j4 ooc-lane-seeds`), a mean of 103.7 MHz against 101.7 MHz at b83b246 (109.2 MHz on its default seed). The figure moves by about 4 MHz with the placement alone, and the worst path of a placement is one of many of 8 to 10 LUTs in the free list, the tagger's probe buffer and input FIFO writes and the framer's tail, scrub and buffer drain. Five further exact path cuts in these units (commit bd11a98, not taken) each moved the worst path to another unit and did not raise the mean.
 - The ECC log placed and routed alone reaches 101.3 MHz against 107 MHz (`make ooc-scrub-flash`, commit 417b354; 98.4 MHz at 6fadc4c and 95.9 MHz before the size cuts), on its path from the read register through the decoder and the choice of its own event into the encoder. It keeps more than 2 ns of slack at 80 MHz.
-- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the region script of commit 490df88 none of the sixteen seeds of run 20 or of run 21 has a copy outside its set. On the routed seed 7 the two nearest copies of a bit lie a median of 2 and at most 8 rows apart.
+- Region sets. No copy sits in a carry chain since `SPLIT_CARRY` (run 19), and with the region script of commit 490df88 none of the sixteen seeds of run 20 or the twenty-four of run 21 has a copy outside its set. On the committed seed 21 the two nearest copies of a bit lie a median of 2 and at most 9 rows apart.
 
 Known failures of the top-level testbench (`tb/top/known_failures.txt` gives each reason):
 - tb_clock_stop: the design sets no D on the first frame after a SYNC that moved the counter, which the interface gives as not built, and frames start about 9 crossings after the model's in normal running, against a 3-crossing tolerance around such a SYNC.
