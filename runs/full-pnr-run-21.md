@@ -12,7 +12,7 @@ way in `build/`. Each guide placement took about 15 minutes and each second plac
 ## Results
 
 Seeds 17 and 21 route, after 115 and 178 iterations. On the other seeds the overused wires fall
-for 12 to 61 iterations (211 and 239 on seeds 24 and 9) and then rise again with the wire count,
+for 15 to 61 iterations (211 and 239 on seeds 24 and 9) and then rise again with the wire count,
 as on fifteen seeds of run 20 and in runs 17 to 19. Each of them was stopped once its overuse had
 risen for at least 10 iterations to several times its least. Before routing, the region fix moved
 334 to 574 copies of each seed into their stripes and left none outside (`regions: ... 0 left
