@@ -143,7 +143,7 @@ The full place-and-route records are in `runs/`.
 | Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 MHz (target 107) on commit 417b354 (`make ooc-all`) and crossing counter 179.1 MHz on babccba; sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on thirteen of sixteen placements (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
 | Hold check | worst slack 0.259 ns on every clock (0.369 ns on the crossing clock) on the committed seed 21 and on seed 17 of run 21, the routed seeds (netlist of commit babccba), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-21.md` |
 | Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.49 ns, least margin 3.38 ns (run 21 seed 21; seed 17 6.11 and 2.46 ns); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-21.md` |
-| CI | a clean-clone run of `.ci/run` with an empty HOME on commit babccba passed (rc 0) in 21 minutes 58 seconds, above the 20-minute aim, on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
+| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 70e737e passed (rc 0) in 14 minutes 27 seconds against the 20-minute aim, beside eight lane placements; on babccba it took 21 minutes 58 seconds on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
