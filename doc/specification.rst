@@ -416,8 +416,8 @@ moved it. ``now_lin`` needs no correction, because it is only compared with itse
 Linear crossing count
 ---------------------
 
-The merge turns the crossing number ``bx`` of each packet into a linear count ``lin`` when it
-issues the packet to the sorter:
+The merge turns the crossing number ``bx`` of each packet into a linear count ``lin`` from
+``now_bx`` and ``now_lin`` two core cycles before it issues the packet to the sorter:
 
 .. code-block:: text
 
@@ -1257,8 +1257,8 @@ double error is detected and counted. Every EBR has an output register (two cycl
 to registered data), and the decoder sits in the stage after it. The RAMs are written as plain
 arrays with registered reads, which synthesis maps to DP16KD. Where synthesis leaves the output
 register in fabric flip-flops, as in the sorter, the latency is the same. The event counts of
-single and double errors per RAM class are kept by the ECC log (see the scrub schedule) for the host
-port, which is not built.
+single and double errors per RAM class are kept by the ECC log (see the scrub schedule) and read
+through the host port.
 
 .. list-table::
    :header-rows: 1
@@ -1330,7 +1330,7 @@ port, which is not built.
      - 1
      - 1
      - 512 x 36
-   * - Event counters (not built)
+   * - Event counters
      - 512 x (64 + 8)
      - host port
      - 2
@@ -1791,7 +1791,8 @@ and ``mark_end``. Crossing X carries ``miss[k]`` when the readout emits it if
 The window bounds follow from three figures. A packet's last bit reaches the pins at most 480
 crossings after its crossing (the sort window). The merge issues the packet 7 to 9 crossings after
 that bit (see alignment), and the windows take the upper end (``ARRIVAL_MAX`` = 9). A packet can
-belong to a crossing up to 16 after ``now_lin`` at its issue (the linear crossing count).
+belong to a crossing up to 16 after ``now_lin`` two core cycles before its issue (the linear
+crossing count).
 
 - Mark start. A packet that the loss cuts off comes after the last accepted one, so its last bit
   reaches the pins no earlier than that of the last accepted packet, which is at least
