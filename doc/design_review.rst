@@ -46,8 +46,7 @@ Plan review
        and the plan had no store for them. LUT RAM would exceed the tagger budget and carry no code.
      - serious
      - Two replay buffers of 512 records in block RAM with SECDED, scrubbed like every RAM. Built
-       as the probe buffer and four per-map clear lists in two EBRs (S12). Their scrub ports are
-       not built.
+       as the probe buffer and four per-map clear lists in two EBRs (S12).
      - T3, EBR count of the synthesis run
    * - R5
      - Read and invalidate took both port-B cycles of a crossing, and a three-cycle walk

@@ -204,8 +204,8 @@ word 24 crossings later or, if the scrubber has passed it, at the new scrub addr
 | `probe`, `clear` | probe buffer, clear lists | 6 | 0, 1 |
 | `framer` | framer buffer | 7 | output link of the lane |
 
-The ECC log is read from its array, because the host port that pops it is not built: nothing pops
-the log, so it holds the first 512 entries from word 0.
+The ECC log is read from its array. Only a host write to 0x042 pops it, so in a case without one it
+holds the first 512 entries from word 0.
 
 ## Host port
 
