@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from heatmap import read_coordinates
+
 parser = argparse.ArgumentParser(description="Where router2's overused wires lie, from its heatmap files")
 parser.add_argument("prefix", help="the prefix given to nextpnr as --router2-heatmap")
 parser.add_argument("--iterations", default="", help="comma-separated iterations; default: first, least, last")
@@ -16,8 +18,7 @@ args = parser.parse_args()
 
 
 def read_grid(iteration):
-    with open("%s_congestion_by_coordinate_%d.csv" % (args.prefix, iteration)) as handle:
-        return [[int(value) for value in row if value.strip() != ""] for row in csv.reader(handle)]
+    return read_coordinates("%s_congestion_by_coordinate_%d.csv" % (args.prefix, iteration))
 
 
 def read_nets(iteration):

@@ -6,6 +6,8 @@ import struct
 import sys
 import zlib
 
+from heatmap import read_coordinates
+
 SCALE = 6
 WIDTH, HEIGHT = 127, 96
 COLOURS = {
@@ -62,16 +64,14 @@ def main(source, target, congestion=None):
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
 
-    # OVERUSED WIRES
-    # A router2 heatmap of one iteration has a row for each x and a column for each y.
+    # OVERUSED WIRES, from a router2 heatmap of one iteration
     if congestion:
-        with open(congestion) as heatmap:
-            for x, row in enumerate(csv.reader(heatmap)):
-                for y, value in enumerate(value for value in row if value.strip() != ""):
-                    if int(value) and x < WIDTH and y < HEIGHT:
-                        for dy in range(1, SCALE - 2):
-                            for dx in range(1, SCALE - 2):
-                                pixels[y * SCALE + dy][x * SCALE + dx] = OVERUSED
+        for x, column in enumerate(read_coordinates(congestion)):
+            for y, value in enumerate(column):
+                if value and x < WIDTH and y < HEIGHT:
+                    for dy in range(1, SCALE - 2):
+                        for dx in range(1, SCALE - 2):
+                            pixels[y * SCALE + dy][x * SCALE + dx] = OVERUSED
     write_png(target, pixels, WIDTH * SCALE, HEIGHT * SCALE)
 
 
