@@ -60,8 +60,10 @@ TB_REFERENCE := $(BUILD)/ref/kcref
 TB_RUN := python3 tb/top/run_cases.py --build $(TB_BUILD) --jobs $(TB_JOBS) --reference $(TB_REFERENCE)
 
 # The default model is built here, so that tb-top and its self-test never build it at once.
+# TB_ONLY, a regular expression on case names, runs only the cases it matches.
+TB_ONLY ?=
 tb-top: $(TB_REFERENCE) $(TB_DEFAULT_MODEL)
-	$(TB_RUN) --work $(TB_BUILD)/runs
+	$(TB_RUN) --work $(TB_BUILD)/runs $(if $(TB_ONLY),--only '$(TB_ONLY)')
 
 tb-top-known:
 	$(TB_RUN) --work $(TB_BUILD)/runs --list-known

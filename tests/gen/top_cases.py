@@ -611,7 +611,7 @@ FLASH_CONTROL, FLASH_CHECK_BASE, FLASH_CHECK_LENGTH, BOOT_CONTROL, BOOT_HOLDOFF 
 FLASH_STATUS, FLASH_CHECK_RESULT, BOOT_STATUS = 0x052, 0x056, 0x059
 ID_VALUE = 0x4B430101
 RESET_KEY = 0x5253 << 16
-VOID_READ, HOST_ERROR = 1 << 17, 1 << 18
+SYNCED, VOID_READ, HOST_ERROR = 1 << 7, 1 << 17, 1 << 18
 STICKY = 0x003F0000
 CROSSING_NS = 25
 COUNTER_LATENCY = 2000  # crossings, the 50 us within which a counter shows an event
@@ -828,6 +828,10 @@ def host_resets():
     host = case.host = Host()
     host.read(ID, ID_VALUE, when="t:5")
     host.write(STATUS_CLEAR, STICKY)
+    # STATUS[7] (synced) is clear until the first SYNC of the case. The SYNC sets it, and only a
+    # reset of the crossing counter clears it, which comes at power-up alone, so it is set at and
+    # after every core reset below.
+    host.read(STATUS, (0, SYNCED))
     occurrence = {"core": 1, "lrx": 1, "ltx": 1}
     command = {"core": "core_reset", "lrx": "link_rx_reset", "ltx": "link_tx_reset"}
     at = DATA_START + 300
@@ -845,11 +849,11 @@ def host_resets():
         if domain == "core":
             if edge == "assert":
                 host.read(CROSSING, 0, when=when)
-                host.read(STATUS, (VOID_READ, VOID_READ))
+                host.read(STATUS, (VOID_READ | SYNCED, VOID_READ | SYNCED))
                 host.write(STATUS_CLEAR, VOID_READ)
             else:
                 host.read(CROSSING, "range:1:0xffffffff", when=when)
-                host.read(STATUS, (0, VOID_READ))
+                host.read(STATUS, (SYNCED, VOID_READ | SYNCED))
         elif domain == "ltx":
             host.write(COMMA_INTERVAL, 256, when=when)
             host.read(COMMA_INTERVAL, 256)
@@ -863,7 +867,7 @@ def host_resets():
         occurrence["port"] = occurrence.get("port", 1) + 1
         host.read(ID, expect, when=f"start:port:{domain_edge}:{occurrence['port']}:{offset}")
         host.read(ID, ID_VALUE)
-    host.read(STATUS, (0, HOST_ERROR | VOID_READ))
+    host.read(STATUS, (SYNCED, HOST_ERROR | VOID_READ | SYNCED))
     for link in range(LINKS):
         case.traffic(link, DATA_START, at, rate=LINK_RATE / 4, latency=(20, 200))
     case.write(max(end_of(at + LATENCY_MAX), int(host.cursor) + 200))

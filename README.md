@@ -26,7 +26,7 @@ The design is described in `doc/specification.rst`, its ports and registers in
 | `model/ref` | bit-exact C++ reference model `kcref` |
 | `model/murphi` | message-level and cycle-level Murphi models of the sorter |
 | `tests/gen`, `tests/cases` | case generators, the generated short cases and the directed top-level cases (`tests/cases/top`) |
-| `tests/mutants` | planted-fault table and its runner |
+| `tests/mutants` | planted-fault table and its runner: faults drawn at random from the RTL and the pin file, and given ones, each with the check that must fail on it |
 | `runs/` | records of the full place-and-route runs |
 
 ## Tools
@@ -131,7 +131,7 @@ The full place-and-route records are in `runs/`.
 | Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit babccba) | `make tb-top` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit babccba, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
-| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34) | `make tb-top`, `test_spi_slave`, `test_host` |
+| Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34), STATUS `synced` clear before the first SYNC and set after it and through four core resets (`tb_host_resets`) | `make tb-top`, `test_spi_slave`, `test_host` |
 | Loss monitor | clock stopped at 24 phases declared lost within 754 to 864 ns on the divider alone (10 us required, 955 ns derived), glitching and 5 MHz clocks lost, a 300 ns gap not; clock_loss, clock_loss_full, tb_recovery_sync and tb_clock_sync_in_loss pass at the top level | `test_loss_monitor`, `make tb-top`, `make tb-top-full` |
 | Lane restart after a core, link-tx or clock-loss reset | reset_core, reset_counter, reset_link_tx, tb_core_reset, clock_loss and tb_recovery_sync pass against the model; after a core reset every packet of the first crossings after the restart is in its frame or its crossing is marked (`tb_restart_late_packets`, `tb_restart_fifo_full`, checked against the case alone with `--expect-complete`); an EOF cut by a link-tx reset at any cycle around it never counts as sent (`test_link_tx_reset`) | `make tb-top`, `test_framer_restart`, `test_link_tx_reset` |
 | Reset distribution | 1,164 single upsets across the 12 flops of one unit's reset path, the unit's reset never changed | `test_reset_copy` |

@@ -300,7 +300,8 @@ three models take about 3. The runs took 5 minutes at commit 1adac74, the longes
 lists cases that fail on the design as it stands, each with a reason line. A listed case that fails
 is reported as `known-fail` and does not fail the target. A listed case that passes is reported so
 that it can leave the list. One case runs with `python3 tb/top/run_cases.py --build build/toptb
---reference build/ref/kcref --work build/toptb/runs --only NAME`.
+--reference build/ref/kcref --work build/toptb/runs --only NAME`, or with `make tb-top TB_ONLY=NAME`,
+where NAME is a regular expression on the case names.
 
 One model serves every case. The harness writes the orbit length, sync offset and comma interval of
 a case over the host port from 2 us after the start, where they differ from the register reset
@@ -341,7 +342,7 @@ reason starts with `not built:`. It is reported as `known-fail (not run)`.
 | `tb_clock_glitch`, `tb_clock_glitch_sync_in_loss` | the two cases above with a glitching clock pin during the loss (`--loss-glitch`) |
 | `tb_host_registers` | reset values, every writable register written and read back with its unused bits set, values out of range refused with `host_error`, writes to read-only and unused addresses, the RESET and BOOT_CONTROL keys, unused addresses reading 0, and malformed transactions (reserved header bits, 47 and 49 bits, 1 to 15 bits, a chip select pulse, reads cut after the header) |
 | `tb_host_counters` | every event counter read 50 us after the case against the model's counts, after a counter reset through RESET[4]: good packets, CRC, code and range errors, sorter-late, merge-late and early packets, records, frames, commands, ECC classes |
-| `tb_host_resets` | a core register read 200 ns into a core reset (0 and `void_read`) and 0, 40 and 120 ns after its release, configuration writes 200 ns into and at the release of link-tx and link-rx resets, and reads started at, 40 ns after and 250 ns into the host port soft reset |
+| `tb_host_resets` | a core register read 200 ns into a core reset (0 and `void_read`) and 0, 40 and 120 ns after its release, configuration writes 200 ns into and at the release of link-tx and link-rx resets, and reads started at, 40 ns after and 250 ns into the host port soft reset; STATUS[7] (`synced`) clear before the first SYNC and set after it, in and after each of the four core resets and at the end |
 | `tb_host_config_2048`, `tb_host_config_4096` | ORBIT_LEN, SYNC_OFFSET and COMMA_INTERVAL written in the case before the first SYNC, which takes them (2,048, 100 and 64, and 4,096, 4,000 and 0 at 500 kHz), with the orbit wrap in the traffic |
 | `tb_restart_late_packets` | core reset, with the packets of the crossings around E + 16 sent 150 to 350 crossings after their crossing |
 | `tb_restart_fifo_full` | core reset amid packets sent from 24 crossings ahead of their crossing to 60 after it, and back to back 18 crossings ahead across the end of the sweep |
