@@ -80,8 +80,9 @@ find no tile of their own control set on a first placement, and was run by hand 
 Every unit of the image is built: the main path, the scrubber and ECC log, the host port with its
 registers and event counters, the crossing-clock loss monitor, the lane restart rule, the flash
 access and boot control, and the golden image. The RTL of this state is that of commit babccba,
-and the later commits change flow scripts, a unit testbench, make files, documents and records
-only. Every figure below names its commit or run.
+and the later commits change flow scripts, a unit testbench, a top-level host file and its
+generator, the planted-fault runner and table, make files, documents and records only. Every
+figure below names its commit or run.
 
 This state mends faults seen at the ports: records lost after a core reset and at the ends of the
 merge's mark and discard windows, an orbit length taken between syncs or lost at a core reset, an
@@ -128,7 +129,8 @@ The full place-and-route records are in `runs/`.
 | Murphi models of the sorter | both pass: 526,188 and 348,733 states, 15 s and 87 s (`make model` on commit 7c503b2; the models are unchanged since and were not run again); 11 variants fail as they must (`make model-mutants` at the previous release) | `make model`, `make model-mutants` |
 | Reference model self-tests and cases | 105 passed; 16 short cases pass (clean-clone CI run on commit babccba) | `make test-ref`, `make ref` |
 | Unit tests from the specification | 27 passed, 0 failed; 25 planted faults caught (clean-clone CI run on commit babccba); the tagger test also checks every cycle that the write step never grows the list being cleared, and the tagger scrub test checks at every tick that no map scrub read or write-back is in flight | `make test-unit`, `make test-unit-planted` |
-| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit babccba) | `make tb-top` |
+| Top-level testbench against the model | 60 passed, 0 failed, 4 known failures (clean-clone CI run on commit 9ad8193) | `make tb-top` |
+| Planted-fault table | 5 of 5 faults caught, each by its check failing on an unchanged baseline that passes: three drawn RTL faults (M01 to M03, `make lint && make test-unit && make tb-top`), one pin-file fault (M04, `make test-pins`) and the given fault that holds STATUS `synced` low at the SYNC (M05, `tb_host_resets`, five host lines fail) (clean-clone CI run on commit 9ad8193) | `make mutants`, `tests/mutants/table.tsv` |
 | Full-length runs in Verilator, 20 orbits, on the RTL | 14 runs pass on commit babccba, bit-exact under the default link wander: 9.6000 M packets/s on all 12 links, store max 415 of 738, lag max 236 of 432, records 60.00 % of the output symbol slots and framing 27.78 % at full input; clock_loss_full and reset_link_rx_full realign and restart through the receivers' guard probes | `make tb-top-full`, `tb/top/README.md` |
 | Scrubber | every RAM kind scrubbed, single errors planted in each corrected within the bound and double errors marked, counted and logged (`tb_scrub_single`, `tb_scrub_double`); the Murphi cases M1, M4 and M6 pass at the top level; a full pass of the 4,096-word scrub address takes 262,144 core cycles (3.28 ms against 10 ms) | `make tb-top`, `test_scrub_sched`, `test_sorter_scrub`, `test_tagger_scrub`, `test_framer_scrub` |
 | Host port | every register written and read back, range checks and malformed transactions (`tb_host_registers`), orbit length, sync offset and comma interval written over SPI before the SYNC that takes them (`tb_host_config_2048`, `tb_host_config_4096`), the event counters against the model's counts and accesses at and during every domain reset (`tb_host_counters`, `tb_host_resets`, S34), STATUS `synced` clear before the first SYNC and set after it and through four core resets (`tb_host_resets`) | `make tb-top`, `test_spi_slave`, `test_host` |
@@ -143,7 +145,7 @@ The full place-and-route records are in `runs/`.
 | Units out of context, a third above their clock | link rx 182.3 and tx 211.8 MHz (target 160), command decoder 248.7 MHz (target 107) on commit 417b354 (`make ooc-all`) and crossing counter 179.1 MHz on babccba; sorter 113.9, merge 118.1, tagger 117.2 and framer 112.3 MHz (target 107) on commit ac6dcc2; host port osc 59.4 (target 33.3), core 146.8 (107), link-rx 273.1 and link-tx 272.6 MHz (160) on 417b354. The lane misses its target on thirteen of sixteen placements (known issues) | `make ooc-all`, `make ooc-host`, the specification's table Units alone, `runs/ooc-lane-restart.md` |
 | Hold check | worst slack 0.259 ns on every clock (0.369 ns on the crossing clock) on the committed seed 21 and on seed 17 of run 21, the routed seeds (netlist of commit babccba), min corner, 0.10 ns assumed skew allowance; `make test-hold` catches a planted violation that nextpnr misses | `flow/hold.py`, `make test-hold`, `runs/full-pnr-run-21.md` |
 | Clock crossings in the routed delays | every synchronizer input within one period of the clock that takes it, and every Gray pointer bit also within one period of the clock that launches it: 60 groups, 1,365 paths, worst 5.49 ns, least margin 3.38 ns (run 21 seed 21; seed 17 6.11 and 2.46 ns); `make test-report` fails a missing `crossings.csv`, a 50 ns pointer input, a Gray pointer at 9 ns, an unconstrained clock and a run whose routing did not finish | `flow/report.py`, `make test-report`, `runs/full-pnr-run-21.md` |
-| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 70e737e passed (rc 0) in 14 minutes 27 seconds against the 20-minute aim, beside eight lane placements; on babccba it took 21 minutes 58 seconds on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
+| CI | a clean-clone run of `.ci/run` with an empty HOME on commit 9ad8193 passed (rc 0) in 18 minutes 3 seconds against the 20-minute aim, on an otherwise idle 15-core machine; on 70e737e it took 14 minutes 27 seconds beside eight lane placements, before the given fault M05 added a baseline and a model build to `mutants`; on babccba it took 21 minutes 58 seconds on a 15-core machine that eight place-and-route runs, the fault injection model's build and the release checks shared (17 minutes 44 seconds on b9fd512, 18 minutes 33 seconds on 758735a and 16 minutes 46 seconds on 1307b96 with eight place-and-route runs alone); synthesis of the whole image for `pack-ci`, its long pole, takes 9 to 20 minutes there. The run of commit 6bc8406 on the previous machine took 30 minutes 21 seconds | `.ci/run` |
 | Pins and banks | every port on its pin and I/O standard, checked against iodb.json, in the main and the golden top (36 ports each) | `make test-pins`, `make test-pins-golden` |
 | Flash access and update rules against a flash model | 562 power-ups, a power failure after every one of 557 update steps (4 of them in mid-write), 1,787 checks, 0 errors; a boot control that skips the CRC is caught | `make tb-flash`, `make tb-flash-planted` |
 | Golden image over its host port | ID, status, link-rx reads, a flash read through USRMCLK, refusals and the start after the hold-off: 14 checks pass | `make tb-golden-top` |
@@ -174,6 +176,7 @@ Weaknesses found by tests, reasoning or the build:
 - The framer buffers' read-write collision check is off. A scrub read that meets a framer write of its word can return any value and log an ECC event that no upset caused. That the drain never reads a word being written was checked only by a monitor in the unit tests, not committed, and the drop of a write-back that meets a drain read of its word never happened in a test.
 - A forced framer write-back (`write_hold`) holds the tail but not the record writer, and `scrub_write` does not test `record_at` on that path. A record write to the same buffer in that cycle takes the port, the write-back is counted as done, and the word stays in error to the next pass, where the functional reads still correct it. Found by reading the RTL of daa13f0, not run; the fix is to test `record_at` on both paths of `scrub_write` in `rtl/lane/kc_framer.sv`.
 - The framer decodes one scrub word at a time and holds the corrected word in one register until its write-back, so single errors in two or three buffers at one scrub address can leave a write-back pending at the next tick, which counts a scrub miss and leaves the word to the next pass. This is found by reasoning and not run.
+- No test reads STATUS[6] (`sweeping`): the host files of `tb/top` mask it out and `test_host` checks STATUS[9:8] and the sticky bits only, so a fault in that level would pass every test. Found by reading the host files and `test_host`, not run.
 - The host port keeps its command counts and its own error counts in 8 bits and the link counts it polls in 10, on the rate bounds of the interface document, section Event counters. No test drives more than 256 such events between two visits.
 - `test_link_loopback` passes with the receiver's guard probe distance planted one tap too far; only a cycle-by-cycle comparison with the previous receiver, not committed, caught it.
 - The specification's table of sorter lags gives a reader lag of 1 for three patterns where the runs give 0.
