@@ -111,16 +111,25 @@ def draw(kind, generator, taken):
                         "original": text.strip(), "mutated": mutated.strip(), "check": CHECKS[kind]}
 
 
+def taken_lines(rows):
+    return {(row["file"], int(row["line"])) for row in rows}
+
+
+# Numbers a new row after the last one, appends it and prints it.
+def append_row(rows, row):
+    row["id"] = f"M{len(rows) + 1:02d}"
+    rows.append(row)
+    print("\t".join(row[column] for column in COLUMNS))
+
+
 def command_draw(arguments):
     rows = read_table()
     generator = random.Random(f"kallichore-mutants-{len(rows)}-{arguments.kind}")
-    taken = {(row["file"], int(row["line"])) for row in rows}
+    taken = taken_lines(rows)
     for _ in range(arguments.add):
         row = draw(arguments.kind, generator, taken)
-        row["id"] = f"M{len(rows) + 1:02d}"
         taken.add((row["file"], int(row["line"])))
-        rows.append(row)
-        print("\t".join(row[column] for column in COLUMNS))
+        append_row(rows, row)
     write_table(rows)
 
 
@@ -137,13 +146,11 @@ def command_add(arguments):
     if not original or mutated == original:
         print(f"mutants: line {arguments.line} of {arguments.file} is empty or unchanged by the fault")
         return 1
-    if (arguments.file, arguments.line) in {(row["file"], int(row["line"])) for row in rows}:
+    if (arguments.file, arguments.line) in taken_lines(rows):
         print(f"mutants: line {arguments.line} of {arguments.file} already has a row")
         return 1
-    row = {"id": f"M{len(rows) + 1:02d}", "file": arguments.file, "line": str(arguments.line),
-           "operator": "given", "original": original, "mutated": mutated, "check": arguments.check}
-    rows.append(row)
-    print("\t".join(row[column] for column in COLUMNS))
+    append_row(rows, {"file": arguments.file, "line": str(arguments.line), "operator": "given",
+                      "original": original, "mutated": mutated, "check": arguments.check})
     write_table(rows)
     return 0
 
